@@ -1,29 +1,83 @@
-filefish-hdr trigger capture and SDRAM controller
-=================================================
+filefish-hdr trigger capture
+============================
 
 ``capture_sdram`` keeps the last eight log-radiance frames of one channel in
 the 64 MB SDRAM. A vehicle-detector trigger freezes them a programmable number
-of frames later, and the host reads them back over its QSPI port. The unit
-takes the merged stream in clk_pix, passes it through the frame write FIFO
-into clk_sdr, and runs the SDRAM with refresh and the host's read stream in
-clk_sdr. It is not built yet. Its registers are listed in the host port
-specification, and the bandwidth figures used below are derived on the
-budgets page.
+of frames later, and the host reads them back over its QSPI port. All of the
+ring's state lives in clk_pix: the frame feed, the trigger, the slot headers
+and the registers. What the clk_pix side writes goes through the frame write
+FIFO as tagged entries, and the clk_sdr side only turns those entries into the
+write stream of ``sdram_ctrl``, which also serves the host's read stream and
+the refresh. The controller itself is described in ``sdram.rst``. Its
+registers are listed in the host port specification, and the bandwidth
+figures used below are derived on the budgets page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``cap_feed``
+     - clk_pix
+     - channel select, U5.11 rounding, pixel pairs, line and frame events
+   * - ``cap_trigger``
+     - clk_pix
+     - ``trigger_in`` synchronizer and filter
+   * - ``cap_ring``
+     - clk_pix
+     - trigger state, frame numbers, slot headers, FIFO entries, valid bits
+   * - ``cap_regs``
+     - clk_pix
+     - registers 0x200 to 0x21F
+   * - ``cap_fifo``
+     - both
+     - 512 x 36 write FIFO in one EBR with Gray pointers
+   * - ``cap_writer``
+     - clk_sdr
+     - entries to ``wr_valid``, ``wr_addr``, ``wr_data`` and ``wr_urgent``
+   * - ``sdram_ctrl``
+     - clk_sdr
+     - SDRAM commands, refresh, host refills (``sdram.rst``)
 
 
 Frame feed
 ----------
 
-``CAP_CTRL.channel`` selects the channel. The capture takes that channel's
-merged pixels (``m_x``), rounds them to U5.11 as in the specification's Number
-formats, and packs two into a 32-bit word with the even pixel in bits 15 to
-0. Frame boundaries are the channel's line-0 starts (``lt_start`` with
-``lt_frame``). They come from the channel's scheduler, which keeps running
-during a loss, so frames are counted even while the sensor is gone.
+``CAP_CTRL.channel`` selects the channel. The capture registers that
+channel's line timing and merged pixels (``m_x``), rounds each pixel to U5.11
+as in the specification's Number formats (``min(65535, (x + 2) >> 2)``), and
+packs two into a 32-bit word with the even pixel in bits 15 to 0. Frame
+boundaries are the channel's line-0 starts (``lt_start`` with ``lt_frame``).
+They come from the channel's scheduler, which keeps running during a loss, so
+frames are counted even while the sensor is gone. A frame ends at the first
+line start outside the active lines, or at the next frame start if the
+scheduler jumps straight there after a relock.
 
-Each frame also carries the exposure pair that the merge applied to it (the
-``T`` it latched from the line headers). ``align_merge`` must export that
-pair for the capture, which its port table does not yet do.
+An active line is written when its first pixel arrives, at ``y`` taken from
+``lt_line`` at the line start. At most ``WIDTH`` pixels are taken from a line.
+A line counts as written when its last word has entered the FIFO.
+
+Each frame also carries the exposure pair that the merge applied to it
+(``frame_t_long`` and ``frame_t_short`` of ``align_merge``, on the
+``ch_t_long`` and ``ch_t_short`` ports). The pair is sampled at the frame
+start and again at the frame end, and the header keeps the second one,
+because the merge latches it from the line headers of the frame itself.
+
+The loss flag of a frame is set when ``rst_chan`` of the captured channel is
+high in any cycle from its frame start to its frame end, or when any active
+line of the frame is blank (``lt_blank`` of the merge, on the ``ch_lt_blank``
+port). A blank line still brings its zero pixels, which are written like any
+other line and count in the header's line count, so only the loss flag tells
+such a frame apart. After a relock a whole frame can be blank with
+``rst_chan`` low (specification, Loss, relock and resets), and its header
+then shows loss set and valid clear. A frame that ends at the next frame start
+also takes the loss state of that frame's line 0, because the two share a
+cycle.
+
+``ch_lt_blank`` passes the same two register stages on its way from the merge
+as ``ch_lt_start`` and the other line timing, so it is in step with them and
+holds for the whole line.
 
 
 Memory layout
@@ -31,7 +85,9 @@ Memory layout
 
 Frame ``f`` goes to slot ``s = f mod 8``. Pixel ``(x, y)`` is at byte address
 ``s * 8 MiB + y * 4096 + 2x``, so a frame line is two SDRAM pages. The
-frame takes 6 MiB and the header sits at ``s * 8 MiB + 6 MiB``.
+frame takes 6 MiB and the header sits at ``s * 8 MiB + 6 MiB``. In SDRAM word
+addresses (byte address / 4) the line starts at ``s << 21 | y << 10`` and the
+header at ``s << 21 | 0x180000``.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +97,12 @@ frame takes 6 MiB and the header sits at ``s * 8 MiB + 6 MiB``.
      - Content
    * - 0
      - 31
-     - valid, set when the frame was written completely without a loss
+     - valid, set when all ``HEIGHT`` lines were written without a loss or an
+       overflow
    * -
      - 30
-     - loss, set when the captured channel was in reset during the frame
+     - loss, set when the captured channel was in reset or sent a blank
+       active line during the frame
    * -
      - 1 to 0
      - channel
@@ -59,40 +117,228 @@ frame takes 6 MiB and the header sits at ``s * 8 MiB + 6 MiB``.
      - 10 to 0
      - lines written (1,536 for a complete frame)
 
-At each frame start the controller writes all four header words with valid
-and loss clear and the line count 0, so a host that reads the slot while it
-changes sees it as not valid. At the frame end it writes words 0 and 3 again
-with the final flags and count.
+At each frame start the ring writes all four header words with valid and loss
+clear and the line count 0, so a host that reads the slot while it changes
+sees it as not valid. At the frame end it writes words 3, 2 and 0 again, in
+that order, with the final count, pair and flags. A frame that is stopped
+early (a channel change, ``CAP_CTRL.enable`` cleared, ``rst_sdr``) gets no
+end header and stays not valid.
+
+``CAP_VALID`` bit ``s`` is cleared at the frame start of slot ``s`` and set
+only when the final word 0 of a valid frame has been taken by the controller,
+which the clk_pix side sees through the FIFO's read pointer about five
+clk_pix later. A host that sees the bit can therefore read the header at
+once.
 
 The SDRAM address of a byte address ``A`` is column ``A[10:2]``, bank
 ``A[12:11]`` and row ``A[25:13]``. Consecutive pages therefore fall in
 different banks, which lets the controller open the next row while the last
-one is still in use. The mode register is set to CAS latency 3 and full-page
-bursts.
+one is still in use.
+
+
+Trigger and freeze
+------------------
+
+``trigger_in`` passes a two-flop synchronizer and a filter. The filter fires
+once in the cycle where the synchronized input has been high for
+``TRIG_FILTER`` consecutive clk_pix cycles (0 acts as 1) and fires again only
+after the input has been low. Writing 1 to ``CAP_CTRL.trigger`` has the same
+effect as a filtered edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Frames written
+     - A trigger
+     - Next state
+   * - off
+     - none
+     - is ignored
+     - armed at the next frame start once ``CAP_CTRL.enable`` is set
+   * - armed
+     - every frame
+     - starts the countdown and records its slot and frame number in
+       ``TRIG_INFO``
+     - counting
+   * - counting
+     - every frame
+     - is latched and counted
+     - frozen at the frame start after ``POST_FRAMES`` further frames
+   * - frozen
+     - none
+     - is latched and counted
+     - armed when the host writes 1 to ``CAP_CTRL.arm``
+
+The trigger frame is the one whose start came last before the trigger. A
+trigger or an arm in the same clk_pix cycle as a frame start is taken one
+cycle later, so the frame just started counts as the earlier one. After
+it, ``POST_FRAMES`` (0 to 7) further frames are written and the ring freezes at
+the next frame start. The ring then holds the trigger frame, the
+``POST_FRAMES`` frames after it and ``7 - POST_FRAMES`` frames before it. For
+example, with ``POST_FRAMES = 3`` and a trigger during frame 100, frames 96 to
+103 are kept and frame 104 is not written. Freezing pulses ``irq_frozen``
+(the frozen bit of ``IRQ_STATUS``). ``POST_FRAMES`` is taken when the
+countdown starts, so a later write changes only the next countdown.
+
+The countdown counts the frame starts of the channel's scheduler, not the
+sensor's frames. A sensor lost during the countdown therefore does not stop
+it, and its missing frames are written as far as they get with loss set and
+valid clear. The freeze comes on time and the frames before the loss survive.
+
+A trigger while counting or frozen sets ``CAP_STATUS.latched`` and adds one to
+``TRIG_COUNT``, which saturates at 65,535 and is cleared by any write. A
+trigger in the same cycle as that write leaves the count at 1.
+
+``CAP_CTRL.arm`` acts only while the ring is frozen. With no trigger latched
+the ring goes back to armed and writes again from the next frame start. With a
+trigger latched, the countdown starts at once, with the frame then in progress
+as the trigger frame, and the latch clears. That frame was not written,
+because the ring was frozen at its start, so the ring that freezes next holds
+the ``POST_FRAMES`` frames after it and older frames in the other slots. Their
+headers tell the frames apart.
+
+An arm and a trigger in the same clk_pix cycle are taken in that order. This
+happens with ``arm`` and ``trigger`` set in one ``CAP_CTRL`` write, or with a
+filtered pin edge in the cycle of an arm. The trigger waits one cycle and then
+acts on the state that the arm left. A frozen ring with no trigger latched
+therefore goes to armed and at once to counting, with the frame in progress as
+the trigger frame, as for a re-arm with a latched trigger. If a trigger was
+already latched, the arm starts the countdown from it, and the new trigger is
+latched and counted. A host trigger and a pin trigger in the same cycle count
+as one trigger, and so does a trigger that arrives while an earlier one is
+still waiting behind a frame start or an arm (two cycles at most).
+
+``arm`` and ``trigger`` read back as 0. A host can therefore change
+``POST_FRAMES`` by a read-modify-write of ``CAP_CTRL`` without re-arming a
+ring that froze in the meantime. ``CAP_CTRL`` and ``TRIG_FILTER`` are
+registers of the capture unit, not copies published by ``host_regs``. They act
+from the cycle after the write, and ``REG_HOLD`` does not hold them.
+
+An arm and a trigger in the same clk_pix cycle are taken in that order. This
+happens with ``arm`` and ``trigger`` set in one ``CAP_CTRL`` write, or with a
+filtered pin edge in the cycle of an arm. The trigger waits one cycle and then
+acts on the state that the arm left. A frozen ring with no trigger latched
+therefore goes to armed and at once to counting, with the frame in progress as
+the trigger frame, as for a re-arm with a latched trigger. If a trigger was
+already latched, the arm starts the countdown from it, and the new trigger is
+latched and counted. A host trigger and a pin trigger in the same cycle count
+as one trigger, and so does a trigger that arrives while an earlier one is
+still waiting behind a frame start or an arm (two cycles at most).
+
+``arm`` and ``trigger`` read back as 0. A host can therefore change
+``POST_FRAMES`` by a read-modify-write of ``CAP_CTRL`` without re-arming a
+ring that froze in the meantime. ``CAP_CTRL`` and ``TRIG_FILTER`` are
+registers of the capture unit, not copies published by ``host_regs``. They act
+from the cycle after the write, and ``REG_HOLD`` does not hold them.
+
+Frame numbers advance at every frame start of the channel while the capture
+is enabled, written or not, and ``CAP_FRAME`` shows the number of the frame in
+progress. Only the number 0 of a new run waits for a frame that is written. A frozen ring therefore keeps counting, and the slot of every frame
+is its number mod 8.
+
+
+Channel change and enable
+-------------------------
+
+When the ring is armed or off, a write that changes ``CAP_CTRL.channel`` stops
+the capture of the old channel at once, and its frame in progress is left not
+valid. The ring clears ``CAP_VALID`` and writes all four words of all eight
+headers with zero. The new channel's frames are then numbered from 0 and
+written from slot 0 at its next frame start. If the host writes the channel
+again before that, the last value wins. ``CAP_CTRL.channel`` reads back the
+value written.
+
+While the ring is counting or frozen, the change waits and
+``CAP_STATUS.change_pending`` is set. It takes effect when the host re-arms.
+If a trigger is latched at that point, its
+countdown starts at the new channel's first frame, which becomes the trigger
+frame, so a frozen ring never mixes the two channels. A trigger while armed
+before the first frame of a new channel is handled the same way.
+
+Clearing ``CAP_CTRL.enable`` stops the capture at once from any state and
+clears the latch. The ring and ``CAP_VALID`` keep their contents. The next
+enable clears all eight headers at its first frame start and numbers the
+frames from 0 again.
 
 
 Frame write FIFO
 ----------------
 
-The FIFO holds 512 words of 32 bits in one EBR (512 x 36 mode). It is written
-in clk_pix and read in clk_sdr with Gray pointers. During active pixels it
-fills at 52.8 M words/s, and the controller empties it at up to 120 M words/s
-whenever it has the bus.
+The FIFO holds 512 entries of 36 bits in one EBR (512 x 36 mode). It is
+written in clk_pix and read in clk_sdr, with Gray pointers through
+``cdc_gray_sync``. Each entry carries a tag in bits 35 to 32.
 
-The longest time the write stream can wait is 105 clk_sdr cycles (875 ns): a
-host refill of 64 words (81 cycles), a refresh that closes and reopens the row
-(16) and a page change (8). In that time 46 words arrive, and the pointer
-synchronizers add two, so 49 words must fit. The FIFO has ten times that.
+.. list-table::
+   :header-rows: 1
 
-If the FIFO is ever full, the rest of the frame is dropped, its slot stays
-not valid, and ``CAP_STATUS.overflow`` is set.
+   * - Tag
+     - Entry
+     - Bits 31 to 0
+   * - 0x1
+     - pixel word
+     - two pixels, written at the pixel address, which then steps by one
+   * - 0x2
+     - pixel address
+     - word address of a line start in bits 23 to 0
+   * - 0x3
+     - header address
+     - word address of a slot header in bits 23 to 0
+   * - 0x4 + ``i``
+     - header word ``i``
+     - the word, written at the header address plus ``i``
+
+The two address streams let header words fall between the pixel words of a
+line, because a header job takes the cycles that the pixels leave free. The
+pixel path has priority and never waits. It issues a pixel address on the
+first pixel of a line and a word on every odd pixel, which leaves every even
+pixel cycle to the header jobs. The jobs run one at a time, a frame end (four
+entries) first, then a clear of all eight headers (40 entries), then a frame
+start (five entries). That order keeps an old frame's final header ahead of
+the clear that follows it, and the clear ahead of the next frame's header.
+At a frame start the end and start headers enter the FIFO before the first
+pixel of line 0 as long as the merge latency (``MERGE_LAT`` = 28 clk_pix)
+exceeds about eleven cycles. If it did not, the first pixel words would go
+ahead of the start header, which the host would still detect by the header
+check described below.
+
+During active pixels the FIFO fills at 52.8 M words/s, and the controller
+empties it at up to 120 M words/s whenever it has the bus. The longest time
+the write stream can wait is 105 clk_sdr cycles (875 ns): a host refill of 64
+words (81 cycles), a refresh that closes and reopens the row (16) and a page
+change (8). In that time 46.2 words arrive. The write side sees the read
+pointer three clk_pix late (1.5 words), up to three entries sit in the writer
+without having been counted as read, and one pixel address entry per line can
+fall in the window, so 52 entries must fit. The FIFO has almost ten times
+that. ``wr_urgent`` (priority 4 in the table below) is asserted while 256 or
+more entries wait. ``fifo_peak`` holds the highest occupancy that the write
+side has seen since ``rst_sdr``, for the record.
+
+If a pixel entry finds the FIFO full, the rest of the frame is dropped, its
+slot stays not valid, ``CAP_STATUS.overflow`` is set and ``irq_error`` pulses
+once. A header job that finds the FIFO full waits.
+
+
+Write sequencer
+---------------
+
+``cap_writer`` reads the EBR into a register before it decodes anything,
+because the EBR's clock-to-out leaves no room for logic at 160 MHz. The entry
+then passes one output stage, where a word waits for ``wr_ready`` and an
+address entry stays for one cycle. An entry counts as read for the write
+side only when it leaves that stage, so the read pointer crossing to clk_pix
+moves at most one step per clk_sdr cycle and a valid bit never leads its
+header word. A run of pixel words goes out at one word per cycle, and the
+pixel address adds one per word, so ``sdram_ctrl`` sees consecutive addresses
+and continues its burst.
 
 
 Controller
 ----------
 
-The controller serves one request at a time in this order of priority. A
-refresh that has started always completes.
+``sdram_ctrl`` serves one request at a time in this order of priority. A
+refresh that has started always completes. Its command sequencing, bank and
+row handling and I/O timing are described in ``sdram.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -126,106 +372,32 @@ A capture write burst runs until the FIFO is empty, the page ends or a
 request of higher priority arrives.
 
 A counter adds one postponed refresh every 937 clk_sdr cycles, which gives
-8,192 refreshes in 64 ms. A refresh first closes any open row. The device is
-assumed to allow eight postponed refreshes, and priority 1 keeps one of them
-in reserve. The first refill of a read goes ahead of a due refresh, which keeps
-the stream read within its 12 dummy cycles. A host that sends read commands
-back to back for more than about 55 us will meet priority 1, and that read
-underruns (see the host port).
-
-The prefetch FIFO for the host holds 512 words in one EBR and is written in
-clk_sdr and read in clk_qspi. The read command's flush and the stream are
-described in the host port specification.
-
-The I/O timing budget of the SDRAM pins, which sets the phase of the pin clock
-from PLL B, is not yet written.
-
-
-Trigger and freeze
-------------------
-
-``trigger_in`` passes a two-flop synchronizer and a filter that accepts a
-rising edge after the input has stayed high for ``TRIG_FILTER`` clk_pix cycles.
-Writing 1 to ``CAP_CTRL.trigger`` has the same effect.
-
-.. list-table::
-   :header-rows: 1
-
-   * - State
-     - Frames written
-     - A trigger
-     - Next state
-   * - off
-     - none
-     - is ignored
-     - armed when ``CAP_CTRL.enable`` is set, from the next frame start
-   * - armed
-     - every frame
-     - starts the countdown and records its slot and frame number in
-       ``TRIG_INFO``
-     - counting
-   * - counting
-     - every frame
-     - is latched and counted
-     - frozen at the frame start after ``POST_FRAMES`` further frames
-   * - frozen
-     - none
-     - is latched and counted
-     - armed when the host writes 1 to ``CAP_CTRL.arm``
-
-The trigger frame is the one whose start came last before the trigger. After
-it, ``POST_FRAMES`` (0 to 7) further frames are written and the ring freezes at
-the next frame start. The ring then holds the trigger frame, the
-``POST_FRAMES`` frames after it and ``7 - POST_FRAMES`` frames before it. For
-example, with ``POST_FRAMES = 3`` and a trigger during frame 100, frames 96 to
-103 are kept and frame 104 is not written. Freezing sets the frozen bit of
-``IRQ_STATUS``.
-
-The countdown counts the frame starts of the channel's scheduler, not the
-sensor's frames. A sensor lost during the countdown therefore does not stop
-it, and its missing frames are written as far as they get with loss set and
-valid clear. The freeze comes on time and the frames before the loss survive.
-
-A trigger while counting or frozen sets ``CAP_STATUS.latched`` and adds one to
-``TRIG_COUNT``, which saturates at 65,535 and is cleared by the host. When the
-host re-arms with a trigger latched, the countdown starts at once, with the
-frame then in progress as the trigger frame, and the latch clears.
-
-
-Channel change
---------------
-
-When the ring is armed or off, a write that changes ``CAP_CTRL.channel`` stops
-the capture of the old channel at once, and its frame in progress is left not
-valid. Before the first frame of the new channel, the controller writes valid 0
-into all eight headers and clears ``CAP_VALID``. The new channel's frames are
-then numbered from 0 and written from slot 0 at its next frame start. If the
-host writes the channel again before that, the last value wins.
-
-While the ring is counting or frozen, the change waits and
-``CAP_STATUS.change_pending`` is set. It takes effect when the host re-arms.
-If a trigger is latched at that point, its countdown starts at the new
-channel's first frame, so a frozen ring never mixes the two channels.
+8,192 refreshes in 64 ms. The device is assumed to allow eight postponed
+refreshes, and priority 1 keeps one of them in reserve. The first refill of a
+read goes ahead of a due refresh, which keeps the stream read within its 12
+dummy cycles. A host that sends read commands back to back for more than
+about 55 us will meet priority 1, and that read underruns (see the host
+port). An underrun reported by the port (``underrun``) sets
+``CAP_STATUS.underrun`` and pulses ``irq_error``.
 
 
 Reset
 -----
 
-During ``rst_sdr`` the controller drives CKE high, NOP on the command pins
-(``sdram_cs_n`` low, ``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n``
-high) and all ``sdram_dqm`` high, and releases the data pins. DQM is held high
-because a full-page burst that was running when the reset came continues
-through NOPs, and the mask stops it writing and, two clocks later, driving.
-The clk_pix side of the FIFO is empty and refuses words.
+``rst_sdr`` holds the controller and the clk_sdr side of the FIFO, and
+``rst_sdr_pix``, from the same source, holds the clk_pix side, which then
+refuses every entry. In the ring it stops the frame in progress, drops the
+header jobs, clears ``CAP_VALID`` and returns a counting or frozen ring to
+armed with the latch cleared. A channel change that was waiting then takes
+effect. ``TRIG_COUNT`` and the frame numbering are kept.
 
-After release the controller waits 200 us (assumed) with NOPs if the release
-follows ``rst_sys``. It then issues PRECHARGE ALL, two AUTO REFRESH commands
-and MODE REGISTER SET, with ``tRP``, ``tRFC`` and two clocks (assumed) after
-each, writes valid 0 into all eight headers and sets ``CAP_STATUS.ready``.
-The SDRAM content survived, so the headers must be cleared, or the host would
-take old frames as valid. Capture resumes at the channel's first frame start
-after ``ready`` with an empty ring, and the trigger state returns to armed.
-``TRIG_COUNT`` and the frame numbering are kept.
+``sdram_ctrl`` drives NOP with DQM high while in reset and initializes the
+SDRAM after release (``sdram.rst``). Its ``ready`` reaches clk_pix through
+``cdc_sync_bit``. The SDRAM content survived, so the ring clears all eight
+headers first, or the host would take old frames as valid, and sets
+``CAP_STATUS.ready`` when the clear has entered the FIFO. Capture resumes at
+the channel's first frame start after ``ready`` with an empty ring. A frame
+start that comes while the clear is still running is written after it.
 
 
 Host reads and capture writes
@@ -244,10 +416,41 @@ as the slot completes. The host should freeze the ring first, by a trigger or
 ``CAP_CTRL.trigger``.
 
 
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Synchronizer
+   * - FIFO write pointer
+     - clk_pix
+     - clk_sdr
+     - ``cdc_gray_sync``, 10 bits
+   * - FIFO read pointer (entries handed on)
+     - clk_sdr
+     - clk_pix
+     - ``cdc_gray_sync``, 10 bits
+   * - ``sdram_ctrl`` ``ready``
+     - clk_sdr
+     - clk_pix
+     - ``cdc_sync_bit``
+   * - ``trigger_in``
+     - pin
+     - clk_pix
+     - ``cdc_sync_bit`` and the filter
+
+No other signal crosses. Both pointers step once per source cycle at most,
+so their routed skew must stay below 8.3 ns, the clk_sdr period.
+
+
 Tests
 -----
 
-None of these has run yet, because the unit is not built.
+None of these has run yet.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,496 @@
+filefish-hdr SDRAM controller
+=============================
+
+``sdram_ctrl`` runs the 64 MB SDR SDRAM in clk_sdr (120 MHz) for the capture
+unit. It takes the capture write stream, refills the host's prefetch FIFO
+from the SDRAM and keeps the refresh going. Every cycle it picks one request
+in the priority order of the capture controller (see the capture
+specification) and issues the next command that request needs. A row stays
+open after its burst, so a write burst that continues where the last one
+stopped needs no ACTIVE, and late in a write page the row of the next page is
+opened in the next bank while the burst runs. The unit consists of
+``rtl/sdram_ctrl.sv`` and ``rtl/sd_pin_reg.sv``, the pin register.
+
+Every pin is driven from a register in its I/O cell and the read data is
+taken in the input register of its I/O cell, so the I/O timing depends on the
+device and the board and not on placement. A command travels three stages. It
+is chosen in the decision cycle, held for one cycle in a fabric register near
+the logic and copied into the I/O register, which drives the pin from the
+second clock edge after the decision. The fabric stage is there because the
+I/O cells along the top edge are up to 2 ns of routing away from the logic.
+Without it the probe build below reached 117.6 MHz, short of 120 MHz.
+
+
+Timing parameters
+-----------------
+
+All figures in clk_sdr cycles come from one table of nanosecond values in
+``sdram_ctrl.sv``, rounded up to whole cycles of 8.333 ns. The part is not
+chosen yet, so every figure is assumed. The SDRAM model must check these
+same numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - clk_sdr cycles
+     - Source
+   * - ``tRCD``
+     - 18 ns
+     - 3
+     - budgets page
+   * - ``tRP``
+     - 18 ns
+     - 3
+     - budgets page
+   * - ``tWR``
+     - two clocks
+     - 2
+     - budgets page
+   * - CAS latency
+     - 3
+     - 3
+     - budgets page
+   * - ``tRFC``
+     - 66 ns
+     - 8
+     - budgets page
+   * - ``tRAS`` minimum
+     - 42 ns
+     - 6
+     - assumed here
+   * - ``tRAS`` maximum
+     - 100 us
+     - 12,000
+     - assumed here
+   * - ``tRC``
+     - 60 ns
+     - 8
+     - assumed here
+   * - ``tRRD``
+     - 12 ns
+     - 2
+     - assumed here
+   * - ``tMRD``
+     - two clocks
+     - 2
+     - assumed here
+   * - refresh
+     - 8,192 in 64 ms
+     - one per 937
+     - budgets page, at most eight postponed
+
+The dummy-clock table of the host port used 25 ns for ``tRCD``, which is the
+same three cycles. The cycle counts are what the controller enforces, so a
+part with ``tRCD`` up to 25 ns needs no change.
+
+The module checks at elaboration that ``tRC`` is at most ``tRAS`` plus
+``tRP`` and that every wait is at least two cycles, which the command rules
+below rely on. It also checks the ``tRAS`` maximum against the refresh
+interval (see Refresh).
+
+
+Address map and mode
+--------------------
+
+A word address ``W`` maps to column ``W[8:0]``, bank ``W[10:9]`` and row
+``W[23:11]``, so consecutive pages fall in consecutive banks. The mode
+register is set to 0x037: burst length full page, sequential, CAS latency 3,
+and programmed bursts for writes as well as reads.
+
+We keep full-page bursts because they leave the command bus free while a
+burst runs. A write stream then goes out as one WRITE followed by NOPs, and
+the NOP slots carry the PRECHARGE and ACTIVE that open the next page's row in
+the next bank. With a burst length of 1 every word would need its own WRITE,
+and the next row could only be opened in a gap. Full-page bursts also decide
+two rules that follow. A burst never ends by itself, so a read is always
+stopped by a BURST TERMINATE, and during a gap in a write stream DQM is held
+high because the burst goes on writing.
+
+
+Write bursts
+------------
+
+The controller holds the write stream in a two-entry skid buffer, so
+``wr_ready`` depends only on registers and on ``rst_sdr``. When a word enters
+the buffer it is marked if its address is one above the word before it. A
+word is written in the cycle it is taken, with DQM low and the data on the
+pins in the same cycle as its command. The first word of a burst goes out
+with a WRITE to its column. A marked word that follows a word taken in the
+cycle before goes out on a NOP, as the continuation of the burst. Any cycle
+without a word has DQM high, and the next word starts a new burst with its
+own WRITE. That WRITE comes one cycle after the word has become the head
+of the buffer, because the row flags of a new head word are registered (see
+Command rules), so a gap costs one cycle more than its length.
+
+The burst ends at a page end, because column 511 is never continued, and the
+word at column 0 of the next page starts a new burst in the next bank. When
+the head word of the buffer is at column 448 or above, a free command slot
+is used to open the next page's row. If that bank holds another row it is
+precharged first. With a backlog of 2,048 consecutive words in the
+testbench, the controller took all four pages in 2,057 cycles, about two
+cycles per page change.
+
+A burst also ends when a request of higher priority arrives. The rows stay
+open, and the next write reopens only what the other request closed.
+
+
+Host refills
+------------
+
+The first ``st_flush`` seen while ``ready`` starts the stream at
+``st_flush_addr``. Whenever ``st_free`` shows room for 64 words beyond those
+already requested, the controller reads the next 64 words, or fewer up to
+the end of the page, because a full-page burst would wrap within its row. The
+first refill after a flush has priority 2 and the others priority 5.
+
+A refill is one READ and, 64 cycles later, a BURST TERMINATE, which ends the
+data CAS latency minus one cycles after it. DQM is low from the READ to the
+TERMINATE, because it masks read data two cycles later. Once its READ is
+out, a refill is cut only by a new flush.
+
+Read data reach the input registers ``CAPTURE_DELAY`` = 6 cycles after the
+READ was chosen. These are two cycles to the pin, the CAS latency and one more
+cycle set by the I/O budget below. A pipe of valid bits marks these words and
+gives ``st_we`` together with ``st_wdata``, which is the input register
+itself.
+
+The controller counts the words it has requested and not yet written to the
+FIFO, and a written word leaves that count two cycles after its ``st_we``.
+That allows ``st_free`` to lag ``st_we`` by up to two cycles.
+
+A new ``st_flush`` cuts a refill at once. The controller issues BURST
+TERMINATE in the flush cycle, clears the valid pipe, the request count and
+the registered ``st_we``, and blocks ``st_we`` during the flush cycle itself,
+so no word of the cut refill reaches the FIFO after the flush. A flush while
+``ready`` is low is ignored, as the interface requires.
+
+
+Bus turnaround
+--------------
+
+The bus enable ``dq_oe`` reaches the pads through the fabric and the top
+level's inverter. In the probe build that path took 2.87 ns from the clock
+(``posedge clk_sdr -> <async>``), and up to 3.30 ns in earlier runs of the
+same probe, against no routing at all for the data in the I/O registers. The bus is therefore driven whenever no read is in flight,
+and after a read it is turned on one cycle before the first write word can
+use it.
+
+After a BURST TERMINATE the SDRAM may drive the last word until ``tHZ``
+after the clock edge CAS latency cycles later. Counted from the TERMINATE on
+the pins, the enable comes five cycles later and the first write word six. A
+READ turns the enable off on the pins together with the READ, and the SDRAM
+starts driving two cycles later at the earliest.
+
+
+Refresh
+-------
+
+A counter adds one postponed refresh every ``REFRESH_INTERVAL`` cycles and
+every refresh takes one away. ``refresh_debt`` shows the count, which
+saturates at 15 so that an overrun stays visible. The priority table of the
+capture specification uses it at three levels: seven or more (priority 1),
+four or more (priority 3) and one or more (priority 7). A refresh closes all
+open rows with PRECHARGE ALL, waits ``tRP`` and issues AUTO REFRESH.
+
+A refresh is committed once its PRECHARGE ALL is out. Without that rule a
+priority-7 refresh and a slow write stream could take turns, each arriving
+word reopening its row and the refresh closing it again. Only the first
+refill of a stream read still
+passes a committed refresh. No AUTO REFRESH starts while a first refill is
+due or in a flush cycle, unless seven refreshes are postponed, so a stream
+read meets at most one refresh that is already running.
+
+Every refresh leaves all rows closed and priority 1 forces one within seven
+intervals, so a row is never open for longer than 7 x 937 cycles plus one
+refill, 6,624 cycles (55 us), which is well below the ``tRAS`` maximum of
+12,000.
+
+The refresh count restarts at 0 in ``rst_sdr``, and no refresh is issued
+during the reset. A reset longer than the eight postponed refreshes allow
+(62 us) therefore loses SDRAM content. The ring is emptied in every
+``rst_sdr`` anyway.
+
+
+Command rules
+-------------
+
+The bank state (open row per bank) and the timers follow the issued commands
+one cycle late, from a registered copy of each command. This keeps the
+command choice out of the update logic. Each timer has a registered ready
+flag next to it. The row hits and the bank flags of the three possible
+targets (the head word of the write buffer, the stream address and the next
+page) are registered as well, computed from the next bank state so that they
+are as recent as the bank state itself. For the stream they follow a flush
+address at once. Three rules keep these late copies safe:
+
+* The cycle after a command carries no other command. Continuation words and
+  the TERMINATE of a refill are still allowed.
+* A bank is not precharged in the cycle after one of its words.
+* The flags of a target are used only when its target has not moved since
+  the cycle before. The next-page target also holds while the head moves
+  within its page, because its page is then the same.
+
+Each wait of two or more cycles is loaded one cycle late with the wait minus
+two, so the commands keep the exact spacing of the table above. The rules
+cost one cycle at a page change and after a TERMINATE. A write that follows
+the cycle in which the head word arrived waits one cycle for the flags.
+
+
+Initialization and reset
+------------------------
+
+Before the first clock edge the pin registers and the fabric stage in front
+of them hold their power-up values, which are NOP on ``sdram_ras_n``,
+``sdram_cas_n`` and ``sdram_we_n`` and 1111 on ``sdram_dqm``. In the fabric
+version these are initial values equal to the reset values, and Yosys maps
+them to ``TRELLIS_FF`` cells with ``REGSET`` SET (``GSR`` DISABLED). In the
+I/O version the bits with a reset value of 1 are ``OFS1P3JX`` (synchronous
+preset), which comes up set, and the others ``OFS1P3IX``. ``sdram_cke`` is
+tied high and ``sdram_cs_n`` low, so they need no register.
+
+During ``rst_sdr`` (and ``rst_sys_sdr``) the command pins carry NOP with
+``sdram_cs_n`` low, ``sdram_cke`` is high, all of ``sdram_dqm`` is high and
+``dq_oe`` is 0. The command registers reset to the NOP value. The reset is
+synchronous, so the pins show NOP from the first clk_sdr edge at which
+``rst_sdr`` is high, and the command on the pins during that one cycle was
+chosen under the normal rules. DQM high stops a full-page write burst that
+was running from writing and, two cycles later, a read burst from driving.
+
+After a release that follows ``rst_sys_sdr`` the controller waits
+``INIT_WAIT`` cycles (24,000, 200 us) with NOPs. After any other release it
+waits 8 cycles, which covers ``tRFC``, ``tRC`` and ``tRAS`` of any command
+issued before the reset. It then issues PRECHARGE ALL, two AUTO REFRESH and
+MODE REGISTER SET, spaced by ``tRP``, ``tRFC`` and ``tRFC``, and raises
+``ready`` one cycle after MODE REGISTER SET. ACTIVE and AUTO REFRESH then
+wait ``tMRD``. In the testbench ``ready`` came 28 cycles after a release in
+mid-burst and ``INIT_WAIT`` + 20 cycles after the release of ``rst_sys``.
+
+``wr_ready`` is low while ``rst_sdr`` is high and until ``ready``, and the
+skid buffer is emptied by the reset, so words it held are lost with the rest
+of the capture FIFO.
+
+
+Latencies
+---------
+
+The flush rows follow from the command rules and the timing table, and the
+testbench, which met neither worst case, saw 8 to 16 cycles from
+``st_flush`` to the first ``st_we``. The release rows were measured in the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - clk_sdr cycles
+   * - command chosen
+     - command on the pins
+     - 2
+   * - READ chosen
+     - its first ``st_we`` (``CAPTURE_DELAY``)
+     - 6
+   * - ``st_flush``, stream bank closed and idle
+     - first ``st_we``
+     - 10
+   * - ``st_flush`` one cycle after an AUTO REFRESH
+     - first ``st_we``
+     - 16
+   * - ``st_flush`` one cycle after an ACTIVE of another row in the stream's
+       bank (``tRAS``)
+     - first ``st_we``
+     - 17
+   * - release of ``rst_sdr``
+     - ``ready``
+     - 28
+   * - release of ``rst_sys_sdr``
+     - ``ready``
+     - ``INIT_WAIT`` + 20
+
+The worst case is therefore 18 cycles (150 ns) from the start of the flush
+cycle to the FIFO write at the end of the first ``st_we`` cycle. The dummy
+clock table of the host port allows 16 (``tRFC``, ``tRCD``, CAS latency and
+two cycles), because it counts neither the two pin stages nor ``tRAS``. With
+a refresh in progress the stream read takes all of the 250 ns of 12 dummy
+clocks, without margin. With the ``tRAS`` case it takes 258.3 ns, which
+needs 13 dummy clocks (270.8 ns).
+
+After a flush the prefetch FIFO is empty, and the controller refills it with
+eight refills in a row. Only the first has priority 2, but the others at
+priority 5 still win over a capture write until the write FIFO is half full
+(priority 4). In the testbench the write stream at 0.44 words per cycle
+reached about 250 waiting words before the writes took over. That stays within the
+512-word FIFO, but it is far above the 49 words that the capture
+specification expects.
+
+
+I/O timing budget
+-----------------
+
+nextpnr does not time the path from an I/O register to its pad or from a pad
+to its input register, so the budget below uses assumed device, SDRAM and
+board figures. What nextpnr did confirm is that all 54 output registers and
+32 input registers of the SDRAM pins were placed in I/O cells, and that the
+logic feeding them meets 120 MHz in context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - output register to pad, clk_sdr at the PLL to pin (``tCO``)
+     - 4.0 to 6.0 ns
+     - assumed
+   * - skew between two top-bank output pins, ``sdram_clk`` included
+     - 0.5 ns
+     - assumed
+   * - input register window at the pad, against clk_sdr at the PLL
+     - setup 0.0 ns, hold 2.0 ns
+     - assumed
+   * - board flight time, one way
+     - 0.3 to 0.6 ns
+     - assumed
+   * - clock trace against the other traces
+     - 0.1 ns
+     - assumed
+   * - SDRAM input setup and hold (``tIS``, ``tIH``)
+     - 1.5 ns, 0.8 ns
+     - assumed
+   * - SDRAM access time at CAS latency 3 (``tAC``)
+     - 5.4 ns
+     - assumed
+   * - SDRAM output hold (``tOH``)
+     - 2.7 ns
+     - assumed
+   * - SDRAM output to high impedance (``tHZ``)
+     - 5.4 ns
+     - assumed
+   * - SDRAM output to low impedance (``tLZ``)
+     - 1.0 ns
+     - assumed
+   * - FPGA output driver on or off after its enable
+     - 3.0 ns
+     - assumed
+
+``sdram_clk`` comes from an ODDRX1F on ``clk_sdr_shift``, which runs ``phi``
+behind clk_sdr. Its pin path is of the same kind as the register paths of the
+other pins, so the SDRAM clock edge sits ``phi`` after the data change at the
+SDRAM, within 0.6 ns of skew and trace difference.
+
+Commands, address, DQM and write data need ``phi - 0.6 >= tIS`` and
+``T - (phi + 0.6) >= tIH`` with ``T`` = 8.33 ns. That allows ``phi`` from
+2.1 ns to 6.9 ns.
+
+For a read, the SDRAM edge that takes the READ launched at clk_sdr edge
+``k`` comes at ``k T + phi + tCO``. The word is valid at the SDRAM from
+``tAC`` after the edge CAS latency minus one cycles later until ``tOH``
+after the following edge, and at the FPGA pad one flight time later. The
+input register takes it at edge ``k`` + CAS latency + 1. Setup needs
+``phi + tCO(max) + tAC + flight(max) + setup <= 2 T``, so ``phi`` is at most
+4.67 ns. Hold needs ``phi + tCO(min) + tOH + flight(min) >= T + hold``, so
+``phi`` is at least 3.33 ns. The capture one edge earlier would need ``phi``
+below -3.7 ns and is not possible.
+
+The read window of 3.33 to 4.67 ns is the tighter one, and its center is
+4.0 ns. The nearest PLL setting is 2.375 VCO periods of 1.667 ns, which is
+3.96 ns (171 degrees), with margins of 0.63 ns for hold and 0.71 ns for setup
+on the read, and 1.86 ns and 2.97 ns on the write. The present 180 degrees
+(4.17 ns) gives 0.84 ns and 0.50 ns on the read. We therefore set
+``CLKOS_FPHASE`` of PLL B from 4 to 3, with ``CLKOS_CPHASE`` staying 6.
+The read window is only 1.33 ns wide with these assumed figures, so the
+chosen part's data sheet and the board must be checked against it.
+
+For the bus turnaround the enable takes up to 3.30 ns to the pad (measured,
+see above) plus an assumed 3 ns to turn the driver on or off. With ``phi`` at
+3.96 ns the SDRAM may drive until 41.0 ns after the TERMINATE's launch edge
+(three cycles, ``phi``, ``tCO(max)``, ``tHZ`` and the flight time), and the
+FPGA drives from 48.0 ns, or from 45.0 ns if its driver turned on at once.
+The FPGA releases the bus 6.3 ns after a READ's launch edge, and the SDRAM
+starts to drive at 25.6 ns at the earliest (two cycles, ``phi``,
+``tCO(min)`` and ``tLZ``).
+
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``INIT_WAIT``
+     - 24,000
+     - NOP cycles after a release that follows ``rst_sys_sdr`` (200 us)
+   * - ``REFRESH_INTERVAL``
+     - 937
+     - cycles per postponed refresh
+   * - ``IO_REGISTERS``
+     - 0
+     - 1 places every pin register in its I/O cell (``OFS1P3IX``,
+       ``OFS1P3JX`` and ``IFS1P3IX``, one per bit)
+
+``IO_REGISTERS`` must be 1 in ``filefish_top``. It is 0 by default because
+nextpnr rejects an I/O register that reaches no pad, which every
+out-of-context build of the unit would hit. The primitives are instantiated
+per bit because Yosys merges the four equal DQM flops before nextpnr could
+give each its own I/O cell, and then packing fails. A simulation with
+``IO_REGISTERS`` = 1 needs models of the three primitives.
+
+
+Results
+-------
+
+These runs were made on 2026-12-21 with a testbench kept outside the
+repository and a quick behavioural SDRAM written for it. The model checks the
+command legality and every timing of the table above, the refresh debt, bus
+contention with one clock of turnaround on each side, and writes with DQM
+low and the bus released. The unit tests of the controller and their SDRAM
+model are written separately and were not run here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``verilator --lint-only -Wall -Wno-DECLFILENAME lint.vlt
+       rtl/sdram_ctrl.sv rtl/sd_pin_reg.sv``, also with ``IO_REGISTERS`` 1
+     - no warning
+   * - testbench, three seeds: initialization, 3,000 words from mid-page
+       read back, a 2,048-word backlog, 4,096 words with a host stream read
+       in parallel, writes with gaps across the top of the address space,
+       two flushes that cut refills, ``rst_sdr`` for 6 cycles in mid-burst,
+       40,000 words at 0.44 words per cycle with a continuous host stream
+       read, and 56,844 words read back through the refill port
+     - PASS, no model error, at most 3 refreshes postponed as the model
+       counts them
+   * - the same testbench with one planted fault each: capture one cycle
+       late, flush keeps the valid pipe, DQM low in reset, no ``tWR``
+       guard, ``tRP`` one cycle short, turnaround two cycles short, no
+       command guard, refresh only at debt 12
+     - every one FAIL, as required
+   * - ``yosys read_slang -D SYNTHESIS rtl/sdram_ctrl.sv rtl/sd_pin_reg.sv;
+       synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k --package CABGA756
+       --speed 8 --out-of-context --placer static --seed 1`` with clk_sdr at
+       160 MHz
+     - 153.2 MHz, FAIL at 160 MHz. 820 LUT4, 79 CCU2C, 576 flip-flops, no
+       EBR
+   * - probe build on the real pins (``clock_gen``, ``sdram_ctrl`` with
+       ``IO_REGISTERS`` 1, an LFSR load, the committed LPF), nextpnr
+       ``--seed 1`` with clk_sdr at 120 MHz
+     - 144.1 MHz, PASS. 59 I/O logic cells (55 for the SDRAM, 4 for the
+       LEDs of the probe)
+
+The out-of-context result moved between 141 and 158 MHz over the last small
+changes of the logic. The critical path runs in the command choice, from the
+registered target flags through the request choice to the address of the pin
+stage, eight LUT levels with 4.7 ns of the 6.5 ns in routing. The unit
+does not meet the out-of-context target of 160 MHz.
+
+Not run: the full design, the committed SDRAM model, the capture unit, a
+refresh-starvation case over 64 ms, a reset in mid-refresh, a reset longer
+than one refresh interval, and any timing check of the pads, which nextpnr
+does not provide.

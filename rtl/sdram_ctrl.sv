@@ -1,0 +1,689 @@
+// SDRAM controller for the capture ring and the host read stream
+//
+// One request is served at a time, chosen every cycle in the priority order of
+// the capture controller, and only a refill's READ burst and a started refresh
+// run to their end. Rows stay open after a burst, and late in a write page the
+// row of the next page is opened in the next bank, so consecutive words cross
+// pages without a gap. Every pin is driven from an I/O register, and read data
+// is taken in one I/O register CAPTURE_DELAY cycles after its READ was decided.
+module sdram_ctrl #(
+  parameter int INIT_WAIT        = 24000,
+  parameter int REFRESH_INTERVAL = 937,
+  parameter bit IO_REGISTERS     = 1'b0
+) (
+  input  logic        clk_sdr,
+  input  logic        rst_sys_sdr,
+  input  logic        rst_sdr,
+  output logic        ready,
+  input  logic        wr_valid,
+  input  logic [23:0] wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        wr_urgent,
+  output logic        wr_ready,
+  input  logic        st_flush,
+  input  logic [23:0] st_flush_addr,
+  input  logic [9:0]  st_free,
+  output logic        st_we,
+  output logic [31:0] st_wdata,
+  output logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] dq_out,
+  output logic        dq_oe,
+  input  logic [31:0] dq_in,
+  output logic [3:0]  refresh_debt
+);
+
+  // Device timing (assumed part, see doc/sdram.rst)
+  localparam int CLOCK_PS     = 8333;
+  localparam int T_RCD_PS     = 18000;
+  localparam int T_RP_PS      = 18000;
+  localparam int T_RFC_PS     = 66000;
+  localparam int T_RAS_PS     = 42000;
+  localparam int T_RC_PS      = 60000;
+  localparam int T_RRD_PS     = 12000;
+  localparam int T_RAS_MAX_PS = 100_000_000;
+  localparam int T_WR         = 2;
+  localparam int T_MRD        = 2;
+  localparam int CAS_LATENCY  = 3;
+
+  function automatic int cycles(input int ps);
+    return (ps + CLOCK_PS - 1) / CLOCK_PS;
+  endfunction
+
+  localparam int T_RCD     = cycles(T_RCD_PS);
+  localparam int T_RP      = cycles(T_RP_PS);
+  localparam int T_RFC     = cycles(T_RFC_PS);
+  localparam int T_RAS     = cycles(T_RAS_PS);
+  localparam int T_RC      = cycles(T_RC_PS);
+  localparam int T_RRD     = cycles(T_RRD_PS);
+  localparam int T_RAS_MAX = T_RAS_MAX_PS / CLOCK_PS;
+
+  // Controller constants
+  localparam int REFILL_WORDS   = 64;
+  localparam int PIN_STAGES     = 2;
+  localparam int CAPTURE_DELAY  = PIN_STAGES + CAS_LATENCY + 1;
+  localparam int RESTART_WAIT   = T_RFC > T_RC ? T_RFC : T_RC;
+  localparam int HOLD_MAX       = INIT_WAIT > RESTART_WAIT ? INIT_WAIT : RESTART_WAIT;
+  localparam int HOLD_BITS      = $clog2(HOLD_MAX + 1);
+  localparam int INTERVAL_BITS  = $clog2(REFRESH_INTERVAL + 1);
+  localparam logic [12:0] MODE  = 13'b000_0_00_011_0_111;  // full page, sequential, CL 3
+
+  // Every refresh closes all rows and priority 1 forces one within seven
+  // intervals, which bounds the time a row stays open.
+  if (7 * REFRESH_INTERVAL + 4 * REFILL_WORDS > T_RAS_MAX) begin : g_ras_max_check
+    $error("sdram_ctrl: REFRESH_INTERVAL too long for tRAS max");
+  end
+  if (T_RFC > 16 || T_RC > 16 || T_RAS > 16 || CAPTURE_DELAY < 3 || T_RC > T_RAS + T_RP ||
+      T_RCD < 2 || T_RP < 2 || T_RRD < 2 || T_WR < 2 || T_MRD < 2) begin : g_timer_check
+    $error("sdram_ctrl: timing table outside what the command rules allow");
+  end
+
+  // Commands as {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_TERMINATE = 4'b0110;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+  typedef enum logic [2:0] {
+    INIT_HOLD, INIT_PRECHARGE, INIT_REFRESH_FIRST, INIT_REFRESH_SECOND, INIT_MODE, INIT_DONE
+  } init_t;
+
+  typedef enum logic [1:0] {SERVE_NONE, SERVE_REFRESH, SERVE_REFILL, SERVE_WRITE} serve_t;
+
+  logic reset;
+  assign reset = rst_sdr | rst_sys_sdr;
+
+  // Chosen command of the cycle
+  logic [3:0]  command;
+  logic [1:0]  command_bank;
+  logic [12:0] command_addr;
+  logic        take_word, issue_read, issue_terminate, issue_refresh, word_slot;
+
+  // Bank state and timers. They follow the commands one cycle late, from the
+  // issued copy below, which keeps the command choice out of their update.
+  // The cycle after a command therefore issues no other command, and the
+  // cycle after a word issues no PRECHARGE of its bank.
+  logic [3:0]        bank_open;
+  logic [3:0][12:0]  bank_row;
+  logic [3:0][3:0]   act_wait, rw_wait, pre_wait, wr_wait;
+  logic [3:0][3:0]   act_next, rw_next, pre_next, wr_next;
+  logic [3:0]        rrd_wait, bus_wait, rrd_next, bus_next;
+  logic [3:0]        act_mask, pre_mask, act_ok, pre_ok;
+  logic              bus_ok;
+  logic              all_closed, all_act_ok, all_pre_ok;
+
+  logic [3:0]  issued_command;
+  logic [1:0]  issued_bank;
+  logic [12:0] issued_addr;
+  logic        guard;
+  logic [3:0]  word_guard;
+
+  assign all_closed = bank_open == 4'b0000;
+  assign all_act_ok = &act_ok && !guard;
+  assign all_pre_ok = &(pre_ok & ~word_guard) && !guard;
+
+  // Initialization
+  init_t                init_state;
+  logic                 cold;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 hold_done;
+
+  assign hold_done = cold ? hold_count >= HOLD_BITS'(INIT_WAIT - 1)
+                          : hold_count >= HOLD_BITS'(RESTART_WAIT - 1);
+
+  // Refresh bookkeeping
+  logic [INTERVAL_BITS-1:0] interval_count;
+  logic [3:0]               debt;
+  logic                     tick;
+
+  assign tick = interval_count == INTERVAL_BITS'(REFRESH_INTERVAL - 1);
+
+  // Write skid buffer, two entries in a ring. Each entry notes whether its
+  // address follows the word before it, which spares a wide compare at issue.
+  logic [1:0]        buffer_count;
+  logic [1:0][23:0]  buffer_addr;
+  logic [1:0][31:0]  buffer_data;
+  logic [1:0]        buffer_follows;
+  logic [1:0][14:0]  buffer_ahead;
+  logic [1:0]        buffer_same_page;
+  logic [23:0]       pushed_next;
+  logic              write_slot, read_slot;
+  logic              push;
+  logic              head_valid;
+  logic [23:0]       head_addr;
+  logic [1:0]        head_bank;
+  logic [12:0]       head_row;
+  logic [8:0]        head_column;
+  logic              burst_live;
+  logic              burst_continues;
+
+  assign head_addr       = buffer_addr[read_slot];
+  assign head_bank       = head_addr[10:9];
+  assign head_row        = head_addr[23:11];
+  assign head_column     = head_addr[8:0];
+  assign burst_continues = burst_live && buffer_follows[read_slot];
+  assign wr_ready        = ready && !rst_sdr && buffer_count != 2'd2;
+  assign push            = wr_valid && wr_ready;
+
+  // Next page of the write stream
+  logic [14:0] ahead_page;
+  logic [1:0]  ahead_bank;
+  logic [12:0] ahead_row;
+  logic        ahead_wanted;
+
+  assign ahead_page   = buffer_ahead[read_slot];
+  assign ahead_bank   = ahead_page[1:0];
+  assign ahead_row    = ahead_page[14:2];
+  assign ahead_wanted = head_valid && head_column[8:6] == 3'b111;
+
+  // Refill stream
+  logic        stream_active, stream_first;
+  logic [23:0] stream_addr;
+  logic [1:0]  stream_bank;
+  logic [12:0] stream_row;
+  logic [8:0]  stream_column;
+  logic [6:0]  stream_length;
+  logic [7:0]  outstanding;
+  logic        read_issued;
+  logic [6:0]  read_issued_length;
+  logic        refill_room, refill_wanted, flush_taken;
+  logic        reading;
+  logic [6:0]  read_count;
+  logic [CAPTURE_DELAY-2:0] read_pipe;
+  logic [1:0]  written_late;
+  logic        st_we_q;
+
+  assign stream_bank   = stream_addr[10:9];
+  assign stream_row    = stream_addr[23:11];
+  assign stream_column = stream_addr[8:0];
+  assign stream_length = stream_column[8:6] == 3'b111 ? 7'd64 - {1'b0, stream_column[5:0]}
+                                                     : 7'(REFILL_WORDS);
+  assign flush_taken   = st_flush && ready && !reset;
+  assign refill_wanted = stream_active && refill_room && !st_flush;
+
+  // The refill flags follow a flush address at once, which saves a cycle of
+  // the stream read's dummy clocks. A flush that is ignored before ready
+  // leaves no active stream, so its flags are never used.
+  logic [1:0]  target_bank;
+  logic [12:0] target_row;
+
+  assign target_bank = st_flush ? st_flush_addr[10:9]  : stream_bank;
+  assign target_row  = st_flush ? st_flush_addr[23:11] : stream_row;
+
+  // Row hits and bank flags of each target, registered from the next bank
+  // state, so they are as recent as the bank state itself. They are trusted
+  // when no command went out in the cycle before and the target did not
+  // move. The lookahead target also holds while the head moves inside its
+  // page.
+  logic head_hit, head_open, head_rw_ok, head_pre_ok, head_act_ok;
+  logic stream_hit, stream_open, stream_rw_ok, stream_pre_ok, stream_act_ok;
+  logic ahead_hit, ahead_open, ahead_pre_ok, ahead_act_ok;
+  logic head_taken, head_new, head_moved, stream_moved, hits_settled, ahead_settled;
+  logic [3:0] open_next, act_ok_next, rw_ok_next, pre_ok_next;
+  logic [3:0] head_hit_next, stream_hit_next, ahead_hit_next;
+  logic       rrd_ok_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      open_next[b]   = !reset && (act_mask[b] || (bank_open[b] && !pre_mask[b]));
+      act_ok_next[b] = act_next[b] == 4'd0;
+      rw_ok_next[b]  = rw_next[b] == 4'd0;
+      pre_ok_next[b] = pre_next[b] == 4'd0 && wr_next[b] == 4'd0;
+      head_hit_next[b]   = act_mask[b] ? issued_addr == head_row
+                                       : open_next[b] && bank_row[b] == head_row;
+      stream_hit_next[b] = act_mask[b] ? issued_addr == target_row
+                                       : open_next[b] && bank_row[b] == target_row;
+      ahead_hit_next[b]  = act_mask[b] ? issued_addr == ahead_row
+                                       : open_next[b] && bank_row[b] == ahead_row;
+    end
+    rrd_ok_next = rrd_next == 4'd0;
+  end
+
+  always_ff @(posedge clk_sdr) begin
+    head_hit      <= head_hit_next[head_bank];
+    head_open     <= open_next[head_bank];
+    head_rw_ok    <= rw_ok_next[head_bank];
+    head_pre_ok   <= pre_ok_next[head_bank];
+    head_act_ok   <= act_ok_next[head_bank] && rrd_ok_next;
+
+    stream_hit    <= stream_hit_next[target_bank];
+    stream_open   <= open_next[target_bank];
+    stream_rw_ok  <= rw_ok_next[target_bank];
+    stream_pre_ok <= pre_ok_next[target_bank];
+    stream_act_ok <= act_ok_next[target_bank] && rrd_ok_next;
+
+    ahead_hit     <= ahead_hit_next[ahead_bank];
+    ahead_open    <= open_next[ahead_bank];
+    ahead_pre_ok  <= pre_ok_next[ahead_bank];
+    ahead_act_ok  <= act_ok_next[ahead_bank] && rrd_ok_next;
+
+    head_taken   <= take_word;
+    head_new     <= push && buffer_count == 2'd0;
+    stream_moved <= issue_read;
+    if (reset) begin
+      head_taken   <= 1'b0;
+      head_new     <= 1'b1;
+      stream_moved <= 1'b1;
+    end
+  end
+
+  assign hits_settled  = !guard;
+
+  assign head_moved    = head_taken || head_new;
+  assign ahead_settled = hits_settled && !head_new && (!head_taken || buffer_same_page[read_slot]);
+
+  // Arbitration
+  // A refresh is committed once its PRECHARGE ALL is out, so writes arriving
+  // one by one cannot reopen rows under it. Only a first refill still passes.
+  serve_t serve;
+  logic   refresh_started;
+
+  always_comb begin
+    if (debt >= 4'd7)                          serve = SERVE_REFRESH;
+    else if (refill_wanted && stream_first)    serve = SERVE_REFILL;
+    else if (debt >= 4'd4 || refresh_started)  serve = SERVE_REFRESH;
+    else if (head_valid && wr_urgent)          serve = SERVE_WRITE;
+    else if (refill_wanted)                    serve = SERVE_REFILL;
+    else if (head_valid)                       serve = SERVE_WRITE;
+    else if (debt != 4'd0)                     serve = SERVE_REFRESH;
+    else                                       serve = SERVE_NONE;
+  end
+
+  // Candidate commands of each request
+  logic [3:0]  refresh_command, refill_command, write_command, ahead_command;
+  logic [12:0] refill_addr, write_addr, ahead_addr;
+  logic        write_take;
+
+  always_comb begin
+    refresh_command = CMD_NOP;
+    if (!all_closed) begin
+      if (all_pre_ok) refresh_command = CMD_PRECHARGE;
+    end else if (all_act_ok && !((st_flush || stream_first) && debt < 4'd7)) begin
+      // No refresh starts while a first refill is due, even before st_free
+      // shows the emptied FIFO, so that refill waits for at most one refresh
+      // that is already running.
+      refresh_command = CMD_REFRESH;
+    end
+
+    refill_command = CMD_NOP;
+    refill_addr    = stream_row;
+    if (!hits_settled || stream_moved || word_guard != 4'b0000) begin
+      refill_command = CMD_NOP;
+    end else if (stream_hit) begin
+      if (stream_rw_ok) refill_command = CMD_READ;
+      refill_addr = {4'd0, stream_column};
+    end else if (stream_open) begin
+      if (stream_pre_ok) refill_command = CMD_PRECHARGE;
+      refill_addr = 13'd0;
+    end else if (stream_act_ok) begin
+      refill_command = CMD_ACTIVE;
+    end
+
+    write_command = CMD_NOP;
+    write_take    = 1'b0;
+    write_addr    = head_row;
+    if (burst_continues) begin
+      write_take = 1'b1;
+      write_addr = {4'd0, head_column};
+    end else if (!hits_settled || head_moved) begin
+      write_command = CMD_NOP;
+    end else if (head_hit) begin
+      write_take = head_rw_ok && bus_ok;
+      if (write_take) write_command = CMD_WRITE;
+      write_addr = {4'd0, head_column};
+    end else if (head_open) begin
+      if (head_pre_ok) write_command = CMD_PRECHARGE;
+      write_addr = 13'd0;
+    end else if (head_act_ok) begin
+      write_command = CMD_ACTIVE;
+    end
+
+    // A word in the cycle before is always in the head's page, never in the
+    // lookahead bank, so the lookahead needs no tWR guard of its own.
+    ahead_command = CMD_NOP;
+    ahead_addr    = ahead_row;
+    if (ahead_wanted && !ahead_hit && ahead_settled) begin
+      if (ahead_open) begin
+        if (ahead_pre_ok) ahead_command = CMD_PRECHARGE;
+        ahead_addr = 13'd0;
+      end else if (ahead_act_ok) begin
+        ahead_command = CMD_ACTIVE;
+      end
+    end
+  end
+
+  // Command choice
+  always_comb begin
+    command         = CMD_NOP;
+    command_bank    = 2'd0;
+    command_addr    = 13'd0;
+    take_word       = 1'b0;
+    issue_read      = 1'b0;
+    issue_terminate = 1'b0;
+    issue_refresh   = 1'b0;
+
+    if (init_state != INIT_DONE) begin
+      case (init_state)
+        INIT_PRECHARGE: begin
+          command      = CMD_PRECHARGE;
+          command_addr = 13'h0400;
+        end
+        INIT_REFRESH_FIRST, INIT_REFRESH_SECOND: begin
+          if (all_act_ok) command = CMD_REFRESH;
+        end
+        INIT_MODE: begin
+          if (all_act_ok) command = CMD_MODE;
+          command_addr = MODE;
+        end
+        default: ;
+      endcase
+
+    end else if (reading) begin
+      if (read_count == 7'd0 || flush_taken) begin
+        command         = CMD_TERMINATE;
+        issue_terminate = 1'b1;
+      end
+
+    end else begin
+      case (serve)
+        SERVE_REFRESH: begin
+          command       = refresh_command;
+          command_addr  = 13'h0400;
+          issue_refresh = refresh_command == CMD_REFRESH;
+        end
+
+        SERVE_REFILL: begin
+          command      = refill_command;
+          command_bank = stream_bank;
+          command_addr = refill_addr;
+          issue_read   = refill_command == CMD_READ;
+        end
+
+        SERVE_WRITE: begin
+          take_word = write_take;
+          if (write_command != CMD_NOP || ahead_command == CMD_NOP) begin
+            command      = write_command;
+            command_bank = head_bank;
+            command_addr = write_addr;
+          end else begin
+            // Open the next page's row while the burst runs on NOPs
+            command      = ahead_command;
+            command_bank = ahead_bank;
+            command_addr = ahead_addr;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  assign word_slot = issue_read || (reading && read_count != 7'd0 && !flush_taken);
+
+  // Timers, loaded one cycle late with the wait minus two
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_mask[b] = issued_command == CMD_ACTIVE && issued_bank == 2'(b);
+      pre_mask[b] = issued_command == CMD_PRECHARGE && (issued_addr[10] || issued_bank == 2'(b));
+
+      act_next[b] = act_wait[b] - {3'd0, act_wait[b] != 0};
+      rw_next[b]  = rw_wait[b]  - {3'd0, rw_wait[b]  != 0};
+      pre_next[b] = pre_wait[b] - {3'd0, pre_wait[b] != 0};
+      wr_next[b]  = wr_wait[b]  - {3'd0, wr_wait[b]  != 0};
+
+      // Single loads suffice: an ACTIVE needs act_ok, and the tRC left at a
+      // PRECHARGE is below tRP because tRC <= tRAS + tRP.
+      if (act_mask[b]) begin
+        act_next[b] = 4'(T_RC - 2);
+        rw_next[b]  = 4'(T_RCD - 2);
+        pre_next[b] = 4'(T_RAS - 2);
+      end
+      if (pre_mask[b])                   act_next[b] = 4'(T_RP - 2);
+      if (issued_command == CMD_REFRESH) act_next[b] = 4'(T_RFC - 2);
+      if (issued_command == CMD_MODE)    act_next[b] = 4'(T_MRD - 2);
+      if (word_guard[b])                 wr_next[b]  = 4'(T_WR - 2);
+    end
+    rrd_next = issued_command == CMD_ACTIVE ? 4'(T_RRD - 2) : rrd_wait - {3'd0, rrd_wait != 0};
+    bus_next = issued_command == CMD_TERMINATE ? 4'(CAS_LATENCY + 1)
+                                               : bus_wait - {3'd0, bus_wait != 0};
+
+    if (reset) begin
+      act_next = '0;
+      rw_next  = '0;
+      pre_next = '0;
+      wr_next  = '0;
+      rrd_next = 4'd0;
+      bus_next = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk_sdr) begin
+    issued_command <= command;
+    issued_bank    <= command_bank;
+    issued_addr    <= command_addr;
+    guard          <= command != CMD_NOP;
+    for (int b = 0; b < 4; b++) word_guard[b] <= take_word && head_bank == 2'(b);
+
+    act_wait <= act_next;
+    rw_wait  <= rw_next;
+    pre_wait <= pre_next;
+    wr_wait  <= wr_next;
+    rrd_wait <= rrd_next;
+    bus_wait <= bus_next;
+    for (int b = 0; b < 4; b++) begin
+      act_ok[b] <= act_next[b] == 4'd0;
+      pre_ok[b] <= pre_next[b] == 4'd0 && wr_next[b] == 4'd0;
+      if (act_mask[b]) begin
+        bank_open[b] <= 1'b1;
+        bank_row[b]  <= issued_addr;
+      end else if (pre_mask[b]) begin
+        bank_open[b] <= 1'b0;
+      end
+    end
+    bus_ok <= bus_next == 4'd0;
+
+    if (reset) begin
+      issued_command <= CMD_NOP;
+      guard          <= 1'b0;
+      word_guard     <= 4'b0000;
+      bank_open      <= 4'b0000;
+    end
+  end
+
+  // Initialization sequence
+  always_ff @(posedge clk_sdr) begin
+    if (rst_sys_sdr) cold <= 1'b1;
+    else if (init_state == INIT_HOLD && hold_done) cold <= 1'b0;
+
+    if (reset) begin
+      init_state <= INIT_HOLD;
+      hold_count <= '0;
+      ready      <= 1'b0;
+    end else begin
+      case (init_state)
+        INIT_HOLD: begin
+          hold_count <= hold_count + 1'b1;
+          if (hold_done) init_state <= INIT_PRECHARGE;
+        end
+        INIT_PRECHARGE:      init_state <= INIT_REFRESH_FIRST;
+        INIT_REFRESH_FIRST:  if (command == CMD_REFRESH) init_state <= INIT_REFRESH_SECOND;
+        INIT_REFRESH_SECOND: if (command == CMD_REFRESH) init_state <= INIT_MODE;
+        INIT_MODE: begin
+          if (command == CMD_MODE) begin
+            init_state <= INIT_DONE;
+            ready      <= 1'b1;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Refresh debt
+  always_ff @(posedge clk_sdr) begin
+    // Set one cycle late, which the guard after every command allows
+    if (init_state == INIT_DONE && issued_command == CMD_PRECHARGE && issued_addr[10])
+      refresh_started <= 1'b1;
+    else if (issue_refresh)
+      refresh_started <= 1'b0;
+
+    if (reset) begin
+      interval_count  <= '0;
+      debt            <= 4'd0;
+      refresh_started <= 1'b0;
+    end else begin
+      interval_count <= tick ? '0 : interval_count + 1'b1;
+      if (tick && !issue_refresh && debt != 4'hf) debt <= debt + 4'd1;
+      else if (!tick && issue_refresh)             debt <= debt - 4'd1;
+    end
+  end
+
+  assign refresh_debt = debt;
+
+  // Write skid buffer and burst tracking
+  always_ff @(posedge clk_sdr) begin
+    if (push) begin
+      buffer_addr[write_slot]      <= wr_addr;
+      buffer_data[write_slot]      <= wr_data;
+      buffer_follows[write_slot]   <= wr_addr == pushed_next;
+      buffer_ahead[write_slot]     <= wr_addr[23:9] + 15'd1;
+      buffer_same_page[write_slot] <= wr_addr == pushed_next && wr_addr[8:0] != 9'd0;
+      pushed_next                  <= wr_addr + 24'd1;
+      write_slot                   <= !write_slot;
+    end
+    if (take_word) read_slot <= !read_slot;
+    buffer_count <= buffer_count + {1'b0, push} - {1'b0, take_word};
+    head_valid   <= buffer_count + {1'b0, push} - {1'b0, take_word} != 2'd0;
+
+    // The SDRAM burst runs on with DQM high in every cycle without a word, so
+    // the next word after a gap needs its own WRITE.
+    burst_live <= take_word && head_column != 9'd511;
+
+    if (reset) begin
+      write_slot   <= 1'b0;
+      read_slot    <= 1'b0;
+      buffer_count <= 2'd0;
+      head_valid   <= 1'b0;
+      burst_live   <= 1'b0;
+    end
+  end
+
+  // Refill stream and read data
+  always_ff @(posedge clk_sdr) begin
+    refill_room <= {1'b0, st_free} >= 11'(REFILL_WORDS) + {3'b000, outstanding};
+
+    if (issue_read) begin
+      reading      <= 1'b1;
+      read_count   <= stream_length - 7'd1;
+      stream_addr  <= stream_addr + {17'd0, stream_length};
+      stream_first <= 1'b0;
+    end else if (reading) begin
+      if (issue_terminate) reading <= 1'b0;
+      read_count <= read_count - 7'd1;
+    end
+
+    read_pipe    <= {read_pipe[CAPTURE_DELAY-3:0], word_slot};
+    st_we_q      <= read_pipe[CAPTURE_DELAY-2];
+    written_late <= {written_late[0], st_we};
+    // Counted one cycle after the READ, before the next refill can decide
+    read_issued        <= issue_read;
+    read_issued_length <= stream_length;
+    outstanding        <= outstanding + (read_issued ? {1'b0, read_issued_length} : 8'd0)
+                                      - {7'd0, written_late[1]};
+
+    // A flush drops every word of the cut refill still in the CAS pipeline
+    if (flush_taken) begin
+      stream_active <= 1'b1;
+      stream_first  <= 1'b1;
+      stream_addr   <= st_flush_addr;
+      read_pipe     <= '0;
+      st_we_q       <= 1'b0;
+      written_late  <= 2'b00;
+      outstanding   <= 8'd0;
+    end
+
+    if (reset) begin
+      read_issued   <= 1'b0;
+      reading       <= 1'b0;
+      read_count    <= 7'd0;
+      stream_active <= 1'b0;
+      stream_first  <= 1'b0;
+      read_pipe     <= '0;
+      st_we_q       <= 1'b0;
+      written_late  <= 2'b00;
+      outstanding   <= 8'd0;
+    end
+  end
+
+  assign st_we = st_we_q && !st_flush;
+
+  // Pin stage in the fabric. The I/O cells sit along the top edge, up to
+  // 2 ns of routing away from the logic, so the command choice ends in this
+  // stage and the I/O registers only copy it.
+  // The initial values are the power-up state of the flops, so the pins show
+  // NOP with DQM high before the first clock edge.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]  stage_command = CMD_NOP[2:0];
+  logic [3:0]  stage_dqm     = 4'hf;
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_addr;
+  logic [31:0] stage_data;
+  logic        stage_oe, dq_oe_q;
+  logic [2:0]  oe_wait;
+
+  // The enable reaches the pads through the fabric and the top's inverter,
+  // over 3 ns after the clock, so after a read the bus is driven from one
+  // cycle before the first word. The SDRAM may drive until tHZ after the
+  // clock CAS_LATENCY past a TERMINATE, so the enable waits one more cycle
+  // and writes wait CAS_LATENCY + 3.
+  always_ff @(posedge clk_sdr) begin
+    if (issue_terminate)    oe_wait <= 3'(CAS_LATENCY + 1);
+    else if (oe_wait != 0)  oe_wait <= oe_wait - 3'd1;
+    stage_oe <= oe_wait == 3'd0 && !reading && !issue_read;
+    dq_oe_q  <= stage_oe;
+    if (reset) begin
+      oe_wait  <= 3'd0;
+      stage_oe <= 1'b0;
+      dq_oe_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sdr) begin
+    stage_command <= command[2:0];
+    stage_bank    <= command_bank;
+    stage_addr    <= command_addr;
+    stage_dqm     <= (take_word || issue_read || reading) ? 4'h0 : 4'hf;
+    stage_data    <= buffer_data[read_slot];
+
+    if (reset) begin
+      stage_command <= CMD_NOP[2:0];
+      stage_dqm     <= 4'hf;
+    end
+  end
+
+  // Pin registers, in the I/O cells of the top level
+  sd_pin_reg #(.WIDTH(3), .IO_REGISTER(IO_REGISTERS), .HAS_RESET(1'b1), .RESET_VALUE(CMD_NOP[2:0]))
+    u_command (.clk(clk_sdr), .rst(reset), .d(stage_command), .q({sdram_ras_n, sdram_cas_n, sdram_we_n}));
+  sd_pin_reg #(.WIDTH(2), .IO_REGISTER(IO_REGISTERS))
+    u_bank (.clk(clk_sdr), .rst(reset), .d(stage_bank), .q(sdram_ba));
+  sd_pin_reg #(.WIDTH(13), .IO_REGISTER(IO_REGISTERS))
+    u_addr (.clk(clk_sdr), .rst(reset), .d(stage_addr), .q(sdram_a));
+  sd_pin_reg #(.WIDTH(4), .IO_REGISTER(IO_REGISTERS), .HAS_RESET(1'b1), .RESET_VALUE(4'hf))
+    u_dqm (.clk(clk_sdr), .rst(reset), .d(stage_dqm), .q(sdram_dqm));
+  sd_pin_reg #(.WIDTH(32), .IO_REGISTER(IO_REGISTERS))
+    u_dq_out (.clk(clk_sdr), .rst(reset), .d(stage_data), .q(dq_out));
+  sd_pin_reg #(.WIDTH(32), .IO_REGISTER(IO_REGISTERS), .INPUT(1'b1))
+    u_dq_in (.clk(clk_sdr), .rst(reset), .d(dq_in), .q(st_wdata));
+
+  assign sdram_cke  = 1'b1;
+  assign sdram_cs_n = 1'b0;
+  assign dq_oe      = dq_oe_q;
+endmodule

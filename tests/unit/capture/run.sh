@@ -1,0 +1,169 @@
+#!/usr/bin/env bash
+# capture_sdram unit tests against the SDRAM model
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+HERE=tests/unit/capture
+cd "$ROOT"
+BUILD=${BUILD:-build}/capture
+LOGS=$BUILD/logs
+mkdir -p "$LOGS"
+
+failures=0
+
+run_case() {
+  local name=$1
+  shift
+  if "$@" > "$LOGS/$name.log" 2>&1 && grep -q '^PASS' "$LOGS/$name.log"; then
+    echo "pass  $name"
+  else
+    echo "FAIL  $name ($LOGS/$name.log)"
+    grep -m 10 'ERROR\|FAIL' "$LOGS/$name.log" || tail -n 10 "$LOGS/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Expected to fail, with the given message as the first error
+run_bad() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$LOGS/$name.log" 2>&1 || true
+  if ! grep -q '^PASS' "$LOGS/$name.log" &&
+     grep -m 1 'ERROR' "$LOGS/$name.log" | grep -q -- "$pattern"; then
+    echo "pass  $name (failed as it must)"
+  else
+    echo "FAIL  $name: not flagged with '$pattern' ($LOGS/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+for tool in verilator iverilog vvp; do
+  command -v "$tool" > /dev/null || { echo "FAIL  $tool missing"; exit 1; }
+done
+
+UNITS="rtl/cdc_lib.sv rtl/capture_sdram.sv $(ls rtl/cap_*.sv | tr '\n' ' ') rtl/sdram_ctrl.sv $(ls rtl/sd_*.sv | tr '\n' ' ')"
+SHORT="-GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120"
+LINE="-GWIDTH=2048 -GHEIGHT=16 -GHTOTAL=2200 -GVTOTAL=24"
+
+# Lint, full and short geometry
+for params in "" "-GWIDTH=256 -GHEIGHT=96 -GINIT_WAIT=2000"; do
+  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_sdram $params $UNITS > "$LOGS/lint.log" 2>&1; then
+    echo "pass  lint capture_sdram $params"
+  else
+    cat "$LOGS/lint.log"
+    echo "FAIL  lint capture_sdram $params"
+    failures=$((failures + 1))
+  fi
+done
+
+# Planted faults, each in a copy of one file: rounding with +1, a countdown one
+# frame long, no loss flag in the header, and half the trigger filter
+plant() {
+  local name=$1 file=$2 from=$3 to=$4
+  mkdir -p "$BUILD/$name"
+  sed "0,/$from/s//$to/" "rtl/$file" > "$BUILD/$name/$file"
+  if cmp -s "rtl/$file" "$BUILD/$name/$file"; then
+    echo "FAIL  $name: the planted fault does not apply to rtl/$file"
+    failures=$((failures + 1))
+    return 1
+  fi
+  echo "$UNITS" | tr ' ' '\n' | grep -v "^rtl/$file\$" | tr '\n' ' ' > "$BUILD/$name/units"
+  echo "$BUILD/$name/$file" >> "$BUILD/$name/units"
+}
+
+faults=()
+plant fault_round   cap_feed.sv    "19'd2) >> 2"              "19'd1) >> 2"              && faults+=(fault_round)
+plant fault_freeze  cap_ring.sv    "countdown == 3'd0"        "countdown == 3'd7"        && faults+=(fault_freeze)
+plant fault_loss    cap_ring.sv    "frame_loss || loss, 28'd0" "1'b0, 28'd0"             && faults+=(fault_loss)
+plant fault_filter  cap_trigger.sv "1'b1 >= filter"           "1'b1 >= (filter >> 1)"    && faults+=(fault_filter)
+
+# Builds, four at a time with one job each
+build() {
+  local name=$1 params=$2 units=$3
+  verilator --binary --timing --assert -j 1 -Wno-fatal --top-module tb_capture_sdram $params \
+    --Mdir "$BUILD/obj_$name" -o tb tb/sdram_model.sv $units $HERE/tb_capture_sdram.sv \
+    > "$LOGS/build_$name.log" 2>&1
+}
+
+declare -A pids
+start_build() {
+  build "$@" &
+  pids[$1]=$!
+}
+
+finish_builds() {
+  local name
+  for name in "${!pids[@]}"; do
+    if ! wait "${pids[$name]}"; then
+      tail -n 20 "$LOGS/build_$name.log"
+      echo "FAIL  build $name"
+      exit 1
+    fi
+  done
+  pids=()
+}
+
+# Four-state runs in Icarus, alongside the builds, the only place where the
+# model's checks for unknown pins and data act on the units
+if ! iverilog -g2012 -o "$BUILD/icarus" tb/sdram_model.sv $UNITS $HERE/tb_capture_sdram.sv > "$LOGS/build_icarus.log" 2>&1; then
+  cat "$LOGS/build_icarus.log"
+  echo "FAIL  build icarus"
+  exit 1
+fi
+vvp -n "$BUILD/icarus" +test=filter > "$LOGS/icarus_filter.log" 2>&1 &
+icarus_filter=$!
+vvp -n "$BUILD/icarus" +test=reset +quick > "$LOGS/icarus_reset.log" 2>&1 &
+icarus_reset=$!
+
+start_build short "$SHORT" "$UNITS"
+start_build line "$LINE" "$UNITS"
+count=2
+for name in "${faults[@]}"; do
+  if [ $count -eq 4 ]; then
+    finish_builds
+    count=0
+  fi
+  start_build "$name" "$SHORT" "$(cat "$BUILD/$name/units")"
+  count=$((count + 1))
+done
+finish_builds
+
+for name in filter reset; do
+  if [ $name = filter ]; then pid=$icarus_filter; else pid=$icarus_reset; fi
+  if wait $pid && grep -q '^PASS' "$LOGS/icarus_$name.log"; then
+    echo "pass  icarus_$name"
+  else
+    echo "FAIL  icarus_$name ($LOGS/icarus_$name.log)"
+    grep -m 10 'ERROR\|FAIL' "$LOGS/icarus_$name.log" || tail -n 10 "$LOGS/icarus_$name.log"
+    failures=$((failures + 1))
+  fi
+done
+
+# Short geometry
+TB=$BUILD/obj_short/tb
+for test in ring latched channel loss filter reset; do
+  run_case "$test" $TB +test=$test
+done
+
+# Full line length, FIFO occupancy with host reads
+run_case line_ring "$BUILD/obj_line/tb" +test=ring
+run_case line_reset "$BUILD/obj_line/tb" +test=reset
+grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_reset.log" || true
+
+# Negative runs
+run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
+for name in "${faults[@]}"; do
+  case $name in
+    fault_round)  run_bad $name 'slot .* line .* word .* is' "$BUILD/obj_$name/tb" +test=ring ;;
+    fault_freeze) run_bad $name 'CAP_STATUS.state'           "$BUILD/obj_$name/tb" +test=ring ;;
+    fault_loss)   run_bad $name 'frame cut by the loss: slot .* header word 0' "$BUILD/obj_$name/tb" +test=loss ;;
+    fault_filter) run_bad $name 'shorter than TRIG_FILTER'   "$BUILD/obj_$name/tb" +test=filter ;;
+  esac
+done
+
+if [ $failures -eq 0 ]; then
+  echo "PASS capture"
+else
+  echo "FAIL capture: $failures failed steps"
+  exit 1
+fi

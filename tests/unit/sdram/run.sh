@@ -1,0 +1,155 @@
+#!/usr/bin/env bash
+# SDRAM model self test and sdram_ctrl unit tests
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+HERE=tests/unit/sdram
+cd "$ROOT"
+BUILD=${BUILD:-build}/sdram
+mkdir -p "$BUILD/logs"
+LOGS=$BUILD/logs
+
+failures=0
+
+# Expected to pass
+run_case() {
+  local name=$1
+  shift
+  if "$@" > "$LOGS/$name.log" 2>&1 && grep -q '^PASS' "$LOGS/$name.log"; then
+    echo "pass  $name"
+  else
+    echo "FAIL  $name ($LOGS/$name.log)"
+    grep -m 10 'ERROR\|FAIL' "$LOGS/$name.log" || tail -n 10 "$LOGS/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Expected to fail, with the given message anywhere in the log
+run_bad_any() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$LOGS/$name.log" 2>&1 || true
+  if ! grep -q '^PASS' "$LOGS/$name.log" && grep -q -- "$pattern" "$LOGS/$name.log"; then
+    echo "pass  $name (failed as it must)"
+  else
+    echo "FAIL  $name: no '$pattern' ($LOGS/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# Expected to fail, with the given message as the first error
+run_bad() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$LOGS/$name.log" 2>&1 || true
+  if ! grep -q '^PASS' "$LOGS/$name.log" &&
+     grep -m 1 'ERROR' "$LOGS/$name.log" | grep -q -- "$pattern"; then
+    echo "pass  $name (failed as it must)"
+  else
+    echo "FAIL  $name: not flagged with '$pattern' ($LOGS/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+build() {
+  local name=$1 top=$2
+  shift 2
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "$top" \
+      --Mdir "$BUILD/obj_$name" -o tb "$@" > "$LOGS/build_$name.log" 2>&1; then
+    tail -n 30 "$LOGS/build_$name.log"
+    echo "FAIL  build $name"
+    exit 1
+  fi
+}
+
+for tool in verilator iverilog vvp; do
+  command -v "$tool" > /dev/null || { echo "FAIL  $tool missing"; exit 1; }
+done
+
+CTRL="rtl/sdram_ctrl.sv $(ls rtl/sd_*.sv 2> /dev/null | tr '\n' ' ')"
+
+# Model self test, Verilator and Icarus
+build model tb_sdram_model tb/sdram_model.sv $HERE/tb_sdram_model.sv
+iverilog -g2012 -o "$BUILD/model_icarus" tb/sdram_model.sv $HERE/tb_sdram_model.sv || { echo "FAIL  icarus build"; exit 1; }
+iverilog -g2012 -Ptb_sdram_model.T_RC=10 -o "$BUILD/model_icarus_rc" tb/sdram_model.sv $HERE/tb_sdram_model.sv || { echo "FAIL  icarus build"; exit 1; }
+
+MODEL=$BUILD/obj_model/tb
+run_case model_legal           $MODEL +test=legal
+run_case model_legal_icarus    vvp -n "$BUILD/model_icarus" +test=legal
+run_bad  model_powerup         'power-up wait'             $MODEL +test=powerup
+run_bad  model_before_mode     'before MODE REGISTER SET'  $MODEL +test=before_mode
+run_bad  model_trcd            'tRCD'                      $MODEL +test=trcd
+run_bad  model_trp             'tRP'                       $MODEL +test=trp
+run_bad  model_tras            'tRAS:'                     $MODEL +test=tras
+run_bad  model_tras_max        'tRAS max'                  $MODEL +test=tras_max
+run_bad  model_trrd            'tRRD'                      $MODEL +test=trrd
+run_bad  model_twr             'tWR'                       $MODEL +test=twr
+run_bad  model_trfc            'tRFC'                      $MODEL +test=trfc
+run_bad  model_tmrd            'tMRD'                      $MODEL +test=tmrd
+run_bad  model_starve          'refresh starvation'        $MODEL +test=starve
+run_bad  model_read_idle       'READ to bank 2, which is idle' $MODEL +test=read_idle
+run_bad  model_active_active   'which is active'           $MODEL +test=active_active
+run_bad  model_cas             'CAS latency 2'             $MODEL +test=cas
+run_bad  model_contention      'bus contention'            $MODEL +test=contention
+run_bad  model_cke             'CKE is 0'                  $MODEL +test=cke
+run_bad  model_powerup_icarus  'power-up wait'             vvp -n "$BUILD/model_icarus" +test=powerup
+run_bad  model_trcd_icarus     'tRCD'                      vvp -n "$BUILD/model_icarus" +test=trcd
+run_bad  model_contention_icarus 'bus contention'          vvp -n "$BUILD/model_icarus" +test=contention
+# Four-state faults and a tRC longer than tRAS + tRP, which the default timing cannot show alone
+run_bad  model_unknown_command 'unknown command pins'      vvp -n "$BUILD/model_icarus" +test=unknown_command
+run_bad  model_unknown_data    'unknown write data'        vvp -n "$BUILD/model_icarus" +test=unknown_data
+run_bad  model_trc             'tRC:'                      vvp -n "$BUILD/model_icarus_rc" +test=trc
+
+# Lint
+for params in "" "-GINIT_WAIT=2000"; do
+  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module sdram_ctrl $params $CTRL > "$LOGS/lint.log" 2>&1; then
+    echo "pass  lint sdram_ctrl $params"
+  else
+    cat "$LOGS/lint.log"
+    echo "FAIL  lint sdram_ctrl $params"
+    failures=$((failures + 1))
+  fi
+done
+
+# Controller against the model
+build ctrl tb_sdram_ctrl tb/sdram_model.sv $CTRL $HERE/tb_sdram_ctrl.sv
+CTRL_TB=$BUILD/obj_ctrl/tb
+for test in streams flush_cut reset_write reset_refresh load saturate; do
+  run_case "ctrl_$test" $CTRL_TB +test=$test
+done
+grep -h "^load:\|^saturate:\|refresh debt" "$LOGS/ctrl_load.log" "$LOGS/ctrl_saturate.log" || true
+
+# Planted faults: a wrong expected word, tRP one cycle short, DQM low in reset, a partial PRECHARGE
+run_bad ctrl_plant_data 'refill word at' $CTRL_TB +test=streams +plant
+
+plant() {
+  local name=$1 from=$2 to=$3
+  mkdir -p "$BUILD/$name"
+  sed "0,/$from/s//$to/" rtl/sdram_ctrl.sv > "$BUILD/$name/sdram_ctrl.sv"
+  if cmp -s rtl/sdram_ctrl.sv "$BUILD/$name/sdram_ctrl.sv"; then
+    echo "FAIL  $name: the planted fault does not apply to rtl/sdram_ctrl.sv"
+    failures=$((failures + 1))
+    return 1
+  fi
+  build "$name" tb_sdram_ctrl tb/sdram_model.sv "$BUILD/$name/sdram_ctrl.sv" \
+    $(ls rtl/sd_*.sv 2> /dev/null | tr '\n' ' ') $HERE/tb_sdram_ctrl.sv
+}
+
+if plant fault_trp 'T_RP_PS *= 18000' 'T_RP_PS = 16000'; then
+  run_bad ctrl_fault_trp 'tRP' "$BUILD/obj_fault_trp/tb" +test=streams
+fi
+if plant fault_dqm 'RESET_VALUE(4'"'"'hf)' 'RESET_VALUE(4'"'"'h0)'; then
+  run_bad ctrl_fault_dqm 'DQM 0000 during rst_sdr' "$BUILD/obj_fault_dqm/tb" +test=reset_write
+fi
+
+# The first PRECHARGE ALL of the start-up sequence closes bank 0 only
+if plant fault_precharge "13'h0400" "13'h0000"; then
+  run_bad_any ctrl_fault_precharge 'ERROR.*AUTO REFRESH with bank [123] active' "$BUILD/obj_fault_precharge/tb" +test=reset_write
+fi
+
+if [ $failures -eq 0 ]; then
+  echo "PASS sdram"
+else
+  echo "FAIL sdram: $failures failed steps"
+  exit 1
+fi

@@ -1,0 +1,571 @@
+// sdram_ctrl against the SDRAM model: write streams, refills, flushes, resets and full load
+`timescale 1ns/1ps
+
+module tb_sdram_ctrl #(
+  parameter int INIT_WAIT = 2000
+);
+  localparam int FIFO_DEPTH = 512;
+  localparam logic [12:0] MODE_VALUE = 13'h037;
+
+  logic clk = 1'b0;
+  always #4.1667 clk = ~clk;
+
+  int    errors = 0;
+  int    cycle = 0;
+  string test = "streams";
+  bit    plant = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0t, cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  // Resets, rst_sdr contains rst_sys as at the top level
+  logic rst_sys_sdr = 1'b1;
+  logic host_reset = 1'b0;
+  logic rst_sdr;
+  assign rst_sdr = rst_sys_sdr | host_reset;
+
+  // DUT and model
+  logic        ready, wr_valid, wr_urgent, wr_ready;
+  logic [23:0] wr_addr;
+  logic [31:0] wr_data;
+  logic        st_flush, st_we;
+  logic [23:0] st_flush_addr;
+  logic [9:0]  st_free;
+  logic [31:0] st_wdata;
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  logic [31:0] dq_out;
+  logic        dq_oe;
+  logic [3:0]  refresh_debt;
+  wire  [31:0] dq;
+
+  assign dq = dq_oe ? dq_out : 'z;
+
+  sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(937)) dut (
+    .clk_sdr(clk), .rst_sys_sdr, .rst_sdr, .ready,
+    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready,
+    .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .dq_out, .dq_oe, .dq_in(dq), .refresh_debt
+  );
+
+  // Until the first edge in rst_sys the pins show the flops' power-up values,
+  // which RTL simulation does not know, so the SDRAM sees the pull-ups of an
+  // unconfigured device (COMMAND INHIBIT) for that one edge.
+  logic configured = 1'b0;
+  always @(posedge clk) configured <= 1'b1;
+
+  sdram_model #(.POWER_UP(INIT_WAIT), .MESSAGE_LIMIT(200)) model (
+    .clk, .cke(sdram_cke), .cs_n(configured ? sdram_cs_n : 1'b1), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq
+  );
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Expected memory content
+  logic [31:0] shadow [int];
+
+  function automatic logic [31:0] word_value(input logic [23:0] address, input int generation);
+    logic [31:0] x;
+    x = {8'h00, address} * 32'h9e3779b1 ^ 32'(generation) * 32'h85ebca77 ^ 32'hc2b2ae3d;
+    return {x[15:0], x[31:16]} ^ (x >> 7);
+  endfunction
+
+  function automatic void preload(input logic [23:0] start, input int words, input int generation);
+    for (int i = 0; i < words; i++) begin
+      logic [23:0] address;
+      address = start + 24'(i);
+      shadow[int'(address)] = word_value(address, generation);
+      model.poke(address, word_value(address, generation));
+    end
+  endfunction
+
+  // Write source, a stand-in for the frame write FIFO
+  logic [55:0] fifo [FIFO_DEPTH];
+  int          fifo_read = 0, fifo_write = 0, fifo_count = 0, fifo_peak = 0;
+  logic [23:0] source_addr = '0;
+  int          source_left = 0;
+  int          source_rate = 25;  // words per 25 cycles
+  int          source_phase = 0;
+  int          source_gaps = 0;   // percent of cycles skipped
+  int          source_generation = 1;
+  bit          source_strict = 0;
+  bit          fifo_clear = 0;
+  int          words_offered = 0, words_taken = 0;
+  int          taken_in_reset = 0;
+
+  assign wr_valid  = fifo_count != 0;
+  assign wr_addr   = fifo[fifo_read][55:32];
+  assign wr_data   = fifo[fifo_read][31:0];
+  assign wr_urgent = fifo_count >= FIFO_DEPTH / 2;
+
+  int first_take_cycle = -1;
+  int stream_start_taken = 0;
+
+  always @(posedge clk) begin
+    bit push, pop;
+    int count;
+    pop = wr_valid && wr_ready;
+    count = fifo_count;
+    if (pop) begin
+      words_taken++;
+      if (rst_sdr) taken_in_reset++;
+      if (first_take_cycle < 0) first_take_cycle = cycle;
+      fifo_read <= (fifo_read + 1) % FIFO_DEPTH;
+      count--;
+    end
+
+    push = 0;
+    if (source_left > 0) begin
+      source_phase += source_rate;
+      if (source_phase >= 25) begin
+        source_phase -= 25;
+        push = $urandom_range(99) >= source_gaps;
+      end
+    end
+    if (push && count == FIFO_DEPTH) begin
+      if (source_strict) fail("write FIFO full");
+      push = 0;
+    end
+    if (push) begin
+      fifo[fifo_write] <= {source_addr, word_value(source_addr, source_generation)};
+      shadow[int'(source_addr)] = word_value(source_addr, source_generation);
+      fifo_write <= (fifo_write + 1) % FIFO_DEPTH;
+      count++;
+      words_offered++;
+      source_addr++;
+      source_left--;
+    end
+    if (count > fifo_peak) fifo_peak = count;
+    fifo_count <= count;
+
+    // Both sides of the real FIFO restart empty after rst_sdr
+    if (fifo_clear) begin
+      source_left = 0;
+      fifo_read <= 0;
+      fifo_write <= 0;
+      fifo_count <= 0;
+    end
+    if (rst_sdr) first_take_cycle = -1;
+  end
+
+  task automatic write_stream(input logic [23:0] start, input int words, input int rate = 25,
+                              input int gaps = 0, input int generation = 1);
+    @(posedge clk);
+    source_addr = start;
+    source_left = words;
+    source_rate = rate;
+    source_gaps = gaps;
+    source_phase = 0;
+    source_generation = generation;
+    stream_start_taken = words_taken;
+  endtask
+
+  task automatic writes_done();
+    while (source_left != 0 || fifo_count != 0) @(posedge clk);
+    repeat (40) @(posedge clk);
+  endtask
+
+  // Refill side, a stand-in for the prefetch FIFO and its host
+  logic        flush_pulse = 0;
+  logic [23:0] flush_addr = '0;
+  bit          flush_at_ready = 0;
+  logic        ready_q = 0;
+  int          prefetch_count = 0;
+  int          drain_every = 1;
+  int          drain_phase = 0;
+  bit          stream_open = 0;
+  logic [23:0] stream_pointer = '0;
+  int          stream_words = 0;
+  int          refill_words = 0;
+  int          flushes = 0;
+  int          first_refill_cycle = -1;
+
+  assign st_flush      = flush_pulse || (flush_at_ready && ready && !ready_q);
+  assign st_flush_addr = flush_addr;
+  assign st_free       = 10'(FIFO_DEPTH - prefetch_count);
+
+  int stream_limit = 1 << 30;
+  int next_limit = 1 << 30;
+
+  always @(posedge clk) begin
+    int count;
+    ready_q <= ready;
+    count = prefetch_count;
+
+    if (st_flush && st_we) fail("refill word written in the cycle of a flush");
+
+    if (st_we) begin
+      logic [31:0] expected;
+      if (count == FIFO_DEPTH) fail("prefetch FIFO written while full");
+      else count++;
+      if (!stream_open)
+        fail($sformatf("refill word %h with no stream open", st_wdata));
+      else if (!shadow.exists(int'(stream_pointer))) begin
+        if (stream_words < stream_limit)
+          fail($sformatf("refill of address %h, which was never written", stream_pointer));
+      end else begin
+        expected = shadow[int'(stream_pointer)];
+        if (plant && refill_words == 100) expected ^= 32'h1;
+        if (st_wdata !== expected)
+          fail($sformatf("refill word at %h is %h, expected %h", stream_pointer, st_wdata, expected));
+      end
+      if (first_refill_cycle < 0) first_refill_cycle = cycle;
+      stream_pointer++;
+      stream_words++;
+      refill_words++;
+    end
+
+    // The host stops once it has the words it asked for
+    drain_phase++;
+    if (drain_phase >= drain_every) begin
+      drain_phase = 0;
+      if (count > 0 && stream_words - count < stream_limit) count--;
+    end
+
+    if (st_flush) begin
+      flushes++;
+      if (ready && !rst_sdr) begin
+        stream_open = 1;
+        stream_pointer = st_flush_addr;
+        stream_limit = next_limit;
+        stream_words = 0;
+        count = 0;
+        first_refill_cycle = -1;
+      end
+    end
+    if (rst_sdr) stream_open = 0;
+    prefetch_count <= count;
+  end
+
+  task automatic flush(input logic [23:0] address);
+    @(posedge clk);
+    flush_addr <= address;
+    flush_pulse <= 1'b1;
+    @(posedge clk);
+    flush_pulse <= 1'b0;
+  endtask
+
+  task automatic read_back(input logic [23:0] start, input int words);
+    int limit;
+    next_limit = words;
+    flush(start);
+    limit = cycle + 40 * words + 2000;
+    while (stream_words < words && cycle < limit) @(posedge clk);
+    if (stream_words < words)
+      fail($sformatf("read back of %0d words from %h stopped after %0d", words, start, stream_words));
+  endtask
+
+  // Pins and commands
+  localparam logic [2:0] NOP = 3'b111, ACTIVE = 3'b011, READ = 3'b101, WRITE = 3'b100;
+  localparam logic [2:0] PRECHARGE = 3'b010, REFRESH = 3'b001, MODE = 3'b000;
+
+  logic       rst_sdr_q = 1'b1;
+  logic [2:0] pins;
+  int         sequence_step = 0;
+  int         seen_refresh = 0, seen_read = 0, seen_write = 0;
+  int         restarts = 0;
+
+  assign pins = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+
+  int ready_rise_cycle = -1;
+
+  always @(posedge clk) begin
+    rst_sdr_q <= rst_sdr;
+    if (ready && !ready_q) ready_rise_cycle = cycle;
+
+    if (sdram_cke !== 1'b1) fail("CKE not high");
+    if (wr_ready && rst_sdr) fail("wr_ready high during rst_sdr");
+    if (wr_ready && !ready) fail("wr_ready high before ready");
+    if (ready && rst_sdr_q) fail("ready high during rst_sdr");
+
+    if (configured && rst_sdr_q) begin
+      if (sdram_cs_n !== 1'b0 || pins !== NOP) fail($sformatf("command %b %b during rst_sdr", sdram_cs_n, pins));
+      if (sdram_dqm !== 4'hf) fail($sformatf("DQM %b during rst_sdr", sdram_dqm));
+      if (dq_oe !== 1'b0) fail("data pins driven during rst_sdr");
+      if (sequence_step != 0) restarts++;
+      sequence_step = 0;
+    end else if (configured && sdram_cs_n === 1'b0 && pins !== NOP) begin
+      case (sequence_step)
+        0: if (pins !== PRECHARGE || sdram_a[10] !== 1'b1) fail($sformatf("first command %b after reset, PRECHARGE ALL expected", pins));
+        1, 2: if (pins !== REFRESH) fail($sformatf("command %b after reset, AUTO REFRESH expected", pins));
+        3: if (pins !== MODE || sdram_a !== MODE_VALUE || sdram_ba !== 2'b00)
+             fail($sformatf("command %b a %h after reset, MODE REGISTER SET %h expected", pins, sdram_a, MODE_VALUE));
+        default: ;
+      endcase
+      if (sequence_step < 4) sequence_step++;
+      if (pins === REFRESH) seen_refresh++;
+      if (pins === READ) seen_read++;
+      if (pins === WRITE) seen_write++;
+    end
+    // The pin path may lag ready by a few cycles, but not past the MRS
+    if (ready && sequence_step < 3) fail("ready before the second AUTO REFRESH");
+    if (ready && sequence_step == 3 && cycle - ready_rise_cycle > 3) fail("MODE REGISTER SET more than 3 cycles after ready");
+  end
+
+  task automatic wait_ready();
+    int limit;
+    limit = cycle + INIT_WAIT + 500;
+    while (!ready && cycle < limit) @(posedge clk);
+    if (!ready) fail("ready never rose");
+  endtask
+
+  // A flush in the first cycle of the reset must be ignored
+  task automatic reset_sdr(input int cycles);
+    @(posedge clk);
+    host_reset <= 1'b1;
+    flush_addr <= 24'h600000;
+    flush_pulse <= 1'b1;
+    @(posedge clk);
+    flush_pulse <= 1'b0;
+    repeat (cycles - 1) @(posedge clk);
+    host_reset <= 1'b0;
+    fifo_clear <= 1'b1;
+    @(posedge clk);
+    fifo_clear <= 1'b0;
+  endtask
+
+  task automatic wait_command(input logic [2:0] kind, input int timeout);
+    int start, limit;
+    start = command_count(kind);
+    limit = cycle + timeout;
+    while (command_count(kind) == start && cycle < limit) @(posedge clk);
+    if (command_count(kind) == start) fail($sformatf("command %b never came", kind));
+  endtask
+
+  function automatic int command_count(input logic [2:0] kind);
+    return kind == READ ? seen_read : kind == WRITE ? seen_write : seen_refresh;
+  endfunction
+
+  task automatic check_memory(input logic [23:0] start, input int words);
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < words; i++) begin
+      logic [23:0] address;
+      address = start + 24'(i);
+      if (model.peek(address) !== shadow[int'(address)]) begin
+        if (wrong < 5) fail($sformatf("SDRAM word %h is %h, expected %h", address, model.peek(address), shadow[int'(address)]));
+        wrong++;
+      end
+    end
+    if (wrong > 5) fail($sformatf("%0d wrong words from %h", wrong, start));
+  endtask
+
+  // Words accepted just before a reset may be lost, but what reached the SDRAM must be a prefix
+  task automatic check_prefix(input logic [23:0] start, input int words, input int must_have);
+    int landed;
+    landed = 0;
+    while (landed < words && model.peek(start + 24'(landed)) === shadow[int'(start) + landed]) landed++;
+    if (landed < must_have)
+      fail($sformatf("only %0d of the %0d words taken before the reset reached the SDRAM", landed, must_have));
+    for (int i = landed; i < words; i++)
+      if (shadow.exists(int'(start) + i) && model.peek(start + 24'(i)) === shadow[int'(start) + i])
+        fail($sformatf("word %0d before the reset landed after a lost one", i));
+    $display("reset: %0d words of the stream reached the SDRAM, at least %0d required", landed, must_have);
+  endtask
+
+  // Test cases
+  task automatic streams();
+    write_stream(24'h000000, 4 * 512);
+    writes_done();
+    write_stream({13'd5, 2'd3, 9'd400}, 3 * 512, 25, 40, 2);
+    writes_done();
+    write_stream({13'd8191, 2'd2, 9'd100}, 700, 11, 0, 3);
+    writes_done();
+    for (int s = 0; s < 12; s++) begin
+      write_stream({13'(100 + s), 2'(s), 9'($urandom_range(511))}, $urandom_range(1, 40), 25, 50, 10 + s);
+      writes_done();
+    end
+    drain_every = 1;
+    read_back(24'h000000, 4 * 512);
+    read_back({13'd5, 2'd3, 9'd400}, 3 * 512);
+    read_back({13'd8191, 2'd2, 9'd100}, 700);
+    read_back({13'd5, 2'd3, 9'd500}, 64);
+    check_memory(24'h000000, 4 * 512);
+    check_memory({13'd5, 2'd3, 9'd400}, 3 * 512);
+    check_memory({13'd8191, 2'd2, 9'd100}, 700);
+    $display("streams: %0d words written, %0d refill words checked", words_taken, refill_words);
+  endtask
+
+  // A new flush at each point of a refill, the CAS pipeline included
+  task automatic flush_cut();
+    preload(24'h200000, 4096, 21);
+    preload(24'h300000, 4096, 22);
+    next_limit = 1 << 30;
+    drain_every = 3;
+    for (int offset = 0; offset < 12; offset++) begin
+      flush(24'h200000 + 24'(offset * 200));
+      wait_command(READ, 3000);
+      repeat (offset) @(posedge clk);
+      flush(24'h300000 + 24'(offset * 200));
+      wait_command(READ, 3000);
+      repeat (300) @(posedge clk);
+      if (stream_words < 64) fail($sformatf("offset %0d: only %0d words after the cutting flush", offset, stream_words));
+    end
+    for (int gap = 1; gap < 4; gap++) begin
+      flush(24'h200000);
+      repeat (gap) @(posedge clk);
+      flush(24'h300000 + 24'(gap));
+      repeat (400) @(posedge clk);
+      if (stream_words < 64) fail($sformatf("flushes %0d cycles apart: %0d words after the second", gap, stream_words));
+    end
+    $display("flush cut: %0d flushes, %0d refill words checked", flushes, refill_words);
+  endtask
+
+  // rst_sdr in a write burst, a refresh and a refill, then a write word and a flush in the first ready cycle
+  task automatic after_reset(input logic [23:0] start, input int generation);
+    preload(24'h600000, 4096, generation + 100);
+    flush_addr = 24'h600000 + 24'(generation);
+    flush_at_ready = 1;
+    next_limit = 3000;
+    write_stream(start, 600, 25, 0, generation);
+    wait_ready();
+    @(posedge clk);
+    flush_at_ready = 0;
+    if (first_take_cycle != ready_rise_cycle)
+      fail($sformatf("first write word taken in cycle %0d, ready rose in %0d", first_take_cycle, ready_rise_cycle));
+    repeat (200) @(posedge clk);
+    if (first_refill_cycle < 0) fail("the flush in the first ready cycle gave no refill");
+    writes_done();
+    read_back(start, 600);
+    check_memory(start, 600);
+  endtask
+
+  task automatic burst_running(input int timeout);
+    int limit;
+    limit = cycle + timeout;
+    while (!(dq_oe === 1'b1 && sdram_dqm === 4'h0) && cycle < limit) @(posedge clk);
+    if (dq_oe !== 1'b1) fail("no write burst to place the reset in");
+  endtask
+
+  task automatic reset_write();
+    int taken;
+    logic [23:0] start;
+    for (int trial = 0; trial < 4; trial++) begin
+      start = 24'h400000 + 24'(trial * 4096) + 24'(trial * 37);
+      write_stream(start, 2000, 25, trial == 3 ? 30 : 0, 30 + trial);
+      wait_command(WRITE, 3000);
+      repeat (100 + trial * 41) @(posedge clk);
+      burst_running(200);
+      reset_sdr(trial + 1);
+      taken = words_taken - stream_start_taken;
+      check_prefix(start, 2000, taken - 3);
+      after_reset(24'h500000 + 24'(trial * 1024), 40 + trial);
+    end
+  endtask
+
+  task automatic reset_refresh();
+    int delays [4] = '{0, 1, 3, 6};
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_command(REFRESH, 3000);
+      repeat (delays[trial]) @(posedge clk);
+      reset_sdr(1 + trial % 2);
+      after_reset(24'h700000 + 24'(trial * 1024), 50 + trial);
+    end
+    preload(24'h680000, 1024, 60);
+    next_limit = 1 << 30;
+    drain_every = 4;
+    flush(24'h680000);
+    wait_command(READ, 3000);
+    repeat (5) @(posedge clk);
+    reset_sdr(2);
+    after_reset(24'h780000, 61);
+  endtask
+
+  // Full write rate from the stand-in FIFO with the host reading all the time
+  task automatic load();
+    int load_cycles, start_cycle, start_taken, rate_milli;
+    load_cycles = 360000;
+    void'($value$plusargs("load_cycles=%d", load_cycles));
+    preload(24'h800000, 65536, 70);
+    source_strict = 1;
+    next_limit = 1 << 30;
+    drain_every = 20;
+    start_cycle = cycle;
+    start_taken = words_taken;
+    write_stream(24'h000000, 11 * load_cycles / 25, 11, 0, 71);
+    while (source_left != 0) begin
+      int pause;
+      flush(24'h800000 + 24'($urandom_range(60000)));
+      pause = $urandom_range(2000, 30000);
+      for (int w = 0; w < pause && source_left != 0; w++) @(posedge clk);
+    end
+    rate_milli = int'(longint'(words_taken - start_taken) * 64'd120000 / longint'(cycle - start_cycle));
+    $display("load: %0d cycles, %0d words written, %0d.%03d M words/s, write FIFO peak %0d of %0d",
+             cycle - start_cycle, words_taken - start_taken, rate_milli / 1000, rate_milli % 1000,
+             fifo_peak, FIFO_DEPTH);
+    $display("load: %0d refill words checked in %0d flushes, %0d refreshes", refill_words, flushes, seen_refresh);
+    if (rate_milli < 52700) fail("sustained write rate below 52.8 M words/s");
+    writes_done();
+    check_memory(24'h000000, 11 * load_cycles / 25);
+  endtask
+
+  // Writes offered every cycle, then flushes back to back. Refresh must wait for
+  // four postponed in the first part, and the second part shows how far the
+  // first refills of host reads hold it off.
+  int debt_seen = 0;
+  always @(posedge clk) if (int'(refresh_debt) > debt_seen) debt_seen = int'(refresh_debt);
+
+  task automatic saturate();
+    int debt_mark, flush_count;
+    preload(24'h800000, 65536, 80);
+    next_limit = 1 << 30;
+    drain_every = 4;
+    write_stream(24'h000000, 120000, 25, 0, 81);
+    flush(24'h800000);
+    repeat (40000) @(posedge clk);
+    debt_mark = debt_seen;
+    $display("saturate: refresh_debt max %0d with writes every cycle, model debt max %0d", debt_mark, model.debt_max);
+    flush_count = 0;
+    for (int i = 0; i < 150; i++) begin
+      flush(24'h800000 + 24'($urandom_range(60000)));
+      repeat (58) @(posedge clk);
+      flush_count++;
+    end
+    $display("saturate: refresh_debt max %0d after %0d flushes 60 cycles apart, model debt max %0d",
+             debt_seen, flush_count, model.debt_max);
+    if (debt_mark < 4) fail("refresh never waited for four postponed under full write load");
+    drain_every = 1 << 30;
+    writes_done();
+    check_memory(24'h000000, 120000);
+  endtask
+
+  initial begin
+    int init_cycles;
+    void'($value$plusargs("test=%s", test));
+    plant = $test$plusargs("plant");
+
+    repeat (20) @(posedge clk);
+    rst_sys_sdr <= 1'b0;
+    init_cycles = cycle;
+    wait_ready();
+    init_cycles = cycle - init_cycles;
+    $display("ready %0d cycles after rst_sys, INIT_WAIT %0d", init_cycles, INIT_WAIT);
+    if (init_cycles < INIT_WAIT) fail("ready before INIT_WAIT");
+
+    if (test == "streams") streams();
+    else if (test == "flush_cut") flush_cut();
+    else if (test == "reset_write") reset_write();
+    else if (test == "reset_refresh") reset_refresh();
+    else if (test == "load") load();
+    else if (test == "saturate") saturate();
+    else fail($sformatf("unknown test %s", test));
+
+    repeat (100) @(posedge clk);
+    model.report();
+    $display("restarts %0d, words taken during rst_sdr %0d", restarts, taken_in_reset);
+    if (errors == 0 && model.errors == 0) $display("PASS test %s", test);
+    else $display("FAIL test %s: %0d testbench errors, %0d model errors", test, errors, model.errors);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL time-out");
+    $finish;
+  end
+endmodule
