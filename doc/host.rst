@@ -1,12 +1,14 @@
 filefish-hdr host port and sensor control
 =========================================
 
-``host_ctrl`` connects the host processor's QSPI master to the register file
+The host port connects the host processor's QSPI master to the register file
 in clk_pix and to the capture ring's read stream. It also drives each sensor's
-I2C bus, reset and frame-sync pins, the interrupt and the status LEDs. It is
-not built yet, so the registers hold their reset values. The registers that
-the pixel path already uses are listed in the interface specification. The
-ones added here start at 0x050.
+I2C bus, reset and frame-sync pins, the interrupt and the status LEDs. Three
+blocks share the register bus. ``sensor_ctrl`` owns ``SENSOR_CTRL`` and 0x140
+to 0x16C, the capture unit owns 0x200 to 0x21F, and ``host_regs`` owns the
+rest. Each block answers 0 for an address it does not own, and the top level
+ORs the three read values. The registers that the pixel path uses are listed
+in the interface specification. The ones added here start at 0x050.
 
 
 QSPI port
@@ -52,12 +54,19 @@ arrives as two pixels per word in the layout of the capture specification.
 
 A register write is handed to clk_pix on the rising edge that takes its last
 data nibble. The command, address and data are held in clk_qspi registers and
-a request toggle flips. clk_pix takes the request within four of its cycles
-(38 ns), performs it in one cycle, and answers a read with a toggle and held
-read data. No register access ever waits. A read hands over on the last edge
-of its address, so the next command cannot replace the held data for at least
-eight clocks (167 ns). One toggle therefore carries all requests in order,
-and a read that follows a write of the same register returns the new value.
+a request toggle flips. clk_pix sees the toggle through a two-flop
+synchronizer, copies the held request into its own registers on the third of
+its cycles and strobes ``reg_we`` or ``reg_re`` in the fourth (38 ns at
+most). In the strobe cycle it takes ``reg_rdata`` into held read data and
+copies the request toggle to its acknowledge. The port loads the held read
+data on the last dummy edge if the acknowledge, through three stages in
+clk_qspi, matches its request toggle, and sends 0 otherwise. Because the
+acknowledge is a copy of the toggle and not a second toggle, the two sides
+cannot fall out of step. No register access ever waits. A read hands over on
+the last edge of its address, so the next command cannot replace the held
+data for at least eight clocks (167 ns). One toggle therefore carries all
+requests in order, and a read that follows a write of the same register
+returns the new value.
 
 Dummy clocks
 ~~~~~~~~~~~~
@@ -95,9 +104,20 @@ row closed and cutting a write burst (``tWR`` + ``tRP``, 5 clk_sdr) is
 shorter than ``tRFC``. The margin is one clk_sdr cycle, so a part with a
 ``tRFC`` above 66 ns needs 13 dummy clocks.
 
+The port looks for the first word on edge 19, one edge before it loads the
+shifter on edge 20, and reads the EBR on that edge. The write pointer passes
+two stages, so a word is sent if its write lands before edge 17. That is four
+clocks from the write to the load, as in the table.
+
 A register read needs its request into clk_pix and the read (four clk_pix,
 37.9 ns), the acknowledge into clk_qspi (three clocks, 62.5 ns) and the
 shifter load (20.8 ns), 121.2 ns in all or six clocks. We use eight.
+
+The last dummy clock is the turnaround. The port turns its drivers on at the
+falling edge that starts it and drives 0 until the first data nibble. The
+host has released the lines since the first dummy clock, and the enable has
+one and a half periods to reach the pads before the host samples the first
+nibble.
 
 Stream reads
 ~~~~~~~~~~~~
@@ -124,9 +144,15 @@ rules:
 * The port looks for the answer only after its own handover edge. The eight
   clocks before a handover cover the answer and the three-stage synchronizer.
 
-If the FIFO is empty when a word is due, the port sends all ones for the rest
-of the command and sets ``CAP_STATUS.underrun``. The host then reads again from
-the first word it lacks.
+A word that ``sdram_ctrl`` offers in the ``st_flush`` cycle is dropped by the
+FIFO as well, because it can only belong to the cut refill. ``st_free`` is
+registered from the write pointer after the current cycle's write and from the
+read view before a flush, so it is never above the true free space.
+
+If the FIFO is empty when a word is due, or the flush has not been answered by
+then, the port sends all ones for the rest of the command and pulses
+``underrun`` for one clk_pix cycle, which sets ``CAP_STATUS.underrun``. The host
+then reads again from the first word it lacks.
 
 Chip select
 ~~~~~~~~~~~
@@ -139,7 +165,25 @@ command that chip select cuts before its handover edge has no effect. The
 minimum chip-select high time is one clock period (20.8 ns, assumed), and a
 command may start on the first clock after chip select falls. Back-to-back
 stream reads each start from the address given, and the words that the first
-did not take are discarded.
+did not take are discarded. Clocks after the end of a command hand over nothing
+more, and after the last nibble of a register read the port drives 0 until
+chip select rises. The pin timing of the port is on its own page.
+
+Reset
+~~~~~
+
+The clk_qspi side has no clock between commands, so ``rst_sys_async`` resets
+it asynchronously and its release is not synchronized. Only the request and
+flush toggles, their held data, the read pointer and the synchronizer stages
+are in this reset. The toggles and held data change only on a handover edge,
+so a release close to a host edge can at worst make one command hand over or
+not, and its data can be partly from before the release. The clk_pix side
+ignores requests while ``rst_pix`` is asserted and holds its read data at 0,
+so a read in or across the release returns 0. The host polls
+``ID`` until it reads 0x46460001 and writes nothing before that, so the first
+command it relies on hands over well after the release. A read that straddles
+the release has no side effects, and the acknowledge copies the toggle, so
+no later access is affected.
 
 
 Registers
@@ -160,7 +204,7 @@ cleared by writing 1 to it.
      - ``REG_HOLD``
      - 1
      - 0
-     - while 1, the sampling points keep their previous copies
+     - while 1, the published copy of the pixel-path registers is frozen
    * - 0x060
      - ``RESET_CTRL``
      - 5
@@ -213,7 +257,7 @@ cleared by writing 1 to it.
      - ``G_ADDR[c]``
      - 10
      - 0
-     - next ``g`` entry, incremented after each ``G_DATA`` write
+     - next ``g`` entry, incremented after each accepted ``G_DATA`` write
    * - 0x104 + 16c
      - ``G_DATA[c]``
      - 18
@@ -223,17 +267,17 @@ cleared by writing 1 to it.
      - ``G_CTRL[c]``
      - 3
      - 0
-     - bit 0 swap (write 1, reads 1 until the swap), bit 1 refused (sticky),
-       bit 2 active bank (read only)
+     - bit 0 swap (write 1, reads 1 from the request until the swap), bit 1
+       refused (sticky), bit 2 active bank (read only)
    * - 0x140
      - ``I2C_DEV``
      - 7
-     - 0
+     - 0x36
      - sensor device address. No exposure pair is sent while it is 0.
    * - 0x144
      - ``I2C_REG_EXP``
      - 32
-     - 0
+     - 0x02020204
      - sensor register of the long time (bits 31 to 16) and of the short
        time (bits 15 to 0)
    * - 0x148
@@ -243,10 +287,10 @@ cleared by writing 1 to it.
      - bit ``c`` sends ``EXP_MANUAL[c]`` instead of the builder's pair
    * - 0x14C
      - ``I2C_STATUS``
-     - 12
+     - 16
      - 0
      - bits 3 to 0 busy (read only), bits 7 to 4 no acknowledge (sticky), bits
-       11 to 8 raw write refused (sticky)
+       11 to 8 raw write refused (sticky), bits 15 to 12 bus held (sticky)
    * - 0x150 + 4c
      - ``EXP_MANUAL[c]``
      - 32
@@ -267,8 +311,9 @@ cleared by writing 1 to it.
      - ``CAP_CTRL``
      - 19
      - 0x30000
-     - bits 1 to 0 ``channel``, bit 4 ``enable``, bit 8 ``arm`` (write 1),
-       bit 9 ``trigger`` (write 1), bits 18 to 16 ``POST_FRAMES``
+     - bits 1 to 0 ``channel``, bit 4 ``enable``, bit 8 ``arm`` (write 1,
+       reads 0), bit 9 ``trigger`` (write 1, reads 0), bits 18 to 16
+       ``POST_FRAMES``, not held by ``REG_HOLD``
    * - 0x204
      - ``CAP_STATUS``
      - 10
@@ -314,9 +359,17 @@ Registers used by the pixel path
 A unit that uses a register during a frame or a build takes a copy at a fixed
 point and works from the copy, so a host write cannot change a frame or a
 build halfway. A write in the same cycle as the sampling point is taken at
-the next one. While ``REG_HOLD`` is 1 the copies are not renewed, so a host
-that changes a group of registers (for example ``KNEE_LO``, ``KNEE_HI`` and
-``DELTA_SLOPE``) sets ``REG_HOLD`` first and clears it afterwards.
+the next one.
+
+The units never see the registers as written. ``host_regs`` gives them a
+published copy, which follows the written values one cycle behind while
+``REG_HOLD`` is 0 and stands still while it is 1. A host that changes a group
+of registers (for example ``KNEE_LO``, ``KNEE_HI`` and ``DELTA_SLOPE``) sets
+``REG_HOLD``, writes the group and clears ``REG_HOLD``. The whole group then
+reaches the units in the cycle after the clear, so no sampling point can take
+half of it. Reads return the written values, under ``REG_HOLD`` as well.
+``REG_HOLD`` is also a port of ``host_regs`` for a unit that wants to hold its
+own sampling.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +385,13 @@ that changes a group of registers (for example ``KNEE_LO``, ``KNEE_HI`` and
        ``DELTA_SLOPE``, ``EXP_THRESH``
      - builder
      - at the start of each channel's build
-   * - ``DEF_LAV``, ``DEF_LMIN``, ``DEF_LMAX``
-     - builder
-     - by the curve fill after ``rst_sys`` only
    * - ``CAP_CTRL``, ``TRIG_FILTER``
      - capture
-     - as the capture specification says
+     - never held, because the capture unit owns them and they act from the
+       cycle after a write, under ``REG_HOLD`` as well
+
+The default statistics of the curve fill after ``rst_sys`` are builder
+parameters, not registers (interface specification).
 
 A change of ``TONE_CTRL.local`` reaches the curves at the next build and the
 weights at the next frame start. A write that lands between the two, in the
@@ -358,8 +412,11 @@ The swap happens at the channel's next frame start, where the scheduler
 starts line 0. The scheduler keeps running during a loss, so a swap also
 happens while the sensor is gone. A ``G_DATA`` write while the swap is pending
 would land in the bank about to become active, so it is refused, and sets
-``G_CTRL[c]`` bit 1 and ``IRQ_STATUS`` bit 5. After the swap the idle bank
-holds the old table.
+``G_CTRL[c]`` bit 1 and ``IRQ_STATUS`` bit 5. A refused write leaves
+``G_ADDR[c]`` where it was. The swap counts as pending from the cycle after
+the ``G_CTRL`` write, while the request travels to the merge as ``g_swap``, up
+to and including the cycle of the swap. After the swap the idle bank holds the
+old table, so a later swap needs a full table load first.
 
 The active bank, a pending swap and the ``g`` write port are host state,
 reset by ``rst_sys`` only. A channel reset (``rst_chan``) keeps them, so a
@@ -372,36 +429,65 @@ Sensor control
 Exposure pairs
 ~~~~~~~~~~~~~~
 
-Each sensor has an I2C master at 400 kHz (``clk_pix`` / 264). It drives
-``sensor_scl`` and ``sensor_sda`` low or releases them, reads ``sensor_sda``
-through a two-flop synchronizer and a 57 ns spike filter, and supports no
-clock stretching (assumed). A register write is START, the device address,
-a 16-bit register address, a 16-bit value and STOP, 47 clocks or 117.5 us. The
-register format is assumed until a sensor data sheet confirms it.
+Each sensor has an I2C master (``i2c_master``) at 400 kHz, that is
+``clk_pix`` / ``I2C_DIVIDER`` with a divider of 264. It drives ``sensor_scl``
+and ``sensor_sda`` low or releases them and supports no clock stretching
+(assumed). SCL is low for five eighths of a period (1.56 us) and high for
+three (0.94 us), which keeps the fast-mode minimums of 1.3 us and 0.6 us.
+SDA changes one eighth after SCL falls and is sampled at the end of the high
+phase. It is read through a two-flop synchronizer and a spike filter that
+passes a new level only after it has held for six clk_pix cycles (57 ns).
+The filter shrinks with the divider, down to one cycle at the short-geometry
+divider of 8. SCL goes through the synchronizer only.
 
-When a new exposure pair is waiting and the channel is live, the master
-writes the long time and then the short time from the channel's first
-vertical-blanking line (``lt_line`` = ``HEIGHT``). The two writes take 235 us
-(11.3 lines) and the sensor's own blanking has about 59 lines left at that
-point. The pair comes from the builder, or from ``EXP_MANUAL[c]`` when
-``EXP_CTRL`` bit ``c`` is set, in which case each write of ``EXP_MANUAL[c]``
-makes a new pair. Whether the sensor applies the pair to the next frame does
-not matter to the merge, which uses the time in the line header.
+A register write is START, the device address with W, a 16-bit register
+address, a 16-bit value and STOP, followed by one SCL period of bus free
+time. That is 48 SCL periods or 120 us. The bytes are those of the interface
+specification's sensor control, sent to ``I2C_DEV``.
 
-A missing acknowledge ends the write with STOP and sets the sticky bit, and
-the pair is sent again in the next blanking. A raw write
-(``I2C_RAW_ADDR``, ``I2C_RAW_DATA``) starts when its master is idle. One
-that arrives while the master is busy is refused and sets its sticky bit,
-so an exposure write and a raw write cannot overlap. Which of the two runs
-first when both are waiting is free.
+When a new exposure pair is waiting, the channel is live and ``I2C_DEV`` is
+not 0, the master writes the long time and then the short time. It starts
+only while the channel's merge timing is in vertical blanking, on lines
+``HEIGHT`` to ``VTOTAL - PAIR_LINES - 7`` of ``lt_line``. ``PAIR_LINES`` is
+the length of the two writes rounded up to whole lines. The merge timing runs
+4.6 lines behind the sensor and we allow six lines for that, so the pair ends
+before the sensor's next line 0 wherever it starts in the window. At full
+size a pair takes 240 us (11.5 lines, ``PAIR_LINES`` = 12), the window is
+lines 1,536 to 1,581, and a pair started at line 1,536 ends with about 48 of
+the sensor's blanking lines to spare. A build with a divider too slow for
+the blanking stops at elaboration.
+
+The pair comes from the builder (``exp_we``), or from ``EXP_MANUAL[c]`` when
+``EXP_CTRL`` bit ``c`` is set. In manual mode each write of ``EXP_MANUAL[c]``
+makes a new pair, and so does setting the bit. Clearing the bit drops a
+waiting manual pair, and the builder's next pair goes out. A waiting pair is
+replaced by a newer one, so only the newest is sent, and each channel starts
+at most one pair per blanking. Whether the sensor applies the pair to the
+next frame does not matter to the merge, which uses the time in the line
+header.
+
+A missing acknowledge ends the write with STOP and sets the channel's
+no-acknowledge bit. The short write is skipped when the long one fails, and
+the pair is sent again in the next blanking. The master flags a held bus in
+three cases: SDA or SCL low when it wants to send START, SCL still low at the
+end of a high phase, and SDA low after STOP. It then releases both lines,
+ends the write and sets the bus-held bit, and a pair is tried again in the
+next blanking. Note that a target that stretches the clock is reported as a
+held bus.
+
+A raw write (``I2C_RAW_ADDR``, ``I2C_RAW_DATA``) to sensor ``s`` starts in the
+cycle after the ``I2C_RAW_DATA`` write when that master is idle, and is sent
+once. One that arrives while the master is busy is refused and sets its
+sticky bit, so an exposure write and a raw write cannot overlap. Which of the
+two runs first when both are waiting is free.
 
 Reset and frame sync
 ~~~~~~~~~~~~~~~~~~~~
 
-``sensor_reset_n[c]`` is low during ``rst_sys``, for 131,072 clk_pix (1.24
-ms, assumed) after it, and while ``SENSOR_CTRL`` bit ``c`` is set. A sensor
-held in reset stops its clock (assumed), so its channel goes through an
-ordinary loss and relock.
+``sensor_reset_n[c]`` is low from configuration on, during ``rst_sys``, for
+``RESET_CYCLES`` (131,072 clk_pix, 1.24 ms, assumed) after it, and while
+``SENSOR_CTRL`` bit ``c`` is set. A sensor held in reset stops its clock
+(assumed), so its channel goes through an ordinary loss and relock.
 
 A frame timer in clk_pix counts ``HTOTAL * VTOTAL`` cycles (3,520,000, which is
 30 frames/s) from the end of ``rst_sys``. ``sensor_fsync[c]`` is high for the
@@ -424,7 +510,10 @@ its first step. ``RESET_CTRL.sdr`` holds ``rst_sdr``. When it clears, the
 SDRAM is initialized and capture resumes with an empty ring. The host cannot
 reset clk_pix, clk_tx or the QSPI port, only ``rst_n`` does.
 
-``host_irq_n`` is low while any enabled bit of ``IRQ_STATUS`` is set.
+``host_irq_n`` is low while any enabled bit of ``IRQ_STATUS`` is set. It is
+registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one clk_pix cycle
+later. The capture unit's frozen and error strobes, the loss strobe of each
+channel and a refused ``G_DATA`` write set the sticky bits.
 ``status_led[c]`` shows the live bit of channel ``c``.
 
 
@@ -444,6 +533,13 @@ Meeting requests
      - the unit keeps the old value until its next sampling point
    * - ``G_DATA`` write in the cycle of the swap
      - refused, because the swap is still pending in that cycle
+   * - ``G_DATA`` write in the cycle after a ``G_CTRL`` swap write
+     - refused, because the swap counts as pending from that cycle
+   * - ``REG_HOLD`` cleared in the cycle a unit samples
+     - the unit takes the old group, and the new group at its next sampling
+       point
+   * - new exposure pair while a pair is being sent
+     - the running pair ends, and the new one goes out in the next blanking
    * - ``G_CTRL`` swap written while a swap is pending
      - no effect, one swap happens
    * - ``RESET_CTRL.chan`` bit ``c`` cleared during a loss
@@ -455,12 +551,27 @@ Meeting requests
    * - stream read and capture write on the same words
      - the order is free, and the slot header shows it (capture
        specification)
+   * - ``CAP_CTRL`` write with ``arm`` and ``trigger`` set, ring frozen
+     - the arm first, then the trigger as in the armed state, so the
+       countdown starts with the frame in progress as the trigger frame
+   * - filtered pin trigger in the cycle of an arm, ring frozen
+     - the same as ``arm`` and ``trigger`` in one write
+   * - arm and trigger together, ring frozen with a trigger latched
+     - the countdown starts from the latched trigger, and the new trigger is
+       latched and counted
+   * - ``CAP_CTRL.trigger`` and a filtered pin trigger in the same cycle
+     - one trigger
+   * - read-modify-write of ``CAP_CTRL`` after the ring froze
+     - ``arm`` and ``trigger`` read 0, so only the fields written change and
+       the ring stays frozen
+   * - ``CAP_CTRL`` or ``TRIG_FILTER`` written under ``REG_HOLD``
+     - the write acts at once, and an ``arm`` or ``trigger`` is never lost
 
 
 Tests
 -----
 
-None of these has run yet, because the unit is not built.
+None of these has a recorded run yet.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +604,7 @@ None of these has run yet, because the unit is not built.
        by any build
    * - I2C
      - the exposure pair at byte level against an I2C target model, within the
-       blanking, a missing acknowledge, and a refused raw write
+       blanking, a missing acknowledge, a held bus, and a refused raw write
    * - channel reset
      - ``RESET_CTRL.chan`` bit ``c`` in mid-frame, the other channels
        bit-exact, relock within two frames

@@ -176,6 +176,38 @@ spacing, and drops lock after four consecutive bad ones. Lane-to-lane skew of
 up to three words is tolerated.
 
 
+Sensor control (assumed)
+------------------------
+
+The customer does not give the sensor's control interface either, so we
+assume the following until a sensor data sheet confirms it.
+
+Each sensor is an I2C target at the 7-bit address 0x36 and does not stretch
+the clock. Registers have 16-bit addresses and 16-bit values, both sent most
+significant byte first. A register write is:
+
+START, address + W, ACK, register[15:8], ACK, register[7:0], ACK,
+value[15:8], ACK, value[7:0], ACK, STOP
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - 0x0202
+     - long exposure time, in the header's ``T`` units (1/16 line)
+   * - 0x0204
+     - short exposure time, in the same units
+
+The sensor keeps written times pending and applies both at the start of its
+next frame (its first long line 0) after the write of the short time ends.
+We send both writes in the vertical blanking after frame ``f``, so frame
+``f + 1`` uses the pair built from frame ``f``'s statistics. A frame whose
+statistics are incomplete (a loss) gives no new pair, and the sensor keeps
+its times. The reset values of ``I2C_DEV`` and ``I2C_REG_EXP`` are this
+sensor's, so exposure control runs without any set-up by the host.
+
+
 Output link
 -----------
 
@@ -234,9 +266,9 @@ backwards.
 Host registers
 --------------
 
-The registers are in clk_pix. The QSPI port that reaches them is not built
-yet, so today the registers hold their reset values. Signed values are two's
-complement.
+The registers are in clk_pix and the host reaches them over the QSPI port.
+Signed values are two's complement. The registers from 0x050 up are listed
+with the host port.
 
 .. list-table::
    :header-rows: 1
@@ -317,23 +349,14 @@ complement.
      - 19 signed
      - -16384
      - ``(DELTA_HI - DELTA_LO) * 65536 / (KNEE_HI - KNEE_LO)``
-   * - 0x040
-     - ``DEF_LAV``
-     - 18
-     - 131072
-     - default statistics for the curves after reset (16 stops)
-   * - 0x044
-     - ``DEF_LMIN``
-     - 18
-     - 65536
-     - (8 stops)
-   * - 0x048
-     - ``DEF_LMAX``
-     - 18
-     - 196608
-     - (24 stops)
    * - 0x04C
      - ``EXP_THRESH``
      - 16
      - 512
      - exposure update threshold, U5.13 (1/16 stop)
+
+Addresses 0x040 to 0x048 read 0 and ignore writes. They held the default
+statistics of the curve fill, which runs right after ``rst_sys`` before any
+host can write, so the defaults are now the builder's parameters
+``DEF_LAV`` = 131072, ``DEF_LMIN`` = 65536 and ``DEF_LMAX`` = 196608 (16, 8 and
+24 stops).

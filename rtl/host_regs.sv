@@ -1,35 +1,59 @@
 // Host register file in clk_pix
+//
+// Holds the pixel-path settings, status, interrupt, reset controls and the
+// host side of the g table ports. The pixel-path registers reach the units
+// through a published copy that follows the written values while REG_HOLD is
+// 0, so a group written under REG_HOLD appears all at once when it clears.
 module host_regs (
-  input  logic        clk_pix,
-  input  logic        rst,
+  input  logic             clk_pix,
+  input  logic             rst,
 
-  input  logic        reg_we,
-  input  logic [11:0] reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic [31:0] reg_rdata,
+  input  logic             reg_we,
+  input  logic             reg_re,
+  input  logic [11:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic [31:0]      reg_rdata,
 
-  input  logic [3:0]  ch_live,
-  input  logic [3:0]  ch_lock,
-  input  logic [3:0]  ch_clock_good,
-  input  logic [3:0]  ch_loss,
-  input  logic [3:0]  ch_late_swap,
+  input  logic [3:0]       ch_live,
+  input  logic [3:0]       ch_lock,
+  input  logic [3:0]       ch_clock_good,
+  input  logic [3:0]       ch_loss,
+  input  logic [3:0]       ch_late_swap,
 
-  output logic        tone_local,
-  output logic [17:0] iw_knee,
-  output logic [15:0] iw_slope,
-  output logic [8:0]  iw_min,
-  output logic [18:0] tau_log,
-  output logic [13:0] out_min,
-  output logic [13:0] out_max,
-  output logic [18:0] knee_lo,
-  output logic [18:0] knee_hi,
-  output logic [18:0] delta_lo,
-  output logic [18:0] delta_hi,
-  output logic [18:0] delta_slope,
-  output logic [17:0] def_lav,
-  output logic [17:0] def_lmin,
-  output logic [17:0] def_lmax,
-  output logic [15:0] exp_thresh
+  input  logic [3:0][15:0] clk_count,
+  input  logic [3:0][15:0] rx_errors,
+  input  logic [3:0][15:0] pool_miss,
+  input  logic [3:0][15:0] late_swaps,
+  input  logic [3:0][21:0] clamp_count,
+
+  output logic [3:0]       g_we,
+  output logic [9:0]       g_addr,
+  output logic [17:0]      g_data,
+  output logic [3:0]       g_swap,
+  input  logic [3:0]       g_pending,
+  input  logic [3:0]       g_active,
+
+  output logic [3:0]       reset_chan,
+  output logic             reset_sdr,
+  output logic             reg_hold,
+
+  input  logic             cap_irq_frozen,
+  input  logic             cap_irq_error,
+  output logic             host_irq_n,
+
+  output logic             tone_local,
+  output logic [17:0]      iw_knee,
+  output logic [15:0]      iw_slope,
+  output logic [8:0]       iw_min,
+  output logic [18:0]      tau_log,
+  output logic [13:0]      out_min,
+  output logic [13:0]      out_max,
+  output logic [18:0]      knee_lo,
+  output logic [18:0]      knee_hi,
+  output logic [18:0]      delta_lo,
+  output logic [18:0]      delta_hi,
+  output logic [18:0]      delta_slope,
+  output logic [15:0]      exp_thresh
 );
 
   localparam logic [11:0] A_ID          = 12'h000;
@@ -46,14 +70,56 @@ module host_regs (
   localparam logic [11:0] A_DELTA_LO    = 12'h034;
   localparam logic [11:0] A_DELTA_HI    = 12'h038;
   localparam logic [11:0] A_DELTA_SLOPE = 12'h03C;
-  localparam logic [11:0] A_DEF_LAV     = 12'h040;
-  localparam logic [11:0] A_DEF_LMIN    = 12'h044;
-  localparam logic [11:0] A_DEF_LMAX    = 12'h048;
   localparam logic [11:0] A_EXP_THRESH  = 12'h04C;
+  localparam logic [11:0] A_REG_HOLD    = 12'h050;
+  localparam logic [11:0] A_RESET_CTRL  = 12'h060;
+  localparam logic [11:0] A_IRQ_STATUS  = 12'h068;
+  localparam logic [11:0] A_IRQ_ENABLE  = 12'h06C;
+
+  // Per-channel blocks, selected by reg_addr[11:4] with the channel in reg_addr[3:2]
+  localparam logic [7:0] B_CLK_COUNT   = 8'h08;
+  localparam logic [7:0] B_RX_ERRORS   = 8'h09;
+  localparam logic [7:0] B_POOL_MISS   = 8'h0A;
+  localparam logic [7:0] B_LATE_SWAPS  = 8'h0B;
+  localparam logic [7:0] B_CLAMP_COUNT = 8'h0C;
+
+  // g ports at 0x100 + 16c, the register in reg_addr[3:2]
+  localparam logic [5:0] B_G     = 6'h04;
+  localparam logic [1:0] G_ADDR  = 2'd0;
+  localparam logic [1:0] G_DATA  = 2'd1;
+  localparam logic [1:0] G_CTRL  = 2'd2;
 
   localparam logic [31:0] ID_VALUE = 32'h4646_0001;
 
-  // Sticky status, set wins over a clearing write
+  // Reads have no side effects
+  logic read_unused;
+  assign read_unused = reg_re;
+
+  // Address fields
+  logic       aligned, g_block;
+  logic [7:0] block;
+  logic [1:0] word;
+  logic [1:0] g_channel;
+
+  assign aligned   = reg_addr[1:0] == 2'b00;
+  assign g_block   = reg_addr[11:6] == B_G;
+  assign block     = reg_addr[11:4];
+  assign word      = reg_addr[3:2];
+  assign g_channel = reg_addr[5:4];
+
+  // Write decode
+  logic write_g;
+
+  assign write_g = reg_we && g_block && aligned;
+
+  // The bus is passed in, because an event-driven simulator would not
+  // re-evaluate a continuous assignment on signals the function reads itself.
+  function automatic logic write_to(input logic we, input logic [11:0] bus_address,
+                                    input logic [11:0] address);
+    return we && bus_address == address;
+  endfunction
+
+  // Sticky channel status, set wins over a clearing write
   logic [3:0] loss_seen;
   logic [3:0] late_seen;
   logic [3:0] loss_clear;
@@ -61,8 +127,8 @@ module host_regs (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      loss_clear[c] = reg_we && reg_addr == A_CH_STATUS && reg_wdata[8*c + 3];
-      late_clear[c] = reg_we && reg_addr == A_CH_STATUS && reg_wdata[8*c + 4];
+      loss_clear[c] = write_to(reg_we, reg_addr, A_CH_STATUS) && reg_wdata[8*c + 3];
+      late_clear[c] = write_to(reg_we, reg_addr, A_CH_STATUS) && reg_wdata[8*c + 4];
     end
   end
 
@@ -76,97 +142,214 @@ module host_regs (
     end
   end
 
-  // Control registers
+  // Pixel-path registers as written
+  logic        tone_local_reg;
+  logic [17:0] iw_knee_reg;
+  logic [15:0] iw_slope_reg;
+  logic [8:0]  iw_min_reg;
+  logic [18:0] tau_log_reg;
+  logic [13:0] out_min_reg;
+  logic [13:0] out_max_reg;
+  logic [18:0] knee_lo_reg;
+  logic [18:0] knee_hi_reg;
+  logic [18:0] delta_lo_reg;
+  logic [18:0] delta_hi_reg;
+  logic [18:0] delta_slope_reg;
+  logic [15:0] exp_thresh_reg;
+
   always_ff @(posedge clk_pix) begin
     if (rst) begin
-      tone_local  <= 1'b1;
-      iw_knee     <= 18'd8192;
-      iw_slope    <= 16'd960;
-      iw_min      <= 9'd16;
-      tau_log     <= 19'(-35405);
-      out_min     <= 14'd0;
-      out_max     <= 14'd16380;
-      knee_lo     <= 19'(-24576);
-      knee_hi     <= 19'd24576;
-      delta_lo    <= 19'd8192;
-      delta_hi    <= 19'(-4096);
-      delta_slope <= 19'(-16384);
-      def_lav     <= 18'd131072;
-      def_lmin    <= 18'd65536;
-      def_lmax    <= 18'd196608;
-      exp_thresh  <= 16'd512;
+      tone_local_reg  <= 1'b1;
+      iw_knee_reg     <= 18'd8192;
+      iw_slope_reg    <= 16'd960;
+      iw_min_reg      <= 9'd16;
+      tau_log_reg     <= 19'(-35405);
+      out_min_reg     <= 14'd0;
+      out_max_reg     <= 14'd16380;
+      knee_lo_reg     <= 19'(-24576);
+      knee_hi_reg     <= 19'd24576;
+      delta_lo_reg    <= 19'd8192;
+      delta_hi_reg    <= 19'(-4096);
+      delta_slope_reg <= 19'(-16384);
+      exp_thresh_reg  <= 16'd512;
     end else if (reg_we) begin
       case (reg_addr)
-        A_TONE_CTRL:   tone_local  <= reg_wdata[0];
-        A_IW_KNEE:     iw_knee     <= reg_wdata[17:0];
-        A_IW_SLOPE:    iw_slope    <= reg_wdata[15:0];
+        A_TONE_CTRL:   tone_local_reg  <= reg_wdata[0];
+        A_IW_KNEE:     iw_knee_reg     <= reg_wdata[17:0];
+        A_IW_SLOPE:    iw_slope_reg    <= reg_wdata[15:0];
         // A zero floor would let the tone map's weight sum reach zero, so it is stored as one.
-        A_IW_MIN:      iw_min      <= (reg_wdata[8:0] == '0) ? 9'd1 : reg_wdata[8:0];
-        A_TAU_LOG:     tau_log     <= reg_wdata[18:0];
-        A_OUT_MIN:     out_min     <= reg_wdata[13:0];
-        A_OUT_MAX:     out_max     <= reg_wdata[13:0];
-        A_KNEE_LO:     knee_lo     <= reg_wdata[18:0];
-        A_KNEE_HI:     knee_hi     <= reg_wdata[18:0];
-        A_DELTA_LO:    delta_lo    <= reg_wdata[18:0];
-        A_DELTA_HI:    delta_hi    <= reg_wdata[18:0];
-        A_DELTA_SLOPE: delta_slope <= reg_wdata[18:0];
-        A_DEF_LAV:     def_lav     <= reg_wdata[17:0];
-        A_DEF_LMIN:    def_lmin    <= reg_wdata[17:0];
-        A_DEF_LMAX:    def_lmax    <= reg_wdata[17:0];
-        A_EXP_THRESH:  exp_thresh  <= reg_wdata[15:0];
+        A_IW_MIN:      iw_min_reg      <= (reg_wdata[8:0] == '0) ? 9'd1 : reg_wdata[8:0];
+        A_TAU_LOG:     tau_log_reg     <= reg_wdata[18:0];
+        A_OUT_MIN:     out_min_reg     <= reg_wdata[13:0];
+        A_OUT_MAX:     out_max_reg     <= reg_wdata[13:0];
+        A_KNEE_LO:     knee_lo_reg     <= reg_wdata[18:0];
+        A_KNEE_HI:     knee_hi_reg     <= reg_wdata[18:0];
+        A_DELTA_LO:    delta_lo_reg    <= reg_wdata[18:0];
+        A_DELTA_HI:    delta_hi_reg    <= reg_wdata[18:0];
+        A_DELTA_SLOPE: delta_slope_reg <= reg_wdata[18:0];
+        A_EXP_THRESH:  exp_thresh_reg  <= reg_wdata[15:0];
         default: ;
       endcase
     end
   end
 
-  // Read
+  // Published copy
   //
-  // Every register but ID and CH_STATUS fits in 19 bits, so we select that field and extend it.
+  // No reset is needed here: REG_HOLD is 0 in reset, so the copy takes the
+  // reset values one cycle after the written registers do.
+  always_ff @(posedge clk_pix) begin
+    if (!reg_hold) begin
+      tone_local  <= tone_local_reg;
+      iw_knee     <= iw_knee_reg;
+      iw_slope    <= iw_slope_reg;
+      iw_min      <= iw_min_reg;
+      tau_log     <= tau_log_reg;
+      out_min     <= out_min_reg;
+      out_max     <= out_max_reg;
+      knee_lo     <= knee_lo_reg;
+      knee_hi     <= knee_hi_reg;
+      delta_lo    <= delta_lo_reg;
+      delta_hi    <= delta_hi_reg;
+      delta_slope <= delta_slope_reg;
+      exp_thresh  <= exp_thresh_reg;
+    end
+  end
+
+  // Hold, resets and interrupt enable
+  logic [6:0] irq_enable;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) begin
+      reg_hold   <= 1'b0;
+      reset_chan <= '0;
+      reset_sdr  <= 1'b0;
+      irq_enable <= '0;
+    end else begin
+      if (write_to(reg_we, reg_addr, A_REG_HOLD))   reg_hold <= reg_wdata[0];
+      if (write_to(reg_we, reg_addr, A_RESET_CTRL)) {reset_sdr, reset_chan} <= reg_wdata[4:0];
+      if (write_to(reg_we, reg_addr, A_IRQ_ENABLE)) irq_enable <= reg_wdata[6:0];
+    end
+  end
+
+  // g table ports
+  //
+  // A swap request still travelling to the merge counts as pending, so a
+  // G_DATA write in the cycle of g_swap is refused as well.
+  logic [3:0]      g_busy;
+  logic [3:0][9:0] g_next;
+  logic [3:0]      g_refused;
+  logic            g_refuse;
+
+  assign g_busy = g_pending | g_swap;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) begin
+      g_we      <= '0;
+      g_swap    <= '0;
+      g_next    <= '0;
+      g_refused <= '0;
+      g_refuse  <= 1'b0;
+    end else begin
+      g_we     <= '0;
+      g_swap   <= '0;
+      g_refuse <= 1'b0;
+
+      if (write_g && word == G_ADDR)
+        g_next[g_channel] <= reg_wdata[9:0];
+
+      if (write_g && word == G_DATA) begin
+        if (g_busy[g_channel]) begin
+          g_refuse <= 1'b1;
+        end else begin
+          g_we[g_channel]   <= 1'b1;
+          g_next[g_channel] <= g_next[g_channel] + 10'd1;
+        end
+      end
+
+      if (write_g && word == G_CTRL && reg_wdata[0] && !g_busy[g_channel])
+        g_swap[g_channel] <= 1'b1;
+
+      for (int c = 0; c < 4; c++) begin
+        if (write_g && g_channel == 2'(c) && word == G_CTRL && reg_wdata[1])
+          g_refused[c] <= 1'b0;
+        if (write_g && g_channel == 2'(c) && word == G_DATA && g_busy[c])
+          g_refused[c] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    g_addr <= g_next[g_channel];
+    g_data <= reg_wdata[17:0];
+  end
+
+  // Interrupt status, set wins over a clearing write
+  logic [6:0] irq_status;
+  logic [6:0] irq_set;
+  logic [6:0] irq_clear;
+
+  assign irq_set   = {cap_irq_error, g_refuse, ch_loss, cap_irq_frozen};
+  assign irq_clear = write_to(reg_we, reg_addr, A_IRQ_STATUS) ? reg_wdata[6:0] : 7'd0;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) begin
+      irq_status <= '0;
+      host_irq_n <= 1'b1;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      host_irq_n <= (irq_status & irq_enable) == '0;
+    end
+  end
+
+  // Read
   logic [31:0] ch_status;
-  logic [4:0]  index;
-  logic [18:0] field [32];
-  logic [31:0] signed_fields;
 
   always_comb begin
     for (int c = 0; c < 4; c++)
       ch_status[8*c +: 8] = {3'b000, late_seen[c], loss_seen[c], ch_clock_good[c], ch_lock[c], ch_live[c]};
   end
 
-  assign index = reg_addr[6:2];
-
   always_comb begin
-    for (int r = 0; r < 32; r++) field[r] = '0;
-    field[A_TONE_CTRL[6:2]]   = 19'(tone_local);
-    field[A_IW_KNEE[6:2]]     = 19'(iw_knee);
-    field[A_IW_SLOPE[6:2]]    = 19'(iw_slope);
-    field[A_IW_MIN[6:2]]      = 19'(iw_min);
-    field[A_TAU_LOG[6:2]]     = tau_log;
-    field[A_OUT_MIN[6:2]]     = 19'(out_min);
-    field[A_OUT_MAX[6:2]]     = 19'(out_max);
-    field[A_KNEE_LO[6:2]]     = knee_lo;
-    field[A_KNEE_HI[6:2]]     = knee_hi;
-    field[A_DELTA_LO[6:2]]    = delta_lo;
-    field[A_DELTA_HI[6:2]]    = delta_hi;
-    field[A_DELTA_SLOPE[6:2]] = delta_slope;
-    field[A_DEF_LAV[6:2]]     = 19'(def_lav);
-    field[A_DEF_LMIN[6:2]]    = 19'(def_lmin);
-    field[A_DEF_LMAX[6:2]]    = 19'(def_lmax);
-    field[A_EXP_THRESH[6:2]]  = 19'(exp_thresh);
-  end
+    reg_rdata = '0;
+    case (reg_addr)
+      A_ID:          reg_rdata = ID_VALUE;
+      A_CH_STATUS:   reg_rdata = ch_status;
+      A_TONE_CTRL:   reg_rdata = 32'(tone_local_reg);
+      A_IW_KNEE:     reg_rdata = 32'(iw_knee_reg);
+      A_IW_SLOPE:    reg_rdata = 32'(iw_slope_reg);
+      A_IW_MIN:      reg_rdata = 32'(iw_min_reg);
+      A_TAU_LOG:     reg_rdata = 32'(signed'(tau_log_reg));
+      A_OUT_MIN:     reg_rdata = 32'(out_min_reg);
+      A_OUT_MAX:     reg_rdata = 32'(out_max_reg);
+      A_KNEE_LO:     reg_rdata = 32'(signed'(knee_lo_reg));
+      A_KNEE_HI:     reg_rdata = 32'(signed'(knee_hi_reg));
+      A_DELTA_LO:    reg_rdata = 32'(signed'(delta_lo_reg));
+      A_DELTA_HI:    reg_rdata = 32'(signed'(delta_hi_reg));
+      A_DELTA_SLOPE: reg_rdata = 32'(signed'(delta_slope_reg));
+      A_EXP_THRESH:  reg_rdata = 32'(exp_thresh_reg);
+      A_REG_HOLD:    reg_rdata = 32'(reg_hold);
+      A_RESET_CTRL:  reg_rdata = 32'({reset_sdr, reset_chan});
+      A_IRQ_STATUS:  reg_rdata = 32'(irq_status);
+      A_IRQ_ENABLE:  reg_rdata = 32'(irq_enable);
+      default: ;
+    endcase
 
-  always_comb begin
-    signed_fields = '0;
-    for (int r = 0; r < 32; r++)
-      signed_fields[r] = 7'(r << 2) == A_TAU_LOG[6:0]  || 7'(r << 2) == A_KNEE_LO[6:0]  ||
-                         7'(r << 2) == A_KNEE_HI[6:0]  || 7'(r << 2) == A_DELTA_LO[6:0] ||
-                         7'(r << 2) == A_DELTA_HI[6:0] || 7'(r << 2) == A_DELTA_SLOPE[6:0];
-  end
+    case (block)
+      B_CLK_COUNT:   reg_rdata = 32'(clk_count[word]);
+      B_RX_ERRORS:   reg_rdata = 32'(rx_errors[word]);
+      B_POOL_MISS:   reg_rdata = 32'(pool_miss[word]);
+      B_LATE_SWAPS:  reg_rdata = 32'(late_swaps[word]);
+      B_CLAMP_COUNT: reg_rdata = 32'(clamp_count[word]);
+      default: ;
+    endcase
 
-  always_comb begin
-    if (reg_addr[11:7] != '0 || reg_addr[1:0] != '0) reg_rdata = '0;
-    else if (reg_addr == A_ID)                        reg_rdata = ID_VALUE;
-    else if (reg_addr == A_CH_STATUS)                 reg_rdata = ch_status;
-    else reg_rdata = {{13{signed_fields[index] && field[index][18]}}, field[index]};
+    if (g_block && word == G_ADDR)
+      reg_rdata = 32'(g_next[g_channel]);
+    if (g_block && word == G_CTRL)
+      reg_rdata = 32'({g_active[g_channel], g_refused[g_channel], g_busy[g_channel]});
+
+    // Every register reads 0 in reset, ID included.
+    if (rst || !aligned) reg_rdata = '0;
   end
 
 endmodule

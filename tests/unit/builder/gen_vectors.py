@@ -175,8 +175,7 @@ def random_regs(rng, extreme):
                                // (regs["KNEE_HI"] - regs["KNEE_LO"]))
         regs["OUT_MIN"] = int(rng.integers(0, 400))
         regs["OUT_MAX"] = int(rng.integers(15000, 16384))
-    for name in ("DEF_LAV", "DEF_LMIN", "DEF_LMAX"):
-        regs[name] = int(rng.integers(0, 1 << 18))
+    # The default statistics are builder parameters, so they keep the model's values.
     return regs
 
 
@@ -263,12 +262,12 @@ def chain_vectors(geom, out):
 
 
 # host_regs: address, width, signed, reset value (model register defaults)
+# DEF_LAV, DEF_LMIN and DEF_LMAX are builder parameters and left the map.
 REG_MAP = (
     (0x010, "TONE_CTRL", 1, False), (0x014, "IW_KNEE", 18, False), (0x018, "IW_SLOPE", 16, False),
     (0x01C, "IW_MIN", 9, False), (0x020, "TAU_LOG", 19, True), (0x024, "OUT_MIN", 14, False),
     (0x028, "OUT_MAX", 14, False), (0x02C, "KNEE_LO", 19, True), (0x030, "KNEE_HI", 19, True),
     (0x034, "DELTA_LO", 19, True), (0x038, "DELTA_HI", 19, True), (0x03C, "DELTA_SLOPE", 19, True),
-    (0x040, "DEF_LAV", 18, False), (0x044, "DEF_LMIN", 18, False), (0x048, "DEF_LMAX", 18, False),
     (0x04C, "EXP_THRESH", 16, False),
 )
 

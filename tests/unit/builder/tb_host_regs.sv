@@ -13,17 +13,25 @@ module tb_host_regs;
   logic [31:0] reg_rdata;
   logic [3:0]  ch_live, ch_lock, ch_clock_good, ch_loss, ch_late_swap;
   logic        tone_local;
-  logic [17:0] iw_knee, def_lav, def_lmin, def_lmax;
+  logic [17:0] iw_knee;
   logic [15:0] iw_slope, exp_thresh;
   logic [8:0]  iw_min;
   logic [18:0] tau_log, knee_lo, knee_hi, delta_lo, delta_hi, delta_slope;
   logic [13:0] out_min, out_max;
 
+  logic [3:0]  g_we, g_swap, reset_chan;
+  logic [9:0]  g_addr;
+  logic [17:0] g_data;
+  logic        reset_sdr, reg_hold, host_irq_n;
+
   host_regs dut (
-    .clk_pix(clk), .rst, .reg_we, .reg_addr, .reg_wdata, .reg_rdata, .ch_live, .ch_lock,
-    .ch_clock_good, .ch_loss, .ch_late_swap, .tone_local, .iw_knee, .iw_slope, .iw_min, .tau_log,
-    .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo, .delta_hi, .delta_slope, .def_lav,
-    .def_lmin, .def_lmax, .exp_thresh
+    .clk_pix(clk), .rst, .reg_we, .reg_re(1'b0), .reg_addr, .reg_wdata, .reg_rdata, .ch_live, .ch_lock,
+    .ch_clock_good, .ch_loss, .ch_late_swap,
+    .clk_count('0), .rx_errors('0), .pool_miss('0), .late_swaps('0), .clamp_count('0),
+    .g_we, .g_addr, .g_data, .g_swap, .g_pending(4'b0000), .g_active(4'b0000),
+    .reset_chan, .reset_sdr, .reg_hold, .cap_irq_frozen(1'b0), .cap_irq_error(1'b0), .host_irq_n,
+    .tone_local, .iw_knee, .iw_slope, .iw_min, .tau_log,
+    .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo, .delta_hi, .delta_slope, .exp_thresh
   );
 
   int errors = 0;
@@ -64,9 +72,6 @@ module tb_host_regs;
       12'h034: return 32'($signed(delta_lo));
       12'h038: return 32'($signed(delta_hi));
       12'h03C: return 32'($signed(delta_slope));
-      12'h040: return 32'(def_lav);
-      12'h044: return 32'(def_lmin);
-      12'h048: return 32'(def_lmax);
       12'h04C: return 32'(exp_thresh);
       default: return 32'hdead_beef;
     endcase
@@ -128,6 +133,7 @@ module tb_host_regs;
       write(12'(address[r]), 32'hffff_ffff);
       value = stored(32'hffff_ffff, width[r], signed_flag[r]);
       expect_read($sformatf("all ones at 0x%03x", address[r]), 12'(address[r]), value);
+      @(negedge clk);
       check($sformatf("all ones port at 0x%03x", address[r]), port_value(12'(address[r])), value);
       write(12'(address[r]), 32'h0002_a5a5 ^ 32'(r));
       value = stored(32'h0002_a5a5 ^ 32'(r), width[r], signed_flag[r]);
@@ -142,6 +148,10 @@ module tb_host_regs;
     expect_read("ID after a write", 12'h000, 32'h4646_0001);
     write(12'h008, 32'hffff_ffff);
     expect_read("unmapped address", 12'h008, 32'h0);
+    for (int a = 'h040; a <= 'h048; a += 4) begin
+      write(12'(a), 32'hffff_ffff);
+      expect_read($sformatf("former default statistics register 0x%03x", a), 12'(a), 32'h0);
+    end
 
     // Sticky bits: set by a pulse, kept by a zero write, cleared by a one
     ch_live       = 4'b1111;
@@ -181,8 +191,9 @@ module tb_host_regs;
     rst       = 1'b1;
     @(negedge clk);
     reg_we = 1'b0;
-    expect_read("write during reset", 12'h028, 32'd16380);
+    expect_read("read during reset", 12'h028, 32'd0);
     rst = 1'b0;
+    expect_read("write during reset refused", 12'h028, 32'd16380);
     reg_we    = 1'b1;
     reg_addr  = 12'h028;
     reg_wdata = 32'h0321;

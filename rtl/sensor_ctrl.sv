@@ -1,0 +1,300 @@
+// Sensor control in clk_pix: exposure writes over I2C, resets and frame sync
+//
+// Each sensor has an I2C master and a small sequencer. A new exposure pair
+// waits until its channel is live and its merge timing is early enough in the
+// vertical blanking, then goes out as two register writes, the long time
+// first. A failed pair stays waiting for the next blanking. Raw writes from
+// the host start at once on an idle master and are refused on a busy one.
+module sensor_ctrl #(
+  parameter int HTOTAL       = 2200,
+  parameter int VTOTAL       = 1600,
+  parameter int HEIGHT       = 1536,
+  parameter int I2C_DIVIDER  = 264,
+  parameter int RESET_CYCLES = 131072
+) (
+  input  logic             clk_pix,
+  input  logic             rst_pix,
+
+  input  logic             reg_we,
+  input  logic             reg_re,
+  input  logic [11:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic [31:0]      reg_rdata,
+
+  input  logic [3:0]       exp_we,
+  input  logic [15:0]      exp_long,
+  input  logic [15:0]      exp_short,
+  input  logic [3:0]       ch_live,
+  input  logic [3:0]       ch_lt_start,
+  input  logic [3:0][10:0] ch_lt_line,
+
+  output logic [3:0]       scl_oe,
+  output logic [3:0]       sda_oe,
+  input  logic [3:0]       scl_in,
+  input  logic [3:0]       sda_in,
+
+  output logic [3:0]       sensor_reset_n,
+  output logic [3:0]       sensor_fsync
+);
+
+  localparam logic [11:0] A_SENSOR_CTRL  = 12'h064;
+  localparam logic [11:0] A_I2C_DEV      = 12'h140;
+  localparam logic [11:0] A_I2C_REG_EXP  = 12'h144;
+  localparam logic [11:0] A_EXP_CTRL     = 12'h148;
+  localparam logic [11:0] A_I2C_STATUS   = 12'h14C;
+  localparam logic [11:0] A_I2C_RAW_ADDR = 12'h160;
+  localparam logic [11:0] A_I2C_RAW_DATA = 12'h164;
+  localparam logic [7:0]  B_EXP_MANUAL   = 8'h15;
+
+  // Start window of an exposure pair
+  //
+  // A pair takes two writes of 48 SCL periods each. The merge timing runs
+  // 4.6 lines behind the sensor, so we allow six lines for that lag and stop
+  // starting pairs early enough that both writes end before the sensor's
+  // next line 0.
+  localparam int PAIR_LINES = (2 * 48 * I2C_DIVIDER + HTOTAL - 1) / HTOTAL;
+  localparam int LAG_LINES  = 6;
+  localparam int LAST_START = VTOTAL - PAIR_LINES - LAG_LINES;
+
+  if (LAST_START <= HEIGHT) begin : g_window_check
+    $error("sensor_ctrl: an exposure pair of %0d lines does not fit the vertical blanking", PAIR_LINES);
+  end
+
+  // Reads have no side effects
+  logic read_unused;
+  assign read_unused = reg_re;
+
+  // The bus is passed in, because an event-driven simulator would not
+  // re-evaluate a continuous assignment on signals the function reads itself.
+  function automatic logic write_to(input logic we, input logic [11:0] bus_address,
+                                    input logic [11:0] address);
+    return we && bus_address == address;
+  endfunction
+
+  // Host registers
+  logic [7:0]       sensor_ctrl_reg;
+  logic [6:0]       i2c_dev;
+  logic [31:0]      i2c_reg_exp;
+  logic [3:0]       exp_ctrl;
+  logic [3:0][31:0] exp_manual;
+  logic [17:0]      raw_addr;
+  logic [15:0]      raw_data;
+  logic             aligned, manual_block, write_manual;
+  logic [1:0]       manual_channel;
+
+  assign aligned        = reg_addr[1:0] == 2'b00;
+  assign manual_block   = reg_addr[11:4] == B_EXP_MANUAL;
+  assign manual_channel = reg_addr[3:2];
+  assign write_manual   = reg_we && manual_block && aligned;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) begin
+      sensor_ctrl_reg <= '0;
+      i2c_dev         <= 7'h36;
+      i2c_reg_exp     <= 32'h0202_0204;
+      exp_ctrl        <= '0;
+      exp_manual      <= '0;
+      raw_addr        <= '0;
+      raw_data        <= '0;
+    end else begin
+      if (write_to(reg_we, reg_addr, A_SENSOR_CTRL))  sensor_ctrl_reg <= reg_wdata[7:0];
+      if (write_to(reg_we, reg_addr, A_I2C_DEV))      i2c_dev         <= reg_wdata[6:0];
+      if (write_to(reg_we, reg_addr, A_I2C_REG_EXP))  i2c_reg_exp     <= reg_wdata;
+      if (write_to(reg_we, reg_addr, A_EXP_CTRL))     exp_ctrl        <= reg_wdata[3:0];
+      if (write_to(reg_we, reg_addr, A_I2C_RAW_ADDR)) raw_addr        <= reg_wdata[17:0];
+      if (write_to(reg_we, reg_addr, A_I2C_RAW_DATA)) raw_data        <= reg_wdata[15:0];
+      if (write_manual)             exp_manual[manual_channel] <= reg_wdata;
+    end
+  end
+
+  // Channel sequencers
+  typedef enum logic [1:0] {IDLE, LONG, SHORT, RAW} job_t;
+
+  logic [3:0] busy, nack_seen, refused_seen, held_seen;
+  logic [3:0] status_clear_nack, status_clear_refused, status_clear_held;
+
+  assign status_clear_nack    = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[7:4]   : 4'd0;
+  assign status_clear_refused = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[11:8]  : 4'd0;
+  assign status_clear_held    = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[15:12] : 4'd0;
+
+  for (genvar c = 0; c < 4; c++) begin : g_sensor
+    job_t        job;
+    logic        raw_request, mode_rise, mode_fall, new_pair, in_window, send;
+    logic        pending, newer, tried;
+    logic [15:0] auto_long, auto_short;
+    logic [15:0] send_short;
+    logic        start;
+    logic [15:0] start_register, start_value;
+    logic        done, nack, held, master_busy;
+
+    assign raw_request = write_to(reg_we, reg_addr, A_I2C_RAW_DATA) && raw_addr[17:16] == 2'(c);
+
+    assign mode_rise = write_to(reg_we, reg_addr, A_EXP_CTRL) && reg_wdata[c] && !exp_ctrl[c];
+    assign mode_fall = write_to(reg_we, reg_addr, A_EXP_CTRL) && !reg_wdata[c] && exp_ctrl[c];
+
+    // Switching to manual makes a pair of EXP_MANUAL[c] as it stands
+    assign new_pair = mode_rise || (exp_ctrl[c] ? write_manual && manual_channel == 2'(c) : exp_we[c]);
+
+    // The line timing comes from the channel at the die edge, so the window
+    // compare is registered here before it steers the sequencer.
+    logic live_now, active_start;
+
+    always_ff @(posedge clk_pix) begin
+      in_window    <= ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);
+      active_start <= ch_lt_start[c] && ch_lt_line[c] < 11'(HEIGHT);
+      live_now     <= ch_live[c];
+    end
+
+    assign send = job == IDLE && pending && !tried && live_now && in_window && i2c_dev != '0;
+
+    // Master start, taken in the same cycle
+    assign start = (job == IDLE && (raw_request || send)) || (job == LONG && done && !nack && !held);
+
+    assign start_register = (job == LONG) ? i2c_reg_exp[15:0] :
+                            raw_request   ? raw_addr[15:0]    : i2c_reg_exp[31:16];
+    assign start_value    = (job == LONG) ? send_short        :
+                            raw_request   ? reg_wdata[15:0]   :
+                            exp_ctrl[c]   ? exp_manual[c][31:16] : auto_long;
+
+    always_ff @(posedge clk_pix) begin
+      if (exp_we[c]) begin
+        auto_long  <= exp_long;
+        auto_short <= exp_short;
+      end
+    end
+
+    always_ff @(posedge clk_pix) begin
+      if (rst_pix) begin
+        job            <= IDLE;
+        pending        <= 1'b0;
+        newer          <= 1'b0;
+        tried          <= 1'b0;
+        send_short     <= '0;
+        nack_seen[c]    <= 1'b0;
+        refused_seen[c] <= 1'b0;
+        held_seen[c]    <= 1'b0;
+      end else begin
+        // Pair bookkeeping
+        if (active_start) tried <= 1'b0;
+
+        if (mode_fall) pending <= 1'b0;
+
+        // Sequencer
+        case (job)
+          IDLE: begin
+            if (raw_request) begin
+              job <= RAW;
+            end else if (send) begin
+              job        <= LONG;
+              tried      <= 1'b1;
+              newer      <= 1'b0;
+              send_short <= exp_ctrl[c] ? exp_manual[c][15:0] : auto_short;
+            end
+          end
+
+          LONG: begin
+            if (done && (nack || held)) job <= IDLE;
+            else if (done)              job <= SHORT;
+          end
+
+          SHORT: begin
+            if (done) begin
+              job <= IDLE;
+              if (!nack && !held && !newer) pending <= 1'b0;
+            end
+          end
+
+          RAW: begin
+            if (done) job <= IDLE;
+          end
+        endcase
+
+        if (new_pair) begin
+          pending <= 1'b1;
+          newer   <= 1'b1;
+        end
+
+        // Sticky status, set wins over a clearing write
+        nack_seen[c]    <= (nack_seen[c] && !status_clear_nack[c]) || (done && nack);
+        held_seen[c]    <= (held_seen[c] && !status_clear_held[c]) || (done && held);
+        refused_seen[c] <= (refused_seen[c] && !status_clear_refused[c]) ||
+                           (raw_request && job != IDLE);
+      end
+    end
+
+    assign busy[c] = job != IDLE || master_busy;
+
+    i2c_master #(.DIVIDER(I2C_DIVIDER)) u_master (
+      .clk(clk_pix), .rst(rst_pix),
+      .start, .device(i2c_dev), .register_address(start_register), .value(start_value),
+      .busy(master_busy), .done, .nack, .held,
+      .scl_oe(scl_oe[c]), .sda_oe(sda_oe[c]), .scl_in(scl_in[c]), .sda_in(sda_in[c])
+    );
+  end
+
+  // Sensor reset
+  localparam int RESET_BITS = $clog2(RESET_CYCLES + 2);
+
+  logic [RESET_BITS-1:0] reset_count;
+
+  // The sensors must stay in reset from configuration on, before rst_pix
+  // reaches this clock, so the output flops start at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_out = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) begin
+      reset_count <= RESET_BITS'(RESET_CYCLES);
+      reset_out   <= '0;
+    end else begin
+      if (reset_count != '0) reset_count <= reset_count - 1'b1;
+      reset_out <= (reset_count == '0) ? ~sensor_ctrl_reg[3:0] : 4'd0;
+    end
+  end
+
+  assign sensor_reset_n = reset_out;
+
+  // Frame timer
+  localparam int COLUMN_BITS = $clog2(HTOTAL);
+  localparam int LINE_BITS   = $clog2(VTOTAL);
+
+  logic [COLUMN_BITS-1:0] timer_column;
+  logic [LINE_BITS-1:0]   timer_line;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) begin
+      timer_column <= '0;
+      timer_line   <= '0;
+      sensor_fsync <= '0;
+    end else begin
+      if (timer_column == COLUMN_BITS'(HTOTAL - 1)) begin
+        timer_column <= '0;
+        timer_line   <= (timer_line == LINE_BITS'(VTOTAL - 1)) ? '0 : timer_line + 1'b1;
+      end else begin
+        timer_column <= timer_column + 1'b1;
+      end
+      sensor_fsync <= (timer_line == '0) ? sensor_ctrl_reg[7:4] : 4'd0;
+    end
+  end
+
+  // Read
+  always_comb begin
+    reg_rdata = '0;
+    case (reg_addr)
+      A_SENSOR_CTRL:  reg_rdata = 32'(sensor_ctrl_reg);
+      A_I2C_DEV:      reg_rdata = 32'(i2c_dev);
+      A_I2C_REG_EXP:  reg_rdata = i2c_reg_exp;
+      A_EXP_CTRL:     reg_rdata = 32'(exp_ctrl);
+      A_I2C_STATUS:   reg_rdata = 32'({held_seen, refused_seen, nack_seen, busy});
+      A_I2C_RAW_ADDR: reg_rdata = 32'(raw_addr);
+      A_I2C_RAW_DATA: reg_rdata = 32'(raw_data);
+      default: ;
+    endcase
+
+    if (manual_block) reg_rdata = exp_manual[manual_channel];
+
+    if (rst_pix || !aligned) reg_rdata = '0;
+  end
+
+endmodule

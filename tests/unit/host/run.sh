@@ -1,0 +1,161 @@
+#!/bin/bash
+# Host port, register file and sensor control unit tests
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=${BUILD:-build}/host/unit
+mkdir -p "$out"
+trap 'echo FAIL' EXIT
+tests=tests/unit/host
+
+qspi_rtl="rtl/cdc_lib.sv $(ls rtl/qs_*.sv | tr '\n' ' ')rtl/stream_fifo.sv rtl/qspi_port.sv"
+sensor_rtl="rtl/i2c_master.sv rtl/sensor_ctrl.sv"
+short="-GHTOTAL=400 -GVTOTAL=120 -GHEIGHT=96 -GI2C_DIVIDER=8 -GRESET_CYCLES=2000"
+full="-GHTOTAL=2200 -GVTOTAL=1600 -GHEIGHT=1536 -GI2C_DIVIDER=264 -GRESET_CYCLES=131072"
+
+verilator --lint-only -Wall -Wno-DECLFILENAME $qspi_rtl --top-module qspi_port
+verilator --lint-only -Wall -Wno-DECLFILENAME rtl/host_regs.sv --top-module host_regs
+verilator --lint-only -Wall -Wno-DECLFILENAME $sensor_rtl --top-module sensor_ctrl
+verilator --lint-only -Wall -Wno-DECLFILENAME $short $sensor_rtl --top-module sensor_ctrl
+
+# vbuild NAME TOP FILES_AND_FLAGS...
+vbuild() {
+  local name=$1 top=$2
+  shift 2
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module "$top" -Mdir "$out/$name" -o sim "$@" > "$out/$name.build.log" 2>&1 ||
+    { grep -m 5 '%Error' "$out/$name.build.log"; return 1; }
+}
+
+# ibuild NAME TOP FILES_AND_FLAGS...
+ibuild() {
+  local name=$1 top=$2
+  shift 2
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s "$top" "$@" > "$out/$name.build.log" 2>&1; then
+    grep -m 5 -i error "$out/$name.build.log" || true
+    return 1
+  fi
+}
+
+# run LOG COMMAND...: 0 only if the testbench printed PASS and exited cleanly
+run() {
+  local log=$out/$1.log
+  shift
+  if timeout 300 "$@" > "$log" 2>&1 && grep -q '^PASS$' "$log"; then
+    grep -E '^(qspi_port|host_regs|sensor_ctrl):' "$log" || true
+    return 0
+  fi
+  grep -m 5 -E 'ERROR|FAIL|Fatal|Error' "$log" || true
+  return 1
+}
+
+# must_fail LOG COMMAND...: the testbench must run to its end and report FAIL
+must_fail() {
+  local log=$out/$1.log
+  shift
+  timeout 300 "$@" > "$log" 2>&1 || true
+  if grep -q '^PASS$' "$log" || ! grep -q '^FAIL' "$log"; then
+    echo "host: planted fault $(basename "$log" .log) was not detected"
+    exit 1
+  fi
+  echo "host: planted fault $(basename "$log" .log) detected: $(grep -m 1 '^ERROR' "$log")"
+}
+
+# plant SOURCE COPY [OLD NEW]...: each OLD must match once, with any spacing.
+# The copy gets an int fault from +fault=N, so that the NEW texts can choose
+# their fault at run time and one build serves them all.
+plant() {
+  python3 - "$@" <<'EOF'
+import re, sys
+source, copy = sys.argv[1:3]
+text = open(source).read()
+header = re.search(r"\bmodule\s+\w+.*?\);\n", text, re.S)
+text = (text[:header.end()] + "  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n"
+        + text[header.end():])
+changes = sys.argv[3:]
+for old, new in zip(changes[0::2], changes[1::2]):
+    pattern = r"\s+".join(re.escape(word) for word in old.split())
+    text, count = re.subn(pattern, lambda match: new, text)
+    if count != 1:
+        sys.exit("host: cannot plant a fault in %s, %d matches for %r" % (source, count, old))
+open(copy, "w").write(text)
+EOF
+}
+
+# I2C target model against a bit-banged master, in both simulators
+ibuild target tb_i2c_target tb/i2c_target.sv $tests/tb_i2c_target.sv
+run target.icarus vvp -n "$out/target.vvp"
+vbuild target tb_i2c_target tb/i2c_target.sv $tests/tb_i2c_target.sv
+run target.verilator "$out/target/sim"
+echo "host: i2c_target model checks pass"
+
+# QSPI port, four-state with released lines seen as z, then with the board pull-ups
+ibuild qspi tb_qspi_port $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
+for seed in 1 2 3 4; do
+  run qspi.seed$seed vvp -n "$out/qspi.vvp" +seed=$seed
+done
+ibuild qspi_pullups tb_qspi_port -Ptb_qspi_port.PULLUPS=1 $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
+run qspi_pullups vvp -n "$out/qspi_pullups.vvp" +seed=5
+vbuild qspi tb_qspi_port -GPULLUPS=1 $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
+run qspi.verilator "$out/qspi/sim" +seed=6
+
+mkdir -p "$out/planted"
+qspi_rest="rtl/cdc_lib.sv $(ls rtl/qs_*.sv | tr '\n' ' ')rtl/stream_fifo.sv"
+qspi_fault() {
+  local name=$1
+  plant rtl/qspi_port.sv "$out/planted/$name.sv" "$2" "$3"
+  ibuild "planted/$name" tb_qspi_port $qspi_rest "$out/planted/$name.sv" tb/qspi_host.sv $tests/tb_qspi_port.sv
+  must_fail "planted/$name" vvp -n "$out/planted/$name.vvp" +seed=1
+}
+qspi_fault qspi_cs_clears_request \
+  "always_ff @(posedge qspi_sck or posedge rst_sys_async) begin if (rst_sys_async) begin request" \
+  "always_ff @(posedge qspi_sck or posedge rst_sys_async or posedge qspi_cs_n) begin if (rst_sys_async || qspi_cs_n) begin request"
+qspi_fault qspi_drives_dummy "else pin_tristate <= ~driving;" "else pin_tristate <= ~(driving || count > 5'd9);"
+qspi_fault qspi_never_drives "else pin_tristate <= ~driving;" "else pin_tristate <= 1'b1;"
+qspi_fault qspi_early_answer "assign jump = is_stream && count > LAST_ADDRESS &&" "assign jump = is_stream &&"
+qspi_fault qspi_no_ones "shift_out <= word_valid ? fifo_data : '1;" "shift_out <= fifo_data;"
+echo "host: qspi_port checks pass"
+
+# Register file
+vbuild regs tb_host_registers rtl/host_regs.sv $tests/tb_host_registers.sv
+run regs "$out/regs/sim"
+ibuild regs tb_host_registers rtl/host_regs.sv $tests/tb_host_registers.sv
+run regs.icarus vvp -n "$out/regs.vvp"
+
+plant rtl/host_regs.sv "$out/planted/host_regs.sv" \
+  "irq_status <= (irq_status & ~irq_clear) | irq_set;" \
+  "irq_status <= fault == 1 ? (irq_status | irq_set) & ~irq_clear : (irq_status & ~irq_clear) | irq_set;" \
+  "if (g_busy[g_channel]) begin g_refuse <= 1'b1;" \
+  "if (g_busy[g_channel] && fault != 2) begin g_refuse <= 1'b1;" \
+  "if (!reg_hold) begin" "if (!reg_hold || fault == 3) begin"
+vbuild planted/regs tb_host_registers "$out/planted/host_regs.sv" $tests/tb_host_registers.sv
+run planted/regs_none "$out/planted/regs/sim"
+must_fail planted/regs_clear_wins "$out/planted/regs/sim" +fault=1
+must_fail planted/regs_g_not_refused "$out/planted/regs/sim" +fault=2
+must_fail planted/regs_hold_ignored "$out/planted/regs/sim" +fault=3
+echo "host: host_regs checks pass"
+
+# Sensor control at the short-geometry divider, then one pair at the full one
+vbuild sensor tb_sensor_ctrl $short $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
+run sensor "$out/sensor/sim"
+vbuild sensor_full tb_sensor_ctrl $full -GFULL=1 $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
+run sensor_full "$out/sensor_full/sim"
+
+plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
+  "assign in_window = ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);" \
+  "assign in_window = (fault == 1 || ch_lt_line[c] >= 11'(HEIGHT)) && (fault == 4 || ch_lt_line[c] < 11'(LAST_START));" \
+  "if (done && (nack || held)) job <= IDLE;" \
+  "if (done && (nack || held)) begin job <= IDLE; if (fault == 2) pending <= 1'b0; end" \
+  "sensor_fsync <= (timer_line == '0)" "sensor_fsync <= (timer_line == '0 || (fault == 3 && timer_line == 1))"
+vbuild planted/sensor tb_sensor_ctrl $short rtl/i2c_master.sv "$out/planted/sensor_ctrl.sv" tb/i2c_target.sv \
+  $tests/tb_sensor_ctrl.sv
+run planted/sensor_none "$out/planted/sensor/sim"
+must_fail planted/sensor_any_line "$out/planted/sensor/sim" +fault=1
+must_fail planted/sensor_no_retry "$out/planted/sensor/sim" +fault=2
+must_fail planted/sensor_fsync_wide "$out/planted/sensor/sim" +fault=3
+must_fail planted/sensor_late_start "$out/planted/sensor/sim" +fault=4
+echo "host: sensor_ctrl checks pass"
+
+trap - EXIT
+echo PASS
