@@ -257,37 +257,43 @@ Latency
 -------
 
 The merge reads line ``n`` a constant ``D = 4 * HTOTAL + READ_DELAY`` after the
-leading line's event, with ``READ_DELAY = HTOTAL/2 + 132``.
+leading line's event, with ``READ_DELAY = HTOTAL/2 + WIDTH/2 + 132``. The
+``WIDTH/2`` term lets the trailing half line of slot ``n`` complete before it
+is read at ``k = 4``, so the reader never meets a word that has not arrived.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - clk_pix
-   * - ``D`` = 4 x 2,200 + 1,232
-     - 10,032
+   * - ``D`` = 4 x 2,200 + 2,256
+     - 11,056
    * - tone map line
      - 2,200
    * - receiver, event synchronizer, merge, tone map and transmitter
-       pipelines (assumed at most)
-     - 100
+       pipelines (measured in the short geometry)
+     - 125
    * - leading SAV to first pixel
      - -16
    * - Total
-     - 12,316
+     - 13,365
 
-That is 5.60 lines (116.6 us) against the limit of eight lines (17,600
-clk_pix), a margin of 2.4 lines. Channels differ by at most two clk_pix of
+That is 6.08 lines (126.6 us) against the limit of eight lines (17,600
+clk_pix), a margin of 1.92 lines. In the short geometry ``D`` is 4 x 400 + 460
+= 2,060, and the top-level testbench measured 2,563.7 to 2,568.9 clk_pix (6.42
+lines) over all compared lines of the four channels (``tb/run_top.sh basic``,
+2026-12-21), which is where the pipeline figure comes from. The full-size
+total was not measured. Channels differ by at most two clk_pix of
 synchronizer uncertainty plus one of routing (the event toggle's bound on the
-clock crossings page), three against the limit of 16.
+clock crossings page), three against the limit of 16. The same run measured a
+spread of 5.3 clk_pix between channels. That is within the limit but above
+the three of the estimate, and its cause was not looked into.
 
-At ``k = 4`` the trailing line is read while it still arrives, because its
-slot completes about ``HTOTAL/2 + WIDTH/2`` = 2,124 clk_pix after the event
-(review items R15 and R16). Waiting for the complete slot instead would raise
-``READ_DELAY`` to ``HTOTAL/2 + WIDTH/2 + 132`` = 2,256 and the total to 13,340
-clk_pix (6.06 lines, 126.3 us). A long slot would then be read until 13,104
-clk_pix after its event and rewritten 13 half lines (14,300 clk_pix) after it
-was written, a margin of 1,196.
+The wait costs the pool some margin. A long slot is read until ``D + WIDTH``
+= 13,104 clk_pix after its event and rewritten 13 half lines (14,300 clk_pix)
+after it was written, a margin of 1,196 clk_pix. In the short geometry the
+figures are 2,316 and 2,600, a margin of 284. The slot assertions of
+``tests/unit/merge`` check this at full line length with ``k`` at 0, 2 and 4.
 
 
 SDRAM bandwidth
@@ -346,29 +352,35 @@ Builder schedule
 ----------------
 
 The builder produces one word per cycle, 32 knots and the tile mean for each
-tile, and reads 327 words of each statistics bank (``Lav``, ``Lmin``,
-``Lmax``, 192 tile means, 128 histogram bins and 4 counts). In the worst case
-all four channels end their frames together.
+tile. From each statistics bank it reads ``Lav``, ``Lmin``, ``Lmax``, the tile
+means and the 66 words of the exposure control (64 histogram bins, a dark and a
+saturated count). The exposure words are read in cycles in which the port is
+otherwise idle, mostly while the divider forms ``f2`` and ``R``, and the
+exposure pair is computed beside the tile stream, so neither adds a cycle to
+a build. In the worst case all four channels end their frames together.
 
 .. list-table::
    :header-rows: 1
 
    * - Geometry
      - Curve words
-     - With statistics reads
+     - Four builds
      - Vertical blanking
      - Margin
    * - full
      - 4 x 192 x 33 = 25,344
-     - 26,652
+     - 4 x 6,460 = 25,840
      - 64 x 2,200 = 140,800
-     - 5.3 x
+     - 5.4 x
    * - short
      - 4 x 48 x 33 = 6,336
-     - 7,068
+     - 4 x 1,708 = 6,832
      - 24 x 400 = 9,600
-     - 1.36 x
+     - 1.41 x
 
-The short geometry is the tight one. Any per-channel setup in the builder
-beyond about 600 cycles would make the last channel's swap late in the
-testbench, although the product has ample margin.
+A build is counted from ``st_ready`` to ``st_done`` with no wait on
+``bank_pending``. The figures come from ``tests/unit/builder/run.sh``
+(``served in`` lines) run on 2026-12-21, and they are the same as before the
+exposure control was added. The short geometry is the tight one. Any further
+per-channel setup beyond about 690 cycles would make the last channel's swap
+late in the testbench, although the product has ample margin.

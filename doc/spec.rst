@@ -205,8 +205,20 @@ highlights would turn magenta.
 Statistics
 ----------
 
-Statistics are collected per channel on every active quad of a frame. A frame
-that saw a loss of lock or a channel reset is marked incomplete.
+Statistics are collected per channel on every active quad of a frame. The bank
+of a frame is offered to the builder only if the frame is complete, which means
+that all of the following hold:
+
+* the channel was live and out of ``rst_chan`` from line 0 to the last active
+  quad,
+* the active lines arrived in order from line 0, and every quad was counted,
+* no active line had ``lt_blank`` set.
+
+The merge sends a blank line (the channel lost, or a pool miss) as an ordinary
+active line of ``WIDTH`` zero pixels with ``lt_blank`` set. Only the last rule
+keeps such a line out of the bank, and it is what catches the blank frame that
+can follow a relock (see Loss, relock and resets). An incomplete frame gets no
+build, so the channel keeps its curves and its exposure pair.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +361,34 @@ both times within the sensor's range::
     dS  = clamp(log2(Ps / 0.8), -1, 1)       dL = clamp(-log2(Pl / 0.8), -1, 1)
     new = old + d  if |d| >= EXP_THRESH  else old
 
-The fixed-point form is in the bit-exact model (``model/filefish_model/``);
-the RTL builder does not yet produce exposure pairs.
+In fixed point each step is a difference of two logs. The counts are integers
+of up to 22 bits and ``N = WIDTH * HEIGHT`` is the pixel count of one
+exposure::
+
+    step(n, m, sign) = 0                                    if m <= 0
+                     = -sign * 8192                         if n == 0
+                     = clamp(sign * (log2_int(n) - log2_int(m) - LOG2_08), -8192, 8192)
+    dS = step(sum(Hs[0..31]), N - Ss_dark, +1)              LOG2_08 = -2637
+    dL = step(sum(Hl[32..63]), N - Sl_sat, -1)
+    T' = T                                                  if |d| < EXP_THRESH
+    T' = max(1, min(LIMIT, exp2_fx(max(0, log2_fx(T) + d))))  otherwise
+    LIMIT = min(65535, 16 * VTOTAL)
+
+``log2_int`` is ``log2_fx`` of the merge widened to 22 bits. It keeps the 15
+bits below the leading one and uses the same ``LOG_TBL``. With ``v`` in U5.13,
+``exp2_fx(v) = ((m << (v >> 13)) + 2^16) >> 17``, where ``m`` is interpolated
+from ``EXP_TBL`` as in the gain of the tone map (``i = (v & 8191) >> 5``, ``r =
+v & 31``). ``T`` is the time that the channel's merge applied to the frame, and a
+step below the threshold returns it as it is, even 0.
+
+The builder makes one pair per build and sends it with a one-cycle
+``exp_we[c]``. It takes ``T`` from ``st_t_long[c]`` and ``st_t_short[c]`` when
+the build starts, together with its register copies. It reads the 66 words
+that it needs (544 to 607, 641 and 642) in cycles in which the statistics port
+is otherwise idle, mostly while the divider runs, and forms the pair serially
+with one shift-add multiplier. The pair leaves about 250 clk_pix after the
+build starts, and the build takes no longer than without it. A frame with
+incomplete statistics has no build, so it gives no pair.
 
 
 Tone map
@@ -459,14 +497,21 @@ line event for every leading (long) half line, active or blank, once its
 header is decoded. The event crosses into clk_pix by a toggle synchronizer.
 On the event for line slot ``n`` the channel scheduler starts reading line
 ``n - 4`` (modulo ``VTOTAL``) out of the pool after ``READ_DELAY = HTOTAL/2 +
-132`` clk_pix cycles. At that moment the long line ``n - 4`` has waited about
-four lines and the short line ``n - 4`` has fully arrived for any ``k`` from 0
-to 4 (for ``k = 4`` it arrives in the second half of slot ``n``, whose last word
-lands about ``HTOTAL/2 + 2 * WIDTH/4`` cycles after the event while the reader
-reaches that word at ``READ_DELAY + WIDTH``).
+WIDTH/2 + 132`` clk_pix cycles. By then both slots of that line are complete
+for any ``k`` from 0 to 4. The latest one is the trailing half of slot ``n`` at
+``k = 4``, whose last word is stored about ``HTOTAL/2 + 16 + 2 * (WIDTH/4 - 1)``
+cycles after the event (2,138 at full size) and reaches the directory a few
+cycles later, while the slot scan for the read runs 20 cycles before
+``READ_DELAY``. That leaves about 100 clk_pix for the crossing and for sensor
+clock drift within two lines.
+
+``READ_DELAY`` is longer than a line at full size, but the scheduler holds only
+one start at a time. The gated event therefore waits ``WIDTH/2`` clk_pix before
+it reaches the scheduler, which adds the remaining ``HTOTAL/2 + 132`` less the
+gate and the scan lead.
 
 So the merge reads line ``n`` a constant ``D = 4 * HTOTAL + READ_DELAY`` after
-the leading line's event, which is 10,032 clk_pix (4.56 lines) at full size,
+the leading line's event, which is 11,056 clk_pix (5.03 lines) at full size,
 whatever ``k`` is, and the short exposure waits ``D - k`` lines. Because ``D``
 is counted from each line's own event, drift of the sensor clock does not
 accumulate.
@@ -475,10 +520,11 @@ Latency is measured from the first active pixel of the leading exposure's
 line ``n`` at the sensor pins to the first pixel of output line ``n`` at the
 output pins. It is ``D`` plus the tone map's line, plus the fixed pipelines of
 the receiver, merge, tone map and transmitter, minus the 16 clk_pix from the
-leading SAV to its first pixel. At full size this is about 12,300 clk_pix (5.6
-lines, 116 us) against the limit of eight lines. Every channel has the same
-RTL, so channels differ only by the synchronizer's uncertainty of the line
-event, at most two clk_pix, against the limit of 16.
+leading SAV to its first pixel. At full size this is about 13,370 clk_pix (6.08
+lines, 126.6 us) against the limit of eight lines, and in the short geometry
+about 2,570 clk_pix (6.4 lines). Every channel has the same RTL, so channels
+differ only by the synchronizer's uncertainty of the line event, at most two
+clk_pix, against the limit of 16.
 
 When a channel has no lock the scheduler free-runs with a period of
 ``HTOTAL`` clk_pix, keeps counting lines, and the output carries blanked,
@@ -493,27 +539,29 @@ of one exposure (40 bits, pixel ``4m + i`` in bits ``10i+9 .. 10i``). The
 writer in clk_word stores the active words of every active half line, long
 and short, into the next slot of the ring (slot number increments modulo 13
 per active half line). A slot is overwritten 13 half lines later, which is at
-least 6.5 lines, while a long line is read by 5.6 lines after its arrival and
-a short line earlier still.
+least 6.5 lines (14,300 clk_pix at full size). A long line has been read by
+``D + WIDTH`` = 13,104 clk_pix after its event, which leaves 1,196 clk_pix, and
+a short line is read earlier in its slot's life.
 
 When the writer opens a slot at a half line's header it records the slot's
 descriptor (exposure, line index, frame flag, exposure time) in registers that
-stay unchanged until the slot is opened again, then advances a Gray-coded
-count of opened slots. The reader synchronizes the count, and for each new
-slot copies the descriptor of the next slot in its own ring into a directory
-in clk_pix. To read line ``m`` it looks up the slots holding long line ``m``
-and short line ``m``. A missing slot makes the line a blank line with the loss
-flag set.
+stay unchanged until the slot is opened again. When the last word of the half
+line is stored it sets the descriptor's complete bit and then advances a
+Gray-coded count of published slots. A half line that the next header cuts
+short is published in the same way with the complete bit clear, so slots are
+published in the order in which they were opened. The reader synchronizes the
+count, and for each new slot copies the descriptor of the next slot in its own
+ring into a directory in clk_pix. To read line ``m`` it looks up the slots
+holding long line ``m`` and short line ``m``. A missing slot, or one that is
+not complete, makes the line a blank line with the loss flag set and counts a
+pool miss.
 
-The slot is published at its header, not at its last word, because at ``k =
-4`` the short line is still arriving when the merge starts to read it. The
-reader then follows the writer through the slot: the writer stores word ``m``
-about ``HTOTAL/2 + 16 + 2m`` clk_pix after the line event and the reader reads
-it at ``READ_DELAY + 4m``, so the reader stays at least 116 clk_pix behind.
-If the sensor stops in the middle of such a line, the reader merges the words
-that did not arrive from the slot's previous contents. The loss is flagged
-from the next line, so one line of stale pixels can reach the output
-unflagged.
+The reader only ever starts on complete slots, so a merged line never contains
+words that did not arrive. If the sensor stops inside a half line, the slot it
+was writing is never published, and the line that needs it is blanked and
+flagged together with the lines after it. For example, a sensor that stops
+halfway through the trailing half of slot ``n`` at ``k = 4`` leaves short line
+``n - 4`` unpublished, so line ``n - 4`` goes out as a flagged blank line.
 
 EBR packing: the 36 low bits of a word go to 13 pseudo-dual-port blocks in
 512 x 36 mode, one per slot, and the 4 high bits to two blocks in 4096 x 4
@@ -563,6 +611,14 @@ Recovery runs in this order:
 Relock takes at most one frame to find the frame start plus four lines of
 pool fill, which is within the limit of two frames.
 
+Because ``rst_chan[c]`` is released at step 3 and the port opens only at
+step 4, every line in between is a blank line while ``rst_chan[c]`` is low.
+In the short geometry, for example, a lock at sensor line 10 with the scheduler
+at its line 119 gives a scheduler frame (lines 0 to 95) that is blank from
+start to end. The units downstream treat a blank active line like a reset.
+The statistics of its frame are incomplete, and the capture sets loss and
+clears valid in the frame's header.
+
 Reset table
 ~~~~~~~~~~~
 
@@ -583,8 +639,8 @@ Reset table
    * - ``rst_chan[c]``
      - pool read side, merge, statistics and capture feeds of channel ``c``
      - the scheduler, tone map and ``lvds_tx`` run on and send flagged blank
-       lines; the statistics bank of that frame is incomplete, so the builder
-       keeps the channel's curves
+       lines; the statistics bank of that frame and of any frame with a blank
+       active line is incomplete, so the builder keeps the channel's curves
    * - ``rst_sdr``
      - SDRAM controller and both sides of the capture FIFO
      - the capture feed drops frames until the next frame start after release
@@ -595,7 +651,7 @@ Reset table
 No port accepts a transfer while the logic behind it is in reset: the pool
 write port is disabled in ``rst_word``, while the read side is not ready and
 until the next frame start; the statistics offer no bank to the builder for a
-frame that saw ``rst_chan``; the host registers ignore writes during
+frame that saw ``rst_chan`` or a blank active line; the host registers ignore writes during
 ``rst_sys``; and the capture FIFO refuses words in ``rst_sdr``. The tone map's
 curve write port also refuses writes while its back bank is committed and not
 yet swapped in.
@@ -698,8 +754,18 @@ from ``sensor_rx`` as above, plus:
    * - ``pool_miss``, ``pool_used``
      - out
      - 16, 4
-     - lines read with a missing slot (saturating), and slots holding
-       unread data
+     - lines read with a missing or incomplete slot (saturating), and
+       complete slots holding unread data
+   * - ``frame_t_long``, ``frame_t_short``
+     - out
+     - 16, 16
+     - ``T`` of each exposure as the merge applies it, taken from the slot
+       descriptors at the start of every merged line and held until the next
+       merged line
+   * - ``g_pending``, ``g_active``
+     - out
+     - 1, 1
+     - a ``g`` swap is pending, and the active ``g`` bank
 
 tone_map (clk_pix)
 ~~~~~~~~~~~~~~~~~~
@@ -784,3 +850,40 @@ One instance serves the four channels in order of their ``st_ready``. It
 reads the statistics, computes the knot positions, the global curve and the
 tile curves as above at one knot per cycle, writes them with
 ``cw_*``, and commits. It waits while the channel's ``bank_pending`` is set.
+Besides the statistics and curve ports it has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or parameter
+     - Dir
+     - Width
+     - Meaning
+   * - ``st_t_long``, ``st_t_short``
+     - in
+     - 4 x 16 each
+     - ``frame_t_long`` and ``frame_t_short`` of each channel's merge,
+       sampled when the channel's build starts
+   * - ``exp_we``, ``exp_long``, ``exp_short``
+     - out
+     - 4, 16, 16
+     - new exposure pair of channel ``c``, one cycle per build
+   * - ``reg_hold``
+     - in
+     - 1
+     - ``REG_HOLD``; while it is 1 a build keeps the register copies of the
+       build before
+   * - ``local_mode``, ``tau_log``, ``out_min``, ``out_max``, ``knee_lo``,
+       ``knee_hi``, ``delta_lo``, ``delta_hi``, ``delta_slope``,
+       ``exp_thresh``
+     - in
+     - 1, 19, 14, 14, 19, 19, 19, 19, 19, 16
+     - registers, copied at the start of every build and of the curve fill
+   * - ``WIDTH``, ``HEIGHT``, ``VTOTAL``
+     - parameter
+     -
+     - frame geometry for ``N`` and the exposure limit
+   * - ``DEF_LAV``, ``DEF_LMIN``, ``DEF_LMAX``
+     - parameter
+     -
+     - default statistics of the curve fill (131072, 65536, 196608)

@@ -1,9 +1,10 @@
 // Exposure alignment and radiance merge of one channel.
 // The line pool takes both exposures from the receiver in clk_word, and the
 // scheduler, slaved to the long line events, asks for line n - 4 in clk_pix
-// READ_DELAY after the event of line slot n. The reader finds the two slots of
-// that line in its directory and reads a long and a short word every four
-// clocks, and the merge turns each pixel pair into log radiance, one per clock.
+// READ_DELAY after the event of line slot n, late enough that a short line at
+// k = 4 has fully arrived. The reader finds the two complete slots of that line
+// in its directory and reads a long and a short word every four clocks, and
+// the merge turns each pixel pair into log radiance, one per clock.
 module align_merge #(
   parameter int WIDTH    = 2048,
   parameter int HEIGHT   = 1536,
@@ -45,18 +46,30 @@ module align_merge #(
   output logic [9:0]  m_zl,
   output logic [9:0]  m_zs,
   output logic [15:0] pool_miss,
-  output logic [3:0]  pool_used
+  output logic [3:0]  pool_used,
+  output logic [15:0] frame_t_long,
+  output logic [15:0] frame_t_short,
+  output logic        g_pending,
+  output logic        g_active
 );
   localparam int SLOTS      = 13;
   localparam int WORDS      = WIDTH / 4;
   localparam int WORD_BITS  = $clog2(WORDS);
-  localparam int READ_DELAY = HTOTAL / 2 + 132;
+  localparam int READ_DELAY = HTOTAL / 2 + WIDTH / 2 + 132;
 
-  // Start delay net of the event gate and the scheduler's own register
+  // Start delay net of the event gate, the event wait and the scheduler's own
+  // register. The wait holds READ_DELAY past one line without the scheduler
+  // having to keep two events in flight.
   localparam int EVENT_GATE  = 3;
+  localparam int EVENT_WAIT  = WIDTH / 2;
   localparam int LEAD        = 20;
-  localparam int START_DELAY = READ_DELAY - EVENT_GATE - 1 - LEAD;
+  localparam int START_DELAY = READ_DELAY - EVENT_GATE - EVENT_WAIT - 1 - LEAD;
   localparam int MIN_LINE    = WIDTH + 32;
+  localparam int WAIT_BITS   = $clog2(EVENT_WAIT);
+
+  if (EVENT_GATE + EVENT_WAIT >= HTOTAL) begin : g_wait_check
+    $error("align_merge: the event wait must end before the next line event");
+  end
 
   localparam int PIXEL_LEAD = 5;
   localparam int MERGE_PIPE = 23;
@@ -78,7 +91,7 @@ module align_merge #(
   logic                   line_event;
   logic [10:0]            event_line;
   logic [3:0]             count_gray;
-  logic [SLOTS-1:0][28:0] descriptors;
+  logic [SLOTS-1:0][29:0] descriptors;
   logic                   slot_opened;
   logic [3:0]             open_slot;
   logic                   word_written;
@@ -145,14 +158,38 @@ module align_merge #(
   // while the port is seen closing, so events are held three clocks and taken
   // only if the port is still open.
   logic [EVENT_GATE-1:0] event_delay;
-  logic                  line_request;
+  logic                  event_taken;
 
   always_ff @(posedge clk_pix) begin
     if (rst_sys_pix) event_delay <= '0;
     else             event_delay <= {event_delay[EVENT_GATE-2:0], event_pix};
   end
 
-  assign line_request = event_delay[EVENT_GATE-1] && open_pix;
+  assign event_taken = event_delay[EVENT_GATE-1] && open_pix;
+
+  // Event wait, with the line index taken at the gate. Events come one line
+  // apart, so one event in flight is enough. An event that arrives early
+  // restarts the wait and replaces the one before.
+  logic                 event_waiting;
+  logic [WAIT_BITS-1:0] wait_count;
+  logic [10:0]          waiting_line;
+  logic                 line_request;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_sys_pix) begin
+      event_waiting <= 1'b0;
+      wait_count    <= '0;
+    end else if (event_taken) begin
+      event_waiting <= 1'b1;
+      wait_count    <= WAIT_BITS'(EVENT_WAIT - 1);
+    end else if (event_waiting) begin
+      if (wait_count == '0) event_waiting <= 1'b0;
+      else                  wait_count    <= wait_count - 1'b1;
+    end
+    if (event_taken) waiting_line <= event_line;
+  end
+
+  assign line_request = event_waiting && wait_count == '0;
 
   // Scheduler
   logic        request;
@@ -167,7 +204,7 @@ module align_merge #(
     .MIN_LINE(MIN_LINE), .START_DELAY(START_DELAY)
   ) u_scheduler (
     .clk(clk_pix), .rst(rst_sys_pix),
-    .event_valid(line_request), .event_line,
+    .event_valid(line_request), .event_line(waiting_line),
     .start(request), .line(request_line), .active(request_active),
     .frame(request_frame), .wanted(request_wanted), .stepped(request_stepped)
   );
@@ -175,8 +212,10 @@ module align_merge #(
   // Directory
   logic             scan_busy;
   logic             hit_long, hit_short;
+  logic             complete_long, complete_short;
   logic [3:0]       slot_long, slot_short;
   logic [17:0]      lt_long, lt_short;
+  logic [15:0]      time_long, time_short;
   logic [SLOTS-1:0] release_mask;
   logic [SLOTS-1:0] cleared;
 
@@ -184,7 +223,8 @@ module align_merge #(
     .clk(clk_pix), .rst(read_reset),
     .slot_count, .descriptors,
     .scan_request(request && request_wanted), .scan_line(request_line),
-    .scan_busy, .hit_long, .hit_short, .slot_long, .slot_short, .lt_long, .lt_short,
+    .scan_busy, .hit_long, .hit_short, .complete_long, .complete_short, .slot_long, .slot_short, .lt_long, .lt_short,
+    .time_long, .time_short,
     .release_mask, .cleared, .used(pool_used)
   );
 
@@ -198,7 +238,7 @@ module align_merge #(
   logic        read_line;
 
   assign begin_line = lead_busy && lead_count == 5'd0;
-  assign found      = hit_long && hit_short;
+  assign found      = hit_long && hit_short && complete_long && complete_short;
   assign read_line  = next_active && lock_pix && found;
 
   always_ff @(posedge clk_pix) begin
@@ -232,6 +272,17 @@ module align_merge #(
         lt_frame  <= next_frame;
         lt_blank  <= !lock_pix || !next_stepped || (next_active && !found);
       end
+    end
+  end
+
+  // Exposure times of the lines being merged, for the exposure control
+  always_ff @(posedge clk_pix) begin
+    if (rst_sys_pix) begin
+      frame_t_long  <= '0;
+      frame_t_short <= '0;
+    end else if (begin_line && read_line) begin
+      frame_t_long  <= time_long;
+      frame_t_short <= time_short;
     end
   end
 
@@ -360,6 +411,7 @@ module align_merge #(
     .lt_long(line_lt_long), .lt_short(line_lt_short),
     .g_we, .g_addr, .g_data, .g_swap,
     .frame_start(lt_start && lt_frame),
+    .g_pending, .g_active,
     .m_valid, .m_x, .m_zl, .m_zs
   );
 
@@ -371,7 +423,6 @@ module align_merge #(
   int unsigned words_in [SLOTS];
   longint      cycle;
   longint      line_started;
-  longint      word_clock_seen;
   logic        valid_last;
 
   initial begin
@@ -380,14 +431,12 @@ module align_merge #(
       emptied[s]  = 0;
       words_in[s] = 0;
     end
-    cycle           = 0;
-    line_started    = -1;
-    word_clock_seen = 0;
-    valid_last      = 1'b0;
+    cycle        = 0;
+    line_started = -1;
+    valid_last   = 1'b0;
   end
 
   always @(posedge clk_word) begin
-    word_clock_seen <= cycle;
     if (slot_opened) begin
       assert (opened[open_slot] == emptied[open_slot])
         else $error("align_merge: slot %0d overwritten before it was read", open_slot);
@@ -403,10 +452,7 @@ module align_merge #(
       for (int s = 0; s < SLOTS; s++) emptied[s] <= opened[s];
     end else begin
       for (int s = 0; s < SLOTS; s++) if (cleared[s]) emptied[s] <= emptied[s] + 1;
-      // A sensor that stops inside a short half line at k = 4 leaves words
-      // that never arrive; the merge reads them stale until the loss is
-      // flagged (design review R16), so only a running word clock is checked.
-      if (read_enable && cycle - word_clock_seen < 16)
+      if (read_enable)
         assert (int'(read_word) < words_in[read_slot])
           else $error("align_merge: slot %0d word %0d read before it was written", read_slot, read_word);
       if (begin_line && next_wanted)

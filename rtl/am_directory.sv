@@ -1,6 +1,7 @@
 // Read-side slot directory of the line pool.
 // Every new slot count from the writer copies that slot's held descriptor,
-// turns its exposure time into lt and records the slot as full. A scan walks
+// turns its exposure time into lt and records the slot as full, complete or
+// cut short. A scan walks
 // the 13 entries one per clock to find the long and short slot of a line, and
 // drops entries outside the few lines ahead of it, which no line will ask for.
 // Only the copy or the scan changes an entry at a time, so a copy waits for a
@@ -16,7 +17,7 @@ module am_directory #(
 
   // Writer side, held registers
   input  logic [3:0]             slot_count,
-  input  logic [SLOTS-1:0][28:0] descriptors,   // {exposure, frame, line, time}
+  input  logic [SLOTS-1:0][29:0] descriptors,   // {complete, exposure, frame, line, time}
 
   // Scan
   input  logic                   scan_request,
@@ -24,10 +25,14 @@ module am_directory #(
   output logic                   scan_busy,
   output logic                   hit_long,
   output logic                   hit_short,
+  output logic                   complete_long,
+  output logic                   complete_short,
   output logic [3:0]             slot_long,
   output logic [3:0]             slot_short,
   output logic [17:0]            lt_long,
   output logic [17:0]            lt_short,
+  output logic [15:0]            time_long,
+  output logic [15:0]            time_short,
 
   // Occupancy
   input  logic [SLOTS-1:0]       release_mask,
@@ -39,7 +44,9 @@ module am_directory #(
   logic [10:0] entry_line     [SLOTS];
   logic        entry_exposure [SLOTS];
   logic        entry_frame    [SLOTS];
+  logic        entry_complete [SLOTS];
   logic [17:0] entry_lt       [SLOTS];
+  logic [15:0] entry_time     [SLOTS];
   logic [SLOTS-1:0] full;
 
   // Descriptor copy
@@ -48,7 +55,7 @@ module am_directory #(
   copy_t                copy_state;
   logic [3:0]           count_seen;
   logic [SLOT_BITS-1:0] ring;
-  logic [28:0]          staged;
+  logic [29:0]          staged;
   logic                 log_start;
   logic                 log_done;
   logic [17:0]          log_result;
@@ -98,10 +105,12 @@ module am_directory #(
 
   always_ff @(posedge clk) begin
     if (commit) begin
+      entry_complete[ring] <= staged[29];
       entry_exposure[ring] <= staged[28];
       entry_frame[ring]    <= staged[27];
       entry_line[ring]     <= staged[26:16];
       entry_lt[ring]       <= staged_lt;
+      entry_time[ring]     <= staged[15:0];
     end
   end
 
@@ -115,15 +124,19 @@ module am_directory #(
   logic                 fetch_full;
   logic                 fetch_exposure;
   logic                 fetch_frame;
+  logic                 fetch_complete;
   logic [10:0]          fetch_line;
   logic [17:0]          fetch_lt;
+  logic [15:0]          fetch_time;
 
   logic                 compare_valid;
   logic [SLOT_BITS-1:0] compare_index;
   logic                 compare_long;
   logic                 compare_short;
   logic                 compare_stale;
+  logic                 compare_complete;
   logic [17:0]          compare_lt;
+  logic [15:0]          compare_time;
 
   logic [11:0] ahead;
   logic [11:0] ahead_wrapped;
@@ -137,17 +150,21 @@ module am_directory #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_busy     <= 1'b0;
-      fetching      <= 1'b0;
-      fetch_valid   <= 1'b0;
-      compare_valid <= 1'b0;
-      hit_long      <= 1'b0;
-      hit_short     <= 1'b0;
-      slot_long     <= '0;
-      slot_short    <= '0;
-      lt_long       <= '0;
-      lt_short      <= '0;
-      scan_index    <= '0;
+      scan_busy      <= 1'b0;
+      fetching       <= 1'b0;
+      fetch_valid    <= 1'b0;
+      compare_valid  <= 1'b0;
+      hit_long       <= 1'b0;
+      hit_short      <= 1'b0;
+      complete_long  <= 1'b0;
+      complete_short <= 1'b0;
+      slot_long      <= '0;
+      slot_short     <= '0;
+      lt_long        <= '0;
+      lt_short       <= '0;
+      time_long      <= '0;
+      time_short     <= '0;
+      scan_index     <= '0;
     end else begin
       if (scan_request) begin
         target     <= scan_line;
@@ -166,26 +183,34 @@ module am_directory #(
       fetch_full     <= full[scan_index];
       fetch_exposure <= entry_exposure[scan_index];
       fetch_frame    <= entry_frame[scan_index];
+      fetch_complete <= entry_complete[scan_index];
       fetch_line     <= entry_line[scan_index];
       fetch_lt       <= entry_lt[scan_index];
+      fetch_time     <= entry_time[scan_index];
 
-      compare_valid <= fetch_valid;
-      compare_index <= fetch_index;
-      compare_long  <= fetch_full && !fetch_exposure && same_line;
-      compare_short <= fetch_full && fetch_exposure && same_line;
-      compare_stale <= fetch_full && !in_window;
-      compare_lt    <= fetch_lt;
+      compare_valid    <= fetch_valid;
+      compare_index    <= fetch_index;
+      compare_long     <= fetch_full && !fetch_exposure && same_line;
+      compare_short    <= fetch_full && fetch_exposure && same_line;
+      compare_stale    <= fetch_full && !in_window;
+      compare_complete <= fetch_complete;
+      compare_lt       <= fetch_lt;
+      compare_time     <= fetch_time;
 
       if (compare_valid) begin
         if (compare_long) begin
-          hit_long  <= 1'b1;
-          slot_long <= compare_index;
-          lt_long   <= compare_lt;
+          hit_long      <= 1'b1;
+          complete_long <= compare_complete;
+          slot_long     <= compare_index;
+          lt_long       <= compare_lt;
+          time_long     <= compare_time;
         end
         if (compare_short) begin
-          hit_short  <= 1'b1;
-          slot_short <= compare_index;
-          lt_short   <= compare_lt;
+          hit_short      <= 1'b1;
+          complete_short <= compare_complete;
+          slot_short     <= compare_index;
+          lt_short       <= compare_lt;
+          time_short     <= compare_time;
         end
         if (compare_index == SLOT_BITS'(SLOTS - 1)) scan_busy <= 1'b0;
       end

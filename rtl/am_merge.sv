@@ -24,6 +24,8 @@ module am_merge #(
   input  logic [17:0] g_data,
   input  logic        g_swap,
   input  logic        frame_start,
+  output logic        g_pending,
+  output logic        g_active,
 
   output logic        m_valid,
   output logic [17:0] m_x,
@@ -52,6 +54,9 @@ module am_merge #(
       swap_pending <= 1'b1;
     end
   end
+
+  assign g_pending = swap_pending;
+  assign g_active  = active;
 
   // g banks. Host writes go to the idle bank and reads to the active one, so a
   // read never meets a write and the port collision rule is left free.

@@ -1,9 +1,11 @@
 // Line pool: writer in clk_word, slot memories, registered read in clk_pix.
 // Every active half line, long or short, goes into the next of 13 slots. The
-// slot's descriptor is recorded at its header, not at its last word, because
-// the reader of a trailing line at k = 4 starts while the line still arrives.
-// The write port opens only at a long frame start seen while the reader is
-// ready, and closes in reset or when the reader drops out.
+// slot's descriptor is recorded at its header and published when its last
+// word is in, or with the complete bit clear when the next header cuts it
+// short, so slots are published in the order they were opened. A slot whose
+// sensor stops for good is never published. The write port opens only at a
+// long frame start seen while the reader is ready, and closes in reset or
+// when the reader drops out.
 module am_pool #(
   parameter  int WIDTH     = 2048,
   parameter  int SLOTS     = 13,
@@ -27,7 +29,7 @@ module am_pool #(
   output logic                   line_event,
   output logic [10:0]            event_line,
   output logic [3:0]             count_gray,
-  output logic [SLOTS-1:0][28:0] descriptors,
+  output logic [SLOTS-1:0][29:0] descriptors,    // {complete, exposure, frame, line, time}
   output logic                   slot_opened,    // with open_slot
   output logic [3:0]             open_slot,
   output logic                   word_written,   // with write_slot and write_word
@@ -93,6 +95,16 @@ module am_pool #(
   logic [WORD_BITS-1:0] word;
   logic [3:0]           slot;
   logic [28:0]          descriptor;
+  logic                 ending;
+  logic                 ended;
+  logic                 ended_complete;
+  logic [3:0]           ended_slot;
+  logic [SLOTS-1:0][28:0] held;
+  logic [SLOTS-1:0]       held_complete;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_descriptor
+    assign descriptors[s] = {held_complete[s], held[s]};
+  end
 
   assign accept = in_ev_valid && read_ready &&
                   (port_open || (!in_ev_exposure && in_ev_frame));
@@ -102,6 +114,7 @@ module am_pool #(
       port_open  <= 1'b0;
       writing    <= 1'b0;
       opened     <= 1'b0;
+      ended      <= 1'b0;
       publish    <= 1'b0;
       next_slot  <= '0;
       count      <= '0;
@@ -109,12 +122,18 @@ module am_pool #(
       line_event <= 1'b0;
     end else begin
       opened     <= 1'b0;
-      publish    <= opened;
+      ended      <= 1'b0;
+      publish    <= ended;
       line_event <= 1'b0;
 
       if (in_ev_valid) begin
         // A header ends any half line that was cut short
         writing <= 1'b0;
+        if (writing) begin
+          ended          <= 1'b1;
+          ended_complete <= 1'b0;
+          ended_slot     <= slot;
+        end
         if (accept) begin
           port_open <= 1'b1;
           if (!in_ev_exposure) line_event <= 1'b1;
@@ -124,8 +143,11 @@ module am_pool #(
             next_slot <= (next_slot == 4'(SLOTS - 1)) ? 4'd0 : next_slot + 4'd1;
           end
         end
-      end else if (in_w_valid && writing && (in_w_last || word == WORD_BITS'(WORDS - 1))) begin
-        writing <= 1'b0;
+      end else if (ending) begin
+        writing        <= 1'b0;
+        ended          <= 1'b1;
+        ended_complete <= 1'b1;
+        ended_slot     <= slot;
       end
 
       if (publish) begin
@@ -135,8 +157,11 @@ module am_pool #(
     end
   end
 
-  // The descriptor lands one clock after the header and the count one clock
-  // after that, so the reader never sees a count ahead of its descriptor.
+  assign ending = in_w_valid && writing && (in_w_last || word == WORD_BITS'(WORDS - 1));
+
+  // The descriptor lands one clock after the header, its complete bit one
+  // clock after the slot ends and the count one clock after that, so the
+  // reader never sees a count ahead of its descriptor.
   always_ff @(posedge clk_word) begin
     if (accept && !in_ev_blank) begin
       slot       <= next_slot;
@@ -145,7 +170,9 @@ module am_pool #(
     end else if (in_w_valid && writing) begin
       word <= word + 1'b1;
     end
-    if (opened) descriptors[slot] <= descriptor;
+    if (opened) held[slot] <= descriptor;
+    if (opened) held_complete[slot] <= 1'b0;
+    if (ended)  held_complete[ended_slot] <= ended_complete;
     if (accept && !in_ev_exposure) event_line <= in_ev_line;
   end
 

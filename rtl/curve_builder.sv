@@ -3,10 +3,19 @@
 // statistics banks are offered. Per frame it reads Lav, Lmin and Lmax, derives the knot spacing and
 // the global curve constants with one sequential divider, and streams the 32 knots and the mean of
 // every tile through the curve pipe at one word per cycle while the next tile's shift is prepared.
+// The histogram words for the exposure pair are read in the cycles the port is otherwise idle.
 module curve_builder #(
-  parameter int    TILES_X     = 16,
-  parameter int    TILES_Y     = 12,
-  parameter SP_TBL_FILE = "rtl/gen/sp_tbl.hex"
+  parameter int TILES_X  = 16,
+  parameter int TILES_Y  = 12,
+  parameter int WIDTH    = 2048,
+  parameter int HEIGHT   = 1536,
+  parameter int VTOTAL   = 1600,
+  parameter int DEF_LAV  = 131072,
+  parameter int DEF_LMIN = 65536,
+  parameter int DEF_LMAX = 196608,
+  parameter SP_TBL_FILE  = "rtl/gen/sp_tbl.hex",
+  parameter LOG_FILE     = "rtl/gen/log_tbl.hex",
+  parameter EXP_FILE     = "rtl/gen/exp_tbl.hex"
 ) (
   input  logic             clk_pix,
   input  logic             rst,
@@ -15,6 +24,8 @@ module curve_builder #(
   output logic [9:0]       st_addr,
   input  logic [3:0][23:0] st_data,
   output logic [3:0]       st_done,
+  input  logic [3:0][15:0] st_t_long,
+  input  logic [3:0][15:0] st_t_short,
 
   output logic [3:0]       cw_we,
   output logic [7:0]       cw_tile,
@@ -27,6 +38,11 @@ module curve_builder #(
   output logic             cw_both,
   input  logic [3:0]       bank_pending,
 
+  output logic [3:0]       exp_we,
+  output logic [15:0]      exp_long,
+  output logic [15:0]      exp_short,
+
+  input  logic             reg_hold,
   input  logic             local_mode,
   input  logic [18:0]      tau_log,
   input  logic [13:0]      out_min,
@@ -36,9 +52,7 @@ module curve_builder #(
   input  logic [18:0]      delta_lo,
   input  logic [18:0]      delta_hi,
   input  logic [18:0]      delta_slope,
-  input  logic [17:0]      def_lav,
-  input  logic [17:0]      def_lmin,
-  input  logic [17:0]      def_lmax,
+  input  logic [15:0]      exp_thresh,
 
   output logic             init_done
 );
@@ -93,11 +107,40 @@ module curve_builder #(
     end
   end
 
+  // Register copies, renewed at the start of every build unless the host holds them
+  logic               sample;
+  logic               tile_local;
+  logic signed [18:0] tau_copy;
+  logic [13:0]        out_min_copy;
+  logic [13:0]        out_max_copy;
+  logic signed [18:0] knee_lo_copy;
+  logic signed [18:0] knee_hi_copy;
+  logic signed [18:0] delta_lo_copy;
+  logic signed [18:0] delta_hi_copy;
+  logic signed [18:0] delta_slope_copy;
+  logic [15:0]        exp_thresh_copy;
+
+  assign sample = state == S_INIT || (pop && !reg_hold);
+
+  always_ff @(posedge clk_pix) begin
+    if (sample) begin
+      tile_local       <= local_mode;
+      tau_copy         <= tau_log;
+      out_min_copy     <= out_min;
+      out_max_copy     <= out_max;
+      knee_lo_copy     <= knee_lo;
+      knee_hi_copy     <= knee_hi;
+      delta_lo_copy    <= delta_lo;
+      delta_hi_copy    <= delta_hi;
+      delta_slope_copy <= delta_slope;
+      exp_thresh_copy  <= exp_thresh;
+    end
+  end
+
   // Frame constants
   logic                filling;
   logic [1:0]          channel;
   logic [3:0]          targets;
-  logic                tile_local;
   logic [17:0]         lav;
   logic [17:0]         lmin;
   logic [18:0]         lmax;
@@ -120,7 +163,7 @@ module curve_builder #(
   endfunction
 
   assign tilt_magnitude = tilt[20] ? 20'(-tilt) : 20'(tilt);
-  assign out_span       = 15'(out_max) - 15'(out_min);
+  assign out_span       = 15'(out_max_copy) - 15'(out_min_copy);
 
   // Divider for f2 and for the reciprocal of den
   logic               divide_start;
@@ -149,7 +192,7 @@ module curve_builder #(
     f2 <= tilt[20] ? -23'(quotient[21:0]) - 23'(remainder != '0) : 23'(quotient[21:0]);
 
   // Statistics reads, each word captured three cycles after its st_addr
-  typedef enum logic [1:0] {W_LAV, W_LMIN, W_LMAX, W_MEAN} word_t;
+  typedef enum logic [2:0] {W_LAV, W_LMIN, W_LMAX, W_MEAN, W_HIST} word_t;
 
   logic        read_issue;
   logic [9:0]  read_addr;
@@ -163,9 +206,21 @@ module curve_builder #(
   logic        prepare_fetch;
   logic [7:0]  prepare_tile;
   logic        mean_arrived;
+  logic        hist_reading;
+  logic [6:0]  hist_count;
+  logic [9:0]  hist_addr;
+  logic        hist_issue;
 
   assign read_data    = st_data[channel];
   assign mean_arrived = read_valid[3] && read_kind[3] == W_MEAN;
+
+  // Exposure words: long bins 32 to 63 and short bins 0 to 31 (544 to 607), short dark (641),
+  // long saturated (642)
+  always_comb begin
+    if (hist_count < 7'd64)       hist_addr = 10'd544 + 10'(hist_count);
+    else if (hist_count == 7'd64) hist_addr = 10'd641;
+    else                          hist_addr = 10'd642;
+  end
 
   always_comb begin
     read_issue = 1'b0;
@@ -174,9 +229,27 @@ module curve_builder #(
     if (state == S_READ && read_count < 3'd3) begin
       read_issue = 1'b1;
       read_addr  = 10'(read_count);
-      read_word  = word_t'(read_count[1:0]);
+      read_word  = word_t'({1'b0, read_count[1:0]});
     end else if (prepare_fetch && !filling) begin
       read_issue = 1'b1;
+    end else if (hist_reading) begin
+      read_issue = 1'b1;
+      read_addr  = hist_addr;
+      read_word  = W_HIST;
+    end
+  end
+
+  assign hist_issue = read_issue && read_word == W_HIST;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) begin
+      hist_reading <= 1'b0;
+    end else if (pop) begin
+      hist_reading <= 1'b1;
+      hist_count   <= '0;
+    end else if (hist_issue) begin
+      hist_count <= hist_count + 7'd1;
+      if (hist_count == 7'd65) hist_reading <= 1'b0;
     end
   end
 
@@ -209,12 +282,12 @@ module curve_builder #(
     .in_valid   (pipe_in_valid),
     .in_tag     (pipe_in_tag),
     .in_y       (pipe_in_y),
-    .tau        (tau_log),
+    .tau        (tau_copy),
     .hmin       (hmin),
     .htop       (htop),
     .den        (den),
     .reciprocal (reciprocal),
-    .out_min    (out_min),
+    .out_min    (out_min_copy),
     .out_span   (out_span),
     .tap_valid  (tap_valid),
     .tap_tag    (tap_tag),
@@ -223,6 +296,38 @@ module curve_builder #(
     .out_tag    (out_tag),
     .out_knot   (out_knot)
   );
+
+  // Exposure pair
+  logic        exposure_busy;
+  logic        exposure_done;
+  logic [15:0] next_long;
+  logic [15:0] next_short;
+
+  cb_exposure #(
+    .WIDTH(WIDTH), .HEIGHT(HEIGHT), .VTOTAL(VTOTAL), .LOG_FILE(LOG_FILE), .EXP_FILE(EXP_FILE)
+  ) u_exposure (
+    .clk        (clk_pix),
+    .rst        (rst),
+    .start      (pop),
+    .t_long     (st_t_long[queue[0]]),
+    .t_short    (st_t_short[queue[0]]),
+    .threshold  (exp_thresh_copy),
+    .word_valid (read_valid[3] && read_kind[3] == W_HIST),
+    .word_data  (read_data),
+    .busy       (exposure_busy),
+    .done       (exposure_done),
+    .next_long,
+    .next_short
+  );
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) exp_we <= '0;
+    else     exp_we <= exposure_done ? 4'b0001 << channel : 4'b0000;
+    if (exposure_done) begin
+      exp_long  <= next_long;
+      exp_short <= next_short;
+    end
+  end
 
   // Tile preparation: mean, curve shift D and the position of knot 0
   typedef enum logic [2:0] {P_IDLE, P_FETCH, P_WAIT, P_LEVEL, P_SHIFT, P_MULT, P_READY} prepare_t;
@@ -256,7 +361,7 @@ module curve_builder #(
           end
 
         P_FETCH: begin
-          prepare_mean  <= def_lav;
+          prepare_mean  <= 18'(DEF_LAV);
           if (filling) prepare_state <= P_LEVEL; else prepare_state <= P_WAIT;
         end
 
@@ -267,9 +372,9 @@ module curve_builder #(
           end
 
         P_LEVEL: begin
-          level_low     <= prepare_level <= $signed(knee_lo);
-          level_high    <= prepare_level >= $signed(knee_hi);
-          multiplier    <= 20'(20'(prepare_level) - 20'($signed(knee_lo)));
+          level_low     <= prepare_level <= knee_lo_copy;
+          level_high    <= prepare_level >= knee_hi_copy;
+          multiplier    <= 20'(20'(prepare_level) - 20'(knee_lo_copy));
           prepare_state <= P_SHIFT;
         end
 
@@ -278,11 +383,11 @@ module curve_builder #(
           if (!tile_local)
             prepare_delta <= '0;
           else if (level_low)
-            prepare_delta <= 25'($signed(delta_lo));
+            prepare_delta <= 25'(delta_lo_copy);
           else if (level_high)
-            prepare_delta <= 25'($signed(delta_hi));
+            prepare_delta <= 25'(delta_hi_copy);
           else begin
-            multiplicand  <= 40'($signed(delta_slope));
+            multiplicand  <= 40'(delta_slope_copy);
             product       <= '0;
             product_steps <= 5'd20;
             prepare_state <= P_MULT;
@@ -295,7 +400,7 @@ module curve_builder #(
           multiplicand  <= multiplicand <<< 1;
           product_steps <= product_steps - 5'd1;
           if (product_steps == 5'd0) begin
-            prepare_delta <= 25'($signed(delta_lo)) + 25'(product >>> 16);
+            prepare_delta <= 25'(delta_lo_copy) + 25'(product >>> 16);
             prepare_state <= P_READY;
           end
         end
@@ -425,10 +530,9 @@ module curve_builder #(
       case (state)
         S_INIT: begin
           targets    <= 4'b1111;
-          tile_local <= local_mode;
-          lav        <= def_lav;
-          lmin       <= def_lmin;
-          lmax       <= 19'(def_lmax);
+          lav        <= 18'(DEF_LAV);
+          lmin       <= 18'(DEF_LMIN);
+          lmax       <= 19'(DEF_LMAX);
           state      <= S_RANGE;
         end
 
@@ -437,7 +541,6 @@ module curve_builder #(
           if (pop) begin
             channel    <= queue[0];
             targets    <= 4'b0001 << queue[0];
-            tile_local <= local_mode;
             read_count <= '0;
             state      <= S_READ;
           end
@@ -518,7 +621,7 @@ module curve_builder #(
           end
 
         S_TILES:
-          if (tiles_done && inflight == '0 && cw_we == '0) state <= S_PARAM;
+          if (tiles_done && inflight == '0 && cw_we == '0 && !exposure_busy) state <= S_PARAM;
 
         S_PARAM: begin
           cw_param_we <= targets;

@@ -44,7 +44,8 @@ module tone_map #(
   input  logic        cw_commit,
   output logic        bank_pending,
 
-  // Registers
+  // Registers, copied at each frame start unless reg_hold is set
+  input  logic        reg_hold,
   input  logic        local_mode,
   input  logic [17:0] iw_knee,
   input  logic [15:0] iw_slope,
@@ -518,10 +519,16 @@ module tone_map #(
   always_ff @(posedge clk_pix) begin
     base_front <= base_reg[front];
     shift_gap  <= 4'd15 - shift_reg[front];
-    local_q    <= local_mode;
-    knee_q     <= iw_knee;
-    slope_q    <= iw_slope;
-    min_q      <= iw_min;
+  end
+
+  // The copies follow the registers through reset, so the first frame has defined weights.
+  always_ff @(posedge clk_pix) begin
+    if (rst || (lt_start && lt_frame && !reg_hold)) begin
+      local_q <= local_mode;
+      knee_q  <= iw_knee;
+      slope_q <= iw_slope;
+      min_q   <= iw_min;
+    end
   end
 
   assign over_3 = (|scaled_3[32:20]) || (&scaled_3[19:15]);

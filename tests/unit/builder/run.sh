@@ -16,18 +16,20 @@ done
 test -f rtl/gen/sp_tbl.hex || { echo "FAIL: rtl/gen/sp_tbl.hex missing"; exit 1; }
 
 python3 tests/unit/builder/gen_vectors.py --out "$vectors"
+python3 tests/unit/builder/gen_exposure.py --out "$vectors"
 
 # Lint, at both frame geometries where the unit has one
 lint="verilator --lint-only --quiet -Wall -Wno-DECLFILENAME"
 $lint --top-module tile_stats rtl/tile_stats.sv
 $lint --top-module tile_stats -GWIDTH=256 -GHEIGHT=96 -GTILES_X=8 -GTILES_Y=6 \
   -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3 rtl/tile_stats.sv
-$lint --top-module curve_builder rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv
-$lint --top-module curve_builder -GTILES_X=8 -GTILES_Y=6 rtl/curve_builder.sv \
-  rtl/cb_curve_pipe.sv rtl/cb_divider.sv
+$lint --top-module curve_builder rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv \
+  rtl/cb_exposure.sv
+$lint --top-module curve_builder -GTILES_X=8 -GTILES_Y=6 -GWIDTH=256 -GHEIGHT=96 -GVTOTAL=120 \
+  rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv rtl/cb_exposure.sv
 $lint --top-module host_regs rtl/host_regs.sv
 
-builder_rtl="rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv"
+builder_rtl="rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv rtl/cb_exposure.sv"
 
 compile() {
   local name=$1 top=$2
@@ -45,6 +47,10 @@ compile builder_short tb_curve_builder -GTILES_X=8 -GTILES_Y=6 -GNAME='"builder_
 compile builder_full tb_curve_builder -GTILES_X=16 -GTILES_Y=12 -GNAME='"builder_full"' $builder_rtl
 compile chain tb_stats_to_curves rtl/tile_stats.sv $builder_rtl
 compile regs tb_host_regs rtl/host_regs.sv
+compile exposure_short tb_exposure -GTILES_X=8 -GTILES_Y=6 -GWIDTH=256 -GHEIGHT=96 -GVTOTAL=120 \
+  -GNAME='"exposure_short"' $builder_rtl
+compile exposure_full tb_exposure -GTILES_X=16 -GTILES_Y=12 -GWIDTH=2048 -GHEIGHT=1536 -GVTOTAL=1600 \
+  -GNAME='"exposure_full"' $builder_rtl
 
 # A run passes only with its PASS line, exit status 0 and no ERROR line
 failures=0
@@ -59,7 +65,7 @@ run() {
   return 1
 }
 
-for name in stats_short stats_full builder_short builder_full chain regs; do
+for name in stats_short stats_full builder_short builder_full chain regs exposure_short exposure_full; do
   if run "$name" "$vectors" good; then
     echo "pass  $name"
   else
@@ -94,8 +100,9 @@ corrupt stats_short_expect.txt 2 100
 corrupt builder_short.txt 3 40
 corrupt chain_expect.txt 2 77
 corrupt host_regs.txt 3 3
+corrupt exposure_short.txt 1 3
 
-for name in stats_short builder_short chain regs; do
+for name in stats_short builder_short chain regs exposure_short; do
   if run "$name" "$bad" bad; then
     echo "FAIL  $name accepts a wrong expected value"
     failures=$((failures + 1))

@@ -32,14 +32,16 @@ module tb_curve_builder;
   logic             local_mode;
   logic [18:0]      tau_log, knee_lo, knee_hi, delta_lo, delta_hi, delta_slope;
   logic [13:0]      out_min, out_max;
-  logic [17:0]      def_lav, def_lmin, def_lmax;
+  logic [3:0]       exp_we;
+  logic [15:0]      exp_long, exp_short;
   logic             init_done;
 
   curve_builder #(.TILES_X(TILES_X), .TILES_Y(TILES_Y), .SP_TBL_FILE(SP_TBL_FILE)) dut (
     .clk_pix(clk), .rst, .st_ready, .st_addr, .st_data, .st_done, .cw_we, .cw_tile, .cw_index,
     .cw_data, .cw_param_we, .cw_base, .cw_shift, .cw_commit, .cw_both, .bank_pending,
-    .local_mode, .tau_log, .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo, .delta_hi,
-    .delta_slope, .def_lav, .def_lmin, .def_lmax, .init_done
+    .st_t_long('0), .st_t_short('0), .exp_thresh(16'd512), .exp_we, .exp_long, .exp_short,
+    .reg_hold(1'b0), .local_mode, .tau_log, .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo,
+    .delta_hi, .delta_slope, .init_done
   );
 
   int errors = 0;
@@ -210,9 +212,6 @@ module tb_curve_builder;
       delta_lo    = 19'(regs[5]);
       delta_hi    = 19'(regs[6]);
       delta_slope = 19'(regs[7]);
-      def_lav     = 18'(regs[8]);
-      def_lmin    = 18'(regs[9]);
-      def_lmax    = 18'(regs[10]);
 
       if (kind == 0) begin
         read_int(value);

@@ -57,10 +57,10 @@ module tb_stats_to_curves;
   curve_builder #(.TILES_X(TILES_X), .TILES_Y(TILES_Y)) u_builder (
     .clk_pix(clk), .rst(rst_sys), .st_ready, .st_addr, .st_data, .st_done, .cw_we, .cw_tile,
     .cw_index, .cw_data, .cw_param_we, .cw_base, .cw_shift, .cw_commit, .cw_both, .bank_pending,
-    .local_mode(1'b1), .tau_log(19'(-35405)), .out_min(14'd0), .out_max(14'd16380),
-    .knee_lo(19'(-24576)), .knee_hi(19'd24576), .delta_lo(19'd8192), .delta_hi(19'(-4096)),
-    .delta_slope(19'(-16384)), .def_lav(18'd131072), .def_lmin(18'd65536),
-    .def_lmax(18'd196608), .init_done
+    .st_t_long('0), .st_t_short('0), .exp_thresh(16'd512), .exp_we(), .exp_long(), .exp_short(),
+    .reg_hold(1'b0), .local_mode(1'b1), .tau_log(19'(-35405)), .out_min(14'd0),
+    .out_max(14'd16380), .knee_lo(19'(-24576)), .knee_hi(19'd24576), .delta_lo(19'd8192),
+    .delta_hi(19'(-4096)), .delta_slope(19'(-16384)), .init_done
   );
 
   int errors = 0;

@@ -94,8 +94,10 @@ run_case line_relock_drop    line line +frames=4 +scenario=reset +shift=2000 +pp
 run_case line_relock_stretch line line +frames=4 +scenario=reset +shift=750 +ppm_word=-60 +ppm_pix=60
 
 # The checks must catch a wrong expected pixel, a sensor twice too fast for the
-# pool, and a port that opens where the refusal check does not expect it
+# pool, a port that opens where the refusal check does not expect it, and an
+# exposure time export that differs from the headers
 run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 48' +frames=2
+run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
 run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
 run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
 

@@ -12,7 +12,7 @@ module tb_align_merge;
   localparam int HALF_CYCLES  = HTOTAL * 5 / 8;
   localparam int RX_LATENCY   = 3;
   localparam int HEADER_CYCLE = 20 + RX_LATENCY;
-  localparam int READ_DELAY   = HTOTAL / 2 + 132;
+  localparam int READ_DELAY   = HTOTAL / 2 + WIDTH / 2 + 132;
   localparam int PRE_SLOTS    = 6;
   localparam int RAW_SIZE     = MAX_FRAMES * 2 * HEIGHT * WIDTH;
   localparam int MERGED_SIZE  = MAX_FRAMES * HEIGHT * WIDTH;
@@ -22,6 +22,7 @@ module tb_align_merge;
   string scenario;
   int    frames;
   int    shift;
+  int    time_offset;
   real   ppm_word, ppm_pix, word_scale, phase_word, phase_pix;
   real   word_period, pix_period;
   int    errors;
@@ -66,6 +67,8 @@ module tb_align_merge;
   logic [9:0]  m_zl, m_zs;
   logic [15:0] pool_miss;
   logic [3:0]  pool_used;
+  logic [15:0] frame_t_long, frame_t_short;
+  logic        g_pending, g_active;
 
   align_merge #(
     .WIDTH(WIDTH), .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL)
@@ -254,7 +257,7 @@ module tb_align_merge;
   // Host writes of the next frame's g table into the idle bank, and the swap
   int  active_table = 0;
   int  idle_table   = 0;
-  int  g_pending    = -1;
+  int  table_pending = -1;
   int  g_count      = 0;
 
   always @(posedge clk_pix) begin
@@ -264,21 +267,21 @@ module tb_align_merge;
       int next;
       next = line_frame[0] + 1;
       if (next < frames && frame_table(next) != active_table) begin
-        g_pending = frame_table(next);
+        table_pending = frame_table(next);
         g_count   = 0;
       end
-    end else if (g_pending >= 0) begin
-      if (idle_table != g_pending) begin
+    end else if (table_pending >= 0) begin
+      if (idle_table != table_pending) begin
         g_we   <= 1'b1;
         g_addr <= 10'(g_count);
-        g_data <= (g_pending == 0) ? g_default_table[g_count] : g_other_table[g_count];
+        g_data <= (table_pending == 0) ? g_default_table[g_count] : g_other_table[g_count];
         g_count++;
-        if (g_count == 1024) idle_table = g_pending;
+        if (g_count == 1024) idle_table = table_pending;
       end else begin
         g_swap       <= 1'b1;
         idle_table    = active_table;
-        active_table  = g_pending;
-        g_pending     = -1;
+        active_table  = table_pending;
+        table_pending = -1;
       end
     end
   end
@@ -408,6 +411,11 @@ module tb_align_merge;
             if (latency > latency_max) latency_max = latency;
           end
           line_ok = 1'b1;
+          if (!exempt && (frame_t_long != 16'(frame_words[f][31:16] + time_offset) ||
+                          frame_t_short != 16'(frame_words[f][15:0] + time_offset)))
+            fail($sformatf("frame %0d line %0d: frame_t %04x %04x, expected %04x %04x", f, w.line,
+                           frame_t_long, frame_t_short, 16'(frame_words[f][31:16] + time_offset),
+                           16'(frame_words[f][15:0] + time_offset)));
         end
         if (exempt && m_x == '0 && m_zl == '0 && m_zs == '0) begin
           zero_pixels++;
@@ -460,6 +468,7 @@ module tb_align_merge;
     if (!$value$plusargs("phase_word=%f", phase_word)) phase_word = 0.0;
     if (!$value$plusargs("phase_pix=%f", phase_pix)) phase_pix = 0.0;
     if (!$value$plusargs("shift=%d", shift)) shift = 0;
+    if (!$value$plusargs("time_offset=%d", time_offset)) time_offset = 0;
     if (frames > MAX_FRAMES) $fatal(1, "at most %0d frames", MAX_FRAMES);
 
     word_period = 1000.0 / (132.0 * word_scale * (1.0 + ppm_word * 1.0e-6));

@@ -10,7 +10,7 @@ module tb_am_relock;
   localparam int WORDS        = WIDTH / 4;
   localparam int HALF_CYCLES  = HTOTAL * 5 / 8;
   localparam int HEADER_CYCLE = 23;
-  localparam int READ_DELAY   = HTOTAL / 2 + 132;
+  localparam int READ_DELAY   = HTOTAL / 2 + WIDTH / 2 + 132;
   localparam int MIN_LINE     = WIDTH + 32;
   localparam int STOP_SLOT    = HEIGHT / 2 + 5;
   localparam int RESTART_SLOT = HEIGHT + 4;
@@ -64,6 +64,8 @@ module tb_am_relock;
   logic [9:0]  m_zl, m_zs;
   logic [15:0] pool_miss;
   logic [3:0]  pool_used;
+  logic [15:0] frame_t_long, frame_t_short;
+  logic        g_pending, g_active;
 
   align_merge #(
     .WIDTH(WIDTH), .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL)

@@ -24,6 +24,8 @@ module tb_am_xcheck;
   logic [9:0]  m_zl, m_zs;
   logic [15:0] pool_miss;
   logic [3:0]  pool_used;
+  logic [15:0] frame_t_long, frame_t_short;
+  logic        g_pending, g_active;
   bit          watching = 1'b0;
   int          unknown = 0;
   int          merged = 0;
@@ -36,7 +38,8 @@ module tb_am_xcheck;
   always @(posedge clk_pix) begin
     if (watching) begin
       // XOR reduction turns any unknown bit into x
-      if ((^{lt_start, lt_line, lt_active, lt_frame, lt_blank, m_valid, pool_miss, pool_used}) === 1'bx ||
+      if ((^{lt_start, lt_line, lt_active, lt_frame, lt_blank, m_valid, pool_miss, pool_used,
+             g_pending, g_active}) === 1'bx ||
           (m_valid && (^{m_x, m_zl, m_zs}) === 1'bx)) begin
         unknown++;
         if (unknown <= 5) $display("unknown output at %0t", $realtime);

@@ -111,9 +111,13 @@ def plan(geom, frames, rng, iw_min_steep):
         frame_plan.append({"x": xs[f], "curves": curves, "regs": regs, "local": local,
                            "blank": blank})
 
+        # The tone map copies its registers at the frame start, so a frame's registers are
+        # written in the blanking before it.
+        if f > 0:
+            script.append("at %d %d 0" % (f - 1, geom.vtotal - 2))
+            script.append("reg %d %d %d %d" % (int(local), regs["IW_KNEE"], regs["IW_SLOPE"],
+                                                 regs["IW_MIN"]))
         script.append("at %d 0 0" % f)
-        script.append("reg %d %d %d %d" % (int(local), regs["IW_KNEE"], regs["IW_SLOPE"],
-                                             regs["IW_MIN"]))
         script.append("pend 0")
         nxt = f + 1
         if step == 0 and nxt < frames:

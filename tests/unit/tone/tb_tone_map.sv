@@ -39,6 +39,7 @@ module tb_tone_map #(
   logic [3:0]  cw_shift;
   logic        cw_commit;
   logic        bank_pending;
+  logic        reg_hold = 1'b0;
   logic        local_mode;
   logic [17:0] iw_knee;
   logic [15:0] iw_slope;
