@@ -32,6 +32,9 @@ UNIT_RX = "tests/unit/rx/run.sh"
 UNIT_MERGE = "tests/unit/merge/run.sh"
 UNIT_TONE = "tests/unit/tone/run.sh"
 UNIT_BUILDER = "tests/unit/builder/run.sh"
+UNIT_SDRAM = "tests/unit/sdram/run.sh"
+UNIT_CAPTURE = "tests/unit/capture/run.sh"
+UNIT_HOST = "tests/unit/host/run.sh"
 TOP_LEVEL = "make lint && tb/run_top.sh basic"
 PIN_CHECKS = "make -C tests/pins checks"
 CHECKS = [
@@ -40,6 +43,10 @@ CHECKS = [
     ("rtl/tone_map.sv", UNIT_TONE), ("rtl/tm_*.sv", UNIT_TONE),
     ("rtl/tile_stats.sv", UNIT_BUILDER), ("rtl/curve_builder.sv", UNIT_BUILDER),
     ("rtl/cb_*.sv", UNIT_BUILDER), ("rtl/ts_*.sv", UNIT_BUILDER), ("rtl/host_regs.sv", UNIT_BUILDER),
+    ("rtl/sdram_ctrl.sv", UNIT_SDRAM), ("rtl/sd_*.sv", UNIT_SDRAM),
+    ("rtl/capture_sdram.sv", UNIT_CAPTURE), ("rtl/cap_*.sv", UNIT_CAPTURE),
+    ("rtl/qspi_port.sv", UNIT_HOST), ("rtl/stream_fifo.sv", UNIT_HOST), ("rtl/qs_*.sv", UNIT_HOST),
+    ("rtl/sensor_ctrl.sv", UNIT_HOST), ("rtl/i2c_master.sv", UNIT_HOST),
     ("rtl/filefish_top.sv", TOP_LEVEL), ("rtl/clock_gen.sv", TOP_LEVEL), ("rtl/cdc_lib.sv", TOP_LEVEL),
     ("constraints/filefish.lpf", PIN_CHECKS),
     ("Makefile", "make synth pack pin-check"),
