@@ -17,19 +17,22 @@ LPF      := constraints/filefish.lpf
 TOP      := filefish_top
 CELLS    := $(shell yosys-config --datdir)/ecp5
 
-RTL := rtl/cdc_lib.sv rtl/clock_gen.sv rtl/clk_monitor.sv rtl/sensor_rx.sv \
+RTL := rtl/cdc_lib.sv rtl/pipe_delay.sv rtl/clock_gen.sv rtl/clk_monitor.sv rtl/sensor_rx.sv \
        $(wildcard rtl/am_*.sv) rtl/align_merge.sv \
        $(wildcard rtl/tm_*.sv) rtl/tone_map.sv \
        $(wildcard rtl/ts_*.sv) rtl/tile_stats.sv \
        $(wildcard rtl/cb_*.sv) rtl/curve_builder.sv \
-       rtl/host_regs.sv rtl/lvds_tx.sv rtl/filefish_top.sv
+       rtl/host_regs.sv rtl/lvds_tx.sv \
+       $(wildcard rtl/sd_*.sv) rtl/sdram_ctrl.sv $(wildcard rtl/cap_*.sv) rtl/capture_sdram.sv \
+       $(wildcard rtl/qs_*.sv) rtl/stream_fifo.sv rtl/qspi_port.sv \
+       rtl/i2c_master.sv rtl/sensor_ctrl.sv rtl/filefish_top.sv
 GEN := $(wildcard rtl/gen/*.hex)
 
 SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
 .PHONY: test tools lint model-test accuracy-short unit top-sim synth pack pin-check \
-        pll-check flow-check mutants pnr pnr-seeds ooc full-sim coverage netlist-smoke accuracy model clean
+        pll-check flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy model clean
 
 # CI entry point: the tool check first, then every check, four at a time
 CHECKS := lint model-test accuracy-short pin-check pll-check flow-check unit top-sim pack mutants
@@ -51,13 +54,13 @@ model-test:
 accuracy-short:
 	$(PYTHON) model/run_accuracy.py --geometry short --frames 3 --out $(BUILD)/accuracy-short
 
-unit: unit-rx unit-merge unit-tone unit-builder
+unit: unit-rx unit-merge unit-tone unit-builder unit-sdram unit-capture unit-host
 
 unit-%:
 	tests/unit/$*/run.sh
 
 top-sim:
-	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4
+	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock
 	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh smoke --icarus
 
 # Whole-design synthesis
@@ -111,6 +114,10 @@ ooc:
 # Full-size top-level run in Verilator, outside CI (about 15 minutes)
 full-sim:
 	BUILD_DIR=$(abspath $(BUILD))/full-sim tb/run_top.sh full
+
+# Full-size loss cases, outside CI (about 30 minutes each)
+full-dropout full-lock full-kswitch:
+	BUILD_DIR=$(abspath $(BUILD))/full-sim tb/run_top.sh $(subst -,_,$@)
 
 # Line coverage of the top-level testbench and the smoke test on the
 # synthesized netlist, outside CI

@@ -20,17 +20,17 @@ Clock              Frequency   Source                                          N
 ``clk_pix``        105.6 MHz   PLL A CLKOP                                     primary
 ``clk_tx``         211.2 MHz   PLL A CLKOS, 0 degrees to ``clk_pix``           primary
 ``clk_sdr``        120 MHz     PLL B CLKOP                                     primary
-``clk_sdr_shift``  120 MHz     PLL B CLKOS, 180 degrees to ``clk_sdr``         primary
+``clk_sdr_shift``  120 MHz     PLL B CLKOS, 171 degrees to ``clk_sdr``         primary
 ``eclk_rx[c]``     264 MHz     ``sensor_clk[c]`` through ECLKSYNCB             edge clock
 ``clk_word[c]``    132 MHz     CLKDIVF of ``eclk_rx[c]``, ``DIV "2.0"``        primary
 ``clk_qspi``       48 MHz      pin C17 (PCLKT0_0), bursts only                 primary
 =================  ==========  ==============================================  ====================
 
 ``clk_sdr_shift`` drives only the ODDRX1F (D0 high, D1 low) behind
-``sdram_clk``. Its 180 degree default puts the SDRAM clock edge in the middle
-of the command and data window. The SDRAM interface timing budget will set the
-final phase, and a change only touches ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of
-PLL B.
+``sdram_clk``. The SDRAM interface timing budget (SDRAM controller page) sets
+its phase to 171 degrees (3.96 ns behind ``clk_sdr``, CPHASE 6 and FPHASE 3),
+the middle of the read window of 3.33 to 4.67 ns that the assumed figures
+leave. A change only touches ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of PLL B.
 
 PLL settings
 ------------
@@ -56,7 +56,7 @@ C     CLKOS   2        264 MHz    0 deg    internal feedback only
 A     CLKOP   6        105.6 MHz  0 deg    ``clk_pix``
 A     CLKOS   3        211.2 MHz  0 deg    ``clk_tx``
 B     CLKOP   5        120 MHz    0 deg    ``clk_sdr``
-B     CLKOS   5        120 MHz    180 deg  ``clk_sdr_shift``
+B     CLKOS   5        120 MHz    171 deg  ``clk_sdr_shift``
 ====  ======  =======  =========  =======  ==========================
 
 The VCO is the PFD frequency times CLKFB_DIV times the divider of the feedback
@@ -76,7 +76,7 @@ CLKOS_DIV 2 and CLKFB_DIV 11. PFD and VCO do not change.
 
 We take a CPHASE of DIV - 1 as zero phase, and every step above it delays the
 output by one VCO period, with FPHASE adding eighths. PLL B's CLKOS then sits
-2.5 VCO periods (4.17 ns) behind CLKOP, which is 180 degrees at 120 MHz.
+2.375 VCO periods (3.96 ns) behind CLKOP, which is 171 degrees at 120 MHz.
 ``ecppll`` writes other CPHASE values (2 on both outputs for PLL A and B). The
 two readings agree on the phases that matter here, ``clk_tx`` against
 ``clk_pix`` and ``clk_sdr_shift`` against ``clk_sdr``, but the zero point is an
@@ -259,7 +259,7 @@ phase of named clock nets. On the probe it prints
 
    pll_pix: in 105.600 MHz, CLKI_DIV 1, PFD 105.600 MHz, CLKFB_DIV 1 from CLKOP, VCO 633.600 MHz, CLKOP /6 105.600 MHz 0.0 deg, CLKOS /3 211.200 MHz 0.0 deg
    pll_ref: in 24.000 MHz, CLKI_DIV 1, PFD 24.000 MHz, CLKFB_DIV 11 from INT_OS, VCO 528.000 MHz, CLKOP /5 105.600 MHz 0.0 deg, CLKOS /2 264.000 MHz 0.0 deg
-   pll_sdr: in 24.000 MHz, CLKI_DIV 1, PFD 24.000 MHz, CLKFB_DIV 5 from CLKOP, VCO 600.000 MHz, CLKOP /5 120.000 MHz 0.0 deg, CLKOS /5 120.000 MHz 180.0 deg
+   pll_sdr: in 24.000 MHz, CLKI_DIV 1, PFD 24.000 MHz, CLKFB_DIV 5 from CLKOP, VCO 600.000 MHz, CLKOP /5 120.000 MHz 0.0 deg, CLKOS /5 120.000 MHz 171.0 deg
    check_pll: PASS, 3 PLLs
 
 and on the two bad cases in ``tests/cases/pins``

@@ -2,15 +2,16 @@ Top-level test plan
 ===================
 
 The top-level testbench runs the real ``filefish_top`` from its pins. Four
-sensor models send bit-level LVDS lanes, the PLLs, edge clocks and DDR cells run
-as their simulation models, and four output checkers sample the output lanes,
-rebuild every line and compare every pixel of every live frame with the bit-exact
-model. Nothing inside the DUT is probed, so the same testbench can run on the
-synthesized netlist.
+sensor models send bit-level LVDS lanes and answer the design's I2C writes,
+the PLLs, edge clocks and DDR cells run as their simulation models, and four
+output checkers sample the output lanes, rebuild every line and compare every
+pixel of every live frame with the bit-exact model. Nothing inside the DUT is
+probed, so the same testbench can run on the synthesized netlist.
 
 The testbench is in ``tb/``. ``tb_top.sv`` holds the DUT, the oscillator and
-reset, the four channels and the checks of the idle pins. ``channel_bench.sv`` is
-one channel, a sensor model and the checker of its output lanes, which share the
+reset, the four channels, the frame sync checks and the checks of the idle
+pins. ``channel_bench.sv`` is one channel, a sensor model with its I2C target
+(``i2c_target.sv``) and the checker of its output lanes, which share the
 channel's vectors and sensor timing.
 
 
@@ -18,17 +19,48 @@ Clocks and start-up
 -------------------
 
 The testbench drives ``clk_osc`` at 24 MHz and releases ``rst_n`` at 2 us. The
-DUT fills its curve banks after reset, so every sensor starts at least 30,000
-clk_pix periods (284 us) after the release, 10 to 16 line slots before its frame
-0. The receiver locks in that vertical blanking, and frame 0 is the first live
-frame at the output.
+DUT fills its curve banks after reset and holds ``sensor_reset_n`` low for
+``SENSOR_RESET_CYCLES`` clk_pix after it. Every sensor starts 500 ns plus the
+longer of 30,000 clk_pix and ``SENSOR_RESET_CYCLES + 2,000`` clk_pix after the
+release, 10 to 16 line slots before its frame 0. The receiver locks in that
+vertical blanking, and frame 0 is the first live frame at the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Geometry
+     - ``SENSOR_RESET_CYCLES``
+     - ``I2C_DIVIDER``
+     - ``MONITOR_WINDOW_LOG2``
+     - First sensor start
+   * - short
+     - 16,384 (155 us)
+     - 8
+     - 10
+     - 286.6 us
+   * - wide
+     - 16,384
+     - 8
+     - 12
+     - 286.6 us
+   * - full
+     - 131,072 (1.24 ms)
+     - 264
+     - 12
+     - 1,262.7 us
+
+The short frame has 24 lines of blanking. At 400 kHz the two exposure writes
+would take 62 short lines, so the short and wide geometries run the bus at
+clk_pix / 8 and the design sends both writes in about two lines. The two
+parameters are passed to ``filefish_top`` only when the testbench is built
+with exposure control in the loop (see Running).
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - Clock offset
-     - Start
+     - Start (short)
      - Slots before frame 0
      - Lane skew, lanes 0 to 3 (bits)
    * - 0
@@ -63,7 +95,7 @@ the 24 slots of vertical blanking, and the monitor needs at most three windows t
 see two good ones, plus two lines for the receiver to lock. That is under ten
 lines, so the channel is ready for the next frame start. At the default of 12 a
 window is 10.2 lines, two windows alone fill the blanking, and the frame after
-a dropout would be lost. The wide geometry keeps the default.
+a dropout would be lost. The wide and full geometries keep the default.
 
 
 Sensor model
@@ -74,16 +106,68 @@ slot is ``HTOTAL / 2`` words per lane. Slot ``n`` of frame ``f`` carries long
 line ``n`` and short line ``n - k``, where ``k`` is the frame's own offset, so a
 short line below zero belongs to the previous frame and is blank. Pixels come
 from the model's raw file, pixel ``4m + i`` on lane ``i``. Headers carry F on line
-0 of each exposure, the exposure's own line index, and the frame's ``T`` of that
-exposure.
+0 of each exposure, the exposure's own line index, and the ``T`` that the
+sensor applied to the frame.
 
-A frame that the vectors mark not live is a dropout. The sensor stops its clock
-and lanes inside a trailing half line of that frame, on a line between
-``HEIGHT / 4`` and ``3 HEIGHT / 4``, and restarts 2 to 6 slots into the vertical
-blanking before the next live frame. The restart moves the sensor's timeline by
-up to two lines either way, so the receiver sees a new word phase and the output
-must rejoin the sensor at a new line phase. The places are drawn from ``+seed``,
-and every seed gives a different stop line, stop point and restart phase.
+The sensor must be out of reset from its first bit to its last. A
+``sensor_reset_n`` that is low when the sensor starts, or falls while it
+sends, is an error.
+
+Exposure control
+~~~~~~~~~~~~~~~~
+
+Each sensor has an I2C target on its ``sensor_scl`` and ``sensor_sda`` pins
+(device 0x36, registers 0x0202 and 0x0204, pull-ups as on the board). It
+starts with the vectors' frame 0 pair and applies its pending pair at the
+start of each frame (the first bit of long line 0), as the interface
+assumes. That pair goes into the frame's headers. If it differs from the pair
+that the vectors give for the frame, the channel reports an error. The
+target's own errors (framing, bit count, unknown register, SCL faster than
+``I2C_DIVIDER`` clk_pix, missing STOP) fail the case too.
+
+Faults
+~~~~~~
+
+The fourth column of ``chN_frames.txt`` gives each frame a state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Frame
+     - Sensor
+   * - 1
+     - live
+     - sends the frame
+   * - 2
+     - cut by a stop
+     - stops its clock and lanes inside the active words of a trailing half
+       line, on a line between ``HEIGHT / 4`` and ``3 HEIGHT / 4``, and restarts
+       2 to 6 slots into the vertical blanking before the next live frame
+   * - 3
+     - cut by a loss of lane sync
+     - from a point on such a line, for 10 to 20 lines, breaks the syncs of
+       every lane with the clock running, either with an XY whose protection
+       bit 2 is flipped or with no ``0x3FF`` sync word at all
+   * - 0
+     - lost
+     - sends nothing (it follows a cut frame)
+
+A restart after a stop moves the sensor's timeline by up to two lines either
+way, so the receiver sees a new word phase and the output must rejoin the
+sensor at a new line phase. The places, and the choice between the two kinds
+of sync loss, are drawn from ``+seed``.
+
+Frame sync
+~~~~~~~~~~
+
+With ``+fsync`` a sensor waits for the first rising edge of its
+``sensor_fsync`` after its start time and begins frame ``f`` 20 slots after
+pulse ``f``, at the next word boundary of its own clock. The last blanking
+slot of each frame is therefore cut or stretched by a few idle words to make
+up the clock offset. ``+fsync_tb`` replaces the design's pulses with a train
+of the testbench's own, with the same period and width, starting eight
+clk_pix after the reset release.
 
 
 Output checker
@@ -113,23 +197,38 @@ For each line it checks the following.
    * - Line length
      - ``HTOTAL`` words, plus or minus one
    * - Status
-     - ``status_led[c]`` high on every compared line and low during the
-       outage
+     - ``status_led[c]`` high on every compared line of a live frame and low
+       during the outage
    * - Blank lines
      - every pixel word zero
    * - Pixels
      - every pixel of every line of a live frame equal to the model's output
+   * - Cut frames
+     - every line bit-exact or flagged blank, and every line live whose quad
+       row was merged before the slot of the fault
    * - Latency
      - below ``8 HTOTAL`` clk_pix on every compared line, spread over all
        channels and lines within 16 clk_pix
    * - Coverage
      - every line of every live frame seen exactly once, not blank
-   * - Dropout
-     - only blank lines from eight lines after the stop until the restart,
-       and the output keeps sending lines
+   * - Outage
+     - only blank lines from eight lines after the fault until the restart
+       or recovery, and the output keeps sending lines
    * - Relock
-     - the first live line after the restart is line 0 and comes within two
-       frames of the restart
+     - the first live line after the restart or recovery is line 0 and comes
+       within two frames of it
+   * - Exposure
+     - the pair applied at each frame start equal to the model's, no I2C
+       error
+   * - Frame sync
+     - pulse period ``HTOTAL * VTOTAL`` and width ``HTOTAL`` clk_pix, within
+       half a clk_pix, and every frame started on the four sensors within 16
+       clk_pix
+
+The quad row matters for cut frames because the tone map sends an even line
+only after the odd line below it has been merged. For a fault in slot 39 the
+merge is reading line 35, so lines 0 to 33 must be live, and lines 34 and 35
+may be blank.
 
 While the output rejoins its sensor, the frame that was running may be cut
 short or stretched with vertical-blanking lines, so the line index may jump on
@@ -146,21 +245,25 @@ sensor line explains is an error, and so is a blank line of a live frame.
 
 The idle pins are checked on every ``clk_osc`` edge from 20 us after the reset
 release until the end. ``sdram_cs_n`` and ``host_irq_n`` must be high,
-``sdram_dqm`` all ones, ``sensor_fsync`` low, ``sensor_reset_n`` high (and low
-just before the reset release), ``sdram_cke`` must not move, and no output may be
-unknown or floating. The inouts may float but never be driven unknown. The I2C
-and QSPI data lines have pull-ups as on the board. ``qspi_cs_n`` is held high,
-and ``qspi_sck`` and ``trigger_in`` low. Verilator is two-state, so the unknown
-checks only bite in the Icarus run.
+``sdram_dqm`` all ones, ``sensor_fsync`` low unless ``+fsync`` is given,
+``sensor_reset_n`` low just before the reset release and known afterwards,
+``sdram_cke`` must not move, and no output may be unknown or floating. The
+inouts may float but never be driven unknown. ``qspi_cs_n`` is held high,
+and ``qspi_sck`` and ``trigger_in`` low. Verilator is two-state, so the
+unknown checks only bite in the Icarus run.
 
 
 Cases
 -----
 
-Vectors come from the bit-exact model. ``write_vectors.py`` writes the basic,
-dropout and smoke cases. ``tb/tb_vectors.py`` calls the same model for the two
-cases that the writer does not offer, the wide geometry and a k sequence that
-steps from 4 to 0.
+Vectors come from the bit-exact model with exposure control in the loop.
+Frame ``f + 1`` is rendered with the pair that ``exposure_update`` builds from
+frame ``f`` when frame ``f`` is live, and with frame ``f``'s own pair
+otherwise. A cut frame is rendered and tone-mapped as a live frame with the
+curves in use, but its statistics count as incomplete, so the next frame keeps
+its curves and its pair. ``write_vectors.py`` writes the basic, dropout, lock,
+exposure and smoke cases. ``tb/tb_vectors.py`` calls the same model for the
+wide geometry, a k sequence that steps from 4 to 0 and sensor 1 at ``k`` = 4.
 
 .. list-table::
    :header-rows: 1
@@ -191,29 +294,66 @@ steps from 4 to 0.
      - short
      - 5
      - as ``dropout`` with sensor 1 at ``k`` = 4, so the stop falls in the
-       trailing half line that the reader is about to merge
+       trailing half line that the merge is reading
      - R3 at ``k`` = 4, R16
+   * - ``lock``
+     - short
+     - 5
+     - sensor 1 (``k`` = 0) loses lane sync in frame 2 with its clock
+       running and recovers in the same frame
+     - R3 (loss of lock alone)
+   * - ``fsync``
+     - short
+     - 3
+     - ``basic`` with every sensor on the testbench's frame sync pulses
+     -
    * - ``wide``
      - 2048 x 96, ``HTOTAL`` 2200
      - 2
      - full line length, ``k`` = 0 on channel 1 and 4 on channel 2, where the
        pool occupancy assertion of the RTL can fire
      - R1, R15
+   * - ``full``
+     - full
+     - 2
+     - ``basic`` at full size
+     -
+   * - ``full_dropout``
+     - full
+     - 3
+     - ``dropout4`` at full size, stop and restart at a random phase
+     - R3, R13, R16
+   * - ``full_lock``
+     - full
+     - 3
+     - ``lock`` at full size
+     - R3
+   * - ``full_kswitch``
+     - full
+     - 3
+     - the ``kswitch`` sequence at full size
+     - R15
    * - ``smoke``
      - short
      - 1
      - Icarus, four-state, unknown and floating outputs after reset
      -
 
-The CI subset is ``basic``, ``kswitch``, ``dropout`` and the Icarus smoke run.
-``wide`` and ``dropout4`` run outside CI. We run ``dropout`` with several seeds
-for R12, since each seed stops and restarts the sensor at another point.
+The CI subset is ``basic``, ``kswitch``, ``dropout``, ``dropout4``, ``lock``
+and the Icarus smoke run. The full-size cases run outside CI and take about
+30 minutes each. We run ``dropout``, ``dropout4`` and ``lock`` with several
+seeds, since each seed faults and restarts the sensor at another point.
+
 
 Not yet run
 -----------
 
-These need the QSPI host port, which is not built yet:
+These need the QSPI host port in the testbench, which is not there yet:
 
+* Frame sync from the design's pins. ``SENSOR_CTRL`` bits 7 to 4 enable the
+  pulses, and only a register write can set them. The sensor side, the
+  pulse checks and the frame start spread check are ready and run with
+  ``+fsync_tb``.
 * R7, a ``g`` table load during live video with the output matched to the
   model frame by frame.
 * R17, a table load and swap followed by a dropout.
@@ -221,8 +361,10 @@ These need the QSPI host port, which is not built yet:
   ends. Today only ``rst_sys`` (the reset pin) and the loss resets of one channel
   are reachable from the pins.
 
-The smoke run on the synthesized netlist (with ``DUT_FILES``) has not been run
-either.
+The closed exposure loop needs ``filefish_top`` to take ``I2C_DIVIDER`` and
+``SENSOR_RESET_CYCLES`` and to wire the sensor control and the builder's
+exposure pairs. It has not been run on a committed top level. The full-size
+cases were built and started but not run to the end.
 
 
 Running
@@ -230,11 +372,13 @@ Running
 
 .. code-block:: sh
 
-   tb/run_top.sh ci                   # basic, kswitch, dropout
+   tb/run_top.sh ci                   # basic, kswitch, dropout, dropout4, lock
    tb/run_top.sh smoke --icarus
-   tb/run_top.sh wide
+   tb/run_top.sh full_dropout         # outside CI
    tb/run_top.sh dropout -- +seed=2   # plusargs go to the simulator
    tb/run_top.sh basic -- +trace_channel=1
+   tb/run_top.sh dropout4 --open-loop # a top level without exposure control
+   tb/run_top.sh full_lock -- +stop_us=2300
 
 The script writes the vectors into ``build/tb/vectors`` (or ``$BUILD_DIR``),
 builds the simulator when a source is newer than it, runs from the repository
@@ -243,9 +387,17 @@ per case. A case fails on a nonzero exit, a time-out (``TB_TIMEOUT``, 3,600 s by
 default), a missing file, an error or assertion message in the log, or a missing
 PASS line. ``DUT_FILES`` replaces the RTL list, for example with a netlist, and
 ``+trace_channel=c`` prints the header of every output line of channel ``c``.
+``+stop_us=t`` ends the run at ``t`` us with the counts so far and a FAIL
+line, which shows that a long case builds and starts.
 
-Verilator runs with ``--binary --timing --assert`` (the assertions of the RTL
-are on), ``--timescale 1ns/1ps`` for the files without a timescale, and
+``--open-loop`` builds the testbench with ``OPEN_LOOP`` defined, into
+simulator folders and logs of its own (suffix ``_open``). The sensors then
+send the vectors' pairs, no I2C target is built and ``filefish_top`` gets no
+sensor control parameters, so the testbench also runs on a top level that
+has no exposure control.
+
+Verilator runs with ``--binary --timing --assert -j 4`` (the assertions of the
+RTL are on), ``--timescale 1ns/1ps`` for the files without a timescale, and
 ``-Wno-ZERODLY``, because the delays of the sensor models and the PLL model are
 computed at run time. Icarus runs with ``-g2012``.
 
@@ -284,12 +436,37 @@ message shown. The plusargs break one thing each and are off by default.
      - spread limit below the measured spread
      - ``latency spread ... above 2.0``
    * - ``+keep_sending``
-     - the sensor keeps sending through the dropout
+     - the sensor keeps sending through the dropout or the sync loss
      - ``status_led shows the channel live during the outage`` and
        ``no blank line during the outage``
    * - ``+max_relock_frames=0.1``
-     - relock limit of a tenth of a frame
-     - ``relock took ... frames``
+     - relock limit of a tenth of a frame (``lock``)
+     - ``relock took 0.58 frames``
+   * - ``+fault_margin_lines=-40``
+     - every line of the cut frame must be live (``dropout``)
+     - ``frame 2 line 36 is blank``
+   * - ``dropout4`` on commit a7ac58d
+     - stale line after a stop at ``k`` = 4 (R16)
+     - ``frame 2 line 34 is not flagged blank and 122 pixels differ``
+   * - ``+start_shift_us=-285.5``
+     - sensors start before the reset release
+     - ``sensor_reset_n is 0 when the sensor starts``
+   * - ``+bad_exposure``
+     - the pair of channel 0 frame 1 changed in the checker
+     - ``frame 1 starts with T 768 / 22, the model predicts 768 / 23``
+   * - closed loop on commit a7ac58d
+     - a top level without exposure control
+     - ``frame 1 starts with T 1024 / 16, the model predicts 1920 / 32``
+   * - sensor control writing register 0x0203 (planted in a copy)
+     - exposure write to an unknown register
+     - ``write to unknown register 0x0203`` and ``I2C target counted 2
+       errors``
+   * - ``+fsync_period_error=3``
+     - the testbench's pulse train three clk_pix too long (``fsync``)
+     - ``sensor_fsync[0] period 454573.9 ns, 454545.5 expected``
+   * - ``+max_start_spread_clocks=1``
+     - frame start spread limit below the measured one (``fsync``)
+     - ``frame 0 starts spread over 1.6 clk_pix, above 1.0``
    * - ``+force_cs_low``
      - ``sdram_cs_n`` forced low
      - ``idle levels: sdram_cs_n 0 ...``
@@ -306,78 +483,665 @@ message shown. The plusargs break one thing each and are off by default.
      - short file
      - ``is short or holds a value above 0xfff``
 
+Every row was run on 2026-12-21 except ``+force_x`` and ``TB_TIMEOUT=5``,
+which were last seen to fail before the cut frames and the exposure loop were
+added. The committed top level has no exposure control, so ``+bad_exposure``
+and the planted register ran on a top level wired in a scratch copy.
+
 
 Results
 -------
 
-Every case was run on the RTL as it stands, with the model's vectors. Latency is
-in clk_pix, over every compared line of every channel. The limit is 3,200 in the
-short geometry and 17,600 in the wide one.
+These runs used the RTL of commit a7ac58d with ``--open-loop``, on
+2026-12-21, in Verilator. Latency is in clk_pix, over every compared line of
+every channel. The limit is 3,200 in the short geometry.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Simulator
      - Result
      - Figures
    * - ``basic``
-     - Verilator
-     - pass, 25 s
-     - 288 lines per channel bit-exact, latency 2,435.7 to 2,440.9 (6.10
-       lines), spread 5.3
+     - pass, 39 s
+     - latency 2,435.7 to 2,440.9 (6.10 lines), spread 5.3
    * - ``kswitch``
-     - Verilator
-     - pass, 23 s
-     - 480 lines per channel bit-exact, same latency as ``basic``
-   * - ``dropout``, seeds 1 to 5
-     - Verilator
-     - pass, 24 s each
-     - 38 to 54 blank lines during the outage, live again 0.20 to 0.23 frames
-       after the restart, at line 0, other channels bit-exact
-   * - ``dropout4``, seed 2
-     - Verilator
+     - pass, 34 s
+     - same latency as ``basic``
+   * - ``dropout``
+     - pass, 36 s
+     - frame 2 cut at line 39, 36 lines bit-exact and 4 blank, 54 blank
+       lines during the outage, live again 0.21 frames after the restart at
+       line 0, other channels bit-exact
+   * - ``dropout4``, seeds 1 and 4
+     - fail
+     - the quad row that the merge reads at the stop comes out unflagged
+       with stale pixels (lines 34 and 35, and 44 and 45)
+   * - ``dropout4``, seeds 2, 3 and 5
      - pass
-     - live again 0.21 frames after the restart
-   * - ``dropout4``, seeds 1 and 3
-     - Verilator
+     - the lines from the quad row of the stop on are blank, live again
+       0.20 to 0.23 frames after the restart
+   * - ``lock``, seeds 1 to 5
+     - pass, 34 to 37 s
+     - three seeds with broken XY words and two with no sync words, 8 to 18
+       lines of the cut frame blank, live again at line 0 of frame 3, 0.51
+       to 0.58 frames after the lanes recovered, other channels bit-exact
+   * - ``fsync``
      - fail
-     - RTL assertion ``slot 4 word 46 read before it was written``, 2.2 us
-       after the stop (seed 1)
-   * - ``wide``
-     - Verilator
-     - pass, 59 s
-     - 192 lines per channel bit-exact, latency 12,335.8 to 12,339.3 (5.61
-       lines), spread 3.5, no pool assertion
+     - frames 0 to 2 start within 1.6 to 2.8 clk_pix on the four sensors,
+       but every channel loses lock at the first frame start that the pulse
+       moves and frames 1 and 2 come out blank
    * - ``smoke``
-     - Icarus
-     - fail
-     - the RTL does not compile
+     - pass, 26 s (Verilator)
+     -
 
-``dropout4`` fails on an assertion of the line pool. At ``k`` = 4 the sensor
-stops inside the trailing half line that the reader merges in the same slot, so
-the reader reaches words that were never written. This is the case that the
-design review accepts in R16 (one unflagged line at the moment of a failure), so
-the assertion is stricter than the design. It must either stand down once the
-channel's clock is lost or the review must change. Until then ``dropout4`` stays
-out of the CI subset.
-
-The Icarus smoke run stops at elaboration. Icarus 13 does not accept the
-assignment pattern ``'{default: ...}`` (``cb_curve_pipe``, ``tile_stats``,
-``host_regs``), the ``inside`` operator (``host_regs``), a ``string`` parameter
-passed down the hierarchy (``curve_builder`` to ``cb_curve_pipe``) or an enum
-assigned from a conditional without a cast (``curve_builder``). With those five
-places rewritten in a copy outside the repository, the smoke run passed in 3.5
-minutes with no unknown or floating output from 20 us after reset, and
-``+force_x`` made it fail as it should.
+The ``dropout4`` failure is review row R16, recorded in
+``runs/r16-stale-line``. The ``fsync`` failure shows that the receiver
+drops lock when a frame starts a few words away from where its line timing
+expects it. It then relocks within the frame, but the pool write port waits
+for a frame start, which is moved again by the next pulse, so the channel
+never comes back. Either the receiver must accept a moved frame start or the
+assumed sensor behaviour must keep the word phase, and the sensor model will
+follow whichever the interface specification settles on.
 
 After a relock the output rejoins its sensor as the specification's "Loss,
-relock and resets" describes. With seed 2 the sensor comes back behind the
-output's line count: line 116 is cut to 367 words, line 119 follows, the count
-wraps through a blank line 0 (one extra short frame) and lines 117 to 119, and
-the next line 0 is live. Every line from the loss to that line 0 is flagged
-blank. The checker treats blank lines between a sensor's restart and its first
-live line as part of the rejoin and does not assign them to a sensor frame.
-An earlier scheduler cut the line and then repeated line 115 with B clear; the
-checker accepted that, and the merge unit's relock cases, which check every
-line's flag, index and length, caught it.
+relock and resets" describes. Every line from the loss to the first live
+line 0 is flagged blank. The checker treats blank lines between a sensor's
+restart and its first live line as part of the rejoin and does not assign
+them to a sensor frame.
+
+
+Host port and sensor control unit tests
+---------------------------------------
+
+``tests/unit/host/run.sh`` tests the QSPI port with its prefetch FIFO, the host
+register file and the sensor control on their own. Each bench checks its unit
+against the host port specification and the interface specification, through
+two models in ``tb/`` that the top-level bench can reuse: ``qspi_host``, the
+host processor's QSPI master, and ``i2c_target``, the sensor's control
+interface. The script lints the three units with ``-Wall``, runs the benches
+and then the planted faults, and prints PASS only if all of them behave. It
+takes about two and a half minutes, most of it in Verilator builds.
+
+QSPI host model
+~~~~~~~~~~~~~~~
+
+The model drives mode 0 at 48 MHz (``PERIOD_NS``), most significant nibble
+first, with the command, address, dummy and data clocks of the host port
+specification. Its tasks are ``reg_write``, ``reg_read``, ``stream_read``
+(words returned in a dynamic array) and ``unknown_command``. The timing around
+chip select is set between commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - ``tightest()``
+   * - chip select low to the first rising edge (``cs_setup_ns``)
+     - one period
+     - half a period, a command on the first clock
+   * - last rising edge to chip select high (``cs_hold_ns``)
+     - one period
+     - half a period, with the clock stopped (R2)
+   * - least chip-select high time (``cs_high_ns``)
+     - two periods
+     - one period
+   * - extra idle time before a command (``gap_ns``)
+     - 0
+     - 0
+
+The model counts an error whenever the device drives ``io`` outside the data
+phase of a read. The host releases ``io`` at the falling edge that starts the
+first dummy clock, and the last dummy clock is the device's turnaround, so
+``io`` must be released in every dummy clock before it and driven in every
+data clock. Released means ``z`` in Icarus. Verilator cannot tell a released
+net from a driven one, so its runs put pull-ups on ``io`` (``PULLED_UP``) and
+the model then checks the pull-up level, which misses a device that drives all
+ones. Chip select starts unknown and rises at 10 ps, because the port's framing
+flops are cleared on that edge.
+
+I2C target model
+~~~~~~~~~~~~~~~~
+
+One target sits on each sensor bus. The bench provides the pull-ups, and the
+target only pulls ``sda`` low. Writes to 0x0202 and 0x0204 stay pending, and
+both times are applied at the first ``frame_start`` after the STOP of a write to
+0x0204, as the sensor control interface says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``scl``, ``sda``
+     - inout
+     - open-drain bus
+   * - ``frame_start``
+     - in
+     - rising edge: the sensor starts a frame
+   * - ``nack``
+     - in
+     - 1: the device address is not acknowledged
+   * - ``hold_sda``
+     - in
+     - 1: ``sda`` is held low, a stuck bus
+   * - ``t_long``, ``t_short``
+     - out
+     - times applied at the last frame start
+   * - ``last_register``, ``last_value``
+     - out
+     - the last completed write
+   * - ``writes``, ``errors``
+     - out
+     - completed writes to the two registers, errors seen
+
+The initial times come from ``LONG_INIT`` and ``SHORT_INIT`` or the task
+``preset``. The target reports START or STOP inside a byte (a data change
+while SCL is high), START before the previous STOP, STOP without START, a
+write of other than five bytes, a write to another register, a read request,
+an SCL period below ``MIN_PERIOD_NS``, SDA changing less than
+``MIN_PERIOD_NS / 25`` before SCL rises, SCL high for less than
+``0.24 * MIN_PERIOD_NS`` after START or before STOP (the fast-mode 100 ns and
+600 ns at 2.5 us), both lines changing in one time step, and a write left
+open with the bus idle for 20 minimum periods. While ``hold_sda`` is 1 the
+target ignores the bus. ``tb_i2c_target.sv`` drives the target with a
+bit-banged master in both simulators, with good writes and with each of these
+faults, and expects the exact error count of each.
+
+Benches
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Unit
+     - Runs
+     - Checks
+   * - ``tb_qspi_port``
+     - ``qspi_port``, ``stream_fifo``
+     - Icarus seeds 1 to 4, Icarus with pull-ups seed 5, Verilator with
+       pull-ups seed 6
+     - reads during ``rst_sys`` return 0 and no access reaches the bus,
+       write then read of one register, 24 late chip-select writes checked
+       in the register file with the clock stopped, unmapped addresses and an
+       unknown command, stream reads back to back from the first word, 40
+       mixed commands with random timing, one slow refill
+   * - ``tb_host_registers``
+     - ``host_regs``
+     - Verilator
+     - reset value of all 1,024 addresses, writes of all ones and all zeros,
+       400 random writes, DEF registers, sticky set and clear in one cycle,
+       every interrupt source against ``IRQ_ENABLE``, the ``g`` port, reset
+       outputs, ``REG_HOLD``
+   * - ``tb_sensor_ctrl``
+     - ``sensor_ctrl``, ``i2c_master``
+     - Verilator, 400 x 120 lines with a divider of 8, and 2200 x 1600 with
+       264
+     - exposure pairs on four buses, manual pairs, missing acknowledge, held
+       bus, raw writes, ``I2C_DEV`` of 0, sensor reset and frame sync
+
+The QSPI bench runs clk_pix at 105.6 MHz and clk_sdr at 120 MHz, each from a
+phase drawn from ``+seed``, and the commands add random gaps, so the clocks meet
+at a new phase on every command. Its refill source stands in for the SDRAM
+controller. It answers ``st_flush`` from ``st_flush_addr`` in 64-word refills
+while ``st_free`` is at least 64, with random gaps. The first word of a stream
+comes 4 to 16 clk_sdr cycles after ``st_flush``, and one stream in four meets
+the 16 cycles exactly, which is the worst case of refresh, activation and CAS
+latency in the dummy-clock budget. A register model checks the address, kind
+and data of every ``reg_we`` and ``reg_re`` strobe, and every ``st_flush``
+address. A stream must match the source from its first word. In the slow case
+each word after the fourth waits 60 clk_sdr cycles, and the stream must be
+correct up to some word and all ones from there, with one ``underrun`` pulse.
+A read from the first missing word must then succeed.
+
+In the register bench a ``G_DATA`` write is placed in the cycle of a swap, where
+``g_pending`` is still 1 and falls 0.5 ns after the clock edge, and must be
+refused. A group of three registers written under ``REG_HOLD`` must never show
+a mix of old and new copies, and must show the new ones once ``REG_HOLD``
+clears. ``host_irq_n`` may follow the model up to three cycles late.
+
+The sensor bench gives each channel its own merge timing at its own phase, and
+places the sensor's line 0 six lines before the merge timing's, the lag that the
+design allows for. Exposure traffic is accepted from ``lt_line`` = ``HEIGHT``
+until the sensor's line 0, and every write must end in that window. Raw writes
+may come at any time. After each pair the target must apply exactly that pair
+at the sensor's next frame start. The sensor reset must be low from time 0,
+during reset and for ``RESET_CYCLES`` to ``RESET_CYCLES + 2`` cycles after it.
+Every frame sync pulse must start within two cycles of a frame timer period,
+last ``HTOTAL`` cycles and repeat every ``HTOTAL * VTOTAL`` cycles. Only a
+pulse cut by enabling or disabling the sync is exempt.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The script copies a unit into its build folder, changes one line and expects
+the bench to report FAIL. For ``host_regs`` and ``sensor_ctrl`` one copy holds
+all the changes, each selected by ``+fault``, and the copy must pass with
+none selected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - First message
+   * - ``qspi_cs_clears_request``
+     - chip select also resets the request toggle and held data (R2)
+     - ``strobe at 0x000 of the wrong kind``
+   * - ``qspi_drives_dummy``
+     - drivers on from the third dummy clock
+     - ``qspi_io_tristate 0x0 while the host owns io (dummy)``
+   * - ``qspi_never_drives``
+     - drivers never on
+     - ``io zzzz not driven in the data phase``
+   * - ``qspi_early_answer``
+     - the read pointer jumps before the stream's own handover
+     - ``stream at 0xfffffe word 0``
+   * - ``qspi_no_ones``
+     - FIFO data sent after an underrun
+     - ``stream at 0x070000 word 5``
+   * - ``regs_clear_wins``
+     - a clearing write wins over a new interrupt event
+     - ``host_irq_n 1, status 0x41 enable 0x07``
+   * - ``regs_g_not_refused``
+     - ``G_DATA`` accepted while a swap is pending
+     - ``unexpected g_we 0x8``
+   * - ``regs_hold_ignored``
+     - copies renewed while ``REG_HOLD`` is 1
+     - ``group cycles with new copies under REG_HOLD``
+   * - ``sensor_any_line``
+     - pairs also start in active lines
+     - ``channel 0: exposure traffic on line 10``
+   * - ``sensor_late_start``
+     - pairs start up to the last blanking line
+     - ``channel 2: exposure traffic on line 114``
+   * - ``sensor_no_retry``
+     - a pair dropped after a missing acknowledge
+     - ``channel 3 pairs after the retry``
+   * - ``sensor_fsync_wide``
+     - frame sync two lines wide
+     - ``fsync[0] width 800``
+
+Results
+~~~~~~~
+
+``tests/unit/host/run.sh`` was run on 2026-12-21 on the working tree of that
+day, with the three units not yet committed. Every step passed, and every
+planted fault failed with the message above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - ``tb_i2c_target``, Icarus and Verilator
+     - pass
+     - 12 cases, each with its exact error count
+   * - ``tb_qspi_port``, six seeds
+     - pass
+     - 123 to 130 commands, 26 to 30 stream reads and 85 to 96 register
+       strobes per seed, one underrun
+   * - ``tb_host_registers``
+     - pass
+     - 24 ``g`` writes, 5 swap requests
+   * - ``tb_sensor_ctrl``, divider 8
+     - pass
+     - 13 pairs and one raw write on four buses
+   * - ``tb_sensor_ctrl``, divider 264
+     - pass
+     - one pair, ended 971.2 us (46.6 lines) before the sensor's line 0
+
+``host_regs`` and ``sensor_ctrl`` do not simulate correctly in Icarus. Both call
+a function that reads ``reg_we`` and ``reg_addr`` from the module scope
+(``write_to``) in continuous assignments, and Icarus evaluates such an
+assignment again only when its arguments change. In the register bench every
+``IRQ_STATUS`` clear was then lost. Their benches run in Verilator only until
+the two units pass the strobe and address as arguments or use ``always_comb``.
+
+Not covered here: the ``g`` table load during live video (R7) and the table
+swap before a dropout (R17), which need the top-level bench, clock stretching
+by a sensor, a stream read during ``rst_sdr``, and a limit on ``st_free``
+other than the data check, which catches a refill that overwrites unread words
+only when they are read.
+
+
+SDRAM model and capture unit tests
+----------------------------------
+
+``tests/unit/sdram/run.sh`` tests the SDRAM model on its own and then
+``sdram_ctrl`` against it. ``tests/unit/capture/run.sh`` tests
+``capture_sdram``, which contains ``sdram_ctrl``, with the same model and four
+stand-in channel feeds. Both scripts lint the units with ``-Wall``, run every
+case and the planted faults, and print PASS only if all of them behave. The
+SDRAM script takes about one minute and the capture script about two and a
+half, most of it in Verilator builds. The controller bench uses associative
+arrays, so it runs in Verilator only. The model's own test and two capture
+cases also run in Icarus, where the model's checks for unknown values act.
+
+SDRAM model
+~~~~~~~~~~~
+
+``tb/sdram_model.sv`` is a single-data-rate SDRAM of 4 banks x 8,192 rows x
+512 columns x 32 bits with the pins of ``sdram_ctrl``. It samples commands,
+write data and DQM at the rising edge and drives read data right after an
+edge, so a READ sampled at edge ``k`` gives its first word at edge
+``k + CL``. DQM masks write bytes at the same edge and read bytes two edges
+later, and ``dq`` is driven only for read words that are not masked. The mode
+register takes CAS latency 2 or 3, burst lengths 1, 2, 4, 8 and full page,
+sequential order and single-location writes.
+
+A full-page burst wraps within its row and runs until a READ, WRITE, BURST
+TERMINATE or a PRECHARGE of its bank ends it. That is why a controller reset
+in mid-burst must hold DQM high. A READ, BURST TERMINATE or PRECHARGE that cuts
+a read keeps the words already in the CAS latency pipeline. A WRITE cuts every
+read word after its own edge, so the read word at the WRITE edge must be masked
+by DQM two edges earlier, or the model sees contention. Icarus 13 has no
+associative arrays, so storage is a page table over a pool of ``POOL_PAGES``
+pages that a row takes on its first write. A word never written reads as X in
+Icarus and 0 in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``CAS_LATENCY``
+     - 3
+     - the only latency the mode register may select
+   * - ``T_RCD``, ``T_RP``
+     - 3, 3
+     - clock cycles
+   * - ``T_RAS_MIN``, ``T_RAS_MAX``
+     - 6, 12,000
+     - clock cycles (12,000 is 100 us)
+   * - ``T_RC``, ``T_RRD``
+     - 8, 2
+     - clock cycles
+   * - ``T_WR``, ``T_RFC``, ``T_MRD``
+     - 2, 8, 2
+     - clock cycles, ``T_WR`` from the last unmasked write word
+   * - ``POWER_UP``
+     - 24,000
+     - cycles from the first edge with CKE high that allow only NOP,
+       matched to ``INIT_WAIT`` of the controller
+   * - ``REFRESH_HALVES``
+     - 1,875
+     - half cycles per owed refresh (7.8125 us at 120 MHz)
+   * - ``POSTPONE_LIMIT``
+     - 8
+     - refreshes that may be owed
+   * - ``POOL_PAGES``
+     - 2,048
+     - rows that can hold data (4 MB)
+   * - ``MESSAGE_LIMIT``
+     - 20
+     - errors printed, all are counted
+
+Every violation adds one to ``errors``, keeps its text in ``last_error`` and
+prints it with the cycle. The model flags:
+
+* the timing rules of the table, including a row open longer than
+  ``T_RAS_MAX``,
+* more than ``POSTPONE_LIMIT`` refreshes owed. The debt counts from the
+  first AUTO REFRESH, and refreshes ahead of time are credited down to minus
+  the limit,
+* any command other than NOP during the power-up wait, ACTIVE, READ or WRITE
+  before two AUTO REFRESH and a MODE REGISTER SET, and a bank used before its
+  first PRECHARGE,
+* READ or WRITE to an idle bank, ACTIVE to an active bank, AUTO REFRESH or MODE
+  REGISTER SET with a bank active, and a command to a bank in auto precharge,
+* a CAS latency other than ``CAS_LATENCY``, reserved mode bits and interleaved
+  order,
+* CKE low after it was high, and an unknown chip select, command pin, bank or
+  address while chip select is low,
+* contention during read data, unknown DQM during write data, and unknown
+  write data in a byte with DQM low.
+
+``report()`` prints the errors, the commands by kind, the largest refresh debt
+and the minimum margin (``POSTPONE_LIMIT`` minus the largest debt), the
+closest spacing seen for each timing rule, and the pages used. The backdoor
+functions ``peek(word_address)`` and ``poke(word_address, data)`` use the
+address map of the capture specification (column ``W[8:0]``, bank
+``W[10:9]``, row ``W[23:11]``).
+
+The model finds contention by comparing the pins with its own read word, so it
+misses a controller that drives the same value, and in Icarus a read of a word
+never written. Verilator is two-state, so the checks for unknown values only
+act in Icarus. Power-down, self refresh and tRAS lockout are not modelled. A
+``rst_sys`` after start-up makes the controller wait 200 us without refresh,
+which the model would flag as starvation. No test does that.
+
+``tb_sdram_model.sv`` drives the model by hand. Its legal sequence covers the
+start-up, full-page writes and reads ended by BURST TERMINATE, the wrap at
+column 511, write byte masks, WRITE cut by WRITE, READ cut by READ, a read
+byte mask, a WRITE after a read masked two edges ahead, PRECHARGE cutting a
+read, bursts of four with auto precharge and twelve refreshes, and it passes
+in both simulators. Nineteen sequences with one fault each must fail with
+their own first message: power-up, ACTIVE before MRS, tRCD, tRP, tRAS, tRAS
+max, tRRD, tWR, tRFC, tMRD, refresh starvation, READ to an idle bank, ACTIVE
+to an active bank, CAS latency 2, contention and CKE low in Verilator, and an
+unknown command pin and unknown write data in Icarus, which also repeats the
+power-up, tRCD and contention cases. With the assumed figures tRAS + tRP (9) exceeds tRC (8), so a tRC
+violation cannot occur alone. That case runs in Icarus with ``T_RC`` = 10.
+
+Power-up values
+~~~~~~~~~~~~~~~
+
+Until the first clock edge in ``rst_sys`` the controller's pins show the
+power-up values of their flops, which RTL simulation does not know (0 in
+Verilator, which is a MODE REGISTER SET, and X in Icarus). Both benches therefore give
+the model COMMAND INHIBIT for that one edge and check the pins from the next
+one. In the device the flops' initial values decide this edge, and they are
+not checked here.
+
+Controller bench
+~~~~~~~~~~~~~~~~
+
+``tb_sdram_ctrl.sv`` runs ``sdram_ctrl`` with ``INIT_WAIT`` = 2,000 against
+the model. A write source stands in for the frame write FIFO (512 entries,
+``wr_urgent`` from half full) and offers words at a rate of ``n`` per 25
+cycles, optionally with random gaps. A refill stand-in keeps the prefetch
+FIFO count exact in ``st_free``, and its host takes one word every few cycles
+and stops once it has the words it asked for. Every refill word is compared
+with the expected content of its stream address, and a word in the cycle of a
+flush, a word with no stream open, or a write while the prefetch FIFO is full
+is an error. In every cycle the bench checks that CKE is high, that during
+``rst_sdr`` the pins carry NOP with DQM high and the data pins are released,
+that after every reset the first four commands are PRECHARGE ALL, two AUTO
+REFRESH and MODE REGISTER SET 0x037, and that ``wr_ready`` is never high in
+``rst_sdr`` or before ``ready``. ``ready`` may lead the MODE REGISTER SET at
+the pins by up to three cycles, for the pin pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ``streams``
+     - four pages from address 0 without gaps, three pages from bank 3 row 5
+       column 400 with 40% gaps, 700 words from bank 2 row 8191 at 11 per 25,
+       and 12 short streams, all read back bit-exact through the refill
+       port and compared in the SDRAM
+   * - ``flush_cut``
+     - a second flush 0 to 11 cycles after the first READ of a refill and
+       flushes 1 to 3 cycles apart, no old word after any flush
+   * - ``reset_write``
+     - ``rst_sdr`` of 1 to 4 cycles in four write bursts, with a flush during
+       the reset that must be ignored. The words taken before the reset must
+       reach the SDRAM as a prefix, all but at most three. A write word and a
+       flush are offered in the first cycle of ``ready`` and must be taken,
+       then 600 words are written and read back
+   * - ``reset_refresh``
+     - ``rst_sdr`` 0, 1, 3 and 6 cycles after an AUTO REFRESH, and 5 cycles
+       after the READ of a refill, each followed by the same checks
+   * - ``load``
+     - 360,000 cycles (3 ms) of writes at 11 per 25 (52.8 M words/s) with no
+       full FIFO allowed, the host reading one word in 20 with a new stream
+       every 2,000 to 30,000 cycles
+   * - ``saturate``
+     - writes offered every cycle for 40,000 cycles, where refresh must wait
+       for four postponed (``refresh_debt``), then 150 flushes 60 cycles apart
+
+Capture bench
+~~~~~~~~~~~~~
+
+``tb_capture_sdram.sv`` runs ``capture_sdram`` at the short geometry (256 x
+96 pixels, 400 x 120 line slots) and at full line length (2,048 x 16, 2,200 x
+24), with ``INIT_WAIT`` = 2,000. Each channel feed has its own phase (0,
+11,000, 23,000 and 37,000 clk_pix) and gives ``lt_start`` every ``HTOTAL``
+clk_pix, ``lt_frame`` on line 0 and ``m_valid`` for ``WIDTH`` cycles from 28
+cycles after ``lt_start`` on active lines. Pixels are pseudo-random U5.13
+values, with about one in 85 each of 0, 0x3FFFE and 0x3FFFF to test the
+saturation of the rounding. The exposure pair is unique per frame and changes
+at line 0. During a loss (``ch_reset``) the timing runs on, the data are zero
+and the pair is held, as the merge does. One ``rst_sdr`` request is
+synchronized into both clocks, as at the top level.
+
+A slot is checked through ``peek``: the four header words, every pixel word
+against ``min(65535, (x + 2) >> 2)``, and its ``CAP_VALID`` bit. In every run
+the bench also checks the pins during ``rst_sdr`` and the start-up sequence as
+above, the write FIFO against 511 entries through ``fifo_peak``, that no word
+is written for a quarter frame after each freeze, and at the end that
+``CAP_STATUS.overflow`` is clear, that ``irq_error`` never pulsed and that the
+model saw no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ``ring``
+     - reset values, unmapped addresses 0x1FC, 0x21C and 0x220, enable with
+       the first header at frame start, ``CAP_FRAME``, freezes with
+       ``POST_FRAMES`` 3, 0 and 7 (the last by the pin), the eight frames of
+       each ring bit-exact, ``TRIG_INFO``, one ``irq_frozen`` per freeze,
+       host stream reads over the ring while frames are written and read back
+       of headers and a line after the freeze, and the sticky underrun
+   * - ``latched``
+     - a trigger while counting and two while frozen are latched and counted,
+       ``TRIG_INFO`` is kept, ``TRIG_COUNT`` saturates at 65,535 and a write
+       clears it, and a re-arm with the latch set counts down at once (R8)
+   * - ``channel``
+     - of two changes while armed the last wins, the change clears
+       ``CAP_VALID`` and the headers and starts at frame 0 in slot 0, a
+       change while frozen or counting waits for the re-arm with
+       ``change_pending`` set, and a latched trigger with a change counts
+       down from the new channel's first frame (R8, R14)
+   * - ``loss``
+     - the captured channel lost from line 40 of the frame after the trigger
+       into the blanking of the next, the freeze on time, both frames with loss
+       set and valid clear, the lines before the loss bit-exact (R14)
+   * - ``filter``
+     - with ``TRIG_FILTER`` = 50, pulses of 2, 20 and 45 cycles are ignored,
+       55 cycles triggers, a pulse while off is ignored, and a pulse of 3,000
+       cycles counts once
+   * - ``reset``
+     - ``rst_sdr`` in a burst of pixel words while counting: no word written
+       in reset and only header words until the first frame start after
+       ``ready``, all headers and ``CAP_VALID`` clear, the state armed,
+       ``TRIG_COUNT`` kept, then a full ring bit-exact (R4)
+   * - ``icarus_filter``, ``icarus_reset``
+     - ``filter``, and ``reset`` up to the first two frames after the reset
+       (``+quick``), in Icarus
+
+Two points of the capture specification leave room, and the benches take them
+as follows. Frame numbers count every frame start of the channel while the
+capture is on, also frames that are not written, so the slot of a frame is
+always its number modulo 8. After a re-arm with a latched trigger the trigger
+frame is the frame in progress, which is not written, so that ring holds the
+``POST_FRAMES`` frames after it and older frames from before the re-arm.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - First message
+   * - ``ctrl_plant_data``
+     - one expected refill word changed in the bench
+     - ``refill word at 000064 is ec7b6f28, expected ec7b6f29``
+   * - ``ctrl_fault_trp``
+     - ``T_RP_PS`` 16,000, so tRP is two cycles
+     - ``tRP: AUTO REFRESH 2 cycles after precharge of bank 0``
+   * - ``ctrl_fault_dqm``
+     - DQM pins reset to 0
+     - ``DQM 0000 during rst_sdr``
+   * - ``ctrl_fault_precharge``
+     - the start-up PRECHARGE closes bank 0 only (R4)
+     - ``first command 010 after reset, PRECHARGE ALL expected``, and the
+       model's ``AUTO REFRESH with bank 1 active`` after a reset in a burst
+   * - ``plant_pixel``
+     - one expected pixel word changed in the bench
+     - ``slot 5 line 5 word 7 is beabf9fa, expected beaaf9fa``
+   * - ``fault_round``
+     - rounding with +1 instead of +2
+     - ``slot 5 line 0 word 1 is 873299ba, expected 873299bb``
+   * - ``fault_freeze``
+     - the freeze one frame late
+     - ``CAP_STATUS.state 2 one line into frame 14, expected 3``
+   * - ``fault_loss``
+     - no loss flag in the header
+     - ``frame cut by the loss: slot 2 header word 0 00000000``
+   * - ``fault_filter``
+     - half the trigger filter
+     - ``CAP_STATUS.state 2 after pulses shorter than TRIG_FILTER``
+
+Results
+~~~~~~~
+
+Both scripts were run on 2026-12-21 on the working tree of that day, with the
+units not yet committed. Every step passed, every bad sequence of the model
+and every planted fault failed with the message above, and the model saw no
+error in any good run. Over repeated runs the SDRAM script took 47 to 53 s
+and the capture script 2 min 12 s to 2 min 14 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+   * - ``load``
+     - 158,399 words in 360,001 cycles (52.799 M words/s), write FIFO peak
+       275 of 512, 388 refreshes, 28,118 refill words checked, refresh margin 8
+   * - ``saturate``
+     - ``refresh_debt`` at most 4 in both parts, model debt at most 1, margin 7
+   * - ``reset_write``
+     - 103, 144, 185 and 155 words before the resets reached the SDRAM, two
+       short of those taken each time
+   * - capture ``ring``
+     - write FIFO peak 172, 381,241 words written, 1,916 stream words checked
+   * - capture ``line_ring``, ``line_reset``
+     - write FIFO peaks 257 and 259
+   * - capture, other cases
+     - write FIFO peaks 112 to 176, refresh margin 8
+   * - all runs
+     - closest spacing tRCD 3, tRP 3, tRAS 6, tRC 9, tRRD 2, tWR 2, tRFC 8,
+       tMRD 2 cycles
+
+The controller runs every rule at its minimum, and tRC at 9 because tRAS and
+tRP come first. The controller's ``refresh_debt`` reached 4 while the model's debt
+stayed at 1 or below, so the controller's count is conservative by about three
+refreshes. We have not traced where the difference comes from.
+
+The write FIFO goes past half full whenever a host stream starts. Its
+prefetch fill of eight refills has priority 5 and goes ahead of capture writes
+until the FIFO is half full, and the urgent writes then wait up to the bound
+of the capture specification. The 49 words derived there therefore come on top
+of 256, and the peaks of 257 to 275 leave about 240 words spare. Without host
+reads the peak (112) comes from the header jobs at enable, which change rows
+for each slot.
+
+Not covered here: the full geometry of 2,048 x 1,536, refresh at priority 1
+(seven postponed), which 150 flushes 60 cycles apart did not reach, an
+overflow of the write FIFO and its dropped frame, a stream read during
+``rst_sdr`` and its underrun at the host, a host read of the slot being
+written, a stream read that meets a refresh in its dummy cycles, a ``rst_sys``
+after start-up, and the synthesized netlist.

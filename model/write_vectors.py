@@ -22,16 +22,15 @@ def main():
     frames = args.frames or vectors.CASES[args.case]["frames"]
     if frames < 1:
         parser.error("--frames must be at least 1")
-    if args.case == "dropout" and frames < 3:
-        parser.error("dropout needs at least three frames")
+    if args.case in ("dropout", "lock") and frames < 3:
+        parser.error("%s needs at least three frames" % args.case)
     geom = fixed.GEOMETRIES[args.geometry]
 
     start = time.time()
     summary = vectors.write_case(args.out, args.case, frames, geom)
     for index, setup, inputs, results in summary:
-        live = "".join("1" if frame.live else "0" for frame in inputs)
         k = "".join(str(frame.k) for frame in inputs)
-        print("ch%d %-18s k %s live %s" % (index, setup["scene"], k, live))
+        print("ch%d %-18s k %s state %s" % (index, setup["scene"], k, vectors.state_string(results)))
     print("wrote %s case %s, %d frames, %s geometry in %.1f s"
           % (args.out, args.case, frames, geom.name, time.time() - start))
     return 0

@@ -18,7 +18,8 @@ module clk_monitor #(
   output logic eclk_stop,
   output logic cdiv_rst,
   output logic lock_pix,
-  output logic live
+  output logic live,
+  output logic [15:0] window_total
 );
   localparam int WINDOW    = 1 << WINDOW_LOG2;
   localparam int NOMINAL   = WINDOW * 5 / 4;
@@ -92,6 +93,7 @@ module clk_monitor #(
       window_count <= '0;
       sum          <= '0;
       window_done  <= 1'b0;
+      if (rst_pix) total <= '0;
     end else begin
       window_count <= window_count + 1'b1;
       window_done  <= window_end;
@@ -170,6 +172,7 @@ module clk_monitor #(
     .q  (lock_synced)
   );
 
-  assign lock_pix = lock_synced && clk_good;
+  assign lock_pix     = lock_synced && clk_good;
+  assign window_total = 16'(total);
   assign live     = lock_pix;
 endmodule

@@ -61,7 +61,8 @@ module clock_gen (
   );
   assign fb_a = clk_pix;
 
-  // PLL B: 24 MHz -> clk_sdr 120 MHz, VCO 600 MHz, pin clock shifted 180 degrees
+  // PLL B: 24 MHz -> clk_sdr 120 MHz, VCO 600 MHz, pin clock shifted 171 degrees
+  // (3.96 ns, the middle of the read window of the SDRAM I/O budget)
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -71,7 +72,7 @@ module clock_gen (
     .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(4)
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(3)
   ) u_pll_b (
     .CLKI(clk_osc), .CLKFB(fb_b), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),

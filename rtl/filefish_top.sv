@@ -1,11 +1,11 @@
 // filefish-hdr top level
 //
 // Four sensor channels (receiver, line pool and merge, tone map, statistics,
-// output transmitter), one shared curve builder and the host registers. Each
-// sensor's lanes are captured by IDDRX2F on its own forwarded clock; the
-// pixel path runs on clk_pix and the output serializers on clk_tx from the
-// same PLL. SDRAM capture, QSPI, I2C and the trigger are not built yet and
-// hold their pins at safe idle levels.
+// output transmitter), one shared curve and exposure builder, the trigger
+// capture ring in SDRAM, the QSPI host port with the register file, and the
+// sensor control. Each sensor's lanes are captured by IDDRX2F on its own
+// forwarded clock; the pixel path runs on clk_pix and the output serializers on
+// clk_tx from the same PLL, the SDRAM on clk_sdr and the host port on qspi_sck.
 module filefish_top #(
   parameter int WIDTH               = 2048,
   parameter int HEIGHT              = 1536,
@@ -15,7 +15,10 @@ module filefish_top #(
   parameter int TILES_Y             = 12,
   parameter int TILE_QX_LOG2        = 6,
   parameter int TILE_QY_LOG2        = 6,
-  parameter int MONITOR_WINDOW_LOG2 = 12
+  parameter int MONITOR_WINDOW_LOG2 = 12,
+  parameter int I2C_DIVIDER         = 264,
+  parameter int SENSOR_RESET_CYCLES = 131072,
+  parameter int SDRAM_INIT_WAIT     = 24000
 ) (
   (* noglobal *)
   input  logic        clk_osc,
@@ -65,7 +68,22 @@ module filefish_top #(
   );
 
   cdc_reset_sync u_rst_pix (.clk(clk_pix), .rst_in(rst_sys_async), .rst_out(rst_pix));
-  cdc_reset_sync u_rst_sdr (.clk(clk_sdr), .rst_in(rst_sys_async), .rst_out(rst_sdr));
+
+  // SDRAM resets: rst_sys alone, and rst_sys or the host's RESET_CTRL.sdr in both
+  // clocks of the capture FIFO
+  logic host_reset_sdr;
+  logic rst_sys_sdr, rst_sdr_pix;
+
+  cdc_reset_sync u_rst_sys_sdr (.clk(clk_sdr), .rst_in(rst_sys_async), .rst_out(rst_sys_sdr));
+  cdc_reset_sync u_rst_sdr     (.clk(clk_sdr), .rst_in(rst_sys_async | host_reset_sdr), .rst_out(rst_sdr));
+  cdc_reset_sync u_rst_sdr_pix (.clk(clk_pix), .rst_in(rst_sys_async | host_reset_sdr), .rst_out(rst_sdr_pix));
+
+  // Register bus from the QSPI port
+  logic        reg_we, reg_re;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] regs_rdata, sensor_rdata, capture_rdata;
+  logic        stream_underrun;
 
   // Host registers
   logic [3:0] live, ch_lock, ch_clock_good, ch_loss, ch_late_swap;
@@ -76,22 +94,64 @@ module filefish_top #(
   logic [18:0] reg_tau_log;
   logic [13:0] reg_out_min, reg_out_max;
   logic [18:0] reg_knee_lo, reg_knee_hi, reg_delta_lo, reg_delta_hi, reg_delta_slope;
-  logic [17:0] reg_def_lav, reg_def_lmin, reg_def_lmax;
   logic [15:0] reg_exp_thresh;
-  logic [31:0] reg_rdata;
+  logic        reg_hold;
+  logic [3:0][15:0] clk_count, rx_errors_pix, pool_miss, late_swaps;
+  logic [3:0][21:0] clamp_count;
+  logic [3:0]  g_we, g_swap, g_pending, g_active;
+  logic [9:0]  g_addr;
+  logic [17:0] g_data;
+  logic [3:0]  host_reset_chan;
+  logic        cap_irq_frozen, cap_irq_error;
+
+  // Channel status and counters reach the host registers through two register
+  // stages, because the channels sit at the die edges and the registers in the
+  // middle. Every bit of a counter is delayed alike.
+  typedef struct packed {
+    logic [3:0] live, lock, clock_good, loss, late_swap;
+  } status_t;
+
+  typedef struct packed {
+    logic [3:0][15:0] clk_count, rx_errors, pool_miss, late_swaps;
+    logic [3:0][21:0] clamp_count;
+  } counts_t;
+
+  status_t     status_far;
+  counts_t     counts_far;
+  logic [3:0]  g_pending_far, g_active_far;
+
+  pipe_delay #(.WIDTH($bits(status_t)), .RESET(1'b1)) u_status_pipe (
+    .clk(clk_pix), .rst(rst_pix),
+    .d({live, ch_lock, ch_clock_good, ch_loss, ch_late_swap}), .q(status_far)
+  );
+
+  pipe_delay #(.WIDTH($bits(counts_t)), .RESET(1'b1)) u_counts_pipe (
+    .clk(clk_pix), .rst(rst_pix),
+    .d({clk_count, rx_errors_pix, pool_miss, late_swaps, clamp_count}), .q(counts_far)
+  );
+
+  pipe_delay #(.WIDTH(8), .RESET(1'b1)) u_g_state_pipe (
+    .clk(clk_pix), .rst(rst_pix),
+    .d({g_pending, g_active}), .q({g_pending_far, g_active_far})
+  );
 
   host_regs u_host_regs (
     .clk_pix, .rst(rst_pix),
-    .reg_we(1'b0), .reg_addr(12'd0), .reg_wdata(32'd0), .reg_rdata,
-    .ch_live(live), .ch_lock(ch_lock), .ch_clock_good(ch_clock_good),
-    .ch_loss(ch_loss), .ch_late_swap(ch_late_swap),
+    .reg_we, .reg_re, .reg_addr, .reg_wdata, .reg_rdata(regs_rdata),
+    .ch_live(status_far.live), .ch_lock(status_far.lock), .ch_clock_good(status_far.clock_good),
+    .ch_loss(status_far.loss), .ch_late_swap(status_far.late_swap),
     .tone_local(reg_local),
     .iw_knee(reg_iw_knee), .iw_slope(reg_iw_slope), .iw_min(reg_iw_min),
     .tau_log(reg_tau_log), .out_min(reg_out_min), .out_max(reg_out_max),
     .knee_lo(reg_knee_lo), .knee_hi(reg_knee_hi),
     .delta_lo(reg_delta_lo), .delta_hi(reg_delta_hi), .delta_slope(reg_delta_slope),
-    .def_lav(reg_def_lav), .def_lmin(reg_def_lmin), .def_lmax(reg_def_lmax),
-    .exp_thresh(reg_exp_thresh)
+    .exp_thresh(reg_exp_thresh),
+    .clk_count(counts_far.clk_count), .rx_errors(counts_far.rx_errors), .pool_miss(counts_far.pool_miss),
+    .late_swaps(counts_far.late_swaps), .clamp_count(counts_far.clamp_count),
+    .g_we, .g_addr, .g_data, .g_swap, .g_pending(g_pending_far), .g_active(g_active_far),
+    .reset_chan(host_reset_chan), .reset_sdr(host_reset_sdr), .reg_hold,
+    .cap_irq_frozen, .cap_irq_error,
+    .host_irq_n
   );
 
   // Curve builder, shared by the four channels
@@ -106,9 +166,17 @@ module filefish_top #(
   logic [17:0]       cw_base;
   logic [3:0]        cw_shift;
   logic              init_done;
+  logic [3:0][15:0]  frame_t_long, frame_t_short, frame_t_far_long, frame_t_far_short;
+  logic [3:0]        ch_live_far;
+  logic [3:0]        exp_we;
+  logic [15:0]       exp_long, exp_short;
+  logic [3:0]        ch_lt_start, ch_lt_frame, ch_lt_active, ch_m_valid, ch_reset;
+  logic [3:0][10:0]  ch_lt_line;
+  logic [3:0]        ch_lt_blank;
+  logic [3:0][17:0]  ch_m_x;
 
   curve_builder #(
-    .TILES_X(TILES_X), .TILES_Y(TILES_Y)
+    .TILES_X(TILES_X), .TILES_Y(TILES_Y), .WIDTH(WIDTH), .HEIGHT(HEIGHT), .VTOTAL(VTOTAL)
   ) u_builder (
     .clk_pix, .rst(rst_pix),
     .st_ready, .st_addr, .st_data, .st_done,
@@ -119,7 +187,8 @@ module filefish_top #(
     .out_min(reg_out_min), .out_max(reg_out_max),
     .knee_lo(reg_knee_lo), .knee_hi(reg_knee_hi),
     .delta_lo(reg_delta_lo), .delta_hi(reg_delta_hi), .delta_slope(reg_delta_slope),
-    .def_lav(reg_def_lav), .def_lmin(reg_def_lmin), .def_lmax(reg_def_lmax),
+    .st_t_long(frame_t_far_long), .st_t_short(frame_t_far_short), .exp_thresh(reg_exp_thresh),
+    .exp_we, .exp_long, .exp_short, .reg_hold,
     .init_done
   );
 
@@ -151,11 +220,17 @@ module filefish_top #(
 
     logic clk_lost;
 
+    // RESET_CTRL.chan holds the monitor in reset, which takes the channel
+    // through an ordinary loss and, on release, the whole recovery.
+    logic monitor_reset;
+
+    always_ff @(posedge clk_pix) monitor_reset <= rst_pix_chan | host_reset_chan[c];
+
     clk_monitor #(.WINDOW_LOG2(MONITOR_WINDOW_LOG2)) u_monitor (
-      .clk_word, .clk_pix, .rst_pix(rst_pix_chan),
+      .clk_word, .clk_pix, .rst_pix(monitor_reset),
       .lock_word,
       .clk_good, .clk_lost, .lock_pix, .live(live[c]),
-      .eclk_stop, .cdiv_rst
+      .eclk_stop, .cdiv_rst, .window_total(clk_count[c])
     );
 
     cdc_reset_sync u_rst_word (.clk(clk_word), .rst_in(rst_sys_async | ~clk_good), .rst_out(rst_word));
@@ -179,12 +254,14 @@ module filefish_top #(
     );
 
     // Line pool and merge
+    logic        g_we_near, g_swap_near;
+    logic [9:0]  g_addr_near;
+    logic [17:0] g_data_near;
     logic        lt_start, lt_active, lt_frame, lt_blank;
     logic [10:0] lt_line;
     logic        m_valid;
     logic [17:0] m_x;
     logic [9:0]  m_zl, m_zs;
-    logic [15:0] pool_miss;
     logic [3:0]  pool_used;
 
     align_merge #(
@@ -194,10 +271,43 @@ module filefish_top #(
       .ev_valid, .ev_exposure, .ev_blank, .ev_frame, .ev_line, .ev_time,
       .w_valid, .w_data, .w_last,
       .clk_pix, .rst_sys_pix(rst_pix_chan), .rst_chan, .lock_pix(live[c]),
-      .g_we(1'b0), .g_addr(10'd0), .g_data(18'd0), .g_swap(1'b0),
+      .g_we(g_we_near), .g_addr(g_addr_near), .g_data(g_data_near), .g_swap(g_swap_near),
       .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
       .m_valid, .m_x, .m_zl, .m_zs,
-      .pool_miss, .pool_used
+      .pool_miss(pool_miss[c]), .pool_used,
+      .frame_t_long(frame_t_long[c]), .frame_t_short(frame_t_short[c]),
+      .g_pending(g_pending[c]), .g_active(g_active[c])
+    );
+
+    // Feeds of the shared units and the host's g table writes, two register
+    // stages each way across the die. Host writes come at least 35 clk_pix
+    // apart, so the delay of g_pending seen by the host hides no write.
+    pipe_delay #(.WIDTH(36), .RESET(1'b1)) u_feed_pipe (
+      .clk(clk_pix), .rst(rst_pix_chan),
+      .d({lt_start, lt_frame, lt_active, lt_line, lt_blank, m_valid, m_x, rst_chan, live[c]}),
+      .q({ch_lt_start[c], ch_lt_frame[c], ch_lt_active[c], ch_lt_line[c], ch_lt_blank[c], ch_m_valid[c],
+          ch_m_x[c], ch_reset[c], ch_live_far[c]})
+    );
+
+    pipe_delay #(.WIDTH(32)) u_time_pipe (
+      .clk(clk_pix), .rst(1'b0),
+      .d({frame_t_long[c], frame_t_short[c]}), .q({frame_t_far_long[c], frame_t_far_short[c]})
+    );
+
+    pipe_delay #(.WIDTH(30), .RESET(1'b1)) u_g_pipe (
+      .clk(clk_pix), .rst(rst_pix_chan),
+      .d({g_we[c], g_swap[c], g_addr, g_data}), .q({g_we_near, g_swap_near, g_addr_near, g_data_near})
+    );
+
+    // Receiver error count into clk_pix
+    // The count only steps by one, so its Gray code crosses bit by bit. The
+    // drop to zero at a channel reset can show one mixed value for a cycle.
+    logic [15:0] rx_errors_gray;
+
+    always_ff @(posedge clk_word) rx_errors_gray <= rx_errors ^ (rx_errors >> 1);
+
+    cdc_gray_sync #(.WIDTH(16)) u_rx_errors_sync (
+      .dst_clk(clk_pix), .dst_rst(rst_pix_chan), .src_gray(rx_errors_gray), .dst_bin(rx_errors_pix[c])
     );
 
     // Tone map
@@ -207,8 +317,6 @@ module filefish_top #(
     logic        o_line_start, o_active, o_frame, o_blank, o_valid;
     logic [10:0] o_line;
     logic [11:0] o_pixel;
-    logic [21:0] clamp_count;
-    logic [15:0] late_swaps;
 
     tone_map #(
       .WIDTH(WIDTH), .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL),
@@ -223,11 +331,11 @@ module filefish_top #(
       .cw_param_we(cw_param_we[c]), .cw_base, .cw_shift,
       .cw_commit(cw_commit[c]),
       .bank_pending(bank_pending[c]),
-      .local_mode(reg_local), .iw_knee(reg_iw_knee), .iw_slope(reg_iw_slope), .iw_min(reg_iw_min),
+      .reg_hold, .local_mode(reg_local), .iw_knee(reg_iw_knee), .iw_slope(reg_iw_slope), .iw_min(reg_iw_min),
       .q_valid, .q_luma, .q_x, .q_y,
       .o_line_start, .o_line, .o_active, .o_frame, .o_blank,
       .o_valid, .o_pixel,
-      .clamp_count, .late_swaps
+      .clamp_count(clamp_count[c]), .late_swaps(late_swaps[c])
     );
 
     // Statistics
@@ -270,7 +378,7 @@ module filefish_top #(
         late_swaps_seen <= '0;
         live_seen       <= 1'b0;
       end else begin
-        late_swaps_seen <= late_swaps;
+        late_swaps_seen <= late_swaps[c];
         live_seen       <= live[c];
       end
     end
@@ -278,50 +386,91 @@ module filefish_top #(
     assign ch_lock[c]       = lock_pix;
     assign ch_clock_good[c] = clk_good;
     assign ch_loss[c]       = live_seen && !live[c];
-    assign ch_late_swap[c]  = late_swaps != late_swaps_seen;
+    assign ch_late_swap[c]  = late_swaps[c] != late_swaps_seen;
     assign status_led[c] = live[c];
 
     logic status_unused;
-    assign status_unused = ^{clk_lost, rx_errors, pool_miss, pool_used, clamp_count, st_drops};
+    assign status_unused = ^{clk_lost, pool_used, st_drops};
   end
 
-  // Sensor control, not built: sensors out of reset, no frame sync, I2C released
-  logic sensor_run;
+  // Sensor control
+  logic [3:0] scl_oe, sda_oe, scl_in, sda_in;
 
-  always_ff @(posedge clk_pix) sensor_run <= ~rst_pix;
+  sensor_ctrl #(
+    .HTOTAL(HTOTAL), .VTOTAL(VTOTAL), .HEIGHT(HEIGHT),
+    .I2C_DIVIDER(I2C_DIVIDER), .RESET_CYCLES(SENSOR_RESET_CYCLES)
+  ) u_sensor_ctrl (
+    .clk_pix, .rst_pix,
+    .reg_we, .reg_re, .reg_addr, .reg_wdata, .reg_rdata(sensor_rdata),
+    .exp_we, .exp_long, .exp_short,
+    .ch_live(ch_live_far), .ch_lt_start, .ch_lt_line,
+    .scl_oe, .sda_oe, .scl_in, .sda_in,
+    .sensor_reset_n, .sensor_fsync
+  );
 
-  assign sensor_reset_n = {4{sensor_run}};
-  assign sensor_fsync   = 4'b0000;
-
-  // Bidirectional pins held released through explicit I/O buffers
   for (genvar i = 0; i < 4; i++) begin : g_i2c_pins
-    BB u_scl (.I(1'b0), .T(1'b1), .O(), .B(sensor_scl[i]));
-    BB u_sda (.I(1'b0), .T(1'b1), .O(), .B(sensor_sda[i]));
-    BB u_qspi (.I(1'b0), .T(1'b1), .O(), .B(qspi_io[i]));
+    BB u_scl (.I(1'b0), .T(~scl_oe[i]), .O(scl_in[i]), .B(sensor_scl[i]));
+    BB u_sda (.I(1'b0), .T(~sda_oe[i]), .O(sda_in[i]), .B(sensor_sda[i]));
   end
+
+  // QSPI host port
+  logic [3:0]  qspi_in, qspi_out, qspi_tristate;
+  logic        st_flush, st_we;
+  logic [23:0] st_flush_addr;
+  logic [9:0]  st_free;
+  logic [31:0] st_wdata;
+
+  qspi_port u_qspi (
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_in), .qspi_io_out(qspi_out), .qspi_io_tristate(qspi_tristate),
+    .rst_sys_async,
+    .clk_pix, .rst_pix,
+    .reg_we, .reg_re, .reg_addr, .reg_wdata,
+    .reg_rdata(regs_rdata | sensor_rdata | capture_rdata),
+    .underrun(stream_underrun),
+    .clk_sdr, .rst_sys_sdr,
+    .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata
+  );
+
+  // The data and tristate flops sit in the I/O cells, so nothing may stand
+  // between them and the buffers.
+  for (genvar i = 0; i < 4; i++) begin : g_qspi_pins
+    BB u_qspi (.I(qspi_out[i]), .T(qspi_tristate[i]), .O(qspi_in[i]), .B(qspi_io[i]));
+  end
+
+  // Trigger capture and SDRAM
+  logic [31:0] dq_out, dq_in;
+  logic        dq_oe;
+  logic [9:0]  capture_fifo_peak;
+
+  capture_sdram #(
+    .WIDTH(WIDTH), .HEIGHT(HEIGHT), .INIT_WAIT(SDRAM_INIT_WAIT), .IO_REGISTERS(1'b1)
+  ) u_capture (
+    .clk_pix, .rst_pix, .rst_sdr_pix,
+    .clk_sdr, .rst_sys_sdr, .rst_sdr,
+    .ch_lt_start, .ch_lt_frame, .ch_lt_active, .ch_lt_line, .ch_lt_blank,
+    .ch_m_valid, .ch_m_x, .ch_reset,
+    .ch_t_long(frame_t_far_long), .ch_t_short(frame_t_far_short),
+    .trigger_in,
+    .reg_we, .reg_re, .reg_addr, .reg_wdata, .reg_rdata(capture_rdata),
+    .underrun(stream_underrun),
+    .irq_frozen(cap_irq_frozen), .irq_error(cap_irq_error),
+    .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm,
+    .dq_out, .dq_oe, .dq_in,
+    .fifo_peak(capture_fifo_peak)
+  );
 
   for (genvar i = 0; i < 32; i++) begin : g_dq_pins
-    BB u_dq (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
+    BB u_dq (.I(dq_out[i]), .T(~dq_oe), .O(dq_in[i]), .B(sdram_dq[i]));
   end
 
-  // SDRAM, not built: clock running, command NOP with CKE low, bus released
-  ODDRX1F u_oddr_sdram_clk (.SCLK(clk_sdr_shift), .RST(rst_sdr), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+  // The pin clock runs through every reset, because the SDRAM must see NOPs
+  // while the controller is held.
+  ODDRX1F u_oddr_sdram_clk (.SCLK(clk_sdr_shift), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = 2'b00;
-  assign sdram_a     = 13'd0;
-  assign sdram_dqm   = 4'hf;
-
-  // QSPI and trigger, not built
-  assign host_irq_n = 1'b1;
-
-  // Inputs and counters that wait for the QSPI port, capture and exposure control
   logic unused;
-  assign unused = ^{qspi_sck, qspi_cs_n, trigger_in, reg_rdata, reg_exp_thresh, cw_both,
+  assign unused = ^{cw_both, capture_fifo_peak,
                     g_chan[0].status_unused, g_chan[1].status_unused,
                     g_chan[2].status_unused, g_chan[3].status_unused};
 endmodule

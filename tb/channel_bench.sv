@@ -13,13 +13,18 @@ module channel_bench #(
   parameter int        PRE_SLOTS     = 12,
   parameter bit [31:0] SKEW_BITS     = 32'h0,
   parameter bit [31:0] SKEW_FRACTION = 32'h0,
-  parameter int        SEED          = 1
+  parameter int        SEED          = 1,
+  parameter real       I2C_PERIOD_NS = 2500.0
 ) (
   output logic       sensor_clk,
   output logic [3:0] sensor_data,
   input  logic       tx_clk,
   input  logic [2:0] tx_data,
-  input  logic       live_led
+  input  logic       live_led,
+  input  logic       sensor_reset_n,
+  input  logic       sensor_fsync,
+  inout  wire        sensor_scl,
+  inout  wire        sensor_sda
 );
 
   localparam real PIX_NS     = 1000.0 / 105.6;
@@ -30,26 +35,52 @@ module channel_bench #(
   localparam int  LINE_PIXELS = HEIGHT * WIDTH;
   localparam int  PRINT_LIMIT = 8;
 
+  // Frame states of the vectors
+  localparam int LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3;
+
+  // With frame sync, frame f starts this many slots after fsync pulse f
+  localparam int FSYNC_SLOTS = 20;
+
   real bit_ns;
+  real word_ns;
 
   // Vectors
   int          frames;
   int          frame_k     [MAX_FRAMES];
   int          frame_tlong [MAX_FRAMES];
   int          frame_tshort[MAX_FRAMES];
-  bit          frame_live  [MAX_FRAMES];
+  int          frame_state [MAX_FRAMES];
   logic [15:0] raw         [MAX_FRAMES*2*LINE_PIXELS];
   logic [15:0] expected    [MAX_FRAMES*LINE_PIXELS];
   bit          loaded;
+  bit          planned;
 
-  // Sensor timeline: segment s runs from segment_base[s] and ends at stop_ns[s]
+  // Sensor timeline: segment s runs from segment_base[s]. Outage s starts at
+  // stop_ns[s] and ends at resume_ns[s]. A stop outage halts clock and lanes
+  // and starts a new segment, a lock outage corrupts the syncs on a running
+  // clock and keeps the timeline.
   int  outages;
   int  sensor_outages;
-  real segment_base[MAX_FRAMES+1];
-  real stop_ns     [MAX_FRAMES];
-  real resume_ns   [MAX_FRAMES];
-  real line_ns     [MAX_FRAMES*HEIGHT];
+  real segment_base  [MAX_FRAMES+1];
+  real stop_ns       [MAX_FRAMES];
+  real resume_ns     [MAX_FRAMES];
+  bit  outage_stops  [MAX_FRAMES];
+  bit  outage_no_sync[MAX_FRAMES];
+  int  outage_frame  [MAX_FRAMES];
+  int  outage_slot   [MAX_FRAMES];
+  real line_ns       [MAX_FRAMES*HEIGHT];
+  real frame_start_ns[MAX_FRAMES];
   real end_ns;
+
+  // Frame sync: first word of every frame in the lane 0 word count
+  bit     fsync_mode;
+  int     fsync_frames;
+  longint fsync_word[MAX_FRAMES];
+
+  // Exposure times the sensor applies to each frame
+  logic [15:0] applied_long [MAX_FRAMES];
+  logic [15:0] applied_short[MAX_FRAMES];
+  bit          open_loop;
 
   // Results
   int  errors;
@@ -65,13 +96,17 @@ module channel_bench #(
   int  outage_lines[MAX_FRAMES];
   int  outage_blank[MAX_FRAMES];
   int  lines_seen  [MAX_FRAMES*HEIGHT];
+  int  live_before [MAX_FRAMES];
   int  led_errors;
+  int  exposure_errors;
 
   // Fault injection and limits
-  bit  bad_expected, flip_xy, flip_h3, flip_idle, skip_line, keep_sending, trace;
+  bit  bad_expected, flip_xy, flip_h3, flip_idle, skip_line, keep_sending, trace, bad_exposure;
   int  trace_channel;
+  int  fault_margin;
   real max_latency_clocks;
   real max_relock_frames;
+  real start_shift_ns;
 
   int unsigned random_state;
   bit          reporting;
@@ -92,16 +127,27 @@ module channel_bench #(
       #(t - $realtime);
   endtask
 
+  // First word of frame f. Frames after the last known fsync pulse are
+  // extrapolated at the nominal length, which only the blank frames after
+  // the vectors ever use.
+  function automatic longint frame_word(input int frame);
+    int beyond;
+    beyond = frame - fsync_frames + 1;
+    if (!fsync_mode || fsync_frames == 0)
+      return (longint'(frame) * VTOTAL + 64'(PRE_SLOTS)) * SLOT_WORDS;
+    if (frame < fsync_frames)
+      return fsync_word[frame < 0 ? 0 : frame] + (frame < 0 ? longint'(frame) * VTOTAL * SLOT_WORDS : 0);
+    return fsync_word[fsync_frames-1] + 64'(beyond) * VTOTAL * SLOT_WORDS;
+  endfunction
+
   function automatic real slot_ns(input int frame, input int slot, input int segment);
-    longint slot_index;
-    slot_index = longint'(frame) * VTOTAL + 64'(slot + PRE_SLOTS);
-    return segment_base[segment] + real'(slot_index * SLOT_WORDS * 10) * bit_ns;
+    return segment_base[segment] + real'(frame_word(frame) + longint'(slot) * SLOT_WORDS) * word_ns;
   endfunction
 
   // Load vectors
   task automatic load_vectors();
     string dir, name;
-    int fd, count, k, tlong, tshort, live;
+    int fd, count, k, tlong, tshort, state;
 
     if (!$value$plusargs("vectors=%s", dir)) begin
       fail("no +vectors directory given");
@@ -116,7 +162,7 @@ module channel_bench #(
     end
     frames = 0;
     forever begin
-      count = $fscanf(fd, "%h %h %h %h\n", k, tlong, tshort, live);
+      count = $fscanf(fd, "%h %h %h %h\n", k, tlong, tshort, state);
       if (count == 4) begin
         if (frames == MAX_FRAMES) begin
           fail($sformatf("%s has more than %0d frames", name, MAX_FRAMES));
@@ -124,10 +170,12 @@ module channel_bench #(
         end
         if (k < 0 || k > 4)
           fail($sformatf("%s frame %0d has k = %0d", name, frames, k));
+        if (state < LOST || state > UNLOCK)
+          fail($sformatf("%s frame %0d has state %0d", name, frames, state));
         frame_k[frames]      = k;
         frame_tlong[frames]  = tlong;
         frame_tshort[frames] = tshort;
-        frame_live[frames]   = live != 0;
+        frame_state[frames]  = state;
         frames++;
       end else begin
         if (count != -1 || !$feof(fd))
@@ -169,56 +217,95 @@ module channel_bench #(
 
     if (bad_expected && CHANNEL == 0)
       expected[WIDTH + 2] = expected[WIDTH + 2] ^ 16'h1;
+    if (bad_exposure && CHANNEL == 0 && frames > 1)
+      frame_tshort[1] = frame_tshort[1] + 1;
   endtask
 
-  // An outage stops the sensor inside a trailing half line of the first
-  // frame that is not live, and restarts it in the vertical blanking before
-  // the next live frame. The restart moves the sensor's timeline by up to two
-  // lines either way, so the output must rejoin it at a new line phase.
+  // An outage starts in the first frame that is not live. A stop halts the
+  // sensor inside the active words of a trailing half line, on a line between
+  // HEIGHT / 4 and 3 HEIGHT / 4, and restarts it in the vertical blanking
+  // before the next live frame. The restart moves the sensor's timeline by up
+  // to two lines either way, so the output must rejoin it at a new line
+  // phase. A lock outage breaks the syncs of every lane from a point of the
+  // same lines for 10 to 20 lines, with the clock running.
   task automatic plan_timeline();
-    int first, last, segment, n;
-    real t;
+    int first, last, n;
 
-    segment_base[0] = START_NS;
+    segment_base[0] = START_NS + start_shift_ns;
     outages = 0;
     for (int f = 0; f < frames; f++) begin
-      if (frame_live[f] || (f > 0 && !frame_live[f-1]))
+      if (frame_state[f] == LIVE || (f > 0 && frame_state[f-1] != LIVE))
         continue;
       first = f;
       last = f;
-      while (last + 1 < frames && !frame_live[last+1])
+      while (last + 1 < frames && frame_state[last+1] == LOST)
         last++;
       n = HEIGHT / 4 + int'(uniform() * (HEIGHT / 2));
-      stop_ns[outages] = slot_ns(first, n, outages) + (0.55 + 0.4 * uniform()) * LINE_NS;
-      segment_base[outages+1] = segment_base[outages] + (uniform() - 0.5) * 4.0 * LINE_NS;
-      if (last + 1 < frames)
-        resume_ns[outages] = slot_ns(last, HEIGHT + 2, outages + 1) + uniform() * 4.0 * LINE_NS;
-      else
-        resume_ns[outages] = 1.0e30;
+      outage_frame[outages] = first;
+      outage_slot[outages] = n;
+      outage_stops[outages] = frame_state[first] != UNLOCK;
+      if (outage_stops[outages]) begin
+        outage_no_sync[outages] = 1'b0;
+        stop_ns[outages] = slot_ns(first, n, outages)
+                           + (real'(HALF_WORDS + 9) + uniform() * real'(WIDTH / 4 - 2)) * word_ns;
+        segment_base[outages+1] = segment_base[outages] + (uniform() - 0.5) * 4.0 * LINE_NS;
+        if (last + 1 < frames)
+          resume_ns[outages] = slot_ns(last, HEIGHT + 2, outages + 1) + uniform() * 4.0 * LINE_NS;
+        else
+          resume_ns[outages] = 1.0e30;
+      end else begin
+        if (last != first)
+          fail($sformatf("frame %0d loses lock and frame %0d is lost as well", first, last));
+        outage_no_sync[outages] = uniform() < 0.5;
+        stop_ns[outages] = slot_ns(first, n, outages) + uniform() * LINE_NS;
+        segment_base[outages+1] = segment_base[outages];
+        resume_ns[outages] = stop_ns[outages] + (10.0 + 10.0 * uniform()) * LINE_NS;
+      end
       outages++;
     end
     sensor_outages = keep_sending ? 0 : outages;
+    if (fsync_mode && outages > 0)
+      fail("frame sync runs without outages");
 
-    // First pixel of every long line at the lane 0 pin
+    // A line of a frame cut by a fault must be live when both lines of its
+    // quad row were merged before the fault's slot, because the tone map
+    // needs the odd line to send the even one
     for (int f = 0; f < frames; f++)
-      for (n = 0; n < HEIGHT; n++) begin
-        segment = 0;
-        forever begin
-          t = slot_ns(f, n, segment) + real'(8 * 10 + SKEW_BITS[7:0]) * bit_ns
-              + real'(SKEW_FRACTION[7:0]) / 256.0 * bit_ns;
-          if (segment < sensor_outages && t >= stop_ns[segment]) begin
-            if (slot_ns(f, n, segment + 1) < resume_ns[segment]) begin
-              t = -1.0;
-              break;
-            end
-            segment++;
-          end else
-            break;
-        end
-        line_ns[f*HEIGHT+n] = t;
-      end
+      live_before[f] = frame_state[f] == LIVE ? HEIGHT : 0;
+    for (int s = 0; s < outages; s++)
+      if (frame_state[outage_frame[s]] != LOST)
+        live_before[outage_frame[s]] = (outage_slot[s] - fault_margin) & ~1;
+
+    // First pixel of every long line at the lane 0 pin, and every frame start
+    for (int f = 0; f < frames; f++)
+      plan_frame(f);
 
     end_ns = slot_ns(frames - 1, HEIGHT + 10, sensor_outages);
+  endtask
+
+  task automatic plan_frame(input int f);
+    int segment;
+    real t;
+
+    for (int n = 0; n < HEIGHT; n++) begin
+      segment = 0;
+      forever begin
+        t = slot_ns(f, n, segment);
+        if (segment < sensor_outages && t >= stop_ns[segment]) begin
+          if (outage_stops[segment] && slot_ns(f, n, segment + 1) < resume_ns[segment]) begin
+            t = -1.0;
+            break;
+          end
+          segment++;
+        end else
+          break;
+      end
+      if (n == 0)
+        frame_start_ns[f] = t;
+      if (t >= 0.0)
+        t += real'(8 * 10 + SKEW_BITS[7:0]) * bit_ns + real'(SKEW_FRACTION[7:0]) / 256.0 * bit_ns;
+      line_ns[f*HEIGHT+n] = t;
+    end
   endtask
 
   initial begin
@@ -226,37 +313,162 @@ module channel_bench #(
       random_state = 1;
     random_state = random_state * 32'd7919 + SEED;
     bit_ns = 1000.0 / 528.0 / (1.0 + PPM * 1.0e-6);
+    word_ns = 10.0 * bit_ns;
     bad_expected = $test$plusargs("bad_expected");
+    bad_exposure = $test$plusargs("bad_exposure");
     flip_xy      = $test$plusargs("flip_xy");
     flip_h3      = $test$plusargs("flip_h3");
     flip_idle    = $test$plusargs("flip_idle");
     skip_line    = $test$plusargs("skip_line");
     keep_sending = $test$plusargs("keep_sending");
+    fsync_mode   = $test$plusargs("fsync");
     trace = $value$plusargs("trace_channel=%d", trace_channel) && trace_channel == CHANNEL;
+`ifdef OPEN_LOOP
+    open_loop = 1'b1;
+`else
+    open_loop = 1'b0;
+`endif
     if (!$value$plusargs("max_latency_clocks=%f", max_latency_clocks))
       max_latency_clocks = 8.0 * HTOTAL;
     if (!$value$plusargs("max_relock_frames=%f", max_relock_frames))
       max_relock_frames = 2.0;
+    if (!$value$plusargs("fault_margin_lines=%d", fault_margin))
+      fault_margin = 4;
+    if ($value$plusargs("start_shift_us=%f", start_shift_ns))
+      start_shift_ns *= 1000.0;
+    else
+      start_shift_ns = 0.0;
     foreach (lines_seen[i]) lines_seen[i] = 0;
     foreach (relock_ns[i]) relock_ns[i] = -1.0;
     foreach (outage_lines[i]) outage_lines[i] = 0;
     foreach (outage_blank[i]) outage_blank[i] = 0;
+    foreach (frame_start_ns[i]) frame_start_ns[i] = -1.0;
     latency_min = 1.0e30;
     latency_max = -1.0e30;
     frames = 0;
+    fsync_frames = 0;
     end_ns = 0.0;
 
     load_vectors();
-    if (frames > 0) begin
+    if (frames == 0)
+      planned = 1'b1;
+    else begin
+      for (int f = 0; f < frames; f++) begin
+        applied_long[f]  = open_loop ? frame_tlong[f][15:0] : frame_tlong[0][15:0];
+        applied_short[f] = open_loop ? frame_tshort[f][15:0] : frame_tshort[0][15:0];
+      end
+`ifndef OPEN_LOOP
+      target.preset(frame_tlong[0][15:0], frame_tshort[0][15:0]);
+`endif
+      if (fsync_mode)
+        wait_first_fsync();
       plan_timeline();
       loaded = 1'b1;
+      planned = 1'b1;
       $display("ch%0d: %0d frames, %0.0f ppm, start %0.1f us, %0d slots before frame 0, %0d outages",
-               CHANNEL, frames, PPM, START_NS / 1000.0, PRE_SLOTS, outages);
-      for (int s = 0; s < outages; s++)
-        $display("ch%0d: sensor stops at %0.3f us, resumes at %0.3f us", CHANNEL,
-                 stop_ns[s] / 1000.0, resume_ns[s] / 1000.0);
+                 CHANNEL, frames, PPM, segment_base[0] / 1000.0, PRE_SLOTS, outages);
+      if (open_loop)
+        $display("ch%0d: exposure times from the vectors", CHANNEL);
+      for (int s = 0; s < outages; s++) begin
+        string what;
+        what = "sensor stops";
+        if (!outage_stops[s])
+          what = outage_no_sync[s] ? "sync words stop" : "XY words broken";
+        $display("ch%0d: %s at %0.3f us in frame %0d line %0d, resumes at %0.3f us", CHANNEL, what,
+                 stop_ns[s] / 1000.0, outage_frame[s], outage_slot[s], resume_ns[s] / 1000.0);
+      end
     end
   end
+
+  // Frame sync. The sensor stays silent until the first pulse after its own
+  // start time and then begins FSYNC_SLOTS slots after each pulse, at a word
+  // boundary of its own clock. The last blanking slot of a frame is cut or
+  // stretched with idle words to make up the clock offset.
+  task automatic wait_first_fsync();
+    real edge_ns;
+    forever begin
+      @(posedge sensor_fsync);
+      if ($realtime >= START_NS)
+        break;
+    end
+    edge_ns = $realtime;
+    start_shift_ns = edge_ns + real'(FSYNC_SLOTS - PRE_SLOTS) * SLOT_WORDS * word_ns - START_NS;
+    fsync_word[0] = longint'(PRE_SLOTS) * SLOT_WORDS;
+    fsync_frames = 1;
+  endtask
+
+  initial begin
+    real edge_ns;
+    wait (planned);
+    if (fsync_mode)
+      while (fsync_frames < frames) begin
+        @(posedge sensor_fsync);
+        edge_ns = $realtime;
+        fsync_word[fsync_frames] = longint'($ceil((edge_ns + real'(FSYNC_SLOTS * SLOT_WORDS) * word_ns
+                                                   - segment_base[0]) / word_ns));
+        fsync_frames++;
+        plan_frame(fsync_frames - 1);
+      end
+  end
+
+  // Sensor reset. The sensor must be out of reset from its first bit to its
+  // last.
+  initial begin
+    wait (planned);
+    delay_until(segment_base[0]);
+    if (frames > 0 && sensor_reset_n !== 1'b1)
+      fail($sformatf("sensor_reset_n is %b when the sensor starts", sensor_reset_n));
+  end
+
+  always @(sensor_reset_n)
+    if (frames > 0 && planned && $realtime >= segment_base[0] && $realtime < end_ns && sensor_reset_n !== 1'b1)
+      fail($sformatf("sensor_reset_n is %b while the sensor sends", sensor_reset_n));
+
+  // Exposure control. The target applies its pending pair at each frame
+  // start, and that pair goes into the frame's headers.
+  logic        frame_start = 1'b0;
+  logic [15:0] target_long, target_short;
+  int          target_writes, target_errors;
+
+`ifndef OPEN_LOOP
+  i2c_target #(.MIN_PERIOD_NS(I2C_PERIOD_NS)) target (
+    .scl (sensor_scl), .sda (sensor_sda),
+    .frame_start (frame_start), .nack (1'b0), .hold_sda (1'b0),
+    .t_long (target_long), .t_short (target_short),
+    .last_register (), .last_value (),
+    .writes (target_writes), .errors (target_errors)
+  );
+
+  initial begin
+    wait (planned);
+    for (int f = 0; f < frames; f++) begin
+      if (fsync_mode)
+        wait (fsync_frames > f);
+      if (frame_start_ns[f] < 0.0)
+        continue;
+      delay_until(frame_start_ns[f]);
+      frame_start = 1'b1;
+      #1;
+      frame_start = 1'b0;
+      applied_long[f] = target_long;
+      applied_short[f] = target_short;
+      for (int g = f + 1; g < frames; g++) begin
+        applied_long[g] = target_long;
+        applied_short[g] = target_short;
+      end
+      if (target_long !== frame_tlong[f][15:0] || target_short !== frame_tshort[f][15:0]) begin
+        exposure_errors++;
+        fail($sformatf("frame %0d starts with T %0d / %0d, the model predicts %0d / %0d", f,
+                       target_long, target_short, frame_tlong[f], frame_tshort[f]));
+      end
+    end
+  end
+`else
+  assign target_long = 16'd0;
+  assign target_short = 16'd0;
+  assign target_writes = 0;
+  assign target_errors = 0;
+`endif
 
   // Sensor words
   function automatic logic [9:0] sensor_xy(input bit e, input bit v, input bit h);
@@ -267,17 +479,27 @@ module channel_bench #(
     return f < 0 ? 0 : (f >= frames ? frames - 1 : f);
   endfunction
 
-  function automatic logic [9:0] lane_word(input int lane, input longint word_index);
-    longint slot_count;
+  // Frame of a word: the last one that starts at or before it
+  function automatic int word_frame(input longint word_index);
+    int frame;
+    frame = -1;
+    while (frame + 1 < frames + 4 && frame_word(frame + 1) <= word_index)
+      frame++;
+    return frame;
+  endfunction
+
+  function automatic logic [9:0] lane_word(input int lane, input longint word_index, input int broken);
+    longint from_start;
     int position, slot, frame, owner, line, offset, pixel;
     bit exposure, blank, first;
     logic [15:0] time_value;
 
-    slot_count = word_index / longint'(SLOT_WORDS);
-    position = int'(word_index % longint'(SLOT_WORDS));
-    slot_count = slot_count + 64'(VTOTAL - PRE_SLOTS);
-    slot = int'(slot_count % longint'(VTOTAL));
-    frame = int'(slot_count / longint'(VTOTAL)) - 1;
+    frame = word_frame(word_index);
+    from_start = word_index - frame_word(frame);
+    if (from_start >= longint'(VTOTAL) * SLOT_WORDS)
+      return 10'h040;
+    slot = int'(from_start / longint'(SLOT_WORDS));
+    position = int'(from_start % longint'(SLOT_WORDS));
     exposure = position >= HALF_WORDS;
     offset = exposure ? position - HALF_WORDS : position;
 
@@ -292,8 +514,15 @@ module channel_bench #(
     end
     blank = line >= HEIGHT || owner < 0 || owner >= frames;
     first = line == 0;
-    time_value = exposure ? frame_tshort[clamp_frame(owner)][15:0]
-                          : frame_tlong[clamp_frame(owner)][15:0];
+    time_value = exposure ? applied_short[clamp_frame(owner)] : applied_long[clamp_frame(owner)];
+
+    // Lock outage: no sync sequence at all, or syncs whose XY fails its protection
+    if (broken == 2 && (offset == 0 || offset == WIDTH / 4 + 8))
+      return 10'h040;
+    if (broken == 1 && offset == 3)
+      return sensor_xy(exposure, blank, 1'b0) ^ 10'h004;
+    if (broken == 1 && offset == WIDTH / 4 + 11)
+      return sensor_xy(exposure, blank, 1'b1) ^ 10'h004;
 
     if (offset == 0 || offset == WIDTH / 4 + 8)
       return 10'h3ff;
@@ -325,10 +554,10 @@ module channel_bench #(
     assign sensor_data[lane] = level;
 
     initial begin
-      real skew_ns, t;
+      real skew_ns, t, word_start;
       longint bit_index, word_index;
       logic [9:0] word;
-      int segment;
+      int segment, broken;
       logic value;
 
       wait (loaded);
@@ -340,15 +569,21 @@ module channel_bench #(
       forever begin
         t = segment_base[segment] + skew_ns + real'(bit_index) * bit_ns;
         if (segment < sensor_outages && t >= stop_ns[segment]) begin
-          delay_until(stop_ns[segment]);
-          level = 1'b0;
           segment++;
-          bit_index = longint'($ceil((resume_ns[segment-1] - segment_base[segment] - skew_ns) / bit_ns));
+          if (outage_stops[segment-1]) begin
+            delay_until(stop_ns[segment-1]);
+            level = 1'b0;
+            bit_index = longint'($ceil((resume_ns[segment-1] - segment_base[segment] - skew_ns) / bit_ns));
+          end
           continue;
         end
         if (bit_index / 10 != word_index) begin
           word_index = bit_index / 10;
-          word = lane_word(lane, word_index);
+          word_start = segment_base[segment] + skew_ns + real'(word_index) * word_ns;
+          broken = 0;
+          if (segment > 0 && !outage_stops[segment-1] && word_start < resume_ns[segment-1])
+            broken = outage_no_sync[segment-1] ? 2 : 1;
+          word = lane_word(lane, word_index, broken);
         end
         value = word[9 - int'(bit_index % 10)];
         if (value !== level) begin
@@ -373,10 +608,12 @@ module channel_bench #(
     forever begin
       t = segment_base[segment] + (real'(bit_index) + 0.5) * bit_ns;
       if (segment < sensor_outages && t >= stop_ns[segment]) begin
-        delay_until(stop_ns[segment]);
-        sensor_clk = 1'b0;
         segment++;
-        bit_index = longint'($ceil((resume_ns[segment-1] - segment_base[segment]) / bit_ns - 0.5));
+        if (outage_stops[segment-1]) begin
+          delay_until(stop_ns[segment-1]);
+          sensor_clk = 1'b0;
+          bit_index = longint'($ceil((resume_ns[segment-1] - segment_base[segment]) / bit_ns - 0.5));
+        end
         continue;
       end
       delay_until(t);
@@ -533,6 +770,14 @@ module channel_bench #(
     position++;
   endtask
 
+  int cut_exact[MAX_FRAMES];
+  int cut_blank[MAX_FRAMES];
+
+  initial begin
+    foreach (cut_exact[i]) cut_exact[i] = 0;
+    foreach (cut_blank[i]) cut_blank[i] = 0;
+  end
+
   task automatic finish_line();
     int line, frame, index, mismatches;
     logic [11:0] count;
@@ -654,15 +899,20 @@ module channel_bench #(
     if (lines_seen[index] > 1)
       fail($sformatf("frame %0d line %0d sent twice", frame, line));
 
-    if (!frame_live[frame])
+    if (frame_state[frame] == LOST)
       return;
 
+    // A frame cut by a fault may blank any line from the fault on, but a
+    // line that comes out unflagged must match the model
     if (flag_b) begin
-      fail($sformatf("frame %0d line %0d is blank", frame, line));
+      if (line < live_before[frame])
+        fail($sformatf("frame %0d line %0d is blank", frame, line));
+      else
+        cut_blank[frame]++;
       return;
     end
 
-    if (live_led !== 1'b1) begin
+    if (live_led !== 1'b1 && frame_state[frame] == LIVE) begin
       led_errors++;
       if (led_errors == 1)
         fail($sformatf("status_led is %b on frame %0d line %0d", live_led, frame, line));
@@ -680,7 +930,10 @@ module channel_bench #(
                    $time, CHANNEL, frame, line, p, expected[index*WIDTH+p][11:0], pixels[p]);
       end
     if (mismatches > 0)
-      errors++;
+      fail($sformatf("frame %0d line %0d is not flagged blank and %0d pixels differ from the model",
+                     frame, line, mismatches));
+    else if (frame_state[frame] != LIVE)
+      cut_exact[frame]++;
 
     // Latency
     latency = (pixel_ns - line_ns[index]) / PIX_NS;
@@ -700,6 +953,13 @@ module channel_bench #(
       end
   endtask
 
+  function automatic int outage_line(input int f);
+    for (int s = 0; s < outages; s++)
+      if (outage_frame[s] == f)
+        return outage_slot[s];
+    return -1;
+  endfunction
+
   // Final checks, called once by the top level
   task automatic report();
     int missing;
@@ -708,13 +968,12 @@ module channel_bench #(
     reporting = 1'b1;
     missing = 0;
     for (int f = 0; f < frames; f++)
-      if (frame_live[f])
-        for (int n = 0; n < HEIGHT; n++)
-          if (lines_seen[f*HEIGHT+n] == 0) begin
-            missing++;
-            if (missing <= PRINT_LIMIT)
-              fail($sformatf("frame %0d line %0d never came out", f, n));
-          end
+      for (int n = 0; n < live_before[f]; n++)
+        if (lines_seen[f*HEIGHT+n] == 0) begin
+          missing++;
+          if (missing <= PRINT_LIMIT)
+            fail($sformatf("frame %0d line %0d never came out", f, n));
+        end
     if (missing > PRINT_LIMIT)
       fail($sformatf("%0d live lines never came out", missing));
 
@@ -738,6 +997,19 @@ module channel_bench #(
             fail($sformatf("first live line after relock is line %0d", relock_line[s]));
         end
       end
+    end
+
+    for (int f = 0; f < frames; f++)
+      if (frame_state[f] == STOP || frame_state[f] == UNLOCK)
+        $display("ch%0d: frame %0d cut at line %0d, %0d lines bit-exact, %0d blank, %0d must be live",
+                 CHANNEL, f, outage_line(f), cut_exact[f], cut_blank[f],
+                 live_before[f] > 0 ? live_before[f] : 0);
+
+    if (!open_loop) begin
+      $display("ch%0d: I2C target took %0d writes, %0d errors, %0d frames started with another pair",
+               CHANNEL, target_writes, target_errors, exposure_errors);
+      if (target_errors > 0)
+        fail($sformatf("I2C target counted %0d errors", target_errors));
     end
 
     if (rejoin_steps > 0)

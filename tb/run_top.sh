@@ -1,40 +1,51 @@
 #!/usr/bin/env bash
-# Top-level testbench: run_top.sh CASE... [--icarus] [-- PLUSARG...]
+# Top-level testbench: run_top.sh CASE... [--icarus] [--open-loop] [-- PLUSARG...]
 set -u -o pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$repo/build/tb}
 simulator=verilator
+open_loop=0
 cases=()
 plusargs=()
 
 while [ $# -gt 0 ]; do
   case $1 in
     --icarus) simulator=icarus ;;
+    --open-loop) open_loop=1 ;;
     --) shift; plusargs=("$@"); break ;;
-    ci) cases+=(basic kswitch dropout) ;;
+    ci) cases+=(basic kswitch dropout dropout4 lock) ;;
     *) cases+=("$1") ;;
   esac
   shift
 done
 if [ ${#cases[@]} -eq 0 ]; then
-  echo "usage: $0 {basic|kswitch|dropout|dropout4|wide|full|smoke|ci}... [--icarus] [-- +plusarg...]" >&2
+  echo "usage: $0 {basic|kswitch|dropout|dropout4|lock|fsync|wide|full|full_dropout|full_lock|full_kswitch|smoke|ci}..." \
+       "[--icarus] [--open-loop] [-- +plusarg...]" >&2
   exit 2
 fi
 
 mkdir -p "$build"
 status=0
+suffix=""
+[ $open_loop -eq 1 ] && suffix=_open
 
-# Geometry, vector writer, model case and frame count of each case
+# Geometry, vector writer, model case, frame count and plusargs of each case
 case_setup() {
+  case_args=()
   case $1 in
-    basic)    geometry=short; writer=model; model_case=basic;    frames=3 ;;
-    kswitch)  geometry=short; writer=tb;    model_case=kswitch;  frames=5 ;;
-    dropout)  geometry=short; writer=model; model_case=dropout;  frames=5 ;;
-    dropout4) geometry=short; writer=tb;    model_case=dropout4; frames=5 ;;
-    wide)     geometry=wide;  writer=tb;    model_case=basic;    frames=2 ;;
-    full)     geometry=full;  writer=model; model_case=basic;    frames=2 ;;
-    smoke)    geometry=short; writer=model; model_case=basic;    frames=1 ;;
+    basic)        geometry=short; writer=model; model_case=basic;    frames=3 ;;
+    kswitch)      geometry=short; writer=tb;    model_case=kswitch;  frames=5 ;;
+    dropout)      geometry=short; writer=model; model_case=dropout;  frames=5 ;;
+    dropout4)     geometry=short; writer=tb;    model_case=dropout4; frames=5 ;;
+    lock)         geometry=short; writer=model; model_case=lock;     frames=5 ;;
+    fsync)        geometry=short; writer=model; model_case=basic;    frames=3; case_args=(+fsync +fsync_tb) ;;
+    wide)         geometry=wide;  writer=tb;    model_case=basic;    frames=2 ;;
+    full)         geometry=full;  writer=model; model_case=basic;    frames=2 ;;
+    full_dropout) geometry=full;  writer=tb;    model_case=dropout4; frames=3 ;;
+    full_lock)    geometry=full;  writer=model; model_case=lock;     frames=3 ;;
+    full_kswitch) geometry=full;  writer=tb;    model_case=kswitch;  frames=3 ;;
+    smoke)        geometry=short; writer=model; model_case=basic;    frames=1 ;;
     *) return 1 ;;
   esac
 }
@@ -54,6 +65,7 @@ report() {
 
 sources() {
   echo "${TB_TOP:-$repo/tb/tb_top.sv}" "$repo/tb/channel_bench.sv" "$repo"/rtl/sim/*.sv
+  [ $open_loop -eq 1 ] || echo "$repo/tb/i2c_target.sv"
   if [ -n "${DUT_FILES:-}" ]; then
     echo "$DUT_FILES"
   else
@@ -84,13 +96,16 @@ make_vectors() {
   touch "$stamp"
 }
 
-# Rebuild when a source is newer than the simulator
+# Rebuild when a source is newer than the simulator. Without exposure
+# control in the loop the sensors send the vectors' times and the DUT is built
+# without its sensor control parameters.
 build_sim() {
-  local dir=$build/${simulator}_$geometry files define binary
+  local dir=$build/${simulator}_$geometry$suffix files define binary
   files=$(sources)
   define=-DGEOMETRY_SHORT
   [ "$geometry" = wide ] && define=-DGEOMETRY_WIDE
   [ "$geometry" = full ] && define=-DGEOMETRY_FULL
+  [ $open_loop -eq 1 ] && define="$define -DOPEN_LOOP"
   for f in $files; do
     [ -f "$f" ] || { echo "missing source $f" >&2; return 1; }
   done
@@ -102,7 +117,7 @@ build_sim() {
       return 0
     fi
     command -v verilator > /dev/null || { echo "verilator not found" >&2; return 1; }
-    verilator --binary --timing --assert -j 0 --top-module tb_top --timescale 1ns/1ps "$define" \
+    verilator --binary --timing --assert -j 4 --top-module tb_top --timescale 1ns/1ps $define \
       -Wno-ZERODLY \
       -Mdir "$dir" -o tb_top $files > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log" >&2; return 1; }
   else
@@ -111,7 +126,7 @@ build_sim() {
       return 0
     fi
     command -v iverilog > /dev/null || { echo "iverilog not found" >&2; return 1; }
-    iverilog -g2012 -s tb_top "$define" -o "$binary" $files > "$dir/build.log" 2>&1 \
+    iverilog -g2012 -s tb_top $define -o "$binary" $files > "$dir/build.log" 2>&1 \
       || { tail -30 "$dir/build.log" >&2; return 1; }
   fi
 }
@@ -124,7 +139,7 @@ for name in "${cases[@]}"; do
     continue
   fi
   vectors=$build/vectors/${name}_${geometry}_$frames
-  log=$build/${name}_$simulator.log
+  log=$build/${name}_$simulator$suffix.log
 
   if ! make_vectors "$vectors"; then
     tail -5 "$vectors/writer.log" 2>/dev/null
@@ -140,11 +155,11 @@ for name in "${cases[@]}"; do
 
   # The RTL reads its tables relative to the repository
   cd "$repo" || exit 1
-  args=("+vectors=$vectors" "+case=$name" "${plusargs[@]}")
+  args=("+vectors=$vectors" "+case=$name" "${case_args[@]}" "${plusargs[@]}")
   if [ "$simulator" = verilator ]; then
-    timeout "${TB_TIMEOUT:-3600}" "$build/verilator_$geometry/tb_top" "${args[@]}" > "$log" 2>&1
+    timeout "${TB_TIMEOUT:-3600}" "$build/verilator_$geometry$suffix/tb_top" "${args[@]}" > "$log" 2>&1
   else
-    timeout "${TB_TIMEOUT:-3600}" vvp -n "$build/icarus_$geometry/tb_top.vvp" "${args[@]}" > "$log" 2>&1
+    timeout "${TB_TIMEOUT:-3600}" vvp -n "$build/icarus_$geometry$suffix/tb_top.vvp" "${args[@]}" > "$log" 2>&1
   fi
   rc=$?
   seconds=$(( $(date +%s) - start ))

@@ -7,23 +7,37 @@ module tb_top;
   localparam int WIDTH = 2048, HEIGHT = 1536, HTOTAL = 2200, VTOTAL = 1600;
   localparam int TILES_X = 16, TILES_Y = 12, TILE_QX_LOG2 = 6, TILE_QY_LOG2 = 6;
   localparam int MONITOR_WINDOW_LOG2 = 12;
+  localparam int SENSOR_RESET_CYCLES = 131072;
+  localparam int I2C_DIVIDER = 264;
 `elsif GEOMETRY_WIDE
   localparam int WIDTH = 2048, HEIGHT = 96, HTOTAL = 2200, VTOTAL = 120;
   localparam int TILES_X = 16, TILES_Y = 6, TILE_QX_LOG2 = 6, TILE_QY_LOG2 = 3;
   localparam int MONITOR_WINDOW_LOG2 = 12;
+  localparam int SENSOR_RESET_CYCLES = 16384;
+  localparam int I2C_DIVIDER = 8;
 `else
   localparam int WIDTH = 256, HEIGHT = 96, HTOTAL = 400, VTOTAL = 120;
   localparam int TILES_X = 8, TILES_Y = 6, TILE_QX_LOG2 = 4, TILE_QY_LOG2 = 3;
   // Two windows of 2.6 lines let a sensor that resumes in the vertical
   // blanking relock before its next frame.
   localparam int MONITOR_WINDOW_LOG2 = 10;
+  // The short frame has 24 lines of blanking, so the I2C bus runs at
+  // clk_pix / 8 and both exposure writes take about two lines. The sensor
+  // reset is cut to 155 us.
+  localparam int SENSOR_RESET_CYCLES = 16384;
+  localparam int I2C_DIVIDER = 8;
 `endif
   localparam int MAX_FRAMES = 8;
 
   localparam real PIX_NS     = 1000.0 / 105.6;
   localparam real OSC_HALF_NS = 1000.0 / 48.0;
   localparam real RELEASE_NS = 2000.0;
-  localparam real START_NS   = RELEASE_NS + 30000.0 * PIX_NS + 500.0;
+  localparam real I2C_PERIOD_NS = I2C_DIVIDER * PIX_NS;
+  localparam real FRAME_NS = real'(HTOTAL * VTOTAL) * PIX_NS;
+
+  // Sensors start after the curve fill (30,000 clk_pix) and after their reset
+  localparam real START_NS = RELEASE_NS + 500.0 +
+                             (SENSOR_RESET_CYCLES + 2000 > 30000 ? SENSOR_RESET_CYCLES + 2000 : 30000) * PIX_NS;
 
   // Pins
   logic        clk_osc = 1'b0;
@@ -53,7 +67,21 @@ module tb_top;
   pullup (sensor_sda[0]); pullup (sensor_sda[1]); pullup (sensor_sda[2]); pullup (sensor_sda[3]);
   pullup (qspi_io[0]); pullup (qspi_io[1]); pullup (qspi_io[2]); pullup (qspi_io[3]);
 
+  // Frame sync comes from the DUT's pins, or with +fsync_tb from a pulse
+  // train of the testbench's own that stands in for the design's frame timer
+  logic [3:0] fsync_tb = 4'h0;
+  wire  [3:0] fsync_to_sensor;
+  bit         use_fsync_tb;
+
+  initial use_fsync_tb = $test$plusargs("fsync_tb");
+
+  assign fsync_to_sensor = use_fsync_tb ? fsync_tb : sensor_fsync;
+
   filefish_top #(
+`ifndef OPEN_LOOP
+    .I2C_DIVIDER         (I2C_DIVIDER),
+    .SENSOR_RESET_CYCLES (SENSOR_RESET_CYCLES),
+`endif
     .WIDTH               (WIDTH),
     .HEIGHT              (HEIGHT),
     .HTOTAL              (HTOTAL),
@@ -97,9 +125,11 @@ module tb_top;
     .CHANNEL (0), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS), .PPM (100.0), .PRE_SLOTS (16),
     .SKEW_BITS ({8'd29, 8'd11, 8'd3, 8'd0}), .SKEW_FRACTION ({8'd0, 8'd40, 8'd12, 8'd60}),
-    .SEED (11)
+    .SEED (11), .I2C_PERIOD_NS (I2C_PERIOD_NS)
   ) channel0 (
     .sensor_clk (sensor_clk[0]), .sensor_data (sensor_data[3:0]),
+    .sensor_reset_n (sensor_reset_n[0]), .sensor_fsync (fsync_to_sensor[0]),
+    .sensor_scl (sensor_scl[0]), .sensor_sda (sensor_sda[0]),
     .tx_clk (tx_clk[0]), .tx_data (tx_data[2:0]), .live_led (status_led[0])
   );
 
@@ -107,9 +137,11 @@ module tb_top;
     .CHANNEL (1), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 1234.567), .PPM (-100.0), .PRE_SLOTS (12),
     .SKEW_BITS ({8'd6, 8'd27, 8'd0, 8'd14}), .SKEW_FRACTION ({8'd63, 8'd0, 8'd33, 8'd5}),
-    .SEED (23)
+    .SEED (23), .I2C_PERIOD_NS (I2C_PERIOD_NS)
   ) channel1 (
     .sensor_clk (sensor_clk[1]), .sensor_data (sensor_data[7:4]),
+    .sensor_reset_n (sensor_reset_n[1]), .sensor_fsync (fsync_to_sensor[1]),
+    .sensor_scl (sensor_scl[1]), .sensor_sda (sensor_sda[1]),
     .tx_clk (tx_clk[1]), .tx_data (tx_data[5:3]), .live_led (status_led[1])
   );
 
@@ -117,9 +149,11 @@ module tb_top;
     .CHANNEL (2), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 377.003), .PPM (37.0), .PRE_SLOTS (10),
     .SKEW_BITS ({8'd9, 8'd0, 8'd29, 8'd22}), .SKEW_FRACTION ({8'd20, 8'd50, 8'd0, 8'd61}),
-    .SEED (37)
+    .SEED (37), .I2C_PERIOD_NS (I2C_PERIOD_NS)
   ) channel2 (
     .sensor_clk (sensor_clk[2]), .sensor_data (sensor_data[11:8]),
+    .sensor_reset_n (sensor_reset_n[2]), .sensor_fsync (fsync_to_sensor[2]),
+    .sensor_scl (sensor_scl[2]), .sensor_sda (sensor_sda[2]),
     .tx_clk (tx_clk[2]), .tx_data (tx_data[8:6]), .live_led (status_led[2])
   );
 
@@ -127,9 +161,11 @@ module tb_top;
     .CHANNEL (3), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 2718.281), .PPM (-61.0), .PRE_SLOTS (14),
     .SKEW_BITS ({8'd0, 8'd2, 8'd17, 8'd5}), .SKEW_FRACTION ({8'd44, 8'd8, 8'd0, 8'd27}),
-    .SEED (41)
+    .SEED (41), .I2C_PERIOD_NS (I2C_PERIOD_NS)
   ) channel3 (
     .sensor_clk (sensor_clk[3]), .sensor_data (sensor_data[15:12]),
+    .sensor_reset_n (sensor_reset_n[3]), .sensor_fsync (fsync_to_sensor[3]),
+    .sensor_scl (sensor_scl[3]), .sensor_sda (sensor_sda[3]),
     .tx_clk (tx_clk[3]), .tx_data (tx_data[11:9]), .live_led (status_led[3])
   );
 
@@ -165,8 +201,9 @@ module tb_top;
     rst_n = 1'b1;
   end
 
-  // Units that are not built yet must hold their outputs idle
+  // Control outputs must be known after reset, and idle where the host has not enabled them
   real  known_ns;
+  bit   fsync_pins;
   logic cke_level;
   int   unknown_reports = 0;
 
@@ -213,10 +250,10 @@ module tb_top;
     check_not_x("sensor_scl", 32'(sensor_scl), 4);
     check_not_x("sensor_sda", 32'(sensor_sda), 4);
     check_not_x("qspi_io", 32'(qspi_io), 4);
-    if (sdram_cs_n !== 1'b1 || sdram_dqm !== 4'hf || host_irq_n !== 1'b1 || sensor_fsync !== 4'h0 ||
-        sensor_reset_n !== 4'hf)
-      report_pin($sformatf("idle levels: sdram_cs_n %b sdram_dqm %b host_irq_n %b sensor_fsync %b sensor_reset_n %b",
-                           sdram_cs_n, sdram_dqm, host_irq_n, sensor_fsync, sensor_reset_n));
+    // With IRQ_ENABLE and SENSOR_CTRL at their reset values nothing may
+    // raise the interrupt or the frame sync.
+    if (host_irq_n !== 1'b1 || (sensor_fsync !== 4'h0 && !fsync_pins))
+      report_pin($sformatf("idle levels: host_irq_n %b sensor_fsync %b", host_irq_n, sensor_fsync));
     if (sdram_cke !== cke_level)
       report_pin($sformatf("sdram_cke moved from %b to %b", cke_level, sdram_cke));
   endtask
@@ -226,6 +263,7 @@ module tb_top;
     if (!$value$plusargs("known_after_us=%f", known_us))
       known_us = 20.0;
     known_ns = RELEASE_NS + known_us * 1000.0;
+    fsync_pins = $test$plusargs("fsync") && !use_fsync_tb;
     delay_until(known_ns);
     cke_level = sdram_cke;
     forever begin
@@ -251,6 +289,62 @@ module tb_top;
     end
   end
 
+  // Frame sync pulses. The testbench's own train starts shortly after the
+  // reset release, as the design's frame timer does.
+  initial begin
+    real period_ns, offset_ns;
+    int  period_error;
+    #1;
+    if (!$value$plusargs("fsync_period_error=%d", period_error))
+      period_error = 0;
+    period_ns = real'(HTOTAL * VTOTAL + period_error) * PIX_NS;
+    offset_ns = RELEASE_NS + 8.0 * PIX_NS;
+    for (int m = 0; use_fsync_tb; m++) begin
+      delay_until(offset_ns + real'(m) * period_ns);
+      fsync_tb = 4'hf;
+      delay_until(offset_ns + real'(m) * period_ns + real'(HTOTAL) * PIX_NS);
+      fsync_tb = 4'h0;
+    end
+  end
+
+  // Period HTOTAL * VTOTAL and width HTOTAL clk_pix
+  real fsync_rise_ns[4];
+  int  fsync_pulses[4];
+
+  for (genvar c = 0; c < 4; c++) begin : fsync_check
+    initial fsync_pulses[c] = 0;
+
+    always @(fsync_to_sensor[c]) begin
+      real now;
+      now = $realtime;
+      if (fsync_to_sensor[c] === 1'b1) begin
+        if (fsync_pulses[c] > 0 && (now - fsync_rise_ns[c] < FRAME_NS - 0.5 * PIX_NS ||
+                                    now - fsync_rise_ns[c] > FRAME_NS + 0.5 * PIX_NS))
+          fail($sformatf("sensor_fsync[%0d] period %0.1f ns, %0.1f expected", c,
+                         now - fsync_rise_ns[c], FRAME_NS));
+        fsync_rise_ns[c] = now;
+        fsync_pulses[c]++;
+      end else if (fsync_pulses[c] > 0 && (now - fsync_rise_ns[c] < real'(HTOTAL - 0.5) * PIX_NS ||
+                                           now - fsync_rise_ns[c] > real'(HTOTAL + 0.5) * PIX_NS))
+        fail($sformatf("sensor_fsync[%0d] pulse %0.1f ns wide, %0.1f expected", c,
+                       now - fsync_rise_ns[c], real'(HTOTAL) * PIX_NS));
+    end
+  end
+
+  // A run cut short with +stop_us only shows that the case starts. It
+  // prints the counts so far and never passes.
+  initial begin
+    real stop_us;
+    if ($value$plusargs("stop_us=%f", stop_us)) begin
+      delay_until(stop_us * 1000.0);
+      $display("tb_top: stopped at %0.1f us, ch0 to ch3 compared %0d %0d %0d %0d lines with %0d %0d %0d %0d errors",
+               stop_us, channel0.lines_compared, channel1.lines_compared, channel2.lines_compared,
+               channel3.lines_compared, channel0.errors, channel1.errors, channel2.errors, channel3.errors);
+      $display("tb_top: FAIL stopped early, %0d testbench errors", errors);
+      $finish;
+    end
+  end
+
   // Run to the end of the last frame of every sensor
   initial begin
     string case_name;
@@ -262,6 +356,7 @@ module tb_top;
       max_spread = 16.0;
 
     #1;
+    wait (channel0.planned && channel1.planned && channel2.planned && channel3.planned);
     end_ns = channel0.end_ns;
     if (channel1.end_ns > end_ns) end_ns = channel1.end_ns;
     if (channel2.end_ns > end_ns) end_ns = channel2.end_ns;
@@ -295,6 +390,32 @@ module tb_top;
                lowest, highest, highest / HTOTAL, highest - lowest);
       if (highest - lowest > max_spread)
         fail($sformatf("latency spread %0.1f clk_pix above %0.1f", highest - lowest, max_spread));
+    end
+
+    // With frame sync every frame starts at the four sensor pins together
+    if ($test$plusargs("fsync")) begin
+      real start_spread, first, last;
+      if (!$value$plusargs("max_start_spread_clocks=%f", start_spread))
+        start_spread = max_spread;
+      for (int f = 0; f < channel0.frames; f++) begin
+        first = channel0.frame_start_ns[f];
+        last = first;
+        if (channel1.frame_start_ns[f] < first) first = channel1.frame_start_ns[f];
+        if (channel2.frame_start_ns[f] < first) first = channel2.frame_start_ns[f];
+        if (channel3.frame_start_ns[f] < first) first = channel3.frame_start_ns[f];
+        if (channel1.frame_start_ns[f] > last) last = channel1.frame_start_ns[f];
+        if (channel2.frame_start_ns[f] > last) last = channel2.frame_start_ns[f];
+        if (channel3.frame_start_ns[f] > last) last = channel3.frame_start_ns[f];
+        $display("tb_top: frame %0d starts at %0.3f us, spread %0.1f clk_pix", f, first / 1000.0,
+                 (last - first) / PIX_NS);
+        if (first < 0.0)
+          fail($sformatf("frame %0d did not start on every sensor", f));
+        else if ((last - first) / PIX_NS > start_spread)
+          fail($sformatf("frame %0d starts spread over %0.1f clk_pix, above %0.1f", f,
+                         (last - first) / PIX_NS, start_spread));
+      end
+      if (fsync_pulses[0] < channel0.frames)
+        fail($sformatf("%0d fsync pulses for %0d frames", fsync_pulses[0], channel0.frames));
     end
 
     errors += channel0.errors + channel1.errors + channel2.errors + channel3.errors;

@@ -11,9 +11,10 @@ from filefish_model import fixed, vectors
 
 # Full line length with short frames
 WIDE = fixed.Geometry("wide", 2048, 96, 2200, 120, 16, 6, 6, 3)
+GEOMETRIES = {"short": fixed.SHORT, "wide": WIDE, "full": fixed.FULL}
 
 # The model's own k cycle never steps from 4 to 0, so we use one in which
-# both 0 -> 4 and 4 -> 0 occur on most channels within five frames.
+# both 0 -> 4 and 4 -> 0 occur on most channels within three frames.
 SWITCH_K = (0, 4, 0, 2, 4)
 
 # The model drops channel 1. Giving it k = 4 puts the stop inside a trailing
@@ -23,24 +24,23 @@ DROPOUT4_K = (2, 4, 0, 1)
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--geometry", choices=("short", "wide"), default="short")
-    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4"), required=True)
+    parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
+    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4"), required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    geom = WIDE if args.geometry == "wide" else fixed.GEOMETRIES["short"]
+    geom = GEOMETRIES[args.geometry]
     model_case = args.case
     vectors.SWITCH_K = SWITCH_K
-    if args.case == "dropout4":
+    if args.case in ("dropout4", "lock4"):
         vectors.BASIC_K = DROPOUT4_K
-        model_case = "dropout"
+        model_case = "dropout" if args.case == "dropout4" else "lock"
 
     summary = vectors.write_case(args.out, model_case, args.frames, geom)
     for index, setup, inputs, results in summary:
         k = "".join(str(frame.k) for frame in inputs)
-        live = "".join("1" if frame.live else "0" for frame in inputs)
-        print("ch%d %-18s k %s live %s" % (index, setup["scene"], k, live))
+        print("ch%d %-18s k %s state %s" % (index, setup["scene"], k, vectors.state_string(results)))
     return 0
 
 

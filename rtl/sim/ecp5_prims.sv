@@ -131,6 +131,41 @@ module ODDRX1F #(
   assign Q = out;
 endmodule
 
+// I/O-cell flip-flops with a synchronous clear (IX) or set (JX) over the clock
+// enable. The power-up value follows the reset value, as GSR leaves it.
+module OFS1P3IX (
+  input  wire CD,
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  output reg  Q
+);
+  initial Q = 1'b0;
+  always @(posedge SCLK) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+endmodule
+
+module OFS1P3JX (
+  input  wire PD,
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  output reg  Q
+);
+  initial Q = 1'b1;
+  always @(posedge SCLK) if (PD) Q <= 1'b1; else if (SP) Q <= D;
+endmodule
+
+module IFS1P3IX (
+  input  wire CD,
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  output reg  Q
+);
+  initial Q = 1'b0;
+  always @(posedge SCLK) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+endmodule
+
 // PLL
 //
 // After LOCK_CYCLES input periods that agree within 0.1%, the VCO period is

@@ -26,6 +26,13 @@ BOUNDS = [
 # Static outputs: levels that change at most once per frame or at reset
 STATIC_OUTPUTS = r"^(status_led|host_irq_n|sensor_reset_n|sensor_fsync)"
 
+# Outputs with an interface budget: (cell pattern, port, bound in ns, budget)
+# The SDRAM and QSPI data and command flops sit in the I/O cells, which nextpnr
+# does not time to the pad; only the SDRAM bus enable leaves through the fabric.
+INTERFACE_OUTPUTS = [
+    (r"^g_dq_pins\[\d+\]\.u_dq$", "T", 8.3, "SDRAM bus enable, one clk_sdr period, doc/sdram.rst Bus turnaround"),
+]
+
 
 def clock_name(edge):
     return re.sub(r"^(posedge|negedge)\s+", "", edge or "")
@@ -68,7 +75,10 @@ def main():
         if src == "<async>":
             # Only the reset pin may start an unclocked path, and only into the
             # asynchronous set of a reset synchronizer, whose release is synchronized.
-            if start.get("cell", "").startswith("rst_n$") and end.get("port") == "LSR":
+            if start.get("cell", "").startswith("rst_n$") and end.get("port") == "LSR" and "qspi_sck" in dst:
+                print(f"ok   {src} -> {dst}: {delay:.3f} ns, reset from rst_n, released while "
+                      f"qspi_sck is idle (doc/host.rst) ({end.get('cell')})")
+            elif start.get("cell", "").startswith("rst_n$") and end.get("port") == "LSR":
                 print(f"ok   {src} -> {dst}: {delay:.3f} ns, reset assertion from rst_n, "
                       f"release synchronized ({end.get('cell')})")
             else:
@@ -77,8 +87,17 @@ def main():
                 failures += 1
             continue
         if dst == "<async>":
+            budget = [entry for entry in INTERFACE_OUTPUTS
+                      if re.match(entry[0], end.get("cell", "")) and end.get("port") == entry[1]]
             if re.match(STATIC_OUTPUTS, end.get("cell", "")):
                 print(f"ok   {src} -> {dst}: {delay:.3f} ns, static output {end.get('cell')}")
+            elif budget and delay <= budget[0][2]:
+                print(f"ok   {src} -> {dst}: {delay:.3f} ns to {end.get('cell')}.{end.get('port')} "
+                      f"(bound {budget[0][2]} ns, {budget[0][3]})")
+            elif budget:
+                print(f"FAIL {src} -> {dst}: {delay:.3f} ns to {end.get('cell')}.{end.get('port')} "
+                      f"over the bound of {budget[0][2]} ns ({budget[0][3]})")
+                failures += 1
             else:
                 print(f"FAIL {src} -> {dst}: path to {end.get('cell')}.{end.get('port')} "
                       f"has no interface budget")

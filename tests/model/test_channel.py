@@ -71,7 +71,7 @@ class VectorTest(unittest.TestCase):
             for index, setup, inputs, results in summary:
                 prefix = os.path.join(directory, "ch%d_" % index)
                 plan = vectors.read_frames(prefix + "frames.txt")
-                self.assertEqual(plan, [(f.k, f.t_long, f.t_short, int(f.live)) for f in inputs])
+                self.assertEqual(plan, [(f.k, f.t_long, f.t_short, r["state"]) for f, r in zip(inputs, results)])
                 raw = vectors.read_hex(prefix + "raw.hex", 3).reshape(3, 2, GEOM.height, GEOM.width)
                 lograd = vectors.read_hex(prefix + "lograd.hex", 5).reshape(3, GEOM.height, GEOM.width)
                 out = vectors.read_hex(prefix + "out.hex", 3).reshape(3, GEOM.height, GEOM.width)
@@ -80,19 +80,45 @@ class VectorTest(unittest.TestCase):
                     check.require_equal("raw long", given.zl, raw[frame, 0])
                     check.require_equal("raw short", given.zs, raw[frame, 1])
                     check.require_equal("out", result["out"], out[frame])
-                    if given.live:
-                        check.require_equal("lograd", result["x"], lograd[frame])
-                    else:
-                        self.assertEqual(int(lograd[frame].max()), 0)
-                        self.assertEqual(int(out[frame].max()), 0)
+                    check.require_equal("lograd", result["x"], lograd[frame])
+                    self.assertGreater(int(out[frame].max()), 0)
                 outputs.append(out)
             self.assertEqual([p[3] for p in vectors.read_frames(os.path.join(directory, "ch1_frames.txt"))],
-                             [1, 0, 1])
+                             [vectors.LIVE, vectors.STOP, vectors.LIVE])
             for a in range(4):
                 for b in range(a + 1, 4):
                     self.assertFalse(np.array_equal(outputs[a], outputs[b]), (a, b))
             with open(os.path.join(directory, "case.txt")) as handle:
                 self.assertTrue(handle.readline().startswith("geometry short"))
+
+    def test_exposure_loop(self):
+        for case in ("basic", "dropout", "lock", "exposure"):
+            for index in range(4):
+                inputs, results = vectors.run_channel(case, index, 4, GEOM)
+                self.assertEqual((inputs[0].t_long, inputs[0].t_short), vectors.initial_times(case, index, GEOM))
+                for frame in range(1, 4):
+                    before = inputs[frame - 1]
+                    if results[frame - 1]["state"] == vectors.LIVE:
+                        expect = fixed.exposure_update(results[frame - 1]["stats"], before.t_long,
+                                                       before.t_short, REGS, GEOM)
+                    else:
+                        expect = (before.t_long, before.t_short)
+                    self.assertEqual((inputs[frame].t_long, inputs[frame].t_short), expect, (case, index, frame))
+        _, results = vectors.run_channel("basic", 0, 3, GEOM)
+        self.assertNotEqual(results[0]["exposure"], results[1]["exposure"])
+
+    def test_cut_frame(self):
+        """A frame cut by a fault is compared as live but leaves curves and times alone."""
+        for case, state in (("dropout", vectors.STOP), ("lock", vectors.UNLOCK)):
+            inputs, results = vectors.run_channel(case, 1, 5, GEOM)
+            self.assertEqual([r["state"] for r in results], [1, 1, state, 1, 1])
+            cut = results[2]
+            self.assertIsNone(cut["stats"])
+            self.assertTrue(same_curves(cut["curves"], results[3]["curves"]))
+            self.assertEqual((inputs[3].t_long, inputs[3].t_short), (inputs[2].t_long, inputs[2].t_short))
+            live = list(channel.run([f._replace(live=True) for f in inputs[:3]], GEOM, fixed))
+            check.require_equal("cut frame output", live[2]["out"], cut["out"])
+            self.assertFalse(same_curves(live[2]["curves"], fixed.default_curves(REGS, GEOM, True)))
 
     def test_reader_rejects_a_bad_line(self):
         with tempfile.TemporaryDirectory() as directory:
@@ -107,6 +133,8 @@ class VectorTest(unittest.TestCase):
         self.assertEqual(len(set(basic)), 4)
         switch = [plan[0] for plan in vectors.frame_plan("kswitch", 0, 5, GEOM)]
         self.assertEqual(switch, [0, 4, 1, 3, 2])
+        with self.assertRaises(ValueError):
+            vectors.frame_plan("nothing", 0, 3, GEOM)
 
 
 if __name__ == "__main__":

@@ -43,7 +43,7 @@ checks: $(BUILD)/probe.json $(BUILD)/probe.config
 	python3 $(REPO)/scripts/pins/check_pins.py $< $(LPF)
 	python3 $(REPO)/scripts/pins/check_pll.py $< $(LPF) \
 		--expect clk_ref=105.6 --expect clk_pix=105.6@0 --expect clk_tx=211.2@0 \
-		--expect clk_sdr=120@0 --expect clk_sdr_shift=120@180
+		--expect clk_sdr=120@0 --expect clk_sdr_shift=120@171
 	python3 $(REPO)/scripts/pins/check_routed.py $(BUILD)/probe_routed.json
 
 tests: $(BUILD)/probe.json $(BUILD)/probe.config

@@ -12,7 +12,7 @@ make -s -C "$repo/tests/pins" synth
 # Probe PLLs
 $check "$build/probe.json" "$repo/constraints/filefish.lpf" \
     --expect clk_ref=105.6 --expect clk_pix=105.6@0 --expect clk_tx=211.2@0 \
-    --expect clk_sdr=120@0 --expect clk_sdr_shift=120@180
+    --expect clk_sdr=120@0 --expect clk_sdr_shift=120@171
 
 # Bad settings
 reject() {
