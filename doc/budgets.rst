@@ -283,11 +283,13 @@ clk_pix), a margin of 1.92 lines. In the short geometry ``D`` is 4 x 400 + 460
 = 2,060, and the top-level testbench measured 2,563.7 to 2,568.9 clk_pix (6.42
 lines) over all compared lines of the four channels (``tb/run_top.sh basic``,
 2026-12-21), which is where the pipeline figure comes from. The full-size
-total was not measured. Channels differ by at most two clk_pix of
-synchronizer uncertainty plus one of routing (the event toggle's bound on the
-clock crossings page), three against the limit of 16. The same run measured a
-spread of 5.3 clk_pix between channels. That is within the limit but above
-the three of the estimate, and its cause was not looked into.
+total was not measured. Channels differ by two clk_pix of synchronizer
+uncertainty, one of routing (the event toggle's bound on the clock crossings
+page), about one for the word phase in clk_word, and up to six from lane
+deskew: latency is measured from pixel 0 on lane 0, and with lane 3 three
+words late the receiver holds lanes 0 to 2 for three words. That bounds the
+spread at about 10 clk_pix against the limit of 16, and the same run measured
+5.3.
 
 The wait costs the pool some margin. A long slot is read until ``D + WIDTH``
 = 13,104 clk_pix after its event and rewritten 13 half lines (14,300 clk_pix)

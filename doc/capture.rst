@@ -302,17 +302,33 @@ exceeds about eleven cycles. If it did not, the first pixel words would go
 ahead of the start header, which the host would still detect by the header
 check described below.
 
-During active pixels the FIFO fills at 52.8 M words/s, and the controller
-empties it at up to 120 M words/s whenever it has the bus. The longest time
-the write stream can wait is 105 clk_sdr cycles (875 ns): a host refill of 64
-words (81 cycles), a refresh that closes and reopens the row (16) and a page
-change (8). In that time 46.2 words arrive. The write side sees the read
-pointer three clk_pix late (1.5 words), up to three entries sit in the writer
-without having been counted as read, and one pixel address entry per line can
-fall in the window, so 52 entries must fit. The FIFO has almost ten times
-that. ``wr_urgent`` (priority 4 in the table below) is asserted while 256 or
-more entries wait. ``fifo_peak`` holds the highest occupancy that the write
-side has seen since ``rst_sdr``, for the record.
+During active pixels the FIFO fills at 52.8 M words/s (0.44 words per
+clk_sdr cycle), and the controller empties it at up to one word per cycle
+whenever it has the bus. ``wr_urgent`` is asserted while 256 or more entries
+wait, and below that mark the prefetch refills at priority 5 go ahead of the
+writes, so the FIFO can reach half full by design. The bound therefore starts
+at 256 and adds what arrives while the writes are kept off the bus after the
+mark is passed.
+
+Once ``wr_urgent`` is asserted, only three things can hold the writes off. A
+refill whose READ is already out runs to its end, and a first refill may cut
+the burst once, each costing up to 83 cycles from the last word before it to
+the first word after it (81 from the command sequence and two for the
+registered request choice). A refresh with the write row open costs 19, and
+two page changes 4. That is 189 cycles, in which 83 words arrive. The next
+first refill can pass only 256 cycles after the READ of the one before, and
+in those 256 cycles the writes have the bus for at least 256 - 83 - 19 - 2 =
+152 cycles and remove 152 entries while 113 arrive, so every later period
+lowers the level. On top of the 339 entries come the read pointer seen three
+clk_pix late (1.5), three entries in the writer, four clk_sdr of lag on
+``wr_urgent`` (2), a pixel address entry (1) and one frame end and start
+header job (9). The bound is 356 entries, and we take 360. ``fifo_peak``
+holds the highest occupancy that the write side has seen since ``rst_sdr``,
+and a test that checks the FIFO should compare it against 360.
+
+The bound assumes that a clear of all eight headers (40 entries) does not run
+while pixel words are written, because every header address then breaks the
+write burst and costs a page change of its own.
 
 If a pixel entry finds the FIFO full, the rest of the frame is dropped, its
 slot stays not valid, ``CAP_STATUS.overflow`` is set and ``irq_error`` pulses
@@ -337,7 +353,8 @@ Controller
 ----------
 
 ``sdram_ctrl`` serves one request at a time in this order of priority. A
-refresh that has started always completes. Its command sequencing, bank and
+refresh whose PRECHARGE ALL is out always completes before a write, and
+whose AUTO REFRESH is out before anything. Its command sequencing, bank and
 row handling and I/O timing are described in ``sdram.rst``.
 
 .. list-table::
@@ -351,16 +368,19 @@ row handling and I/O timing are described in ``sdram.rst``.
      - seven refreshes postponed
    * - 2
      - first refill of a host stream read
-     - after a read command's flush, cutting a capture write burst at once
+     - after a read command's flush, cutting a capture write burst at once,
+       but while ``wr_urgent`` is asserted only if the last first refill
+       issued its READ at least 256 clk_sdr earlier (otherwise it waits at
+       priority 5)
    * - 3
      - refresh
-     - four or more postponed
+     - four or more postponed, or its PRECHARGE ALL already out
    * - 4
      - capture write
-     - write FIFO at least half full
+     - write FIFO at least half full (``wr_urgent``)
    * - 5
      - prefetch refill (64 words)
-     - at least 64 words free in the prefetch FIFO
+     - at least 64 words free in the prefetch FIFO, and ``wr_urgent`` low
    * - 6
      - capture write
      - write FIFO not empty
@@ -374,11 +394,19 @@ request of higher priority arrives.
 A counter adds one postponed refresh every 937 clk_sdr cycles, which gives
 8,192 refreshes in 64 ms. The device is assumed to allow eight postponed
 refreshes, and priority 1 keeps one of them in reserve. The first refill of a
-read goes ahead of a due refresh, which keeps the stream read within its 12
-dummy cycles. A host that sends read commands back to back for more than
+read goes ahead of a due refresh, which keeps the stream read within its
+dummy clocks. A host that sends read commands back to back for more than
 about 55 us will meet priority 1, and that read underruns (see the host
-port). An underrun reported by the port (``underrun``) sets
-``CAP_STATUS.underrun`` and pulses ``irq_error``.
+port).
+
+Back-to-back short reads (a header poll of two words every 0.77 us, or
+one-word reads every 0.6 us) would otherwise starve the writes, because
+every first refill cuts the burst. With the 256-cycle spacing, a poll that
+arrives while the FIFO is half full and less than 256 cycles after the last
+served one waits behind the writes and underruns. The host sees
+``CAP_STATUS.underrun`` and reads again. The poll runs are listed with the
+controller results in ``sdram.rst``. An underrun reported by the port
+(``underrun``) sets ``CAP_STATUS.underrun`` and pulses ``irq_error``.
 
 
 Reset
@@ -410,10 +438,11 @@ Before and after reading a slot the host reads header words 0 and 1, and the
 slot holds one frame if both reads show valid and the same frame number.
 
 A frozen ring takes no writes, so reads of it are always consistent. An armed
-ring rewrites a slot every eight frames (267 ms), while reading one frame
-takes 262 ms, so reading an armed ring is overtaken unless it starts as soon
-as the slot completes. The host should freeze the ring first, by a trigger or
-``CAP_CTRL.trigger``.
+ring cannot be read whole. The slot of frame ``f`` completes 32.0 ms into its
+frame and the start header of frame ``f + 8`` rewrites it 234.7 ms later,
+while reading 6 MiB at 24 MB/s takes 262.1 ms, so even a read that starts at
+completion finds the header changed. The host must freeze the ring first, by
+a trigger or ``CAP_CTRL.trigger``.
 
 
 Clock crossings
@@ -487,8 +516,8 @@ None of these has run yet.
      - a host stream read of the slot being written, where the header check
        must report the mix
    * - FIFO occupancy
-     - an assertion that the write FIFO does not fill, at full line length with
+     - ``fifo_peak`` at most 360 (the bound above), at full line length with
        continuous host reads
    * - dummy cycles
      - a stream read that meets a refresh in progress returns correct data
-       after 12 dummy cycles
+       after 14 dummy clocks

@@ -69,8 +69,6 @@ bus because no bit can be slower than the worst one.
      - 20.8 ns
      - the register acknowledge
 
-The capture and QSPI crossings belong to units that are not built yet.
-
 
 Crossings
 ---------
@@ -123,22 +121,27 @@ destination period.
      - 4.7 ns, one clk_tx period. Hold then has a full clk_tx period of
        margin, because the word changes at the next clk_pix edge.
    * - clk_pix to clk_sdr, capture FIFO
-     - write pointer (Gray), frame start with its held channel, frame number
-       and exposure pair, ``rst_sdr`` request
-     - ``cdc_gray_sync``, toggle with held data, ``cdc_reset_sync``
+     - write pointer (Gray). Every piece of ring state, headers included,
+       travels in the FIFO entries, so nothing else crosses.
+     - ``cdc_gray_sync``
      - 8.3 ns, the shorter clk_sdr period
    * - clk_sdr to clk_pix, capture FIFO
-     - read pointer (Gray), initialization done, header written toggle
-     - ``cdc_gray_sync``, ``cdc_sync_bit``, ``cdc_toggle_event``
-     - 8.3 ns for the pointer, which steps every clk_sdr cycle. The levels and
-       toggles need 9.4 ns.
+     - read pointer (Gray), controller ``ready``
+     - ``cdc_gray_sync``, ``cdc_sync_bit``
+     - 8.3 ns for the pointer, which steps every clk_sdr cycle, and 9.4 ns for
+       ``ready``
+   * - clk_pix to clk_sdr and clk_pix, ``rst_sdr``
+     - ``RESET_CTRL.sdr`` ORed with ``rst_sys``
+     - ``cdc_reset_sync`` in each of the two domains
+     - none, asynchronous assertion and synchronized release
    * - clk_sdr to clk_qspi, prefetch FIFO
-     - write pointer (Gray), flush acknowledge with the held start pointer
-     - ``cdc_gray_sync``, toggle with held data
+     - write pointer (Gray), flush answer with the held start pointer
+     - ``qs_sync`` (two stages for the pointer, three for the answer) clocked
+       by ``qspi_sck``, toggle with held data
      - 8.3 ns for the pointer, 20.8 ns for the acknowledge
    * - clk_qspi to clk_sdr
      - read pointer (Gray), flush request with the held word address
-     - ``cdc_gray_sync``, toggle with held data
+     - ``cdc_gray_sync``, ``cdc_sync_bit`` for the toggle with held data
      - 8.3 ns
    * - clk_qspi to clk_pix, registers
      - request toggle with held command, address and write data
@@ -146,11 +149,18 @@ destination period.
      - 9.4 ns
    * - clk_pix to clk_qspi, registers
      - acknowledge toggle with held read data
-     - toggle with held data
+     - toggle with held data, three ``qs_sync`` stages clocked by
+       ``qspi_sck``
      - 20.8 ns
+   * - clk_qspi to clk_pix, stream underrun
+     - underrun toggle, flipped once per command that runs dry
+     - ``cdc_sync_bit``, an edge in clk_pix makes the ``underrun`` strobe
+     - 9.4 ns
    * - pins to clk_pix
-     - ``trigger_in``, ``sensor_sda``
-     - ``cdc_sync_bit`` and a glitch filter
+     - ``trigger_in``, ``sensor_sda``, ``sensor_scl`` (read back for the
+       held-bus check)
+     - two flops and a glitch filter (``cdc_sync_bit`` for the trigger, two
+       flops inside ``i2c_master`` for the I2C lines)
      - none. A pin has no launching clock and nextpnr reports no path.
    * - PLL locks and ``rst_n`` to every domain
      - reset request

@@ -9,7 +9,10 @@ the review of the architecture. R11 to R14 were found when the plan was worked
 through the clock settings, the relock sequence and the trigger capture.
 R15 to R18 were found while deriving the budgets and specifying the capture
 and host units, and R19 to R21 when the pinout and clocks were placed and
-routed with nextpnr. A test that has no recorded run is marked not yet run.
+routed with nextpnr. R22 to R31 come from a review of the trigger capture,
+SDRAM controller, host port, sensor control and stale-line changes, made from
+the requirements and the specifications only. A test that has no recorded
+run is marked not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,8 @@ routed with nextpnr. A test that has no recorded run is marked not yet run.
      - Chip select clears only the bit counter and the shifter, and the
        request toggle and held data survive. Each stream read flushes the
        prefetch FIFO through a request synchronized into clk_sdr and starts
-       at the pointer that clk_sdr returns, within 12 dummy cycles.
+       at the pointer that clk_sdr returns, within 14 dummy clocks (12 at
+       first, see R22).
      - host port tests: chip select half a clock after the last edge,
        back-to-back reads, minimum chip-select high time
      - not yet run (unit not built)
@@ -201,10 +205,10 @@ routed with nextpnr. A test that has no recorded run is marked not yet run.
        that lists only completed slots, as the specification's Line pool
        section says, finds no slot, so every line at k = 4 is blanked.
      - high
-     - The pool publishes a slot's descriptor at its header, which is how
-       ``align_merge`` is built. The reader starts 132 clk_pix behind the
-       writer and reads at half its rate, so it stays behind it. The Line
-       pool section now says so.
+     - The reader waits for complete slots. With R16's fix the pool
+       publishes a slot once its last word is stored, and ``READ_DELAY`` is
+       ``HTOTAL/2 + WIDTH/2 + 132`` (2,256 at full size), so the trailing half
+       line at k = 4 is complete 98 clk_pix before it is read.
      - top-level case wide at k = 4, ``tests/unit/merge`` at full line length
        and k = 4
      - run, passes: case wide at k = 4 and the merge unit at full line length
@@ -213,14 +217,20 @@ routed with nextpnr. A test that has no recorded run is marked not yet run.
        trailing half line at k = 4 leaves the rest of that slot stale. The
        line being read is merged from old words and is not flagged, because
        the monitor flags the loss only at the end of its window.
-     - low
-     - None. It costs one line at the moment of a failure, and the lines
-       after it are flagged. Raising ``READ_DELAY`` to ``HTOTAL/2 + WIDTH/2 +
-       132`` would avoid it at 6.06 lines of latency (budgets page).
-     - top-level case dropout with the stop inside a trailing half line
-     - run: dropout4 passes; its stale line falls in the frame that is not
-       compared, and the pool assertion skips reads once the word clock has
-       stopped
+     - medium (the requirement is a flagged, blanked channel)
+     - The pool publishes a slot only when its last word is stored, and a
+       slot cut short by the next header as incomplete. The reader reads only
+       complete slots, with ``READ_DELAY`` raised to ``HTOTAL/2 + WIDTH/2 +
+       132``, so the quad row of a stop goes out flagged blank. Latency is
+       6.08 lines at full size and the pool keeps 1,196 clk_pix of margin
+       (budgets page).
+     - top-level cases dropout4 and full_dropout, which compare the frame
+       holding the stop (every line bit-exact or flagged blank);
+       ``tests/unit/merge`` at full line length with k = 4
+     - run: dropout4 failed on commit a7ac58d on seeds 1 and 4, where a quad
+       row came out unflagged with stale pixels (``runs/r16-stale-line``),
+       and passes since commit 4e59284 (34 lines bit-exact, 6 blank);
+       full_dropout built and started only
    * - R17
      - The specification does not say where the active ``g`` bank is held.
        If it is reset with the merge by ``rst_chan``, a table loaded and
@@ -237,10 +247,12 @@ routed with nextpnr. A test that has no recorded run is marked not yet run.
        fill after ``rst_sys``, which also resets them, so a host write to
        them has no effect.
      - low
-     - None yet. The fill could be rerun on a host request, or the three
-       values could become constants.
-     - none until a fix is chosen
-     -
+     - ``DEF_LAV``, ``DEF_LMIN`` and ``DEF_LMAX`` are ``curve_builder``
+       parameters (131,072, 65,536 and 196,608), and 0x040 to 0x048 leave the
+       register map (read 0, writes ignored).
+     - ``tests/unit/builder`` (fill after reset, register test reads 0 at
+       0x040 to 0x048), ``tests/unit/host`` register test
+     - run, passes
    * - R19
      - The plan put the two sensors of a side in different banks (2 and 3, or
        6 and 7). nextpnr gives the first edge clock of every bank index 0, so
@@ -277,3 +289,116 @@ routed with nextpnr. A test that has no recorded run is marked not yet run.
      - ``tests/pins/test_check_pins.sh`` (complement and mixed-bank cases),
        planted fault M003
      - run, passes
+   * - R22
+     - A refresh that starts with the write row open needs tWR, tRP and
+       tRFC (13 clk_sdr) before the bank can open again. A stream read whose
+       flush arrives just after such a refresh starts gets its first word at
+       about 200 ns against the 187.5 ns that 12 dummy clocks leave, so about
+       one stream read in 600 during active lines underruns. A refill cut just
+       after its ACTIVE costs tRAS as well.
+     - high
+     - Stream reads have 14 dummy clocks. The controller's worst case from
+       the flush to the first prefetch word is 18 clk_sdr (150 ns, SDRAM
+       controller page), 291.7 ns in all against 258.3 ns needed, a margin of
+       33 ns.
+     - ``tests/unit/host`` with a refill source that answers 4 to 18 clk_sdr
+       after the flush, ``tests/unit/sdram`` flush cases
+     - run, passes; a sweep of the flush against a refresh in the real
+       controller is not yet run
+   * - R23
+     - A first refill cuts even an urgent capture burst. Back-to-back short
+       stream reads (a two-word header poll every 0.77 us, or one-word reads)
+       leave the capture about 11 cycles in 92, so the write FIFO fills in 10
+       to 15 us and the frame is dropped. Refills at priority 5 also let the
+       FIFO reach half full whenever a stream starts, so the derived 49-entry
+       worst case was wrong (the unit tests saw 257 to 275).
+     - medium
+     - A first refill may cut an urgent burst only if the previous first
+       refill's READ was at least 256 cycles earlier, and no ordinary refill
+       runs while the FIFO is half full. Reads that lose underrun, which the
+       host sees in ``CAP_STATUS.underrun``.
+     - capture test with back-to-back one- and two-word stream reads during
+       active lines and the FIFO peak against the derived bound
+     - not yet run: the rule is not in the controller (see the README's known
+       issues)
+   * - R24
+     - After a relock ``rst_chan`` is released at lock, while the pool port
+       opens only at the sensor's next line 0. A whole scheduler frame of
+       blank lines can fall between the two with ``rst_chan`` low, so its
+       capture header showed valid with loss clear and its statistics reached
+       the builder. In the short geometry a lock at sensor line 24 or earlier
+       is enough.
+     - medium
+     - A frame with a blank active line (``lt_blank``) is incomplete for the
+       statistics, and the capture treats a blank active line like a reset
+       (loss set, valid clear). The merge sends ``WIDTH`` zero pixels with
+       ``lt_blank`` on such a line (specification, Statistics).
+     - ``tests/unit/builder`` stats case with a blank line; a capture case
+       with blank lines and a whole blank frame
+     - run, passes: the builder stats case; the capture case is not yet run
+   * - R25
+     - The SDRAM interface had no timing budget, no power-up wait before
+       initialization and no tRAS, tRC, tRRD or tMRD, and the dummy-clock
+       table assumed read data one clk_sdr earlier than the pads allow.
+     - medium
+     - The SDRAM controller page gives the output and input budget at the
+       chosen phase (171 degrees, read data captured CAS latency + 1 edges
+       after the READ), the 200 us wait after ``rst_sys`` and the full list
+       of assumed figures, which the SDRAM model checks.
+     - ``tests/unit/sdram`` (the model checks every figure and the power-up
+       wait)
+     - run, passes; the pad figures are assumed
+   * - R26
+     - A whole frame cannot be read from an armed ring and pass the header
+       check: the slot is rewritten 234.7 ms after it completes, and the read
+       takes 262.1 ms.
+     - low
+     - The capture specification says that the host must freeze the ring
+       before reading it.
+     - none needed beyond the specification
+     - documented
+   * - R27
+     - The crossing list still named capture signals that the design no
+       longer has, and missed the stream underrun from clk_qspi to clk_pix
+       and the ``sensor_scl`` read-back.
+     - low
+     - The clock crossings page lists the crossings of the built units.
+     - routed-delay check (``scripts/flow/check_crossings.py``)
+     - run with the full-size place and route
+   * - R28
+     - Two I2C rules contradicted each other (a raw write refused when busy,
+       and "one runs first" when both wait), and nothing said whether the
+       master copies its registers at the start of a write.
+     - low
+     - A raw write in the cycle a pair would start wins and the pair follows
+       it. The master copies device, register and value at START.
+     - ``tests/unit/host`` sensor control case (raw write and refused raw
+       write)
+     - run, passes for the refused write; the same-cycle case is not yet run
+   * - R29
+     - Three ``CAP_CTRL`` collisions had no outcome: arm and trigger in one
+       cycle while frozen, ``REG_HOLD`` over the capture registers, and a
+       read-modify-write that re-arms because ``arm`` reads back 1.
+     - low
+     - Arm is applied first, then the trigger counts as one while armed.
+       ``CAP_CTRL`` and ``TRIG_FILTER`` are outside ``REG_HOLD``, and ``arm``
+       and ``trigger`` read 0.
+     - capture case with arm and trigger in one write while frozen and a
+       read-modify-write of ``POST_FRAMES`` after a freeze
+     - not yet run in a committed test
+   * - R30
+     - The I2C window still used the old 4.6 lines of merge delay, and rows
+       R15 and R16 described the design before the ``READ_DELAY`` change.
+     - low
+     - The host port page uses ``D`` (5.03 and 5.15 lines) and gives the
+       short-geometry margin of 0.85 line; R15 and R16 are updated.
+     - ``tests/unit/host`` sensor control case, pairs inside the window at
+       both dividers
+     - run, passes
+   * - R31
+     - The channel-spread estimate of three clk_pix left out lane deskew,
+       which adds up to six, so the measured 5.3 looked unexplained.
+     - low
+     - The budgets page bounds the spread at about 10 clk_pix.
+     - top-level cases with lane skew of up to three words
+     - run: spread 5.3 clk_pix on short frames

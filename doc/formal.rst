@@ -474,8 +474,12 @@ request with the cleared held data, and writes 0 to the register.
 Differences from the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``host_ctrl`` and ``capture_sdram`` are not built yet, so there is nothing to
-compare.
+``qspi_port`` differs from the model in one point. clk_pix sets its
+acknowledge to a copy of the request toggle on every access, where the model
+flips a separate acknowledge on reads only. A separate expected-acknowledge
+flop in clk_qspi could be released on the other side of a host edge than the
+request toggle, and every later read would then return 0, so the RTL keeps a
+single toggle. The model was not rerun with this change.
 
 
 Directed tests

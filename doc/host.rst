@@ -43,9 +43,9 @@ command byte takes two clocks, a 24-bit address six and a 32-bit word eight.
    * - stream read
      - 0x0B
      - SDRAM word address (byte address / 4)
-     - 12
+     - 14
      - words out until chip select rises, wrapping at the end of the SDRAM
-     - 20 + 8 per word
+     - 22 + 8 per word
 
 An unknown command is ignored until chip select rises, and the data lines
 stay released. A read of an unmapped address returns 0, and a write to one is
@@ -83,30 +83,30 @@ figures are the assumed ones of the budgets page.
      - Time
    * - flush request into clk_sdr (three clk_sdr)
      - 25.0 ns
-   * - refresh in progress (``tRFC``)
-     - 66.7 ns
-   * - row activation (``tRCD``)
-     - 25.0 ns
-   * - CAS latency 3
-     - 25.0 ns
-   * - data capture and FIFO write (two clk_sdr)
-     - 16.7 ns
+   * - controller, from the flush cycle to the prefetch FIFO write (worst
+       case 18 clk_sdr: a refill cut just after an ACTIVE in the stream's
+       bank waits ``tRAS``, ``tRP`` and ``tRCD``, then CAS latency and the two
+       pin stages, SDRAM controller page)
+     - 150.0 ns
    * - write pointer into clk_qspi (three clk_qspi)
      - 62.5 ns
    * - shifter load (one clk_qspi)
      - 20.8 ns
    * - Total
-     - 241.7 ns
+     - 258.3 ns
 
-That is 11.6 clocks at 48 MHz, so a stream read has 12 dummy clocks (250 ns).
-A refresh and an open write row do not add up, because a refresh leaves every
-row closed and cutting a write burst (``tWR`` + ``tRP``, 5 clk_sdr) is
-shorter than ``tRFC``. The margin is one clk_sdr cycle, so a part with a
-``tRFC`` above 66 ns needs 13 dummy clocks.
+That is 12.4 clocks at 48 MHz, so a stream read has 14 dummy clocks (291.7 ns)
+and the controller may take up to 22 clk_sdr, a margin of four cycles
+(33.3 ns). A refresh whose AUTO REFRESH is out and an open write row do not
+add up, because a flush that arrives while a refresh still waits for ``tWR``
+or ``tRP`` takes the bus first, and a refresh (two cycles of ``tRP`` left and
+``tRFC``) is shorter than the ``tRAS`` case. The first design had 12 dummy
+clocks, which a refresh starting with the write row open broke (review row
+R22).
 
-The port looks for the first word on edge 19, one edge before it loads the
-shifter on edge 20, and reads the EBR on that edge. The write pointer passes
-two stages, so a word is sent if its write lands before edge 17. That is four
+The port looks for the first word on edge 21, one edge before it loads the
+shifter on edge 22, and reads the EBR on that edge. The write pointer passes
+two stages, so a word is sent if its write lands before edge 19. That is four
 clocks from the write to the load, as in the table.
 
 A register read needs its request into clk_pix and the read (four clk_pix,
@@ -450,8 +450,11 @@ not 0, the master writes the long time and then the short time. It starts
 only while the channel's merge timing is in vertical blanking, on lines
 ``HEIGHT`` to ``VTOTAL - PAIR_LINES - 7`` of ``lt_line``. ``PAIR_LINES`` is
 the length of the two writes rounded up to whole lines. The merge timing runs
-4.6 lines behind the sensor and we allow six lines for that, so the pair ends
-before the sensor's next line 0 wherever it starts in the window. At full
+``D`` behind the sensor (5.03 lines at full size, 5.15 in the short geometry
+of the testbench) and we allow six lines for that, so the pair ends before
+the sensor's next line 0 wherever it starts in the window. In the short
+geometry (divider 8, a pair of 1.92 lines) the window is lines 96 to 111 and
+the margin is 0.85 line. At full
 size a pair takes 240 us (11.5 lines, ``PAIR_LINES`` = 12), the window is
 lines 1,536 to 1,581, and a pair started at line 1,536 ends with about 48 of
 the sensor's blanking lines to spare. A build with a divider too slow for
@@ -478,8 +481,11 @@ held bus.
 A raw write (``I2C_RAW_ADDR``, ``I2C_RAW_DATA``) to sensor ``s`` starts in the
 cycle after the ``I2C_RAW_DATA`` write when that master is idle, and is sent
 once. One that arrives while the master is busy is refused and sets its
-sticky bit, so an exposure write and a raw write cannot overlap. Which of the
-two runs first when both are waiting is free.
+sticky bit, so an exposure write and a raw write cannot overlap. A raw write
+in the cycle in which a pair would start wins, and the pair starts when the
+raw write has ended, if the window is still open, or in the next blanking.
+The master copies the device address, register and value when it starts a
+write, so registers written during a write change only the next one.
 
 Reset and frame sync
 ~~~~~~~~~~~~~~~~~~~~

@@ -54,58 +54,58 @@ the pin plan.
      - out
      - 4
      - LVCMOS25
-     - sensor reset, low while ``rst_sys`` is asserted
+     - sensor reset, low during ``rst_sys``, for 131,072 clk_pix after it and while ``SENSOR_CTRL`` holds it
    * - ``sensor_fsync[c]``
      - out
      - 4
      - LVCMOS25
-     - sensor frame sync (held low; not built)
+     - sensor frame sync, enabled by ``SENSOR_CTRL`` (host port specification)
    * - ``sensor_scl[c]``, ``sensor_sda[c]``
      - inout
      - 4 + 4
      - LVCMOS25, open drain
-     - sensor I2C (released; not built)
+     - sensor I2C, open drain, exposure pairs and raw writes
    * - ``sdram_clk``
      - out
      - 1
      - LVCMOS33
-     - SDRAM clock, 120 MHz from PLL B's shifted output
+     - SDRAM clock, 120 MHz from PLL B's output shifted by 171 degrees
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
        ``sdram_we_n``
      - out
      - 5
      - LVCMOS33
-     - SDRAM control (CKE low, NOP; not built)
+     - SDRAM control, NOP with DQM high while ``rst_sdr`` is asserted
    * - ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
      - out
      - 2 + 13 + 4
      - LVCMOS33
-     - SDRAM bank, address and byte masks (zero and masked; not built)
+     - SDRAM bank, address and byte masks
    * - ``sdram_dq``
      - inout
      - 32
      - LVCMOS33
-     - SDRAM data (released; not built)
+     - SDRAM data
    * - ``qspi_sck``, ``qspi_cs_n``
      - in
      - 2
      - LVCMOS33
-     - host QSPI clock (48 MHz, PCLK pin) and chip select (not built)
+     - host QSPI clock (48 MHz, PCLK pin) and chip select
    * - ``qspi_io``
      - inout
      - 4
      - LVCMOS33
-     - host QSPI data (released; not built)
+     - host QSPI data, driven only in the data phase of a read
    * - ``trigger_in``
      - in
      - 1
      - LVCMOS33
-     - vehicle-detector trigger (not built)
+     - vehicle-detector trigger
    * - ``host_irq_n``
      - out
      - 1
      - LVCMOS33
-     - host interrupt (held high; not built)
+     - host interrupt, low while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
    * - ``status_led[c]``
      - out
      - 4

@@ -5,7 +5,8 @@ filefish-hdr SDRAM controller
 unit. It takes the capture write stream, refills the host's prefetch FIFO
 from the SDRAM and keeps the refresh going. Every cycle it picks one request
 in the priority order of the capture controller (see the capture
-specification) and issues the next command that request needs. A row stays
+specification), one cycle ahead and from a register, and issues the next
+command that request needs. A row stays
 open after its burst, so a write burst that continues where the last one
 stopped needs no ACTIVE, and late in a write page the row of the next page is
 opened in the next bank while the burst runs. The unit consists of
@@ -142,8 +143,12 @@ Host refills
 The first ``st_flush`` seen while ``ready`` starts the stream at
 ``st_flush_addr``. Whenever ``st_free`` shows room for 64 words beyond those
 already requested, the controller reads the next 64 words, or fewer up to
-the end of the page, because a full-page burst would wrap within its row. The
-first refill after a flush has priority 2 and the others priority 5.
+the end of the page, because a full-page burst would wrap within its row. The first refill after a flush has priority 2 and the others priority 5.
+While ``wr_urgent`` is asserted, priority 5 is not served at all, and a first
+refill passes the writes only if the last first refill issued its READ at
+least ``CUT_SPACING`` = 256 cycles earlier. Otherwise it waits at priority 5
+and that host read underruns. The write FIFO bound that follows is derived in
+the capture specification (360 entries).
 
 A refill is one READ and, 64 cycles later, a BURST TERMINATE, which ends the
 data CAS latency minus one cycles after it. DQM is low from the READ to the
@@ -194,13 +199,15 @@ capture specification uses it at three levels: seven or more (priority 1),
 four or more (priority 3) and one or more (priority 7). A refresh closes all
 open rows with PRECHARGE ALL, waits ``tRP`` and issues AUTO REFRESH.
 
-A refresh is committed once its PRECHARGE ALL is out. Without that rule a
-priority-7 refresh and a slow write stream could take turns, each arriving
-word reopening its row and the refresh closing it again. Only the first
-refill of a stream read still
-passes a committed refresh. No AUTO REFRESH starts while a first refill is
-due or in a flush cycle, unless seven refreshes are postponed, so a stream
-read meets at most one refresh that is already running.
+Against writes a refresh is committed once its PRECHARGE ALL is out. Without
+that rule a priority-7 refresh and a slow write stream could take turns, each
+arriving word reopening its row and the refresh closing it again. Against the
+first refill of a stream read it is committed only from its AUTO REFRESH. A
+flush that arrives while the refresh waits for ``tWR`` or ``tRP`` takes the
+bus, and the refresh goes on after the refill. No AUTO REFRESH starts in a
+flush cycle or while a first refill is due and allowed to pass, unless seven
+refreshes are postponed, so a stream read meets at most one refresh, and only
+one whose AUTO REFRESH is already out.
 
 Every refresh leaves all rows closed and priority 1 forces one within seven
 intervals, so a row is never open for longer than 7 x 937 cycles plus one
@@ -215,6 +222,16 @@ during the reset. A reset longer than the eight postponed refreshes allow
 
 Command rules
 -------------
+
+The request is chosen in the cycle before from the registered state and
+held in a register, so the priority chain is not in the command path. The
+branch of the command choice then checks again that its request is valid in
+the cycle itself (a write needs a head word, a refill needs room and no
+flush). A flush is taken as a first refill in its own cycle, which keeps the
+flush latency of the old choice. The cost is one cycle at each change of
+request. The row flags compare the target row with the open row of the
+target's bank after that row has been selected, and the write buffer's head
+is a register of its own, for the same reason.
 
 The bank state (open row per bank) and the timers follow the issued commands
 one cycle late, from a registered copy of each command. This keeps the
@@ -275,9 +292,12 @@ of the capture FIFO.
 Latencies
 ---------
 
-The flush rows follow from the command rules and the timing table, and the
-testbench, which met neither worst case, saw 8 to 16 cycles from
-``st_flush`` to the first ``st_we``. The release rows were measured in the
+The flush rows follow from the command rules and the timing table. They
+are counted from the start of the flush cycle to the end of the first
+``st_we`` cycle, where the prefetch FIFO takes the word. A sweep of the flush
+over offsets -2 to +24 cycles from the start of a refresh with the write row
+open, and 0 to 12 cycles after an ACTIVE of another row in the stream's bank,
+saw at most 17 cycles in both cases. The release rows were measured in the
 testbench.
 
 .. list-table::
@@ -293,15 +313,15 @@ testbench.
      - its first ``st_we`` (``CAPTURE_DELAY``)
      - 6
    * - ``st_flush``, stream bank closed and idle
-     - first ``st_we``
+     - first FIFO write
      - 10
    * - ``st_flush`` one cycle after an AUTO REFRESH
-     - first ``st_we``
-     - 16
-   * - ``st_flush`` one cycle after an ACTIVE of another row in the stream's
-       bank (``tRAS``)
-     - first ``st_we``
+     - first FIFO write
      - 17
+   * - ``st_flush`` one cycle after an ACTIVE of another row in the stream's
+       bank (``tRAS``, then ``tRP`` and ``tRCD``)
+     - first FIFO write
+     - 18
    * - release of ``rst_sdr``
      - ``ready``
      - 28
@@ -309,21 +329,21 @@ testbench.
      - ``ready``
      - ``INIT_WAIT`` + 20
 
-The worst case is therefore 18 cycles (150 ns) from the start of the flush
-cycle to the FIFO write at the end of the first ``st_we`` cycle. The dummy
-clock table of the host port allows 16 (``tRFC``, ``tRCD``, CAS latency and
-two cycles), because it counts neither the two pin stages nor ``tRAS``. With
-a refresh in progress the stream read takes all of the 250 ns of 12 dummy
-clocks, without margin. With the ``tRAS`` case it takes 258.3 ns, which
-needs 13 dummy clocks (270.8 ns).
+The worst case is 18 cycles (150 ns) from the start of the flush cycle to the
+FIFO write, and this is the figure that the dummy-clock table of the host
+port needs in place of its ``tRFC``, ``tRCD``, CAS latency and capture rows.
+With 14 dummy clocks (291.7 ns) and the other rows of that table (25.0 ns
+into clk_sdr, 62.5 ns into clk_qspi and 20.8 ns for the shifter load), the
+controller may take 183.3 ns, which is 22 cycles. The margin is 4 cycles
+(33.3 ns). A cut write burst adds nothing to the worst case, because its
+``tWR`` and ``tRP`` are shorter than the ``tRAS`` wait, and a refresh whose
+PRECHARGE ALL is out but whose AUTO REFRESH is not yet yields to the flush.
 
 After a flush the prefetch FIFO is empty, and the controller refills it with
 eight refills in a row. Only the first has priority 2, but the others at
-priority 5 still win over a capture write until the write FIFO is half full
-(priority 4). In the testbench the write stream at 0.44 words per cycle
-reached about 250 waiting words before the writes took over. That stays within the
-512-word FIFO, but it is far above the 49 words that the capture
-specification expects.
+priority 5 still win over a capture write until the write FIFO is half full,
+so the FIFO reaches about 256 entries while a stream read runs. The capture
+specification derives the bound from there.
 
 
 I/O timing budget
@@ -444,53 +464,44 @@ give each its own I/O cell, and then packing fails. A simulation with
 Results
 -------
 
-These runs were made on 2026-12-21 with a testbench kept outside the
-repository and a quick behavioural SDRAM written for it. The model checks the
-command legality and every timing of the table above, the refresh debt, bus
-contention with one clock of turnaround on each side, and writes with DQM
-low and the bus released. The unit tests of the controller and their SDRAM
-model are written separately and were not run here.
+The runs below were made on 2026-12-21 with the controller of this page.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``verilator --lint-only -Wall -Wno-DECLFILENAME lint.vlt
-       rtl/sdram_ctrl.sv rtl/sd_pin_reg.sv``, also with ``IO_REGISTERS`` 1
-     - no warning
-   * - testbench, three seeds: initialization, 3,000 words from mid-page
-       read back, a 2,048-word backlog, 4,096 words with a host stream read
-       in parallel, writes with gaps across the top of the address space,
-       two flushes that cut refills, ``rst_sdr`` for 6 cycles in mid-burst,
-       40,000 words at 0.44 words per cycle with a continuous host stream
-       read, and 56,844 words read back through the refill port
-     - PASS, no model error, at most 3 refreshes postponed as the model
-       counts them
-   * - the same testbench with one planted fault each: capture one cycle
-       late, flush keeps the valid pipe, DQM low in reset, no ``tWR``
-       guard, ``tRP`` one cycle short, turnaround two cycles short, no
-       command guard, refresh only at debt 12
-     - every one FAIL, as required
-   * - ``yosys read_slang -D SYNTHESIS rtl/sdram_ctrl.sv rtl/sd_pin_reg.sv;
-       synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k --package CABGA756
-       --speed 8 --out-of-context --placer static --seed 1`` with clk_sdr at
-       160 MHz
-     - 153.2 MHz, FAIL at 160 MHz. 820 LUT4, 79 CCU2C, 576 flip-flops, no
-       EBR
-   * - probe build on the real pins (``clock_gen``, ``sdram_ctrl`` with
-       ``IO_REGISTERS`` 1, an LFSR load, the committed LPF), nextpnr
-       ``--seed 1`` with clk_sdr at 120 MHz
-     - 144.1 MHz, PASS. 59 I/O logic cells (55 for the SDRAM, 4 for the
-       LEDs of the probe)
+   * - ``tests/unit/sdram/run.sh``
+     - PASS, every planted fault caught
+   * - ``tests/unit/capture/run.sh``
+     - PASS, write FIFO peaks 172, 257 and 259 against the bound of 360
+   * - polls, writes at 0.44 words per cycle for 24,000 cycles with two-word
+       polls every 92 cycles and one-word polls every 72 and 60 cycles, in a
+       testbench outside the repository
+     - PASS, write FIFO peak 297, 292 and 285 against 360, run on the version
+       before the flush fix below
+   * - sweep of the flush over a refresh and an ACTIVE, same testbench
+     - PASS, at most 17 cycles to the first FIFO write, same version
+   * - ``sdram_ctrl`` alone, ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5
+       --out-of-context --placer static`` at 160 MHz, seeds 1, 2 and 3
+     - 160.7, 155.3 and 163.5 MHz, seed 2 fails
+   * - ``scripts/flow/ooc.sh`` on ``capture_sdram`` (seed 1)
+     - clk_sdr 162.65 MHz, clk_pix 156.6 MHz, both met
 
-The out-of-context result moved between 141 and 158 MHz over the last small
-changes of the logic. The critical path runs in the command choice, from the
-registered target flags through the request choice to the address of the pin
-stage, eight LUT levels with 4.7 ns of the 6.5 ns in routing. The unit
-does not meet the out-of-context target of 160 MHz.
+The refill flags first took ``st_flush`` straight into a register, while the
+stream address followed the registered ``flush_taken``. The capture unit
+testbench drives ``st_flush`` with a non-blocking assignment right after a
+clock edge, which Verilator schedules as blocking, so the flags saw the flush
+one edge early and a READ went to an idle bank. The flags now select on
+``flush_taken`` as well. Both forms are the same in hardware, because no
+stream is active before ``ready``.
 
-Not run: the full design, the committed SDRAM model, the capture unit, a
-refresh-starvation case over 64 ms, a reset in mid-refresh, a reset longer
-than one refresh interval, and any timing check of the pads, which nextpnr
-does not provide.
+The out-of-context figure of ``sdram_ctrl`` alone spreads from 150 to 168 MHz
+between seeds and small edits, with the critical path in the command choice
+(``guard`` through the choice into the refresh debt enable on seed 2). It does
+not meet 160 MHz on every seed. In the full design the clock is met at 120
+MHz with the margin of the place-and-route record.
+
+Not run: the planted-fault run of the polls case, a reset in mid-refresh at
+full load, a reset longer than one refresh interval, and any timing check of
+the pads, which nextpnr does not provide.

@@ -215,7 +215,8 @@ module cb_exposure #(
         LOG_SUM: begin
           logs[operand] <= {exponent, 13'd0} + 18'(log_base) + 18'(product >> 9);
           operand       <= operand + 3'd1;
-          state         <= (operand == 3'd5) ? state_t'(STEP_DIFF) : state_t'(LOG_LOAD);
+          if (operand == 3'd5) state <= STEP_DIFF;
+          else                 state <= LOG_LOAD;
         end
 
         STEP_DIFF: begin
@@ -247,7 +248,8 @@ module cb_exposure #(
           if (keep) begin
             if (which) next_short <= time_short;
             else       next_long  <= time_long;
-            state <= which ? state_t'(FINISH) : state_t'(EXP_BEGIN);
+            if (which) state <= FINISH;
+            else       state <= EXP_BEGIN;
             which <= 1'b1;
           end else begin
             exp_index <= stepped_held < 0 ? 9'd0 : {1'b0, stepped_held[12:5]};
@@ -298,7 +300,8 @@ module cb_exposure #(
           if (which) next_short <= clamp_time(raised_held);
           else       next_long  <= clamp_time(raised_held);
           which <= 1'b1;
-          state <= which ? state_t'(FINISH) : state_t'(EXP_BEGIN);
+          if (which) state <= FINISH;
+          else       state <= EXP_BEGIN;
         end
 
         FINISH: begin

@@ -1,8 +1,8 @@
 // SDRAM controller for the capture ring and the host read stream
 //
-// One request is served at a time, chosen every cycle in the priority order of
-// the capture controller, and only a refill's READ burst and a started refresh
-// run to their end. Rows stay open after a burst, and late in a write page the
+// One request is served at a time, chosen one cycle ahead in the priority order
+// of the capture controller, and only a refill's READ burst and a started
+// refresh run to their end. Rows stay open after a burst, and late in a write page the
 // row of the next page is opened in the next bank, so consecutive words cross
 // pages without a gap. Every pin is driven from an I/O register, and read data
 // is taken in one I/O register CAPTURE_DELAY cycles after its READ was decided.
@@ -62,6 +62,7 @@ module sdram_ctrl #(
 
   // Controller constants
   localparam int REFILL_WORDS   = 64;
+  localparam int CUT_SPACING    = 256;
   localparam int PIN_STAGES     = 2;
   localparam int CAPTURE_DELAY  = PIN_STAGES + CAS_LATENCY + 1;
   localparam int RESTART_WAIT   = T_RFC > T_RC ? T_RFC : T_RC;
@@ -144,16 +145,21 @@ module sdram_ctrl #(
 
   assign tick = interval_count == INTERVAL_BITS'(REFRESH_INTERVAL - 1);
 
-  // Write skid buffer, two entries in a ring. Each entry notes whether its
-  // address follows the word before it, which spares a wide compare at issue.
+  // Write skid buffer, a head entry and one behind it. Each entry notes
+  // whether its address follows the word before it, which spares a wide
+  // compare at issue. The head is a register of its own, so the row flags
+  // start from flops and not from a slot select.
+  typedef struct packed {
+    logic [23:0] addr;
+    logic [31:0] data;
+    logic        follows;
+    logic [14:0] ahead;
+    logic        same_page;
+  } entry_t;
+
+  entry_t            head_entry, second_entry, pushed_entry;
   logic [1:0]        buffer_count;
-  logic [1:0][23:0]  buffer_addr;
-  logic [1:0][31:0]  buffer_data;
-  logic [1:0]        buffer_follows;
-  logic [1:0][14:0]  buffer_ahead;
-  logic [1:0]        buffer_same_page;
   logic [23:0]       pushed_next;
-  logic              write_slot, read_slot;
   logic              push;
   logic              head_valid;
   logic [23:0]       head_addr;
@@ -163,11 +169,11 @@ module sdram_ctrl #(
   logic              burst_live;
   logic              burst_continues;
 
-  assign head_addr       = buffer_addr[read_slot];
+  assign head_addr       = head_entry.addr;
   assign head_bank       = head_addr[10:9];
   assign head_row        = head_addr[23:11];
   assign head_column     = head_addr[8:0];
-  assign burst_continues = burst_live && buffer_follows[read_slot];
+  assign burst_continues = burst_live && head_entry.follows && head_valid;
   assign wr_ready        = ready && !rst_sdr && buffer_count != 2'd2;
   assign push            = wr_valid && wr_ready;
 
@@ -177,7 +183,7 @@ module sdram_ctrl #(
   logic [12:0] ahead_row;
   logic        ahead_wanted;
 
-  assign ahead_page   = buffer_ahead[read_slot];
+  assign ahead_page   = head_entry.ahead;
   assign ahead_bank   = ahead_page[1:0];
   assign ahead_row    = ahead_page[14:2];
   assign ahead_wanted = head_valid && head_column[8:6] == 3'b111;
@@ -208,13 +214,16 @@ module sdram_ctrl #(
   assign refill_wanted = stream_active && refill_room && !st_flush;
 
   // The refill flags follow a flush address at once, which saves a cycle of
-  // the stream read's dummy clocks. A flush that is ignored before ready
-  // leaves no active stream, so its flags are never used.
-  logic [1:0]  target_bank;
-  logic [12:0] target_row;
+  // the stream read's dummy clocks. They select on flush_taken, the term the
+  // stream state uses, and not on st_flush itself. Verilator lets a flop that
+  // reads st_flush directly see a testbench pulse one edge early, and the
+  // flags then disagree with stream_addr (a READ to an idle bank).
+  logic [1:0]  flush_bank, target_bank;
+  logic [12:0] flush_row;
 
-  assign target_bank = st_flush ? st_flush_addr[10:9]  : stream_bank;
-  assign target_row  = st_flush ? st_flush_addr[23:11] : stream_row;
+  assign flush_bank  = st_flush_addr[10:9];
+  assign flush_row   = st_flush_addr[23:11];
+  assign target_bank = flush_taken ? flush_bank : stream_bank;
 
   // Row hits and bank flags of each target, registered from the next bank
   // state, so they are as recent as the bank state itself. They are trusted
@@ -226,8 +235,9 @@ module sdram_ctrl #(
   logic ahead_hit, ahead_open, ahead_pre_ok, ahead_act_ok;
   logic head_taken, head_new, head_moved, stream_moved, hits_settled, ahead_settled;
   logic [3:0] open_next, act_ok_next, rw_ok_next, pre_ok_next;
-  logic [3:0] head_hit_next, stream_hit_next, ahead_hit_next;
   logic       rrd_ok_next;
+
+  logic head_hit_next, flush_hit_next, stream_hit_next, target_hit_next, ahead_hit_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -235,30 +245,37 @@ module sdram_ctrl #(
       act_ok_next[b] = act_next[b] == 4'd0;
       rw_ok_next[b]  = rw_next[b] == 4'd0;
       pre_ok_next[b] = pre_next[b] == 4'd0 && wr_next[b] == 4'd0;
-      head_hit_next[b]   = act_mask[b] ? issued_addr == head_row
-                                       : open_next[b] && bank_row[b] == head_row;
-      stream_hit_next[b] = act_mask[b] ? issued_addr == target_row
-                                       : open_next[b] && bank_row[b] == target_row;
-      ahead_hit_next[b]  = act_mask[b] ? issued_addr == ahead_row
-                                       : open_next[b] && bank_row[b] == ahead_row;
     end
     rrd_ok_next = rrd_next == 4'd0;
+
+    // The open row is selected by bank before the compare, and the flush and
+    // stream addresses are compared apart, which keeps the address select off
+    // the compare.
+    head_hit_next   = act_mask[head_bank] ? issued_addr == head_row
+                                          : open_next[head_bank] && bank_row[head_bank] == head_row;
+    flush_hit_next  = act_mask[flush_bank] ? issued_addr == flush_row
+                                           : open_next[flush_bank] && bank_row[flush_bank] == flush_row;
+    stream_hit_next = act_mask[stream_bank] ? issued_addr == stream_row
+                                            : open_next[stream_bank] && bank_row[stream_bank] == stream_row;
+    target_hit_next = flush_taken ? flush_hit_next : stream_hit_next;
+    ahead_hit_next  = act_mask[ahead_bank] ? issued_addr == ahead_row
+                                           : open_next[ahead_bank] && bank_row[ahead_bank] == ahead_row;
   end
 
   always_ff @(posedge clk_sdr) begin
-    head_hit      <= head_hit_next[head_bank];
+    head_hit      <= head_hit_next;
     head_open     <= open_next[head_bank];
     head_rw_ok    <= rw_ok_next[head_bank];
     head_pre_ok   <= pre_ok_next[head_bank];
     head_act_ok   <= act_ok_next[head_bank] && rrd_ok_next;
 
-    stream_hit    <= stream_hit_next[target_bank];
+    stream_hit    <= target_hit_next;
     stream_open   <= open_next[target_bank];
     stream_rw_ok  <= rw_ok_next[target_bank];
     stream_pre_ok <= pre_ok_next[target_bank];
     stream_act_ok <= act_ok_next[target_bank] && rrd_ok_next;
 
-    ahead_hit     <= ahead_hit_next[ahead_bank];
+    ahead_hit     <= ahead_hit_next;
     ahead_open    <= open_next[ahead_bank];
     ahead_pre_ok  <= pre_ok_next[ahead_bank];
     ahead_act_ok  <= act_ok_next[ahead_bank] && rrd_ok_next;
@@ -276,23 +293,57 @@ module sdram_ctrl #(
   assign hits_settled  = !guard;
 
   assign head_moved    = head_taken || head_new;
-  assign ahead_settled = hits_settled && !head_new && (!head_taken || buffer_same_page[read_slot]);
+  assign ahead_settled = hits_settled && !head_new && (!head_taken || head_entry.same_page);
+
+  // First refills against urgent writes
+  // A first refill passes an urgent write burst at most once per CUT_SPACING
+  // cycles, which bounds the write FIFO under back-to-back host reads. A read
+  // that has to wait underruns at the host, which then reads again.
+  logic [7:0] cut_wait;
+  logic       stream_first_q;
+  logic       cut_allowed, first_due;
+
+  assign cut_allowed = !wr_urgent || cut_wait == 8'd0;
+  assign first_due   = stream_first && cut_allowed;
+
+  always_ff @(posedge clk_sdr) begin
+    stream_first_q <= stream_first;
+    if (stream_first_q && !stream_first) cut_wait <= 8'(CUT_SPACING - 1);
+    else if (cut_wait != 8'd0)           cut_wait <= cut_wait - 8'd1;
+    if (reset) begin
+      stream_first_q <= 1'b0;
+      cut_wait       <= 8'd0;
+    end
+  end
 
   // Arbitration
-  // A refresh is committed once its PRECHARGE ALL is out, so writes arriving
-  // one by one cannot reopen rows under it. Only a first refill still passes.
-  serve_t serve;
-  logic   refresh_started;
+  // The request is chosen from the state of the cycle before and registered,
+  // which keeps the priority chain out of the command path. Each branch of
+  // the command choice checks again that its request is still valid, and a
+  // flush is taken as a first refill at once. A refresh is committed against
+  // writes once its PRECHARGE ALL is out, so words arriving one by one cannot
+  // reopen rows under it, and against a first refill only from its REFRESH.
+  serve_t serve, serve_next;
+  logic   refresh_started, refresh_committed, first_next;
+
+  assign refresh_committed = refresh_started ||
+                             (init_state == INIT_DONE && issued_command == CMD_PRECHARGE && issued_addr[10]);
+  assign first_next        = flush_taken ? cut_allowed : refill_wanted && first_due;
 
   always_comb begin
-    if (debt >= 4'd7)                          serve = SERVE_REFRESH;
-    else if (refill_wanted && stream_first)    serve = SERVE_REFILL;
-    else if (debt >= 4'd4 || refresh_started)  serve = SERVE_REFRESH;
-    else if (head_valid && wr_urgent)          serve = SERVE_WRITE;
-    else if (refill_wanted)                    serve = SERVE_REFILL;
-    else if (head_valid)                       serve = SERVE_WRITE;
-    else if (debt != 4'd0)                     serve = SERVE_REFRESH;
-    else                                       serve = SERVE_NONE;
+    if (debt >= 4'd7)                            serve_next = SERVE_REFRESH;
+    else if (first_next)                         serve_next = SERVE_REFILL;
+    else if (debt >= 4'd4 || refresh_committed)  serve_next = SERVE_REFRESH;
+    else if (wr_urgent)                          serve_next = SERVE_WRITE;
+    else if (refill_wanted)                      serve_next = SERVE_REFILL;
+    else if (head_valid)                         serve_next = SERVE_WRITE;
+    else if (debt != 4'd0)                       serve_next = SERVE_REFRESH;
+    else                                         serve_next = SERVE_NONE;
+  end
+
+  always_ff @(posedge clk_sdr) begin
+    if (reset) serve <= SERVE_NONE;
+    else       serve <= serve_next;
   end
 
   // Candidate commands of each request
@@ -304,7 +355,7 @@ module sdram_ctrl #(
     refresh_command = CMD_NOP;
     if (!all_closed) begin
       if (all_pre_ok) refresh_command = CMD_PRECHARGE;
-    end else if (all_act_ok && !((st_flush || stream_first) && debt < 4'd7)) begin
+    end else if (all_act_ok && !((st_flush || first_due) && debt < 4'd7)) begin
       // No refresh starts while a first refill is due, even before st_free
       // shows the emptied FIFO, so that refill waits for at most one refresh
       // that is already running.
@@ -313,7 +364,7 @@ module sdram_ctrl #(
 
     refill_command = CMD_NOP;
     refill_addr    = stream_row;
-    if (!hits_settled || stream_moved || word_guard != 4'b0000) begin
+    if (!refill_wanted || !hits_settled || stream_moved || word_guard != 4'b0000) begin
       refill_command = CMD_NOP;
     end else if (stream_hit) begin
       if (stream_rw_ok) refill_command = CMD_READ;
@@ -331,7 +382,7 @@ module sdram_ctrl #(
     if (burst_continues) begin
       write_take = 1'b1;
       write_addr = {4'd0, head_column};
-    end else if (!hits_settled || head_moved) begin
+    end else if (!head_valid || !hits_settled || head_moved) begin
       write_command = CMD_NOP;
     end else if (head_hit) begin
       write_take = head_rw_ok && bus_ok;
@@ -548,17 +599,22 @@ module sdram_ctrl #(
   assign refresh_debt = debt;
 
   // Write skid buffer and burst tracking
+  always_comb begin
+    pushed_entry.addr      = wr_addr;
+    pushed_entry.data      = wr_data;
+    pushed_entry.follows   = wr_addr == pushed_next;
+    pushed_entry.ahead     = wr_addr[23:9] + 15'd1;
+    pushed_entry.same_page = wr_addr == pushed_next && wr_addr[8:0] != 9'd0;
+  end
+
+  // An entry loaded while it is not in use is never read, so the loads
+  // below need no push term.
   always_ff @(posedge clk_sdr) begin
-    if (push) begin
-      buffer_addr[write_slot]      <= wr_addr;
-      buffer_data[write_slot]      <= wr_data;
-      buffer_follows[write_slot]   <= wr_addr == pushed_next;
-      buffer_ahead[write_slot]     <= wr_addr[23:9] + 15'd1;
-      buffer_same_page[write_slot] <= wr_addr == pushed_next && wr_addr[8:0] != 9'd0;
-      pushed_next                  <= wr_addr + 24'd1;
-      write_slot                   <= !write_slot;
-    end
-    if (take_word) read_slot <= !read_slot;
+    if (push) pushed_next <= wr_addr + 24'd1;
+    if (buffer_count == 2'd1) second_entry <= pushed_entry;
+    if (take_word)                 head_entry <= buffer_count[1] ? second_entry : pushed_entry;
+    else if (buffer_count == 2'd0) head_entry <= pushed_entry;
+
     buffer_count <= buffer_count + {1'b0, push} - {1'b0, take_word};
     head_valid   <= buffer_count + {1'b0, push} - {1'b0, take_word} != 2'd0;
 
@@ -567,8 +623,6 @@ module sdram_ctrl #(
     burst_live <= take_word && head_column != 9'd511;
 
     if (reset) begin
-      write_slot   <= 1'b0;
-      read_slot    <= 1'b0;
       buffer_count <= 2'd0;
       head_valid   <= 1'b0;
       burst_live   <= 1'b0;
@@ -661,7 +715,7 @@ module sdram_ctrl #(
     stage_bank    <= command_bank;
     stage_addr    <= command_addr;
     stage_dqm     <= (take_word || issue_read || reading) ? 4'h0 : 4'hf;
-    stage_data    <= buffer_data[read_slot];
+    stage_data    <= head_entry.data;
 
     if (reset) begin
       stage_command <= CMD_NOP[2:0];

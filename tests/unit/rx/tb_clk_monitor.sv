@@ -44,7 +44,8 @@ module tb_clk_monitor;
   wire  clk_good, clk_lost, lock_pix, live;
 
   clk_monitor u_monitor (
-    .clk_word, .clk_pix, .rst_pix, .lock_word, .clk_good, .clk_lost, .eclk_stop, .cdiv_rst, .lock_pix, .live
+    .clk_word, .clk_pix, .rst_pix, .lock_word, .clk_good, .clk_lost, .eclk_stop, .cdiv_rst, .lock_pix, .live,
+    .window_total()
   );
 
   // Pulse widths and flag history

@@ -229,7 +229,7 @@ module tb_sensor_rx #(
 
   clk_monitor #(.WINDOW_LOG2(WINDOW_LOG2)) u_monitor (
     .clk_word, .clk_pix, .rst_pix, .lock_word(lock), .clk_good, .clk_lost, .eclk_stop, .cdiv_rst,
-    .lock_pix, .live
+    .lock_pix, .live, .window_total()
   );
 
   // Event and word checker
