@@ -31,11 +31,11 @@ GEN := $(wildcard rtl/gen/*.hex)
 SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
-.PHONY: test tools lint model-test accuracy-short unit top-sim synth pack pin-check \
+.PHONY: test tools lint model-test accuracy-short unit top-sim host-sim capture-full synth pack pin-check \
         pll-check flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy model clean
 
 # CI entry point: the tool check first, then every check, four at a time
-CHECKS := lint model-test accuracy-short pin-check pll-check flow-check unit top-sim pack mutants
+CHECKS := lint model-test accuracy-short pin-check pll-check flow-check unit top-sim host-sim pack mutants
 
 test: tools
 	$(MAKE) --no-print-directory -j4 --output-sync=target $(CHECKS)
@@ -62,6 +62,12 @@ unit-%:
 top-sim:
 	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock
 	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh smoke --icarus
+
+# Host port, capture, g tables and per-domain resets through the pins; the
+# last run plants a wrong expected header and must fail
+host-sim:
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout resets
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture -- +host_fault=header
 
 # Whole-design synthesis
 $(BUILD)/synth:
@@ -114,6 +120,11 @@ ooc:
 # Full-size top-level run in Verilator, outside CI (about 15 minutes)
 full-sim:
 	BUILD_DIR=$(abspath $(BUILD))/full-sim tb/run_top.sh full
+
+# Full-size trigger capture with a whole frame read back over QSPI, outside CI
+# (several hours)
+capture-full:
+	BUILD_DIR=$(abspath $(BUILD))/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 
 # Full-size loss cases, outside CI (about 30 minutes each)
 full-dropout full-lock full-kswitch:

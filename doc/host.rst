@@ -57,8 +57,9 @@ data nibble. The command, address and data are held in clk_qspi registers and
 a request toggle flips. clk_pix sees the toggle through a two-flop
 synchronizer, copies the held request into its own registers on the third of
 its cycles and strobes ``reg_we`` or ``reg_re`` in the fourth (38 ns at
-most). In the strobe cycle it takes ``reg_rdata`` into held read data and
-copies the request toggle to its acknowledge. The port loads the held read
+most). ``READ_LATENCY`` cycles after the strobe (two in ``filefish_top``,
+whose register bus has one register stage each way) it takes ``reg_rdata``
+into held read data and copies the request toggle to its acknowledge. The port loads the held read
 data on the last dummy edge if the acknowledge, through three stages in
 clk_qspi, matches its request toggle, and sends 0 otherwise. Because the
 acknowledge is a copy of the toggle and not a second toggle, the two sides
@@ -109,9 +110,11 @@ shifter on edge 22, and reads the EBR on that edge. The write pointer passes
 two stages, so a word is sent if its write lands before edge 19. That is four
 clocks from the write to the load, as in the table.
 
-A register read needs its request into clk_pix and the read (four clk_pix,
-37.9 ns), the acknowledge into clk_qspi (three clocks, 62.5 ns) and the
-shifter load (20.8 ns), 121.2 ns in all or six clocks. We use eight.
+A register read needs its request into clk_pix (four clk_pix), the register
+bus stage out and the read data stage back (two clk_pix, because the bus is
+pipelined across the top of the die), together 56.8 ns, then the acknowledge
+into clk_qspi (three clocks, 62.5 ns) and the shifter load (20.8 ns), 140.1 ns
+in all or 6.7 clocks. We use eight.
 
 The last dummy clock is the turnaround. The port turns its drivers on at the
 falling edge that starts it and drives 0 until the first data nibble. The

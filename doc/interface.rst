@@ -207,6 +207,14 @@ statistics are incomplete (a loss) gives no new pair, and the sensor keeps
 its times. The reset values of ``I2C_DEV`` and ``I2C_REG_EXP`` are this
 sensor's, so exposure control runs without any set-up by the host.
 
+With its ``sensor_fsync`` enabled, the sensor starts a frame on the rising
+edge of each pulse. It runs from the board's 24 MHz oscillator like the
+design, so its frame period equals the pulse period and the pulses only
+align the four sensors once. A sensor whose own frame period differs from the
+pulse period (a sensor clock off by 100 ppm, for example) has its frame start
+moved by the pulse in every frame, which the receiver takes as a loss of lane
+lock, so frame sync must not be used with such a sensor.
+
 
 Output link
 -----------

@@ -1145,3 +1145,325 @@ overflow of the write FIFO and its dropped frame, a stream read during
 ``rst_sdr`` and its underrun at the host, a host read of the slot being
 written, a stream read that meets a refresh in its dummy cycles, a ``rst_sys``
 after start-up, and the synthesized netlist.
+
+
+Host and capture top-level cases
+--------------------------------
+
+These cases drive the host port of the full top level. ``tb/host_bench.sv`` is
+instantiated by ``tb_top`` on the QSPI, trigger, interrupt and SDRAM pins. It
+contains the QSPI host model at 48 MHz (with the board's pull-ups on
+``qspi_io``) and the SDRAM model, and runs the host scenario that ``+case=``
+names. In every other case it stays idle, but the SDRAM model still checks the
+controller's power-up sequence and refresh in every run. All host commands go
+through one process of the bench, so the QSPI model's tasks are elaborated
+once. This keeps the Verilator build at about a minute and a half.
+
+The bench reads the same vectors as the channel benches. For the captured
+channel it takes each frame's ``T`` pair and state from ``chN_frames.txt`` and
+the merged log radiance from ``chN_lograd.hex``, and it expects every stored
+pixel to be ``fixed.capture_word`` of that value, two to a word with the even
+pixel in bits 15 to 0.
+
+Frames and slots
+~~~~~~~~~~~~~~~~
+
+The capture counts the frame starts of the channel's scheduler, which runs
+through losses and can make an extra short frame at a relock. The bench
+records every such start at the capture's input (``ch_lt_start`` with
+``ch_lt_frame``) and matches it to a sensor frame of the channel bench. A
+start belongs to sensor frame ``f`` when it comes within one line of
+``4 HTOTAL + READ_DELAY`` clk_pix after that frame's first slot reached the
+pins. A start that matches no frame is a free-running or extra frame. The
+trigger pin is pulsed for 3 us in the middle of the active lines of a chosen
+sensor frame, so the trigger frame is known, and ``TRIG_INFO`` gives its
+number ``N``. Frame number ``n`` of the same run is then the scheduler frame
+``n - N`` starts after the trigger frame.
+
+Each slot header is read with a stream read of four words and checked as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot holds
+     - Expected words 0 to 3
+   * - a live sensor frame ``f``, number ``n``
+     - ``0x80000000 | c``, ``n``, ``T`` pair of frame ``f``, 96
+   * - a cut, lost, free-running or extra frame
+     - valid clear, channel ``c``, number ``n``, and loss set or fewer than
+       96 lines; loss must be set when the frame is a sensor frame
+   * - nothing since the last clear (enable, channel change, ``rst_sdr``)
+     - four zeros
+
+``CAP_VALID`` must show exactly the slots of the first kind. A frame is read
+back with one stream read of ``WIDTH / 2`` words per line, 96 reads at 48 MHz
+taking 2.1 ms of simulated time.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Vectors
+     - Scenario and checks
+     - Review rows
+   * - ``capture``
+     - ``basic``, 5 frames
+     - Reset values of ``CAP_CTRL``, ``CAP_STATUS`` and ``TRIG_FILTER``.
+       Channel 2 enabled with no post frames, armed and ready, triggered by
+       the pin in sensor frame 0. The freeze (``host_irq_n`` with
+       ``IRQ_ENABLE`` bit 0) within 16 clk_pix of the next frame start, state
+       frozen, ``TRIG_INFO``, ``CAP_FRAME``, ``CAP_VALID`` and all eight
+       headers, lines 0 and 95 of the trigger frame. A second pin trigger
+       while frozen sets ``latched`` and ``TRIG_COUNT`` = 1. A write of
+       channel 0 while frozen sets ``change_pending`` and keeps the ring and
+       its valid bits. The re-arm in sensor frame 1 of channel 0 clears
+       ``CAP_VALID`` and, with the latched trigger, makes sensor frame 2 of
+       channel 0 frame 0 in slot 0. One post frame, the second freeze, slot 0
+       and 1 headers of channel 0, the other six slots cleared, the whole
+       trigger frame bit-exact. The counter registers.
+     - R2, R8
+   * - ``capture_loss``
+     - ``dropout``, 5 frames
+     - Channel 1 with two post frames, triggered in sensor frame 1, so the
+       stop in frame 2 falls in the countdown. The freeze on time at the third
+       scheduler start after the trigger frame, the frame with the stop with
+       loss set and valid clear, the extra frame of the relock not valid,
+       sensor frames 0 and 1 read back whole and bit-exact.
+     - R14
+   * - ``capture_reset``
+     - ``basic``, 5 frames
+     - Channel 0 armed. ``RESET_CTRL.sdr`` written after a WRITE command on
+       the pins, at a delay that grows by 37 ns per attempt, until one
+       reset lands within four cycles of a written word of a running burst
+       (at most six attempts). NOP with DQM high and CKE high on every SDRAM
+       edge from the second in ``rst_sdr`` to its end. A stream read in reset
+       returns all ones and sets ``CAP_STATUS.underrun``, ``CAP_STATUS.ready``
+       and ``CAP_VALID`` are 0. The release, then at once stream reads of a
+       line captured before the reset until one is served, where an
+       underrun is accepted and any other wrong word is not. Only header rows
+       are written between the release and the next frame start. Capture
+       resumes with an empty ring in the first frame after the release, and
+       that frame, triggered by the pin, is read back whole and bit-exact.
+       The SDRAM model flags no error.
+     - R4
+   * - ``gtable``
+     - ``tb/host_vectors.py gtable``, 5 frames
+     - 1,024 ``G_DATA`` writes of a shifted table into the idle bank of
+       channel 2 during live video, ``G_ADDR`` back at 0, the swap request in
+       sensor frame 1. ``G_CTRL`` pending, a ``G_DATA`` write while pending
+       refused with ``G_CTRL`` bit 1 and ``IRQ_STATUS`` bit 5 and ``G_ADDR``
+       unchanged, ``G_CTRL`` active bank 1 after the swap, the refused bit
+       cleared by a write of 1. The channel bench matches every frame of
+       channel 2 with the model, frames 0 and 1 on the default table and
+       frames 2 to 4 on the new one.
+     - R7
+   * - ``gtable_dropout``
+     - ``tb/host_vectors.py gtable_dropout``, 5 frames
+     - The same load and swap on channel 1 at frame 1, then the sensor stop
+       of the dropout case in frame 2. After the relock the channel bench
+       matches the output with the model on the new table, ``CH_STATUS``
+       shows live and loss seen, and ``G_CTRL`` still shows bank 1.
+     - R17
+   * - ``resets``
+     - ``lock``, 5 frames, ``+keep_sending``
+     - With ``+keep_sending`` the sensor of channel 1 sends on through its
+       planned outage, and ``RESET_CTRL.chan`` bit 1 is held over the outage
+       instead. The channel bench then checks the blank flagged lines, the
+       LED, the relock within two frames at line 0 and every other channel
+       bit-exact. ``CH_STATUS`` and ``IRQ_STATUS`` show the loss, and
+       ``G_DATA`` is accepted during ``rst_chan`` and right after it. Then
+       ``RESET_CTRL.sdr`` in a write burst as in ``capture_reset``. Then
+       chip select raised inside a write (no effect), inside a read's dummy
+       clocks and inside a stream word, each followed at the minimum
+       chip-select high time by a command that must work. The counter
+       registers.
+     - R2, R4
+   * - ``capture_full``
+     - ``basic`` at full size, 8 frames
+     - Outside CI. Channel 0 with seven post frames, triggered in sensor
+       frame 0, so the ring holds sensor frames 0 to 7. All eight slots
+       against the model through the SDRAM model's backdoor, the headers and
+       the whole trigger frame over QSPI (1,536 stream reads of 1,024 words).
+       Prints the write rate during the capture, ``fifo_peak`` and the SDRAM
+       model's refresh margin (``runs/capture-full``).
+     - R4, R8
+
+The counter registers are read once per channel in ``capture``, ``gtable``
+and ``resets``. ``CLK_COUNT`` must be within 2% of 5,120 scaled to the
+monitor window of the geometry (1,280 for the 1,024-cycle window of the short
+one), ``RX_ERRORS`` must be 0, and ``RX_ERRORS``, ``POOL_MISS``,
+``LATE_SWAPS`` and ``CLAMP_COUNT`` must equal the DUT's own counters when the
+read returns. ``LATE_SWAPS`` is 1 to 4 at that point because the tone map
+counts the frames before the first build.
+
+Probes
+~~~~~~
+
+Unlike the rest of the testbench, the host bench looks at a few nets of the
+DUT's top level: ``clk_pix``, ``clk_sdr``, ``rst_sdr``, the capture's
+``ch_lt_start`` and ``ch_lt_frame``, the stream port, the four counter buses
+and ``capture_fifo_peak``. The frame starts and ``rst_sdr`` time the checks,
+and the rest are compared or printed. A build with ``HOST_PINS_ONLY`` defined
+ties the probes to 0, keeps the QSPI and SDRAM models on the pins and fails
+every host case, so a gate-level DUT can still run the other cases.
+``+host_trace_stream`` prints each flush, the SDRAM words at its address, the
+READ commands and the first refill words.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``+host_fault=NAME`` breaks one expectation or one step of the bench, and
+the run stops at the first error of the host bench. The planted faults are
+one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and fault
+     - What is wrong
+     - First error
+   * - ``capture``, ``header``
+     - expected ``T`` pair of a valid slot plus one
+     - ``first capture: slot 0 header ... expected ... 04000011 ...``
+   * - ``capture``, ``pixel``
+     - one expected word of the trigger frame flipped
+     - ``second capture: 1 words of slot 0 differ from sensor frame 2``
+   * - ``capture_loss``, ``loss``
+     - the frame with the stop expected valid
+     - ``capture with loss: slot 2 header 40000001 ...``
+   * - ``capture_reset``, ``reset_idle``
+     - no reset accepted as landed in a burst
+     - ``no SDRAM reset in 6 attempts landed inside a write burst``
+   * - ``capture_reset``, ``nop``
+     - the NOP check kept on after the release
+     - ``SDRAM pins in rst_sdr: cs_n 0 ras_n 0 cas_n 1 we_n 0`` (the
+       PRECHARGE ALL of the restart)
+   * - ``capture_reset``, ``rows``
+     - the header-row check on before the reset
+     - ``WRITE to bank 0 row 0411, not a header row``
+   * - ``gtable``, ``table``
+     - entries 256 to 767 of the loaded table a stop higher than the
+       vectors' table
+     - ``ch2: frame 2 line 14 is not flagged blank and 65 pixels differ``
+   * - ``gtable``, ``no_swap``
+     - the ``G_CTRL`` swap write left out
+     - ``G_CTRL swap pending: register 0x128 reads 00000000``
+   * - ``resets``, ``gdata``
+     - ``G_DATA`` expected refused during ``rst_chan``
+     - ``G_DATA accepted during rst_chan: register 0x110 reads 00000006``
+   * - ``resets``, ``cut``
+     - the write cut by chip select expected to take effect
+     - ``TRIG_FILTER after a cut write: register 0x214 reads 0000006a``
+   * - ``resets``, ``counters``
+     - nominal ``CLK_COUNT`` 10% high
+     - ``CLK_COUNT[0] reads 1280, nominal 1408``
+   * - ``gtable``, planted in ``host_regs.sv``
+     - ``g_busy`` tied to 0, so nothing is refused
+     - ``G_CTRL swap pending: register 0x128 reads 00000000``
+   * - ``gtable_dropout``, planted in ``align_merge.sv``
+     - the g banks reset by ``rst_chan`` as well (R17)
+     - ``ch1: frame 1 line 0 is not flagged blank and 254 pixels differ``,
+       because the table written before the first lock is lost too
+   * - ``capture_reset``, planted in ``sdram_ctrl.sv``
+     - the restart skips PRECHARGE ALL (R4)
+     - ``sdram_model: ERROR ... AUTO REFRESH with bank 0 never precharged``
+   * - ``capture``, ``sdram_ctrl.sv`` of the working tree
+     - see Results
+     - ``first capture: slot 0 header 00000000 04000010 00000060 00000000``
+
+``tests/model/test_host_vectors.py`` was run against a copy of the model in
+which ``channel.run`` ignores ``g_swaps``, and three of its six tests failed.
+
+Results
+~~~~~~~
+
+We ran the six host cases on 2026-12-21 on the working tree of that day, with
+``rtl/`` copied into the build folder so that the DUT stayed the same during
+the runs, and with ``ch_lt_blank`` wired from each channel's feed pipe into
+``capture_sdram`` in that copy, which the top level did not yet do. The
+testbench top was ``tb_top.sv`` with the host bench wired in, passed in
+``TB_TOP``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``sdram_ctrl`` as in the tree
+     - ``CAPTURE_DELAY`` one cycle shorter
+     - Simulated, wall time
+   * - ``capture``
+     - fails, first header
+     - passes
+     - 4.3 ms, 83 s
+   * - ``capture_loss``
+     - fails, first header
+     - passes
+     - 5.9 ms, 116 s
+   * - ``capture_reset``
+     - fails, first read-back line
+     - passes
+     - 4.3 ms, 74 s
+   * - ``gtable``
+     - passes
+     - passes
+     - 2.6 ms, 45 s
+   * - ``gtable_dropout``
+     - passes
+     - passes
+     - 2.6 ms, 44 s
+   * - ``resets``
+     - fails, read after the SDRAM reset
+     - passes
+     - 2.6 ms, 46 s
+   * - ``basic``, ``dropout``
+     - pass with the host bench idle
+     - ``basic`` passes
+     -
+
+The wall times are the simulations alone. A build takes about a minute and a
+half more. Every stream read of the working tree's controller at the top level
+returns the words from its address plus one:
+
+.. code-block:: text
+
+   host: st_flush at 180000, SDRAM there 80000002 00000000
+   host: READ bank 0 column 000
+   host: st_we 00000000
+   tb error host: first capture: slot 0 header 00000000 04000010 00000060 00000000,
+     expected 80000002 00000000 04000010 00000060
+
+The READ goes to the right column, and the data are taken one clock late. The
+pin clock lags ``clk_sdr`` by 171 degrees, so the model samples the READ half
+a period after it is issued, while the controller's own bench clocks the
+model with ``clk_sdr``, where the READ is sampled a whole period later. With
+``CAPTURE_DELAY`` one cycle shorter in a copy, the cases pass. The fix belongs
+to the controller, and the figures below come from that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - freeze after its frame start
+     - 5 clk_pix in every capture
+   * - SDRAM reset landed in a burst
+     - at attempt 1 in ``capture_reset`` and 0 in ``resets``, two cycles after
+       the last written word
+   * - first stream read after the SDRAM reset
+     - underran, the second was served
+   * - relock after the channel reset
+     - 0.58 frames after the release, at line 0
+   * - SDRAM model
+     - no error, refresh debt 0, margin 8 of 8 in every case
+   * - counters
+     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 1 to 4
+
+Not covered here: ``rst_sys`` in mid-traffic (no case asserts ``rst_n`` after
+start-up), a stream read of a slot while it is written, a stream read meeting
+a refresh in its dummy clocks, a write FIFO overflow, the host cases in
+Icarus, on the netlist and at full line length, and ``capture_full`` beyond
+its first 20 ms (``runs/capture-full``).

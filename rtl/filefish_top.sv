@@ -233,9 +233,33 @@ module filefish_top #(
       .eclk_stop, .cdiv_rst, .window_total(clk_count[c])
     );
 
-    cdc_reset_sync u_rst_word (.clk(clk_word), .rst_in(rst_sys_async | ~clk_good), .rst_out(rst_word));
+    // The receiver and the pool write port take their own copies of the reset
+    // from one more synchronizer stage each, placed by their loads instead of
+    // at the synchronizer. Assertion stays asynchronous, as a stopped clock needs.
+    logic rst_word_sync, rst_word_rx;
 
-    always_ff @(posedge clk_pix) rst_chan <= rst_pix_chan | ~live[c] | ~init_done;
+    cdc_reset_sync u_rst_word (.clk(clk_word), .rst_in(rst_sys_async | ~clk_good), .rst_out(rst_word_sync));
+
+    (* keep *)
+    always_ff @(posedge clk_word or posedge rst_word_sync) begin
+      if (rst_word_sync) begin
+        rst_word_rx <= 1'b1;
+        rst_word    <= 1'b1;
+      end else begin
+        rst_word_rx <= 1'b0;
+        rst_word    <= 1'b0;
+      end
+    end
+
+    // The monitor sits by the sensor pins and the merge and statistics spread
+    // over the channel's half of the die, so they take the live flag from a
+    // register of their own, in step with rst_chan.
+    logic live_chan;
+
+    always_ff @(posedge clk_pix) begin
+      rst_chan  <= rst_pix_chan | ~live[c] | ~init_done;
+      live_chan <= live[c];
+    end
 
     // Receiver
     logic        ev_valid, ev_exposure, ev_blank, ev_frame;
@@ -246,7 +270,7 @@ module filefish_top #(
     logic [15:0] rx_errors;
 
     sensor_rx #(.WIDTH(WIDTH), .HTOTAL(HTOTAL)) u_rx (
-      .clk_word, .rst_word, .rx_bits,
+      .clk_word, .rst_word(rst_word_rx), .rx_bits,
       .lock(lock_word),
       .ev_valid, .ev_exposure, .ev_blank, .ev_frame, .ev_line, .ev_time,
       .w_valid, .w_data, .w_last,
@@ -270,7 +294,7 @@ module filefish_top #(
       .clk_word, .rst_word,
       .ev_valid, .ev_exposure, .ev_blank, .ev_frame, .ev_line, .ev_time,
       .w_valid, .w_data, .w_last,
-      .clk_pix, .rst_sys_pix(rst_pix_chan), .rst_chan, .lock_pix(live[c]),
+      .clk_pix, .rst_sys_pix(rst_pix_chan), .rst_chan, .lock_pix(live_chan),
       .g_we(g_we_near), .g_addr(g_addr_near), .g_data(g_data_near), .g_swap(g_swap_near),
       .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
       .m_valid, .m_x, .m_zl, .m_zs,
@@ -346,7 +370,7 @@ module filefish_top #(
       .TILES_X(TILES_X), .TILES_Y(TILES_Y),
       .TILE_QX_LOG2(TILE_QX_LOG2), .TILE_QY_LOG2(TILE_QY_LOG2)
     ) u_stats (
-      .clk_pix, .rst_sys(rst_pix_chan), .rst(rst_chan), .live(live[c]),
+      .clk_pix, .rst_sys(rst_pix_chan), .rst(rst_chan), .live(live_chan),
       .q_valid, .q_luma, .q_x, .q_y,
       .m_valid, .m_zl, .m_zs,
       .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
@@ -420,12 +444,32 @@ module filefish_top #(
   logic [9:0]  st_free;
   logic [31:0] st_wdata;
 
-  qspi_port u_qspi (
+  // The register bus passes one register stage each way, because the host
+  // registers, sensor control and capture spread over the top of the die. The
+  // port takes read data two cycles after its strobe.
+  logic        port_we, port_re;
+  logic [11:0] port_addr;
+  logic [31:0] port_wdata, port_rdata;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) begin
+      reg_we <= 1'b0;
+      reg_re <= 1'b0;
+    end else begin
+      reg_we <= port_we;
+      reg_re <= port_re;
+    end
+    reg_addr   <= port_addr;
+    reg_wdata  <= port_wdata;
+    port_rdata <= regs_rdata | sensor_rdata | capture_rdata;
+  end
+
+  qspi_port #(.READ_LATENCY(2)) u_qspi (
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_in), .qspi_io_out(qspi_out), .qspi_io_tristate(qspi_tristate),
     .rst_sys_async,
     .clk_pix, .rst_pix,
-    .reg_we, .reg_re, .reg_addr, .reg_wdata,
-    .reg_rdata(regs_rdata | sensor_rdata | capture_rdata),
+    .reg_we(port_we), .reg_re(port_re), .reg_addr(port_addr), .reg_wdata(port_wdata),
+    .reg_rdata(port_rdata),
     .underrun(stream_underrun),
     .clk_sdr, .rst_sys_sdr,
     .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata

@@ -4,7 +4,9 @@
 // its held command, address and data to clk_pix with a toggle, and a stream
 // read flushes the prefetch FIFO and sends one FIFO word per eight clocks.
 // Chip select high clears only the command framing and releases the data lines.
-module qspi_port (
+module qspi_port #(
+  parameter int READ_LATENCY = 0   // clk_pix cycles from reg_re to valid reg_rdata
+) (
   input  logic        qspi_sck,
   input  logic        qspi_cs_n,
   input  logic [3:0]  qspi_io_in,
@@ -155,6 +157,10 @@ module qspi_port (
     else           pin_out <= shift_out[31:28];
   end
 
+`ifndef SYNTHESIS
+  initial pin_out = '0;
+`endif
+
   for (genvar i = 0; i < 4; i++) begin : g_tristate
     (* syn_useioff *) logic pin_tristate;
 
@@ -165,6 +171,12 @@ module qspi_port (
     end
 
     assign qspi_io_tristate[i] = pin_tristate;
+
+`ifndef SYNTHESIS
+    // Configuration leaves the cell in its set state, released, before chip
+    // select has ever risen.
+    initial pin_tristate = 1'b1;
+`endif
   end
 
   assign qspi_io_out = pin_out;
@@ -210,6 +222,30 @@ module qspi_port (
 
   assign request_event = request_sync != request_last;
 
+  // Read data arrive READ_LATENCY cycles after the strobe, where the register
+  // bus is pipelined across the die. The next request comes at least eight
+  // host clocks later, so request_last still holds this request's toggle.
+  logic [READ_LATENCY:0] read_stage, access_stage;
+  logic                  read_done, access_done;
+
+  assign read_stage[0]   = reg_re;
+  assign access_stage[0] = reg_we || reg_re;
+
+  for (genvar i = 1; i <= READ_LATENCY; i++) begin : g_read_stage
+    always_ff @(posedge clk_pix) begin
+      if (rst_pix) begin
+        read_stage[i]   <= 1'b0;
+        access_stage[i] <= 1'b0;
+      end else begin
+        read_stage[i]   <= read_stage[i-1];
+        access_stage[i] <= access_stage[i-1];
+      end
+    end
+  end
+
+  assign read_done   = read_stage[READ_LATENCY];
+  assign access_done = access_stage[READ_LATENCY];
+
   always_ff @(posedge clk_pix) begin
     if (rst_pix) begin
       request_last  <= 1'b0;
@@ -235,8 +271,8 @@ module qspi_port (
 
       // The answer copies the request toggle, so it can never fall out of
       // step with it, not even after a reset released close to a host edge.
-      if (reg_we || reg_re) ack <= request_last;
-      if (reg_re) read_data <= reg_rdata;
+      if (access_done) ack <= request_last;
+      if (read_done) read_data <= reg_rdata;
     end
   end
 

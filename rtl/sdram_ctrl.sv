@@ -686,10 +686,10 @@ module sdram_ctrl #(
   /* verilator lint_off PROCASSINIT */
   logic [2:0]  stage_command = CMD_NOP[2:0];
   logic [3:0]  stage_dqm     = 4'hf;
+  logic [31:0] stage_data    = '0;
   /* verilator lint_on PROCASSINIT */
   logic [1:0]  stage_bank;
   logic [12:0] stage_addr;
-  logic [31:0] stage_data;
   logic        stage_oe, dq_oe_q;
   logic [2:0]  oe_wait;
 
@@ -715,7 +715,9 @@ module sdram_ctrl #(
     stage_bank    <= command_bank;
     stage_addr    <= command_addr;
     stage_dqm     <= (take_word || issue_read || reading) ? 4'h0 : 4'hf;
-    stage_data    <= head_entry.data;
+    // The bus is driven between bursts, so it carries 0 rather than an empty
+    // buffer entry, which is unknown in simulation until the first write.
+    stage_data    <= head_valid ? head_entry.data : 32'd0;
 
     if (reset) begin
       stage_command <= CMD_NOP[2:0];

@@ -46,6 +46,13 @@ case_setup() {
     full_lock)    geometry=full;  writer=model; model_case=lock;     frames=3 ;;
     full_kswitch) geometry=full;  writer=tb;    model_case=kswitch;  frames=3 ;;
     smoke)        geometry=short; writer=model; model_case=basic;    frames=1 ;;
+    capture)        geometry=short; writer=model; model_case=basic;    frames=5 ;;
+    capture_loss)   geometry=short; writer=model; model_case=dropout;  frames=5 ;;
+    capture_reset)  geometry=short; writer=model; model_case=basic;    frames=5 ;;
+    gtable)         geometry=short; writer=host;  model_case=gtable;   frames=5 ;;
+    gtable_dropout) geometry=short; writer=host;  model_case=gtable_dropout; frames=5 ;;
+    resets)         geometry=short; writer=model; model_case=lock;     frames=5; case_args=(+keep_sending) ;;
+    capture_full)   geometry=full;  writer=model; model_case=basic;    frames=8 ;;
     *) return 1 ;;
   esac
 }
@@ -64,7 +71,8 @@ report() {
 }
 
 sources() {
-  echo "${TB_TOP:-$repo/tb/tb_top.sv}" "$repo/tb/channel_bench.sv" "$repo"/rtl/sim/*.sv
+  echo "${TB_TOP:-$repo/tb/tb_top.sv}" "$repo/tb/channel_bench.sv" "$repo/tb/host_bench.sv" \
+    "$repo/tb/qspi_host.sv" "$repo/tb/sdram_model.sv" "$repo"/rtl/sim/*.sv
   [ $open_loop -eq 1 ] || echo "$repo/tb/i2c_target.sv"
   if [ -n "${DUT_FILES:-}" ]; then
     echo "$DUT_FILES"
@@ -76,12 +84,15 @@ sources() {
 # Vectors are written again whenever the model changes
 make_vectors() {
   local out=$1 stamp=$1/done
-  if [ -f "$stamp" ] && [ -z "$(find "$repo/model" "$repo/tb/tb_vectors.py" -name '*.py' -newer "$stamp" | head -1)" ]; then
+  if [ -f "$stamp" ] && [ -z "$(find "$repo/model" "$repo/tb/tb_vectors.py" "$repo/tb/host_vectors.py" -name '*.py' -newer "$stamp" | head -1)" ]; then
     return 0
   fi
   rm -rf "$out"
   mkdir -p "$out"
-  if [ "$writer" = model ]; then
+  if [ "$writer" = host ]; then
+    python3 "$repo/tb/host_vectors.py" --geometry "$geometry" --case "$model_case" \
+      --frames "$frames" --out "$out" > "$out/writer.log" 2>&1 || return 1
+  elif [ "$writer" = model ]; then
     python3 "$repo/model/write_vectors.py" --geometry "$geometry" --case "$model_case" \
       --frames "$frames" --out "$out" > "$out/writer.log" 2>&1 || return 1
   else

@@ -55,10 +55,9 @@ module tb_top;
   wire  [12:0] sdram_a;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
-  logic        qspi_sck = 1'b0;
-  logic        qspi_cs_n = 1'b1;
+  wire         qspi_sck, qspi_cs_n;
   wire  [3:0]  qspi_io;
-  logic        trigger_in = 1'b0;
+  wire         trigger_in;
   wire         host_irq_n;
   wire  [3:0]  status_led;
 
@@ -169,6 +168,18 @@ module tb_top;
     .tx_clk (tx_clk[3]), .tx_data (tx_data[11:9]), .live_led (status_led[3])
   );
 
+  // QSPI host, trigger pin and SDRAM
+  host_bench #(
+    .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
+    .MAX_FRAMES (MAX_FRAMES), .MONITOR_WINDOW_LOG2 (MONITOR_WINDOW_LOG2)
+  ) host (
+    .qspi_sck (qspi_sck), .qspi_cs_n (qspi_cs_n), .qspi_io (qspi_io),
+    .trigger_in (trigger_in), .host_irq_n (host_irq_n),
+    .sdram_clk (sdram_clk), .sdram_cke (sdram_cke), .sdram_cs_n (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n), .sdram_cas_n (sdram_cas_n), .sdram_we_n (sdram_we_n),
+    .sdram_ba (sdram_ba), .sdram_a (sdram_a), .sdram_dqm (sdram_dqm), .sdram_dq (sdram_dq)
+  );
+
   int errors = 0;
 
   task automatic fail(input string message);
@@ -252,7 +263,7 @@ module tb_top;
     check_not_x("qspi_io", 32'(qspi_io), 4);
     // With IRQ_ENABLE and SENSOR_CTRL at their reset values nothing may
     // raise the interrupt or the frame sync.
-    if (host_irq_n !== 1'b1 || (sensor_fsync !== 4'h0 && !fsync_pins))
+    if ((host_irq_n !== 1'b1 && !host.active) || (sensor_fsync !== 4'h0 && !fsync_pins))
       report_pin($sformatf("idle levels: host_irq_n %b sensor_fsync %b", host_irq_n, sensor_fsync));
     if (sdram_cke !== cke_level)
       report_pin($sformatf("sdram_cke moved from %b to %b", cke_level, sdram_cke));
@@ -366,6 +377,7 @@ module tb_top;
     $display("tb_top: case %s, %0d x %0d, line %0d, end at %0.1f us", case_name, WIDTH, HEIGHT,
              HTOTAL, end_ns / 1000.0);
     delay_until(end_ns);
+    wait (host.done);
 
     check_pins();
     channel0.report();
@@ -418,7 +430,8 @@ module tb_top;
         fail($sformatf("%0d fsync pulses for %0d frames", fsync_pulses[0], channel0.frames));
     end
 
-    errors += channel0.errors + channel1.errors + channel2.errors + channel3.errors;
+    host.report();
+    errors += host.errors + channel0.errors + channel1.errors + channel2.errors + channel3.errors;
     if (errors == 0)
       $display("tb_top: PASS %s", case_name);
     else

@@ -94,7 +94,7 @@ module filefish_top (
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(1),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(4),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(3),
         .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(5)
     ) pll_sdr (
         .CLKI(clk_osc), .CLKFB(clk_sdr), .CLKINTFB(),

@@ -143,8 +143,8 @@ vbuild sensor_full tb_sensor_ctrl $full -GFULL=1 $sensor_rtl tb/i2c_target.sv $t
 run sensor_full "$out/sensor_full/sim"
 
 plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
-  "assign in_window = ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);" \
-  "assign in_window = (fault == 1 || ch_lt_line[c] >= 11'(HEIGHT)) && (fault == 4 || ch_lt_line[c] < 11'(LAST_START));" \
+  "in_window    <= ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);" \
+  "in_window    <= (fault == 1 || ch_lt_line[c] >= 11'(HEIGHT)) && (fault == 4 || ch_lt_line[c] < 11'(LAST_START));" \
   "if (done && (nack || held)) job <= IDLE;" \
   "if (done && (nack || held)) begin job <= IDLE; if (fault == 2) pending <= 1'b0; end" \
   "sensor_fsync <= (timer_line == '0)" "sensor_fsync <= (timer_line == '0 || (fault == 3 && timer_line == 1))"

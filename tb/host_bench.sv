@@ -1,0 +1,1122 @@
+`timescale 1ns/1ps
+
+// Host side of the top-level testbench: QSPI host, trigger pin and SDRAM
+module host_bench #(
+  parameter int WIDTH               = 256,
+  parameter int HEIGHT              = 96,
+  parameter int HTOTAL              = 400,
+  parameter int VTOTAL              = 120,
+  parameter int MAX_FRAMES          = 8,
+  parameter int MONITOR_WINDOW_LOG2 = 10
+) (
+  output wire         qspi_sck,
+  output wire         qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        trigger_in,
+  input  logic        host_irq_n,
+
+  input  logic        sdram_clk,
+  input  logic        sdram_cke,
+  input  logic        sdram_cs_n,
+  input  logic        sdram_ras_n,
+  input  logic        sdram_cas_n,
+  input  logic        sdram_we_n,
+  input  logic [1:0]  sdram_ba,
+  input  logic [12:0] sdram_a,
+  input  logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+  localparam real PIX_NS      = 1000.0 / 105.6;
+  localparam real LINE_NS     = HTOTAL * PIX_NS;
+  localparam real FRAME_NS    = VTOTAL * LINE_NS;
+  localparam int  FRAME_PIXELS = WIDTH * HEIGHT;
+  localparam int  LINE_WORDS  = WIDTH / 2;
+  localparam int  PRINT_LIMIT = 8;
+  localparam int  LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3;
+
+  // The merge starts line 0 of a sensor frame about four lines plus
+  // READ_DELAY after the frame's first slot reaches the pins. A frame start is
+  // matched to a sensor frame within a line of this.
+  localparam real LEAD_NS     = real'(4 * HTOTAL + HTOTAL / 2 + WIDTH / 2 + 132) * PIX_NS;
+
+  // Register map
+  localparam logic [23:0] ID          = 24'h000;
+  localparam logic [23:0] CH_STATUS   = 24'h004;
+  localparam logic [23:0] RESET_CTRL  = 24'h060;
+  localparam logic [23:0] IRQ_STATUS  = 24'h068;
+  localparam logic [23:0] IRQ_ENABLE  = 24'h06C;
+  localparam logic [23:0] CLK_COUNT   = 24'h080;
+  localparam logic [23:0] RX_ERRORS   = 24'h090;
+  localparam logic [23:0] POOL_MISS   = 24'h0A0;
+  localparam logic [23:0] LATE_SWAPS  = 24'h0B0;
+  localparam logic [23:0] CLAMP_COUNT = 24'h0C0;
+  localparam logic [23:0] G_ADDR      = 24'h100;
+  localparam logic [23:0] G_DATA      = 24'h104;
+  localparam logic [23:0] G_CTRL      = 24'h108;
+  localparam logic [23:0] CAP_CTRL    = 24'h200;
+  localparam logic [23:0] CAP_STATUS  = 24'h204;
+  localparam logic [23:0] CAP_VALID   = 24'h208;
+  localparam logic [23:0] TRIG_COUNT  = 24'h20C;
+  localparam logic [23:0] TRIG_INFO   = 24'h210;
+  localparam logic [23:0] TRIG_FILTER = 24'h214;
+  localparam logic [23:0] CAP_FRAME   = 24'h218;
+
+  localparam logic [31:0] ID_VALUE = 32'h4646_0001;
+  localparam logic [1:0]  OFF = 2'd0, ARMED = 2'd1, COUNTING = 2'd2, FROZEN = 2'd3;
+
+  // Host and memory
+  qspi_host #(.PERIOD_NS(1000.0 / 48.0), .PULLED_UP(1'b1)) host (
+    .sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io)
+  );
+
+  // Board and pad delays of the SDRAM interface
+  // RTL simulation has no pad delays, but the read capture edge of the
+  // controller follows the I/O budget of the SDRAM controller page: every FPGA
+  // pin, sdram_clk included, reaches the SDRAM tCO after its clk_sdr edge, and
+  // read data come back tAC plus one flight time after the SDRAM clock edge,
+  // 10.85 ns later than in a simulation without delays with the typical
+  // figures. Clock, commands and write data share tCO, so the model takes them
+  // as they are, and its read data reach the pins one sdram_clk period late,
+  // which puts the capture edge 4.3 ns after the word arrives and 4.0 ns
+  // before it goes.
+  logic [31:0] back_value = '0;
+  logic [3:0]  back_drive = '0;
+
+`ifdef HOST_PINS_ONLY
+  // A netlist has no named bus enable, so the model sits on the pins, and no
+  // case that reads the SDRAM runs on a netlist.
+  `define HOST_SDRAM_DQ sdram_dq
+`else
+  `define HOST_SDRAM_DQ model_dq
+  wire [31:0] model_dq;
+
+  assign model_dq = tb_top.dut.dq_oe ? tb_top.dut.dq_out : 'z;
+`endif
+
+  sdram_model #(.POOL_PAGES(HEIGHT > 200 ? 32768 : 2048)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+    .dqm(sdram_dqm), .dq(`HOST_SDRAM_DQ)
+  );
+
+`ifndef HOST_PINS_ONLY
+  always @(posedge sdram_clk) begin
+    back_value <= sdram.drive_value;
+    back_drive <= sdram.drive_byte;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_back
+    assign sdram_dq[8*i +: 8] = back_drive[i] ? back_value[8*i +: 8] : 8'bz;
+  end
+`endif
+
+  initial trigger_in = 1'b0;
+
+  int    errors = 0;
+  bit    done = 1'b0;
+  string case_name;
+  string fault;
+  bit    active;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("[%0t] tb error host: %s", $time, message);
+    if (fault != "") begin
+      $display("host_bench: stopped at the first error of fault run %s", fault);
+      $finish;
+    end
+  endtask
+
+  task automatic delay_until(input real t);
+    if (t - $realtime >= 0.0005)
+      #(t - $realtime);
+  endtask
+
+  // Vectors
+  int          frames [4];
+  int          frame_tlong [4][MAX_FRAMES];
+  int          frame_tshort[4][MAX_FRAMES];
+  int          frame_state [4][MAX_FRAMES];
+  logic [17:0] lograd [MAX_FRAMES*FRAME_PIXELS];
+  int          lograd_channel = -1;
+  string       vector_dir;
+
+  task automatic load_frames(input int c);
+    string name;
+    int fd, count, k, tlong, tshort, state;
+    name = $sformatf("%s/ch%0d_frames.txt", vector_dir, c);
+    fd = $fopen(name, "r");
+    frames[c] = 0;
+    if (fd == 0) begin
+      fail({"cannot open ", name});
+      return;
+    end
+    forever begin
+      count = $fscanf(fd, "%h %h %h %h\n", k, tlong, tshort, state);
+      if (count != 4 || frames[c] == MAX_FRAMES) break;
+      frame_tlong[c][frames[c]]  = tlong;
+      frame_tshort[c][frames[c]] = tshort;
+      frame_state[c][frames[c]]  = state;
+      frames[c]++;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_lograd(input int c);
+    string name;
+    int fd;
+    if (lograd_channel == c) return;
+    name = $sformatf("%s/ch%0d_lograd.hex", vector_dir, c);
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", name});
+      return;
+    end
+    $fclose(fd);
+    foreach (lograd[i]) lograd[i] = 18'h3ffff;
+    $readmemh(name, lograd, 0, frames[c] * FRAME_PIXELS - 1);
+    if (lograd[frames[c] * FRAME_PIXELS - 1] === 18'h3ffff)
+      fail({name, " is short"});
+    lograd_channel = c;
+  endtask
+
+  function automatic logic [15:0] capture_word(input logic [17:0] x);
+    logic [18:0] rounded;
+    rounded = (19'(x) + 19'd2) >> 2;
+    return rounded > 19'd65535 ? 16'hffff : rounded[15:0];
+  endfunction
+
+  function automatic logic [31:0] expected_word(input int f, input int y, input int w);
+    int base;
+    base = (f * HEIGHT + y) * WIDTH + 2 * w;
+    return {capture_word(lograd[base + 1]), capture_word(lograd[base])};
+  endfunction
+
+  // Sensor timeline of the channel benches
+  function automatic real sensor_frame_ns(input int c, input int f);
+    case (c)
+      0: return tb_top.channel0.frame_start_ns[f];
+      1: return tb_top.channel1.frame_start_ns[f];
+      2: return tb_top.channel2.frame_start_ns[f];
+      default: return tb_top.channel3.frame_start_ns[f];
+    endcase
+  endfunction
+
+  function automatic real outage_ns(input int c, input bit resume);
+    case (c)
+      0: return resume ? tb_top.channel0.resume_ns[0] : tb_top.channel0.stop_ns[0];
+      1: return resume ? tb_top.channel1.resume_ns[0] : tb_top.channel1.stop_ns[0];
+      2: return resume ? tb_top.channel2.resume_ns[0] : tb_top.channel2.stop_ns[0];
+      default: return resume ? tb_top.channel3.resume_ns[0] : tb_top.channel3.stop_ns[0];
+    endcase
+  endfunction
+
+  // Probes of a few nets of the DUT's top level. A gate-level DUT has none of
+  // them, so a build with HOST_PINS_ONLY leaves them at 0 and refuses the host
+  // cases.
+  logic             probe_clk_pix, probe_clk_sdr, probe_rst_sdr;
+  logic [3:0]       probe_frame_start;
+  logic             probe_st_flush, probe_st_we;
+  logic [23:0]      probe_st_flush_addr;
+  logic [31:0]      probe_st_wdata;
+  logic [3:0][15:0] probe_rx_errors, probe_pool_miss, probe_late_swaps, probe_clk_count;
+  logic [3:0][21:0] probe_clamp_count;
+  logic [9:0]       probe_fifo_peak;
+
+`ifndef HOST_PINS_ONLY
+  assign probe_clk_pix       = tb_top.dut.clk_pix;
+  assign probe_clk_sdr       = tb_top.dut.clk_sdr;
+  assign probe_rst_sdr       = tb_top.dut.rst_sdr;
+  assign probe_frame_start   = tb_top.dut.ch_lt_start & tb_top.dut.ch_lt_frame;
+  assign probe_st_flush      = tb_top.dut.st_flush;
+  assign probe_st_flush_addr = tb_top.dut.st_flush_addr;
+  assign probe_st_we         = tb_top.dut.st_we;
+  assign probe_st_wdata      = tb_top.dut.st_wdata;
+  assign probe_rx_errors     = tb_top.dut.rx_errors_pix;
+  assign probe_pool_miss     = tb_top.dut.pool_miss;
+  assign probe_late_swaps    = tb_top.dut.late_swaps;
+  assign probe_clk_count     = tb_top.dut.clk_count;
+  assign probe_clamp_count   = tb_top.dut.clamp_count;
+  assign probe_fifo_peak     = tb_top.dut.capture_fifo_peak;
+  localparam bit PROBES = 1'b1;
+`else
+  assign {probe_clk_pix, probe_clk_sdr, probe_rst_sdr, probe_frame_start} = '0;
+  assign {probe_st_flush, probe_st_flush_addr, probe_st_we, probe_st_wdata} = '0;
+  assign {probe_rx_errors, probe_pool_miss, probe_late_swaps, probe_clk_count, probe_clamp_count} = '0;
+  assign probe_fifo_peak = '0;
+  localparam bit PROBES = 1'b0;
+`endif
+
+  // Frame starts of each channel's scheduler, as the capture sees them
+  localparam int STARTS = 64;
+  real sched_ns [4][STARTS];
+  int  sched_count [4] = '{0, 0, 0, 0};
+
+  always @(posedge probe_clk_pix)
+    for (int c = 0; c < 4; c++)
+      if (probe_frame_start[c] === 1'b1 &&
+          sched_count[c] < STARTS) begin
+        sched_ns[c][sched_count[c]] = $realtime;
+        sched_count[c]++;
+      end
+
+  // Scheduler frame in progress at time t
+  function automatic int sched_index(input int c, input real t);
+    int index;
+    index = -1;
+    for (int i = 0; i < sched_count[c]; i++)
+      if (sched_ns[c][i] <= t) index = i;
+    return index;
+  endfunction
+
+  // Sensor frame merged in scheduler frame i, -1 for a free-running or extra frame
+  function automatic int vector_frame(input int c, input int i);
+    real start;
+    if (i < 0 || i >= sched_count[c]) return -1;
+    for (int f = 0; f < frames[c]; f++) begin
+      start = sensor_frame_ns(c, f);
+      if (start >= 0.0 && sched_ns[c][i] - start > LEAD_NS - LINE_NS &&
+          sched_ns[c][i] - start < LEAD_NS + LINE_NS)
+        return f;
+    end
+    return -1;
+  endfunction
+
+  // Time in the middle of the active lines of sensor frame f's merge
+  function automatic real middle_ns(input int c, input int f);
+    return sensor_frame_ns(c, f) + LEAD_NS + 0.5 * HEIGHT * LINE_NS;
+  endfunction
+
+  // Register access. Every command goes through the one process below, so
+  // the QSPI host's tasks are elaborated once and not at each call.
+  localparam int OP_WRITE = 0, OP_READ = 1, OP_STREAM = 2;
+
+  int          request_op;
+  logic [23:0] request_address;
+  logic [31:0] request_data;
+  int          request_count;
+  logic [31:0] request_words [];
+  int          requested = 0;
+  int          served = 0;
+
+  initial forever begin
+    wait (requested != served);
+    case (request_op)
+      OP_WRITE: host.reg_write(request_address, request_data);
+      OP_READ:  host.reg_read(request_address, request_data);
+      default:  host.stream_read(request_address, request_count, request_words);
+    endcase
+    served = requested;
+  end
+
+  task automatic command(input int op, input logic [23:0] address, input logic [31:0] data, input int count);
+    request_op = op;
+    request_address = address;
+    request_data = data;
+    request_count = count;
+    requested++;
+    wait (served == requested);
+  endtask
+
+  task automatic write_reg(input logic [23:0] address, input logic [31:0] data);
+    command(OP_WRITE, address, data, 0);
+  endtask
+
+  task automatic read_reg(input logic [23:0] address, output logic [31:0] data);
+    command(OP_READ, address, 32'd0, 0);
+    data = request_data;
+  endtask
+
+  task automatic stream_read(input logic [23:0] address, input int count, output logic [31:0] words []);
+    command(OP_STREAM, address, 32'd0, count);
+    words = request_words;
+  endtask
+
+  task automatic expect_reg(input logic [23:0] address, input logic [31:0] mask,
+                            input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03x reads %08x, expected %08x under mask %08x",
+                     what, address, data, value, mask));
+  endtask
+
+  task automatic wait_for_id();
+    logic [31:0] data;
+    for (int tries = 0; tries < 200; tries++) begin
+      read_reg(ID, data);
+      if (data === ID_VALUE) return;
+      #1000;
+    end
+    fail($sformatf("ID reads %08x, never %08x", data, ID_VALUE));
+  endtask
+
+  // Interrupt edges
+  real irq_fall_ns = -1.0;
+
+  always @(negedge host_irq_n)
+    irq_fall_ns = $realtime;
+
+  task automatic wait_irq(input real after_ns, input real deadline_ns, input string what, output real at_ns);
+    while (!(host_irq_n === 1'b0 && irq_fall_ns >= after_ns) && $realtime < deadline_ns)
+      #100;
+    at_ns = irq_fall_ns;
+    if (!(host_irq_n === 1'b0 && irq_fall_ns >= after_ns)) begin
+      fail($sformatf("%s: host_irq_n not asserted by %0.1f us", what, deadline_ns / 1000.0));
+      at_ns = -1.0;
+    end
+  endtask
+
+  // Trigger pin, three filter lengths high
+  task automatic pulse_trigger();
+    trigger_in = 1'b1;
+    #(3000.0);
+    trigger_in = 1'b0;
+    #(1000.0);
+  endtask
+
+  // Slot headers and frames over the stream read
+  function automatic logic [23:0] header_address(input int slot);
+    return 24'(slot) << 21 | 24'h180000;
+  endfunction
+
+  function automatic logic [23:0] line_address(input int slot, input int y);
+    return 24'(slot) << 21 | 24'(y) << 10;
+  endfunction
+
+  task automatic read_header(input int slot, output logic [3:0][31:0] header);
+    logic [31:0] words [];
+    stream_read(header_address(slot), 4, words);
+    for (int i = 0; i < 4; i++) header[i] = words[i];
+  endtask
+
+  // Header of frame number n, merged from sensor frame f (-1 for none), or a
+  // cleared slot when n is negative
+  task automatic check_header(input int slot, input int c, input int n, input int f, input string what);
+    logic [3:0][31:0] header;
+    logic [3:0][31:0] expected;
+    bit          exact;
+    read_header(slot, header);
+    exact = 1'b1;
+    if (n < 0)
+      expected = '0;
+    else if (f >= 0 && (frame_state[c][f] == LIVE || (fault == "loss" && frame_state[c][f] == STOP))) begin
+      expected[0] = 32'h8000_0000 | 32'(c);
+      expected[1] = 32'(n);
+      expected[2] = {16'(frame_tlong[c][f]), 16'(frame_tshort[c][f])};
+      expected[3] = 32'(HEIGHT);
+      if (fault == "header") expected[2] = expected[2] + 1;
+    end else
+      exact = 1'b0;
+
+    if (exact) begin
+      if (header[0] !== expected[0] || header[1] !== expected[1] || header[2] !== expected[2] ||
+          header[3] !== expected[3])
+        fail($sformatf("%s: slot %0d header %08x %08x %08x %08x, expected %08x %08x %08x %08x",
+                       what, slot, header[0], header[1], header[2], header[3],
+                       expected[0], expected[1], expected[2], expected[3]));
+    end else begin
+      // Not valid: a frame with loss or missing lines
+      if (header[0][31] !== 1'b0 || header[0][29:2] !== '0 || header[0][1:0] !== 2'(c) ||
+          header[1] !== 32'(n) || (f >= 0 && header[0][30] !== 1'b1) ||
+          (header[0][30] !== 1'b1 && header[3] >= 32'(HEIGHT)))
+        fail($sformatf("%s: slot %0d header %08x %08x %08x %08x for frame %0d (sensor frame %0d) is not a lost frame of channel %0d",
+                       what, slot, header[0], header[1], header[2], header[3], n, f, c));
+    end
+    $display("[%0t] host: %s slot %0d: %08x %08x %08x %08x (frame %0d, sensor frame %0d)", $time, what,
+             slot, header[0], header[1], header[2], header[3], n, f);
+  endtask
+
+  // One whole frame out of a slot, each word against the model's U5.11 pixels
+  task automatic check_frame(input int slot, input int c, input int f, input string what);
+    logic [31:0] words [];
+    logic [31:0] expected;
+    int mismatches;
+    real started;
+    started = $realtime;
+    load_lograd(c);
+    mismatches = 0;
+    for (int y = 0; y < HEIGHT; y++) begin
+      stream_read(line_address(slot, y), LINE_WORDS, words);
+      for (int w = 0; w < LINE_WORDS; w++) begin
+        expected = expected_word(f, y, w);
+        if (fault == "pixel" && y == HEIGHT / 2 && w == 3) expected = expected ^ 32'h1;
+        if (words[w] !== expected) begin
+          mismatches++;
+          if (mismatches <= PRINT_LIMIT)
+            $display("[%0t] host: %s slot %0d line %0d word %0d is %08x, model %08x", $time, what,
+                     slot, y, w, words[w], expected);
+        end
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d words of slot %0d differ from sensor frame %0d of channel %0d",
+                     what, mismatches, slot, f, c));
+    else
+      $display("[%0t] host: %s slot %0d holds sensor frame %0d of channel %0d bit-exact (%0d words, %0.1f us)",
+               $time, what, slot, f, c, HEIGHT * LINE_WORDS, ($realtime - started) / 1000.0);
+  endtask
+
+  // Expected CAP_VALID of a frozen ring whose newest frame is number last
+  function automatic logic [7:0] ring_valid(input int c, input int last, input int last_index,
+                                            input int first_number);
+    logic [7:0] valid;
+    int f;
+    valid = '0;
+    for (int n = last - 7; n <= last; n++)
+      if (n >= first_number) begin
+        f = vector_frame(c, last_index - (last - n));
+        if (f >= 0 && frame_state[c][f] == LIVE) valid[n % 8] = 1'b1;
+      end
+    return valid;
+  endfunction
+
+  task automatic check_ring(input int c, input int trigger_number, input int trigger_index,
+                            input int post, input int first_number, input string what);
+    int last;
+    last = trigger_number + post;
+    expect_reg(CAP_VALID, 32'hff, 32'(ring_valid(c, last, trigger_index + post, first_number)), {what, " CAP_VALID"});
+    for (int n = last - 7; n <= last; n++)
+      check_header(((n % 8) + 8) % 8, c, n < first_number ? -1 : n,
+                   vector_frame(c, trigger_index + n - trigger_number), what);
+  endtask
+
+  // SDRAM command pins
+  localparam logic [3:0] CMD_NOP = 4'b0111, CMD_ACTIVE = 4'b0011, CMD_READ = 4'b0101,
+                         CMD_WRITE = 4'b0100, CMD_PRECHARGE = 4'b0010, CMD_REFRESH = 4'b0001;
+
+  int   sd_cycle = 0;
+  bit   row_check = 1'b0;
+  int   row_errors = 0;
+  int   written_words = 0;
+  int   last_written_cycle = -100;
+  int   reset_rise_cycle = -1;
+  bit   reset_in_burst = 1'b0;
+  int   reset_cycles = 0;
+  int   busy_in_reset = 0;
+  bit   watch_reset = 1'b0;
+
+  function automatic bit quiet_pins();
+    return (sdram_cs_n === 1'b1 ||
+            (sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b111)) &&
+           sdram_dqm === 4'hf && sdram_cke === 1'b1;
+  endfunction
+
+  // The controller's reset is watched to judge where it landed: a word must
+  // have been written in the last four cycles of a burst the model still runs
+  always @(posedge probe_rst_sdr) begin
+    reset_rise_cycle = sd_cycle;
+    reset_in_burst = sd_cycle - last_written_cycle <= 4 && sdram.burst_kind == 2;
+    reset_cycles = 0;
+  end
+
+  always @(posedge sdram_clk) begin
+    logic [3:0] command;
+    sd_cycle++;
+    command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+
+    // NOP with DQM high from the second edge in rst_sdr, the first that
+    // samples pins launched in reset
+    if ((probe_rst_sdr === 1'b1 || fault == "nop") && watch_reset) begin
+      reset_cycles++;
+      if (reset_cycles > 1 && !quiet_pins()) begin
+        busy_in_reset++;
+        if (busy_in_reset <= 4)
+          fail($sformatf("SDRAM pins in rst_sdr: cs_n %b ras_n %b cas_n %b we_n %b dqm %b cke %b",
+                         sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_cke));
+      end
+    end
+
+    if (command === CMD_WRITE && row_check && sdram.bank_row[sdram_ba][9:0] !== 10'h300) begin
+      // Only header rows (row bits 9 to 0 at 0x300) may be written between
+      // an SDRAM reset and the first frame start after it
+      row_errors++;
+      if (row_errors <= 4)
+        fail($sformatf("WRITE to bank %0d row %04x, not a header row, before capture resumed",
+                       sdram_ba, sdram.bank_row[sdram_ba]));
+    end
+  end
+
+  // Words written, counted after the model has taken the edge
+  always @(negedge sdram_clk)
+    for (int b = 0; b < 4; b++)
+      if (sdram.t_written[b] == sdram.cycle && sdram.cycle != last_written_cycle) begin
+        written_words++;
+        last_written_cycle = sdram.cycle;
+      end
+
+  // Stream trace: each flush and the first refill words after it
+  bit trace_stream;
+  int trace_words = 0;
+
+  initial trace_stream = $test$plusargs("host_trace_stream");
+
+  always @(posedge probe_clk_sdr)
+    if (trace_stream) begin
+      if (probe_st_flush === 1'b1) begin
+        $display("[%0t] host: st_flush at %06x, SDRAM there %08x %08x", $time, probe_st_flush_addr,
+                 sdram.peek(probe_st_flush_addr), sdram.peek(probe_st_flush_addr + 24'd1));
+        trace_words = 0;
+      end
+      if ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} === CMD_READ && trace_words < 3)
+        $display("[%0t] host: READ bank %0d column %03x", $time, sdram_ba, sdram_a[8:0]);
+      if (probe_st_we === 1'b1 && trace_words < 3) begin
+        $display("[%0t] host: st_we %08x", $time, probe_st_wdata);
+        trace_words++;
+      end
+    end
+
+  // Counters of the register file against the DUT's own values
+  task automatic check_counters();
+    logic [31:0] value;
+    int nominal;
+    nominal = (1 << MONITOR_WINDOW_LOG2) * 5 / 4;
+    if (fault == "counters") nominal += nominal / 10;
+    for (int c = 0; c < 4; c++) begin
+      read_reg(CLK_COUNT + 24'(4 * c), value);
+      if (value > 32'(nominal + nominal / 50) || value < 32'(nominal - nominal / 50))
+        fail($sformatf("CLK_COUNT[%0d] reads %0d, nominal %0d", c, value, nominal));
+      read_reg(RX_ERRORS + 24'(4 * c), value);
+      if (value !== 32'(probe_rx_errors[c]) || value != 0)
+        fail($sformatf("RX_ERRORS[%0d] reads %0d, the receiver has %0d", c, value, probe_rx_errors[c]));
+      read_reg(POOL_MISS + 24'(4 * c), value);
+      if (value !== 32'(probe_pool_miss[c]))
+        fail($sformatf("POOL_MISS[%0d] reads %0d, the merge has %0d", c, value, probe_pool_miss[c]));
+      read_reg(LATE_SWAPS + 24'(4 * c), value);
+      if (value !== 32'(probe_late_swaps[c]))
+        fail($sformatf("LATE_SWAPS[%0d] reads %0d, the tone map has %0d", c, value, probe_late_swaps[c]));
+      read_reg(CLAMP_COUNT + 24'(4 * c), value);
+      if (value !== 32'(probe_clamp_count[c]))
+        fail($sformatf("CLAMP_COUNT[%0d] reads %0d, the tone map has %0d", c, value, probe_clamp_count[c]));
+      $display("[%0t] host: channel %0d CLK_COUNT %0d RX_ERRORS %0d POOL_MISS %0d LATE_SWAPS %0d CLAMP_COUNT %0d",
+               $time, c, probe_clk_count[c], probe_rx_errors[c], probe_pool_miss[c],
+               probe_late_swaps[c], probe_clamp_count[c]);
+    end
+  endtask
+
+  // Freeze, trigger information and ring of one capture, after the trigger
+  // pin or CAP_CTRL.trigger in scheduler frame trigger_index
+  task automatic check_freeze(input int c, input int trigger_index, input int post, input real after_ns,
+                              input string what, output int trigger_number);
+    real at_ns, due_ns;
+    logic [31:0] info;
+    int freeze_index;
+
+    freeze_index = trigger_index + post + 1;
+    wait_irq(after_ns, after_ns + real'(post + 2) * FRAME_NS + 2.0 * LINE_NS, what, at_ns);
+    trigger_number = -1;
+    if (at_ns < 0.0) return;
+    if (freeze_index >= sched_count[c]) begin
+      fail($sformatf("%s: froze at %0.3f us before frame start %0d", what, at_ns / 1000.0, freeze_index));
+      return;
+    end
+    due_ns = sched_ns[c][freeze_index];
+    $display("[%0t] host: %s froze %0.1f clk_pix after scheduler frame start %0d (trigger in %0d, %0d post frames)",
+             $time, what, (at_ns - due_ns) / PIX_NS, freeze_index, trigger_index, post);
+    if (at_ns < due_ns || at_ns > due_ns + 16.0 * PIX_NS)
+      fail($sformatf("%s: host_irq_n fell at %0.3f us, the freeze is due at %0.3f us", what,
+                     at_ns / 1000.0, due_ns / 1000.0));
+
+    expect_reg(IRQ_STATUS, 32'h1, 32'h1, {what, " IRQ_STATUS frozen"});
+    expect_reg(CAP_STATUS, 32'h3, 32'(FROZEN), {what, " CAP_STATUS state"});
+    read_reg(TRIG_INFO, info);
+    trigger_number = int'(info[31:3]);
+    if (info[2:0] !== 3'(trigger_number))
+      fail($sformatf("%s: TRIG_INFO %08x has slot %0d for frame %0d", what, info, info[2:0], trigger_number));
+    expect_reg(CAP_FRAME, 32'hffff_ffff, 32'(trigger_number + post + 1 + sched_index(c, $realtime) - freeze_index),
+               {what, " CAP_FRAME"});
+  endtask
+
+  // Scheduler index of the frame that a trigger at time t falls in, after
+  // the filter and synchronizer
+  function automatic int trigger_frame(input int c, input real t);
+    return sched_index(c, t + 300.0);
+  endfunction
+
+  // Cases
+  // -----
+
+  // Enable, trigger by pin, freeze, ring and trigger frame; a trigger while
+  // frozen; a channel change that waits for the re-arm
+  task automatic case_capture();
+    int first_c, second_c, index, number, arm_index;
+    real t;
+    logic [31:0] value;
+    first_c = 2;
+    second_c = 0;
+    load_frames(first_c);
+    load_frames(second_c);
+
+    expect_reg(CAP_CTRL, 32'hffff_ffff, 32'h0003_0000, "CAP_CTRL reset value");
+    expect_reg(CAP_STATUS, 32'h3, 32'(OFF), "CAP_STATUS before enable");
+    expect_reg(TRIG_FILTER, 32'hffff, 32'd106, "TRIG_FILTER reset value");
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0000_0010 | 32'(first_c));
+    expect_reg(CAP_CTRL, 32'hffff_ffff, 32'h0000_0010 | 32'(first_c), "CAP_CTRL read back");
+
+    // Trigger in sensor frame 0 of the first channel, no post frames
+    t = middle_ns(first_c, 0);
+    delay_until(t - 20000.0);
+    expect_reg(CAP_STATUS, 32'h43, 32'h40 | 32'(ARMED), "CAP_STATUS armed and ready");
+    delay_until(t);
+    index = trigger_frame(first_c, $realtime);
+    pulse_trigger();
+    expect_reg(CAP_STATUS, 32'h3, 32'(COUNTING), "CAP_STATUS after the trigger");
+    check_freeze(first_c, index, 0, t, "first capture", number);
+    if (number >= 0)
+      check_ring(first_c, number, index, 0, 0, "first capture");
+    load_lograd(first_c);
+    if (number >= 0) check_line(number % 8, first_c, vector_frame(first_c, index), 0, "first capture");
+    if (number >= 0) check_line(number % 8, first_c, vector_frame(first_c, index), HEIGHT - 1, "first capture");
+
+    // A trigger while frozen is latched and counted
+    pulse_trigger();
+    expect_reg(CAP_STATUS, 32'h33, 32'h10 | 32'(FROZEN), "CAP_STATUS latched while frozen");
+    expect_reg(TRIG_COUNT, 32'hffff, 32'd1, "TRIG_COUNT after a trigger while frozen");
+    write_reg(IRQ_STATUS, 32'h01);
+    #100;
+    if (host_irq_n !== 1'b1) fail("host_irq_n stays low after IRQ_STATUS is cleared");
+
+    // A channel change while frozen waits for the re-arm
+    write_reg(CAP_CTRL, 32'h0001_0010 | 32'(second_c));
+    expect_reg(CAP_CTRL, 32'hffff_ffff, 32'h0001_0010 | 32'(second_c), "CAP_CTRL with the change");
+    expect_reg(CAP_STATUS, 32'h33, 32'h30 | 32'(FROZEN), "CAP_STATUS change pending while frozen");
+    if (number >= 0) begin
+      expect_reg(CAP_VALID, 32'hff, 32'(ring_valid(first_c, number, index, 0)), "CAP_VALID kept while the change waits");
+      check_header(number % 8, first_c, number, vector_frame(first_c, index), "change pending");
+    end
+
+    // Re-arm with the trigger latched in sensor frame 1 of the second channel,
+    // so its frame 2 is the new trigger frame and lands in slot 0
+    t = middle_ns(second_c, 1);
+    delay_until(t);
+    arm_index = sched_index(second_c, $realtime) + 1;
+    write_reg(CAP_CTRL, 32'h0001_0110 | 32'(second_c));
+    expect_reg(CAP_STATUS, 32'h33, 32'(COUNTING), "CAP_STATUS after the re-arm");
+    expect_reg(CAP_VALID, 32'hff, 32'h00, "CAP_VALID after the re-arm with a new channel");
+    check_freeze(second_c, arm_index, 1, t, "second capture", number);
+    if (number >= 0) begin
+      if (number != 0) fail($sformatf("the new channel's trigger frame is number %0d, not 0", number));
+      check_ring(second_c, 0, arm_index, 1, 0, "second capture");
+      expect_reg(TRIG_COUNT, 32'hffff, 32'd1, "TRIG_COUNT after the re-arm");
+      expect_reg(CAP_STATUS, 32'h30, 32'h00, "CAP_STATUS latch and change cleared");
+      check_frame(0, second_c, vector_frame(second_c, arm_index), "second capture");
+    end
+    check_counters();
+  endtask
+
+  task automatic check_line(input int slot, input int c, input int f, input int y, input string what);
+    logic [31:0] words [];
+    int mismatches;
+    if (f < 0) begin
+      fail($sformatf("%s: the trigger frame has no sensor frame", what));
+      return;
+    end
+    stream_read(line_address(slot, y), LINE_WORDS, words);
+    mismatches = 0;
+    for (int w = 0; w < LINE_WORDS; w++)
+      if (words[w] !== expected_word(f, y, w)) mismatches++;
+    if (mismatches > 0)
+      fail($sformatf("%s: line %0d of slot %0d has %0d words that differ from sensor frame %0d",
+                     what, y, slot, mismatches, f));
+  endtask
+
+  // The captured sensor stops during the countdown
+  task automatic case_capture_loss();
+    int c, index, number;
+    real t;
+    c = 1;
+    load_frames(c);
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0002_0010 | 32'(c));
+
+    t = middle_ns(c, 1);
+    delay_until(t);
+    if (outage_ns(c, 1'b0) < $realtime + 0.5 * FRAME_NS)
+      fail("the sensor stops before the countdown");
+    index = trigger_frame(c, $realtime);
+    pulse_trigger();
+    check_freeze(c, index, 2, t, "capture with loss", number);
+    if (number < 0) return;
+    check_ring(c, number, index, 2, 0, "capture with loss");
+    if (frame_state[c][vector_frame(c, index + 1)] != STOP)
+      fail("the frame after the trigger frame is not the one in which the sensor stops");
+    check_frame((number - 1) % 8, c, vector_frame(c, index - 1), "frame before the trigger");
+    check_frame(number % 8, c, vector_frame(c, index), "trigger frame");
+  endtask
+
+  // RESET_CTRL.sdr while a write burst runs. The command starts a little
+  // later after a WRITE on the pins at each attempt, until one lands.
+  task automatic sdram_reset_in_burst(input int attempts_allowed, output bit landed);
+    landed = 1'b0;
+    if (fault == "rows") row_check = 1'b1;
+    for (int attempt = 0; attempt < attempts_allowed && !landed; attempt++) begin
+      do @(posedge sdram_clk); while ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== CMD_WRITE);
+      #(real'(attempt) * 37.0);
+      watch_reset = 1'b1;
+      write_reg(RESET_CTRL, 32'h10);
+      #2000;
+      if (probe_rst_sdr !== 1'b1)
+        fail("rst_sdr not asserted 2 us after RESET_CTRL.sdr was written");
+      landed = reset_in_burst;
+      if (landed && fault == "reset_idle") landed = 1'b0;
+      if (landed)
+        $display("[%0t] host: SDRAM reset landed in a write burst at attempt %0d, %0d cycles after its last word",
+                 $time, attempt, reset_rise_cycle - last_written_cycle);
+      else begin
+        write_reg(RESET_CTRL, 32'h00);
+        #5000;
+        watch_reset = 1'b0;
+      end
+    end
+    if (!landed)
+      fail($sformatf("no SDRAM reset in %0d attempts landed inside a write burst", attempts_allowed));
+  endtask
+
+  task automatic sdram_reset_checks(input int slot_known, input int c, input int f_known, input string what,
+                                    output real release_ns);
+    logic [31:0] words [];
+    logic [31:0] status;
+    int ones, tries;
+    bit served;
+
+    // A stream read during the reset underruns
+    stream_read(line_address(slot_known, 10), 4, words);
+    ones = 0;
+    foreach (words[i]) if (words[i] === 32'hffff_ffff) ones++;
+    if (ones != 4) fail($sformatf("%s: stream read during rst_sdr returned %08x %08x %08x %08x", what,
+                                  words[0], words[1], words[2], words[3]));
+    expect_reg(CAP_STATUS, 32'h240, 32'h200, {what, " CAP_STATUS underrun set and not ready"});
+    expect_reg(CAP_VALID, 32'hff, 32'h00, {what, " CAP_VALID in rst_sdr"});
+    write_reg(CAP_STATUS, 32'h200);
+
+    // Release, then a stream read at once. A read whose flush meets the
+    // controller before it is ready underruns and is read again.
+    host.tightest();
+    row_check = 1'b1;
+    write_reg(RESET_CTRL, 32'h00);
+    release_ns = $realtime;
+    served = 1'b0;
+    for (tries = 0; tries < 4 && !served; tries++) begin
+      stream_read(line_address(slot_known, 10), LINE_WORDS, words);
+      served = 1'b1;
+      ones = 0;
+      for (int w = 0; w < LINE_WORDS; w++) begin
+        if (words[w] === 32'hffff_ffff) ones++;
+        if (words[w] !== expected_word(f_known, 10, w)) served = 1'b0;
+      end
+      if (!served && ones != LINE_WORDS)
+        fail($sformatf("%s: stream read after the release returned %0d wrong words that are not an underrun",
+                       what, LINE_WORDS - ones));
+    end
+    host.relaxed();
+    watch_reset = 1'b0;
+    $display("[%0t] host: %s: stream read after the release served at try %0d", $time, what, tries);
+    if (!served) fail($sformatf("%s: no stream read served after the release", what));
+    expect_reg(RESET_CTRL, 32'h1f, 32'h00, {what, " RESET_CTRL read after the release"});
+  endtask
+
+  // SDRAM reset in a capture burst, a read in reset, then capture again
+  task automatic case_capture_reset();
+    int c, index, number, known_number;
+    real t, release_ns;
+    logic [31:0] value;
+    bit landed;
+    c = 0;
+    load_frames(c);
+    load_lograd(c);
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0000_0010 | 32'(c));
+
+    // Sensor frame 0 must be in the ring before the reset
+    t = sensor_frame_ns(c, 1) + LEAD_NS + 0.3 * HEIGHT * LINE_NS;
+    delay_until(t);
+    read_reg(CAP_FRAME, value);
+    known_number = int'(value) - 1;
+    expect_reg(CAP_VALID, 32'(1 << (known_number % 8)), 32'(1 << (known_number % 8)), "sensor frame 0 valid");
+    check_line(known_number % 8, c, 0, 10, "before the reset");
+
+    sdram_reset_in_burst(6, landed);
+    if (!landed) return;
+    sdram_reset_checks(known_number % 8, c, 0, "SDRAM reset", release_ns);
+
+    // Capture resumes with an empty ring at the next frame start
+    index = sched_index(c, release_ns) + 1;
+    wait (sched_count[c] > index);
+    row_check = 1'b0;
+    expect_reg(CAP_STATUS, 32'h43, 32'h40 | 32'(ARMED), "CAP_STATUS ready again");
+    t = sched_ns[c][index] + 0.5 * HEIGHT * LINE_NS;
+    delay_until(t);
+    pulse_trigger();
+    check_freeze(c, index, 0, t, "capture after the reset", number);
+    if (number < 0) return;
+    check_ring(c, number, index, 0, number, "capture after the reset");
+    check_frame(number % 8, c, vector_frame(c, index), "capture after the reset");
+  endtask
+
+  // g table loads
+  string       g_file;
+  int          g_channel = -1;
+  int          g_frame = -1;
+  logic [17:0] g_table [1024];
+
+  task automatic load_g_table();
+    int fd;
+    string name;
+    name = {vector_dir, "/host.txt"};
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", name});
+      return;
+    end
+    if ($fscanf(fd, "gtable %d %d\n", g_channel, g_frame) != 2)
+      fail({name, " does not parse"});
+    $fclose(fd);
+    name = $sformatf("%s/ch%0d_g.hex", vector_dir, g_channel);
+    foreach (g_table[i]) g_table[i] = 18'h3ffff;
+    $readmemh(name, g_table);
+    if (g_table[1023] === 18'h3ffff) fail({name, " is short"});
+    if (fault == "table")
+      for (int z = 256; z < 768; z++) g_table[z] = g_table[z] + 18'd1024;
+  endtask
+
+  task automatic load_and_swap(input int c, input int f);
+    logic [31:0] value;
+    real t;
+    expect_reg(G_CTRL + 24'(16 * c), 32'h7, 32'h0, "G_CTRL before the load");
+    write_reg(G_ADDR + 24'(16 * c), 32'd0);
+    for (int z = 0; z < 1024; z++)
+      write_reg(G_DATA + 24'(16 * c), 32'(g_table[z]));
+    expect_reg(G_ADDR + 24'(16 * c), 32'h3ff, 32'd0, "G_ADDR after 1,024 writes");
+    $display("[%0t] host: g table of channel %0d loaded", $time, c);
+
+    // Swap request in the frame before sensor frame f
+    t = middle_ns(c, f - 1);
+    if ($realtime > t) fail($sformatf("the g table load ends after the middle of frame %0d", f - 1));
+    delay_until(t);
+    if (fault != "no_swap") write_reg(G_CTRL + 24'(16 * c), 32'h1);
+    expect_reg(G_CTRL + 24'(16 * c), 32'h7, 32'h1, "G_CTRL swap pending");
+
+    // A write while the swap is pending is refused and leaves G_ADDR
+    write_reg(G_ADDR + 24'(16 * c), 32'd512);
+    write_reg(G_DATA + 24'(16 * c), 32'h3ffff);
+    expect_reg(G_CTRL + 24'(16 * c), 32'h7, 32'h3, "G_CTRL refused while pending");
+    expect_reg(IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS g write refused");
+    expect_reg(G_ADDR + 24'(16 * c), 32'h3ff, 32'd512, "G_ADDR after the refused write");
+
+    // The swap at the frame start
+    delay_until(sensor_frame_ns(c, f) + LEAD_NS + 10.0 * LINE_NS);
+    expect_reg(G_CTRL + 24'(16 * c), 32'h7, 32'h6, "G_CTRL after the swap");
+    write_reg(G_CTRL + 24'(16 * c), 32'h2);
+    expect_reg(G_CTRL + 24'(16 * c), 32'h7, 32'h4, "G_CTRL with refused cleared");
+    write_reg(IRQ_STATUS, 32'h20);
+    expect_reg(IRQ_STATUS, 32'h20, 32'h00, "IRQ_STATUS bit 5 cleared");
+  endtask
+
+  task automatic case_gtable();
+    load_g_table();
+    if (g_channel < 0) return;
+    load_frames(g_channel);
+    load_and_swap(g_channel, g_frame);
+    check_counters();
+  endtask
+
+  task automatic case_gtable_dropout();
+    real t;
+    load_g_table();
+    if (g_channel < 0) return;
+    load_frames(g_channel);
+    load_and_swap(g_channel, g_frame);
+
+    // After the relock the new table is still the active one
+    t = sensor_frame_ns(g_channel, frames[g_channel] - 1) + LEAD_NS + 0.5 * HEIGHT * LINE_NS;
+    delay_until(t);
+    expect_reg(CH_STATUS, 32'h9 << (8 * g_channel), 32'h9 << (8 * g_channel), "channel live again, loss seen");
+    expect_reg(G_CTRL + 24'(16 * g_channel), 32'h7, 32'h4, "G_CTRL after the relock");
+  endtask
+
+  // Each reset alone in mid-traffic, and chip select cutting commands
+  task automatic case_resets();
+    int c, known_number, next_start;
+    real t;
+    logic [31:0] value, kept;
+    logic [31:0] words [];
+    bit landed;
+    c = 1;
+    load_frames(0);
+    load_frames(c);
+    load_lograd(0);
+    write_reg(IRQ_ENABLE, 32'h1e);
+    write_reg(CAP_CTRL, 32'h0000_0010);
+    if (outage_ns(c, 1'b1) - outage_ns(c, 1'b0) < 8.0 * LINE_NS)
+      fail("the planned outage is too short for the channel reset");
+
+    // Channel reset over the planned outage, with the sensor sending on
+    delay_until(outage_ns(c, 1'b0));
+    write_reg(RESET_CTRL, 32'(1 << c));
+    #(4.0 * LINE_NS);
+    expect_reg(CH_STATUS, 32'h9 << (8 * c), 32'h8 << (8 * c), "channel reset: live clear, loss seen");
+    expect_reg(IRQ_STATUS, 32'(2 << c), 32'(2 << c), "channel reset: IRQ_STATUS loss");
+    if (host_irq_n !== 1'b0) fail("host_irq_n high with a loss bit enabled");
+    write_reg(G_ADDR + 24'(16 * c), 32'd5);
+    write_reg(G_DATA + 24'(16 * c), 32'(0));
+    expect_reg(G_ADDR + 24'(16 * c), 32'h3ff, fault == "gdata" ? 32'd5 : 32'd6, "G_DATA accepted during rst_chan");
+    write_reg(IRQ_STATUS, 32'h1e);
+    delay_until(outage_ns(c, 1'b1));
+    host.tightest();
+    write_reg(RESET_CTRL, 32'h0);
+    write_reg(G_DATA + 24'(16 * c), 32'(0));
+    expect_reg(G_ADDR + 24'(16 * c), 32'h3ff, 32'd7, "G_DATA right after the channel reset");
+    expect_reg(RESET_CTRL, 32'h1f, 32'h00, "RESET_CTRL right after the channel reset");
+    host.relaxed();
+
+    // SDRAM reset in a later frame, with the ring armed on channel 0
+    t = sensor_frame_ns(0, 3) + LEAD_NS + 0.3 * HEIGHT * LINE_NS;
+    delay_until(t);
+    read_reg(CAP_FRAME, value);
+    known_number = int'(value) - 1;
+    expect_reg(CAP_VALID, 32'(1 << (known_number % 8)), 32'(1 << (known_number % 8)), "sensor frame 2 valid");
+    sdram_reset_in_burst(6, landed);
+    if (landed) sdram_reset_checks(known_number % 8, 0, 2, "SDRAM reset", t);
+    next_start = sched_index(0, $realtime) + 1;
+    wait (sched_count[0] > next_start);
+    row_check = 1'b0;
+
+    // Chip select raised inside commands: a write cut in its data, a read cut
+    // in its dummy clocks and a stream read cut in a word, each followed at
+    // once by another command
+    read_reg(TRIG_FILTER, kept);
+    host.tightest();
+    host.start();
+    host.send(8'h02, TRIG_FILTER);
+    for (int n = 7; n >= 2; n--) begin
+      host.falling_edge();
+      host.clock_out(4'h5, 1'b0);
+    end
+    host.finish();
+    expect_reg(TRIG_FILTER, 32'hffff, fault == "cut" ? 32'h5555 : kept, "TRIG_FILTER after a cut write");
+    write_reg(TRIG_FILTER, 32'd100);
+    host.start();
+    host.send(8'h03, TRIG_FILTER);
+    host.dummy(4);
+    host.finish();
+    expect_reg(TRIG_FILTER, 32'hffff, 32'd100, "TRIG_FILTER after a cut read");
+    host.start();
+    host.send(8'h0B, line_address(known_number % 8, 20));
+    host.dummy(12);
+    host.receive(value);
+    host.falling_edge();
+    host.finish();
+    stream_read(line_address(known_number % 8, 30), LINE_WORDS, words);
+    for (int w = 0; w < LINE_WORDS; w++)
+      if (words[w] !== expected_word(2, 30, w)) begin
+        fail($sformatf("stream read after a cut stream read: word %0d is %08x, model %08x", w, words[w],
+                       expected_word(2, 30, w)));
+        break;
+      end
+    write_reg(TRIG_FILTER, 32'd106);
+    expect_reg(TRIG_FILTER, 32'hffff, 32'd106, "TRIG_FILTER restored");
+    host.relaxed();
+    check_counters();
+  endtask
+
+  // Full size: eight frames at 30 frames/s, the ring checked through the
+  // backdoor and the trigger frame over QSPI
+  task automatic case_capture_full();
+    int c, index, number, mismatches, start_words;
+    real t, start_ns, stop_ns;
+    logic [31:0] word;
+    c = 0;
+    load_frames(c);
+    load_lograd(c);
+    write_reg(IRQ_ENABLE, 32'h41);
+    write_reg(CAP_CTRL, 32'h0007_0010 | 32'(c));
+    t = middle_ns(c, 0);
+    delay_until(t);
+    index = trigger_frame(c, $realtime);
+    pulse_trigger();
+    start_ns = sched_ns[c][index];
+    start_words = written_words;
+    check_freeze(c, index, 7, t, "full capture", number);
+    if (number < 0) return;
+    stop_ns = $realtime;
+    $display("host: write rate %0.2f M words/s (%0.1f MB/s) over %0.1f ms of capture",
+             real'(written_words - start_words) / (stop_ns - start_ns) * 1000.0,
+             real'(written_words - start_words) * 4.0 / (stop_ns - start_ns) * 1000.0,
+             (stop_ns - start_ns) / 1.0e6);
+    $display("host: write FIFO peak %0d entries of 512", probe_fifo_peak);
+    expect_reg(CAP_STATUS, 32'h300, 32'h000, "no overflow or underrun");
+    check_ring(c, number, index, 7, number, "full capture");
+
+    for (int n = number; n < number + 8; n++) begin
+      int f;
+      f = vector_frame(c, index + n - number);
+      mismatches = 0;
+      if (f < 0) begin
+        fail($sformatf("frame %0d of the ring has no sensor frame", n));
+        continue;
+      end
+      for (int y = 0; y < HEIGHT; y++)
+        for (int w = 0; w < LINE_WORDS; w++) begin
+          word = sdram.peek(line_address(n % 8, y) + 24'(w));
+          if (word !== expected_word(f, y, w)) begin
+            mismatches++;
+            if (mismatches <= PRINT_LIMIT)
+              $display("host: slot %0d line %0d word %0d is %08x, model %08x", n % 8, y, w, word,
+                       expected_word(f, y, w));
+          end
+        end
+      if (mismatches > 0)
+        fail($sformatf("slot %0d differs from sensor frame %0d in %0d words", n % 8, f, mismatches));
+      else
+        $display("[%0t] host: slot %0d holds sensor frame %0d bit-exact (backdoor)", $time, n % 8, f);
+    end
+    check_frame(number % 8, c, vector_frame(c, index), "full capture");
+    check_counters();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
+    if (!$value$plusargs("host_fault=%s", fault)) fault = "";
+    void'($value$plusargs("vectors=%s", vector_dir));
+    active = case_name == "capture" || case_name == "capture_loss" || case_name == "capture_reset" ||
+             case_name == "gtable" || case_name == "gtable_dropout" || case_name == "resets" ||
+             case_name == "capture_full";
+    if (!active)
+      done = 1'b1;
+    else if (!PROBES) begin
+      fail({"case ", case_name, " needs the DUT probes, which a HOST_PINS_ONLY build has not"});
+      done = 1'b1;
+    end else begin
+      wait (tb_top.channel0.planned && tb_top.channel1.planned && tb_top.channel2.planned &&
+            tb_top.channel3.planned);
+      delay_until(tb_top.RELEASE_NS + 1000.0);
+      wait_for_id();
+      if (fault == "") $display("[%0t] host: case %s", $time, case_name);
+      else $display("[%0t] host: case %s, fault %s", $time, case_name, fault);
+      case (case_name)
+        "capture":        case_capture();
+        "capture_loss":   case_capture_loss();
+        "capture_reset":  case_capture_reset();
+        "gtable":         case_gtable();
+        "gtable_dropout": case_gtable_dropout();
+        "resets":         case_resets();
+        default:          case_capture_full();
+      endcase
+      done = 1'b1;
+    end
+  end
+
+  // Final checks, called once by the top level
+  task automatic report();
+    sdram.report();
+    if (sdram.errors > 0)
+      fail($sformatf("SDRAM model flagged %0d errors, the last: %s", sdram.errors, sdram.last_error));
+    if (host.errors > 0)
+      fail($sformatf("QSPI host model flagged %0d errors", host.errors));
+    if (active)
+      $display("host: %0d QSPI commands, %0d SDRAM words written, %0d errors", host.commands,
+               written_words, errors);
+  endtask
+endmodule

@@ -1,0 +1,53 @@
+# Loss cases at full size in Verilator
+
+We ran the top-level testbench at the full sensor geometry (2048 x 1536, 2,200
+clocks by 1,600 lines, 16 x 12 tiles) with the default monitor window
+(`MONITOR_WINDOW_LOG2` 12), three frames per case, with the sensor clock
+offsets, start slots and lane skews of the other top-level cases and exposure
+control in the loop: each sensor applies the pairs that the design sends over
+I2C, and the testbench fails on a pair other than the model's.
+
+## Runs
+
+Run on 2026-12-21 on commit 2c69383 with Verilator 5.046, the three cases side
+by side, each in its own build folder:
+
+```sh
+TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_dropout tb/run_top.sh full_dropout
+TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_lock    tb/run_top.sh full_lock
+TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_kswitch tb/run_top.sh full_kswitch
+```
+
+`make full-dropout`, `make full-lock` and `make full-kswitch` run the same
+cases under `$(BUILD)`. All three passed, in 1,686 s, 1,741 s and 1,752 s.
+
+| Case | Fault | Relock | Other channels |
+|---|---|---|---|
+| `full_dropout` | sensor 1's clock stops in frame 1 at line 625, inside a trailing half line at k = 4, for 19.1 ms | live again 1,364 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact |
+| `full_lock` | sensor 1's XY words broken for 344 us (about 16 lines) from frame 1 line 625, clock running | live again 20,081 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact |
+| `full_kswitch` | k changes every frame on every channel | no loss | 4,608 lines each, bit-exact |
+
+```
+ch1: sensor stops at 47889.560 us in frame 1 line 625, resumes at 66972.489 us
+ch1: 908 lines sent during the outage, 908 of them active and blank
+ch1: live again 1364.2 us (0.04 frames) after the sensor resumed, at line 0
+ch1: frame 1 cut at line 625, 620 lines bit-exact, 6 blank, 620 must be live
+tb_top: latency 13358.9 to 13364.1 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_dropout
+```
+
+In the frame that holds each fault, every line was bit-exact with the model
+or flagged blank with zero pixels, and every line whose quad row was merged
+before the fault was live. The lost channel's output kept its line timing,
+with every line from the loss to the first live line 0 flagged blank. The
+sensors took their exposure pairs with no I2C error in every case.
+
+Latency in all three runs was 13,358.9 to 13,364.1 clk_pix (6.07 lines) with a
+spread of 5.1 clk_pix between channels, against the limits of eight lines and
+16 clk_pix.
+
+## Not covered
+
+Each case has one fault at one phase; the stop phase of `full_dropout` is the
+testbench's fixed draw, not a sweep. The host port was idle in these runs,
+which were made before the host bench was wired into `tb_top`.
