@@ -479,45 +479,59 @@ so their routed skew must stay below 8.3 ns, the clk_sdr period.
 Tests
 -----
 
-None of these has run yet.
+The unit tests are in ``tests/unit/capture`` and ``tests/unit/sdram``, and
+the cases through the pins are the top-level host cases (test plan). Their
+state on 2026-12-21 is in the last column.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Checks
+     - Status
    * - ring capture
      - a full ring at full line length read back over QSPI, each pixel
        against the model's U5.11 frames, and each header
+     - short frames: run, passes (unit ring case, top-level case capture with a whole frame read over QSPI); full size: started, not run to the end (``runs/capture-full``)
    * - post frames
      - triggers with ``POST_FRAMES`` of 0, 3 and 7 keep the frames
        given above
+     - run, passes (unit ring and latched cases with 3, 0 and 7)
    * - latched trigger
      - triggers while counting and while frozen are latched and counted, and
        a re-arm with a latched trigger starts the countdown (R8)
+     - run, passes (unit latched case, top-level capture)
    * - channel change
      - a change while armed clears all valid bits and the new channel starts
        in slot 0, and a change while counting or frozen waits for the re-arm
        (R8, R14)
+     - run, passes (unit channel case, top-level capture)
    * - loss in countdown
      - the captured sensor lost during the countdown, the ring freezes on
        time, and the missing frames have loss set and valid clear (R14)
+     - run, passes (unit loss case, top-level capture_loss)
    * - reset in burst
      - ``rst_sdr`` in mid-burst and in mid-refresh against an SDRAM model that
        flags illegal commands and timing, then capture and read-back, with a
        capture word and a host read in the first cycle after release (R4)
+     - run, passes (unit reset case, top-level capture_reset); mid-refresh only in ``tests/unit/sdram``
    * - reset in read
      - ``rst_sdr`` during a host stream read reports an underrun, and the next
        read is correct
+     - run, passes (top-level capture_reset)
    * - refresh
      - the SDRAM model sees 8,192 refreshes in every 64 ms under full capture
        and read load, with at most eight postponed
+     - not run over 64 ms; the unit tests run a few ms of full load with a refresh margin of 7 or more
    * - read meets write
      - a host stream read of the slot being written, where the header check
        must report the mix
+     - not run
    * - FIFO occupancy
      - ``fifo_peak`` at most 360 (the bound above), at full line length with
        continuous host reads
+     - peaks of 172 to 275 printed by the unit tests; no assertion against 360 yet
    * - dummy cycles
      - a stream read that meets a refresh in progress returns correct data
        after 14 dummy clocks
+     - run against a refill source with the worst case of 18 clk_sdr (``tests/unit/host``); not against the controller with a refresh

@@ -51,7 +51,9 @@ run is marked not yet run.
        first, see R22).
      - host port tests: chip select half a clock after the last edge,
        back-to-back reads, minimum chip-select high time
-     - not yet run (unit not built)
+     - run, passes: ``tests/unit/host`` (chip select half a clock after the
+       last edge, back-to-back stream reads, minimum chip-select high time)
+       and the top-level host cases
    * - R3
      - A sensor loss reset only the pool's write side. The Gray descriptors
        fell to zero in one edge (0110 to 0000 can be sampled as 0100), the
@@ -79,7 +81,9 @@ run is marked not yet run.
        restarts at the next frame with an empty ring.
      - capture test: ``rst_sdr`` in mid-burst against an SDRAM model that
        flags illegal commands, then capture and read-back
-     - not yet run (unit not built)
+     - run, passes: ``tests/unit/sdram`` reset cases, ``tests/unit/capture``
+       reset case and the top-level case capture_reset (no SDRAM model
+       error, capture and read-back after the release)
    * - R5
      - At U5.11 one step is 1.39 output codes near 4,095. Rounding the pixel,
        the quad luma, the knots and the output in series spreads about 0.73
@@ -114,7 +118,9 @@ run is marked not yet run.
        tables that the pixel path reads.
      - host port test: table load during live video, output matched to the
        model frame by frame
-     - not yet run (needs the QSPI port)
+     - run, passes: top-level case gtable (a table loaded over QSPI during
+       live video, output matched to the model on both tables, a G_DATA
+       write during the pending swap refused with its status bits)
    * - R8
      - The ring kept no record per slot. A channel change two frames before
        a trigger froze a mix of two channels that the host could not tell
@@ -126,7 +132,9 @@ run is marked not yet run.
        down.
      - capture tests: trigger after a channel change, trigger while frozen,
        header read-back
-     - not yet run (unit not built)
+     - run, passes: ``tests/unit/capture`` latched and channel cases, and the
+       top-level case capture (triggers while frozen counted, a channel change
+       while frozen waiting for the re-arm, headers read back over QSPI)
    * - R9
      - A quad luma averaged over all four pixels sits 0.4 stop below green in
        raw daylight data, so green clips at 4,095 once ``Lout`` passes 3,093
@@ -197,7 +205,9 @@ run is marked not yet run.
        valid in their headers, and a channel change waits until the countdown
        has ended and the host has re-armed (capture specification).
      - capture test: loss during the countdown
-     - not yet run (unit not built)
+     - run, passes: ``tests/unit/capture`` loss case and the top-level case
+       capture_loss (freeze on time, the lost frame with loss set and valid
+       clear, the frames before it read back bit-exact)
    * - R15
      - At k = 4 the trailing line read with line ``n - 4`` arrives in the
        second half of slot ``n``. Its slot completes about 2,124 clk_pix after
@@ -241,7 +251,9 @@ run is marked not yet run.
        state, reset by ``rst_sys`` only (host port specification).
      - host port test: table load and swap, then a dropout, output matched
        to the model after relock
-     - not yet run (needs the QSPI port)
+     - run, passes: top-level case gtable_dropout (the swapped table still
+       active after the relock, output matched to the model); a planted
+       fault that resets the merge's bank state with ``rst_chan`` fails it
    * - R18
      - ``DEF_LAV``, ``DEF_LMIN`` and ``DEF_LMAX`` are read only by the curve
        fill after ``rst_sys``, which also resets them, so a host write to
@@ -316,11 +328,12 @@ run is marked not yet run.
      - A first refill may cut an urgent burst only if the previous first
        refill's READ was at least 256 cycles earlier, and no ordinary refill
        runs while the FIFO is half full. Reads that lose underrun, which the
-       host sees in ``CAP_STATUS.underrun``.
+       host sees in ``CAP_STATUS.underrun``. The capture specification
+       derives a bound of 360 entries.
      - capture test with back-to-back one- and two-word stream reads during
        active lines and the FIFO peak against the derived bound
-     - not yet run: the rule is not in the controller (see the README's known
-       issues)
+     - run outside the repository only, before a later fix of the refill
+       flags: peaks 297, 292 and 285 against 360; no committed test yet
    * - R24
      - After a relock ``rst_chan`` is released at lock, while the pool port
        opens only at the sensor's next line 0. A whole scheduler frame of

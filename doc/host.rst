@@ -580,43 +580,57 @@ Meeting requests
 Tests
 -----
 
-None of these has a recorded run yet.
+The unit tests are in ``tests/unit/host`` and the cases through the pins are
+the top-level host cases (test plan). Their state on 2026-12-21 is in the last
+column.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Checks
+     - Status
    * - late chip select
      - a register write with chip select rising half a clock after the last
        edge and no further clock, then read back (R2)
+     - run, passes (unit qspi_port)
    * - chip-select timing
      - minimum chip-select high time between commands, and a command on the
        first clock after chip select falls
+     - run, passes (unit qspi_port)
    * - back-to-back reads
      - two stream reads of different addresses in a row, the second correct
        from its first word (R2)
+     - run, passes (unit qspi_port, six seeds)
    * - write then read
      - a register read right after a write of the same register returns the
        new value
+     - run, passes (unit qspi_port)
    * - reset access
      - reads during ``rst_sys`` return 0, and a request in the first clk_pix
        cycle after release is taken
+     - run, passes (unit qspi_port and host_regs); at the top level only the accesses at the minimum chip-select high time after each host reset (case resets), and no case asserts ``rst_n`` after start-up
    * - table load
      - a ``g`` load and swap during live video, output matched to the model
        frame by frame, and a write during a pending swap refused (R7)
+     - run, passes (top-level gtable)
    * - table and dropout
      - a swap, then a sensor dropout, with the new table still in use after
        relock (R17)
+     - run, passes (top-level gtable_dropout)
    * - register group
      - a group changed under ``REG_HOLD`` is not used half old and half new
        by any build
+     - run for the host registers' published copy (unit host_regs); not run for a build
    * - I2C
      - the exposure pair at byte level against an I2C target model, within the
        blanking, a missing acknowledge, a held bus, and a refused raw write
+     - run, passes (unit sensor_ctrl at dividers 8 and 264, and every top-level case with the sensor models' I2C targets)
    * - channel reset
      - ``RESET_CTRL.chan`` bit ``c`` in mid-frame, the other channels
        bit-exact, relock within two frames
+     - run, passes (top-level resets, relock measured)
    * - interrupt
      - each source sets its bit, ``host_irq_n`` follows the enable, and a
        clear in the cycle of a new event keeps the bit
+     - run, passes (unit host_regs; top-level capture for the frozen bit)

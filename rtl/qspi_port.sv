@@ -225,26 +225,27 @@ module qspi_port #(
   // Read data arrive READ_LATENCY cycles after the strobe, where the register
   // bus is pipelined across the die. The next request comes at least eight
   // host clocks later, so request_last still holds this request's toggle.
-  logic [READ_LATENCY:0] read_stage, access_stage;
-  logic                  read_done, access_done;
+  logic read_done, access_done;
 
-  assign read_stage[0]   = reg_re;
-  assign access_stage[0] = reg_we || reg_re;
+  if (READ_LATENCY == 0) begin : g_read_now
+    assign read_done   = reg_re;
+    assign access_done = reg_we || reg_re;
+  end else begin : g_read_late
+    logic [READ_LATENCY-1:0] read_stage, access_stage;
 
-  for (genvar i = 1; i <= READ_LATENCY; i++) begin : g_read_stage
     always_ff @(posedge clk_pix) begin
       if (rst_pix) begin
-        read_stage[i]   <= 1'b0;
-        access_stage[i] <= 1'b0;
+        read_stage   <= '0;
+        access_stage <= '0;
       end else begin
-        read_stage[i]   <= read_stage[i-1];
-        access_stage[i] <= access_stage[i-1];
+        read_stage   <= READ_LATENCY'({read_stage, reg_re});
+        access_stage <= READ_LATENCY'({access_stage, reg_we || reg_re});
       end
     end
-  end
 
-  assign read_done   = read_stage[READ_LATENCY];
-  assign access_done = access_stage[READ_LATENCY];
+    assign read_done   = read_stage[READ_LATENCY-1];
+    assign access_done = access_stage[READ_LATENCY-1];
+  end
 
   always_ff @(posedge clk_pix) begin
     if (rst_pix) begin
