@@ -31,6 +31,8 @@ STATIC_OUTPUTS = r"^(status_led|host_irq_n|sensor_reset_n|sensor_fsync)"
 # does not time to the pad; only the SDRAM bus enable leaves through the fabric.
 INTERFACE_OUTPUTS = [
     (r"^g_dq_pins\[\d+\]\.u_dq$", "T", 8.3, "SDRAM bus enable, one clk_sdr period, doc/sdram.rst Bus turnaround"),
+    (r"^g_i2c_pins\[\d+\]\.u_(scl|sda)$", "T", 9.4,
+     "I2C open-drain enable, timed in whole clk_pix cycles, doc/host.rst Sensor control"),
 ]
 
 

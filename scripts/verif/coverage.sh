@@ -36,8 +36,9 @@ done
 # flags, so we build with its sources and flags into the folder it uses and
 # let it find the binaries up to date.
 build=$out/tb
-sources="$repo/tb/tb_top.sv $repo/tb/channel_bench.sv"
-sources="$sources $(echo "$repo"/rtl/sim/*.sv) $(echo "$repo"/rtl/*.sv)"
+sources="$repo/tb/tb_top.sv $repo/tb/channel_bench.sv $repo/tb/host_bench.sv $repo/tb/qspi_host.sv"
+sources="$sources $repo/tb/sdram_model.sv $(echo "$repo"/rtl/sim/*.sv) $repo/tb/i2c_target.sv"
+sources="$sources $(echo "$repo"/rtl/*.sv)"
 for geometry in short wide; do
   dir=$build/verilator_$geometry
   define=-DGEOMETRY_SHORT
@@ -83,6 +84,13 @@ run_case kswitch  kswitch  short 1
 run_case dropout1 dropout  short 1
 run_case dropout2 dropout  short 2
 run_case dropout4 dropout4 short 1
+run_case lock     lock     short 1
+run_case capture  capture  short 1
+run_case capture_loss  capture_loss  short 1
+run_case capture_reset capture_reset short 1
+run_case gtable   gtable   short 1
+run_case gtable_dropout gtable_dropout short 1
+run_case resets   resets   short 1
 run_case wide     wide     wide  1
 [ $status -eq 0 ] || fail "a run failed"
 

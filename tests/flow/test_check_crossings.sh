@@ -12,7 +12,7 @@ else
   echo "FAIL planned crossings rejected"
   status=1
 fi
-for bad in over_bound unplanned unclocked no_section; do
+for bad in over_bound unplanned unclocked no_section interface_over no_budget; do
   if $check "$cases/crossings_$bad.json" >/dev/null 2>&1; then
     echo "FAIL crossings_$bad.json accepted"
     status=1

@@ -1,5 +1,88 @@
 # Line coverage of the top-level testbench
 
+## Run of commit b4bf22e
+
+Run on 2026-12-21 on commit b4bf22e, with no local change in rtl/ or tb/, over
+the cases basic, kswitch, dropout on seeds 1 and 2, dropout4, lock, capture,
+capture_loss, capture_reset, gtable, gtable_dropout, resets and wide. The
+script now builds the simulators with the host bench, the QSPI host, the
+SDRAM model and the I2C targets, as `tb/run_top.sh` does.
+
+```sh
+scripts/verif/coverage.sh build/coverage --require 90
+```
+
+The target of 90% is met with 96.8% (3,216 of 3,324 lines); every case passed.
+
+| File | Lines | Covered | Coverage |
+|---|---|---|---|
+| align_merge.sv | 154 | 153 | 99.4% |
+| am_directory.sv | 102 | 101 | 99.0% |
+| am_divider.sv | 10 | 10 | 100.0% |
+| am_log2.sv | 39 | 38 | 97.4% |
+| am_merge.sv | 84 | 84 | 100.0% |
+| am_pool.sv | 85 | 82 | 96.5% |
+| am_scheduler.sv | 55 | 55 | 100.0% |
+| cap_feed.sv | 49 | 49 | 100.0% |
+| cap_fifo.sv | 30 | 30 | 100.0% |
+| cap_regs.sv | 40 | 39 | 97.5% |
+| cap_ring.sv | 285 | 274 | 96.1% |
+| cap_trigger.sv | 15 | 15 | 100.0% |
+| cap_writer.sv | 25 | 25 | 100.0% |
+| capture_sdram.sv | 6 | 6 | 100.0% |
+| cb_curve_pipe.sv | 54 | 54 | 100.0% |
+| cb_divider.sv | 20 | 20 | 100.0% |
+| cb_exposure.sv | 151 | 137 | 90.7% |
+| cdc_lib.sv | 22 | 22 | 100.0% |
+| clk_monitor.sv | 66 | 66 | 100.0% |
+| clock_gen.sv | 0 | 0 | - |
+| curve_builder.sv | 266 | 260 | 97.7% |
+| filefish_top.sv | 30 | 30 | 100.0% |
+| host_regs.sv | 144 | 117 | 81.2% |
+| i2c_master.sv | 87 | 75 | 86.2% |
+| lvds_tx.sv | 70 | 70 | 100.0% |
+| pipe_delay.sv | 6 | 6 | 100.0% |
+| qs_sync.sv | 6 | 6 | 100.0% |
+| qspi_port.sv | 87 | 87 | 100.0% |
+| sd_pin_reg.sv | 0 | 0 | - |
+| sdram_ctrl.sv | 312 | 300 | 96.2% |
+| sensor_ctrl.sv | 106 | 94 | 88.7% |
+| sensor_rx.sv | 252 | 249 | 98.8% |
+| stream_fifo.sv | 44 | 44 | 100.0% |
+| tile_stats.sv | 194 | 192 | 99.0% |
+| tm_curve_bank.sv | 19 | 19 | 100.0% |
+| tm_delay.sv | 9 | 9 | 100.0% |
+| tm_divider.sv | 9 | 9 | 100.0% |
+| tm_gain.sv | 75 | 75 | 100.0% |
+| tm_lane.sv | 56 | 56 | 100.0% |
+| tone_map.sv | 260 | 258 | 99.2% |
+| **total** | 3324 | 3216 | 96.8% |
+
+The lowest file is `host_regs.sv` at 81.2%: no top-level case writes or reads
+the pixel-path registers (`TONE_CTRL` to `EXP_THRESH`) over QSPI, so their
+write and read multiplexer lines stay unvisited; the unit test of
+`tests/unit/host` covers them but is not part of this figure. Uncovered lines:
+
+```
+rtl/align_merge.sv: 150
+rtl/am_directory.sv: 101
+rtl/am_log2.sv: 82
+rtl/am_pool.sv: 133-135
+rtl/cap_regs.sv: 79
+rtl/cap_ring.sv: 221-224 348-350 368 383-385
+rtl/cb_exposure.sv: 137-139 143-145 230 233 249-253 313
+rtl/curve_builder.sv: 383-384 418-419 638-639
+rtl/host_regs.sv: 177-179 181-190 317-330
+rtl/i2c_master.sv: 72-73 85 134-136 169-172 176-177
+rtl/sdram_ctrl.sv: 51-52 337 403-407 465 467-469
+rtl/sensor_ctrl.sv: 185-186 196 207-208 285-291
+rtl/sensor_rx.sv: 232 455-456
+rtl/tile_stats.sv: 329-330
+rtl/tone_map.sv: 341-342
+```
+
+## Earlier run, commit f608889
+
 Run on 2026-12-21 on commit f608889, with no local change in rtl/ or tb/.
 
 The release criteria ask that the testbench covers 90% of the RTL's lines. We
@@ -26,7 +109,7 @@ continuous assignments and instance connections are not counted, and
 `clock_gen.sv` (instances and assignments only) has none. A line counts as
 covered when any instance executes it, for example one of the four channels.
 
-## Result
+### Result
 
 The target of 90% is met with 97.6% (1868 of 1913 lines).
 

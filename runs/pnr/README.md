@@ -1,5 +1,130 @@
 # Full-size place and route, seeds 1 to 4
 
+Run on 2026-12-21 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
+fresh clone of commit b4bf22e, on the netlist that `make synth` made there:
+the complete design with trigger capture, SDRAM controller, QSPI port, host
+registers and sensor control. nextpnr-ecp5 0.11.1, `--85k --package CABGA756
+--speed 8 --placer static`, the committed LPF, no allow-fail or
+allow-unconstrained option.
+
+Every clock met on every seed, including the committed seed 1, and nextpnr
+exited 0 on all four.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 116.08 | 120.37 | 115.55 | 111.42 |
+| clk_tx | 211.2 MHz | 570.13 | 591.02 | 554.63 | 522.47 |
+| clk_word[0] | 132.0 MHz | 195.54 | 190.04 | 193.31 | 188.75 |
+| clk_word[1] | 132.0 MHz | 173.49 | 179.79 | 184.84 | 162.65 |
+| clk_word[2] | 132.0 MHz | 172.50 | 181.82 | 178.70 | 168.27 |
+| clk_word[3] | 132.0 MHz | 189.43 | 197.51 | 148.46 | 178.03 |
+| clk_sdr | 120.0 MHz | 157.68 | 155.84 | 151.93 | 144.72 |
+| qspi_sck | 48.0 MHz | 157.73 | 153.75 | 159.06 | 137.02 |
+| run time | | 817 s | 785 s | 794 s | 831 s |
+
+The crossing check failed on seed 2, whose worst clk_pix to unclocked path
+ran to the output enable of an I2C pin (`g_i2c_pins[2].u_scl.T`, 6.87 ns),
+for which `check_crossings.py` had no budget, so `pnr.sh` stopped before
+ecppack on that seed. The I2C lines are timed in whole clk_pix cycles (1.56
+us low and 0.94 us high at 400 kHz), so the check now bounds those enables at
+one clk_pix period, and a bad-input case for the interface bounds was added
+to its test. Rerun on the same four routed reports the check passes on every
+seed, and ecppack packed seed 2 by hand from its routed configuration. The
+other three seeds packed in the run.
+
+Hold: nextpnr printed no hold violation on any seed. We have not checked hold
+with any other tool.
+
+## Utilization (seed 1)
+
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 40,152 | 83,640 |
+| TRELLIS_FF | 48,936 | 83,640 |
+| DP16KD (EBR) | 168 | 208 |
+| MULT18X18D | 52 | 156 |
+| IOLOGIC and SIOLOGIC (I/O-cell flops) | 32 and 59 | 224 and 141 |
+| EHXPLLL | 3 | 4 |
+| CLKDIVF | 4 | 4 |
+| ECLKSYNCB | 4 | 10 |
+| TRELLIS_IO | 123 | 365 |
+
+The other seeds differ by at most 150 TRELLIS_COMB. Each channel uses 41 EBR,
+the builder 2, the capture FIFO and the prefetch FIFO one each. EBR per die
+half, split at column 63 (`scripts/flow/placement.py`):
+
+| Seed | Left | Right | Right-half cap |
+|---|---|---|---|
+| 1 | 83 | 85 | 90 |
+| 2 | 100 | 68 | 90 |
+| 3 | 95 | 73 | 90 |
+| 4 | 91 | 77 | 90 |
+
+No floorplan constraint is imposed, and the channels do not keep to their
+halves: on seed 1 channel 3 put 18 of its 41 EBR on the right.
+
+## Clock crossings
+
+Worst routed delay of each pair over the four seeds, from
+`check_crossings.py`:
+
+| Pair | Worst | Bound |
+|---|---|---|
+| clk_word[c] to clk_pix | 3.95 ns | 7.5 ns |
+| clk_pix to clk_word[c] | 4.78 ns | 7.5 ns |
+| clk_pix to clk_tx | 1.78 ns | 4.7 ns |
+| clk_pix to clk_sdr | 2.11 ns | 8.3 ns |
+| clk_sdr to clk_pix | 1.56 ns | 8.3 ns |
+| clk_sdr to qspi_sck | 2.36 ns | 8.3 ns |
+| qspi_sck to clk_sdr | 1.19 ns | 8.3 ns |
+| qspi_sck to clk_pix | 1.36 ns | 9.4 ns |
+| clk_pix to qspi_sck | 1.57 ns | 20.8 ns |
+| clk_sdr to the SDRAM bus enable pins | 4.65 ns | 8.3 ns |
+
+The SDRAM and QSPI data, command and QSPI enable flops sit in the I/O cells,
+which nextpnr does not time to the pad; their budgets are in
+`doc/sdram.rst` and `doc/qspi_timing.rst`.
+
+## What the timing took
+
+The first route of the complete design (commit 4e59284 plus the top level of
+that afternoon) missed clk_pix at 98.7 MHz. Its critical path ran from a
+channel's line index at the die edge straight into sensor control's window
+compare in the middle. Four changes followed, each after reading the
+failing path:
+
+| Run | Change | clk_pix (seeds) |
+|---|---|---|
+| 1 | none | 98.67 (1) |
+| 2 | two register stages on every channel-to-shared-unit signal | 102.53 (1) |
+| 3 | sensor control registers its window compare | 85.01, 99.02 (1, 2); path from the clock monitor's lock into the merge's read side |
+| 4 | the merge and statistics take the live flag from a register of their own | 108.89, 102.98, 113.03 (1 to 3); seed 2 failed on the register bus decode, seed 1 on clk_word[3] (129.35 MHz) at the reset fan-out |
+| 5 | register bus with one stage each way, and one more synchronizer stage of rst_word for the receiver and the pool | 125.99, 111.77, 105.69, 109.57 (1 to 4) |
+| this record | the same RTL in a clean clone | 116.08, 120.37, 115.55, 111.42 |
+
+Runs 1 to 5 were made in the working tree. The critical clk_pix path of seed
+1 here is the register read path, from the bus address through the host and
+capture register multiplexers into the port's read data register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source reg_addr_TRELLIS_FF_Q_2.Q
+Info:    routing  2.11  2.50 Net reg_addr[3] (75,3) -> (64,27)
+...
+Info:      setup  0.00  8.61 Source port_rdata_TRELLIS_FF_Q_26.DI
+Info: 1.65 ns logic, 6.96 ns routing
+```
+
+## Placement picture
+
+`placement-seed1.png` (one pixel block per tile; nextpnr's X to the right, Y
+down, so the top edge of the picture is the top of the die): receiver
+orange, merge light blue, tone map green, statistics yellow, transmitter pink,
+builder dark orange, host registers blue; channels 0 to 3 from the lightest
+to the darkest shade. The capture unit, the SDRAM controller, the QSPI port
+and sensor control have no colour of their own and show grey.
+
+## Previous run, commit 5612c01 (before the capture and host units)
+
 Run on 2026-12-21 with `make pnr-seeds` (seeds 1 to 4 side by side) on the
 netlist synthesized by `make synth` from commit 5612c01. nextpnr-ecp5 0.11.1,
 `--85k --package CABGA756 --speed 8 --placer static`, the committed LPF, no
@@ -22,76 +147,7 @@ clk_sdr carries only the SDRAM pin clock's ODDRX1F and its reset until the
 capture unit is built, and clk_qspi carries no logic yet, so neither figure
 says anything about those units.
 
-Hold: nextpnr's timing analysis printed no hold violation on any seed (the
-logs contain no "Hold" line). We have not checked hold with any other tool.
-
-## Utilization (every seed)
-
-| Resource | Used | Device |
-|---|---|---|
-| TRELLIS_COMB (LUT4 and carry halves) | 32,151 | 83,640 |
-| TRELLIS_FF | 41,553 | 83,640 |
-| DP16KD (EBR) | 157 | 208 |
-| MULT18X18D | 52 | 156 |
-| EHXPLLL | 3 | 4 |
-| CLKDIVF | 4 | 4 |
-| ECLKSYNCB | 4 | 10 |
-| TRELLIS_IO | 123 | 365 |
-
-Each channel uses 39 EBR and the builder 1. Synthesis removed each channel's
-second `g` bank, because nothing writes it until the host port exists, and
-the statistics fit in 3 blocks; with both `g` banks the count is 40 per
-channel, 161 in all. EBR per die half, split at column 63
-(`scripts/flow/placement.py`):
-
-| Seed | Left | Right | Right-half cap |
-|---|---|---|---|
-| 1 | 76 | 81 | 90 |
-| 2 | 89 | 68 | 90 |
-| 3 | 81 | 76 | 90 |
-| 4 | 77 | 80 | 90 |
-
-Channels 0 and 1 placed mostly on the right and 2 and 3 mostly on the left
-without any floorplan constraint, but not wholly: on seed 1 channel 2 put 10
-EBR on the right.
-
-## Clock crossings
-
-`scripts/flow/check_crossings.py` passed on every seed. Worst routed delay of
-each planned pair:
-
-| Seed | clk_word[c] to clk_pix (bound 7.5 ns) | clk_pix to clk_tx (bound 4.7 ns) |
-|---|---|---|
-| 1 | 3.75 ns | 1.55 ns |
-| 2 | 4.00 ns | 1.73 ns |
-| 3 | 3.80 ns | 1.63 ns |
-| 4 | 3.88 ns | 1.71 ns |
-
-## Critical path, clk_pix, seed 1
-
-```
-Info:   clk-to-q  0.40  0.40 Source g_chan[3].rst_pix_chan_TRELLIS_FF_Q.Q
-Info:    routing  5.56  5.95 Net g_chan[3].rst_pix_chan (61,19) -> (3,86)
-Info:                          Sink g_chan[3].u_monitor.window_end_LUT4_D_C_LUT4_Z.D
-...
-Info:                          Sink g_chan[3].u_monitor.sum_TRELLIS_FF_Q_7.LSR
-Info: 1.04 ns logic, 6.63 ns routing
-```
-
-Channel 3's reset synchronizer landed at the top center, at the centroid of
-its thousands of loads, so its output crosses half the die to the clock
-monitor. It meets with 23% margin. A register stage per unit would shorten it
-if a larger design needs the room.
-
-## Placement picture
-
-`placement-seed1.png` (one pixel block per tile; nextpnr's X to the right, Y
-down, so the top edge of the picture is the top of the die): receiver
-orange, merge light blue, tone map green, statistics yellow, transmitter pink,
-builder dark orange, host registers blue; channels 0 to 3 from the lightest
-to the darkest shade.
-
-## Previous run, commit a99a73b
+## Run before that, commit a99a73b
 
 Before the receiver pipelining and the relock change, the same four seeds
 met every clock too: clk_pix 132.66 to 144.09 MHz, clk_tx 476.64 to 532.48
