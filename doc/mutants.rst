@@ -63,6 +63,10 @@ Files                                                          Check
 ``tone_map.sv``, ``tm_*.sv``                                   ``tests/unit/tone/run.sh``
 ``tile_stats.sv``, ``curve_builder.sv``, ``cb_*.sv``,          ``tests/unit/builder/run.sh``
 ``ts_*.sv``, ``host_regs.sv``
+``sdram_ctrl.sv``, ``sd_*.sv``                                 ``tests/unit/sdram/run.sh``
+``capture_sdram.sv``, ``cap_*.sv``                             ``tests/unit/capture/run.sh``
+``qspi_port.sv``, ``stream_fifo.sv``, ``qs_*.sv``,             ``tests/unit/host/run.sh``
+``sensor_ctrl.sv``, ``i2c_master.sv``
 ``filefish_top.sv``, ``clock_gen.sv``, ``cdc_lib.sv``          ``make lint && tb/run_top.sh basic``
 ``constraints/filefish.lpf``                                   ``make -C tests/pins checks``
 ``Makefile``                                                   ``make synth pack pin-check``
@@ -187,3 +191,43 @@ on the PIOD of the pair without a warning. ``gen_lpf.py --compare`` rejects the
 changed LPF, but it is not part of ``make -C tests/pins checks``. The row stays
 active, so ``make mutants`` fails until the pin checks compare the LPF with the
 pin table or reject a single-ended site on the complement of a pair in use.
+
+Rows for the capture and host units
+-----------------------------------
+
+When the trigger capture, the SDRAM controller, the QSPI port and sensor
+control were built, seed 3 drew three rows from ``cap_ring.sv``,
+``qspi_port.sv`` and ``sensor_ctrl.sv``, committed before any run. Two
+survived their checks in the first run (``make test``, 2026-12-21) and were
+shown to be equivalent, so seed 4 drew two more from the same files and
+``cap_regs.sv``.
+
+====  ======================  =====================  ==============================================  ==========
+Id    File                    Operator               Fault                                           Result
+====  ======================  =====================  ==============================================  ==========
+M005  ``rtl/cap_ring.sv``     ``stuck_at``           ``line_open_n = 1'b0`` at a frame end becomes   equivalent
+                                                     ``1'b1``
+M006  ``rtl/qspi_port.sv``    ``stuck_at``           the chip-select value of ``address`` becomes    equivalent
+                                                     ``'1``
+M007  ``rtl/qspi_port.sv``    ``constant_minus_one`` ``CMD_READ`` 0x03 becomes 0x02                  caught
+M008  ``rtl/cap_ring.sv``     ``stuck_at``           ``first_n = 1'b1`` becomes ``1'b0``             caught
+M009  ``rtl/cap_ring.sv``     ``stuck_at``           ``end_word0 <= end_word0_n`` becomes ``'0``     caught
+====  ======================  =====================  ==============================================  ==========
+
+M005 is a dead store. A frame ends only at a line start, at a blank line or
+the next frame start, and every line has closed ``line_open`` with its last
+word by then: its ``WIDTH`` words end ``MERGE_LAT + WIDTH`` cycles after its
+``lt_start``, and the next ``lt_start`` comes at least ``WIDTH + 32`` cycles
+later, even in the one short line of a relock. A full FIFO clears
+``line_open`` on its own.
+
+M006 is a dead store too. ``address`` is read only at a write's handover, on
+count ``LAST_DUMMY``, and every command loads it first on count
+``LAST_ADDRESS``, because chip select clears the count at each command start
+and the count rises by one per edge.
+
+In the CI run of a clean clone of b4bf22e, M007 was caught by the host unit
+tests (the QSPI host model reports the data lines not driven in a read's data
+phase), and M008 and M009 by the capture unit tests (the channel case fails,
+and the lint step finds ``end_word0_n`` unused).
+

@@ -73,73 +73,90 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names its
-commit: place and route and coverage from 5612c01, the full-size simulation
-from 3e05abb, the netlist smoke test from f608889, the out-of-context runs
-from ed8ad10 (align_merge also at 5612c01), and the accuracy run from bd6e963.
-The top-level cases and `make test` pass at the commit of this README. The design has the real top level with every port of the pin plan, all
-four channels at full size (receiver, line pool and merge, tone map,
-statistics, output transmitter), the shared curve builder in global and local
-mode, and the host registers at their reset values.
+commit: place and route, coverage and the CI run from b4bf22e, the
+out-of-context runs from a1f5fa7, the full-size loss cases from 2c69383, the
+first full-size simulation from 3e05abb, the netlist smoke test from f608889,
+and the accuracy run from bd6e963. `make test` passed in a clean clone of
+b4bf22e in 12 min 53 s. The design has every unit of the plan except ghost
+rejection: all four channels at full size, the curve and exposure builder,
+trigger capture with the SDRAM controller, the QSPI host port with the
+register file, and sensor control.
 
 | Target | Result | Run |
 |---|---|---|
 | Every port has a pin and an I/O standard | met, 123 port bits | `make pin-check` |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 130.3 to 139.4 MHz (105.6), clk_tx 456.4 to 532.8 MHz (211.2), clk_word 176.7 to 219.4 MHz (132.0); no hold violation reported | `runs/pnr/` (commit 5612c01) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` |
-| Every clock crossing bounded in the routed delays | met: clk_word to clk_pix at most 4.00 ns (7.5 ns), clk_pix to clk_tx at most 1.73 ns (4.7 ns) | `runs/pnr/` |
-| Right die half at most 90 EBR | met, 68 to 81 | `runs/pnr/` |
-| Units a third faster than their clock out of context | met, see `runs/ooc/` | `runs/ooc/` |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 111.4 to 120.4 MHz (105.6), clk_tx 522.5 to 591.0 MHz (211.2), clk_word 148.5 to 197.5 MHz (132.0), clk_sdr 144.7 to 157.7 MHz (120), qspi_sck 137.0 to 159.1 MHz (48); no hold violation reported | `runs/pnr/` (commit b4bf22e) |
+| Bitstream packs | met on seeds 1 to 4 (seed 2 by hand after the crossing check's fix, see the record) | `runs/pnr/` |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, for example clk_pix to clk_word at most 4.78 ns (7.5 ns), clk_sdr to qspi_sck at most 2.36 ns (8.3 ns) | `runs/pnr/` |
+| Right die half at most 90 EBR | met, 68 to 85 | `runs/pnr/` |
+| Units a third faster than their clock out of context | met by every unit except capture_sdram on clk_sdr (153.87 MHz against 160) | `runs/ooc/` (commit a1f5fa7) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met: at least 99.28% in every frame of three scenes at full size | `runs/accuracy/` (commit bd6e963) |
-| Latency under eight lines, channels within 16 pixel clocks | met: 5.609 lines at full size (spread 3.5 clk_pix), 6.10 lines on short frames (spread 5.3) | `runs/full-sim/` (commit 3e05abb), case `basic` |
-| Stated rates at full size in Verilator | met: 30 frames/s within each sensor's 100 ppm, 2,200-word lines, 105.6 MHz words, 422.4 Mb/s lanes, both frames bit-exact on all channels | `runs/full-sim/` |
-| Output bit-exact with the model at the pins | met on short frames (basic, kswitch, dropout, dropout4) and at full line length (wide) | `make top-sim` |
-| Testbench covers 90% of the RTL's lines | met, 97.6% (host register writes are the main gap) | `runs/coverage/` (commit 5612c01) |
-| Smoke test passes on the synthesized netlist | met in Verilator and four-state in Icarus, every figure equal to the RTL run | `runs/netlist-smoke/` |
-| Relock within two frames, other channels unaffected | met: live again 0.20 to 0.23 frames after the sensor restarts | top-level case `dropout` |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames (spread 5.3) | `runs/full-loss/` (commit 2c69383), `make top-sim` |
+| Stated rates at full size in Verilator | met for the pixel path: 30 frames/s, 2,200-word lines, 105.6 MHz words, both frames bit-exact | `runs/full-sim/` (commit 3e05abb) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock and the host cases) and at full size (full_dropout, full_lock, full_kswitch) | `make top-sim`, `runs/full-loss/` |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames (capture, capture_loss, capture_reset); the full-size run has not finished | `make host-sim`, `runs/capture-full/` |
+| Host table load and per-domain resets through the pins | met on short frames (gtable, gtable_dropout, resets) | `make host-sim` |
+| Testbench covers 90% of the RTL's lines | met, 96.8% | `runs/coverage/` (commit b4bf22e) |
+| Smoke test passes on the synthesized netlist | met at commit f608889, before the capture and host units; not repeated on the complete design | `runs/netlist-smoke/` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Not built: trigger capture and SDRAM controller.** Specified in
-   `doc/capture.rst`; the SDRAM pins hold NOP with CKE low, DQ released and the
-   pin clock running. The clk_sdr figure therefore covers only the pin clock.
-2. **Not built: QSPI host port, I2C masters, frame sync and trigger input.**
-   Specified in `doc/host.rst`. The registers hold their reset values, the I2C
-   and QSPI pins are released and `host_irq_n` is high. No clk_qspi logic
-   exists, so that clock has no timing figure.
-3. **Not built: exposure control in the RTL builder.** The bit-exact model
-   computes the exposure pairs (`model/filefish_model/fixed.py`); the RTL
-   builder makes the curves only, and the testbench applies fixed exposure
-   times from the vectors.
-4. **Not built: ghost rejection** in the merge.
-5. **Not run: tests that need host register access**: a `g` table load during
-   live video (review row R7), the `g` bank after a relock (R17), per-domain
-   resets requested by the host, and accesses in the first cycle after each
-   reset at the host port. The merge unit testbench covers `rst_word`,
-   `rst_chan` and `rst_sys_pix` alone in mid-traffic and a transfer in the first
-   cycle after each.
-6. **Full-size coverage is partial.** The full-frame top-level run covers
-   two live frames of the basic case only, with no dropout or change of k at
-   full size (`runs/full-sim/`). The netlist smoke test passes in Verilator
-   and, four-state, in Icarus, but the Icarus run takes 2 h 24 min and is
-   not part of `make netlist-smoke` by default (`runs/netlist-smoke/`).
-7. **External interface timing budgets** (sensor capture window, output
-   lanes, SDRAM and QSPI pin timing) are not written. The sensor link protocol
-   and the IDDRX2F bit order (Q0 earliest) are assumptions.
-8. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
+1. **Not built: ghost rejection** in the merge. The EBR count after it, for
+   the device and per half, is therefore not shown either.
+2. **capture_sdram misses 160 MHz out of context on clk_sdr** (153.87 MHz on
+   a1f5fa7). Three changes to the controller's command choice each left at
+   least one seed below 160 MHz; the best was 162.65 MHz inside
+   capture_sdram on seed 1 with 155.3 MHz on seed 2 of the controller alone
+   (`runs/ooc/`). In the full design clk_sdr meets 120 MHz by 21 to 31%.
+   curve_builder meets 140 MHz by 0.3% after the exposure control was added.
+3. **The full-size capture run has not finished.** `make capture-full`
+   (eight frames at 30 frames/s, the ring against the model, one frame read
+   back over QSPI) runs for an estimated three hours or more; its record says
+   what ran (`runs/capture-full/`).
+4. **Frame sync only with sensors on the board oscillator.** The sensor that
+   starts a frame on each `sensor_fsync` pulse is assumed to run from the same
+   24 MHz oscillator (`doc/interface.rst`). With the testbench's sensor clocks
+   of up to 100 ppm the pulse moves their frame starts every frame, the
+   receiver drops lock and the channel never returns (case `fsync`, which uses
+   the testbench's own pulses and fails). A case that enables frame sync
+   through `SENSOR_CTRL` over QSPI with matched sensor clocks has not run.
+5. **Tests not yet run or not committed**: back-to-back short stream reads
+   against the write FIFO bound (R23; run only outside the repository), a
+   blank captured line and whole blank frame (R24, unit case), the
+   `CAP_CTRL` collisions (R29), a raw I2C write in the cycle a pair starts
+   (R28), a flush swept against a refresh in the real controller (R22), a
+   read of a slot while it is written, 64 ms of refresh under load, a write
+   FIFO overflow at the top level, the host cases at full line length,
+   `rst_n` asserted again after start-up, and the directed tests from the
+   protocol models of the host port (`doc/formal.rst`). The flush model was
+   not rerun after the acknowledge change it describes.
+6. **"First cycle after a reset" at the QSPI port** means the first command
+   at the minimum chip-select high time after the reset ends (about 20 ns),
+   not the first clk_pix cycle, because every access arrives over QSPI.
+7. **Resource estimates exceeded**: host registers, sensor control and the
+   QSPI port use about 2,560 TRELLIS_COMB out of context against the
+   customer's 1,800 for that line, and the builder 3,161 against 3,000. The
+   whole design uses 40,152 (48%).
+8. **External interface budgets rest on assumed figures.** The SDRAM budget
+   leaves a read window of 1.33 ns and the QSPI data output 1.82 ns of margin,
+   both from assumed pad, clock-tree, board and device figures
+   (`doc/sdram.rst`, `doc/qspi_timing.rst`). The sensor capture window and the
+   output lanes have no written budget. The top-level testbench stands for the
+   SDRAM's pad, board and access delays by one clock of read-data delay.
+9. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is not estimated by any tool here.
-9. **A stale line at a loss at k = 4** (review row R16): a sensor that stops
-   inside a short half line leaves one merged line of stale pixels unflagged.
-10. **Default-statistics registers have no effect after reset** (review row
-    R18): `DEF_LAV`, `DEF_LMIN` and `DEF_LMAX` are read only by the fill after
-    `rst_sys`.
-11. **Long reset nets and logic shared across channels.** On seed 1 the
-    clk_pix critical path is channel 3's reset, whose synchronizer sits at
-    the centroid of its loads (23% margin); in an earlier run it ran from
-    channel 2's exposure-log unit into channel 0's directory, because Yosys
-    merged logic that is identical in the four channels. The floorplan is not
-    imposed by constraints (`doc/floorplan.rst`).
-12. **Planted fault M002 is equivalent** (a dead store in `sensor_rx`) and
-    stays listed; M001, M003 and M004 are caught (`doc/mutants.rst`).
+10. **No floorplan constraints.** Channels spill across the die halves (on seed
+    1 channel 3 puts 18 of its 41 EBR on the right), and the clk_pix margin is
+    5.5% on the worst seed.
+11. **Netlist smoke test and four-state run** are from commit f608889, before
+    the capture, host and sensor control units, and were not repeated on the
+    complete design.
+12. **The receiver error count** crosses into clk_pix as a Gray count; its
+    drop to zero at a channel reset can show one mixed value for a cycle.
+13. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
+    stay listed; M001, M003, M004, M007, M008 and M009 are caught
+    (`doc/mutants.rst`).
