@@ -297,8 +297,8 @@ are counted from the start of the flush cycle to the end of the first
 ``st_we`` cycle, where the prefetch FIFO takes the word. A sweep of the flush
 over offsets -2 to +24 cycles from the start of a refresh with the write row
 open, and 0 to 12 cycles after an ACTIVE of another row in the stream's bank,
-saw at most 17 cycles in both cases. The release rows were measured in the
-testbench.
+saw at most 18 cycles in both cases (``sweep`` case of the controller's unit
+testbench). The release rows were measured in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -475,13 +475,13 @@ The runs below were made on 2026-12-21 with the controller of this page.
      - PASS, every planted fault caught
    * - ``tests/unit/capture/run.sh``
      - PASS, write FIFO peaks 172, 257 and 259 against the bound of 360
-   * - polls, writes at 0.44 words per cycle for 24,000 cycles with two-word
-       polls every 92 cycles and one-word polls every 72 and 60 cycles, in a
-       testbench outside the repository
-     - PASS, write FIFO peak 297, 292 and 285 against 360, run on the version
-       before the flush fix below
-   * - sweep of the flush over a refresh and an ACTIVE, same testbench
-     - PASS, at most 17 cycles to the first FIFO write, same version
+   * - ``polls`` and ``line_polls`` of the capture unit testbench, header
+       polls of one and two words every 60 to 93 clk_sdr during active lines
+     - PASS, write FIFO peaks 298 and 295 against 360
+   * - ``sweep`` of the controller's unit testbench, a flush in every cycle
+       around a refresh and an ACTIVE in the stream's bank
+     - PASS, at most 18 cycles to the first FIFO write, with ``refill_room``
+       set in the flush cycle (20 cycles without it)
    * - ``sdram_ctrl`` alone, ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5
        --out-of-context --placer static`` at 160 MHz, seeds 1, 2 and 3
      - 160.7, 155.3 and 163.5 MHz, seed 2 fails

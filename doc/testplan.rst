@@ -817,8 +817,9 @@ SDRAM model and capture unit tests
 ``capture_sdram``, which contains ``sdram_ctrl``, with the same model and four
 stand-in channel feeds. Both scripts lint the units with ``-Wall``, run every
 case and the planted faults, and print PASS only if all of them behave. The
-SDRAM script takes about one minute and the capture script about two and a
-half, most of it in Verilator builds. The controller bench uses associative
+SDRAM script takes about one minute and the capture script about two and
+three quarters, most of it in Verilator builds, which the capture script runs
+four at a time. The controller bench uses associative
 arrays, so it runs in Verilator only. The model's own test and two capture
 cases also run in Icarus, where the model's checks for unknown values act.
 
@@ -986,6 +987,27 @@ the pins by up to three cycles, for the pin pipeline.
    * - ``saturate``
      - writes offered every cycle for 40,000 cycles, where refresh must wait
        for four postponed (``refresh_debt``), then 150 flushes 60 cycles apart
+   * - ``sweep``
+     - a flush in every cycle from 2 before to 26 after the choice of a
+       refresh's PRECHARGE ALL that closes an open write row, and from 0 to 14
+       after the choice of a write's ACTIVE of another row in the stream's
+       bank, each with the prefetch FIFO empty and full before the flush. The
+       first prefetch FIFO write must follow the flush within 18 cycles (R22)
+
+The ``sweep`` case restarts the controller with ``rst_sdr`` before every
+trial, so the write stream, the refresh and the ACTIVE repeat cycle for cycle,
+and a probe run finds the cycle of the command on the pins. The offset counts
+from the cycle in which the controller chose the command, which is two cycles
+before the pins, so the refresh range also covers -4 to 24 cycles from the
+PRECHARGE ALL on the pins. The latency runs from the edge that samples
+``st_flush`` to the edge at which the prefetch FIFO takes the first word,
+which gives 10 cycles for an idle bank as in the latency table of the SDRAM
+page. The bench checks that each flush lands in its cycle and, for every
+offset from 0, that the command came in the cycle of the probe. The flush is
+driven from a clocked process there, because Verilator lets the DUT see a
+non-blocking assignment made by a task right after an edge one edge early. A
+full prefetch FIFO matters because ``st_free`` shows the emptied FIFO only
+from the cycle after the flush, as the port's ``stream_fifo`` does.
 
 Capture bench
 ~~~~~~~~~~~~~
@@ -998,14 +1020,19 @@ clk_pix, ``lt_frame`` on line 0 and ``m_valid`` for ``WIDTH`` cycles from 28
 cycles after ``lt_start`` on active lines. Pixels are pseudo-random U5.13
 values, with about one in 85 each of 0, 0x3FFFE and 0x3FFFF to test the
 saturation of the rounding. The exposure pair is unique per frame and changes
-at line 0. During a loss (``ch_reset``) the timing runs on, the data are zero
-and the pair is held, as the merge does. One ``rst_sdr`` request is
-synchronized into both clocks, as at the top level.
+at line 0. During a loss (``ch_reset``) the timing runs on, the data are zero,
+``ch_lt_blank`` is set and the pair is held, as the merge does. Blank lines
+with the channel out of reset can be set for single lines or whole frames of
+one channel and for the vertical blanking lines, and they also carry zero
+pixels. One ``rst_sdr`` request is synchronized into both clocks, as at the
+top level. The stand-in for the prefetch FIFO can take a set number of words
+after each flush, as a host that reads one or two words does.
 
 A slot is checked through ``peek``: the four header words, every pixel word
 against ``min(65535, (x + 2) >> 2)``, and its ``CAP_VALID`` bit. In every run
 the bench also checks the pins during ``rst_sdr`` and the start-up sequence as
-above, the write FIFO against 511 entries through ``fifo_peak``, that no word
+above, ``fifo_peak`` against the bound of 360 entries of the capture
+specification and against 511, that no word
 is written for a quarter frame after each freeze, and at the end that
 ``CAP_STATUS.overflow`` is clear, that ``irq_error`` never pulsed and that the
 model saw no error.
@@ -1045,6 +1072,32 @@ model saw no error.
        in reset and only header words until the first frame start after
        ``ready``, all headers and ``CAP_VALID`` clear, the state armed,
        ``TRIG_COUNT`` kept, then a full ring bit-exact (R4)
+   * - ``blank``
+     - with the vertical blanking lines of channel 3 blank throughout, two
+       frames, then frames with line 0, line 48, line 95 and all lines blank,
+       and one more frame. The four frames with blank lines have valid clear,
+       loss set, 96 lines and zero pixels on the blank lines, and their
+       ``CAP_VALID`` bits are clear. The other three are valid and bit-exact
+       (R24)
+   * - ``collide``
+     - arm and trigger in one ``CAP_CTRL`` write while frozen start the
+       countdown with the frame in progress as the trigger frame, and the two
+       frames after it are written. With a trigger latched, the same write
+       starts the countdown and the new trigger is latched and counted. After
+       the freeze ``CAP_CTRL`` reads with arm and trigger 0, and a
+       read-modify-write of ``POST_FRAMES`` leaves the ring frozen with no
+       write for a quarter frame. Last, a filtered pin trigger is placed 2
+       cycles before to 2 cycles after an arm while frozen, and every case
+       counts down from the frame in progress, with ``TRIG_COUNT`` 1 only for
+       a trigger before the arm (R29)
+   * - ``polls``, ``line_polls``
+     - during the active lines of one frame, 6,000 clk_sdr each of two-word
+       header reads every 92 or 93 cycles and one-word reads every 72, every
+       60 to 72 and every 60 cycles, at the short geometry and at full line
+       length. ``fifo_peak`` stays at most 360, every word that reaches the
+       prefetch FIFO is checked, and the frame is valid and bit-exact.
+       Underruns are allowed and only counted, as reads whose first word came
+       more than 22 cycles after the flush (R23)
    * - ``icarus_filter``, ``icarus_reset``
      - ``filter``, and ``reset`` up to the first two frames after the reset
        (``+quick``), in Icarus
@@ -1078,6 +1131,11 @@ Planted faults
      - the start-up PRECHARGE closes bank 0 only (R4)
      - ``first command 010 after reset, PRECHARGE ALL expected``, and the
        model's ``AUTO REFRESH with bank 1 active`` after a reset in a burst
+   * - ``ctrl_fault_tras``
+     - ``T_RAS_PS`` 50,000, so tRAS is seven cycles
+     - ``flush 0 cycles after an ACTIVE of another row in the stream's bank,
+       prefetch FIFO full 0: first prefetch FIFO write 19 cycles after the
+       flush cycle, 18 allowed``, looked for anywhere in the log
    * - ``plant_pixel``
      - one expected pixel word changed in the bench
      - ``slot 5 line 5 word 7 is beabf9fa, expected beaaf9fa``
@@ -1093,15 +1151,37 @@ Planted faults
    * - ``fault_filter``
      - half the trigger filter
      - ``CAP_STATUS.state 2 after pulses shorter than TRIG_FILTER``
+   * - ``fault_blank``
+     - ``ch_lt_blank`` left out of the loss flag
+     - ``blank line 0: slot 2 header word 0 80000003, expected valid 0 loss 1
+       channel 3``
+   * - ``fault_order``
+     - a trigger in the cycle of an arm taken first
+     - ``CAP_STATUS after arm and trigger in one write while frozen reads
+       00000051``
+   * - ``fault_readback``
+     - ``CAP_CTRL.arm`` reads 1
+     - ``CAP_CTRL reads 00000110 after a write with arm and trigger``
+   * - ``fault_spacing``
+     - ``CUT_SPACING`` 1 in ``sdram_ctrl``, so every first refill cuts an
+       urgent write burst, at full line length
+     - ``write FIFO peak 361 above the bound of 360``, followed by a full
+       FIFO
+
+A copy with the ``ch_lt_active`` term left out of the loss flag, so that blank
+lines in the vertical blanking set it, was also run once with the ``blank``
+case. It failed with ``before the blank lines: slot 0 header word 0
+40000003``. It is not kept in the script, to hold the run time.
 
 Results
 ~~~~~~~
 
-Both scripts were run on 2026-12-21 on the working tree of that day, with the
-units not yet committed. Every step passed, every bad sequence of the model
-and every planted fault failed with the message above, and the model saw no
-error in any good run. Over repeated runs the SDRAM script took 47 to 53 s
-and the capture script 2 min 12 s to 2 min 14 s.
+Both scripts were last run on 2026-12-21 on the working tree of that day
+(commit 9c404c1 with the ``refill_room`` change below), with
+``tests/unit/sdram/run.sh`` and ``tests/unit/capture/run.sh``. Both passed,
+the SDRAM script in about 50 s and the capture script in 4 min 20 s next to
+other runs. Every bad sequence of the model and every planted fault failed
+with the message above, and the model saw no error in any good run.
 
 .. list-table::
    :header-rows: 1
@@ -1110,40 +1190,105 @@ and the capture script 2 min 12 s to 2 min 14 s.
      - Figures
    * - ``load``
      - 158,399 words in 360,001 cycles (52.799 M words/s), write FIFO peak
-       275 of 512, 388 refreshes, 28,118 refill words checked, refresh margin 8
+       276 of 512, 388 refreshes, 28,115 refill words checked, refresh margin 8
    * - ``saturate``
-     - ``refresh_debt`` at most 4 in both parts, model debt at most 1, margin 7
+     - ``refresh_debt`` at most 4 in both parts, model debt at most 0, margin 8
    * - ``reset_write``
      - 103, 144, 185 and 155 words before the resets reached the SDRAM, two
        short of those taken each time
+   * - ``sweep``
+     - first FIFO write at most 10 cycles after the flush for an idle bank,
+       18 around a refresh and 18 after an ACTIVE, limit 18
    * - capture ``ring``
      - write FIFO peak 172, 381,241 words written, 1,916 stream words checked
    * - capture ``line_ring``, ``line_reset``
      - write FIFO peaks 257 and 259
+   * - capture ``polls``
+     - write FIFO peak 298, 13,056 stream words checked, first words within
+       22 cycles for 30 of 65, 32 of 84, 37 of 91 and 45 of 100 reads
+   * - capture ``line_polls``
+     - write FIFO peak 295, 9,777 stream words checked, first words within
+       22 cycles for 13 of 65, 12 of 84, 18 of 91 and 28 of 100 reads
    * - capture, other cases
-     - write FIFO peaks 112 to 176, refresh margin 8
-   * - all runs
+     - write FIFO peaks 112 to 178, refresh margin 8
+   * - all runs of the units as they are
      - closest spacing tRCD 3, tRP 3, tRAS 6, tRC 9, tRRD 2, tWR 2, tRFC 8,
        tMRD 2 cycles
 
 The controller runs every rule at its minimum, and tRC at 9 because tRAS and
-tRP come first. The controller's ``refresh_debt`` reached 4 while the model's debt
-stayed at 1 or below, so the controller's count is conservative by about three
+tRP come first. The controller's ``refresh_debt`` reached 4 while the model's
+debt stayed at 0, so the controller's count is conservative by about four
 refreshes. We have not traced where the difference comes from.
+
+The first version of the controller failed ``ctrl_sweep`` in two trials,
+both with the prefetch FIFO full before the flush. A flush 9 or 10 cycles
+after the refresh's PRECHARGE ALL was chosen got its first word after 20
+cycles. The first of these trials ran as follows, in cycles from the choice
+of the PRECHARGE ALL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0, 3
+     - PRECHARGE ALL, then AUTO REFRESH
+   * - 9
+     - flush, while ``st_free`` still shows the full FIFO
+   * - 10
+     - refill request chosen, but ``refill_room`` is still 0, so no command
+       goes out and the write request wins the next choice
+   * - 11
+     - write ACTIVE of row 200 in bank 1, the stream's bank, as soon as
+       tRFC allows
+   * - 17, 20, 23
+     - PRECHARGE of bank 1 after tRAS, ACTIVE of row 300, READ
+   * - 29
+     - first prefetch FIFO write, 20 cycles after the flush
+
+``refill_room`` was registered from ``st_free`` of the flush cycle, and the
+port's ``stream_fifo`` (like the bench) shows the emptied FIFO only from the
+next cycle. The controller now also sets ``refill_room`` in a flush cycle
+(``refill_room <= flush_taken || ...``), and the sweep gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep, worst first FIFO write after the flush
+     - before the change
+     - now
+   * - idle bank, prefetch FIFO empty and full
+     - 10 and 12
+     - 10 and 10
+   * - around a refresh with a write row open
+     - 20
+     - 18
+   * - after an ACTIVE of another row in the stream's bank
+     - 18
+     - 18
+
+The worst case of 18 cycles comes from a flush in the cycle in which a write
+ACTIVE of another row in the stream's bank is chosen, either on its own or as
+the write reopens its row right after a refresh (offset 11). The latency
+table of the SDRAM page gives 18 for this case.
 
 The write FIFO goes past half full whenever a host stream starts. Its
 prefetch fill of eight refills has priority 5 and goes ahead of capture writes
 until the FIFO is half full, and the urgent writes then wait up to the bound
-of the capture specification. The 49 words derived there therefore come on top
-of 256, and the peaks of 257 to 275 leave about 240 words spare. Without host
-reads the peak (112) comes from the header jobs at enable, which change rows
-for each slot.
+of the capture specification (360 entries), which every capture case now
+asserts. Back-to-back short reads give the highest peaks, 291 to 298, which
+leaves 62 entries to the bound. Most of those reads underrun by design,
+because a first refill may cut an urgent write burst only once in 256 cycles.
+Without host reads the peak (112) comes from the header jobs at enable, which
+change rows for each slot.
 
 Not covered here: the full geometry of 2,048 x 1,536, refresh at priority 1
 (seven postponed), which 150 flushes 60 cycles apart did not reach, an
-overflow of the write FIFO and its dropped frame, a stream read during
+overflow of the write FIFO and its dropped frame (the ``fault_spacing`` copy
+fills the FIFO, but its frame is not checked), a stream read during
 ``rst_sdr`` and its underrun at the host, a host read of the slot being
-written, a stream read that meets a refresh in its dummy cycles, a ``rst_sys``
+written, a stream read through the port that meets a refresh in its dummy
+cycles (``sweep`` covers only the controller's part of it), a ``rst_sys``
 after start-up, and the synthesized netlist.
 
 

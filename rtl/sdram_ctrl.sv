@@ -631,7 +631,10 @@ module sdram_ctrl #(
 
   // Refill stream and read data
   always_ff @(posedge clk_sdr) begin
-    refill_room <= {1'b0, st_free} >= 11'(REFILL_WORDS) + {3'b000, outstanding};
+    // A flush empties the prefetch FIFO, but st_free shows it only from the
+    // next cycle, so the flush itself opens room for the first refill. Without
+    // this a write ACTIVE could slip in ahead of it (sweep case, R22).
+    refill_room <= flush_taken || {1'b0, st_free} >= 11'(REFILL_WORDS) + {3'b000, outstanding};
 
     if (issue_read) begin
       reading      <= 1'b1;

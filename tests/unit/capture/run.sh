@@ -57,7 +57,9 @@ for params in "" "-GWIDTH=256 -GHEIGHT=96 -GINIT_WAIT=2000"; do
 done
 
 # Planted faults, each in a copy of one file: rounding with +1, a countdown one
-# frame long, no loss flag in the header, and half the trigger filter
+# frame long, no loss flag in the header, half the trigger filter, blank lines
+# ignored by the loss flag, a trigger taken before an arm in the same cycle,
+# arm reading back as 1, and first refills cutting urgent writes at any spacing
 plant() {
   local name=$1 file=$2 from=$3 to=$4
   mkdir -p "$BUILD/$name"
@@ -76,6 +78,10 @@ plant fault_round   cap_feed.sv    "19'd2) >> 2"              "19'd1) >> 2"     
 plant fault_freeze  cap_ring.sv    "countdown == 3'd0"        "countdown == 3'd7"        && faults+=(fault_freeze)
 plant fault_loss    cap_ring.sv    "frame_loss || loss, 28'd0" "1'b0, 28'd0"             && faults+=(fault_loss)
 plant fault_filter  cap_trigger.sv "1'b1 >= filter"           "1'b1 >= (filter >> 1)"    && faults+=(fault_filter)
+plant fault_blank   cap_feed.sv    "ch_lt_blank\[channel\])"   "1'b0)"                    && faults+=(fault_blank)
+plant fault_order   cap_ring.sv    "\&\& !frame_start \&\& !arm_now;" "\&\& !frame_start;"     && faults+=(fault_order)
+plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'd0, 1'b1, 3'd0, enable" && faults+=(fault_readback)
+plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
 
 # Builds, four at a time with one job each
 build() {
@@ -85,22 +91,31 @@ build() {
     > "$LOGS/build_$name.log" 2>&1
 }
 
-declare -A pids
+# Four builds at a time, each started as soon as one ends
+declare -A pids=()
+reap_build() {
+  local done_pid="" name status=0
+  wait -n -p done_pid "${pids[@]}" || status=$?
+  for name in "${!pids[@]}"; do
+    if [ "${pids[$name]}" = "$done_pid" ]; then
+      unset "pids[$name]"
+      if [ $status -ne 0 ]; then
+        tail -n 20 "$LOGS/build_$name.log"
+        echo "FAIL  build $name"
+        exit 1
+      fi
+    fi
+  done
+}
+
 start_build() {
+  while [ ${#pids[@]} -ge 4 ]; do reap_build; done
   build "$@" &
   pids[$1]=$!
 }
 
 finish_builds() {
-  local name
-  for name in "${!pids[@]}"; do
-    if ! wait "${pids[$name]}"; then
-      tail -n 20 "$LOGS/build_$name.log"
-      echo "FAIL  build $name"
-      exit 1
-    fi
-  done
-  pids=()
+  while [ ${#pids[@]} -gt 0 ]; do reap_build; done
 }
 
 # Four-state runs in Icarus, alongside the builds, the only place where the
@@ -117,14 +132,9 @@ icarus_reset=$!
 
 start_build short "$SHORT" "$UNITS"
 start_build line "$LINE" "$UNITS"
-count=2
 for name in "${faults[@]}"; do
-  if [ $count -eq 4 ]; then
-    finish_builds
-    count=0
-  fi
-  start_build "$name" "$SHORT" "$(cat "$BUILD/$name/units")"
-  count=$((count + 1))
+  if [ $name = fault_spacing ]; then params=$LINE; else params=$SHORT; fi
+  start_build "$name" "$params" "$(cat "$BUILD/$name/units")"
 done
 finish_builds
 
@@ -141,14 +151,16 @@ done
 
 # Short geometry
 TB=$BUILD/obj_short/tb
-for test in ring latched channel loss filter reset; do
+for test in ring latched channel loss filter reset blank collide polls; do
   run_case "$test" $TB +test=$test
 done
 
 # Full line length, FIFO occupancy with host reads
 run_case line_ring "$BUILD/obj_line/tb" +test=ring
 run_case line_reset "$BUILD/obj_line/tb" +test=reset
-grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_reset.log" || true
+run_case line_polls "$BUILD/obj_line/tb" +test=polls
+grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_reset.log" \
+  "$LOGS/polls.log" "$LOGS/line_polls.log" || true
 
 # Negative runs
 run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
@@ -158,6 +170,10 @@ for name in "${faults[@]}"; do
     fault_freeze) run_bad $name 'CAP_STATUS.state'           "$BUILD/obj_$name/tb" +test=ring ;;
     fault_loss)   run_bad $name 'frame cut by the loss: slot .* header word 0' "$BUILD/obj_$name/tb" +test=loss ;;
     fault_filter) run_bad $name 'shorter than TRIG_FILTER'   "$BUILD/obj_$name/tb" +test=filter ;;
+    fault_blank)  run_bad $name 'blank line 0: slot 2 header word 0' "$BUILD/obj_$name/tb" +test=blank ;;
+    fault_order)  run_bad $name 'CAP_STATUS after arm and trigger in one write' "$BUILD/obj_$name/tb" +test=collide ;;
+    fault_readback) run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' "$BUILD/obj_$name/tb" +test=collide ;;
+    fault_spacing) run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
   esac
 done
 

@@ -67,6 +67,22 @@ module tb_capture_sdram #(
   int               source_line [4];
   int               position [4] = '{0, 11000, 23000, 37000};
 
+  // Blank lines of the merge with the channel out of reset. A row of -1 blanks
+  // the whole frame.
+  int               blank_channel = -1;
+  int               blank_frame [4] = '{-1, -1, -1, -1};
+  int               blank_row [4] = '{-1, -1, -1, -1};
+  logic [3:0]       blank_vertical = '0;
+  bit               line_blank [4];
+
+  function automatic bit is_blank(input int channel, input int frame, input int line);
+    if (line >= HEIGHT) return blank_vertical[channel];
+    if (channel != blank_channel) return 0;
+    for (int i = 0; i < 4; i++)
+      if (blank_frame[i] == frame && (blank_row[i] < 0 || blank_row[i] == line)) return 1;
+    return 0;
+  endfunction
+
   function automatic logic [17:0] pixel_value(input int channel, input int frame, input int line, input int x);
     logic [31:0] h;
     h = 32'(channel * 7919 + frame * 104729 + line * 1299709 + x * 15485863);
@@ -99,16 +115,17 @@ module tb_capture_sdram #(
         ch_lt_line[c] <= 11'(line);
         ch_lt_active[c] <= line < HEIGHT;
         ch_lt_frame[c] <= line == 0;
-        ch_lt_blank[c] <= lose[c];
         if (line == 0) begin
           source_frame[c] = source_frame[c] + 1;
           if (!lose[c]) {ch_t_long[c], ch_t_short[c]} <= exposure_pair(c, source_frame[c]);
         end
+        line_blank[c] = lose[c] || is_blank(c, source_frame[c], line);
+        ch_lt_blank[c] <= line_blank[c];
         source_line[c] = line;
       end
       if (line < HEIGHT && pos >= MERGE_LAT && pos < MERGE_LAT + WIDTH) begin
         ch_m_valid[c] <= 1'b1;
-        ch_m_x[c] <= lose[c] ? 18'd0 : pixel_value(c, source_frame[c], line, pos - MERGE_LAT);
+        ch_m_x[c] <= line_blank[c] ? 18'd0 : pixel_value(c, source_frame[c], line, pos - MERGE_LAT);
       end else
         ch_m_valid[c] <= 1'b0;
       ch_reset[c] <= lose[c];
@@ -190,9 +207,24 @@ module tb_capture_sdram #(
   bit          stream_check = 0;
   logic [23:0] stream_pointer = '0;
   int          stream_words = 0, stream_checked = 0;
+  int          host_take = 0, host_left = 0;
   logic [9:0]  st_free;
+  int          sdr_cycle = 0;
+  int          flush_cycle = 0;
+  int          first_word_latency = -1;
 
   assign st_free = 10'(512 - prefetch_count);
+
+  always @(posedge clk_sdr) sdr_cycle <= sdr_cycle + 1;
+
+  // Latency from the edge that samples st_flush to the edge that writes the first word
+  always @(posedge clk_sdr) begin
+    if (st_flush) begin
+      flush_cycle = sdr_cycle;
+      first_word_latency = -1;
+    end else if (st_we && first_word_latency < 0)
+      first_word_latency = sdr_cycle - flush_cycle;
+  end
 
   always @(posedge clk_sdr) begin
     int count;
@@ -213,10 +245,15 @@ module tb_capture_sdram #(
       drain_phase = 0;
       if (count > 0) count--;
     end
+    if (host_left > 0 && count > 0) begin
+      count--;
+      host_left--;
+    end
     if (st_flush) begin
       stream_pointer = st_flush_addr;
       stream_words = 0;
       count = 0;
+      host_left = host_take;
     end
     prefetch_count <= count;
   end
@@ -338,9 +375,16 @@ module tb_capture_sdram #(
     end
   end
 
-  // The write FIFO must never fill
+  // The write FIFO must never fill, and never pass the bound of the capture specification
+  localparam int FIFO_BOUND = 360;
+  bit fifo_bound_flagged = 0;
+
   always @(posedge clk_pix) begin
     if (int'(fifo_peak) > fifo_peak_max) fifo_peak_max = int'(fifo_peak);
+    if (int'(fifo_peak) > FIFO_BOUND && !fifo_bound_flagged) begin
+      fail($sformatf("write FIFO peak %0d above the bound of %0d", fifo_peak, FIFO_BOUND));
+      fifo_bound_flagged = 1;
+    end
     if (fifo_peak >= 10'd511) fail($sformatf("write FIFO reached %0d entries", fifo_peak));
   end
 
@@ -405,6 +449,7 @@ module tb_capture_sdram #(
       for (int w = 0; w < WIDTH / 2; w++) begin
         logic [31:0] expected, actual;
         expected = {capture_word(pixel_value(channel, frame, y, 2 * w + 1)), capture_word(pixel_value(channel, frame, y, 2 * w))};
+        if (is_blank(channel, frame, y)) expected = '0;
         if (plant && y == 5 && w == 7) expected ^= 32'h00010000;
         actual = model.peek(slot_base(slot) + 24'(y * 1024 + w));
         if (actual !== expected) begin
@@ -739,6 +784,223 @@ module tb_capture_sdram #(
     expect_register(TRIG_COUNT, 32'hffff, 32'd2, "TRIG_COUNT after a pulse of 3000 cycles");
   endtask
 
+  // Blank active lines with the channel out of reset (R24)
+  task automatic case_blank();
+    int anchor, first_blank;
+    logic [31:0] valid;
+
+    blank_vertical[3] = 1'b1;
+    mid_frame(3);
+    reg_write(CAP_CTRL, control(3, 1, 3));
+    anchor = source_frame[3] + 1;
+    first_blank = anchor + 2;
+    blank_channel = 3;
+    blank_frame = '{first_blank, first_blank + 1, first_blank + 2, first_blank + 3};
+    blank_row = '{0, HEIGHT / 2, HEIGHT - 1, -1};
+    wait_frames(3, 8);
+    mid_frame(3);
+
+    check_frames(3, anchor, anchor + 1, 0, "before the blank lines");
+    reg_read(CAP_VALID, valid);
+    for (int i = 0; i < 4; i++) begin
+      int number;
+      string what;
+      number = first_blank + i - anchor;
+      if (blank_row[i] < 0) what = "blank frame";
+      else what = $sformatf("blank line %0d", blank_row[i]);
+      check_header(number, 0, 1, 3, number, exposure_pair(3, first_blank + i), HEIGHT, what);
+      check_pixels(number, 3, first_blank + i, HEIGHT, what);
+      if (valid[number]) fail($sformatf("%s: CAP_VALID bit %0d set", what, number));
+    end
+    check_frames(3, first_blank + 4, first_blank + 4, first_blank + 4 - anchor, "after the blank frame");
+    blank_channel = -1;
+    blank_vertical = '0;
+  endtask
+
+  // Arm and trigger meeting while frozen, and CAP_CTRL read back (R29)
+  int arm_cycle = -1, pin_cycle = -1;
+
+  always @(posedge clk_pix) begin
+    if (dut.arm === 1'b1) arm_cycle = pix_cycle;
+    if (dut.pin_trigger === 1'b1) pin_cycle = pix_cycle;
+  end
+
+  // Pin edge and CAP_CTRL write, counted in clk_pix edges from the caller's edge
+  task automatic pin_and_write(input int pin_edge, input int write_edge, input logic [31:0] data);
+    arm_cycle = -1;
+    pin_cycle = -1;
+    fork
+      begin
+        repeat (pin_edge) @(posedge clk_pix);
+        #(1.37);
+        trigger_in = 1'b1;
+        repeat (40) @(posedge clk_pix);
+        trigger_in = 1'b0;
+      end
+      begin
+        repeat (write_edge) @(posedge clk_pix);
+        reg_we <= 1'b1;
+        reg_addr <= CAP_CTRL;
+        reg_wdata <= data;
+        @(posedge clk_pix);
+        reg_we <= 1'b0;
+      end
+    join
+    repeat (16) @(posedge clk_pix);
+  endtask
+
+  // The frame in progress must be the trigger frame
+  task automatic expect_trigger_in_progress(input string when);
+    logic [31:0] number, info;
+    reg_read(CAP_FRAME, number);
+    reg_read(TRIG_INFO, info);
+    if (info !== {number[28:0], number[2:0]})
+      fail($sformatf("TRIG_INFO %h %s, frame %0d in progress", info, when, number));
+  endtask
+
+  task automatic case_collide();
+    int base, pin_latency, arm_latency, rearm_frame, first, pulses;
+    logic [31:0] value, valid;
+
+    // Latencies of the pin and of an arm write, with the capture off
+    reg_write(TRIG_FILTER, 32'd8);
+    @(posedge clk_pix);
+    base = pix_cycle;
+    pin_and_write(0, 0, control(0, 0, 0, 1));
+    pin_latency = pin_cycle - base;
+    arm_latency = arm_cycle - base;
+    if (pin_cycle < 0 || arm_cycle < 0) fail("no pin trigger or arm strobe seen");
+    expect_state(OFF, "after an arm while off");
+    $display("collide: pin trigger %0d and arm %0d clk_pix after their edges", pin_latency, arm_latency);
+
+    // Frozen with POST_FRAMES 0
+    mid_frame(0);
+    reg_write(CAP_CTRL, control(0, 1, 0));
+    wait_frames(0, 2);
+    mid_frame(0);
+    rearm_frame = source_frame[0];
+    trigger_register(0, 0);
+    expect_frozen_by(0, rearm_frame + 1);
+
+    // Arm and trigger in one write, no trigger latched
+    mid_frame(0);
+    rearm_frame = source_frame[0];
+    pulses = frozen_pulses;
+    reg_write(CAP_CTRL, control(0, 1, 2, 1, 1));
+    expect_register(CAP_STATUS, 32'h13, 32'h02, "CAP_STATUS after arm and trigger in one write while frozen");
+    expect_register(TRIG_COUNT, 32'hffff, 32'd0, "TRIG_COUNT after arm and trigger in one write");
+    expect_trigger_in_progress("after arm and trigger in one write");
+    expect_frozen_by(0, rearm_frame + 3);
+    if (frozen_pulses != pulses + 1) fail($sformatf("%0d irq_frozen pulses after arm and trigger", frozen_pulses - pulses));
+    first = number_of(0, rearm_frame + 1);
+    if (first < 0) fail("first frame after arm and trigger not in the ring");
+    else begin
+      check_frames(0, rearm_frame + 1, rearm_frame + 2, first, "after arm and trigger in one write");
+      expect_register(TRIG_INFO, 32'hffffffff, {29'(first - 1), 3'((first - 1) % 8)},
+                      "TRIG_INFO after arm and trigger in one write");
+    end
+
+    // The same with a trigger already latched
+    trigger_register(0, 0);
+    expect_register(CAP_STATUS, 32'h13, 32'h13, "CAP_STATUS after a trigger while frozen");
+    reg_write(TRIG_COUNT, 32'd0);
+    mid_frame(0);
+    rearm_frame = source_frame[0];
+    reg_write(CAP_CTRL, control(0, 1, 0, 1, 1));
+    expect_register(CAP_STATUS, 32'h13, 32'h12, "CAP_STATUS after arm and trigger in one write with a trigger latched");
+    expect_register(TRIG_COUNT, 32'hffff, 32'd1, "TRIG_COUNT after arm and trigger with a trigger latched");
+    expect_trigger_in_progress("after arm and trigger with a trigger latched");
+    expect_frozen_by(0, rearm_frame + 1);
+
+    // Read-modify-write of POST_FRAMES, frozen with the latch set
+    reg_read(CAP_CTRL, value);
+    if (value[9:8] !== 2'b00) fail($sformatf("CAP_CTRL reads %h after a write with arm and trigger", value));
+    reg_write(CAP_CTRL, (value & ~32'h00070000) | 32'h00050000);
+    expect_register(CAP_CTRL, 32'hffffffff, 32'h00050010, "CAP_CTRL after the read-modify-write");
+    expect_register(CAP_STATUS, 32'h13, 32'h13, "CAP_STATUS after the read-modify-write");
+    expect_register(TRIG_COUNT, 32'hffff, 32'd1, "TRIG_COUNT after the read-modify-write");
+    reg_read(CAP_VALID, valid);
+    wait_frame_start(0);
+    check_no_writes_while_frozen(FRAME / 4);
+    expect_state(FROZEN, "a frame after the read-modify-write");
+    expect_register(CAP_VALID, 32'hff, valid, "CAP_VALID a frame after the read-modify-write");
+
+    // Pin trigger swept around the arm, -2 to +2 clk_pix from it
+    reg_write(CAP_CTRL, control(0, 1, 0, 1));
+    expect_frozen_by(0, source_frame[0] + 1);
+    for (int offset = -2; offset <= 2; offset++) begin
+      string when;
+      when = $sformatf("with a pin trigger %0d clk_pix from the arm", offset);
+      reg_write(TRIG_COUNT, 32'd0);
+      mid_frame(0);
+      rearm_frame = source_frame[0];
+      @(posedge clk_pix);
+      pin_and_write(offset + arm_latency + 2, pin_latency + 2, control(0, 1, 0, 1));
+      if (pin_cycle - arm_cycle != offset)
+        fail($sformatf("pin trigger came %0d clk_pix from the arm, %0d intended", pin_cycle - arm_cycle, offset));
+      expect_register(CAP_STATUS, 32'h13, 32'h02, {"CAP_STATUS after an arm ", when});
+      expect_register(TRIG_COUNT, 32'hffff, offset < 0 ? 32'd1 : 32'd0, {"TRIG_COUNT after an arm ", when});
+      expect_trigger_in_progress({"after an arm ", when});
+      expect_frozen_by(0, rearm_frame + 1);
+    end
+  endtask
+
+  // Back-to-back short stream reads during active lines (R23)
+  localparam int DUMMY_LIMIT = 22;   // clk_sdr left to the controller by 14 dummy clocks
+
+  task automatic poll_reads(input int cycles, input int period_low, input int period_high,
+                            input logic [23:0] address, input string what);
+    int start, in_time, late, worst;
+    in_time = 0;
+    late = 0;
+    worst = 0;
+    start = sdr_cycle;
+    while (sdr_cycle - start < cycles) begin
+      stream_flush(address, 1);
+      repeat ($urandom_range(period_high, period_low) - 2) @(posedge clk_sdr);
+      if (first_word_latency > 0 && first_word_latency <= DUMMY_LIMIT) begin
+        in_time++;
+        if (first_word_latency > worst) worst = first_word_latency;
+      end else
+        late++;
+    end
+    $display("polls %s: %0d reads, %0d with the first word within %0d clk_sdr (at most %0d), %0d late, write FIFO peak %0d",
+             what, in_time + late, in_time, DUMMY_LIMIT, worst, late, fifo_peak);
+  endtask
+
+  task automatic case_polls();
+    int anchor, frame, number, checked;
+    logic [23:0] header;
+
+    mid_frame(1);
+    reg_write(CAP_CTRL, control(1, 1, 3));
+    anchor = source_frame[1] + 1;
+    wait_frames(1, 2);
+    wait_line(1, 2);
+    frame = source_frame[1];
+    number = frame - anchor;
+    header = slot_base((number + 7) % 8) + 24'(HEADER);
+    checked = stream_checked;
+
+    // Header polls of the slot before, about 50 us each
+    drain_every = 1 << 30;
+    host_take = 2;
+    poll_reads(6000, 92, 93, header, "of two words every 92 to 93 clk_sdr");
+    host_take = 1;
+    poll_reads(6000, 72, 72, header, "of one word every 72 clk_sdr");
+    poll_reads(6000, 60, 72, header, "of one word every 60 to 72 clk_sdr");
+    poll_reads(6000, 60, 60, header, "of one word every 60 clk_sdr");
+    stream_check = 0;
+    host_take = 0;
+    drain_every = 20;
+    if (source_frame[1] != frame || source_line[1] >= HEIGHT) fail("the polls ran past the active lines");
+    if (stream_checked - checked < 300) fail($sformatf("only %0d stream words checked", stream_checked - checked));
+
+    wait_frame_start(1);
+    mid_frame(1);
+    check_frames(1, frame, frame, number, "frame under the polls");
+  endtask
+
   // rst_sdr in a write burst with the ring counting, then a whole new ring
   task automatic case_reset();
     int anchor, trigger_frame, resumed, earlier, writes, first;
@@ -815,6 +1077,9 @@ module tb_capture_sdram #(
     else if (test == "loss") case_loss();
     else if (test == "filter") case_filter();
     else if (test == "reset") case_reset();
+    else if (test == "blank") case_blank();
+    else if (test == "collide") case_collide();
+    else if (test == "polls") case_polls();
     else fail($sformatf("unknown test %s", test));
 
     expect_register(CAP_STATUS, 32'h100, 32'h000, "CAP_STATUS.overflow");

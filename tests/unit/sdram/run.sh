@@ -114,12 +114,14 @@ done
 # Controller against the model
 build ctrl tb_sdram_ctrl tb/sdram_model.sv $CTRL $HERE/tb_sdram_ctrl.sv
 CTRL_TB=$BUILD/obj_ctrl/tb
-for test in streams flush_cut reset_write reset_refresh load saturate; do
+for test in streams flush_cut reset_write reset_refresh load saturate sweep; do
   run_case "ctrl_$test" $CTRL_TB +test=$test
 done
 grep -h "^load:\|^saturate:\|refresh debt" "$LOGS/ctrl_load.log" "$LOGS/ctrl_saturate.log" || true
+grep -h "^sweep: .*at most" "$LOGS/ctrl_sweep.log" || true
 
-# Planted faults: a wrong expected word, tRP one cycle short, DQM low in reset, a partial PRECHARGE
+# Planted faults: a wrong expected word, tRP one cycle short, DQM low in reset, a partial PRECHARGE,
+# a longer tRAS
 run_bad ctrl_plant_data 'refill word at' $CTRL_TB +test=streams +plant
 
 plant() {
@@ -145,6 +147,12 @@ fi
 # The first PRECHARGE ALL of the start-up sequence closes bank 0 only
 if plant fault_precharge "13'h0400" "13'h0000"; then
   run_bad_any ctrl_fault_precharge 'ERROR.*AUTO REFRESH with bank [123] active' "$BUILD/obj_fault_precharge/tb" +test=reset_write
+fi
+
+# tRAS one cycle longer, legal for the SDRAM but one cycle late for a flush
+# that meets a fresh ACTIVE in the stream's bank
+if plant fault_tras 'T_RAS_PS *= 42000' 'T_RAS_PS = 50000'; then
+  run_bad_any ctrl_fault_tras 'ERROR.*after an ACTIVE .*: first prefetch FIFO write 19 cycles' "$BUILD/obj_fault_tras/tb" +test=sweep
 fi
 
 if [ $failures -eq 0 ]; then

@@ -185,17 +185,31 @@ module tb_sdram_ctrl #(
   int          flushes = 0;
   int          first_refill_cycle = -1;
 
-  assign st_flush      = flush_pulse || (flush_at_ready && ready && !ready_q);
-  assign st_flush_addr = flush_addr;
+  // A flush for an exact cycle is driven from a clocked process, because a
+  // task that assigns after an edge may be seen by the DUT one edge early in Verilator.
+  int          scheduled_cycle = -1;
+  logic [23:0] scheduled_addr = '0;
+  logic        scheduled_pulse = 1'b0;
+
+  always @(posedge clk) scheduled_pulse <= cycle == scheduled_cycle - 1;
+
+  assign st_flush      = flush_pulse || scheduled_pulse || (flush_at_ready && ready && !ready_q);
+  assign st_flush_addr = scheduled_pulse ? scheduled_addr : flush_addr;
   assign st_free       = 10'(FIFO_DEPTH - prefetch_count);
 
   int stream_limit = 1 << 30;
   int next_limit = 1 << 30;
+  int flush_cycle = -1;
+  int preset_count = -1;
 
   always @(posedge clk) begin
     int count;
     ready_q <= ready;
     count = prefetch_count;
+    if (preset_count >= 0) begin
+      count = preset_count;
+      preset_count = -1;
+    end
 
     if (st_flush && st_we) fail("refill word written in the cycle of a flush");
 
@@ -230,6 +244,7 @@ module tb_sdram_ctrl #(
     if (st_flush) begin
       flushes++;
       if (ready && !rst_sdr) begin
+        flush_cycle = cycle;
         stream_open = 1;
         stream_pointer = st_flush_addr;
         stream_limit = next_limit;
@@ -305,6 +320,33 @@ module tb_sdram_ctrl #(
     // The pin path may lag ready by a few cycles, but not past the MRS
     if (ready && sequence_step < 3) fail("ready before the second AUTO REFRESH");
     if (ready && sequence_step == 3 && cycle - ready_rise_cycle > 3) fail("MODE REGISTER SET more than 3 cycles after ready");
+  end
+
+  // First PRECHARGE ALL and ACTIVE on the pins since the last restart, and the
+  // rows open at that PRECHARGE ALL
+  int         first_precharge_all = -1, first_active = -1;
+  logic [1:0] first_active_bank;
+  logic [3:0] open_banks = '0, open_at_precharge_all = '0;
+
+  always @(posedge clk) begin
+    if (rst_sdr_q) open_banks = '0;
+    else if (configured && sdram_cs_n === 1'b0) begin
+      if (pins === ACTIVE) begin
+        open_banks[sdram_ba] = 1'b1;
+        if (first_active < 0) begin
+          first_active = cycle;
+          first_active_bank = sdram_ba;
+        end
+      end
+      if (pins === PRECHARGE && sdram_a[10] === 1'b1) begin
+        if (first_precharge_all < 0) begin
+          first_precharge_all = cycle;
+          open_at_precharge_all = open_banks;
+        end
+        open_banks = '0;
+      end else if (pins === PRECHARGE)
+        open_banks[sdram_ba] = 1'b0;
+    end
   end
 
   task automatic wait_ready();
@@ -534,6 +576,113 @@ module tb_sdram_ctrl #(
     check_memory(24'h000000, 120000);
   endtask
 
+  // Flush latency over a refresh that closes a write row and over an ACTIVE in
+  // the stream's bank (R22). Each trial restarts the controller, so the command
+  // comes in the cycle that a probe run found, and the offset counts from the
+  // cycle that chose it, two before the pins. Every trial runs with the
+  // prefetch FIFO empty and full, because st_free shows the emptied FIFO only
+  // from the cycle after the flush.
+  localparam int FLUSH_LIMIT = 18;
+  int sweep_worst [3];
+
+  task automatic restart(input int words, output int ready_cycle);
+    reset_sdr(2);
+    wait_ready();
+    ready_cycle = cycle;
+    first_precharge_all = -1;
+    first_active = -1;
+    if (words > 0) write_stream({13'd200, 2'd1, 9'd0}, words, 11, 0, 91);
+  endtask
+
+  // One flush seen at the edge that ends cycle target
+  task automatic flush_trial(input int kind, input int target, input logic [23:0] address, input bit full,
+                             input string what);
+    int limit, latency;
+    if (cycle > target - 4) fail($sformatf("%s: flush cycle %0d already passed", what, target));
+    while (cycle < target - 4) @(posedge clk);
+    preset_count = full ? FIFO_DEPTH : 0;
+    next_limit = 64;
+    scheduled_addr = address;
+    scheduled_cycle = target;
+    while (cycle <= target + 1) @(posedge clk);
+    if (flush_cycle != target) fail($sformatf("%s: flush in cycle %0d, %0d intended", what, flush_cycle, target));
+
+    limit = cycle + 300;
+    while (first_refill_cycle < 0 && cycle < limit) @(posedge clk);
+    if (first_refill_cycle < 0) begin
+      fail($sformatf("%s: no prefetch FIFO write within 300 cycles of the flush", what));
+      return;
+    end
+    latency = first_refill_cycle - flush_cycle;
+    if (latency > sweep_worst[kind]) sweep_worst[kind] = latency;
+    $display("sweep: %s: %0d", what, latency);
+    if (latency > FLUSH_LIMIT)
+      fail($sformatf("%s: first prefetch FIFO write %0d cycles after the flush cycle, %0d allowed",
+                     what, latency, FLUSH_LIMIT));
+  endtask
+
+  task automatic sweep();
+    int ready_cycle, refresh_at, active_at;
+    logic [3:0] open_at_refresh;
+    logic [23:0] stream_start;
+    stream_start = {13'd300, 2'd1, 9'd0};
+    preload(stream_start, 512, 90);
+    drain_every = 4;
+    sweep_worst = '{0, 0, 0};
+
+    // Stream bank closed and idle
+    for (int full = 0; full < 2; full++) begin
+      restart(0, ready_cycle);
+      flush_trial(0, ready_cycle + 100, stream_start, full, $sformatf("idle, prefetch FIFO full %0d", full));
+      repeat (200) @(posedge clk);
+    end
+
+    // Probe for the refresh, the first PRECHARGE ALL after ready with writes running
+    restart(600, ready_cycle);
+    while (first_precharge_all < 0 && cycle < ready_cycle + 3000) @(posedge clk);
+    refresh_at = first_precharge_all - ready_cycle;
+    open_at_refresh = open_at_precharge_all;
+    if (first_precharge_all < 0) fail("no refresh after ready");
+    else if (open_at_refresh == 4'b0000) fail("the refresh began with every row closed");
+    writes_done();
+
+    for (int offset = -2; offset <= 26; offset++)
+      for (int full = 0; full < 2; full++) begin
+        string what;
+        what = $sformatf("flush %0d cycles from a refresh with a write row open, prefetch FIFO full %0d", offset, full);
+        restart(600, ready_cycle);
+        flush_trial(1, ready_cycle + refresh_at - 2 + offset, stream_start + 24'(offset + 2), full, what);
+        if (offset >= 0 && first_precharge_all - ready_cycle != refresh_at)
+          fail($sformatf("%s: PRECHARGE ALL %0d cycles after ready, the probe saw %0d", what,
+                         first_precharge_all - ready_cycle, refresh_at));
+        writes_done();
+      end
+
+    // Probe for the ACTIVE of the write row, which is in the stream's bank
+    restart(600, ready_cycle);
+    while (first_active < 0 && cycle < ready_cycle + 3000) @(posedge clk);
+    active_at = first_active - ready_cycle;
+    if (first_active < 0 || first_active_bank != stream_start[10:9]) fail("no ACTIVE in the stream's bank");
+    writes_done();
+
+    for (int offset = 0; offset <= 14; offset++)
+      for (int full = 0; full < 2; full++) begin
+        string what;
+        what = $sformatf("flush %0d cycles after an ACTIVE of another row in the stream's bank, prefetch FIFO full %0d",
+                         offset, full);
+        restart(600, ready_cycle);
+        flush_trial(2, ready_cycle + active_at - 2 + offset, stream_start + 24'(offset), full, what);
+        if (first_active - ready_cycle != active_at)
+          fail($sformatf("%s: ACTIVE %0d cycles after ready, the probe saw %0d", what, first_active - ready_cycle, active_at));
+        writes_done();
+      end
+
+    $display("sweep: refresh PRECHARGE ALL %0d cycles after ready with rows %b open, write ACTIVE %0d cycles after ready",
+             refresh_at, open_at_refresh, active_at);
+    $display("sweep: first prefetch FIFO write at most %0d cycles after the flush with the bank idle, %0d around a refresh, %0d after an ACTIVE, limit %0d",
+             sweep_worst[0], sweep_worst[1], sweep_worst[2], FLUSH_LIMIT);
+  endtask
+
   initial begin
     int init_cycles;
     void'($value$plusargs("test=%s", test));
@@ -553,6 +702,7 @@ module tb_sdram_ctrl #(
     else if (test == "reset_refresh") reset_refresh();
     else if (test == "load") load();
     else if (test == "saturate") saturate();
+    else if (test == "sweep") sweep();
     else fail($sformatf("unknown test %s", test));
 
     repeat (100) @(posedge clk);
