@@ -314,9 +314,11 @@ run is marked not yet run.
        controller page), 291.7 ns in all against 258.3 ns needed, a margin of
        33 ns.
      - ``tests/unit/host`` with a refill source that answers 4 to 18 clk_sdr
-       after the flush, ``tests/unit/sdram`` flush cases
-     - run, passes; a sweep of the flush against a refresh in the real
-       controller is not yet run
+       after the flush, ``tests/unit/sdram`` flush cases and the ``sweep``
+       case (a flush in every cycle around a refresh and an ACTIVE)
+     - run, passes (baca363): at most 18 clk_sdr to the first prefetch word.
+       The sweep first found 20 with a full prefetch FIFO, fixed by opening
+       ``refill_room`` in the flush cycle
    * - R23
      - A first refill cuts even an urgent capture burst. Back-to-back short
        stream reads (a two-word header poll every 0.77 us, or one-word reads)
@@ -332,8 +334,9 @@ run is marked not yet run.
        derives a bound of 360 entries.
      - capture test with back-to-back one- and two-word stream reads during
        active lines and the FIFO peak against the derived bound
-     - run outside the repository only, before a later fix of the refill
-       flags: peaks 297, 292 and 285 against 360; no committed test yet
+     - run, passes (baca363): ``polls`` and ``line_polls`` of
+       ``tests/unit/capture``, peaks 298 and 295 against 360; a copy with
+       ``CUT_SPACING`` 1 reaches 361 and fails
    * - R24
      - After a relock ``rst_chan`` is released at lock, while the pool port
        opens only at the sensor's next line 0. A whole scheduler frame of
@@ -348,7 +351,8 @@ run is marked not yet run.
        ``lt_blank`` on such a line (specification, Statistics).
      - ``tests/unit/builder`` stats case with a blank line; a capture case
        with blank lines and a whole blank frame
-     - run, passes: the builder stats case; the capture case is not yet run
+     - run, passes: the builder stats case and the ``blank`` case of
+       ``tests/unit/capture`` (baca363)
    * - R25
      - The SDRAM interface had no timing budget, no power-up wait before
        initialization and no tRAS, tRC, tRRD or tMRD, and the dummy-clock
@@ -398,7 +402,8 @@ run is marked not yet run.
        and ``trigger`` read 0.
      - capture case with arm and trigger in one write while frozen and a
        read-modify-write of ``POST_FRAMES`` after a freeze
-     - not yet run in a committed test
+     - run, passes: ``collide`` case of ``tests/unit/capture`` (baca363),
+       with a pin trigger swept from 2 cycles before to 2 after the arm
    * - R30
      - The I2C window still used the old 4.6 lines of merge delay, and rows
        R15 and R16 described the design before the ``READ_DELAY`` change.
