@@ -1,7 +1,177 @@
-// Behavioural ECP5 block RAM, multiplier and I/O buffer for netlist simulation only
+// Behavioural ECP5 fabric cells for netlist simulation only
 `timescale 1ps/1ps
 // String parameters are compared with literals of other lengths
 /* verilator lint_off WIDTHEXPAND */
+// A netlist vector that feeds a LUT and takes its output looks like a loop to Verilator
+/* verilator lint_off UNOPTFLAT */
+
+// Look-up tables
+//
+// The select tree is kept as a chain of conditionals, so that a pin which
+// Yosys leaves open (z in Icarus) gives a known output when the table does
+// not depend on it.
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  wire A,
+  input  wire B,
+  input  wire C,
+  input  wire D,
+  output wire Z
+);
+  wire [7:0] by_d = D ? INIT[15:8] : INIT[7:0];
+  wire [3:0] by_c = C ? by_d[7:4] : by_d[3:0];
+  wire [1:0] by_b = B ? by_c[3:2] : by_c[1:0];
+
+  assign Z = A ? by_b[1] : by_b[0];
+endmodule
+
+module LUT2 #(
+  parameter [3:0] INIT = 4'h0
+) (
+  input  wire A,
+  input  wire B,
+  output wire Z
+);
+  wire [1:0] by_b = B ? INIT[3:2] : INIT[1:0];
+
+  assign Z = A ? by_b[1] : by_b[0];
+endmodule
+
+// Carry cell, two LUT4 halves on the fast carry chain
+//
+// Each half propagates when its LUT4 output is high and otherwise generates
+// the LUT2 value that INIT[3:0] gives on A and B. The sum is the LUT4 output
+// XOR the carry in. Only INJECT1 "NO" is modelled, which is all that
+// synth_ecp5 writes.
+module CCU2C #(
+  parameter [15:0] INIT0     = 16'h0000,
+  parameter [15:0] INIT1     = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  wire CIN,
+  input  wire A0, B0, C0, D0,
+  input  wire A1, B1, C1, D1,
+  output wire S0,
+  output wire S1,
+  output wire COUT
+);
+  initial
+    if (INJECT1_0 != "NO" || INJECT1_1 != "NO")
+      $fatal(1, "CCU2C %m: only INJECT1 \"NO\" is modelled");
+
+  wire propagate_0, propagate_1, generate_0, generate_1, carry_0;
+
+  LUT4 #(.INIT(INIT0))      lut4_0 (.A(A0), .B(B0), .C(C0), .D(D0), .Z(propagate_0));
+  LUT2 #(.INIT(INIT0[3:0])) lut2_0 (.A(A0), .B(B0), .Z(generate_0));
+  LUT4 #(.INIT(INIT1))      lut4_1 (.A(A1), .B(B1), .C(C1), .D(D1), .Z(propagate_1));
+  LUT2 #(.INIT(INIT1[3:0])) lut2_1 (.A(A1), .B(B1), .Z(generate_1));
+
+  assign S0      = propagate_0 ^ CIN;
+  assign carry_0 = propagate_0 ? CIN : generate_0;
+  assign S1      = propagate_1 ^ carry_0;
+  assign COUT    = propagate_1 ? carry_0 : generate_1;
+endmodule
+
+// Slice flip-flop
+//
+// GSR sets Q to the REGSET value at configuration, so every flop starts known.
+// LSR loads the REGSET value, synchronously over the clock enable or, with
+// SRMODE "ASYNC", at once. LSRMODE "PRLD" (load from M) is not modelled.
+module TRELLIS_FF #(
+  parameter GSR     = "ENABLED",
+  parameter CEMUX   = "1",
+  parameter CLKMUX  = "CLK",
+  parameter LSRMUX  = "LSR",
+  parameter SRMODE  = "LSR_OVER_CE",
+  parameter REGSET  = "RESET",
+  parameter LSRMODE = "LSR"
+) (
+  input  wire CLK,
+  input  wire LSR,
+  input  wire CE,
+  input  wire DI,
+  input  wire M,
+  output reg  Q
+);
+  localparam bit SET_VALUE = REGSET == "SET";
+
+  initial begin
+    if (LSRMODE != "LSR")
+      $fatal(1, "TRELLIS_FF %m: LSRMODE %s is not modelled", LSRMODE);
+    if (CEMUX != "1" && CEMUX != "0" && CEMUX != "CE" && CEMUX != "INV")
+      $fatal(1, "TRELLIS_FF %m: CEMUX %s is not modelled", CEMUX);
+    if (SRMODE != "ASYNC" && SRMODE != "LSR_OVER_CE")
+      $fatal(1, "TRELLIS_FF %m: SRMODE %s is not modelled", SRMODE);
+  end
+
+  initial Q = SET_VALUE;
+
+  wire enable = CEMUX == "1" ? 1'b1 : CEMUX == "0" ? 1'b0 : CEMUX == "INV" ? ~CE : CE;
+  wire clear  = LSRMUX == "INV" ? ~LSR : LSR;
+
+  generate
+    if (SRMODE == "ASYNC" && CLKMUX == "INV") begin : async_fall
+      always @(negedge CLK or posedge clear)
+        if (clear)       Q <= SET_VALUE;
+        else if (enable) Q <= DI;
+    end else if (SRMODE == "ASYNC") begin : async_rise
+      always @(posedge CLK or posedge clear)
+        if (clear)       Q <= SET_VALUE;
+        else if (enable) Q <= DI;
+    end else if (CLKMUX == "INV") begin : sync_fall
+      always @(negedge CLK)
+        if (clear)       Q <= SET_VALUE;
+        else if (enable) Q <= DI;
+    end else begin : sync_rise
+      always @(posedge CLK)
+        if (clear)       Q <= SET_VALUE;
+        else if (enable) Q <= DI;
+    end
+  endgenerate
+endmodule
+
+// Distributed RAM, 16 entries of 4 bits
+//
+// The write is synchronous and the read is combinational, so a read of the
+// entry being written shows the new data after the write edge.
+module TRELLIS_DPR16X4 #(
+  parameter        WCKMUX  = "WCK",
+  parameter        WREMUX  = "WRE",
+  parameter [63:0] INITVAL = 64'h0
+) (
+  input  wire [3:0] DI,
+  input  wire [3:0] WAD,
+  input  wire       WRE,
+  input  wire       WCK,
+  input  wire [3:0] RAD,
+  output wire [3:0] DO
+);
+  reg [3:0] entry [0:15];
+
+  initial begin : load
+    integer n;
+    for (n = 0; n < 16; n = n + 1)
+      entry[n] = INITVAL[4*n +: 4];
+  end
+
+  initial
+    if (WREMUX != "WRE" && WREMUX != "INV" && WREMUX != "1" && WREMUX != "0")
+      $fatal(1, "TRELLIS_DPR16X4 %m: WREMUX %s is not modelled", WREMUX);
+
+  wire write = WREMUX == "1" ? 1'b1 : WREMUX == "0" ? 1'b0 : WREMUX == "INV" ? ~WRE : WRE;
+
+  generate
+    if (WCKMUX == "INV") begin : write_fall
+      always @(negedge WCK) if (write) entry[WAD] <= DI;
+    end else begin : write_rise
+      always @(posedge WCK) if (write) entry[WAD] <= DI;
+    end
+  endgenerate
+
+  assign DO = entry[RAD];
+endmodule
 
 // Block RAM, 1024 entries of 18 bits
 //
@@ -392,4 +562,5 @@ module TRELLIS_IO #(
     if (DIR != "INPUT" && DIR != "OUTPUT" && DIR != "BIDIR")
       $fatal(1, "TRELLIS_IO %m: DIR %s is not modelled", DIR);
 endmodule
+/* verilator lint_on UNOPTFLAT */
 /* verilator lint_on WIDTHEXPAND */

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Wrapper, cell library and cell check for simulating a Yosys netlist."""
+"""Wrapper, cell check and cell modes for simulating a Yosys netlist."""
 
 import argparse
+import collections
 import pathlib
 import re
 import sys
@@ -15,55 +16,28 @@ NAME = r"(\\\S+|[A-Za-z_][\w$]*)"
 MODULE_START = re.compile(rf"^\s*module\s+{NAME}")
 INSTANCE = re.compile(rf"^\s+{NAME}\s+(?:#\s*\(|{NAME}\s*\()")
 PORT = re.compile(rf"^\s*(input|output|inout)\s+(?:(\[\d+:\d+\])\s*)?{NAME}\s*;")
+SETTING = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
 
-# Warnings that the library and the netlist raise under the testbench's Verilator flags
-LIBRARY_WAIVERS = ("SPECIFYIGN", "WIDTHEXPAND", "WIDTHTRUNC", "PINMISSING", "UNOPTFLAT",
-                   "INITIALDLY")
-
-
-def modules_in(path, follow_includes=False):
-    """{name: [(text, path)]} of every module in a file, optionally following `include.
-
-    A module marked (* blackbox *) is listed with the text None."""
-    path = pathlib.Path(path)
-    found = {}
-    current = None
-    previous = ""
-    for line in path.read_text().splitlines(keepends=True):
-        if current is None:
-            match = MODULE_START.match(line)
-            include = re.match(r'\s*`include\s+"([^"]+)"', line)
-            if match:
-                current = (match.group(1), "blackbox" in previous, [])
-            elif include and follow_includes:
-                for name, places in modules_in(path.parent / include.group(1), True).items():
-                    found.setdefault(name, []).extend(places)
-        if current is not None:
-            current[2].append(line)
-            if re.search(r"\bendmodule\b", line):
-                name, blackbox, text = current
-                found.setdefault(name, []).append((None if blackbox else "".join(text), str(path)))
-                current = None
-        if line.strip():
-            previous = line
-    return found
+# Warnings that the netlist raises under the testbench's Verilator flags
+NETLIST_WAIVERS = ("WIDTHEXPAND", "WIDTHTRUNC", "PINMISSING", "UNOPTFLAT")
 
 
-def instantiated(text):
-    """Module names instantiated in a module text."""
-    names = set()
-    for line in text.splitlines():
-        match = INSTANCE.match(line)
-        if match and match.group(1) not in KEYWORDS:
-            names.add(match.group(1))
+def modules_in(path):
+    """Names of the modules defined in a file."""
+    names = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = MODULE_START.match(line)
+        if match:
+            names.append(match.group(1))
     return names
 
 
-def netlist_header(path, module):
-    """Ports and cell types of the netlist module."""
+def read_netlist(path, module):
+    """Ports of the netlist module, and the instances with their parameters."""
     ports = []
-    cell_types = set()
+    instances = []
     inside = False
+    current = None
     with open(path) as netlist:
         for line in netlist:
             if not inside:
@@ -71,16 +45,34 @@ def netlist_header(path, module):
                 continue
             if line.startswith("endmodule"):
                 break
+            if current is not None:
+                setting = SETTING.match(line)
+                if setting and current["in_parameters"]:
+                    current["parameters"][setting.group(1)] = setting.group(2).strip()
+                elif re.match(r"^\s*\)\s*\S.*\($", line):
+                    current["in_parameters"] = False
+                elif re.match(r"^\s*\);\s*$", line):
+                    instances.append(current)
+                    current = None
+                continue
             match = PORT.match(line)
             if match:
                 ports.append((match.group(1), match.group(2) or "", match.group(3)))
                 continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
-                cell_types.add(match.group(1))
+                current = {"cell": match.group(1), "parameters": {},
+                           "in_parameters": line.rstrip().endswith("#(")}
     if not inside:
         raise SystemExit(f"netlist_prep: no module {module} in {path}")
-    return ports, cell_types
+    return ports, instances
+
+
+def mode_of(instance):
+    """Cell name and every setting that is not contents, as one line."""
+    settings = sorted((name, value) for name, value in instance["parameters"].items()
+                      if not name.startswith("INIT"))
+    return " ".join([instance["cell"]] + [f"{name}={value}" for name, value in settings])
 
 
 def write_wrapper(path, top, netlist_module, ports, params):
@@ -112,79 +104,54 @@ def main():
     parser.add_argument("--netlist-module", required=True)
     parser.add_argument("--top", help="write a wrapper of this name for the testbench")
     parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE")
-    parser.add_argument("--cells", required=True, help="Yosys ECP5 simulation library folder")
-    parser.add_argument("--models", nargs="+", required=True, help="our own primitive models")
+    parser.add_argument("--models", nargs="+", required=True, help="our own cell models")
+    parser.add_argument("--covered", help="modes file of the cell probe")
+    parser.add_argument("--probed", help="models whose modes must all be in the --covered file")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    cells = pathlib.Path(args.cells).resolve()
     status = 0
 
     # Our models, each defined once
     ours = {}
     for model in args.models:
-        for name, places in modules_in(model).items():
-            for _, where in places:
-                if name in ours:
-                    print(f"netlist_prep: {name} is defined in {ours[name]} and {where}")
-                    status = 1
-                ours[name] = where
+        for name in modules_in(model):
+            if name in ours:
+                print(f"netlist_prep: {name} is defined in {ours[name]} and {model}")
+                status = 1
+            ours[name] = model
 
-    # The library's copies of our cells are left out
-    library_file = cells / "cells_sim.v"
-    if not library_file.is_file():
-        print(f"netlist_prep: missing {library_file}")
-        return 1
-    library = modules_in(library_file, True)
-    for name in sorted(set(library) & set(ours)):
-        places = ", ".join(sorted({where for _, where in library[name]}))
-        print(f"netlist_prep: {name} is in the Yosys library ({places}), ours is used")
-
-    ports, cell_types = netlist_header(args.netlist, args.netlist_module)
-    print("netlist_prep: cells " + " ".join(sorted(cell_types)))
+    ports, instances = read_netlist(args.netlist, args.netlist_module)
     if not ports:
         print(f"netlist_prep: {args.netlist_module} has no ports")
         status = 1
 
-    # Library cells that the netlist needs, with the cells they are built from
-    needed = []
-    pending = sorted(cell for cell in cell_types if cell not in ours)
-    while pending:
-        cell = pending.pop(0)
-        if cell in needed:
-            continue
-        if cell not in library:
-            print(f"netlist_prep: cell {cell} has no model")
+    # Every cell from our models, no library cell
+    counts = collections.Counter(instance["cell"] for instance in instances)
+    for cell in sorted(counts):
+        where = ours.get(cell)
+        print(f"netlist_prep: {counts[cell]:7d} {cell} from {where or 'no model'}")
+        if where is None:
             status = 1
-            continue
-        texts = {text for text, _ in library[cell]}
-        if None in texts:
-            print(f"netlist_prep: cell {cell} is only a blackbox in the Yosys library")
-            status = 1
-            continue
-        if len(texts) != 1:
-            print(f"netlist_prep: cell {cell} has {len(texts)} different library models")
-            status = 1
-            continue
-        needed.append(cell)
-        pending += sorted(instantiated(next(iter(texts))) - set(needed) - set(ours))
 
-    # Only these modules are compiled, read from the installed library at each
-    # run, so that its DP16KD blackbox and its BB and TRELLIS_IO stay out.
-    waivers_off = " ".join(f"/* verilator lint_off {rule} */" for rule in LIBRARY_WAIVERS)
-    waivers_on = " ".join(f"/* verilator lint_on {rule} */" for rule in LIBRARY_WAIVERS)
-    fabric = [f"// Cells {' '.join(needed)} of {library_file}", waivers_off]
-    for cell in needed:
-        text, where = library[cell][0]
-        fabric += [f"// {cell} from {where}", text.rstrip("\n")]
-    fabric += [waivers_on, ""]
-    (out / "fabric_cells.v").write_text("\n".join(fabric))
-    print("netlist_prep: library cells " + " ".join(needed))
+    # Modes in use, which the cell probe must have run
+    modes = collections.Counter(mode_of(instance) for instance in instances)
+    (out / "modes.txt").write_text("".join(f"{mode}\n" for mode in sorted(modes)))
+    print(f"netlist_prep: {len(modes)} cell modes, listed in {out / 'modes.txt'}")
+    if args.covered:
+        covered = set(pathlib.Path(args.covered).read_text().splitlines())
+        probed = set(modules_in(args.probed)) if args.probed else set(ours)
+        for mode in sorted(mode for mode in set(modes) - covered
+                           if mode.split()[0] in probed):
+            print(f"netlist_prep: {modes[mode]} cells in a mode that the probe has not run: {mode}")
+            status = 1
 
     # Yosys leaves unused cell pins out of the instances
     netlist = pathlib.Path(args.netlist).resolve()
+    waivers_off = " ".join(f"/* verilator lint_off {rule} */" for rule in NETLIST_WAIVERS)
+    waivers_on = " ".join(f"/* verilator lint_on {rule} */" for rule in NETLIST_WAIVERS)
     (out / "netlist.v").write_text("\n".join([
         f"// {args.netlist_module} from {netlist.name}", waivers_off,
         f'`include "{netlist}"', waivers_on, ""]))

@@ -16,6 +16,11 @@ elapsed() {
   echo $(( $(date +%s) - $1 ))
 }
 
+# Result lines of a log without times, which must be equal on RTL and netlist
+figures() {
+  grep -E '^(ch[0-3]|tb_top|sdram_model|host): ' "$1"
+}
+
 [ $# -ge 1 ] || usage
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$1" || exit 1
@@ -27,21 +32,21 @@ if [ $# -gt 0 ] && [ "$1" = --icarus ]; then
   shift
 fi
 cases=("$@")
-unset TB_TOP
+unset TB_TOP DUT_FILES
 export TMPDIR=/tmp
 
 echo "netlist_smoke: commit $(git -C "$repo" rev-parse --short HEAD 2> /dev/null || echo unknown)"
-git -C "$repo" status --short -- rtl tb 2> /dev/null | sed 's/^/netlist_smoke: uncommitted /'
+git -C "$repo" status --short -- rtl tb scripts/verif 2> /dev/null | sed 's/^/netlist_smoke: uncommitted /'
 
 for tool in make yosys yosys-config verilator iverilog vvp python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 cells=$(yosys-config --datdir)/ecp5
-[ -f "$cells/cells_sim.v" ] && [ -f "$cells/cells_bb.v" ] || fail "no ECP5 cell library in $cells"
+[ -f "$cells/cells_bb.v" ] || fail "no ECP5 blackbox library in $cells"
 verif=$repo/scripts/verif
 models="$(echo "$repo"/rtl/sim/*.sv) $verif/ecp5_fabric_sim.sv"
 
-# Cell models against Yosys's own mapping of the RAM and multiplier shapes we use
+# Cell models against Yosys's own mapping of the shapes and modes we use
 start=$(date +%s)
 probe=$out/cells
 rm -rf "$probe"
@@ -62,11 +67,11 @@ yosys -q -l yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
   rename cell_probe cell_probe_netlist; write_verilog -noattr cell_probe_netlist.v" > /dev/null \
   || fail "probe synthesis, see $probe/yosys.log"
 python3 "$verif/netlist_prep.py" --netlist cell_probe_netlist.v \
-  --netlist-module cell_probe_netlist --cells "$cells" --models $models --out "$probe" \
+  --netlist-module cell_probe_netlist --models $models --out "$probe" \
   > prep.log || { cat prep.log >&2; fail "probe cell check"; }
-probe_files="$verif/cell_check.sv netlist.v $verif/ecp5_fabric_sim.sv fabric_cells.v"
+probe_files="$verif/cell_check.sv netlist.v $models"
 
-verilator --binary --timing --assert -j 0 --top-module cell_check_tb --timescale 1ns/1ps \
+verilator --binary --timing --assert -j 4 --top-module cell_check_tb --timescale 1ns/1ps \
   -Wno-ZERODLY -Mdir obj -o cell_check $probe_files > build.log 2>&1 \
   || { tail -30 build.log >&2; fail "probe build in Verilator"; }
 ./obj/cell_check > verilator.log 2>&1
@@ -80,7 +85,23 @@ grep -q '^cell_check: PASS$' icarus.log \
   || { grep -m 20 cell_check: icarus.log >&2; fail "cell models disagree in Icarus"; }
 echo "netlist_smoke: cell models agree with the probe RTL ($(elapsed $start) s)"
 
-# Synthesis at the short geometry with the synth target's commands
+# The probe must catch a falling-edge flop that takes the rising edge
+start=$(date +%s)
+mkdir -p planted
+sed 's/always @(negedge CLK or posedge clear)/always @(posedge CLK or posedge clear)/' \
+  "$verif/ecp5_fabric_sim.sv" > planted/ecp5_fabric_sim.sv
+cmp -s "$verif/ecp5_fabric_sim.sv" planted/ecp5_fabric_sim.sv && fail "the planted fault was not placed"
+verilator --binary --timing --assert -j 4 --top-module cell_check_tb --timescale 1ns/1ps \
+  -Wno-ZERODLY -Mdir planted/obj -o cell_check $verif/cell_check.sv netlist.v \
+  "$repo"/rtl/sim/*.sv planted/ecp5_fabric_sim.sv > planted/build.log 2>&1 \
+  || { tail -30 planted/build.log >&2; fail "build with the planted fault"; }
+./planted/obj/cell_check > planted/verilator.log 2>&1
+grep -q '^cell_check: FAIL' planted/verilator.log && grep -q 'cell_check: fall_seen' planted/verilator.log \
+  || fail "the probe passed a falling-edge flop on the rising edge"
+echo "netlist_smoke: the probe fails with the planted fault, as it must ($(elapsed $start) s)"
+
+# Synthesis at the short geometry with the synth target's commands and the
+# testbench's sensor control settings
 start=$(date +%s)
 synth=$out/synth
 rm -rf "$synth"
@@ -90,7 +111,8 @@ rtl=$(make -s --no-print-directory -f Makefile -f - print-rtl <<< 'print-rtl: ; 
   || fail "cannot read RTL from the Makefile"
 [ -n "$rtl" ] || fail "the Makefile lists no RTL"
 params="WIDTH=256 HEIGHT=96 HTOTAL=400 VTOTAL=120 TILES_X=8 TILES_Y=6 TILE_QX_LOG2=4
-        TILE_QY_LOG2=3 MONITOR_WINDOW_LOG2=10"
+        TILE_QY_LOG2=3 MONITOR_WINDOW_LOG2=10 I2C_DIVIDER=8 SENSOR_RESET_CYCLES=16384
+        SDRAM_INIT_WAIT=24000"
 settings=$(printf -- '-G %s ' $params)
 
 yosys -q -l "$synth/yosys.log" -p "read_verilog -lib +/ecp5/cells_sim.v; \
@@ -100,35 +122,70 @@ yosys -q -l "$synth/yosys.log" -p "read_verilog -lib +/ecp5/cells_sim.v; \
   rename filefish_top filefish_top_netlist; write_verilog -noattr $synth/filefish_top_netlist.v" \
   > /dev/null || fail "synthesis, see $synth/yosys.log"
 echo "netlist_smoke: synthesized in $(elapsed $start) s"
-grep -E '^ +[0-9]+ +[A-Z][A-Z0-9_]+$' "$synth/stat.txt"
 
-# Wrapper with the testbench's parameters, and the library cells the netlist needs
+# Wrapper with the testbench's parameters, every cell from our models, and
+# every cell mode one that the probe has run
 generated=$out/generated
 rm -rf "$generated"
 python3 "$verif/netlist_prep.py" --netlist "$synth/filefish_top_netlist.v" \
   --netlist-module filefish_top_netlist --top filefish_top $(printf -- '--param %s ' $params) \
-  --cells "$cells" --models $models --out "$generated" | tee "$out/prep.log"
+  --models $models --covered "$probe/modes.txt" --probed "$verif/ecp5_fabric_sim.sv" \
+  --out "$generated" | tee "$out/prep.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "cell check"
-DUT_FILES="$generated/filefish_top_wrapper.sv $generated/netlist.v"
-export DUT_FILES="$DUT_FILES $verif/ecp5_fabric_sim.sv $generated/fabric_cells.v"
 
-# tb/run_top.sh does not notice a changed DUT_FILES, so the netlist gets folders of its own
-rm -rf "$out/verilator" "$out/icarus"
+grep -v '^TRELLIS_FF .*CLKMUX="INV"' "$probe/modes.txt" > "$probe/modes_planted.txt"
+python3 "$verif/netlist_prep.py" --netlist "$synth/filefish_top_netlist.v" \
+  --netlist-module filefish_top_netlist --models $models --covered "$probe/modes_planted.txt" \
+  --probed "$verif/ecp5_fabric_sim.sv" --out "$probe/planted" > "$probe/planted/prep.log" \
+  && fail "the mode check passed without the falling-edge flops in the probe"
+grep -q 'a mode that the probe has not run: TRELLIS_FF .*CLKMUX="INV"' "$probe/planted/prep.log" \
+  || fail "the mode check failed for another reason, see $probe/planted/prep.log"
+echo "netlist_smoke: the mode check fails without the falling-edge flops, as it must"
+
+# run_top.sh takes no defines, so HOST_PINS_ONLY rides in a file ahead of
+# tb_top.sv. A `define holds for every later file in both simulators.
+echo '`define HOST_PINS_ONLY' > "$generated/host_pins_only.sv"
+netlist_tb_top="$generated/host_pins_only.sv $repo/tb/tb_top.sv"
+netlist_dut="$generated/filefish_top_wrapper.sv $generated/netlist.v $verif/ecp5_fabric_sim.sv"
+
+# tb/run_top.sh does not notice a changed DUT_FILES, so every run gets a folder of its own
+rm -rf "$out/reference" "$out/verilator" "$out/icarus"
+
+# RTL run of the same cases for the figures
+start=$(date +%s)
+BUILD_DIR=$out/reference "$repo/tb/run_top.sh" smoke "${cases[@]}" || fail "the RTL run, see $out/reference"
+echo "netlist_smoke: smoke${cases[*]:+ ${cases[*]}} on the RTL passed in $(elapsed $start) s"
 
 run_netlist() {
   local simulator=$1 folder=$out/$1 name
   shift
   start=$(date +%s)
-  BUILD_DIR=$folder "$repo/tb/run_top.sh" "$@" || fail "$* on the netlist, see $folder"
+  TB_TOP=$netlist_tb_top DUT_FILES=$netlist_dut BUILD_DIR=$folder "$repo/tb/run_top.sh" "$@" \
+    || fail "$* on the netlist, see $folder"
   for name in "$@"; do
     [ "$name" = --icarus ] && continue
     grep -q '^filefish_top: gate-level netlist filefish_top_netlist' \
       "$folder/${name}_$simulator.log" || fail "the $name log shows no netlist"
+    figures "$out/reference/${name}_verilator.log" > "$folder/${name}_rtl_figures.txt"
+    figures "$folder/${name}_$simulator.log" > "$folder/${name}_figures.txt"
+    [ -s "$folder/${name}_figures.txt" ] || fail "no figures in the $name log"
+    diff "$folder/${name}_rtl_figures.txt" "$folder/${name}_figures.txt" \
+      > "$folder/${name}_figures.diff" \
+      || { head -20 "$folder/${name}_figures.diff" >&2; fail "$name figures differ from the RTL"; }
   done
-  echo "netlist_smoke: $* on the netlist passed in $(elapsed $start) s"
+  echo "netlist_smoke: $* on the netlist passed with the RTL's figures in $(elapsed $start) s"
 }
 
 run_netlist verilator smoke
+
+# A changed figure must be seen
+folder=$out/verilator
+sed '0,/latency [0-9]/s/latency \([0-9]\)/latency 9\1/' "$folder/smoke_figures.txt" \
+  > "$folder/smoke_figures_planted.txt"
+diff -q "$folder/smoke_rtl_figures.txt" "$folder/smoke_figures_planted.txt" > /dev/null \
+  && fail "a changed latency went unnoticed"
+echo "netlist_smoke: a changed latency is caught, as it must be"
+
 if [ ${#cases[@]} -gt 0 ]; then
   run_netlist verilator "${cases[@]}"
 fi
