@@ -328,7 +328,7 @@ stand until a part is chosen.
      - 8
    * - refresh
      - 8,192 per 64 ms
-     - one per 937
+     - one per 936
 
 The capture writes 2,048 x 1,536 x 2 bytes (6 MiB) x 30 frames/s = 188.7 MB/s
 on average, and 2 bytes x 105.6 MHz = 211.2 MB/s (52.8 M words/s) during
@@ -337,7 +337,7 @@ active lines. The host reads at up to 48 MHz x 4 bits = 24 MB/s.
 A page write takes ``tRCD`` + 512 words + ``tWR`` + ``tRP`` = 520 cycles. A
 refresh costs at most 16 cycles, because it may have to close and reopen a
 row (``tWR`` + ``tRP`` + ``tRFC`` + ``tRCD``). The write capacity is then
-480 MB/s x 512/520 x (1 - 16/937) = 464.5 MB/s. A host refill of 64 words
+480 MB/s x 512/520 x (1 - 16/936) = 464.5 MB/s. A host refill of 64 words
 takes 81 cycles, since it closes the write row, opens its own, waits the CAS
 latency and reopens the write row afterwards.
 

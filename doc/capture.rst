@@ -391,8 +391,9 @@ row handling and I/O timing are described in ``sdram.rst``.
 A capture write burst runs until the FIFO is empty, the page ends or a
 request of higher priority arrives.
 
-A counter adds one postponed refresh every 937 clk_sdr cycles, which gives
-8,192 refreshes in 64 ms. The device is assumed to allow eight postponed
+A counter adds one postponed refresh every 936 clk_sdr cycles, which gives
+8,192 refreshes in 63.9 ms, so that a row stays within 64 ms with seven
+postponed (SDRAM controller page, Refresh). The device is assumed to allow eight postponed
 refreshes, and priority 1 keeps one of them in reserve. The first refill of a
 read goes ahead of a due refresh, which keeps the stream read within its
 dummy clocks. A host that sends read commands back to back for more than
@@ -522,15 +523,15 @@ state on 2026-12-21 is in the last column.
    * - refresh
      - the SDRAM model sees 8,192 refreshes in every 64 ms under full capture
        and read load, with at most eight postponed
-     - not run over 64 ms; the unit tests run a few ms of full load with a refresh margin of 7 or more
+     - run, passes (``tests/unit/sdram`` ``retention`` and ``retention_polls``, 66 ms each, with a check of every row against 64 ms; smallest row margins 11,286 and 6,652 clk_sdr)
    * - read meets write
      - a host stream read of the slot being written, where the header check
        must report the mix
-     - not run
+     - run, passes (unit ``overlap`` case: every word is of the old or the new frame, and the headers before and after differ)
    * - FIFO occupancy
      - ``fifo_peak`` at most 360 (the bound above), at full line length with
        continuous host reads
-     - peaks of 172 to 275 printed by the unit tests; no assertion against 360 yet
+     - run, passes: every capture unit case asserts 360, peaks up to 298 with back-to-back header polls (``polls``, ``line_polls``)
    * - dummy cycles
      - a stream read that meets a refresh in progress returns correct data
        after 14 dummy clocks

@@ -11,7 +11,8 @@ R15 to R18 were found while deriving the budgets and specifying the capture
 and host units, and R19 to R21 when the pinout and clocks were placed and
 routed with nextpnr. R22 to R31 come from a review of the trigger capture,
 SDRAM controller, host port, sensor control and stale-line changes, made from
-the requirements and the specifications only. A test that has no recorded
+the requirements and the specifications only. R32 was found by a unit test
+written from the SDRAM controller specification. A test that has no recorded
 run is marked not yet run.
 
 .. list-table::
@@ -391,7 +392,9 @@ run is marked not yet run.
        it. The master copies device, register and value at START.
      - ``tests/unit/host`` sensor control case (raw write and refused raw
        write)
-     - run, passes for the refused write; the same-cycle case is not yet run
+     - run, passes: the refused write, and a raw write one edge before and
+       in the edge of the pair start going first with the bus carrying the
+       values copied at START (``tests/unit/host``)
    * - R29
      - Three ``CAP_CTRL`` collisions had no outcome: arm and trigger in one
        cycle while frozen, ``REG_HOLD`` over the capture registers, and a
@@ -420,3 +423,14 @@ run is marked not yet run.
      - The budgets page bounds the spread at about 10 clk_pix.
      - top-level cases with lane skew of up to three words
      - run: spread 5.3 clk_pix on short frames
+   * - R32
+     - One refresh per 937 clk_sdr gives 8,192 refreshes in 63.97 ms, which
+       leaves 4,096 cycles of the 64 ms for a row, while seven postponed
+       refreshes can move its next refresh by 6,559. With the ring frozen
+       and the host polling, 19 rows went 1,541 cycles past 64 ms.
+     - medium
+     - ``REFRESH_INTERVAL`` is 936, which leaves 12,288 cycles (SDRAM
+       controller page, Refresh).
+     - ``tests/unit/sdram`` ``retention`` and ``retention_polls`` (66 ms
+       each, every row checked against 64 ms), planted interval of 938
+     - run, passes: smallest row margins 11,286 and 6,652 cycles

@@ -79,7 +79,7 @@ same numbers.
      - assumed here
    * - refresh
      - 8,192 in 64 ms
-     - one per 937
+     - one per 936
      - budgets page, at most eight postponed
 
 The dummy-clock table of the host port used 25 ns for ``tRCD``, which is the
@@ -87,8 +87,8 @@ same three cycles. The cycle counts are what the controller enforces, so a
 part with ``tRCD`` up to 25 ns needs no change.
 
 The module checks at elaboration that ``tRC`` is at most ``tRAS`` plus
-``tRP`` and that every wait is at least two cycles, which the command rules
-below rely on. It also checks the ``tRAS`` maximum against the refresh
+``tRP``, that every wait is at least two cycles and that ``tRCD``, ``tRAS``
+and ``tRC`` are at least three, which the command rules below rely on. It also checks the ``tRAS`` maximum against the refresh
 interval (see Refresh).
 
 
@@ -210,9 +210,17 @@ refreshes are postponed, so a stream read meets at most one refresh, and only
 one whose AUTO REFRESH is already out.
 
 Every refresh leaves all rows closed and priority 1 forces one within seven
-intervals, so a row is never open for longer than 7 x 937 cycles plus one
-refill, 6,624 cycles (55 us), which is well below the ``tRAS`` maximum of
+intervals, so a row is never open for longer than 7 x 936 cycles plus one
+refill, 6,617 cycles (55 us), which is well below the ``tRAS`` maximum of
 12,000.
+
+The interval is 936 cycles and not the 937.5 of 64 ms / 8,192. The SDRAM
+refreshes its rows in turn, so every row must see its next refresh within
+64 ms (7,680,000 cycles) even while seven refreshes are postponed. At 936
+cycles the 8,192 refreshes take 7,667,712 cycles, which leaves 12,288 cycles
+for the 6,552 that seven postponed refreshes can shift a row. At 937 the
+slack was 4,096 cycles, and the controller's unit testbench saw a row 1,541
+cycles past 64 ms when host reads held the debt at seven.
 
 The refresh count restarts at 0 in ``rst_sdr``, and no refresh is issued
 during the reset. A reset longer than the eight postponed refreshes allow
@@ -225,22 +233,58 @@ Command rules
 
 The request is chosen in the cycle before from the registered state and
 held in a register, so the priority chain is not in the command path. The
-branch of the command choice then checks again that its request is valid in
-the cycle itself (a write needs a head word, a refill needs room and no
-flush). A flush is taken as a first refill in its own cycle, which keeps the
-flush latency of the old choice. The cost is one cycle at each change of
-request. The row flags compare the target row with the open row of the
-target's bank after that row has been selected, and the write buffer's head
-is a register of its own, for the same reason.
+register holds one flag per request (refresh, refill and write), and a flag
+is set only while ``ready`` is high and no read burst runs. Both can change
+only in the cycle after a command, where the guard below holds back every
+request anyway, so the flags never act on a stale ``ready`` or ``reading``.
+The branch of the command choice then checks again that its request is
+valid in the cycle itself (a write needs a head word, a refill needs room
+and no flush). A flush is taken as a first refill in its own cycle, which
+keeps the flush latency of the old choice. The cost is one cycle at each
+change of request.
 
 The bank state (open row per bank) and the timers follow the issued commands
-one cycle late, from a registered copy of each command. This keeps the
-command choice out of the update logic. Each timer has a registered ready
-flag next to it. The row hits and the bank flags of the three possible
-targets (the head word of the write buffer, the stream address and the next
-page) are registered as well, computed from the next bank state so that they
-are as recent as the bank state itself. For the stream they follow a flush
-address at once. Three rules keep these late copies safe:
+one cycle late. The choice registers decoded copies of each command (ACTIVE
+and PRECHARGE as one bit per bank, AUTO REFRESH, MODE REGISTER SET and BURST
+TERMINATE), so the update logic starts from flops and not from a decode of
+the command pins. For each of the three possible targets (the head word of
+the write buffer, the stream address and the next page) four flags are
+registered, computed from the next bank state so that they are as recent as
+the bank state itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Meaning
+   * - ``*_hit``
+     - the target's bank is open on the target's row
+   * - ``*_open``
+     - the target's bank is open
+   * - ``*_hit_go``
+     - the request of the target is chosen and its READ or WRITE may go out
+       (``tRCD``, and for a write the bus turnaround)
+   * - ``*_miss_go``
+     - the request is chosen and its PRECHARGE (bank open, ``tRAS`` and
+       ``tWR``) or ACTIVE (bank idle, ``tRP``, ``tRC``, ``tRFC``, ``tMRD``
+       and ``tRRD``) may go out
+
+The next page has no ``ahead_hit_go``, because it never gets a WRITE of its
+own. The write flags also include a valid head word. They are used only when
+the head did not move, and then that has not changed either. With the
+request folded into the flags, each branch of the choice adds only the guard
+and the moves below, and the command, bank and address are formed from
+exclusive one-bit intents. Bank and address are selected without the NOP
+cases, because they matter only with a command. For the stream the flags
+follow a flush address at once.
+
+The row hit compares the target row with the open row of the target's bank
+as it stands, so it misses an ACTIVE issued in the cycle before. That bank
+has no permission at all in the next cycle, because ``tRCD``, ``tRAS`` and
+``tRC`` are each three cycles or more, so the stale hit can never let a
+command out. It saves a second compare against the issued row. The write
+buffer's head is a register of its own for the same reason. Three rules keep
+the late copies safe:
 
 * The cycle after a command carries no other command. Continuation words and
   the TERMINATE of a refill are still allowed.
@@ -250,9 +294,19 @@ address at once. Three rules keep these late copies safe:
   within its page, because its page is then the same.
 
 Each wait of two or more cycles is loaded one cycle late with the wait minus
-two, so the commands keep the exact spacing of the table above. The rules
-cost one cycle at a page change and after a TERMINATE. A write that follows
-the cycle in which the head word arrived waits one cycle for the flags.
+two, so the commands keep the exact spacing of the table above. Each
+permission is written as the timer's next value being zero, which is the
+load value when a command loads the timer and the running count otherwise.
+The rules cost one cycle at a page change and after a TERMINATE. A write
+that follows the cycle in which the head word arrived waits one cycle for
+the flags.
+
+The present form of the flags came from the out-of-context timing of the
+capture unit at 160 MHz (see Results). It issues the same command in every
+cycle as the form before it, which decoded the command pins and kept the
+request, ``ready`` and ``reading`` apart from the flags, with the same bank
+and address wherever the command uses them and the same DQM, write data and
+``st_we``.
 
 
 Initialization and reset
@@ -446,7 +500,7 @@ Parameters
      - 24,000
      - NOP cycles after a release that follows ``rst_sys_sdr`` (200 us)
    * - ``REFRESH_INTERVAL``
-     - 937
+     - 936
      - cycles per postponed refresh
    * - ``IO_REGISTERS``
      - 0
@@ -464,7 +518,9 @@ give each its own I/O cell, and then packing fails. A simulation with
 Results
 -------
 
-The runs below were made on 2026-12-21 with the controller of this page.
+The runs below were made on 2026-12-21 with the controller of this page,
+on the working tree after commit 41bc690. The unit test figures are the same
+as with the controller of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +528,10 @@ The runs below were made on 2026-12-21 with the controller of this page.
    * - Run
      - Result
    * - ``tests/unit/sdram/run.sh``
-     - PASS, every planted fault caught
+     - FAIL in ``ctrl_retention_polls`` only, every planted fault caught.
+       That case fails the same way with the controller of commit 41bc690
+       (refresh debt up to 7, a row refreshed 1,541 cycles after the 64 ms
+       window), and passes with ``REFRESH_INTERVAL`` = 936 in a copy
    * - ``tests/unit/capture/run.sh``
      - PASS, write FIFO peaks 172, 257 and 259 against the bound of 360
    * - ``polls`` and ``line_polls`` of the capture unit testbench, header
@@ -482,11 +541,22 @@ The runs below were made on 2026-12-21 with the controller of this page.
        around a refresh and an ACTIVE in the stream's bank
      - PASS, at most 18 cycles to the first FIFO write, with ``refill_room``
        set in the flush cycle (20 cycles without it)
+   * - lockstep against the controller of commit 41bc690, random writes,
+       flushes, ``st_free``, ``wr_urgent`` and resets, ``REFRESH_INTERVAL``
+       937 and 120, three seeds each of 400,000 cycles, in a testbench
+       outside the repository
+     - PASS, no difference in 2.4 million cycles (31,000 to 41,000 commands
+       and 17 to 23 resets per run), and three planted faults (a refill that
+       ignores the word guard, a lookahead that ignores a moved head, a
+       wrong next stream address) caught
    * - ``sdram_ctrl`` alone, ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5
        --out-of-context --placer static`` at 160 MHz, seeds 1, 2 and 3
-     - 160.7, 155.3 and 163.5 MHz, seed 2 fails
-   * - ``scripts/flow/ooc.sh`` on ``capture_sdram`` (seed 1)
-     - clk_sdr 162.65 MHz, clk_pix 156.6 MHz, both met
+     - 178.54, 183.12 and 192.42 MHz (158.23, 163.48 and 172.12 MHz with
+       the controller of commit 41bc690)
+   * - the commands of ``scripts/flow/ooc.sh`` on ``capture_sdram``, seeds
+       1, 2 and 3
+     - clk_sdr 172.92, 166.94 and 180.73 MHz, clk_pix 169.75, 161.86 and
+       158.43 MHz, all met
 
 The refill flags first took ``st_flush`` straight into a register, while the
 stream address followed the registered ``flush_taken``. The capture unit
@@ -496,12 +566,21 @@ one edge early and a READ went to an idle bank. The flags now select on
 ``flush_taken`` as well. Both forms are the same in hardware, because no
 stream is active before ``ready``.
 
-The out-of-context figure of ``sdram_ctrl`` alone spreads from 150 to 168 MHz
-between seeds and small edits, with the critical path in the command choice
-(``guard`` through the choice into the refresh debt enable on seed 2). It does
-not meet 160 MHz on every seed. In the full design the clock is met at 120
-MHz with the margin of the place-and-route record.
+Before the flags took their present form, the capture unit reached 145.77,
+156.10 and 153.35 MHz on clk_sdr on seeds 1 to 3. Its critical paths were
+seven LUTs deep, from ``head_valid`` or ``guard`` through the command choice
+into the issued command or the pin stage, and from ``bank_row`` through the
+row compare into ``stream_hit``. Folding the request into the permissions,
+registering the decoded command and leaving the issued row out of the
+compare brought both sides to six LUTs or fewer. Two more paths were
+shortened once the choice no longer limited the clock, the fill count of the
+capture FIFO and the next stream address, which is now one increment of
+``stream_addr[23:6]`` in place of the addition of ``stream_length``. The
+critical paths of the capture unit are now the row compare into
+``ahead_hit`` and ``head_hit`` (five LUTs) and the FIFO's empty flag. The
+full design has not been placed and routed with this controller.
 
 Not run: the planted-fault run of the polls case, a reset in mid-refresh at
-full load, a reset longer than one refresh interval, and any timing check of
-the pads, which nextpnr does not provide.
+full load, a reset longer than one refresh interval, any timing check of the
+pads, which nextpnr does not provide, and a place-and-route run of the full
+design with the present controller.

@@ -561,7 +561,8 @@ two models in ``tb/`` that the top-level bench can reuse: ``qspi_host``, the
 host processor's QSPI master, and ``i2c_target``, the sensor's control
 interface. The script lints the three units with ``-Wall``, runs the benches
 and then the planted faults, and prints PASS only if all of them behave. It
-takes about two and a half minutes, most of it in Verilator builds.
+takes about four minutes with an empty build folder, most of it in Verilator
+builds and the sensor bench.
 
 QSPI host model
 ~~~~~~~~~~~~~~~
@@ -681,7 +682,9 @@ Benches
      - Verilator, 400 x 120 lines with a divider of 8, and 2200 x 1600 with
        264
      - exposure pairs on four buses, manual pairs, missing acknowledge, held
-       bus, raw writes, ``I2C_DEV`` of 0, sensor reset and frame sync
+       bus, raw writes, a raw write against a pair start and registers
+       written during a raw write (R28), ``I2C_DEV`` of 0, sensor reset and
+       frame sync
 
 The QSPI bench runs clk_pix at 105.6 MHz and clk_sdr at 120 MHz, each from a
 phase drawn from ``+seed``, and the commands add random gaps, so the clocks meet
@@ -714,13 +717,27 @@ Every frame sync pulse must start within two cycles of a frame timer period,
 last ``HTOTAL`` cycles and repeat every ``HTOTAL * VTOTAL`` cycles. Only a
 pulse cut by enabling or disabling the sync is exempt.
 
+A raw write taken in the cycle in which a pair would start must win, and the
+pair must follow it (R28). The bench first lets a probe pair start on
+channel 1 and reads ``I2C_STATUS`` in every cycle, which places the start two
+clk_pix edges after the edge that brings ``lt_line`` to ``HEIGHT``. In the
+next three frames ``I2C_RAW_DATA`` is written so that the write is taken one
+edge before, at and one edge after that start. In the first two the raw
+write must go out ahead of the pair with no refused bit, and in the third it
+must be refused while the pair goes out alone. Then a raw write is started
+during the active lines, and ``I2C_DEV`` (0x12) and ``I2C_RAW_ADDR`` are
+written in the four cycles after it, well before the first address bit. A
+monitor decodes the first byte after each START, which must be 0x6C (0x36
+with W), and the target must see the register and value of the raw write.
+
 Planted faults
 ~~~~~~~~~~~~~~
 
 The script copies a unit into its build folder, changes one line and expects
-the bench to report FAIL. For ``host_regs`` and ``sensor_ctrl`` one copy holds
-all the changes, each selected by ``+fault``, and the copy must pass with
-none selected.
+the bench to report FAIL. For ``host_regs``, and for ``sensor_ctrl`` with
+``i2c_master``, one copy holds all the changes, each selected by ``+fault``,
+and the copy must pass with none selected. The sensor fault runs end at their
+first error (``+first_error``).
 
 .. list-table::
    :header-rows: 1
@@ -764,13 +781,24 @@ none selected.
    * - ``sensor_fsync_wide``
      - frame sync two lines wide
      - ``fsync[0] width 800``
+   * - ``sensor_pair_wins``
+     - a pair that would start keeps the master, and a raw write in that
+       cycle is refused (R28)
+     - ``channel 1 register: 0x00000202, expected 0x00000204``
+   * - ``sensor_device_live``
+     - ``i2c_master`` sends the device address from its input instead of the
+       copy taken at START
+     - ``channel 1 device byte on the bus after I2C_DEV changed at START:
+       0x00000024, expected 0x0000006c``
 
 Results
 ~~~~~~~
 
-``tests/unit/host/run.sh`` was run on 2026-12-21 on the working tree of that
-day, with the three units not yet committed. Every step passed, and every
-planted fault failed with the message above.
+``tests/unit/host/run.sh`` was last run on 2026-12-21 on the working tree
+(commit 41bc690 with the R28 cases and faults of this page, and the same
+host units as 82db436), with an empty build folder, and passed in 3 min 47 s. Every step passed, and every planted
+fault failed with the message above. The same script at commit 41bc690 took
+3 min 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +818,9 @@ planted fault failed with the message above.
      - 24 ``g`` writes, 5 swap requests
    * - ``tb_sensor_ctrl``, divider 8
      - pass
-     - 13 pairs and one raw write on four buses
+     - 17 pairs and four raw writes on four buses. A pair starts two edges
+       after ``lt_line`` reaches 96, the raw writes one edge before and at
+       that start went out first, and the one after it was refused
    * - ``tb_sensor_ctrl``, divider 264
      - pass
      - one pair, ended 971.2 us (46.6 lines) before the sensor's line 0
@@ -816,10 +846,10 @@ SDRAM model and capture unit tests
 ``sdram_ctrl`` against it. ``tests/unit/capture/run.sh`` tests
 ``capture_sdram``, which contains ``sdram_ctrl``, with the same model and four
 stand-in channel feeds. Both scripts lint the units with ``-Wall``, run every
-case and the planted faults, and print PASS only if all of them behave. The
-SDRAM script takes about one minute and the capture script about two and
-three quarters, most of it in Verilator builds, which the capture script runs
-four at a time. The controller bench uses associative
+case and the planted faults, and print PASS only if all of them behave. With
+an empty build folder the SDRAM script takes about two minutes and the
+capture script about four, most of it in Verilator builds, which the capture
+script runs four at a time. The controller bench uses associative
 arrays, so it runs in Verilator only. The model's own test and two capture
 cases also run in Icarus, where the model's checks for unknown values act.
 
@@ -879,6 +909,12 @@ Icarus and 0 in Verilator.
    * - ``POOL_PAGES``
      - 2,048
      - rows that can hold data (4 MB)
+   * - ``REFRESH_ROWS``
+     - 8,192
+     - rows that AUTO REFRESH walks through, in every bank at once
+   * - ``REFRESH_WINDOW``
+     - 7,680,000
+     - cycles that a row may go without AUTO REFRESH (64 ms at 120 MHz)
    * - ``MESSAGE_LIMIT``
      - 20
      - errors printed, all are counted
@@ -891,6 +927,12 @@ prints it with the cycle. The model flags:
 * more than ``POSTPONE_LIMIT`` refreshes owed. The debt counts from the
   first AUTO REFRESH, and refreshes ahead of time are credited down to minus
   the limit,
+* a row that has gone more than ``REFRESH_WINDOW`` cycles without AUTO
+  REFRESH. Each AUTO REFRESH refreshes the next row of an internal counter,
+  every row counts as refreshed at the first AUTO REFRESH, and an ACTIVE does
+  not count as a refresh of its row. The oldest row is checked in every
+  cycle, so a run that ends before a row's second refresh still catches a row
+  that is overdue,
 * any command other than NOP during the power-up wait, ACTIVE, READ or WRITE
   before two AUTO REFRESH and a MODE REGISTER SET, and a bank used before its
   first PRECHARGE,
@@ -904,8 +946,10 @@ prints it with the cycle. The model flags:
   write data in a byte with DQM low.
 
 ``report()`` prints the errors, the commands by kind, the largest refresh debt
-and the minimum margin (``POSTPONE_LIMIT`` minus the largest debt), the
-closest spacing seen for each timing rule, and the pages used. The backdoor
+and the minimum margin (``POSTPONE_LIMIT`` minus the largest debt), the row
+refreshes with the smallest margin of any row to ``REFRESH_WINDOW`` and the
+age of the oldest row, the closest spacing seen for each timing rule, and the
+pages used. The backdoor
 functions ``peek(word_address)`` and ``poke(word_address, data)`` use the
 address map of the capture specification (column ``W[8:0]``, bank
 ``W[10:9]``, row ``W[23:11]``).
@@ -929,6 +973,9 @@ to an active bank, CAS latency 2, contention and CKE low in Verilator, and an
 unknown command pin and unknown write data in Icarus, which also repeats the
 power-up, tRCD and contention cases. With the assumed figures tRAS + tRP (9) exceeds tRC (8), so a tRC
 violation cannot occur alone. That case runs in Icarus with ``T_RC`` = 10.
+The row check runs in Icarus with 16 rows in 15,000 cycles, where AUTO
+REFRESH every 937 cycles passes (``rows``) and every 938 cycles must fail
+with ``refresh window: row 2`` (``window``).
 
 Power-up values
 ~~~~~~~~~~~~~~~
@@ -993,6 +1040,16 @@ the pins by up to three cycles, for the pin pipeline.
        after the choice of a write's ACTIVE of another row in the stream's
        bank, each with the prefetch FIFO empty and full before the flush. The
        first prefetch FIFO write must follow the flush within 18 cycles (R22)
+   * - ``retention``
+     - 7,920,000 cycles (66 ms) from ``ready`` of writes at 11 per 25 as in
+       ``load``, wrapping in 512K words with a new value on every pass, and
+       stream reads as in ``load``. The model must see every row refreshed
+       within 64 ms, and the whole region is compared at the end
+   * - ``retention_polls``
+     - the same with the writes stopped at 63.3 ms, as for a frozen ring, and
+       two-word reads every 30 cycles from 63.7 to 64.7 ms, where the second
+       refresh of the rows refreshed first after ``ready`` falls. This is the
+       read load that holds the refresh off until priority 1
 
 The ``sweep`` case restarts the controller with ``rst_sdr`` before every
 trial, so the write stream, the refresh and the ACTIVE repeat cycle for cycle,
@@ -1098,9 +1155,31 @@ model saw no error.
        prefetch FIFO is checked, and the frame is valid and bit-exact.
        Underruns are allowed and only counted, as reads whose first word came
        more than 22 cycles after the flush (R23)
+   * - ``overlap``
+     - the host reads slot 0 line by line at 24 MB/s (one word per 20
+       clk_sdr), starting about 200 us before the ring begins to rewrite it.
+       Every word must hold its value of frame 0 or of frame 8, and both must
+       be seen. The header words 0 and 1, read before and after, must both be
+       valid with frames 0 and 8, so the host's check (valid twice and the
+       same frame number) reports the mix. A header read while frame 8 is
+       written must show valid clear and frame 8
+   * - ``overflow``
+     - the bench holds ``wr_valid`` and ``wr_ready`` low between
+       ``cap_writer`` and ``sdram_ctrl`` (``force``) from line 20 to line 32
+       of frame 2, so the write FIFO fills. The frame must end with valid and
+       loss clear and a line count between 20 and 31, its lines up to that
+       count bit-exact, no later line of it written, its ``CAP_VALID`` bit
+       clear, ``CAP_STATUS.overflow`` set and one ``irq_error`` pulse. The two
+       frames before and after it must be valid and bit-exact, and the
+       overflow bit stays set until it is cleared
    * - ``icarus_filter``, ``icarus_reset``
      - ``filter``, and ``reset`` up to the first two frames after the reset
        (``+quick``), in Icarus
+
+The capture's own load cannot fill the write FIFO, because the controller
+keeps it below the bound of 360 entries, so the ``overflow`` case stops the
+writes from the bench. Icarus cannot build a forced port connection, and in
+an Icarus build the case fails at once. It runs in Verilator only.
 
 Two points of the capture specification leave room, and the benches take them
 as follows. Frame numbers count every frame start of the channel while the
@@ -1136,6 +1215,10 @@ Planted faults
      - ``flush 0 cycles after an ACTIVE of another row in the stream's bank,
        prefetch FIFO full 0: first prefetch FIFO write 19 cycles after the
        flush cycle, 18 allowed``, looked for anywhere in the log
+   * - ``ctrl_fault_interval``
+     - one refresh every 938 cycles instead of 936 (``retention``), which
+       stays within the model's count of postponed refreshes
+     - ``refresh window: row 8191 not refreshed for 7680001 cycles``
    * - ``plant_pixel``
      - one expected pixel word changed in the bench
      - ``slot 5 line 5 word 7 is beabf9fa, expected beaaf9fa``
@@ -1167,6 +1250,13 @@ Planted faults
        urgent write burst, at full line length
      - ``write FIFO peak 361 above the bound of 360``, followed by a full
        FIFO
+   * - ``fault_start_valid``
+     - the start header writes word 0 with valid set (``overlap``)
+     - ``header of the slot being written reads 80000001 00000008``
+   * - ``fault_drop``
+     - a full FIFO drops only the pixel entry that met it, and the next lines
+       of the frame are written (``overflow``)
+     - ``frame with the overflow kept 87 lines``
 
 A copy with the ``ch_lt_active`` term left out of the loss flag, so that blank
 lines in the vertical blanking set it, was also run once with the ``blank``
@@ -1176,12 +1266,13 @@ case. It failed with ``before the blank lines: slot 0 header word 0
 Results
 ~~~~~~~
 
-Both scripts were last run on 2026-12-21 on the working tree of that day
-(commit 9c404c1 with the ``refill_room`` change below), with
-``tests/unit/sdram/run.sh`` and ``tests/unit/capture/run.sh``. Both passed,
-the SDRAM script in about 50 s and the capture script in 4 min 20 s next to
-other runs. Every bad sequence of the model and every planted fault failed
-with the message above, and the model saw no error in any good run.
+Both scripts were last run on 2026-12-21 at about 17:55 UTC on the working
+tree (commit 82db436 with these benches, the model's row check, the timing
+changes to ``sdram_ctrl.sv`` and ``cap_fifo.sv`` and ``REFRESH_INTERVAL``
+936), with the same RTL from start to end. Both passed, the SDRAM script in
+47 s and the capture script in about 4 min next to other runs. Every bad
+sequence of the model and every planted fault failed with the message above,
+and the model saw no error in any good run.
 
 .. list-table::
    :header-rows: 1
@@ -1190,7 +1281,7 @@ with the message above, and the model saw no error in any good run.
      - Figures
    * - ``load``
      - 158,399 words in 360,001 cycles (52.799 M words/s), write FIFO peak
-       276 of 512, 388 refreshes, 28,115 refill words checked, refresh margin 8
+       275 of 512, 388 refreshes, 28,115 refill words checked, refresh margin 8
    * - ``saturate``
      - ``refresh_debt`` at most 4 in both parts, model debt at most 0, margin 8
    * - ``reset_write``
@@ -1199,6 +1290,14 @@ with the message above, and the model saw no error in any good run.
    * - ``sweep``
      - first FIFO write at most 10 cycles after the flush for an idle bank,
        18 around a refresh and 18 after an ACTIVE, limit 18
+   * - ``retention``
+     - 3,484,799 words in 7,920,001 cycles (52.799 M words/s), write FIFO
+       peak 281, 632,254 refill words checked in 494 flushes, 8,465 row
+       refreshes, ``refresh_debt`` at most 2, smallest row margin 11,286
+       cycles (94.05 us)
+   * - ``retention_polls``
+     - 4,000 polls, ``refresh_debt`` 7, 8,465 row refreshes, smallest row
+       margin 6,652 cycles (55.43 us)
    * - capture ``ring``
      - write FIFO peak 172, 381,241 words written, 1,916 stream words checked
    * - capture ``line_ring``, ``line_reset``
@@ -1209,6 +1308,13 @@ with the message above, and the model saw no error in any good run.
    * - capture ``line_polls``
      - write FIFO peak 295, 9,777 stream words checked, first words within
        22 cycles for 13 of 65, 12 of 84, 18 of 91 and 28 of 100 reads
+   * - capture ``overlap``
+     - 1,446 words of frame 0 up to line 11 and 10,842 of frame 8 from line
+       11, none of either frame elsewhere. Header 80000001 00000000 before,
+       80000001 00000008 after, so the check reports no single frame
+   * - capture ``overflow``
+     - the frame kept 23 lines, the highest line written was line 23 (cut
+       within the line), ``fifo_peak`` 512
    * - capture, other cases
      - write FIFO peaks 112 to 178, refresh margin 8
    * - all runs of the units as they are
@@ -1219,6 +1325,33 @@ The controller runs every rule at its minimum, and tRC at 9 because tRAS and
 tRP come first. The controller's ``refresh_debt`` reached 4 while the model's
 debt stayed at 0, so the controller's count is conservative by about four
 refreshes. We have not traced where the difference comes from.
+
+With the writes stopped and two-word polls every 30 cycles,
+``refresh_debt`` sits at 7 from 63.7 ms, where every refresh waits for
+priority 1. The rows refreshed right after ``ready``, when nothing was owed,
+then get their next AUTO REFRESH up to seven intervals late. With the first
+``REFRESH_INTERVAL`` of 937 cycles the 8,192 refreshes took 7,675,904
+cycles, which left 4,096 cycles (34 us) in 64 ms, while seven postponed
+refreshes move a row's next refresh by 6,559 cycles. ``retention_polls``
+then failed, with 19 rows going up to 7,681,541 cycles without a refresh.
+The default is now 936, which leaves 12,288 cycles, more than eight
+postponed refreshes (7,488), and both cases pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Smallest row margin
+     - ``REFRESH_INTERVAL`` 937
+     - 936
+   * - ``retention``
+     - 3,191 cycles
+     - 11,286 cycles
+   * - ``retention_polls``
+     - -1,541 cycles, fails
+     - 6,652 cycles
+
+The model counts 64 ms per row with no allowance for postponed refreshes,
+because the part is not chosen and nothing says it allows more.
 
 The first version of the controller failed ``ctrl_sweep`` in two trials,
 both with the prefetch FIFO full before the flush. A flush 9 or 10 cycles
@@ -1283,13 +1416,15 @@ Without host reads the peak (112) comes from the header jobs at enable, which
 change rows for each slot.
 
 Not covered here: the full geometry of 2,048 x 1,536, refresh at priority 1
-(seven postponed), which 150 flushes 60 cycles apart did not reach, an
-overflow of the write FIFO and its dropped frame (the ``fault_spacing`` copy
-fills the FIFO, but its frame is not checked), a stream read during
-``rst_sdr`` and its underrun at the host, a host read of the slot being
-written, a stream read through the port that meets a refresh in its dummy
-cycles (``sweep`` covers only the controller's part of it), a ``rst_sys``
-after start-up, and the synthesized netlist.
+under write load (``retention_polls`` reaches it with the writes stopped), a
+write FIFO overflow that the capture's own load causes (``overflow`` stops
+the writes from the bench), a stream read during ``rst_sdr`` and its
+underrun at the host, a stream read through the port that meets a refresh
+in its dummy cycles (``sweep`` covers only the controller's part of it), a
+``rst_sys`` after start-up, and the synthesized netlist. The retention cases
+run 66 ms, so a second refresh is seen only for the rows refreshed in the
+first 2 ms, and the other rows are covered by the check of the oldest row up
+to the end of the run.
 
 
 Host and capture top-level cases

@@ -68,18 +68,20 @@ module cap_fifo (
   // entry waits in the writer, and a valid bit set from this pointer never
   // leads its header word into the controller.
   logic       read;
-  logic [9:0] read_next;
-  logic [9:0] retire_next;
+  logic [9:0] retire_step;
   logic [9:0] write_seen_held;
+  logic [9:0] held_stay, held_step;
 
   cdc_gray_sync #(.WIDTH(10)) u_write_sync (
     .dst_clk(clk_sdr), .dst_rst(rst_sdr), .src_gray(write_gray), .dst_bin(write_seen)
   );
 
+  // read and retire come late from the controller's wr_ready, so both
+  // outcomes of each count are formed from flops and they only select.
   assign read        = pop && !empty;
-  assign read_next   = read_binary + 10'(read);
-  assign retire_next = retire_binary + 10'(retire);
-  assign empty       = held == '0;
+  assign retire_step = retire_binary + 10'd1;
+  assign held_stay   = write_seen_held - read_binary;
+  assign held_step   = write_seen_held + ~read_binary;
 
   always_ff @(posedge clk_sdr) begin
     if (rst_sdr) begin
@@ -88,13 +90,15 @@ module cap_fifo (
       read_gray       <= '0;
       write_seen_held <= '0;
       held            <= '0;
+      empty           <= 1'b1;
       half_full       <= 1'b0;
     end else begin
-      read_binary     <= read_next;
-      retire_binary   <= retire_next;
-      read_gray       <= retire_next ^ (retire_next >> 1);
+      if (read)   read_binary   <= read_binary + 10'd1;
+      if (retire) retire_binary <= retire_step;
+      read_gray       <= retire ? retire_step ^ (retire_step >> 1) : retire_binary ^ (retire_binary >> 1);
       write_seen_held <= write_seen;
-      held            <= write_seen_held - read_next;
+      held            <= read ? held_step : held_stay;
+      empty           <= read ? held_step == '0 : held_stay == '0;
       half_full       <= held >= 10'd256;
     end
   end

@@ -7,7 +7,7 @@ module capture_sdram #(
   parameter int WIDTH            = 2048,
   parameter int HEIGHT           = 1536,
   parameter int INIT_WAIT        = 24000,
-  parameter int REFRESH_INTERVAL = 937,
+  parameter int REFRESH_INTERVAL = 936,
   parameter bit IO_REGISTERS     = 1'b0     // SDRAM pin flops in the I/O cells, top level only
 ) (
   input  logic             clk_pix,

@@ -8,7 +8,7 @@
 // is taken in one I/O register CAPTURE_DELAY cycles after its READ was decided.
 module sdram_ctrl #(
   parameter int INIT_WAIT        = 24000,
-  parameter int REFRESH_INTERVAL = 937,
+  parameter int REFRESH_INTERVAL = 936,
   parameter bit IO_REGISTERS     = 1'b0
 ) (
   input  logic        clk_sdr,
@@ -35,7 +35,7 @@ module sdram_ctrl #(
   output logic [3:0]  refresh_debt
 );
 
-  // Device timing (assumed part, see doc/sdram.rst)
+  // Device timing (assumed part, see the controller specification)
   localparam int CLOCK_PS     = 8333;
   localparam int T_RCD_PS     = 18000;
   localparam int T_RP_PS      = 18000;
@@ -77,7 +77,8 @@ module sdram_ctrl #(
     $error("sdram_ctrl: REFRESH_INTERVAL too long for tRAS max");
   end
   if (T_RFC > 16 || T_RC > 16 || T_RAS > 16 || CAPTURE_DELAY < 3 || T_RC > T_RAS + T_RP ||
-      T_RCD < 2 || T_RP < 2 || T_RRD < 2 || T_WR < 2 || T_MRD < 2) begin : g_timer_check
+      T_RCD < 3 || T_RAS < 3 || T_RC < 3 ||
+      T_RP < 2 || T_RRD < 2 || T_WR < 2 || T_MRD < 2) begin : g_timer_check
     $error("sdram_ctrl: timing table outside what the command rules allow");
   end
 
@@ -100,14 +101,16 @@ module sdram_ctrl #(
   logic reset;
   assign reset = rst_sdr | rst_sys_sdr;
 
-  // Chosen command of the cycle
+  // Command of the cycle, built from exclusive intents
   logic [3:0]  command;
   logic [1:0]  command_bank;
   logic [12:0] command_addr;
   logic        take_word, issue_read, issue_terminate, issue_refresh, word_slot;
+  logic        is_active, is_precharge, is_precharge_all, is_refresh, is_mode, is_write;
+  logic [3:0]  active_banks, precharge_banks;
 
   // Bank state and timers. They follow the commands one cycle late, from the
-  // issued copy below, which keeps the command choice out of their update.
+  // issued copies below, which keeps the command choice out of their update.
   // The cycle after a command therefore issues no other command, and the
   // cycle after a word issues no PRECHARGE of its bank.
   logic [3:0]        bank_open;
@@ -115,19 +118,17 @@ module sdram_ctrl #(
   logic [3:0][3:0]   act_wait, rw_wait, pre_wait, wr_wait;
   logic [3:0][3:0]   act_next, rw_next, pre_next, wr_next;
   logic [3:0]        rrd_wait, bus_wait, rrd_next, bus_next;
-  logic [3:0]        act_mask, pre_mask, act_ok, pre_ok;
-  logic              bus_ok;
-  logic              all_closed, all_act_ok, all_pre_ok;
+  logic              all_act_ready, all_act_ok;
 
-  logic [3:0]  issued_command;
-  logic [1:0]  issued_bank;
+  // Issued command, decoded in the choice and registered
+  logic [3:0]  act_mask, pre_mask;
+  logic        issued_active, issued_refresh, issued_mode, issued_terminate, issued_refresh_precharge;
   logic [12:0] issued_addr;
   logic        guard;
   logic [3:0]  word_guard;
+  logic        head_taken;
 
-  assign all_closed = bank_open == 4'b0000;
-  assign all_act_ok = &act_ok && !guard;
-  assign all_pre_ok = &(pre_ok & ~word_guard) && !guard;
+  assign all_act_ok = all_act_ready && !guard;
 
   // Initialization
   init_t                init_state;
@@ -195,6 +196,7 @@ module sdram_ctrl #(
   logic [12:0] stream_row;
   logic [8:0]  stream_column;
   logic [6:0]  stream_length;
+  logic [23:0] stream_step;
   logic [7:0]  outstanding;
   logic        read_issued;
   logic [6:0]  read_issued_length;
@@ -210,6 +212,10 @@ module sdram_ctrl #(
   assign stream_column = stream_addr[8:0];
   assign stream_length = stream_column[8:6] == 3'b111 ? 7'd64 - {1'b0, stream_column[5:0]}
                                                      : 7'(REFILL_WORDS);
+
+  // stream_addr + stream_length, which is the next 64-word boundary, or the
+  // next page at the last 64 words of a page
+  assign stream_step   = {stream_addr[23:6] + 18'd1, stream_column[8:6] == 3'b111 ? 6'd0 : stream_addr[5:0]};
   assign flush_taken   = st_flush && ready && !reset;
   assign refill_wanted = stream_active && refill_room && !st_flush;
 
@@ -225,109 +231,147 @@ module sdram_ctrl #(
   assign flush_row   = st_flush_addr[23:11];
   assign target_bank = flush_taken ? flush_bank : stream_bank;
 
-  // Row hits and bank flags of each target, registered from the next bank
-  // state, so they are as recent as the bank state itself. They are trusted
-  // when no command went out in the cycle before and the target did not
-  // move. The lookahead target also holds while the head moves inside its
-  // page.
-  logic head_hit, head_open, head_rw_ok, head_pre_ok, head_act_ok;
-  logic stream_hit, stream_open, stream_rw_ok, stream_pre_ok, stream_act_ok;
-  logic ahead_hit, ahead_open, ahead_pre_ok, ahead_act_ok;
-  logic head_taken, head_new, head_moved, stream_moved, hits_settled, ahead_settled;
-  logic [3:0] open_next, act_ok_next, rw_ok_next, pre_ok_next;
-  logic       rrd_ok_next;
+  // Flags of each target, registered from the next bank state, so they are
+  // as recent as the bank state itself. They are trusted when no command went
+  // out in the cycle before and the target did not move. The lookahead target
+  // also holds while the head moves inside its page. Each target gets its row
+  // hit, its open flag and two permissions, one for the READ or WRITE on a
+  // hit and one for the PRECHARGE (row open) or ACTIVE (bank idle) on a miss.
+  // The permissions already include the request of the next cycle, so the
+  // command choice only adds the guard and the moves.
+  logic head_hit, head_open, head_hit_go, head_miss_go;
+  logic stream_hit, stream_open, stream_hit_go, stream_miss_go;
+  logic ahead_hit, ahead_open, ahead_miss_go;
+  logic refresh_precharge_go, refresh_refresh_go;
+  logic head_new, head_moved, stream_moved, ahead_settled;
+  logic [3:0] open_next, act_ok_next, rw_ok_next, pre_ok_next, miss_ok_next;
+  logic       rrd_ok_next, bus_ok_next;
+  logic       refresh_next, refill_next, write_next;
 
-  logic head_hit_next, flush_hit_next, stream_hit_next, target_hit_next, ahead_hit_next;
+  logic head_hit_next, flush_hit_next, stream_hit_next, ahead_hit_next;
 
+  // The row compares ignore an ACTIVE issued in the cycle before and see the
+  // bank's old row. That saves the compare against issued_addr, and it is
+  // safe because such a bank has no permission at all in the next cycle
+  // (tRCD, tRAS and tRC are each three cycles or more).
+  function automatic logic row_hit(input logic [1:0] bank, input logic [12:0] row,
+                                   input logic [3:0] open, input logic [3:0][12:0] rows);
+    logic hit;
+    hit = 1'b0;
+    for (int b = 0; b < 4; b++)
+      if (bank == 2'(b) && open[b] && rows[b] == row) hit = 1'b1;
+    return hit;
+  endfunction
+
+  // Each permission is its timer's next value being zero, written out as the
+  // load value or the running count, which keeps it two LUTs deep.
   always_comb begin
+    rrd_ok_next = issued_active ? T_RRD == 2 : rrd_wait <= 4'd1;
+    bus_ok_next = !issued_terminate && bus_wait <= 4'd1;
     for (int b = 0; b < 4; b++) begin
-      open_next[b]   = !reset && (act_mask[b] || (bank_open[b] && !pre_mask[b]));
-      act_ok_next[b] = act_next[b] == 4'd0;
-      rw_ok_next[b]  = rw_next[b] == 4'd0;
-      pre_ok_next[b] = pre_next[b] == 4'd0 && wr_next[b] == 4'd0;
+      open_next[b]    = act_mask[b] || (bank_open[b] && !pre_mask[b]);
+      act_ok_next[b]  = issued_mode    ? T_MRD == 2 :
+                        issued_refresh ? T_RFC == 2 :
+                        pre_mask[b]    ? T_RP == 2 :
+                        act_mask[b]    ? T_RC == 2 : act_wait[b] <= 4'd1;
+      rw_ok_next[b]   = act_mask[b] ? T_RCD == 2 : rw_wait[b] <= 4'd1;
+      pre_ok_next[b]  = (act_mask[b] ? T_RAS == 2 : pre_wait[b] <= 4'd1) &&
+                        (word_guard[b] ? T_WR == 2 : wr_wait[b] <= 4'd1);
+      miss_ok_next[b] = open_next[b] ? pre_ok_next[b] : act_ok_next[b] && rrd_ok_next;
     end
-    rrd_ok_next = rrd_next == 4'd0;
 
-    // The open row is selected by bank before the compare, and the flush and
-    // stream addresses are compared apart, which keeps the address select off
-    // the compare.
-    head_hit_next   = act_mask[head_bank] ? issued_addr == head_row
-                                          : open_next[head_bank] && bank_row[head_bank] == head_row;
-    flush_hit_next  = act_mask[flush_bank] ? issued_addr == flush_row
-                                           : open_next[flush_bank] && bank_row[flush_bank] == flush_row;
-    stream_hit_next = act_mask[stream_bank] ? issued_addr == stream_row
-                                            : open_next[stream_bank] && bank_row[stream_bank] == stream_row;
-    target_hit_next = flush_taken ? flush_hit_next : stream_hit_next;
-    ahead_hit_next  = act_mask[ahead_bank] ? issued_addr == ahead_row
-                                           : open_next[ahead_bank] && bank_row[ahead_bank] == ahead_row;
+    head_hit_next   = row_hit(head_bank, head_row, open_next, bank_row);
+    flush_hit_next  = row_hit(flush_bank, flush_row, open_next, bank_row);
+    stream_hit_next = row_hit(stream_bank, stream_row, open_next, bank_row);
+    ahead_hit_next  = row_hit(ahead_bank, ahead_row, open_next, bank_row);
   end
 
+  // The write permissions also carry head_valid. They are used only when the
+  // head did not move, and then head_valid has not changed either.
   always_ff @(posedge clk_sdr) begin
-    head_hit      <= head_hit_next;
-    head_open     <= open_next[head_bank];
-    head_rw_ok    <= rw_ok_next[head_bank];
-    head_pre_ok   <= pre_ok_next[head_bank];
-    head_act_ok   <= act_ok_next[head_bank] && rrd_ok_next;
+    head_hit       <= head_hit_next;
+    head_open      <= open_next[head_bank];
+    head_hit_go    <= write_next && head_valid && rw_ok_next[head_bank] && bus_ok_next;
+    head_miss_go   <= write_next && head_valid && miss_ok_next[head_bank];
 
-    stream_hit    <= target_hit_next;
-    stream_open   <= open_next[target_bank];
-    stream_rw_ok  <= rw_ok_next[target_bank];
-    stream_pre_ok <= pre_ok_next[target_bank];
-    stream_act_ok <= act_ok_next[target_bank] && rrd_ok_next;
+    stream_hit     <= flush_taken ? flush_hit_next : stream_hit_next;
+    stream_open    <= open_next[target_bank];
+    stream_hit_go  <= refill_next && rw_ok_next[target_bank];
+    stream_miss_go <= refill_next && miss_ok_next[target_bank];
 
-    ahead_hit     <= ahead_hit_next;
-    ahead_open    <= open_next[ahead_bank];
-    ahead_pre_ok  <= pre_ok_next[ahead_bank];
-    ahead_act_ok  <= act_ok_next[ahead_bank] && rrd_ok_next;
+    ahead_hit      <= ahead_hit_next;
+    ahead_open     <= open_next[ahead_bank];
+    ahead_miss_go  <= write_next && miss_ok_next[ahead_bank];
+
+    all_act_ready        <= &act_ok_next;
+    refresh_precharge_go <= refresh_next && open_next != 4'b0000 && &pre_ok_next;
+    refresh_refresh_go   <= refresh_next && open_next == 4'b0000 && &act_ok_next;
 
     head_taken   <= take_word;
     head_new     <= push && buffer_count == 2'd0;
     stream_moved <= issue_read;
+
+    // Only the permissions, which carry the request, are reset. The other
+    // flags may be stale for a cycle, and no command follows a reset for
+    // RESTART_WAIT cycles.
     if (reset) begin
-      head_taken   <= 1'b0;
-      head_new     <= 1'b1;
-      stream_moved <= 1'b1;
+      head_hit_go          <= 1'b0;
+      head_miss_go         <= 1'b0;
+      stream_hit_go        <= 1'b0;
+      stream_miss_go       <= 1'b0;
+      ahead_miss_go        <= 1'b0;
+      refresh_precharge_go <= 1'b0;
+      refresh_refresh_go   <= 1'b0;
+      head_taken           <= 1'b0;
+      head_new             <= 1'b1;
+      stream_moved         <= 1'b1;
     end
   end
 
-  assign hits_settled  = !guard;
-
   assign head_moved    = head_taken || head_new;
-  assign ahead_settled = hits_settled && !head_new && (!head_taken || head_entry.same_page);
+  assign ahead_settled = !guard && !head_new && (!head_taken || head_entry.same_page);
 
   // First refills against urgent writes
   // A first refill passes an urgent write burst at most once per CUT_SPACING
   // cycles, which bounds the write FIFO under back-to-back host reads. A read
   // that has to wait underruns at the host, which then reads again.
-  logic [7:0] cut_wait;
-  logic       stream_first_q;
+  logic [7:0] cut_wait, cut_next;
+  logic       stream_first_q, cut_done;
   logic       cut_allowed, first_due;
 
-  assign cut_allowed = !wr_urgent || cut_wait == 8'd0;
+  assign cut_allowed = !wr_urgent || cut_done;
   assign first_due   = stream_first && cut_allowed;
+
+  always_comb begin
+    cut_next = cut_wait;
+    if (stream_first_q && !stream_first) cut_next = 8'(CUT_SPACING - 1);
+    else if (cut_wait != 8'd0)           cut_next = cut_wait - 8'd1;
+  end
 
   always_ff @(posedge clk_sdr) begin
     stream_first_q <= stream_first;
-    if (stream_first_q && !stream_first) cut_wait <= 8'(CUT_SPACING - 1);
-    else if (cut_wait != 8'd0)           cut_wait <= cut_wait - 8'd1;
+    cut_wait       <= cut_next;
+    cut_done       <= cut_next == 8'd0;
     if (reset) begin
       stream_first_q <= 1'b0;
       cut_wait       <= 8'd0;
+      cut_done       <= 1'b1;
     end
   end
 
   // Arbitration
   // The request is chosen from the state of the cycle before and registered,
-  // which keeps the priority chain out of the command path. Each branch of
-  // the command choice checks again that its request is still valid, and a
-  // flush is taken as a first refill at once. A refresh is committed against
-  // writes once its PRECHARGE ALL is out, so words arriving one by one cannot
-  // reopen rows under it, and against a first refill only from its REFRESH.
-  serve_t serve, serve_next;
+  // one flag per request, which keeps the priority chain out of the command
+  // path. Each branch of the command choice checks again that its request is
+  // still valid, and a flush is taken as a first refill at once. A refresh is
+  // committed against writes once its PRECHARGE ALL is out, so words arriving
+  // one by one cannot reopen rows under it, and against a first refill only
+  // from its REFRESH.
+  serve_t serve_next;
+  logic   serve_refresh, serve_refill, serve_write;
   logic   refresh_started, refresh_committed, first_next;
 
-  assign refresh_committed = refresh_started ||
-                             (init_state == INIT_DONE && issued_command == CMD_PRECHARGE && issued_addr[10]);
+  assign refresh_committed = refresh_started || issued_refresh_precharge;
   assign first_next        = flush_taken ? cut_allowed : refill_wanted && first_due;
 
   always_comb begin
@@ -341,138 +385,100 @@ module sdram_ctrl #(
     else                                         serve_next = SERVE_NONE;
   end
 
+  // The request flags also carry ready and !reading of the cycle before. A
+  // cycle where either has just changed follows a command, so the guard
+  // holds back every request in it, and only the TERMINATE branch, which
+  // reads reading itself, can act.
+  assign refresh_next = ready && !reading && serve_next == SERVE_REFRESH;
+  assign refill_next  = ready && !reading && serve_next == SERVE_REFILL;
+  assign write_next   = ready && !reading && serve_next == SERVE_WRITE;
+
   always_ff @(posedge clk_sdr) begin
-    if (reset) serve <= SERVE_NONE;
-    else       serve <= serve_next;
-  end
-
-  // Candidate commands of each request
-  logic [3:0]  refresh_command, refill_command, write_command, ahead_command;
-  logic [12:0] refill_addr, write_addr, ahead_addr;
-  logic        write_take;
-
-  always_comb begin
-    refresh_command = CMD_NOP;
-    if (!all_closed) begin
-      if (all_pre_ok) refresh_command = CMD_PRECHARGE;
-    end else if (all_act_ok && !((st_flush || first_due) && debt < 4'd7)) begin
-      // No refresh starts while a first refill is due, even before st_free
-      // shows the emptied FIFO, so that refill waits for at most one refresh
-      // that is already running.
-      refresh_command = CMD_REFRESH;
-    end
-
-    refill_command = CMD_NOP;
-    refill_addr    = stream_row;
-    if (!refill_wanted || !hits_settled || stream_moved || word_guard != 4'b0000) begin
-      refill_command = CMD_NOP;
-    end else if (stream_hit) begin
-      if (stream_rw_ok) refill_command = CMD_READ;
-      refill_addr = {4'd0, stream_column};
-    end else if (stream_open) begin
-      if (stream_pre_ok) refill_command = CMD_PRECHARGE;
-      refill_addr = 13'd0;
-    end else if (stream_act_ok) begin
-      refill_command = CMD_ACTIVE;
-    end
-
-    write_command = CMD_NOP;
-    write_take    = 1'b0;
-    write_addr    = head_row;
-    if (burst_continues) begin
-      write_take = 1'b1;
-      write_addr = {4'd0, head_column};
-    end else if (!head_valid || !hits_settled || head_moved) begin
-      write_command = CMD_NOP;
-    end else if (head_hit) begin
-      write_take = head_rw_ok && bus_ok;
-      if (write_take) write_command = CMD_WRITE;
-      write_addr = {4'd0, head_column};
-    end else if (head_open) begin
-      if (head_pre_ok) write_command = CMD_PRECHARGE;
-      write_addr = 13'd0;
-    end else if (head_act_ok) begin
-      write_command = CMD_ACTIVE;
-    end
-
-    // A word in the cycle before is always in the head's page, never in the
-    // lookahead bank, so the lookahead needs no tWR guard of its own.
-    ahead_command = CMD_NOP;
-    ahead_addr    = ahead_row;
-    if (ahead_wanted && !ahead_hit && ahead_settled) begin
-      if (ahead_open) begin
-        if (ahead_pre_ok) ahead_command = CMD_PRECHARGE;
-        ahead_addr = 13'd0;
-      end else if (ahead_act_ok) begin
-        ahead_command = CMD_ACTIVE;
-      end
+    serve_refresh <= refresh_next;
+    serve_refill  <= refill_next;
+    serve_write   <= write_next;
+    if (reset) begin
+      serve_refresh <= 1'b0;
+      serve_refill  <= 1'b0;
+      serve_write   <= 1'b0;
     end
   end
 
   // Command choice
+  logic init_precharge, init_refresh, init_mode;
+  logic refresh_precharge, refresh_refresh;
+  logic refill_open, refill_read, refill_precharge, refill_active;
+  logic write_open, write_issue, write_precharge, write_active;
+  logic ahead_issue, ahead_precharge, ahead_active;
+  logic [12:0] refill_addr, write_addr, ahead_addr;
+
   always_comb begin
-    command         = CMD_NOP;
-    command_bank    = 2'd0;
-    command_addr    = 13'd0;
-    take_word       = 1'b0;
-    issue_read      = 1'b0;
-    issue_terminate = 1'b0;
-    issue_refresh   = 1'b0;
+    init_precharge = init_state == INIT_PRECHARGE;
+    init_refresh   = (init_state == INIT_REFRESH_FIRST || init_state == INIT_REFRESH_SECOND) && all_act_ok;
+    init_mode      = init_state == INIT_MODE && all_act_ok;
 
-    if (init_state != INIT_DONE) begin
-      case (init_state)
-        INIT_PRECHARGE: begin
-          command      = CMD_PRECHARGE;
-          command_addr = 13'h0400;
-        end
-        INIT_REFRESH_FIRST, INIT_REFRESH_SECOND: begin
-          if (all_act_ok) command = CMD_REFRESH;
-        end
-        INIT_MODE: begin
-          if (all_act_ok) command = CMD_MODE;
-          command_addr = MODE;
-        end
-        default: ;
-      endcase
+    issue_terminate = reading && (read_count == 7'd0 || flush_taken);
 
-    end else if (reading) begin
-      if (read_count == 7'd0 || flush_taken) begin
-        command         = CMD_TERMINATE;
-        issue_terminate = 1'b1;
-      end
+    // No refresh starts while a first refill is due, even before st_free
+    // shows the emptied FIFO, so that refill waits for at most one refresh
+    // that is already running. head_taken stands for any word_guard bit.
+    refresh_precharge = refresh_precharge_go && !head_taken && !guard;
+    refresh_refresh   = refresh_refresh_go && !guard && !((st_flush || first_due) && debt < 4'd7);
 
-    end else begin
-      case (serve)
-        SERVE_REFRESH: begin
-          command       = refresh_command;
-          command_addr  = 13'h0400;
-          issue_refresh = refresh_command == CMD_REFRESH;
-        end
+    refill_open      = refill_wanted && !guard && !stream_moved && !head_taken &&
+                       (stream_hit ? stream_hit_go : stream_miss_go);
+    refill_read      = refill_open && stream_hit;
+    refill_precharge = refill_open && !stream_hit && stream_open;
+    refill_active    = refill_open && !stream_hit && !stream_open;
 
-        SERVE_REFILL: begin
-          command      = refill_command;
-          command_bank = stream_bank;
-          command_addr = refill_addr;
-          issue_read   = refill_command == CMD_READ;
-        end
+    // A burst that continues has taken a word in the cycle before, so
+    // head_moved also keeps it from issuing a new command.
+    write_open      = !guard && !head_moved;
+    write_issue     = write_open && (head_hit ? head_hit_go : head_miss_go);
+    write_precharge = write_issue && !head_hit && head_open;
+    write_active    = write_issue && !head_hit && !head_open;
+    is_write        = write_issue && head_hit;
+    take_word       = serve_write && burst_continues || is_write;
 
-        SERVE_WRITE: begin
-          take_word = write_take;
-          if (write_command != CMD_NOP || ahead_command == CMD_NOP) begin
-            command      = write_command;
-            command_bank = head_bank;
-            command_addr = write_addr;
-          end else begin
-            // Open the next page's row while the burst runs on NOPs
-            command      = ahead_command;
-            command_bank = ahead_bank;
-            command_addr = ahead_addr;
-          end
-        end
+    // Open the next page's row while the burst runs on NOPs. A word in the
+    // cycle before is always in the head's page, never in the lookahead
+    // bank, so the lookahead needs no tWR guard of its own.
+    ahead_issue     = ahead_miss_go && ahead_wanted && !ahead_hit && ahead_settled && !write_issue;
+    ahead_precharge = ahead_issue && ahead_open;
+    ahead_active    = ahead_issue && !ahead_open;
 
-        default: ;
-      endcase
+    issue_read       = refill_read;
+    issue_refresh    = refresh_refresh;
+    is_active        = refill_active || write_active || ahead_active;
+    is_precharge_all = init_precharge || refresh_precharge;
+    is_precharge     = is_precharge_all || refill_precharge || write_precharge || ahead_precharge;
+    is_refresh       = init_refresh || refresh_refresh;
+    is_mode          = init_mode;
+
+    for (int b = 0; b < 4; b++) begin
+      active_banks[b]    = refill_active && stream_bank == 2'(b) || write_active && head_bank == 2'(b) ||
+                           ahead_active && ahead_bank == 2'(b);
+      precharge_banks[b] = is_precharge_all || refill_precharge && stream_bank == 2'(b) ||
+                           write_precharge && head_bank == 2'(b) || ahead_precharge && ahead_bank == 2'(b);
     end
+
+    command = ~(4'b1000 | ({4{is_active}} & ~CMD_ACTIVE) | ({4{is_precharge}} & ~CMD_PRECHARGE) |
+                ({4{issue_read}} & ~CMD_READ) | ({4{is_write}} & ~CMD_WRITE) |
+                ({4{is_refresh}} & ~CMD_REFRESH) | ({4{is_mode}} & ~CMD_MODE) |
+                ({4{issue_terminate}} & ~CMD_TERMINATE));
+
+    // Bank and address matter only with a command, so the NOP cases are
+    // left out of their select.
+    refill_addr = stream_hit ? {4'd0, stream_column} : stream_open ? 13'd0 : stream_row;
+    write_addr  = head_hit ? {4'd0, head_column} : head_open ? 13'd0 : head_row;
+    ahead_addr  = ahead_open ? 13'd0 : ahead_row;
+
+    command_addr = ({13{init_precharge || serve_refresh}} & 13'h0400) |
+                   ({13{init_state == INIT_MODE}} & MODE) |
+                   ({13{serve_refill}} & refill_addr) |
+                   ({13{serve_write}} & (write_issue ? write_addr : ahead_addr));
+    command_bank = ({2{serve_refill}} & stream_bank) |
+                   ({2{serve_write}} & (write_issue ? head_bank : ahead_bank));
   end
 
   assign word_slot = issue_read || (reading && read_count != 7'd0 && !flush_taken);
@@ -481,9 +487,6 @@ module sdram_ctrl #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      act_mask[b] = issued_command == CMD_ACTIVE && issued_bank == 2'(b);
-      pre_mask[b] = issued_command == CMD_PRECHARGE && (issued_addr[10] || issued_bank == 2'(b));
-
       act_next[b] = act_wait[b] - {3'd0, act_wait[b] != 0};
       rw_next[b]  = rw_wait[b]  - {3'd0, rw_wait[b]  != 0};
       pre_next[b] = pre_wait[b] - {3'd0, pre_wait[b] != 0};
@@ -496,30 +499,25 @@ module sdram_ctrl #(
         rw_next[b]  = 4'(T_RCD - 2);
         pre_next[b] = 4'(T_RAS - 2);
       end
-      if (pre_mask[b])                   act_next[b] = 4'(T_RP - 2);
-      if (issued_command == CMD_REFRESH) act_next[b] = 4'(T_RFC - 2);
-      if (issued_command == CMD_MODE)    act_next[b] = 4'(T_MRD - 2);
-      if (word_guard[b])                 wr_next[b]  = 4'(T_WR - 2);
+      if (pre_mask[b])     act_next[b] = 4'(T_RP - 2);
+      if (issued_refresh)  act_next[b] = 4'(T_RFC - 2);
+      if (issued_mode)     act_next[b] = 4'(T_MRD - 2);
+      if (word_guard[b])   wr_next[b]  = 4'(T_WR - 2);
     end
-    rrd_next = issued_command == CMD_ACTIVE ? 4'(T_RRD - 2) : rrd_wait - {3'd0, rrd_wait != 0};
-    bus_next = issued_command == CMD_TERMINATE ? 4'(CAS_LATENCY + 1)
-                                               : bus_wait - {3'd0, bus_wait != 0};
-
-    if (reset) begin
-      act_next = '0;
-      rw_next  = '0;
-      pre_next = '0;
-      wr_next  = '0;
-      rrd_next = 4'd0;
-      bus_next = 4'd0;
-    end
+    rrd_next = issued_active ? 4'(T_RRD - 2) : rrd_wait - {3'd0, rrd_wait != 0};
+    bus_next = issued_terminate ? 4'(CAS_LATENCY + 1) : bus_wait - {3'd0, bus_wait != 0};
   end
 
   always_ff @(posedge clk_sdr) begin
-    issued_command <= command;
-    issued_bank    <= command_bank;
-    issued_addr    <= command_addr;
-    guard          <= command != CMD_NOP;
+    act_mask                 <= active_banks;
+    pre_mask                 <= precharge_banks;
+    issued_active            <= is_active;
+    issued_refresh           <= is_refresh;
+    issued_mode              <= is_mode;
+    issued_terminate         <= issue_terminate;
+    issued_refresh_precharge <= refresh_precharge;
+    issued_addr              <= command_addr;
+    guard                    <= command != CMD_NOP;
     for (int b = 0; b < 4; b++) word_guard[b] <= take_word && head_bank == 2'(b);
 
     act_wait <= act_next;
@@ -529,8 +527,6 @@ module sdram_ctrl #(
     rrd_wait <= rrd_next;
     bus_wait <= bus_next;
     for (int b = 0; b < 4; b++) begin
-      act_ok[b] <= act_next[b] == 4'd0;
-      pre_ok[b] <= pre_next[b] == 4'd0 && wr_next[b] == 4'd0;
       if (act_mask[b]) begin
         bank_open[b] <= 1'b1;
         bank_row[b]  <= issued_addr;
@@ -538,13 +534,24 @@ module sdram_ctrl #(
         bank_open[b] <= 1'b0;
       end
     end
-    bus_ok <= bus_next == 4'd0;
 
     if (reset) begin
-      issued_command <= CMD_NOP;
-      guard          <= 1'b0;
-      word_guard     <= 4'b0000;
-      bank_open      <= 4'b0000;
+      act_mask                 <= 4'b0000;
+      pre_mask                 <= 4'b0000;
+      issued_active            <= 1'b0;
+      issued_refresh           <= 1'b0;
+      issued_mode              <= 1'b0;
+      issued_terminate         <= 1'b0;
+      issued_refresh_precharge <= 1'b0;
+      guard                    <= 1'b0;
+      word_guard               <= 4'b0000;
+      bank_open                <= 4'b0000;
+      act_wait                 <= '0;
+      rw_wait                  <= '0;
+      pre_wait                 <= '0;
+      wr_wait                  <= '0;
+      rrd_wait                 <= 4'd0;
+      bus_wait                 <= 4'd0;
     end
   end
 
@@ -564,10 +571,10 @@ module sdram_ctrl #(
           if (hold_done) init_state <= INIT_PRECHARGE;
         end
         INIT_PRECHARGE:      init_state <= INIT_REFRESH_FIRST;
-        INIT_REFRESH_FIRST:  if (command == CMD_REFRESH) init_state <= INIT_REFRESH_SECOND;
-        INIT_REFRESH_SECOND: if (command == CMD_REFRESH) init_state <= INIT_MODE;
+        INIT_REFRESH_FIRST:  if (init_refresh) init_state <= INIT_REFRESH_SECOND;
+        INIT_REFRESH_SECOND: if (init_refresh) init_state <= INIT_MODE;
         INIT_MODE: begin
-          if (command == CMD_MODE) begin
+          if (init_mode) begin
             init_state <= INIT_DONE;
             ready      <= 1'b1;
           end
@@ -578,12 +585,16 @@ module sdram_ctrl #(
   end
 
   // Refresh debt
+  logic [3:0] debt_kept, debt_paid;
+
+  // Both outcomes are formed ahead, so issue_refresh only selects
+  assign debt_kept = tick && debt != 4'hf ? debt + 4'd1 : debt;
+  assign debt_paid = tick ? debt : debt - 4'd1;
+
   always_ff @(posedge clk_sdr) begin
     // Set one cycle late, which the guard after every command allows
-    if (init_state == INIT_DONE && issued_command == CMD_PRECHARGE && issued_addr[10])
-      refresh_started <= 1'b1;
-    else if (issue_refresh)
-      refresh_started <= 1'b0;
+    if (issued_refresh_precharge) refresh_started <= 1'b1;
+    else if (issue_refresh)       refresh_started <= 1'b0;
 
     if (reset) begin
       interval_count  <= '0;
@@ -591,8 +602,7 @@ module sdram_ctrl #(
       refresh_started <= 1'b0;
     end else begin
       interval_count <= tick ? '0 : interval_count + 1'b1;
-      if (tick && !issue_refresh && debt != 4'hf) debt <= debt + 4'd1;
-      else if (!tick && issue_refresh)             debt <= debt - 4'd1;
+      debt           <= issue_refresh ? debt_paid : debt_kept;
     end
   end
 
@@ -639,7 +649,7 @@ module sdram_ctrl #(
     if (issue_read) begin
       reading      <= 1'b1;
       read_count   <= stream_length - 7'd1;
-      stream_addr  <= stream_addr + {17'd0, stream_length};
+      stream_addr  <= stream_step;
       stream_first <= 1'b0;
     end else if (reading) begin
       if (issue_terminate) reading <= 1'b0;

@@ -20,6 +20,8 @@ module sdram_model #(
   parameter int POWER_UP       = 24000,
   parameter int REFRESH_HALVES = 1875,  // half cycles per owed refresh, 7.8125 us at 120 MHz
   parameter int POSTPONE_LIMIT = 8,
+  parameter int REFRESH_ROWS   = 8192,
+  parameter int REFRESH_WINDOW = 7680000,  // 64 ms at 120 MHz
   parameter int POOL_PAGES     = 2048,
   parameter int MESSAGE_LIMIT  = 20
 ) (
@@ -138,6 +140,16 @@ module sdram_model #(
   int     refresh_halves = 0;
   int     debt = 0;
   int     debt_max = 0;
+
+  // Retention, AUTO REFRESH walks an internal row counter through every bank
+  // at once. Rows count as refreshed at the first AUTO REFRESH, and an ACTIVE
+  // is not counted as a refresh of its row.
+  int     row_refreshed [REFRESH_ROWS];
+  int     refresh_row = 0;
+  bit     rows_started = 0;
+  bit     window_flagged = 0;
+  int     window_margin = REFRESH_WINDOW;
+  int     rows_refreshed = 0;
 
   // Running burst
   localparam int NONE = 0, READING = 1, WRITING = 2;
@@ -295,6 +307,13 @@ module sdram_model #(
       end
     end
 
+    // Oldest row against the retention window
+    if (rows_started && cycle - row_refreshed[refresh_row] > REFRESH_WINDOW && !window_flagged) begin
+      flag($sformatf("refresh window: row %0d not refreshed for %0d cycles, limit %0d",
+                     refresh_row, cycle - row_refreshed[refresh_row], REFRESH_WINDOW));
+      window_flagged = 1;
+    end
+
     // Read pipeline advances
     for (int j = 0; j < PIPE - 1; j++) begin
       pipe_valid[j] = pipe_valid[j + 1];
@@ -417,6 +436,16 @@ module sdram_model #(
           check_all_idle("AUTO REFRESH");
           t_refresh = cycle;
           if (startup_refreshes < 2) startup_refreshes++;
+          if (!rows_started) begin
+            for (int r = 0; r < REFRESH_ROWS; r++) row_refreshed[r] = cycle;
+            rows_started = 1;
+          end
+          if (REFRESH_WINDOW - (cycle - row_refreshed[refresh_row]) < window_margin)
+            window_margin = REFRESH_WINDOW - (cycle - row_refreshed[refresh_row]);
+          row_refreshed[refresh_row] = cycle;
+          refresh_row = (refresh_row + 1) % REFRESH_ROWS;
+          rows_refreshed++;
+          window_flagged = 0;
           if (refresh_running) begin
             if (debt > -POSTPONE_LIMIT) debt--;
           end else
@@ -503,6 +532,9 @@ module sdram_model #(
              count_mode, count_nop);
     $display("sdram_model: refresh debt max %0d, minimum margin %0d (limit %0d)",
              debt_max, POSTPONE_LIMIT - debt_max, POSTPONE_LIMIT);
+    $display("sdram_model: refresh window %0d cycles, %0d row refreshes, minimum margin %0d cycles, oldest row now %0d cycles",
+             REFRESH_WINDOW, rows_refreshed, window_margin,
+             rows_started ? cycle - row_refreshed[refresh_row] : 0);
     $display("sdram_model: closest spacing in cycles tRCD %s tRP %s tRAS %s tRC %s tRRD %s tWR %s tRFC %s tMRD %s",
              spacing(RCD), spacing(RP), spacing(RAS), spacing(RC), spacing(RRD), spacing(WR), spacing(RFC), spacing(MRD));
     $display("sdram_model: pages used %0d of %0d", pages_used, POOL_PAGES);

@@ -59,7 +59,9 @@ done
 # Planted faults, each in a copy of one file: rounding with +1, a countdown one
 # frame long, no loss flag in the header, half the trigger filter, blank lines
 # ignored by the loss flag, a trigger taken before an arm in the same cycle,
-# arm reading back as 1, and first refills cutting urgent writes at any spacing
+# arm reading back as 1, first refills cutting urgent writes at any spacing, a
+# start header that leaves the slot valid, and an overflow that drops only
+# the word that found the FIFO full
 plant() {
   local name=$1 file=$2 from=$3 to=$4
   mkdir -p "$BUILD/$name"
@@ -82,6 +84,8 @@ plant fault_blank   cap_feed.sv    "ch_lt_blank\[channel\])"   "1'b0)"          
 plant fault_order   cap_ring.sv    "\&\& !frame_start \&\& !arm_now;" "\&\& !frame_start;"     && faults+=(fault_order)
 plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'd0, 1'b1, 3'd0, enable" && faults+=(fault_readback)
 plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
+plant fault_start_valid cap_ring.sv "2'd0, 30'd0, start_channel" "2'd0, 1'b1, 29'd0, start_channel" && faults+=(fault_start_valid)
+plant fault_drop    cap_ring.sv    "dropped_n   = 1'b1;"      "dropped_n   = 1'b0;"      && faults+=(fault_drop)
 
 # Builds, four at a time with one job each
 build() {
@@ -151,9 +155,11 @@ done
 
 # Short geometry
 TB=$BUILD/obj_short/tb
-for test in ring latched channel loss filter reset blank collide polls; do
+for test in ring latched channel loss filter reset blank collide polls overlap overflow; do
   run_case "$test" $TB +test=$test
 done
+
+grep -h '^overlap:\|^overflow:' "$LOGS/overlap.log" "$LOGS/overflow.log" || true
 
 # Full line length, FIFO occupancy with host reads
 run_case line_ring "$BUILD/obj_line/tb" +test=ring
@@ -174,6 +180,8 @@ for name in "${faults[@]}"; do
     fault_order)  run_bad $name 'CAP_STATUS after arm and trigger in one write' "$BUILD/obj_$name/tb" +test=collide ;;
     fault_readback) run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' "$BUILD/obj_$name/tb" +test=collide ;;
     fault_spacing) run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
+    fault_start_valid) run_bad $name 'header of the slot being written' "$BUILD/obj_$name/tb" +test=overlap ;;
+    fault_drop)   run_bad $name 'frame with the overflow kept' "$BUILD/obj_$name/tb" +test=overflow ;;
   esac
 done
 

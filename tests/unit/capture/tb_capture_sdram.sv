@@ -215,6 +215,10 @@ module tb_capture_sdram #(
 
   assign st_free = 10'(512 - prefetch_count);
 
+  // Words of the last host read, in stream order
+  logic [31:0] host_words [1024];
+  int          host_count = 0, host_limit = 0;
+
   always @(posedge clk_sdr) sdr_cycle <= sdr_cycle + 1;
 
   // Latency from the edge that samples st_flush to the edge that writes the first word
@@ -237,6 +241,10 @@ module tb_capture_sdram #(
           fail($sformatf("stream word at %h is %h, SDRAM holds %h", stream_pointer, st_wdata, model.peek(stream_pointer)));
         stream_checked++;
       end
+      if (host_count < host_limit) begin
+        host_words[host_count] = st_wdata;
+        host_count++;
+      end
       stream_pointer++;
       stream_words++;
     end
@@ -254,6 +262,7 @@ module tb_capture_sdram #(
       stream_words = 0;
       count = 0;
       host_left = host_take;
+      host_count = 0;
     end
     prefetch_count <= count;
   end
@@ -292,7 +301,7 @@ module tb_capture_sdram #(
 
   assign dq = dq_oe ? dq_out : 'z;
 
-  capture_sdram #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(937)) dut (
+  capture_sdram #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .INIT_WAIT(INIT_WAIT)) dut (
     .clk_pix, .rst_pix, .rst_sdr_pix, .clk_sdr, .rst_sys_sdr, .rst_sdr,
     .ch_lt_start, .ch_lt_frame, .ch_lt_active, .ch_lt_line, .ch_lt_blank, .ch_m_valid, .ch_m_x,
     .ch_reset, .ch_t_long, .ch_t_short, .trigger_in,
@@ -326,6 +335,7 @@ module tb_capture_sdram #(
   int          pixel_words_written = 0;
   bit          only_headers = 0;
   int          fifo_peak_max = 0;
+  int          track_slot = -1, track_line = -1;   // highest line written to one slot
 
   assign pins = {sdram_ras_n, sdram_cas_n, sdram_we_n};
 
@@ -366,6 +376,8 @@ module tb_capture_sdram #(
             words_written++;
             if (!is_header(write_pointer)) begin
               pixel_words_written++;
+              if (track_slot == int'(write_pointer[23:21]) && int'(write_pointer[20:10]) > track_line)
+                track_line = int'(write_pointer[20:10]);
               if (only_headers) fail($sformatf("word %h written while only header words may be", write_pointer));
             end
           end
@@ -378,14 +390,18 @@ module tb_capture_sdram #(
   // The write FIFO must never fill, and never pass the bound of the capture specification
   localparam int FIFO_BOUND = 360;
   bit fifo_bound_flagged = 0;
+  bit overflow_expected = 0;
 
+  // The overflow case fills it on purpose
   always @(posedge clk_pix) begin
     if (int'(fifo_peak) > fifo_peak_max) fifo_peak_max = int'(fifo_peak);
-    if (int'(fifo_peak) > FIFO_BOUND && !fifo_bound_flagged) begin
-      fail($sformatf("write FIFO peak %0d above the bound of %0d", fifo_peak, FIFO_BOUND));
-      fifo_bound_flagged = 1;
+    if (!overflow_expected) begin
+      if (int'(fifo_peak) > FIFO_BOUND && !fifo_bound_flagged) begin
+        fail($sformatf("write FIFO peak %0d above the bound of %0d", fifo_peak, FIFO_BOUND));
+        fifo_bound_flagged = 1;
+      end
+      if (fifo_peak >= 10'd511) fail($sformatf("write FIFO reached %0d entries", fifo_peak));
     end
-    if (fifo_peak >= 10'd511) fail($sformatf("write FIFO reached %0d entries", fifo_peak));
   end
 
   // Frame timing of the stand-in feeds
@@ -1001,6 +1017,146 @@ module tb_capture_sdram #(
     check_frames(1, frame, frame, number, "frame under the polls");
   endtask
 
+  // A host read as the host port makes it, with the QSPI time of its words
+  function automatic logic [31:0] pixel_word(input int channel, input int frame, input int line, input int word);
+    return {capture_word(pixel_value(channel, frame, line, 2 * word + 1)),
+            capture_word(pixel_value(channel, frame, line, 2 * word))};
+  endfunction
+
+  task automatic host_read(input logic [23:0] address, input int words);
+    int limit;
+    host_limit = words;
+    stream_flush(address, 0);
+    limit = sdr_cycle + 3000;
+    while (host_count < words && sdr_cycle < limit) @(posedge clk_sdr);
+    if (host_count < words) fail($sformatf("host read of %0d words at %h returned %0d", words, address, host_count));
+    host_limit = 0;
+    repeat (20 * words) @(posedge clk_sdr);
+  endtask
+
+  // Host read of slot 0 from about 200 us before the ring starts to rewrite it.
+  // Every word must hold its old or its new value, and the header words read
+  // before and after must not show one frame.
+  task automatic case_overlap();
+    int anchor, target, old_words, new_words, wrong, last_old, first_new;
+    logic [31:0] first_header [2], last_header [2];
+    logic [23:0] header;
+    bit during_seen, one_frame;
+
+    mid_frame(1);
+    reg_write(CAP_CTRL, control(1, 1, 3));
+    anchor = source_frame[1] + 1;
+    target = anchor + 8;
+    header = slot_base(0) + 24'(HEADER);
+    wait_frames(1, 8);
+    wait_line(1, VTOTAL - 54);
+
+    host_read(header, 2);
+    first_header = '{host_words[0], host_words[1]};
+    old_words = 0;
+    new_words = 0;
+    wrong = 0;
+    last_old = -1;
+    first_new = -1;
+    during_seen = 0;
+    for (int y = 0; y < HEIGHT; y++) begin
+      if (!during_seen && source_frame[1] == target && source_line[1] >= 8 && source_line[1] < HEIGHT - 8) begin
+        host_read(header, 2);
+        if (host_words[0] !== {30'd0, 2'd1} || host_words[1] !== 32'd8)
+          fail($sformatf("header of the slot being written reads %h %h, expected not valid and frame 8",
+                         host_words[0], host_words[1]));
+        during_seen = 1;
+      end
+      host_read(slot_base(0) + 24'(y * 1024), WIDTH / 2);
+      for (int w = 0; w < WIDTH / 2; w++) begin
+        if (host_words[w] === pixel_word(1, anchor, y, w)) begin
+          old_words++;
+          last_old = y;
+        end else if (host_words[w] === pixel_word(1, target, y, w)) begin
+          new_words++;
+          if (first_new < 0) first_new = y;
+        end else begin
+          if (wrong < 3)
+            fail($sformatf("read meets write: line %0d word %0d is %h, neither frame 0 (%h) nor frame 8 (%h)",
+                           y, w, host_words[w], pixel_word(1, anchor, y, w), pixel_word(1, target, y, w)));
+          wrong++;
+        end
+      end
+    end
+    host_read(header, 2);
+    last_header = '{host_words[0], host_words[1]};
+
+    one_frame = first_header[0][31] && last_header[0][31] && first_header[1] == last_header[1];
+    $display("overlap: header before the read %h %h, after it %h %h, one frame %0d",
+             first_header[0], first_header[1], last_header[0], last_header[1], one_frame);
+    $display("overlap: %0d words of frame 0 up to line %0d, %0d words of frame 8 from line %0d, %0d neither",
+             old_words, last_old, new_words, first_new, wrong);
+    if (first_header[0] !== {1'b1, 29'd0, 2'd1} || first_header[1] !== 32'd0)
+      fail($sformatf("header before the read %h %h, expected valid frame 0", first_header[0], first_header[1]));
+    if (last_header[0] !== {1'b1, 29'd0, 2'd1} || last_header[1] !== 32'd8)
+      fail($sformatf("header after the read %h %h, expected valid frame 8", last_header[0], last_header[1]));
+    if (!during_seen) fail("no header read while the slot was written");
+    if (old_words == 0 || new_words == 0) fail("the read did not meet the write");
+    if (one_frame) fail("the header reads show one frame for a slot read while it was written");
+  endtask
+
+  // Write FIFO overflow. The capture's own load stays within the bound of 360,
+  // so we hold wr_valid and wr_ready low between cap_writer and sdram_ctrl for
+  // twelve lines, as a controller that stopped taking writes would.
+  task automatic case_overflow();
+    int anchor, frame, number, lines_written;
+    logic [31:0] valid;
+
+    mid_frame(0);
+    reg_write(CAP_CTRL, control(0, 1, 3));
+    anchor = source_frame[0] + 1;
+    wait_frames(0, 3);
+    frame = source_frame[0];
+    number = frame - anchor;
+    wait_line(0, 20);
+
+    overflow_expected = 1;
+    track_slot = number % 8;
+    // Icarus takes a forced port connection for a variable and refuses to build
+`ifdef VERILATOR
+    force dut.wr_valid = 1'b0;
+    force dut.wr_ready = 1'b0;
+    repeat (12 * HTOTAL) @(posedge clk_pix);
+    release dut.wr_valid;
+    release dut.wr_ready;
+`else
+    fail("the overflow case runs in Verilator only");
+`endif
+    wait_frame_start(0);
+    track_slot = -1;
+
+    // The dropped frame
+    repeat (2 * HTOTAL) @(posedge clk_pix);
+    lines_written = int'(model.peek(slot_base(number % 8) + 24'(HEADER + 3)));
+    check_header(number % 8, 0, 0, 0, number, exposure_pair(0, frame), lines_written, "frame with the overflow");
+    if (lines_written < 20 || lines_written >= 32)
+      fail($sformatf("frame with the overflow kept %0d lines, the writes stopped from line 20 to 32", lines_written));
+    if (track_line > lines_written)
+      fail($sformatf("line %0d of the dropped frame written, only %0d kept", track_line, lines_written));
+    check_pixels(number % 8, 0, frame, lines_written, "lines before the overflow");
+    expect_register(CAP_STATUS, 32'h100, 32'h100, "CAP_STATUS.overflow after the overflow");
+    reg_read(CAP_VALID, valid);
+    if (valid[number % 8]) fail($sformatf("CAP_VALID bit %0d set for the dropped frame", number % 8));
+    if (error_pulses != 1) fail($sformatf("%0d irq_error pulses for one overflow", error_pulses));
+
+    // The frames around it, and the sticky bit
+    wait_frames(0, 2);
+    mid_frame(0);
+    check_frames(0, anchor, frame - 1, 0, "before the overflow");
+    check_frames(0, frame + 1, frame + 2, number + 1, "after the overflow");
+    expect_register(CAP_STATUS, 32'h100, 32'h100, "CAP_STATUS.overflow two frames later");
+    reg_write(CAP_STATUS, 32'h100);
+    expect_register(CAP_STATUS, 32'h100, 32'h000, "CAP_STATUS after clearing overflow");
+    error_pulses = 0;
+    $display("overflow: frame %0d kept %0d lines, highest line written %0d, write FIFO peak %0d",
+             number, lines_written, track_line, fifo_peak);
+  endtask
+
   // rst_sdr in a write burst with the ring counting, then a whole new ring
   task automatic case_reset();
     int anchor, trigger_frame, resumed, earlier, writes, first;
@@ -1080,6 +1236,8 @@ module tb_capture_sdram #(
     else if (test == "blank") case_blank();
     else if (test == "collide") case_collide();
     else if (test == "polls") case_polls();
+    else if (test == "overlap") case_overlap();
+    else if (test == "overflow") case_overflow();
     else fail($sformatf("unknown test %s", test));
 
     expect_register(CAP_STATUS, 32'h100, 32'h000, "CAP_STATUS.overflow");

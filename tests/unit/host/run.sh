@@ -142,19 +142,33 @@ run sensor "$out/sensor/sim"
 vbuild sensor_full tb_sensor_ctrl $full -GFULL=1 $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 run sensor_full "$out/sensor_full/sim"
 
+# Sensor faults: pairs in active lines (1), no retry after a missing
+# acknowledge (2), frame sync two lines wide (3), pairs up to the last blanking
+# line (4), a pair that wins over a raw write in the same cycle (5, R28), and a
+# device address sent from its input instead of the copy taken at START (6)
 plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
   "in_window    <= ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);" \
   "in_window    <= (fault == 1 || ch_lt_line[c] >= 11'(HEIGHT)) && (fault == 4 || ch_lt_line[c] < 11'(LAST_START));" \
   "if (done && (nack || held)) job <= IDLE;" \
   "if (done && (nack || held)) begin job <= IDLE; if (fault == 2) pending <= 1'b0; end" \
-  "sensor_fsync <= (timer_line == '0)" "sensor_fsync <= (timer_line == '0 || (fault == 3 && timer_line == 1))"
-vbuild planted/sensor tb_sensor_ctrl $short rtl/i2c_master.sv "$out/planted/sensor_ctrl.sv" tb/i2c_target.sv \
-  $tests/tb_sensor_ctrl.sv
+  "sensor_fsync <= (timer_line == '0)" "sensor_fsync <= (timer_line == '0 || (fault == 3 && timer_line == 1))" \
+  "raw_request ? raw_addr[15:0]" "raw_request && !(fault == 5 && send) ? raw_addr[15:0]" \
+  "raw_request ? reg_wdata[15:0]" "raw_request && !(fault == 5 && send) ? reg_wdata[15:0]" \
+  "if (raw_request) begin job <= RAW;" "if (raw_request && !(fault == 5 && send)) begin job <= RAW;" \
+  "(raw_request && job != IDLE)" "(raw_request && (job != IDLE || (fault == 5 && send)))"
+plant rtl/i2c_master.sv "$out/planted/i2c_master.sv" \
+  "if (phase == 3'd0) sda_oe <= !shift[44];" \
+  "if (phase == 3'd0) sda_oe <= fault == 6 && slot >= 6'd1 && slot <= 6'd7 ? !device[3'(6'd7 - slot)] : !shift[44];"
+vbuild planted/sensor tb_sensor_ctrl $short "$out/planted/i2c_master.sv" "$out/planted/sensor_ctrl.sv" \
+  tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 run planted/sensor_none "$out/planted/sensor/sim"
-must_fail planted/sensor_any_line "$out/planted/sensor/sim" +fault=1
-must_fail planted/sensor_no_retry "$out/planted/sensor/sim" +fault=2
-must_fail planted/sensor_fsync_wide "$out/planted/sensor/sim" +fault=3
-must_fail planted/sensor_late_start "$out/planted/sensor/sim" +fault=4
+# Each fault run ends at its first error
+must_fail planted/sensor_any_line "$out/planted/sensor/sim" +fault=1 +first_error
+must_fail planted/sensor_no_retry "$out/planted/sensor/sim" +fault=2 +first_error
+must_fail planted/sensor_fsync_wide "$out/planted/sensor/sim" +fault=3 +first_error
+must_fail planted/sensor_late_start "$out/planted/sensor/sim" +fault=4 +first_error
+must_fail planted/sensor_pair_wins "$out/planted/sensor/sim" +fault=5 +first_error
+must_fail planted/sensor_device_live "$out/planted/sensor/sim" +fault=6 +first_error
 echo "host: sensor_ctrl checks pass"
 
 trap - EXIT

@@ -39,18 +39,29 @@ module tb_sensor_ctrl #(
 
   int errors = 0;
 
+  // Planted-fault runs end at the first error to save time
+  bit first_error_ends = 1'b0;
+  initial first_error_ends = $test$plusargs("first_error");
+
   task automatic fail(input string what);
     errors++;
     $display("ERROR %0t: %s", $realtime, what);
+    if (first_error_ends) begin
+      $display("FAIL at the first error");
+      $finish;
+    end
   endtask
 
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
     if (got !== want) fail($sformatf("%s: 0x%08x, expected 0x%08x", what, got, want));
   endtask
 
-  // Merge timing of each channel, at its own phase
+  // Merge timing of each channel, at its own phase, and the clk_pix edge at
+  // which lt_line last became HEIGHT
   int column [4], line [4];
   logic [3:0] frame_start = '0;
+  int edges = 0;
+  int height_edge [4] = '{-1, -1, -1, -1};
 
   initial
     for (int c = 0; c < 4; c++) begin
@@ -60,6 +71,7 @@ module tb_sensor_ctrl #(
     end
 
   always @(posedge clk) begin
+    edges++;
     for (int c = 0; c < 4; c++) begin
       lt_start[c]    <= 1'b0;
       frame_start[c] <= 1'b0;
@@ -69,6 +81,7 @@ module tb_sensor_ctrl #(
         lt_start[c]    <= 1'b1;
         lt_line[c]     <= 11'(line[c]);
         frame_start[c] <= line[c] == SENSOR_START;
+        if (line[c] == HEIGHT) height_edge[c] = edges;
       end else begin
         column[c]++;
       end
@@ -97,6 +110,23 @@ module tb_sensor_ctrl #(
       .last_register(last_register[c]), .last_value(last_value[c]), .writes(writes[c]),
       .errors(target_errors[c])
     );
+  end
+
+  // First byte after each START, the device address with R/W as sent
+  logic [3:0][7:0] bus_device = '0;
+
+  for (genvar c = 0; c < 4; c++) begin : monitor
+    int bits = 8;
+    logic [7:0] shift;
+
+    always @(negedge sda[c]) if (scl[c] !== 1'b0) bits = 0;
+
+    always @(posedge scl[c])
+      if (bits < 8) begin
+        shift = {shift[6:0], sda[c] !== 1'b0};
+        bits++;
+        if (bits == 8) bus_device[c] = shift;
+      end
   end
 
   // Expected writes per channel
@@ -257,6 +287,29 @@ module tb_sensor_ctrl #(
         fail($sformatf("fsync[%0d] width %0d", c, cycle - fsync_rise[c]));
       fsync_last[c] = sensor_fsync[c];
     end
+
+  // Register write taken at the given clk_pix edge
+  task automatic write_at_edge(input int target, input logic [11:0] address, input logic [31:0] data);
+    if (edges >= target) fail($sformatf("edge %0d for the write to 0x%03x already passed", target, address));
+    while (edges < target - 1) @(negedge clk);
+    reg_we    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    @(negedge clk);
+    reg_we = 1'b0;
+  endtask
+
+  task automatic expect_raw_write(input int c, input logic [15:0] register, input logic [15:0] value);
+    expect_register[c].push_back(register);
+    expect_value[c].push_back(value);
+    expect_raw[c].push_back(1'b1);
+    raw_active[c] = 1'b1;
+  endtask
+
+  task automatic wait_writes(input int c, input int limit);
+    for (int n = 0; n < limit && expect_register[c].size() != 0; n++) @(negedge clk);
+    if (expect_register[c].size() != 0) fail($sformatf("channel %0d: %0d writes still missing", c, expect_register[c].size()));
+  endtask
 
   // Poll I2C_STATUS until the busy bit of channel c reads as wanted
   task automatic wait_busy(input int c, input bit value, input int limit);
@@ -423,6 +476,56 @@ module tb_sensor_ctrl #(
       wait_frames(3, 1);
       wait_line(3, 10);
       check("channel 3 pairs with I2C_DEV set again", 32'(pairs[3]), 32'd3);
+
+      // A raw write in the cycle a pair would start wins, and the pair follows
+      // it (R28). A probe pair gives that cycle, counted in clk_pix edges from
+      // the edge that brings lt_line HEIGHT, and in the next frames the raw
+      // write comes one edge before, at and one edge after it.
+      begin
+        int offset, limit;
+        wait_line(1, 10);
+        builder_pair(1, 16'd3200, 16'd320);
+        expect_pair(1, 16'd3200, 16'd320);
+        @(negedge clk);
+        reg_addr = 12'h14C;
+        wait_line(1, HEIGHT);
+        limit = edges + HTOTAL;
+        while (!reg_rdata[1] && edges < limit) @(negedge clk);
+        offset = edges - height_edge[1];
+        if (!reg_rdata[1]) fail("channel 1: the probe pair never started");
+        $display("sensor_ctrl: a pair starts %0d clk_pix edges after lt_line reaches %0d", offset, HEIGHT);
+        wait_writes(1, 10 * HTOTAL);
+        write(12'h160, {14'd0, 2'd1, 16'h0204});
+
+        for (int d = -1; d <= 1; d++) begin
+          logic [15:0] raw_value;
+          raw_value = 16'h0701 + 16'(d);
+          wait_line(1, 10);
+          builder_pair(1, 16'd3301 + 16'(d), 16'd331 + 16'(d));
+          if (d <= 0) expect_raw_write(1, 16'h0204, raw_value);
+          expect_pair(1, 16'd3301 + 16'(d), 16'd331 + 16'(d));
+          write_at_edge(height_edge[1] + HTOTAL * VTOTAL + offset + d, 12'h164, 32'(raw_value));
+          wait_writes(1, 10 * HTOTAL);
+          wait_busy(1, 1'b0, 1000);
+          expect_read($sformatf("I2C_STATUS after a raw write %0d edges from a pair start", d), 12'h14C,
+                      d > 0 ? 32'h0000_0200 : 32'h0, 32'h0000_2222);
+          if (d > 0) write(12'h14C, 32'h0000_0200);
+        end
+      end
+
+      // The master copies device, register and value at START, so writes
+      // during the raw write change only the next one
+      wait_line(1, 20);
+      expect_raw_write(1, 16'h0204, 16'h0abc);
+      write(12'h164, 32'h0abc);
+      write(12'h140, 32'h12);
+      write(12'h160, {14'd0, 2'd1, 16'h0202});
+      wait_busy(1, 1'b0, 1000);
+      check("channel 1 device byte on the bus after I2C_DEV changed at START", 32'(bus_device[1]), 32'h6c);
+      wait_writes(1, 10);
+      expect_read("I2C_STATUS after registers changed during a raw write", 12'h14C, 32'h0, 32'h0000_2222);
+      expect_read("I2C_RAW_ADDR written during the raw write", 12'h160, {14'd0, 2'd1, 16'h0202});
+      write(12'h140, 32'h36);
 
       // Sensor reset from SENSOR_CTRL, then frame sync on channels 0 and 2
       wait (reset_high_at[3] >= 0);

@@ -72,6 +72,8 @@ CTRL="rtl/sdram_ctrl.sv $(ls rtl/sd_*.sv 2> /dev/null | tr '\n' ' ')"
 build model tb_sdram_model tb/sdram_model.sv $HERE/tb_sdram_model.sv
 iverilog -g2012 -o "$BUILD/model_icarus" tb/sdram_model.sv $HERE/tb_sdram_model.sv || { echo "FAIL  icarus build"; exit 1; }
 iverilog -g2012 -Ptb_sdram_model.T_RC=10 -o "$BUILD/model_icarus_rc" tb/sdram_model.sv $HERE/tb_sdram_model.sv || { echo "FAIL  icarus build"; exit 1; }
+iverilog -g2012 -Ptb_sdram_model.REFRESH_ROWS=16 -Ptb_sdram_model.REFRESH_WINDOW=15000 -o "$BUILD/model_icarus_rows" \
+  tb/sdram_model.sv $HERE/tb_sdram_model.sv || { echo "FAIL  icarus build"; exit 1; }
 
 MODEL=$BUILD/obj_model/tb
 run_case model_legal           $MODEL +test=legal
@@ -99,6 +101,9 @@ run_bad  model_contention_icarus 'bus contention'          vvp -n "$BUILD/model_
 run_bad  model_unknown_command 'unknown command pins'      vvp -n "$BUILD/model_icarus" +test=unknown_command
 run_bad  model_unknown_data    'unknown write data'        vvp -n "$BUILD/model_icarus" +test=unknown_data
 run_bad  model_trc             'tRC:'                      vvp -n "$BUILD/model_icarus_rc" +test=trc
+# Row retention with 16 rows in 15,000 cycles, refreshes 937 apart and then 938
+run_case model_rows_icarus     vvp -n "$BUILD/model_icarus_rows" +test=rows
+run_bad  model_window          'refresh window: row'       vvp -n "$BUILD/model_icarus_rows" +test=window
 
 # Lint
 for params in "" "-GINIT_WAIT=2000"; do
@@ -120,8 +125,15 @@ done
 grep -h "^load:\|^saturate:\|refresh debt" "$LOGS/ctrl_load.log" "$LOGS/ctrl_saturate.log" || true
 grep -h "^sweep: .*at most" "$LOGS/ctrl_sweep.log" || true
 
+# 66 ms at the full write rate with stream reads, every row refreshed within
+# 64 ms, then the same with the writes stopped and two-word polls every 30
+# cycles around 64 ms
+run_case ctrl_retention $CTRL_TB +test=retention
+run_case ctrl_retention_polls $CTRL_TB +test=retention_polls
+grep -h "^retention:" "$LOGS/ctrl_retention.log" "$LOGS/ctrl_retention_polls.log" || true
+
 # Planted faults: a wrong expected word, tRP one cycle short, DQM low in reset, a partial PRECHARGE,
-# a longer tRAS
+# a longer tRAS, a refresh interval two cycles long
 run_bad ctrl_plant_data 'refill word at' $CTRL_TB +test=streams +plant
 
 plant() {
@@ -153,6 +165,12 @@ fi
 # that meets a fresh ACTIVE in the stream's bank
 if plant fault_tras 'T_RAS_PS *= 42000' 'T_RAS_PS = 50000'; then
   run_bad_any ctrl_fault_tras 'ERROR.*after an ACTIVE .*: first prefetch FIFO write 19 cycles' "$BUILD/obj_fault_tras/tb" +test=sweep
+fi
+
+# 938 cycles per refresh stays within the model's count of postponed
+# refreshes, but 8,192 of them take 64.03 ms
+if plant fault_interval 'REFRESH_INTERVAL - 1)' 'REFRESH_INTERVAL + 1)'; then
+  run_bad ctrl_fault_interval 'refresh window: row' "$BUILD/obj_fault_interval/tb" +test=retention
 fi
 
 if [ $failures -eq 0 ]; then

@@ -45,7 +45,7 @@ module tb_sdram_ctrl #(
 
   assign dq = dq_oe ? dq_out : 'z;
 
-  sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(937)) dut (
+  sdram_ctrl #(.INIT_WAIT(INIT_WAIT)) dut (
     .clk_sdr(clk), .rst_sys_sdr, .rst_sdr, .ready,
     .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready,
     .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata,
@@ -93,6 +93,7 @@ module tb_sdram_ctrl #(
   int          source_phase = 0;
   int          source_gaps = 0;   // percent of cycles skipped
   int          source_generation = 1;
+  logic [23:0] source_mask = '1;    // a smaller mask wraps the stream, one generation per pass
   bit          source_strict = 0;
   bit          fifo_clear = 0;
   int          words_offered = 0, words_taken = 0;
@@ -137,7 +138,8 @@ module tb_sdram_ctrl #(
       fifo_write <= (fifo_write + 1) % FIFO_DEPTH;
       count++;
       words_offered++;
-      source_addr++;
+      source_addr = (source_addr + 1) & source_mask;
+      if (source_addr == '0 && source_mask != '1) source_generation++;
       source_left--;
     end
     if (count > fifo_peak) fifo_peak = count;
@@ -683,6 +685,61 @@ module tb_sdram_ctrl #(
              sweep_worst[0], sweep_worst[1], sweep_worst[2], FLUSH_LIMIT);
   endtask
 
+  // Retention over 64 ms and a little more at the full write rate, with stream
+  // reads cut by new flushes all the time. The model checks the age of every
+  // row, and the writes wrap in 512K words to keep its page pool small.
+  // With polls the writes stop at 63.3 ms, as for a frozen ring, and two-word
+  // reads every POLL_PERIOD cycles run from 63.7 to 64.7 ms, where the second
+  // refresh of the rows refreshed first after ready falls.
+  localparam int REGION = 1 << 19;
+  localparam int POLL_PERIOD = 30;
+
+  task automatic retention(input bit polls);
+    int run_cycles, write_cycles, start_cycle, start_taken, rate_milli, poll_count;
+    run_cycles = 7920000;
+    write_cycles = polls ? 7600000 : run_cycles;
+    preload(24'h800000, 65536, 110);
+    source_strict = 1;
+    source_mask = 24'(REGION - 1);
+    next_limit = 1 << 30;
+    drain_every = 20;
+    start_cycle = cycle;
+    start_taken = words_taken;
+    write_stream(24'h000000, 11 * write_cycles / 25, 11, 0, 111);
+    while (source_left != 0) begin
+      int pause;
+      flush(24'h800000 + 24'($urandom_range(60000)));
+      pause = $urandom_range(2000, 30000);
+      for (int w = 0; w < pause && source_left != 0; w++) @(posedge clk);
+    end
+    rate_milli = int'(longint'(words_taken - start_taken) * 64'd120000 / longint'(cycle - start_cycle));
+
+    poll_count = 0;
+    if (polls) begin
+      while (cycle - start_cycle < 7640000) @(posedge clk);
+      next_limit = 2;
+      while (cycle - start_cycle < 7760000) begin
+        flush(24'h800000 + 24'($urandom_range(60000)));
+        repeat (POLL_PERIOD - 2) @(posedge clk);
+        poll_count++;
+      end
+      next_limit = 1 << 30;
+    end
+    while (cycle - start_cycle < run_cycles) @(posedge clk);
+
+    $display("retention: %0d cycles (%0d us), %0d words written, %0d.%03d M words/s, write FIFO peak %0d of %0d",
+             cycle - start_cycle, (cycle - start_cycle) / 120, words_taken - start_taken,
+             rate_milli / 1000, rate_milli % 1000, fifo_peak, FIFO_DEPTH);
+    $display("retention: %0d refill words checked in %0d flushes, %0d of them polls, refresh_debt max %0d, model debt max %0d",
+             refill_words, flushes, poll_count, debt_seen, model.debt_max);
+    $display("retention: %0d row refreshes, minimum margin %0d cycles (%0.2f us) of %0d",
+             model.rows_refreshed, model.window_margin, model.window_margin / 120.0, model.REFRESH_WINDOW);
+    if (rate_milli < 52700) fail("sustained write rate below 52.8 M words/s");
+    if (model.rows_refreshed < 8192 + 100) fail($sformatf("only %0d row refreshes", model.rows_refreshed));
+    writes_done();
+    check_memory(24'h000000, REGION);
+  endtask
+
   initial begin
     int init_cycles;
     void'($value$plusargs("test=%s", test));
@@ -703,6 +760,8 @@ module tb_sdram_ctrl #(
     else if (test == "load") load();
     else if (test == "saturate") saturate();
     else if (test == "sweep") sweep();
+    else if (test == "retention") retention(0);
+    else if (test == "retention_polls") retention(1);
     else fail($sformatf("unknown test %s", test));
 
     repeat (100) @(posedge clk);
@@ -714,7 +773,11 @@ module tb_sdram_ctrl #(
   end
 
   initial begin
-    #50ms;
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    if (name == "retention" || name == "retention_polls") #80ms;
+    else #50ms;
     $display("FAIL time-out");
     $finish;
   end

@@ -2,7 +2,9 @@
 `timescale 1ns/1ps
 
 module tb_sdram_model #(
-  parameter int T_RC = 8
+  parameter int T_RC = 8,
+  parameter int REFRESH_ROWS = 8192,
+  parameter int REFRESH_WINDOW = 7680000
 );
   localparam int POWER_UP = 100;
   localparam logic [2:0] NOP = 3'b111, ACTIVE = 3'b011, READ = 3'b101, WRITE = 3'b100;
@@ -22,7 +24,9 @@ module tb_sdram_model #(
 
   always #4.1667 clk = ~clk;
 
-  sdram_model #(.POWER_UP(POWER_UP), .T_RC(T_RC)) model (
+  sdram_model #(
+    .POWER_UP(POWER_UP), .T_RC(T_RC), .REFRESH_ROWS(REFRESH_ROWS), .REFRESH_WINDOW(REFRESH_WINDOW)
+  ) model (
     .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq
   );
 
@@ -325,6 +329,15 @@ module tb_sdram_model #(
     nop(2);
   endtask
 
+  // Evenly spaced AUTO REFRESH after the start-up pair
+  task automatic refresh_every(input int spacing, input int count);
+    init();
+    repeat (count) begin
+      command(REFRESH);
+      nop(spacing - 1);
+    end
+  endtask
+
   // One fault each, the first model error must name it
   task automatic faulty(input string name);
     if (name == "powerup") begin
@@ -400,6 +413,8 @@ module tb_sdram_model #(
     end else if (name == "starve") begin
       init();
       nop(10 * 938);
+    end else if (name == "window") begin
+      refresh_every(REFRESH_WINDOW / REFRESH_ROWS + 1, REFRESH_ROWS + 4);
     end else if (name == "read_idle") begin
       init();
       command(READ, 2, 13'd0);
@@ -448,6 +463,7 @@ module tb_sdram_model #(
   initial begin
     void'($value$plusargs("test=%s", test));
     if (test == "legal") legal();
+    else if (test == "rows") refresh_every(REFRESH_WINDOW / REFRESH_ROWS, REFRESH_ROWS + 4);
     else faulty(test);
     nop(4);
 

@@ -1,5 +1,71 @@
 # Units out of context
 
+## capture_sdram after the command-choice rework (working tree)
+
+Run on 2026-12-21 on the working tree after commit 41bc690, with the commands
+of `scripts/flow/ooc.sh` (seed 1 by the script itself, seeds 2 and 3 by the
+same commands with `--seed`). Before is `sdram_ctrl.sv` and `cap_fifo.sv` of
+commit 41bc690, after is the reworked pair. Nothing else in the unit changed.
+
+| capture_sdram | Seed 1 | Seed 2 | Seed 3 | Constraint |
+|---|---|---|---|---|
+| clk_sdr before | **145.77 MHz, missed** | **156.10 MHz, missed** | **153.35 MHz, missed** | 160 |
+| clk_sdr after | 172.92 MHz | 166.94 MHz | 180.73 MHz | 160 |
+| clk_pix before | 158.23 MHz | 157.75 MHz | 156.99 MHz | 140 |
+| clk_pix after | 169.75 MHz | 161.86 MHz | 158.43 MHz | 140 |
+
+TRELLIS_COMB went from 2,277 to 2,191 and TRELLIS_FF from 1,353 to 1,346
+(seed 1). `sdram_ctrl` alone at 160 MHz went from 158.23, 163.48 and
+172.12 MHz to 178.54, 183.12 and 192.42 MHz on seeds 1 to 3.
+
+The three seeds failed on three different paths, all seven LUTs deep inside
+the controller: from the request and guard flags through the command choice
+into the issued command or the pin stage, and from the open rows through the
+row compare into the stream's hit flag. The logic was deep because the
+choice decoded the issued command again for the bank state, kept the request,
+`ready` and `reading` apart from the bank permissions, and compared each
+target's row against both the open row and the row of an ACTIVE just issued.
+
+```
+before, seed 1: Source u_sdram.head_valid_TRELLIS_FF_Q.Q -> u_sdram.issued_command_TRELLIS_FF_Q.DI
+                1.65 ns logic, 5.20 ns routing
+before, seed 3: Source u_sdram.bank_row_TRELLIS_FF_Q_24.Q -> u_sdram.stream_hit_TRELLIS_FF_Q.DI
+                1.65 ns logic, 4.87 ns routing
+after, seed 1:  Source u_fifo.write_seen_held_TRELLIS_FF_Q_1.Q -> u_fifo.empty_TRELLIS_FF_Q.DI
+                1.82 ns logic, 3.96 ns routing
+after, seed 2:  Source u_sdram.head_entry_TRELLIS_FF_Q_39.Q -> u_sdram.ahead_hit_TRELLIS_FF_Q.LSR
+                1.58 ns logic, 4.41 ns routing
+Info: Max frequency for clock 'clk_sdr': 172.92 MHz (PASS at 160.00 MHz)
+```
+
+The fix registers one flag per request that already includes `ready` and
+`!reading`, and folds that flag into each target's permissions, one for the
+READ or WRITE on a hit and one for the PRECHARGE or ACTIVE on a miss. The
+choice registers one-hot copies of the command it issues (ACTIVE and
+PRECHARGE per bank, AUTO REFRESH, MODE REGISTER SET, TERMINATE) for the bank
+state, and the row compare ignores an ACTIVE of the cycle before, which is
+safe because that bank has no permission in the next cycle. The controller
+issues the same commands cycle for cycle as before, which a lockstep
+comparison of 2.4 million random cycles showed (SDRAM controller
+specification, Results), so no latency changed.
+
+With the choice at six LUTs, a first version reached 164.58, 174.86 and
+168.15 MHz, and a later edit that only passed two arrays to a function as
+arguments gave 159.31 MHz on seed 1. The limit there was the capture FIFO's
+read side, where `read` from the controller's `wr_ready` fed an adder and
+then the subtraction of the fill count, two carry chains in series. Both
+outcomes of each count are now formed from flops and `read` or `retire` only
+selects, and the empty flag is registered the same way. The next limit was
+the next stream address, `stream_addr + stream_length`, which is now one
+increment of `stream_addr[23:6]`. The remaining paths are the row compare
+into a hit flag's synchronous reset (five LUTs) and the FIFO's empty flag.
+
+The sdram and capture unit scripts give the same figures as before and
+`make host-sim` passes. The refresh interval then changed from 937 to 936
+cycles (review row R32), after these runs.
+
+Not run: the full design with this controller. No other unit contains it.
+
 ## Run of commit a1f5fa7
 
 Run on 2026-12-21 with `scripts/flow/ooc.sh` (`make ooc`) at commit a1f5fa7,
@@ -46,7 +112,7 @@ to 168.0 MHz alone but 156.0 MHz inside capture_sdram; the same with the
 refill flags fixed gave 160.7, 155.3 and 163.5 MHz on seeds 1 to 3 alone and
 162.65 MHz inside capture_sdram on seed 1. The committed version measures
 153.87 MHz here. In the full design clk_sdr meets 120 MHz (place-and-route
-record).
+record). The fourth attempt, recorded above, meets 160 MHz on seeds 1 to 3.
 
 ## Earlier run (commit ed8ad10)
 
