@@ -386,8 +386,9 @@ The builder makes one pair per build and sends it with a one-cycle
 the build starts, together with its register copies. It reads the 66 words
 that it needs (544 to 607, 641 and 642) in cycles in which the statistics port
 is otherwise idle, mostly while the divider runs, and forms the pair serially
-with one shift-add multiplier. The pair leaves about 250 clk_pix after the
-build starts, and the build takes no longer than without it. A frame with
+with one shift-add multiplier. The pair leaves 203 to 321 clk_pix after the
+build starts at full size (240 to 328 at the short geometry), and the build
+takes no longer than without it. A frame with
 incomplete statistics has no build, so it gives no pair.
 
 

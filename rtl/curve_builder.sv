@@ -70,8 +70,8 @@ module curve_builder #(
   } tag_t;
 
   typedef enum logic [4:0] {
-    S_INIT, S_IDLE, S_READ, S_RANGE, S_SPAN, S_F2, S_F2_WAIT, S_OFFSET, S_HMIN, S_HMAX,
-    S_H_WAIT, S_HSPAN, S_DEN, S_RECIP, S_RECIP_WAIT, S_PENDING, S_TILES, S_PARAM, S_COMMIT
+    S_INIT, S_IDLE, S_READ, S_RANGE, S_SPAN, S_TILT, S_F2, S_F2_WAIT, S_OFFSET, S_HMIN, S_HMAX,
+    S_H_WAIT, S_DEN, S_RECIP, S_RECIP_WAIT, S_PENDING, S_TILES, S_PARAM, S_COMMIT
   } state_t;
 
   state_t state;
@@ -143,27 +143,39 @@ module curve_builder #(
   logic [3:0]          targets;
   logic [17:0]         lav;
   logic [17:0]         lmin;
-  logic [18:0]         lmax;
+  logic [17:0]         lmax;
+  logic signed [19:0]  spread;
+  logic signed [19:0]  lav_above;
+  logic signed [19:0]  knee_lo_at;
+  logic signed [19:0]  knee_hi_at;
   logic [17:0]         span;
   logic [3:0]          shift;
   logic signed [20:0]  tilt;
   logic [19:0]         tilt_magnitude;
-  logic signed [23:0]  offset;
+  logic signed [25:0]  y_min;
+  logic signed [25:0]  y_max;
   logic signed [25:0]  hmin;
-  logic signed [25:0]  hmax;
   logic signed [25:0]  htop;
   logic signed [26:0]  hspan;
   logic [18:0]         den;
   logic [23:0]         reciprocal;
   logic signed [14:0]  out_span;
 
+  // Smallest s in 8..14 with (31 << s) >= range. For range >= 1 that is ((range - 1) >> s) <= 30,
+  // so every candidate is a bit test on one decremented value instead of a comparator.
   function automatic logic [3:0] knot_shift(input logic [17:0] range);
+    logic [19:0] below;
+    below      = 20'(range) - 20'd1;
     knot_shift = 4'd14;
-    for (int s = 14; s >= 8; s--) if ((23'd31 << s) >= 23'(range)) knot_shift = 4'(s);
+    for (int s = 14; s >= 8; s--)
+      if ((below >> (s + 5)) == '0 && below[s +: 5] != 5'b11111) knot_shift = 4'(s);
   endfunction
 
   assign tilt_magnitude = tilt[20] ? 20'(-tilt) : 20'(tilt);
-  assign out_span       = 15'(out_max_copy) - 15'(out_min_copy);
+
+  // Display span. It is registered to keep its carry chain off the multiplier input, which
+  // is safe because the copies change only at a sample, long before the tiles.
+  always_ff @(posedge clk_pix) out_span <= 15'(out_max_copy) - 15'(out_min_copy);
 
   // Divider for f2 and for the reciprocal of den
   logic               divide_start;
@@ -173,7 +185,7 @@ module curve_builder #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0]        quotient;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [18:0]        remainder;
+  logic               exact;
   logic signed [22:0] f2;
 
   cb_divider #(.NW(35), .DW(19)) u_divider (
@@ -184,12 +196,12 @@ module curve_builder #(
     .divisor   (divisor),
     .done      (divide_done),
     .quotient  (quotient),
-    .remainder (remainder)
+    .exact     (exact)
   );
 
   // f2 is a floor division, so a negative numerator with a remainder rounds one further down.
   always_ff @(posedge clk_pix)
-    f2 <= tilt[20] ? -23'(quotient[21:0]) - 23'(remainder != '0) : 23'(quotient[21:0]);
+    f2 <= tilt[20] ? -23'(quotient[21:0]) - 23'(!exact) : 23'(quotient[21:0]);
 
   // Statistics reads, each word captured three cycles after its st_addr
   typedef enum logic [2:0] {W_LAV, W_LMIN, W_LMAX, W_MEAN, W_HIST} word_t;
@@ -329,25 +341,33 @@ module curve_builder #(
     end
   end
 
-  // Tile preparation: mean, curve shift D and the position of knot 0
+  // Tile preparation: mean, curve shift D and the position of knot 0. The knees are moved
+  // by Lav once per build, so each tile compares its mean with one subtraction per knee.
   typedef enum logic [2:0] {P_IDLE, P_FETCH, P_WAIT, P_LEVEL, P_SHIFT, P_MULT, P_READY} prepare_t;
 
   prepare_t            prepare_state;
   logic [17:0]         prepare_mean;
   logic signed [25:0]  prepare_y0;
   logic signed [24:0]  prepare_delta;
-  logic signed [18:0]  prepare_level;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [19:0]  level_beyond;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0]  level_above;
   logic                level_low;
   logic                level_high;
   logic [19:0]         multiplier;
-  logic signed [39:0]  multiplicand;
-  logic signed [39:0]  product;
+  logic signed [19:0]  product_high;
+  logic signed [20:0]  partial;
   logic [4:0]          product_steps;
   logic                prepare_take;
   logic                prepare_start;
 
   assign prepare_fetch = prepare_state == P_FETCH;
-  assign prepare_level = 19'(prepare_mean) - 19'(lav);
+  assign level_above   = 20'(prepare_mean) - knee_lo_at;
+  assign level_beyond  = 20'(prepare_mean) - knee_hi_at;
+
+  // Shift-add product of the slope, low bits leaving through the multiplier register
+  assign partial = 21'(product_high) + (multiplier[0] ? 21'(delta_slope_copy) : 21'sd0);
 
   always_ff @(posedge clk_pix) begin
     if (rst) begin
@@ -372,9 +392,9 @@ module curve_builder #(
           end
 
         P_LEVEL: begin
-          level_low     <= prepare_level <= knee_lo_copy;
-          level_high    <= prepare_level >= knee_hi_copy;
-          multiplier    <= 20'(20'(prepare_level) - 20'(knee_lo_copy));
+          level_low     <= level_above[19] || level_above == '0;
+          level_high    <= !level_beyond[19];
+          multiplier    <= 20'(level_above);
           prepare_state <= P_SHIFT;
         end
 
@@ -387,21 +407,20 @@ module curve_builder #(
           else if (level_high)
             prepare_delta <= 25'(delta_hi_copy);
           else begin
-            multiplicand  <= 40'(delta_slope_copy);
-            product       <= '0;
+            product_high  <= '0;
             product_steps <= 5'd20;
             prepare_state <= P_MULT;
           end
         end
 
         P_MULT: begin
-          if (multiplier[0]) product <= product + multiplicand;
-          multiplier    <= multiplier >> 1;
-          multiplicand  <= multiplicand <<< 1;
-          product_steps <= product_steps - 5'd1;
           if (product_steps == 5'd0) begin
-            prepare_delta <= 25'(delta_lo_copy) + 25'(product >>> 16);
+            prepare_delta <= 25'(delta_lo_copy) + 25'($signed({product_high, multiplier[19:16]}));
             prepare_state <= P_READY;
+          end else begin
+            product_high  <= partial[20:1];
+            multiplier    <= {partial[0], multiplier[19:1]};
+            product_steps <= product_steps - 5'd1;
           end
         end
 
@@ -421,11 +440,12 @@ module curve_builder #(
     end
   end
 
-  assign prepare_y0 = 26'(lmin) + 26'(offset) + 26'(prepare_delta);
+  assign prepare_y0 = y_min + 26'(prepare_delta);
 
   // Knot stream, 32 knots and the mean per tile
   logic               stream_active;
   logic [5:0]         stream_index;
+  logic               stream_at_mean;
   logic signed [25:0] stream_y;
   logic [7:0]         stream_tile;
   logic [17:0]        stream_mean;
@@ -433,7 +453,7 @@ module curve_builder #(
   logic               tiles_done;
 
   assign prepare_take = prepare_state == P_READY && state == S_TILES
-                     && (!stream_active || stream_index == 6'd32);
+                     && (!stream_active || stream_at_mean);
 
   always_ff @(posedge clk_pix) begin
     if (rst) begin
@@ -442,16 +462,18 @@ module curve_builder #(
     end else begin
       if (state != S_TILES) tiles_done <= 1'b0;
       if (prepare_take) begin
-        stream_active <= 1'b1;
-        stream_index  <= '0;
-        stream_y      <= prepare_y0;
-        stream_tile   <= prepare_tile;
-        stream_mean   <= prepare_mean;
-        stream_last   <= prepare_tile == 8'(TILES - 1);
+        stream_active  <= 1'b1;
+        stream_index   <= '0;
+        stream_at_mean <= 1'b0;
+        stream_y       <= prepare_y0;
+        stream_tile    <= prepare_tile;
+        stream_mean    <= prepare_mean;
+        stream_last    <= prepare_tile == 8'(TILES - 1);
       end else if (stream_active) begin
-        stream_index <= stream_index + 6'd1;
-        stream_y     <= stream_y + (26'sd1 <<< shift);
-        if (stream_index == 6'd32) begin
+        stream_index   <= stream_index + 6'd1;
+        stream_at_mean <= stream_index == 6'd31;
+        stream_y       <= stream_y + (26'sd1 <<< shift);
+        if (stream_at_mean) begin
           stream_active <= 1'b0;
           if (stream_last) tiles_done <= 1'b1;
         end
@@ -468,10 +490,10 @@ module curve_builder #(
       pipe_in_valid     = 1'b1;
       pipe_in_tag.setup = 1'b1;
       pipe_in_tag.index = (state == S_HMAX) ? 6'd1 : 6'd0;
-      pipe_in_y         = (state == S_HMAX) ? 26'(lmax) + 26'(offset) : 26'(lmin) + 26'(offset);
+      pipe_in_y         = (state == S_HMAX) ? y_max : y_min;
     end else if (stream_active) begin
       pipe_in_valid     = 1'b1;
-      pipe_in_tag.mean  = stream_index == 6'd32;
+      pipe_in_tag.mean  = stream_at_mean;
       pipe_in_tag.index = stream_index;
       pipe_in_tag.tile  = stream_tile;
       pipe_in_tag.value = stream_mean;
@@ -517,13 +539,13 @@ module curve_builder #(
         case (read_kind[3])
           W_LAV:   lav  <= read_data[17:0];
           W_LMIN:  lmin <= read_data[17:0];
-          W_LMAX:  lmax <= 19'(read_data[17:0]);
+          W_LMAX:  lmax <= read_data[17:0];
           default: ;
         endcase
       end
 
       if (tap_valid && tap_tag.setup) begin
-        if (tap_tag.index[0]) hmax <= tap_h;
+        if (tap_tag.index[0]) hspan <= 27'(tap_h) - 27'(hmin);
         else                  hmin <= tap_h;
       end
 
@@ -532,7 +554,7 @@ module curve_builder #(
           targets    <= 4'b1111;
           lav        <= 18'(DEF_LAV);
           lmin       <= 18'(DEF_LMIN);
-          lmax       <= 19'(DEF_LMAX);
+          lmax       <= 18'(DEF_LMAX);
           state      <= S_RANGE;
         end
 
@@ -551,15 +573,23 @@ module curve_builder #(
           if (read_count == 3'd5) state <= S_RANGE;
         end
 
-        // Knot spacing and the calibration offset
+        // Knot spacing and the calibration offset. Lmax is raised to Lmin + 8192 through the
+        // span, which replaces Lmax from here on.
         S_RANGE: begin
-          if (lmax < 19'(lmin) + 19'd8192) lmax <= 19'(lmin) + 19'd8192;
-          state <= S_SPAN;
+          spread     <= 20'(lmax) - 20'(lmin);
+          lav_above  <= 20'(lav) - 20'(lmin);
+          knee_lo_at <= 20'(lav) + 20'(knee_lo_copy);
+          knee_hi_at <= 20'(lav) + 20'(knee_hi_copy);
+          state      <= S_SPAN;
         end
 
         S_SPAN: begin
-          span  <= 18'(lmax - 19'(lmin));
-          tilt  <= 21'(lav) + 21'(lav) - 21'(lmin) - 21'(lmax);
+          span  <= (spread[19] || spread[18:13] == '0) ? 18'd8192 : spread[17:0];
+          state <= S_TILT;
+        end
+
+        S_TILT: begin
+          tilt  <= 21'(lav_above) + 21'(lav_above) - 21'(span);
           state <= S_F2;
         end
 
@@ -575,27 +605,24 @@ module curve_builder #(
           if (divide_done) state <= S_OFFSET;
 
         S_OFFSET: begin
-          offset <= 24'(f2) + 24'(LOG2_018) - 24'(lav);
-          state  <= S_HMIN;
+          y_min <= 26'(f2) + 26'(LOG2_018) - 26'(lav_above);
+          state <= S_HMIN;
         end
 
         // h at Lmin and Lmax through the pipe
-        S_HMIN:
+        S_HMIN: begin
+          y_max <= y_min + 26'(span);
           state <= S_HMAX;
+        end
 
         S_HMAX:
           state <= S_H_WAIT;
 
         S_H_WAIT:
-          if (tap_valid && tap_tag.setup && tap_tag.index[0]) state <= S_HSPAN;
-
-        S_HSPAN: begin
-          hspan <= 27'(hmax) - 27'(hmin);
-          state <= S_DEN;
-        end
+          if (tap_valid && tap_tag.setup && tap_tag.index[0]) state <= S_DEN;
 
         S_DEN: begin
-          den   <= (hspan < 27'sd2048) ? 19'd2048 : 19'(hspan);
+          den   <= (hspan[26] || hspan[25:11] == '0) ? 19'd2048 : 19'(hspan);
           state <= S_RECIP;
         end
 
