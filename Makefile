@@ -31,7 +31,7 @@ GEN := $(wildcard rtl/gen/*.hex)
 SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
-.PHONY: test tools lint model-test accuracy-short unit top-sim host-sim capture-full synth pack pin-check \
+.PHONY: test tools lint model-test accuracy-short unit top-sim host-sim host-wide capture-full synth pack pin-check \
         pll-check flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy model clean
 
 # CI entry point: the tool check first, then every check, four at a time
@@ -66,8 +66,15 @@ top-sim:
 # Host port, capture, g tables and per-domain resets through the pins; the
 # last run plants a wrong expected header and must fail
 host-sim:
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout resets
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout resets fsync_host
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture -- +host_fault=header
+	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/host/capture_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh fsync_host -- +fsync_ignore=2
+	grep -q 'tb error: frame 0 starts spread over' $(BUILD)/host/fsync_host_verilator.log
+
+# Host cases at full line length (2048 x 96, line 2200), outside CI (about 21 minutes)
+host-wide:
+	BUILD_DIR=$(abspath $(BUILD))/host-wide tb/run_top.sh capture_wide gtable_wide resets_wide
 
 # Whole-design synthesis
 $(BUILD)/synth:

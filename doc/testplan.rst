@@ -169,6 +169,14 @@ up the clock offset. ``+fsync_tb`` replaces the design's pulses with a train
 of the testbench's own, with the same period and width, starting eight
 clk_pix after the reset release.
 
+The word clock of sensor ``c`` is placed ``0.2 (c + 1)`` of a word after the
+pulse edge. Without this fixed phase a sensor on a matched clock would see
+every pulse exactly on a word boundary, where the picosecond rounding of the
+PLL model picks either word and moves the frame by one word for no reason.
+``+matched_clocks`` sets every sensor's clock offset to 0 ppm, as the
+interface specification assumes for frame sync, and ``+fsync_ignore=c``
+makes sensor ``c`` run on its own timing as if it had no frame sync input.
+
 
 Output checker
 --------------
@@ -222,8 +230,13 @@ For each line it checks the following.
        error
    * - Frame sync
      - pulse period ``HTOTAL * VTOTAL`` and width ``HTOTAL`` clk_pix, within
-       half a clk_pix, and every frame started on the four sensors within 16
-       clk_pix
+       half a clk_pix, the four pins together, every frame started on the
+       four sensors within 16 clk_pix, and line 0 of every frame sent on the
+       four outputs within 16 clk_pix
+   * - Sensor reset
+     - ``sensor_reset_n`` on all four pins together, rising
+       ``SENSOR_RESET_CYCLES`` to ``SENSOR_RESET_CYCLES + 64`` clk_pix after
+       each release of ``rst_n``
 
 The quad row matters for cut frames because the tone map sends an even line
 only after the odd line below it has been merged. For a fault in slot 39 the
@@ -348,18 +361,11 @@ seeds, since each seed faults and restarts the sensor at another point.
 Not yet run
 -----------
 
-These need the QSPI host port in the testbench, which is not there yet:
-
-* Frame sync from the design's pins. ``SENSOR_CTRL`` bits 7 to 4 enable the
-  pulses, and only a register write can set them. The sensor side, the
-  pulse checks and the frame start spread check are ready and run with
-  ``+fsync_tb``.
-* R7, a ``g`` table load during live video with the output matched to the
-  model frame by frame.
-* R17, a table load and swap followed by a dropout.
-* Each reset alone in mid-traffic and a host access in the first cycle after it
-  ends. Today only ``rst_sys`` (the reset pin) and the loss resets of one channel
-  are reachable from the pins.
+The items that needed the QSPI host port now run as host cases (Host and
+capture top-level cases): frame sync enabled through ``SENSOR_CTRL``
+(``fsync_host``), R7 (``gtable``), R17 (``gtable_dropout``), each host reset
+alone in mid-traffic (``resets``, ``capture_reset``) and ``rst_n`` asserted
+again after start-up (``rst_n_restart``).
 
 The closed exposure loop needs ``filefish_top`` to take ``I2C_DIVIDER`` and
 ``SENSOR_RESET_CYCLES`` and to wire the sensor control and the builder's
@@ -379,6 +385,7 @@ Running
    tb/run_top.sh basic -- +trace_channel=1
    tb/run_top.sh dropout4 --open-loop # a top level without exposure control
    tb/run_top.sh full_lock -- +stop_us=2300
+   tb/run_top.sh capture_wide gtable_wide resets_wide   # outside CI
 
 The script writes the vectors into ``build/tb/vectors`` (or ``$BUILD_DIR``),
 builds the simulator when a source is newer than it, runs from the repository
@@ -540,9 +547,24 @@ The ``dropout4`` failure is review row R16, recorded in
 drops lock when a frame starts a few words away from where its line timing
 expects it. It then relocks within the frame, but the pool write port waits
 for a frame start, which is moved again by the next pulse, so the channel
-never comes back. Either the receiver must accept a moved frame start or the
-assumed sensor behaviour must keep the word phase, and the sensor model will
-follow whichever the interface specification settles on.
+never comes back. The interface specification has since settled on sensors
+that run from the board oscillator, so frame sync must not be used with a
+drifting sensor clock and ``fsync`` stays in as a failing case. We ran it
+again on 2026-12-21 on the working tree, with the fixed sensor phases of the
+Frame sync section, and it fails in the same way (``ch0: frame 1 line 0 is
+blank`` on every channel). The matched case is ``fsync_host`` among the host
+cases.
+
+``make top-sim`` on commit 2e871cd with this testbench (working tree),
+on 2026-12-21, passed the five Verilator cases. The Icarus smoke run failed
+with ``sdram_ras_n[0] is x`` at 202.8 us, the first command after the SDRAM
+controller's power-up wait (the model then reports unknown command pins from
+cycle 24,310). Earlier that day, before the controller changes of commit
+aeeffaf were committed, the smoke run failed in the same way with the
+testbench of commit 9c404c1 and those controller changes, and it passed
+(332 s) with this testbench and the ``sdram_ctrl.sv`` and ``cap_fifo.sv`` of
+commit 9c404c1. The unknown therefore comes from the controller, which
+Verilator's two-state simulation does not show.
 
 After a relock the output rejoins its sensor as the specification's "Loss,
 relock and resets" describes. Every line from the loss to the first live
@@ -1562,6 +1584,29 @@ Cases
        chip-select high time by a command that must work. The counter
        registers.
      - R2, R4
+   * - ``fsync_host``
+     - ``basic``, 3 frames, ``+fsync +matched_clocks``
+     - ``SENSOR_CTRL`` reads 0 and no pulse comes before the host writes
+       0xF0 to it, 20 us after the reset release, clear of line 0 of the
+       frame timer. Every sensor runs at 0 ppm and starts its frames 20
+       slots after the design's pulses. The pulse checks, the sensor and
+       output frame start spreads within 16 clk_pix, every line bit-exact,
+       ``CH_STATUS`` live with no loss and ``IRQ_STATUS`` loss bits clear in
+       the last frame, and the counter registers.
+     -
+   * - ``rst_n_restart``
+     - ``basic``, 3 frames, ``+restart``
+     - ``rst_n`` asserted again for 10 us in the middle of frame 1, then
+       the design checked as from power-up (see Board reset after start-up).
+     -
+   * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
+     - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
+       ``tb/tb_vectors.py lock4`` at 2048 x 96, line 2200, 5 frames
+     - The scenarios of ``capture``, ``gtable`` and ``resets`` at full line
+       length, outside CI. ``resets_wide`` loses lock on channel 1 at
+       ``k`` = 4, because ``tb_vectors.py`` gives the wide geometry only
+       that lock case.
+     - R2, R4, R7, R8
    * - ``capture_full``
      - ``basic`` at full size, 8 frames
      - Outside CI. Channel 0 with seven post frames, triggered in sensor
@@ -1578,7 +1623,79 @@ monitor window of the geometry (1,280 for the 1,024-cycle window of the short
 one), ``RX_ERRORS`` must be 0, and ``RX_ERRORS``, ``POOL_MISS``,
 ``LATE_SWAPS`` and ``CLAMP_COUNT`` must equal the DUT's own counters when the
 read returns. ``LATE_SWAPS`` is 1 to 4 at that point because the tone map
-counts the frames before the first build.
+counts the frames before the first build. They are also read in
+``fsync_host`` and ``rst_n_restart``, always while the sensors still send,
+because a sensor model goes quiet four frames after its vectors end and its
+receiver then counts errors. At full line length the read-back of a frame
+takes 16 ms, longer than those four frames.
+
+Board reset after start-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``rst_n_restart`` the testbench pulls ``rst_n`` low for 10 us in the middle
+of frame 1 (1,029.0 us in the short geometry) and then expects the design to
+start again as from power-up. Each channel bench runs frames 0 and 1 of the
+vectors, stops its sensor 20 ns after ``rst_n`` falls, because the sensor's
+own reset has reached it by then, and starts it again as long after the
+release as after the first one (284.6 us in the short geometry). It then
+sends the vectors' frames 0 to 2 once more as frames 2 to 4. At the sensor
+reset the I2C target goes back to the vectors' first pair, which stands for
+the sensor's power-up registers. The host side sets up traffic before the
+reset and checks the restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks
+   * - after power-up
+     - 47 registers of the host port at their reset values (interface and
+       host port specifications)
+   * - frames 0 and 1
+     - channel 0 captured with three post frames and triggered in frame 0,
+       so ``CAP_STATUS`` is counting at the reset. Every register of the
+       table written to another value, the pixel-path registers under
+       ``REG_HOLD`` so that the video is unchanged, ``I2C_DEV`` and
+       ``I2C_REG_EXP`` 40 us before the reset, after the frame's exposure
+       writes
+   * - ``rst_n`` low
+     - a stream read of 32 words cut by the fall of ``rst_n``, then ``ID``
+       read 0 during the reset. ``rst_sys``, ``rst_pix`` and ``rst_sdr``
+       high 1 ns after the fall, ``clk_pix`` running and the three PLL
+       locks high throughout, NOP with DQM high on the SDRAM pins,
+       ``sensor_reset_n`` low within 20 ns of the fall and the output not
+       checked
+   * - release
+     - ``rst_pix`` and ``rst_sdr`` released within five cycles,
+       ``sensor_reset_n`` rising ``SENSOR_RESET_CYCLES`` clk_pix later,
+       ``ID`` read back to back at the tightest chip-select timing through
+       the release, 0 from every read handed over in the reset and the ID
+       value from every read that starts after the release, the 47
+       registers at their reset values again, PRECHARGE ALL, two AUTO
+       REFRESH and MODE REGISTER SET before the first ACTIVE, and
+       ``CAP_STATUS.ready`` within 400 us
+   * - frames 2 to 4
+     - each channel relocks at line 0 within two frames and every line is
+       bit-exact, the lines of frame 1 sent before the reset bit-exact and
+       all lines up to eight before the reset slot out, the exposure pairs
+       equal to the model's with at least one pair written after the
+       restart, a capture triggered in frame 2 frozen on time with all
+       eight headers and the whole frame read back bit-exact,
+       ``CH_STATUS`` live with no loss, the counter registers, and no more
+       than nine refresh intervals (8,438 clk_sdr cycles) between two
+       AUTO REFRESH commands over the whole run
+   * - end
+     - the SDRAM model flags no error
+
+The PLLs have no reset input in ``clock_gen``, so ``rst_n`` does not run
+the lock sequence again, and the bench checks instead that the locks stay
+high. The controller gives up the ring at ``rst_sys``, so at the fall of
+``rst_n`` the bench overwrites every stored word of the SDRAM model with a
+pattern that no frame holds, and restarts the model's refresh and start-up
+bookkeeping as at power-up. The SDRAM keeps its supply through ``rst_n``,
+so the model does not ask for the 200 us power-up wait again. Banks that are
+open stay open in the model, so its row-open limit (``tRAS`` max) is still
+checked.
 
 Probes
 ~~~~~~
@@ -1586,8 +1703,9 @@ Probes
 Unlike the rest of the testbench, the host bench looks at a few nets of the
 DUT's top level: ``clk_pix``, ``clk_sdr``, ``rst_sdr``, the capture's
 ``ch_lt_start`` and ``ch_lt_frame``, the stream port, the four counter buses
-and ``capture_fifo_peak``. The frame starts and ``rst_sdr`` time the checks,
-and the rest are compared or printed. A build with ``HOST_PINS_ONLY`` defined
+and ``capture_fifo_peak``, and for ``rst_n_restart`` also ``rst_sys_async``,
+``rst_pix`` and the three PLL locks. The frame starts and ``rst_sdr`` time
+the checks, and the rest are compared or printed. A build with ``HOST_PINS_ONLY`` defined
 ties the probes to 0, keeps the QSPI and SDRAM models on the pins and fails
 every host case, so a gate-level DUT can still run the other cases.
 ``+host_trace_stream`` prints each flush, the SDRAM words at its address, the
@@ -1654,6 +1772,16 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
    * - ``capture``, ``sdram_ctrl.sv`` of the working tree
      - see Results
      - ``first capture: slot 0 header 00000000 04000010 00000060 00000000``
+   * - ``fsync_host``, ``+fsync_ignore=2``
+     - sensor 2 ignores its frame sync input
+     - ``frame 0 starts spread over 21912.0 clk_pix, above 16.0`` and the
+       same for the output frame starts
+   * - ``rst_n_restart``, ``kept``
+     - ``TRIG_FILTER`` expected to keep the value written before the reset
+     - ``after rst_n: register 0x214 reads 0000006a, reset value 00000064``
+   * - ``rst_n_restart``, ``+sensor_keeps_registers``
+     - the sensor model keeps its exposure registers through its reset
+     - ``ch2: frame 2 starts with T 1920 / 32, the model predicts 1024 / 16``
 
 ``tests/model/test_host_vectors.py`` was run against a copy of the model in
 which ``channel.run`` ignores ``g_swaps``, and three of its six tests failed.
@@ -1742,8 +1870,96 @@ to the controller, and the figures below come from that copy.
    * - counters
      - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 1 to 4
 
-Not covered here: ``rst_sys`` in mid-traffic (no case asserts ``rst_n`` after
-start-up), a stream read of a slot while it is written, a stream read meeting
-a refresh in its dummy clocks, a write FIFO overflow, the host cases in
-Icarus, on the netlist and at full line length, and ``capture_full`` beyond
-its first 20 ms (``runs/capture-full``).
+Frame sync, board reset and full line length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``fsync_host`` and ``rst_n_restart`` on 2026-12-21 on commit 2e871cd
+with this testbench (working tree), in Verilator. On the same tree
+``make host-sim`` passed its six cases, and its planted header fault failed
+as it should (7 min 43 s with the simulator already built). The times are
+those that ``tb/run_top.sh`` prints, which include the vectors and the build
+for the first case of a command. The wide cases ran earlier that day, on a
+copy of the working tree taken before commit aeeffaf, whose
+``sdram_ctrl.sv`` was then being edited, and before the last changes to the
+``rst_n_restart`` scenario, which the wide cases do not run.
+``tb/run_top.sh capture_wide gtable_wide resets_wide`` took 21 min in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Simulated, time
+     - Figures
+   * - ``fsync_host``
+     - passes
+     - 1.8 ms, 97 s (27 s simulation)
+     - frames start on the four sensors within 1.2 clk_pix and leave the
+       four outputs within 3.0 clk_pix, latency 2,563.9 to 2,567.1 clk_pix,
+       ``RX_ERRORS`` 0, no loss
+   * - ``rst_n_restart``
+     - fails, SDRAM rules only
+     - 4.0 ms, 66 s simulation
+     - see below
+   * - ``capture_wide``
+     - passes
+     - 27.2 ms, 649 s
+     - both freezes 5 clk_pix after their frame start, the trigger frame of
+       98,304 words read back bit-exact in 16.4 ms, latency 13,359.8 to
+       13,364.9 clk_pix (6.07 lines), spread 5.1
+   * - ``gtable_wide``
+     - passes
+     - 13 ms, 290 s
+     - every frame of channel 2 bit-exact on the old and the new table
+   * - ``resets_wide``
+     - passes
+     - 13 ms, 319 s
+     - channel 1 live again at line 0 0.58 frames after the channel reset,
+       the SDRAM reset landed in a burst at attempt 0, the first stream read
+       after it underran and the second was served, ``CLK_COUNT`` 5,119 to
+       5,120
+
+The first run of ``capture_wide`` failed on ``RX_ERRORS[0] reads 8`` after
+the read-back, because the counters were read 14 ms after the sensors' last
+frame and the sensor models had gone quiet. The counters are now read before
+the read-back, and the case passes.
+
+``rst_n_restart`` brings the whole design back as from power-up. Fourteen
+reads of ``ID`` returned 0 during ``rst_n``, and the first read to return the
+ID started 105 ns after the release. The 47 registers read their reset values
+before and after, ``clk_pix`` ran 1,056 cycles in the 10 us of ``rst_n``
+with the three locks high, ``rst_pix`` and ``rst_sdr`` were released 20.8 ns
+and 22.3 ns after ``rst_n``, and ``sensor_reset_n`` rose 16,387 clk_pix after
+both releases. Each channel was live again at line 0, 62 to 85 us (0.14 to
+0.19 frames) after its sensor restarted, every line was bit-exact, each
+sensor took six I2C writes after the restart, ``CAP_STATUS.ready`` was read
+204.3 us after the release, and the capture of frame 2 froze 5 clk_pix after
+its frame start and read back bit-exact. The case fails on the SDRAM:
+
+.. code-block:: text
+
+   sdram_model: ERROR at 1123958000, cycle 134847: tRAS max: bank 2 open for more than 12000 cycles
+   sdram_model: ERROR at 1126241000, cycle 135121: tRAS max: bank 0 open for more than 12000 cycles
+   host: longest time without AUTO REFRESH 215.2 us (25824 cycles)
+
+``sdram_ctrl`` sets ``cold`` at every ``rst_sys_sdr``, so after the release
+of ``rst_n`` it waits ``INIT_WAIT`` (24,000 cycles, 200 us) with NOP, as the
+SDRAM controller page specifies. The rows that the capture's write bursts
+had open when ``rst_n`` fell stay open through the reset and the wait, past
+``tRAS`` max (100 us in the model), and no AUTO REFRESH goes out for 215 us,
+where nine intervals (70.3 us) are allowed. The design gives up the ring at
+``rst_sys``, so nothing it relies on is lost, but the SDRAM's rules are
+broken. The fix we propose is to take the power-up wait only once after
+configuration, with ``cold`` set by its initial value and no longer by
+``rst_sys_sdr``, so that a later ``rst_sys`` restarts the SDRAM after 8
+cycles as ``rst_sdr`` does. With this change in a copy of
+``sdram_ctrl.sv``, passed in ``DUT_FILES``, the case passes:
+``CAP_STATUS.ready`` was read 27.6 us after the release, at the first poll,
+and the longest time without AUTO REFRESH was 16.4 us. A ``rst_n`` held low
+for more than about 60 us would still miss refreshes, which the
+specification should then allow, since the ring is given up.
+
+Not covered here: a stream read of a slot while it is written, a stream read
+meeting a refresh in its dummy clocks, a write FIFO overflow, the host cases
+in Icarus and on the netlist, and ``capture_full`` beyond its first 20 ms
+(``runs/capture-full``).

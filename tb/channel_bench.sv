@@ -14,7 +14,10 @@ module channel_bench #(
   parameter bit [31:0] SKEW_BITS     = 32'h0,
   parameter bit [31:0] SKEW_FRACTION = 32'h0,
   parameter int        SEED          = 1,
-  parameter real       I2C_PERIOD_NS = 2500.0
+  parameter real       I2C_PERIOD_NS = 2500.0,
+  parameter real       RELEASE_NS    = 2000.0,
+  parameter real       RESTART_NS    = 1.0e30,
+  parameter real       RESTART_RELEASE_NS = 1.0e30
 ) (
   output logic       sensor_clk,
   output logic [3:0] sensor_data,
@@ -72,6 +75,16 @@ module channel_bench #(
   real frame_start_ns[MAX_FRAMES];
   real end_ns;
 
+  // Restart after rst_n: the vectors' frames run again from frame 0 as
+  // timeline frame restart_frame, and source_frame maps a timeline frame to
+  // its frame in the vectors
+  bit  restart_mode;
+  int  restart_frame;
+  int  vector_frames;
+  int  source_frame[MAX_FRAMES];
+  int  restart_writes;
+  real reset_fall_ns;
+
   // Frame sync: first word of every frame in the lane 0 word count
   bit     fsync_mode;
   int     fsync_frames;
@@ -91,6 +104,7 @@ module channel_bench #(
   real latency_min;
   real latency_max;
   real latency_sum;
+  real output_start_ns[MAX_FRAMES];
   real relock_ns   [MAX_FRAMES];
   int  relock_line [MAX_FRAMES];
   int  outage_lines[MAX_FRAMES];
@@ -102,6 +116,9 @@ module channel_bench #(
 
   // Fault injection and limits
   bit  bad_expected, flip_xy, flip_h3, flip_idle, skip_line, keep_sending, trace, bad_exposure;
+  bit  muted;
+  int  fsync_ignore;
+  real clock_ppm;
   int  trace_channel;
   int  fault_margin;
   real max_latency_clocks;
@@ -219,6 +236,42 @@ module channel_bench #(
       expected[WIDTH + 2] = expected[WIDTH + 2] ^ 16'h1;
     if (bad_exposure && CHANNEL == 0 && frames > 1)
       frame_tshort[1] = frame_tshort[1] + 1;
+
+    vector_frames = frames;
+    for (int f = 0; f < MAX_FRAMES; f++)
+      source_frame[f] = f;
+    if (restart_mode)
+      expand_restart();
+  endtask
+
+  // Frames 0 to restart_frame - 1 run before the reset, and the reset cuts
+  // the next one. Then every frame of the vectors runs again, because the
+  // design restarts as from power-up. Copies go downwards, since a timeline
+  // frame never comes before its source.
+  task automatic expand_restart();
+    int total;
+    restart_frame = 2;
+    total = restart_frame + vector_frames;
+    if (vector_frames < 2 || total > MAX_FRAMES) begin
+      fail($sformatf("a restart needs 2 to %0d frames in the vectors, %0d given", MAX_FRAMES - 2, vector_frames));
+      return;
+    end
+    for (int f = total - 1; f >= 0; f--) begin
+      int v;
+      v = f < restart_frame ? f : f - restart_frame;
+      source_frame[f] = v;
+      frame_k[f]      = frame_k[v];
+      frame_tlong[f]  = frame_tlong[v];
+      frame_tshort[f] = frame_tshort[v];
+      frame_state[f]  = f == restart_frame - 1 ? STOP : frame_state[v];
+      if (v != f) begin
+        for (int i = 0; i < 2 * LINE_PIXELS; i++)
+          raw[f*2*LINE_PIXELS + i] = raw[v*2*LINE_PIXELS + i];
+        for (int i = 0; i < LINE_PIXELS; i++)
+          expected[f*LINE_PIXELS + i] = expected[v*LINE_PIXELS + i];
+      end
+    end
+    frames = total;
   endtask
 
   // An outage starts in the first frame that is not live. A stop halts the
@@ -233,7 +286,9 @@ module channel_bench #(
 
     segment_base[0] = START_NS + start_shift_ns;
     outages = 0;
-    for (int f = 0; f < frames; f++) begin
+    if (restart_mode)
+      plan_restart();
+    for (int f = 0; f < frames && !restart_mode; f++) begin
       if (frame_state[f] == LIVE || (f > 0 && frame_state[f-1] != LIVE))
         continue;
       first = f;
@@ -276,11 +331,35 @@ module channel_bench #(
       if (frame_state[outage_frame[s]] != LOST)
         live_before[outage_frame[s]] = (outage_slot[s] - fault_margin) & ~1;
 
+    // A board reset also loses the lines still in the pipeline, about 6.1
+    // lines of latency plus the line being sent
+    if (restart_mode && outages > 0)
+      live_before[outage_frame[0]] = outage_slot[0] > 8 ? (outage_slot[0] - 8) & ~1 : 0;
+
     // First pixel of every long line at the lane 0 pin, and every frame start
     for (int f = 0; f < frames; f++)
       plan_frame(f);
 
     end_ns = slot_ns(frames - 1, HEIGHT + 10, sensor_outages);
+  endtask
+
+  // The sensor stops 20 ns after rst_n falls, when its own reset has
+  // reached it, and starts again as at power-up, START_NS after the release
+  // of rst_n, with timeline frame restart_frame PRE_SLOTS slots later
+  task automatic plan_restart();
+    real resume;
+    outage_frame[0] = restart_frame - 1;
+    outage_stops[0] = 1'b1;
+    outage_no_sync[0] = 1'b0;
+    stop_ns[0] = RESTART_NS + 20.0;
+    outage_slot[0] = int'($floor((stop_ns[0] - slot_ns(restart_frame - 1, 0, 0)) / LINE_NS));
+    if (outage_slot[0] < 0 || outage_slot[0] >= HEIGHT)
+      fail($sformatf("the restart falls in slot %0d of frame %0d, not in its active lines",
+                     outage_slot[0], restart_frame - 1));
+    resume = START_NS + start_shift_ns + RESTART_RELEASE_NS - RELEASE_NS;
+    resume_ns[0] = resume;
+    segment_base[1] = resume - real'(longint'(restart_frame) * VTOTAL * SLOT_WORDS) * word_ns;
+    outages = 1;
   endtask
 
   task automatic plan_frame(input int f);
@@ -312,7 +391,8 @@ module channel_bench #(
     if (!$value$plusargs("seed=%d", random_state))
       random_state = 1;
     random_state = random_state * 32'd7919 + SEED;
-    bit_ns = 1000.0 / 528.0 / (1.0 + PPM * 1.0e-6);
+    clock_ppm = $test$plusargs("matched_clocks") ? 0.0 : PPM;
+    bit_ns = 1000.0 / 528.0 / (1.0 + clock_ppm * 1.0e-6);
     word_ns = 10.0 * bit_ns;
     bad_expected = $test$plusargs("bad_expected");
     bad_exposure = $test$plusargs("bad_exposure");
@@ -321,7 +401,12 @@ module channel_bench #(
     flip_idle    = $test$plusargs("flip_idle");
     skip_line    = $test$plusargs("skip_line");
     keep_sending = $test$plusargs("keep_sending");
-    fsync_mode   = $test$plusargs("fsync");
+    restart_mode = $test$plusargs("restart");
+    restart_frame = 0;
+    muted = 1'b0;
+    if (!$value$plusargs("fsync_ignore=%d", fsync_ignore))
+      fsync_ignore = -1;
+    fsync_mode   = $test$plusargs("fsync") && fsync_ignore != CHANNEL;
     trace = $value$plusargs("trace_channel=%d", trace_channel) && trace_channel == CHANNEL;
 `ifdef OPEN_LOOP
     open_loop = 1'b1;
@@ -343,6 +428,8 @@ module channel_bench #(
     foreach (outage_lines[i]) outage_lines[i] = 0;
     foreach (outage_blank[i]) outage_blank[i] = 0;
     foreach (frame_start_ns[i]) frame_start_ns[i] = -1.0;
+    foreach (output_start_ns[i]) output_start_ns[i] = -1.0;
+    foreach (line_ns[i]) line_ns[i] = -1.0;
     latency_min = 1.0e30;
     latency_max = -1.0e30;
     frames = 0;
@@ -366,12 +453,12 @@ module channel_bench #(
       loaded = 1'b1;
       planned = 1'b1;
       $display("ch%0d: %0d frames, %0.0f ppm, start %0.1f us, %0d slots before frame 0, %0d outages",
-                 CHANNEL, frames, PPM, segment_base[0] / 1000.0, PRE_SLOTS, outages);
+                 CHANNEL, frames, clock_ppm, segment_base[0] / 1000.0, PRE_SLOTS, outages);
       if (open_loop)
         $display("ch%0d: exposure times from the vectors", CHANNEL);
       for (int s = 0; s < outages; s++) begin
         string what;
-        what = "sensor stops";
+        what = restart_mode ? "sensor reset" : "sensor stops";
         if (!outage_stops[s])
           what = outage_no_sync[s] ? "sync words stop" : "XY words broken";
         $display("ch%0d: %s at %0.3f us in frame %0d line %0d, resumes at %0.3f us", CHANNEL, what,
@@ -383,7 +470,10 @@ module channel_bench #(
   // Frame sync. The sensor stays silent until the first pulse after its own
   // start time and then begins FSYNC_SLOTS slots after each pulse, at a word
   // boundary of its own clock. The last blanking slot of a frame is cut or
-  // stretched with idle words to make up the clock offset.
+  // stretched with idle words to make up the clock offset. The word clock of
+  // each sensor has its own fixed phase to the pulse, a fifth to four fifths
+  // of a word, so that a matched clock never puts a pulse on a word boundary,
+  // where the picosecond rounding of the clocks would pick either word.
   task automatic wait_first_fsync();
     real edge_ns;
     forever begin
@@ -392,7 +482,8 @@ module channel_bench #(
         break;
     end
     edge_ns = $realtime;
-    start_shift_ns = edge_ns + real'(FSYNC_SLOTS - PRE_SLOTS) * SLOT_WORDS * word_ns - START_NS;
+    start_shift_ns = edge_ns + real'(FSYNC_SLOTS - PRE_SLOTS) * SLOT_WORDS * word_ns - START_NS +
+                     0.2 * real'(CHANNEL + 1) * word_ns;
     fsync_word[0] = longint'(PRE_SLOTS) * SLOT_WORDS;
     fsync_frames = 1;
   endtask
@@ -421,7 +512,8 @@ module channel_bench #(
   end
 
   always @(sensor_reset_n)
-    if (frames > 0 && planned && $realtime >= segment_base[0] && $realtime < end_ns && sensor_reset_n !== 1'b1)
+    if (frames > 0 && planned && $realtime >= segment_base[0] && $realtime < end_ns && sensor_reset_n !== 1'b1 &&
+        !(restart_mode && $realtime >= RESTART_NS && $realtime < resume_ns[0]))
       fail($sformatf("sensor_reset_n is %b while the sensor sends", sensor_reset_n));
 
   // Exposure control. The target applies its pending pair at each frame
@@ -469,6 +561,28 @@ module channel_bench #(
   assign target_writes = 0;
   assign target_errors = 0;
 `endif
+
+  // After a restart the reset must reach the sensor before it stops and end
+  // before it starts again. The sensor's registers return to their power-up
+  // values, which the testbench takes as the vectors' first pair.
+  initial begin
+    wait (planned);
+    if (restart_mode && outages > 0) begin
+      @(negedge sensor_reset_n);
+      reset_fall_ns = $realtime;
+      if (reset_fall_ns < RESTART_NS || reset_fall_ns > stop_ns[0])
+        fail($sformatf("sensor_reset_n fell at %0.3f us, rst_n at %0.3f us", reset_fall_ns / 1000.0,
+                       RESTART_NS / 1000.0));
+`ifndef OPEN_LOOP
+      if (!$test$plusargs("sensor_keeps_registers"))
+        target.preset(frame_tlong[restart_frame][15:0], frame_tshort[restart_frame][15:0]);
+`endif
+      delay_until(resume_ns[0]);
+      restart_writes = target_writes;
+      if (sensor_reset_n !== 1'b1)
+        fail($sformatf("sensor_reset_n is %b when the sensor starts again", sensor_reset_n));
+    end
+  end
 
   // Sensor words
   function automatic logic [9:0] sensor_xy(input bit e, input bit v, input bit h);
@@ -669,7 +783,24 @@ module channel_bench #(
     real edge_ns;
     edge_ns = $realtime;
     #(TX_NS / 4.0);
-    take_sample(tx_data, edge_ns);
+    if (!muted)
+      take_sample(tx_data, edge_ns);
+  end
+
+  // The output is not checked from the fall of rst_n to 1 us after its
+  // release, and the checker finds the word boundary again afterwards
+  initial begin
+    wait (planned);
+    if (restart_mode) begin
+      delay_until(RESTART_NS);
+      muted = 1'b1;
+      aligned = 1'b0;
+      position = -1;
+      steady = 1'b0;
+      have_previous = 1'b0;
+      delay_until(RESTART_RELEASE_NS + 1000.0);
+      muted = 1'b0;
+    end
   end
 
   task automatic take_sample(input logic [2:0] sample, input real edge_ns);
@@ -878,9 +1009,10 @@ module channel_bench #(
       if (flag_b && pixel_ns > resume_ns[s] && relock_ns[s] < 0.0)
         return;
 
-    // Sensor frame of this line: the latest one within half a frame
+    // Sensor frame of this line: the latest one within half a frame. A
+    // sensor on frame sync has no timeline before the first pulse.
     frame = -1;
-    for (int f = 0; f < frames; f++)
+    for (int f = 0; f < frames && planned; f++)
       if (line_ns[f*HEIGHT+line] >= 0.0 && pixel_ns > line_ns[f*HEIGHT+line] &&
           pixel_ns - line_ns[f*HEIGHT+line] < 0.5 * VTOTAL * LINE_NS)
         frame = f;
@@ -895,6 +1027,9 @@ module channel_bench #(
       return;
 
     index = frame * HEIGHT + line;
+    if (trace)
+      $display("[%0t] ch%0d line %0d belongs to frame %0d, %0.1f us after its sensor line", $time, CHANNEL,
+               line, frame, (pixel_ns - line_ns[index]) / 1000.0);
     lines_seen[index]++;
     if (lines_seen[index] > 1)
       fail($sformatf("frame %0d line %0d sent twice", frame, line));
@@ -917,6 +1052,9 @@ module channel_bench #(
       if (led_errors == 1)
         fail($sformatf("status_led is %b on frame %0d line %0d", live_led, frame, line));
     end
+
+    if (line == 0)
+      output_start_ns[frame] = pixel_ns;
 
     // Pixels
     lines_compared++;
@@ -1010,6 +1148,12 @@ module channel_bench #(
                CHANNEL, target_writes, target_errors, exposure_errors);
       if (target_errors > 0)
         fail($sformatf("I2C target counted %0d errors", target_errors));
+      if (restart_mode) begin
+        $display("ch%0d: sensor reset at %0.3f us, %0d I2C writes after the restart", CHANNEL,
+                 reset_fall_ns / 1000.0, target_writes - restart_writes);
+        if (target_writes - restart_writes < 2)
+          fail("no exposure pair written after the restart");
+      end
     end
 
     if (rejoin_steps > 0)

@@ -43,6 +43,7 @@ module host_bench #(
   localparam logic [23:0] ID          = 24'h000;
   localparam logic [23:0] CH_STATUS   = 24'h004;
   localparam logic [23:0] RESET_CTRL  = 24'h060;
+  localparam logic [23:0] SENSOR_CTRL = 24'h064;
   localparam logic [23:0] IRQ_STATUS  = 24'h068;
   localparam logic [23:0] IRQ_ENABLE  = 24'h06C;
   localparam logic [23:0] CLK_COUNT   = 24'h080;
@@ -115,7 +116,9 @@ module host_bench #(
   int    errors = 0;
   bit    done = 1'b0;
   string case_name;
+  string scenario;
   string fault;
+  bit    fsync_by_host = 1'b0;
   bit    active;
 
   task automatic fail(input string message);
@@ -142,9 +145,20 @@ module host_bench #(
   int          lograd_channel = -1;
   string       vector_dir;
 
+  // After a restart the channel bench runs the vectors' frames twice, and
+  // its own frame list is the one to follow
   task automatic load_frames(input int c);
     string name;
     int fd, count, k, tlong, tshort, state;
+    if (tb_top.restart) begin
+      frames[c] = bench_frames(c);
+      for (int f = 0; f < frames[c]; f++) begin
+        frame_tlong[c][f]  = bench_frame(c, f, 0);
+        frame_tshort[c][f] = bench_frame(c, f, 1);
+        frame_state[c][f]  = bench_frame(c, f, 2);
+      end
+      return;
+    end
     name = $sformatf("%s/ch%0d_frames.txt", vector_dir, c);
     fd = $fopen(name, "r");
     frames[c] = 0;
@@ -165,7 +179,7 @@ module host_bench #(
 
   task automatic load_lograd(input int c);
     string name;
-    int fd;
+    int fd, file_frames;
     if (lograd_channel == c) return;
     name = $sformatf("%s/ch%0d_lograd.hex", vector_dir, c);
     fd = $fopen(name, "r");
@@ -175,11 +189,60 @@ module host_bench #(
     end
     $fclose(fd);
     foreach (lograd[i]) lograd[i] = 18'h3ffff;
-    $readmemh(name, lograd, 0, frames[c] * FRAME_PIXELS - 1);
-    if (lograd[frames[c] * FRAME_PIXELS - 1] === 18'h3ffff)
+    file_frames = tb_top.restart ? bench_frame(c, 0, 4) : frames[c];
+    $readmemh(name, lograd, 0, file_frames * FRAME_PIXELS - 1);
+    if (lograd[file_frames * FRAME_PIXELS - 1] === 18'h3ffff)
       fail({name, " is short"});
+    for (int f = frames[c] - 1; f >= 0 && tb_top.restart; f--)
+      if (bench_frame(c, f, 3) != f)
+        for (int i = 0; i < FRAME_PIXELS; i++)
+          lograd[f * FRAME_PIXELS + i] = lograd[bench_frame(c, f, 3) * FRAME_PIXELS + i];
     lograd_channel = c;
   endtask
+
+  // Frame list of a channel bench: T long, T short, state, source frame in
+  // the vectors, and the vectors' frame count
+  function automatic int bench_frames(input int c);
+    case (c)
+      0: return tb_top.channel0.frames;
+      1: return tb_top.channel1.frames;
+      2: return tb_top.channel2.frames;
+      default: return tb_top.channel3.frames;
+    endcase
+  endfunction
+
+  function automatic int bench_frame(input int c, input int f, input int field);
+    case (c)
+      0: case (field)
+           0: return tb_top.channel0.frame_tlong[f];
+           1: return tb_top.channel0.frame_tshort[f];
+           2: return tb_top.channel0.frame_state[f];
+           3: return tb_top.channel0.source_frame[f];
+           default: return tb_top.channel0.vector_frames;
+         endcase
+      1: case (field)
+           0: return tb_top.channel1.frame_tlong[f];
+           1: return tb_top.channel1.frame_tshort[f];
+           2: return tb_top.channel1.frame_state[f];
+           3: return tb_top.channel1.source_frame[f];
+           default: return tb_top.channel1.vector_frames;
+         endcase
+      2: case (field)
+           0: return tb_top.channel2.frame_tlong[f];
+           1: return tb_top.channel2.frame_tshort[f];
+           2: return tb_top.channel2.frame_state[f];
+           3: return tb_top.channel2.source_frame[f];
+           default: return tb_top.channel2.vector_frames;
+         endcase
+      default: case (field)
+           0: return tb_top.channel3.frame_tlong[f];
+           1: return tb_top.channel3.frame_tshort[f];
+           2: return tb_top.channel3.frame_state[f];
+           3: return tb_top.channel3.source_frame[f];
+           default: return tb_top.channel3.vector_frames;
+         endcase
+    endcase
+  endfunction
 
   function automatic logic [15:0] capture_word(input logic [17:0] x);
     logic [18:0] rounded;
@@ -223,6 +286,8 @@ module host_bench #(
   logic [3:0][15:0] probe_rx_errors, probe_pool_miss, probe_late_swaps, probe_clk_count;
   logic [3:0][21:0] probe_clamp_count;
   logic [9:0]       probe_fifo_peak;
+  logic             probe_rst_sys, probe_rst_pix;
+  logic [2:0]       probe_locks;
 
 `ifndef HOST_PINS_ONLY
   assign probe_clk_pix       = tb_top.dut.clk_pix;
@@ -239,12 +304,17 @@ module host_bench #(
   assign probe_clk_count     = tb_top.dut.clk_count;
   assign probe_clamp_count   = tb_top.dut.clamp_count;
   assign probe_fifo_peak     = tb_top.dut.capture_fifo_peak;
+  assign probe_rst_sys       = tb_top.dut.rst_sys_async;
+  assign probe_rst_pix       = tb_top.dut.rst_pix;
+  assign probe_locks         = {tb_top.dut.u_clock_gen.lock_c, tb_top.dut.u_clock_gen.lock_b,
+                                tb_top.dut.u_clock_gen.lock_a};
   localparam bit PROBES = 1'b1;
 `else
   assign {probe_clk_pix, probe_clk_sdr, probe_rst_sdr, probe_frame_start} = '0;
   assign {probe_st_flush, probe_st_flush_addr, probe_st_we, probe_st_wdata} = '0;
   assign {probe_rx_errors, probe_pool_miss, probe_late_swaps, probe_clk_count, probe_clamp_count} = '0;
   assign probe_fifo_peak = '0;
+  assign {probe_rst_sys, probe_rst_pix, probe_locks} = '0;
   localparam bit PROBES = 1'b0;
 `endif
 
@@ -701,9 +771,13 @@ module host_bench #(
       check_ring(second_c, 0, arm_index, 1, 0, "second capture");
       expect_reg(TRIG_COUNT, 32'hffff, 32'd1, "TRIG_COUNT after the re-arm");
       expect_reg(CAP_STATUS, 32'h30, 32'h00, "CAP_STATUS latch and change cleared");
-      check_frame(0, second_c, vector_frame(second_c, arm_index), "second capture");
     end
+
+    // The counters are read while the sensors still send, because the
+    // read-back can outlast their last frame at full line length
     check_counters();
+    if (number >= 0)
+      check_frame(0, second_c, vector_frame(second_c, arm_index), "second capture");
   endtask
 
   task automatic check_line(input int slot, input int c, input int f, input int y, input string what);
@@ -1076,32 +1150,334 @@ module host_bench #(
     check_counters();
   endtask
 
+  // Frame sync enabled over the port. The pins stay low until the write, and
+  // the channel benches check the sensor and output frame starts.
+  task automatic case_fsync_host();
+    real t;
+    expect_reg(SENSOR_CTRL, 32'hff, 32'h00, "SENSOR_CTRL reset value");
+
+    // Clear of line 0 of the frame timer, so the first pulse is whole
+    delay_until(tb_top.RELEASE_NS + 20000.0);
+    tb_top.fsync_pins = 1'b1;
+    write_reg(SENSOR_CTRL, 32'hf0);
+    expect_reg(SENSOR_CTRL, 32'hff, 32'hf0, "SENSOR_CTRL with frame sync");
+    wait (tb_top.channel0.planned && tb_top.channel1.planned && tb_top.channel2.planned &&
+          tb_top.channel3.planned);
+    for (int c = 0; c < 4; c++) load_frames(c);
+
+    // Every channel live from its first frame on, with no loss. Frame
+    // starts are known once their pulse has come.
+    wait (tb_top.channel0.fsync_frames >= frames[0]);
+    t = sensor_frame_ns(0, frames[0] - 1) + LEAD_NS + 0.5 * HEIGHT * LINE_NS;
+    delay_until(t);
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "CH_STATUS with frame sync");
+    expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "IRQ_STATUS loss bits with frame sync");
+    check_counters();
+  endtask
+
+  // Reset values of the register file: address, mask, reset value, and a
+  // value written before the second reset where the register can take one
+  // without changing the video. The pixel-path registers are written under
+  // REG_HOLD, so the units never see them.
+  localparam int RESET_REGISTERS = 47;
+  logic [23:0] reset_address [RESET_REGISTERS];
+  logic [31:0] reset_mask    [RESET_REGISTERS];
+  logic [31:0] reset_value   [RESET_REGISTERS];
+  logic [31:0] other_value   [RESET_REGISTERS];
+
+  task automatic table_row(input int i, input logic [23:0] address, input logic [31:0] mask,
+                           input logic [31:0] value, input logic [31:0] other);
+    reset_address[i] = address;
+    reset_mask[i]    = mask;
+    reset_value[i]   = value & mask;
+    other_value[i]   = other & mask;
+  endtask
+
+  initial begin
+    table_row(0,  24'h000, 32'hffff_ffff, 32'h4646_0001, 32'h4646_0001);
+    table_row(1,  24'h004, 32'h1f1f_1f1f, 32'h0, 32'h0);
+    table_row(2,  24'h010, 32'h1,         32'h1, 32'h0);
+    table_row(3,  24'h014, 32'h3ffff,     32'd8192, 32'd1234);
+    table_row(4,  24'h018, 32'hffff,      32'd960, 32'd333);
+    table_row(5,  24'h01C, 32'h1ff,       32'd16, 32'd44);
+    table_row(6,  24'h020, 32'h7ffff,     -32'sd35405, 32'h1111);
+    table_row(7,  24'h024, 32'h3fff,      32'd0, 32'd5);
+    table_row(8,  24'h028, 32'h3fff,      32'd16380, 32'd4000);
+    table_row(9,  24'h02C, 32'h7ffff,     -32'sd24576, 32'h100);
+    table_row(10, 24'h030, 32'h7ffff,     32'd24576, 32'h200);
+    table_row(11, 24'h034, 32'h7ffff,     32'd8192, 32'h300);
+    table_row(12, 24'h038, 32'h7ffff,     -32'sd4096, 32'h400);
+    table_row(13, 24'h03C, 32'h7ffff,     -32'sd16384, 32'h500);
+    table_row(14, 24'h04C, 32'hffff,      32'd512, 32'd600);
+    table_row(15, 24'h050, 32'h1,         32'h0, 32'h1);
+    table_row(16, RESET_CTRL, 32'h1f,     32'h0, 32'h0);
+    table_row(17, SENSOR_CTRL, 32'hff,    32'h0, 32'h0);
+    table_row(18, IRQ_STATUS, 32'h7f,     32'h0, 32'h0);
+    table_row(19, IRQ_ENABLE, 32'h7f,     32'h0, 32'h41);
+    for (int c = 0; c < 4; c++) begin
+      table_row(20 + c, RX_ERRORS + 24'(4 * c), 32'hffff, 32'h0, 32'h0);
+      table_row(24 + c, G_ADDR + 24'(16 * c), 32'h3ff, 32'h0, 32'(100 + c));
+      table_row(28 + c, G_CTRL + 24'(16 * c), 32'h7, 32'h0, 32'h0);
+      table_row(32 + c, 24'h150 + 24'(4 * c), 32'hffff_ffff, 32'h0, 32'h1234_5678 + 32'(c));
+    end
+    table_row(36, 24'h140, 32'h7f,        32'h36, 32'h37);
+    table_row(37, 24'h144, 32'hffff_ffff, 32'h0202_0204, 32'h0203_0205);
+    table_row(38, 24'h148, 32'hf,         32'h0, 32'h0);
+    table_row(39, 24'h160, 32'h3ffff,     32'h0, 32'h1_2345);
+    table_row(40, CAP_CTRL, 32'h7ffff,    32'h3_0000, 32'h3_0000);
+    table_row(41, CAP_STATUS, 32'h3bf,    32'h0, 32'h0);
+    table_row(42, CAP_VALID, 32'hff,      32'h0, 32'h0);
+    table_row(43, TRIG_COUNT, 32'hffff,   32'h0, 32'h0);
+    table_row(44, TRIG_INFO, 32'hffff_ffff, 32'h0, 32'h0);
+    table_row(45, TRIG_FILTER, 32'hffff,  32'd106, 32'd100);
+    table_row(46, CAP_FRAME, 32'hffff_ffff, 32'h0, 32'h0);
+  end
+
+  task automatic check_reset_values(input string what, input bit after_restart);
+    logic [31:0] data, value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < RESET_REGISTERS; i++) begin
+      read_reg(reset_address[i], data);
+      value = reset_value[i];
+      if (fault == "kept" && after_restart && reset_address[i] == TRIG_FILTER)
+        value = other_value[i];
+      if ((data & reset_mask[i]) !== value) begin
+        wrong++;
+        fail($sformatf("%s: register 0x%03x reads %08x, reset value %08x under mask %08x", what,
+                       reset_address[i], data, value, reset_mask[i]));
+      end
+    end
+    $display("[%0t] host: %s: %0d registers read, %0d away from their reset values", $time, what,
+             RESET_REGISTERS, wrong);
+  endtask
+
+  // Values other than the reset ones, with the exposure registers last and
+  // just before the reset, after the pairs of the frame have gone out
+  task automatic write_other_values(input bit exposure_registers);
+    if (!exposure_registers)
+      write_reg(24'h050, 32'h1);
+    for (int i = 0; i < RESET_REGISTERS; i++)
+      if (other_value[i] != reset_value[i] && reset_address[i] != 24'h050 &&
+          (reset_address[i] == 24'h140 || reset_address[i] == 24'h144) == exposure_registers)
+        write_reg(reset_address[i], other_value[i]);
+  endtask
+
+  // A board reset gives up the ring. The model's stored words are
+  // overwritten with a pattern that no frame holds, and its refresh and
+  // start-up bookkeeping start again as at power-up, so the controller must
+  // precharge, refresh twice and set the mode before its first ACTIVE. The
+  // SDRAM keeps its supply, so the 200 us power-up wait is not required.
+  // Banks that are still open stay open, and the row-open limit still holds.
+  task automatic sdram_data_lost();
+    for (int i = 0; i < sdram.pages_used * 512; i++)
+      sdram.pool[i] = 32'hdead_0000 | 32'(i & 16'hffff);
+    $display("[%0t] host: SDRAM model refresh debt %0d at the reset, bookkeeping restarted", $time, sdram.debt);
+    sdram.refresh_running = 1'b0;
+    sdram.refresh_halves = 0;
+    sdram.debt = 0;
+    sdram.startup_refreshes = 0;
+    sdram.mode_set = 1'b0;
+    for (int b = 0; b < 4; b++)
+      if (sdram.bank_state[b] == 1) sdram.bank_state[b] = 0;
+  endtask
+
+  // Longest time between two AUTO REFRESH commands. Eight refreshes may be
+  // postponed, so nine intervals of 7.8125 us (8,438 cycles) is the limit.
+  int last_refresh_cycle = -1;
+  int refresh_gap_max = 0;
+
+  always @(posedge sdram_clk)
+    if ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} === CMD_REFRESH) begin
+      if (last_refresh_cycle >= 0 && sd_cycle - last_refresh_cycle > refresh_gap_max)
+        refresh_gap_max = sd_cycle - last_refresh_cycle;
+      last_refresh_cycle = sd_cycle;
+    end
+
+  // Clocks, PLL locks and domain resets around the second reset
+  int  restart_pix_edges = 0;
+  bit  restart_watch = 1'b0;
+
+  always @(posedge probe_clk_pix)
+    if (restart_watch) restart_pix_edges++;
+
+  always @(probe_locks)
+    if (restart_watch && probe_locks !== 3'b111)
+      fail($sformatf("PLL lock %b around the second reset", probe_locks));
+
+  initial begin
+    #1;
+    if (tb_top.restart && PROBES) begin
+      delay_until(tb_top.RESTART_NS - 5000.0);
+      watch_restart();
+    end
+  end
+
+  task automatic watch_restart();
+    real fall_ns, release_ns, pix_ns, sdr_ns;
+    int edges;
+    if (probe_locks !== 3'b111 || probe_rst_pix !== 1'b0 || probe_rst_sdr !== 1'b0)
+      fail($sformatf("before the second reset: locks %b rst_pix %b rst_sdr %b", probe_locks, probe_rst_pix,
+                     probe_rst_sdr));
+    restart_watch = 1'b1;
+    watch_reset = 1'b1;
+    @(negedge tb_top.rst_n);
+    fall_ns = $realtime;
+    restart_pix_edges = 0;
+    sdram_data_lost();
+    #1;
+    if (probe_rst_sys !== 1'b1 || probe_rst_pix !== 1'b1 || probe_rst_sdr !== 1'b1)
+      fail($sformatf("1 ns after rst_n fell: rst_sys %b rst_pix %b rst_sdr %b", probe_rst_sys,
+                     probe_rst_pix, probe_rst_sdr));
+    @(posedge tb_top.rst_n);
+    release_ns = $realtime;
+    edges = restart_pix_edges;
+    $display("[%0t] host: %0d clk_pix edges in %0.1f us of rst_n, PLL locks %b", $time, edges,
+             (release_ns - fall_ns) / 1000.0, probe_locks);
+    if (real'(edges) < 0.99 * (release_ns - fall_ns) / PIX_NS)
+      fail($sformatf("clk_pix ran %0d cycles during %0.1f us of rst_n", edges, (release_ns - fall_ns) / 1000.0));
+    wait (probe_rst_pix === 1'b0);
+    pix_ns = $realtime;
+    wait (probe_rst_sdr === 1'b0);
+    sdr_ns = $realtime;
+    $display("[%0t] host: rst_pix released %0.1f ns and rst_sdr %0.1f ns after rst_n", $time,
+             pix_ns - release_ns, sdr_ns - release_ns);
+    if (pix_ns - release_ns > 5.0 * PIX_NS || sdr_ns - release_ns > 5.0 * 1000.0 / 120.0)
+      fail("a domain reset is released more than five cycles after rst_n");
+    #1000;
+    watch_reset = 1'b0;
+    restart_watch = 1'b0;
+  endtask
+
+  // rst_n asserted again in mid-traffic: video on every channel, a capture
+  // counting down, a stream read running and reads of ID in the reset. The
+  // design must come back as from power-up.
+  task automatic case_rst_n_restart();
+    int c, index, number, restart_frame, served_zero;
+    real t, ready_ns, id_ns;
+    logic [31:0] value;
+    logic [31:0] words [];
+    c = 0;
+    restart_frame = tb_top.channel0.restart_frame;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+    load_lograd(c);
+    check_reset_values("after power-up", 1'b0);
+
+    // Capture counting down over the reset
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0003_0010 | 32'(c));
+    t = middle_ns(c, 0);
+    delay_until(t);
+    pulse_trigger();
+    write_other_values(1'b0);
+    delay_until(tb_top.RESTART_NS - 40000.0);
+    expect_reg(CAP_STATUS, 32'h3, 32'(COUNTING), "CAP_STATUS before the reset");
+    write_other_values(1'b1);
+
+
+    // Stream read across the fall of rst_n, then ID read back to back at the
+    // tightest timing until it answers. A read handed over in the reset
+    // returns 0, and one that starts after the release must return ID.
+    delay_until(tb_top.RESTART_NS - 3000.0);
+    stream_read(line_address(0, 0), 32, words);
+    served_zero = 0;
+    id_ns = -1.0;
+    host.tightest();
+    while (id_ns < 0.0 && $realtime < tb_top.RESTART_RELEASE_NS + 5000.0) begin
+      t = $realtime;
+      read_reg(ID, value);
+      if (value === ID_VALUE)
+        id_ns = t;
+      else if (value !== 32'h0 || t > tb_top.RESTART_RELEASE_NS)
+        fail($sformatf("ID read from %0.3f us reads %08x, rst_n released at %0.3f us", t / 1000.0, value,
+                       tb_top.RESTART_RELEASE_NS / 1000.0));
+      else
+        served_zero++;
+    end
+    host.relaxed();
+    if (id_ns < 0.0)
+      fail("ID never answered after the release of rst_n");
+    else
+      $display("[%0t] host: %0d ID reads returned 0 in rst_n, the first read to return ID started %0.1f ns from the release",
+               $time, served_zero, id_ns - tb_top.RESTART_RELEASE_NS);
+
+    check_reset_values("after rst_n", 1'b1);
+
+    // SDRAM initialized again after its power-up wait
+    ready_ns = -1.0;
+    while ($realtime < tb_top.RESTART_RELEASE_NS + 400000.0 && ready_ns < 0.0) begin
+      read_reg(CAP_STATUS, value);
+      if (value[6]) ready_ns = $realtime;
+      else #5000;
+    end
+    if (ready_ns < 0.0)
+      fail("CAP_STATUS.ready not set 400 us after the release of rst_n");
+    else
+      $display("[%0t] host: CAP_STATUS.ready read %0.1f us after the release", $time,
+               (ready_ns - tb_top.RESTART_RELEASE_NS) / 1000.0);
+
+    // A capture of the first frame after the restart, read back whole
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0000_0010 | 32'(c));
+    t = middle_ns(c, restart_frame);
+    delay_until(t - 20000.0);
+    expect_reg(CAP_STATUS, 32'h43, 32'h40 | 32'(ARMED), "CAP_STATUS armed and ready after the restart");
+    delay_until(t);
+    index = trigger_frame(c, $realtime);
+    pulse_trigger();
+    check_freeze(c, index, 0, t, "capture after the restart", number);
+    if (number >= 0) begin
+      check_ring(c, number, index, 0, 0, "capture after the restart");
+      if (vector_frame(c, index) != restart_frame)
+        fail($sformatf("the trigger frame is sensor frame %0d, not %0d", vector_frame(c, index), restart_frame));
+    end
+    expect_reg(CH_STATUS, 32'h0909_0909, 32'h0101_0101, "CH_STATUS live, no loss after the restart");
+    check_counters();
+    $display("[%0t] host: longest time without AUTO REFRESH %0.1f us (%0d cycles)", $time,
+             real'(refresh_gap_max) / 120.0, refresh_gap_max);
+    if (refresh_gap_max > 8438)
+      fail($sformatf("no AUTO REFRESH for %0d cycles, above nine intervals (8,438 cycles)", refresh_gap_max));
+    if (number >= 0)
+      check_frame(number % 8, c, vector_frame(c, index), "capture after the restart");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
     if (!$value$plusargs("host_fault=%s", fault)) fault = "";
     void'($value$plusargs("vectors=%s", vector_dir));
-    active = case_name == "capture" || case_name == "capture_loss" || case_name == "capture_reset" ||
-             case_name == "gtable" || case_name == "gtable_dropout" || case_name == "resets" ||
-             case_name == "capture_full";
+
+    // The wide cases run the short ones' scenarios at full line length
+    scenario = case_name;
+    if (scenario.len() > 5 && scenario.substr(scenario.len() - 5, scenario.len() - 1) == "_wide")
+      scenario = scenario.substr(0, scenario.len() - 6);
+    active = scenario == "capture" || scenario == "capture_loss" || scenario == "capture_reset" ||
+             scenario == "gtable" || scenario == "gtable_dropout" || scenario == "resets" ||
+             scenario == "capture_full" || scenario == "fsync_host" || scenario == "rst_n_restart";
+    fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
     else if (!PROBES) begin
       fail({"case ", case_name, " needs the DUT probes, which a HOST_PINS_ONLY build has not"});
       done = 1'b1;
     end else begin
-      wait (tb_top.channel0.planned && tb_top.channel1.planned && tb_top.channel2.planned &&
-            tb_top.channel3.planned);
+      // Sensors on frame sync plan their frames from the pulses, which only
+      // the fsync_host case itself enables
+      if (!fsync_by_host)
+        wait (tb_top.channel0.planned && tb_top.channel1.planned && tb_top.channel2.planned &&
+              tb_top.channel3.planned);
       delay_until(tb_top.RELEASE_NS + 1000.0);
       wait_for_id();
       if (fault == "") $display("[%0t] host: case %s", $time, case_name);
       else $display("[%0t] host: case %s, fault %s", $time, case_name, fault);
-      case (case_name)
+      case (scenario)
         "capture":        case_capture();
         "capture_loss":   case_capture_loss();
         "capture_reset":  case_capture_reset();
         "gtable":         case_gtable();
         "gtable_dropout": case_gtable_dropout();
         "resets":         case_resets();
+        "fsync_host":     case_fsync_host();
+        "rst_n_restart":  case_rst_n_restart();
         default:          case_capture_full();
       endcase
       done = 1'b1;

@@ -52,6 +52,11 @@ case_setup() {
     gtable)         geometry=short; writer=host;  model_case=gtable;   frames=5 ;;
     gtable_dropout) geometry=short; writer=host;  model_case=gtable_dropout; frames=5 ;;
     resets)         geometry=short; writer=model; model_case=lock;     frames=5; case_args=(+keep_sending) ;;
+    fsync_host)     geometry=short; writer=model; model_case=basic;    frames=3; case_args=(+fsync +matched_clocks) ;;
+    rst_n_restart)  geometry=short; writer=model; model_case=basic;    frames=3; case_args=(+restart) ;;
+    capture_wide)   geometry=wide;  writer=tb;    model_case=basic;    frames=5 ;;
+    gtable_wide)    geometry=wide;  writer=host;  model_case=gtable;   frames=5 ;;
+    resets_wide)    geometry=wide;  writer=tb;    model_case=lock4;    frames=5; case_args=(+keep_sending) ;;
     capture_full)   geometry=full;  writer=model; model_case=basic;    frames=8 ;;
     *) return 1 ;;
   esac

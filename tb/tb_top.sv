@@ -39,6 +39,10 @@ module tb_top;
   localparam real START_NS = RELEASE_NS + 500.0 +
                              (SENSOR_RESET_CYCLES + 2000 > 30000 ? SENSOR_RESET_CYCLES + 2000 : 30000) * PIX_NS;
 
+  // With +restart, rst_n is asserted again for 10 us in the middle of frame 1
+  localparam real RESTART_NS = START_NS + (16.0 + 1.5 * VTOTAL) * real'(HTOTAL) * PIX_NS;
+  localparam real RESTART_RELEASE_NS = RESTART_NS + 10000.0;
+
   // Pins
   logic        clk_osc = 1'b0;
   logic        rst_n = 1'b0;
@@ -124,7 +128,8 @@ module tb_top;
     .CHANNEL (0), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS), .PPM (100.0), .PRE_SLOTS (16),
     .SKEW_BITS ({8'd29, 8'd11, 8'd3, 8'd0}), .SKEW_FRACTION ({8'd0, 8'd40, 8'd12, 8'd60}),
-    .SEED (11), .I2C_PERIOD_NS (I2C_PERIOD_NS)
+    .SEED (11), .I2C_PERIOD_NS (I2C_PERIOD_NS),
+    .RELEASE_NS (RELEASE_NS), .RESTART_NS (RESTART_NS), .RESTART_RELEASE_NS (RESTART_RELEASE_NS)
   ) channel0 (
     .sensor_clk (sensor_clk[0]), .sensor_data (sensor_data[3:0]),
     .sensor_reset_n (sensor_reset_n[0]), .sensor_fsync (fsync_to_sensor[0]),
@@ -136,7 +141,8 @@ module tb_top;
     .CHANNEL (1), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 1234.567), .PPM (-100.0), .PRE_SLOTS (12),
     .SKEW_BITS ({8'd6, 8'd27, 8'd0, 8'd14}), .SKEW_FRACTION ({8'd63, 8'd0, 8'd33, 8'd5}),
-    .SEED (23), .I2C_PERIOD_NS (I2C_PERIOD_NS)
+    .SEED (23), .I2C_PERIOD_NS (I2C_PERIOD_NS),
+    .RELEASE_NS (RELEASE_NS), .RESTART_NS (RESTART_NS), .RESTART_RELEASE_NS (RESTART_RELEASE_NS)
   ) channel1 (
     .sensor_clk (sensor_clk[1]), .sensor_data (sensor_data[7:4]),
     .sensor_reset_n (sensor_reset_n[1]), .sensor_fsync (fsync_to_sensor[1]),
@@ -148,7 +154,8 @@ module tb_top;
     .CHANNEL (2), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 377.003), .PPM (37.0), .PRE_SLOTS (10),
     .SKEW_BITS ({8'd9, 8'd0, 8'd29, 8'd22}), .SKEW_FRACTION ({8'd20, 8'd50, 8'd0, 8'd61}),
-    .SEED (37), .I2C_PERIOD_NS (I2C_PERIOD_NS)
+    .SEED (37), .I2C_PERIOD_NS (I2C_PERIOD_NS),
+    .RELEASE_NS (RELEASE_NS), .RESTART_NS (RESTART_NS), .RESTART_RELEASE_NS (RESTART_RELEASE_NS)
   ) channel2 (
     .sensor_clk (sensor_clk[2]), .sensor_data (sensor_data[11:8]),
     .sensor_reset_n (sensor_reset_n[2]), .sensor_fsync (fsync_to_sensor[2]),
@@ -160,7 +167,8 @@ module tb_top;
     .CHANNEL (3), .WIDTH (WIDTH), .HEIGHT (HEIGHT), .HTOTAL (HTOTAL), .VTOTAL (VTOTAL),
     .MAX_FRAMES (MAX_FRAMES), .START_NS (START_NS + 2718.281), .PPM (-61.0), .PRE_SLOTS (14),
     .SKEW_BITS ({8'd0, 8'd2, 8'd17, 8'd5}), .SKEW_FRACTION ({8'd44, 8'd8, 8'd0, 8'd27}),
-    .SEED (41), .I2C_PERIOD_NS (I2C_PERIOD_NS)
+    .SEED (41), .I2C_PERIOD_NS (I2C_PERIOD_NS),
+    .RELEASE_NS (RELEASE_NS), .RESTART_NS (RESTART_NS), .RESTART_RELEASE_NS (RESTART_RELEASE_NS)
   ) channel3 (
     .sensor_clk (sensor_clk[3]), .sensor_data (sensor_data[15:12]),
     .sensor_reset_n (sensor_reset_n[3]), .sensor_fsync (fsync_to_sensor[3]),
@@ -204,13 +212,54 @@ module tb_top;
     end
   end
 
+  bit restart;
+
   initial begin
+    restart = $test$plusargs("restart");
     delay_until(RELEASE_NS - 10.0);
     if (sensor_reset_n !== 4'h0)
       fail($sformatf("sensor_reset_n is %b during reset", sensor_reset_n));
     delay_until(RELEASE_NS);
     rst_n = 1'b1;
+
+    if (restart) begin
+      delay_until(RESTART_NS);
+      $display("[%0t] tb_top: rst_n asserted", $time);
+      rst_n = 1'b0;
+      delay_until(RESTART_RELEASE_NS - 10.0);
+      if (sensor_reset_n !== 4'h0)
+        fail($sformatf("sensor_reset_n is %b during the second reset", sensor_reset_n));
+      delay_until(RESTART_RELEASE_NS);
+      rst_n = 1'b1;
+      $display("[%0t] tb_top: rst_n released", $time);
+    end
   end
+
+  // sensor_reset_n rises SENSOR_RESET_CYCLES clk_pix after each release,
+  // on all four pins together
+  real sensor_release_ns[2] = '{-1.0, -1.0};
+  int  sensor_releases = 0;
+
+  always @(sensor_reset_n)
+    if (sensor_reset_n === 4'hf && sensor_releases < 2) begin
+      sensor_release_ns[sensor_releases] = $realtime;
+      sensor_releases++;
+    end else if ($realtime >= RELEASE_NS && sensor_reset_n !== 4'h0 && sensor_reset_n !== 4'hf)
+      fail($sformatf("sensor_reset_n is %b", sensor_reset_n));
+
+  task automatic check_sensor_release(input int index, input real release_ns);
+    real clocks;
+    if (sensor_release_ns[index] < 0.0) begin
+      fail($sformatf("sensor_reset_n never rose after the release at %0.3f us", release_ns / 1000.0));
+      return;
+    end
+    clocks = (sensor_release_ns[index] - release_ns) / PIX_NS;
+    $display("tb_top: sensor_reset_n rose %0.1f clk_pix after the release at %0.3f us", clocks,
+             release_ns / 1000.0);
+    if (clocks < real'(SENSOR_RESET_CYCLES) || clocks > real'(SENSOR_RESET_CYCLES + 64))
+      fail($sformatf("sensor_reset_n rose %0.1f clk_pix after the release, %0d expected", clocks,
+                     SENSOR_RESET_CYCLES));
+  endtask
 
   // Control outputs must be known after reset, and idle where the host has not enabled them
   real  known_ns;
@@ -274,7 +323,8 @@ module tb_top;
     if (!$value$plusargs("known_after_us=%f", known_us))
       known_us = 20.0;
     known_ns = RELEASE_NS + known_us * 1000.0;
-    fsync_pins = $test$plusargs("fsync") && !use_fsync_tb;
+    #1;
+    fsync_pins = $test$plusargs("fsync") && !use_fsync_tb && !host.fsync_by_host;
     delay_until(known_ns);
     cke_level = sdram_cke;
     forever begin
@@ -318,9 +368,13 @@ module tb_top;
     end
   end
 
-  // Period HTOTAL * VTOTAL and width HTOTAL clk_pix
+  // Period HTOTAL * VTOTAL and width HTOTAL clk_pix, the four pins together
   real fsync_rise_ns[4];
   int  fsync_pulses[4];
+
+  always @(fsync_to_sensor)
+    if ((fsync_pins || use_fsync_tb) && fsync_to_sensor !== 4'h0 && fsync_to_sensor !== 4'hf)
+      fail($sformatf("sensor_fsync is %b", fsync_to_sensor));
 
   for (genvar c = 0; c < 4; c++) begin : fsync_check
     initial fsync_pulses[c] = 0;
@@ -428,7 +482,32 @@ module tb_top;
       end
       if (fsync_pulses[0] < channel0.frames)
         fail($sformatf("%0d fsync pulses for %0d frames", fsync_pulses[0], channel0.frames));
+
+      // and line 0 of every frame leaves the four outputs together
+      for (int f = 0; f < channel0.frames; f++) begin
+        first = channel0.output_start_ns[f];
+        last = first;
+        if (channel1.output_start_ns[f] < first) first = channel1.output_start_ns[f];
+        if (channel2.output_start_ns[f] < first) first = channel2.output_start_ns[f];
+        if (channel3.output_start_ns[f] < first) first = channel3.output_start_ns[f];
+        if (channel1.output_start_ns[f] > last) last = channel1.output_start_ns[f];
+        if (channel2.output_start_ns[f] > last) last = channel2.output_start_ns[f];
+        if (channel3.output_start_ns[f] > last) last = channel3.output_start_ns[f];
+        $display("tb_top: frame %0d leaves the outputs at %0.3f us, spread %0.1f clk_pix", f,
+                 first / 1000.0, (last - first) / PIX_NS);
+        if (first < 0.0)
+          fail($sformatf("line 0 of frame %0d did not come out on every channel", f));
+        else if ((last - first) / PIX_NS > max_spread)
+          fail($sformatf("frame %0d leaves the outputs spread over %0.1f clk_pix, above %0.1f", f,
+                         (last - first) / PIX_NS, max_spread));
+      end
     end
+
+`ifndef OPEN_LOOP
+    check_sensor_release(0, RELEASE_NS);
+    if (restart)
+      check_sensor_release(1, RESTART_RELEASE_NS);
+`endif
 
     host.report();
     errors += host.errors + channel0.errors + channel1.errors + channel2.errors + channel3.errors;

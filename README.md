@@ -35,9 +35,10 @@ Other targets, run outside CI:
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make full-sim` | the top-level testbench at full size, two frames, about 15 minutes |
 | `make full-dropout`, `make full-lock`, `make full-kswitch` | full-size loss and k-change cases, about 30 minutes each |
+| `make host-wide` | the host cases capture, gtable and resets at full line length (2048 x 96), about 21 minutes |
 | `make capture-full` | eight full-size frames captured with the trigger and one read back over QSPI, several hours |
 | `make coverage` | line coverage of the RTL over the top-level cases, fails below 90% |
-| `make netlist-smoke` | the smoke case on the netlist synthesized at the short geometry, about 15 minutes |
+| `make netlist-smoke` | the smoke case on the netlist synthesized at the short geometry, about 30 minutes |
 | `make accuracy` | the model's accuracy run at full size |
 | `make model` | the protocol models in `formal/` (needs the Debian package rumur) |
 
