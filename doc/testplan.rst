@@ -1449,6 +1449,29 @@ first 2 ms, and the other rows are covered by the check of the oldest row up
 to the end of the run.
 
 
+Builder unit tests
+------------------
+
+``tests/unit/builder/run.sh`` runs ``tile_stats``, ``curve_builder`` (with
+``cb_exposure``) and ``host_regs`` against vectors from the bit-exact model
+(``gen_vectors.py``, ``gen_exposure.py``) at the short and the full geometry,
+and the chain of statistics into curves. Each bench must also reject a vector
+set with one expected value changed, which the script checks for five of
+them.
+
+On 2026-12-21 the builder was reduced from 3,161 to 2,520 LUTs (commit
+2e871cd). Planted faults in the new logic (rounding, the normalization stop,
+the step clamp and its flags, the product sign, the knot shift and the level
+clamp) were each caught by these tests in a working copy. Three were not,
+because the vectors never reach the branch they change. These are open gaps:
+
+- the sign branch of the span clamp (``Lmax`` below ``Lmin``);
+- a negative display span (``OUT_MAX`` below ``OUT_MIN``) in the knot clamp;
+- a negative tilt whose division is exact (the divider's ``exact`` flag,
+  which replaced its ``remainder`` output). A bench outside the repository
+  checked 3,000 divisions, 1,000 of them exact, against a reference, and
+  caught the planted fault with 1,013 errors.
+
 Host and capture top-level cases
 --------------------------------
 

@@ -37,6 +37,10 @@ module clk_monitor #(
   localparam int RESET_END  = 12;
   localparam int SETTLE_END = 24;
 
+  if (WINDOW_LOG2 < 5) begin : g_window_check
+    $error("clk_monitor: a window of 2**%0d cycles cannot time the restart", WINDOW_LOG2);
+  end
+
   // Free-running counter in clk_word
   // No reset reaches it, so it counts whenever the clock runs. The initial
   // values are the power-up state of the flops.
@@ -83,20 +87,35 @@ module clk_monitor #(
   logic                   window_done;
   logic                   discard;
   logic                   second_good;
-  logic [4:0]             restart_count;
 
+  // The limits are constants, so a bit-serial compare maps to a few LUTs
+  // where a subtractor would take a carry chain each.
+  function automatic logic at_least(input logic [SUM_BITS-1:0] value, input logic [SUM_BITS-1:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < SUM_BITS; i++)
+      if (value[i] != limit[i]) result = value[i];
+    return result;
+  endfunction
+
+  // The restart is timed by the window counter, which starts it at 0 and
+  // reads 1 in its first cycle, so restart cycle n has a count of n + 1.
   wire window_end  = window_count == '1;
-  wire good_window = total >= COUNT_MIN && total <= COUNT_MAX;
+  wire restart_end = window_count[4:0] == 5'(SETTLE_END);
+  wire good_window = at_least(total, COUNT_MIN) && !at_least(total, COUNT_MAX + 1'b1);
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix || (state == RESTART && restart_end)) window_count <= '0;
+    else                                              window_count <= window_count + 1'b1;
+  end
 
   always_ff @(posedge clk_pix) begin
     if (rst_pix || state == RESTART) begin
-      window_count <= '0;
-      sum          <= '0;
-      window_done  <= 1'b0;
+      sum         <= '0;
+      window_done <= 1'b0;
       if (rst_pix) total <= '0;
     end else begin
-      window_count <= window_count + 1'b1;
-      window_done  <= window_end;
+      window_done <= window_end;
       if (window_end) begin
         total <= sum + SUM_BITS'(step);
         sum   <= '0;
@@ -116,7 +135,6 @@ module clk_monitor #(
       clk_lost      <= 1'b0;
       eclk_stop     <= 1'b0;
       cdiv_rst      <= 1'b0;
-      restart_count <= '0;
     end else begin
       case (state)
         WATCH: begin
@@ -129,7 +147,6 @@ module clk_monitor #(
               second_good <= 1'b0;
             end else if (second_good) begin
               state         <= RESTART;
-              restart_count <= '0;
               eclk_stop     <= 1'b1;
               second_good   <= 1'b0;
             end else begin
@@ -139,10 +156,10 @@ module clk_monitor #(
         end
 
         RESTART: begin
-          restart_count <= restart_count + 5'd1;
-          eclk_stop     <= restart_count < 5'(STOP_END - 1);
-          cdiv_rst      <= restart_count >= 5'(RESET_FROM - 1) && restart_count < 5'(RESET_END - 1);
-          if (restart_count == 5'(SETTLE_END - 1)) begin
+          if (window_count[4:0] == 5'(STOP_END))   eclk_stop <= 1'b0;
+          if (window_count[4:0] == 5'(RESET_FROM)) cdiv_rst  <= 1'b1;
+          if (window_count[4:0] == 5'(RESET_END))  cdiv_rst  <= 1'b0;
+          if (restart_end) begin
             state    <= GOOD;
             clk_good <= 1'b1;
             clk_lost <= 1'b0;

@@ -301,6 +301,79 @@ module host_regs (
     end
   end
 
+  // Read-back copy of the pixel-path registers
+  //
+  // The written registers feed the published copy all at once, so reads take
+  // a second copy from a 16 x 19 distributed RAM instead of a 13-way read
+  // multiplexer. The RAM has no reset, so an entry reads its reset value
+  // until its first write after rst, so field_reset must repeat the reset
+  // values above. EXP_THRESH shares entry 3 with the unmapped 0x00C.
+  function automatic logic [18:0] field_mask(input logic [3:0] field);
+    case (field)
+      4'd3, 4'd6:  return 19'h0FFFF;
+      4'd4:        return 19'h00001;
+      4'd5:        return 19'h3FFFF;
+      4'd7:        return 19'h001FF;
+      4'd9, 4'd10: return 19'h03FFF;
+      4'd8, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15: return 19'h7FFFF;
+      default:     return 19'h00000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_reset(input logic [3:0] field);
+    case (field)
+      4'd3:    return 32'd512;
+      4'd4:    return 32'd1;
+      4'd5:    return 32'd8192;
+      4'd6:    return 32'd960;
+      4'd7:    return 32'd16;
+      4'd8:    return 32'(-35405);
+      4'd10:   return 32'd16380;
+      4'd11:   return 32'(-24576);
+      4'd12:   return 32'd24576;
+      4'd13:   return 32'd8192;
+      4'd14:   return 32'(-4096);
+      4'd15:   return 32'(-16384);
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // TAU_LOG, KNEE_LO to DELTA_SLOPE
+  localparam logic [15:0] FIELD_SIGNED = 16'b1111_1001_0000_0000;
+
+  logic [18:0] readback [16];
+  logic [15:0] written;
+  logic [3:0]  field;
+  logic        pixel_block, pixel_write;
+  logic [18:0] readback_data;
+  logic [18:0] readback_word;
+  logic [31:0] pixel_rdata;
+
+  assign field       = reg_addr[5:2];
+  assign pixel_block = (reg_addr[11:6] == 6'd0 && reg_addr[5:4] != 2'd0) || reg_addr[11:2] == A_EXP_THRESH[11:2];
+  assign pixel_write = reg_we && pixel_block && aligned;
+
+  always_comb begin
+    readback_data = reg_wdata[18:0];
+    if (reg_addr[5:2] == A_IW_MIN[5:2] && reg_wdata[8:0] == '0) readback_data[0] = 1'b1;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (pixel_write) readback[field] <= readback_data;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst)              written        <= '0;
+    else if (pixel_write) written[field] <= 1'b1;
+  end
+
+  always_comb begin
+    readback_word = readback[field] & field_mask(field);
+    if (!written[field])          pixel_rdata = field_reset(field);
+    else if (FIELD_SIGNED[field]) pixel_rdata = 32'(signed'(readback_word));
+    else                          pixel_rdata = 32'(readback_word);
+  end
+
   // Read
   logic [31:0] ch_status;
 
@@ -314,25 +387,14 @@ module host_regs (
     case (reg_addr)
       A_ID:          reg_rdata = ID_VALUE;
       A_CH_STATUS:   reg_rdata = ch_status;
-      A_TONE_CTRL:   reg_rdata = 32'(tone_local_reg);
-      A_IW_KNEE:     reg_rdata = 32'(iw_knee_reg);
-      A_IW_SLOPE:    reg_rdata = 32'(iw_slope_reg);
-      A_IW_MIN:      reg_rdata = 32'(iw_min_reg);
-      A_TAU_LOG:     reg_rdata = 32'(signed'(tau_log_reg));
-      A_OUT_MIN:     reg_rdata = 32'(out_min_reg);
-      A_OUT_MAX:     reg_rdata = 32'(out_max_reg);
-      A_KNEE_LO:     reg_rdata = 32'(signed'(knee_lo_reg));
-      A_KNEE_HI:     reg_rdata = 32'(signed'(knee_hi_reg));
-      A_DELTA_LO:    reg_rdata = 32'(signed'(delta_lo_reg));
-      A_DELTA_HI:    reg_rdata = 32'(signed'(delta_hi_reg));
-      A_DELTA_SLOPE: reg_rdata = 32'(signed'(delta_slope_reg));
-      A_EXP_THRESH:  reg_rdata = 32'(exp_thresh_reg);
       A_REG_HOLD:    reg_rdata = 32'(reg_hold);
       A_RESET_CTRL:  reg_rdata = 32'({reset_sdr, reset_chan});
       A_IRQ_STATUS:  reg_rdata = 32'(irq_status);
       A_IRQ_ENABLE:  reg_rdata = 32'(irq_enable);
       default: ;
     endcase
+
+    if (pixel_block) reg_rdata = pixel_rdata;
 
     case (block)
       B_CLK_COUNT:   reg_rdata = 32'(clk_count[word]);

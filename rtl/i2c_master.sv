@@ -88,12 +88,12 @@ module i2c_master #(
   // Write sequence
   logic [5:0]  slot;
   logic [2:0]  phase;
-  logic [3:0]  bit_index;
-  logic [44:0] shift;
+  logic [39:0] shift;
   logic        nack_seen, held_seen;
   logic        ack_slot;
 
-  assign ack_slot = bit_index == 4'd8;
+  // Slots 1 to 45 carry five bytes, each followed by its acknowledge
+  assign ack_slot = slot == 6'd9 || slot == 6'd18 || slot == 6'd27 || slot == 6'd36 || slot == 6'd45;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,7 +105,6 @@ module i2c_master #(
       sda_oe    <= 1'b0;
       slot      <= '0;
       phase     <= '0;
-      bit_index <= '0;
       shift     <= '0;
       nack_seen <= 1'b0;
       held_seen <= 1'b0;
@@ -117,12 +116,9 @@ module i2c_master #(
           busy      <= 1'b1;
           slot      <= SLOT_START;
           phase     <= '0;
-          bit_index <= '0;
           nack_seen <= 1'b0;
           held_seen <= 1'b0;
-          // Acknowledge positions hold 1 so that SDA is released for them
-          shift <= {device, 1'b0, 1'b1, register_address[15:8], 1'b1, register_address[7:0], 1'b1,
-                    value[15:8], 1'b1, value[7:0], 1'b1};
+          shift     <= {device, 1'b0, register_address, value};
         end
       end else if (tick) begin
         phase <= phase + 3'd1;
@@ -159,11 +155,10 @@ module i2c_master #(
           end
 
           default: begin
-            if (phase == 3'd0) sda_oe <= !shift[44];
+            if (phase == 3'd0) sda_oe <= !ack_slot && !shift[39];
             if (phase == 3'd4) scl_oe <= 1'b0;
             if (phase == 3'd7) begin
-              shift     <= shift << 1;
-              bit_index <= ack_slot ? 4'd0 : bit_index + 4'd1;
+              if (!ack_slot) shift <= shift << 1;
               if (!scl_sync) begin
                 // SCL never rose, so there is no bus to send STOP on
                 held_seen <= 1'b1;

@@ -78,7 +78,6 @@ module sensor_ctrl #(
   logic [3:0]       exp_ctrl;
   logic [3:0][31:0] exp_manual;
   logic [17:0]      raw_addr;
-  logic [15:0]      raw_data;
   logic             aligned, manual_block, write_manual;
   logic [1:0]       manual_channel;
 
@@ -95,14 +94,12 @@ module sensor_ctrl #(
       exp_ctrl        <= '0;
       exp_manual      <= '0;
       raw_addr        <= '0;
-      raw_data        <= '0;
     end else begin
       if (write_to(reg_we, reg_addr, A_SENSOR_CTRL))  sensor_ctrl_reg <= reg_wdata[7:0];
       if (write_to(reg_we, reg_addr, A_I2C_DEV))      i2c_dev         <= reg_wdata[6:0];
       if (write_to(reg_we, reg_addr, A_I2C_REG_EXP))  i2c_reg_exp     <= reg_wdata;
       if (write_to(reg_we, reg_addr, A_EXP_CTRL))     exp_ctrl        <= reg_wdata[3:0];
       if (write_to(reg_we, reg_addr, A_I2C_RAW_ADDR)) raw_addr        <= reg_wdata[17:0];
-      if (write_to(reg_we, reg_addr, A_I2C_RAW_DATA)) raw_data        <= reg_wdata[15:0];
       if (write_manual)             exp_manual[manual_channel] <= reg_wdata;
     end
   end
@@ -232,29 +229,6 @@ module sensor_ctrl #(
     );
   end
 
-  // Sensor reset
-  localparam int RESET_BITS = $clog2(RESET_CYCLES + 2);
-
-  logic [RESET_BITS-1:0] reset_count;
-
-  // The sensors must stay in reset from configuration on, before rst_pix
-  // reaches this clock, so the output flops start at 0.
-  /* verilator lint_off PROCASSINIT */
-  logic [3:0] reset_out = '0;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge clk_pix) begin
-    if (rst_pix) begin
-      reset_count <= RESET_BITS'(RESET_CYCLES);
-      reset_out   <= '0;
-    end else begin
-      if (reset_count != '0) reset_count <= reset_count - 1'b1;
-      reset_out <= (reset_count == '0) ? ~sensor_ctrl_reg[3:0] : 4'd0;
-    end
-  end
-
-  assign sensor_reset_n = reset_out;
-
   // Frame timer
   localparam int COLUMN_BITS = $clog2(HTOTAL);
   localparam int LINE_BITS   = $clog2(VTOTAL);
@@ -278,21 +252,91 @@ module sensor_ctrl #(
     end
   end
 
+  // Sensor reset
+  //
+  // The release is timed by the frame timer, which also starts at the end of
+  // rst_pix, and a flag holds it once the timer has passed RESET_CYCLES.
+  localparam int RESET_LINE   = RESET_CYCLES / HTOTAL;
+  localparam int RESET_COLUMN = RESET_CYCLES % HTOTAL;
+
+  if (RESET_CYCLES >= HTOTAL * VTOTAL) begin : g_reset_check
+    $error("sensor_ctrl: RESET_CYCLES must be shorter than a frame");
+  end
+
+  logic reset_at, reset_done;
+
+  // The sensors must stay in reset from configuration on, before rst_pix
+  // reaches this clock, so the output flops start at 0.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_out = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign reset_at = timer_line == LINE_BITS'(RESET_LINE) && timer_column == COLUMN_BITS'(RESET_COLUMN);
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) begin
+      reset_done <= 1'b0;
+      reset_out  <= '0;
+    end else begin
+      reset_done <= reset_done || reset_at;
+      reset_out  <= (reset_done || reset_at) ? ~sensor_ctrl_reg[3:0] : 4'd0;
+    end
+  end
+
+  assign sensor_reset_n = reset_out;
+
+  // Read-back copy of the registers at 0x140
+  //
+  // The sequencers read the registers in parallel, so reads take a second
+  // copy from a 16 x 32 distributed RAM instead of a wide multiplexer. The
+  // RAM has no reset, so an entry reads its reset value until its first
+  // write after rst_pix. I2C_DEV, EXP_CTRL and I2C_STATUS are read from
+  // their flops.
+  function automatic logic [31:0] field_mask(input logic [3:0] field);
+    case (field)
+      4'd1, 4'd4, 4'd5, 4'd6, 4'd7: return 32'hFFFF_FFFF;
+      4'd8:                   return 32'h0003_FFFF;
+      4'd9:                   return 32'h0000_FFFF;
+      default:                return 32'h0000_0000;
+    endcase
+  endfunction
+
+  logic [31:0] readback [16];
+  logic [15:0] written;
+  logic [3:0]  field;
+  logic        i2c_block, field_stored, field_write;
+  logic [31:0] readback_word;
+  logic [31:0] field_rdata;
+
+  assign field        = reg_addr[5:2];
+  assign i2c_block    = reg_addr[11:6] == A_I2C_DEV[11:6];
+  assign field_stored = field_mask(field) != '0;
+  assign field_write  = reg_we && i2c_block && aligned && field_stored;
+
+  always_ff @(posedge clk_pix) begin
+    if (field_write) readback[field] <= reg_wdata;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix)          written        <= '0;
+    else if (field_write) written[field] <= 1'b1;
+  end
+
+  always_comb begin
+    readback_word = readback[field] & field_mask(field);
+    if (written[field])   field_rdata = readback_word;
+    else if (field == 4'd1) field_rdata = 32'h0202_0204;
+    else                    field_rdata = '0;
+  end
+
   // Read
   always_comb begin
     reg_rdata = '0;
-    case (reg_addr)
-      A_SENSOR_CTRL:  reg_rdata = 32'(sensor_ctrl_reg);
-      A_I2C_DEV:      reg_rdata = 32'(i2c_dev);
-      A_I2C_REG_EXP:  reg_rdata = i2c_reg_exp;
-      A_EXP_CTRL:     reg_rdata = 32'(exp_ctrl);
-      A_I2C_STATUS:   reg_rdata = 32'({held_seen, refused_seen, nack_seen, busy});
-      A_I2C_RAW_ADDR: reg_rdata = 32'(raw_addr);
-      A_I2C_RAW_DATA: reg_rdata = 32'(raw_data);
-      default: ;
-    endcase
-
-    if (manual_block) reg_rdata = exp_manual[manual_channel];
+    if (reg_addr == A_SENSOR_CTRL) reg_rdata = 32'(sensor_ctrl_reg);
+    if (reg_addr == A_I2C_DEV)     reg_rdata = 32'(i2c_dev);
+    if (reg_addr == A_EXP_CTRL)    reg_rdata = 32'(exp_ctrl);
+    if (reg_addr == A_I2C_STATUS)  reg_rdata = 32'({held_seen, refused_seen, nack_seen, busy});
+    else if (i2c_block && field_stored) reg_rdata = field_rdata;
 
     if (rst_pix || !aligned) reg_rdata = '0;
   end

@@ -157,8 +157,8 @@ plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
   "if (raw_request) begin job <= RAW;" "if (raw_request && !(fault == 5 && send)) begin job <= RAW;" \
   "(raw_request && job != IDLE)" "(raw_request && (job != IDLE || (fault == 5 && send)))"
 plant rtl/i2c_master.sv "$out/planted/i2c_master.sv" \
-  "if (phase == 3'd0) sda_oe <= !shift[44];" \
-  "if (phase == 3'd0) sda_oe <= fault == 6 && slot >= 6'd1 && slot <= 6'd7 ? !device[3'(6'd7 - slot)] : !shift[44];"
+  "if (phase == 3'd0) sda_oe <= !ack_slot && !shift[39];" \
+  "if (phase == 3'd0) sda_oe <= fault == 6 && slot >= 6'd1 && slot <= 6'd7 ? !device[3'(6'd7 - slot)] : !ack_slot && !shift[39];"
 vbuild planted/sensor tb_sensor_ctrl $short "$out/planted/i2c_master.sv" "$out/planted/sensor_ctrl.sv" \
   tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 run planted/sensor_none "$out/planted/sensor/sim"
