@@ -66,7 +66,7 @@ top-sim:
 # Host port, capture, g tables and per-domain resets through the pins; the
 # last run plants a wrong expected header and must fail
 host-sim:
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout resets fsync_host
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout resets fsync_host rst_n_restart
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture -- +host_fault=header
 	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/host/capture_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh fsync_host -- +fsync_ignore=2

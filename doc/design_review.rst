@@ -11,8 +11,8 @@ R15 to R18 were found while deriving the budgets and specifying the capture
 and host units, and R19 to R21 when the pinout and clocks were placed and
 routed with nextpnr. R22 to R31 come from a review of the trigger capture,
 SDRAM controller, host port, sensor control and stale-line changes, made from
-the requirements and the specifications only. R32 was found by a unit test
-written from the SDRAM controller specification. A test that has no recorded
+the requirements and the specifications only. R32 to R34 were found by unit and top-level tests
+written from the specifications. A test that has no recorded
 run is marked not yet run.
 
 .. list-table::
@@ -361,8 +361,8 @@ run is marked not yet run.
      - medium
      - The SDRAM controller page gives the output and input budget at the
        chosen phase (171 degrees, read data captured CAS latency + 1 edges
-       after the READ), the 200 us wait after ``rst_sys`` and the full list
-       of assumed figures, which the SDRAM model checks.
+       after the READ), the 200 us wait after configuration (R33) and the
+       full list of assumed figures, which the SDRAM model checks.
      - ``tests/unit/sdram`` (the model checks every figure and the power-up
        wait)
      - run, passes; the pad figures are assumed
@@ -434,3 +434,26 @@ run is marked not yet run.
      - ``tests/unit/sdram`` ``retention`` and ``retention_polls`` (66 ms
        each, every row checked against 64 ms), planted interval of 938
      - run, passes: smallest row margins 11,286 and 6,652 cycles
+   * - R33
+     - The controller took the 200 us power-up wait after every
+       ``rst_sys_sdr``. A board reset after start-up left the rows of the
+       cut write bursts open past tRAS max and sent no AUTO REFRESH for
+       215 us.
+     - medium
+     - ``cold`` is set only by its power-up value, so a later ``rst_sys``
+       restarts the SDRAM after 8 cycles as ``rst_sdr`` does (SDRAM
+       controller page, Initialization and reset).
+     - top-level case ``rst_n_restart``
+     - run, passes: ready 27.6 us after the release, longest time without
+       AUTO REFRESH 16.4 us
+   * - R34
+     - In a four-state simulation a reset that is already high at time zero
+       gives no edge, so the stream FIFO's flush toggle and read pointer
+       stayed unknown while clk_qspi stood still. The reworked command
+       choice of the SDRAM controller passed the unknown ``st_flush`` on to
+       the SDRAM pins.
+     - low
+     - The three registers have power-up values, as every flop of the
+       device has.
+     - ``make top-sim``, smoke case in Icarus
+     - run, passes

@@ -222,10 +222,14 @@ for the 6,552 that seven postponed refreshes can shift a row. At 937 the
 slack was 4,096 cycles, and the controller's unit testbench saw a row 1,541
 cycles past 64 ms when host reads held the debt at seven.
 
-The refresh count restarts at 0 in ``rst_sdr``, and no refresh is issued
-during the reset. A reset longer than the eight postponed refreshes allow
-(62 us) therefore loses SDRAM content. The ring is emptied in every
-``rst_sdr`` anyway.
+The refresh count restarts at 0 in ``rst_sdr`` and ``rst_sys_sdr``, and
+during the reset no refresh is issued and no open row is closed. A reset
+longer than the eight postponed refreshes allow (62 us) therefore loses
+SDRAM content. A row may also have been open for up to 6,617 cycles when
+the reset began, so a reset longer than about 44 us (12,000 - 6,617 - 10
+cycles, with the 8-cycle restart wait and the two pin stages) can keep it
+open past the ``tRAS`` maximum. The ring is emptied in every reset anyway,
+so neither case loses data that the design still relies on.
 
 
 Command rules
@@ -329,14 +333,27 @@ synchronous, so the pins show NOP from the first clk_sdr edge at which
 chosen under the normal rules. DQM high stops a full-page write burst that
 was running from writing and, two cycles later, a read burst from driving.
 
-After a release that follows ``rst_sys_sdr`` the controller waits
-``INIT_WAIT`` cycles (24,000, 200 us) with NOPs. After any other release it
-waits 8 cycles, which covers ``tRFC``, ``tRC`` and ``tRAS`` of any command
-issued before the reset. It then issues PRECHARGE ALL, two AUTO REFRESH and
+The SDRAM needs its power-up wait only once, after its supply and clock
+have come up, and the FPGA is configured well after that. The controller
+therefore waits ``INIT_WAIT`` cycles (24,000, 200 us) with NOPs only after
+the first release following configuration. The flag that selects the long
+wait (``cold``) is set by its initial value alone and cleared when that wait
+is over, so a ``rst_sys_sdr`` during the wait starts it again in full.
+
+Every later release, of ``rst_sdr`` or of ``rst_sys_sdr`` alike, waits 8
+cycles, which covers ``tRFC``, ``tRC`` and ``tRAS`` of any command issued
+before the reset. This matters because ``rst_sys`` can come long after
+start-up (``rst_n`` from the board). The rows that the write bursts left
+open stay open through the reset and the refresh is stopped, so another
+200 us of NOPs would keep those rows open past the ``tRAS`` maximum and
+leave the SDRAM without AUTO REFRESH for more than 200 us.
+
+After the wait the controller issues PRECHARGE ALL, two AUTO REFRESH and
 MODE REGISTER SET, spaced by ``tRP``, ``tRFC`` and ``tRFC``, and raises
 ``ready`` one cycle after MODE REGISTER SET. ACTIVE and AUTO REFRESH then
-wait ``tMRD``. In the testbench ``ready`` came 28 cycles after a release in
-mid-burst and ``INIT_WAIT`` + 20 cycles after the release of ``rst_sys``.
+wait ``tMRD``. In the testbench ``ready`` came 28 cycles after a release of
+``rst_sdr`` in mid-burst and ``INIT_WAIT`` + 20 cycles after the first
+release of ``rst_sys``.
 
 ``wr_ready`` is low while ``rst_sdr`` is high and until ``ready``, and the
 skid buffer is emptied by the reset, so words it held are lost with the rest
@@ -376,10 +393,10 @@ testbench). The release rows were measured in the testbench.
        bank (``tRAS``, then ``tRP`` and ``tRCD``)
      - first FIFO write
      - 18
-   * - release of ``rst_sdr``
+   * - release of ``rst_sdr``, or of ``rst_sys_sdr`` after the first
      - ``ready``
      - 28
-   * - release of ``rst_sys_sdr``
+   * - first release of ``rst_sys_sdr`` after configuration
      - ``ready``
      - ``INIT_WAIT`` + 20
 
@@ -498,7 +515,8 @@ Parameters
      - Meaning
    * - ``INIT_WAIT``
      - 24,000
-     - NOP cycles after a release that follows ``rst_sys_sdr`` (200 us)
+     - NOP cycles before the first initialization after configuration
+       (200 us)
    * - ``REFRESH_INTERVAL``
      - 936
      - cycles per postponed refresh
@@ -580,7 +598,70 @@ critical paths of the capture unit are now the row compare into
 ``ahead_hit`` and ``head_hit`` (five LUTs) and the FIFO's empty flag. The
 full design has not been placed and routed with this controller.
 
+Restart after ``rst_sys``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller first took the power-up wait after every release of
+``rst_sys_sdr``. In the top-level case ``rst_n_restart``, where ``rst_n`` is
+held low for 10 us in frame 1, the SDRAM model then reported the ``tRAS``
+maximum on banks 2 and 0, and the host bench saw 215.2 us without AUTO
+REFRESH. The runs below were made on 2026-12-21 on the working tree after
+commit 834ec1d, with ``cold`` set only by its initial value. The before
+column is the controller of commit 2e871cd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``tb/run_top.sh rst_n_restart`` (Verilator)
+     - FAIL, ``tRAS max`` on banks 2 and 0, ``CAP_STATUS.ready`` read
+       204.3 us after the release, 215.2 us (25,824 cycles) without AUTO
+       REFRESH
+     - PASS, no model error, ``CAP_STATUS.ready`` read 27.6 us after the
+       release, at most 16.4 us (1,967 cycles) without AUTO REFRESH
+   * - ``rst_sys_sdr`` asserted again after ``ready``, in an Icarus
+       testbench outside the repository
+     - ``ready`` ``INIT_WAIT`` + 20 cycles after the release
+     - ``ready`` 28 cycles after the release, and ``INIT_WAIT`` + 20 after a
+       ``rst_sys_sdr`` in the middle of the power-up wait
+   * - ``tests/unit/sdram/run.sh``
+     - PASS
+     - PASS, the load, saturate, sweep and retention figures unchanged
+   * - ``tests/unit/capture/run.sh``
+     - PASS, write FIFO peaks 174, 255 and 259, polls up to 300
+     - PASS, every figure unchanged
+   * - ``make host-sim`` and ``tb/run_top.sh basic``
+     - not run
+     - PASS, both planted faults of ``host-sim`` caught
+   * - ``scripts/flow/ooc.sh`` on ``capture_sdram``, seed 1
+     - clk_sdr 172.92 MHz, clk_pix 169.75 MHz (earlier run, see above)
+     - clk_sdr 181.65 MHz, clk_pix 170.10 MHz, both met
+   * - ``tb/run_top.sh smoke --icarus``
+     - FAIL, ``sdram_ras_n[0] is x`` at 202.8 us
+     - FAIL, the same, and PASS with the prefetch FIFO change below in a
+       copy
+
+The smoke case fails in Icarus for a reason outside the controller. Its
+command pins go unknown at 202.8 us, at the first AUTO REFRESH after
+``ready``, because ``st_flush`` is unknown from the release of ``rst_sys``
+on. The flush toggle of the prefetch FIFO (``stream_fifo``) is reset
+asynchronously by ``rst_sys`` in clk_qspi. That reset is high from time 0,
+Icarus misses its rising edge there and clk_qspi stands still, so the toggle
+and the synchronizer behind it stay unknown. ``st_free`` is unknown for the
+same reason, through the read pointer in clk_qspi. In a VCD of ``u_sdram``
+the only other unknowns were registers not yet written (``bank_row`` and the
+stream address), which no command term uses without its flag. The
+controller of commit 41bc690 chose its command in if statements, which take
+the else branch on an unknown condition, so the unknown never reached the
+pins. The present AND and OR terms pass it on. With a power-up value of 0 on
+the toggle, in a copy of ``stream_fifo.sv`` passed in ``DUT_FILES``, the
+smoke case passes in Icarus, and with power-up values on the read pointer
+as well ``st_free`` is known from the release.
+
 Not run: the planted-fault run of the polls case, a reset in mid-refresh at
 full load, a reset longer than one refresh interval, any timing check of the
-pads, which nextpnr does not provide, and a place-and-route run of the full
-design with the present controller.
+pads, which nextpnr does not provide, a place-and-route run of the full
+design with the present controller, ``rst_n_restart`` and the host cases in
+Icarus, and the netlist smoke case with the power-up value of ``cold``.

@@ -979,9 +979,10 @@ address map of the capture specification (column ``W[8:0]``, bank
 The model finds contention by comparing the pins with its own read word, so it
 misses a controller that drives the same value, and in Icarus a read of a word
 never written. Verilator is two-state, so the checks for unknown values only
-act in Icarus. Power-down, self refresh and tRAS lockout are not modelled. A
-``rst_sys`` after start-up makes the controller wait 200 us without refresh,
-which the model would flag as starvation. No test does that.
+act in Icarus. Power-down, self refresh and tRAS lockout are not modelled.
+The controller takes the 200 us power-up wait once after configuration, and
+a later ``rst_sys`` restarts the SDRAM as ``rst_sdr`` does (top-level case
+``rst_n_restart``).
 
 ``tb_sdram_model.sv`` drives the model by hand. Its legal sequence covers the
 start-up, full-page writes and reads ended by BURST TERMINATE, the wrap at
@@ -1921,7 +1922,7 @@ copy of the working tree taken before commit aeeffaf, whose
        four outputs within 3.0 clk_pix, latency 2,563.9 to 2,567.1 clk_pix,
        ``RX_ERRORS`` 0, no loss
    * - ``rst_n_restart``
-     - fails, SDRAM rules only
+     - passes after the controller fix below
      - 4.0 ms, 66 s simulation
      - see below
    * - ``capture_wide``
@@ -1957,7 +1958,8 @@ both releases. Each channel was live again at line 0, 62 to 85 us (0.14 to
 0.19 frames) after its sensor restarted, every line was bit-exact, each
 sensor took six I2C writes after the restart, ``CAP_STATUS.ready`` was read
 204.3 us after the release, and the capture of frame 2 froze 5 clk_pix after
-its frame start and read back bit-exact. The case fails on the SDRAM:
+its frame start and read back bit-exact. The first run failed on the
+SDRAM:
 
 .. code-block:: text
 
@@ -1965,24 +1967,24 @@ its frame start and read back bit-exact. The case fails on the SDRAM:
    sdram_model: ERROR at 1126241000, cycle 135121: tRAS max: bank 0 open for more than 12000 cycles
    host: longest time without AUTO REFRESH 215.2 us (25824 cycles)
 
-``sdram_ctrl`` sets ``cold`` at every ``rst_sys_sdr``, so after the release
+``sdram_ctrl`` set ``cold`` at every ``rst_sys_sdr``, so after the release
 of ``rst_n`` it waits ``INIT_WAIT`` (24,000 cycles, 200 us) with NOP, as the
 SDRAM controller page specifies. The rows that the capture's write bursts
 had open when ``rst_n`` fell stay open through the reset and the wait, past
 ``tRAS`` max (100 us in the model), and no AUTO REFRESH goes out for 215 us,
 where nine intervals (70.3 us) are allowed. The design gives up the ring at
-``rst_sys``, so nothing it relies on is lost, but the SDRAM's rules are
-broken. The fix we propose is to take the power-up wait only once after
+``rst_sys``, so nothing it relies on is lost, but the SDRAM's rules were
+broken. The controller now takes the power-up wait only once after
 configuration, with ``cold`` set by its initial value and no longer by
 ``rst_sys_sdr``, so that a later ``rst_sys`` restarts the SDRAM after 8
-cycles as ``rst_sdr`` does. With this change in a copy of
-``sdram_ctrl.sv``, passed in ``DUT_FILES``, the case passes:
+cycles as ``rst_sdr`` does. With this change the case passes:
 ``CAP_STATUS.ready`` was read 27.6 us after the release, at the first poll,
-and the longest time without AUTO REFRESH was 16.4 us. A ``rst_n`` held low
-for more than about 60 us would still miss refreshes, which the
-specification should then allow, since the ring is given up.
+and the longest time without AUTO REFRESH was 16.4 us (working tree after
+commit 834ec1d). A ``rst_n`` held low for more than about 44 us would still
+break tRAS max and the refresh interval (SDRAM controller page, Refresh).
 
-Not covered here: a stream read of a slot while it is written, a stream read
-meeting a refresh in its dummy clocks, a write FIFO overflow, the host cases
-in Icarus and on the netlist, and ``capture_full`` beyond its first 20 ms
-(``runs/capture-full``).
+Not covered here: a stream read through the port meeting a refresh in its
+dummy clocks, a write FIFO overflow at the top level (the capture unit's
+``overflow`` case forces one), the host cases in Icarus and on the netlist,
+and a ``rst_n`` held low for longer than about 44 us. ``capture_full`` is
+recorded in ``runs/capture-full``.

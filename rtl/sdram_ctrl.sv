@@ -131,8 +131,13 @@ module sdram_ctrl #(
   assign all_act_ok = all_act_ready && !guard;
 
   // Initialization
+  // Only configuration sets cold, so the power-up wait is taken once. A
+  // later rst_sys leaves rows open and the refresh stopped, and 200 us more
+  // of NOP would break tRAS max and the refresh period.
   init_t                init_state;
-  logic                 cold;
+  /* verilator lint_off PROCASSINIT */
+  logic                 cold = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic [HOLD_BITS-1:0] hold_count;
   logic                 hold_done;
 
@@ -557,9 +562,6 @@ module sdram_ctrl #(
 
   // Initialization sequence
   always_ff @(posedge clk_sdr) begin
-    if (rst_sys_sdr) cold <= 1'b1;
-    else if (init_state == INIT_HOLD && hold_done) cold <= 1'b0;
-
     if (reset) begin
       init_state <= INIT_HOLD;
       hold_count <= '0;
@@ -568,7 +570,10 @@ module sdram_ctrl #(
       case (init_state)
         INIT_HOLD: begin
           hold_count <= hold_count + 1'b1;
-          if (hold_done) init_state <= INIT_PRECHARGE;
+          if (hold_done) begin
+            init_state <= INIT_PRECHARGE;
+            cold       <= 1'b0;
+          end
         end
         INIT_PRECHARGE:      init_state <= INIT_REFRESH_FIRST;
         INIT_REFRESH_FIRST:  if (init_refresh) init_state <= INIT_REFRESH_SECOND;

@@ -27,8 +27,12 @@ module stream_fifo (
 
   logic [31:0] memory [0:DEPTH-1];
 
-  // Flush request
-  logic        flush_toggle;
+  // Flush request. The power-up values cover a reset that is already high at
+  // time zero, which a four-state simulation does not see as an edge while
+  // clk_qspi stands still.
+  /* verilator lint_off PROCASSINIT */
+  logic        flush_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [23:0] held_address;
 
   always_ff @(posedge clk_qspi or posedge rst_qspi) begin
@@ -52,7 +56,9 @@ module stream_fifo (
   logic [9:0] write_ptr;
   logic [9:0] write_next;
   logic [9:0] write_gray;
-  logic [9:0] read_gray;
+  /* verilator lint_off PROCASSINIT */
+  logic [9:0] read_gray = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [9:0] read_seen;
   logic [9:0] read_view;
 
@@ -116,7 +122,9 @@ module stream_fifo (
   // seen with an answer is never behind the start it carries.
   logic       answer_seen;
   logic [9:0] write_seen;
-  logic [9:0] read_ptr;
+  /* verilator lint_off PROCASSINIT */
+  logic [9:0] read_ptr = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [9:0] read_step;
 
   qs_sync #(.WIDTH(1), .STAGES(3)) u_answer_sync (
