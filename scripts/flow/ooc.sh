@@ -4,7 +4,7 @@ set -uo pipefail
 out=${1:-build/ooc}
 shift || true
 units=("$@")
-[ ${#units[@]} -eq 0 ] && units=(tone_map align_merge sensor_rx tile_stats curve_builder lvds_tx capture_sdram qspi_port host_regs sensor_ctrl)
+[ ${#units[@]} -eq 0 ] && units=(tone_map align_merge sensor_rx tile_stats curve_builder lvds_tx capture_sdram qspi_port host_regs sensor_ctrl clk_monitor)
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -20,6 +20,7 @@ files_for() {
     qspi_port)     echo rtl/cdc_lib.sv rtl/qs_*.sv rtl/stream_fifo.sv rtl/qspi_port.sv ;;
     host_regs)     echo rtl/cdc_lib.sv rtl/host_regs.sv ;;
     sensor_ctrl)   echo rtl/cdc_lib.sv rtl/i2c_master.sv rtl/sensor_ctrl.sv ;;
+    clk_monitor)   echo rtl/cdc_lib.sv rtl/clk_monitor.sv ;;
   esac
 }
 
@@ -29,6 +30,7 @@ clocks_for() {
   case $1 in
     sensor_rx)   echo "clk_word:176" ;;
     align_merge) echo "clk_word:176 clk_pix:140" ;;
+    clk_monitor) echo "clk_word:176 clk_pix:140" ;;
     lvds_tx)     echo "clk_pix:140 clk_tx:282" ;;
     capture_sdram) echo "clk_pix:140 clk_sdr:160" ;;
     qspi_port)   echo "qspi_sck:64 clk_pix:140 clk_sdr:160" ;;

@@ -1,6 +1,57 @@
 # Units out of context
 
-## capture_sdram after the command-choice rework (working tree)
+## Run of commit e86a41b
+
+Run on 2026-12-21 with `make ooc` (`scripts/flow/ooc.sh`, synth_ecp5
+-nowidelut, nextpnr-ecp5 --out-of-context --placer static, seed 1) at commit
+e86a41b. clk_monitor was added to the script after that commit and run on its
+own with the same commands (`scripts/flow/ooc.sh OUT clk_monitor`, no RTL
+change). Each clock is a third above its target (clk_pix 140, clk_word 176,
+clk_tx 282, clk_sdr 160, qspi_sck 64 MHz). Every unit meets every clock.
+
+| Unit | Clock | Fmax | Constraint | TRELLIS_COMB | EBR | MULT18X18D | Customer's LUTs |
+|---|---|---|---|---|---|---|---|
+| tone_map | clk_pix | 182.12 MHz | 140 | 2,827 | 20 | 11 | 4,200 |
+| align_merge | clk_pix | 151.81 MHz | 140 | 2,633 | 17 | 1 | 2,800 |
+| align_merge | clk_word | 250.82 MHz | 176 | | | | |
+| sensor_rx | clk_word | 228.89 MHz | 176 | 976 | 0 | 0 | 1,400 |
+| tile_stats | clk_pix | 172.56 MHz | 140 | 1,381 | 4 | 0 | 1,600 |
+| curve_builder | clk_pix | 168.27 MHz | 140 | 2,520 | 2 | 4 | 3,000 |
+| lvds_tx | clk_pix | 195.50 MHz | 140 | 171 | 0 | 0 | 900 |
+| lvds_tx | clk_tx | 648.51 MHz | 282 | | | | |
+| capture_sdram | clk_pix | 170.10 MHz | 140 | 2,203 | 1 | 0 | 2,600 |
+| capture_sdram | clk_sdr | 181.65 MHz | 160 | | | | |
+| qspi_port | qspi_sck | 165.04 MHz | 64 | 262 | 1 | 0 | see below |
+| qspi_port | clk_pix | 437.25 MHz | 140 | | | | |
+| qspi_port | clk_sdr | 183.89 MHz | 160 | | | | |
+| host_regs | clk_pix | 191.28 MHz | 140 | 735 | 0 | 0 | see below |
+| sensor_ctrl | clk_pix | 193.72 MHz | 140 | 1,316 | 0 | 0 | see below |
+| clk_monitor (one of four) | clk_pix | 232.67 MHz | 140 | 101 | 0 | 0 | see below |
+| clk_monitor | clk_word | 693.48 MHz | 176 | | | | |
+
+```
+capture_sdram: clk_pix 170.10 MHz (target 140.02) met, clk_sdr 181.65 MHz (target 160.00) met
+curve_builder: clk_pix 168.27 MHz (target 140.02) met
+```
+
+The customer's line "host registers, sensor control, clock monitors" has
+1,800 LUTs. qspi_port, host_regs, sensor_ctrl and four clock monitors use
+262 + 735 + 1,316 + 4 x 101 = 2,717 TRELLIS_COMB, which misses it. Before the
+changes of commit 64d8267 the same units used 3,188 (262 + 847 + 1,415 +
+4 x 166, commit 41bc690). Of what is left, about 500 are the four I2C
+masters, about 366 the per-channel selection of each write's register and
+value, and about 306 the read multiplexer of the 20 counters in host_regs
+(Yosys statistics of the units, working tree of 64d8267). The four masters
+cannot share one engine in time, because at the short geometry's divider of
+8 every master steps on every cycle.
+
+The builder went from 3,161 to 2,520 TRELLIS_COMB and from 140.45 MHz to
+168.27 MHz in commit 2e871cd. Seeds 2 and 3, run on that working tree with
+the same nextpnr command, gave 169.98 and 172.71 MHz (before: 143.84 and
+142.92 MHz). Its critical paths are now the multiplier paths and the first
+stage of the curve pipe.
+
+## capture_sdram after the command-choice rework (working tree after 41bc690)
 
 Run on 2026-12-21 on the working tree after commit 41bc690, with the commands
 of `scripts/flow/ooc.sh` (seed 1 by the script itself, seeds 2 and 3 by the
