@@ -11,7 +11,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" --pre-place scripts/flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/filefish_top.config" --write "$out/routed.json" \
   --log "$out/nextpnr.log" || status=$?
