@@ -1,7 +1,8 @@
 # EBR floorplan: channels 0 and 1 on the right half, everything else on the left
-# The LFE5U-85F grid is 126 x 95 tiles; the Python API gives no grid size
-width = 126
-height = 95
+# The LFE5U-85F grid is 127 x 96 tiles (columns 0 to 126, rows 0 to 95 in
+# the Trellis tile grid); the Python API gives no grid size
+width = 127
+height = 96
 split = 63
 
 ctx.createRectangularRegion("ebr_left", 0, 0, split - 1, height - 1)
