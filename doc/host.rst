@@ -609,7 +609,7 @@ column.
    * - reset access
      - reads during ``rst_sys`` return 0, and a request in the first clk_pix
        cycle after release is taken
-     - run, passes (unit qspi_port and host_regs); at the top level only the accesses at the minimum chip-select high time after each host reset (case resets), and no case asserts ``rst_n`` after start-up
+     - run, passes (unit qspi_port and host_regs); at the top level the accesses at the minimum chip-select high time after each host reset (case resets), and reads of ``ID`` during and 105 ns after a ``rst_n`` asserted after start-up (case rst_n_restart)
    * - table load
      - a ``g`` load and swap during live video, output matched to the model
        frame by frame, and a write during a pending swap refused (R7)

@@ -1110,11 +1110,15 @@ module host_bench #(
     delay_until(t);
     index = trigger_frame(c, $realtime);
     pulse_trigger();
-    start_ns = sched_ns[c][index];
+    start_ns = $realtime;
     start_words = written_words;
     check_freeze(c, index, 7, t, "full capture", number);
     if (number < 0) return;
     stop_ns = $realtime;
+
+    // The sensors send one frame more than the ring holds, so the counters
+    // are read while they still run
+    check_counters();
     $display("host: write rate %0.2f M words/s (%0.1f MB/s) over %0.1f ms of capture",
              real'(written_words - start_words) / (stop_ns - start_ns) * 1000.0,
              real'(written_words - start_words) * 4.0 / (stop_ns - start_ns) * 1000.0,
@@ -1147,7 +1151,6 @@ module host_bench #(
         $display("[%0t] host: slot %0d holds sensor frame %0d bit-exact (backdoor)", $time, n % 8, f);
     end
     check_frame(number % 8, c, vector_frame(c, index), "full capture");
-    check_counters();
   endtask
 
   // Frame sync enabled over the port. The pins stay low until the write, and

@@ -57,7 +57,7 @@ case_setup() {
     capture_wide)   geometry=wide;  writer=tb;    model_case=basic;    frames=5 ;;
     gtable_wide)    geometry=wide;  writer=host;  model_case=gtable;   frames=5 ;;
     resets_wide)    geometry=wide;  writer=tb;    model_case=lock4;    frames=5; case_args=(+keep_sending) ;;
-    capture_full)   geometry=full;  writer=model; model_case=basic;    frames=8 ;;
+    capture_full)   geometry=full;  writer=model; model_case=basic;    frames=9 ;;
     *) return 1 ;;
   esac
 }

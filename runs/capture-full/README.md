@@ -1,48 +1,74 @@
 # Full-size trigger capture in Verilator
 
 The case `capture_full` runs the whole top level at the full sensor geometry
-(2048 x 1536, 2,200 clocks by 1,600 lines, 30 frames/s) with eight frames of
-the model's basic case on all four sensors. The host bench enables the capture
-of channel 0 with `POST_FRAMES` = 7 and pulses the trigger pin in the middle of
-sensor frame 0, so the ring must freeze at the ninth frame start holding
-sensor frames 0 to 7. It then checks all eight slots word by word against the
+(2048 x 1536, 2,200 clocks by 1,600 lines, 30 frames/s) with the model's basic
+case on all four sensors. The host bench enables the capture of channel 0
+with `POST_FRAMES` = 7 and pulses the trigger pin in the middle of sensor
+frame 0, so the ring must freeze at the ninth frame start holding sensor
+frames 0 to 7. It then checks all eight slots word by word against the
 model's U5.11 pixels through the SDRAM model's backdoor, reads every header
 and the whole trigger frame over QSPI at 48 MHz (1,536 stream reads of 1,024
-words), and prints the write rate over the capture, the capture's
-`fifo_peak` and the SDRAM model's minimum refresh margin. The other three
-sensors run their vectors as in the other full-size cases, so the merge, tone
-map and output checks of all four channels run as well.
+words), and prints the write rate, the capture's `fifo_peak` and the SDRAM
+model's refresh figures. The other three sensors run their vectors as in the
+other full-size cases, so the merge, tone map and output checks of all four
+channels run as well.
 
 ## Command
 
 ```sh
-BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
+make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
-The case line is in `tb/run_top.sh`, and `make capture-full` runs the same
-command under `$(BUILD)`.
+## Run of commit 9c404c1
 
-## What was run
+Run on 2026-12-21 in a worktree of commit 9c404c1 with `make capture-full`
+and eight frames of vectors. The run reached its end after 11,414 s (3 h 10
+min) at 48.0 us/s and 531 ms of simulated time. Every capture check passed,
+and the case failed on its last step, the counter check after the read-back.
 
-The case has not been run to its end. On 2026-12-21 we wrote its vectors,
-built it and ran its start on the working tree of that day, with `rtl/` copied
-into the build folder (passed in `DUT_FILES`) and `tb_top.sv` with the host
-bench wired in (passed in `TB_TOP`).
-
-| Step | Result |
+| Check | Result |
 |---|---|
-| Vectors (`write_vectors.py --geometry full --case basic --frames 8`) | written, 1.8 GB, about 3 minutes |
-| Verilator build | passed |
-| Simulation to 20 ms (`+stop_us=20000`) | started, no error, 877 to 883 output lines compared per channel, 415 s (48 us/s), 745 MB |
-| Simulation to the end | not run |
+| freeze | 5.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames) |
+| headers of the eight slots over QSPI | sensor frames 0 to 7, valid, loss clear, exposure pair of each frame |
+| eight slots through the backdoor | every slot bit-exact with the model's frame |
+| trigger frame read back over QSPI | 1,572,864 words bit-exact, in 262.9 ms |
+| write FIFO peak (`fifo_peak`) | 37 entries of 512 |
+| SDRAM model | no error, postponed refreshes at most 0, minimum margin 8 of 8 |
+| pixel outputs of all four channels | 12,288 lines each compared, 0 errors, latency 6.07 lines, spread 5.1 clk_pix |
+| counters after the read-back | **failed**: `RX_ERRORS` 8 on each channel |
 
-The start ran on the RTL as in the tree, with the stream-read fault described
-below. The trigger comes at 17.7 ms, so these 20 ms cover the reset, the host's
-set-up and the first sensor frame, but not the countdown. We expect the end at
-about 560 ms of simulated time, about 285 ms until the freeze and 263 ms for
-the QSPI read-back of one frame. At the 48 us/s of the start that is about
-three and a quarter hours, so the run needs `TB_TIMEOUT` well above the
-default hour. This estimate has not been measured.
+```
+host: full capture froze 5.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames)
+host: write rate 44.24 M words/s (177.0 MB/s) over 266.6 ms of capture
+host: write FIFO peak 37 entries of 512
+host: slot 7 holds sensor frame 7 bit-exact (backdoor)
+host: full capture slot 0 holds sensor frame 0 of channel 0 bit-exact (1572864 words, 262939.8 us)
+tb error host: RX_ERRORS[0] reads 8, the receiver has 8
+sdram_model: refresh debt max 0, minimum margin 8 (limit 8)
+sdram_model: commands active 79815 read 36888 write 6688429 burst_terminate 36888 precharge 57562 refresh 68035 mode 1 nop 56788945
+```
+
+The failure is in the testbench. The vectors held eight frames, which end at
+267.1 ms, while the counters were read after the 263 ms read-back. The
+sensors had long gone quiet, so each receiver counted its errors, and the
+register read back the receiver's own count of 8, as it should. The check
+also wants 0, because it was written for cases whose sensors still run.
+
+The write rate line is wrong as well. The bench took the start time at the
+trigger frame's start but counted words from the trigger pulse in the middle
+of that frame, so the rate covers 7.5 frames of words over 8 frames of time.
+The same words over the 249.9 ms from the pulse give 47.2 M words/s
+(188.8 MB/s), which matches 2048 x 1536 x 2 bytes x 30 frames/s (188.7
+MB/s). The whole run wrote 12,583,000 words, eight frames of 1,572,864 and
+the headers.
+
+The testbench now takes the start time at the pulse, writes nine frames of
+vectors so that the sensors still run at the freeze, and reads the counters
+right after the freeze. This version has built and run through its first
+3 ms only (see below); the whole case has not been rerun with it, because it
+takes more than three hours. The SDRAM model of that run had the refresh
+count check only; the check of every row against 64 ms came later (review
+row R32).
 
 ## Stream reads one word late, and the fix
 
@@ -74,5 +100,4 @@ it is (`make host-sim`, 2026-12-21). A controller with the capture one cycle
 earlier, which also passed them on the old bench, would fail the budget's
 setup condition on the board.
 
-Not checked here: the figures of the full run (write rate, FIFO peak, refresh
-margin, read-back), and the host cases at full line length.
+The host cases at full line length are recorded in `runs/host-wide`.

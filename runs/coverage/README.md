@@ -1,5 +1,38 @@
 # Line coverage of the top-level testbench
 
+## Run of commit e86a41b
+
+Run on 2026-12-21 with `make coverage` (`scripts/verif/coverage.sh
+build/coverage --require 90`) in a worktree of commit 9879bd5, whose RTL and
+testbench are those of e86a41b, over the same cases as below (basic, kswitch,
+dropout on seeds 1 and 2, dropout4, lock, capture, capture_loss,
+capture_reset, gtable, gtable_dropout, resets and wide). Every case passed.
+The newer cases `fsync_host` and `rst_n_restart` are not in the script's list.
+
+The target of 90% is met with 97.1% (3,263 of 3,362 lines). The files below
+90% and the changed units:
+
+| File | Lines | Covered | Coverage |
+|---|---|---|---|
+| host_regs.sv | 169 | 133 | 78.7% |
+| i2c_master.sv | 83 | 71 | 85.5% |
+| sensor_ctrl.sv | 115 | 104 | 90.4% |
+| cb_exposure.sv | 160 | 150 | 93.8% |
+| curve_builder.sv | 274 | 268 | 97.8% |
+| sdram_ctrl.sv | 289 | 286 | 99.0% |
+| cap_ring.sv | 285 | 278 | 97.5% |
+| stream_fifo.sv, qspi_port.sv, clk_monitor.sv, cap_fifo.sv | 47, 87, 71, 32 | all | 100.0% |
+
+```
+rtl/host_regs.sv: 177-179 181-190 313-319 325-337 373-374 390
+rtl/i2c_master.sv: 72-73 85 130-132 164-167 171-172
+coverage: total 97.1% of 3362 lines
+```
+
+The lines left in host_regs are mostly register writes and reads that no
+top-level case makes, and in i2c_master the held-bus and NACK paths, which
+the host unit tests run (`tests/unit/host`) but the top level does not.
+
 ## Run of commit b4bf22e
 
 Run on 2026-12-21 on commit b4bf22e, with no local change in rtl/ or tb/, over

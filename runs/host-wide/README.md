@@ -1,0 +1,31 @@
+# Host cases at full line length
+
+The host cases `capture`, `gtable` and `resets` also run at the wide geometry
+(2048 x 96 active, 2,200 clocks by 120 lines), which has the full line length
+and so the full write rate into the capture FIFO and SDRAM, on frames short
+enough to simulate in minutes. `resets_wide` uses the `lock4` vectors
+(channel 1 at k = 4), the only lock case that the vector writer offers at this
+geometry.
+
+```sh
+make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
+```
+
+Run on 2026-12-21 on commit e86a41b in Verilator 5.046, next to other runs.
+All three passed, in 21 min 52 s.
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 732 s | both captures froze 5.0 clk_pix after their frame start; the second capture's trigger frame (98,304 words) read back over QSPI bit-exact in 16.4 ms; 294,997 SDRAM words written, no model error |
+| `gtable_wide` | 297 s | channel 2's g table loaded during live video and swapped; every frame bit-exact on the old and the new table |
+| `resets_wide` | 283 s | the SDRAM reset landed in a write burst, the first stream read after it underran and the next was served; channel 1 live again 1,454.2 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+```
+host: second capture slot 0 holds sensor frame 2 of channel 0 bit-exact (98304 words, 16433.7 us)
+tb_top: latency 13359.8 to 13364.9 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS capture_wide
+```
+
+The latency at this geometry is 6.07 lines with a spread of 5.1 clk_pix, as
+at full size. Not run at this geometry: `capture_loss`, `capture_reset`,
+`gtable_dropout`, `fsync_host` and `rst_n_restart`.
