@@ -27,7 +27,7 @@ module tb_top;
   localparam int SENSOR_RESET_CYCLES = 16384;
   localparam int I2C_DIVIDER = 8;
 `endif
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 9;
 
   localparam real PIX_NS     = 1000.0 / 105.6;
   localparam real OSC_HALF_NS = 1000.0 / 48.0;

@@ -64,9 +64,11 @@ the headers.
 
 The testbench now takes the start time at the pulse, writes nine frames of
 vectors so that the sensors still run at the freeze, and reads the counters
-right after the freeze. This version has built and run through its first
-3 ms only (see below); the whole case has not been rerun with it, because it
-takes more than three hours. The SDRAM model of that run had the refresh
+right after the freeze (`MAX_FRAMES` of the testbench is now 9). This
+version has built and run through its first 3 ms only (`+stop_us=3000`, 829
+MB, four channels with 61 to 67 lines compared and no error, reported as
+stopped early as it must be); the whole case has not been rerun with it,
+because it takes more than three hours. The SDRAM model of that run had the refresh
 count check only; the check of every row against 64 ms came later (review
 row R32).
 
