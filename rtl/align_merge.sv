@@ -237,9 +237,16 @@ module align_merge #(
   logic        found;
   logic        read_line;
 
-  assign begin_line = lead_busy && lead_count == 5'd0;
   assign found      = hit_long && hit_short && complete_long && complete_short;
   assign read_line  = next_active && lock_pix && found;
+
+  // begin_line is registered from the count one cycle ahead, which keeps the
+  // count compare off the long path into the read side
+  always_ff @(posedge clk_pix) begin
+    if (rst_sys_pix)   begin_line <= 1'b0;
+    else if (request)  begin_line <= LEAD == 2;
+    else               begin_line <= lead_busy && lead_count == 5'd1;
+  end
 
   always_ff @(posedge clk_pix) begin
     if (rst_sys_pix) begin
