@@ -18,45 +18,31 @@ take their EBR from the left.
 Constraints
 -----------
 
-The floorplan is not imposed by placement constraints. nextpnr's static
-placer, pulled by the pins, puts each channel on its own side by itself. We
-have not added region constraints because Yosys shares some logic between
-channels whose function is identical (in one run the clk_pix critical path
-ran from channel 2's exposure-log unit into channel 0's directory), and a
-cell that serves two channels cannot be confined to one side.
+Only the EBR are constrained. ``scripts/flow/floorplan.py`` runs in nextpnr
+before placement (``--pre-place`` in ``scripts/flow/pnr.sh``) and puts every
+DP16KD of channels 0 and 1 in a region of columns 63 to 126 and every other
+DP16KD (channels 2 and 3, builder, capture FIFO, prefetch FIFO) in columns 0
+to 62. That gives 82 EBR on the right and 86 on the left by construction.
+
+Logic is left to the placer, which is pulled to each channel's side by its
+pins and its EBR. Yosys shares some logic between channels whose function is
+identical (in one run the clk_pix critical path ran from channel 2's
+exposure-log unit into channel 0's directory), and a cell that serves two
+channels cannot be confined to one side, so we do not constrain logic.
+
+Without the constraint, seed 1 of commit e86a41b put 93 EBR on the right,
+above the cap of 90, with channel blocks spilling across the split. With it,
+on the same netlist, all four seeds met every clock (``runs/pnr``).
 
 What was placed
 ---------------
 
-The full-size runs of ``runs/pnr`` (commit 5612c01, seeds 1 to 4) placed
-channels 0 and 1 mostly right and 2 and 3 mostly left. The builder landed in
-the middle of the die rather than along the top, between the four channels'
-tone maps that it writes. EBR per half, split at column 63:
+The full-size runs of ``runs/pnr`` (commit 22deb14, seeds 1 to 4) have 82
+EBR on the right and 86 on the left on every seed, each channel's 41 on its
+own side. In the picture of seed 1 the capture unit, SDRAM controller, QSPI
+port and sensor control (grey) sit along the top centre, and the builder in
+the middle of the die between the channels' tone maps. The
+placement picture of seed 1 is ``runs/pnr/placement-seed1.png``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Seed
-     - Left
-     - Right
-     - Right-half cap
-   * - 1
-     - 76
-     - 81
-     - 90
-   * - 2
-     - 89
-     - 68
-     - 90
-   * - 3
-     - 81
-     - 76
-     - 90
-   * - 4
-     - 77
-     - 80
-     - 90
-
-A channel does not keep every block on its own side: on seed 1, channel 2
-placed 10 EBR on the right. The cap held on every seed. The placement picture
-of seed 1 is ``runs/pnr/placement-seed1.png``.
+Without the constraint, on commit e86a41b, seeds 1 to 4 put 93, 80, 79 and
+75 EBR on the right.

@@ -74,11 +74,14 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names its
-commit: place and route, coverage and the CI run from b4bf22e, the
-out-of-context runs from a1f5fa7, the full-size loss cases from 2c69383, the
-first full-size simulation from 3e05abb, the netlist smoke test from f608889,
-and the accuracy run from bd6e963. `make test` passed in a clean clone of
-b4bf22e in 12 min 53 s. The design has every unit of the plan except ghost
+commit. Place and route and the last CI run are from 22deb14. The
+out-of-context runs, the full-size loss cases, the host cases at full line
+length and the coverage are from e86a41b, and the netlist smoke test from
+9879bd5 (same RTL); since then the RTL changed only in the merge's
+`begin_line`, now registered one cycle ahead with the same value in every
+cycle. The full-size capture is from 9c404c1, the first full-size simulation
+from 3e05abb and the accuracy run from bd6e963. `make test` passed in a clean
+clone of 22deb14 in 19 min 7 s, next to the place-and-route run. The design has every unit of the plan except ghost
 rejection: all four channels at full size, the curve and exposure builder,
 trigger capture with the SDRAM controller, the QSPI host port with the
 register file, and sensor control.
@@ -86,20 +89,23 @@ register file, and sensor control.
 | Target | Result | Run |
 |---|---|---|
 | Every port has a pin and an I/O standard | met, 123 port bits | `make pin-check` |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 111.4 to 120.4 MHz (105.6), clk_tx 522.5 to 591.0 MHz (211.2), clk_word 148.5 to 197.5 MHz (132.0), clk_sdr 144.7 to 157.7 MHz (120), qspi_sck 137.0 to 159.1 MHz (48); no hold violation reported | `runs/pnr/` (commit b4bf22e) |
-| Bitstream packs | met on seeds 1 to 4 (seed 2 by hand after the crossing check's fix, see the record) | `runs/pnr/` |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, for example clk_pix to clk_word at most 4.78 ns (7.5 ns), clk_sdr to qspi_sck at most 2.36 ns (8.3 ns) | `runs/pnr/` |
-| Right die half at most 90 EBR | met, 68 to 85 | `runs/pnr/` |
-| Units a third faster than their clock out of context | met by every unit except capture_sdram on clk_sdr (153.87 MHz against 160) | `runs/ooc/` (commit a1f5fa7) |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 114.89 to 129.68 MHz (105.6), clk_tx 497.5 to 545.3 MHz (211.2), clk_word 152.9 to 196.8 MHz (132.0), clk_sdr 164.2 to 177.0 MHz (120), qspi_sck 150.6 to 165.9 MHz (48); no hold violation reported | `runs/pnr/` (commit 22deb14) |
+| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, for example clk_word to clk_pix at most 4.05 ns (7.5 ns), clk_sdr to qspi_sck at most 2.40 ns (8.3 ns) | `runs/pnr/` |
+| Right die half at most 90 EBR | met, 82 on every seed with the EBR floorplan (93 on seed 1 without it) | `runs/pnr/` |
+| Units a third faster than their clock out of context | met by every unit, for example capture_sdram clk_sdr 181.65 MHz (160), curve_builder 168.27 MHz (140) | `runs/ooc/` (commit e86a41b) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,717 against 1,800) | `runs/ooc/` |
 | 99% of output pixels within one 12-bit code of the floating-point model | met: at least 99.28% in every frame of three scenes at full size | `runs/accuracy/` (commit bd6e963) |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames (spread 5.3) | `runs/full-loss/` (commit 2c69383), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path: 30 frames/s, 2,200-word lines, 105.6 MHz words, both frames bit-exact | `runs/full-sim/` (commit 3e05abb) |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames (spread 5.3) | `runs/full-loss/` (commit e86a41b), `make top-sim` |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words) and for the capture (eight frames at 188.8 MB/s into the SDRAM model, write FIFO peak 37) | `runs/full-sim/` (commit 3e05abb), `runs/capture-full/` (commit 9c404c1) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock and the host cases) and at full size (full_dropout, full_lock, full_kswitch) | `make top-sim`, `runs/full-loss/` |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames (capture, capture_loss, capture_reset); the full-size run has not finished | `make host-sim`, `runs/capture-full/` |
-| Host table load and per-domain resets through the pins | met on short frames (gtable, gtable_dropout, resets) | `make host-sim` |
-| Testbench covers 90% of the RTL's lines | met, 96.8% | `runs/coverage/` (commit b4bf22e) |
-| Smoke test passes on the synthesized netlist | met at commit f608889, before the capture and host units; not repeated on the complete design | `runs/netlist-smoke/` |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size for all eight slots and one whole frame over QSPI; the full-size case itself failed on a testbench counter check, fixed but not rerun | `make host-sim`, `runs/host-wide/`, `runs/capture-full/` |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames (gtable, gtable_dropout, resets, rst_n_restart) and at full line length (gtable_wide, resets_wide) | `make host-sim`, `runs/host-wide/` |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host); fails with drifting sensor clocks (fsync) | `make host-sim` |
+| Testbench covers 90% of the RTL's lines | met, 97.1% | `runs/coverage/` (commit e86a41b) |
+| Smoke test passes on the synthesized netlist | met on the complete design, with the RTL's figures | `runs/netlist-smoke/` (commit 9879bd5) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus | `make top-sim` |
 
 ## Known issues
 
@@ -107,57 +113,58 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. **Not built: ghost rejection** in the merge. The EBR count after it, for
    the device and per half, is therefore not shown either.
-2. **capture_sdram misses 160 MHz out of context on clk_sdr** (153.87 MHz on
-   a1f5fa7). Three changes to the controller's command choice each left at
-   least one seed below 160 MHz; the best was 162.65 MHz inside
-   capture_sdram on seed 1 with 155.3 MHz on seed 2 of the controller alone
-   (`runs/ooc/`). In the full design clk_sdr meets 120 MHz by 21 to 31%.
-   curve_builder meets 140 MHz by 0.3% after the exposure control was added.
-3. **The full-size capture run has not finished.** `make capture-full`
-   (eight frames at 30 frames/s, the ring against the model, one frame read
-   back over QSPI) runs for an estimated three hours or more; its record says
-   what ran (`runs/capture-full/`).
-4. **Frame sync only with sensors on the board oscillator.** The sensor that
-   starts a frame on each `sensor_fsync` pulse is assumed to run from the same
-   24 MHz oscillator (`doc/interface.rst`). With the testbench's sensor clocks
-   of up to 100 ppm the pulse moves their frame starts every frame, the
-   receiver drops lock and the channel never returns (case `fsync`, which uses
-   the testbench's own pulses and fails). A case that enables frame sync
-   through `SENSOR_CTRL` over QSPI with matched sensor clocks has not run.
-5. **Tests not yet run or not committed**: back-to-back short stream reads
-   against the write FIFO bound (R23; run only outside the repository), a
-   blank captured line and whole blank frame (R24, unit case), the
-   `CAP_CTRL` collisions (R29), a raw I2C write in the cycle a pair starts
-   (R28), a flush swept against a refresh in the real controller (R22), a
-   read of a slot while it is written, 64 ms of refresh under load, a write
-   FIFO overflow at the top level, the host cases at full line length,
-   `rst_n` asserted again after start-up, and the directed tests from the
-   protocol models of the host port (`doc/formal.rst`). The flush model was
-   not rerun after the acknowledge change it describes.
+2. **Host registers, sensor control and clock monitors use 2,717 LUTs**
+   (TRELLIS_COMB out of context) against the customer's 1,800 for that line,
+   after one reduction from 3,188 (commit 64d8267). The rest is the four I2C
+   masters (about 500), the per-channel selection of write register and value
+   (about 366) and the counter read multiplexer (about 306); see `runs/ooc/`.
+3. **The full-size capture case failed on a testbench check.** On 9c404c1 all
+   eight slots and the whole trigger frame were bit-exact, but the counters
+   were read after the sensors' vectors had ended and showed 8 receiver
+   errors, and the printed write rate used a wrong start time. The testbench
+   is fixed (nine frames, counters read at the freeze, start time at the
+   pulse) and has run only its first 3 ms; the whole case, over three hours,
+   has not been rerun (`runs/capture-full/`).
+4. **Frame sync only with sensors on the board oscillator.** With frame sync
+   enabled through `SENSOR_CTRL` and matched sensor clocks (`fsync_host`) the
+   four frame starts stay within 1.2 clk_pix. With the testbench's drifting
+   sensor clocks (case `fsync`, not in CI) the pulse moves their frame starts
+   every frame, the receiver drops lock and the channel never returns; the
+   case fails and stays in.
+5. **Tests not yet run**: a write FIFO overflow at the top level (the capture
+   unit forces one), a stream read through the port that meets a refresh in
+   its dummy clocks, a `rst_n` held low for longer than about 44 us (which
+   would break tRAS max and the refresh interval), the host cases in Icarus
+   and on the netlist, the directed tests from the protocol models of the
+   host port (`doc/formal.rst`), and the flush model after the acknowledge
+   change it describes. Three builder branches are never reached by the unit
+   vectors (`doc/testplan.rst`, Builder unit tests).
 6. **"First cycle after a reset" at the QSPI port** means the first command
    at the minimum chip-select high time after the reset ends (about 20 ns),
    not the first clk_pix cycle, because every access arrives over QSPI.
-7. **Resource estimates exceeded**: host registers, sensor control and the
-   QSPI port use about 2,560 TRELLIS_COMB out of context against the
-   customer's 1,800 for that line, and the builder 3,161 against 3,000. The
-   whole design uses 40,152 (48%).
-8. **External interface budgets rest on assumed figures.** The SDRAM budget
+7. **External interface budgets rest on assumed figures.** The SDRAM budget
    leaves a read window of 1.33 ns and the QSPI data output 1.82 ns of margin,
    both from assumed pad, clock-tree, board and device figures
    (`doc/sdram.rst`, `doc/qspi_timing.rst`). The sensor capture window and the
    output lanes have no written budget. The top-level testbench stands for the
-   SDRAM's pad, board and access delays by one clock of read-data delay.
-9. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
+   SDRAM's pad, board and access delays by one clock of read-data delay. The
+   SDRAM model counts 64 ms per row with no allowance for postponed
+   refreshes, and a clk_sdr loss of lock now gets the short restart without
+   the power-up wait, which no data sheet was checked for.
+8. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is not estimated by any tool here.
-10. **No floorplan constraints.** Channels spill across the die halves (on seed
-    1 channel 3 puts 18 of its 41 EBR on the right), and the clk_pix margin is
-    5.5% on the worst seed.
-11. **Netlist smoke test and four-state run** are from commit f608889, before
-    the capture, host and sensor control units, and were not repeated on the
-    complete design.
-12. **The receiver error count** crosses into clk_pix as a Gray count; its
+9. **The floorplan constrains only the EBR.** Logic is placed freely, and
+   the clk_pix margin is 8.8% on the worst seed (114.89 MHz on seed 1 of
+   22deb14); on f416956 one seed had 0.6% before the merge's line start was
+   registered (`runs/pnr/`).
+10. **Four-state netlist run** not repeated on the complete design; it took
+    2 h 24 min on the pixel path alone (`runs/netlist-smoke/`).
+11. **The receiver error count** crosses into clk_pix as a Gray count; its
     drop to zero at a channel reset can show one mixed value for a cycle.
-13. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
+12. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
     stay listed; M001, M003, M004, M007, M008 and M009 are caught
     (`doc/mutants.rst`).
+13. **CI time** is near the aim of 20 minutes: `make test` took 19 min 7 s
+    in a clean clone of 22deb14 with place and route running beside it, and
+    24 min 59 s on e86a41b with long simulations as well.

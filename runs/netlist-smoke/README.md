@@ -1,10 +1,14 @@
 # Smoke test on the synthesized netlist
 
-Run on 2026-12-21 on commit baca363 with the netlist scripts of the commit
-that adds this record (they were uncommitted during the run), with no change
-in `rtl/` or `tb/`. The design is complete here: four channels, builder,
-trigger capture with the SDRAM controller, QSPI port, host registers and
-sensor control.
+Run on 2026-12-21 on commit 9879bd5 (RTL and testbench of e86a41b) with the
+cell probe of commit 978a334, which was uncommitted during the run. The design
+is complete here: four channels, builder, trigger capture with the SDRAM
+controller, QSPI port, host registers and sensor control. An earlier run of
+the same script on commit baca363 passed the same way; on 9879bd5 the first
+attempt stopped at the cell check, because the SDRAM controller's power-up
+flag (`cold`, review row R33) brought a flop mode that the probe had not run
+(`TRELLIS_FF CEMUX="CE" ... REGSET="SET"` with no reset). The probe now has a
+flop with a power-up value and an enable, and the check passes.
 
 The release criteria ask that the testbench's smoke test passes on the
 synthesized netlist. We synthesize `filefish_top` at the short geometry with
@@ -37,14 +41,14 @@ make netlist-smoke        # scripts/verif/netlist_smoke.sh build/netlist-smoke
 
 Every cell of the netlist runs on a model of ours. `scripts/verif/netlist_prep.py`
 fails if a cell has no model or two, or if a cell appears with a parameter
-set (mode) that the probe below has not run. The netlist holds 32 modes.
+set (mode) that the probe below has not run. The netlist holds 33 modes.
 
 | Cell | Count | Model |
 |---|---|---|
-| TRELLIS_FF | 48,225 | `scripts/verif/ecp5_fabric_sim.sv` |
-| LUT4 | 25,232 | same |
-| CCU2C | 4,993 | same |
-| TRELLIS_DPR16X4 | 168 | same |
+| TRELLIS_FF | 48,066 | `scripts/verif/ecp5_fabric_sim.sv` |
+| LUT4 | 24,718 | same |
+| CCU2C | 4,719 | same |
+| TRELLIS_DPR16X4 | 181 | same |
 | DP16KD | 160 | same |
 | MULT18X18D | 52 | same |
 | TRELLIS_IO | 44 | same |
@@ -94,12 +98,12 @@ sdram_model: commands active 8 read 0 write 8 burst_terminate 0 precharge 9 refr
 
 | Step | Time |
 |---|---|
-| cell probe, both simulators | 53 s |
+| cell probe, both simulators | 56 s |
 | planted model fault | 9 s |
-| synthesis | 277 s |
-| smoke on the RTL (build and run) | 52 s |
-| smoke on the netlist (build and run; run 83 s at 9.0 us/s) | 1,368 s |
-| total | 29 min 22 s |
+| synthesis | 224 s |
+| smoke on the RTL (build and run) | 82 s |
+| smoke on the netlist (build and run) | 1,377 s |
+| total | 29 min 14 s |
 
 The smoke case is one frame and carries no QSPI traffic, so the capture ring,
 the stream reads and the register file ran only from reset. The host cases

@@ -1,6 +1,121 @@
 # Full-size place and route, seeds 1 to 4
 
 Run on 2026-12-21 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
+worktree of commit 22deb14, on the netlist that `make synth` made there: the
+complete design with trigger capture, SDRAM controller, QSPI port, host
+registers and sensor control, and the EBR floorplan of
+`scripts/flow/floorplan.py`. nextpnr-ecp5 0.11.1, `--85k --package CABGA756
+--speed 8 --placer static`, the committed LPF, no allow-fail or
+allow-unconstrained option.
+
+Every clock met on every seed, including the committed seed 1. nextpnr exited
+0, the crossing check passed and ecppack packed the bitstream on all four.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 114.89 | 119.49 | 129.68 | 121.42 |
+| clk_tx | 211.2 MHz | 497.51 | 515.46 | 531.07 | 545.26 |
+| clk_word[0] | 132.0 MHz | 168.18 | 196.81 | 181.55 | 186.50 |
+| clk_word[1] | 132.0 MHz | 158.45 | 165.76 | 160.54 | 152.91 |
+| clk_word[2] | 132.0 MHz | 187.97 | 184.77 | 174.40 | 180.77 |
+| clk_word[3] | 132.0 MHz | 174.64 | 165.84 | 168.07 | 176.52 |
+| clk_sdr | 120.0 MHz | 164.18 | 166.64 | 168.98 | 176.96 |
+| qspi_sck | 48.0 MHz | 150.60 | 165.89 | 157.80 | 163.85 |
+| run time | | 928 s | 914 s | 950 s | 1007 s |
+
+Hold: nextpnr printed no hold violation on any seed. We have not checked hold
+with any other tool.
+
+## Utilization (seed 1)
+
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 38,962 | 83,640 |
+| TRELLIS_FF | 48,778 | 83,640 |
+| DP16KD (EBR) | 168 | 208 |
+| MULT18X18D | 52 | 156 |
+| TRELLIS_RAMW (distributed RAM) | 185 | 10,455 |
+| IOLOGIC and SIOLOGIC (I/O-cell flops) | 32 and 59 | 224 and 141 |
+| EHXPLLL | 3 | 4 |
+| CLKDIVF | 4 | 4 |
+| ECLKSYNCB | 4 | 10 |
+| TRELLIS_IO | 123 | 365 |
+
+EBR per die half, split at column 63 (`scripts/flow/placement.py`). The
+floorplan puts each channel's 41 EBR on its own side and the builder's 2, the
+capture FIFO and the prefetch FIFO on the left.
+
+| Seed | Left | Right | Right-half cap |
+|---|---|---|---|
+| 1 | 86 | 82 | 90 |
+| 2 | 86 | 82 | 90 |
+| 3 | 86 | 82 | 90 |
+| 4 | 86 | 82 | 90 |
+
+## Clock crossings
+
+Worst routed delay of each pair over the four seeds, from
+`check_crossings.py`:
+
+| Pair | Worst | Bound |
+|---|---|---|
+| clk_pix to clk_sdr | 1.81 ns | 8.3 ns |
+| clk_pix to clk_tx | 1.55 ns | 4.7 ns |
+| clk_pix to clk_word[c] | 4.34 ns | 7.5 ns |
+| clk_pix to qspi_sck | 1.70 ns | 20.8 ns |
+| clk_sdr to SDRAM bus enable pins | 4.14 ns | 8.3 ns |
+| clk_sdr to clk_pix | 1.12 ns | 8.3 ns |
+| clk_sdr to qspi_sck | 2.40 ns | 8.3 ns |
+| clk_word[c] to clk_pix | 4.05 ns | 7.5 ns |
+| qspi_sck to clk_pix | 1.54 ns | 9.4 ns |
+| qspi_sck to clk_sdr | 1.21 ns | 8.3 ns |
+
+The SDRAM and QSPI data, command and QSPI enable flops sit in the I/O cells,
+which nextpnr does not time to the pad; their budgets are in
+`doc/sdram.rst` and `doc/qspi_timing.rst`.
+
+## What the timing took in this round
+
+| Commit | Change | clk_pix (seeds 1 to 4) | Right-half EBR |
+|---|---|---|---|
+| e86a41b | none | 111.51, 112.44, 122.77, 111.54 | 93, 80, 79, 75 |
+| 978a334 (script of the commit, e86a41b netlist) | EBR of channels 0 and 1 in columns 63 to 125, all other EBR in 0 to 62 | 113.31, 119.49, 118.76, 115.17 | 82 on every seed |
+| f416956 | the same regions over the whole grid (to column 126 and row 95) | 114.13, 127.42, 106.22, 119.45 | 82 |
+| 22deb14 (this record) | the merge's `begin_line` registered one cycle ahead | 114.89, 119.49, 129.68, 121.42 | 82 |
+
+Unconstrained, seed 1 of e86a41b put 93 EBR on the right half, above the cap
+of 90 (review row R10), so the EBR got region constraints. Widening the
+regions to the whole grid moved no EBR site but still changed the placement,
+and seed 3 then met clk_pix by only 0.6% on a path in channel 1's merge: from
+the lead count through the `begin_line` compare (three LUTs) to a read-side
+LUT that the placer had put at the die centre and back.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_chan[1].u_merge.lead_count_TRELLIS_FF_Q_2.Q
+Info:    routing  2.70  5.66 Net g_chan[1].u_merge.begin_line (111,38) -> (69,55)
+Info:    routing  2.63  8.48 Net g_chan[1].u_merge.read_line_LUT4_C_Z[1] (69,55) -> (109,68)
+Info: 1.58 ns logic, 7.83 ns routing
+```
+
+`begin_line` is now a flop loaded with the compare of the next count, which
+has the same value in every cycle (merge unit tests and `make test` pass on
+22deb14). The worst clk_pix path of seed 1 is now in channel 1's merge
+again, from the slot directory's hit flags through `read_line` and
+`next_wanted` into the pool's release mask, with 1.65 ns of logic and 7.05 ns
+of routing (8.70 ns).
+
+## Placement picture
+
+`placement-seed1.png` (one pixel block per tile; nextpnr's X to the right, Y
+down, so the top edge of the picture is the top of the die): receiver
+orange, merge light blue, tone map green, statistics yellow, transmitter pink,
+builder dark orange, host registers blue; channels 0 to 3 from the lightest
+to the darkest shade. The capture unit, the SDRAM controller, the QSPI port
+and sensor control have no colour of their own and show grey.
+
+## Previous run, commit b4bf22e (no floorplan)
+
+Run on 2026-12-21 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
 fresh clone of commit b4bf22e, on the netlist that `make synth` made there:
 the complete design with trigger capture, SDRAM controller, QSPI port, host
 registers and sensor control. nextpnr-ecp5 0.11.1, `--85k --package CABGA756
@@ -35,7 +150,7 @@ other three seeds packed in the run.
 Hold: nextpnr printed no hold violation on any seed. We have not checked hold
 with any other tool.
 
-## Utilization (seed 1)
+### Utilization (seed 1)
 
 | Resource | Used | Device |
 |---|---|---|
@@ -63,7 +178,7 @@ half, split at column 63 (`scripts/flow/placement.py`):
 No floorplan constraint is imposed, and the channels do not keep to their
 halves: on seed 1 channel 3 put 18 of its 41 EBR on the right.
 
-## Clock crossings
+### Clock crossings
 
 Worst routed delay of each pair over the four seeds, from
 `check_crossings.py`:
@@ -85,7 +200,7 @@ The SDRAM and QSPI data, command and QSPI enable flops sit in the I/O cells,
 which nextpnr does not time to the pad; their budgets are in
 `doc/sdram.rst` and `doc/qspi_timing.rst`.
 
-## What the timing took
+### What the timing took
 
 The first route of the complete design (commit 4e59284 plus the top level of
 that afternoon) missed clk_pix at 98.7 MHz. Its critical path ran from a
@@ -113,15 +228,6 @@ Info:    routing  2.11  2.50 Net reg_addr[3] (75,3) -> (64,27)
 Info:      setup  0.00  8.61 Source port_rdata_TRELLIS_FF_Q_26.DI
 Info: 1.65 ns logic, 6.96 ns routing
 ```
-
-## Placement picture
-
-`placement-seed1.png` (one pixel block per tile; nextpnr's X to the right, Y
-down, so the top edge of the picture is the top of the die): receiver
-orange, merge light blue, tone map green, statistics yellow, transmitter pink,
-builder dark orange, host registers blue; channels 0 to 3 from the lightest
-to the darkest shade. The capture unit, the SDRAM controller, the QSPI port
-and sensor control have no colour of their own and show grey.
 
 ## Previous run, commit 5612c01 (before the capture and host units)
 
