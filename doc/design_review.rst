@@ -154,7 +154,9 @@ run is marked not yet run.
        needs 42, so the right half needs 84, and 88 with ghost rejection.
      - ``scripts/budget/budget.py`` (budgets page), EBR per half from the
        full-size place and route (``make pnr``)
-     - run, passes: right half 66 to 85 EBR on seeds 1 to 4 (``runs/pnr``)
+     - run, passes: 82 EBR on the right on seeds 1 to 4 of 22deb14 with the
+       EBR floorplan (``scripts/flow/floorplan.py``); without it seed 1 of
+       e86a41b put 93 on the right (``runs/pnr``)
    * - R11
      - PLL A at 24 x 22 / 5 needs a 4.8 MHz phase-detector input, below the
        ECP5 minimum of 10 MHz. nextpnr does not check the range, so the
