@@ -79,7 +79,7 @@ out-of-context runs, the full-size loss cases, the host cases at full line
 length and the coverage are from e86a41b, and the netlist smoke test from
 9879bd5 (same RTL); since then the RTL changed only in the merge's
 `begin_line`, now registered one cycle ahead with the same value in every
-cycle. The full-size capture is from 9c404c1, the first full-size simulation
+cycle. The full-size capture is from 9c404c1 and 2e871cd, the first full-size simulation
 from 3e05abb and the accuracy run from bd6e963. `make test` passed in a clean
 clone of 22deb14 in 19 min 7 s, next to the place-and-route run. The design has every unit of the plan except ghost
 rejection: all four channels at full size, the curve and exposure builder,
@@ -97,7 +97,7 @@ register file, and sensor control.
 | LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,717 against 1,800) | `runs/ooc/` |
 | 99% of output pixels within one 12-bit code of the floating-point model | met: at least 99.28% in every frame of three scenes at full size | `runs/accuracy/` (commit bd6e963) |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames (spread 5.3) | `runs/full-loss/` (commit e86a41b), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words) and for the capture (eight frames at 188.8 MB/s into the SDRAM model, write FIFO peak 37) | `runs/full-sim/` (commit 3e05abb), `runs/capture-full/` (commit 9c404c1) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words) and for the capture (eight frames at 188.8 MB/s into the SDRAM model, write FIFO peak 37) | `runs/full-sim/` (commit 3e05abb), `runs/capture-full/` (commits 9c404c1, 2e871cd) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock and the host cases) and at full size (full_dropout, full_lock, full_kswitch) | `make top-sim`, `runs/full-loss/` |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` |
 | Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size for all eight slots and one whole frame over QSPI; the full-size case itself failed on a testbench counter check, fixed but not rerun | `make host-sim`, `runs/host-wide/`, `runs/capture-full/` |
@@ -118,8 +118,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    after one reduction from 3,188 (commit 64d8267). The rest is the four I2C
    masters (about 500), the per-channel selection of write register and value
    (about 366) and the counter read multiplexer (about 306); see `runs/ooc/`.
-3. **The full-size capture case failed on a testbench check.** On 9c404c1 all
-   eight slots and the whole trigger frame were bit-exact, but the counters
+3. **The full-size capture case failed on a testbench check.** On 9c404c1
+   and again on 2e871cd (the reworked SDRAM controller) all eight slots and
+   the whole trigger frame were bit-exact, but the counters
    were read after the sensors' vectors had ended and showed 8 receiver
    errors, and the printed write rate used a wrong start time. The testbench
    is fixed (nine frames, counters read at the freeze, start time at the

@@ -19,6 +19,31 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Run of commit 2e871cd
+
+Run on 2026-12-21 in a worktree of commit 2e871cd (the reworked SDRAM
+controller with `REFRESH_INTERVAL` 936, and the SDRAM model's check of every
+row against 64 ms), with the same testbench as the run below. It took
+10,946 s at 50.8 us/s and ended the same way: every capture check passed, and
+the counter check after the read-back failed for the reason given below.
+
+| Check | Result |
+|---|---|
+| freeze | 5.0 clk_pix after scheduler frame start 9 |
+| eight slots through the backdoor, headers over QSPI | sensor frames 0 to 7, bit-exact |
+| trigger frame read back over QSPI | 1,572,864 words bit-exact, in 262.9 ms |
+| write FIFO peak | 37 entries of 512 |
+| SDRAM model | no error; every row refreshed within 64 ms, smallest margin 10,710 clk_sdr (89 us) over 531 ms |
+| pixel outputs | 12,288 lines per channel, 0 errors, latency 6.07 lines, spread 5.1 clk_pix |
+| counters after the read-back | **failed**: `RX_ERRORS` 8 on each channel |
+
+```
+sdram_model: refresh window 7680000 cycles, 68107 row refreshes, minimum margin 10710 cycles, oldest row now 7667481 cycles
+host: full capture slot 0 holds sensor frame 0 of channel 0 bit-exact (1572864 words, 262939.8 us)
+host: 1573 QSPI commands, 12583000 SDRAM words written, 4 errors
+tb_top: FAIL capture_full, 4 errors
+```
+
 ## Run of commit 9c404c1
 
 Run on 2026-12-21 in a worktree of commit 9c404c1 with `make capture-full`
