@@ -16,7 +16,8 @@ Drawing faults
 covers ``rtl/*.sv`` (not ``rtl/sim`` or ``rtl/gen``). The constraints target
 covers ``constraints/filefish.lpf`` and the flow settings in the ``Makefile``,
 which are the Yosys and nextpnr command lines with the option variables they
-use. ``--files`` narrows the draw to some of those files. The script first
+use. ``--files`` narrows the draw to some of those files. ``--lines FIRST-LAST`` with a single file narrows it
+further to a block of new logic, so that a fault lands in a change under test. The script first
 picks a line among those where some operator applies, then the operator, then
 the position in the line.
 

@@ -597,6 +597,8 @@ def main():
     parser.add_argument("--target", choices=["rtl", "constraints"], required=True)
     parser.add_argument("--files", action="append", metavar="GLOB",
                         help="draw only from these files (repeatable)")
+    parser.add_argument("--lines", metavar="FIRST-LAST",
+                        help="draw only from these line numbers (1-based, inclusive) of the one file given")
     parser.add_argument("--table", default=TABLE)
     parser.add_argument("--iodb", default=IODB)
     parser.add_argument("--dry-run", action="store_true", help="print the rows without appending them")
@@ -610,6 +612,14 @@ def main():
             paths = [p for p in paths if p.endswith(".sv") and not p.startswith(("rtl/sim/", "rtl/gen/"))]
         if not paths:
             raise DrawError(f"no files match {patterns}")
+        window = None
+        if args.lines:
+            if len(paths) != 1:
+                raise DrawError("--lines needs exactly one file")
+            match = re.fullmatch(r"(\d+)-(\d+)", args.lines)
+            if not match or int(match.group(1)) > int(match.group(2)):
+                raise DrawError(f"--lines {args.lines}: expected FIRST-LAST")
+            window = range(int(match.group(1)) - 1, int(match.group(2)))
 
         pin_cache = []
 
@@ -631,6 +641,8 @@ def main():
             else:
                 found = constraint_candidates(path, lines, pins)
             for number, options in found:
+                if window is not None and number not in window:
+                    continue
                 text = lines[number].strip()
                 occurrence = sum(1 for line in lines[:number] if line.strip() == text)
                 if (path, text, str(occurrence)) in taken:
