@@ -11,6 +11,7 @@ from filefish_model import fixed
 
 TABLES = (
     ("g_default.hex", fixed.G_DEFAULT, 5),
+    ("n_default.hex", fixed.N_DEFAULT, 5),
     ("log_tbl.hex", fixed.LOG_TBL, 4),
     ("exp_tbl.hex", fixed.EXP_TBL[:256], 5),
     ("exp_dif.hex", fixed.EXP_DIF, 3),

@@ -59,6 +59,11 @@ def run_scene(name, geom, frames, seed):
     reference = channel.run(inputs, geom, floatmodel)
     for frame, (a, b) in enumerate(zip(bit_exact, reference)):
         share, worst = check.within_one_code(a["out"], b["out"])
+        given = inputs[frame]
+        ghost = fixed.ghost(given.zl, given.zs, a["g"], fixed.log_time(given.t_long),
+                            fixed.log_time(given.t_short), a["n"])
+        ghost_float = floatmodel.ghost(given.zl, given.zs, b["g"], floatmodel.log_time(given.t_long),
+                                       floatmodel.log_time(given.t_short), b["n"])
         error = check.code_error(a["out"], b["out"])
         row = {
             "frame": frame,
@@ -69,6 +74,9 @@ def run_scene(name, geom, frames, seed):
             "exposure": a["exposure"],
             "exposure_float": b["exposure"],
             "shift": a["curves"]["shift"],
+            "ghost": a["ghost_count"],
+            "ghost_float": b["ghost_count"],
+            "ghost_differ": int(np.count_nonzero(ghost != ghost_float)) / ghost.size,
         }
         if masks[frame].any():
             row["green"] = green_clipping(a, masks[frame], geom)
@@ -109,13 +117,15 @@ def main():
         total = sum(r["share"] for r in rows) / len(rows)
         worst = min(rows, key=lambda r: r["share"])
         say("scene %s (%.1f s)" % (name, time.time() - start))
-        say("  frame   within-1  >1 px  max  clamped  shift  next exposure (float)")
+        say("  frame   within-1  >1 px  max  clamped  shift   ghosts (float)  differ  next exposure (float)")
         for r in rows:
-            say("  %5d  %8.4f%%  %5d  %3d  %7d  %5d  %s %s"
+            say("  %5d  %8.4f%%  %5d  %3d  %7d  %5d  %7d %7d  %.4f%%  %s %s"
                 % (r["frame"], 100 * r["share"], r["over_one"], r["max_error"], r["clamped"],
-                   r["shift"], r["exposure"], r["exposure_float"]))
-        say("  overall %.4f%%, worst frame %d at %.4f%%, max error %d"
-            % (100 * total, worst["frame"], 100 * worst["share"], max(r["max_error"] for r in rows)))
+                   r["shift"], r["ghost"], r["ghost_float"], 100 * r["ghost_differ"],
+                   r["exposure"], r["exposure_float"]))
+        say("  overall %.4f%%, worst frame %d at %.4f%%, max error %d, ghost decisions differ on %.4f%% at most"
+            % (100 * total, worst["frame"], 100 * worst["share"], max(r["max_error"] for r in rows),
+               100 * max(r["ghost_differ"] for r in rows)))
         if worst["share"] < TARGET:
             failures.append("%s frame %d at %.3f%%" % (name, worst["frame"], 100 * worst["share"]))
 

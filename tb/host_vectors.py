@@ -55,7 +55,7 @@ def run_channel(plan_case, index, frames, geom, swaps):
         if state in (vectors.STOP, vectors.UNLOCK):
             frame = inputs[-1]
             x = fixed.merge(frame.zl, frame.zs, result["g"], fixed.log_time(frame.t_long),
-                            fixed.log_time(frame.t_short))
+                            fixed.log_time(frame.t_short), result["n"], result["ghost_on"])
             luma = fixed.quad_luma(x)
             detail = fixed.tone_map_detail(x, luma, result["curves"], regs, geom, local)
             result = dict(result, out=detail["out"], x=x, clamp_count=detail["clamp_count"])

@@ -5,7 +5,7 @@ from typing import NamedTuple
 
 import numpy as np
 
-from . import sensor
+from . import noise, sensor
 
 
 class Geometry(NamedTuple):
@@ -62,6 +62,7 @@ SP_TBL = np.array([_round(8192 * math.log2(1 + 2 ** (-i / 16))) for i in range(2
 EXP_TBL = np.array([_round(2 ** 17 * 2 ** (i / 256)) for i in range(257)], dtype=np.int64)
 EXP_DIF = EXP_TBL[1:] - EXP_TBL[:-1]
 G_DEFAULT = sensor.default_g_table()
+N_DEFAULT = np.floor(noise.thresholds() + 0.5).astype(np.int64)
 
 
 def _scalar_or_array(value, like):
@@ -121,12 +122,35 @@ def hat_printed(z):
 
 
 # Radiance merge
-def merge(zl, zs, g, lt_long, lt_short):
+def exposure_logs(zl, zs, g, lt_long, lt_short):
     g = np.asarray(g, dtype=np.int64)
     zl = np.asarray(zl, dtype=np.int64)
     zs = np.asarray(zs, dtype=np.int64)
-    ll = np.maximum(0, g[zl] - int(lt_long))
-    ls = np.maximum(0, g[zs] - int(lt_short))
+    return zl, zs, np.maximum(0, g[zl] - int(lt_long)), np.maximum(0, g[zs] - int(lt_short))
+
+
+def ghost_test(zl, zs, ll, ls, n):
+    """Ghost mask of the per-exposure log radiances, for integer or float operands alike."""
+    n = np.asarray(n)
+    nl = n[zl]
+    ns = n[zs]
+    inside_long = (zl > 0) & (zl < 1023)
+    inside_short = (zs > 0) & (zs < 1023)
+    both = (ll > ls + nl + ns) | (ls > ll + nl + ns)
+    saturated = ls > ll + nl
+    black = ll > ls + nl + ns
+    ghost = np.where(inside_short, both, np.where(zs == 1023, saturated, black))
+    return inside_long & ghost
+
+
+def ghost(zl, zs, g, lt_long, lt_short, n):
+    zl, zs, ll, ls = exposure_logs(zl, zs, g, lt_long, lt_short)
+    mask = ghost_test(zl, zs, ll, ls, np.asarray(n, dtype=np.int64))
+    return bool(mask) if np.ndim(zl) == 0 else mask
+
+
+def merge(zl, zs, g, lt_long, lt_short, n=None, on=True):
+    zl, zs, ll, ls = exposure_logs(zl, zs, g, lt_long, lt_short)
     wl = np.where(zl <= 511, zl, 1023 - zl)
     ws = np.where(zs <= 511, zs, 1023 - zs)
 
@@ -136,6 +160,9 @@ def merge(zl, zs, g, lt_long, lt_short):
     # zero-weight rule
     pick_long = (ws == 0) & (zl != 1023)
     x = np.where(wl == 0, np.where(pick_long, ll, ls), x)
+
+    if n is not None and on:
+        x = np.where(ghost_test(zl, zs, ll, ls, np.asarray(n, dtype=np.int64)), ls, x)
     return _scalar_or_array(x, zl)
 
 

@@ -4,28 +4,41 @@ import math
 
 import numpy as np
 
-from . import fixed, sensor
+from . import fixed, noise, sensor
 
 ONE_STOP = 8192.0
 G_DEFAULT = 8192.0 * sensor.log_exposure(np.arange(1024))
+N_DEFAULT = noise.thresholds()
 
 
 def log_time(time):
     return ONE_STOP * math.log2(max(int(time) & 0xFFFF, 1))
 
 
-def merge(zl, zs, g, lt_long, lt_short):
+def exposure_logs(zl, zs, g, lt_long, lt_short):
     g = np.asarray(g, dtype=np.float64)
     zl = np.asarray(zl, dtype=np.int64)
     zs = np.asarray(zs, dtype=np.int64)
-    ll = np.maximum(0.0, g[zl] - lt_long)
-    ls = np.maximum(0.0, g[zs] - lt_short)
+    return zl, zs, np.maximum(0.0, g[zl] - lt_long), np.maximum(0.0, g[zs] - lt_short)
+
+
+def ghost(zl, zs, g, lt_long, lt_short, n):
+    zl, zs, ll, ls = exposure_logs(zl, zs, g, lt_long, lt_short)
+    mask = fixed.ghost_test(zl, zs, ll, ls, np.asarray(n, dtype=np.float64))
+    return bool(mask) if np.ndim(zl) == 0 else mask
+
+
+def merge(zl, zs, g, lt_long, lt_short, n=None, on=True):
+    zl, zs, ll, ls = exposure_logs(zl, zs, g, lt_long, lt_short)
     wl = np.where(zl <= 511, zl, 1023 - zl).astype(np.float64)
     ws = np.where(zs <= 511, zs, 1023 - zs).astype(np.float64)
 
     x = ll + (ls - ll) * ws / np.maximum(wl + ws, 1.0)
     pick_long = (ws == 0) & (zl != 1023)
-    return np.where(wl == 0, np.where(pick_long, ll, ls), x)
+    x = np.where(wl == 0, np.where(pick_long, ll, ls), x)
+    if n is not None and on:
+        x = np.where(fixed.ghost_test(zl, zs, ll, ls, np.asarray(n, dtype=np.float64)), ls, x)
+    return x
 
 
 def quad_luma(x):

@@ -64,14 +64,25 @@ def initial_times(case, index, geom):
 
 
 def partial_frame(result, frame, geom):
-    """Output of a frame cut by a fault, tone-mapped with the curves in use as a live frame would be."""
+    """Output of a frame cut by a fault, merged and tone-mapped as a live frame would be.
+
+    Its ghost_count covers the whole rendered frame.
+    """
     regs = fixed.REGISTERS
     local = bool(regs["TONE_CTRL"] & 1)
     table = result.get("g", fixed.G_DEFAULT)
-    x = fixed.merge(frame.zl, frame.zs, table, fixed.log_time(frame.t_long), fixed.log_time(frame.t_short))
+    noise_table = result.get("n", fixed.N_DEFAULT)
+    on = result.get("ghost_on", True)
+    lt_long = fixed.log_time(frame.t_long)
+    lt_short = fixed.log_time(frame.t_short)
+    x = fixed.merge(frame.zl, frame.zs, table, lt_long, lt_short, noise_table, on)
+    ghost_count = 0
+    if on:
+        ghost_count = int(np.count_nonzero(fixed.ghost(frame.zl, frame.zs, table, lt_long, lt_short,
+                                                       noise_table)))
     luma = fixed.quad_luma(x)
     detail = fixed.tone_map_detail(x, luma, result["curves"], regs, geom, local)
-    return dict(result, out=detail["out"], x=x, clamp_count=detail["clamp_count"])
+    return dict(result, out=detail["out"], x=x, clamp_count=detail["clamp_count"], ghost_count=ghost_count)
 
 
 def run_channel(case, index, frames, geom):
@@ -151,9 +162,10 @@ def write_case(directory, case, frames, geom):
         for index, setup, inputs, results in summary:
             handle.write("ch%d scene %s%s\n" % (index, setup["scene"], " mirrored" if setup["mirror"] else ""))
             for number, (frame, result) in enumerate(zip(inputs, results)):
-                handle.write("  frame %d k %d t_long %d t_short %d state %d clamped %d next exposure %d %d\n"
+                handle.write("  frame %d k %d t_long %d t_short %d state %d clamped %d ghost %d next exposure %d %d\n"
                              % (number, frame.k, frame.t_long, frame.t_short, result["state"],
-                                result["clamp_count"], result["exposure"][0], result["exposure"][1]))
+                                result["clamp_count"], result["ghost_count"], result["exposure"][0],
+                                result["exposure"][1]))
     return summary
 
 

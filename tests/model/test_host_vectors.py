@@ -41,7 +41,7 @@ class TableSwapTest(unittest.TestCase):
         swapped = list(channel.run(frames, GEOM, fixed, g_swaps={1: table}))
         self.assertTrue(np.array_equal(plain[0]["x"], swapped[0]["x"]))
         self.assertTrue(np.array_equal(swapped[1]["x"], fixed.merge(
-            frames[1].zl, frames[1].zs, table, fixed.log_time(1536), fixed.log_time(16))))
+            frames[1].zl, frames[1].zs, table, fixed.log_time(1536), fixed.log_time(16), fixed.N_DEFAULT)))
         self.assertFalse(np.array_equal(plain[1]["x"], swapped[1]["x"]))
         self.assertIs(swapped[2]["g"], table)
 
@@ -51,7 +51,7 @@ class TableSwapTest(unittest.TestCase):
         results = list(channel.run(frames, GEOM, fixed, g_swaps={1: table}))
         self.assertIs(results[1]["g"], table)
         self.assertTrue(np.array_equal(results[2]["x"], fixed.merge(
-            frames[2].zl, frames[2].zs, table, fixed.log_time(1536), fixed.log_time(16))))
+            frames[2].zl, frames[2].zs, table, fixed.log_time(1536), fixed.log_time(16), fixed.N_DEFAULT)))
 
     def test_every_entry_differs(self):
         table = host_vectors.shifted_table()
@@ -76,7 +76,7 @@ class CaseFileTest(unittest.TestCase):
             # The cut frame is merged with the new table, the other channels as in the model case
             inputs_1, results_1 = vectors.run_channel("dropout", 1, 3, GEOM)
             cut = fixed.merge(inputs_1[1].zl, inputs_1[1].zs, table, fixed.log_time(inputs_1[1].t_long),
-                              fixed.log_time(inputs_1[1].t_short))
+                              fixed.log_time(inputs_1[1].t_short), fixed.N_DEFAULT)
             self.assertFalse(np.array_equal(cut, results_1[1]["x"]))
             frame_1 = lograd.reshape(3, -1)[1]
             frame_0 = lograd.reshape(3, -1)[0]

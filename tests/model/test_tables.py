@@ -36,7 +36,7 @@ class TableTest(unittest.TestCase):
             self.assertIn("exp_dif.hex", result.stdout)
 
     def test_file_sizes_and_widths(self):
-        for name, entries, digits in (("g_default.hex", 1024, 5), ("log_tbl.hex", 65, 4),
+        for name, entries, digits in (("g_default.hex", 1024, 5), ("n_default.hex", 1024, 5), ("log_tbl.hex", 65, 4),
                                       ("exp_tbl.hex", 256, 5), ("exp_dif.hex", 256, 3),
                                       ("sp_tbl.hex", 257, 4)):
             values = vectors.read_hex(os.path.join(GEN, name), digits)

@@ -1,0 +1,127 @@
+"""Noise thresholds N[z] of the ghost test, from the nominal sensor."""
+
+import functools
+import math
+
+import numpy as np
+
+from . import sensor
+
+# Multiple of the noise, fixed by gen_tables.py --fit-m
+M_DEFAULT = 3.3
+
+# Largest exposure ratio the builder can set at full size: the long time at
+# LIMIT = min(65535, 16 * VTOTAL) = 25,600 and the short time at 1.
+RATIO_MAX = 25600
+
+# A grid of 1/32 stop keeps N within 0.8 LSB of a grid four times finer
+STEPS_PER_STOP = 32
+MU_MAX = 2.0 * sensor.FULL_WELL
+N_MAX = (1 << 18) - 1
+
+
+def tail(m):
+    """One-sided Gaussian tail Q(m)."""
+    return 0.5 * math.erfc(m / math.sqrt(2.0))
+
+
+def _normal_cdf(x):
+    # Complementary error function with a fractional error below 1.2e-7, since
+    # numpy has none
+    z = np.abs(x) / math.sqrt(2.0)
+    t = 1.0 / (1.0 + 0.5 * z)
+    poly = -z * z - 1.26551223 + t * (1.00002368 + t * (0.37409196 + t * (0.09678418 + t * (
+        -0.18628806 + t * (0.27886807 + t * (-1.13520398 + t * (1.48851587 + t * (
+            -0.82215223 + t * 0.17087277))))))))
+    upper = 0.5 * t * np.exp(poly)
+    return np.where(x >= 0, 1.0 - upper, upper)
+
+
+def code_edges():
+    """Charge in electrons at which the code steps from z - 1 to z, for z = 1..1023."""
+    z = np.arange(1, sensor.Z_MAX + 1, dtype=np.float64)
+    return sensor.FULL_WELL * sensor.inverse_response((z - 0.5) / sensor.Z_MAX)
+
+
+def lowest_exposure(ratio=RATIO_MAX):
+    """Mean charge of a short pixel whose long pixel sits at code 1, at the given ratio."""
+    return sensor.FULL_WELL * float(sensor.inverse_response(1.0 / sensor.Z_MAX)) / ratio
+
+
+def charge_quantiles(mu, probabilities):
+    """Quantiles of Poisson(mu) electrons plus Gaussian read noise, one row per probability."""
+    mu = np.asarray(mu, dtype=np.float64)
+    sigma = sensor.READ_NOISE
+
+    # Poisson terms of every mu, flattened
+    reach = 9.0 * np.sqrt(mu) + 12.0
+    first = np.maximum(0, np.floor(mu - reach)).astype(np.int64)
+    last = np.ceil(mu + reach).astype(np.int64)
+    counts = last - first + 1
+    owner = np.repeat(np.arange(mu.size), counts)
+    starts = np.concatenate(([0], np.cumsum(counts)[:-1]))
+    n = (np.arange(counts.sum()) - np.repeat(starts, counts) + first[owner]).astype(np.float64)
+    log_factorial = np.array([math.lgamma(k + 1.0) for k in range(int(last.max()) + 1)])
+    weight = np.exp(n * np.log(mu[owner]) - mu[owner] - log_factorial[n.astype(np.int64)])
+
+    def cdf(e):
+        return np.add.reduceat(weight * _normal_cdf((e[owner] - n) / sigma), starts)
+
+    rows = []
+    for probability in probabilities:
+        low = first - 10.0 * sigma
+        high = last + 10.0 * sigma
+        for _ in range(48):
+            middle = 0.5 * (low + high)
+            below = cdf(middle) < probability
+            low = np.where(below, middle, low)
+            high = np.where(below, high, middle)
+        rows.append(0.5 * (low + high))
+    return np.array(rows)
+
+
+def exposure_log(mu):
+    """log2 of a mean charge in U5.13, on the scale of g."""
+    return 8192.0 * (np.log2(np.asarray(mu) / sensor.FULL_WELL) + sensor.LOG_OFFSET)
+
+
+@functools.lru_cache(maxsize=None)
+def _table(m, ratio):
+    p = tail(m)
+    low_mu = lowest_exposure(ratio)
+    steps = int(math.ceil(math.log2(MU_MAX / low_mu) * STEPS_PER_STOP))
+    log_mu = math.log2(low_mu) + np.arange(steps + 1) / STEPS_PER_STOP
+    lower, upper = charge_quantiles(np.exp2(log_mu), (p, 1.0 - p))
+
+    # Range of mu in whose central interval each code lies. Code z is in the
+    # interval of mu when the upper quantile reaches its lower edge and the
+    # lower quantile stays below its upper edge.
+    edges = code_edges()
+    enter = np.interp(np.concatenate(([-np.inf], edges)), upper, log_mu)
+    leave = np.interp(np.concatenate((edges, [np.inf])), lower, log_mu)
+
+    g = 8192.0 * sensor.log_exposure(np.arange(sensor.Z_MAX + 1))
+    below = g - exposure_log(np.exp2(enter))
+    above = exposure_log(np.exp2(leave)) - g
+    table = np.maximum(below, above)
+
+    # A black code bounds the exposure from above and a saturated one from below,
+    # so each keeps only the side that can make a still pixel a ghost.
+    table[0] = max(0.0, above[0])
+    table[-1] = max(0.0, below[-1])
+    return np.minimum(table, N_MAX)
+
+
+def thresholds(m=M_DEFAULT, ratio=RATIO_MAX):
+    """Unrounded N[z] in U5.13 units, z = 0..1023."""
+    return _table(float(m), int(ratio)).copy()
+
+
+def still_ramp(pixels, ratio, rng, t_long=RATIO_MAX):
+    """Raw codes of a still log-uniform radiance ramp over every long code with weight."""
+    t_short = max(1, int(round(t_long / ratio)))
+    edges = code_edges()
+    low = edges[0] / sensor.FULL_WELL / t_long
+    high = edges[-1] / sensor.FULL_WELL / t_long
+    radiance = np.exp(rng.uniform(math.log(low), math.log(high), pixels))
+    return sensor.expose(radiance, t_long, rng), sensor.expose(radiance, t_short, rng), t_long, t_short
