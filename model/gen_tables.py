@@ -7,7 +7,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from filefish_model import fixed
+import numpy as np
+
+from filefish_model import fixed, noise
 
 TABLES = (
     ("g_default.hex", fixed.G_DEFAULT, 5),
@@ -25,13 +27,70 @@ def render(values, digits):
     return "\n".join(lines) + "\n"
 
 
+# Still-pixel replacement of the ghost test
+FIT_RATIOS = tuple(1 << e for e in range(15)) + (noise.RATIO_MAX,)
+FIT_PIXELS = 4000000
+FIT_LIMIT = 0.001
+FIT_STEP = 0.05
+
+
+def still_pixels(ratio):
+    rng = np.random.default_rng(ratio)
+    zl, zs, t_long, t_short = noise.still_ramp(FIT_PIXELS, ratio, rng)
+    both = (zl > 0) & (zl < 1023) & (zs > 0) & (zs < 1023)
+    return zl[both], zs[both], fixed.log_time(t_long), fixed.log_time(t_short)
+
+
+def replaced(pixels, m):
+    table = np.floor(noise.thresholds(m) + 0.5).astype(np.int64)
+    counts = {}
+    for ratio, (zl, zs, lt_long, lt_short) in pixels.items():
+        ghost = fixed.ghost(zl, zs, fixed.G_DEFAULT, lt_long, lt_short, table)
+        counts[ratio] = (int(np.count_nonzero(ghost)), zl.size)
+    return counts
+
+
+def passes(counts):
+    # Two standard deviations of the count must stay under the limit too
+    return all(hits + 2.0 * hits ** 0.5 <= FIT_LIMIT * total for hits, total in counts.values())
+
+
+def fit_m(start, stop):
+    pixels = {ratio: still_pixels(ratio) for ratio in FIT_RATIOS}
+    print("still pixels with weight in both exposures replaced, %d rendered per ratio" % FIT_PIXELS)
+    print("     m  " + " ".join("%8d" % ratio for ratio in FIT_RATIOS))
+    chosen = None
+    for step in range(int(round((stop - start) / FIT_STEP)) + 1):
+        m = round(start + step * FIT_STEP, 4)
+        counts = replaced(pixels, m)
+        print("  %4.2f  " % m + " ".join("%7.4f%%" % (100.0 * hits / total) for hits, total in counts.values()),
+              flush=True)
+        if passes(counts):
+            chosen = m
+            break
+    if chosen is None:
+        print("no m from %.2f to %.2f keeps every ratio under %.1f%%" % (start, stop, 100 * FIT_LIMIT))
+        return 1
+    worst = max(counts, key=lambda ratio: counts[ratio][0] / counts[ratio][1])
+    print("m = %.2f, worst ratio %d at %d of %d pixels" % (chosen, worst, counts[worst][0], counts[worst][1]))
+    if abs(chosen - noise.M_DEFAULT) > 1e-9:
+        print("noise.M_DEFAULT is %.2f, not the fitted m" % noise.M_DEFAULT)
+        return 1
+    return 0
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(root, "rtl", "gen"))
     parser.add_argument("--check", action="store_true",
                         help="compare the files on disk instead of writing them")
+    parser.add_argument("--fit-m", nargs=2, type=float, metavar=("FROM", "TO"),
+                        help="find the smallest noise multiple m in the range that keeps still pixels "
+                             "replaced at most 0.1%% of the time at every exposure ratio")
     args = parser.parse_args()
+    if args.fit_m:
+        return fit_m(*args.fit_m)
 
     stale = []
     for name, values, digits in TABLES:

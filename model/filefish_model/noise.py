@@ -8,7 +8,7 @@ import numpy as np
 from . import sensor
 
 # Multiple of the noise, fixed by gen_tables.py --fit-m
-M_DEFAULT = 3.3
+M_DEFAULT = 2.75
 
 # Largest exposure ratio the builder can set at full size: the long time at
 # LIMIT = min(65535, 16 * VTOTAL) = 25,600 and the short time at 1.
