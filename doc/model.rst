@@ -28,6 +28,9 @@ Structure
    * - ``sensor.py``
      - nominal sensor response, noise and Bayer channel gains, and the default
        response table derived from them
+   * - ``noise.py``
+     - noise thresholds ``N[z]`` of the ghost test from the nominal sensor, the
+       multiple ``M_DEFAULT`` and the still ramp that fixes it
    * - ``scenes.py``
      - scene renderer
    * - ``channel.py``
@@ -38,7 +41,8 @@ Structure
      - array comparisons that raise on a mismatch
 
 The functions of ``fixed.py`` that unit tests of the RTL are likely to call are
-``log2_fx(T)``, ``hat(z)``, ``merge(zl, zs, g, lt_long, lt_short)``,
+``log2_fx(T)``, ``hat(z)``, ``merge(zl, zs, g, lt_long, lt_short, n=None, on=True)``,
+``ghost(zl, zs, g, lt_long, lt_short, n)``,
 ``quad_luma(x)``, ``frame_stats(x, L, zl, zs, geom)``, ``build_curves(stats,
 regs, geom, local)``, ``default_curves(regs, geom, local)``, ``tone_map(x, L,
 curves, regs, geom, local)`` and ``exposure_update(stats, t_long, t_short, regs,
@@ -48,12 +52,23 @@ dictionary with the knot base ``base``, the shift ``shift``, the knots
 builder writes into a curve bank. ``tone_map_detail`` also returns ``Lout`` per
 quad and the unclamped output ``o``.
 
+``merge`` applies the ghost test with the noise table ``n`` when ``n`` is given
+and ``on`` is true, and gives the weighted merge of release 1.0 bit for bit when
+``n`` is ``None`` or ``on`` is false. ``ghost`` returns the test's mask (a bool
+for scalar codes) as if the test were on. ``fixed.N_DEFAULT`` is the default
+table in U5.13 integers and ``floatmodel.N_DEFAULT`` the same table unrounded,
+so ``fixed.N_DEFAULT`` is the rounded float table. ``floatmodel.merge`` and
+``floatmodel.ghost`` take the same arguments and apply the same sum rule to the
+float model's own ``lL`` and ``lS`` with the unrounded table, so the two models
+decide differently only where rounding moves a pixel across its threshold.
+
 The scripts are run from the repository root:
 
 .. code-block:: sh
 
    python3 model/gen_tables.py                 # rewrite rtl/gen/*.hex
    python3 model/gen_tables.py --check         # fail if rtl/gen is stale
+   python3 model/gen_tables.py --fit-m 2.5 3   # refit the noise multiple m
    python3 -m unittest discover -s tests/model -v
    python3 model/run_accuracy.py --geometry short --frames 6
    python3 model/run_accuracy.py --geometry full --frames 6
@@ -82,6 +97,10 @@ a ``//`` comment line, so ``$readmemh`` reads the files directly.
      - 1,024
      - 5
      - default response table ``g[z]``, U5.13
+   * - ``n_default.hex``
+     - 1,024
+     - 5
+     - default noise table ``N[z]`` of the ghost test, U5.13
    * - ``log_tbl.hex``
      - 65
      - 4
@@ -176,6 +195,19 @@ over to the next live frame. The ``g`` table is the default unless a case passes
 another. Exposure times are given per frame (open loop), and the pair that the
 builder would set is reported beside each frame.
 
+The ghost test follows the RTL after reset, on in every frame with
+``model.N_DEFAULT``. ``run`` takes a table ``n``, ``n_swaps`` (a frame index to
+the table taken at that frame's start, as ``g_swaps``) and an ``on`` schedule.
+``on`` is ``None`` (on in every frame), one bool for all frames, a sequence
+with one state per frame, or a dictionary from a frame index to the state taken
+at that frame's start and kept after it. Each result holds ``n``, ``ghost_on``
+and ``ghost_count``, the number of pixels in which the test holds (0 when off
+or not live). A frame cut by a fault (``vectors.partial_frame``) is merged with
+its frame's table and state, and its count covers the whole rendered frame.
+Every testbench case (``write_vectors.py`` and ``tb/host_vectors.py``) runs
+with the test on, so its expected output is the ghost-on output, and
+``case.txt`` gives each frame's ghost count.
+
 
 Floating-point model
 --------------------
@@ -187,7 +219,8 @@ for quad luma, real statistics, and the global curve with exact
 ``log2(2^y + tau)`` and real normalization. The 32 knots per tile stay, because
 the curve shape between knots belongs to the algorithm, but their values are not
 rounded. Distance and intensity weights are real numbers, the gain is an exact
-``2^d``, and the output is rounded once to 12 bits and clamped.
+``2^d``, and the output is rounded once to 12 bits and clamped. The ghost test uses the
+unrounded noise table.
 
 
 Exposure control
@@ -293,8 +326,10 @@ Accuracy
 --------
 
 ``run_accuracy.py`` renders each scene for a number of frames with ``k`` cycling
-through 0 to 4, runs both models through ``channel.run``, and counts the output
-pixels whose codes differ by more than one. It fails if any frame has fewer than
+through 0 to 4, runs both models through ``channel.run`` with the ghost test on,
+and counts the output pixels whose codes differ by more than one. It also
+reports each model's ghost count and the fraction of pixels where the two
+models' ghost decisions differ. It fails if any frame has fewer than
 99% of its pixels within one code. For a scene with a neutral patch it also
 checks that green does not clip below the top knot. The patch must sit below the
 top of the curve (median ``Lout`` below 4 x 4095), fewer than 0.1% of its green
@@ -302,27 +337,33 @@ pixels may clamp, and the mean offset of green from the quad luma must stay unde
 1/32 stop. With the four-pixel mean as luma, the same check finds every green of
 the patch clamped and an offset of 0.40 stop.
 
-.. list-table::
+.. list-table:: Ghost test on (commit ``c4b628a``)
    :header-rows: 1
 
    * - Scene (full size, 6 frames)
      - Overall
      - Worst frame
      - Max error
+     - Ghost decisions differ
    * - ``plate_low_sun``
-     - 99.935%
-     - 99.842% (frame 3)
-     - 24
+     - 99.941%
+     - 99.875% (frame 3)
+     - 403
+     - 0.0003%
    * - ``headlights_night``
-     - 99.9998%
-     - 99.9995% (frame 4)
+     - 99.9999%
+     - 99.9997% (frame 1)
      - 21
+     - 0.0000%
    * - ``neutral_highlight``
      - 99.798%
      - 99.284% (frame 0)
-     - 38
+     - 278
+     - 0.0003%
 
-The run record in ``runs/accuracy/README.md`` gives the per-frame figures.
+The run record in ``runs/accuracy/README.md`` gives the per-frame figures and
+those of release 1.0. The large maximum errors are pixels that one model
+replaces and the other does not, and the other pixels of their quads.
 
 Most pixels more than one code off sit where the gain ``2^(x - L)`` is above
 four (all of them in a first frame, about half or more later on). The quad's

@@ -188,6 +188,157 @@ renderer uses (``model/``), written to ``rtl/gen/g_default.hex`` by
 ``model/gen_tables.py``. It is the initial content of both ``g`` banks.
 
 
+Ghost rejection
+~~~~~~~~~~~~~~~
+
+Where the two exposures of a pixel disagree by more than their noise, the
+scene moved between them (or a lamp flickered), and the merge takes the short
+exposure alone. The test compares the per-exposure log radiances ``lL`` and
+``lS`` that the merge already forms, against a noise threshold ``N[z]`` per
+observed code. ``N`` is a 1,024-entry table of 18-bit unsigned U5.13 values,
+so a threshold is in stops like ``l_j`` and the sum of two thresholds needs no
+multiplier::
+
+    inside(z) = 0 < z < 1023
+    NL = N[zL] ;  NS = N[zS]
+    if not on:                          ghost = 0
+    elif inside(zL) and inside(zS):     ghost = (lL > lS + NL + NS) or (lS > lL + NL + NS)
+    elif inside(zL) and zS == 1023:     ghost = lS > lL + NL
+    elif inside(zL) and zS == 0:        ghost = lL > lS + NL + NS        (NS = N[0])
+    else:                               ghost = 0
+    x = lS if ghost else x of the weighted merge
+
+Every sum is an exact non-negative integer below 2^20 (at most 3 x 262,143), so
+20-bit unsigned arithmetic never overflows. Equality at the threshold is not a
+ghost. A clipped short code is a one-sided bound rather than a missing value. A
+still pixel whose short exposure saturates has a saturated long one as well, so
+a saturated short beside a long with weight is a headlight or a lamp that
+crossed the pixel between the exposures. A black short is a ghost only when the
+long lies above the highest level that black can hide. When the long code is 0
+or 1023 the rules of the weighted merge already pick the right exposure, and
+the test is not applied.
+
+The test runs beside the divider of the weighted merge and selects ``lS`` at
+its end, so it adds a few clk_pix of latency, the same in every channel. ``on``
+is the merge's test state, taken at each frame start from the host's enable
+and table-complete bits and cleared by a channel or system reset. With the test
+off the merge gives the weighted merge above bit for bit.
+
+Noise table
+^^^^^^^^^^^
+
+``N`` depends on the sensor alone, not on the exposure time, because the time
+only shifts ``l_j``. Its default is computed from the nominal sensor of the
+scene renderer (full well 10,000 electrons, read noise 2.5 electrons rms, the
+soft-knee response and the default ``g``), written to ``rtl/gen/n_default.hex``
+by ``model/gen_tables.py`` and loaded into the N EBR of every merge at
+configuration. The host loads a table for the sensor actually fitted. ``N`` is
+derived from the slope of ``g``, so a change of ``g(z)`` needs a new ``N`` as
+well.
+
+We take ``N`` from the tail of the code distribution of a still pixel, not from
+a linearised deviation. With a linear rule a dark code gets a small threshold,
+yet the pixels that read it include many whose true exposure is far lower and
+which were pushed up by noise. For a true mean charge ``mu`` (in electrons) the
+charge read is Poisson(``mu``) plus Gaussian read noise, and the code is the
+quantized response of that charge. We compute the quantiles of the charge
+exactly (Poisson sum and Gaussian CDF) at tail probability ``p = Q(m)`` on each
+side, which gives the central interval of codes ``[z_lo(mu), z_hi(mu)]``. Then::
+
+    N[z] = max |g(z) - G(mu)|   over every mu with z_lo(mu) <= z <= z_hi(mu)
+
+where ``G(mu) = 8192 (log2(mu / 10000) + 28)`` is the true log exposure on the
+scale of ``g``. ``mu`` runs over a grid of 1/32 stop from the lowest exposure
+to two full wells, and each code's range of ``mu`` is interpolated between grid
+points. The lowest exposure is the short exposure of a still pixel whose long
+exposure is at code 1 at the largest ratio, 7.82 electrons / 25,600 = 3.06 x
+10^-4 electrons. The largest ratio comes from the exposure control, which keeps
+each time in ``[1, LIMIT]`` with ``LIMIT = min(65535, 16 VTOTAL)``, 25,600 at
+full size against a short time of 1.
+
+Two codes are one-sided. ``N[0]`` enters only the black-short test, in which a
+true level above ``g(0)`` is the only way for a still pixel to become a ghost,
+so it is the largest ``G(mu) - g(0)`` over its range. ``N[1023]`` is used by no
+rule and takes the largest ``g(1023) - G(mu)``. Without this, ``N[0]`` would be
+14.6 stops and no black short would ever be a ghost.
+
+``m`` is fixed by simulation (``model/gen_tables.py --fit-m``). A still scene
+of four million pixels with a log-uniform radiance ramp over every long code
+from 1 to 1022 is rendered with the renderer's noise at 16 exposure ratios (1,
+2, 4 and so on to 16,384, and 25,600, with the long time at 25,600), and we take
+the smallest ``m`` in steps of 0.05 for which still pixels with weight in both
+exposures are replaced at most 0.1% of the time at every ratio, with two
+standard deviations of the count to spare. That is ``m = 2.75`` (``p = 0.30%``).
+The largest ratio does not decide ``m``. There the short exposure holds less
+than half an electron, so a short with weight is a read-noise code of 1 (rarely
+2), and ``N[1]`` covers it for any ``m`` above 1.6. The middle ratios decide,
+where the short pixels of the brightest long codes hold a few electrons.
+
+.. list-table:: Still pixels replaced at ``m = 2.75`` (commit ``c4b628a``)
+   :header-rows: 1
+
+   * - Ratio
+     - 1
+     - 16
+     - 64
+     - 256
+     - 2,048 (worst)
+     - 25,600
+   * - Replaced
+     - 0.0025%
+     - 0.0115%
+     - 0.0308%
+     - 0.0467%
+     - 0.0861%
+     - 0.0012%
+
+At ``m = 2.70`` ratio 2,048 reads 0.0978%, inside the bar but not by two
+standard deviations. The resulting thresholds run from 14.6 stops at code 1
+(whose range reaches down to the lowest exposure, because read noise alone
+gives code 1 in 6% of reads) to 0.041 stop at the top:
+
+.. list-table:: Default thresholds (``m = 2.75``)
+   :header-rows: 1
+
+   * - ``z``
+     - 0
+     - 1
+     - 2
+     - 4
+     - 16
+     - 64
+     - 256
+     - 512
+     - 1022
+   * - ``N[z]``
+     - 8,552
+     - 119,962
+     - 19,550
+     - 9,345
+     - 3,524
+     - 1,579
+     - 741
+     - 504
+     - 335
+   * - stops
+     - 1.04
+     - 14.64
+     - 2.39
+     - 1.14
+     - 0.43
+     - 0.19
+     - 0.090
+     - 0.062
+     - 0.041
+
+The same run counts the still pixels with a clipped short beside a long with
+weight. A black short is replaced at most 0.005% of the time (120 of 2,486,750
+at ratio 256). A still pixel whose short code saturates while its long code
+does not occurs only at ratio 1, and 62 of 1,410 such pixels in the ramp (4.4%)
+are replaced, because the saturated-short rule has no allowance for the short's
+own noise. The replacement moves such a pixel by about ``N[zL]``.
+
+
 Quad luma
 ---------
 

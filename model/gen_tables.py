@@ -37,16 +37,25 @@ FIT_STEP = 0.05
 def still_pixels(ratio):
     rng = np.random.default_rng(ratio)
     zl, zs, t_long, t_short = noise.still_ramp(FIT_PIXELS, ratio, rng)
-    both = (zl > 0) & (zl < 1023) & (zs > 0) & (zs < 1023)
-    return zl[both], zs[both], fixed.log_time(t_long), fixed.log_time(t_short)
+    return zl.astype(np.int16), zs.astype(np.int16), fixed.log_time(t_long), fixed.log_time(t_short)
 
 
-def replaced(pixels, m):
+def replaced(pixels, m, short_codes=(None,)):
+    """Replaced and total still pixels with a long code with weight, per ratio.
+
+    A short code of None counts shorts with weight, 0 black and 1023 saturated ones.
+    """
     table = np.floor(noise.thresholds(m) + 0.5).astype(np.int64)
     counts = {}
     for ratio, (zl, zs, lt_long, lt_short) in pixels.items():
         ghost = fixed.ghost(zl, zs, fixed.G_DEFAULT, lt_long, lt_short, table)
-        counts[ratio] = (int(np.count_nonzero(ghost)), zl.size)
+        weight = (zl > 0) & (zl < 1023)
+        for code in short_codes:
+            if code is None:
+                chosen = weight & (zs > 0) & (zs < 1023)
+            else:
+                chosen = weight & (zs == code)
+            counts[ratio, code] = (int(np.count_nonzero(ghost & chosen)), int(np.count_nonzero(chosen)))
     return counts
 
 
@@ -71,8 +80,14 @@ def fit_m(start, stop):
     if chosen is None:
         print("no m from %.2f to %.2f keeps every ratio under %.1f%%" % (start, stop, 100 * FIT_LIMIT))
         return 1
-    worst = max(counts, key=lambda ratio: counts[ratio][0] / counts[ratio][1])
-    print("m = %.2f, worst ratio %d at %d of %d pixels" % (chosen, worst, counts[worst][0], counts[worst][1]))
+    worst = max(counts, key=lambda key: counts[key][0] / counts[key][1])
+    print("m = %.2f, worst ratio %d at %d of %d pixels" % (chosen, worst[0], counts[worst][0], counts[worst][1]))
+
+    clipped = replaced(pixels, chosen, (0, 1023))
+    print("still pixels with a clipped short beside a long with weight, replaced of total")
+    for ratio in FIT_RATIOS:
+        print("  %5d  black %7d of %7d  saturated %5d of %5d"
+              % ((ratio,) + clipped[ratio, 0] + clipped[ratio, 1023]))
     if abs(chosen - noise.M_DEFAULT) > 1e-9:
         print("noise.M_DEFAULT is %.2f, not the fitted m" % noise.M_DEFAULT)
         return 1

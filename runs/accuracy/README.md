@@ -87,3 +87,39 @@ The specification is unchanged, because the target is met without it.
 ## Not checked
 
 Only the default registers and the default response table were run. Global mode (`TONE_CTRL.local` clear) is covered by a unit test against a scalar reference, not by this comparison. Exposure pairs are reported but not fed back, because the frames use fixed exposure times.
+
+# Accuracy with ghost rejection
+
+Run with the model of commit `c4b628a` (ghost test on in every frame with the default noise table, `m = 2.75`), the same scenes, seeds and registers as above.
+
+```sh
+make accuracy    # python3 model/run_accuracy.py --geometry full --frames 6
+```
+
+The target is still met on every frame of every scene, and the green clipping check passes. The two models decide differently on at most 0.0003% of the pixels of a frame (6 of 3,145,728), which is where rounding moves a pixel across its threshold.
+
+| Scene | Overall within one code (release 1.0) | Overall (ghost on) | Worst frame (ghost on) | Max error (release 1.0, ghost on) | Ghost pixels per frame | Decisions differ, worst frame |
+|---|---|---|---|---|---|---|
+| plate_low_sun | 99.935% | 99.941% | 99.8745% (frame 3) | 24, 403 | 1,558 to 2,385 | 0.0003% |
+| headlights_night | 99.9998% | 99.9999% | 99.9997% (frame 1) | 21, 21 | 240 to 263 | 0.0000% |
+| neutral_highlight | 99.798% | 99.798% | 99.284% (frame 0) | 38, 278 | 436 to 475 | 0.0003% |
+
+```
+scene plate_low_sun (13.5 s)
+  frame   within-1  >1 px  max  clamped  shift   ghosts (float)  differ  next exposure (float)
+      0   99.9755%    772  403     4139     13     2385    2388  0.0001%  (768, 22) (768, 22)
+      3   99.8745%   3947   17     2430     13     2190    2191  0.0000%  (768, 22) (768, 22)
+  overall 99.9413%, worst frame 3 at 99.8745%, max error 403, ghost decisions differ on 0.0003% at most
+scene neutral_highlight (11.2 s)
+      1   99.8903%   3451  278    68693     12      465     471  0.0002%  (2048, 32) (2048, 32)
+  green frame 1: 187272 greens in the neutral patch, Lout median 14939, green median 3737 max 4095, offset -0.0000 stop, 118 clamped
+PASS
+```
+
+The maximum error grows from a few tens of codes to 403, because a pixel that one model replaces and the other does not differs by about its threshold, and a dark code's threshold is stops. In frame 0 of `plate_low_sun` and `neutral_highlight` every pixel more than 40 codes off lies in a quad with a differing decision (2 of 2 and 12 of 12), the others of the quad through the quad luma. These are too few to move the within-one-code figure.
+
+The clamped greens of the neutral patch rise from 16 to 26 per frame to 98 to 121, against a limit of 187 (0.1% of 187,272). In frame 1 the test replaces 105 patch greens (0.056%), which is still-pixel replacement at ratio 64, and 101 of the 118 clamped greens are among them. A replaced green carries the short exposure's upward noise alone. With the test off the same frame clamps 25.
+
+## Not checked
+
+Only the default registers, the default `g` and the default noise table were run, with the test on in every frame. The model's frames use fixed exposure times, so the ratio stays at the scene's own (64 to 448). The still-pixel and detection figures of the ghost test at the smallest and largest ratios are not part of this run.
