@@ -7,10 +7,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from filefish_model import fixed
+import numpy as np
+
+from filefish_model import fixed, noise
 
 TABLES = (
     ("g_default.hex", fixed.G_DEFAULT, 5),
+    ("n_default.hex", fixed.N_DEFAULT, 5),
     ("log_tbl.hex", fixed.LOG_TBL, 4),
     ("exp_tbl.hex", fixed.EXP_TBL[:256], 5),
     ("exp_dif.hex", fixed.EXP_DIF, 3),
@@ -24,13 +27,85 @@ def render(values, digits):
     return "\n".join(lines) + "\n"
 
 
+# Still-pixel replacement of the ghost test
+FIT_RATIOS = tuple(1 << e for e in range(15)) + (noise.RATIO_MAX,)
+FIT_PIXELS = 4000000
+FIT_LIMIT = 0.001
+FIT_STEP = 0.05
+
+
+def still_pixels(ratio):
+    rng = np.random.default_rng(ratio)
+    zl, zs, t_long, t_short = noise.still_ramp(FIT_PIXELS, ratio, rng)
+    return zl.astype(np.int16), zs.astype(np.int16), fixed.log_time(t_long), fixed.log_time(t_short)
+
+
+def replaced(pixels, m, short_codes=(None,)):
+    """Replaced and total still pixels with a long code with weight, per ratio.
+
+    A short code of None counts shorts with weight, 0 black and 1023 saturated ones.
+    """
+    table = np.floor(noise.thresholds(m) + 0.5).astype(np.int64)
+    counts = {}
+    for ratio, (zl, zs, lt_long, lt_short) in pixels.items():
+        ghost = fixed.ghost(zl, zs, fixed.G_DEFAULT, lt_long, lt_short, table)
+        weight = (zl > 0) & (zl < 1023)
+        for code in short_codes:
+            if code is None:
+                chosen = weight & (zs > 0) & (zs < 1023)
+            else:
+                chosen = weight & (zs == code)
+            counts[ratio, code] = (int(np.count_nonzero(ghost & chosen)), int(np.count_nonzero(chosen)))
+    return counts
+
+
+def passes(counts):
+    # Two standard deviations of the count must stay under the limit too
+    return all(hits + 2.0 * hits ** 0.5 <= FIT_LIMIT * total for hits, total in counts.values())
+
+
+def fit_m(start, stop):
+    pixels = {ratio: still_pixels(ratio) for ratio in FIT_RATIOS}
+    print("still pixels with weight in both exposures replaced, %d rendered per ratio" % FIT_PIXELS)
+    print("     m  " + " ".join("%8d" % ratio for ratio in FIT_RATIOS))
+    chosen = None
+    for step in range(int(round((stop - start) / FIT_STEP)) + 1):
+        m = round(start + step * FIT_STEP, 4)
+        counts = replaced(pixels, m)
+        print("  %4.2f  " % m + " ".join("%7.4f%%" % (100.0 * hits / total) for hits, total in counts.values()),
+              flush=True)
+        if passes(counts):
+            chosen = m
+            break
+    if chosen is None:
+        print("no m from %.2f to %.2f keeps every ratio under %.1f%%" % (start, stop, 100 * FIT_LIMIT))
+        return 1
+    worst = max(counts, key=lambda key: counts[key][0] / counts[key][1])
+    print("m = %.2f, worst ratio %d at %d of %d pixels" % (chosen, worst[0], counts[worst][0], counts[worst][1]))
+
+    clipped = replaced(pixels, chosen, (0, 1023))
+    print("still pixels with a clipped short beside a long with weight, replaced of total")
+    for ratio in FIT_RATIOS:
+        print("  %5d  black %7d of %7d  saturated %5d of %5d"
+              % ((ratio,) + clipped[ratio, 0] + clipped[ratio, 1023]))
+    if abs(chosen - noise.M_DEFAULT) > 1e-9:
+        print("noise.M_DEFAULT is %.2f, not the fitted m" % noise.M_DEFAULT)
+        return 1
+    return 0
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(root, "rtl", "gen"))
     parser.add_argument("--check", action="store_true",
                         help="compare the files on disk instead of writing them")
+    parser.add_argument("--fit-m", nargs=2, type=float, metavar=("FROM", "TO"),
+                        help="find the smallest noise multiple m in the range that keeps still pixels "
+                             "replaced at most 0.1%% of the time at every exposure ratio")
     args = parser.parse_args()
+    if args.fit_m:
+        return fit_m(*args.fit_m)
 
     stale = []
     for name, values, digits in TABLES:
