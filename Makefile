@@ -32,7 +32,7 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
 .PHONY: test tools lint model-test accuracy-short unit top-sim host-sim host-sim-capture host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
-        pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy model clean
+        pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
 # CI entry point: the tool check first, then every check, six at a time
 CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check unit top-sim host-sim-capture host-sim-resets pack mutants
@@ -183,6 +183,10 @@ netlist-smoke:
 # Full-size model accuracy, outside CI
 accuracy:
 	$(PYTHON) model/run_accuracy.py --geometry full --frames 6 --out $(BUILD)/accuracy
+
+# Ghost rejection figures at full size, outside CI (about ten minutes)
+ghost-figures:
+	$(PYTHON) model/ghost_figures.py --geometry full --out $(BUILD)/ghost
 
 # Protocol models, outside CI
 model:

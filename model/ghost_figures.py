@@ -63,7 +63,7 @@ def survey(names, geom, frames, cycle, tail, workers):
     for name, pairs in runs:
         settled = pairs[-tail:]
         ratios = [t_long / t_short for t_long, t_short in settled]
-        every = [t_long / t_short for t_long, t_short in pairs]
+        chosen = [t_long / t_short for t_long, t_short in pairs[1:]]
         rows.append({
             "scene": name,
             "start": pairs[0],
@@ -71,8 +71,8 @@ def survey(names, geom, frames, cycle, tail, workers):
             "settled_min": min(ratios),
             "settled_max": max(ratios),
             "moves": sum(1 for a, b in zip(settled, settled[1:]) if a != b),
-            "transient_min": min(every),
-            "transient_max": max(every),
+            "transient_min": min(chosen),
+            "transient_max": max(chosen),
             "pairs": pairs,
         })
     return rows
@@ -80,8 +80,8 @@ def survey(names, geom, frames, cycle, tail, workers):
 
 def pair_at(ratio, settled, limit):
     """Exposure pair of the given ratio about the geometric mean of the scene's settled pair."""
-    centre = math.sqrt(settled[0] * settled[1])
-    t_long = int(min(limit, round(centre * math.sqrt(ratio))))
+    middle = math.sqrt(settled[0] * settled[1])
+    t_long = int(min(limit, round(middle * math.sqrt(ratio))))
     t_short = max(1, int(round(t_long / ratio)))
     return t_long, t_short
 
@@ -246,14 +246,15 @@ def write_png(path, image, comment):
 
 
 def plate_centre(scene, geom, frame):
-    """Pixel position of the plate text at the start of a frame."""
+    """Pixel position of the plate text in a frame, with the rolling shutter's lean."""
     for layer in scene["layers"]:
         for item in layer["objects"]:
             if item["shape"] == "text":
                 motion = layer.get("motion", [0.0, 0.0])
                 box = item["box"]
-                x = (0.5 * (box[0] + box[2]) + motion[0] * frame) * geom.width
                 y = (0.5 * (box[1] + box[3]) + motion[1] * frame) * geom.height
+                y /= 1.0 - motion[1] * geom.height / geom.vtotal
+                x = (0.5 * (box[0] + box[2]) + motion[0] * (frame + y / geom.vtotal)) * geom.width
                 return int(round(x)), int(round(y))
     raise ValueError("scene %s has no plate text" % scene["name"])
 
@@ -294,7 +295,7 @@ def main():
     parser.add_argument("--cycle", type=int, default=6, help="scene frames replayed in the survey")
     parser.add_argument("--settled", type=int, default=12, help="last frames of the survey taken as settled")
     parser.add_argument("--ratios", type=float, nargs="+", metavar="RATIO",
-                        help="exposure ratios to use instead of the survey's smallest and largest")
+                        help="skip the survey and use these exposure ratios about each scene's own times")
     parser.add_argument("--frames", type=int, default=3, help="frames per scene and ratio")
     parser.add_argument("--n-file", help="N table (rtl/gen/n_default.hex format) instead of the model's default")
     parser.add_argument("--seed", type=int, default=20000)
@@ -328,22 +329,25 @@ def main():
     if missing:
         say("FAIL ghost scenes missing: " + " ".join(missing))
         return 1
-    start = time.time()
-    rows = survey(names, geom, args.survey_frames, args.cycle, args.settled, args.workers)
-    say("exposure survey: %d frames per scene in the closed loop, scene frames 0 to %d repeated, "
-        "settled = last %d (%.0f s)" % (args.survey_frames, args.cycle - 1, args.settled, time.time() - start))
-    say("  %-26s %-13s %-13s %-17s %-6s %s" % ("scene", "start", "final", "settled ratio", "moves",
-                                               "ratio over the run"))
-    for row in rows:
-        say("  %-26s %-13s %-13s %6.2f .. %-7.2f %-6d %.2f .. %.2f"
-            % (row["scene"], "%d/%d" % row["start"], "%d/%d" % row["final"], row["settled_min"],
-               row["settled_max"], row["moves"], row["transient_min"], row["transient_max"]))
-    ratios = [min(row["settled_min"] for row in rows), max(row["settled_max"] for row in rows)]
-    say("  settled range %.2f .. %.2f" % tuple(ratios))
     if args.ratios:
         ratios = args.ratios
-        say("  ratios given on the command line: " + ", ".join("%.2f" % ratio for ratio in ratios))
-    settled_pair = {row["scene"]: row["final"] for row in rows}
+        centre = {name: scenes.exposure_times(scenes.load(name), 0) for name in GHOST_SCENES}
+        say("ratios given on the command line: %s, pairs about each scene's own exposure times"
+            % ", ".join("%.2f" % ratio for ratio in ratios))
+    else:
+        start = time.time()
+        rows = survey(names, geom, args.survey_frames, args.cycle, args.settled, args.workers)
+        say("exposure survey: %d frames per scene in the closed loop, scene frames 0 to %d repeated, "
+            "settled = last %d (%.0f s)" % (args.survey_frames, args.cycle - 1, args.settled, time.time() - start))
+        say("  %-26s %-13s %-13s %-17s %-6s %s" % ("scene", "start", "final", "settled ratio", "moves",
+                                                   "builder's ratios over the run"))
+        for row in rows:
+            say("  %-26s %-13s %-13s %6.2f .. %-7.2f %-6d %.2f .. %.2f"
+                % (row["scene"], "%d/%d" % row["start"], "%d/%d" % row["final"], row["settled_min"],
+                   row["settled_max"], row["moves"], row["transient_min"], row["transient_max"]))
+        ratios = [min(row["settled_min"] for row in rows), max(row["settled_max"] for row in rows)]
+        say("  settled range %.2f .. %.2f" % tuple(ratios))
+        centre = {row["scene"]: row["final"] for row in rows}
 
     # Figures per scene and ratio
     say("")
@@ -354,7 +358,7 @@ def main():
     for name in GHOST_SCENES:
         scene = scenes.load(name)
         for number, ratio in enumerate(ratios):
-            pair = pair_at(ratio, settled_pair[name], limit)
+            pair = pair_at(ratio, centre[name], limit)
             totals = measure(scene, geom, pair, range(args.frames), n, args.seed + 1000 * number)
             detected = fraction(totals["replaced"], totals["eligible"])
             still = fraction(totals["still_replaced"], totals["still"])
@@ -392,8 +396,8 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         scene = scenes.load(CROP_SCENE)
         high = max(ratios)
-        pair = pair_at(high, settled_pair[CROP_SCENE], limit)
-        size = (256, 160) if geom.name == "full" else (96, 48)
+        pair = pair_at(high, centre[CROP_SCENE], limit)
+        size = (352, 128) if geom.name == "full" else (96, 48)
         picture, crop = plate_crop(scene, geom, pair, n, 1, args.seed + 1000, size)
         path = os.path.join(args.out, "plate_crop.png")
         write_png(path, picture, "generated by model/ghost_figures.py: %s frame %d, ratio %.2f (%d/%d), "

@@ -43,6 +43,7 @@ Other targets, run outside CI:
 | `make coverage` | line coverage of the RTL over the top-level cases, fails below 90% |
 | `make netlist-smoke` | the smoke case on the netlist synthesized at the short geometry, about 30 minutes; `scripts/verif/netlist_smoke.sh OUT --icarus` adds the four-state run |
 | `make accuracy` | the model's accuracy run at full size |
+| `make ghost-figures` | the ghost rejection figures at full size: exposure-ratio survey, detection and still-pixel replacement on the ghost scenes, plate crop |
 | `make model` | the protocol models in `formal/` (needs the Debian package rumur) |
 
 Every stage runs through `scripts/flow/stage.py`, which skips a stage whose
