@@ -179,7 +179,8 @@ def measure(scene, geom, pair, frames, n, seed):
         ls = np.maximum(0, g[zs] - lt_short)
         seen = observed_kind(zl, zs)
         seen_threshold = np.where(seen == "saturated", n[zl], n[zl] + n[zs])
-        short_of = (seen_threshold - direction * (ll - ls)) / 8192.0
+        seen_direction = np.where(seen == "saturated", -1, np.where(seen == "black", 1, direction))
+        short_of = (seen_threshold - seen_direction * (ll - ls)) / 8192.0
         misses.append({
             "zl_free": moving["zl_free"][missed], "zs_free": moving["zs_free"][missed],
             "free_kind": kind[missed], "seen_kind": seen[missed],
