@@ -178,6 +178,16 @@ read ``k`` line slots after the long one and sees the vehicle slightly further o
      - neutral white patch whose green reads about 958 in the long exposure,
        grey ramp, colour patches, a black patch 18,000 times darker and a
        passing dark vehicle
+   * - ``plate_approach_day``
+     - 320, 40
+     - car approaching at about 100 km/h by day, a fifth of the frame height
+       per frame, plate of 6 x 10^-3, sun glint of 0.4 on the windscreen,
+       shadow under the bumper at 10^-6
+   * - ``headlight_crossing_night``
+     - 25,600, 12,000
+     - car crossing left to right at night, a fifth of the frame width per
+       frame, headlights of 0.3 over asphalt at 2 x 10^-7, a plate of
+       8 x 10^-5 at the rear and one street lamp
 
 The unit tests check that every scene spans more than 10,000:1 and that its
 edges move between frames.
@@ -377,3 +387,23 @@ pixels. The other misses come from the intensity weight, whose
 high. Near the ``IW_MIN`` floor of 16 that is a 5% weight error, and between
 tiles whose curves differ by a thousand knot units it moves ``Lout`` by up to 20
 knot units.
+
+
+Ghost figures
+-------------
+
+``ghost_figures.py`` (``make ghost-figures``, outside CI) shows that the ghost
+test works on the two moving scenes ``plate_approach_day`` and
+``headlight_crossing_night``. It first runs the builder in the closed loop on
+every scene, with the scene's frames 0 to 5 replayed for 90 frames, and takes the
+smallest and largest ratio of the settled pairs (1.00 and 7.17 at commit
+``6563152``). At each of the two ratios it renders every ghost scene about the
+geometric mean of its settled pair, once with motion and once with every motion
+set to zero. A pixel whose noise-free codes (the code of the mean charge) differ
+by more than twice their threshold, a clipped short counting by its bound, must
+be replaced in at least 95% of cases, and a still pixel with both observed codes
+inside the range at most 0.1% of the time. The script also writes a small crop of
+the moving plate merged with and without the test, and it exits non-zero when a
+bar is missed or has nothing to measure. With ``--ratios`` it skips the survey,
+and with ``--n-file`` it uses another noise table. The figures, the breakdown of
+the missed pixels and the crop are in ``runs/ghost/``.

@@ -1,0 +1,89 @@
+# Ghost rejection on rendered scenes
+
+The ghost test replaces a pixel by its short exposure where the two exposures disagree beyond the noise table `N`. We checked it on two scenes made for the purpose, a car approaching by day (`plate_approach_day`) and a car crossing at night with its headlights over dark asphalt (`headlight_crossing_night`), at the smallest and the largest exposure ratio that the builder settles on. All figures come from `make ghost-figures` at commit `6563152`, with the default `g`, the default noise table (`m = 2.75`) and the default registers, at full size.
+
+```sh
+make ghost-figures    # python3 model/ghost_figures.py --geometry full --out build/ghost
+```
+
+The run takes under ten minutes, about five of them for the ratio survey, and exits non-zero when a bar is missed or cannot be measured.
+
+## Exposure ratios
+
+We ran the model's builder in the closed loop on every scene at full size, 90 frames each, as the testbench vectors do: frame `f + 1` is rendered with the pair built from frame `f`. The scene's frames 0 to 5 are replayed in a cycle, so the builder settles on the content that the accuracy run and the figures see instead of on a road the vehicle has left. The last 12 frames count as settled.
+
+| Scene | Pair at the start | Pair at the end | Settled ratio | Ratios the builder set over the run |
+|---|---|---|---|---|
+| headlight_crossing_night | 25,600 / 12,000 | 25,600 / 25,600 | 1.00 | 1.00 to 1.81 |
+| headlights_night | 1,792 / 4 | 25,600 / 14,390 | 1.78 | 1.78 to 448 |
+| neutral_highlight | 1,024 / 16 | 25,600 / 5,626 | 4.55 | 4.55 to 64 |
+| plate_approach_day | 320 / 40 | 931 / 400 | 1.78 to 2.35 | 1.77 to 13.11 |
+| plate_low_sun | 1,536 / 16 | 301 / 42 | 7.17 | 7.17 to 34.91 |
+
+The settled range is 1.00 to 7.17, far inside the builder's own bound of 1 to 25,600 per time. At night the builder raises both times until the long one sits at the limit of 25,600 and the short one has fewer than 80% of its non-black pixels in the lower half of its histogram, so on `headlight_crossing_night` the short time reaches the limit too and the pair stops being a high dynamic range pair. Large ratios occur only while the loop is leaving a scene's own starting pair (448 in the first frames of `headlights_night`). Note that the ratios 16 and 64 at which the noise multiple was first explored are never reached once the loop has settled.
+
+Each ghost scene is rendered at a given ratio about the geometric mean of its own settled pair, with the long time limited to 25,600, so `plate_approach_day` runs at 610 / 610 and 1,634 / 228, and `headlight_crossing_night` at 25,600 / 25,600 and 25,600 / 3,572. Three frames are rendered per scene and ratio, with `k` of 0, 2 and 4.
+
+## Figures
+
+A pixel counts for detection when its noise-free exposures differ by more than twice their threshold. The noise-free code is that of the mean charge, rounded, and the threshold is `N[zL] + N[zS]` with both codes inside the range, `N[zL]` for a saturated short and `N[zL] + N[0]` for a black short, whose code counts by its bound in the direction that the bound allows. Pixels whose noise-free long code is clipped are left out. Detection is `fixed.ghost` on the noisy render of the same radiance. Still pixels are those of the same scene rendered with every motion set to zero, with the same noise draws, where both observed codes are inside the range. The last column is the same count on the moving render, over pixels whose radiance changes by less than 1% between the two samples (a moving lamp's glare reaches every pixel, so an exact comparison would leave none).
+
+| Scene | Ratio | Pair | Detected (at least 95%) | Still replaced (at most 0.1%) | Unmoved parts replaced |
+|---|---|---|---|---|---|
+| plate_approach_day | 1.00 | 610 / 610 | 17,173 of 17,177 (99.977%) | 501 of 8,881,458 (0.0056%) | 501 of 8,767,147 (0.0057%) |
+| plate_approach_day | 7.17 | 1,634 / 228 | 101,539 of 105,701 (96.062%) | 349 of 2,481,485 (0.0141%) | 373 of 2,850,090 (0.0131%) |
+| headlight_crossing_night | 1.00 | 25,600 / 25,600 | 2,914 of 2,914 (100%) | 206 of 8,941,238 (0.0023%) | 256 of 8,890,642 (0.0029%) |
+| headlight_crossing_night | 7.17 | 25,600 / 3,572 | 1,452,734 of 1,453,873 (99.922%) | 431 of 8,934,215 (0.0048%) | 46 of 257,450 (0.0179%) |
+
+Both bars are met in every row. Split by the noise-free case, detection is as follows.
+
+| Scene | Ratio | Both inside | Saturated short | Black short |
+|---|---|---|---|---|
+| plate_approach_day | 1.00 | 16,481 of 16,485 | 692 of 692 | none |
+| plate_approach_day | 7.17 | 91,270 of 91,931 (99.281%) | 2,298 of 2,298 | 7,971 of 11,472 (69.482%) |
+| headlight_crossing_night | 1.00 | 1,825 of 1,825 | 1,089 of 1,089 | none |
+| headlight_crossing_night | 7.17 | 1,370,313 of 1,371,417 (99.919%) | 82,421 of 82,456 (99.958%) | none |
+
+The saturated short is the case of a headlight arriving between the long and the short sample over asphalt that the long exposure still sees. It is caught in all but 35 of 83,545 pixels, and those 35 have a long code that noise pushed to 1023.
+
+## Missed pixels
+
+Most misses are pixels where noise moves a code to a place where the test is not asked or its threshold is large.
+
+```
+plate_approach_day at ratio 7.17: 4162 missed
+  black / inside        3501  zL 44..1013 (median 153), zS 0..0 (median 0), difference 2.05..6.88 times the threshold, observed 7.218..12.325 stop (median 10.274) short of the threshold
+  inside / inside        607  zL 2..4 (median 2), zS 21..365 (median 327), difference 2.27..6.82 times the threshold, observed 3.216..7.937 stop (median 3.433) short of the threshold
+  inside / long clipped   54  zL 2..1022 (median 1017), zS 17..596 (median 215), difference 2.02..19.79 times the threshold
+headlight_crossing_night at ratio 7.17: 1139 missed
+  inside / long clipped 1067  zL 995..1022 (median 1018), zS 2..998 (median 42), difference 2.03..34.09 times the threshold
+  inside / inside         37  zL 54..925 (median 599), zS 2..48 (median 2), difference 2.01..3.74 times the threshold, observed 0.004..9.927 stop (median 7.431) short of the threshold
+  saturated / long clipped 35  zL 1002..1022 (median 1018), zS 1023..1023 (median 1023), difference 69.52..69.74 times the threshold
+```
+
+Each group is named by its noise-free case and the case of its observed codes, and the codes given are the noise-free ones. The largest group, 3,501 pixels of the day scene at ratio 7.17, is a black short that reads 1 or more. These are mostly red pixels of the dark strip below the bumper, whose mean charge at 228 is about 3.4 electrons, just under half a code. An observed short of 1 is inside the range, so the test uses `N[1]`, which is 14.6 stops because a code of 1 says almost nothing about the charge. The 607 pixels after them have the same cause on the long side, with a noise-free long of 2 to 4 read as 1. The groups marked "long clipped" have a long code that noise moved to 0 or 1023, where the release 1.0 rules decide and the test is not applied. At ratio 1.00 the day scene misses 4 pixels, all of that kind, and the night scene none.
+
+## Plate crop
+
+`plate_crop.png` shows frame 1 of `plate_approach_day` (`k` of 2) at ratio 7.17 (1,634 / 228), pixels x 884 to 1235 and y 1142 to 1269, the release 1.0 merge on the left and the merge with ghost rejection on the right. Each side is the quad luma (mean of the two greens) of the merged log radiance, mapped linearly from 15.64 to 20.17 stops to 0 to 255 and doubled in both directions. The test replaces 3,439 pixels of the crop. On the left the long exposure, sampled 44 lines earlier, leaves a second, shifted copy of every glyph edge, and on the right the glyphs are single.
+
+## Planted faults
+
+The script was run twice on a planted fault and failed both times, with `--ratios 1 7.17`, which skips the survey and centres the pairs on each scene's own exposure times.
+
+| Fault | Result |
+|---|---|
+| noise table of `N_DEFAULT // 4`, loaded with `--n-file` | still replaced 27.0% to 32.6% in every row, FAIL |
+| test applied only with both codes inside the range (the rule before clipped codes counted as bounds), in a scratch copy of `fixed.ghost` | night scene detected 75.441% at ratio 1.00 and 94.250% at 7.17, FAIL |
+
+## Larger ratio, outside the bars
+
+For reference we also ran `--ratios 448`, the largest ratio the builder set in any run, about each scene's own exposure times. Detection was 118,523 of 120,922 (98.016%) for the day scene at 2,395 / 5 and 285,466 of 286,344 (99.693%) for the night scene at 25,600 / 57, and still pixels were replaced 708 of 1,208,728 times (0.0586%) and 1,334 of 2,068,505 times (0.0645%).
+
+## The new scenes in the accuracy run
+
+`make accuracy` at commit `85aaa4f` (same model) passes with the two scenes added. `plate_approach_day` is 99.836% within one code overall, worst frame 99.436% (frame 1), max error 232, decisions differing on 0.0001% at most. `headlight_crossing_night` is 99.978%, worst frame 99.955% (frame 1), max error 183, 0.0009% at most. `make model-test` and `make accuracy-short` pass.
+
+## Not checked
+
+Only the nominal sensor, the default tables and the default registers were run, three frames per scene and ratio. The renderer samples each exposure at one instant, so motion blur within an exposure is not modelled, and at night the long exposure spans the whole frame. The black-short case alone is detected in only 69.5% of the day scene's pixels at ratio 7.17, although the overall figure meets the bar. The figures at the smallest ratio are small counts for the night scene (2,914 pixels), because at ratio 1.00 the two samples are only `k` lines apart. The RTL was not run here.
