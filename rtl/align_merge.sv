@@ -11,6 +11,7 @@ module align_merge #(
   parameter int HTOTAL   = 2200,
   parameter int VTOTAL   = 1600,
   parameter     G_FILE   = "rtl/gen/g_default.hex",
+  parameter     N_FILE   = "rtl/gen/n_default.hex",
   parameter     LOG_FILE = "rtl/gen/log_tbl.hex"
 ) (
   // Write side
@@ -35,6 +36,10 @@ module align_merge #(
   input  logic [9:0]  g_addr,
   input  logic [17:0] g_data,
   input  logic        g_swap,
+  input  logic        n_we,
+  input  logic [9:0]  n_addr,
+  input  logic [17:0] n_data,
+  input  logic        ghost_want,
 
   output logic        lt_start,
   output logic [10:0] lt_line,
@@ -50,7 +55,9 @@ module align_merge #(
   output logic [15:0] frame_t_long,
   output logic [15:0] frame_t_short,
   output logic        g_pending,
-  output logic        g_active
+  output logic        g_active,
+  output logic        ghost_on,
+  output logic [21:0] ghost_count
 );
   localparam int SLOTS      = 13;
   localparam int WORDS      = WIDTH / 4;
@@ -411,7 +418,9 @@ module align_merge #(
   end
 
   // Merge
-  am_merge #(.G_FILE(G_FILE)) u_merge (
+  // The ghost test follows the read side's reset, which covers rst_chan and a
+  // closed write port as well as rst_sys_pix.
+  am_merge #(.G_FILE(G_FILE), .N_FILE(N_FILE)) u_merge (
     .clk(clk_pix), .rst(rst_sys_pix),
     .in_valid(pixel_on), .in_keep(line_keep),
     .in_zl(pixels_long[9:0]), .in_zs(pixels_short[9:0]),
@@ -419,6 +428,7 @@ module align_merge #(
     .g_we, .g_addr, .g_data, .g_swap,
     .frame_start(lt_start && lt_frame),
     .g_pending, .g_active,
+    .test_rst(read_reset), .n_we, .n_addr, .n_data, .ghost_want, .ghost_on, .ghost_count,
     .m_valid, .m_x, .m_zl, .m_zs
   );
 

@@ -3,9 +3,13 @@
 // long, port B short) while the idle bank's port A takes host writes. The
 // quotient a comes from a 16-stage restoring divider, and the signed product
 // (lS - lL) * a is formed as an unsigned magnitude so that it fits one 18x18
-// multiplier. The pipeline is PIPE_LAT clocks from pixel in to merged pixel out.
+// multiplier. Beside the divider we compare |lL - lS| with the noise bound
+// N[zL] + N[zS] from a third EBR and, where the pair is a ghost, the last
+// stages take lS alone. The pipeline is PIPE_LAT clocks from pixel in to
+// merged pixel out.
 module am_merge #(
-  parameter G_FILE = "rtl/gen/g_default.hex"
+  parameter G_FILE = "rtl/gen/g_default.hex",
+  parameter N_FILE = "rtl/gen/n_default.hex"
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,6 +31,15 @@ module am_merge #(
   output logic        g_pending,
   output logic        g_active,
 
+  // Ghost test
+  input  logic        test_rst,
+  input  logic        n_we,
+  input  logic [9:0]  n_addr,
+  input  logic [17:0] n_data,
+  input  logic        ghost_want,
+  output logic        ghost_on,
+  output logic [21:0] ghost_count,
+
   output logic        m_valid,
   output logic [17:0] m_x,
   output logic [9:0]  m_zl,
@@ -38,6 +51,14 @@ module am_merge #(
   function automatic logic [8:0] hat(input logic [9:0] z);
     return z[9] ? 9'(10'd1023 - z) : z[8:0];
   endfunction
+
+  // Valid chain, under reset with the bank state
+  logic [PIPE_LAT-1:0] valid_chain;
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_chain <= '0;
+    else     valid_chain <= {valid_chain[PIPE_LAT-2:0], in_valid};
+  end
 
   // Bank select and swap
   logic active;
@@ -88,6 +109,44 @@ module am_merge #(
 
   always_ff @(posedge clk) read1_b <= bank1[in_zs];
 
+  // Noise table. The host sends a write only while the test is off, so the
+  // long read that port A gives up for it is never used.
+  (* no_rw_check *) logic [17:0] noise [0:1023];
+  initial $readmemh(N_FILE, noise);
+
+  logic [9:0]  noise_addr_a;
+  logic [17:0] noise_a, noise_b;
+
+  assign noise_addr_a = n_we ? n_addr : in_zl;
+
+  always_ff @(posedge clk) begin
+    if (n_we) noise[noise_addr_a] <= n_data;
+    noise_a <= noise[noise_addr_a];
+  end
+
+  always_ff @(posedge clk) noise_b <= noise[in_zs];
+
+  // Test state and count, taken at frame starts
+  logic        frame_seen;
+  logic [21:0] ghost_running;
+  logic        ghost5;
+
+  always_ff @(posedge clk) begin
+    if (test_rst) begin
+      ghost_on      <= 1'b0;
+      frame_seen    <= 1'b0;
+      ghost_running <= '0;
+      ghost_count   <= '0;
+    end else if (frame_start) begin
+      ghost_on      <= ghost_want;
+      frame_seen    <= 1'b1;
+      ghost_running <= '0;
+      if (frame_seen) ghost_count <= ghost_running;
+    end else if (ghost5) begin
+      ghost_running <= ghost_running + 22'd1;
+    end
+  end
+
   // Stage 1, table read
   logic       keep1, bank_1;
   logic [9:0] zl1, zs1;
@@ -104,18 +163,21 @@ module am_merge #(
   logic [9:0]  zl2, zs2;
   logic [17:0] read0_a2, read0_b2, read1_a2, read1_b2;
   logic [8:0]  w_long2, w_short2;
+  logic [17:0] noise_long2, noise_short2;
 
   always_ff @(posedge clk) begin
-    read0_a2 <= read0_a;
-    read0_b2 <= read0_b;
-    read1_a2 <= read1_a;
-    read1_b2 <= read1_b;
-    bank_2   <= bank_1;
-    w_long2  <= hat(zl1);
-    w_short2 <= hat(zs1);
-    zl2      <= zl1;
-    zs2      <= zs1;
-    keep2    <= keep1;
+    read0_a2     <= read0_a;
+    read0_b2     <= read0_b;
+    read1_a2     <= read1_a;
+    read1_b2     <= read1_b;
+    noise_long2  <= noise_a;
+    noise_short2 <= noise_b;
+    bank_2       <= bank_1;
+    w_long2      <= hat(zl1);
+    w_short2     <= hat(zs1);
+    zl2          <= zl1;
+    zs2          <= zs1;
+    keep2        <= keep1;
   end
 
   // Stage 3, bank select and per-exposure log radiance
@@ -130,6 +192,17 @@ module am_merge #(
   assign g_short2         = bank_2 ? read1_b2 : read0_b2;
   assign g_minus_lt_long  = {1'b0, g_long2} - {1'b0, lt_long};
   assign g_minus_lt_short = {1'b0, g_short2} - {1'b0, lt_short};
+
+  logic [18:0] bound_both3;
+  logic [17:0] bound_long3;
+  logic        short_full3, short_black3;
+
+  always_ff @(posedge clk) begin
+    bound_both3  <= {1'b0, noise_long2} + {1'b0, noise_short2};
+    bound_long3  <= noise_long2;
+    short_full3  <= zs2 == 10'd1023;
+    short_black3 <= zs2 == 10'd0;
+  end
 
   always_ff @(posedge clk) begin
     l_long3  <= g_minus_lt_long[18] ? 18'd0 : g_minus_lt_long[17:0];
@@ -152,6 +225,20 @@ module am_merge #(
 
   assign short_minus_long = {1'b0, l_short3} - {1'b0, l_long3};
   assign long_minus_short = l_long3 - l_short3;
+
+  // A saturated short is only a lower bound, so it can be a ghost only above
+  // the long, and a black short only below it. A long without weight is never
+  // tested, which also leaves magnitude4 zeroed for it below.
+  logic [18:0] bound4;
+  logic        short_above_ok4, long_above_ok4;
+  logic        test4;
+
+  always_ff @(posedge clk) begin
+    bound4          <= short_full3 ? {1'b0, bound_long3} : bound_both3;
+    short_above_ok4 <= !short_black3;
+    long_above_ok4  <= !short_full3;
+    test4           <= ghost_on && keep3 && w_long3 != 9'd0;
+  end
 
   // With no long weight the result is one exposure alone, so the difference is
   // zeroed and the chosen exposure rides through as the base.
@@ -194,22 +281,37 @@ module am_merge #(
 
   assign {base20, magnitude20, negative20, zl20, zs20, keep20} = side20;
 
+  // Stage 5, ghost decision, then carried beside the divider to stage 21
+  logic                     ghost21;
+  logic [DIVIDE_STAGES-1:0] ghost_chain;
+
+  always_ff @(posedge clk) begin
+    ghost5      <= test4 && valid_chain[3] && {1'b0, magnitude4} > bound4 &&
+                   (negative4 ? long_above_ok4 : short_above_ok4);
+    ghost_chain <= {ghost_chain[DIVIDE_STAGES-2:0], ghost5};
+  end
+
+  assign ghost21 = ghost_chain[DIVIDE_STAGES-1];
+
   // Stage 21, product
   logic        keep21, negative21;
   logic [9:0]  zl21, zs21;
   logic [17:0] base21;
   logic [33:0] product21;
+  logic [17:0] magnitude21;
 
   always_ff @(posedge clk) begin
-    product21  <= magnitude20 * quotient20;
-    base21     <= base20;
-    negative21 <= negative20;
-    zl21       <= zl20;
-    zs21       <= zs20;
-    keep21     <= keep20;
+    product21   <= magnitude20 * quotient20;
+    magnitude21 <= magnitude20;
+    base21      <= base20;
+    negative21  <= negative20;
+    zl21        <= zl20;
+    zs21        <= zs20;
+    keep21      <= keep20;
   end
 
-  // Stage 22, rounding, floor for a negative difference
+  // Stage 22, rounding, floor for a negative difference. A ghost takes the
+  // whole difference as its step, which lands exactly on lS.
   logic        keep22, negative22;
   logic [9:0]  zl22, zs22;
   logic [17:0] base22, step22;
@@ -219,7 +321,7 @@ module am_merge #(
   assign {step21, fraction_unused} = product21 + (negative21 ? 34'd32767 : 34'd32768);
 
   always_ff @(posedge clk) begin
-    step22     <= step21;
+    step22     <= ghost21 ? magnitude21 : step21;
     base22     <= base21;
     negative22 <= negative21;
     zl22       <= zl21;
@@ -232,14 +334,6 @@ module am_merge #(
     m_x  <= keep22 ? (negative22 ? base22 - step22 : base22 + step22) : 18'd0;
     m_zl <= keep22 ? zl22 : 10'd0;
     m_zs <= keep22 ? zs22 : 10'd0;
-  end
-
-  // Valid chain, the only part under reset
-  logic [PIPE_LAT-1:0] valid_chain;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_chain <= '0;
-    else     valid_chain <= {valid_chain[PIPE_LAT-2:0], in_valid};
   end
 
   assign m_valid = valid_chain[PIPE_LAT-1];

@@ -101,6 +101,11 @@ module filefish_top #(
   logic [3:0]  g_we, g_swap, g_pending, g_active;
   logic [9:0]  g_addr;
   logic [17:0] g_data;
+  logic [3:0]  n_we, ghost_want, ghost_on;
+  logic [9:0]  n_addr;
+  logic [17:0] n_data;
+  logic [3:0][21:0] ghost_count;
+  logic [3:0]  ch_reset;
   logic [3:0]  host_reset_chan;
   logic        cap_irq_frozen, cap_irq_error;
 
@@ -113,12 +118,12 @@ module filefish_top #(
 
   typedef struct packed {
     logic [3:0][15:0] clk_count, rx_errors, rx_moves, pool_miss, late_swaps;
-    logic [3:0][21:0] clamp_count;
+    logic [3:0][21:0] clamp_count, ghost_count;
   } counts_t;
 
   status_t     status_far;
   counts_t     counts_far;
-  logic [3:0]  g_pending_far, g_active_far;
+  logic [3:0]  g_pending_far, g_active_far, ghost_on_far;
 
   pipe_delay #(.WIDTH($bits(status_t)), .RESET(1'b1)) u_status_pipe (
     .clk(clk_pix), .rst(rst_pix),
@@ -127,12 +132,12 @@ module filefish_top #(
 
   pipe_delay #(.WIDTH($bits(counts_t)), .RESET(1'b1)) u_counts_pipe (
     .clk(clk_pix), .rst(rst_pix),
-    .d({clk_count, rx_errors_pix, rx_moves_pix, pool_miss, late_swaps, clamp_count}), .q(counts_far)
+    .d({clk_count, rx_errors_pix, rx_moves_pix, pool_miss, late_swaps, clamp_count, ghost_count}), .q(counts_far)
   );
 
-  pipe_delay #(.WIDTH(8), .RESET(1'b1)) u_g_state_pipe (
+  pipe_delay #(.WIDTH(12), .RESET(1'b1)) u_g_state_pipe (
     .clk(clk_pix), .rst(rst_pix),
-    .d({g_pending, g_active}), .q({g_pending_far, g_active_far})
+    .d({g_pending, g_active, ghost_on}), .q({g_pending_far, g_active_far, ghost_on_far})
   );
 
   host_regs u_host_regs (
@@ -150,6 +155,8 @@ module filefish_top #(
     .pool_miss(counts_far.pool_miss),
     .late_swaps(counts_far.late_swaps), .clamp_count(counts_far.clamp_count),
     .g_we, .g_addr, .g_data, .g_swap, .g_pending(g_pending_far), .g_active(g_active_far),
+    .n_we, .n_addr, .n_data, .ghost_want, .ghost_on(ghost_on_far), .ghost_count(counts_far.ghost_count),
+    .chan_reset(ch_reset),
     .reset_chan(host_reset_chan), .reset_sdr(host_reset_sdr), .reg_hold,
     .cap_irq_frozen, .cap_irq_error,
     .host_irq_n
@@ -171,7 +178,7 @@ module filefish_top #(
   logic [3:0]        ch_live_far;
   logic [3:0]        exp_we;
   logic [15:0]       exp_long, exp_short;
-  logic [3:0]        ch_lt_start, ch_lt_frame, ch_lt_active, ch_m_valid, ch_reset;
+  logic [3:0]        ch_lt_start, ch_lt_frame, ch_lt_active, ch_m_valid;
   logic [3:0][10:0]  ch_lt_line;
   logic [3:0]        ch_lt_blank;
   logic [3:0][17:0]  ch_m_x;
@@ -290,9 +297,9 @@ module filefish_top #(
     );
 
     // Line pool and merge
-    logic        g_we_near, g_swap_near;
-    logic [9:0]  g_addr_near;
-    logic [17:0] g_data_near;
+    logic        g_we_near, g_swap_near, n_we_near, ghost_want_near;
+    logic [9:0]  g_addr_near, n_addr_near;
+    logic [17:0] g_data_near, n_data_near;
     logic        lt_start, lt_active, lt_frame, lt_blank;
     logic [10:0] lt_line;
     logic        m_valid;
@@ -308,16 +315,20 @@ module filefish_top #(
       .w_valid, .w_data, .w_last,
       .clk_pix, .rst_sys_pix(rst_pix_chan), .rst_chan, .lock_pix(live_chan),
       .g_we(g_we_near), .g_addr(g_addr_near), .g_data(g_data_near), .g_swap(g_swap_near),
+      .n_we(n_we_near), .n_addr(n_addr_near), .n_data(n_data_near), .ghost_want(ghost_want_near),
       .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
       .m_valid, .m_x, .m_zl, .m_zs,
       .pool_miss(pool_miss[c]), .pool_used,
       .frame_t_long(frame_t_long[c]), .frame_t_short(frame_t_short[c]),
-      .g_pending(g_pending[c]), .g_active(g_active[c])
+      .g_pending(g_pending[c]), .g_active(g_active[c]),
+      .ghost_on(ghost_on[c]), .ghost_count(ghost_count[c])
     );
 
-    // Feeds of the shared units and the host's g table writes, two register
-    // stages each way across the die. Host writes come at least 35 clk_pix
-    // apart, so the delay of g_pending seen by the host hides no write.
+    // Feeds of the shared units and the host's g and N table writes, two
+    // register stages each way across the die. Host writes come at least 35
+    // clk_pix apart, so the delay of g_pending, ghost_on and rst_chan seen by
+    // the host hides no write. ghost_want takes the same stages as the N
+    // writes, so a commit can never overtake the last entry of a load.
     pipe_delay #(.WIDTH(36), .RESET(1'b1)) u_feed_pipe (
       .clk(clk_pix), .rst(rst_pix_chan),
       .d({lt_start, lt_frame, lt_active, lt_line, lt_blank, m_valid, m_x, rst_chan, live[c]}),
@@ -333,6 +344,11 @@ module filefish_top #(
     pipe_delay #(.WIDTH(30), .RESET(1'b1)) u_g_pipe (
       .clk(clk_pix), .rst(rst_pix_chan),
       .d({g_we[c], g_swap[c], g_addr, g_data}), .q({g_we_near, g_swap_near, g_addr_near, g_data_near})
+    );
+
+    pipe_delay #(.WIDTH(30), .RESET(1'b1)) u_n_pipe (
+      .clk(clk_pix), .rst(rst_pix_chan),
+      .d({n_we[c], ghost_want[c], n_addr, n_data}), .q({n_we_near, ghost_want_near, n_addr_near, n_data_near})
     );
 
     // Receiver error and move counts into clk_pix

@@ -1,7 +1,7 @@
 // Host register file in clk_pix
 //
 // Holds the pixel-path settings, status, interrupt, reset controls and the
-// host side of the g table ports. The pixel-path registers reach the units
+// host side of the g and N table ports. The pixel-path registers reach the units
 // through a published copy that follows the written values while REG_HOLD is
 // 0, so a group written under REG_HOLD appears all at once when it clears.
 module host_regs (
@@ -33,6 +33,14 @@ module host_regs (
   output logic [3:0]       g_swap,
   input  logic [3:0]       g_pending,
   input  logic [3:0]       g_active,
+
+  output logic [3:0]       n_we,
+  output logic [9:0]       n_addr,
+  output logic [17:0]      n_data,
+  output logic [3:0]       ghost_want,
+  input  logic [3:0]       ghost_on,
+  input  logic [3:0][21:0] ghost_count,
+  input  logic [3:0]       chan_reset,
 
   output logic [3:0]       reset_chan,
   output logic             reset_sdr,
@@ -91,6 +99,13 @@ module host_regs (
   localparam logic [1:0] G_DATA  = 2'd1;
   localparam logic [1:0] G_CTRL  = 2'd2;
 
+  // N table ports and ghost counts at 0x180 + 16c
+  localparam logic [5:0] B_N         = 6'h06;
+  localparam logic [1:0] N_ADDR      = 2'd0;
+  localparam logic [1:0] N_DATA      = 2'd1;
+  localparam logic [1:0] N_CTRL      = 2'd2;
+  localparam logic [1:0] GHOST_COUNT = 2'd3;
+
   localparam logic [31:0] ID_VALUE = 32'h4646_0001;
 
   // Reads have no side effects
@@ -98,21 +113,23 @@ module host_regs (
   assign read_unused = reg_re;
 
   // Address fields
-  logic       aligned, g_block;
+  logic       aligned, g_block, n_block;
   logic [7:0] block;
   logic [1:0] word;
   logic [1:0] g_channel;
 
   assign aligned   = reg_addr[1:0] == 2'b00;
   assign g_block   = reg_addr[11:6] == B_G;
+  assign n_block   = reg_addr[11:6] == B_N;
   assign block     = reg_addr[11:4];
   assign word      = reg_addr[3:2];
   assign g_channel = reg_addr[5:4];
 
   // Write decode
-  logic write_g;
+  logic write_g, write_n;
 
   assign write_g = reg_we && g_block && aligned;
+  assign write_n = reg_we && n_block && aligned;
 
   // The bus is passed in, because an event-driven simulator would not
   // re-evaluate a continuous assignment on signals the function reads itself.
@@ -285,12 +302,81 @@ module host_regs (
     g_data <= reg_wdata[17:0];
   end
 
+  // N table ports
+  //
+  // The merge takes enable & complete at its frame starts, so N_DATA is refused
+  // while that is set or the test is still on, and every N_DATA write clears
+  // complete whether it lands or not. complete has no reset at all, so that a
+  // reset in the middle of a load can never bring back a table that is half
+  // written.
+  logic [3:0]      n_enable;
+  logic [3:0]      n_complete;
+  logic [3:0]      n_refused;
+  logic [3:0][9:0] n_next;
+  logic            n_refuse;
+  logic [3:0]      n_busy;
+
+  initial n_complete = '1;
+
+  assign n_busy     = (n_enable & n_complete) | ghost_on | chan_reset;
+  assign ghost_want = n_enable & n_complete;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst) begin
+      n_we      <= '0;
+      n_enable  <= '1;
+      n_refused <= '0;
+      n_next    <= '0;
+      n_refuse  <= 1'b0;
+    end else begin
+      n_we     <= '0;
+      n_refuse <= 1'b0;
+
+      if (write_n && word == N_ADDR)
+        n_next[g_channel] <= reg_wdata[9:0];
+
+      if (write_n && word == N_DATA) begin
+        if (n_busy[g_channel]) begin
+          n_refuse <= 1'b1;
+        end else begin
+          n_we[g_channel]   <= 1'b1;
+          n_next[g_channel] <= n_next[g_channel] + 10'd1;
+        end
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        if (write_n && g_channel == 2'(c) && word == N_CTRL) begin
+          n_enable[c] <= reg_wdata[0];
+          if (reg_wdata[3]) n_refused[c] <= 1'b0;
+        end
+        if (write_n && g_channel == 2'(c) && word == N_DATA && n_busy[c])
+          n_refused[c] <= 1'b1;
+      end
+    end
+  end
+
+  // Writes are ignored in reset, as everywhere in the file, but rst never
+  // clears or sets complete itself.
+  always_ff @(posedge clk_pix) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst && write_n && g_channel == 2'(c) && word == N_DATA)
+        n_complete[c] <= 1'b0;
+      else if (!rst && write_n && g_channel == 2'(c) && word == N_CTRL && reg_wdata[2])
+        n_complete[c] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    n_addr <= n_next[g_channel];
+    n_data <= reg_wdata[17:0];
+  end
+
   // Interrupt status, set wins over a clearing write
   logic [6:0] irq_status;
   logic [6:0] irq_set;
   logic [6:0] irq_clear;
 
-  assign irq_set   = {cap_irq_error, g_refuse, ch_loss, cap_irq_frozen};
+  assign irq_set   = {cap_irq_error, g_refuse | n_refuse, ch_loss, cap_irq_frozen};
   assign irq_clear = write_to(reg_we, reg_addr, A_IRQ_STATUS) ? reg_wdata[6:0] : 7'd0;
 
   always_ff @(posedge clk_pix) begin
@@ -412,6 +498,15 @@ module host_regs (
       reg_rdata = 32'(g_next[g_channel]);
     if (g_block && word == G_CTRL)
       reg_rdata = 32'({g_active[g_channel], g_refused[g_channel], g_busy[g_channel]});
+
+    if (n_block)
+      case (word)
+        N_ADDR:      reg_rdata = 32'(n_next[g_channel]);
+        N_CTRL:      reg_rdata = 32'({ghost_on[g_channel], n_refused[g_channel], 1'b0,
+                                      n_complete[g_channel], n_enable[g_channel]});
+        GHOST_COUNT: reg_rdata = 32'(ghost_count[g_channel]);
+        default: ;
+      endcase
 
     // Every register reads 0 in reset, ID included.
     if (rst || !aligned) reg_rdata = '0;

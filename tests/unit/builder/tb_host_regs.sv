@@ -29,6 +29,7 @@ module tb_host_regs;
     .ch_clock_good, .ch_loss, .ch_late_swap,
     .clk_count('0), .rx_errors('0), .rx_moves('0), .pool_miss('0), .late_swaps('0), .clamp_count('0),
     .g_we, .g_addr, .g_data, .g_swap, .g_pending(4'b0000), .g_active(4'b0000),
+    .n_we(), .n_addr(), .n_data(), .ghost_want(), .ghost_on(4'b0000), .ghost_count('0), .chan_reset(4'b0000),
     .reset_chan, .reset_sdr, .reg_hold, .cap_irq_frozen(1'b0), .cap_irq_error(1'b0), .host_irq_n,
     .tone_local, .iw_knee, .iw_slope, .iw_min, .tau_log,
     .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo, .delta_hi, .delta_slope, .exp_thresh

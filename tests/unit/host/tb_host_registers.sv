@@ -34,7 +34,9 @@ module tb_host_registers;
   host_regs dut (
     .clk_pix(clk), .rst, .reg_we, .reg_re, .reg_addr, .reg_wdata, .reg_rdata, .ch_live, .ch_lock,
     .ch_clock_good, .ch_loss, .ch_late_swap, .clk_count, .rx_errors, .rx_moves, .pool_miss, .late_swaps,
-    .clamp_count, .g_we, .g_addr, .g_data, .g_swap, .g_pending, .g_active, .reset_chan, .reset_sdr,
+    .clamp_count, .g_we, .g_addr, .g_data, .g_swap, .g_pending, .g_active,
+    .n_we(), .n_addr(), .n_data(), .ghost_want(), .ghost_on(4'b0000), .ghost_count('0), .chan_reset(4'b0000),
+    .reset_chan, .reset_sdr,
     .reg_hold, .cap_irq_frozen, .cap_irq_error, .host_irq_n, .tone_local, .iw_knee, .iw_slope,
     .iw_min, .tau_log, .out_min, .out_max, .knee_lo, .knee_hi, .delta_lo, .delta_hi, .delta_slope,
     .exp_thresh
@@ -64,8 +66,9 @@ module tb_host_registers;
 
   // Register tables
   //
-  // kind: 0 reads 0, 1 read/write, 2 constant, 3 input, 4 special
+  // kind: 0 reads 0, 1 read/write, 2 constant, 3 input, 4 special, 5 N table block (not checked here)
   function automatic int kind(input logic [11:0] address);
+    if (address[11:6] == 6'h06) return 5;
     case (address)
       12'h000: return 2;
       12'h004, 12'h068, 12'h100, 12'h108, 12'h110, 12'h118, 12'h120, 12'h128, 12'h130, 12'h138: return 4;
@@ -199,7 +202,7 @@ module tb_host_registers;
     reg_re   = 1'b1;
     reg_addr = address;
     #1;
-    check($sformatf("%s at 0x%03x", what, address), reg_rdata, expected(address));
+    if (kind(address) != 5) check($sformatf("%s at 0x%03x", what, address), reg_rdata, expected(address));
     @(negedge clk);
     reg_re = 1'b0;
   endtask
@@ -373,12 +376,14 @@ module tb_host_registers;
     for (int n = 0; n < 1024; n++) begin
       address = 12'(4 * n);
       if (address[11:6] == 6'h04 && address[3:2] == 2'd1) continue;
+      if (kind(address) == 5) continue;
       write(address, 32'hFFFF_FFFF);
       expect_read("all ones", address);
     end
     for (int n = 0; n < 1024; n++) begin
       address = 12'(4 * n);
       if (address[11:6] == 6'h04 && address[3:2] == 2'd1) continue;
+      if (kind(address) == 5) continue;
       if (address == 12'h01C) continue;
       write(address, 32'h0);
       expect_read("all zeros", address);
