@@ -225,7 +225,7 @@ cleared by writing 1 to it.
      - 7
      - 0
      - sticky: bit 0 ring frozen, bits 4 to 1 loss of channel 0 to 3, bit 5
-       ``g`` write refused, bit 6 capture overflow or underrun
+       ``g`` or ``N`` write refused, bit 6 capture overflow or underrun
    * - 0x06C
      - ``IRQ_ENABLE``
      - 7
@@ -282,6 +282,29 @@ cleared by writing 1 to it.
      - 0
      - bit 0 swap (write 1, reads 1 from the request until the swap), bit 1
        refused (sticky), bit 2 active bank (read only)
+   * - 0x180 + 16c
+     - ``N_ADDR[c]``
+     - 10
+     - 0
+     - next ``N`` entry, incremented after each accepted ``N_DATA`` write
+   * - 0x184 + 16c
+     - ``N_DATA[c]``
+     - 18
+     -
+     - write only, ``N[N_ADDR]`` in U5.13
+   * - 0x188 + 16c
+     - ``N_CTRL[c]``
+     - 5
+     - 0x3 at configuration
+     - bit 0 enable (1 after ``rst_sys``), bit 1 complete (read only, no
+       reset), bit 2 commit (write 1 sets complete, reads 0), bit 3 refused
+       (sticky, 0 after ``rst_sys``), bit 4 active (read only, the merge
+       applies the test in the current frame)
+   * - 0x18C + 16c
+     - ``GHOST_COUNT[c]``
+     - 22
+     - 0
+     - read only, pixels replaced in the channel's last complete frame
    * - 0x140
      - ``I2C_DEV``
      - 7
@@ -435,6 +458,67 @@ The active bank, a pending swap and the ``g`` write port are host state,
 reset by ``rst_sys`` only. A channel reset (``rst_chan``) keeps them, so a
 table swapped in before a sensor loss stays in use after relock.
 
+Ghost rejection table
+~~~~~~~~~~~~~~~~~~~~~
+
+Each merge compares its two exposures against a noise threshold ``N[z]`` per
+sensor code (specification, Radiance merge). ``N`` fills one EBR per channel,
+so unlike ``g`` it has no idle bank, and the host loads it only while the
+channel's test is off. Two bits of ``N_CTRL[c]`` decide when the test runs:
+enable, which ``rst_sys`` sets, and complete, which is 1 at configuration.
+The merge takes enable and complete together at each of the channel's frame
+starts, the same ones that swap ``g`` banks, and applies the test for the
+whole frame that follows. ``N_CTRL[c]`` bit 4 (active) shows that state. A
+load goes:
+
+#. write 0 to ``N_CTRL[c]``, which clears enable,
+#. read ``N_CTRL[c]`` until active reads 0 (it falls at the next frame start,
+   or at once in a channel reset),
+#. write ``N_ADDR[c]`` = 0 and the 1,024 entries to ``N_DATA[c]`` (about
+   0.36 ms),
+#. write 0x5 to ``N_CTRL[c]`` (commit and enable).
+
+The next frame start turns the test on with the whole new table. Every
+``N_DATA`` write clears complete, whether it lands or not, and only a commit
+sets it again. An ``N_DATA`` write is refused while the channel is in reset
+(``rst_chan``, which a loss also asserts), or while the test is on or pending,
+that is while enable and complete are both 1 or active reads 1. A refused
+write leaves the table and ``N_ADDR[c]`` as they were, and sets ``N_CTRL[c]``
+bit 3 and ``IRQ_STATUS`` bit 5.
+
+No frame can use a table that is half written, because the merge turns the
+test on only at a frame start that sees complete set, and complete is 0 from
+the first ``N_DATA`` write of a load to its commit. No reset clears or sets
+complete, so a load cut by a reset stays incomplete:
+
+* ``rst_sys`` in the middle of a load returns enable to 1 and ``N_ADDR[c]`` to
+  0 but keeps complete at 0, so the test stays off until the host reloads and
+  commits.
+* ``rst_chan`` in the middle of a load turns the test off at once and clears
+  the channel's count and ``GHOST_COUNT[c]``. The writes made during the reset
+  are refused and clear complete, so the test stays off until a commit.
+
+The delays between ``host_regs`` and a channel do not open a gap. The
+accepted writes and enable and complete go to the merge through the same two
+register stages, so the last entry of a load is in the table before the
+commit can reach a frame start. Back the other way, active and ``rst_chan``
+reach ``host_regs`` two clk_pix late, and a frame start can still take an
+enable up to two clk_pix after the write that cleared it. The host then sees
+active at most five clk_pix after that write. Register writes over QSPI come
+at least 35 clk_pix apart, so the next ``N_DATA`` write already sees it. For
+the same reason a write in the first two clk_pix of a channel reset is still
+accepted and lands. It clears complete like any other, so that load, too,
+needs a commit.
+
+``GHOST_COUNT[c]`` counts the kept pixels that the merge replaced by the short
+exposure in the channel's last complete frame. It is 0 while the test is off,
+and after a channel reset it reads 0 until one whole frame has passed. A new
+value reaches the register two clk_pix after the frame start that ends its
+frame.
+
+A change of ``g`` changes the slopes that ``N`` was computed from, so a host
+that loads a new ``g`` loads the matching ``N`` with it.
+
 
 Sensor control
 --------------
@@ -532,7 +616,7 @@ reset clk_pix, clk_tx or the QSPI port, only ``rst_n`` does.
 ``host_irq_n`` is low while any enabled bit of ``IRQ_STATUS`` is set. It is
 registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one clk_pix cycle
 later. The capture unit's frozen and error strobes, the loss strobe of each
-channel and a refused ``G_DATA`` write set the sticky bits.
+channel and a refused ``G_DATA`` or ``N_DATA`` write set the sticky bits.
 ``status_led[c]`` shows the live bit of channel ``c``.
 
 
@@ -561,6 +645,19 @@ Meeting requests
      - the running pair ends, and the new one goes out in the next blanking
    * - ``G_CTRL`` swap written while a swap is pending
      - no effect, one swap happens
+   * - ``N_DATA`` write and a frame start in the same cycle
+     - the frame start takes enable and complete as they were before the
+       write. A write is only accepted while that is not both 1, so the test
+       stays off
+   * - ``N_CTRL`` commit a few clk_pix before a frame start
+     - that frame start or the next one turns the test on, and either way
+       with the whole table
+   * - ``N_CTRL`` enable cleared a few clk_pix before a frame start
+     - the frame start may still take the old enable, and the test then runs
+       one more frame. Active reads 1 by the next register access, so no
+       ``N_DATA`` write is accepted in that frame
+   * - ``N_DATA`` write in the first two clk_pix of ``rst_chan``
+     - accepted and written, and complete is cleared
    * - ``RESET_CTRL.chan`` bit ``c`` cleared during a loss
      - the channel stays in reset until the monitor releases it
    * - exposure write and raw I2C write both waiting

@@ -529,6 +529,15 @@ sensors' lane skew, which the deskew adds to the latency measured from lane
 0. The budgets page bounds the spread at about 10 clk_pix against the limit
 of 16.
 
+The merge pipeline is 23 clk_pix from a pixel pair to its merged pixel, and
+the first merged pixel of a line leaves ``MERGE_LAT`` = 28 clk_pix after
+``lt_start``. Ghost rejection adds no cycle to either. Its table is read in the
+same cycle as ``g``, the decision is made beside the divider's first stage and
+carried along it, and the rounding stage takes the whole difference ``lS -
+lL`` as the step where the decision is set, so the last stage lands on ``lS``.
+The latency figures above therefore hold with the test on and off, and in
+every channel alike.
+
 When a channel has no lock the scheduler free-runs with a period of
 ``HTOTAL`` clk_pix, keeps counting lines, and the output carries blanked,
 flagged lines.
@@ -633,14 +642,18 @@ Reset table
      - Neighbors
    * - ``rst_sys``
      - every domain, from the reset pin and PLL lock, released by a
-       synchronizer in each domain
+       synchronizer in each domain; the ``N`` tables and the complete bits
+       are kept, and the enable bits return to 1
      - none; everything restarts
    * - ``rst_word[c]``
      - receiver ``c`` and its gearbox, alignment and deskew; the pool write
        port has its own enable (see above)
      - the line events stop; the reader sees no new completions
    * - ``rst_chan[c]``
-     - pool read side, merge, statistics and capture feeds of channel ``c``
+     - pool read side, merge, statistics and capture feeds of channel ``c``;
+       the merge's ghost test turns off and its running count and
+       ``GHOST_COUNT`` go to 0 (the ``N`` table and the host's enable and
+       complete bits are kept)
      - the scheduler, tone map and ``lvds_tx`` run on and send flagged blank
        lines; the statistics bank of that frame and of any frame with a blank
        active line is incomplete, so the builder keeps the channel's curves
@@ -655,7 +668,8 @@ No port accepts a transfer while the logic behind it is in reset: the pool
 write port is disabled in ``rst_word``, while the read side is not ready and
 until the next frame start; the statistics offer no bank to the builder for a
 frame that saw ``rst_chan`` or a blank active line; the host registers ignore writes during
-``rst_sys``; and the capture FIFO refuses words in ``rst_sdr``. The tone map's
+``rst_sys`` and refuse ``N_DATA`` writes while the channel's ``rst_chan`` is seen
+asserted; and the capture FIFO refuses words in ``rst_sdr``. The tone map's
 curve write port also refuses writes while its back bank is committed and not
 yet swapped in.
 
@@ -721,7 +735,10 @@ sensor_rx (clk_word)
 align_merge (clk_word write side, clk_pix read side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-It contains the pool, the scheduler, both ``g`` banks and the merge. Inputs
+It contains the pool, the scheduler, both ``g`` banks, the ``N`` table and the
+merge. The ghost test follows the read side's reset, which ``rst_chan`` and
+``rst_sys_pix`` assert one clk_pix later and which holds until the write port
+has been seen closed for eight clk_pix. Inputs
 from ``sensor_rx`` as above, plus:
 
 .. list-table::
@@ -740,7 +757,7 @@ from ``sensor_rx`` as above, plus:
      - in
      - 1
      - ``rst_sys_pix`` resets the scheduler only; ``rst_chan`` the read side
-       and merge
+       and merge, including the ghost test state and count
    * - ``lock_pix``
      - in
      - 1
@@ -779,6 +796,30 @@ from ``sensor_rx`` as above, plus:
      - out
      - 1, 1
      - a ``g`` swap is pending, and the active ``g`` bank
+   * - ``n_we``, ``n_addr``, ``n_data``
+     - in
+     - 1, 10, 18
+     - host write of ``N[n_addr]``; only accepted writes are sent, and only
+       while the test is off
+   * - ``ghost_want``
+     - in
+     - 1
+     - ``N_CTRL.enable & N_CTRL.complete``, taken at every long frame start
+   * - ``ghost_on``
+     - out
+     - 1
+     - the ghost test applies in the current frame; 0 from the read side's
+       reset until the first frame start after it
+   * - ``ghost_count``
+     - out
+     - 22
+     - kept pixels replaced by ``lS`` in the last complete frame, moved there
+       at the frame start that ends the frame. It reads 0 after the read
+       side's reset until one whole frame has passed
+   * - ``N_FILE``
+     - parameter
+     -
+     - initial content of the ``N`` table, ``rtl/gen/n_default.hex``
 
 tone_map (clk_pix)
 ~~~~~~~~~~~~~~~~~~

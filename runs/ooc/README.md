@@ -1,5 +1,57 @@
 # Units out of context
 
+## Ghost rejection, run of commit fba372b against the release RTL (830f7d7)
+
+Run on 2026-12-22 with `scripts/flow/ooc.sh OUT align_merge host_regs` (the
+commands of `make ooc`: synth_ecp5 -nowidelut, nextpnr-ecp5 --out-of-context
+--placer static, seed 1, clk_pix at 140 MHz and clk_word at 176 MHz), once on
+the release RTL (830f7d7, whose RTL is that of b981104) and once on commit
+fba372b, which adds ghost rejection to the merge and the `N` ports to
+host_regs. Seeds 2 and 3 ran the same nextpnr command with `--seed` on the
+same netlists. The specification's bar for the merge is a tenth over release
+1.0: 2,912 TRELLIS_COMB, 18 EBR and 1 MULT18X18D, with clk_pix at 140 MHz.
+
+| Unit | Clock | 830f7d7 | fba372b | Bar |
+|---|---|---|---|---|
+| align_merge | clk_pix, seed 1 | 157.11 MHz | 155.62 MHz | 140 |
+| align_merge | clk_pix, seed 2 | 148.70 MHz | 157.28 MHz | 140 |
+| align_merge | clk_pix, seed 3 | 153.52 MHz | 159.21 MHz | 140 |
+| align_merge | clk_word, seed 1 | 235.52 MHz | 240.10 MHz | 176 |
+| align_merge | TRELLIS_COMB | 2,648 | 2,786 | 2,912 |
+| align_merge | TRELLIS_FF | 3,754 | 3,932 | |
+| align_merge | EBR (DP16KD) | 17 | 18 | 18 |
+| align_merge | MULT18X18D | 1 | 1 | 1 |
+| host_regs | clk_pix, seed 1 | 185.46 MHz | 176.15 MHz | 140 |
+| host_regs | TRELLIS_COMB | 791 | 1,047 | |
+| host_regs | TRELLIS_FF | 527 | 594 | |
+
+The merge meets every bar. The test costs 138 TRELLIS_COMB: the bound sum
+and its choice, the 19-bit compare, the step select in the rounding stage, the
+22-bit running count and `ghost_count`, and the address select of the `N`
+table's port A. Its flops (178 more) are mostly the decision and the
+difference carried beside the divider. Neither clock's limit moved into the
+new logic. The limiting clk_pix path is still the slot directory's stale
+compare, as on the release RTL:
+
+```
+fba372b, seed 1: Source u_directory.target_TRELLIS_FF_Q_3.Q -> ... -> u_directory.compare_stale_TRELLIS_FF_Q.DI
+                 2.92 ns logic, 3.51 ns routing
+Info: Max frequency for clock  'clk_pix': 155.62 MHz (PASS at 140.02 MHz)
+```
+
+host_regs grows by 256 TRELLIS_COMB, about 60 per channel: the `N_ADDR`
+counter with its load and increment, the 22-bit `GHOST_COUNT` and `N_ADDR`
+read selects (a 4:1 select is three LUT4 per bit without wide LUTs), the
+refusal decode and the `n_addr` output select. The specification sets no bar
+for host_regs alone. With it the host line of the customer's table (qspi_port,
+host_regs, sensor_ctrl and four clock monitors) reads 262 + 1,047 + 1,313 +
+4 x 101 = 3,026 TRELLIS_COMB against the 1,800 that it already missed at
+2,770. Its limiting path is the `G_ADDR` increment, as before.
+
+Not run: the whole design through place and route with the change, so the
+EBR count per die half (87 or 88 on the right half expected against the cap
+of 90) is not yet checked.
+
 ## Run of commit 830f7d7 (release RTL)
 
 Run on 2026-12-21 with `scripts/flow/ooc.sh` (the commands of `make ooc`:
