@@ -18,6 +18,13 @@ hand through the RTL and run on the receiver unit testbench, and R43 from the
 I/O timing budgets. A test that has no recorded
 run is marked not yet run.
 
+Rows G5 to G8 come from a review of the ghost rejection change at commit
+109553f, worked by hand through the specification and the RTL of the merge,
+the host registers and the top level. The test arithmetic was also run on a
+small ``am_merge`` testbench against the bit-exact model, and the broken table
+loads of G5 on a testbench of ``host_regs`` alone. The top-level cases basic
+and dropout were run with the test on and the default table.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 30 22 7
@@ -593,3 +600,79 @@ run is marked not yet run.
      - ``make io-timing``; ``tests/unit/host`` (sensor control with the I2C
        target)
      - run, passes (commit 372e76d)
+   * - G5
+     - A table load broken by a channel reset or by ``rst_sys`` and then
+       committed turns the test on with entries at the wrong addresses. With
+       ``N_DATA`` writes 600 to 699 refused during ``rst_chan``
+       (``RESET_CTRL.chan`` or a loss), the last 324 words land in entries 600
+       to 923 and ``N_ADDR`` ends at 924. The commit at the end of the load
+       sequence still sets ``complete``, so ``ghost_want`` rises with 424
+       entries wrong. After ``rst_sys`` in writes 600 to 699, ``N_ADDR``
+       restarts at 0 and the last 324 words overwrite entries 0 to 323. The
+       commit then enables a table with 748 wrong entries while ``refused``
+       and ``IRQ_STATUS`` bit 5 read 0, so the host has no sign of it.
+     - medium
+     - A commit sets ``complete`` only if ``N_ADDR`` is 0 and no ``N_DATA``
+       write was refused since the last ``N_ADDR`` write, and is ignored
+       otherwise. One bit per channel holds the second condition. An
+       ``N_ADDR`` write sets it, and a refused ``N_DATA`` write and
+       ``rst_sys`` clear it. The load sequence reads ``N_CTRL`` after the
+       commit and repeats the load while ``complete`` reads 0.
+     - host register case with ``rst_sys``, a channel reset and a loss in the
+       middle of an N load, each followed by the commit (``complete`` must
+       read 0), and a top-level case with a loss in the middle of a load,
+       bit-exact with the model frame by frame
+     - open
+   * - G6
+     - Only the default table is ever tested. The top-level cases merge with
+       the test on and the default ``N`` (basic and dropout pass on 109553f
+       with 10 to 130 pixels replaced per channel and frame), but no
+       testbench in ``tb/`` or ``tests/`` reads or writes 0x180 to 0x1BF, and
+       the register and merge unit benches tie the new ports off (the merge
+       with the test off). A load, a commit, an enable change, the refusals
+       and ``GHOST_COUNT`` are never checked. The default table never sums above 239,924 (``N[1]`` twice),
+       so a merge whose bound is cut to 18 bits decides every pixel as
+       before, and a ``host_regs`` that accepts ``N_DATA`` in a channel reset
+       is never written to. Neither would fail a check of ``make test``. On
+       the merge testbench of this review, the cut bound replaces a pair with
+       ``N[zL] = N[zS] = 131,072`` and lL 7,391 above lS, which the model
+       keeps.
+     - medium
+     - An N block case in ``tests/unit/host`` (refusal in each state,
+       ``complete``, commit, ``refused``, ``N_ADDR`` wrap) and a merge unit
+       case with the test on against ``fixed.merge``, at the threshold and
+       one past it in both signs, with a saturated and a black short, both
+       codes clipped, and ``N[zL] + N[zS]`` at 2^18. The top level adds the
+       cases of the architecture: test on and off, a load with a commit, an
+       enable change at a frame start and a reset in the middle of a load.
+     - the cases named, each made to fail once by a planted fault (bound cut
+       to 18 bits, ``>=`` for ``>``, ``N[1023]`` added for a saturated short,
+       no refusal in a channel reset)
+     - open
+   * - G7
+     - The host documents do not describe the change. The host port page
+       still gives ``IRQ_STATUS`` bit 5 as a refused ``g`` write and has no N
+       block, so a driver that sees bit 5 after an ``N_DATA`` write refused
+       in a loss reads ``G_CTRL`` and finds no refusal. No document gives
+       0x180 to 0x18C, ``N_CTRL`` or ``GHOST_COUNT``. The ``align_merge`` port
+       table and the reset section of the specification leave out the N
+       port, ``ghost_want``, ``ghost_on`` and ``ghost_count``, and the refusal
+       of N writes in a channel reset.
+     - low
+     - The host port page and the interface specification give the N block,
+       bit 5 as a refused ``g`` or N write, and the load sequence with the
+       check of G5. The specification adds the ports and the refusal.
+     - the N block case of G6, written from the documented map
+     - open
+   * - G8
+     - The specification says that the test adds a few clk_pix to the merge
+       latency and gives no figure. The decision is made at stage 5 beside
+       the divider and selected at stage 22, so the merge stays at 23 clk_pix
+       and ``MERGE_LAT`` at 28 in every channel, as in release 1.0. A
+       testbench written from the specification would expect a later merged
+       line.
+     - low
+     - The specification states that the latency is unchanged
+       (``PIPE_LAT`` 23, ``MERGE_LAT`` 28).
+     - the line timing assertion of ``align_merge`` (``tests/unit/merge``)
+     - open (``tests/unit/merge`` passes on 109553f with ``MERGE_LAT`` 28)
