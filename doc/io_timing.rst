@@ -16,7 +16,7 @@ comes from no document that we could read and must be checked against the
 chosen sensor, host processor and board. ``scripts/budget/io_timing.py``
 recomputes every margin on this page and exits nonzero when one is negative
 (``--set TERM=NS`` replaces a term, so a new figure can be tried at once).
-Today it exits nonzero because of the two I2C misses at the end of the page.
+On commit b981104 every margin is positive and the script exits 0.
 
 Documents cited:
 
