@@ -54,7 +54,7 @@ model-test:
 accuracy-short:
 	$(PYTHON) model/run_accuracy.py --geometry short --frames 3 --out $(BUILD)/accuracy-short
 
-unit: unit-rx unit-merge unit-tone unit-builder unit-sdram unit-capture unit-host
+unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-capture unit-host
 
 unit-%:
 	tests/unit/$*/run.sh
