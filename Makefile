@@ -90,6 +90,15 @@ host-sim-resets:
 	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/host-resets/count_reset_verilator.log
 	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/host-resets/count_reset_verilator.log
 
+# Stream reads meeting an AUTO REFRESH forced at priority 1, outside CI
+# because two of its reads underrun on the present controller. The fault run
+# aims the reads away from the refresh and must fail.
+.PHONY: host-urgent
+host-urgent:
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/host/stream_refresh_urgent_verilator.log
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent
+
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:
 	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh rst_n_10ms

@@ -2262,6 +2262,153 @@ module host_bench #(
     expect_reg(CAP_STATUS, 32'h200, 32'h000, "CAP_STATUS underrun after the stream reads");
   endtask
 
+  // Stream reads meeting a refresh forced at priority 1
+  // --------------------------------------------------
+
+  // Short stream reads back to back hold every refresh off, because each
+  // flush's first refill outranks a refresh until seven are postponed. From
+  // then on every refresh interval forces one AUTO REFRESH past the first
+  // refills, which lands in the dummy clocks of one of the reads.
+  logic [3:0] probe_debt;
+
+`ifndef HOST_PINS_ONLY
+  assign probe_debt = tb_top.dut.u_capture.u_sdram.debt;
+`else
+  assign probe_debt = '0;
+`endif
+
+  int  debt_max = 0;
+  int  forced_refreshes = 0;
+  bit  forced_watch = 1'b0;
+  real forced_ns = -1.0;
+
+  always @(posedge probe_clk_sdr) begin
+    if (int'(probe_debt) > debt_max) debt_max = int'(probe_debt);
+    if (probe_refresh_chosen === 1'b1 && probe_debt >= 4'd7) begin
+      forced_refreshes++;
+      if (read_watch && forced_ns < 0.0) forced_ns = $realtime;
+    end
+  end
+
+  // One stream read of no words, which flushes and cuts the running refill
+  task automatic filler_read(input int slot);
+    logic [31:0] none [];
+    stream_read(line_address(slot, 0), 0, none);
+  endtask
+
+  localparam int  URGENT_TRIALS = 32;
+  localparam real FILLER_NS     = 500.0;
+
+  task automatic case_stream_refresh_urgent();
+    int c, index, number, f, slot, met, late, y, first_word, latency, latency_max, underruns_before;
+    int pieces, wrong;
+    real t, slack_ns, slack_min, tick_ns, target_ns, lead_ns, into_ns, aim_error;
+    logic [31:0] words [];
+    c = 0;
+    load_frames(c);
+    load_lograd(c);
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0000_0010 | 32'(c));
+
+    t = middle_ns(c, 1);
+    delay_until(t);
+    index = trigger_frame(c, $realtime);
+    pulse_trigger();
+    check_freeze(c, index, 0, t, "capture for the urgent refresh", number);
+    if (number < 0) return;
+    f = vector_frame(c, index);
+    slot = number % 8;
+    check_header(slot, c, number, f, "capture for the urgent refresh");
+    if (f < 0) return;
+
+    // Reads of no words, at the tightest chip-select timing, until six
+    // refreshes are postponed
+    host.tightest();
+    t = $realtime;
+    while (probe_debt < 4'd6 && $realtime < t + 100000.0) filler_read(slot);
+    $display("[%0t] host: refresh debt %0d after %0.1f us of stream reads of no words", $time, probe_debt,
+             ($realtime - t) / 1000.0);
+
+    // Each trial aims the handover of a one-word read at the tick that makes
+    // the debt seven, from 200 ns before it to 110 ns after it. Reads of no
+    // words fill the time before, each with a gap short enough that the
+    // refill it started is still running when the next flush comes. The aim
+    // takes the error of the trial before, because the host model's own
+    // command timing is not derived here.
+    met = 0;
+    late = 0;
+    aim_error = 0.0;
+    latency_max = 0;
+    slack_min = 1.0e9;
+    for (int i = 0; i < URGENT_TRIALS; i++) begin
+      if (probe_debt != 4'd6) begin
+        fail($sformatf("trial %0d: refresh debt %0d before the aim, 6 expected", i, probe_debt));
+        break;
+      end
+      @(posedge probe_clk_sdr);
+      tick_ns = $realtime + real'(REFRESH_CYCLES - 1 - int'(probe_interval)) * SDR_NS;
+      target_ns = tick_ns - 200.0 + real'(i) * 10.0;
+      if (fault == "spaced") target_ns += 2500.0;
+      lead_ns = host.cs_high_ns + host.cs_setup_ns + 7.0 * host.period_ns + aim_error;
+      if (target_ns - lead_ns - $realtime < 6.0 * FILLER_NS) begin
+        tick_ns   += real'(REFRESH_CYCLES) * SDR_NS;
+        target_ns += real'(REFRESH_CYCLES) * SDR_NS;
+      end
+      pieces = int'($floor((target_ns - lead_ns - $realtime) / FILLER_NS));
+      host.gap_ns = (target_ns - lead_ns - $realtime - real'(pieces) * FILLER_NS) / real'(pieces);
+      for (int p = 0; p < pieces; p++) filler_read(slot);
+      host.gap_ns = 0.0;
+      if (fault == "spaced") #(3000.0);
+
+      y = (7 * i + 3) % HEIGHT;
+      first_word = (13 * i) % (LINE_WORDS - 1);
+      start_watch();
+      forced_ns = -1.0;
+      underruns_before = underruns;
+      stream_read(line_address(slot, y) + 24'(first_word), 1, words);
+      read_watch = 1'b0;
+      aim_error = handover_ns - target_ns + aim_error;
+      wrong = (words[0] !== expected_word(f, y, first_word)) ? 1 : 0;
+      latency = watch_write_edge - watch_flush_edge;
+      slack_ns = deadline_ns - watch_write_ns;
+      into_ns = forced_ns - handover_ns;
+      $display("[%0t] host: trial %0d, line %0d word %0d: handover %0.1f ns from the debt's step to 7 (aimed at %0.1f), %s, first prefetch write %0d clk_sdr after the flush and %0.1f ns before edge 19, %0d words wrong%s",
+               $time, i, y, first_word, handover_ns - tick_ns, target_ns - tick_ns,
+               forced_ns < 0.0 ? "no AUTO REFRESH forced" :
+                 $sformatf("AUTO REFRESH forced at debt 7 chosen %0.1f ns after the last address edge%s", into_ns,
+                           forced_ns > handover_ns && forced_ns <= last_dummy_ns ? ", in the dummy clocks" : ""),
+               latency, slack_ns, wrong, underruns != underruns_before ? ", underrun" : "");
+      if (forced_ns > handover_ns && forced_ns <= last_dummy_ns) begin
+        met++;
+        if (latency > latency_max) latency_max = latency;
+        if (slack_ns < slack_min) slack_min = slack_ns;
+        if (watch_write_ns < 0.0 || slack_ns <= 0.0) late++;
+      end
+      if (wrong != 0)
+        fail($sformatf("trial %0d, line %0d word %0d: %08x, model %08x", i, y, first_word, words[0],
+                       expected_word(f, y, first_word)));
+      if (underruns != underruns_before)
+        fail($sformatf("trial %0d underran", i));
+      if (watch_write_ns < 0.0)
+        fail($sformatf("trial %0d: no prefetch FIFO write", i));
+      else if (slack_ns <= 0.0)
+        fail($sformatf("trial %0d: first prefetch write %0.1f ns after edge 19", i, -slack_ns));
+
+      // Back to six postponed, and a whole read of a line after the forced refresh
+      t = $realtime;
+      while (probe_debt != 4'd6 && $realtime < t + 20000.0) filler_read(slot);
+    end
+    host.relaxed();
+    $display("[%0t] host: refresh debt up to %0d, %0d AUTO REFRESH forced at priority 1, %0d in the dummy clocks of a one-word read",
+             $time, debt_max, forced_refreshes, met);
+    if (met > 0)
+      $display("[%0t] host: in those reads the first prefetch write came up to %0d clk_sdr after the flush and at least %0.1f ns before edge 19, %0d reads late",
+               $time, latency_max, slack_min, late);
+    if (met < 3)
+      fail($sformatf("%0d stream reads met an AUTO REFRESH forced at priority 1 in their dummy clocks, at least 3 expected", met));
+    expect_reg(CAP_STATUS, 32'h200, 32'h000, "CAP_STATUS underrun after the stream reads");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
     if (!$value$plusargs("host_fault=%s", fault)) fault = "";
@@ -2280,6 +2427,7 @@ module host_bench #(
              scenario == "capture_full" || scenario == "fsync_host" || scenario == "rst_n_restart";
     active = active || scenario == "fsync" || scenario == "fsync_jitter" || scenario == "count_reset";
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
+    active = active || scenario == "stream_refresh_urgent";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -2310,6 +2458,7 @@ module host_bench #(
         "count_reset":    case_count_reset();
         "capture_overflow": case_capture_overflow();
         "stream_refresh": case_stream_refresh();
+        "stream_refresh_urgent": case_stream_refresh_urgent();
         default:          case_capture_full();
       endcase
       settle_deferred();
