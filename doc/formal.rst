@@ -175,10 +175,10 @@ therefore needs ``2 * DELAY + 3`` slots, five here, and with four the writer
 reopens the slot being read (``pool_four_slots``). The second run at
 ``DELAY`` = 2 covers an offset strictly between 0 and ``DELAY``.
 
-The same count gives 11 slots at full size. A long line is freed
-``READ_DELAY + WIDTH`` = 3,280 clk_pix after its event, about 20 clk_pix
-before the header that would reopen its slot in a ring of 11, so the 13 slots
-of the specification leave one line of margin.
+The same count gives 11 slots for ``DELAY`` = 4. The RTL, however, reads
+line ``n - 4`` ``READ_DELAY`` after the event of slot ``n``, 5.03 lines in
+all, and needs 12. Its 13 slots leave 1,193 clk_pix, about half a line
+(Line-pool tests).
 
 Loss and relock
 ~~~~~~~~~~~~~~~
@@ -506,7 +506,7 @@ Icarus (seeds 1 to 3, and once with ``READ_LATENCY`` 0) and in Verilator,
 with 124 flushes per run, and six planted faults are each caught. They fail
 with ``READ_LATENCY`` 8. ``flush_cut_burst`` checks only the word offered in
 the flush cycle, not words dropped in the controller's own pipeline. The
-line-pool tests have not run yet.
+line-pool tests are described below the table.
 
 .. list-table::
    :header-rows: 1
@@ -517,44 +517,45 @@ line-pool tests have not run yet.
      - From
      - Status
    * - ``lane_lock_flap``
-     - ``align_merge`` unit
-     - lane lock dropped for one line right after a long frame start header
-       and restored with ``rst_word`` low throughout. No descriptor from
-       before the loss is copied, and the channel is live from the next frame
-       start.
+     - ``tests/unit/pool``
+     - lane lock dropped for one line 0 to 40 clk_word after the port's first
+       publication at a long frame start, with ``rst_word`` low throughout.
+       No descriptor from before the loss is copied, and the channel is live
+       and bit-exact from the next frame start.
      - ``pool_clear_at_open``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``lock_loss_toggle``
-     - ``align_merge`` unit
-     - lane lock lost alone while the event toggle is 1. No line event reaches
-       the scheduler between the loss and the port's reopening.
+     - ``tests/unit/pool``
+     - lane lock lost 0 to 10 clk_word after the header that sets the event
+       toggle to 1, alone and with ``rst_word``. No toggle edge that the
+       writer did not send reaches the scheduler.
      - ``pool_toggle_reset``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``host_reset_order``
-     - ``align_merge`` unit
-     - ``rst_word`` asserted two clk_word before ``rst_chan`` in the middle of
-       a line, after a header and before its count has crossed. No directory
-       entry is committed after the count clears.
+     - ``tests/unit/pool``
+     - ``rst_word`` 2 or 20 clk_word before ``rst_chan``, or 2 after it, 0 to
+       12 clk_word after a publication, before and after its count has
+       crossed. No
+       directory entry is committed after the count clears.
      - ``pool_word_reset_clears``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``ring_full_k0``
-     - top-level, ``wide`` geometry
-     - k = 0 at full line length with every half line active, and the pool
-       occupancy assertion never fires
+     - ``tests/unit/pool``, full line length
+     - k = 0, and no slot is reopened while it is read
      - ``pool_four_slots``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``short_line_at_delay``
-     - ``align_merge`` unit, full line length
-     - k = 4, so each short line is looked up while it arrives. No active line
-       is missed.
+     - ``tests/unit/pool``, full line length
+     - k = 4, so each short line is published just before its lookup. No
+       active line is missed.
      - ``pool_publish_at_end``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``relock_at_frame_start``
-     - top-level
-     - lock reported a few clocks before a long frame start header. The
+     - ``tests/unit/pool``
+     - lock reported 2 to 240 clk_word before a long frame start header. The
        channel is live again within two frames.
      - ``pool_one_frame``
-     - not yet run
+     - passes (commit 5a38b1c)
    * - ``flush_in_reset``
      - host port unit
      - two stream reads back to back during ``rst_sdr``, the first cut right
@@ -593,3 +594,79 @@ line-pool tests have not run yet.
        edge and no further clock. No register changes.
      - ``qspi_cs_resets``
      - run, passes (commit ec723fb)
+
+Line-pool tests
+~~~~~~~~~~~~~~~
+
+The line-pool tests drive ``align_merge`` from a sensor stand-in in
+``tests/unit/pool/tb_pool_directed.sv`` and check the pool with the model's
+own properties, taken from the RTL's state. A monitor time-stamps every
+opening, publication and clear of a slot in clk_word and judges each
+directory copy and each lookup in clk_pix against that history, at the edge
+where it takes effect. It reports the model's errors by the same names
+(ownership, data, order, unexpected messages), adds the count that the
+reader sees, which may only step by one or drop to zero with the reader's
+reset right behind, and checks every merged pixel pair against the frame,
+line and exposure that the sensor sent. ``tests/unit/pool/run.sh`` runs 56
+cases in the short geometry and at full line length (2,048 x 16), and
+``make unit`` runs it. On commit 5a38b1c all passed in 67 s, builds
+included. ``ring_full_k0`` and ``relock_at_frame_start`` were first meant for
+the top level. They run in the unit bench, which can place a loss and a lock
+to the clk_word cycle and see the pool's own state.
+
+Every test that comes from a rejected reading of the model also runs with
+that reading planted in a copy of the RTL, and each of these runs fails on
+the model's error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading planted in the RTL
+     - Test
+     - Error reported
+   * - slot and count cleared by ``rst_word`` only
+     - ``lane_lock_flap``
+     - directory copied slot 0, which the writer did not publish
+   * - clk_pix end of the toggle reset with the reader, and no event gate
+     - ``lock_loss_toggle``, alone and with ``rst_word``
+     - phantom line event reached the scheduler
+   * - reader not reset when it sees the port close
+     - ``host_reset_order``, ``rst_chan`` 20 clk_word late
+     - slot count moved from 5 to 0 and the reader stayed out of reset
+   * - a ring of 11 slots, the model's ``2 * DELAY + 3``
+     - ``ring_full_k0``
+     - writer reopened slot 0, which is being read
+   * - lookup 112 clk_pix earlier
+     - ``short_line_at_delay``
+     - 64 pool misses, active line missed while the sensor is live
+   * - relock limit of one frame (the testbench's limit)
+     - ``relock_at_frame_start``
+     - no line read within the relock limit of 1.0 frames
+
+The runs give these figures. A slot opens again at least 1,192.7 clk_pix
+after it was freed at full line length, which matches the 1,196 of the
+specification. A copy of the RTL with 12 slots passed ``ring_full_k0`` with
+92.7 clk_pix, and one with 11 fails. The RTL therefore needs 12 slots and
+not the 11 that the model's count gives for ``DELAY`` = 4, because the
+scheduler reads line ``n - 4`` ``READ_DELAY`` after the event of slot ``n``,
+which is 5.03 lines and not four. The short slot at k = 4 reaches the
+directory 85 clk_pix before its lookup (84 with the clocks 100 ppm apart),
+against the specification's estimate of about 100. A lock reported up to 10
+clk_word before a long frame start comes too late for that start, because
+the reader's readiness needs a few clocks to reach clk_word, and the first
+live line follows 1.04 frames after the lock (1.21 frames at full line
+length, where a frame is only 24 lines). From 20 clk_word on, it follows
+0.04 frames after the lock.
+
+The count has four bits for 13 slots. When the port closes at count 15, the
+reader sees the cleared count as one more publication and starts a copy of a
+slot that is no longer published. The reader's own reset, which follows the
+closed port through a synchronizer of the same depth, cuts that copy in
+``am_log2`` before it commits. ``host_reset_order`` runs this case once
+(port closed at count 15, reader at 14), and it passes by that timing
+alone, as the RTL's other reset orders do.
+
+Not covered: a sensor that stops in the middle of a half line (the
+receiver's clock loss), a relock at another phase within a line, and more
+than one channel. The tests at full line length have 16 active lines in a
+frame of 24, so the ring drains in every vertical blanking.

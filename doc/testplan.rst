@@ -423,12 +423,13 @@ again after start-up (``rst_n_restart``).
 
 The closed exposure loop runs in every case since the sensor control and
 the builder's exposure pairs were wired, and the full-size cases run to the
-end (``runs/full-loss``). Not yet run: the line-pool directed tests derived
-from the protocol models (``doc/formal.rst``), a board reset with a sensor
-clock stopped, receiver counts near saturation, a clock loss while errors are
-counted, a frame-start move at the bound right after a relock at the top
-level, the host cases in Icarus, and a stream read meeting a refresh forced
-at priority 1.
+end (``runs/full-loss``). The line-pool directed tests derived from the
+protocol model run as a unit test (``tests/unit/pool``, ``doc/formal.rst``),
+and a stream read meeting a refresh forced at priority 1 as the host case
+``stream_refresh_urgent`` (Refresh forced at priority 1). Not yet run: a
+board reset with a sensor clock stopped, receiver counts near saturation, a
+clock loss while errors are counted, a frame-start move at the bound right
+after a relock at the top level, and the host cases in Icarus.
 
 
 Running
@@ -2573,5 +2574,73 @@ Not covered here: the host cases in Icarus, those but ``capture`` on the netlist
 ``stream_refresh`` ran only in the short geometry. The reads of
 ``stream_refresh`` while the capture writes land where the write stream puts
 the refresh, so the case requires no hit among them, and no read met a
-refresh forced at priority 1. ``capture_full`` is recorded in
-``runs/capture-full``.
+refresh forced at priority 1 (``stream_refresh_urgent`` does).
+``capture_full`` is recorded in ``runs/capture-full``.
+
+
+Refresh forced at priority 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stream_refresh_urgent`` freezes a frame of channel 0 and then reads it
+with the host at its tightest chip-select timing. Stream reads of no words
+(chip select rises after the dummy clocks) come every 500 ns, shorter than a
+64-word refill, so the controller is always reading or about to read a first
+refill, and a refresh cannot start until seven are postponed. After 46 us
+the debt is 6. Each of 32 trials then aims the handover of a one-word read at
+the refresh counter's tick that makes the debt 7 (``interval_count`` and
+``debt``, probed), from 200 ns before the tick to 110 ns after it, and the
+reads of no words fill the time in between with gaps short enough to keep
+the refill running. The forced AUTO REFRESH lands in the dummy clocks of the
+one-word read whenever the tick comes after the previous refill has started
+and before this read's first READ. The bench checks every word against the
+frozen frame, requires the first prefetch FIFO write before edge 19 and no
+underrun, and requires at least three reads that met a forced AUTO REFRESH
+in their dummy clocks. It runs outside CI as ``make host-urgent``, whose
+first run aims every read 2.5 us late and waits 3 us before it
+(``+host_fault=spaced``) and must fail.
+
+We ran ``make host-urgent`` on commit 86d2d53 in Verilator. The fault run
+failed as it must (``trial 2: refresh debt 5 before the aim`` and ``0
+stream reads met an AUTO REFRESH forced at priority 1``). The case itself
+fails, and each of its runs took about 50 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handover against the debt's step to 7
+     - Trials
+     - Forced AUTO REFRESH in the dummy clocks
+     - First prefetch write after the flush
+     - Outcome
+   * - -501 to -77 ns
+     - 0 to 12, 14
+     - none
+     - 11 or 14 clk_sdr
+     - on time
+   * - -68 and -39 ns
+     - 13, 16
+     - chosen 143 and 122 ns after edge 8
+     - 31 and 28 clk_sdr, 55.6 and 34.4 ns after edge 19
+     - all ones, underrun
+   * - -46 to +112 ns
+     - 15, 17 to 31
+     - chosen 67 to 75 ns after edge 8
+     - 22 clk_sdr, 12.8 to 20.1 ns before edge 19
+     - on time, bit-exact
+
+In the reads that were on time the forced AUTO REFRESH was chosen 67 to
+75 ns after edge 8, and the first word came after 22 clk_sdr. That is the
+whole allowance of the host port's dummy-clock table and 4 cycles more than
+the 18 of its worst case. In the two late reads it was chosen 122 and 143 ns
+after edge 8, 50 to 70 ns later. The figures fit a refresh that takes the
+bus from a first refill whose ACTIVE is already out, which must then wait
+``tRAS`` before its PRECHARGE ALL, with the refill's ACTIVE, ``tRCD`` and
+READ after the AUTO REFRESH. We have not traced these two reads cycle by
+cycle. The capture
+specification expects a read that meets priority 1 to underrun, while the
+host port's dummy-clock table and the SDRAM controller page count at most
+18 cycles for every flush, so the two documents disagree and the RTL
+follows the first. The RTL is unchanged.
+
+Not run: the case with the capture writing, in Icarus, and at full line
+length.

@@ -38,6 +38,7 @@ Other targets, run outside CI:
 | `make full-sim` | the top-level testbench at full size, two frames, about 15 minutes |
 | `make full-dropout`, `make full-lock`, `make full-kswitch` | full-size loss and k-change cases, about 30 to 50 minutes each |
 | `make rst-n-10ms` | the board reset case with `rst_n` held low for 10 ms |
+| `make host-urgent` | stream reads meeting an AUTO REFRESH forced at priority 1 (`stream_refresh_urgent`), about 2 minutes; fails on the present controller (known issue 15) |
 | `make host-wide` | the host cases capture, gtable and resets at full line length (2048 x 96), about 21 minutes |
 | `make capture-full` | eight full-size frames captured with the trigger and one read back over QSPI, several hours |
 | `make coverage` | line coverage of the RTL over the top-level cases, fails below 90% |
@@ -141,13 +142,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    loses lock in every frame (interface specification, Frame-start move).
    The drifting-clock case `fsync` runs in the short geometry, where 100 ppm
    is 2.4 words per frame.
-4. **Tests not yet run**: the line-pool directed tests derived from the
-   protocol models (`doc/formal.rst`), a board reset with a sensor clock
+4. **Tests not yet run**: a board reset with a sensor clock
    stopped, receiver counts near saturation, a clock loss while errors are
-   counted, a move at the bound right after a relock at the top level, the
+   counted, a move at the bound right after a relock at the top level, and the
    host cases in Icarus and on the netlist other than those in
-   `runs/netlist-smoke/`, and a stream read meeting a refresh forced at
-   priority 1. `capture_overflow` needs a testbench throttle of the write
+   `runs/netlist-smoke/`. `capture_overflow` needs a testbench throttle of the write
    handshake, because legal host reads cannot overflow the FIFO.
 5. **"First cycle after a reset" at the QSPI port** means the first command
    at the minimum chip-select high time after the reset ends (about 20 ns),
@@ -195,3 +194,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 14. **A runt clk_word edge** from a failing sensor clock can corrupt the
     receiver counts' own increment, which no synchronizer prevents (review
     row R41).
+15. **A stream read can underrun when it meets a refresh forced at priority
+    1.** In `stream_refresh_urgent` (86d2d53) 18 one-word reads met an AUTO
+    REFRESH forced at seven postponed in their dummy clocks. 16 had their
+    first word after 22 clk_sdr, the whole allowance of the dummy clocks, and
+    2 after 28 and 31 clk_sdr, which underran and returned all ones. The
+    capture specification expects such an underrun, but the host port's
+    dummy-clock table counts 18 cycles at most (`doc/testplan.rst`, Refresh
+    forced at priority 1). Only a host that keeps issuing reads shorter than
+    a refill for about 55 us reaches priority 1.
