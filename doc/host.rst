@@ -297,7 +297,7 @@ cleared by writing 1 to it.
      - 5
      - 0x3 at configuration
      - bit 0 enable (1 after ``rst_sys``), bit 1 complete (read only, no
-       reset), bit 2 commit (write 1 sets complete, reads 0), bit 3 refused
+       reset), bit 2 commit (write 1 sets complete after a whole load, reads 0), bit 3 refused
        (sticky, 0 after ``rst_sys``), bit 4 active (read only, the merge
        applies the test in the current frame)
    * - 0x18C + 16c
@@ -480,7 +480,14 @@ load goes:
 
 The next frame start turns the test on with the whole new table. Every
 ``N_DATA`` write clears complete, whether it lands or not, and only a commit
-sets it again. An ``N_DATA`` write is refused while the channel is in reset
+sets it again. A commit counts only after a whole load: 1,024 accepted
+``N_DATA`` writes since a write of 0 to ``N_ADDR[c]``, none refused, so that
+``N_ADDR[c]`` has wrapped back to 0. Any other commit is ignored. The host
+reads ``N_CTRL[c]`` after the commit and loads again while complete reads 0.
+A channel reset in the middle of a load would otherwise let the rest of the
+load land in the wrong entries, and a board reset would restart ``N_ADDR`` at
+0, and a commit would turn the test on with old or shifted entries (review
+row G5). An ``N_DATA`` write is refused while the channel is in reset
 (``rst_chan``, which a loss also asserts), or while the test is on or pending,
 that is while enable and complete are both 1 or active reads 1. A refused
 write leaves the table and ``N_ADDR[c]`` as they were, and sets ``N_CTRL[c]``
@@ -492,11 +499,12 @@ the first ``N_DATA`` write of a load to its commit. No reset clears or sets
 complete, so a load cut by a reset stays incomplete:
 
 * ``rst_sys`` in the middle of a load returns enable to 1 and ``N_ADDR[c]`` to
-  0 but keeps complete at 0, so the test stays off until the host reloads and
-  commits.
+  0 but keeps complete at 0, and a commit after the rest of that load is
+  ignored, so the test stays off until the host reloads and commits.
 * ``rst_chan`` in the middle of a load turns the test off at once and clears
   the channel's count and ``GHOST_COUNT[c]``. The writes made during the reset
-  are refused and clear complete, so the test stays off until a commit.
+  are refused and clear complete, and the refusal makes the next commit
+  ignored, so the test stays off until a whole load and its commit.
 
 The delays between ``host_regs`` and a channel do not open a gap. The
 accepted writes and enable and complete go to the merge through the same two

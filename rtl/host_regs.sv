@@ -308,8 +308,13 @@ module host_regs (
   // while that is set or the test is still on, and every N_DATA write clears
   // complete whether it lands or not. complete has no reset at all, so that a
   // reset in the middle of a load can never bring back a table that is half
-  // written.
+  // written. A commit counts only after a whole table, 1,024 accepted writes
+  // from a write of 0 to N_ADDR with none refused, so that a load cut by a
+  // reset or a loss cannot be committed with old or shifted entries.
   logic [3:0]      n_enable;
+  logic [3:0]      n_loading;
+  logic [3:0]      n_whole;
+  logic [3:0]      n_commit_ok;
   logic [3:0]      n_complete;
   logic [3:0]      n_refused;
   logic [3:0][9:0] n_next;
@@ -321,6 +326,10 @@ module host_regs (
   assign n_busy     = (n_enable & n_complete) | ghost_on | chan_reset;
   assign ghost_want = n_enable & n_complete;
 
+  for (genvar c = 0; c < 4; c++) begin : g_commit_ok
+    assign n_commit_ok[c] = n_whole[c] && n_next[c] == 10'd0;
+  end
+
   always_ff @(posedge clk_pix) begin
     if (rst) begin
       n_we      <= '0;
@@ -328,6 +337,8 @@ module host_regs (
       n_refused <= '0;
       n_next    <= '0;
       n_refuse  <= 1'b0;
+      n_loading <= '0;
+      n_whole   <= '0;
     end else begin
       n_we     <= '0;
       n_refuse <= 1'b0;
@@ -351,6 +362,19 @@ module host_regs (
         end
         if (write_n && g_channel == 2'(c) && word == N_DATA && n_busy[c])
           n_refused[c] <= 1'b1;
+
+        // Whole-table tracking
+        if (write_n && g_channel == 2'(c) && word == N_ADDR) begin
+          n_loading[c] <= reg_wdata[9:0] == 10'd0;
+          n_whole[c]   <= 1'b0;
+        end else if (write_n && g_channel == 2'(c) && word == N_DATA) begin
+          if (n_busy[c]) begin
+            n_loading[c] <= 1'b0;
+            n_whole[c]   <= 1'b0;
+          end else if (n_loading[c] && n_next[c] == 10'd1023) begin
+            n_whole[c]   <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -361,7 +385,7 @@ module host_regs (
     for (int c = 0; c < 4; c++) begin
       if (!rst && write_n && g_channel == 2'(c) && word == N_DATA)
         n_complete[c] <= 1'b0;
-      else if (!rst && write_n && g_channel == 2'(c) && word == N_CTRL && reg_wdata[2])
+      else if (!rst && write_n && g_channel == 2'(c) && word == N_CTRL && reg_wdata[2] && n_commit_ok[c])
         n_complete[c] <= 1'b1;
     end
   end
