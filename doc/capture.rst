@@ -125,10 +125,9 @@ early (a channel change, ``CAP_CTRL.enable`` cleared, ``rst_sdr``) gets no
 end header and stays not valid.
 
 ``CAP_VALID`` bit ``s`` is cleared at the frame start of slot ``s`` and set
-only when the final word 0 of a valid frame has been taken by the controller,
-which the clk_pix side sees through the FIFO's read pointer about five
-clk_pix later. A host that sees the bit can therefore read the header at
-once.
+only when the final word 0 of a valid frame has been written into the SDRAM
+(see Status after the writes). A host that sees the bit can therefore read
+the header and the frame at once.
 
 The SDRAM address of a byte address ``A`` is column ``A[10:2]``, bank
 ``A[12:11]`` and row ``A[25:13]``. Consecutive pages therefore fall in
@@ -177,9 +176,12 @@ it, ``POST_FRAMES`` (0 to 7) further frames are written and the ring freezes at
 the next frame start. The ring then holds the trigger frame, the
 ``POST_FRAMES`` frames after it and ``7 - POST_FRAMES`` frames before it. For
 example, with ``POST_FRAMES = 3`` and a trigger during frame 100, frames 96 to
-103 are kept and frame 104 is not written. Freezing pulses ``irq_frozen``
-(the frozen bit of ``IRQ_STATUS``). ``POST_FRAMES`` is taken when the
-countdown starts, so a later write changes only the next countdown.
+103 are kept and frame 104 is not written. ``CAP_STATUS`` shows the ring
+frozen and ``irq_frozen`` (the frozen bit of ``IRQ_STATUS``) pulses only once
+the last frame's end header and every word before it are in the SDRAM (see
+Status after the writes). Until then the state reads as counting.
+``POST_FRAMES`` is taken when the countdown starts, so a later write changes
+only the next countdown.
 
 The countdown counts the frame starts of the channel's scheduler, not the
 sensor's frames. A sensor lost during the countdown therefore does not stop
@@ -190,7 +192,8 @@ A trigger while counting or frozen sets ``CAP_STATUS.latched`` and adds one to
 ``TRIG_COUNT``, which saturates at 65,535 and is cleared by any write. A
 trigger in the same cycle as that write leaves the count at 1.
 
-``CAP_CTRL.arm`` acts only while the ring is frozen. With no trigger latched
+``CAP_CTRL.arm`` acts only while ``CAP_STATUS`` shows the ring frozen, so an
+arm in the few microseconds before that acts as one while counting. With no trigger latched
 the ring goes back to armed and writes again from the next frame start. With a
 trigger latched, the countdown starts at once, with the frame then in progress
 as the trigger frame, and the latch clears. That frame was not written,
@@ -326,10 +329,19 @@ because the EBR's clock-to-out leaves no room for logic at 160 MHz. The entry
 then passes one output stage, where a word waits for ``wr_ready`` and an
 address entry stays for one cycle. An entry counts as read for the write
 side only when it leaves that stage, so the read pointer crossing to clk_pix
-moves at most one step per clk_sdr cycle and a valid bit never leads its
-header word. A run of pixel words goes out at one word per cycle, and the
-pixel address adds one per word, so ``sdram_ctrl`` sees consecutive addresses
-and continues its burst.
+moves at most one step per clk_sdr cycle. A run of pixel words goes out at
+one word per cycle, and the pixel address adds one per word, so
+``sdram_ctrl`` sees consecutive addresses and continues its burst.
+
+``cap_writer`` also asserts ``wr_urgent`` when words have waited 1,024
+clk_sdr (8.5 us) with none written, and keeps it until nothing waits in the
+FIFO, the writer or the controller. Below the half-full mark a host stream's
+refills go ahead of the writes, and every flush starts the prefetch FIFO's
+fill again (about 700 clk_sdr of refills), so a host that flushes more often
+than that could otherwise hold a frame's last words, and with them the
+status of the next section, for as long as it keeps reading. Under this rule
+a poll that arrives while the stalled words are written may underrun, as
+under the half-full mark.
 
 
 Controller
@@ -360,7 +372,8 @@ row handling and I/O timing are described in ``sdram.rst``.
      - four or more postponed, or its PRECHARGE ALL already out
    * - 4
      - capture write
-     - write FIFO at least half full (``wr_urgent``)
+     - write FIFO at least half full, or words stalled for 1,024 cycles
+       (``wr_urgent``)
    * - 5
      - prefetch refill (64 words)
      - at least 64 words free in the prefetch FIFO, and ``wr_urgent`` low
@@ -413,6 +426,44 @@ the channel's first frame start after ``ready`` with an empty ring. A frame
 start that comes while the clear is still running is written after it.
 
 
+Status after the writes
+-----------------------
+
+A slot's valid bit and the frozen state tell the host that it may read, so
+both are set only after the words they cover are in the SDRAM. ``sdram_ctrl``
+pulses ``wr_done`` for every word it writes, one clk_sdr after it takes the
+word from its skid buffer, which is one cycle before the word is on the pins.
+``cap_fifo`` counts these pulses in an 11-bit Gray count that crosses to
+clk_pix, and ``cap_ring`` counts every word entry it pushes (pixel words and
+header words, not the address entries). When the final word 0 of a valid
+frame enters the FIFO, the ring keeps its own count as the slot's mark, and
+the valid bit is set once the written count has reached the mark. At the
+freeze the ring waits until the end header of the last frame has entered the
+FIFO, keeps its count then as the freeze mark, and shows the ring frozen and
+pulses ``irq_frozen`` once the written count reaches that. The FIFO, the
+writer and the controller keep the order of the words, so a reached mark
+means that every earlier word is written too.
+
+The count has 11 bits because up to 514 words can wait between the ring and
+the SDRAM (512 in the FIFO and the writer, two in the skid buffer), and a
+mark must never look reached while its word still waits. The synchronizer
+and the registers behind it add at least four clk_pix, so a bit always rises
+after the WRITE or the burst beat of its word has reached the pins.
+
+We chose to hold the status back rather than to let reads return the waiting
+words. A read that returns them would need the stream address compared with
+every word in the FIFO, the writer and the skid buffer, or a refill that
+waits for the writes, and both would put logic into the controller's request
+choice, which limits clk_sdr. Holding the status costs a counter and one
+more Gray crossing, and it delays the bits only while words wait. Without
+host reads the frozen state shows a few clk_pix after the freeze frame start,
+because the last frame ended at its first blank line. Under host reads the
+stall rule of the write sequencer bounds the wait.
+
+``CAP_STATUS.ready`` still follows the header clear entering the FIFO. The
+ring is empty at that point, and the host reads no slot on that bit alone.
+
+
 Host reads and capture writes
 -----------------------------
 
@@ -422,7 +473,8 @@ before or after the write, and the order is free. The header shows which.
 Before and after reading a slot the host reads header words 0 and 1, and the
 slot holds one frame if both reads show valid and the same frame number.
 
-A frozen ring takes no writes, so reads of it are always consistent. An armed
+A frozen ring takes no writes, and ``CAP_STATUS`` shows it frozen only once
+its last words are written, so reads of it are always consistent. An armed
 ring cannot be read whole. The slot of frame ``f`` completes 32.0 ms into its
 frame and the start header of frame ``f + 8`` rewrites it 234.7 ms later,
 while reading 6 MiB at 24 MB/s takes 262.1 ms, so even a read that starts at
@@ -448,6 +500,10 @@ Clock crossings
      - clk_sdr
      - clk_pix
      - ``cdc_gray_sync``, 10 bits
+   * - words written (``wr_done`` count)
+     - clk_sdr
+     - clk_pix
+     - ``cdc_gray_sync``, 11 bits
    * - ``sdram_ctrl`` ``ready``
      - clk_sdr
      - clk_pix
@@ -457,8 +513,9 @@ Clock crossings
      - clk_pix
      - ``cdc_sync_bit`` and the filter
 
-No other signal crosses. Both pointers step once per source cycle at most,
-so their routed skew must stay below 8.3 ns, the clk_sdr period.
+No other signal crosses. The pointers and the written count step once per
+source cycle at most, so their routed skew must stay below 8.3 ns, the
+clk_sdr period.
 
 
 Tests

@@ -51,7 +51,7 @@ bus because no bit can be slower than the worst one.
    * - clk_sdr
      - clk_pix
      - 8.3 ns
-     - the capture FIFO's read pointer
+     - the capture FIFO's read pointer and written-word count
    * - clk_sdr
      - clk_qspi
      - 8.3 ns
@@ -132,10 +132,11 @@ destination period.
      - ``cdc_gray_sync``
      - 8.3 ns, the shorter clk_sdr period
    * - clk_sdr to clk_pix, capture FIFO
-     - read pointer (Gray), controller ``ready``
+     - read pointer (Gray), count of words written into the SDRAM (Gray, 11
+       bits, one step per ``wr_done``), controller ``ready``
      - ``cdc_gray_sync``, ``cdc_sync_bit``
-     - 8.3 ns for the pointer, which steps every clk_sdr cycle, and 9.4 ns for
-       ``ready``
+     - 8.3 ns for the pointer and the count, which can step every clk_sdr
+       cycle, and 9.4 ns for ``ready``
    * - clk_pix to clk_sdr and clk_pix, ``rst_sdr``
      - ``RESET_CTRL.sdr`` ORed with ``rst_sys``
      - ``cdc_reset_sync`` in each of the two domains

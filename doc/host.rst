@@ -338,7 +338,8 @@ cleared by writing 1 to it.
      - ``CAP_VALID``
      - 8
      - 0
-     - read only, valid bit of each slot
+     - read only, valid bit of each slot, set once the slot's frame and
+       header are in the SDRAM
    * - 0x20C
      - ``TRIG_COUNT``
      - 16

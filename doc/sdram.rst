@@ -136,6 +136,14 @@ cycles per page change.
 A burst also ends when a request of higher priority arrives. The rows stay
 open, and the next write reopens only what the other request closed.
 
+``wr_done`` pulses once for every word written, one cycle after the word was
+taken from the skid buffer. It is the registered take that the row flags
+already use (``head_taken``), so it adds no logic. The word's beat reaches
+the pins one cycle after the pulse. A word taken in a reset cycle or in the
+cycle before one goes out with DQM high and is not written, although it gets
+its pulse. The capture unit resets its count of written words with the same
+``rst_sdr``, so those pulses are never counted as writes.
+
 
 Host refills
 ------------

@@ -6,8 +6,7 @@ module cap_fifo (
   input  logic [35:0] push_entry,
   output logic        full,
   output logic [9:0]  level,         // entries held, as the write side sees it
-  output logic [9:0]  write_pointer,
-  output logic [9:0]  read_pointer,  // as the write side sees it
+  output logic [10:0] written_pointer, // words in the SDRAM, as the write side sees it
 
   input  logic        clk_sdr,
   input  logic        rst_sdr,
@@ -15,6 +14,7 @@ module cap_fifo (
   output logic        empty,
   output logic [35:0] pop_entry,     // valid the cycle after pop, held until the next pop
   input  logic        retire,        // an entry has been handed on, at most one per cycle
+  input  logic        written,       // the controller has written a word, at most one per cycle
   output logic        half_full
 );
   logic [35:0] memory [512];
@@ -60,13 +60,9 @@ module cap_fifo (
     if (write) memory[write_binary[8:0]] <= push_entry;
   end
 
-  assign write_pointer = write_binary;
-  assign read_pointer  = read_seen_held;
-
   // Read side. The EBR is read ahead of the entries handed on, and only those
-  // count as read for the write side. A slot is therefore not reused while its
-  // entry waits in the writer, and a valid bit set from this pointer never
-  // leads its header word into the controller.
+  // count as read for the write side, so a slot is not reused while its entry
+  // waits in the writer.
   logic       read;
   logic [9:0] retire_step;
   logic [9:0] write_seen_held;
@@ -105,5 +101,32 @@ module cap_fifo (
 
   always_ff @(posedge clk_sdr) begin
     if (read) pop_entry <= memory[read_binary[8:0]];
+  end
+
+  // Words written, for the ring's status bits
+  // Eleven bits, because up to 514 words can wait between the write side and
+  // the SDRAM (the FIFO, the writer and the controller's skid buffer), and a
+  // mark must never look passed while its word still waits.
+  logic [10:0] written_binary, written_next, written_gray, written_seen;
+
+  assign written_next = written_binary + 11'(written);
+
+  always_ff @(posedge clk_sdr) begin
+    if (rst_sdr) begin
+      written_binary <= '0;
+      written_gray   <= '0;
+    end else begin
+      written_binary <= written_next;
+      written_gray   <= written_next ^ (written_next >> 1);
+    end
+  end
+
+  cdc_gray_sync #(.WIDTH(11)) u_written_sync (
+    .dst_clk(clk_pix), .dst_rst(rst_sdr_pix), .src_gray(written_gray), .dst_bin(written_seen)
+  );
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_sdr_pix) written_pointer <= '0;
+    else             written_pointer <= written_seen;
   end
 endmodule

@@ -3,7 +3,8 @@
 // written, numbers it and starts its slot header. Pixel words and header
 // words enter the write FIFO as tagged entries, pixels first, and the header
 // jobs (frame start, frame end, clearing all eight) fill the free cycles.
-// A slot's valid bit is set only after its final header has left the FIFO.
+// A slot's valid bit and the frozen state are shown only once the words
+// before them have been written into the SDRAM, counted back from clk_sdr.
 module cap_ring #(
   parameter int HEIGHT = 1536
 ) (
@@ -35,11 +36,10 @@ module cap_ring #(
   output logic        push,
   output logic [35:0] push_entry,
   input  logic        full,
-  input  logic [9:0]  write_pointer,
-  input  logic [9:0]  read_pointer,
+  input  logic [10:0] written_pointer,
 
   // Status
-  output logic [1:0]  state,
+  output logic [1:0]  host_state,
   output logic        latched,
   output logic        change_pending,
   output logic        ready,
@@ -66,7 +66,7 @@ module cap_ring #(
   localparam logic [1:0] TAG_WORD   = 2'b01;
 
   // Registered state and its next values
-  logic [1:0]  state_n;
+  logic [1:0]  state, state_n;
   logic        latched_n;
   logic        from_first, from_first_n;     // the countdown waits for the first frame of a run
   logic [2:0]  countdown, countdown_n;
@@ -82,7 +82,12 @@ module cap_ring #(
   logic [7:0]  ring_valid_n;
   logic        valid_pending, valid_pending_n;
   logic [2:0]  valid_slot, valid_slot_n;
-  logic [9:0]  valid_mark, valid_mark_n;
+  logic [10:0] valid_mark, valid_mark_n;
+  logic [10:0] word_count, word_count_n;
+  logic        freeze_wait, freeze_wait_n;       // frozen, the last frame's header not yet in the FIFO
+  logic        freeze_pending, freeze_pending_n; // frozen, its words not yet all written
+  logic [10:0] freeze_mark, freeze_mark_n;
+  logic        frozen_shown, frozen_shown_n;
   logic        clear_needed, clear_needed_n;
   logic        cleared, cleared_n;
   logic        end_request, end_request_n;
@@ -100,7 +105,7 @@ module cap_ring #(
   logic [2:0]  clear_slot, clear_slot_n;
 
   logic        overflow_n;
-  logic        frozen_n;
+  logic        freezing;
   logic        latched_event_n;
 
   logic [2:0]  slot;
@@ -118,9 +123,12 @@ module cap_ring #(
   logic        arm_wait, arm_wait_n;
   logic        trigger_wait, trigger_wait_n;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  past_mark;
+  logic [10:0] past_mark;
+  logic [10:0] past_freeze;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        drained;
+  logic        freeze_drained;
+  logic        word_push;
 
   assign slot = frame_number[2:0];
 
@@ -176,7 +184,10 @@ module cap_ring #(
   assign header_push = header_want && !pixel_want && !full;
   assign push        = (pixel_want || header_want) && !full;
   assign push_entry  = pixel_want ? pixel_entry : header_entry;
-  assign past_mark   = read_pointer - valid_mark;
+  assign word_push    = push && (push_entry[35:32] == TAG_PIXEL || push_entry[35:34] == TAG_WORD);
+  assign word_count_n = word_count + 11'(word_push);
+  assign past_mark    = written_pointer - valid_mark;
+  assign past_freeze  = written_pointer - freeze_mark;
 
   always_comb begin
     state_n          = state;
@@ -211,8 +222,12 @@ module cap_ring #(
     job_n            = job;
     step_n           = step;
     clear_slot_n     = clear_slot;
+    freeze_wait_n    = freeze_wait;
+    freeze_pending_n = freeze_pending;
+    freeze_mark_n    = freeze_mark;
+    frozen_shown_n   = frozen_shown;
     overflow_n       = 1'b0;
-    frozen_n         = 1'b0;
+    freezing         = 1'b0;
     latched_event_n  = 1'b0;
     write_frame      = 1'b0;
 
@@ -230,10 +245,22 @@ module cap_ring #(
       end
     end
 
-    // Valid bit once the final header has been handed on
+    // Valid bit once the final header is in the SDRAM
     if (valid_pending && drained) begin
       ring_valid_n[valid_slot] = 1'b1;
       valid_pending_n          = 1'b0;
+    end
+
+    // Frozen state shown once the last frame's end header and every word
+    // before it are in the SDRAM
+    if (freeze_wait && job == JOB_NONE && !end_request) begin
+      freeze_wait_n    = 1'b0;
+      freeze_pending_n = 1'b1;
+      freeze_mark_n    = word_count_n;
+    end
+    if (freeze_pending && freeze_drained) begin
+      freeze_pending_n = 1'b0;
+      frozen_shown_n   = 1'b1;
     end
 
     // Header jobs, oldest kind first
@@ -259,7 +286,7 @@ module cap_ring #(
       if (job == JOB_END && header_last && end_word0[31] && !clear_needed) begin
         valid_pending_n = 1'b1;
         valid_slot_n    = end_slot;
-        valid_mark_n    = write_pointer + 1'b1;
+        valid_mark_n    = word_count_n;
       end
       if (header_last) begin
         job_n = JOB_NONE;
@@ -297,7 +324,7 @@ module cap_ring #(
             write_frame = 1'b1;
           end else if (countdown == 3'd0) begin
             state_n  = FROZEN;
-            frozen_n = 1'b1;
+            freezing = 1'b1;
           end else begin
             countdown_n = countdown - 1'b1;
             write_frame = 1'b1;
@@ -338,9 +365,10 @@ module cap_ring #(
     arm_wait_n     = (arm || arm_wait) && frame_start;
     trigger_wait_n = (trigger || trigger_wait) && !trigger_now;
 
-    // Re-arm, with a latched trigger starting the countdown at once
-    apply_change = arm_now && state == FROZEN && channel_request != channel;
-    if (arm_now && state == FROZEN) begin
+    // Re-arm, with a latched trigger starting the countdown at once. An arm
+    // before the host can see the ring frozen acts as one while counting.
+    apply_change = arm_now && state == FROZEN && frozen_shown && channel_request != channel;
+    if (arm_now && state == FROZEN && frozen_shown) begin
       if (latched) begin
         state_n     = COUNTING;
         countdown_n = post_frames;
@@ -412,16 +440,34 @@ module cap_ring #(
       ring_valid_n    = '0;
       valid_pending_n = 1'b0;
     end
+
+    // Frozen state
+    if (freezing) freeze_wait_n = 1'b1;
+    if (state_n != FROZEN) begin
+      freeze_wait_n    = 1'b0;
+      freeze_pending_n = 1'b0;
+      frozen_shown_n   = 1'b0;
+    end
   end
 
-  // The header word has left the FIFO once the read pointer is less than 512
-  // entries past the mark. That holds only until 512 more entries are read,
-  // which is far longer than the test takes to see it. The test is registered
-  // for timing and includes valid_pending, so a result from before a new mark
+  // A marked word is written once the written count is less than 1,024 words
+  // past the mark. That holds only until 1,024 more words are written, which
+  // is far longer than the test takes to see it. The test is registered for
+  // timing and includes its pending flag, so a result from before a new mark
   // is never taken.
   always_ff @(posedge clk_pix) begin
-    if (rst_pix) drained <= 1'b0;
-    else         drained <= valid_pending && !past_mark[9];
+    if (rst_pix) begin
+      drained        <= 1'b0;
+      freeze_drained <= 1'b0;
+    end else begin
+      drained        <= valid_pending && !past_mark[10];
+      freeze_drained <= freeze_pending && !past_freeze[10];
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix || rst_sdr_pix) word_count <= '0;
+    else                        word_count <= word_count_n;
   end
 
   always_ff @(posedge clk_pix) begin
@@ -453,6 +499,9 @@ module cap_ring #(
       latched_event  <= 1'b0;
       arm_wait       <= 1'b0;
       trigger_wait   <= 1'b0;
+      freeze_wait    <= 1'b0;
+      freeze_pending <= 1'b0;
+      frozen_shown   <= 1'b0;
     end else begin
       state          <= state_n;
       latched        <= latched_n;
@@ -477,13 +526,17 @@ module cap_ring #(
       step           <= step_n;
       clear_slot     <= clear_slot_n;
       overflow_event <= overflow_n;
-      frozen_event   <= frozen_n;
+      frozen_event   <= frozen_shown_n && !frozen_shown;
       latched_event  <= latched_event_n;
       arm_wait       <= arm_wait_n;
       trigger_wait   <= trigger_wait_n;
+      freeze_wait    <= freeze_wait_n;
+      freeze_pending <= freeze_pending_n;
+      frozen_shown   <= frozen_shown_n;
     end
     valid_slot    <= valid_slot_n;
     valid_mark    <= valid_mark_n;
+    freeze_mark   <= freeze_mark_n;
     end_slot      <= end_slot_n;
     end_word0     <= end_word0_n;
     end_word2     <= end_word2_n;
@@ -494,6 +547,7 @@ module cap_ring #(
     start_channel <= start_channel_n;
   end
 
+  assign host_state     = state == FROZEN && !frozen_shown ? COUNTING : state;
   assign change_pending = channel_request != channel;
   assign ready          = sdram_ready && cleared;
 endmodule

@@ -13,7 +13,8 @@ module cap_writer (
   output logic [23:0] wr_addr,
   output logic [31:0] wr_data,
   output logic        wr_urgent,
-  input  logic        wr_ready
+  input  logic        wr_ready,
+  input  logic        wr_done
 );
   localparam logic [3:0] TAG_PIXEL  = 4'h1;
   localparam logic [3:0] TAG_LINE   = 4'h2;
@@ -32,6 +33,10 @@ module cap_writer (
   logic        out_word;
   logic [23:0] pixel_address;
   logic [23:2] header_address;
+  logic [1:0]  taken;
+  logic        pending;
+  logic [9:0]  stall;
+  logic        starved;
 
   // The EBR output goes straight into a register before any decode, because
   // its clock-to-out leaves no room for logic at 160 MHz.
@@ -63,9 +68,30 @@ module cap_writer (
     end else begin
       entry_valid <= move || (entry_valid && !consume);
       out_valid   <= consume || (out_valid && !retire);
-      wr_urgent   <= half_full;
+      wr_urgent   <= half_full || starved;
     end
     if (consume) out_word <= is_word;
+  end
+
+  // Stalled writes
+  // Every flush starts the prefetch fill again, and those refills go ahead of
+  // writes below the half-full mark, so a host that keeps flushing could hold
+  // a frame's last words and with them the ring's status for good. Once words
+  // have waited 1,024 cycles with none written, the writes are made urgent
+  // until nothing waits.
+  assign pending = !empty || queued || entry_valid || out_valid || taken != 2'd0;
+
+  always_ff @(posedge clk_sdr) begin
+    if (rst_sdr) begin
+      taken   <= 2'd0;
+      stall   <= '0;
+      starved <= 1'b0;
+    end else begin
+      taken <= taken + 2'(wr_valid && wr_ready) - 2'(wr_done);
+      if (!pending || wr_done) stall <= '0;
+      else if (stall != 10'd1023) stall <= stall + 1'b1;
+      starved <= pending && (starved || stall == 10'd1023);
+    end
   end
 
   // Two address streams, so header words may fall between pixel words

@@ -91,8 +91,7 @@ module capture_sdram #(
   logic [35:0] push_entry;
   logic        full;
   logic [9:0]  level;
-  logic [9:0]  write_pointer;
-  logic [9:0]  read_pointer;
+  logic [10:0] written_pointer;
   logic        pop;
   logic        empty;
   logic [35:0] pop_entry;
@@ -106,6 +105,7 @@ module capture_sdram #(
   logic [31:0] wr_data;
   logic        wr_urgent;
   logic        wr_ready;
+  logic        wr_done;
   logic [3:0]  refresh_debt;
 
   // Registers and trigger
@@ -137,8 +137,8 @@ module capture_sdram #(
     .channel_request, .enable, .post_frames, .arm, .trigger(host_trigger || pin_trigger),
     .channel, .frame_start, .blank_start, .loss, .exposure,
     .line_begin, .line_index, .word_valid, .word_data, .word_last,
-    .push, .push_entry, .full, .write_pointer, .read_pointer,
-    .state, .latched, .change_pending, .ready(ring_ready), .ring_valid, .trig_info,
+    .push, .push_entry, .full, .written_pointer,
+    .host_state(state), .latched, .change_pending, .ready(ring_ready), .ring_valid, .trig_info,
     .frame_number, .overflow_event, .frozen_event, .latched_event
   );
 
@@ -156,14 +156,14 @@ module capture_sdram #(
 
   // Write FIFO
   cap_fifo u_fifo (
-    .clk_pix, .rst_sdr_pix, .push, .push_entry, .full, .level, .write_pointer, .read_pointer,
-    .clk_sdr, .rst_sdr, .pop, .empty, .pop_entry, .retire, .half_full
+    .clk_pix, .rst_sdr_pix, .push, .push_entry, .full, .level,
+    .written_pointer, .clk_sdr, .rst_sdr, .pop, .empty, .pop_entry, .retire, .written(wr_done), .half_full
   );
 
   // clk_sdr side
   cap_writer u_writer (
     .clk_sdr, .rst_sdr, .empty, .half_full, .pop, .pop_entry, .retire,
-    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready
+    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready, .wr_done
   );
 
   sdram_ctrl #(
@@ -172,7 +172,7 @@ module capture_sdram #(
     .IO_REGISTERS(IO_REGISTERS)
   ) u_sdram (
     .clk_sdr, .rst_sys_sdr, .rst_sdr, .ready,
-    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready,
+    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready, .wr_done,
     .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .dq_out, .dq_oe, .dq_in, .refresh_debt

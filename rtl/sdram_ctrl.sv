@@ -22,6 +22,7 @@ module sdram_ctrl #(
   input  logic [31:0] wr_data,
   input  logic        wr_urgent,
   output logic        wr_ready,
+  output logic        wr_done,
   input  logic        st_flush,
   input  logic [23:0] st_flush_addr,
   input  logic [9:0]  st_free,
@@ -355,6 +356,7 @@ module sdram_ctrl #(
   end
 
   assign head_moved    = head_taken || head_new;
+  assign wr_done       = head_taken;
   assign ahead_settled = !guard && !head_new && (!head_taken || head_entry.same_page);
 
   // First refills against urgent writes
