@@ -200,6 +200,11 @@ if plant fault_close_wait 'close_go <= close_next' "close_go <= close_next ? 1'b
   run_bad_any ctrl_fault_close_wait 'ERROR.*tRFC' "$BUILD/obj_fault_close_wait/tb" +test=reset_long
 fi
 
+# wr_done as the word enters the skid buffer, ahead of its write
+if plant fault_done 'assign wr_done       = head_taken' 'assign wr_done       = push'; then
+  run_bad ctrl_fault_done 'wr_done .* words ahead of the model' "$BUILD/obj_fault_done/tb" +test=streams
+fi
+
 if [ $failures -eq 0 ]; then
   echo "PASS sdram"
 else

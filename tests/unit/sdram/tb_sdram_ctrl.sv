@@ -28,7 +28,7 @@ module tb_sdram_ctrl #(
   assign rst_sdr = rst_sys_sdr | host_reset | timed_reset;
 
   // DUT and model
-  logic        ready, wr_valid, wr_urgent, wr_ready;
+  logic        ready, wr_valid, wr_urgent, wr_ready, wr_done;
   logic [23:0] wr_addr;
   logic [31:0] wr_data;
   logic        st_flush, st_we;
@@ -48,7 +48,7 @@ module tb_sdram_ctrl #(
 
   sdram_ctrl #(.INIT_WAIT(INIT_WAIT)) dut (
     .clk_sdr(clk), .rst_sys_sdr, .rst_sdr, .ready,
-    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready,
+    .wr_valid, .wr_addr, .wr_data, .wr_urgent, .wr_ready, .wr_done,
     .st_flush, .st_flush_addr, .st_free, .st_we, .st_wdata,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .dq_out, .dq_oe, .dq_in(dq), .refresh_debt
@@ -66,6 +66,32 @@ module tb_sdram_ctrl #(
   );
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // wr_done against the words the model writes. A word taken in a reset
+  // cycle or in the cycle before one goes out with DQM high, so its wr_done
+  // is not counted. Every written word must have had its wr_done before the
+  // model takes it, and none may lead it by more than one.
+  logic done_reset = 1'b1;
+  int   dones = 0, model_writes = 0, last_write_cycle = -1, done_lead = 0;
+
+  always @(posedge clk) begin
+    if (wr_done === 1'b1 && !done_reset && !rst_sdr) dones++;
+    done_reset <= rst_sdr;
+  end
+
+  always @(negedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (model.t_written[b] == model.cycle && model.cycle != last_write_cycle) begin
+        model_writes++;
+        last_write_cycle = model.cycle;
+      end
+    if (model_writes > dones)
+      fail($sformatf("the model has written %0d words, wr_done pulsed %0d times", model_writes, dones));
+    if (dones - model_writes > done_lead) begin
+      done_lead = dones - model_writes;
+      if (done_lead > 1) fail($sformatf("wr_done %0d words ahead of the model", done_lead));
+    end
+  end
 
   // Expected memory content
   logic [31:0] shadow [int];
@@ -976,6 +1002,8 @@ module tb_sdram_ctrl #(
     repeat (100) @(posedge clk);
     model.report();
     $display("restarts %0d, words taken during rst_sdr %0d", restarts, taken_in_reset);
+    $display("wr_done %0d times, %0d words written, at most %0d ahead", dones, model_writes, done_lead);
+    if (dones != model_writes) fail($sformatf("wr_done %0d times for %0d words written", dones, model_writes));
     $display("AUTO REFRESH at most %0d cycles apart (limit %0d), at most %0d in resets (limit %0d)",
              refresh_gap_max, GAP_LIMIT, keep_gap_max, KEEP_GAP_LIMIT);
     if (ready_after_max >= 0)
