@@ -60,8 +60,9 @@ done
 # frame long, no loss flag in the header, half the trigger filter, blank lines
 # ignored by the loss flag, a trigger taken before an arm in the same cycle,
 # arm reading back as 1, first refills cutting urgent writes at any spacing, a
-# start header that leaves the slot valid, and an overflow that drops only
-# the word that found the FIFO full
+# start header that leaves the slot valid, an overflow that drops only the
+# word that found the FIFO full, a valid bit and a frozen state that do not
+# wait for the written words, and writes never made urgent after a stall
 plant() {
   local name=$1 file=$2 from=$3 to=$4
   mkdir -p "$BUILD/$name"
@@ -86,6 +87,9 @@ plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'
 plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
 plant fault_start_valid cap_ring.sv "2'd0, 30'd0, start_channel" "2'd0, 1'b1, 29'd0, start_channel" && faults+=(fault_start_valid)
 plant fault_drop    cap_ring.sv    "dropped_n   = 1'b1;"      "dropped_n   = 1'b0;"      && faults+=(fault_drop)
+plant fault_valid_wait cap_ring.sv "valid_pending \&\& drained)" "valid_pending)"        && faults+=(fault_valid_wait)
+plant fault_frozen_wait cap_ring.sv "\&\& !frozen_shown ? COUNTING" "\&\& 1'b0 ? COUNTING" && faults+=(fault_frozen_wait)
+plant fault_stall   cap_writer.sv  "(starved || stall == 10'd1023)" "starved"             && faults+=(fault_stall)
 
 # Builds, four at a time with one job each
 build() {
@@ -155,11 +159,11 @@ done
 
 # Short geometry
 TB=$BUILD/obj_short/tb
-for test in ring latched channel loss filter reset blank collide polls overlap overflow; do
+for test in ring latched channel loss filter reset blank collide polls overlap overflow tail; do
   run_case "$test" $TB +test=$test
 done
 
-grep -h '^overlap:\|^overflow:' "$LOGS/overlap.log" "$LOGS/overflow.log" || true
+grep -h '^overlap:\|^overflow:\|^tail:' "$LOGS/overlap.log" "$LOGS/overflow.log" "$LOGS/tail.log" || true
 
 # Full line length, FIFO occupancy with host reads
 run_case line_ring "$BUILD/obj_line/tb" +test=ring
@@ -182,6 +186,9 @@ for name in "${faults[@]}"; do
     fault_spacing) run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
     fault_start_valid) run_bad $name 'header of the slot being written' "$BUILD/obj_$name/tb" +test=overlap ;;
     fault_drop)   run_bad $name 'frame with the overflow kept' "$BUILD/obj_$name/tb" +test=overflow ;;
+    fault_valid_wait) run_bad $name 'CAP_VALID bit .* set while the slot' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_frozen_wait) run_bad $name 'CAP_STATUS shows frozen while slot' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_stall)  run_bad $name 'within a line of the freeze under flushes' "$BUILD/obj_$name/tb" +test=tail ;;
   esac
 done
 

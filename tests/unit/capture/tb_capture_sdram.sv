@@ -415,6 +415,42 @@ module tb_capture_sdram #(
     end
   end
 
+  // Status against the SDRAM content. When a CAP_VALID bit rises, the slot's
+  // final header word 0 must already be in the SDRAM, and when CAP_STATUS
+  // shows the ring frozen, so must the end header of its last frame.
+  logic [7:0] valid_seen = '0;
+  bit         frozen_seen = 0;
+  int         status_checks = 0;
+  int         frozen_cycle = -1;
+  bit         starved_seen = 0;
+  int         starved_rises = 0;
+
+  always @(posedge clk_pix) begin
+    logic [31:0] word;
+    for (int slot = 0; slot < 8; slot++)
+      if (dut.ring_valid[slot] === 1'b1 && !valid_seen[slot]) begin
+        word = model.peek(slot_base(slot) + 24'(HEADER));
+        if (word[31] !== 1'b1)
+          fail($sformatf("CAP_VALID bit %0d set while the slot's header word 0 in the SDRAM is %h", slot, word));
+        status_checks++;
+      end
+    if (dut.state == 2'(FROZEN) && !frozen_seen) begin
+      word = model.peek(slot_base(int'(dut.u_ring.end_slot)) + 24'(HEADER));
+      if (word !== dut.u_ring.end_word0)
+        fail($sformatf("CAP_STATUS shows frozen while slot %0d header word 0 in the SDRAM is %h, not %h",
+                       dut.u_ring.end_slot, word, dut.u_ring.end_word0));
+      status_checks++;
+      frozen_cycle = pix_cycle;
+    end
+    valid_seen <= dut.ring_valid;
+    frozen_seen <= dut.state == 2'(FROZEN);
+  end
+
+  always @(posedge clk_sdr) begin
+    if (dut.u_writer.starved === 1'b1 && !starved_seen) starved_rises++;
+    starved_seen <= dut.u_writer.starved === 1'b1;
+  end
+
   // Frame timing of the stand-in feeds
   task automatic wait_frame_start(input int channel);
     int start;
@@ -1168,6 +1204,76 @@ module tb_capture_sdram #(
              number, lines_written, track_line, fifo_peak);
   endtask
 
+  // A frame's last words held back at the freeze. First the writes are held
+  // between cap_writer and sdram_ctrl over the freeze, and CAP_STATUS,
+  // CAP_VALID and irq_frozen must wait for them. Then a host flushes the
+  // stream every 300 clk_sdr from the end of the trigger frame, so the
+  // refills keep the last words in the controller, and the freeze must still
+  // show within a line of its frame start.
+  task automatic case_tail();
+    int anchor, frame, number, pulses, flushes, shown, rises;
+    logic [31:0] value;
+
+    mid_frame(0);
+    reg_write(CAP_CTRL, control(0, 1, 0));
+    anchor = source_frame[0] + 1;
+    wait_frames(0, 2);
+    mid_frame(0);
+    frame = source_frame[0];
+    number = frame - anchor;
+    pulses = frozen_pulses;
+    trigger_register(0, 0);
+    wait_line(0, HEIGHT - 2);
+`ifdef VERILATOR
+    force dut.wr_valid = 1'b0;
+    force dut.wr_ready = 1'b0;
+    wait_frame_start(0);
+    repeat (HTOTAL) @(posedge clk_pix);
+    expect_state(COUNTING, "with the last words held one line after the freeze");
+    reg_read(CAP_VALID, value);
+    if (value[number % 8]) fail($sformatf("CAP_VALID bit %0d set with the last words held", number % 8));
+    if (frozen_pulses != pulses) fail("irq_frozen with the last words held");
+    release dut.wr_valid;
+    release dut.wr_ready;
+    shown = pix_cycle;
+    while (dut.state != 2'(FROZEN) && pix_cycle < shown + HTOTAL) @(posedge clk_pix);
+    $display("tail: frozen shown %0d clk_pix after the held writes were let go", pix_cycle - shown);
+`else
+    fail("the tail case runs in Verilator only");
+`endif
+    expect_state(FROZEN, "after the held writes were let go");
+    if (frozen_pulses != pulses + 1) fail($sformatf("%0d irq_frozen pulses at the freeze", frozen_pulses - pulses));
+    check_frames(0, frame, frame, number, "trigger frame with the writes held");
+
+    // Flushes from the end of the trigger frame until the freeze shows
+    mid_frame(0);
+    reg_write(CAP_CTRL, control(0, 1, 0, 1));
+    wait_frame_start(0);
+    mid_frame(0);
+    frame = source_frame[0];
+    reg_read(CAP_FRAME, value);
+    number = int'(value);
+    pulses = frozen_pulses;
+    trigger_register(0, 0);
+    wait_line(0, HEIGHT - 4);
+    flushes = 0;
+    rises = starved_rises;
+    frozen_cycle = -1;
+    while (dut.state != 2'(FROZEN) && !(source_frame[0] == frame + 1 && source_line[0] > 0)) begin
+      stream_flush(slot_base((number + 4) % 8), 0);
+      flushes++;
+      repeat (300) @(posedge clk_sdr);
+    end
+    shown = frozen_cycle - (pix_cycle - position[0] % HTOTAL - source_line[0] * HTOTAL);
+    $display("tail: %0d flushes, %0d stalls of 1,024 clk_sdr, frozen shown %0d clk_pix after the freeze frame start",
+             flushes, starved_rises - rises, shown);
+    expect_state(FROZEN, "within a line of the freeze under flushes");
+    if (starved_rises == rises) fail("the flushes never held the writes for 1,024 clk_sdr");
+    if (frozen_pulses != pulses + 1) fail($sformatf("%0d irq_frozen pulses at the freeze", frozen_pulses - pulses));
+    check_frames(0, frame, frame, number, "trigger frame under flushes");
+    if (status_checks < 4) fail($sformatf("%0d status rises checked against the SDRAM", status_checks));
+  endtask
+
   // rst_sdr in a write burst with the ring counting, then a whole new ring
   task automatic case_reset();
     int anchor, trigger_frame, resumed, earlier, writes, first;
@@ -1249,6 +1355,7 @@ module tb_capture_sdram #(
     else if (test == "polls") case_polls();
     else if (test == "overlap") case_overlap();
     else if (test == "overflow") case_overflow();
+    else if (test == "tail") case_tail();
     else fail($sformatf("unknown test %s", test));
 
     expect_register(CAP_STATUS, 32'h100, 32'h000, "CAP_STATUS.overflow");
