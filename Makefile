@@ -81,6 +81,9 @@ host-sim-capture:
 	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/host/capture_overflow_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh -- +host_fault=far
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/host/stream_refresh_verilator.log
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read -- +host_fault=early
+	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/host/freeze_read_verilator.log
 
 host-sim-resets:
 	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms

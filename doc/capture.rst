@@ -577,3 +577,25 @@ state on 2026-12-21 is in the last column.
      - a stream read that meets a refresh in progress returns correct data
        after 14 dummy clocks
      - run against a refill source with the worst case of 18 clk_sdr (``tests/unit/host``), and at the top level (``stream_refresh``, commit be76b49): 21 of 77 stream reads met an AUTO REFRESH in their dummy clocks, every first word on time with at least 55.1 ns to spare
+   * - status after the writes
+     - every ``CAP_VALID`` rise and the frozen state find their header
+       words in the SDRAM, with the writes held over a freeze and with a
+       host flushing the stream every 300 clk_sdr
+     - run on 2026-12-22, passes (unit ``tail`` case, and a monitor in every
+       capture unit case): with the writes held the freeze showed 251 clk_pix after they
+       were let go, and under the flushes 8 clk_pix after the freeze frame
+       start. The planted faults (valid bit or frozen state that does not
+       wait, no stall rule) are caught
+   * - freeze read
+     - a host that sends stream reads and ``CAP_STATUS`` reads in turn from
+       four lines before the end of the trigger frame reads the trigger
+       slot's header and last line in its first commands after the freeze
+       shows, bit-exact with the model
+     - run on 2026-12-22, passes (top-level ``freeze_read``, RTL of commit
+       161a068). The final
+       header was in the SDRAM 12.6 us after the last active line, and the
+       freeze showed 8 clk_pix after its frame start. With the capture RTL
+       of release commit d6dec6b the header read back as the start header
+       (``00000000 00000001 03000016 00000000``) and all 128 words of the
+       last line were old. Reading the slot at the end of the trigger frame
+       without waiting (``+host_fault=early``) fails the same way

@@ -2262,6 +2262,85 @@ module host_bench #(
     expect_reg(CAP_STATUS, 32'h200, 32'h000, "CAP_STATUS underrun after the stream reads");
   endtask
 
+  // Freeze read under stream reads
+  // ------------------------------
+
+  // From four lines before the end of the trigger frame the host sends a
+  // stream read and a CAP_STATUS read in turn, and the first command after
+  // the status shows the freeze reads the trigger slot's header, the next its
+  // last line. Every stream read flushes and restarts the prefetch fill,
+  // whose refills go ahead of writes below the half-full mark, so the frame's
+  // last words wait in the controller while the host polls. With the
+  // host_fault early the host reads the slot at the end of the trigger frame
+  // without waiting for the status.
+  task automatic case_freeze_read();
+    int c, index, number, slot, f, polls, underruns_before, other_slot;
+    real start_ns, end_ns, final_ns, shown_ns;
+    logic [31:0] value, header_word;
+    logic [31:0] words [];
+    bit started;
+    c = 0;
+    load_frames(c);
+    load_lograd(c);
+    write_reg(IRQ_ENABLE, 32'h01);
+    write_reg(CAP_CTRL, 32'h0000_0010 | 32'(c));
+
+    delay_until(middle_ns(c, 1));
+    index = trigger_frame(c, $realtime);
+    pulse_trigger();
+    f = vector_frame(c, index);
+    read_reg(TRIG_INFO, value);
+    number = int'(value[31:3]);
+    slot = number % 8;
+    other_slot = number > 0 ? (slot + 7) % 8 : slot;
+    if (f < 0 || index >= sched_count[c]) begin
+      fail("the trigger frame has no sensor frame or no frame start");
+      return;
+    end
+
+    // Stream reads and status polls until the freeze shows
+    start_ns = sched_ns[c][index] + real'(HEIGHT - 4) * LINE_NS;
+    end_ns = sched_ns[c][index] + real'(HEIGHT) * LINE_NS;
+    delay_until(start_ns);
+    polls = 0;
+    final_ns = -1.0;
+    underruns_before = underruns;
+    host.tightest();
+    do begin
+      stream_read(line_address(other_slot, polls % HEIGHT), 4, words);
+      header_word = sdram.peek(header_address(slot));
+      if (final_ns < 0.0 && header_word[31] === 1'b1) final_ns = $realtime;
+      if (fault == "early" && $realtime > end_ns + LINE_NS / 2.0) break;
+      read_reg(CAP_STATUS, value);
+      polls++;
+    end while (value[1:0] !== FROZEN && $realtime < end_ns + 2.0 * FRAME_NS);
+    host.relaxed();
+    shown_ns = $realtime;
+
+    // The first command after the freeze shows, then the last line
+    check_header(slot, c, number, f, "freeze read");
+    check_line(slot, c, f, HEIGHT - 1, "freeze read");
+
+    $display("[%0t] host: freeze read: %0d stream reads and polls from line %0d of the trigger frame, %0d underran",
+             $time, polls, HEIGHT - 4, underruns - underruns_before);
+    if (final_ns >= 0.0)
+      $display("[%0t] host: freeze read: slot %0d final header in the SDRAM by %0.2f us after the last active line",
+               $time, slot, (final_ns - end_ns) / 1000.0);
+    else
+      $display("[%0t] host: freeze read: slot %0d final header not yet in the SDRAM at the last poll", $time, slot);
+    if (index + 1 < sched_count[c])
+      $display("[%0t] host: freeze read: CAP_STATUS read frozen %0.2f us after the freeze frame start", $time,
+               (shown_ns - sched_ns[c][index + 1]) / 1000.0);
+    if (value[1:0] !== FROZEN) begin
+      fail($sformatf("freeze read: CAP_STATUS %08x, never frozen", value));
+      return;
+    end
+    freeze_on_time(c, irq_fall_ns, index + 1, index, 0, "freeze read", started);
+    expect_reg(IRQ_STATUS, 32'h1, 32'h1, "freeze read IRQ_STATUS frozen");
+    expect_reg(CAP_VALID, 32'hff, 32'(ring_valid(c, number, index, 0)), "freeze read CAP_VALID");
+    backdoor_frame(slot, c, f, "freeze read");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
     if (!$value$plusargs("host_fault=%s", fault)) fault = "";
@@ -2280,6 +2359,7 @@ module host_bench #(
              scenario == "capture_full" || scenario == "fsync_host" || scenario == "rst_n_restart";
     active = active || scenario == "fsync" || scenario == "fsync_jitter" || scenario == "count_reset";
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
+    active = active || scenario == "freeze_read";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -2310,6 +2390,7 @@ module host_bench #(
         "count_reset":    case_count_reset();
         "capture_overflow": case_capture_overflow();
         "stream_refresh": case_stream_refresh();
+        "freeze_read":    case_freeze_read();
         default:          case_capture_full();
       endcase
       settle_deferred();

@@ -65,6 +65,7 @@ case_setup() {
     capture_full)   geometry=full;  writer=model; model_case=basic;    frames=9 ;;
     capture_overflow) geometry=short; writer=model; model_case=basic;  frames=5 ;;
     stream_refresh)   geometry=short; writer=model; model_case=basic;  frames=3 ;;
+    freeze_read)      geometry=short; writer=model; model_case=basic;  frames=3 ;;
     *) return 1 ;;
   esac
 }
