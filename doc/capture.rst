@@ -193,10 +193,10 @@ A trigger while counting or frozen sets ``CAP_STATUS.latched`` and adds one to
 trigger in the same cycle as that write leaves the count at 1.
 
 ``CAP_CTRL.arm`` acts only while ``CAP_STATUS`` shows the ring frozen, so an
-arm in the few microseconds before that acts as one while counting. With no trigger latched
-the ring goes back to armed and writes again from the next frame start. With a
-trigger latched, the countdown starts at once, with the frame then in progress
-as the trigger frame, and the latch clears. That frame was not written,
+arm in the moments before that acts as one while counting. With no trigger
+latched the ring goes back to armed and writes again from the next frame
+start. With a trigger latched, the countdown starts at once, with the frame
+then in progress as the trigger frame, and the latch clears. That frame was not written,
 because the ring was frozen at its start, so the ring that freezes next holds
 the ``POST_FRAMES`` frames after it and older frames in the other slots. Their
 headers tell the frames apart.
@@ -455,10 +455,11 @@ words. A read that returns them would need the stream address compared with
 every word in the FIFO, the writer and the skid buffer, or a refill that
 waits for the writes, and both would put logic into the controller's request
 choice, which limits clk_sdr. Holding the status costs a counter and one
-more Gray crossing, and it delays the bits only while words wait. Without
-host reads the frozen state shows a few clk_pix after the freeze frame start,
-because the last frame ended at its first blank line. Under host reads the
-stall rule of the write sequencer bounds the wait.
+more Gray crossing, and it delays the bits only while words wait. The last
+frame normally ends at its first blank line, so nothing waits at the freeze
+and the frozen state shows 8 clk_pix after the freeze frame start in the
+top-level cases, three clk_pix later than before. Under host reads the stall
+rule of the write sequencer bounds the wait.
 
 ``CAP_STATUS.ready`` still follows the header clear entering the FIFO. The
 ring is empty at that point, and the host reads no slot on that bit alone.
