@@ -66,6 +66,7 @@ case_setup() {
     capture_overflow) geometry=short; writer=model; model_case=basic;  frames=5 ;;
     stream_refresh)   geometry=short; writer=model; model_case=basic;  frames=3 ;;
     stream_refresh_urgent) geometry=short; writer=model; model_case=basic; frames=3 ;;
+    freeze_read)      geometry=short; writer=model; model_case=basic;  frames=3 ;;
     *) return 1 ;;
   esac
 }
