@@ -62,6 +62,7 @@ unit-%:
 # The last run plants a wrong frame-start move and a wrong RX_MOVES and must fail
 top-sim:
 	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock fsync fsync_jitter
+	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh count_saturate move_relock
 	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh smoke --icarus
 	! BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
 	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top/fsync_verilator.log
@@ -84,6 +85,7 @@ host-sim-capture:
 
 host-sim-resets:
 	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
+	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh rst_n_stopped count_loss
 	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh fsync_host -- +fsync_ignore=2
 	grep -q 'tb error: frame 0 starts spread over' $(BUILD)/host-resets/fsync_host_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh count_reset -- +count_fault +host_fault=count

@@ -106,6 +106,32 @@ module channel_bench #(
   int     bad_mask;
   bit     bad_syncs;
 
+  // Receiver cases around losses and resets. stopped_channel stops its
+  // clock stopped_lines before a board reset and returns return_frames after
+  // the other sensors. loss_syncs breaks the end syncs of the BAD_SYNCS long
+  // half lines up to a stop. bound_move moves frame bound_move_frame of every
+  // sensor on frame sync, and relock_slots ends a lock outage that many
+  // slots before the next frame start.
+  int     stopped_channel;
+  real    stopped_lines;
+  real    return_frames;
+  bit     loss_syncs;
+  int     bound_move;
+  int     bound_move_frame;
+  real    relock_slots;
+  int     rejoin_moves;
+
+  task automatic read_case_options();
+    if (!$value$plusargs("stopped_channel=%d", stopped_channel)) stopped_channel = -1;
+    if (!$value$plusargs("stopped_lines=%f", stopped_lines)) stopped_lines = 30.0;
+    if (!$value$plusargs("return_frames=%f", return_frames)) return_frames = 1.0;
+    loss_syncs = $test$plusargs("loss_syncs");
+    if (!$value$plusargs("bound_move=%d", bound_move)) bound_move = 0;
+    if (!$value$plusargs("bound_move_frame=%d", bound_move_frame)) bound_move_frame = 3;
+    if (!$value$plusargs("relock_slots=%f", relock_slots)) relock_slots = 0.0;
+    rejoin_moves = 0;
+  endtask
+
   // Exposure times the sensor applies to each frame
   logic [15:0] applied_long [MAX_FRAMES];
   logic [15:0] applied_short[MAX_FRAMES];
@@ -300,6 +326,7 @@ module channel_bench #(
   task automatic plan_timeline();
     int first, last, n;
 
+    read_case_options();
     segment_base[0] = START_NS + start_shift_ns;
     outages = 0;
     if (restart_mode)
@@ -331,11 +358,13 @@ module channel_bench #(
         stop_ns[outages] = slot_ns(first, n, outages) + uniform() * LINE_NS;
         segment_base[outages+1] = segment_base[outages];
         resume_ns[outages] = stop_ns[outages] + (10.0 + 10.0 * uniform()) * LINE_NS;
+        if (relock_slots > 0.0)
+          resume_ns[outages] = slot_ns(first, VTOTAL, outages) - relock_slots * SLOT_WORDS * word_ns;
       end
       outages++;
     end
     sensor_outages = keep_sending ? 0 : outages;
-    if (fsync_mode && outages > 0)
+    if (fsync_mode && outages > 0 && relock_slots == 0.0)
       fail("frame sync runs without outages");
 
     // A line of a frame cut by a fault must be live when both lines of its
@@ -368,11 +397,13 @@ module channel_bench #(
     outage_stops[0] = 1'b1;
     outage_no_sync[0] = 1'b0;
     stop_ns[0] = RESTART_NS + 20.0;
+    if (CHANNEL == stopped_channel) stop_ns[0] = RESTART_NS - stopped_lines * LINE_NS;
     outage_slot[0] = int'($floor((stop_ns[0] - slot_ns(restart_frame - 1, 0, 0)) / LINE_NS));
     if (outage_slot[0] < 0 || outage_slot[0] >= HEIGHT)
       fail($sformatf("the restart falls in slot %0d of frame %0d, not in its active lines",
                      outage_slot[0], restart_frame - 1));
     resume = START_NS + start_shift_ns + tb_top.restart_release_ns - RELEASE_NS;
+    if (CHANNEL == stopped_channel) resume += return_frames * VTOTAL * LINE_NS;
     resume_ns[0] = resume;
     segment_base[1] = resume - real'(longint'(restart_frame) * VTOTAL * SLOT_WORDS) * word_ns;
     outages = 1;
@@ -425,6 +456,19 @@ module channel_bench #(
         if (t >= from_ns && t < to_ns)
           sent++;
       end
+    return sent;
+  endfunction
+
+  // Broken end syncs ahead of a stop that reach the lane pins from from_ns to to_ns
+  function automatic int loss_syncs_sent(input real from_ns, input real to_ns);
+    int sent;
+    real t;
+    sent = 0;
+    for (int n = outage_slot[0] - BAD_SYNCS + 1; loss_syncs && outages > 0 && n <= outage_slot[0]; n++) begin
+      t = slot_ns(outage_frame[0], n, 0) + real'(WIDTH / 4 + 11) * word_ns;
+      if (t >= from_ns && t < to_ns && t < stop_ns[0])
+        sent++;
+    end
     return sent;
   endfunction
 
@@ -510,7 +554,7 @@ module channel_bench #(
         $display("ch%0d: exposure times from the vectors", CHANNEL);
       for (int s = 0; s < outages; s++) begin
         string what;
-        what = restart_mode ? "sensor reset" : "sensor stops";
+        what = restart_mode && CHANNEL != stopped_channel ? "sensor reset" : "sensor stops";
         if (!outage_stops[s])
           what = outage_no_sync[s] ? "sync words stop" : "XY words broken";
         $display("ch%0d: %s at %0.3f us in frame %0d line %0d, resumes at %0.3f us", CHANNEL, what,
@@ -564,6 +608,8 @@ module channel_bench #(
         sample_ns = $realtime + (fsync_jitter ? sample_jitter() : 0.0);
         fsync_word[fsync_frames] = longint'($ceil((sample_ns + real'(FSYNC_SLOTS * SLOT_WORDS) * word_ns
                                                    - segment_base[0]) / word_ns));
+        if (fsync_frames == bound_move_frame)
+          fsync_word[fsync_frames] += longint'(bound_move);
         move = int'(fsync_word[fsync_frames] - fsync_word[fsync_frames-1] - longint'(VTOTAL) * SLOT_WORDS);
         move_words[fsync_frames] = move;
         if (move < 0) moves_early++;
@@ -643,7 +689,7 @@ module channel_bench #(
     if (restart_mode && outages > 0) begin
       @(negedge sensor_reset_n);
       reset_fall_ns = $realtime;
-      if (reset_fall_ns < RESTART_NS || reset_fall_ns > stop_ns[0])
+      if (reset_fall_ns < RESTART_NS || reset_fall_ns > RESTART_NS + 20.0)
         fail($sformatf("sensor_reset_n fell at %0.3f us, rst_n at %0.3f us", reset_fall_ns / 1000.0,
                        RESTART_NS / 1000.0));
 `ifndef OPEN_LOOP
@@ -712,6 +758,9 @@ module channel_bench #(
       return sensor_xy(exposure, blank, 1'b1) ^ 10'h004;
     if (bad_syncs && offset == WIDTH / 4 + 11 && !exposure && slot >= BAD_FIRST && slot < BAD_FIRST + BAD_SYNCS &&
         frame >= 0 && frame < frames && frame_state[frame] != STOP)
+      return sensor_xy(exposure, blank, 1'b1) ^ 10'h004;
+    if (loss_syncs && offset == WIDTH / 4 + 11 && !exposure && outages > 0 && frame == outage_frame[0] &&
+        slot > outage_slot[0] - BAD_SYNCS && slot <= outage_slot[0])
       return sensor_xy(exposure, blank, 1'b1) ^ 10'h004;
 
     if (offset == 0 || offset == WIDTH / 4 + 8)
@@ -1234,6 +1283,12 @@ module channel_bench #(
       if (pixel_ns > resume_ns[s] && relock_ns[s] < 0.0) begin
         relock_ns[s] = pixel_ns - resume_ns[s];
         relock_line[s] = line;
+        // A frame start that moved right after a relock is absorbed by the rejoin
+        if (fsync_mode && move_words[frame] != 0) begin
+          rejoin_moves++;
+          $display("ch%0d: frame %0d starts %s, and its line 0 is the first live line after the relock",
+                   CHANNEL, frame, move_text(move_words[frame]));
+        end
       end
   endtask
 
@@ -1311,8 +1366,8 @@ module channel_bench #(
     if (fsync_mode) begin
       $display("ch%0d: %0d frame starts moved, %0d early and %0d late, the largest by %s", CHANNEL,
                moves_early + moves_late, moves_early, moves_late, word_count(move_largest));
-      if (moved_lines != moves_early + moves_late)
-        fail($sformatf("%0d of %0d moved frame starts checked at the output", moved_lines,
+      if (moved_lines + rejoin_moves != moves_early + moves_late)
+        fail($sformatf("%0d of %0d moved frame starts checked at the output", moved_lines + rejoin_moves,
                        moves_early + moves_late));
       if (fsync_jitter && (moves_early < 2 || moves_late < 2))
         fail($sformatf("the sampling jitter moved %0d frame starts early and %0d late, fewer than two each way",

@@ -1759,6 +1759,300 @@ module host_bench #(
     end
   endtask
 
+  // Receiver cases around losses and resets
+  // ---------------------------------------
+
+  function automatic int bench_loss_syncs(input int c, input real from_ns, input real to_ns);
+    case (c)
+      0: return tb_top.channel0.loss_syncs_sent(from_ns, to_ns);
+      1: return tb_top.channel1.loss_syncs_sent(from_ns, to_ns);
+      2: return tb_top.channel2.loss_syncs_sent(from_ns, to_ns);
+      default: return tb_top.channel3.loss_syncs_sent(from_ns, to_ns);
+    endcase
+  endfunction
+
+  function automatic int bench_move(input int c, input int f);
+    case (c)
+      0: return tb_top.channel0.move_words[f];
+      1: return tb_top.channel1.move_words[f];
+      2: return tb_top.channel2.move_words[f];
+      default: return tb_top.channel3.move_words[f];
+    endcase
+  endfunction
+
+  // Frame starts that moved and reached the lane pins before t
+  function automatic int moves_before(input int c, input real t);
+    int moved;
+    moved = 0;
+    for (int f = 1; f < frames[c]; f++)
+      if (bench_move(c, f) != 0 && sensor_frame_ns(c, f) >= 0.0 && sensor_frame_ns(c, f) < t)
+        moved++;
+    return moved;
+  endfunction
+
+  function automatic real last_frame_ns();
+    real t;
+    t = 0.0;
+    for (int c = 0; c < 4; c++)
+      if (sensor_frame_ns(c, frames[c] - 1) > t) t = sensor_frame_ns(c, frames[c] - 1);
+    return t;
+  endfunction
+
+  function automatic logic count_clear_waiting(input int c);
+`ifndef HOST_PINS_ONLY
+    case (c)
+      0: return tb_top.dut.g_chan[0].count_clear_pix;
+      1: return tb_top.dut.g_chan[1].count_clear_pix;
+      2: return tb_top.dut.g_chan[2].count_clear_pix;
+      default: return tb_top.dut.g_chan[3].count_clear_pix;
+    endcase
+`else
+    return 1'b1;
+`endif
+  endfunction
+
+  // Board reset with the clock of one sensor stopped. Its clock stops 30
+  // lines before rst_n falls and returns a frame after the other sensors
+  // have started again. The clear of its counts waits for the clock, so
+  // RX_ERRORS reads 0 from the reset until the clock returns, and the
+  // errors of frame 0 never show again.
+  task automatic case_rst_n_stopped();
+    int c, restart_frame, value, frame0_errors;
+    real t, stop_ns, back_ns;
+    if (!$value$plusargs("stopped_channel=%d", c)) c = 1;
+    restart_frame = tb_top.channel0.restart_frame;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+    stop_ns = outage_ns(c, 1'b0);
+    back_ns = outage_ns(c, 1'b1);
+    $display("[%0t] host: channel %0d clock stops at %0.3f us and returns at %0.3f us", $time, c,
+             stop_ns / 1000.0, back_ns / 1000.0);
+    if (stop_ns >= tb_top.RESTART_NS || back_ns <= outage_ns((c + 1) % 4, 1'b1) + 0.5 * FRAME_NS)
+      fail("the stopped clock does not span the board reset and the other sensors' restart");
+
+    delay_until(sensor_frame_ns(c, 0) + real'(HEIGHT + 18) * LINE_NS);
+    read_count(c, 1'b0, bench_bad_syncs(c, 0.0, $realtime), "frame 0", frame0_errors);
+    if (frame0_errors == 0)
+      fail($sformatf("the sensor of channel %0d broke no end sync in frame 0", c));
+
+    // Loss before the board reset
+    delay_until(stop_ns + 12.0 * LINE_NS);
+    expect_reg(CH_STATUS, 32'hf << (8 * c), 32'h8 << (8 * c), "clock stopped: live, lock and clock good clear, loss seen");
+    read_count(c, 1'b0, frame0_errors, "clock stopped", value);
+
+    // Board reset: 0 once the port answers, and 0 for as long as the clock
+    // stays away, while the other channels come back
+    wait (tb_top.rst_n === 1'b0);
+    wait (tb_top.rst_n === 1'b1);
+    wait_for_id();
+    for (int channel = 0; channel < 4; channel++)
+      read_count(channel, 1'b0, 0, "after rst_n", value);
+    t = 0.0;
+    for (int channel = 0; channel < 4; channel++)
+      if (channel != c && sensor_frame_ns(channel, restart_frame) > t) t = sensor_frame_ns(channel, restart_frame);
+    delay_until(t + 0.5 * HEIGHT * LINE_NS);
+    if (back_ns <= $realtime)
+      fail("the stopped clock returned before the other channels were checked");
+    for (int channel = 0; channel < 4; channel++)
+      if (channel == c)
+        expect_reg(CH_STATUS, 32'h7 << (8 * c), 32'h0, "clock still stopped after rst_n");
+      else
+        expect_reg(CH_STATUS, 32'h7 << (8 * channel), 32'h7 << (8 * channel), "other channels live after rst_n");
+    read_count(c, 1'b0, 0, "clock still stopped after rst_n", value);
+    if (count_clear_waiting(c) !== 1'b1)
+      fail("the clear of the counts is not waiting for the stopped clock");
+
+    // Clock back: live at line 0 of its first frame, counts from zero
+    delay_until(sensor_frame_ns(c, restart_frame) + 0.5 * HEIGHT * LINE_NS);
+    expect_reg(CH_STATUS, 32'h7 << (8 * c), 32'h7 << (8 * c), "clock back");
+    read_count(c, 1'b0, 0, "clock back, before the first broken sync", value);
+
+    delay_until(last_frame_ns() + real'(HEIGHT + 18) * LINE_NS);
+    for (int channel = 0; channel < 4; channel++) begin
+      read_count(channel, 1'b0, bench_bad_syncs(channel, tb_top.RESTART_NS, $realtime), "last frame", value);
+      read_count(channel, 1'b1, 0, "last frame", value);
+    end
+    expect_reg(CH_STATUS, 32'h0707_0707, 32'h0707_0707, "CH_STATUS in the last frame");
+  endtask
+
+  // Counts at saturation. Counting 65,535 broken syncs would take 45,000
+  // short lines or more, so the bench deposits a value just below the limit
+  // in the receiver's own count registers (a force released at once) before
+  // the first broken sync and the first moved frame start. RX_ERRORS[1] and
+  // RX_MOVES[0] must then reach 65,535 and stay there. The jump breaks the
+  // one-step rule of the Gray crossing once, which RTL simulation does not
+  // show as a wrong value.
+  localparam int SATURATE_ERRORS_FROM = 65535 - 8;
+  localparam int SATURATE_MOVES_FROM  = 65535 - 1;
+
+  function automatic int saturated(input int from, input int added);
+    return from + added > 65535 ? 65535 : from + added;
+  endfunction
+
+  bit   watch_counts = 1'b0;
+  int   count_drops = 0;
+
+`ifndef HOST_PINS_ONLY
+  // Outside count_clear the receiver's counts never go down
+  for (genvar c = 0; c < 4; c++) begin : g_count_rise
+    logic [15:0] errors_last = '0, moves_last = '0;
+
+    always @(tb_top.count_watch[c].err_count or tb_top.count_watch[c].move_count or
+             tb_top.count_watch[c].count_clear) begin
+      if (watch_counts && !tb_top.count_watch[c].count_clear &&
+          (tb_top.count_watch[c].err_count < errors_last || tb_top.count_watch[c].move_count < moves_last)) begin
+        count_drops++;
+        fail($sformatf("channel %0d counts fell from %0d errors and %0d moves to %0d and %0d", c, errors_last,
+                       moves_last, tb_top.count_watch[c].err_count, tb_top.count_watch[c].move_count));
+      end
+      errors_last = tb_top.count_watch[c].err_count;
+      moves_last = tb_top.count_watch[c].move_count;
+    end
+  end
+`endif
+
+  task automatic case_count_saturate();
+    int value, past_errors, past_moves;
+    real force_ns, t;
+    for (int c = 0; c < 4; c++) load_frames(c);
+    force_ns = sensor_frame_ns(1, 0) + 0.5 * HEIGHT * LINE_NS;
+    if (sensor_frame_ns(0, 0) + 0.5 * HEIGHT * LINE_NS > force_ns)
+      force_ns = sensor_frame_ns(0, 0) + 0.5 * HEIGHT * LINE_NS;
+    delay_until(force_ns);
+`ifndef HOST_PINS_ONLY
+    @(negedge tb_top.dut.g_chan[1].clk_word);
+    force tb_top.dut.g_chan[1].u_rx.err_count = 16'(SATURATE_ERRORS_FROM);
+    release tb_top.dut.g_chan[1].u_rx.err_count;
+    @(negedge tb_top.dut.g_chan[0].clk_word);
+    force tb_top.dut.g_chan[0].u_rx.move_count = 16'(SATURATE_MOVES_FROM);
+    release tb_top.dut.g_chan[0].u_rx.move_count;
+`endif
+    force_ns = $realtime;
+    watch_counts = 1'b1;
+    $display("[%0t] host: err_count of channel 1 set to %0d and move_count of channel 0 to %0d", $time,
+             SATURATE_ERRORS_FROM, SATURATE_MOVES_FROM);
+    if (bench_bad_syncs(1, 0.0, force_ns) != 0 || moves_before(0, force_ns) != 0)
+      fail("a broken sync or a moved frame start came before the counts were set");
+
+    // After the broken syncs of every frame, before the next frame starts
+    for (int f = 0; f < frames[0]; f++) begin
+      wait (tb_top.channel0.fsync_frames > f && tb_top.channel1.fsync_frames > f &&
+            tb_top.channel2.fsync_frames > f && tb_top.channel3.fsync_frames > f);
+      t = 0.0;
+      for (int c = 0; c < 4; c++)
+        if (sensor_frame_ns(c, f) > t) t = sensor_frame_ns(c, f);
+      delay_until(t + real'(HEIGHT + 16) * LINE_NS);
+      for (int c = 0; c < 4; c++) begin
+        read_count(c, 1'b0, c == 1 ? saturated(SATURATE_ERRORS_FROM, bench_bad_syncs(c, force_ns, $realtime))
+                                   : bench_bad_syncs(c, 0.0, $realtime), $sformatf("frame %0d", f), value);
+        read_count(c, 1'b1, c == 0 ? saturated(SATURATE_MOVES_FROM, moves_before(c, $realtime))
+                                   : moves_before(c, $realtime), $sformatf("frame %0d", f), value);
+      end
+    end
+
+    past_errors = SATURATE_ERRORS_FROM + bench_bad_syncs(1, force_ns, $realtime) - 65535;
+    past_moves = SATURATE_MOVES_FROM + moves_before(0, $realtime) - 65535;
+    $display("[%0t] host: %0d broken syncs and %0d moved frame starts came after the counts reached 65,535", $time,
+             past_errors, past_moves);
+    if (past_errors < 1 || past_moves < 1)
+      fail("the case never took a count past 65,535");
+    watch_counts = 1'b0;
+  endtask
+
+  // Clock loss while errors are counted. The sensor of channel 1 breaks the
+  // end syncs of the six long half lines up to its stop, the last of them
+  // about 30 words before the clock stops. The count is read while it runs,
+  // through the loss and the relock, and must keep every error.
+  task automatic case_count_loss();
+    int c, value, counted, last;
+    real stop_ns, back_ns, counted_ns;
+    c = 1;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+    stop_ns = outage_ns(c, 1'b0);
+    back_ns = outage_ns(c, 1'b1);
+
+    delay_until(sensor_frame_ns(c, 0) + real'(HEIGHT + 18) * LINE_NS);
+    for (int channel = 0; channel < 4; channel++)
+      read_count(channel, 1'b0, bench_bad_syncs(channel, 0.0, $realtime), "frame 0", value);
+
+    // Reads from the first broken sync ahead of the stop until the monitor
+    // has seen the loss
+    delay_until(stop_ns - 7.0 * LINE_NS);
+    last = 0;
+    while ($realtime < stop_ns + 12.0 * LINE_NS) begin
+      read_count(c, 1'b0, -1, "around the clock loss", value);
+      if (value < last)
+        fail($sformatf("around the clock loss: RX_ERRORS[%0d] reads %0d after %0d", c, value, last));
+      last = value;
+      #(LINE_NS / 2.0);
+    end
+    counted = bench_bad_syncs(c, 0.0, stop_ns) + bench_loss_syncs(c, 0.0, stop_ns);
+    if (bench_loss_syncs(c, 0.0, stop_ns) != 6)
+      fail($sformatf("%0d end syncs broken ahead of the stop, 6 expected", bench_loss_syncs(c, 0.0, stop_ns)));
+    expect_reg(CH_STATUS, 32'hf << (8 * c), 32'h8 << (8 * c), "clock lost: live, lock and clock good clear, loss seen");
+    read_count(c, 1'b0, counted, "clock lost", value);
+
+    // Kept through the outage and the relock
+    delay_until(back_ns - 2.0 * LINE_NS);
+    read_count(c, 1'b0, counted, "clock still lost", value);
+    counted_ns = sensor_frame_ns(c, 3) + 0.5 * HEIGHT * LINE_NS;
+    delay_until(counted_ns);
+    expect_reg(CH_STATUS, 32'h7 << (8 * c), 32'h7 << (8 * c), "relocked");
+    read_count(c, 1'b0, counted, "relocked", value);
+
+    delay_until(last_frame_ns() + real'(HEIGHT + 18) * LINE_NS);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (channel == c)
+        read_count(channel, 1'b0, counted + bench_bad_syncs(channel, counted_ns, $realtime), "last frame", value);
+      else
+        read_count(channel, 1'b0, bench_bad_syncs(channel, 0.0, $realtime), "last frame", value);
+      read_count(channel, 1'b1, 0, "last frame", value);
+    end
+  endtask
+
+  // Frame-start move at the bound right after a relock. Channel 1 loses
+  // lane lock in frame 2 and gets it back in the last blanking lines, and
+  // frame 3 of every sensor starts 16 words late, frame 4 on time again.
+  // The receiver of channel 1 must take the move as its first line 0 after
+  // the relock, count it and no error.
+  task automatic case_move_relock();
+    int c, value, errors_held;
+    real back_ns, lock_ns, t;
+    c = 1;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+    back_ns = outage_ns(c, 1'b1);
+    delay_until(back_ns - 4.0 * LINE_NS);
+    expect_reg(CH_STATUS, 32'h3 << (8 * c), 32'h0, "lane lock lost");
+    read_count(c, 1'b0, -1, "lane lock lost", errors_held);
+    if (errors_held == 0)
+      fail("no error counted at the loss of lane lock");
+
+    // The receiver's lock must come back in the last blanking slots
+    lock_ns = -1.0;
+`ifndef HOST_PINS_ONLY
+    wait (tb_top.dut.g_chan[1].lock_word === 1'b1);
+    lock_ns = $realtime;
+`endif
+    wait (tb_top.channel1.fsync_frames > 3);
+    $display("[%0t] host: receiver %0d locked %0.2f us after the lanes recovered and %0.2f half lines ahead of line 0 of frame 3",
+             $time, c, (lock_ns - back_ns) / 1000.0, (sensor_frame_ns(c, 3) - lock_ns) / (0.5 * LINE_NS));
+    if (PROBES && (lock_ns < back_ns || lock_ns > sensor_frame_ns(c, 3)))
+      fail($sformatf("receiver %0d locked at %0.3f us, not between the recovery and frame 3", c, lock_ns / 1000.0));
+
+    for (int f = 3; f < frames[c]; f++) begin
+      wait (tb_top.channel0.fsync_frames > f && tb_top.channel1.fsync_frames > f &&
+            tb_top.channel2.fsync_frames > f && tb_top.channel3.fsync_frames > f);
+      t = 0.0;
+      for (int channel = 0; channel < 4; channel++)
+        if (sensor_frame_ns(channel, f) > t) t = sensor_frame_ns(channel, f);
+      delay_until(t + 4.0 * LINE_NS);
+      expect_reg(CH_STATUS, 32'h0707_0707, 32'h0707_0707, $sformatf("frame %0d", f));
+      for (int channel = 0; channel < 4; channel++) begin
+        read_count(channel, 1'b1, moves_before(channel, $realtime), $sformatf("frame %0d", f), value);
+        read_count(channel, 1'b0, channel == c ? errors_held : 0, $sformatf("frame %0d", f), value);
+      end
+    end
+  endtask
+
   // Write FIFO overflow and refresh in the dummy clocks
   // ---------------------------------------------------
 
@@ -2280,6 +2574,8 @@ module host_bench #(
              scenario == "capture_full" || scenario == "fsync_host" || scenario == "rst_n_restart";
     active = active || scenario == "fsync" || scenario == "fsync_jitter" || scenario == "count_reset";
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
+    active = active || scenario == "rst_n_stopped" || scenario == "count_saturate" || scenario == "count_loss" ||
+             scenario == "move_relock";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -2310,6 +2606,10 @@ module host_bench #(
         "count_reset":    case_count_reset();
         "capture_overflow": case_capture_overflow();
         "stream_refresh": case_stream_refresh();
+        "rst_n_stopped":  case_rst_n_stopped();
+        "count_saturate": case_count_saturate();
+        "count_loss":     case_count_loss();
+        "move_relock":    case_move_relock();
         default:          case_capture_full();
       endcase
       settle_deferred();

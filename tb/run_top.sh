@@ -65,6 +65,12 @@ case_setup() {
     capture_full)   geometry=full;  writer=model; model_case=basic;    frames=9 ;;
     capture_overflow) geometry=short; writer=model; model_case=basic;  frames=5 ;;
     stream_refresh)   geometry=short; writer=model; model_case=basic;  frames=3 ;;
+    rst_n_stopped)  geometry=short; writer=model; model_case=basic;    frames=3
+                    case_args=(+restart +stopped_channel=1 +bad_syncs=2) ;;
+    count_saturate) geometry=short; writer=model; model_case=basic;    frames=4; case_args=(+fsync +fsync_tb +bad_syncs=6) ;;
+    count_loss)     geometry=short; writer=model; model_case=dropout;  frames=5; case_args=(+bad_syncs=6 +loss_syncs) ;;
+    move_relock)    geometry=short; writer=model; model_case=lock;     frames=5
+                    case_args=(+fsync +fsync_tb +matched_clocks +relock_slots=2.6 +bound_move=16) ;;
     *) return 1 ;;
   esac
 }
