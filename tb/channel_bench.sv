@@ -1319,9 +1319,11 @@ module channel_bench #(
     frame_ns = VTOTAL * LINE_NS;
     for (int s = 0; s < outages; s++) begin
       real counted_ns;
-      // The output is not sampled from the fall of rst_n to 1 us after its release
+      // The output is not sampled from the fall of rst_n to 1 us after its
+      // release, and a line is lost on each side while the checker drops
+      // the line in progress and finds the word boundary again
       counted_ns = resume_ns[s] - stop_ns[s];
-      if (restart_mode && s == 0) counted_ns -= tb_top.restart_release_ns + 1000.0 - RESTART_NS;
+      if (restart_mode && s == 0) counted_ns -= tb_top.restart_release_ns + 1000.0 - RESTART_NS + 2.0 * LINE_NS;
       $display("ch%0d: %0d lines sent during the outage, %0d of them active and blank", CHANNEL,
                outage_lines[s], outage_blank[s]);
       if (outage_lines[s] < int'(counted_ns / LINE_NS) - 10 && resume_ns[s] < end_ns)

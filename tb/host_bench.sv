@@ -1874,8 +1874,8 @@ module host_bench #(
     expect_reg(CH_STATUS, 32'h0707_0707, 32'h0707_0707, "CH_STATUS in the last frame");
   endtask
 
-  // Counts at saturation. Counting 65,535 broken syncs would take 45,000
-  // short lines or more, so the bench deposits a value just below the limit
+  // Counts at saturation. Counting 65,535 broken syncs would take as many
+  // short line slots, 248 ms, so the bench deposits a value just below the limit
   // in the receiver's own count registers (a force released at once) before
   // the first broken sync and the first moved frame start. RX_ERRORS[1] and
   // RX_MOVES[0] must then reach 65,535 and stay there. The jump breaks the
@@ -1888,8 +1888,7 @@ module host_bench #(
     return from + added > 65535 ? 65535 : from + added;
   endfunction
 
-  bit   watch_counts = 1'b0;
-  int   count_drops = 0;
+  bit watch_counts = 1'b0;
 
 `ifndef HOST_PINS_ONLY
   // Outside count_clear the receiver's counts never go down
@@ -1900,7 +1899,6 @@ module host_bench #(
              tb_top.count_watch[c].count_clear) begin
       if (watch_counts && !tb_top.count_watch[c].count_clear &&
           (tb_top.count_watch[c].err_count < errors_last || tb_top.count_watch[c].move_count < moves_last)) begin
-        count_drops++;
         fail($sformatf("channel %0d counts fell from %0d errors and %0d moves to %0d and %0d", c, errors_last,
                        moves_last, tb_top.count_watch[c].err_count, tb_top.count_watch[c].move_count));
       end
