@@ -407,7 +407,8 @@ wide geometry, a k sequence that steps from 4 to 0 and sensor 1 at ``k`` = 4.
      -
 
 The CI subset is ``basic``, ``kswitch``, ``dropout``, ``dropout4``, ``lock``,
-``fsync``, ``fsync_jitter`` and the Icarus smoke run, in ``make top-sim``.
+``fsync``, ``fsync_jitter`` and the Icarus smoke run, in ``make top-sim``,
+which also runs the host cases ``count_saturate`` and ``move_relock``.
 The full-size cases run outside CI and take about 30 minutes each. We run ``dropout``, ``dropout4`` and ``lock`` with several
 seeds, since each seed faults and restarts the sensor at another point.
 
@@ -419,16 +420,16 @@ The items that needed the QSPI host port now run as host cases (Host and
 capture top-level cases): frame sync enabled through ``SENSOR_CTRL``
 (``fsync_host``), R7 (``gtable``), R17 (``gtable_dropout``), each host reset
 alone in mid-traffic (``resets``, ``capture_reset``) and ``rst_n`` asserted
-again after start-up (``rst_n_restart``).
+again after start-up (``rst_n_restart``). So do a board reset with a sensor
+clock stopped (``rst_n_stopped``), the receiver counts at saturation
+(``count_saturate``), a clock loss while errors are counted (``count_loss``)
+and a frame-start move at the bound right after a relock (``move_relock``).
 
 The closed exposure loop runs in every case since the sensor control and
 the builder's exposure pairs were wired, and the full-size cases run to the
 end (``runs/full-loss``). Not yet run: the line-pool directed tests derived
-from the protocol models (``doc/formal.rst``), a board reset with a sensor
-clock stopped, receiver counts near saturation, a clock loss while errors are
-counted, a frame-start move at the bound right after a relock at the top
-level, the host cases in Icarus, and a stream read meeting a refresh forced
-at priority 1.
+from the protocol models (``doc/formal.rst``), the host cases in Icarus, and
+a stream read meeting a refresh forced at priority 1.
 
 
 Running
@@ -740,9 +741,10 @@ these cases. Against the receiver of commit b793502, ``lineone``, the
 ``relock`` case with lock one half line ahead, and the look-alike and
 line-2 cases of ``window`` at k = 4 fail, as review rows R37 and R38
 describe. ``relock`` and ``window`` also passed at full size outside CI
-(342 s and about 90 s). Not covered: a move at the bound right after a
-relock, look-alikes at other window positions, and moves in back-to-back
-frames (the top-level ``fsync`` case has those).
+(342 s and about 90 s). A move at the bound right after a relock runs at
+the top level only (``move_relock``). Not covered: look-alikes at other
+window positions, and moves in back-to-back frames (the top-level ``fsync``
+case has those).
 
 
 Host port and sensor control unit tests
@@ -1909,6 +1911,56 @@ Cases
        no two AUTO REFRESH may be more than nine intervals apart.
        ``rst_n_10ms`` runs outside CI (``make rst-n-10ms``).
      -
+   * - ``rst_n_stopped``
+     - ``basic``, 3 frames, ``+restart +stopped_channel=1 +bad_syncs=2``
+     - The sensor of channel 1 breaks six end syncs in frame 0, stops its
+       clock 30 lines before ``rst_n`` falls in frame 1 and returns a frame
+       after the other sensors have started again. ``rst_n`` is asserted as
+       in ``rst_n_restart``, with no other host traffic. ``CH_STATUS`` shows
+       the loss of channel 1 before the reset, and its clock still missing
+       after it with the other channels live. ``RX_ERRORS[1]`` reads the six
+       errors before the reset, 0 from the release until the clock returns
+       while the clear of the counts waits for it, and 0 again in its first
+       frame. Channel 1 relocks at line 0 within two frames of the return,
+       and every line of the four channels is bit-exact.
+     -
+   * - ``count_saturate``
+     - ``basic``, 4 frames, ``+fsync +fsync_tb +bad_syncs=6``
+     - The ``fsync`` scenario with broken end syncs on channels 1 and 2.
+       In the middle of frame 0 the bench sets ``err_count`` of channel 1 to
+       65,527 and ``move_count`` of channel 0 to 65,534 (see Receiver cases
+       around losses and resets). After the broken syncs of every frame,
+       ``RX_ERRORS`` and ``RX_MOVES`` of every channel equal the bench's
+       counts, capped at 65,535. Neither count of any channel may go down
+       outside ``count_clear``, and the run must take both set counts past
+       65,535.
+     -
+   * - ``count_loss``
+     - ``dropout``, 5 frames, ``+bad_syncs=6 +loss_syncs``
+     - The sensor of channel 1 also breaks the end syncs of the six long
+       half lines up to its stop in frame 2, the last one about 30 words
+       before its clock stops. ``RX_ERRORS[1]`` is read every half line from
+       the first of them until the monitor has seen the loss and must never
+       fall. Once ``CH_STATUS`` shows the loss it must hold every broken sync
+       sent before the stop, and it must keep that value just before the
+       clock returns and after the relock in frame 3. In the last frame it
+       is that value plus the syncs broken since, and the count monitor runs
+       throughout.
+     -
+   * - ``move_relock``
+     - ``lock``, 5 frames, ``+fsync +fsync_tb +matched_clocks
+       +relock_slots=2.6 +bound_move=16``
+     - Every sensor runs on the testbench's frame sync at 0 ppm. Frame 3 of
+       every sensor starts 16 words late and frame 4 on time again, so every
+       receiver sees moves of +16 and -16 words. The sync loss of channel 1
+       in frame 2 lasts until 2.6 slots before frame 3, so its receiver
+       completes its lock on the last blanking half line and the moved line
+       0 is the first it takes. The lock, probed, must come between the
+       recovery and frame 3. Channel 1 live again at line 0 of frame 3, every
+       line bit-exact, the other moves absorbed by one output line each, and
+       ``RX_MOVES`` 1 in frame 3 and 2 in frame 4 on every channel, with
+       ``RX_ERRORS[1]`` unchanged from the sync loss.
+     - R37
    * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
      - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
        ``tb/tb_vectors.py lock4`` at 2048 x 96, line 2200, 5 frames
@@ -2122,7 +2174,9 @@ Unlike the rest of the testbench, the host bench looks at a few nets of the
 DUT's top level: ``clk_pix``, ``clk_sdr``, ``rst_sdr``, the capture's
 ``ch_lt_start`` and ``ch_lt_frame``, the stream port, the four counter buses
 and ``capture_fifo_peak``, and for ``rst_n_restart`` also ``rst_sys_async``,
-``rst_pix`` and the three PLL locks. The frame starts and ``rst_sdr`` time
+``rst_pix`` and the three PLL locks. The receiver cases also look at a
+channel's ``lock_word`` and ``count_clear_pix``, and ``count_saturate``
+forces the receiver's counts. The frame starts and ``rst_sdr`` time
 the checks, and the rest are compared or printed. A build with ``HOST_PINS_ONLY`` defined
 ties the probes to 0, so a gate-level DUT can still run the testbench, and
 fails every host case but ``capture``.
@@ -2233,6 +2287,32 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
      - ``rx_errors_pix[1] is 6, which err_count has not held since it was
        cleared`` 49 ns after the release of ``rst_n``, and ``after rst_n:
        RX_ERRORS[1] reads 6``
+   * - ``rst_n_stopped``, planted in ``filefish_top.sv``
+     - the clk_pix copy shown from the end of ``rst_pix`` on, without
+       waiting for the clear handshake
+     - ``rx_errors_pix[1] is 6, which err_count has not held since it was
+       cleared`` 49 ns after the release of ``rst_n``, and ``RX_ERRORS[1]``
+       reads 6 after the release and again 530 us later with the clock still
+       stopped
+   * - ``count_saturate``, planted in ``sensor_rx.sv``
+     - both counts step on past 65,535
+     - ``channel 1 counts fell from 65535 errors and 1 moves to 0 and 1``,
+       then ``frame 1: RX_ERRORS[1] reads 3, 65535 expected`` and the same
+       for ``RX_MOVES[0]``
+   * - ``count_loss``, planted in ``sensor_rx.sv``
+     - ``rst_word`` clears both counts as well as ``count_clear``
+     - ``relocked: RX_ERRORS[1] reads 0, 18 expected``. The read just before
+       the clock returns still gives 18, because the clear needs clk_word
+   * - ``move_relock``, planted in ``sensor_rx.sv``
+     - the frame-start window opened only by a half line seen while locked,
+       as in the receiver of commit b793502 (R37)
+     - ``frame 3: register 0x004 reads 17171c17``, ``RX_MOVES[1] reads 0,
+       1 expected`` and ``RX_ERRORS[1] reads 15, 7 expected``, then frame 4
+       of channel 1 with another pair and 253 pixels wrong
+   * - ``move_relock`` with ``+bound_move=17`` (simulator run by hand)
+     - one word beyond the bound
+     - ``frame 3: register 0x004 reads 1c1c1c1c``, ``RX_MOVES[0] reads 0, 1
+       expected`` and ``frame 3 line 0 is blank`` on every channel
    * - ``capture_overflow``, ``no_polls``
      - no host reads in sensor frame 2, so the slower SDRAM is alone
      - ``0 write FIFO overflows in sensor frame 2, one expected``
@@ -2460,11 +2540,11 @@ The count monitor found no error in 288,205 clk_pix cycles.
 Not covered here: a stream read through the port meeting a refresh in its
 dummy clocks, a write FIFO overflow at the top level (the capture unit's
 ``overflow`` case forces one), the host cases in Icarus, those but ``capture`` on the netlist,
-a ``rst_n`` held low for longer than about 44 us, a clock loss while the
-receiver counts errors (``RX_ERRORS`` must be kept as through a channel
-reset), counts near saturation at 65,535, and a frame start moved by more
-than 16 words or out of place. ``capture_full`` is recorded in
-``runs/capture-full``.
+a ``rst_n`` held low for longer than about 44 us, and a frame start moved
+by more than 16 words or out of place. A clock loss while the receiver
+counts errors and the counts at 65,535 are covered by ``count_loss`` and
+``count_saturate`` (Receiver cases around losses and resets).
+``capture_full`` is recorded in ``runs/capture-full``.
 
 Write FIFO overflow and refresh in the dummy clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2575,3 +2655,134 @@ Not covered here: the host cases in Icarus, those but ``capture`` on the netlist
 the refresh, so the case requires no hit among them, and no read met a
 refresh forced at priority 1. ``capture_full`` is recorded in
 ``runs/capture-full``.
+
+Receiver cases around losses and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases check the receiver counts and the relock where a loss meets a
+board reset, a long count or a frame-start move. They use these options of
+the channel bench, which are off by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+stopped_channel=c``
+     - with ``+restart``, sensor ``c`` stops its clock ``+stopped_lines``
+       (30) lines before ``rst_n`` falls and starts again
+       ``+return_frames`` (1) frames after the other sensors, with its own
+       timeline as after the reset
+   * - ``+loss_syncs``
+     - a sensor with a stop also breaks the end syncs of the six long half
+       lines up to the stop, in the same way as ``+bad_syncs``
+   * - ``+bound_move=m``
+     - with ``+fsync``, frame ``+bound_move_frame`` (3) of every sensor
+       starts ``m`` words late, and the next frame moves back
+   * - ``+relock_slots=s``
+     - a sync loss ends ``s`` slots before the next frame start instead of
+       10 to 20 lines after it began, and frame sync may run with it
+
+A broken end sync in an active long line leaves that line's events and
+pixel words alone, because they leave the receiver before the end sync is
+checked. In ``count_loss`` the stop falls in slot 39, so lines 34 to 39
+carry broken end syncs, and lines 34 and 35 still come out bit-exact (36
+to 39 may be blank, as in any cut frame).
+
+A moved frame start whose line 0 is the first live line after a relock is
+absorbed by the rejoin of the output, where lines may have any length, so
+the checker counts it as checked when it prints that line 0. The
+receiver's part shows in ``RX_MOVES`` and in the frame coming out at all.
+With 17 words every channel loses frame 3 (Checks seen to fail).
+
+Counts at saturation
+^^^^^^^^^^^^^^^^^^^^
+
+A receiver counts only while locked and drops lock after four bad half lines
+in a row, and the bench's sensors break six end syncs per frame. With one
+broken sync in every line slot, 65,535 errors would take 248 ms of simulated
+time, about two hours of Verilator at the speed of these cases, and vectors
+for 546 frames. The RTL has no test input for the counts. ``count_saturate``
+therefore forces ``err_count`` of channel 1 to 65,527 and ``move_count`` of
+channel 0 to 65,534 through the receiver's hierarchy and releases them in
+the same time step, at a falling clk_word edge in the middle of frame 0.
+Both are registers, so they keep the value until the receiver's next
+increment, and the broken syncs and frame-start moves of the run then count
+up to 65,535 and past it. The jump breaks the rule that the counts step by
+one before their Gray crossing, once, which RTL simulation shows as a clean
+step. The count monitor takes the forced value as one the count held.
+
+Results
+^^^^^^^
+
+We ran the four cases on 2026-12-22 on commit 5a354c8, in Verilator, in
+``make top-sim`` (991 s) and ``make host-sim-resets`` (743 s), both of which
+passed with their planted runs and the simulators already built. The times
+are the simulator's own wall time on a machine shared with other runs, where
+``fsync`` took 51 s against the 28 s of Frame-start moves. Scaled by that
+ratio, the four take 37 to 55 s each on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Simulated, time
+     - Figures
+   * - ``rst_n_stopped``
+     - passes
+     - 3.2 ms, 100 s
+     - clock of channel 1 stopped at 915.4 us (frame 1, line 33), ``rst_n``
+       low from 1,029.0 to 1,039.0 us, the other sensors back at 1,323.6 to
+       1,326.3 us and channel 1 at 1,779.4 us. Live again 69.9 us (0.15
+       frames) after its return, at line 0. ``RX_ERRORS[1]`` 6 before the
+       reset, 0 after the release and 528 us later with the clock still
+       stopped, 0 after the return and 18 at the end. Frame 1 of channel 1
+       cut at line 33 with 30 lines bit-exact
+   * - ``count_saturate``
+     - passes
+     - 2.3 ms, 68 s
+     - ``RX_ERRORS[1]`` 65,533 after frame 0 and 65,535 after frames 1 to 3,
+       ``RX_MOVES[0]`` 65,534 and then 65,535. 16 broken syncs and 2
+       frame-start moves came after the limit. ``RX_ERRORS[2]`` 6, 12, 18
+       and 24, ``RX_MOVES`` of channels 1 to 3 1, 2 and 3
+   * - ``count_loss``
+     - passes
+     - 2.6 ms, 73 s
+     - ``RX_ERRORS[1]`` 12 before the broken syncs ahead of the stop, 13 to
+       18 while they came, 18 from 1,393.6 us, just after the stop, through the
+       outage and the relock, and 30 at the end, with
+       ``RX_ERRORS[2]`` also 30. Live again 97.9 us (0.22 frames) after the
+       restart, at line 0 of frame 3
+   * - ``move_relock``
+     - passes
+     - 2.8 ms, 75 s
+     - receiver 1 locked 9.52 us after the lanes recovered and 0.33 half
+       lines ahead of line 0 of frame 3, live again 34.6 us (0.08 frames)
+       after the recovery at line 0 of frame 3. The other channels absorbed
+       the moves in output lines of 432 and 368 words. ``RX_MOVES`` 1 and 2
+       on every channel, ``RX_ERRORS[1]`` 7 from the sync loss throughout
+
+The latency stayed at 6.42 lines in every case, and the count monitor found
+no error. Two more runs of ``move_relock`` by hand on the same tree also
+pass. With ``+relock_slots=3`` the lock comes one half line earlier, 1.34
+half lines ahead of line 0. With ``+bound_move=-16`` frame 3 starts 16 words
+early, and the lock comes 1.01 half lines ahead of line 0.
+
+In that run ``rst_n_stopped`` sent 215 lines during the outage of channel 1,
+exactly the least that the output checker allowed, because the checker loses
+a line on each side of the unsampled time around ``rst_n``. Commit 08ae5fb
+allows for those two lines in every board reset case. On it
+``rst_n_stopped``, ``count_saturate``, ``rst_n_restart`` and ``count_reset``
+passed again (497 s in all), and a run of ``rst_n_stopped`` by hand with
+``+stopped_lines=60 +return_frames=2.5`` passed as well, with 425 lines in
+the outage and channel 1 live again 0.15 frames after its clock returned.
+
+The planted faults of these cases (Checks seen to fail) sit in one copy of
+the RTL, each selected by a plusarg of its own, and that copy passes
+``move_relock`` with none selected.
+
+Not covered here: a move right after a relock from a clock loss
+(``move_relock`` relocks after a loss of lane sync with the clock running),
+the counts at saturation reached by real errors alone, a runt clk_word edge,
+and any of the four cases at full size or in Icarus.
