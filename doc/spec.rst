@@ -219,7 +219,7 @@ or 1023 the rules of the weighted merge already pick the right exposure, and
 the test is not applied.
 
 The test runs beside the divider of the weighted merge and selects ``lS`` at
-its end, so it adds a few clk_pix of latency, the same in every channel. ``on``
+its end. It adds no clk_pix of latency (Alignment, scheduling and latency). ``on``
 is the merge's test state, taken at each frame start from the host's enable
 and table-complete bits and cleared by a channel or system reset. With the test
 off the merge gives the weighted merge above bit for bit.
