@@ -48,9 +48,38 @@ host_regs, sensor_ctrl and four clock monitors) reads 262 + 1,047 + 1,313 +
 4 x 101 = 3,026 TRELLIS_COMB against the 1,800 that it already missed at
 2,770. Its limiting path is the `G_ADDR` increment, as before.
 
-Not run: the whole design through place and route with the change, so the
-EBR count per die half (87 or 88 on the right half expected against the cap
-of 90) is not yet checked.
+The whole design went through `make pnr SEED=1` on commit 5eb1194 (RTL of
+fba372b) as a check of the budgets, with the release flow and floorplan.
+Every clock met, the crossing, floorplan and I/O register checks passed and
+ecppack packed the bitstream. nextpnr took 1,264 s on a loaded machine.
+
+| Full design, seed 1 | d6dec6b (release) | 5eb1194 |
+|---|---|---|
+| clk_pix (105.6 MHz) | 123.79 MHz | 131.08 MHz |
+| clk_sdr (120 MHz) | 158.43 MHz | 151.84 MHz |
+| clk_word[0] to [3] (132 MHz) | 193.35 to 210.66 MHz | 184.50 to 206.19 MHz |
+| EBR on the device | 168 of 208 | 172 of 208 |
+| EBR on the right half (cap 90) | 85 | 86 |
+| MULT18X18D | 52 | 52 |
+| TRELLIS_COMB | 40,223 | 41,075 |
+
+```
+EBR used: 172 (left half 86, right half 86, split at column 63)
+  channel 0: 42 EBR, 0 left, 42 right
+floorplan: 86 EBR on the right half (cap 90); 47 of 87539 constrained cells outside their region, at most 5 tiles; 0 failures
+```
+
+The right half holds 86 EBR: 84 in channels 0 and 1 and 2 of the shared
+units' 4, where the release's seed 1 placed 3 of them. With 3 or 4 shared
+blocks on the right, as on the release's seeds, it would read 87 or 88 as
+budgeted, under the cap either way.
+
+The limiting clk_pix path is the host register read path (`reg_addr` to
+`port_rdata`, 1.65 ns logic, 5.97 ns routing), the same path as on the
+release's seed 1.
+
+Not run: seeds 2 to 4 of the whole design, and the release's netlist
+simulation and four-state runs with the change.
 
 ## Run of commit 830f7d7 (release RTL)
 
