@@ -44,8 +44,8 @@ for clock, target in targets.items():
     print("%-8s Fmax %7.2f MHz, target %6.1f MHz  %s" % (clock, fmax, target, verdict))
 print("TRELLIS_COMB %d, TRELLIS_FF %d, EBR (DP16KD) %d, MULT18X18D %d" % (
     cells["TRELLIS_COMB"], cells["TRELLIS_FF"], cells["DP16KD"], cells["MULT18X18D"]))
-if cells["DP16KD"] != 17:
-    print("EBR count %d, 17 expected (13 + 2 pool, 2 g banks)" % cells["DP16KD"])
+if cells["DP16KD"] != 18:
+    print("EBR count %d, 18 expected (13 + 2 pool, 2 g banks, N)" % cells["DP16KD"])
     failed = True
 sys.exit(1 if failed else 0)
 PY
