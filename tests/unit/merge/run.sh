@@ -180,6 +180,68 @@ else
   failures=$((failures + 1))
 fi
 
+# Ghost rejection in am_merge alone, against the rule computed by gen_ghost.py
+verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_ghost \
+  --Mdir "$BUILD/obj_ghost" -o tb "$HERE/tb_am_ghost.sv" $RTL \
+  > "$BUILD/logs/build_ghost.log" 2>&1 || { cat "$BUILD/logs/build_ghost.log"; exit 1; }
+
+run_ghost() {
+  name=$1
+  shift
+  python3 "$HERE/gen_ghost.py" --out "$BUILD/vectors/$name" "$@"
+  if "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 &&
+     grep -q '^PASS' "$BUILD/logs/$name.log"; then
+    echo "pass  $name: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/$name.log" | cut -c16-)"
+  else
+    echo "FAIL  $name ($BUILD/logs/$name.log)"
+    grep -E '^(ERROR|errors in case)' "$BUILD/logs/$name.log" | head -n 20
+    failures=$((failures + 1))
+  fi
+}
+
+run_ghost ghost_seed21 --seed 21
+run_ghost ghost_seed22 --seed 22 --frames 1
+
+# Each reference fault changes the expected result in one way. The bench must
+# fail on it, with errors in every named case or check.
+ghost_fault() {
+  fault=$1
+  shift
+  name=ghost_fault_$fault
+  python3 "$HERE/gen_ghost.py" --out "$BUILD/vectors/$name" --seed 21 --fault "$fault"
+  "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 || true
+  missing=""
+  for where in "$@"; do
+    grep -q -E "^errors in case $where:|^ERROR .*check [0-9]+ at $where:" "$BUILD/logs/$name.log" ||
+      missing="$missing $where"
+  done
+  if grep -q '^PASS' "$BUILD/logs/$name.log" || ! grep -q '^FAIL' "$BUILD/logs/$name.log" || [ -n "$missing" ]; then
+    echo "FAIL  $name: not caught in$missing ($BUILD/logs/$name.log)"
+    failures=$((failures + 1))
+  else
+    echo "pass  $name (failed as it must in $*)"
+  fi
+}
+
+ghost_fault ge inside_long_eq inside_short_eq sat_eq black_eq ovf_eq
+ghost_fault one_sided inside_short_past ovf_short_past
+ghost_fault sat_off sat_past ovf_sat_past
+ghost_fault sat_uses_ns sat_past ovf_sat_past
+ghost_fault sat_two_sided sat_lower
+ghost_fault black_off black_past ovf_black_past
+ghost_fault black_no_n0 black_eq black_within
+ghost_fault black_two_sided black_lower
+ghost_fault long_clipped both_clipped end_clipped
+ghost_fault wrap18 ovf_both_top ovf_short_top ovf_long_top ovf_sat_top ovf_black_top
+ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
+ghost_fault want_now want_fall_mid want_rise_mid
+ghost_fault rst_keeps_on rst_during rst_after
+ghost_fault rst_keeps_count test_rst_asserted
+ghost_fault report_cut first_start_after_test_rst
+ghost_fault count_unkept end_default_n
+ghost_fault load_ignored inside_long_past inside_short_past sat_past black_past
+ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
+
 if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"
   exit 1
