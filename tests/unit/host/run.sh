@@ -173,6 +173,19 @@ must_fail planted/regs_g_not_refused "$out/planted/regs/sim" +fault=2
 must_fail planted/regs_hold_ignored "$out/planted/regs/sim" +fault=3
 echo "host: host_regs checks pass"
 
+# N table ports and the ghost rejection registers, then the same bench with one
+# rule of its own model changed, which must fail
+vbuild ghost tb_host_ghost rtl/host_regs.sv $tests/tb_host_ghost.sv
+run ghost "$out/ghost/sim"
+ibuild ghost tb_host_ghost rtl/host_regs.sv $tests/tb_host_ghost.sv
+run ghost.icarus vvp -n "$out/ghost.vvp"
+for fault in accept_when_pending accept_when_active accept_in_chan_reset keep_complete rst_clears_complete \
+             rst_sets_complete enable_reset_0 no_increment no_irq refused_not_w1c want_enable_only \
+             count_20_bits active_zero; do
+  must_fail "planted/ghost_model_$fault" "$out/ghost/sim" +model_fault=$fault
+done
+echo "host: ghost rejection register checks pass"
+
 # Sensor control at the short-geometry divider, then one pair at the full one
 vbuild sensor tb_sensor_ctrl $short $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 run sensor "$out/sensor/sim"
