@@ -1693,6 +1693,158 @@ display-span sign, and the exact flag one step early), which the old vectors
 missed and the new ones catch. The knot clamp to 16,383 cannot be reached
 with any legal ``OUT_MIN`` and ``OUT_MAX``, so a fault there is equivalent.
 
+Ghost rejection unit tests
+--------------------------
+
+The ghost test is checked at three levels below the top: ``am_merge`` alone,
+the N table registers of ``host_regs``, and both pixel models. Every expected
+value comes from the rule as the specification states it, written again in
+the test itself, and never from the model under test. We count equality at
+the bound as no ghost, so most cases sit at the bound, one below it and one
+past it.
+
+Merge unit
+~~~~~~~~~~
+
+``tests/unit/merge/gen_ghost.py`` writes a command script for
+``tb_am_ghost.sv``: N table loads through ``n_we``, a loaded ``g`` bank,
+``ghost_want`` levels, ``test_rst``, frame starts and pixels, each pixel with
+its expected ``m_x`` and the case it belongs to. The testbench drives
+``am_merge`` one pixel per clock with random gaps and checks every merged
+pixel, ``m_zl`` and ``m_zs``, and a constant latency. Four clocks after each
+frame start, and two after each edge of ``test_rst``, it checks ``ghost_on``
+and ``ghost_count``, and both must then hold until the next frame start or
+reset. The pipeline is drained before each frame start and each change of
+the exposure times, and the first pixel follows a frame start by five clocks,
+as ``align_merge`` sends it. A pixel in flight when ``test_rst`` rises may take
+either result. Every code is used once per table load, so each table entry
+sets the bound of exactly one case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``inside_{long,short}_{eq,within,past}``
+     - both codes inside, every code 1 to 1,022 once per load, ``|lL - lS|``
+       equal to ``N[zL] + N[zS]``, one below it or one past it, either sign
+     - replaced only one past the bound
+   * - ``sat_{eq,within,past}``, ``sat_lower``
+     - ``zS = 1023`` with ``N[1023] = 262143``, ``lS - lL`` against ``N[zL]``,
+       and longs above the short
+     - replaced only one past ``N[zL]``, never below the long
+   * - ``black_{eq,within,past}``, ``black_lower``, ``black_near``
+     - ``zS = 0`` with ``N[0] = 777``
+     - replaced only one past ``N[zL] + N[0]``, never above the long
+   * - ``long_sat``, ``long_black``, ``both_clipped``
+     - ``zL`` of 1023 or 0 against every ``zS``, all of N zero
+     - never replaced or counted
+   * - ``ovf_*``
+     - a loaded ``g`` bank with entries of 262,143, N entries of 262,143 and
+       131,071, both exposure times 0
+     - exact sums up to 786,429
+   * - ``off_before_start``, ``off_want0``
+     - random pairs after reset with ``ghost_want`` set but no frame start, and
+       in a frame started with ``ghost_want`` clear
+     - release 1.0 merge
+   * - ``want_rise_mid``, ``want_fall_mid``
+     - ``ghost_want`` changed in mid-frame, with pairs that the table replaces
+     - the frame keeps its state, ``ghost_on`` does not move
+   * - ``rst_before``, ``rst_during``, ``rst_after``, ``rst_next_frame``
+     - ``test_rst`` for two clocks in mid-traffic, with pixels before, in and
+       after it
+     - ``ghost_on`` and ``ghost_count`` cleared, the release 1.0 merge until the
+       next frame start, the cut frame never reported
+   * - ``default_n``, ``random_*``, ``unkept_ghost``
+     - random and edge pairs on the file's table and on loaded ones, some
+       with ``in_keep`` clear
+     - unkept pixels give 0 and are not counted
+
+``run.sh`` runs two seeds and then 18 reference faults. Each fault changes the
+rule in ``gen_ghost.py`` (``--fault``) and the run must fail in the named
+cases or checks. Because the stimulus does not depend on the fault, this
+shows that the cases tell each faulty rule from the right one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught in
+   * - ``ge`` (equality is a ghost)
+     - the four ``*_eq`` cases and ``ovf_eq``
+   * - ``one_sided`` (only ``lL`` above ``lS``)
+     - ``inside_short_past``, ``ovf_short_past``
+   * - ``sat_off``, ``sat_uses_ns``
+     - ``sat_past``, ``ovf_sat_past``
+   * - ``sat_two_sided``
+     - ``sat_lower``
+   * - ``black_off``
+     - ``black_past``, ``ovf_black_past``
+   * - ``black_no_n0``
+     - ``black_eq``, ``black_within``
+   * - ``black_two_sided``
+     - ``black_lower``
+   * - ``long_clipped`` (clipped long tested as inside)
+     - ``both_clipped`` and the count at the end of the clipped frame
+   * - ``wrap18`` (sums kept to 18 bits)
+     - the five ``ovf_*_top`` cases
+   * - ``off_ignored``
+     - ``off_before_start``, ``off_want0``, ``want_rise_mid``, ``rst_during``
+   * - ``want_now``
+     - ``want_fall_mid``, ``want_rise_mid``
+   * - ``rst_keeps_on``
+     - ``rst_during``, ``rst_after``
+   * - ``rst_keeps_count``, ``report_cut``
+     - the checks at ``test_rst`` and at the first frame start after it
+   * - ``count_unkept``
+     - the count at the end of the first frame
+   * - ``load_ignored`` (``n_we`` lost)
+     - the ``*_past`` cases
+   * - ``x_long`` (a ghost takes ``lL``)
+     - the ``*_past`` cases
+
+Note that ``N[1023]`` is never read by the rule, so no merge case can see it.
+
+Host registers
+~~~~~~~~~~~~~~
+
+``tests/unit/host/tb_host_ghost.sv`` drives ``host_regs`` with ``ghost_on``,
+``ghost_count`` and ``chan_reset`` of its own and keeps a model of the four
+channels' N registers. Every accepted ``N_DATA`` write must appear once on
+``n_we`` with its ``n_addr`` and ``n_data``, and no refused one may.
+``ghost_want`` must follow ``enable & complete`` within three clocks. The
+bench runs the host's load sequence on every channel: enable cleared, a
+write refused while active, 1,024-wrapping addresses, enable back on without
+a commit, the commit, and a write refused while the test is pending. Then a
+load is cut by ``chan_reset`` and one by ``rst_sys``, with a write in the first
+cycle after each reset. The bench also checks refused W1C, ``IRQ_STATUS``
+bit 5, active and 22-bit ``GHOST_COUNT`` read-back, and that a refusal on one
+channel leaves the others alone. What an ``N_DATA`` write during ``rst_sys``
+does to complete is not ruled, so the bench only checks that it sends
+nothing, and prints the value. The model faults (``+model_fault``) accept a
+write while pending, while active or in ``chan_reset``, keep complete on a
+write, let ``rst_sys`` clear or set complete or clear enable, drop the
+address increment or the interrupt, ignore the W1C, take ``ghost_want`` from
+enable alone, cut ``GHOST_COUNT`` to 20 bits, and read active as 0.
+
+Models
+~~~~~~
+
+``tests/model/test_ghost.py`` checks ``fixed.ghost``, ``fixed.merge``,
+``floatmodel.ghost`` and ``floatmodel.merge`` on the cases of the merge unit
+(both inside, saturated and black shorts, clipped longs), with ``n=None`` and
+``on=False`` against the release 1.0 merge, and, in the float model, with
+thresholds of half units that still add up exactly to the gap. The fixed and
+float decisions must agree on every code pair at three exposure ratios
+wherever the float distance from the bound exceeds what the rounding of
+``g``, the log time and N can move it. ``N_DEFAULT`` must hold 1,024 entries
+below 2^18 in both models, the fixed one rounded from the float one, and
+``rtl/gen/n_default.hex`` must equal it. The same checks run on the test's
+own reference with eight rules changed in each model, a floor instead of the
+rounding, a changed and a missing hex entry, and a one-sided float test, and
+must fail on each.
+
 Host and capture top-level cases
 --------------------------------
 
