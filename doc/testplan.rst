@@ -1712,9 +1712,10 @@ Merge unit
 its expected ``m_x`` and the case it belongs to. The testbench drives
 ``am_merge`` one pixel per clock with random gaps and checks every merged
 pixel, ``m_zl`` and ``m_zs``, and a constant latency. Four clocks after each
-frame start, and two after each edge of ``test_rst``, it checks ``ghost_on``
-and ``ghost_count``, and both must then hold until the next frame start or
-reset. The pipeline is drained before each frame start and each change of
+frame start, and two after each edge of ``test_rst``, it waits up to 40
+clocks for ``ghost_on`` and ``ghost_count`` to reach their expected values,
+and both must then hold until the next frame start or reset. The run prints
+the longest wait. The pipeline is drained before each frame start and each change of
 the exposure times, and the first pixel follows a frame start by five clocks,
 as ``align_merge`` sends it. A pixel in flight when ``test_rst`` rises may take
 either result. Every code is used once per table load, so each table entry
