@@ -1742,9 +1742,9 @@ sets the bound of exactly one case.
      - ``zL`` of 1023 or 0 against every ``zS``, all of N zero
      - never replaced or counted
    * - ``ovf_*``
-     - a loaded ``g`` bank with entries of 262,143, N entries of 262,143 and
-       131,071, both exposure times 0
-     - exact sums up to 786,429
+     - a loaded ``g`` bank with entries of 262,143, N entries of 262,143,
+       131,072 and 131,071, both exposure times 0
+     - exact sums up to 786,429, and a bound of 262,144 that is 0 in 18 bits
    * - ``off_before_start``, ``off_want0``
      - random pairs after reset with ``ghost_want`` set but no frame start, and
        in a frame started with ``ghost_want`` clear
@@ -1753,10 +1753,13 @@ sets the bound of exactly one case.
      - ``ghost_want`` changed in mid-frame, with pairs that the table replaces
      - the frame keeps its state, ``ghost_on`` does not move
    * - ``rst_before``, ``rst_during``, ``rst_after``, ``rst_next_frame``
-     - ``test_rst`` for two clocks in mid-traffic, with pixels before, in and
-       after it
+     - ``test_rst`` held in mid-traffic, with pixels before, in and after it
      - ``ghost_on`` and ``ghost_count`` cleared, the release 1.0 merge until the
        next frame start, the cut frame never reported
+   * - ``pulse_before``, ``pulse_after``, ``pulse_next_frame``
+     - a one-clock ``test_rst`` in back-to-back ghosts
+     - the cut frame is not reported, although pixels past the test when the
+       pulse comes may still be counted
    * - ``default_n``, ``random_*``, ``unkept_ghost``
      - random and edge pairs on the file's table and on loaded ones, some
        with ``in_keep`` clear
@@ -1789,7 +1792,7 @@ shows that the cases tell each faulty rule from the right one.
    * - ``long_clipped`` (clipped long tested as inside)
      - ``both_clipped`` and the count at the end of the clipped frame
    * - ``wrap18`` (sums kept to 18 bits)
-     - the five ``ovf_*_top`` cases
+     - the five ``ovf_*_top`` cases and ``ovf_bound_wrap``
    * - ``off_ignored``
      - ``off_before_start``, ``off_want0``, ``want_rise_mid``, ``rst_during``
    * - ``want_now``
@@ -1805,7 +1808,38 @@ shows that the cases tell each faulty rule from the right one.
    * - ``x_long`` (a ghost takes ``lL``)
      - the ``*_past`` cases
 
+Six faults are also planted in a copy of ``am_merge.sv``, each chosen by
+``+fault`` in one build, and the copy must pass with none chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Caught in
+   * - ``equality_is_ghost``
+     - ``>=`` in the decision
+     - the four ``*_eq`` cases and ``ovf_eq``
+   * - ``saturated_uses_ns``
+     - ``N[zL] + N[zS]`` as the bound of a saturated short
+     - ``sat_past``, ``ovf_sat_past``
+   * - ``bound_18_bits``
+     - the bound sum kept to 18 bits
+     - ``ovf_bound_wrap``
+   * - ``want_not_latched``
+     - ``ghost_want`` in place of ``ghost_on`` in the test
+     - ``want_fall_mid``, ``want_rise_mid``
+   * - ``unkept_counted``
+     - the test and count without ``in_keep``
+     - the count at the end of the first frame
+   * - ``cut_frame_reported``
+     - the count moved at every frame start
+     - the first frame start after the pulse
+
 Note that ``N[1023]`` is never read by the rule, so no merge case can see it.
+Without the pulse case the last fault would be equivalent, because a held
+``test_rst`` also clears the running count, and the test stays off until the
+next frame start.
 
 Host registers
 ~~~~~~~~~~~~~~

@@ -100,6 +100,11 @@ class Bench:
 
     def reset(self, rst, test_rst, label):
         self.emit("R", rst, test_rst)
+        self.enter_reset(test_rst)
+        self.idle(2)
+        self.check(label)
+
+    def enter_reset(self, test_rst):
         if test_rst and not self.in_reset:
             if self.fault != "rst_keeps_on":
                 self.on = 0
@@ -111,7 +116,15 @@ class Bench:
                 self.running = 0
             self.seen_start = False
         self.in_reset = bool(test_rst)
-        self.idle(2)
+
+    def pulse(self, label):
+        """test_rst for one clock"""
+        self.emit("R", 0, 1)
+        self.enter_reset(1)
+        self.idle(1)
+        self.emit("R", 0, 0)
+        self.enter_reset(0)
+        self.idle(1)
         self.check(label)
 
     def set_want(self, want):
@@ -308,7 +321,7 @@ def overflow_setup(g_default):
     entries = {
         200: (TOP, TOP), 100: (TOP - 1, TOP), 300: (0, TOP), 400: (5, TOP),
         500: (TOP, 131071), 600: (0, 131071), 700: (TOP, 131072), 800: (TOP, 131071),
-        900: (0, 262142), 1023: (TOP, TOP), 0: (0, 131071),
+        900: (0, 262142), 650: (0, 131072), 1023: (TOP, TOP), 0: (0, 131071),
     }
     cases = (
         (200, 100, "ovf_both_top"),      # 262143 against 262142 + 524286
@@ -317,6 +330,8 @@ def overflow_setup(g_default):
         (500, 600, "ovf_past"),          # 262143 > 0 + 262142
         (700, 600, "ovf_eq"),            # 262143 == 0 + 262143
         (600, 800, "ovf_short_past"),
+        (700, 650, "ovf_bound_wrap"),    # 262143 against 0 + 262144, which is 0 in 18 bits
+        (650, 700, "ovf_bound_wrap"),
         (400, 1023, "ovf_sat_top"),      # 262143 against 5 + 262143
         (900, 1023, "ovf_sat_past"),     # 262143 > 0 + 262142
         (200, 0, "ovf_black_top"),       # 262143 against 0 + 262143 + 131071
@@ -392,6 +407,15 @@ def build(bench, g_default, frames):
     bench.frame_start("first_start_after_test_rst")
     bench.stream(ghosts[:60], "rst_next_frame")
     bench.stream(random_pairs(100), "rst_next_frame", keep_rate=0.8)
+
+    # A one-clock pulse in back-to-back ghosts. Pixels past the test when it
+    # comes may still be counted, but the cut frame must not be reported.
+    bench.frame_start("before_pulse")
+    bench.stream(ghosts[:40], "pulse_before", gaps=False)
+    bench.pulse("test_rst_pulse")
+    bench.stream(ghosts[:40], "pulse_after", gaps=False)
+    bench.frame_start("first_start_after_pulse")
+    bench.stream(ghosts[:20], "pulse_next_frame")
     bench.set_want(0)
     bench.frame_start("end_after_test_rst")
 

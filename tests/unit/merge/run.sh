@@ -232,7 +232,7 @@ ghost_fault black_off black_past ovf_black_past
 ghost_fault black_no_n0 black_eq black_within
 ghost_fault black_two_sided black_lower
 ghost_fault long_clipped both_clipped end_clipped
-ghost_fault wrap18 ovf_both_top ovf_short_top ovf_long_top ovf_sat_top ovf_black_top
+ghost_fault wrap18 ovf_both_top ovf_short_top ovf_long_top ovf_sat_top ovf_black_top ovf_bound_wrap
 ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
 ghost_fault want_now want_fall_mid want_rise_mid
 ghost_fault rst_keeps_on rst_during rst_after
@@ -241,6 +241,72 @@ ghost_fault report_cut first_start_after_test_rst
 ghost_fault count_unkept end_default_n
 ghost_fault load_ignored inside_long_past inside_short_past sat_past black_past
 ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
+
+# Faults planted in a copy of am_merge, each chosen by +fault=N at run time:
+# equality taken as a ghost (1), N[zS] added for a saturated short (2), the
+# bound sum kept to 18 bits (3), ghost_want used in place of the frame's state
+# (4), unkept pixels tested and counted (5), and a cut frame reported (6).
+# Each must fail in the named cases or checks, and the copy must pass with none.
+mkdir -p "$BUILD/planted"
+python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
+  "{1'b0, magnitude4} > bound4" "(fault == 1 ? {1'b0, magnitude4} >= bound4 : {1'b0, magnitude4} > bound4)" \
+  "bound4 <= short_full3 ? {1'b0, bound_long3} : bound_both3;" \
+  "bound4 <= short_full3 && fault != 2 ? {1'b0, bound_long3} : bound_both3;" \
+  "bound_both3 <= {1'b0, noise_long2} + {1'b0, noise_short2};" \
+  "bound_both3 <= fault == 3 ? {1'b0, noise_long2 + noise_short2} : {1'b0, noise_long2} + {1'b0, noise_short2};" \
+  "test4 <= ghost_on && keep3 && w_long3 != 9'd0;" \
+  "test4 <= (fault == 4 ? ghost_want : ghost_on) && (keep3 || fault == 5) && w_long3 != 9'd0;" \
+  "if (frame_seen) ghost_count <= ghost_running;" "if (frame_seen || fault == 6) ghost_count <= ghost_running;" <<'EOF_PLANT'
+import re, sys
+source, copy = sys.argv[1:3]
+text = open(source).read()
+header = re.search(r"\bmodule\s+\w+.*?\);\n", text, re.S)
+text = (text[:header.end()] + "  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n"
+        + text[header.end():])
+changes = sys.argv[3:]
+for old, new in zip(changes[0::2], changes[1::2]):
+    pattern = r"\s+".join(re.escape(word) for word in old.split())
+    text, count = re.subn(pattern, lambda match: new, text)
+    if count != 1:
+        sys.exit("merge: cannot plant a fault in %s, %d matches for %r" % (source, count, old))
+open(copy, "w").write(text)
+EOF_PLANT
+verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_ghost \
+  --Mdir "$BUILD/obj_ghost_planted" -o tb "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
+  $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ') \
+  > "$BUILD/logs/build_ghost_planted.log" 2>&1 || { cat "$BUILD/logs/build_ghost_planted.log"; exit 1; }
+
+planted_ghost() {
+  number=$1 name=ghost_planted_$2
+  shift 2
+  "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" +fault=$number \
+    > "$BUILD/logs/$name.log" 2>&1 || true
+  missing=""
+  for where in "$@"; do
+    grep -q -E "^errors in case $where:|^ERROR .*check [0-9]+ at $where:" "$BUILD/logs/$name.log" ||
+      missing="$missing $where"
+  done
+  if grep -q '^PASS' "$BUILD/logs/$name.log" || ! grep -q '^FAIL' "$BUILD/logs/$name.log" || [ -n "$missing" ]; then
+    echo "FAIL  $name: not caught in$missing ($BUILD/logs/$name.log)"
+    failures=$((failures + 1))
+  else
+    echo "pass  $name (failed as it must in $*)"
+  fi
+}
+
+if "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" \
+     > "$BUILD/logs/ghost_planted_none.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/ghost_planted_none.log"; then
+  echo "pass  ghost_planted_none"
+else
+  echo "FAIL  ghost_planted_none ($BUILD/logs/ghost_planted_none.log)"
+  failures=$((failures + 1))
+fi
+planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq sat_eq black_eq ovf_eq
+planted_ghost 2 saturated_uses_ns sat_past ovf_sat_past
+planted_ghost 3 bound_18_bits ovf_bound_wrap
+planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
+planted_ghost 5 unkept_counted end_default_n
+planted_ghost 6 cut_frame_reported first_start_after_pulse
 
 if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"

@@ -79,16 +79,16 @@ module tb_am_ghost;
         logic   good;
         p = flight.pop_front();
         pixels_out++;
-        case_pixels[p.tag]++;
+        case_pixels[int'(p.tag)]++;
         if (latency < 0) latency = cycle - int'(p.cycle);
         else if (cycle - int'(p.cycle) != latency)
           fail($sformatf("latency %0d, earlier %0d", cycle - int'(p.cycle), latency));
         good = m_x === p.x || (p.either && m_x === p.off);
         if (m_zl !== (p.keep ? p.zl : 10'd0) || m_zs !== (p.keep ? p.zs : 10'd0)) good = 1'b0;
         if (!good) begin
-          case_errors[p.tag]++;
+          case_errors[int'(p.tag)]++;
           fail($sformatf("case %s zl %0d zs %0d keep %0d: m_x %0d m_zl %0d m_zs %0d, expected %0d%s",
-                         case_name[p.tag], p.zl, p.zs, p.keep, m_x, m_zl, m_zs, p.x,
+                         case_name[int'(p.tag)], p.zl, p.zs, p.keep, m_x, m_zl, m_zs, p.x,
                          p.either ? $sformatf(" or %0d", p.off) : ""));
         end
       end
