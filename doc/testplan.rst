@@ -1861,7 +1861,10 @@ nothing, and prints the value. The model faults (``+model_fault``) accept a
 write while pending, while active or in ``chan_reset``, keep complete on a
 write, let ``rst_sys`` clear or set complete or clear enable, drop the
 address increment or the interrupt, ignore the W1C, take ``ghost_want`` from
-enable alone, cut ``GHOST_COUNT`` to 20 bits, and read active as 0.
+enable alone, cut ``GHOST_COUNT`` to 20 bits, and read active as 0. Six faults
+are planted in a copy of ``host_regs.sv`` as well: ``N_DATA`` taken while
+pending, while active or in ``chan_reset``, complete kept by a refused write,
+complete cleared by ``rst_sys``, and no interrupt on an N refusal.
 
 Models
 ~~~~~~
