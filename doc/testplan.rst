@@ -1878,10 +1878,15 @@ float decisions must agree on every code pair at three exposure ratios
 wherever the float distance from the bound exceeds what the rounding of
 ``g``, the log time and N can move it. ``N_DEFAULT`` must hold 1,024 entries
 below 2^18 in both models, the fixed one rounded from the float one, and
-``rtl/gen/n_default.hex`` must equal it. The same checks run on the test's
+``rtl/gen/n_default.hex`` must equal it. ``channel.run`` is run on five
+rendered short frames with a list and a dict schedule and an all-zero table
+swapped in at frame 2, and every frame's ``ghost_on``, ``ghost_count`` and
+merged pixels must follow the rule, with a frame that is not live counting 0.
+The same checks run on the test's
 own reference with eight rules changed in each model, a floor instead of the
-rounding, a changed and a missing hex entry, and a one-sided float test, and
-must fail on each.
+rounding, a changed and a missing hex entry, a one-sided float test, and
+channel results with a count off by one, a state one frame late and a table
+swapped one frame late, and must fail on each.
 
 Host and capture top-level cases
 --------------------------------

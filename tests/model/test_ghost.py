@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import numpy as np
 
-from filefish_model import fixed, floatmodel
+from filefish_model import channel, fixed, floatmodel, scenes
 
 TOP = (1 << 18) - 1
 N_HEX = os.path.join(ROOT, "rtl", "gen", "n_default.hex")
@@ -274,6 +274,77 @@ def disagreement_failures(float_ghost, ratios=((1024, 64), (2048, 16), (512, 512
             failures.append("ratio %d/%d: %d decisions differ away from the bound (slack %.1f), first zl %d zs %d"
                             % (t_long, t_short, np.count_nonzero(differ & away), slack, zl[i], zs[i]))
     return failures
+
+
+def channel_frames(live):
+    scene = scenes.load("plate_low_sun")
+    frames = []
+    for frame, flag in enumerate(live):
+        zl, zs, _ = scenes.render_frame(scene, fixed.SHORT, frame, 1, 1536, 16, 40 + frame)
+        frames.append(channel.FrameInput(zl, zs, 1, 1536, 16, flag))
+    return frames
+
+
+def channel_failures(results, frames, states, tables):
+    """Per-frame test state, count and merged pixels of channel.run against the rule."""
+    failures = []
+    if len(results) != len(frames):
+        return ["%d results for %d frames" % (len(results), len(frames))]
+    for index, (result, frame) in enumerate(zip(results, frames)):
+        if bool(result["ghost_on"]) != states[index]:
+            failures.append("frame %d: ghost_on %s, expected %s" % (index, result["ghost_on"], states[index]))
+        if not frame.live:
+            if result["ghost_count"] != 0:
+                failures.append("frame %d not live: ghost_count %d" % (index, result["ghost_count"]))
+            continue
+        zl = np.asarray(frame.zl, dtype=np.int64)
+        zs = np.asarray(frame.zs, dtype=np.int64)
+        ll, ls = logs(zl, zs, np.asarray(fixed.G_DEFAULT), fixed.log_time(frame.t_long),
+                      fixed.log_time(frame.t_short))
+        ghost = reference_ghost(zl, zs, ll, ls, np.asarray(tables[index])) & states[index]
+        if result["ghost_count"] != int(np.count_nonzero(ghost)):
+            failures.append("frame %d: ghost_count %d, expected %d"
+                            % (index, result["ghost_count"], np.count_nonzero(ghost)))
+        want = np.where(ghost, ls, reference_release(zl, zs, ll, ls))
+        if not np.array_equal(np.asarray(result["x"]), want):
+            failures.append("frame %d: merged pixels differ on %d" % (index, np.count_nonzero(result["x"] != want)))
+    return failures
+
+
+class ChannelTest(unittest.TestCase):
+    """channel.run with an on schedule and a noise table swapped in at a frame start"""
+
+    live = [True, True, True, False, True]
+    zero = np.zeros(1024, dtype=np.int64)
+
+    def tables(self):
+        default = np.asarray(fixed.N_DEFAULT)
+        return [default, default, self.zero, self.zero, self.zero]
+
+    def test_sequence_schedule(self):
+        frames = channel_frames(self.live)
+        on = [True, False, True, True, True]
+        results = list(channel.run(frames, fixed.SHORT, fixed, n_swaps={2: self.zero}, on=on))
+        self.assertEqual(channel_failures(results, frames, on, self.tables()), [])
+        self.assertGreater(results[2]["ghost_count"], 0)
+
+        # A table swapped one frame late must be seen
+        late = self.tables()
+        late[2] = np.asarray(fixed.N_DEFAULT)
+        self.assertNotEqual(channel_failures(results, frames, on, late), [])
+
+    def test_dict_schedule_and_planted_errors(self):
+        frames = channel_frames(self.live)
+        states = [True, False, False, True, True]
+        results = list(channel.run(frames, fixed.SHORT, fixed, n_swaps={2: self.zero}, on={1: False, 3: True}))
+        self.assertEqual(channel_failures(results, frames, states, self.tables()), [])
+
+        # The check must see a count off by one and a state one frame late
+        wrong = [dict(result) for result in results]
+        wrong[4]["ghost_count"] += 1
+        self.assertEqual(len(channel_failures(wrong, frames, states, self.tables())), 1)
+        late = [True, True, False, False, True]
+        self.assertNotEqual(channel_failures(results, frames, late, self.tables()), [])
 
 
 class NTableTest(unittest.TestCase):
