@@ -1888,6 +1888,47 @@ rounding, a changed and a missing hex entry, a one-sided float test, and
 channel results with a count off by one, a state one frame late and a table
 swapped one frame late, and must fail on each.
 
+Results
+~~~~~~~
+
+The tests were run on the test commit 84e2f20 merged with the ghost rejection
+RTL of commit 5eb1194 and the models of commit c5e9d1e. Everything passed, and
+every planted fault failed where the tables above say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - ``tests/unit/merge/run.sh``
+     - pass, 79 s
+     - seeds 21 and 22: 7,452 and 6,641 pixels in 44 cases, 23 and 22 state
+       checks, latency 23 clocks, state settled at once. 18 reference faults
+       and 6 planted faults caught, the planted copy passes with none
+   * - ``tests/unit/host/run.sh``
+     - pass, 233 s with an empty build folder
+     - ``tb_host_ghost`` in Verilator and Icarus: 35 N table writes and 12
+       refusals. 13 model faults and 6 planted faults caught
+   * - ``tests/model/test_ghost.py``
+     - pass, 12 tests in 1.8 s
+     - fixed and float decisions differ on 3, 1 and 58 of the 1,048,576 code
+       pairs at ratios 1,024/64, 2,048/16 and 512/512, none away from the
+       bound
+
+The ghost steps add about 25 s to the merge script and 18 s to the host
+script. An ``N_DATA`` write in ``rst_sys`` leaves complete set in this RTL
+(``N_CTRL`` reads 0x03 after it). Three faults were also planted by hand in a
+copy of ``fixed.py`` (``>=`` for both inside, ``N[zS]`` added for a saturated
+short, ``N[0]`` left out for a black short), and ``test_ghost.py`` failed on
+each, in both models because the float model shares the rule.
+
+Not covered here: a pixel less than five clocks after a frame start or still
+in flight at one, a frame start while ``test_rst`` is high, a commit during
+``chan_reset``, and writes to ``N_CTRL`` and ``N_DATA`` in the same clock as a
+change of ``ghost_on``. ``align_merge`` and the top level are left to the
+top-level cases.
+
 Host and capture top-level cases
 --------------------------------
 
