@@ -1808,8 +1808,10 @@ shows that the cases tell each faulty rule from the right one.
    * - ``x_long`` (a ghost takes ``lL``)
      - the ``*_past`` cases
 
-Six faults are also planted in a copy of ``am_merge.sv``, each chosen by
-``+fault`` in one build, and the copy must pass with none chosen.
+The bench also runs once in Icarus, where an unknown on ``m_x``, ``ghost_on``
+or ``ghost_count`` fails a check. Seven faults are planted in a copy of
+``am_merge.sv``, each chosen by ``+fault`` in one build, and the copy must
+pass with none chosen.
 
 .. list-table::
    :header-rows: 1
@@ -1835,6 +1837,9 @@ Six faults are also planted in a copy of ``am_merge.sv``, each chosen by
    * - ``cut_frame_reported``
      - the count moved at every frame start
      - the first frame start after the pulse
+   * - ``on_without_reset`` (Icarus)
+     - ``ghost_on`` left out of ``test_rst``
+     - the check at power-on (``ghost_on`` unknown) and ``off_before_start``
 
 Note that ``N[1023]`` is never read by the rule, so no merge case can see it.
 Without the pulse case the last fault would be equivalent, because a held

@@ -245,7 +245,9 @@ ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_pa
 # Faults planted in a copy of am_merge, each chosen by +fault=N at run time:
 # equality taken as a ghost (1), N[zS] added for a saturated short (2), the
 # bound sum kept to 18 bits (3), ghost_want used in place of the frame's state
-# (4), unkept pixels tested and counted (5), and a cut frame reported (6).
+# (4), unkept pixels tested and counted (5), a cut frame reported (6), and
+# ghost_on left out of test_rst (7), run in Icarus, where ghost_on is then
+# unknown from power-on to the first frame start.
 # Each must fail in the named cases or checks, and the copy must pass with none.
 mkdir -p "$BUILD/planted"
 python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
@@ -256,7 +258,8 @@ python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
   "bound_both3 <= fault == 3 ? {1'b0, noise_long2 + noise_short2} : {1'b0, noise_long2} + {1'b0, noise_short2};" \
   "test4 <= ghost_on && keep3 && w_long3 != 9'd0;" \
   "test4 <= (fault == 4 ? ghost_want : ghost_on) && (keep3 || fault == 5) && w_long3 != 9'd0;" \
-  "if (frame_seen) ghost_count <= ghost_running;" "if (frame_seen || fault == 6) ghost_count <= ghost_running;" <<'EOF_PLANT'
+  "if (frame_seen) ghost_count <= ghost_running;" "if (frame_seen || fault == 6) ghost_count <= ghost_running;" \
+  "if (test_rst) begin ghost_on <= 1'b0;" "if (test_rst) begin if (fault != 7) ghost_on <= 1'b0;" <<'EOF_PLANT'
 import re, sys
 source, copy = sys.argv[1:3]
 text = open(source).read()
@@ -279,8 +282,11 @@ verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_ghost \
 planted_ghost() {
   number=$1 name=ghost_planted_$2
   shift 2
-  "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" +fault=$number \
-    > "$BUILD/logs/$name.log" 2>&1 || true
+  if [ "$number" = 7 ]; then
+    vvp -n "$BUILD/ghost_planted.vvp" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" +fault=$number
+  else
+    "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" +fault=$number
+  fi > "$BUILD/logs/$name.log" 2>&1 || true
   missing=""
   for where in "$@"; do
     grep -q -E "^errors in case $where:|^ERROR .*check [0-9]+ at $where:" "$BUILD/logs/$name.log" ||
@@ -307,6 +313,21 @@ planted_ghost 3 bound_18_bits ovf_bound_wrap
 planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
 planted_ghost 5 unkept_counted end_default_n
 planted_ghost 6 cut_frame_reported first_start_after_pulse
+
+# Four-state run of the same bench, then fault 7 in it
+iverilog -g2012 -o "$BUILD/ghost.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL \
+  > "$BUILD/logs/build_ghost_icarus.log" 2>&1 || { cat "$BUILD/logs/build_ghost_icarus.log"; exit 1; }
+iverilog -g2012 -o "$BUILD/ghost_planted.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
+  $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ') \
+  > "$BUILD/logs/build_ghost_planted_icarus.log" 2>&1 || { cat "$BUILD/logs/build_ghost_planted_icarus.log"; exit 1; }
+if vvp -n "$BUILD/ghost.vvp" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" > "$BUILD/logs/ghost_icarus.log" 2>&1 &&
+   grep -q '^PASS' "$BUILD/logs/ghost_icarus.log"; then
+  echo "pass  ghost_icarus: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/ghost_icarus.log" | cut -c16-)"
+else
+  echo "FAIL  ghost_icarus ($BUILD/logs/ghost_icarus.log)"
+  failures=$((failures + 1))
+fi
+planted_ghost 7 on_without_reset power_on off_before_start
 
 if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"

@@ -62,7 +62,8 @@ module tb_am_ghost;
     logic [31:0] cycle;
   } pixel_t;
 
-  pixel_t flight [$];
+  // Kept as plain vectors, because Icarus has no queue of structs
+  logic [$bits(pixel_t)-1:0] flight [$];
   int     cycle = 0;
   int     latency = -1;
   int     pixels_out = 0;
@@ -77,7 +78,7 @@ module tb_am_ghost;
       end else begin
         pixel_t p;
         logic   good;
-        p = flight.pop_front();
+        p = pixel_t'(flight.pop_front());
         pixels_out++;
         case_pixels[int'(p.tag)]++;
         if (latency < 0) latency = cycle - int'(p.cycle);
@@ -139,7 +140,8 @@ module tb_am_ghost;
   endtask
 
   initial begin
-    string vectors, line, op, name, label;
+    string vectors, line, name, label;
+    byte   op;
     int    fd, a, b, c, d, e, f, fields;
 
     $timeformat(-9, 1, " ns", 0);
@@ -159,7 +161,7 @@ module tb_am_ghost;
     while (!$feof(fd)) begin
       if ($fgets(line, fd) == 0) break;
       if (line.len() < 2) continue;
-      op = line.substr(0, 0);
+      op = line[0];
       fields = $sscanf(line.substr(2, line.len() - 1), "%d %d %d %d %d %d", a, b, c, d, e, f);
       case (op)
         "K": begin
@@ -223,7 +225,12 @@ module tb_am_ghost;
           // A rising rst empties the pipeline.
           settled = 1'b0;
           if (b[0] && !test_rst)
-            for (int n = 0; n < flight.size(); n++) flight[n].either = 1'b1;
+            for (int n = 0; n < flight.size(); n++) begin
+              pixel_t p;
+              p        = pixel_t'(flight[n]);
+              p.either = 1'b1;
+              flight[n] = p;
+            end
           if (a[0] && !rst) flight.delete();
           rst      = a[0];
           test_rst = b[0];
