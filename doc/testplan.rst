@@ -1896,9 +1896,10 @@ swapped one frame late, and must fail on each.
 Results
 ~~~~~~~
 
-The tests were run on the test commit 84e2f20 merged with the ghost rejection
-RTL of commit 5eb1194 and the models of commit c5e9d1e. Everything passed, and
-every planted fault failed where the tables above say.
+The tests were run on the test commit 0091772 merged with the ghost rejection
+RTL of commit 5eb1194 and the models of commit c5e9d1e, each script with an
+empty build folder. Everything passed, and every planted fault failed where
+the tables above say.
 
 .. list-table::
    :header-rows: 1
@@ -1907,21 +1908,22 @@ every planted fault failed where the tables above say.
      - Result
      - Figures
    * - ``tests/unit/merge/run.sh``
-     - pass, 79 s
+     - pass, 89 s
      - seeds 21 and 22: 7,452 and 6,641 pixels in 44 cases, 23 and 22 state
-       checks, latency 23 clocks, state settled at once. 18 reference faults
-       and 6 planted faults caught, the planted copy passes with none
+       checks, latency 23 clocks, state settled at once, and seed 21 again in
+       Icarus. 18 reference faults and 7 planted faults caught, the planted
+       copy passes with none
    * - ``tests/unit/host/run.sh``
-     - pass, 233 s with an empty build folder
+     - pass, 227 s
      - ``tb_host_ghost`` in Verilator and Icarus: 35 N table writes and 12
        refusals. 13 model faults and 6 planted faults caught
    * - ``tests/model/test_ghost.py``
-     - pass, 12 tests in 1.8 s
+     - pass, 12 tests in 1.8 s (the whole model suite, 66 tests, in 15 s)
      - fixed and float decisions differ on 3, 1 and 58 of the 1,048,576 code
        pairs at ratios 1,024/64, 2,048/16 and 512/512, none away from the
        bound
 
-The ghost steps add about 25 s to the merge script and 18 s to the host
+The ghost steps add about 20 s to the merge script and 18 s to the host
 script. An ``N_DATA`` write in ``rst_sys`` leaves complete set in this RTL
 (``N_CTRL`` reads 0x03 after it). Three faults were also planted by hand in a
 copy of ``fixed.py`` (``>=`` for both inside, ``N[zS]`` added for a saturated
