@@ -1715,11 +1715,11 @@ pixel, ``m_zl`` and ``m_zs``, and a constant latency. Four clocks after each
 frame start, and two after each edge of ``test_rst``, it waits up to 40
 clocks for ``ghost_on`` and ``ghost_count`` to reach their expected values,
 and both must then hold until the next frame start or reset. The run prints
-the longest wait. The pipeline is drained before each frame start and each change of
-the exposure times, and the first pixel follows a frame start by five clocks,
-as ``align_merge`` sends it. A pixel in flight when ``test_rst`` rises may take
-either result. Every code is used once per table load, so each table entry
-sets the bound of exactly one case.
+the longest wait. The pipeline is drained before each frame start and each
+change of the exposure times, and the first pixel follows a frame start by
+five clocks, as ``align_merge`` sends it. A pixel in flight when ``test_rst``
+rises may take either result. In the bound cases every code is used once per
+table load, so each table entry sets the bound of exactly one case.
 
 .. list-table::
    :header-rows: 1
