@@ -1862,7 +1862,11 @@ bench runs the host's load sequence on every channel: enable cleared, a
 write refused while active, 1,024-wrapping addresses, enable back on without
 a commit, the commit, and a write refused while the test is pending. Then a
 load is cut by ``chan_reset`` and one by ``rst_sys``, with a write in the first
-cycle after each reset. The bench also checks refused W1C, ``IRQ_STATUS``
+cycle after each reset, and the commit after each cut load must be ignored
+(review row G5). Each channel also takes a whole load from entry 0 and its
+commit, a commit one entry short (ignored) and then after the last entry
+(taken), and a load cut by ``chan_reset`` and completed, whose commit is
+ignored. The bench also checks refused W1C, ``IRQ_STATUS``
 bit 5, active and 22-bit ``GHOST_COUNT`` read-back, and that a refusal on one
 channel leaves the others alone. What an ``N_DATA`` write during ``rst_sys``
 does to complete is not ruled, so the bench only checks that it sends
@@ -1870,10 +1874,12 @@ nothing, and prints the value. The model faults (``+model_fault``) accept a
 write while pending, while active or in ``chan_reset``, keep complete on a
 write, let ``rst_sys`` clear or set complete or clear enable, drop the
 address increment or the interrupt, ignore the W1C, take ``ghost_want`` from
-enable alone, cut ``GHOST_COUNT`` to 20 bits, and read active as 0. Six faults
+enable alone, cut ``GHOST_COUNT`` to 20 bits, read active as 0, and take any
+commit. Seven faults
 are planted in a copy of ``host_regs.sv`` as well: ``N_DATA`` taken while
 pending, while active or in ``chan_reset``, complete kept by a refused write,
-complete cleared by ``rst_sys``, and no interrupt on an N refusal.
+complete cleared by ``rst_sys``, no interrupt on an N refusal, and a commit
+taken without a whole load.
 
 Models
 ~~~~~~
@@ -1920,7 +1926,10 @@ the tables above say.
    * - ``tests/unit/host/run.sh``
      - pass, 227 s
      - ``tb_host_ghost`` in Verilator and Icarus: 35 N table writes and 12
-       refusals. 13 model faults and 6 planted faults caught
+       refusals. 13 model faults and 6 planted faults caught. After the
+       whole-load rule of the commit (review row G5), on commit dc4a868 and
+       later: 12,288 N table writes and 51 refusals, 14 model faults and 7
+       planted faults caught
    * - ``tests/model/test_ghost.py``
      - pass, 12 tests in 1.8 s (the whole model suite, 66 tests, in 15 s)
      - fixed and float decisions differ on 3, 1 and 58 of the 1,048,576 code

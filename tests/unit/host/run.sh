@@ -182,19 +182,21 @@ run ghost.icarus vvp -n "$out/ghost.vvp"
 mkdir -p "$out/planted"
 for fault in accept_when_pending accept_when_active accept_in_chan_reset keep_complete rst_clears_complete \
              rst_sets_complete enable_reset_0 no_increment no_irq refused_not_w1c want_enable_only \
-             count_20_bits active_zero; do
+             count_20_bits active_zero commit_any; do
   must_fail "planted/ghost_model_$fault" "$out/ghost/sim" +model_fault=$fault
 done
 
 # Faults planted in host_regs: N_DATA taken while pending (1), while active (2)
 # or in chan_reset (3), complete kept by a refused write (4), complete cleared
-# by rst (5), and no interrupt on an N refusal (6)
+# by rst (5), no interrupt on an N refusal (6), and a commit taken without a
+# whole load (7)
 plant rtl/host_regs.sv "$out/planted/host_regs_ghost.sv" \
   "assign n_busy = (n_enable & n_complete) | ghost_on | chan_reset;" \
   "assign n_busy = (n_enable & n_complete & {4{fault != 1}}) | (ghost_on & {4{fault != 2}}) | (chan_reset & {4{fault != 3}});" \
   "if (!rst && write_n && g_channel == 2'(c) && word == N_DATA) n_complete[c] <= 1'b0;" \
   "if (rst && fault == 5) n_complete[c] <= 1'b0; else if (!rst && write_n && g_channel == 2'(c) && word == N_DATA && !(fault == 4 && n_busy[c])) n_complete[c] <= 1'b0;" \
-  "g_refuse | n_refuse" "g_refuse | (n_refuse && fault != 6)"
+  "g_refuse | n_refuse" "g_refuse | (n_refuse && fault != 6)" \
+  "reg_wdata[2] && n_commit_ok[c]" "reg_wdata[2] && (n_commit_ok[c] || fault == 7)"
 vbuild planted/ghost tb_host_ghost "$out/planted/host_regs_ghost.sv" $tests/tb_host_ghost.sv
 run planted/ghost_none "$out/planted/ghost/sim"
 must_fail planted/ghost_pending_taken "$out/planted/ghost/sim" +fault=1
@@ -203,6 +205,7 @@ must_fail planted/ghost_reset_taken "$out/planted/ghost/sim" +fault=3
 must_fail planted/ghost_refusal_keeps_complete "$out/planted/ghost/sim" +fault=4
 must_fail planted/ghost_rst_clears_complete "$out/planted/ghost/sim" +fault=5
 must_fail planted/ghost_no_interrupt "$out/planted/ghost/sim" +fault=6
+must_fail planted/ghost_commit_any "$out/planted/ghost/sim" +fault=7
 echo "host: ghost rejection register checks pass"
 
 # Sensor control at the short-geometry divider, then one pair at the full one

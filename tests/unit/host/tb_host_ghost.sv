@@ -66,6 +66,7 @@ module tb_host_ghost;
   // Register model. A model fault changes one rule, so that the run must fail.
   logic [9:0] next_address [4];
   logic [3:0] enable = '1, complete = '1, refused = '0;
+  logic [3:0] loading = '0, whole = '0;
   logic       irq_refused = 1'b0;
 
   function automatic bit fault(input string name);
@@ -86,6 +87,8 @@ module tb_host_ghost;
     for (int c = 0; c < 4; c++) next_address[c] = '0;
     enable      = fault("enable_reset_0") ? 4'b0000 : 4'b1111;
     refused     = '0;
+    loading     = '0;
+    whole       = '0;
     irq_refused = 1'b0;
     if (fault("rst_sets_complete")) complete = '1;
   endtask
@@ -153,12 +156,14 @@ module tb_host_ghost;
   task automatic write_address(input int c, input logic [31:0] data);
     bus_write(n_register(c, 0), data);
     next_address[c] = data[9:0];
+    loading[c]      = data[9:0] == 10'd0;
+    whole[c]        = 1'b0;
   endtask
 
   // The model changes ahead of the write, so that ghost_want may only lag it
   task automatic write_ctrl(input int c, input logic [31:0] data);
     enable[c] = data[0];
-    if (data[2]) complete[c] = 1'b1;
+    if (data[2] && ((whole[c] && next_address[c] == 10'd0) || fault("commit_any"))) complete[c] = 1'b1;
     if (data[3] && !fault("refused_not_w1c")) refused[c] = 1'b0;
     bus_write(n_register(c, 2), data);
   endtask
@@ -173,9 +178,12 @@ module tb_host_ghost;
       expect_channel.push_back(2'(c));
       expect_address.push_back(next_address[c]);
       expect_data.push_back(data[17:0]);
+      if (loading[c] && next_address[c] == 10'd1023) whole[c] = 1'b1;
       if (!fault("no_increment")) next_address[c] = next_address[c] + 10'd1;
     end else begin
       n_refusals++;
+      loading[c] = 1'b0;
+      whole[c]   = 1'b0;
       refused[c] = 1'b1;
       if (!fault("no_irq")) irq_refused = 1'b1;
     end
@@ -301,8 +309,8 @@ module tb_host_ghost;
     end
 
     // Channel reset in the middle of a load. Writes in the reset are refused
-    // and clear complete, the first write after it is taken, and the test
-    // stays off until a commit.
+    // and clear complete, the first write after it is taken, and the commit
+    // after the load is ignored.
     write_ctrl(2, 32'h0);
     ghost_on[2] = 1'b0;
     write_address(2, 32'd0);
@@ -321,8 +329,18 @@ module tb_host_ghost;
     write_ctrl(2, 32'h5);
     expect_all("commit after chan_reset");
 
-    // rst_sys in the middle of a load: enable returns, complete stays 0, so
-    // the test stays off until a commit. Channel 3 keeps its complete bit.
+    // A whole table on channel 3, so that the reset below meets a set
+    // complete bit that it must keep
+    ghost_on[3] = 1'b0;
+    write_ctrl(3, 32'h0);
+    write_address(3, 32'd0);
+    for (int n = 0; n < 1024; n++) write_data(3, 32'(n));
+    write_ctrl(3, 32'h5);
+    expect_all("channel 3 whole load before rst_sys");
+
+    // rst_sys in the middle of a load: enable returns, complete stays 0, and
+    // the commit after the rest of the load is ignored. Channel 3 keeps its
+    // complete bit.
     write_ctrl(1, 32'h0);
     ghost_on[1] = 1'b0;
     write_address(1, 32'd600);
@@ -341,6 +359,43 @@ module tb_host_ghost;
     expect_all("load resumed after rst_sys");
     write_ctrl(1, 32'h5);
     expect_all("commit after rst_sys");
+
+    // Whole loads from entry 0: the commit takes, and a commit one entry
+    // short, or after a refusal in the load, is ignored
+    for (int c = 0; c < 4; c++) begin
+      ghost_on[c] = 1'b0;
+      write_ctrl(c, 32'h0);
+      clear_refused(c);
+      write_address(c, 32'd0);
+      for (int n = 0; n < 1024; n++) write_data(c, 32'(n * 37 + c));
+      write_ctrl(c, 32'h5);
+      expect_all($sformatf("channel %0d whole load and commit", c));
+      write_data(c, 32'h2_AAAA);
+      expect_all($sformatf("channel %0d N_DATA while pending after a whole load", c));
+      clear_refused(c);
+      write_ctrl(c, 32'h0);
+      ghost_on[c] = 1'b0;
+      cycles(2);
+      write_address(c, 32'd0);
+      for (int n = 0; n < 1023; n++) write_data(c, 32'(n));
+      write_ctrl(c, 32'h5);
+      expect_all($sformatf("channel %0d commit one entry short", c));
+      write_data(c, 32'h0_03FF);
+      write_ctrl(c, 32'h5);
+      expect_all($sformatf("channel %0d commit after the last entry", c));
+      write_ctrl(c, 32'h0);
+      write_address(c, 32'd0);
+      for (int n = 0; n < 500; n++) write_data(c, 32'(n));
+      chan_reset[c] = 1'b1;
+      cycles(2);
+      for (int n = 500; n < 510; n++) write_data(c, 32'(n));
+      chan_reset[c] = 1'b0;
+      cycles(2);
+      for (int n = 510; n < 1024; n++) write_data(c, 32'(n));
+      write_ctrl(c, 32'h5);
+      expect_all($sformatf("channel %0d commit after a load cut by chan_reset", c));
+      clear_refused(c);
+    end
 
     // Channels stay apart: a refusal on one leaves the others alone
     ghost_on = 4'b0000;
