@@ -154,7 +154,7 @@ io-timing:
 	! $(PYTHON) scripts/budget/io_timing.py --set sensor_skew=0.5 > /dev/null
 
 mutants:
-	$(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants
+	$(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants --timeout 900
 
 # Full-size place and route on one seed, outside CI
 pnr: synth
