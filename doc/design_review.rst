@@ -18,7 +18,8 @@ hand through the RTL and run on the receiver unit testbench, and R43 from the
 I/O timing budgets. A test that has no recorded
 run is marked not yet run.
 
-Rows G5 to G8 come from a review of the ghost rejection change at commit
+Rows G1 to G4 come from the review of the architecture's ghost rejection
+section. Rows G5 to G8 come from a review of the ghost rejection change at commit
 109553f, worked by hand through the specification and the RTL of the merge,
 the host registers and the top level. The test arithmetic was also run on a
 small ``am_merge`` testbench against the bit-exact model, and the broken table
@@ -600,6 +601,73 @@ and dropout were run with the test on and the default table.
      - ``make io-timing``; ``tests/unit/host`` (sensor control with the I2C
        target)
      - run, passes (commit 372e76d)
+   * - G1
+     - The test asked for weight in both exposures. At night with a ratio of
+       16, a headlight that crosses a pixel between the exposures gives
+       ``zL`` = 200 (asphalt) and ``zS`` = 1023, 6.4 stops above the long, but
+       a saturated short has no weight, so the merge kept the asphalt and the
+       headlight left the frame, the tile maximum and the builder's input. A
+       black short beside ``zL`` = 900 (56 codes expected, about 18 sigma)
+       was kept as the long as well.
+     - medium
+     - A clipped short is a one-sided bound: a saturated short is a ghost if
+       ``lS - lL > N[zL]``, a black short if ``lL - lS > N[zL] + N[0]``
+       (specification, Ghost rejection).
+     - merge unit cases with a saturated and a black short beside a long
+       with weight on both sides of the bound (``tests/unit/merge``,
+       ``tb_am_ghost``); the headlight scene of the ghost figures
+     - run, passes: ``tests/unit/merge`` (commit 48845a9 and earlier
+       0091772); ``runs/ghost`` (6563152): the saturated short caught in
+       82,421 of 82,456 pixels of headlight_crossing_night at ratio 7.17 and
+       in every such pixel of the other rows
+   * - G2
+     - ``N`` as a multiple of the linearised deviation, indexed by the
+       observed code, replaced still pixels 0.15% of the time at ratio 16 and
+       0.63% at 64, against 0.1%, because upward noise at low codes meets a
+       smaller threshold. A floating-point model with the root-sum rule
+       decided differently from the bit-exact one on about 0.55% of still
+       pixels, half of the accuracy budget.
+     - medium
+     - ``N`` from the tail of the code distribution of a still pixel
+       observed at each code, with ``m`` fixed by simulation over the
+       builder's ratios up to its bound of 25,600. The floating-point model
+       uses the same sum rule with the unrounded thresholds.
+     - still-pixel replacement at the smallest and largest ratios the
+       builder chooses, and over the ratios of ``gen_tables.py --fit-m``;
+       fraction of differing decisions in the accuracy run
+     - run, passes: ``m`` = 2.75 replaces at most 0.0861% of still pixels at
+       ratios 1 to 25,600 (``gen_tables.py --fit-m``, c4b628a); 0.0023% to
+       0.0141% on the ghost scenes at ratios 1.00 and 7.17 (``runs/ghost``,
+       6563152); decisions differ on at most 0.0009% of the pixels of a
+       frame at full size (``runs/accuracy``)
+   * - G3
+     - A board or channel reset in the middle of an N load (entries 0 to 599
+       written, the test off) refused the rest, kept the EBR contents and
+       brought the enable back on, so the next frame used a half-new table
+       without the host knowing.
+     - medium
+     - ``N_CTRL`` enable and table-complete bits. Every ``N_DATA`` write,
+       accepted or refused, clears complete, a commit sets it (after a whole
+       load, G5), no reset touches it, and the merge applies the test only
+       while both are set, taken at a frame start.
+     - top-level case ``ntable_resets`` with ``rst_n`` and with
+       ``RESET_CTRL.chan`` in the middle of a load, then the commit, bit-exact
+       frame by frame; ``tests/unit/host`` (``tb_host_ghost``)
+     - STATUS_G3
+   * - G4
+     - The budget table still held the plan (41 EBR per channel, 176 on the
+       device, about 102 multipliers), so the EBR count after the change read
+       180 on the device and 84 on the right half, against the 172 and 87 or
+       88 that the release 1.0 build gives.
+     - low
+     - The budgets page gives the build: 168 EBR in release 1.0 and 172 with
+       ghost rejection, 52 multipliers, and 85 or 86 EBR on the right half
+       before the change and 86 or 87 after it.
+     - EBR per half and per unit in the place-and-route record of the
+       release with ghost rejection
+     - run on candidate commit 2d2a3c6, seeds 1 to 4: 172 EBR and 52
+       multipliers on the device, 86 or 87 on the right half
+       (``runs/pnr``); the release run is still to come
    * - G5
      - A table load broken by a channel reset or by ``rst_sys`` and then
        committed turns the test on with entries at the wrong addresses. With
