@@ -81,6 +81,13 @@ host-sim-capture:
 	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/host/capture_overflow_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh -- +host_fault=far
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/host/stream_refresh_verilator.log
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_motion ntable ghost_dropout
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_motion -- +host_fault=ghost_count
+	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/host/ghost_motion_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ntable -- +host_fault=n_table
+	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host/ntable_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_dropout -- +host_fault=count_kept
+	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/host/ghost_dropout_verilator.log
 
 host-sim-resets:
 	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
@@ -89,6 +96,11 @@ host-sim-resets:
 	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh count_reset -- +count_fault +host_fault=count
 	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/host-resets/count_reset_verilator.log
 	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/host-resets/count_reset_verilator.log
+	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_n ntable_rst_chan
+	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_n -- +host_fault=no_rest
+	grep -q 'tb error ch2: frame 4 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-resets/ntable_rst_n_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_chan -- +host_fault=no_rest
+	grep -q 'tb error ch1: frame 6 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-resets/ntable_rst_chan_verilator.log
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:

@@ -2262,6 +2262,374 @@ module host_bench #(
     expect_reg(CAP_STATUS, 32'h200, 32'h000, "CAP_STATUS underrun after the stream reads");
   endtask
 
+  // Ghost rejection: N table loads, the test state and GHOST_COUNT
+  // ---------------------------------------------------------------
+
+  localparam logic [23:0] N_ADDR      = 24'h180;
+  localparam logic [23:0] N_DATA      = 24'h184;
+  localparam logic [23:0] N_CTRL      = 24'h188;
+  localparam logic [23:0] GHOST_COUNT = 24'h18C;
+  localparam logic [31:0] N_ENABLE = 32'h01, N_COMPLETE = 32'h02, N_COMMIT = 32'h04, N_REFUSED = 32'h08,
+                          N_ACTIVE = 32'h10;
+
+  // Per channel and vector frame: test state, table (1 the loaded one) and
+  // the model's count of replaced pixels
+  int          ghost_on    [4][MAX_FRAMES];
+  int          ghost_table [4][MAX_FRAMES];
+  int          ghost_model [4][MAX_FRAMES];
+  logic [17:0] n_table [1024];
+  real         write_ns = 450.0;
+
+  function automatic logic [23:0] n_register(input logic [23:0] base, input int c);
+    return base + 24'(16 * c);
+  endfunction
+
+  task automatic load_ghost_vectors();
+    string name;
+    int fd, count, c, f, on, which, model, state, rows;
+    name = {vector_dir, "/ghost.txt"};
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", name});
+      return;
+    end
+    rows = 0;
+    forever begin
+      count = $fscanf(fd, "%d %d %d %d %d %d\n", c, f, on, which, model, state);
+      if (count != 6) break;
+      if (c < 0 || c > 3 || f < 0 || f >= MAX_FRAMES) begin
+        fail($sformatf("%s row %0d names channel %0d frame %0d", name, rows + 1, c, f));
+        break;
+      end
+      ghost_on[c][f]    = on;
+      ghost_table[c][f] = which;
+      ghost_model[c][f] = model;
+      rows++;
+    end
+    $fclose(fd);
+    if (count != -1 || rows == 0) fail({name, " does not parse"});
+
+    name = {vector_dir, "/n_table.hex"};
+    foreach (n_table[i]) n_table[i] = 18'h3ffff;
+    $readmemh(name, n_table);
+    if (n_table[1023] === 18'h3ffff) fail({name, " is short"});
+    if (fault == "n_table")
+      for (int z = 200; z < 600; z++) n_table[z] = n_table[z] + 18'd4096;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+  endtask
+
+  // Vector frame of timeline frame f, which differ after a restart
+  function automatic int ghost_frame(input int c, input int f);
+    return tb_top.restart ? bench_frame(c, f, 3) : f;
+  endfunction
+
+  // Line 8 of the merge of sensor frame f, where the frame start has moved
+  // the count and the test state and the loss of a stop is still to come
+  function automatic real early_ns(input int c, input int f);
+    return sensor_frame_ns(c, f) + LEAD_NS + 8.0 * LINE_NS;
+  endfunction
+
+  // The count of frame f - 1 if that frame ran whole, 0 after a reset
+  function automatic int expected_count(input int c, input int f);
+    if (f < 1 || frame_state[c][f-1] != LIVE) return 0;
+    return ghost_model[c][ghost_frame(c, f - 1)];
+  endfunction
+
+  task automatic check_ghost_frame(input int c, input int f);
+    logic [31:0] value;
+    int expected;
+    string what;
+    what = $sformatf("sensor frame %0d of channel %0d", f, c);
+    expected = expected_count(c, f);
+    if (fault == "ghost_count" && c == 0 && f == 1) expected++;
+    read_reg(n_register(GHOST_COUNT, c), value);
+    if (value !== 32'(expected))
+      fail($sformatf("%s: GHOST_COUNT[%0d] reads %0d, %0d expected", what, c, value, expected));
+    read_reg(n_register(N_CTRL, c), value);
+    if (value[4] !== 1'(ghost_on[c][ghost_frame(c, f)]))
+      fail($sformatf("%s: N_CTRL[%0d] reads %02x, active %0d expected", what, c, value,
+                     ghost_on[c][ghost_frame(c, f)]));
+    $display("[%0t] host: %s: GHOST_COUNT %0d, N_CTRL %02x", $time, what, expected, value);
+  endtask
+
+  task automatic expect_n_ctrl(input int c, input logic [31:0] value, input string what);
+    expect_reg(n_register(N_CTRL, c), 32'h1f, value, $sformatf("%s: N_CTRL[%0d]", what, c));
+  endtask
+
+  task automatic wait_live(input int c, input real deadline_ns, input string what);
+    logic [31:0] value;
+    do begin
+      read_reg(CH_STATUS, value);
+      if (value[8*c] !== 1'b1) #2000;
+    end while (value[8*c] !== 1'b1 && $realtime < deadline_ns);
+    if (value[8*c] !== 1'b1)
+      fail($sformatf("%s: channel %0d not live by %0.1f us", what, c, deadline_ns / 1000.0));
+  endtask
+
+  // Clear the enable and poll until active falls, which must be at the
+  // start of the merge of sensor frame f
+  task automatic disable_test(input int c, input int f);
+    logic [31:0] value;
+    real deadline;
+    write_reg(n_register(N_CTRL, c), 32'h0);
+    deadline = early_ns(c, f);
+    do read_reg(n_register(N_CTRL, c), value);
+    while (value[4] === 1'b1 && $realtime < deadline);
+    if (value[4] !== 1'b0)
+      fail($sformatf("N_CTRL[%0d] active still set at line 8 of sensor frame %0d", c, f));
+    else if (vector_frame(c, sched_index(c, $realtime)) != f)
+      fail($sformatf("N_CTRL[%0d] active fell in scheduler frame %0d, not at the start of sensor frame %0d", c,
+                     sched_index(c, $realtime), f));
+    else
+      $display("[%0t] host: N_CTRL[%0d] active read 0 %0.2f us after the frame start of sensor frame %0d", $time,
+               c, ($realtime - sched_ns[c][sched_index(c, $realtime)]) / 1000.0, f);
+  endtask
+
+  // N_DATA writes of entries first to last - 1, each timed
+  task automatic write_entries(input int c, input int first, input int last);
+    real started;
+    started = $realtime;
+    for (int z = first; z < last; z++)
+      write_reg(n_register(N_DATA, c), 32'(n_table[z]));
+    if (last > first) write_ns = ($realtime - started) / real'(last - first);
+  endtask
+
+  // Every channel films fast motion with the test on. GHOST_COUNT and the
+  // active bit of every channel are read early in every frame.
+  task automatic case_ghost_motion();
+    load_ghost_vectors();
+    for (int c = 0; c < 4; c++) expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after reset");
+    for (int f = 0; f < frames[0]; f++)
+      for (int c = 0; c < 4; c++) begin
+        delay_until(early_ns(c, f));
+        check_ghost_frame(c, f);
+      end
+  endtask
+
+  // A load of channel 2 in live video: a refused write, the enable cleared
+  // and the active bit polled, 1,024 entries, a commit, then the enable off
+  // and on again at frame starts
+  task automatic case_ntable();
+    int c;
+    logic [31:0] value;
+    c = 2;
+    load_ghost_vectors();
+    wait_live(c, sensor_frame_ns(c, 0), "before sensor frame 0");
+    delay_until(early_ns(c, 0));
+    check_ghost_frame(c, 0);
+    expect_n_ctrl(c, N_ACTIVE | N_ENABLE | N_COMPLETE, "frame 0");
+
+    // A write while the test is on is refused and clears complete
+    write_reg(n_register(N_ADDR, c), 32'd341);
+    write_reg(n_register(N_DATA, c), 32'h3ffff);
+    expect_n_ctrl(c, N_ACTIVE | N_REFUSED | N_ENABLE, "N_DATA while active");
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd341, "N_ADDR after the refused write");
+    expect_reg(IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS N write refused");
+    write_reg(n_register(N_CTRL, c), N_REFUSED | N_ENABLE);
+    write_reg(IRQ_STATUS, 32'h20);
+    expect_n_ctrl(c, N_ACTIVE | N_ENABLE, "refused cleared");
+    expect_reg(IRQ_STATUS, 32'h20, 32'h00, "IRQ_STATUS bit 5 cleared");
+
+    // Enable off, so the test is off from frame 1
+    delay_until(middle_ns(c, 0));
+    disable_test(c, 1);
+    check_ghost_frame(c, 1);
+
+    // The load, committed in frame 2
+    write_reg(n_register(N_ADDR, c), 32'd0);
+    write_entries(c, 0, 1024);
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after 1,024 writes");
+    expect_n_ctrl(c, 32'h0, "after the load");
+    $display("[%0t] host: N table of channel %0d loaded, %0.1f ns a write", $time, c, write_ns);
+    if ($realtime > middle_ns(c, 2)) fail("the N table load ends after the middle of sensor frame 2");
+    delay_until(middle_ns(c, 2));
+    check_ghost_frame(c, 2);
+    write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");
+
+    // On at frame 3, off at 4, on again at 5
+    delay_until(early_ns(c, 3));
+    check_ghost_frame(c, 3);
+    expect_n_ctrl(c, N_ACTIVE | N_ENABLE | N_COMPLETE, "frame 3");
+    delay_until(middle_ns(c, 3));
+    write_reg(n_register(N_CTRL, c), 32'h0);
+    expect_n_ctrl(c, N_ACTIVE | N_COMPLETE, "enable cleared in frame 3");
+    delay_until(early_ns(c, 4));
+    check_ghost_frame(c, 4);
+    expect_n_ctrl(c, N_COMPLETE, "frame 4");
+    delay_until(middle_ns(c, 4));
+    write_reg(n_register(N_CTRL, c), N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "enable set in frame 4");
+    for (int f = 5; f < frames[c]; f++) begin
+      delay_until(early_ns(c, f));
+      check_ghost_frame(c, f);
+    end
+  endtask
+
+  // rst_n in the middle of a load of channel 2, then the rest of the load
+  // and a commit. The test is off from sensor frame 0 until the commit.
+  task automatic case_ntable_rst_n();
+    int c, cut;
+    logic [31:0] value;
+    c = 2;
+    load_ghost_vectors();
+
+    // Enable off before the channel's first frame. N_DATA is refused while
+    // the channel waits for its sensor.
+    write_reg(n_register(N_CTRL, c), 32'h0);
+    write_reg(n_register(N_DATA, c), 32'h0);
+    expect_n_ctrl(c, N_REFUSED, "N_DATA before the channel is live");
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the write refused in rst_chan");
+    write_reg(n_register(N_CTRL, c), N_REFUSED);
+    write_reg(IRQ_STATUS, 32'h20);
+    wait_live(c, sensor_frame_ns(c, 0), "before sensor frame 0");
+    delay_until(early_ns(c, 0));
+    check_ghost_frame(c, 0);
+    expect_n_ctrl(c, 32'h0, "sensor frame 0");
+
+    // The load runs into rst_n. The write in flight when it falls may be
+    // lost, so the rest starts from that one.
+    delay_until(early_ns(c, 1));
+    check_ghost_frame(c, 1);
+    write_reg(n_register(N_ADDR, c), 32'd0);
+    write_entries(c, 0, 8);
+    delay_until(tb_top.RESTART_NS - 600.0 * write_ns);
+    cut = 8;
+    while ($realtime < tb_top.RESTART_NS && cut < 1024) begin
+      write_reg(n_register(N_DATA, c), 32'(n_table[cut]));
+      cut++;
+    end
+    cut--;
+    $display("[%0t] host: rst_n fell during the write of N entry %0d", $time, cut);
+    if (cut < 300 || cut > 900) fail($sformatf("rst_n fell at N entry %0d, not in the middle of the load", cut));
+
+    wait (tb_top.rst_n === 1'b0);
+    wait (tb_top.rst_n === 1'b1);
+    wait_for_id();
+    expect_n_ctrl(c, N_ENABLE, "after rst_n");
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after rst_n");
+    expect_reg(n_register(GHOST_COUNT, c), 32'h3fffff, 32'd0, "GHOST_COUNT after rst_n");
+
+    // The rest once the sensor is back, and the commit in the second frame
+    wait_live(c, sensor_frame_ns(c, 2), "after the restart");
+    delay_until(early_ns(c, 2));
+    check_ghost_frame(c, 2);
+    expect_n_ctrl(c, N_ENABLE, "first frame after the restart");
+    if (fault != "no_rest") begin
+      write_reg(n_register(N_ADDR, c), 32'(cut));
+      write_entries(c, cut, 1024);
+      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
+    end
+    expect_n_ctrl(c, N_ENABLE, "after the rest of the load");
+    delay_until(early_ns(c, 3));
+    check_ghost_frame(c, 3);
+    if ($realtime > middle_ns(c, 3)) fail("the rest of the N load ends after the middle of frame 3");
+    delay_until(middle_ns(c, 3));
+    write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");
+    for (int f = 4; f < frames[c]; f++) begin
+      delay_until(early_ns(c, f));
+      check_ghost_frame(c, f);
+    end
+  endtask
+
+  // RESET_CTRL.chan of channel 1 in the middle of a load, over the planned
+  // outage, then the rest of the load and a commit
+  task automatic case_ntable_rst_chan();
+    int c, cut, refused_at;
+    logic [31:0] value;
+    c = 1;
+    load_ghost_vectors();
+    if (outage_ns(c, 1'b1) - outage_ns(c, 1'b0) < 8.0 * LINE_NS)
+      fail("the planned outage is too short for the channel reset");
+    wait_live(c, sensor_frame_ns(c, 0), "before sensor frame 0");
+    for (int f = 0; f < 2; f++) begin
+      delay_until(early_ns(c, f));
+      check_ghost_frame(c, f);
+    end
+    delay_until(middle_ns(c, 1));
+    disable_test(c, 2);
+    check_ghost_frame(c, 2);
+    expect_n_ctrl(c, N_COMPLETE, "sensor frame 2");
+
+    // Entries up to the reset, then writes that rst_chan must refuse
+    write_reg(n_register(N_ADDR, c), 32'd0);
+    write_entries(c, 0, 8);
+    delay_until(outage_ns(c, 1'b0) - 650.0 * write_ns);
+    cut = 8;
+    while ($realtime < outage_ns(c, 1'b0) && cut < 1024) begin
+      write_reg(n_register(N_DATA, c), 32'(n_table[cut]));
+      cut++;
+    end
+    write_reg(RESET_CTRL, 32'(1 << c));
+    $display("[%0t] host: RESET_CTRL.chan %0d written after N entry %0d", $time, c, cut - 1);
+    if (cut < 300 || cut > 900) fail($sformatf("rst_chan at N entry %0d, not in the middle of the load", cut));
+    refused_at = cut;
+    for (int z = cut; z < cut + 16 && z < 1024; z++)
+      write_reg(n_register(N_DATA, c), 32'(n_table[z]));
+    expect_n_ctrl(c, N_REFUSED, "N_DATA during rst_chan");
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'(refused_at), "N_ADDR after writes in rst_chan");
+    expect_reg(IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS N write refused in rst_chan");
+    expect_reg(n_register(GHOST_COUNT, c), 32'h3fffff, 32'd0, "GHOST_COUNT in rst_chan");
+
+    // The release, a write at once, still refused until the relock
+    delay_until(outage_ns(c, 1'b1));
+    host.tightest();
+    write_reg(RESET_CTRL, 32'h0);
+    write_reg(n_register(N_DATA, c), 32'(n_table[refused_at]));
+    host.relaxed();
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'(refused_at), "N_ADDR after a write right after rst_chan");
+    wait_live(c, sensor_frame_ns(c, 4) + LEAD_NS, "after the channel reset");
+    write_reg(n_register(N_CTRL, c), N_REFUSED);
+    write_reg(IRQ_STATUS, 32'h3e);
+    expect_n_ctrl(c, 32'h0, "live again");
+
+    // The rest, from the entry that N_ADDR names
+    read_reg(n_register(N_ADDR, c), value);
+    cut = int'(value[9:0]);
+    if (cut != refused_at) fail($sformatf("N_ADDR reads %0d after the relock, %0d expected", cut, refused_at));
+    if (fault != "no_rest") begin
+      write_entries(c, cut, 1024);
+      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
+    end
+    $display("[%0t] host: rest of the N load of channel %0d from entry %0d written", $time, c, cut);
+    for (int f = 4; f < frames[c] - 1; f++) begin
+      delay_until(early_ns(c, f));
+      check_ghost_frame(c, f);
+    end
+    if ($realtime > middle_ns(c, frames[c] - 2)) fail("the rest of the N load ends after the commit is due");
+    delay_until(middle_ns(c, frames[c] - 2));
+    write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");
+    delay_until(early_ns(c, frames[c] - 1));
+    check_ghost_frame(c, frames[c] - 1);
+  endtask
+
+  // Sensor 1 stops with the test on. The count is 0 from the loss until the
+  // first whole frame after the relock, and the other channels count on.
+  task automatic case_ghost_dropout();
+    int c, expected;
+    logic [31:0] value;
+    c = 1;
+    load_ghost_vectors();
+    for (int f = 0; f < frames[0]; f++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        delay_until(early_ns(channel, f));
+        check_ghost_frame(channel, f);
+      end
+      if (frame_state[c][f] == STOP) begin
+        delay_until(outage_ns(c, 1'b0) + 16.0 * LINE_NS);
+        expected = 0;
+        if (fault == "count_kept") expected = ghost_model[c][f - 1];
+        expect_reg(CH_STATUS, 32'h1 << (8 * c), 32'h0, "during the outage: CH_STATUS");
+        read_reg(n_register(GHOST_COUNT, c), value);
+        if (value !== 32'(expected))
+          fail($sformatf("during the outage: GHOST_COUNT[%0d] reads %0d, %0d expected", c, value, expected));
+        expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "during the outage");
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
     if (!$value$plusargs("host_fault=%s", fault)) fault = "";
@@ -2280,6 +2648,8 @@ module host_bench #(
              scenario == "capture_full" || scenario == "fsync_host" || scenario == "rst_n_restart";
     active = active || scenario == "fsync" || scenario == "fsync_jitter" || scenario == "count_reset";
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
+    active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
+             scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -2310,6 +2680,11 @@ module host_bench #(
         "count_reset":    case_count_reset();
         "capture_overflow": case_capture_overflow();
         "stream_refresh": case_stream_refresh();
+        "ghost_motion":   case_ghost_motion();
+        "ntable":         case_ntable();
+        "ntable_rst_n":   case_ntable_rst_n();
+        "ntable_rst_chan": case_ntable_rst_chan();
+        "ghost_dropout":  case_ghost_dropout();
         default:          case_capture_full();
       endcase
       settle_deferred();

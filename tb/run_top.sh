@@ -65,6 +65,11 @@ case_setup() {
     capture_full)   geometry=full;  writer=model; model_case=basic;    frames=9 ;;
     capture_overflow) geometry=short; writer=model; model_case=basic;  frames=5 ;;
     stream_refresh)   geometry=short; writer=model; model_case=basic;  frames=3 ;;
+    ghost_motion)     geometry=short; writer=host;  model_case=ghost_motion;    frames=4 ;;
+    ntable)           geometry=short; writer=host;  model_case=ntable;          frames=7 ;;
+    ntable_rst_n)     geometry=short; writer=host;  model_case=ntable_rst_n;    frames=4; case_args=(+restart) ;;
+    ntable_rst_chan)  geometry=short; writer=host;  model_case=ntable_rst_chan; frames=7; case_args=(+keep_sending) ;;
+    ghost_dropout)    geometry=short; writer=host;  model_case=ghost_dropout;   frames=5 ;;
     *) return 1 ;;
   esac
 }
