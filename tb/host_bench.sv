@@ -2430,8 +2430,15 @@ module host_bench #(
     expect_n_ctrl(c, N_ACTIVE | N_ENABLE, "refused cleared");
     expect_reg(IRQ_STATUS, 32'h20, 32'h00, "IRQ_STATUS bit 5 cleared");
 
-    // Enable off, so the test is off from frame 1
+    // Enable off, so the test is off from frame 1. Until that frame start
+    // active alone refuses a write.
     delay_until(middle_ns(c, 0));
+    write_reg(n_register(N_CTRL, c), 32'h0);
+    write_reg(n_register(N_DATA, c), 32'h3ffff);
+    expect_n_ctrl(c, N_ACTIVE | N_REFUSED, "N_DATA with enable clear and the test still on");
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd341, "N_ADDR after the write refused by active");
+    write_reg(n_register(N_CTRL, c), N_REFUSED);
+    write_reg(IRQ_STATUS, 32'h20);
     disable_test(c, 1);
     check_ghost_frame(c, 1);
 
