@@ -2575,3 +2575,191 @@ Not covered here: the host cases in Icarus, those but ``capture`` on the netlist
 the refresh, so the case requires no hit among them, and no read met a
 refresh forced at priority 1. ``capture_full`` is recorded in
 ``runs/capture-full``.
+
+Ghost rejection cases
+~~~~~~~~~~~~~~~~~~~~~
+
+Five host cases run the ghost test through the pins, bit-exact with the
+model at the output lanes. Their vectors come from ``tb/host_vectors.py``,
+which films the scene ``passing_car_fast`` on every channel (mirrored on
+channels 1 and 3). The car passes close to the camera and moves a tenth of
+the picture per frame, so the long and short exposures of its edges disagree
+and a few hundred pixels are replaced in every frame. Each channel is run
+with the test state and N table that the host's plan gives each frame, taken
+at the frame start after the host's writes, as the g swaps are.
+
+Besides the usual channel files the writer leaves ``ghost.txt`` (channel,
+frame, test state, table, the model's count of replaced pixels, frame state)
+and ``n_table.hex``. The loaded table is the default at five eighths plus a
+ripple of up to 15 LSB, so every entry differs. The writer refuses a plan in
+which a wrong decision could pass unseen: every live frame with the test on
+must replace at least 100 pixels, every frame with the test off would
+replace at least 100 with it on, and the loaded table must change at least
+20 decisions in each frame that uses it.
+
+The host reads ``GHOST_COUNT[c]`` and ``N_CTRL[c]`` at line 8 of the merge
+of sensor frame ``f``. By then the frame start has moved the count of frame
+``f - 1`` and taken the test state of frame ``f``, and a planned stop has not
+yet come. The count must be the model's count of frame ``f - 1`` when that
+frame ran whole, and 0 otherwise (the first frame, and the first frame after
+a loss or a reset). ``N_CTRL.active`` must be the frame's test state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Vectors
+     - Scenario and checks
+     - Review rows
+   * - ``ghost_motion``
+     - ``tb/host_vectors.py ghost_motion``, 4 frames
+     - The test on with the default table from reset on every channel.
+       ``N_CTRL`` reads enable and complete after reset, and ``GHOST_COUNT``
+       and the active bit of every channel are checked in every frame.
+     -
+   * - ``ntable``
+     - ``tb/host_vectors.py ntable``, 7 frames
+     - Channel 2. In frame 0 an ``N_DATA`` write with the test on is refused:
+       ``N_CTRL`` shows refused and complete clear, ``N_ADDR`` keeps its
+       value and ``IRQ_STATUS`` bit 5 is set, both cleared by writes of 1.
+       The enable is cleared, a write while active still reads 1 is refused
+       as well, and ``N_CTRL`` is polled until active reads 0, which must
+       happen at the start of frame 1. Then ``N_ADDR`` = 0 and
+       1,024 ``N_DATA`` writes, ``N_ADDR`` back at 0, and the commit with
+       enable in frame 2, after which complete reads 1. The test is on with
+       the new table from frame 3, off from frame 4 (enable cleared in
+       frame 3) and on from frame 5 (enable set in frame 4).
+     -
+   * - ``ntable_rst_n``
+     - ``tb/host_vectors.py ntable_rst_n``, 4 frames, ``+restart``
+     - Channel 2. Enable cleared right after reset, and an ``N_DATA`` write
+       while the channel waits for its sensor (``rst_chan``) refused. The
+       load starts in sensor frame 1 and runs into ``rst_n`` (about entry
+       500). After the restart ``N_CTRL`` reads enable only, ``N_ADDR`` and
+       ``GHOST_COUNT`` 0. Once the sensor is back the host writes the rest
+       from the entry in flight at the reset and commits in the second frame
+       after the restart. The test is off from frame 0 until the commit's
+       frame start, then on with the whole new table.
+     - G3
+   * - ``ntable_rst_chan``
+     - ``tb/host_vectors.py ntable_rst_chan``, 7 frames, ``+keep_sending``
+     - Channel 1, lock plan. Enable cleared in frame 1 (active falls at the
+       start of frame 2), then a load that ``RESET_CTRL.chan`` cuts over the
+       planned outage in frame 3 (about entry 650). Sixteen writes in the
+       reset are refused: refused set, complete clear, ``N_ADDR`` unchanged,
+       ``GHOST_COUNT`` 0. A write right after the release is still refused,
+       because the channel is not live yet. After the relock the host writes
+       the rest from ``N_ADDR`` and commits in frame 5. The test is off from
+       frame 2 to frame 5 and on with the new table in frame 6.
+     - G3
+   * - ``ghost_dropout``
+     - ``tb/host_vectors.py ghost_dropout``, 5 frames
+     - The dropout plan with the test on. During the outage of channel 1,
+       ``CH_STATUS`` shows it not live, ``GHOST_COUNT[1]`` reads 0 and
+       ``N_CTRL[1]`` enable and complete without active. After the relock
+       the first frame is on, its count is reported one frame later, and
+       the other channels count on undisturbed.
+     - R3
+
+Each case has a planted fault in ``make host-sim``, which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, fault
+     - What it plants
+     - First error
+   * - ``ghost_motion``, ``ghost_count``
+     - the count of channel 0 after frame 0 expected one higher
+     - ``sensor frame 1 of channel 0: GHOST_COUNT[0] reads 830, 831 expected``
+   * - ``ntable``, ``n_table``
+     - entries 200 to 599 of the loaded table 0.5 stop above the vectors'
+     - ``ch2: frame 3 line 24 is not flagged blank and 3 pixels differ``
+   * - ``ntable_rst_n``, ``no_rest``
+     - the rest of the load left out after the restart, so a half-new table
+       is committed
+     - ``ch2: frame 4 line 24 is not flagged blank and 2 pixels differ``
+   * - ``ntable_rst_chan``, ``no_rest``
+     - the same after the channel reset
+     - ``ch1: frame 6 line 24 is not flagged blank and 10 pixels differ``
+   * - ``ghost_dropout``, ``count_kept``
+     - ``GHOST_COUNT[1]`` expected to keep its value through the loss
+     - ``during the outage: GHOST_COUNT[1] reads 0, 492 expected``
+
+Results
+^^^^^^^
+
+We ran the five cases and their fault runs on commit 70765d4 (the ghost
+rejection RTL of fba372b with the model of c5e9d1e), in Verilator, through
+``make host-sim-capture host-sim-resets`` with two jobs. Every case passed,
+every fault run failed with the message that the Makefile greps, and the two
+targets with all their older cases took 21.6 min in all. The machine ran other
+jobs beside them at a load of about 20 on 15 cores, so the wall times below
+are about 1.5 times those of an idle machine (``gtable`` took 67 s there
+against 45 s in its own record). ``ntable`` was run again on db548bf with the
+write refused by active alone, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated
+     - Wall time
+     - Fault run
+   * - ``ghost_motion``
+     - 2.1 ms
+     - 80 s
+     - 21 s
+   * - ``ntable``
+     - 3.5 ms
+     - 129 s
+     - 65 s
+   * - ``ntable_rst_n``
+     - 3.1 ms
+     - 80 s
+     - 73 s
+   * - ``ntable_rst_chan``
+     - 3.5 ms
+     - 125 s
+     - 111 s
+   * - ``ghost_dropout``
+     - 2.6 ms
+     - 74 s
+     - 36 s
+
+``GHOST_COUNT`` matched the model in every frame read, from 167 to 833
+replaced pixels per frame on the moving car. In ``ntable`` active read 0 at
+0.57 us after the frame start of sensor frame 1, the first read after it, and
+the 1,024 writes took 395.8 ns each. The new table replaced 459 pixels in
+frame 3 and 511 in frame 5, where the default table would replace 222 and
+224 (model).
+``rst_n`` fell during the write of entry 501 and ``rst_chan`` came after entry
+658. Channel 1 was live again 0.58 frames after the release of its reset, and
+the rest of its load was written before frame 4. In ``ghost_dropout`` the
+first frame after the relock was counted and reported at the next frame start.
+
+We also planted two faults in copies of the ``host_regs.sv`` of fba372b and ran the reset
+cases on them outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted in ``host_regs.sv``
+     - Case
+     - First errors
+   * - ``rst_sys`` sets complete, the flaw of review row G3
+     - ``ntable_rst_n``
+     - ``after rst_n: N_CTRL[2]: register 0x1a8 reads 00000003, expected
+       00000001``, then ``ch2: frame 2 line 24 is not flagged blank and 2
+       pixels differ``, because the half-new table was in use
+   * - ``rst_chan`` left out of the refusal
+     - ``ntable_rst_chan``
+     - ``N_DATA during rst_chan: N_CTRL[1]: register 0x198 reads 00000000,
+       expected 00000008``
+
+Not covered: the ghost cases at full line length, in Icarus and on the
+netlist. A commit or enable change within a few clk_pix of a frame start,
+and a write in the first two clk_pix of a channel reset (which the host
+registers page says is still accepted), are not aimed at, since the QSPI
+host cannot place a write to the clock. ``GHOST_COUNT`` stays far below its
+22-bit range in short frames.
