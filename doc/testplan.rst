@@ -2738,8 +2738,8 @@ frame 3 and 511 in frame 5, where the default table would replace 222 and
 the rest of its load was written before frame 4. In ``ghost_dropout`` the
 first frame after the relock was counted and reported at the next frame start.
 
-We also planted two faults in copies of the ``host_regs.sv`` of fba372b and ran the reset
-cases on them outside CI.
+We also planted two faults in copies of the ``host_regs.sv`` of fba372b and
+ran the reset cases on them outside CI.
 
 .. list-table::
    :header-rows: 1
