@@ -2411,7 +2411,6 @@ module host_bench #(
   // and on again at frame starts
   task automatic case_ntable();
     int c;
-    logic [31:0] value;
     c = 2;
     load_ghost_vectors();
     wait_live(c, sensor_frame_ns(c, 0), "before sensor frame 0");
@@ -2477,7 +2476,6 @@ module host_bench #(
   // and a commit. The test is off from sensor frame 0 until the commit.
   task automatic case_ntable_rst_n();
     int c, cut;
-    logic [31:0] value;
     c = 2;
     load_ghost_vectors();
 
