@@ -2991,7 +2991,8 @@ module host_bench #(
   endtask
 
   // rst_n in the middle of a load of channel 2, then the rest of the load
-  // and a commit. The test is off from sensor frame 0 until the commit.
+  // and a commit, which is ignored, and a whole load with its commit. The
+  // test is off from sensor frame 0 until that commit.
   task automatic case_ntable_rst_n();
     int c, cut;
     c = 2;
@@ -3033,7 +3034,9 @@ module host_bench #(
     expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after rst_n");
     expect_reg(n_register(GHOST_COUNT, c), 32'h3fffff, 32'd0, "GHOST_COUNT after rst_n");
 
-    // The rest once the sensor is back, and the commit in the second frame
+    // The rest once the sensor is back. Its commit is ignored, because the
+    // reset cut the load, so the host loads the whole table again and
+    // commits in frame 3.
     wait_live(c, sensor_frame_ns(c, 2), "after the restart");
     delay_until(early_ns(c, 2));
     check_ghost_frame(c, 2);
@@ -3044,9 +3047,14 @@ module host_bench #(
       expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
     end
     expect_n_ctrl(c, N_ENABLE, "after the rest of the load");
+    write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE, "commit after a load cut by rst_n");
+    write_reg(n_register(N_ADDR, c), 32'd0);
+    write_entries(c, 0, 1024);
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
+    if ($realtime > middle_ns(c, 3)) fail("the whole N load ends after the middle of frame 3");
     delay_until(early_ns(c, 3));
     check_ghost_frame(c, 3);
-    if ($realtime > middle_ns(c, 3)) fail("the rest of the N load ends after the middle of frame 3");
     delay_until(middle_ns(c, 3));
     write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
     expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");
@@ -3057,7 +3065,8 @@ module host_bench #(
   endtask
 
   // RESET_CTRL.chan of channel 1 in the middle of a load, over the planned
-  // outage, then the rest of the load and a commit
+  // outage, then the rest of the load and a commit, which is ignored, and a
+  // whole load with its commit
   task automatic case_ntable_rst_chan();
     int c, cut, refused_at;
     logic [31:0] value;
@@ -3116,11 +3125,20 @@ module host_bench #(
       expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
     end
     $display("[%0t] host: rest of the N load of channel %0d from entry %0d written", $time, c, cut);
+    write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
+    expect_n_ctrl(c, N_ENABLE, "commit after a load cut by rst_chan");
+
+    // The whole table again, committed in the middle of the last frame but one
+    write_reg(n_register(N_ADDR, c), 32'd0);
+    write_entries(c, 0, 1024);
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
     for (int f = 4; f < frames[c] - 1; f++) begin
-      delay_until(early_ns(c, f));
-      check_ghost_frame(c, f);
+      if ($realtime < middle_ns(c, f)) begin
+        delay_until(early_ns(c, f));
+        check_ghost_frame(c, f);
+      end
     end
-    if ($realtime > middle_ns(c, frames[c] - 2)) fail("the rest of the N load ends after the commit is due");
+    if ($realtime > middle_ns(c, frames[c] - 2)) fail("the whole N load ends after the commit is due");
     delay_until(middle_ns(c, frames[c] - 2));
     write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
     expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");

@@ -76,9 +76,9 @@ The script was run twice on a planted fault and failed both times, with `--ratio
 | noise table of `N_DEFAULT // 4`, loaded with `--n-file` | still replaced 27.0% to 32.6% in every row, FAIL |
 | test applied only with both codes inside the range (the rule before clipped codes counted as bounds), in a scratch copy of `fixed.ghost` | night scene detected 75.441% at ratio 1.00 and 94.250% at 7.17, FAIL |
 
-## Larger ratio, outside the bars
+## The largest ratio set in any run
 
-For reference we also ran `--ratios 448`, the largest ratio the builder set in any run, about each scene's own exposure times. Detection was 118,523 of 120,922 (98.016%) for the day scene at 2,395 / 5 and 285,466 of 286,344 (99.693%) for the night scene at 25,600 / 57, and still pixels were replaced 708 of 1,208,728 times (0.0586%) and 1,334 of 2,068,505 times (0.0645%).
+The figures above take the settled ratios. Read as the largest ratio that the builder sets at any time, including the frames in which the loop leaves a scene's starting pair, the largest is 448, so we also ran `--ratios 448` about each scene's own exposure times (same commit). Both bars are met there too. Detection was 118,523 of 120,922 (98.016%) for the day scene at 2,395 / 5 and 285,466 of 286,344 (99.693%) for the night scene at 25,600 / 57, and still pixels were replaced 708 of 1,208,728 times (0.0586%) and 1,334 of 2,068,505 times (0.0645%).
 
 ## The new scenes in the accuracy run
 
