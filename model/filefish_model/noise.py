@@ -1,7 +1,8 @@
-"""Noise thresholds N[z] of the ghost test, from the nominal sensor."""
+"""Noise thresholds N[z] of the ghost test, for the nominal or a fitted sensor."""
 
 import functools
 import math
+from typing import NamedTuple
 
 import numpy as np
 
@@ -16,8 +17,67 @@ RATIO_MAX = 25600
 
 # A grid of 1/32 stop keeps N within 0.8 LSB of a grid four times finer
 STEPS_PER_STOP = 32
-MU_MAX = 2.0 * sensor.FULL_WELL
 N_MAX = (1 << 18) - 1
+
+
+class Sensor(NamedTuple):
+    """Figures of one sensor, with charge in electrons and g on its U5.13 scale."""
+    scale: float        # charge at relative exposure 1, where g reads LOG_OFFSET stops
+    read_noise: float
+    g: np.ndarray       # g(z) as the merge reads it, z = 0..1023
+    edges: np.ndarray   # charge at which the code steps from z - 1 to z, z = 1..1023
+    lowest: float       # charge at code 1
+    top: float          # charge at code 1023
+
+
+def knee_sensor(full_well=sensor.FULL_WELL, read_noise=sensor.READ_NOISE):
+    """The renderer's soft-knee response, scaled to the given full well."""
+    check_positive(full_well=full_well, read_noise=read_noise)
+    full_well = float(full_well)
+    z = np.arange(1, sensor.Z_MAX + 1, dtype=np.float64)
+    return Sensor(full_well, float(read_noise), 8192.0 * sensor.log_exposure(np.arange(sensor.Z_MAX + 1)),
+                  full_well * sensor.inverse_response((z - 0.5) / sensor.Z_MAX),
+                  full_well * float(sensor.inverse_response(1.0 / sensor.Z_MAX)),
+                  full_well * float(sensor.inverse_response(1.0)))
+
+
+def table_sensor(g, read_noise, full_well=None, gain=None):
+    """A sensor whose response is a host g table (1,024 entries in U5.13).
+
+    The charge scale comes from the full well (charge at code 1023) or from the
+    conversion gain near black (charge at code 1). Code 0 stands for no charge,
+    whatever g[0] holds, and each code edge lies halfway between the charges of
+    its two codes.
+    """
+    g = np.asarray(g)
+    if g.shape != (sensor.Z_MAX + 1,):
+        raise ValueError("g has %d entries, not %d" % (g.size, sensor.Z_MAX + 1))
+    if g.min() < 0 or g.max() > N_MAX:
+        raise ValueError("g entries must lie in 0..%d" % N_MAX)
+    rise = np.diff(g[1:])
+    if np.any(rise <= 0):
+        z = int(np.flatnonzero(rise <= 0)[0]) + 2
+        raise ValueError("g must rise from code 1 to 1023, but g[%d] = %d after g[%d] = %d"
+                         % (z, g[z], z - 1, g[z - 1]))
+    if (full_well is None) == (gain is None):
+        raise ValueError("give exactly one of the full well and the conversion gain")
+    check_positive(read_noise=read_noise, full_well=full_well, gain=gain)
+
+    relative = np.exp2(g.astype(np.float64) / 8192.0 - sensor.LOG_OFFSET)
+    relative[0] = 0.0
+    scale = float(full_well) / relative[-1] if gain is None else float(gain) / relative[1]
+    charge = scale * relative
+    return Sensor(scale, float(read_noise), g.astype(np.float64), 0.5 * (charge[:-1] + charge[1:]),
+                  float(charge[1]), float(charge[-1]))
+
+
+def check_positive(**figures):
+    for name, value in figures.items():
+        if value is not None and not (math.isfinite(value) and value > 0):
+            raise ValueError("%s must be a positive number, not %r" % (name.replace("_", " "), value))
+
+
+NOMINAL = knee_sensor()
 
 
 def tail(m):
@@ -37,21 +97,20 @@ def _normal_cdf(x):
     return np.where(x >= 0, 1.0 - upper, upper)
 
 
-def code_edges():
+def code_edges(fitted=NOMINAL):
     """Charge in electrons at which the code steps from z - 1 to z, for z = 1..1023."""
-    z = np.arange(1, sensor.Z_MAX + 1, dtype=np.float64)
-    return sensor.FULL_WELL * sensor.inverse_response((z - 0.5) / sensor.Z_MAX)
+    return fitted.edges.copy()
 
 
-def lowest_exposure(ratio=RATIO_MAX):
+def lowest_exposure(ratio=RATIO_MAX, fitted=NOMINAL):
     """Mean charge of a short pixel whose long pixel sits at code 1, at the given ratio."""
-    return sensor.FULL_WELL * float(sensor.inverse_response(1.0 / sensor.Z_MAX)) / ratio
+    return fitted.lowest / ratio
 
 
-def charge_quantiles(mu, probabilities):
+def charge_quantiles(mu, probabilities, read_noise=sensor.READ_NOISE):
     """Quantiles of Poisson(mu) electrons plus Gaussian read noise, one row per probability."""
     mu = np.asarray(mu, dtype=np.float64)
-    sigma = sensor.READ_NOISE
+    sigma = read_noise
 
     # Poisson terms of every mu, flattened
     reach = 9.0 * np.sqrt(mu) + 12.0
@@ -80,29 +139,33 @@ def charge_quantiles(mu, probabilities):
     return np.array(rows)
 
 
-def exposure_log(mu):
+def exposure_log(mu, fitted=NOMINAL):
     """log2 of a mean charge in U5.13, on the scale of g."""
-    return 8192.0 * (np.log2(np.asarray(mu) / sensor.FULL_WELL) + sensor.LOG_OFFSET)
+    return 8192.0 * (np.log2(np.asarray(mu) / fitted.scale) + sensor.LOG_OFFSET)
 
 
 @functools.lru_cache(maxsize=None)
-def _table(m, ratio):
+def _nominal_table(m, ratio):
+    return _table(m, ratio, NOMINAL)
+
+
+def _table(m, ratio, fitted):
     p = tail(m)
-    low_mu = lowest_exposure(ratio)
-    steps = int(math.ceil(math.log2(MU_MAX / low_mu) * STEPS_PER_STOP))
+    low_mu = lowest_exposure(ratio, fitted)
+    steps = int(math.ceil(math.log2(2.0 * fitted.top / low_mu) * STEPS_PER_STOP))
     log_mu = math.log2(low_mu) + np.arange(steps + 1) / STEPS_PER_STOP
-    lower, upper = charge_quantiles(np.exp2(log_mu), (p, 1.0 - p))
+    lower, upper = charge_quantiles(np.exp2(log_mu), (p, 1.0 - p), fitted.read_noise)
 
     # Range of mu in whose central interval each code lies. Code z is in the
     # interval of mu when the upper quantile reaches its lower edge and the
     # lower quantile stays below its upper edge.
-    edges = code_edges()
+    edges = fitted.edges
     enter = np.interp(np.concatenate(([-np.inf], edges)), upper, log_mu)
     leave = np.interp(np.concatenate((edges, [np.inf])), lower, log_mu)
 
-    g = 8192.0 * sensor.log_exposure(np.arange(sensor.Z_MAX + 1))
-    below = g - exposure_log(np.exp2(enter))
-    above = exposure_log(np.exp2(leave)) - g
+    g = fitted.g
+    below = g - exposure_log(np.exp2(enter), fitted)
+    above = exposure_log(np.exp2(leave), fitted) - g
     table = np.maximum(below, above)
 
     # A black code bounds the exposure from above and a saturated one from below,
@@ -112,9 +175,11 @@ def _table(m, ratio):
     return np.minimum(table, N_MAX)
 
 
-def thresholds(m=M_DEFAULT, ratio=RATIO_MAX):
-    """Unrounded N[z] in U5.13 units, z = 0..1023."""
-    return _table(float(m), int(ratio)).copy()
+def thresholds(m=M_DEFAULT, ratio=RATIO_MAX, fitted=None):
+    """Unrounded N[z] in U5.13 units, z = 0..1023, for the nominal sensor unless one is given."""
+    if fitted is None:
+        return _nominal_table(float(m), int(ratio)).copy()
+    return _table(float(m), int(ratio), fitted)
 
 
 def still_ramp(pixels, ratio, rng, t_long=RATIO_MAX):
