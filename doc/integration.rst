@@ -197,7 +197,8 @@ The host brings the design up as follows:
 #. To use frame sync, set ``SENSOR_CTRL`` bits 7 to 4 before the sensors
    leave reset (see Frame sync).
 #. Load any response tables of its own (host port specification, Response
-   tables), and write the pixel-path registers under ``REG_HOLD``.
+   tables) with the noise tables that go with them (see Ghost rejection),
+   and write the pixel-path registers under ``REG_HOLD``.
 #. Set ``IRQ_ENABLE``.
 #. Wait for ``CAP_STATUS.ready`` and enable the capture (see Trigger capture).
 #. Wait for the live bits of ``CH_STATUS``, which ``status_led[c]`` also shows.
@@ -387,7 +388,8 @@ pixel path).
      - 7
      - 0
      - sticky: bit 0 ring frozen, bits 4 to 1 loss of channel 0 to 3, bit 5
-       ``G_DATA`` write refused, bit 6 capture overflow or underrun
+       ``G_DATA`` or ``N_DATA`` write refused, bit 6 capture overflow or
+       underrun
    * - 0x06C
      - ``IRQ_ENABLE``
      - 7
@@ -523,7 +525,8 @@ pixel path).
      - 0
      - read only, number of the frame being written
 
-The outcome of requests that meet on one register, such as a sticky bit set
+The registers of ghost rejection (0x180 to 0x1BC) are listed under Ghost
+rejection below. The outcome of requests that meet on one register, such as a sticky bit set
 by the hardware in the cycle of its clear, is listed in the host port
 specification, Meeting requests.
 
@@ -727,6 +730,207 @@ moves in random frames (``fsync_jitter``) keep every line bit-exact, with
 moves).
 
 
+Ghost rejection
+---------------
+
+A car or a headlight that moves between the long and the short exposure of a
+pixel leaves the two exposures disagreeing, and the plain weighted merge then
+draws a shifted second copy of every edge. Each merge therefore compares the
+two per-exposure log radiances against a noise threshold ``N[z]`` per sensor
+code, and where they differ by more than the noise allows it takes the short
+exposure alone (specification, Radiance merge, Ghost rejection). ``N`` is a
+1,024-entry table of 18-bit U5.13 values per channel. It depends on the
+sensor's noise and on its response table ``g``, but not on the exposure
+times.
+
+Ghost rejection is on from configuration. Every channel starts with the
+default ``N`` of the nominal sensor of our scene renderer (full well 10,000
+electrons, read noise 2.5 electrons rms, the soft-knee response and the
+default ``g``), and ``N_CTRL`` reads 0x3 (enable and complete). A board with
+a different sensor should load an ``N`` computed for it, as described below.
+Without that the test still runs, but its thresholds are those of the
+nominal sensor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 12 52
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x180 + 16c
+     - ``N_ADDR[c]``
+     - 10
+     - 0
+     - next entry of ``N``, incremented by each accepted ``N_DATA`` write
+   * - 0x184 + 16c
+     - ``N_DATA[c]``
+     - 18
+     -
+     - write only, entry ``N[N_ADDR]`` in U5.13
+   * - 0x188 + 16c
+     - ``N_CTRL[c]``
+     - 5
+     - 0x3 at configuration
+     - bit 0 enable (set by ``rst_sys``), bit 1 complete (read only, no reset
+       touches it), bit 2 commit (write 1, reads 0), bit 3 write refused
+       (sticky, cleared by ``rst_sys``), bit 4 active (read only, the test
+       runs in the current frame)
+   * - 0x18C + 16c
+     - ``GHOST_COUNT[c]``
+     - 22
+     - 0
+     - read only, pixels replaced in the channel's last complete frame
+   * - 0x068
+     - ``IRQ_STATUS``
+     - bit 5
+     - 0
+     - sticky, set by a refused ``N_DATA`` write (and by a refused
+       ``G_DATA`` write)
+
+The merge takes enable and complete together at each frame start of the
+channel and runs the test for the whole frame while both are set. ``N`` has
+one bank only, so the host loads it with the test off. Loading channel 1
+(``c`` = 1) goes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Step
+     - Command
+     - Purpose
+   * - 1
+     - write ``N_CTRL[1]`` (0x198) = 0
+     - clear enable
+   * - 2
+     - read ``N_CTRL[1]`` until bit 4 reads 0
+     - the test stops at the next frame start, or at the one after it if
+       the write came a few clk_pix before a frame start
+   * - 3
+     - write ``N_ADDR[1]`` (0x190) = 0, then 1,024 writes to ``N_DATA[1]``
+       (0x194), entry 0 first
+     - load the table, about 0.36 ms
+   * - 4
+     - write ``N_CTRL[1]`` = 0x5
+     - commit and enable
+   * - 5
+     - read ``N_CTRL[1]``
+     - bit 1 (complete) must read 1. If it reads 0, go back to step 3.
+
+A commit counts only after a whole load, which is 1,024 accepted
+``N_DATA`` writes since ``N_ADDR`` was written with 0, with none refused.
+Any other commit is ignored and complete stays 0. Every ``N_DATA`` write
+clears complete, so no frame ever uses a half-written table. The read-back in
+step 5 is therefore the only check the host needs. The next frame start after
+a good commit turns the test on with the whole new table, and bit 4 then
+reads 1. An ``N_DATA`` write while the test is on or about to come on, or
+while the channel is in reset, is refused. It leaves the table and
+``N_ADDR`` as they were and sets ``N_CTRL`` bit 3 and ``IRQ_STATUS`` bit 5
+(host port specification, Ghost rejection table).
+
+Resets never change the table contents or complete, so a load cut short by a
+reset stays incomplete until it is done again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Effect on ghost rejection
+   * - ``rst_sys`` (``rst_n`` low or a PLL unlock)
+     - Enable returns to 1, ``N_ADDR`` to 0 and ``GHOST_COUNT`` to 0. A table
+       loaded and committed before the reset stays in use. A load in progress
+       is lost, complete stays 0, and a commit of its remaining writes is
+       ignored, so the test stays off until the host loads the whole table
+       again.
+   * - ``RESET_CTRL`` bit ``c``
+     - The test stops at once and ``GHOST_COUNT[c]`` reads 0. ``N_DATA``
+       writes during the reset are refused, and the refusal makes the next
+       commit ignored, so a load that the reset cut needs to be repeated.
+       Otherwise the test comes back at a frame start after the relock.
+   * - loss and relock of sensor ``c``
+     - the same as a channel reset, because a loss holds ``rst_chan``
+   * - ``SENSOR_CTRL`` bit ``c``
+     - a loss and relock
+
+``GHOST_COUNT[c]`` reads 0 while the test is off and for the first whole
+frame after a channel reset. On a still scene it should stay well below 0.1%
+of the 3,145,728 pixels of a frame (about 3,100), the specification's limit
+for still pixels. A higher count there points at an ``N`` that does not fit
+the sensor or its ``g``.
+
+Noise table for the fitted sensor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/noise_table.py`` computes ``N`` by the method of the specification
+(Radiance merge, Noise table), with the fitted sensor's own figures in place
+of the nominal ones. It writes 1,024 lines of five hex digits, entry 0 first,
+which the host writes to ``N_DATA`` in order, and prints ``N`` at a few codes.
+The figures come from the sensor's photon-transfer measurement, taken at the
+analogue gain that the camera uses and with the black level removed, so that
+code 0 means no charge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Photon-transfer figure
+     - Argument
+     - Note
+   * - conversion gain, electrons per code, from the slope of variance
+       against mean in the shot-noise range near black
+     - ``--gain``
+     - or ``--full-well``, never both
+   * - full well, the charge at which the output reaches code 1023
+     - ``--full-well``
+     - or ``--gain``
+   * - read noise, the dark temporal noise in codes times the conversion
+       gain
+     - ``--read-noise``
+     - electrons rms, always needed
+   * - response curve
+     - ``--g``
+     - the same 1,024-line ``g`` file, in U5.13, that the host loads
+       through ``G_DATA``. Without it the nominal soft knee is used.
+   * - noise multiple and largest exposure ratio
+     - ``--m``, ``--ratio``
+     - leave at 2.75 and 25,600
+
+With ``--g`` the tool takes the charge of each code from ``g`` and scales it
+so that code 1 holds ``--gain`` electrons or code 1023 holds ``--full-well``.
+A ``g`` file may carry ``//`` comment lines, so ``rtl/gen/g_default.hex`` can
+be given as it is. For example, for a sensor measured at 5.1 electrons per
+code and 3.2 electrons read noise, with its own response table:
+
+.. code-block:: sh
+
+   python3 model/noise_table.py --g sensor_g.hex --gain 5.1 --read-noise 3.2 --out sensor_n.hex
+
+A ``g`` file of the wrong length or one that does not rise from code 1 to
+1023, a line that is not hex, a missing scale, or a read noise, gain or full
+well that is not positive stops the tool with a message, and then it writes
+nothing. With the nominal figures (``--full-well 10000 --read-noise 2.5``) it
+writes exactly the entries of ``rtl/gen/n_default.hex``, which
+``tests/model/test_noise_table.py`` checks.
+
+Note that ``m`` = 2.75 was fixed by simulating still scenes of the nominal
+sensor. For a sensor whose figures differ widely from the nominal ones, the
+rate at which still pixels are replaced has not been shown to stay at 0.1%,
+so ``GHOST_COUNT`` on a still scene is worth a look at bring-up.
+
+``N`` must be reloaded whenever ``g`` changes. Each threshold is the largest
+distance between ``g(z)`` and the true log exposure of the still pixels that
+read code ``z``, so it is tied to the ``g`` it was computed with. With a new
+``g`` and the old ``N`` the thresholds are too tight at some codes, where
+noise of still pixels is then taken for motion, and too loose at others,
+where real ghosts pass. To change both without a frame that pairs a new ``g``
+with an old ``N``, the host clears ``N_CTRL`` enable and waits for active to
+read 0, loads the new ``N``, loads ``g`` and requests the swap, waits until
+``G_CTRL`` bit 0 reads 0, and only then commits ``N``.
+
 Part assumptions to confirm
 ---------------------------
 
@@ -794,6 +998,11 @@ must be recomputed where a figure differs.
      - a reset pulse that ends 131,072 clk_pix (1.24 ms) after ``rst_sys``
        is long enough, and the sensor stops its clock while held in reset
      - host port specification, Reset and frame sync
+   * - sensor
+     - full well 10,000 electrons, read noise 2.5 electrons rms and the
+       soft-knee response, from which the default ``g`` and ``N`` are
+       computed (see Ghost rejection)
+     - specification, Radiance merge, Default response table and Noise table
    * - sensor
      - control pins (reset, frame sync, I2C) at LVCMOS 2.5 V
      - Pin and bank plan, Why these pins (a pin choice, not marked assumed)
