@@ -4,11 +4,13 @@ filefish-hdr budgets
 Each channel's units are placed in the die half next to its pins, channels 0
 and 1 on the right and channels 2 and 3 on the left. The builder, the capture
 unit and the host logic take their block RAM from the left half, which has more
-of it. The figures on this page come from the sizes in the specification and
-are recomputed by ``scripts/budget/budget.py``, which also counts the device's
-sites in the Trellis tilegrid and exits nonzero when a limit is missed
-(``scripts/budget/test_budget.sh`` shows it rejecting a bad input). Synthesis
-figures of each unit replace these estimates as the units are built.
+of it. The block RAM and multiplier figures on this page are those of the
+build. The logic figures are still the customer's estimates, and the built
+units' own counts are in the place-and-route record (``runs/pnr``).
+``scripts/budget/budget.py`` counts the device's sites in the Trellis tilegrid
+and recomputes the derivation from the sizes in the specification that the
+plan used, and it exits nonzero when a limit is missed
+(``scripts/budget/test_budget.sh`` shows it rejecting a bad input).
 
 
 Device halves
@@ -100,129 +102,195 @@ rejection, so the right half holds 2 x (10,900 + 280) = 22,360 of 38,760
 Block RAM
 ---------
 
-One EBR holds 18,432 bits. The per-channel count follows from the memories in
-the specification.
+One EBR holds 18,432 bits. The counts per unit are those of the
+out-of-context runs (``runs/ooc``), release 1.0 on commit 830f7d7 and ghost
+rejection on commit fba372b.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 8 10 10 54
 
-   * - Memory
-     - EBR
-     - Derivation
-   * - receiver
-     - 1
-     - customer's figure
-   * - line pool
-     - 15
-     - 13 slots x 512 words x 40 bits. The 36 low bits of a slot fill one
-       block in 512 x 36 mode (13 blocks). The 4 high bits of all slots are
-       13 x 512 = 6,656 entries, two blocks in 4096 x 4 mode. The bit count
-       alone, 266,240 bits, already needs 15 blocks.
-   * - ``g`` banks
-     - 2
-     - 1,024 x 18 bits, one block per bank
-   * - statistics
+   * - Unit
+     - Copies
+     - Release 1.0
+     - With ghost rejection
+     - Memories
+   * - ``sensor_rx``
+     - 4
+     - 0
+     - 0
+     - none, the line buffers are the merge's pool
+   * - ``align_merge``
+     - 4
+     - 17
+     - 18
+     - line pool 15, ``g`` banks 2, ``N`` 1 (with ghost rejection)
+   * - ``tile_stats``
+     - 4
+     - 4
      - 4
      - two banks of 644 words of 24 bits, two blocks each
-   * - curves
-     - 16
-     - 4 groups x 2 banks x (2048 x 18 bits = 2 blocks). A group holds 48
-       tiles x 33 words = 1,584 of its 2,048 words.
-   * - quad-luma line
-     - 2
-     - ``WIDTH`` x 18 bits (2,048 x 18), holding the even line's log radiance
-       and then the odd line's ``d``
-   * - per-quad ``Lout``
-     - 1
-     - 1,024 quads x 14 bits
-   * - ``EXP_TBL`` and ``EXP_DIF``
-     - 1
-     - 256 x (18 + 10) bits
+   * - ``tone_map``
+     - 4
+     - 20
+     - 20
+     - curves 16, quad-luma line 2, per-quad ``Lout`` 1, ``EXP_TBL`` and
+       ``EXP_DIF`` 1
    * - ``lvds_tx``
+     - 4
      - 0
-     -
+     - 0
+     - none, the words are serialized from registers
    * - Channel
+     -
+     - 41
      - 42
      -
+   * - ``curve_builder``
+     - 1
+     - 2
+     - 2
+     -
+   * - ``capture_sdram``
+     - 1
+     - 1
+     - 1
+     - write FIFO of 512 words
+   * - ``qspi_port``
+     - 1
+     - 1
+     - 1
+     - prefetch FIFO
+   * - Shared units
+     -
+     - 4
+     - 4
+     - ``host_regs``, ``sensor_ctrl`` and the clock monitors use none
+   * - Device
+     -
+     - 168
+     - 172
+     - of 208
 
-The tone map's exponent table was missing from the architecture's 41 per
-channel. The shared units keep the customer's allocation of 12 (builder 2,
-capture 8, host 2), of which the capture FIFOs need 2 (see the capture
-specification).
+The line pool holds 13 slots of 512 words of 40 bits. The 36 low bits of a
+slot fill one block in 512 x 36 mode (13 blocks), and the 4 high bits of all
+slots are 13 x 512 = 6,656 entries, two blocks in 4096 x 4 mode. The bit
+count alone, 266,240 bits, already needs 15 blocks. Each ``g`` bank and the
+``N`` table are 1,024 x 18 bits, one block each. A tone-map curve group holds
+48 tiles x 33 words = 1,584 of its 2,048 words of 18 bits, two blocks per
+bank, and four groups of two banks make 16. The merge's bar for ghost
+rejection is a tenth over its release 1.0 count of 17, which is 18, and the
+``N`` table takes exactly that one block.
 
-Ghost rejection grows the merge's 17 blocks (pool and ``g`` banks) by at most
-a tenth, which rounds up to 2 per channel.
+The right half is where the budget is tight, with 96 blocks and a cap of 90
+(review row R10). Channels 0 and 1 are held on the right by the floorplan,
+and the shared units' 4 blocks sit in a box at the top centre, so each seed
+places some of them on either side. The per-half counts below are
+after routing, as the place-and-route flow's EBR check counts them.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Before ghost rejection
-     - With ghost rejection
+     - Release 1.0, d6dec6b
+     - With ghost rejection, 2d2a3c6
      - Available
-   * - right half (channels 0 and 1)
+   * - right half, channels 0 and 1
+     - 82
      - 84
-     - 88
+     -
+   * - right half, shared units
+     - 3 or 4
+     - 2 or 3
+     -
+   * - right half
+     - 85 or 86
+     - 86 or 87
      - 90 of 96 (cap)
-   * - left half (channels 2 and 3, shared units)
-     - 96
-     - 100
+   * - left half
+     - 82 or 83
+     - 85 or 86
      - 112
    * - device
-     - 180 (86.5%)
-     - 188 (90.4%)
+     - 168 (80.8%)
+     - 172 (82.7%)
      - 208
 
-The right half stays within its cap of 90 with 2 blocks to spare. One more
-block in each of its channels still fits, two more do not, so each unit's
-synthesis report must show its EBR count.
+Both columns come from place and route of the whole design on seeds 1 to 4
+with every clock met, release 1.0 on commit d6dec6b (``runs/pnr``) and
+ghost rejection on candidate commit 2d2a3c6. The left half of 2d2a3c6 is the
+device count less the right half. With ghost rejection the right half keeps
+3 blocks to the cap on its worst seed, so one more block in each of its
+channels still fits (89) and two more in each do not (91).
+
+The plan derived 42 blocks per channel, with one in the receiver, and kept
+the customer's 12 for the shared units, so it expected 180 blocks on the
+device and 84 on the right half, and 188 and 88 with ghost rejection rounded
+up to two blocks per merge. The build has no block in the receiver and only
+4 in the shared units, and ghost rejection took one block per merge. ``scripts/budget/budget.py`` still checks the plan's
+derivation.
 
 
 Multipliers
 -----------
 
-Yosys maps each product to a MULT18X18D, even a 10 x 5 bit one, so the
-derived count is one block per product of up to 18 x 18 bits and four for a
-wider one.
+Yosys maps each product to a MULT18X18D, even a 10 x 5 bit one. The counts
+are those of the out-of-context runs of commit 830f7d7 (``runs/ooc``), and
+ghost rejection added none (commit fba372b).
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 8 10 10 54
 
    * - Unit
+     - Copies
+     - Built each
      - Customer each
-     - Derived each
      - Products
    * - ``sensor_rx``
+     - 4
      - 0
      - 0
      -
    * - ``align_merge``
+     - 4
+     - 1
      - 6
-     - 3
-     - ``(lS - lL) * a`` is 19 x 16 bits signed (2), the ``log2_fx``
-       interpolation (1)
+     - ``|lS - lL| * a`` of the weighted merge, 18 x 16 bits. The
+       ``log2_fx`` interpolation is a serial shift-add, and the ghost test
+       adds and compares only.
    * - ``tile_stats``
-     - 2
+     - 4
      - 0
+     - 2
      - sums, extremes and counts only, with ``Lav`` from a serial divider
    * - ``curve_builder``
+     - 1
+     - 4
      - 6
-     - 6
-     - ``SP`` interpolation (1), ``C * R`` at 19 x 24 bits (4), ``Cn`` times
-       the display range (1). The tile shift ``D`` is a serial shift-add
-       within the 33 cycles of each tile.
+     - ``SP`` interpolation (1), ``C * R`` in two parts (2), ``Cn`` times the
+       display range (1). The tile shift ``D`` is a serial shift-add.
    * - ``tone_map``
+     - 4
+     - 11
      - 16
-     - 18
-     - four knot interpolations, four ``wx * wy``, four ``wd * wi``, four
-       ``a * v``, and ``EXP_DIF * r`` and ``Lout * m`` per pixel
+     - per lane of two: the knot interpolation, the intensity difference
+       times ``IW_SLOPE``, ``wd * wi`` and ``a * v`` (8), then ``wx * wy``
+       (1), ``EXP_DIF * r`` (1) and ``Lout * m`` (1)
+   * - Device
+     -
+     - 52
+     - 102
+     - of 156
 
-The tone map exceeds its allocation by two if each product has a dedicated
-block. The distance weights can instead be stepped by a constant along a row,
-or the quad products shared, because a quad comes only every second cycle. With
-the larger of the two figures per unit and one more per merge for ghost
-rejection, a channel needs 27, the right half 54 of 72 and the device 114 of
-156.
+The tone map blends the four neighbours of a quad in two lanes over the quad's
+two cycles, so each neighbour product exists twice rather than four times, and
+only one of the four corner weights is multiplied because the others follow
+from ``wx0 + wx1 = 128``. A channel needs 12, the right half 24 of 72 and the
+device 52 of 156, which is what place and route of d6dec6b and of 2d2a3c6
+report for the device. The plan took the larger of the customer's figure and
+its own derivation for each unit (6 in the merge, 18 in the tone map) and one
+more per merge for ghost rejection, and so expected 114.
 
 
 Clocking primitives
