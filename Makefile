@@ -31,14 +31,15 @@ GEN := $(wildcard rtl/gen/*.hex)
 SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
-.PHONY: test tools lint model-test accuracy-short unit top-sim host-sim host-sim-capture host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
+.PHONY: test tools lint model-test accuracy-short unit top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
         pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
-# CI entry point: the tool check first, then every check, six at a time
-CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check unit top-sim host-sim-capture host-sim-resets pack mutants
+# CI entry point: the tool check first, then every check, eight at a time
+CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check unit top-sim top-sim-icarus top-sim-sync \
+          host-sim-capture host-sim-ghost host-sim-ghost-resets host-sim-resets pack mutants
 
 test: tools
-	$(MAKE) --no-print-directory -j6 --output-sync=target $(CHECKS)
+	$(MAKE) --no-print-directory -j8 --output-sync=target $(CHECKS)
 	@echo "make test: all stages passed"
 
 tools:
@@ -59,20 +60,27 @@ unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-captur
 unit-%:
 	tests/unit/$*/run.sh
 
-# The last run plants a wrong frame-start move and a wrong RX_MOVES and must fail
+# Pixel-path cases with exposure control in the loop, and the four-state
+# smoke run in Icarus
 top-sim:
-	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock fsync fsync_jitter
-	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh count_saturate move_relock
-	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh smoke --icarus
-	! BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
-	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top/fsync_verilator.log
-	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top/fsync_verilator.log
+	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock
+
+top-sim-icarus:
+	BUILD_DIR=$(abspath $(BUILD))/top-icarus tb/run_top.sh smoke --icarus
+
+# Frame sync, moves and receiver counts; the last run plants a wrong
+# frame-start move and a wrong RX_MOVES and must fail
+top-sim-sync:
+	BUILD_DIR=$(abspath $(BUILD))/top-sync tb/run_top.sh fsync fsync_jitter count_saturate move_relock
+	! BUILD_DIR=$(abspath $(BUILD))/top-sync tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
+	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top-sync/fsync_verilator.log
+	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top-sync/fsync_verilator.log
 
 # Host port, capture, g tables, per-domain resets, receiver counts, write FIFO
 # overflow and a refresh in the dummy clocks through the pins; each run marked
 # ! plants a fault (a wrong header, an unsynchronized sensor, a count never
 # held, no starving reads, reads away from the refresh) and must fail
-host-sim: host-sim-capture host-sim-resets
+host-sim: host-sim-capture host-sim-ghost host-sim-ghost-resets host-sim-resets
 
 host-sim-capture:
 	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout capture_overflow stream_refresh
@@ -85,13 +93,6 @@ host-sim-capture:
 	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read -- +host_fault=early
 	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/host/freeze_read_verilator.log
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_motion ntable ghost_dropout
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_motion -- +host_fault=ghost_count
-	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/host/ghost_motion_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ntable -- +host_fault=n_table
-	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host/ntable_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh ghost_dropout -- +host_fault=count_kept
-	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/host/ghost_dropout_verilator.log
 
 host-sim-resets:
 	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
@@ -101,11 +102,6 @@ host-sim-resets:
 	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh count_reset -- +count_fault +host_fault=count
 	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/host-resets/count_reset_verilator.log
 	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/host-resets/count_reset_verilator.log
-	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_n ntable_rst_chan
-	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_n -- +host_fault=no_rest
-	grep -q 'tb error ch2: frame 4 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-resets/ntable_rst_n_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh ntable_rst_chan -- +host_fault=no_rest
-	grep -q 'tb error ch1: frame 6 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-resets/ntable_rst_chan_verilator.log
 
 # Stream reads meeting an AUTO REFRESH forced at priority 1, outside CI
 # because two of its reads underrun on the present controller. The fault run
@@ -115,6 +111,25 @@ host-urgent:
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/host/stream_refresh_urgent_verilator.log
 	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent
+
+# Ghost rejection through the pins: motion with GHOST_COUNT, an N table load,
+# a dropout, and rst_n and a channel reset in the middle of a load; each run
+# marked ! plants a fault and must fail
+host-sim-ghost:
+	BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_motion ntable ghost_dropout
+	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_motion -- +host_fault=ghost_count
+	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/host-ghost/ghost_motion_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ntable -- +host_fault=n_table
+	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost/ntable_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_dropout -- +host_fault=count_kept
+	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/host-ghost/ghost_dropout_verilator.log
+
+host-sim-ghost-resets:
+	BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n ntable_rst_chan
+	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n -- +host_fault=no_reload
+	grep -q 'tb error ch2: frame 5 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost-resets/ntable_rst_n_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_chan -- +host_fault=no_reload
+	grep -q 'tb error ch1: frame 6 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost-resets/ntable_rst_chan_verilator.log
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:

@@ -3171,10 +3171,12 @@ a loss or a reset). ``N_CTRL.active`` must be the frame's test state.
        load starts in sensor frame 1 and runs into ``rst_n`` (about entry
        500). After the restart ``N_CTRL`` reads enable only, ``N_ADDR`` and
        ``GHOST_COUNT`` 0. Once the sensor is back the host writes the rest
-       from the entry in flight at the reset and commits in the second frame
-       after the restart. The test is off from frame 0 until the commit's
-       frame start, then on with the whole new table.
-     - G3
+       from the entry in flight at the reset and commits, and the commit is
+       ignored (complete reads 0), because the load was cut. The host loads
+       the whole table again from entry 0 and commits in the third frame
+       after the restart, which sets complete. The test is off until then
+       and on with the new table from the frame after.
+     - G3, G5
    * - ``ntable_rst_chan``
      - ``tb/host_vectors.py ntable_rst_chan``, 7 frames, ``+keep_sending``
      - Channel 1, lock plan. Enable cleared in frame 1 (active falls at the
@@ -3183,9 +3185,10 @@ a loss or a reset). ``N_CTRL.active`` must be the frame's test state.
        reset are refused: refused set, complete clear, ``N_ADDR`` unchanged,
        ``GHOST_COUNT`` 0. A write right after the release is still refused,
        because the channel is not live yet. After the relock the host writes
-       the rest from ``N_ADDR`` and commits in frame 5. The test is off from
-       frame 2 to frame 5 and on with the new table in frame 6.
-     - G3
+       the rest from ``N_ADDR`` and commits, and the commit is ignored. It
+       loads the whole table again and commits in frame 5. The test is off
+       from frame 2 to frame 5 and on with the new table in frame 6.
+     - G3, G5
    * - ``ghost_dropout``
      - ``tb/host_vectors.py ghost_dropout``, 5 frames
      - The dropout plan with the test on. During the outage of channel 1,
@@ -3209,19 +3212,28 @@ Each case has a planted fault in ``make host-sim``, which must fail.
    * - ``ntable``, ``n_table``
      - entries 200 to 599 of the loaded table 0.5 stop above the vectors'
      - ``ch2: frame 3 line 24 is not flagged blank and 3 pixels differ``
-   * - ``ntable_rst_n``, ``no_rest``
-     - the rest of the load left out after the restart, so a half-new table
-       is committed
-     - ``ch2: frame 4 line 24 is not flagged blank and 2 pixels differ``
-   * - ``ntable_rst_chan``, ``no_rest``
+   * - ``ntable_rst_n``, ``no_reload``
+     - the whole load after the ignored commit left out, so the last commit
+       is ignored as well and the test stays off
+     - ``after the commit: N_CTRL[2]`` reads 01, then ``ch2: frame 5 line 24
+       is not flagged blank and ... pixels differ``
+   * - ``ntable_rst_chan``, ``no_reload``
      - the same after the channel reset
-     - ``ch1: frame 6 line 24 is not flagged blank and 10 pixels differ``
+     - ``after the commit: N_CTRL[1]`` reads 01, then ``ch1: frame 6 line 24
+       is not flagged blank and ... pixels differ``
    * - ``ghost_dropout``, ``count_kept``
      - ``GHOST_COUNT[1]`` expected to keep its value through the loss
      - ``during the outage: GHOST_COUNT[1] reads 0, 492 expected``
 
 Results
 ^^^^^^^
+
+The commit after a cut load has been ignored since commit dc4a868 (review
+row G5), so ``ntable_rst_n`` and ``ntable_rst_chan`` were changed to expect
+that and to load the whole table again, with the fault ``no_reload`` in
+place of ``no_rest`` (a rest of the load left out), which the rule makes
+harmless. Their results on the new rule are in Ghost rejection cases after
+the whole-load rule below.
 
 We ran the five cases and their fault runs on commit 70765d4 (the ghost
 rejection RTL of fba372b with the model of c5e9d1e), in Verilator, through

@@ -3036,29 +3036,33 @@ module host_bench #(
 
     // The rest once the sensor is back. Its commit is ignored, because the
     // reset cut the load, so the host loads the whole table again and
-    // commits in frame 3.
+    // commits in frame 4.
     wait_live(c, sensor_frame_ns(c, 2), "after the restart");
     delay_until(early_ns(c, 2));
     check_ghost_frame(c, 2);
     expect_n_ctrl(c, N_ENABLE, "first frame after the restart");
-    if (fault != "no_rest") begin
-      write_reg(n_register(N_ADDR, c), 32'(cut));
-      write_entries(c, cut, 1024);
-      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
-    end
+    write_reg(n_register(N_ADDR, c), 32'(cut));
+    write_entries(c, cut, 1024);
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
     expect_n_ctrl(c, N_ENABLE, "after the rest of the load");
     write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
     expect_n_ctrl(c, N_ENABLE, "commit after a load cut by rst_n");
-    write_reg(n_register(N_ADDR, c), 32'd0);
-    write_entries(c, 0, 1024);
-    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
-    if ($realtime > middle_ns(c, 3)) fail("the whole N load ends after the middle of frame 3");
-    delay_until(early_ns(c, 3));
-    check_ghost_frame(c, 3);
-    delay_until(middle_ns(c, 3));
+    if (fault != "no_reload") begin
+      write_reg(n_register(N_ADDR, c), 32'd0);
+      write_entries(c, 0, 1024);
+      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
+    end
+    if ($realtime > middle_ns(c, 4)) fail("the whole N load ends after the middle of frame 4");
+    if ($realtime < middle_ns(c, 3)) begin
+      delay_until(early_ns(c, 3));
+      check_ghost_frame(c, 3);
+    end
+    delay_until(early_ns(c, 4));
+    check_ghost_frame(c, 4);
+    delay_until(middle_ns(c, 4));
     write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
     expect_n_ctrl(c, N_ENABLE | N_COMPLETE, "after the commit");
-    for (int f = 4; f < frames[c]; f++) begin
+    for (int f = 5; f < frames[c]; f++) begin
       delay_until(early_ns(c, f));
       check_ghost_frame(c, f);
     end
@@ -3120,18 +3124,18 @@ module host_bench #(
     read_reg(n_register(N_ADDR, c), value);
     cut = int'(value[9:0]);
     if (cut != refused_at) fail($sformatf("N_ADDR reads %0d after the relock, %0d expected", cut, refused_at));
-    if (fault != "no_rest") begin
-      write_entries(c, cut, 1024);
-      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
-    end
+    write_entries(c, cut, 1024);
+    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the rest of the load");
     $display("[%0t] host: rest of the N load of channel %0d from entry %0d written", $time, c, cut);
     write_reg(n_register(N_CTRL, c), N_COMMIT | N_ENABLE);
     expect_n_ctrl(c, N_ENABLE, "commit after a load cut by rst_chan");
 
     // The whole table again, committed in the middle of the last frame but one
-    write_reg(n_register(N_ADDR, c), 32'd0);
-    write_entries(c, 0, 1024);
-    expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
+    if (fault != "no_reload") begin
+      write_reg(n_register(N_ADDR, c), 32'd0);
+      write_entries(c, 0, 1024);
+      expect_reg(n_register(N_ADDR, c), 32'h3ff, 32'd0, "N_ADDR after the whole load");
+    end
     for (int f = 4; f < frames[c] - 1; f++) begin
       if ($realtime < middle_ns(c, f)) begin
         delay_until(early_ns(c, f));

@@ -108,9 +108,9 @@ GHOST_CASES = {
     "ntable": {"plan": "basic", "channel": 2, "on": {1: False, 3: True, 4: False, 5: True}, "table": 3,
                "min_frames": 7,
                "about": "channel 2: test off at frame 1, a loaded table on at frame 3, off at 4 and on at 5"},
-    "ntable_rst_n": {"plan": "basic", "channel": 2, "on": {0: False, 4: True}, "table": 4, "min_frames": 5,
+    "ntable_rst_n": {"plan": "basic", "channel": 2, "on": {0: False, 3: True}, "table": 3, "min_frames": 4,
                      "about": "channel 2: test off from frame 0, rst_n in a load, its commit ignored, "
-                              "a whole load on at frame 4"},
+                              "a whole load on at frame 3 of the restart"},
     "ntable_rst_chan": {"plan": "lock", "channel": 1, "on": {2: False, 6: True}, "table": 6, "min_frames": 7,
                         "about": "channel 1: test off at frame 2, rst_chan in a load in frame 3, "
                                  "its commit ignored, a whole load on at frame 6"},

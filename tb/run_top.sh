@@ -75,7 +75,7 @@ case_setup() {
                     case_args=(+fsync +fsync_tb +matched_clocks +relock_slots=2.6 +bound_move=16) ;;
     ghost_motion)     geometry=short; writer=host;  model_case=ghost_motion;    frames=4 ;;
     ntable)           geometry=short; writer=host;  model_case=ntable;          frames=7 ;;
-    ntable_rst_n)     geometry=short; writer=host;  model_case=ntable_rst_n;    frames=5; case_args=(+restart) ;;
+    ntable_rst_n)     geometry=short; writer=host;  model_case=ntable_rst_n;    frames=4; case_args=(+restart) ;;
     ntable_rst_chan)  geometry=short; writer=host;  model_case=ntable_rst_chan; frames=7; case_args=(+keep_sending) ;;
     ghost_dropout)    geometry=short; writer=host;  model_case=ghost_dropout;   frames=5 ;;
     *) return 1 ;;
