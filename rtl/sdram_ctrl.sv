@@ -65,6 +65,7 @@ module sdram_ctrl #(
 
   // Controller constants
   localparam int REFILL_WORDS   = 64;
+  localparam int SHORT_BITS     = 2;
   localparam int CUT_SPACING    = 256;
   localparam int PIN_STAGES     = 2;
   localparam int CAPTURE_DELAY  = PIN_STAGES + CAS_LATENCY + 1;
@@ -75,7 +76,7 @@ module sdram_ctrl #(
   localparam logic [12:0] MODE  = 13'b000_0_00_011_0_111;  // full page, sequential, CL 3
 
   // Every refresh closes all rows and priority 1 forces one within seven
-  // intervals, which bounds the time a row stays open.
+  // intervals and one short refill, which bounds the time a row stays open.
   if (7 * REFRESH_INTERVAL + 4 * REFILL_WORDS > T_RAS_MAX) begin : g_ras_max_check
     $error("sdram_ctrl: REFRESH_INTERVAL too long for tRAS max");
   end
@@ -215,6 +216,7 @@ module sdram_ctrl #(
   logic [8:0]  stream_column;
   logic [6:0]  stream_length;
   logic [23:0] stream_step;
+  logic        short_refill, page_tail, short_tail;
   logic [7:0]  outstanding;
   logic        read_issued;
   logic [6:0]  read_issued_length;
@@ -228,12 +230,21 @@ module sdram_ctrl #(
   assign stream_bank   = stream_addr[10:9];
   assign stream_row    = stream_addr[23:11];
   assign stream_column = stream_addr[8:0];
-  assign stream_length = stream_column[8:6] == 3'b111 ? 7'd64 - {1'b0, stream_column[5:0]}
-                                                     : 7'(REFILL_WORDS);
 
-  // stream_addr + stream_length, which is the next 64-word boundary, or the
-  // next page at the last 64 words of a page
-  assign stream_step   = {stream_addr[23:6] + 18'd1, stream_column[8:6] == 3'b111 ? 6'd0 : stream_addr[5:0]};
+  // A first refill that a forced refresh waits for reads only four words, so
+  // that the refresh is out before the port can send its next flush.
+  assign short_refill  = stream_first && debt >= 4'd7;
+  assign page_tail     = stream_column[8:6] == 3'b111;
+  assign short_tail    = stream_column[8:SHORT_BITS] == '1;
+  assign stream_length = short_refill ? (short_tail ? 7'(1 << SHORT_BITS) - 7'(stream_column[SHORT_BITS-1:0])
+                                                    : 7'(1 << SHORT_BITS)) :
+                         page_tail ? 7'd64 - {1'b0, stream_column[5:0]} : 7'(REFILL_WORDS);
+
+  // stream_addr + stream_length, which ends a refill at the page end and
+  // otherwise keeps the low bits
+  assign stream_step   = short_refill ? {stream_addr[23:SHORT_BITS] + (24 - SHORT_BITS)'(1),
+                                         short_tail ? SHORT_BITS'(0) : stream_addr[SHORT_BITS-1:0]} :
+                                        {stream_addr[23:6] + 18'd1, page_tail ? 6'd0 : stream_addr[5:0]};
   assign flush_taken   = st_flush && ready && !reset;
   assign refill_wanted = stream_active && refill_room && !st_flush;
 
@@ -394,16 +405,18 @@ module sdram_ctrl #(
   // still valid, and a flush is taken as a first refill at once. A refresh is
   // committed against writes once its PRECHARGE ALL is out, so words arriving
   // one by one cannot reopen rows under it, and against a first refill only
-  // from its REFRESH.
+  // from its REFRESH. Even a forced refresh lets one first refill read
+  // before it. That refill is short, and the refresh then goes ahead of the
+  // next first refill, so reads back to back cannot hold it off.
   serve_t serve_next;
   logic   serve_refresh, serve_refill, serve_write;
-  logic   refresh_started, refresh_committed, first_next;
+  logic   refresh_started, refresh_committed, refresh_yielded, first_next;
 
   assign refresh_committed = refresh_started || issued_refresh_precharge;
   assign first_next        = flush_taken ? cut_allowed : refill_wanted && first_due;
 
   always_comb begin
-    if (debt >= 4'd7)                            serve_next = SERVE_REFRESH;
+    if (refresh_yielded)                         serve_next = SERVE_REFRESH;
     else if (first_next)                         serve_next = SERVE_REFILL;
     else if (debt >= 4'd4 || refresh_committed)  serve_next = SERVE_REFRESH;
     else if (wr_urgent)                          serve_next = SERVE_WRITE;
@@ -453,7 +466,7 @@ module sdram_ctrl #(
     // that is already running. head_taken stands for any word_guard bit.
     refresh_precharge = refresh_precharge_go && !head_taken && !guard;
     reset_close       = close_go && !head_taken && !guard;
-    refresh_refresh   = refresh_refresh_go && !guard && !((st_flush || first_due) && debt < 4'd7);
+    refresh_refresh   = refresh_refresh_go && !guard && !((st_flush || first_due) && !refresh_yielded);
 
     refill_open      = refill_wanted && !guard && !stream_moved && !head_taken &&
                        (stream_hit ? stream_hit_go : stream_miss_go);
@@ -626,10 +639,14 @@ module sdram_ctrl #(
     if (issued_refresh_precharge) refresh_started <= 1'b1;
     else if (issue_refresh)       refresh_started <= 1'b0;
 
+    if (issue_read && short_refill) refresh_yielded <= 1'b1;
+    else if (issue_refresh)         refresh_yielded <= 1'b0;
+
     if (cold) begin
       interval_count  <= '0;
       debt            <= 4'd0;
       refresh_started <= 1'b0;
+      refresh_yielded <= 1'b0;
     end else begin
       interval_count <= tick ? '0 : interval_count + 1'b1;
       debt           <= issue_refresh ? debt_paid : debt_kept;
