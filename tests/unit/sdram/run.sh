@@ -132,11 +132,12 @@ done
 # Controller against the model
 build ctrl tb_sdram_ctrl tb/sdram_model.sv $CTRL $HERE/tb_sdram_ctrl.sv
 CTRL_TB=$BUILD/obj_ctrl/tb
-for test in streams flush_cut reset_write reset_refresh reset_long load saturate sweep; do
+for test in streams flush_cut reset_write reset_refresh reset_long load saturate sweep forced; do
   run_case "ctrl_$test" $CTRL_TB +test=$test
 done
 grep -h "^load:\|^saturate:\|refresh debt" "$LOGS/ctrl_load.log" "$LOGS/ctrl_saturate.log" || true
 grep -h "^sweep: .*at most" "$LOGS/ctrl_sweep.log" || true
+grep -h "^forced: .*at most" "$LOGS/ctrl_forced.log" || true
 
 # 66 ms at the full write rate with stream reads, every row refreshed within
 # 64 ms, then the same with the writes stopped and two-word polls every 30
@@ -198,6 +199,12 @@ fi
 # resets just after an AUTO REFRESH show
 if plant fault_close_wait 'close_go <= close_next' "close_go <= close_next ? 1'b1 : 1'b0"; then
   run_bad_any ctrl_fault_close_wait 'ERROR.*tRFC' "$BUILD/obj_fault_close_wait/tb" +test=reset_long
+fi
+
+# A refresh at seven postponed that goes ahead of every first refill, as
+# priority 1 did before the short refill
+if plant fault_forced 'if (issue_read \&\& short_refill) refresh_yielded' "if (debt >= 4'd7)               refresh_yielded"; then
+  run_bad_any ctrl_fault_forced 'ERROR.*forced: .*first prefetch FIFO write' "$BUILD/obj_fault_forced/tb" +test=forced
 fi
 
 # wr_done as the word enters the skid buffer, ahead of its write

@@ -919,6 +919,131 @@ module tb_sdram_ctrl #(
              sweep_worst[0], sweep_worst[1], sweep_worst[2], FLUSH_LIMIT);
   endtask
 
+  // Flush latency at the refresh forced at seven postponed. Flushes at the
+  // port's closest spacing hold every refresh off until seven are postponed,
+  // and each trial puts one flush at an offset from the cycle in which the
+  // debt steps to seven. The flush goes to another row of the fillers' bank,
+  // to an idle bank or to the fillers' open row, and the flush after it comes
+  // at the same spacing. In the second set the fillers stop 30 cycles before
+  // the step, so the last refill runs to its end, the forced refresh starts
+  // and the flush meets it at every point. In the third the last filler comes
+  // just after the step and opens another row, so its refill is the short one
+  // and reads late, and the flush follows it 22 to 45 cycles later, as after a
+  // read cut in its dummy clocks.
+  localparam int PORT_SPACING = 55;
+  localparam int CUT_SPACING = 22;
+  localparam int FILLER_SPACING_MAX = 62;
+  int         debt_step_cycle = -1, refresh_pin_cycle = -1;
+  bit         refresh_watch = 0;
+  logic [3:0] debt_q = '0;
+
+  // First AUTO REFRESH on the pins once the watch is set
+  always @(posedge clk) begin
+    if (refresh_debt == 4'd7 && debt_q == 4'd6) debt_step_cycle = cycle;
+    debt_q <= refresh_debt;
+    if (refresh_watch && configured && sdram_cs_n === 1'b0 && pins === REFRESH) begin
+      refresh_pin_cycle = cycle;
+      refresh_watch = 0;
+    end
+  end
+
+  task automatic flush_at(input int target, input logic [23:0] address);
+    scheduled_addr = address;
+    scheduled_cycle = target;
+    while (cycle <= target) @(posedge clk);
+  endtask
+
+  function automatic int flush_latency(input int limit);
+    return first_refill_cycle < 0 ? limit + 1 : first_refill_cycle - flush_cycle;
+  endfunction
+
+  task automatic forced();
+    int start, last, step, target, count, latency, next_latency, refresh_after, worst, next_worst, cut_worst, met;
+    logic [23:0] filler, address;
+    string kinds [3];
+    kinds = '{"other row of the fillers' bank", "idle bank", "fillers' open row"};
+    filler = {13'd400, 2'd0, 9'd0};
+    preload(filler, 512, 130);
+    preload({13'd401, 2'd0, 9'd0}, 512, 131);
+    preload({13'd402, 2'd2, 9'd0}, 512, 132);
+    preload({13'd403, 2'd0, 9'd0}, 512, 133);
+    next_limit = 2;
+    drain_every = 4;
+    worst = 0;
+    next_worst = 0;
+    cut_worst = 0;
+    met = 0;
+
+    // Fillers until six are postponed
+    start = cycle;
+    last = cycle + 4;
+    flush_at(last, filler);
+    while (refresh_debt != 4'd6 && cycle < start + 20 * INTERVAL) begin
+      last += PORT_SPACING;
+      flush_at(last, filler + 24'($urandom_range(300)));
+    end
+
+    for (int tail = 0; tail < 3; tail++)
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = tail == 0 ? -20 : 30; offset <= (tail == 0 ? 20 : tail == 1 ? 70 : 53); offset++) begin
+        int fillers_end;
+        logic [23:0] open_row;
+        if (refresh_debt != 4'd6) begin
+          fail($sformatf("forced: refresh debt %0d before a trial, 6 expected", refresh_debt));
+          return;
+        end
+
+        // Fillers evenly spaced up to the trial's flush or to 30 cycles
+        // before the step, each cutting the refill of the one before
+        step = cycle + INTERVAL - int'(dut.interval_count);
+        if (step - 30 - last < 10 * PORT_SPACING) step += INTERVAL;
+        target = tail == 2 ? step + 2 + offset - 30 + CUT_SPACING : step + offset;
+        fillers_end = tail == 0 ? target : tail == 1 ? step - 30 : step + 2;
+        count = (fillers_end - last + FILLER_SPACING_MAX - 1) / FILLER_SPACING_MAX;
+        for (int k = 1; k < count; k++)
+          flush_at(last + (fillers_end - last) * k / count, filler + 24'($urandom_range(300)));
+        refresh_pin_cycle = -1;
+        refresh_watch = 1;
+        open_row = tail == 2 ? {13'd403, 2'd0, 9'd0} : filler;
+        if (tail != 0) flush_at(fillers_end, open_row + 24'($urandom_range(300)));
+        address = kind == 0 ? {13'd401, 2'd0, 9'd0} : kind == 1 ? {13'd402, 2'd2, 9'd0} : open_row;
+        flush_at(target, address + 24'($urandom_range(300)));
+        while (first_refill_cycle < 0 && cycle < target + 100) @(posedge clk);
+        latency = flush_latency(100);
+
+        last = target + PORT_SPACING;
+        flush_at(last, filler + 24'($urandom_range(300)));
+        while (first_refill_cycle < 0 && cycle < last + 100) @(posedge clk);
+        next_latency = flush_latency(100);
+        refresh_after = refresh_pin_cycle < 0 ? 1000 : refresh_pin_cycle - target;
+
+        $display("forced: %s, flush %0d cycles from the debt's step to 7, first prefetch FIFO write %0d cycles after it, AUTO REFRESH on the pins %0d cycles after it, next flush %0d",
+                 kinds[kind], target - debt_step_cycle, latency, refresh_after, next_latency);
+        if (refresh_after > -9 && refresh_after < 40) met++;
+        if (tail == 2 && latency > cut_worst) cut_worst = latency;
+        else if (tail != 2 && latency > worst) worst = latency;
+        if (next_latency > next_worst) next_worst = next_latency;
+        if (latency > FLUSH_LIMIT)
+          fail($sformatf("forced: %s, flush %0d cycles from the debt's step to 7: first prefetch FIFO write %0d cycles after the flush, %0d allowed",
+                         kinds[kind], target - debt_step_cycle, latency, FLUSH_LIMIT));
+        if (next_latency > FLUSH_LIMIT)
+          fail($sformatf("forced: the flush after one %0d cycles from the debt's step to 7: first prefetch FIFO write %0d cycles after the flush, %0d allowed",
+                         target - debt_step_cycle, next_latency, FLUSH_LIMIT));
+
+        // Back to six postponed
+        while (refresh_debt != 4'd6 && cycle < last + 3 * INTERVAL) begin
+          last += PORT_SPACING;
+          flush_at(last, filler + 24'($urandom_range(300)));
+        end
+      end
+
+    $display("forced: first prefetch FIFO write at most %0d cycles after the trial's flush and %0d after the next, %0d trials with the AUTO REFRESH on the pins from 8 cycles before the flush to 40 after it, limit %0d",
+             worst, next_worst, met, FLUSH_LIMIT);
+    $display("forced: first prefetch FIFO write at most %0d cycles after a flush %0d to 45 cycles behind the short refill's flush, limit %0d",
+             cut_worst, CUT_SPACING, FLUSH_LIMIT);
+    if (met < 10) fail($sformatf("forced: only %0d trials met the forced AUTO REFRESH", met));
+  endtask
+
   // Retention over 64 ms and a little more at the full write rate, with stream
   // reads cut by new flushes all the time. The model checks the age of every
   // row, and the writes wrap in 512K words to keep its page pool small.
@@ -995,6 +1120,7 @@ module tb_sdram_ctrl #(
     else if (test == "load") load();
     else if (test == "saturate") saturate();
     else if (test == "sweep") sweep();
+    else if (test == "forced") forced();
     else if (test == "retention") retention(0);
     else if (test == "retention_polls") retention(1);
     else fail($sformatf("unknown test %s", test));
