@@ -2686,9 +2686,11 @@ module host_bench #(
       else if (slack_ns <= 0.0)
         fail($sformatf("trial %0d: first prefetch write %0.1f ns after edge 19", i, -slack_ns));
 
-      // Back to six postponed, and a whole read of a line after the forced refresh
+      // Back to six postponed. The forced refresh comes after a short refill,
+      // and the refreshes owed after it can follow in the gap before the next
+      // flush, so this can take four intervals.
       t = $realtime;
-      while (probe_debt != 4'd6 && $realtime < t + 20000.0) filler_read(slot);
+      while (probe_debt != 4'd6 && $realtime < t + 40000.0) filler_read(slot);
     end
     host.relaxed();
     $display("[%0t] host: refresh debt up to %0d, %0d AUTO REFRESH forced at priority 1, %0d in the dummy clocks of a one-word read",
