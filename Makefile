@@ -69,19 +69,23 @@ top-sim:
 	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top/fsync_verilator.log
 
 # Host port, capture, g tables, per-domain resets, receiver counts, write FIFO
-# overflow and a refresh in the dummy clocks through the pins; each run marked
-# ! plants a fault (a wrong header, an unsynchronized sensor, a count never
-# held, no starving reads, reads away from the refresh) and must fail
+# overflow and a refresh in the dummy clocks through the pins, also one forced
+# at seven postponed; each run marked ! plants a fault (a wrong header, an
+# unsynchronized sensor, a count never held, no starving reads, reads away
+# from the refresh or from the forced one) and must fail
 host-sim: host-sim-capture host-sim-resets
 
 host-sim-capture:
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout capture_overflow stream_refresh
+	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout capture_overflow stream_refresh \
+	  stream_refresh_urgent
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture -- +host_fault=header
 	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/host/capture_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture_overflow -- +host_fault=no_polls
 	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/host/capture_overflow_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh -- +host_fault=far
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/host/stream_refresh_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/host/stream_refresh_urgent_verilator.log
 	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read
 	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read -- +host_fault=early
 	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/host/freeze_read_verilator.log
@@ -94,15 +98,6 @@ host-sim-resets:
 	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh count_reset -- +count_fault +host_fault=count
 	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/host-resets/count_reset_verilator.log
 	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/host-resets/count_reset_verilator.log
-
-# Stream reads meeting an AUTO REFRESH forced at priority 1, outside CI
-# because two of its reads underrun on the present controller. The fault run
-# aims the reads away from the refresh and must fail.
-.PHONY: host-urgent
-host-urgent:
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
-	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/host/stream_refresh_urgent_verilator.log
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh stream_refresh_urgent
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:
