@@ -360,7 +360,8 @@ row handling and I/O timing are described in ``sdram.rst``.
      - When
    * - 1
      - refresh
-     - seven refreshes postponed
+     - seven refreshes postponed, after a first refill that is already due,
+       which then reads only four words
    * - 2
      - first refill of a host stream read
      - after a read command's flush, cutting a capture write burst at once,
@@ -393,8 +394,12 @@ postponed (SDRAM controller page, Refresh). The device is assumed to allow eight
 refreshes, and priority 1 keeps one of them in reserve. The first refill of a
 read goes ahead of a due refresh, which keeps the stream read within its
 dummy clocks. A host that sends read commands back to back for more than
-about 55 us will meet priority 1, and that read underruns (see the host
-port).
+about 55 us will meet priority 1. The forced refresh then waits for one
+first refill of four words and has its PRECHARGE ALL out before the port can
+flush again, so that read and the next stay within their dummy clocks as
+well (SDRAM controller page, Refresh). A longer read that starts then while
+``wr_urgent`` is asserted underruns after its fourth word, because its next
+refill is at priority 5.
 
 Back-to-back short reads (a header poll of two words every 0.77 us, or
 one-word reads every 0.6 us) would otherwise starve the writes, because

@@ -105,6 +105,14 @@ or ``tRP`` takes the bus first, and a refresh (two cycles of ``tRP`` left and
 clocks, which a refresh starting with the write row open broke (review row
 R22).
 
+A refresh forced at seven postponed stays within the table too. It waits
+for the READ of the read's first refill, which then reads only four words,
+and its PRECHARGE ALL is out at most 18 clk_sdr after the flush. The next
+flush cannot come sooner than nine clocks (22 clk_sdr) later, even after a
+read cut in its dummy clocks, and then takes 16 clk_sdr at most (SDRAM
+controller page, Refresh). Before this rule the forced refresh took the bus
+from the first refill, and reads took up to 31 clk_sdr and underran.
+
 The port looks for the first word on edge 21, one edge before it loads the
 shifter on edge 22, and reads the EBR on that edge. The write pointer passes
 two stages, so a word is sent if its write lands before edge 19. That is four

@@ -152,6 +152,8 @@ The first ``st_flush`` seen while ``ready`` starts the stream at
 ``st_flush_addr``. Whenever ``st_free`` shows room for 64 words beyond those
 already requested, the controller reads the next 64 words, or fewer up to
 the end of the page, because a full-page burst would wrap within its row. The first refill after a flush has priority 2 and the others priority 5.
+While seven or more refreshes are postponed, a first refill reads only four
+words (see Refresh).
 While ``wr_urgent`` is asserted, priority 5 is not served at all, and a first
 refill passes the writes only if the last first refill issued its READ at
 least ``CUT_SPACING`` = 256 cycles earlier. Otherwise it waits at priority 5
@@ -213,21 +215,62 @@ arriving word reopening its row and the refresh closing it again. Against the
 first refill of a stream read it is committed only from its AUTO REFRESH. A
 flush that arrives while the refresh waits for ``tWR`` or ``tRP`` takes the
 bus, and the refresh goes on after the refill. No AUTO REFRESH starts in a
-flush cycle or while a first refill is due and allowed to pass, unless seven
-refreshes are postponed, so a stream read meets at most one refresh, and only
-one whose AUTO REFRESH is already out.
+flush cycle or while a first refill is due and allowed to pass, so a stream
+read meets at most one refresh, and only one whose AUTO REFRESH is already
+out.
+
+The same holds at seven postponed (priority 1), with one change. The refresh
+still lets a first refill that is due go first, but that refill reads only
+four words, and from its READ until the AUTO REFRESH the refresh goes ahead
+of every first refill (``refresh_yielded``). We rely on the host port's
+command timing here. A first refill's READ goes out at most 12 cycles after
+its flush (the worst case of 18 in Latencies less ``CAPTURE_DELAY``), the
+TERMINATE four cycles later and PRECHARGE ALL two cycles after that, so the
+refresh has its PRECHARGE ALL out at most 18 cycles after the flush. The port
+hands a stream read over on its last address edge, eight clocks after chip
+select falls, and chip select stays high for at least one clock between
+commands, so two flushes are at least nine clocks (187.5 ns, 22.5 clk_sdr)
+apart, even when the host cuts a read in its dummy clocks. The next flush
+comes at least 22 cycles after the first and finds PRECHARGE ALL out for at
+least four cycles. Its first word follows that PRECHARGE ALL by ``tRP``,
+``tRFC``, ``tRCD`` and ``CAPTURE_DELAY`` (20 cycles), which is at most 16
+cycles after the flush. A read that keeps chip select low through its dummy
+clocks comes at least 57 cycles after the one before, and by then the
+refresh is over.
+
+Two simpler rules fail. If the urgent refresh takes the bus from a first
+refill whose ACTIVE is out, the refill waits for ``tRAS``, PRECHARGE ALL,
+``tRP`` and ``tRFC`` and then opens its row again, and its first word came
+31 cycles after the flush against the 22 that the host port allows (see
+Results). If the urgent refresh waits for every first refill, back-to-back
+host reads hold it off without end. A short refill of 16 words passed
+``stream_refresh_urgent`` too, but its PRECHARGE ALL comes up to 30 cycles
+after the flush, so a read that follows a cut read meets the whole refresh
+and takes 22 cycles, the full allowance.
+
+After the urgent refresh the refreshes still owed above three follow at
+priority 3, 8 cycles apart, and the stream's next refill waits for them. Its
+first word can therefore come 62 cycles after the flush (four AUTO REFRESH
+from cycle 21, then ``tRFC``, ``tRCD`` and ``CAPTURE_DELAY``). The four words
+last the host 80 cycles from the first one, which is due by cycle 22, so a
+longer read keeps 40 cycles in hand. While ``wr_urgent`` is asserted,
+refills at priority 5 wait for the writes, and a longer read that starts at
+seven postponed then underruns after its fourth word instead of after its
+first 64.
 
 Every refresh leaves all rows closed and priority 1 forces one within seven
-intervals, so a row is never open for longer than 7 x 936 cycles plus one
-refill, 6,617 cycles (55 us), which is well below the ``tRAS`` maximum of
-12,000. A reset closes every row within a few cycles (see Initialization and
-reset), so it never adds to this.
+intervals. It can still wait for a refill that is running (65 cycles) and
+one short refill (18 cycles from its flush to PRECHARGE ALL), so a row is
+never open for longer than 7 x 936 + 83 = 6,635 cycles (55 us), which is
+well below the ``tRAS`` maximum of 12,000. A reset closes every row within a
+few cycles (see Initialization and reset), so it never adds to this.
 
 The interval is 936 cycles and not the 937.5 of 64 ms / 8,192. The SDRAM
 refreshes its rows in turn, so every row must see its next refresh within
 64 ms (7,680,000 cycles) even while seven refreshes are postponed. At 936
 cycles the 8,192 refreshes take 7,667,712 cycles, which leaves 12,288 cycles
-for the 6,552 that seven postponed refreshes can shift a row. At 937 the
+for the 6,552 that seven postponed refreshes can shift a row and the 83 that
+priority 1 can wait. At 937 the
 slack was 4,096 cycles, and the controller's unit testbench saw a row 1,541
 cycles past 64 ms when host reads held the debt at seven.
 
@@ -434,7 +477,9 @@ are counted from the start of the flush cycle to the end of the first
 over offsets -2 to +24 cycles from the start of a refresh with the write row
 open, and 0 to 12 cycles after an ACTIVE of another row in the stream's bank,
 saw at most 18 cycles in both cases (``sweep`` case of the controller's unit
-testbench). The release rows were measured in the testbench.
+testbench). The ``forced`` case moves the flush around the refresh forced at
+seven postponed and saw at most 16. The release rows were measured in the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +503,10 @@ testbench). The release rows were measured in the testbench.
        bank (``tRAS``, then ``tRP`` and ``tRCD``)
      - first FIFO write
      - 18
+   * - ``st_flush`` at seven postponed, anywhere around the forced refresh,
+       and 22 or more cycles after the flush of a short refill
+     - first FIFO write
+     - 16
    * - release of ``rst_sdr``, or of ``rst_sys_sdr`` after the first
      - ``ready``
      - 28
@@ -474,6 +523,9 @@ controller may take 183.3 ns, which is 22 cycles. The margin is 4 cycles
 (33.3 ns). A cut write burst adds nothing to the worst case, because its
 ``tWR`` and ``tRP`` are shorter than the ``tRAS`` wait, and a refresh whose
 PRECHARGE ALL is out but whose AUTO REFRESH is not yet yields to the flush.
+A refresh forced at seven postponed adds nothing either, because it waits for
+the READ of a short first refill and is out before the port's next flush
+(see Refresh).
 
 After a flush the prefetch FIFO is empty, and the controller refills it with
 eight refills in a row. Only the first has priority 2, but the others at
@@ -835,3 +887,100 @@ SDRAM command, address, mask and data pin had its I/O register and
 ``sdram_clk`` its ODDRX1F, which this page's budget assumes
 (``scripts/flow/check_io_regs.py``, ``runs/pnr/``). Not run: the top-level
 reset cases in Icarus, and a reset unit test with ``IO_REGISTERS`` = 1.
+
+Refresh forced at seven postponed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller of commit 2d2a3c6 put a refresh at seven postponed ahead of
+everything, first refills included. In ``stream_refresh_urgent`` 18 one-word
+reads met such a refresh. 16 had their first word after 22 cycles, the whole
+allowance of the dummy clocks, and two after 31 and 28 cycles, which
+underran. We traced both late reads with a copy of the controller that
+printed every command. Counted from the flush cycle, trial 13 went as
+follows:
+
+.. code-block:: text
+
+   +0   BURST TERMINATE of the running refill    debt 6
+   +2   PRECHARGE, stream's bank (another row)
+   +5   ACTIVE, stream's row
+   +6                                             debt 7
+   +11  PRECHARGE ALL (tRAS of the ACTIVE at +5)
+   +14  AUTO REFRESH
+   +22  ACTIVE, stream's row again (tRFC)
+   +25  READ
+   +31  first prefetch FIFO write
+
+Trial 16 was the same without the PRECHARGE (ACTIVE at +2, PRECHARGE ALL at
++8, AUTO REFRESH at +11, READ at +22, write at +28). The refresh took the bus
+from a refill whose ACTIVE was out, so it waited for ``tRAS`` and the refill
+repeated its ACTIVE and ``tRCD`` after ``tRFC``. In the reads that took 22
+cycles the refresh came before the refill's ACTIVE (trial 15: PRECHARGE of
+the stream's bank at +2, AUTO REFRESH at +5, READ at +16), which costs
+``tRFC`` and ``tRCD`` on top of the plain 10 cycles.
+
+The refresh at seven now lets the first refill that is due read first, and
+that refill reads four words (Refresh). A first version read 16 words. It
+passed ``stream_refresh_urgent``, but in the controller's ``forced`` case a
+flush 22 cycles behind the short refill's flush, as after a read cut in its
+dummy clocks, took 22 cycles, because the refresh's PRECHARGE ALL came up to
+30 cycles after the earlier flush. With four words it comes by cycle 18.
+
+The before column is the controller of commit 2d2a3c6 and the after column
+that of commit 7654646. The ``forced`` case ran with the testbench of
+commit 63e792e in both columns, and every other run with the benches of its
+own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``stream_refresh_urgent`` (Verilator)
+     - FAIL, 18 reads met the forced refresh, first word after 22 cycles
+       (16 reads) and 28 and 31 cycles (2 reads, underrun), 42 s
+     - PASS, 18 reads met it, first word after at most 14 cycles and at
+       least 80.8 ns before edge 19, all 32 reads bit-exact, AUTO REFRESH
+       chosen 117 to 173 ns after edge 8, 69 s on a loaded machine
+   * - the same with ``+host_fault=spaced``
+     - not run (failed as it must on commit 86d2d53)
+     - FAIL as it must, ``0 stream reads met an AUTO REFRESH forced at
+       priority 1``, 77 s
+   * - ``forced`` of ``tests/unit/sdram``
+     - FAIL, first FIFO write up to 31 cycles after the trial's flush and
+       22 after the next
+     - PASS, at most 16 and 14, and 16 behind a short refill. With the old
+       priority planted in a copy (``ctrl_fault_forced``) up to 39 cycles,
+       FAIL as it must
+   * - ``sweep``
+     - at most 10, 18 and 18 cycles
+     - the same
+   * - ``retention_polls``
+     - margin 6,661 cycles to the 64 ms window, ``refresh_debt`` up to 7
+     - margin 6,650 cycles, ``refresh_debt`` up to 7
+   * - ``load``, ``saturate`` and ``retention``
+     - write FIFO peaks 275 and 278, debt up to 4, margin 11,279 cycles
+     - the same
+   * - ``tests/unit/capture/run.sh``
+     - PASS, write FIFO peaks 171, 255 and 259, polls 298 and 295
+     - PASS, every figure the same
+   * - ``stream_refresh``, ``freeze_read``, ``capture_overflow`` and
+       ``capture`` (Verilator)
+     - not run
+     - PASS, all four
+   * - the commands of ``scripts/flow/ooc.sh`` on ``capture_sdram``, seeds
+       1, 2 and 3, clk_sdr
+     - 183.92, 182.18 and 179.18 MHz
+     - 174.46, 182.52 and 181.03 MHz
+   * - the same, clk_pix
+     - 158.23, 161.26 and 162.92 MHz
+     - 158.20, 156.89 and 166.69 MHz
+   * - the same, ``TRELLIS_COMB`` and ``TRELLIS_FF``
+     - 2,297 and 1,442
+     - 2,343 and 1,443
+
+Not run: the host cases in Icarus and on the netlist, a stream read longer
+than one word at seven postponed, a refresh forced at seven while the
+capture writes, and a place-and-route run of the full design with this
+controller.

@@ -1280,6 +1280,18 @@ stream can wait there while a host stream runs.
        after the choice of a write's ACTIVE of another row in the stream's
        bank, each with the prefetch FIFO empty and full before the flush. The
        first prefetch FIFO write must follow the flush within 18 cycles (R22)
+   * - ``forced``
+     - flushes 55 to 62 cycles apart, about the closest stream reads that
+       keep chip select low through their dummy clocks, hold the refresh off
+       until seven are postponed. In each trial one flush
+       goes to another row of the fillers' bank, to an idle bank or to the
+       open row, from 20 cycles before to 20 after the debt's step to seven,
+       or 30 to 70 cycles after it when the fillers stop 30 cycles before the
+       step, so that the forced refresh has started. A third set puts the
+       flush 22 to 45 cycles behind the flush of the short refill, as after a
+       read cut in its dummy clocks. Every flush and the one after it must
+       see the first prefetch FIFO write within 18 cycles, and at least ten
+       trials must have the AUTO REFRESH on the pins near the flush
    * - ``retention``
      - 7,920,000 cycles (66 ms) from ``ready`` of writes at 11 per 25 as in
        ``load``, wrapping in 512K words with a new value on every pass, and
@@ -2164,10 +2176,12 @@ REFRESH on the pins lies inside its dummy clocks and ahead of the refill's
 first READ.
 
 The controller starts no AUTO REFRESH in a flush cycle or while a first
-refill is due, unless seven refreshes are postponed. With the ring frozen
-none are, so an AUTO REFRESH can only fall in the first few cycles of the
-dummy clocks, chosen before the flush reaches ``clk_sdr``. A read whose
-flush arrives earlier pushes the refresh behind its refill.
+refill is due. With the ring frozen the refreshes never fall seven behind,
+so an AUTO REFRESH can only fall in the first few cycles of the dummy
+clocks, chosen before the flush reaches ``clk_sdr``. A read whose flush
+arrives earlier pushes the refresh behind its refill. At seven postponed the
+refresh comes after a short first refill instead (Refresh forced at
+priority 1).
 
 Probes
 ~~~~~~
@@ -2671,19 +2685,25 @@ the debt is 6. Each of 32 trials then aims the handover of a one-word read at
 the refresh counter's tick that makes the debt 7 (``interval_count`` and
 ``debt``, probed), from 200 ns before the tick to 110 ns after it, and the
 reads of no words fill the time in between with gaps short enough to keep
-the refill running. The forced AUTO REFRESH lands in the dummy clocks of the
-one-word read whenever the tick comes after the previous refill has started
-and before this read's first READ. The bench checks every word against the
-frozen frame, requires the first prefetch FIFO write before edge 19 and no
-underrun, and requires at least three reads that met a forced AUTO REFRESH
-in their dummy clocks. It runs outside CI as ``make host-urgent``, whose
-first run aims every read 2.5 us late and waits 3 us before it
+the refill running. The forced refresh waits for the READ of a first refill
+of four words and then takes the bus, so its AUTO REFRESH lands in the dummy
+clocks of the one-word read whenever the tick comes after the previous
+read's first READ and before this read's. The refreshes still owed above
+three follow it, and the reads of no words then bring the debt back to 6
+within four intervals (40 us allowed). The bench checks every word against
+the frozen frame, requires the first prefetch FIFO write before edge 19 and
+no underrun, and requires at least three reads that met a forced AUTO
+REFRESH in their dummy clocks. It runs in CI in ``make host-sim-capture``,
+followed by a run that aims every read 2.5 us late and waits 3 us before it
 (``+host_fault=spaced``) and must fail.
 
-We ran ``make host-urgent`` on commit 86d2d53 in Verilator. The fault run
-failed as it must (``trial 2: refresh debt 5 before the aim`` and ``0
-stream reads met an AUTO REFRESH forced at priority 1``). The case itself
-fails, and each of its runs took about 50 s of simulation.
+On commit 86d2d53 the case failed. Two reads took 31 and 28 clk_sdr and
+underran, and 16 took 22 clk_sdr, the whole allowance of the host port's
+dummy-clock table. A trace of the controller showed that the forced refresh
+took the bus from a first refill whose ACTIVE was out, waited ``tRAS`` for
+its PRECHARGE ALL, and left the refill to open its row again after ``tRFC``
+(SDRAM controller page, Results). We ran the case again on commit 63e792e
+with the controller of commit 7654646.
 
 .. list-table::
    :header-rows: 1
@@ -2698,33 +2718,27 @@ fails, and each of its runs took about 50 s of simulation.
      - none
      - 11 or 14 clk_sdr
      - on time
-   * - -68 and -39 ns
-     - 13, 16
-     - chosen 143 and 122 ns after edge 8
-     - 31 and 28 clk_sdr, 55.6 and 34.4 ns after edge 19
-     - all ones, underrun
-   * - -46 to +112 ns
-     - 15, 17 to 31
-     - chosen 67 to 75 ns after edge 8
-     - 22 clk_sdr, 12.8 to 20.1 ns before edge 19
+   * - -68 to +107 ns
+     - 13, 15 to 31
+     - chosen 117 to 173 ns after edge 8
+     - 8 to 14 clk_sdr, 80.8 to 137.1 ns before edge 19
      - on time, bit-exact
 
-In the reads that were on time the forced AUTO REFRESH was chosen 67 to
-75 ns after edge 8, and the first word came after 22 clk_sdr. That is the
-whole allowance of the host port's dummy-clock table and 4 cycles more than
-the 18 of its worst case. In the two late reads it was chosen 122 and 143 ns
-after edge 8, 50 to 70 ns later. The figures fit a refresh that takes the
-bus from a first refill whose ACTIVE is already out, which must then wait
-``tRAS`` before its PRECHARGE ALL, with the refill's ACTIVE, ``tRCD`` and
-READ after the AUTO REFRESH. We have not traced these two reads cycle by
-cycle. The capture
-specification expects a read that meets priority 1 to underrun, while the
-host port's dummy-clock table and the SDRAM controller page count at most
-18 cycles for every flush, so the two documents disagree and the RTL
-follows the first. The RTL is unchanged.
+Every word of the 32 reads was bit-exact and none underran. The forced AUTO
+REFRESH now comes after the read's first READ, so the reads that met it took
+no longer than the others. The fault run failed as it must (``0 stream reads
+met an AUTO REFRESH forced at priority 1``). The case took 69 s and the
+fault run 77 s of simulation on a loaded machine. ``make host-sim-capture``
+on commit 0a63743 passed, with 52 s for the case and 68 s for its fault
+run, and took 19 min 5 s in all.
 
-Not run: the case with the capture writing, in Icarus, and at full line
-length.
+The controller's ``forced`` case (SDRAM controller unit bench) covers what
+these trials cannot place, a flush in every cycle around the forced refresh,
+a flush while it runs, and a flush 22 cycles behind a short refill's, the
+closest that the port allows after a read cut in its dummy clocks.
+
+Not run: the case with the capture writing, in Icarus, at full line length,
+and a read longer than one word at seven postponed.
 
 Receiver cases around losses and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

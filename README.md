@@ -38,7 +38,6 @@ Other targets, run outside CI:
 | `make full-sim` | the top-level testbench at full size, two frames, about 15 minutes |
 | `make full-dropout`, `make full-lock`, `make full-kswitch` | full-size loss and k-change cases, about 30 to 50 minutes each |
 | `make rst-n-10ms` | the board reset case with `rst_n` held low for 10 ms |
-| `make host-urgent` | stream reads meeting an AUTO REFRESH forced at priority 1 (`stream_refresh_urgent`), about 2 minutes; fails on the present controller (known issue 15) |
 | `make host-wide` | the host cases capture, gtable and resets at full line length (2048 x 96), about 21 minutes |
 | `make capture-full` | eight full-size frames captured with the trigger and one read back over QSPI, several hours |
 | `make coverage` | line coverage of the RTL over the top-level cases, fails below 90% |
@@ -195,12 +194,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 14. **A runt clk_word edge** from a failing sensor clock can corrupt the
     receiver counts' own increment, which no synchronizer prevents (review
     row R41).
-15. **A stream read can underrun when it meets a refresh forced at priority
-    1.** In `stream_refresh_urgent` (86d2d53) 18 one-word reads met an AUTO
-    REFRESH forced at seven postponed in their dummy clocks. 16 had their
-    first word after 22 clk_sdr, the whole allowance of the dummy clocks, and
-    2 after 28 and 31 clk_sdr, which underran and returned all ones. The
-    capture specification expects such an underrun, but the host port's
-    dummy-clock table counts 18 cycles at most (`doc/testplan.rst`, Refresh
-    forced at priority 1). Only a host that keeps issuing reads shorter than
-    a refill for about 55 us reaches priority 1.
+15. **A long stream read that meets a refresh forced at priority 1 has four
+    words in hand.** The forced refresh waits for the read's first refill,
+    which then reads only four words, so the read gets its first word in
+    time (`stream_refresh_urgent` in CI, at most 14 clk_sdr). The rest of the
+    read comes from refills at priority 5, which wait while `wr_urgent` is
+    asserted, so a longer read that starts then underruns after its fourth
+    word instead of its 64th. No test reads more than one word at seven
+    postponed (`doc/sdram.rst`, Refresh). Only a host that keeps issuing
+    reads shorter than a refill for about 55 us reaches priority 1.
