@@ -71,6 +71,11 @@ module tb_pool_directed;
   logic [3:0]  pool_used;
   logic [15:0] frame_t_long, frame_t_short;
   logic        g_pending, g_active;
+  logic        n_we = 1'b0, ghost_want = 1'b0;
+  logic [9:0]  n_addr = '0;
+  logic [17:0] n_data = '0;
+  logic        ghost_on;
+  logic [21:0] ghost_count;
 
   align_merge #(
     .WIDTH(WIDTH), .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL)
