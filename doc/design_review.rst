@@ -653,7 +653,9 @@ and dropout were run with the test on and the default table.
      - top-level case ``ntable_resets`` with ``rst_n`` and with
        ``RESET_CTRL.chan`` in the middle of a load, then the commit, bit-exact
        frame by frame; ``tests/unit/host`` (``tb_host_ghost``)
-     - STATUS_G3
+     - run, passes: ``ntable_rst_n`` and ``ntable_rst_chan`` (CI,
+       ``make host-sim-ghost-resets``), each failing on its planted fault;
+       ``tests/unit/host`` (``tb_host_ghost``, commit 48845a9)
    * - G4
      - The budget table still held the plan (41 EBR per channel, 176 on the
        device, about 102 multipliers), so the EBR count after the change read
@@ -690,7 +692,15 @@ and dropout were run with the test on and the default table.
        middle of an N load, each followed by the commit (``complete`` must
        read 0), and a top-level case with a loss in the middle of a load,
        bit-exact with the model frame by frame
-     - open
+     - fixed in commit dc4a868 with one change: a commit counts after 1,024
+       accepted writes from a write of 0 to ``N_ADDR``, none refused
+       (host port page). Run, passes: ``tb_host_ghost`` (whole loads, a
+       commit one entry short, loads cut by ``chan_reset`` and ``rst_sys``,
+       planted commit-any fault caught, 48845a9), and the top-level cases
+       ``ntable_rst_n`` and ``ntable_rst_chan``, whose commits after the cut
+       loads read back complete 0 and whose whole reloads turn the test on,
+       bit-exact (CI). A loss rather than ``RESET_CTRL.chan`` in the middle of
+       a load is not run at the top level; it asserts the same ``rst_chan``
    * - G6
      - Only the default table is ever tested. The top-level cases merge with
        the test on and the default ``N`` (basic and dropout pass on 109553f
@@ -716,7 +726,14 @@ and dropout were run with the test on and the default table.
      - the cases named, each made to fail once by a planted fault (bound cut
        to 18 bits, ``>=`` for ``>``, ``N[1023]`` added for a saturated short,
        no refusal in a channel reset)
-     - open
+     - run, passes: ``tests/unit/merge`` (``tb_am_ghost``: bounds in both
+       signs, clipped codes, sums to 786,429 and a bound of 2^18 that wraps
+       in 18 bits, seven faults planted in a copy of ``am_merge.sv``, among
+       them the 18-bit bound, all caught), ``tests/unit/host``
+       (``tb_host_ghost``, refusal in ``chan_reset`` planted and caught), and
+       the top-level cases ``ghost_motion``, ``ntable``, ``ntable_rst_n``,
+       ``ntable_rst_chan`` and ``ghost_dropout`` (CI), each failing on its
+       planted fault; ``make mutants`` row M011 in the test's stage 4
    * - G7
      - The host documents do not describe the change. The host port page
        still gives ``IRQ_STATUS`` bit 5 as a refused ``g`` write and has no N
@@ -731,7 +748,10 @@ and dropout were run with the test on and the default table.
        bit 5 as a refused ``g`` or N write, and the load sequence with the
        check of G5. The specification adds the ports and the refusal.
      - the N block case of G6, written from the documented map
-     - open
+     - fixed: the host port page gives the N block, bit 5 for a refused
+       ``g`` or N write and the load sequence with the whole-load rule of
+       G5, the specification the ports and the refusal in a channel reset,
+       and the integration guide the same for board and host teams
    * - G8
      - The specification says that the test adds a few clk_pix to the merge
        latency and gives no figure. The decision is made at stage 5 beside
@@ -743,4 +763,5 @@ and dropout were run with the test on and the default table.
      - The specification states that the latency is unchanged
        (``PIPE_LAT`` 23, ``MERGE_LAT`` 28).
      - the line timing assertion of ``align_merge`` (``tests/unit/merge``)
-     - open (``tests/unit/merge`` passes on 109553f with ``MERGE_LAT`` 28)
+     - fixed in the specification (Alignment, scheduling and latency, and
+       Ghost rejection); ``tests/unit/merge`` passes with ``MERGE_LAT`` 28
