@@ -31,6 +31,7 @@ module cell_probe (
   output logic [7:0]  held,
   output logic [7:0]  held_low,
   output logic [7:0]  preset,
+  output logic [7:0]  marks,
   output logic [7:0]  flags,
   output logic [7:0]  tally,
   output logic [7:0]  cleared_low,
@@ -146,6 +147,15 @@ module cell_probe (
   always_ff @(posedge clk)
     if (ce) preset <= a[7:0];
 
+  // Power-up value, cleared and set by data, no reset (a sync set with the
+  // enable tied)
+  initial marks = 8'hff;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++)
+      if (ce && a[i])       marks[i] <= 1'b0;
+      else if (rst && b[i]) marks[i] <= 1'b1;
+
   always_ff @(posedge clk)
     if (rst) flags <= 8'hc3;
     else     flags <= b[17:10];
@@ -215,6 +225,7 @@ module cell_check_tb;
   wire [18:0] rtl_sum, net_sum;
   wire [7:0]  rtl_held, net_held, rtl_held_low, net_held_low, rtl_count, net_count;
   wire [7:0]  rtl_preset, net_preset;
+  wire [7:0]  rtl_marks, net_marks;
   wire [7:0]  rtl_flags, net_flags, rtl_tally, net_tally, rtl_cleared_low, net_cleared_low;
   wire [7:0]  rtl_shift, net_shift, rtl_fall_seen, net_fall_seen;
   wire [2:0]  rtl_io_q, net_io_q;
@@ -230,7 +241,7 @@ module cell_check_tb;
     .q4_first (rtl_q4_first), .q9_first (rtl_q9_first), .q18_first (rtl_q18_first),
     .q_lut_ram (rtl_q_lut_ram), .p_unsigned (rtl_p_unsigned), .p_signed (rtl_p_signed),
     .p_mixed (rtl_p_mixed), .sum (rtl_sum), .difference (rtl_difference), .held (rtl_held),
-    .held_low (rtl_held_low), .preset (rtl_preset), .flags (rtl_flags), .tally (rtl_tally),
+    .held_low (rtl_held_low), .preset (rtl_preset), .marks (rtl_marks), .flags (rtl_flags), .tally (rtl_tally),
     .cleared_low (rtl_cleared_low), .plain (rtl_plain), .count (rtl_count), .shift (rtl_shift),
     .fall_seen (rtl_fall_seen), .io_q (rtl_io_q), .pad (rtl_pad), .pad_in (rtl_pad_in)
   );
@@ -241,7 +252,7 @@ module cell_check_tb;
     .q4_first (net_q4_first), .q9_first (net_q9_first), .q18_first (net_q18_first),
     .q_lut_ram (net_q_lut_ram), .p_unsigned (net_p_unsigned), .p_signed (net_p_signed),
     .p_mixed (net_p_mixed), .sum (net_sum), .difference (net_difference), .held (net_held),
-    .held_low (net_held_low), .preset (net_preset), .flags (net_flags), .tally (net_tally),
+    .held_low (net_held_low), .preset (net_preset), .marks (net_marks), .flags (net_flags), .tally (net_tally),
     .cleared_low (net_cleared_low), .plain (net_plain), .count (net_count), .shift (net_shift),
     .fall_seen (net_fall_seen), .io_q (net_io_q), .pad (net_pad), .pad_in (net_pad_in)
   );
@@ -283,6 +294,7 @@ module cell_check_tb;
       compare("p_signed", rtl_p_signed, net_p_signed);
       compare("p_mixed", 36'(rtl_p_mixed), 36'(net_p_mixed));
       compare("preset", 36'(rtl_preset), 36'(net_preset));
+      compare("marks", 36'(rtl_marks), 36'(net_marks));
       if (cycle >= 4) begin
         compare("sum", 36'(rtl_sum), 36'(net_sum));
         compare("difference", 36'(rtl_difference), 36'(net_difference));
