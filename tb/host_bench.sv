@@ -2596,6 +2596,7 @@ module host_bench #(
     int pieces, wrong;
     real t, slack_ns, slack_min, tick_ns, target_ns, lead_ns, into_ns, aim_error;
     logic [31:0] words [];
+    string forced_text, underrun_text;
     c = 0;
     load_frames(c);
     load_lograd(c);
@@ -2664,12 +2665,17 @@ module host_bench #(
       latency = watch_write_edge - watch_flush_edge;
       slack_ns = deadline_ns - watch_write_ns;
       into_ns = forced_ns - handover_ns;
+      // Icarus takes no ternary between a literal and a string
+      if (forced_ns < 0.0) forced_text = "no AUTO REFRESH forced";
+      else if (forced_ns > handover_ns && forced_ns <= last_dummy_ns)
+        forced_text = $sformatf("AUTO REFRESH forced at debt 7 chosen %0.1f ns after the last address edge, in the dummy clocks", into_ns);
+      else
+        forced_text = $sformatf("AUTO REFRESH forced at debt 7 chosen %0.1f ns after the last address edge", into_ns);
+      underrun_text = "";
+      if (underruns != underruns_before) underrun_text = ", underrun";
       $display("[%0t] host: trial %0d, line %0d word %0d: handover %0.1f ns from the debt's step to 7 (aimed at %0.1f), %s, first prefetch write %0d clk_sdr after the flush and %0.1f ns before edge 19, %0d words wrong%s",
-               $time, i, y, first_word, handover_ns - tick_ns, target_ns - tick_ns,
-               forced_ns < 0.0 ? "no AUTO REFRESH forced" :
-                 $sformatf("AUTO REFRESH forced at debt 7 chosen %0.1f ns after the last address edge%s", into_ns,
-                           forced_ns > handover_ns && forced_ns <= last_dummy_ns ? ", in the dummy clocks" : ""),
-               latency, slack_ns, wrong, underruns != underruns_before ? ", underrun" : "");
+               $time, i, y, first_word, handover_ns - tick_ns, target_ns - tick_ns, forced_text,
+               latency, slack_ns, wrong, underrun_text);
       if (forced_ns > handover_ns && forced_ns <= last_dummy_ns) begin
         met++;
         if (latency > latency_max) latency_max = latency;
