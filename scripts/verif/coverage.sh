@@ -99,6 +99,17 @@ run_case fsync_jitter fsync_jitter short 1
 run_case count_reset count_reset short 1
 run_case capture_overflow capture_overflow short 1
 run_case stream_refresh stream_refresh short 1
+run_case stream_refresh_urgent stream_refresh_urgent short 1
+run_case freeze_read freeze_read short 1
+run_case rst_n_stopped rst_n_stopped short 1
+run_case count_saturate count_saturate short 1
+run_case count_loss count_loss short 1
+run_case move_relock move_relock short 1
+run_case ghost_motion ghost_motion short 1
+run_case ntable   ntable   short 1
+run_case ntable_rst_n ntable_rst_n short 1
+run_case ntable_rst_chan ntable_rst_chan short 1
+run_case ghost_dropout ghost_dropout short 1
 run_case wide     wide     wide  1
 [ $status -eq 0 ] || fail "a run failed"
 
