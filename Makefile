@@ -123,9 +123,9 @@ host-sim-ghost:
 host-sim-ghost-resets:
 	BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n ntable_rst_chan
 	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n -- +host_fault=no_reload
-	grep -q 'tb error ch2: frame 5 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost-resets/ntable_rst_n_verilator.log
+	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(BUILD)/host-ghost-resets/ntable_rst_n_verilator.log
 	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_chan -- +host_fault=no_reload
-	grep -q 'tb error ch1: frame 6 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost-resets/ntable_rst_chan_verilator.log
+	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(BUILD)/host-ghost-resets/ntable_rst_chan_verilator.log
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:

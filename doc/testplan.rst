@@ -3229,12 +3229,12 @@ Each case has a planted fault in ``make host-sim``, which must fail.
    * - ``ntable_rst_n``, ``no_reload``
      - the whole load after the ignored commit left out, so the last commit
        is ignored as well and the test stays off
-     - ``after the commit: N_CTRL[2]`` reads 01, then ``ch2: frame 5 line 24
-       is not flagged blank and ... pixels differ``
+     - ``after the commit: N_CTRL[2]: register 0x1a8 reads 00000001,
+       expected 00000003``
    * - ``ntable_rst_chan``, ``no_reload``
      - the same after the channel reset
-     - ``after the commit: N_CTRL[1]`` reads 01, then ``ch1: frame 6 line 24
-       is not flagged blank and ... pixels differ``
+     - ``after the commit: N_CTRL[1]: register 0x198 reads 00000001,
+       expected 00000003``
    * - ``ghost_dropout``, ``count_kept``
      - ``GHOST_COUNT[1]`` expected to keep its value through the loss
      - ``during the outage: GHOST_COUNT[1] reads 0, 492 expected``
