@@ -1,5 +1,115 @@
 # Full-size place and route
 
+## Commit 8d551af, ghost rejection, seeds 1 to 4
+
+Run on 2026-12-22 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
+worktree of commit 8d551af, whose RTL is that of 66b6108: release 1.0 with
+ghost rejection in every merge (the N table, the test and `GHOST_COUNT`), the
+N registers in `host_regs`, capture status that waits for the SDRAM writes,
+and the controller's rule for a refresh forced at seven postponed. The flow,
+the floorplan and the LPF are those of release 1.0; `git diff d6dec6b --
+constraints/` is empty. nextpnr-ecp5 0.11.1, `--85k --package CABGA756
+--speed 8 --placer static`, no allow-fail or allow-unconstrained option.
+Every clock met on every seed, the committed seed 1 included; nextpnr exited
+0, the crossing, floorplan and I/O register checks passed and ecppack packed
+the bitstream on all four. The machine ran other simulations beside the four
+seeds, so the run times are longer than those of release 1.0.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.0, worst seed |
+|---|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 124.47 | 128.68 | 127.80 | 124.49 | 123.79 |
+| clk_tx | 211.2 MHz | 588.24 | 541.42 | 549.75 | 501.76 | 385.65 |
+| clk_word[0] | 132.0 MHz | 200.60 | 179.34 | 176.21 | 179.53 | 180.51 |
+| clk_word[1] | 132.0 MHz | 209.38 | 187.69 | 192.09 | 199.68 | 197.78 |
+| clk_word[2] | 132.0 MHz | 156.27 | 176.55 | 187.41 | 207.51 | 188.43 |
+| clk_word[3] | 132.0 MHz | 173.58 | 187.72 | 194.21 | 187.16 | 193.72 |
+| clk_sdr | 120.0 MHz | 150.06 | 152.42 | 147.82 | 139.41 | 157.73 |
+| qspi_sck | 48.0 MHz | 151.38 | 162.44 | 151.63 | 159.72 | 152.95 |
+| nextpnr run time | | 1,458 s | 1,083 s | 1,410 s | 1,479 s | |
+
+The clk_pix margin is 17.9% on the worst seed (seed 1), against 17.2% in
+release 1.0. clk_sdr lost margin (139.41 MHz on seed 4, 16.2%), as the
+controller's forced-refresh rule and the write-done count were added; it is
+still met on every seed. Hold: nextpnr printed no hold violation on any seed;
+no other tool checked hold.
+
+Critical paths of clk_pix (routed, from the nextpnr log):
+
+| Seed | From | To |
+|---|---|---|
+| 1 | channel 1 merge `read_reset` | channel 1 merge directory, `log2` table word |
+| 2 | `reg_addr` (host register address) | `port_rdata` (register read data) |
+| 3 | `reg_addr` | `port_rdata` |
+| 4 | `reg_addr` | `port_rdata` |
+
+The host register read path leads on three seeds, as on seed 1 of release
+1.0; the N block adds four `N_CTRL` and four `GHOST_COUNT` words to its
+multiplexer. No path of the ghost test is critical on any seed.
+
+Crossings, from the routed report of seed 1 (`scripts/flow/check_crossings.py`,
+25 clock pairs, no failure on any seed). The capture's new write-done count
+crosses from clk_sdr to clk_pix:
+
+```
+ok   $glbnet$g_chan[0].clk_word -> $glbnet$clk_pix: 3.973 ns (bound 7.5 ns)
+ok   $glbnet$clk_pix -> $glbnet$g_chan[2].clk_word: 3.895 ns (bound 7.5 ns)
+ok   $glbnet$clk_sdr -> $glbnet$clk_pix: 2.094 ns (bound 8.3 ns)
+ok   $glbnet$clk_pix -> $glbnet$clk_tx: 1.639 ns (bound 4.7 ns)
+check_crossings: 25 clock pairs, 0 failures
+```
+
+### Utilization
+
+| Resource | Used | Release 1.0 | Device |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 41,419 | 40,223 | 83,640 |
+| TRELLIS_FF | 51,064 | 49,758 | 83,640 |
+| DP16KD (EBR) | 172 | 168 | 208 |
+| MULT18X18D | 52 | 52 | 156 |
+| TRELLIS_RAMW (distributed RAM) | 185 | 185 | 10,455 |
+| TRELLIS_IO | 123 | 123 | 365 |
+
+Per region, as the floorplan constrains the cells (the same on every seed):
+
+```
+floorplan: right  TRELLIS_COMB 15645/42160, TRELLIS_FF 21798/42160, TRELLIS_RAMW 86/5270, DP16KD 84/100, MULT18X18D 24/75
+floorplan: shared TRELLIS_COMB 7153/10176, TRELLIS_FF 5550/10176, TRELLIS_RAMW 13/1272, DP16KD 4/23, MULT18X18D 4/24
+floorplan: left   TRELLIS_COMB 15617/41480, TRELLIS_FF 21798/41480, TRELLIS_RAMW 86/5185, DP16KD 84/108, MULT18X18D 24/81
+```
+
+EBR per die half after routing (split at column 63): right 87, 85, 87 and 86
+on seeds 1 to 4 against the cap of 90 (release 1.0: 85 or 86), 172 on the
+device; each channel's 42 EBR on its own side. 46 to 60 of the 87,970
+constrained cells ended outside their region, by at most 9 tiles.
+
+### Units against the customer's table
+
+Per unit from the out-of-context runs of the same RTL (`runs/ooc/`, commit
+8d551af, TRELLIS_COMB), beside the customer's estimates and, for the merge,
+the release 1.0 figures against the tenth that ghost rejection may add.
+
+| Unit | Copies | LUTs each (customer) | EBR each (customer) | Multipliers each (customer) | Reason for a large difference |
+|---|---|---|---|---|---|
+| Sensor receiver and demux | 4 | 1,087 (1,400) | 0 (1) | 0 (0) | the line buffers sit in the merge's pool, so the receiver needs no RAM |
+| Alignment and radiance merge | 4 | 2,786 (2,800); release 1.0 2,648, limit with ghost rejection 2,912 | 18 (11); release 1.0 17, limit 18 | 1 (6); release 1.0 1, limit 1 | the pool holds both exposures of 13 half lines (15 EBR) plus two `g` banks and the N table; the response curve and weights are tables, and the one product is the step (lS - lL) x a of the weighted merge |
+| Tile statistics and histograms | 4 | 1,381 (1,600) | 4 (4) | 0 (2) | sums, extremes and counts only, with a serial divider |
+| Curve and exposure builder | 1 | 2,520 (3,000) | 2 (2) | 4 (6) | the tile shift and one product are serial shift-adds |
+| Tone-map interpolation and gain | 4 | 2,827 (4,200) | 20 (16) | 11 (16) | the curve banks, a line buffer and the quad memory take 20 blocks; the four neighbours of a quad are blended in two lanes, so each product exists twice rather than four times |
+| Output lane transmitter | 4 | 171 (900) | 0 (2) | 0 (0) | the word is serialized by ODDRX1F from registers, no FIFO RAM (review row R10) |
+| Trigger capture and SDRAM controller | 1 | 2,343 (2,600) | 1 (8) | 0 (0) | the write FIFO is one EBR of 512 words; the ring lives in the SDRAM |
+| Host registers, sensor control, clock monitors | 1 | 3,136 (1,800) | 1 (2) | 0 (0) | a miss: four I2C masters, per-channel write selection, the counter read multiplexer and now the N block (README known issues) |
+| Total | | 41,007 (51,000) | 172 (148) | 52 (102) | |
+
+The merge stays within the tenth: 2,786 of 2,912 LUT4, 18 of 18 EBR, 1 of 1
+multiplier. The out-of-context sum is 41,007 LUTs against 41,419 placed in
+the whole design.
+
+![placement of seed 1](placement-seed1.png)
+
+`placement-seed1.png` is the placement of seed 1 of 8d551af, made by
+`scripts/flow/placement.py` from the routed netlist (the picture of release
+1.0 is in the history of this folder).
+
 ## Release 1.0, commit d6dec6b, seeds 1 to 4
 
 Run on 2026-12-21 and 2026-12-22 with `make pnr-seeds` (seeds 1 to 4 side by
@@ -100,10 +210,8 @@ The out-of-context sum is 39,938 LUTs against 40,223 placed in the whole
 design, which adds the crossing pipes, reset synchronizers and top-level
 glue. No unit was padded or cut to match the customer's figures.
 
-![placement of seed 1](placement-seed1.png)
-
-`placement-seed1.png` is the placement of seed 1 of d6dec6b, made by
-`scripts/flow/placement.py` from the routed netlist.
+The placement picture of seed 1 of d6dec6b was made by
+`scripts/flow/placement.py` and replaced by that of 8d551af.
 
 ## Commit 22deb14, EBR floorplan only, seeds 1 to 4
 
