@@ -1,5 +1,93 @@
 # Units out of context
 
+## Run of commit 52e4b2c (release 1.1 RTL, that of 66b6108)
+
+Run on 2026-12-22 with `scripts/flow/ooc.sh OUT UNIT` for each unit, five
+units side by side (the commands of `make ooc`: synth_ecp5 -nowidelut,
+nextpnr-ecp5 --out-of-context --placer static, seed 1), in a worktree of
+commit 52e4b2c. Its RTL is that of 66b6108 and 8d551af: release 1.0 with
+ghost rejection in the merge, the N block in host_regs, the capture status
+after the SDRAM writes and the forced-refresh rule of the controller. Each
+clock is a third above its target. Every unit meets every clock. The
+release 1.0 figures are those of the run of 830f7d7 below.
+
+| Unit | Copies | Clock | Fmax 52e4b2c | Fmax release 1.0 | Constraint | TRELLIS_COMB 52e4b2c (1.0) | EBR (1.0) | MULT18X18D (1.0) | Customer's LUTs, RAMs, multipliers |
+|---|---|---|---|---|---|---|---|---|---|
+| sensor_rx | 4 | clk_word | 216.64 MHz | 216.64 | 176 | 1,087 (1,087) | 0 (0) | 0 (0) | 1,400, 1, 0 |
+| align_merge | 4 | clk_pix | 155.62 MHz | 157.11 | 140 | 2,786 (2,648) | 18 (17) | 1 (1) | 2,800, 11, 6 |
+| align_merge | | clk_word | 240.10 MHz | 235.52 | 176 | | | | |
+| tile_stats | 4 | clk_pix | 172.56 MHz | 172.56 | 140 | 1,381 (1,381) | 4 (4) | 0 (0) | 1,600, 4, 2 |
+| curve_builder | 1 | clk_pix | 168.27 MHz | 168.27 | 140 | 2,520 (2,520) | 2 (2) | 4 (4) | 3,000, 2, 6 |
+| tone_map | 4 | clk_pix | 182.12 MHz | 182.12 | 140 | 2,827 (2,827) | 20 (20) | 11 (11) | 4,200, 16, 16 |
+| lvds_tx | 4 | clk_pix | 195.50 MHz | 195.50 | 140 | 171 (171) | 0 (0) | 0 (0) | 900, 2, 0 |
+| lvds_tx | | clk_tx | 648.51 MHz | 648.51 | 282 | | | | |
+| capture_sdram | 1 | clk_pix | 158.20 MHz | 182.05 | 140 | 2,343 (2,192) | 1 (1) | 0 (0) | 2,600, 8, 0 |
+| capture_sdram | | clk_sdr | 174.46 MHz | 192.16 | 160 | | | | |
+| qspi_port | 1 | qspi_sck | 165.04 MHz | 165.04 | 64 | 262 (262) | 1 (1) | 0 (0) | 1,800, 2, 0 for this line and the next three |
+| qspi_port | | clk_pix | 437.25 MHz | 437.25 | 140 | | | | |
+| qspi_port | | clk_sdr | 183.89 MHz | 183.89 | 160 | | | | |
+| host_regs | 1 | clk_pix | 183.65 MHz | 185.46 | 140 | 1,157 (791) | 0 (0) | 0 (0) | |
+| sensor_ctrl | 1 | clk_pix | 182.78 MHz | 182.78 | 140 | 1,313 (1,313) | 0 (0) | 0 (0) | |
+| clk_monitor | 4 | clk_pix | 232.67 MHz | 232.67 | 140 | 101 (101) | 0 (0) | 0 (0) | |
+| clk_monitor | | clk_word | 693.48 MHz | 693.48 | 176 | | | | |
+
+The merge meets the specification's bar of a tenth over release 1.0: 2,786
+of 2,912 TRELLIS_COMB (5.2% more), 18 of 18 EBR, 1 of 1 MULT18X18D, and
+clk_pix at 155.62 MHz against 140. Its flops rise from 3,754 to 3,932. Its
+limiting clk_pix path is still the slot directory's stale compare (2.92 ns
+logic, 3.51 ns routing), not the ghost test.
+
+The units whose RTL is unchanged since 830f7d7 give the same figures to the
+last digit, as the same netlist on the same seed must. Three units changed:
+
+- host_regs, 791 to 1,157 TRELLIS_COMB: the N block of the ghost rejection
+  registers (`N_ADDR` with its load and increment, `N_DATA` routing,
+  `N_CTRL`, the 22-bit `GHOST_COUNT` read select, the refusal decode) and,
+  since fba372b (1,047), the whole-load rule: two flags per channel (a load
+  that started at entry 0, a whole table written) and the compares of each
+  channel's `N_ADDR` counter with 1,023 and 0. Its limiting path runs from
+  the `N_ADDR` counter (`n_next`) through the write decode to the counter's
+  own next value, 1.94 ns logic and 3.50 ns routing.
+- capture_sdram, 2,192 to 2,343: the written-word count with its Gray
+  crossing and the slot and freeze marks, and the four-word first refill at
+  seven postponed refreshes. clk_sdr falls from 192.16 to 174.46 MHz, with
+  the path from the refresh debt to the read count (1.82 ns logic, 3.91 ns
+  routing); clk_pix falls from 182.05 to 158.20 MHz, with the path from the
+  ring's step state to the write FIFO's data input (1.47 ns logic, 4.85 ns
+  routing). Both are still a third above their clocks.
+- align_merge, as above.
+
+The host line of the customer's table reads 262 + 1,157 + 1,313 + 4 x 101 =
+3,136 TRELLIS_COMB against the 1,800 it already missed at 2,770 in release
+1.0 (README known issues). The sum of the units with their copies is 41,007
+TRELLIS_COMB, against 41,419 placed in the whole design of the same RTL
+(`runs/pnr/`, 8d551af).
+
+```
+align_merge: utilization
+  DP16KD               18 / 208
+  MULT18X18D            1 / 156
+  TRELLIS_COMB       2786 / 83640
+  TRELLIS_FF         3932 / 83640
+  TRELLIS_RAMW         15 / 10455
+clocks
+  clk_pix                                    155.62 MHz  (target 140.02)  met
+  clk_word                                   240.10 MHz  (target 176.03)  met
+capture_sdram: utilization
+  DP16KD                1 / 208
+  TRELLIS_COMB       2343 / 83640
+  TRELLIS_FF         1443 / 83640
+clocks
+  clk_pix                                    158.20 MHz  (target 140.02)  met
+  clk_sdr                                    174.46 MHz  (target 160.00)  met
+host_regs: utilization
+  TRELLIS_COMB       1157 / 83640
+  TRELLIS_FF          602 / 83640
+  TRELLIS_RAMW          5 / 10455
+clocks
+  clk_pix                                    183.65 MHz  (target 140.02)  met
+```
+
 ## Ghost rejection, run of commit fba372b against the release RTL (830f7d7)
 
 Run on 2026-12-22 with `scripts/flow/ooc.sh OUT align_merge host_regs` (the
