@@ -668,8 +668,10 @@ and dropout were run with the test on and the default table.
      - EBR per half and per unit in the place-and-route record of the
        release with ghost rejection
      - run on candidate commit 2d2a3c6, seeds 1 to 4: 172 EBR and 52
-       multipliers on the device, 86 or 87 on the right half
-       (``runs/pnr``); the release run is still to come
+       multipliers on the device, 86 or 87 on the right half; run on
+       commit 8d551af, whose RTL is that of release 1.1, seeds 1 to 4: 172
+       EBR and 52 multipliers, 87, 85, 87 and 86 on the right half
+       (``runs/pnr``)
    * - G5
      - A table load broken by a channel reset or by ``rst_sys`` and then
        committed turns the test on with entries at the wrong addresses. With

@@ -3317,6 +3317,40 @@ ran the reset cases on them outside CI.
      - ``N_DATA during rst_chan: N_CTRL[1]: register 0x198 reads 00000000,
        expected 00000008``
 
+Ghost rejection cases after the whole-load rule
+"""""""""""""""""""""""""""""""""""""""""""""""
+
+We ran ``make host-sim-ghost-resets`` on commit 52e4b2c (the RTL of 66b6108,
+with the whole-load rule of dc4a868) in Verilator, beside the full-size runs
+of the release, in 537 s for the whole target (the build, both cases and both
+fault runs). Both cases passed and both fault runs
+failed with the message that the Makefile greps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Fault run ``no_reload``, first error
+   * - ``ntable_rst_n``
+     - PASS, 4 frames, 312 s with the simulator build
+     - ``after the commit: N_CTRL[2]: register 0x1a8 reads 00000001,
+       expected 00000003``
+   * - ``ntable_rst_chan``
+     - PASS, 7 frames, 93 s
+     - ``after the commit: N_CTRL[1]: register 0x198 reads 00000001,
+       expected 00000003``
+
+The fault runs print the same sequence as the passing runs up to the last
+commit. ``rst_n`` fell during the write of entry 501, and after the restart
+``N_CTRL[2]`` read enable alone (01) in sensor frames 2 to 4, so the commit
+after the rest of the cut load left complete at 0. ``RESET_CTRL.chan`` came
+after entry 658, the host wrote the rest from entry 659 once channel 1 was
+live again, and ``N_CTRL[1]`` read 01 in sensor frames 4 and 5, so that
+commit was ignored as well. In the passing runs the whole reload and its
+commit then set complete, and the output matched the model frame by frame
+with the new table.
+
 Not covered: the ghost cases at full line length, in Icarus and on the
 netlist. A commit or enable change within a few clk_pix of a frame start,
 and a write in the first two clk_pix of a channel reset (which the host

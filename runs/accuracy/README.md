@@ -123,3 +123,40 @@ The clamped greens of the neutral patch rise from 16 to 26 per frame to 98 to 12
 ## Not checked
 
 Only the default registers, the default `g` and the default noise table were run, with the test on in every frame. The model's frames use fixed exposure times, so the ratio stays at the scene's own (64 to 448). The still-pixel and detection figures of the ghost test at the smallest and largest ratios are not part of this run.
+
+# Release 1.1, commit 52e4b2c: every scene with ghost rejection
+
+Run on 2026-12-22 with `make accuracy` in a worktree of commit 52e4b2c, in
+147 s. The scene folder now holds six scenes: the three above and the ghost
+scenes `headlight_crossing_night`, `passing_car_fast` and
+`plate_approach_day`. The test is on in every frame with the default noise
+table (`m = 2.75`), the default `g` and the default registers; the exposure
+times are each scene's own, as above. The target is met in every frame of
+every scene, the green clipping check passes, and the script printed PASS.
+
+| Scene | Overall within one code | Worst frame | Max error | Ghost pixels per frame | Decisions differ, worst frame |
+|---|---|---|---|---|---|
+| headlight_crossing_night | 99.9782% | 99.9545% (frame 1) | 183 | 117,915 to 1,064,635 | 0.0009% |
+| headlights_night | 99.9999% | 99.9997% (frame 1) | 21 | 240 to 263 | 0.0000% |
+| neutral_highlight | 99.7983% | 99.2837% (frame 0) | 278 | 436 to 475 | 0.0003% |
+| passing_car_fast | 99.9501% | 99.9215% (frame 2) | 477 | 5,604 to 11,858 | 0.0003% |
+| plate_approach_day | 99.8359% | 99.4361% (frame 1) | 232 | 1,592 to 23,910 | 0.0001% |
+| plate_low_sun | 99.9413% | 99.8745% (frame 3) | 403 | 1,558 to 2,385 | 0.0003% |
+
+The figures of the three older scenes are those of the run of c4b628a above,
+to the last digit. The worst frame of all is still frame 0 of
+`neutral_highlight`, at 99.2837%. On `headlight_crossing_night` the moving
+lamps change a large part of the frame between the two samples, so the test
+replaces up to a third of the pixels (1,064,635 in frame 1); the two models
+still decide differently on at most 0.0009% of a frame.
+
+```
+scene headlight_crossing_night (36.4 s)
+      0   99.9989%     36   11        0     13   816641  816660  0.0008%  (25600, 14182) (25600, 14183)
+  overall 99.9782%, worst frame 1 at 99.9545%, max error 183, ghost decisions differ on 0.0009% at most
+scene neutral_highlight (16.9 s)
+  overall 99.7983%, worst frame 0 at 99.2837%, max error 278, ghost decisions differ on 0.0003% at most
+scene plate_approach_day (20.6 s)
+  overall 99.8359%, worst frame 1 at 99.4361%, max error 232, ghost decisions differ on 0.0001% at most
+PASS
+```
