@@ -8,6 +8,70 @@ make ghost-figures    # python3 model/ghost_figures.py --geometry full --out bui
 
 The run takes under ten minutes, about five of them for the ratio survey, and exits non-zero when a bar is missed or cannot be measured.
 
+## Release 1.1, commit 52e4b2c: detection missed at ratio 11.00
+
+We ran `make ghost-figures` again in a worktree of commit 52e4b2c (the model
+and the default tables are those of 6563152 bit for bit) in 337 s. The scene
+folder now also holds `passing_car_fast`, the scene of the top-level ghost
+case, and the builder settles on it at ratios of 8.14 to 11.00, so the
+largest settled ratio is 11.00 instead of 7.17. At 11.00 the day scene
+misses the detection bar, and the script exits with FAIL.
+
+| Scene | Ratio | Pair | Detected (at least 95%) | Still replaced (at most 0.1%) | Unmoved parts replaced |
+|---|---|---|---|---|---|
+| plate_approach_day | 1.00 | 610 / 610 | 17,173 of 17,177 (99.977%) | 501 of 8,881,458 (0.0056%) | 501 of 8,767,147 (0.0057%) |
+| plate_approach_day | 11.00 | 2,024 / 184 | 129,742 of 137,438 (94.400%), **missed** | 318 of 1,943,261 (0.0164%) | 360 of 2,224,664 (0.0162%) |
+| headlight_crossing_night | 1.00 | 25,600 / 25,600 | 2,914 of 2,914 (100%) | 206 of 8,941,238 (0.0023%) | 256 of 8,890,642 (0.0029%) |
+| headlight_crossing_night | 11.00 | 25,600 / 2,327 | 1,274,086 of 1,275,353 (99.901%) | 632 of 8,879,621 (0.0071%) | 38 of 243,506 (0.0156%) |
+
+```
+exposure survey: 90 frames per scene in the closed loop, scene frames 0 to 5 repeated, settled = last 12 (267 s)
+  passing_car_fast           1536/16       554/57          8.14 .. 11.00   9      8.14 .. 34.91
+  settled range 1.00 .. 11.00
+  plate_approach_day           11.00 2024/184       129742 / 137438     94.400%      318 / 1943261    0.0164%     360 / 2224664    0.0162%
+      noise-free black        14537 / 21103      68.886%
+      noise-free inside      112233 / 113363     99.003%
+      noise-free saturated     2972 / 2972      100.000%
+    black / inside                6566  zL 72..907 (median 245), zS 0..0 (median 0), difference 2.23..6.11 times the threshold, observed 8.037..12.160 stop (median 10.214) short of the threshold
+FAIL plate_approach_day at ratio 11.00: 94.400% detected
+```
+
+The cause is the one found at 7.17 below (Missed pixels), now large enough
+to miss the bar. At 184 the dark strip below the bumper is black in the
+noise-free short, and 6,566 of the 7,696 missed pixels read a short of 1 or
+more. An observed short of 1 is inside the range, so the test uses `N[1]`,
+which is 14.64 stops. That figure is log2 of the largest ratio, 25,600: at
+that ratio a still pixel whose long code is 1 gives the short almost no
+charge, and read noise alone then puts code 1 inside the central interval.
+`N` is one table for both signs of the difference, so `N[1]` keeps this
+downward tail although a long brighter than the short only meets the upward
+one, about 1 stop.
+
+We checked the cause with a table made by `noise.thresholds(ratio=11)`, in
+which only `N[1]` changes (14.64 to 3.46 stops), loaded with `--n-file` in
+the same command. Detection at 11.00 rose to 139,211 of 139,748 (99.616%),
+the black short to 98.450%, and still pixels stayed at 318 replaced
+(0.0164%). Such a table holds its still-pixel figure only up to ratio 11,
+while the builder sets up to 448 in transients and may set 25,600, so it is
+not the default. With the pairs centred on each scene's own exposure times
+(`--ratios 1 11`, 375 / 34 for the day scene) the default table meets both
+bars, 98.852% detected and 0.0177% still replaced, because that pair puts
+less of the strip at a black short.
+
+The release keeps the default table and lists the miss in the README. A
+table for each sign of the difference would need a second EBR per merge,
+which the tenth does not allow, and a table reloaded for the current ratio
+turns the test off for the frames of each load.
+
+`plate_crop.png` is now that of this run: frame 1 of `plate_approach_day`
+(`k` of 2) at ratio 11.00 (2,024 / 184), pixels x 884 to 1235 and y 1142 to
+1269, quad luma mapped from 15.63 to 20.48 stops, with 3,987 pixels
+replaced. The release 1.0 merge on the left shows the shifted copy of every
+glyph edge, and the merge with ghost rejection on the right does not. The
+crop of 6563152 at 7.17, described below, is in the history of this folder.
+
+The sections below are the run of commit 6563152, before the new scene.
+
 ## Exposure ratios
 
 We ran the model's builder in the closed loop on every scene at full size, 90 frames each, as the testbench vectors do: frame `f + 1` is rendered with the pair built from frame `f`. The scene's frames 0 to 5 are replayed in a cycle, so the builder settles on the content that the accuracy run and the figures see instead of on a road the vehicle has left. The last 12 frames count as settled.
@@ -65,7 +129,7 @@ Each group is named by its noise-free case and the case of its observed codes, a
 
 ## Plate crop
 
-`plate_crop.png` shows frame 1 of `plate_approach_day` (`k` of 2) at ratio 7.17 (1,634 / 228), pixels x 884 to 1235 and y 1142 to 1269, the release 1.0 merge on the left and the merge with ghost rejection on the right. Each side is the quad luma (mean of the two greens) of the merged log radiance, mapped linearly from 15.64 to 20.17 stops to 0 to 255 and doubled in both directions. The test replaces 3,439 pixels of the crop. On the left the long exposure, sampled 44 lines earlier, leaves a second, shifted copy of every glyph edge, and on the right the glyphs are single.
+The crop of this run, now in the history of this folder, showed frame 1 of `plate_approach_day` (`k` of 2) at ratio 7.17 (1,634 / 228), pixels x 884 to 1235 and y 1142 to 1269, the release 1.0 merge on the left and the merge with ghost rejection on the right. Each side is the quad luma (mean of the two greens) of the merged log radiance, mapped linearly from 15.64 to 20.17 stops to 0 to 255 and doubled in both directions. The test replaces 3,439 pixels of the crop. On the left the long exposure, sampled 44 lines earlier, leaves a second, shifted copy of every glyph edge, and on the right the glyphs are single.
 
 ## Planted faults
 
