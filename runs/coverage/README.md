@@ -1,5 +1,42 @@
 # Line coverage of the top-level testbench
 
+## Release 1.1, commit 52e4b2c
+
+Run on 2026-12-22 with `make coverage` (`scripts/verif/coverage.sh OUT
+--require 90`) in a worktree of commit 52e4b2c, in 3,234 s next to the
+full-size runs. It runs all 32 top-level cases of the script: those of the
+release 1.0 run below and stream_refresh_urgent, freeze_read, rst_n_stopped,
+count_saturate, count_loss, move_relock, ghost_motion, ntable, ntable_rst_n,
+ntable_rst_chan and ghost_dropout. Every case passed. The target of 90% is
+met with 98.0% (3,504 of 3,577 lines).
+
+| File | Lines | Covered | Coverage | Missed lines |
+|---|---|---|---|---|
+| i2c_master.sv | 84 | 72 | 85.7% | the SDA filter count and the step counter, which the short geometry's divider of 8 never uses, and the held-bus and NACK paths, which the host unit tests run (as in release 1.0) |
+| host_regs.sv | 222 | 202 | 91.0% | the field mask and reset-value functions of registers that no top-level case writes or reads back (the register unit test covers them) |
+| sensor_ctrl.sv | 115 | 105 | 91.3% | raw-write refusal and held-bus reporting |
+| every other file | | | 96.5% or more | |
+
+i2c_master.sv is the one file below 90%, as in release 1.0. The new logic
+of release 1.1 is covered: am_merge.sv (the ghost test) at 100%, the N block
+of host_regs.sv in full (its missed lines are the two functions named
+above), and the written-word marks of cap_ring.sv and the forced refresh of
+sdram_ctrl.sv in full. cap_ring.sv misses a re-arm with a trigger latched
+while frozen and the trigger's own latch in that state (376 to 378 and 396),
+and sdram_ctrl.sv only its constant function `cycles`, which runs at
+elaboration (54 and 55).
+
+```
+rtl/am_merge.sv             119    119  100.0%
+rtl/host_regs.sv            222    202   91.0%
+rtl/i2c_master.sv            84     72   85.7%
+rtl/host_regs.sv: 425-431 437-449
+rtl/i2c_master.sv: 74-75 87 132-134 168-171 175-176
+rtl/cap_ring.sv: 376-378 396
+rtl/sdram_ctrl.sv: 54-55
+coverage: total 98.0% of 3577 lines
+```
+
 ## Run of commit 65ecf1e (release RTL)
 
 Run on 2026-12-21 with `make coverage` (`scripts/verif/coverage.sh

@@ -7,6 +7,34 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Release 1.1, commit 52e4b2c
+
+Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108: ghost
+rejection in every merge, capture status after the writes, the forced
+refresh rule) with `make full-dropout`, `make full-lock` and `make
+full-kswitch` side by side, each in its own build folder, next to the
+capture, coverage and netlist runs. The vectors have the ghost test on in
+every frame with the default table, and the model replaces 251 to 2,447
+pixels per channel and frame. All three passed, in 3,003 s, 3,067 s and
+3,086 s, with the figures of release 1.0 to the tenth of a clk_pix:
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
+The latency is unchanged because the ghost decision is made beside the
+merge's divider and selected in its rounding stage (specification, Ghost
+rejection).
+
+```
+ch1: live again 20081.0 us (0.60 frames) after the sensor resumed, at line 0
+ch1: 3694 lines compared, 985 blank, latency 13362.9 / 13363.4 / 13363.9 clk_pix (min / mean / max), 0 errors
+tb_top: latency 13359.7 to 13364.9 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_lock
+```
+
 ## Rerun on commit 830f7d7 (release RTL)
 
 Run on 2026-12-21 in a worktree of commit 830f7d7, the receiver with the

@@ -11,6 +11,34 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Release 1.1, commit 52e4b2c
+
+Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108, with
+ghost rejection on and the capture status after the writes) in Verilator
+5.046, next to the full-size runs. All three passed, in 29 min 7 s.
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 1,016 s | both captures froze 8.0 clk_pix after their frame start (5.0 in release 1.0, since the frozen state now waits for the written-word count); the second capture's trigger frame (98,304 words) read back over QSPI bit-exact in 16.4 ms; 294,997 SDRAM words written, no model error |
+| `gtable_wide` | 373 s | channel 2's g table loaded during live video and swapped; every frame bit-exact |
+| `resets_wide` | 358 s | the SDRAM reset landed in a write burst; channel 1 live again 1,454.2 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+```
+[3100412000] host: first capture froze 8.0 clk_pix after scheduler frame start 2 (trigger in 1, 0 post frames)
+[27182402000] host: second capture slot 0 holds sensor frame 2 of channel 0 bit-exact (98304 words, 16433.7 us)
+tb_top: latency 13359.8 to 13364.9 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS capture_wide
+```
+
+`make rst-n-10ms` (the board reset case with `rst_n` held 10 ms, short
+frames) passed on the same commit in 472 s. Every ID read in the reset
+returned 0, the first read to return the ID started 49.3 ns after the
+release, 47 registers read their reset values afterwards, and the SDRAM
+model flagged nothing (longest row open 928 cycles against 12,000, longest
+time between AUTO REFRESH 2,053 cycles against 15,937).
+
+## Commit e86a41b
+
 Run on 2026-12-21 on commit e86a41b in Verilator 5.046, next to other runs.
 All three passed, in 21 min 52 s.
 
