@@ -638,7 +638,9 @@ and dropout were run with the test on and the default table.
      - run, passes: ``m`` = 2.75 replaces at most 0.0861% of still pixels at
        ratios 1 to 25,600 (``gen_tables.py --fit-m``, c4b628a); 0.0023% to
        0.0141% on the ghost scenes at ratios 1.00 and 7.17 (``runs/ghost``,
-       6563152); decisions differ on at most 0.0009% of the pixels of a
+       6563152) and 0.0023% to 0.0164% at 1.00 and 11.00 (52e4b2c), where
+       detection on the day scene misses its bar at 94.40% (README known
+       issues); decisions differ on at most 0.0009% of the pixels of a
        frame at full size (``runs/accuracy``)
    * - G3
      - A board or channel reset in the middle of an N load (entries 0 to 599

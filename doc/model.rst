@@ -397,7 +397,7 @@ test works on the two moving scenes ``plate_approach_day`` and
 ``headlight_crossing_night``. It first runs the builder in the closed loop on
 every scene, with the scene's frames 0 to 5 replayed for 90 frames, and takes the
 smallest and largest ratio of the settled pairs (1.00 and 7.17 at commit
-``6563152``). At each of the two ratios it renders every ghost scene about the
+``6563152``, 1.00 and 11.00 since the passing-car scene was added). At each of the two ratios it renders every ghost scene about the
 geometric mean of its settled pair, once with motion and once with every motion
 set to zero. A pixel whose noise-free codes (the code of the mean charge) differ
 by more than twice their threshold, a clipped short counting by its bound, must

@@ -250,3 +250,20 @@ Id    File                    Operator                Fault                     
 M010  ``rtl/sensor_rx.sv``    ``constant_plus_one``   ``LATE_XY = 3 + MOVE_WORDS`` becomes            caught
                                                       ``4 + MOVE_WORDS``
 ====  ======================  ======================  ==============================================  ==========
+
+
+Row for ghost rejection
+-----------------------
+
+The ghost test in ``rtl/am_merge.sv`` got a fault of its own, drawn by
+``scripts/mutants/draw.py`` with seed 11 and ``--lines 236-241`` on that file,
+the stage-4 block of the test, and committed before any run. The draw swapped ``!=`` and ``==`` in the condition that a long exposure
+with weight is tested, so the test runs only on pixels where the long has no
+weight and never where it should.
+
+====  ======================  ======================  ==============================================  ==========
+Id    File                    Operator                Fault                                           Result
+====  ======================  ======================  ==============================================  ==========
+M011  ``rtl/am_merge.sv``     ``swap_eq_ne``          ``test4 <= ghost_on && keep3 && w_long3 !=      {{M011}}
+                                                      9'd0;`` becomes ``== 9'd0``
+====  ======================  ======================  ==============================================  ==========

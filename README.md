@@ -75,83 +75,106 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit d6dec6b. Its RTL is that of commit 830f7d7; the
-commits between them keep each unit's hierarchy through synthesis, add the
-channel floorplan and the routed-netlist checks, and change tests and
-documents. Later commits add records and documents, the testbench changes
-that run the capture case on the netlist, and the split of the CI host
-targets; none changes the RTL, the constraints or the place-and-route flow. Every figure below
-names the run and commit it comes from, and every run is recorded in
-`runs/`. The integration guide for the board and host teams is
-`doc/integration.rst`.
+Release 1.1 is commit 52e4b2c. Its RTL is that of commit 66b6108 (and of
+8d551af, on which the place and route ran); the commits between them change
+tests, the Makefile's CI targets and documents only. Later commits add records
+and documents; none changes the RTL, the testbenches, the constraints or the
+place-and-route flow. Every figure below names the run and the commit it
+comes from, and every run is recorded in `runs/`. The integration guide for
+the board and host teams is `doc/integration.rst`. Release 1.0 was commit
+d6dec6b; its figures are kept in the records of `runs/` beside those of
+release 1.1.
 
-The design has every unit of the plan except ghost rejection: all four
-channels at full size with the frame-start move in the receiver, the curve
-and exposure builder, trigger capture with the SDRAM controller, the QSPI host
-port with the register file, and sensor control.
+Release 1.1 has every unit of the plan. Since release 1.0 it adds:
+
+- ghost rejection in every merge: where the two exposures of a pixel
+  disagree beyond the noise table `N`, the merge takes the short exposure
+  alone (specification, Ghost rejection), with `N` in one more EBR per merge,
+  the N registers, the whole-load rule of the commit and the count of
+  replaced pixels in the host port (`doc/host.rst`), and the merge latency
+  unchanged;
+- capture status after the writes: `CAP_VALID`, the frozen state and the
+  frozen interrupt rise only after every word they cover is written into the
+  SDRAM (`doc/capture.rst`, Status after the writes);
+- a refresh forced at seven postponed lets a four-word first refill go
+  first, so a stream read that meets it still gets its first word in time
+  (`doc/sdram.rst`, Refresh);
+- the cases that release 1.0 listed as not run: a board reset with a sensor
+  clock stopped, receiver counts at saturation, a clock loss while errors
+  are counted, a frame-start move at the bound right after a relock, a
+  stream read at a forced refresh, and the line-pool directed tests.
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard | met, 123 port bits | `make pin-check` (CI, d6dec6b) |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 123.79 to 128.42 MHz (105.6), clk_tx 385.65 to 570.13 MHz (211.2), clk_word 180.51 to 210.66 MHz (132.0), clk_sdr 157.73 to 174.49 MHz (120), qspi_sck 152.95 to 158.98 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (d6dec6b) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (d6dec6b) |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, for example clk_word to clk_pix at most 4.22 ns (7.5 ns) on seed 1 | `runs/pnr/` (d6dec6b) |
-| Right die half at most 90 EBR | met, 85 or 86 on seeds 1 to 4, each channel's logic and EBR in its own half | `runs/pnr/` (d6dec6b) |
-| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (d6dec6b) |
-| Units a third faster than their clock out of context | met by every unit, for example sensor_rx clk_word 216.64 MHz (176), align_merge clk_pix 157.11 MHz (140), capture_sdram clk_sdr 192.16 MHz (160) | `runs/ooc/` (830f7d7) |
-| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,770 against 1,800) | `runs/ooc/`, `runs/pnr/` |
-| External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns as before | `doc/io_timing.rst`, `make io-timing` (CI) |
-| 99% of output pixels within one 12-bit code of the floating-point model | met: at least 99.28% in every frame of three scenes at full size | `runs/accuracy/` (bd6e963, model unchanged since) |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames (spread 5.0 to 6.8 with frame sync) | `runs/full-loss/` (830f7d7), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (830f7d7) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter and the host cases) and at full size (full_dropout, full_lock, full_kswitch) | CI (d6dec6b), `runs/full-loss/` (830f7d7) |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (830f7d7) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane: receiver unit cases (d = -16 to +16, the bound plus one, misplaced syncs, relock, look-alikes) and the top-level fsync (drifting sensor clocks) and fsync_jitter (one-word moves in random frames) cases keep every line bit-exact with RX_MOVES equal to the moves made | CI (d6dec6b) |
-| Every value of a receiver count seen in clk_pix is one the count held | met through a board reset and a channel reset while errors count (count_reset) | CI (d6dec6b) |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole on the release RTL, all eight slots and one whole frame over QSPI bit-exact | `make host-sim`, `runs/host-wide/`, `runs/capture-full/` (830f7d7) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (d6dec6b) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met: 21 of 77 reads met one, every first word on time (stream_refresh) | CI (d6dec6b) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (d6dec6b), `make rst-n-10ms` (830f7d7) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | `make host-sim`, `runs/host-wide/` |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (d6dec6b) |
-| Testbench covers 90% of the RTL's lines | met, 97.8% over 22 top-level cases | `runs/coverage/` (65ecf1e, release RTL) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry with the RTL's figures, synthesized as `make synth` does (Verilator, ee3bcac, same RTL as the release); the host case `capture` with trigger and read-back also passes on that netlist with every host line equal to the RTL's (648cf7e), and the four-state smoke run in Icarus passes on it in 5,633 s | `runs/netlist-smoke/` |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim` (CI) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M010 are caught | `make model` (ec723fb), `make mutants` (CI) |
-| `make test` in a clean clone | passed in a clean clone of the release commit d6dec6b with an empty HOME, in 1,800 s on a loaded machine; with the host cases split into two targets and six checks at a time, in 1,129 s (18.8 min) in a clean clone of bded141 | `.ci/run` |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 52e4b2c -- constraints/` is empty | `make pin-check` (CI, 52e4b2c) |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 124.47 to 128.68 MHz (105.6), clk_tx 501.76 to 588.24 MHz (211.2), clk_word 156.27 to 209.38 MHz (132.0), clk_sdr 139.41 to 152.42 MHz (120), qspi_sck 151.38 to 162.44 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (8d551af) |
+| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (8d551af) |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 3.97 ns (7.5 ns) and clk_sdr to clk_pix 2.09 ns (8.3 ns) on seed 1 | `runs/pnr/` (8d551af) |
+| Right die half at most 90 EBR | met, 87, 85, 87 and 86 on seeds 1 to 4; 172 EBR and 52 multipliers on the device | `runs/pnr/` (8d551af) |
+| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (8d551af) |
+| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 155.62 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (52e4b2c) |
+| Ghost rejection adds at most a tenth to each merge | met: 2,786 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (52e4b2c) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,136 against 1,800) | `runs/ooc/` (52e4b2c), `runs/pnr/` |
+| External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
+| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (52e4b2c) |
+| Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | **missed at the largest settled ratio on the day scene**: at ratio 1.00 detection 99.977% and 100%, at 11.00 94.400% on the car by day and 99.901% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0164% in every row; met at 448, the largest ratio of any transient, and at 7.17 on 6563152 (known issue 15) | `runs/ghost/` (52e4b2c, 6563152) |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (52e4b2c), `doc/testplan.rst` |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (52e4b2c), `make top-sim` |
+| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (3e05abb), `runs/capture-full/` ({{CAP_COMMIT}}) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (52e4b2c), `runs/full-loss/` (52e4b2c) |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (52e4b2c) |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (52e4b2c) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (52e4b2c) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (52e4b2c), `doc/capture.rst` |
+| Trigger capture and read-back over QSPI bit-exact | {{CAPTURE}} | `make host-sim-capture` (CI), `runs/host-wide/` (52e4b2c), `runs/capture-full/` ({{CAP_COMMIT}}) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (52e4b2c) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (52e4b2c) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (52e4b2c), `make rst-n-10ms` (52e4b2c) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (52e4b2c) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (52e4b2c), `runs/host-wide/` (52e4b2c) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (52e4b2c) |
+| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,577 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0% | `runs/coverage/` (52e4b2c) |
+| Smoke test passes on the synthesized netlist | {{NETLIST}} | `runs/netlist-smoke/` (52e4b2c) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 52e4b2c) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 52e4b2c) |
+| `make test` in a clean clone | {{MAKETEST}} | `.ci/run` |
 
 ## Known issues
 
-Missed targets, failing tests and parts not yet built, each with its reason.
+Missed targets, failing tests, weaknesses and parts not run, each with its
+reason. The figures are those of release 1.1 (52e4b2c) unless another commit
+is named.
 
-1. **Not built: ghost rejection** in the merge. The EBR count after it, for
-   the device and per half, is therefore not shown either (the budgets page
-   allows 88 on the right half with it).
-2. **Host registers, sensor control and clock monitors use 2,770 LUTs**
-   (TRELLIS_COMB out of context, 830f7d7) against the customer's 1,800 for
-   that line, after one reduction from 3,188 (commit 64d8267). The rest is
-   the four I2C masters (about 500), the per-channel selection of write
-   register and value (about 366) and the counter read multiplexer (about
-   306, now with RX_MOVES); see `runs/ooc/`.
-3. **Frame sync needs sensors on the board oscillator.** The receiver takes
+1. **Host registers, sensor control and clock monitors use 3,136 LUTs**
+   (TRELLIS_COMB out of context, 52e4b2c) against the customer's 1,800 for
+   that line. Release 1.0 used 2,770 after one reduction from 3,188 (commit
+   64d8267); the N block of ghost rejection, with the whole-load rule, adds
+   366 to host_regs. The rest is the four I2C masters (about 500), the
+   per-channel selection of write register and value (about 366) and the
+   counter read multiplexer (about 306); see `runs/ooc/`.
+2. **Frame sync needs sensors on the board oscillator.** The receiver takes
    a frame start that moves by up to 16 words per lane. A full frame is
    1,760,000 words per lane, so a sensor clock more than about 9 ppm off the
    pulse period moves every frame start beyond the bound at full size and
    loses lock in every frame (interface specification, Frame-start move).
    The drifting-clock case `fsync` runs in the short geometry, where 100 ppm
    is 2.4 words per frame.
-4. **Tests not yet run**: a board reset with a sensor clock
-   stopped, receiver counts near saturation, a clock loss while errors are
-   counted, a move at the bound right after a relock at the top level, and the
-   host cases in Icarus and on the netlist other than those in
-   `runs/netlist-smoke/`. `capture_overflow` needs a testbench throttle of the write
+3. **Tests not run**: the host cases in Icarus and on the netlist other than
+   those in `runs/netlist-smoke/`; the ghost rejection cases at full line
+   length, in Icarus and on the netlist; a loss of the sensor link (rather
+   than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
+   asserts the same channel reset; a commit or enable change within a few
+   clk_pix of a frame start, which a QSPI host cannot place. The receiver
+   counts reach saturation in `count_saturate` only because the testbench
+   forces them near 65,535 through probes; the RTL has no test input for
+   them. `capture_overflow` needs a testbench throttle of the write
    handshake, because legal host reads cannot overflow the FIFO.
-5. **"First cycle after a reset" at the QSPI port** means the first command
+4. **"First cycle after a reset" at the QSPI port** means the first command
    at the minimum chip-select high time after the reset ends (about 20 ns),
    not the first clk_pix cycle, because every access arrives over QSPI.
-6. **External interface budgets rest on assumed figures.** Sensor capture
+5. **External interface budgets rest on assumed figures.** Sensor capture
    (0.297 ns each side), output lanes (0.284 ns), SDRAM read window
    (1.33 ns) and QSPI data (1.82 ns) all use assumed sensor, host, board,
    pad and jitter figures, and the sensor window a data-sheet figure read
@@ -160,46 +183,83 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (`doc/io_timing.rst`). The top-level testbench stands for the SDRAM's pad,
    board and access delays by one clock of read-data delay, and the SDRAM
    model counts 64 ms per row with no allowance for postponed refreshes.
-7. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
+6. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is an assumed figure in the output budget.
-8. **Floorplan regions are not held exactly.** 36 to 49 of 85,716
+7. **Floorplan regions are not held exactly.** 46 to 60 of 87,970
    constrained cells end outside their region, by at most 9 tiles, on the
-   release seeds; a region with the shared box cut out of each half made
+   seeds of 8d551af; a region with the shared box cut out of each half made
    nextpnr's placer stall, so the halves include the box
    (`doc/floorplan.rst`).
-9. **Host cases on the netlist.** Of the host cases only `capture` runs on
+8. **Host cases on the netlist.** Of the host cases only `capture` runs on
     the netlist; it needs a fixed lag from the output lanes in place of the
     frame-start probe, measured at the short geometry only, and the receiver
     count monitor does not run there (`runs/netlist-smoke/`).
-10. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
+9. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
-11. **CI time** is close to the aim of 20 minutes: `make test` took 1,129 s
-    (18.8 min) in a clean clone of bded141, next to a long simulation, after
-    the host cases were split into two targets. The release commit d6dec6b,
-    with one host target and four checks at a time, took 1,800 s on a loaded
-    machine.
-12. **The register answer can exceed the flush model's allowance.** A
+10. **CI time** {{CITIME}}
+11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that
     the flush model allows (`doc/formal.rst`).
-13. **A frozen frame's last words can wait behind a host stream.** Refills
-    outrank non-urgent writes, so a frame's last words can wait in the SDRAM
-    controller's skid buffer while a host stream runs (711 cycles seen in the
-    unit bench), and `CAP_VALID` is set when the controller takes the final
-    word, not when it is written. A host that reads the header the moment
-    the ring freezes could see the old value; this is not checked at the top
-    level.
-14. **A runt clk_word edge** from a failing sensor clock can corrupt the
+12. **The frozen state can show later under host reads.** The status bits
+    now wait for the SDRAM writes, so a freeze or a slot's valid bit shows as
+    soon as the last word is written: 8 clk_pix after the freeze frame start
+    in the top-level cases, and after at most the write sequencer's stall
+    bound of 1,024 clk_sdr (8.5 us) while a host stream holds the writes back
+    (`doc/capture.rst`, Status after the writes). `CAP_STATUS.ready` still
+    follows the header clear entering the FIFO, with the ring empty.
+13. **A runt clk_word edge** from a failing sensor clock can corrupt the
     receiver counts' own increment, which no synchronizer prevents (review
     row R41).
-15. **A long stream read that meets a refresh forced at priority 1 has four
-    words in hand.** The forced refresh waits for the read's first refill,
-    which then reads only four words, so the read gets its first word in
-    time (`stream_refresh_urgent` in CI, at most 14 clk_sdr). The rest of the
-    read comes from refills at priority 5, which wait while `wr_urgent` is
-    asserted, so a longer read that starts then underruns after its fourth
-    word instead of its 64th. No test reads more than one word at seven
-    postponed (`doc/sdram.rst`, Refresh). Only a host that keeps issuing
-    reads shorter than a refill for about 55 us reaches priority 1.
+14. **A long stream read that meets a refresh forced at seven postponed has
+    four words in hand.** The forced refresh waits for the read's first
+    refill, which then reads only four words, so the read gets its first
+    word in time (`stream_refresh_urgent` in CI, at most 14 clk_sdr). The
+    rest of the read comes from refills at priority 5, which wait while
+    `wr_urgent` is asserted, so a longer read that starts then underruns
+    after its fourth word instead of its 64th. No test reads more than one
+    word at seven postponed (`doc/sdram.rst`, Refresh). Only a host that
+    keeps issuing reads shorter than a refill for about 55 us reaches seven
+    postponed.
+15. **Ghost detection misses its bar at ratio 11.00 on the day scene**:
+    94.400% of the ghost pixels of `plate_approach_day` are replaced at the
+    pair 2,024 / 184, against 95% (52e4b2c). Ratio 11.00 is the largest at
+    which the builder settles, on the passing-car scene. The black short
+    below the bumper is caught in only 68.9% of its pixels, because a short
+    that noise reads as 1 is inside the range and `N[1]` is 14.64 stops. `N`
+    serves both signs of the difference, so `N[1]` keeps the downward tail
+    that read noise gives a nearly empty short at ratio 25,600. A table made
+    for ratio 11, in which only `N[1]` changes to 3.46 stops, reaches
+    99.616% with still pixels unchanged, but holds its still-pixel figure
+    only up to that ratio. A table per sign needs a second EBR per merge,
+    which the tenth does not allow. A smaller default `N[1]`, checked
+    against the still-pixel bar over every ratio rather than at each code,
+    is the next change to try; it changes the default table, and with it
+    the bitstream and every vector, so it is not part of this release
+    (`runs/ghost/`).
+16. **Still pixels with a saturated short are replaced 4.4% of the time at
+    ratio 1** (62 of 1,410 in the ramp of the fit), because the
+    saturated-short rule has no allowance for the short's own noise; such a
+    pixel moves by about `N[zL]`. Still pixels over all cases stay far below
+    0.1% (specification, Ghost rejection).
+17. **The noise multiple m = 2.75 is fitted for the nominal sensor of the
+    scene renderer only.** `model/noise_table.py` computes `N` for a fitted
+    sensor from its photon-transfer figures with the same m; the still-pixel
+    rate for another sensor is not simulated here (`doc/integration.rst`,
+    Ghost rejection).
+18. **The builder settles at small exposure ratios.** On the rendered scenes
+    it settles between 1.00 and 7.17, and reaches 448 only in the first
+    frames after a scene's own starting pair, so the ghost figures at the
+    "largest ratio the builder chooses" are those at 7.17, with 448 run as
+    well (`runs/ghost/`).
+19. **An `N_DATA` write in the first two clk_pix of a channel reset is still
+    accepted** and written, because the channel reset reaches `host_regs`
+    two clk_pix late (`doc/host.rst`). It clears complete as any write does,
+    so the test stays off until a whole load and its commit. A QSPI host
+    cannot place a write to the clock, so no case aims at it.
+20. **clk_sdr has less margin than in release 1.0**: 139.41 MHz on seed 4 of
+    8d551af (16.2% over 120 MHz) against 157.73 MHz, after the forced-refresh
+    rule and the written-word count were added; its out-of-context figure is
+    174.46 MHz against 160 (`runs/pnr/`, `runs/ooc/`).
