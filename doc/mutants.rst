@@ -259,11 +259,12 @@ The ghost test in ``rtl/am_merge.sv`` got a fault of its own, drawn by
 ``scripts/mutants/draw.py`` with seed 11 and ``--lines 236-241`` on that file,
 the stage-4 block of the test, and committed before any run. The draw swapped ``!=`` and ``==`` in the condition that a long exposure
 with weight is tested, so the test runs only on pixels where the long has no
-weight and never where it should.
+weight and never where it should. In the CI run of a clean clone of 52e4b2c
+the merge unit tests caught it in 64 s (``ghost_seed21`` fails).
 
 ====  ======================  ======================  ==============================================  ==========
 Id    File                    Operator                Fault                                           Result
 ====  ======================  ======================  ==============================================  ==========
-M011  ``rtl/am_merge.sv``     ``swap_eq_ne``          ``test4 <= ghost_on && keep3 && w_long3 !=      {{M011}}
+M011  ``rtl/am_merge.sv``     ``swap_eq_ne``          ``test4 <= ghost_on && keep3 && w_long3 !=      caught
                                                       9'd0;`` becomes ``== 9'd0``
 ====  ======================  ======================  ==============================================  ==========
