@@ -136,10 +136,10 @@ Release 1.1 has every unit of the plan. Since release 1.0 it adds:
 | Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (52e4b2c), `runs/host-wide/` (52e4b2c) |
 | Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (52e4b2c) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,577 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0% | `runs/coverage/` (52e4b2c) |
-| Smoke test passes on the synthesized netlist | {{NETLIST}} | `runs/netlist-smoke/` (52e4b2c) |
+| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke in Verilator and four-state in Icarus (7,392 s), and the host case `capture` with trigger and read-back in Verilator with every host line equal to the RTL's | `runs/netlist-smoke/` (52e4b2c) |
 | Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 52e4b2c) |
 | Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 52e4b2c) |
-| `make test` in a clean clone | {{MAKETEST}} | `.ci/run` |
+| `make test` in a clean clone | passed in two clean clones of 52e4b2c with an empty HOME: 1,690 s and 1,406 s, each beside other simulations (known issue 10) | `.ci/run` |
 
 ## Known issues
 
@@ -198,7 +198,11 @@ is named.
 9. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
-10. **CI time** {{CITIME}}
+10. **CI time is above the aim of 20 minutes.** `make test` took 1,690 s
+    and 1,406 s (23.4 min) in clean clones of 52e4b2c, each run beside other
+    simulations on the same machine; release 1.0 took 1,129 s on bded141.
+    The ghost rejection cases added two host targets (about 9 minutes of
+    simulation in all) and the planted faults M010 and M011 about 3 minutes.
 11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that

@@ -1,5 +1,36 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.1, commit 52e4b2c
+
+Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108, with
+ghost rejection, the N registers, the capture status after the writes and
+the forced-refresh rule) with `scripts/verif/netlist_smoke.sh OUT --icarus
+smoke capture`, next to the full-size runs. Every step passed:
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree with Yosys's mapping (35 s), and the planted falling-edge fault is caught |
+| synthesis at the short geometry | 160 s; 26,526 LUT4, 50,384 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 35 cell modes, every one run by the probe |
+| smoke and capture on the RTL, with probes and with `HOST_PINS_ONLY` | pass, and the figures of the two builds are equal |
+| smoke on the netlist, Verilator | pass in 973 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 388 s, with every host line equal to the RTL's (`capture_host.diff` empty); a changed host line is caught |
+| smoke on the netlist, four-state in Icarus | pass in 7,392 s with the RTL's figures (`smoke_figures.diff` empty) |
+
+The smoke case runs with the ghost test on in every channel from reset and
+the default `N` table in the netlist's EBR initial values, so the netlist's
+merged pixels match the model's with ghost rejection.
+
+```
+netlist_smoke: commit 52e4b2c
+netlist_smoke: smoke on the netlist passed with the RTL's figures in 973 s
+netlist_smoke: smoke capture on the netlist passed with the RTL's figures in 455 s
+netlist_smoke: a changed host line is caught, as it must be
+netlist_smoke: smoke --icarus on the netlist passed with the RTL's figures in 7392 s
+netlist_smoke: PASS
+```
+
+## Commit 9879bd5
+
 Run on 2026-12-21 on commit 9879bd5 (RTL and testbench of e86a41b) with the
 cell probe of commit 978a334, which was uncommitted during the run. The design
 is complete here: four channels, builder, trigger capture with the SDRAM
