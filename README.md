@@ -201,8 +201,11 @@ is named.
 10. **CI time is above the aim of 20 minutes.** `make test` took 1,690 s
     and 1,406 s (23.4 min) in clean clones of 52e4b2c, each run beside other
     simulations on the same machine; release 1.0 took 1,129 s on bded141.
-    The ghost rejection cases added two host targets (about 9 minutes of
-    simulation in all) and the planted faults M010 and M011 about 3 minutes.
+    The ghost rejection cases added two host targets, each with its own
+    build of the short simulator (the first case of each took about 10
+    minutes with the build, the others 1 to 2 minutes), and the planted
+    faults take 9.6 minutes. Giving the host targets one shared simulator
+    build is the next step to bring CI back to the aim.
 11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that
