@@ -31,7 +31,7 @@ GEN := $(wildcard rtl/gen/*.hex)
 SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
-.PHONY: test tools lint model-test accuracy-short unit top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
+.PHONY: test tools lint model-test accuracy-short unit top-build top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
         pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
 # CI entry point: the tool check first, then every check, eight at a time
@@ -60,21 +60,27 @@ unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-captur
 unit-%:
 	tests/unit/$*/run.sh
 
+# One short-geometry simulator for every Verilator case below, built by the
+# smoke case before they start, so that parallel targets never build into the
+# same folder at once
+top-build:
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh smoke
+
 # Pixel-path cases with exposure control in the loop, and the four-state
 # smoke run in Icarus
-top-sim:
-	BUILD_DIR=$(abspath $(BUILD))/top tb/run_top.sh basic kswitch dropout dropout4 lock
+top-sim: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh basic kswitch dropout dropout4 lock
 
 top-sim-icarus:
 	BUILD_DIR=$(abspath $(BUILD))/top-icarus tb/run_top.sh smoke --icarus
 
 # Frame sync, moves and receiver counts; the last run plants a wrong
 # frame-start move and a wrong RX_MOVES and must fail
-top-sim-sync:
-	BUILD_DIR=$(abspath $(BUILD))/top-sync tb/run_top.sh fsync fsync_jitter count_saturate move_relock
-	! BUILD_DIR=$(abspath $(BUILD))/top-sync tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
-	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top-sync/fsync_verilator.log
-	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top-sync/fsync_verilator.log
+top-sim-sync: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync fsync_jitter count_saturate move_relock
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
+	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top-short/fsync_verilator.log
+	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top-short/fsync_verilator.log
 
 # Host port, capture, g tables, per-domain resets, receiver counts, write FIFO
 # overflow and a refresh in the dummy clocks through the pins, also one forced
@@ -83,53 +89,53 @@ top-sim-sync:
 # from the refresh or from the forced one) and must fail
 host-sim: host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets
 
-host-sim-capture:
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout freeze_read
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh capture -- +host_fault=header
-	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/host/capture_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh freeze_read -- +host_fault=early
-	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/host/freeze_read_verilator.log
+host-sim-capture: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout freeze_read
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture -- +host_fault=header
+	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/top-short/capture_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh freeze_read -- +host_fault=early
+	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/top-short/freeze_read_verilator.log
 
-host-sim-stream:
-	BUILD_DIR=$(abspath $(BUILD))/host-stream tb/run_top.sh capture_overflow stream_refresh stream_refresh_urgent
-	! BUILD_DIR=$(abspath $(BUILD))/host-stream tb/run_top.sh capture_overflow -- +host_fault=no_polls
-	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/host-stream/capture_overflow_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-stream tb/run_top.sh stream_refresh -- +host_fault=far
-	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/host-stream/stream_refresh_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-stream tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
-	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/host-stream/stream_refresh_urgent_verilator.log
+host-sim-stream: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture_overflow stream_refresh stream_refresh_urgent
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture_overflow -- +host_fault=no_polls
+	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/top-short/capture_overflow_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh stream_refresh -- +host_fault=far
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/top-short/stream_refresh_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/top-short/stream_refresh_urgent_verilator.log
 
-host-sim-resets:
-	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
-	BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh rst_n_stopped count_loss
-	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh fsync_host -- +fsync_ignore=2
-	grep -q 'tb error: frame 0 starts spread over' $(BUILD)/host-resets/fsync_host_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-resets tb/run_top.sh count_reset -- +count_fault +host_fault=count
-	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/host-resets/count_reset_verilator.log
-	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/host-resets/count_reset_verilator.log
+host-sim-resets: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh rst_n_stopped count_loss
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync_host -- +fsync_ignore=2
+	grep -q 'tb error: frame 0 starts spread over' $(BUILD)/top-short/fsync_host_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh count_reset -- +count_fault +host_fault=count
+	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/top-short/count_reset_verilator.log
+	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/top-short/count_reset_verilator.log
 
 # Ghost rejection through the pins: motion with GHOST_COUNT, an N table load,
 # a dropout, and rst_n and a channel reset in the middle of a load; each run
 # marked ! plants a fault and must fail
-host-sim-ghost:
-	BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_motion ntable ghost_dropout
-	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_motion -- +host_fault=ghost_count
-	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/host-ghost/ghost_motion_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ntable -- +host_fault=n_table
-	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/host-ghost/ntable_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-ghost tb/run_top.sh ghost_dropout -- +host_fault=count_kept
-	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/host-ghost/ghost_dropout_verilator.log
+host-sim-ghost: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_motion ntable ghost_dropout
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_motion -- +host_fault=ghost_count
+	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/top-short/ghost_motion_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable -- +host_fault=n_table
+	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/top-short/ntable_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_dropout -- +host_fault=count_kept
+	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/top-short/ghost_dropout_verilator.log
 
-host-sim-ghost-resets:
-	BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n ntable_rst_chan
-	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_n -- +host_fault=no_reload
-	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(BUILD)/host-ghost-resets/ntable_rst_n_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/host-ghost-resets tb/run_top.sh ntable_rst_chan -- +host_fault=no_reload
-	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(BUILD)/host-ghost-resets/ntable_rst_chan_verilator.log
+host-sim-ghost-resets: top-build
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_n ntable_rst_chan
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_n -- +host_fault=no_reload
+	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(BUILD)/top-short/ntable_rst_n_verilator.log
+	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_chan -- +host_fault=no_reload
+	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(BUILD)/top-short/ntable_rst_chan_verilator.log
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:
-	BUILD_DIR=$(abspath $(BUILD))/host tb/run_top.sh rst_n_10ms
+	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh rst_n_10ms
 
 # Host cases at full line length (2048 x 96, line 2200), outside CI (about 21 minutes)
 host-wide:
