@@ -3223,33 +3223,33 @@ module host_bench #(
       wait_for_id();
       if (fault == "") $display("[%0t] host: case %s", $time, case_name);
       else $display("[%0t] host: case %s, fault %s", $time, case_name, fault);
-      case (scenario)
-        "capture":        case_capture();
-        "capture_loss":   case_capture_loss();
-        "capture_reset":  case_capture_reset();
-        "gtable":         case_gtable();
-        "gtable_dropout": case_gtable_dropout();
-        "resets":         case_resets();
-        "fsync_host":     case_fsync_host();
-        "rst_n_restart":  case_rst_n_restart();
-        "fsync":          case_fsync_moves();
-        "fsync_jitter":   case_fsync_moves();
-        "count_reset":    case_count_reset();
-        "capture_overflow": case_capture_overflow();
-        "stream_refresh": case_stream_refresh();
-        "stream_refresh_urgent": case_stream_refresh_urgent();
-        "freeze_read":    case_freeze_read();
-        "rst_n_stopped":  case_rst_n_stopped();
-        "count_saturate": case_count_saturate();
-        "count_loss":     case_count_loss();
-        "move_relock":    case_move_relock();
-        "ghost_motion":   case_ghost_motion();
-        "ntable":         case_ntable();
-        "ntable_rst_n":   case_ntable_rst_n();
-        "ntable_rst_chan": case_ntable_rst_chan();
-        "ghost_dropout":  case_ghost_dropout();
-        default:          case_capture_full();
-      endcase
+      // Icarus compares a string with case items as vectors and always takes the
+      // first item, so the scenarios are told apart by string equality.
+      if (scenario == "capture") case_capture();
+      else if (scenario == "capture_loss") case_capture_loss();
+      else if (scenario == "capture_reset") case_capture_reset();
+      else if (scenario == "gtable") case_gtable();
+      else if (scenario == "gtable_dropout") case_gtable_dropout();
+      else if (scenario == "resets") case_resets();
+      else if (scenario == "fsync_host") case_fsync_host();
+      else if (scenario == "rst_n_restart") case_rst_n_restart();
+      else if (scenario == "fsync") case_fsync_moves();
+      else if (scenario == "fsync_jitter") case_fsync_moves();
+      else if (scenario == "count_reset") case_count_reset();
+      else if (scenario == "capture_overflow") case_capture_overflow();
+      else if (scenario == "stream_refresh") case_stream_refresh();
+      else if (scenario == "stream_refresh_urgent") case_stream_refresh_urgent();
+      else if (scenario == "freeze_read") case_freeze_read();
+      else if (scenario == "rst_n_stopped") case_rst_n_stopped();
+      else if (scenario == "count_saturate") case_count_saturate();
+      else if (scenario == "count_loss") case_count_loss();
+      else if (scenario == "move_relock") case_move_relock();
+      else if (scenario == "ghost_motion") case_ghost_motion();
+      else if (scenario == "ntable") case_ntable();
+      else if (scenario == "ntable_rst_n") case_ntable_rst_n();
+      else if (scenario == "ntable_rst_chan") case_ntable_rst_chan();
+      else if (scenario == "ghost_dropout") case_ghost_dropout();
+      else case_capture_full();
       settle_deferred();
       done = 1'b1;
     end
