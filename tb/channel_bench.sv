@@ -687,6 +687,9 @@ module channel_bench #(
   initial begin
     wait (planned);
     if (restart_mode && outages > 0) begin
+      // In four-state simulation the pin falls from unknown to 0 at power-up,
+      // which would pass for the restart, so we wait until it is high first.
+      wait (sensor_reset_n === 1'b1);
       @(negedge sensor_reset_n);
       reset_fall_ns = $realtime;
       if (reset_fall_ns < RESTART_NS || reset_fall_ns > RESTART_NS + 20.0)
