@@ -430,8 +430,41 @@ the builder's exposure pairs were wired, and the full-size cases run to the
 end (``runs/full-loss``). The line-pool directed tests derived from the
 protocol model run as a unit test (``tests/unit/pool``, ``doc/formal.rst``),
 and a stream read meeting a refresh forced at priority 1 as the host case
-``stream_refresh_urgent`` (Refresh forced at priority 1). Not yet run: the
-host cases in Icarus.
+``stream_refresh_urgent`` (Refresh forced at priority 1).
+
+Three host cases were run in Icarus outside CI with ``tb/run_top.sh CASE
+--icarus``, on the RTL of 66b6108 and the benches of commits 2c9b655 to
+8df9125 (merged in 0a95892), each case after the fix that it needed. Three bench
+faults showed first and were fixed: Icarus 13 compared the scenario string
+with the items of a ``case`` statement as vectors and ran the first item,
+``capture``, for every case; the power-up fall of ``sensor_reset_n`` from
+unknown to 0 passed for the restart's reset; and the unknown-drive check of
+``sdram_dq`` took in the bytes that the SDRAM model drives, which are unknown
+for words never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result in Icarus
+     - Wall time
+   * - ``ghost_motion``
+     - pass, every frame bit-exact and ``GHOST_COUNT`` equal to the model's
+     - 904 s
+   * - ``ntable_rst_n``
+     - pass
+     - 1,129 s
+   * - ``capture``
+     - fail: ``qspi_io[0] is driven unknown`` eight times, first at
+       2,189.1 us, while the host reads the headers of the second capture and
+       later its trigger frame; every header and the whole frame read back
+       bit-exact, and the SDRAM model reported no error
+     - 1,602 s
+
+The unknown on ``qspi_io[0]`` is not explained yet. Its likely source is a
+word that the SDRAM model holds as unknown, shifted toward the pin, since
+only Icarus carries the unknown value through, but this was not traced. The
+other host cases were not run in Icarus.
 
 
 Running

@@ -77,15 +77,17 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.1
 
-Release 1.1 is commit 52e4b2c. Its RTL is that of commit 66b6108 (and of
-8d551af, on which the place and route ran); the commits between them change
-tests, the Makefile's CI targets and documents only. Later commits add records
-and documents; none changes the RTL, the testbenches, the constraints or the
-place-and-route flow. Every figure below names the run and the commit it
-comes from, and every run is recorded in `runs/`. The integration guide for
-the board and host teams is `doc/integration.rst`. Release 1.0 was commit
-d6dec6b; its figures are kept in the records of `runs/` beside those of
-release 1.1.
+Release 1.1 is commit 0a95892. Its RTL is that of commit 66b6108. The
+release runs ran on commit 52e4b2c, which has the same RTL, constraints and
+flow, and the place and route on 8d551af, which has them too. The commits
+after 52e4b2c change the top-level benches so that the host cases also run
+in Icarus, and let the CI targets share one simulator build; they change no
+RTL, constraints or flow. Later commits add records and documents only.
+Every figure below names the run and the commit it comes from, and every run
+is recorded in `runs/`; a row marked CI passed in the clean clones of both
+52e4b2c and 0a95892. The integration guide for the board and host teams is
+`doc/integration.rst`. Release 1.0 was commit d6dec6b; its figures are kept
+in the records of `runs/` beside those of release 1.1.
 
 Release 1.1 has every unit of the plan. Since release 1.0 it adds:
 
@@ -161,9 +163,14 @@ is named.
    loses lock in every frame (interface specification, Frame-start move).
    The drifting-clock case `fsync` runs in the short geometry, where 100 ppm
    is 2.4 words per frame.
-3. **Tests not run**: the host cases in Icarus and on the netlist other than
-   those in `runs/netlist-smoke/`; the ghost rejection cases at full line
-   length, in Icarus and on the netlist; a loss of the sensor link (rather
+3. **Tests not run or failing outside CI**: of the host cases only
+   `ghost_motion` and `ntable_rst_n` pass in Icarus; `capture` fails there,
+   with `qspi_io[0]` driven unknown eight times while the host reads the
+   second capture (its data read back bit-exact), a cause not yet traced,
+   and the other host cases were not run in Icarus (`doc/testplan.rst`).
+   Not run: the host cases on the netlist other than those in
+   `runs/netlist-smoke/`; the ghost rejection cases at full line
+   length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
    asserts the same channel reset; a commit or enable change within a few
    clk_pix of a frame start, which a QSPI host cannot place. The receiver
