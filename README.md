@@ -124,13 +124,13 @@ Release 1.1 has every unit of the plan. Since release 1.0 it adds:
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | **missed at the largest settled ratio on the day scene**: at ratio 1.00 detection 99.977% and 100%, at 11.00 94.400% on the car by day and 99.901% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0164% in every row; met at 448, the largest ratio of any transient, and at 7.17 on 6563152 (known issue 15) | `runs/ghost/` (52e4b2c, 6563152) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (52e4b2c), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (52e4b2c), `make top-sim` |
-| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (3e05abb), `runs/capture-full/` ({{CAP_COMMIT}}) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (52e4b2c), `runs/full-loss/` (52e4b2c) |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (52e4b2c) |
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (52e4b2c) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (52e4b2c) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (52e4b2c), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | {{CAPTURE}} | `make host-sim-capture` (CI), `runs/host-wide/` (52e4b2c), `runs/capture-full/` ({{CAP_COMMIT}}) |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (52e4b2c), `runs/capture-full/` (52e4b2c) |
 | Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (52e4b2c) |
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (52e4b2c) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (52e4b2c), `make rst-n-10ms` (52e4b2c) |

@@ -19,6 +19,35 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.1, commit 52e4b2c
+
+Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108), with
+`make capture-full`, next to the full-size loss cases, coverage, netlist and
+CI runs. The captured log radiance now carries ghost rejection (the test on
+in every frame with the default table), and the capture status waits for
+the SDRAM writes. It passed whole in 15,788 s at 36.8 us/s.
+
+| Check | Result |
+|---|---|
+| freeze | 8.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames); 5.0 in release 1.0, since the frozen state now waits for the written-word count |
+| counters at the freeze | `RX_ERRORS` 0, `POOL_MISS` 0 on every channel, `CLK_COUNT` 5,119 to 5,121 |
+| write rate over the capture | 47.06 M words/s, 188.3 MB/s, over 250.6 ms (188.7 MB/s for 1,572,864 words a frame at 30 frames/s) |
+| write FIFO peak | 24 entries of 512 |
+| eight slots through the backdoor, headers over QSPI | sensor frames 0 to 7, bit-exact, valid |
+| trigger frame read back over QSPI | 1,572,864 words bit-exact, in 262.9 ms |
+| SDRAM model | no error; every row refreshed within 64 ms, smallest margin 10,886 clk_sdr; longest row open 935 cycles, longest gap between AUTO REFRESH 2,343 cycles |
+| pixel outputs | 13,824 lines per channel, 0 errors, latency 6.07 lines, spread 5.1 clk_pix |
+
+```
+[268341148000] host: full capture froze 8.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames)
+host: write rate 47.06 M words/s (188.3 MB/s) over 250.6 ms of capture
+host: write FIFO peak 24 entries of 512
+[531305028000] host: full capture slot 0 holds sensor frame 0 of channel 0 bit-exact (1572864 words, 262939.8 us)
+sdram_model: refresh window 7680000 cycles, 68092 row refreshes, minimum margin 10886 cycles, oldest row now 7666890 cycles
+host: 1573 QSPI commands, 12583000 SDRAM words written, 0 errors
+tb_top: PASS capture_full
+```
+
 ## Run of commit 830f7d7 (release RTL)
 
 Run on 2026-12-21 and 2026-12-22 in a worktree of commit 830f7d7, the RTL of
