@@ -210,7 +210,7 @@ is named.
     and 1,050 s on f5e5d90, each next to other simulations on the same
     machine. Before the top-level and host targets shared one simulator
     build it took 1,406 s and 1,690 s (52e4b2c). The planted faults take 7 to
-    10 minutes of it and the first host target about 10.
+    10 minutes of it.
 11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that
