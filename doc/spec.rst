@@ -194,29 +194,42 @@ Ghost rejection
 Where the two exposures of a pixel disagree by more than their noise, the
 scene moved between them (or a lamp flickered), and the merge takes the short
 exposure alone. The test compares the per-exposure log radiances ``lL`` and
-``lS`` that the merge already forms, against a noise threshold ``N[z]`` per
-observed code. ``N`` is a 1,024-entry table of 18-bit unsigned U5.13 values,
-so a threshold is in stops like ``l_j`` and the sum of two thresholds needs no
-multiplier::
+``lS`` that the merge already forms, against a noise threshold read from a
+table ``N`` per observed code. ``N`` is a 1,024-entry table of 18-bit unsigned
+U5.13 values, so a threshold is in stops like ``l_j`` and the sum of two
+thresholds needs no multiplier. An entry bounds how far ``g(z)`` can lie above
+the true level of a pixel that reads ``z``, and its low 15 bits
+(``N[z] mod 2^15``, written ``V[z]``) bound how far it can lie below::
 
     inside(z) = 0 < z < 1023
-    NL = N[zL] ;  NS = N[zS]
-    if not on:                          ghost = 0
-    elif inside(zL) and inside(zS):     ghost = (lL > lS + NL + NS) or (lS > lL + NL + NS)
-    elif inside(zL) and zS == 1023:     ghost = lS > lL + NL
-    elif inside(zL) and zS == 0:        ghost = lL > lS + NL + NS        (NS = N[0])
-    else:                               ghost = 0
+    V[z] = N[z] mod 32768
+    BL = N[zL] + V[zS]                  long above short
+    BS = N[zS] + V[zL]                  short above long
+    if not on or not inside(zL):        ghost = 0
+    elif zS == 1023:                    ghost = lS > lL + BS
+    elif zS == 0:                       ghost = lL > lS + BL
+    else:                               ghost = (lL > lS + BL) or (lS > lL + BS)
     x = lS if ghost else x of the weighted merge
 
-Every sum is an exact non-negative integer below 2^20 (at most 3 x 262,143), so
-20-bit unsigned arithmetic never overflows. Equality at the threshold is not a
-ghost. A clipped short code is a one-sided bound rather than a missing value. A
-still pixel whose short exposure saturates has a saturated long one as well, so
-a saturated short beside a long with weight is a headlight or a lamp that
-crossed the pixel between the exposures. A black short is a ghost only when the
-long lies above the highest level that black can hide. When the long code is 0
-or 1023 the rules of the weighted merge already pick the right exposure, and
-the test is not applied.
+Each bound is an exact non-negative integer below 2^19 (at most 262,143 +
+32,767), so 19-bit unsigned arithmetic never overflows, and so is every sum
+with ``lL`` or ``lS``. Equality at the threshold is not a ghost. A clipped short
+code is a one-sided bound rather than a missing value. A still pixel whose
+short exposure saturates has a saturated long one as well, so a saturated short
+beside a long with weight is a headlight or a lamp that crossed the pixel
+between the exposures. A black short is a ghost only when the long lies above
+the highest level that black can hide. When the long code is 0 or 1023 the
+rules of the weighted merge already pick the right exposure, and the test is
+not applied.
+
+A difference of the long above the short is made of the long reading high and
+the short reading low, so it takes ``N[zL]`` and ``V[zS]``, and the other sign
+takes the other pair. The two bounds of a code differ little except near black.
+For example, a short that reads 1 can come from a pixel with almost no charge
+at a large exposure ratio, so it can read 14.6 stops above its true level but
+only 1.8 stops below it. One symmetric threshold per code would have to carry
+the 14.6 stops in both directions, and a black strip behind a moving bright
+car, whose short reads 1 from read noise, would never be a ghost.
 
 The test runs beside the divider of the weighted merge and selects ``lS`` at
 its end. It adds no clk_pix of latency (Alignment, scheduling and latency). ``on``
@@ -243,24 +256,40 @@ which were pushed up by noise. For a true mean charge ``mu`` (in electrons) the
 charge read is Poisson(``mu``) plus Gaussian read noise, and the code is the
 quantized response of that charge. We compute the quantiles of the charge
 exactly (Poisson sum and Gaussian CDF) at tail probability ``p = Q(m)`` on each
-side, which gives the central interval of codes ``[z_lo(mu), z_hi(mu)]``. Then::
+side, which gives the central interval of codes ``[z_lo(mu), z_hi(mu)]``. For
+each code we take how far ``g(z)`` lies above and below the true level over
+every ``mu`` whose interval holds it::
 
-    N[z] = max |g(z) - G(mu)|   over every mu with z_lo(mu) <= z <= z_hi(mu)
+    A[z] = max (g(z) - G(mu))   over every mu with z_lo(mu) <= z <= z_hi(mu)
+    B[z] = max (G(mu) - g(z))   over the same mu
 
 where ``G(mu) = 8192 (log2(mu / 10000) + 28)`` is the true log exposure on the
-scale of ``g``. ``mu`` runs over a grid of 1/32 stop from the lowest exposure
-to two full wells, and each code's range of ``mu`` is interpolated between grid
-points. The lowest exposure is the short exposure of a still pixel whose long
-exposure is at code 1 at the largest ratio, 7.82 electrons / 25,600 = 3.06 x
-10^-4 electrons. The largest ratio comes from the exposure control, which keeps
-each time in ``[1, LIMIT]`` with ``LIMIT = min(65535, 16 VTOTAL)``, 25,600 at
-full size against a short time of 1.
+scale of ``g``, and a negative maximum counts as 0. ``mu`` runs over a grid of
+1/32 stop from the lowest exposure to two full wells, and each code's range of
+``mu`` is interpolated between grid points. The lowest exposure is the short
+exposure of a still pixel whose long exposure is at code 1 at the largest
+ratio, 7.82 electrons / 25,600 = 3.06 x 10^-4 electrons. The largest ratio
+comes from the exposure control, which keeps each time in ``[1, LIMIT]`` with
+``LIMIT = min(65535, 16 VTOTAL)``, 25,600 at full size against a short time of
+1.
 
-Two codes are one-sided. ``N[0]`` enters only the black-short test, in which a
+Two codes are one-sided. A black short enters only through ``V[0]``, in which a
 true level above ``g(0)`` is the only way for a still pixel to become a ghost,
-so it is the largest ``G(mu) - g(0)`` over its range. ``N[1023]`` is used by no
-rule and takes the largest ``g(1023) - G(mu)``. Without this, ``N[0]`` would be
-14.6 stops and no black short would ever be a ghost.
+so ``A[0]`` is taken as 0. A saturated short enters only through ``N[1023]``,
+so ``B[1023]`` is taken as 0. The entry packs both bounds. Where ``A[z]`` and
+``B[z]`` are both below 4 stops (32,767.5) the entry is the larger of the two,
+so that both of its readings cover both bounds. Otherwise the entry is ``B[z]``
+plus the smallest multiple of 4 stops that brings it to ``A[z]`` or above::
+
+    N[z] = round(max(A[z], B[z]))                             both below 4 stops
+    N[z] = round(B[z] + 32768 ceil((A[z] - B[z]) / 32768))    otherwise
+
+so ``V[z]`` is ``B[z]`` and ``N[z]`` exceeds ``A[z]`` by less than 4 stops. The
+generator refuses a sensor with ``B[z]`` of 4 stops or more at any code. For the
+nominal sensor only code 1 takes the second form (``A[1]`` = 14.64 stops,
+``B[1]`` = 1.77 stops, ``N[1]`` = 17.77 stops). The largest ``B[z]`` of the
+sensors we tried is 3.55 stops, at code 1 of a sensor with a 4,000-electron full
+well and 10 electrons of read noise.
 
 ``m`` is fixed by simulation (``model/gen_tables.py --fit-m``). A still scene
 of four million pixels with a log-uniform radiance ramp over every long code
@@ -274,7 +303,7 @@ than half an electron, so a short with weight is a read-noise code of 1 (rarely
 2), and ``N[1]`` covers it for any ``m`` above 1.6. The middle ratios decide,
 where the short pixels of the brightest long codes hold a few electrons.
 
-.. list-table:: Still pixels replaced at ``m = 2.75`` (commit ``c4b628a``)
+.. list-table:: Still pixels replaced at ``m = 2.75`` (``--fit-m``, runs/ghost, two-sided table)
    :header-rows: 1
 
    * - Ratio
@@ -286,18 +315,18 @@ where the short pixels of the brightest long codes hold a few electrons.
      - 25,600
    * - Replaced
      - 0.0025%
-     - 0.0115%
-     - 0.0308%
-     - 0.0467%
-     - 0.0861%
-     - 0.0012%
+     - 0.0129%
+     - 0.0329%
+     - 0.0515%
+     - 0.0864%
+     - 0.0017%
 
-At ``m = 2.70`` ratio 2,048 reads 0.0978%, inside the bar but not by two
-standard deviations. The resulting thresholds run from 14.6 stops at code 1
-(whose range reaches down to the lowest exposure, because read noise alone
-gives code 1 in 6% of reads) to 0.041 stop at the top:
+At ``m = 2.70`` ratio 2,048 reads 0.0980%, inside the bar but not by two
+standard deviations. The resulting entries run from 17.77 stops at code 1 (whose
+range reaches down to the lowest exposure, because read noise alone gives code
+1 in 6% of reads) to 0.041 stop at the top:
 
-.. list-table:: Default thresholds (``m = 2.75``)
+.. list-table:: Default table (``m = 2.75``)
    :header-rows: 1
 
    * - ``z``
@@ -310,9 +339,10 @@ gives code 1 in 6% of reads) to 0.041 stop at the top:
      - 256
      - 512
      - 1022
+     - 1023
    * - ``N[z]``
      - 8,552
-     - 119,962
+     - 145,535
      - 19,550
      - 9,345
      - 3,524
@@ -320,9 +350,10 @@ gives code 1 in 6% of reads) to 0.041 stop at the top:
      - 741
      - 504
      - 335
+     - 334
    * - stops
      - 1.04
-     - 14.64
+     - 17.77
      - 2.39
      - 1.14
      - 0.43
@@ -330,13 +361,25 @@ gives code 1 in 6% of reads) to 0.041 stop at the top:
      - 0.090
      - 0.062
      - 0.041
+     - 0.041
+   * - ``V[z]`` in stops
+     - 1.04
+     - 1.77
+     - 2.39
+     - 1.14
+     - 0.43
+     - 0.19
+     - 0.090
+     - 0.062
+     - 0.041
+     - 0.041
 
 The same run counts the still pixels with a clipped short beside a long with
 weight. A black short is replaced at most 0.005% of the time (120 of 2,486,750
 at ratio 256). A still pixel whose short code saturates while its long code
-does not occurs only at ratio 1, and 62 of 1,410 such pixels in the ramp (4.4%)
-are replaced, because the saturated-short rule has no allowance for the short's
-own noise. The replacement moves such a pixel by about ``N[zL]``.
+does not occurs only at ratio 1, and none of the 1,410 such pixels in the ramp
+is replaced, because the saturated-short test carries ``N[1023]`` for the
+short's own noise.
 
 
 Quad luma

@@ -131,11 +131,16 @@ def noise_free_disagreement(zl, zs, g, lt_long, lt_short, n):
     ll = np.maximum(0, g[zl] - lt_long)
     ls = np.maximum(0, g[zs] - lt_short)
     kind = observed_kind(zl, zs)
-    threshold = np.where(kind == "saturated", n[zl], n[zl] + n[zs])
     direction = np.where(kind == "saturated", -1, np.where(kind == "black", 1, np.where(ll >= ls, 1, -1)))
+    threshold = signed_threshold(zl, zs, n, direction)
     difference = direction * (ll - ls)
     eligible = (kind != "long clipped") & (difference > 2 * threshold)
     return eligible, kind, direction, difference, threshold
+
+
+def signed_threshold(zl, zs, n, direction):
+    long_bound, short_bound = fixed.ghost_bounds(zl, zs, n)
+    return np.where(direction > 0, long_bound, short_bound)
 
 
 def observed_kind(zl, zs):
@@ -178,8 +183,8 @@ def measure(scene, geom, pair, frames, n, seed):
         ll = np.maximum(0, g[zl] - lt_long)
         ls = np.maximum(0, g[zs] - lt_short)
         seen = observed_kind(zl, zs)
-        seen_threshold = np.where(seen == "saturated", n[zl], n[zl] + n[zs])
         seen_direction = np.where(seen == "saturated", -1, np.where(seen == "black", 1, direction))
+        seen_threshold = signed_threshold(zl, zs, n, seen_direction)
         short_of = (seen_threshold - seen_direction * (ll - ls)) / 8192.0
         misses.append({
             "zl_free": moving["zl_free"][missed], "zs_free": moving["zs_free"][missed],

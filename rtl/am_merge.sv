@@ -3,10 +3,11 @@
 // long, port B short) while the idle bank's port A takes host writes. The
 // quotient a comes from a 16-stage restoring divider, and the signed product
 // (lS - lL) * a is formed as an unsigned magnitude so that it fits one 18x18
-// multiplier. Beside the divider we compare |lL - lS| with the noise bound
-// N[zL] + N[zS] from a third EBR and, where the pair is a ghost, the last
-// stages take lS alone. The pipeline is PIPE_LAT clocks from pixel in to
-// merged pixel out.
+// multiplier. Beside the divider we compare the difference of lL and lS with
+// a noise bound from a third EBR, N[zL] plus the low bits of N[zS] when the
+// long is above and the other way round when the short is above, and where the
+// pair is a ghost the last stages take lS alone. The pipeline is PIPE_LAT
+// clocks from pixel in to merged pixel out.
 module am_merge #(
   parameter G_FILE = "rtl/gen/g_default.hex",
   parameter N_FILE = "rtl/gen/n_default.hex"
@@ -193,13 +194,14 @@ module am_merge #(
   assign g_minus_lt_long  = {1'b0, g_long2} - {1'b0, lt_long};
   assign g_minus_lt_short = {1'b0, g_short2} - {1'b0, lt_short};
 
-  logic [18:0] bound_both3;
-  logic [17:0] bound_long3;
+  // Each entry bounds how far its code reads above the true level, and its low
+  // 15 bits how far below, so each sign of the difference has its own bound.
+  logic [18:0] bound_long3, bound_short3;
   logic        short_full3, short_black3;
 
   always_ff @(posedge clk) begin
-    bound_both3  <= {1'b0, noise_long2} + {1'b0, noise_short2};
-    bound_long3  <= noise_long2;
+    bound_long3  <= {1'b0, noise_long2} + {4'b0, noise_short2[14:0]};
+    bound_short3 <= {1'b0, noise_short2} + {4'b0, noise_long2[14:0]};
     short_full3  <= zs2 == 10'd1023;
     short_black3 <= zs2 == 10'd0;
   end
@@ -229,12 +231,13 @@ module am_merge #(
   // A saturated short is only a lower bound, so it can be a ghost only above
   // the long, and a black short only below it. A long without weight is never
   // tested, which also leaves magnitude4 zeroed for it below.
-  logic [18:0] bound4;
+  logic [18:0] bound_long4, bound_short4;
   logic        short_above_ok4, long_above_ok4;
   logic        test4;
 
   always_ff @(posedge clk) begin
-    bound4          <= short_full3 ? {1'b0, bound_long3} : bound_both3;
+    bound_long4     <= bound_long3;
+    bound_short4    <= bound_short3;
     short_above_ok4 <= !short_black3;
     long_above_ok4  <= !short_full3;
     test4           <= ghost_on && keep3 && w_long3 != 9'd0;
@@ -286,8 +289,9 @@ module am_merge #(
   logic [DIVIDE_STAGES-1:0] ghost_chain;
 
   always_ff @(posedge clk) begin
-    ghost5      <= test4 && valid_chain[3] && {1'b0, magnitude4} > bound4 &&
-                   (negative4 ? long_above_ok4 : short_above_ok4);
+    ghost5      <= test4 && valid_chain[3] &&
+                   (negative4 ? long_above_ok4 && {1'b0, magnitude4} > bound_long4
+                              : short_above_ok4 && {1'b0, magnitude4} > bound_short4);
     ghost_chain <= {ghost_chain[DIVIDE_STAGES-2:0], ghost5};
   end
 

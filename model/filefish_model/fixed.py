@@ -129,18 +129,21 @@ def exposure_logs(zl, zs, g, lt_long, lt_short):
     return zl, zs, np.maximum(0, g[zl] - int(lt_long)), np.maximum(0, g[zs] - int(lt_short))
 
 
-def ghost_test(zl, zs, ll, ls, n):
-    """Ghost mask of the per-exposure log radiances, for integer or float operands alike."""
+def ghost_bounds(zl, zs, n):
+    """Thresholds of the two signs: long above short, and short above long."""
     n = np.asarray(n)
     nl = n[zl]
     ns = n[zs]
+    return nl + noise.low_part(ns), ns + noise.low_part(nl)
+
+
+def ghost_test(zl, zs, ll, ls, n):
+    """Ghost mask of the per-exposure log radiances, for integer or float operands alike."""
+    long_bound, short_bound = ghost_bounds(zl, zs, n)
     inside_long = (zl > 0) & (zl < 1023)
-    inside_short = (zs > 0) & (zs < 1023)
-    both = (ll > ls + nl + ns) | (ls > ll + nl + ns)
-    saturated = ls > ll + nl
-    black = ll > ls + nl + ns
-    ghost = np.where(inside_short, both, np.where(zs == 1023, saturated, black))
-    return inside_long & ghost
+    long_above = (ll > ls + long_bound) & (zs != 1023)
+    short_above = (ls > ll + short_bound) & (zs != 0)
+    return inside_long & (long_above | short_above)
 
 
 def ghost(zl, zs, g, lt_long, lt_short, n):

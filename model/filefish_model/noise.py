@@ -19,6 +19,11 @@ RATIO_MAX = 25600
 STEPS_PER_STOP = 32
 N_MAX = (1 << 18) - 1
 
+# The low 15 bits of an entry bound how far its code can read below the true
+# level, so that bound must stay under 4 stops
+LOW_BITS = 15
+LOW_SPAN = 1 << LOW_BITS
+
 
 class Sensor(NamedTuple):
     """Figures of one sensor, with charge in electrons and g on its U5.13 scale."""
@@ -164,15 +169,36 @@ def _table(m, ratio, fitted):
     leave = np.interp(np.concatenate((edges, [np.inf])), lower, log_mu)
 
     g = fitted.g
-    below = g - exposure_log(np.exp2(enter), fitted)
-    above = exposure_log(np.exp2(leave), fitted) - g
-    table = np.maximum(below, above)
+    over = g - exposure_log(np.exp2(enter), fitted)
+    under = exposure_log(np.exp2(leave), fitted) - g
 
     # A black code bounds the exposure from above and a saturated one from below,
     # so each keeps only the side that can make a still pixel a ghost.
-    table[0] = max(0.0, above[0])
-    table[-1] = max(0.0, below[-1])
+    over[0] = 0.0
+    under[-1] = 0.0
+    return pack(np.maximum(over, 0.0), np.maximum(under, 0.0))
+
+
+def pack(over, under):
+    """Table entries from how far each code can read above and below the true level.
+
+    An entry is the bound above, and its low 15 bits the bound below. Where both
+    are under 4 stops the entry is the larger of the two; otherwise the bound
+    above is raised to the next value whose low 15 bits equal the bound below.
+    """
+    worst = int(np.argmax(under))
+    if under[worst] >= LOW_SPAN - 0.5:
+        raise ValueError("code %d can read %.2f stops below its true level, beyond the %d stops "
+                         "that the low bits of N carry" % (worst, under[worst] / 8192.0, LOW_SPAN // 8192))
+    larger = np.maximum(over, under)
+    raised = under + LOW_SPAN * np.ceil((over - under) / LOW_SPAN)
+    table = np.where(larger < LOW_SPAN - 0.5, larger, raised)
     return np.minimum(table, N_MAX)
+
+
+def low_part(table):
+    """Bound below of each entry, for integer or unrounded tables alike."""
+    return np.mod(table, LOW_SPAN)
 
 
 def thresholds(m=M_DEFAULT, ratio=RATIO_MAX, fitted=None):
