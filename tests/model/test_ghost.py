@@ -1,6 +1,5 @@
 import os
 import sys
-import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -11,7 +10,7 @@ import numpy as np
 from filefish_model import channel, fixed, floatmodel, scenes
 
 TOP = (1 << 18) - 1
-N_HEX = os.path.join(ROOT, "rtl", "gen", "n_default.hex")
+LOW = 1 << 15
 
 
 # Reference of the ghost rule and of the release 1.0 merge
@@ -22,23 +21,35 @@ def logs(zl, zs, g, lt_long, lt_short):
 def reference_ghost(zl, zs, ll, ls, n, fault=""):
     zl = np.asarray(zl)
     zs = np.asarray(zs)
+    n = np.asarray(n)
+    if fault == "rounded":
+        n = np.floor(n + 0.5)
     nl = n[zl]
     ns = n[zs]
+
+    # Bound of each sign
+    bound_long = nl + np.mod(ns, LOW)
+    bound_short = ns + np.mod(nl, LOW)
+    if fault in ("symmetric", "whole_sum"):
+        bound_long = bound_short = nl + ns
+    elif fault == "low_only":
+        bound_long = bound_short = np.mod(nl, LOW) + np.mod(ns, LOW)
+    elif fault == "swapped":
+        bound_long, bound_short = bound_short, bound_long
+    if fault in ("symmetric", "sat_old"):
+        bound_short = np.where(zs == 1023, nl, bound_short)
+    if fault == "black_whole":
+        bound_long = np.where(zs == 0, nl + ns, bound_long)
+    if fault == "black_no_n0":
+        bound_long = np.where(zs == 0, nl, bound_long)
+
     above = np.greater_equal if fault == "ge" else np.greater
-    inside_l = (zl > 0) & (zl < 1023)
-    if fault == "long_clipped":
-        inside_l = np.ones_like(inside_l)
-    inside_s = (zs > 0) & (zs < 1023)
-
-    both = above(ll, ls + nl + ns)
-    if fault != "one_sided":
-        both |= above(ls, ll + nl + ns)
-    saturated = above(ls, ll + nl + ns) if fault == "sat_uses_ns" else above(ls, ll + nl)
-    if fault == "sat_two_sided":
-        saturated |= above(ll, ls + nl)
-    black = above(ll, ls + nl) if fault == "black_no_n0" else above(ll, ls + nl + ns)
-
-    return inside_l & np.where(inside_s, both, np.where(zs == 1023, saturated, black))
+    long_above = above(ll, ls + bound_long) & ((zs != 1023) | (fault == "sat_two_sided"))
+    short_above = above(ls, ll + bound_short) & ((zs != 0) | (fault == "black_two_sided"))
+    if fault == "one_sided":
+        short_above &= (zs == 0) | (zs == 1023)
+    inside_long = ((zl > 0) & (zl < 1023)) | (fault == "long_clipped")
+    return inside_long & (long_above | short_above)
 
 
 def hat(z):
@@ -69,7 +80,7 @@ class Reference:
 
     def ghost(self, zl, zs, g, lt_long, lt_short, n):
         ll, ls = logs(np.asarray(zl), np.asarray(zs), np.asarray(g), lt_long, lt_short)
-        return reference_ghost(zl, zs, ll, ls, np.asarray(n), self.fault)
+        return reference_ghost(zl, zs, ll, ls, n, self.fault)
 
     def merge(self, zl, zs, g, lt_long, lt_short, n=None, on=True):
         zl = np.asarray(zl)
@@ -78,73 +89,150 @@ class Reference:
         release = (reference_release_float if self.floating else reference_release)(zl, zs, ll, ls)
         if n is None or (not on and self.fault != "off_ignored"):
             return release
-        ghost = reference_ghost(zl, zs, ll, ls, np.asarray(n), self.fault)
+        ghost = reference_ghost(zl, zs, ll, ls, n, self.fault)
         return np.where(ghost, ll if self.fault == "x_long" else ls, release)
 
 
-# Directed cases: every code used once per table, so each entry sets one bound
+# Directed cases
+def with_high_bits(rng, low):
+    """Entries with the given low 15 bits and random nonzero high bits where they fit."""
+    top = (TOP - low) // LOW
+    return low + LOW * np.maximum(np.minimum(top, 1), np.floor(rng.random(size=low.shape) * (top + 1))).astype(np.int64)
+
+
 def inside_cases(g, lt_long, lt_short, rng):
+    """Every inside code once, in pairs at the bound, one past it or one below it.
+    The leading code's whole entry plus the other code's low bits make up the
+    bound, and the other code's high bits are random."""
     codes = rng.permutation(np.arange(1, 1023))
     zl, zs = codes[0::2], codes[1::2]
     ll, ls = logs(zl, zs, g, lt_long, lt_short)
     gap = np.abs(ll - ls)
     kind = np.where(gap == 0, 0, rng.integers(0, 3, size=gap.shape))
     total = gap + np.choose(kind, (0, -1, 1))
-    n = rng.integers(0, 4096, size=1024).astype(g.dtype)
-    low = np.maximum(0, total - TOP)
-    high = np.minimum(total, TOP)
-    first = low + np.floor(rng.random(size=total.shape) * (high - low + 1)).astype(np.int64)
-    first = np.minimum(first, high)
-    n[zl] = first
-    n[zs] = total - first
+    low = np.maximum(0, total - TOP) + np.floor(rng.random(size=total.shape)
+                                                 * (np.minimum(LOW - 1, total) - np.maximum(0, total - TOP) + 1))
+    low = low.astype(np.int64)
+    long_leads = ll > ls
+    lead = np.where(long_leads, zl, zs)
+    other = np.where(long_leads, zs, zl)
+    n = rng.integers(0, TOP + 1, size=1024)
+    n[other] = with_high_bits(rng, low)
+    n[lead] = total - low
     return zl, zs, n, kind == 1
 
 
 def clipped_short_cases(g, lt_long, lt_short, rng, short_code, n_short):
+    """Every inside long code against a clipped short code. Where the bound can be
+    set, a saturated short's is N[1023] + V[zL] and a black short's N[zL] + V[0]."""
     zl = np.arange(1, 1023)
     zs = np.full_like(zl, short_code)
     ll, ls = logs(zl, zs, g, lt_long, lt_short)
-    gap = (ls - ll) if short_code == 1023 else (ll - ls - n_short)
-    n = rng.integers(0, 4096, size=1024).astype(g.dtype)
+    n = rng.integers(0, TOP + 1, size=1024)
     n[short_code] = n_short
-    upper = gap >= 1
-    kind = np.where(gap > 1, rng.integers(0, 3, size=gap.shape), 0)
-    n[zl] = np.where(upper, gap + np.choose(kind, (0, -1, 1)), 0)
-    return zl, zs, n, upper & (kind == 1), upper
+    kind = rng.integers(0, 3, size=zl.shape)
+    delta = np.choose(kind, (0, -1, 1))
+    if short_code == 1023:
+        allowed = ls > ll
+        low = ls - ll - n_short + delta
+        settable = allowed & (low >= 0) & (low < LOW)
+        n[zl] = np.where(settable, with_high_bits(rng, np.clip(low, 0, LOW - 1)), 0)
+        ghost = settable & (kind == 1) | allowed & (low >= LOW)
+    else:
+        allowed = ll > ls
+        whole = ll - ls - n_short % LOW + delta
+        settable = allowed & (whole >= 0)
+        n[zl] = np.where(settable, whole, 0)
+        ghost = settable & (kind == 1)
+    n[zl] = np.where(allowed, n[zl], 0)
+    return zl, zs, n, ghost
 
 
-def rounding_failures(n_fixed, n_float):
-    failures = []
-    if n_fixed.shape != (1024,) or n_float.shape != (1024,):
-        return ["shapes %s and %s" % (n_fixed.shape, n_float.shape)]
-    if n_fixed.dtype != np.int64 or n_float.dtype != np.float64:
-        failures.append("types %s and %s" % (n_fixed.dtype, n_float.dtype))
-    if n_fixed.min() < 0 or n_fixed.max() > TOP:
-        failures.append("fixed entries from %d to %d" % (n_fixed.min(), n_fixed.max()))
-    wrong = np.flatnonzero(n_fixed != np.floor(n_float + 0.5))
-    if wrong.size:
-        failures.append("%d entries are not the rounded float, first %d: %d against %r"
-                        % (wrong.size, wrong[0], n_fixed[wrong[0]], n_float[wrong[0]]))
-    return failures
+class Directed:
+    """A g table and an N table set code by code. With lT = 0, l = g."""
+
+    def __init__(self):
+        self.g = np.array(fixed.G_DEFAULT, dtype=np.int64)
+        self.n = np.zeros(1024, dtype=np.int64)
+        self.next = 1
+        self.zl, self.zs, self.ghost = [], [], []
+
+    def code(self, g, n):
+        assert 0 <= g <= TOP and 0 <= n <= TOP and self.next < 1023
+        code = self.next
+        self.g[code], self.n[code] = g, n
+        self.next += 1
+        return code
+
+    def pair(self, g_long, n_long, g_short, n_short, ghost):
+        self.zl.append(self.code(g_long, n_long))
+        self.zs.append(self.code(g_short, n_short))
+        self.ghost.append(ghost)
+
+    def against(self, short_code, g_long, n_long, ghost):
+        self.zl.append(self.code(g_long, n_long))
+        self.zs.append(short_code)
+        self.ghost.append(ghost)
+
+    def arrays(self):
+        return np.array(self.zl), np.array(self.zs), np.array(self.ghost)
 
 
-def hex_failures(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        return ["cannot read %s: %s" % (path, error)]
-    if not lines or lines[0] != "// generated by model/gen_tables.py":
-        return ["first line is not the generator line"]
-    body = lines[1:]
-    if len(body) != 1024:
-        return ["%d entries" % len(body)]
-    bad = [i for i, line in enumerate(body) if len(line) != 5 or any(c not in "0123456789abcdef" for c in line)]
-    if bad:
-        return ["entry %d is not five hex digits: %r" % (bad[0], body[bad[0]])]
-    values = np.array([int(line, 16) for line in body])
-    differ = np.flatnonzero(values != np.asarray(fixed.N_DEFAULT))
-    return ["entry %d is %d, N_DEFAULT %d" % (i, values[i], fixed.N_DEFAULT[i]) for i in differ[:5]]
+def asymmetric_cases():
+    """A short entry of 17.5 stops with 1.5 stops in its low bits, beside long
+    entries of 2.2 stops and of 9.25 stops with 1.25 below. The long above the
+    short is decided by V[zS], the short above the long by the whole N[zS]."""
+    table = Directed()
+    n_short = 4 * LOW + 12288
+    for n_long in (18000, 2 * LOW + 10240):
+        for past in (0, 1):
+            bound = n_long + n_short % LOW
+            table.pair(90000 + bound + past, n_long, 90000, n_short, bool(past))
+            bound = n_short + n_long % LOW
+            table.pair(40000, n_long, 40000 + bound + past, n_short, bool(past))
+    return table
+
+
+def clipped_bound_cases():
+    """Saturated and black shorts at their bound, one past it, and in the sign
+    that each does not test."""
+    table = Directed()
+    g_top, n_top = 150000, 2 * LOW + 6000
+    table.g[1023], table.n[1023] = g_top, n_top
+    for n_long in (3 * LOW + 4000, 3000):
+        for past in (0, 1):
+            table.against(1023, g_top - n_top - n_long % LOW - past, n_long, bool(past))
+    for g_long in (g_top + n_top % LOW, g_top + n_top % LOW + 1, TOP):
+        table.against(1023, g_long, 0, False)
+
+    g_zero, n_zero = 120000, 3 * LOW + 900
+    table.g[0], table.n[0] = g_zero, n_zero
+    for n_long in (2 * LOW + 3000, 5000):
+        for past in (0, 1):
+            table.against(0, g_zero + n_long + n_zero % LOW + past, n_long, bool(past))
+    for g_long in (g_zero - n_zero, g_zero - n_zero - 1, 1):
+        table.against(0, g_long, 0, False)
+    return table
+
+
+def largest_cases():
+    """Entries of 2^18 - 1 give the largest bound, 294,910. Bounds of 262,143 and
+    262,142 meet the largest difference at and one past it."""
+    table = Directed()
+    table.g[1023], table.n[1023] = TOP, TOP
+    table.g[0], table.n[0] = 0, TOP
+    table.pair(TOP, TOP, 0, TOP, False)
+    table.pair(0, TOP, TOP, TOP, False)
+    table.pair(TOP, TOP, 230000, TOP, False)
+    for n_lead, ghost in ((7 * LOW, False), (7 * LOW - 1, True), (7 * LOW + 1, False)):
+        table.pair(TOP, n_lead, 0, LOW - 1, ghost)
+        table.pair(0, LOW - 1, TOP, n_lead, ghost)
+    table.against(1023, 0, TOP, False)
+    table.against(1023, 0, 0, False)
+    table.against(0, TOP, TOP, False)
+    table.against(0, TOP, 7 * LOW, False)
+    table.against(0, TOP, 7 * LOW - 1, True)
+    return table
 
 
 class Checks:
@@ -153,27 +241,28 @@ class Checks:
     def __init__(self, model, floating):
         self.model = model
         self.floating = floating
-        self.g = fixed.G_DEFAULT.astype(np.float64 if floating else np.int64)
+        self.g = self.cast(fixed.G_DEFAULT)
+
+    def cast(self, values):
+        return np.asarray(values).astype(np.float64 if self.floating else np.int64)
 
     def differ(self, got, want):
         if self.floating:
             return np.abs(got - want) > 1e-9 * np.maximum(1.0, np.abs(want))
         return got != want
 
-    def cast(self, n):
-        return n.astype(np.float64) if self.floating else n.astype(np.int64)
-
-    def compare(self, what, zl, zs, n, expected, lt_long, lt_short):
+    def compare(self, what, zl, zs, n, expected, lt_long, lt_short, g=None):
+        g = self.g if g is None else self.cast(g)
         failures = []
-        got = np.asarray(self.model.ghost(zl, zs, self.g, lt_long, lt_short, n), dtype=bool)
+        got = np.asarray(self.model.ghost(zl, zs, g, lt_long, lt_short, n), dtype=bool)
         wrong = np.flatnonzero(got != expected)
         if wrong.size:
             i = wrong[0]
             failures.append("%s: %d of %d decisions wrong, first zl %d zs %d gives %s"
                             % (what, wrong.size, len(zl), zl[i], zs[i], bool(got[i])))
-        ll, ls = logs(zl, zs, self.g, lt_long, lt_short)
+        ll, ls = logs(zl, zs, g, lt_long, lt_short)
         release = (reference_release_float if self.floating else reference_release)(zl, zs, ll, ls)
-        x = np.asarray(self.model.merge(zl, zs, self.g, lt_long, lt_short, n=n, on=True))
+        x = np.asarray(self.model.merge(zl, zs, g, lt_long, lt_short, n=n, on=True))
         wrong = np.flatnonzero(self.differ(x, np.where(expected, ls, release)))
         if wrong.size:
             failures.append("%s: merge with the test on differs on %d pixels" % (what, wrong.size))
@@ -185,18 +274,38 @@ class Checks:
         zl, zs, n, past = inside_cases(self.g, lt[0], lt[1], rng)
         return self.compare("inside, seed %d" % seed, zl, zs, self.cast(n), past, *lt)
 
+    def half_units(self):
+        """Unrounded entries whose fractions cancel in the bound, so that rounding
+        each entry first moves the bound by one."""
+        if not self.floating:
+            return []
+        rng = np.random.default_rng(5)
+        zl, zs, n, past = inside_cases(self.g, 20000, 20000, rng)
+        ll, ls = logs(zl, zs, self.g, 20000, 20000)
+        lead = np.where(ll > ls, zl, zs)
+        other = np.where(ll > ls, zs, zl)
+        keep = n[other] % LOW >= 1
+        n = n.astype(np.float64)
+        n[lead[keep]] += 0.5
+        n[other[keep]] -= 0.5
+        return self.compare("inside, halves", zl[keep], zs[keep], n, past[keep], 20000, 20000)
+
+    def directed(self, what, table):
+        zl, zs, ghost = table.arrays()
+        return self.compare(what, zl, zs, self.cast(table.n), ghost, 0, 0, g=table.g)
+
     def saturated(self, seed):
         rng = np.random.default_rng(seed)
         lt_short = 30000
         lt_long = self.g[512] - (self.g[1023] - lt_short)
-        zl, zs, n, past, _ = clipped_short_cases(self.g, lt_long, lt_short, rng, 1023, TOP)
+        zl, zs, n, past = clipped_short_cases(self.g, lt_long, lt_short, rng, 1023, 1500)
         return self.compare("saturated short", zl, zs, self.cast(n), past, lt_long, lt_short)
 
     def black(self, seed):
         rng = np.random.default_rng(seed)
         lt_short = 10000
         lt_long = self.g[512] - (self.g[0] - lt_short)
-        zl, zs, n, past, _ = clipped_short_cases(self.g, lt_long, lt_short, rng, 0, 777)
+        zl, zs, n, past = clipped_short_cases(self.g, lt_long, lt_short, rng, 0, 2 * LOW + 777)
         return self.compare("black short", zl, zs, self.cast(n), past, lt_long, lt_short)
 
     def clipped_long(self):
@@ -204,18 +313,6 @@ class Checks:
         zl = np.repeat(np.array([0, 1023]), 1024)
         n = self.cast(np.zeros(1024))
         return self.compare("clipped long", zl, zs, n, np.zeros(zl.shape, dtype=bool), 10000, 10000)
-
-    def half_units(self):
-        """Float thresholds with halves that still add up exactly to the gap."""
-        if not self.floating:
-            return []
-        rng = np.random.default_rng(5)
-        zl, zs, n, past = inside_cases(self.g, 20000, 20000, rng)
-        n = n.astype(np.float64)
-        n[zl] += 0.5
-        n[zs] -= 0.5
-        keep = n[zs] >= 0
-        return self.compare("inside, halves", zl[keep], zs[keep], n, past[keep], 20000, 20000)
 
     def release(self):
         failures = []
@@ -238,7 +335,11 @@ class Checks:
         failures = []
         for seed in (1, 2, 3, 4):
             failures += self.inside(seed)
-        failures += self.saturated(6) + self.black(7) + self.clipped_long() + self.half_units() + self.release()
+        failures += self.half_units()
+        failures += self.directed("asymmetric", asymmetric_cases())
+        failures += self.directed("clipped bounds", clipped_bound_cases())
+        failures += self.directed("largest", largest_cases())
+        failures += self.saturated(6) + self.black(7) + self.clipped_long() + self.release()
         return failures
 
 
@@ -257,15 +358,16 @@ def disagreement_failures(float_ghost, ratios=((1024, 64), (2048, 16), (512, 512
         got_fixed = np.asarray(fixed.ghost(zl, zs, g_fixed, lt[0], lt[1], n_fixed), dtype=bool)
         got_float = np.asarray(float_ghost(zl, zs, g_float, lt_float[0], lt_float[1], n_float), dtype=bool)
 
-        # Distance from the bound in the float model, and the most that the
-        # rounding of g, lt and N can move it
+        # Distance from the bound of the sign tested, in the float model, and
+        # the most that the rounding of g, lt and N can move it
         ll, ls = logs(zl, zs, g_float, *lt_float)
         nl, ns = n_float[zl], n_float[zs]
-        inside_s = (zs > 0) & (zs < 1023)
-        margin = np.where(inside_s, np.abs(ll - ls) - nl - ns,
-                          np.where(zs == 1023, ls - ll - nl, ll - ls - nl - ns))
+        long_side = np.where(zs == 1023, False, np.where(zs == 0, True, ll >= ls))
+        margin = np.where(long_side, ll - ls - nl - np.mod(ns, LOW), ls - ll - ns - np.mod(nl, LOW))
+        entry_error = max(np.max(np.abs(n_fixed - n_float)),
+                          np.max(np.abs(np.mod(n_fixed, LOW) - np.mod(n_float, LOW))))
         slack = (2 * np.max(np.abs(g_fixed - g_float)) + abs(lt[0] - lt_float[0]) + abs(lt[1] - lt_float[1])
-                 + 2 * np.max(np.abs(n_fixed - n_float)) + 1)
+                 + 2 * entry_error + 1)
         inside_l = (zl > 0) & (zl < 1023)
         away = ~inside_l | (np.abs(margin) > slack)
         differ = got_fixed != got_float
@@ -285,7 +387,7 @@ def channel_frames(live):
     return frames
 
 
-def channel_failures(results, frames, states, tables):
+def channel_failures(results, frames, states, tables, fault=""):
     """Per-frame test state, count and merged pixels of channel.run against the rule."""
     failures = []
     if len(results) != len(frames):
@@ -301,7 +403,7 @@ def channel_failures(results, frames, states, tables):
         zs = np.asarray(frame.zs, dtype=np.int64)
         ll, ls = logs(zl, zs, np.asarray(fixed.G_DEFAULT), fixed.log_time(frame.t_long),
                       fixed.log_time(frame.t_short))
-        ghost = reference_ghost(zl, zs, ll, ls, np.asarray(tables[index])) & states[index]
+        ghost = reference_ghost(zl, zs, ll, ls, np.asarray(tables[index]), fault) & states[index]
         if result["ghost_count"] != int(np.count_nonzero(ghost)):
             failures.append("frame %d: ghost_count %d, expected %d"
                             % (index, result["ghost_count"], np.count_nonzero(ghost)))
@@ -333,6 +435,10 @@ class ChannelTest(unittest.TestCase):
         late[2] = np.asarray(fixed.N_DEFAULT)
         self.assertNotEqual(channel_failures(results, frames, on, late), [])
 
+        # So must the single-bound rule on the default table in frame 0
+        self.assertTrue(any(failure.startswith("frame 0:")
+                            for failure in channel_failures(results, frames, on, self.tables(), "symmetric")))
+
     def test_dict_schedule_and_planted_errors(self):
         frames = channel_frames(self.live)
         states = [True, False, False, True, True]
@@ -347,40 +453,13 @@ class ChannelTest(unittest.TestCase):
         self.assertNotEqual(channel_failures(results, frames, late, self.tables()), [])
 
 
-class NTableTest(unittest.TestCase):
-    def test_shapes_and_rounding(self):
-        self.assertIsInstance(fixed.N_DEFAULT, np.ndarray)
-        self.assertIsInstance(floatmodel.N_DEFAULT, np.ndarray)
-        self.assertEqual(rounding_failures(fixed.N_DEFAULT, floatmodel.N_DEFAULT), [])
-
-    def test_rounding_check_catches_a_floor(self):
-        n_float = np.asarray(floatmodel.N_DEFAULT)
-        self.assertNotEqual(rounding_failures(np.floor(n_float).astype(np.int64), n_float), [])
-
-    def test_hex_file(self):
-        self.assertEqual(hex_failures(N_HEX), [])
-
-    def test_hex_check_catches_a_changed_entry(self):
-        with open(N_HEX) as handle:
-            lines = handle.readlines()
-        lines[300] = "%05x\n" % ((int(lines[300], 16) + 1) & TOP)
-        with tempfile.TemporaryDirectory() as scratch:
-            path = os.path.join(scratch, "n_default.hex")
-            with open(path, "w") as handle:
-                handle.writelines(lines)
-            self.assertEqual(len(hex_failures(path)), 1)
-            with open(path, "w") as handle:
-                handle.writelines(lines[:-1])
-            self.assertEqual(hex_failures(path), ["1023 entries"])
-
-
 class FixedGhostTest(unittest.TestCase):
     def test_rule(self):
         self.assertEqual(Checks(fixed, floating=False).all(), [])
 
 
 class FloatGhostTest(unittest.TestCase):
-    def test_rule(self):
+    def test_rule_with_unrounded_entries(self):
         self.assertEqual(Checks(floatmodel, floating=True).all(), [])
 
 
@@ -392,27 +471,38 @@ class AgreementTest(unittest.TestCase):
 class PlantedFaultTest(unittest.TestCase):
     """The checks above must fail on the reference with one rule changed."""
 
+    caught = {
+        "ge": ("inside", "asymmetric", "clipped bounds", "largest", "saturated short", "black short"),
+        "one_sided": ("inside", "asymmetric", "largest"),
+        "symmetric": ("inside", "asymmetric", "clipped bounds", "saturated short", "black short"),
+        "whole_sum": ("inside", "asymmetric"),
+        "low_only": ("asymmetric", "clipped bounds", "largest"),
+        "swapped": ("inside", "asymmetric"),
+        "sat_old": ("clipped bounds", "saturated short"),
+        "sat_two_sided": ("clipped bounds", "saturated short"),
+        "black_whole": ("clipped bounds", "black short"),
+        "black_no_n0": ("clipped bounds", "black short"),
+        "black_two_sided": ("clipped bounds",),
+        "long_clipped": ("clipped long",),
+        "off_ignored": ("on=False",),
+        "x_long": ("inside", "asymmetric", "clipped bounds"),
+    }
+
     def test_reference_passes(self):
         self.assertEqual(Checks(Reference("", False), floating=False).all(), [])
         self.assertEqual(Checks(Reference("", True), floating=True).all(), [])
 
     def test_faults_fail(self):
-        caught = {
-            "ge": ("inside", "saturated short", "black short"),
-            "one_sided": ("inside",),
-            "sat_uses_ns": ("saturated short",),
-            "sat_two_sided": ("saturated short",),
-            "black_no_n0": ("black short",),
-            "long_clipped": ("clipped long",),
-            "off_ignored": ("on=False",),
-            "x_long": ("inside",),
-        }
         for floating in (False, True):
-            for fault, places in caught.items():
+            for fault, places in self.caught.items():
                 failures = Checks(Reference(fault, floating), floating).all()
                 for place in places:
                     self.assertTrue(any(f.startswith(place) for f in failures),
                                     "%s (float %s) not caught in %s: %s" % (fault, floating, place, failures))
+
+    def test_rounded_entries_fail_the_float_checks(self):
+        failures = Checks(Reference("rounded", True), floating=True).all()
+        self.assertTrue(any(f.startswith("inside, halves") for f in failures), failures)
 
     def test_one_sided_float_disagrees(self):
         def one_sided(zl, zs, g, lt_long, lt_short, n):

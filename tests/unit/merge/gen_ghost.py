@@ -9,29 +9,38 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
 TOP = (1 << 18) - 1
+LOW = 1 << 15
+SUM = 1 << 19
 SPECIAL = (0, 1, 2, 510, 511, 512, 513, 1021, 1022, 1023)
 
 # Reference faults. Each one changes the expected behaviour in one way, so a
 # run with it must fail on the cases that are meant to see that difference.
 FAULTS = (
-    "ge",             # equality at the threshold counted as a ghost
-    "one_sided",      # both inside, only lL above lS tested
-    "sat_off",        # saturated short never a ghost
-    "sat_uses_ns",    # saturated short adds NS to the bound
-    "sat_two_sided",  # saturated short also tested below the long
-    "black_off",      # black short never a ghost
-    "black_no_n0",    # black short without N[0]
+    "ge",               # equality at the threshold counted as a ghost
+    "one_sided",        # both inside, only lL above lS tested
+    "symmetric",        # the single-bound rule: N[zL] + N[zS], N[zL] alone, N[zL] + N[0]
+    "whole_sum",        # both inside, N[zL] + N[zS] for both signs
+    "low_only",         # V[zL] + V[zS] for both signs
+    "swapped",          # each sign takes the other sign's bound
+    "sat_off",          # saturated short never a ghost
+    "sat_old",          # saturated short against N[zL] alone
+    "sat_low_top",      # saturated short with V[1023] in place of N[1023]
+    "sat_two_sided",    # saturated short also tested below the long
+    "black_off",        # black short never a ghost
+    "black_whole",      # black short against N[zL] + N[0]
+    "black_no_n0",      # black short against N[zL] alone
     "black_two_sided",
-    "long_clipped",   # clipped long tested as if inside
-    "wrap18",         # sums kept to 18 bits
-    "off_ignored",    # test applied while off
-    "want_now",       # ghost_want taken at once instead of at the frame start
+    "long_clipped",     # clipped long tested as if inside
+    "wrap18",           # bounds kept to 18 bits
+    "wrap19",           # lL or lS plus its bound kept to 19 bits
+    "off_ignored",      # test applied while off
+    "want_now",         # ghost_want taken at once instead of at the frame start
     "rst_keeps_on",
     "rst_keeps_count",
-    "report_cut",     # the frame cut by test_rst reported at the next frame start
+    "report_cut",       # the frame cut by test_rst reported at the next frame start
     "count_unkept",
-    "load_ignored",   # n_we writes never reach the table
-    "x_long",         # a ghost takes lL instead of lS
+    "load_ignored",     # n_we writes never reach the table
+    "x_long",           # a ghost takes lL instead of lS
 )
 
 
@@ -176,34 +185,44 @@ class Bench:
 
     def ghost(self, zl, zs, on=None, table=None, fault=None):
         on = self.on if on is None else on
-        table = self.n if table is None else table
+        n = self.n if table is None else table
         fault = self.fault if fault is None else fault
         if not on and fault != "off_ignored":
             return False
+        if not (0 < zl < 1023 or fault == "long_clipped"):
+            return False
         ll, ls = self.logs(zl, zs)
-        nl, ns = table[zl], table[zs]
-        wrap = (lambda v: v & TOP) if fault == "wrap18" else (lambda v: v)
 
-        def above(value, bound):
-            return value >= bound if fault == "ge" else value > bound
+        # Bound of each sign
+        bound_long = n[zl] + n[zs] % LOW
+        bound_short = n[zs] + n[zl] % LOW
+        if fault in ("symmetric", "whole_sum") or (fault == "black_whole" and zs == 0):
+            bound_long = bound_short = n[zl] + n[zs]
+        elif fault == "low_only":
+            bound_long = bound_short = n[zl] % LOW + n[zs] % LOW
+        elif fault == "swapped":
+            bound_long, bound_short = bound_short, bound_long
+        if zs == 1023 and fault in ("symmetric", "sat_old"):
+            bound_short = n[zl]
+        if zs == 1023 and fault == "sat_low_top":
+            bound_short = n[zs] % LOW + n[zl] % LOW
+        if zs == 0 and fault == "black_no_n0":
+            bound_long = n[zl]
+        if fault == "wrap18":
+            bound_long &= TOP
+            bound_short &= TOP
 
-        inside_l = 0 < zl < 1023 or fault == "long_clipped"
-        inside_s = 0 < zs < 1023
-        if not inside_l:
-            return False
-        if inside_s:
-            return above(ll, wrap(ls + nl + ns)) or (fault != "one_sided" and above(ls, wrap(ll + nl + ns)))
+        def above(value, base, bound):
+            limit = (base + bound) % SUM if fault == "wrap19" else base + bound
+            return value >= limit if fault == "ge" else value > limit
+
+        long_above = above(ll, ls, bound_long)
+        short_above = above(ls, ll, bound_short)
         if zs == 1023:
-            if fault == "sat_off":
-                return False
-            bound = ll + nl + ns if fault == "sat_uses_ns" else ll + nl
-            lower = fault == "sat_two_sided" and above(ll, wrap(ls + nl))
-            return above(ls, wrap(bound)) or lower
-        if fault == "black_off":
-            return False
-        bound = ls + nl if fault == "black_no_n0" else ls + nl + ns
-        lower = fault == "black_two_sided" and above(ls, wrap(ll + nl + ns))
-        return above(ll, wrap(bound)) or lower
+            return fault != "sat_off" and (short_above or (fault == "sat_two_sided" and long_above))
+        if zs == 0:
+            return fault != "black_off" and (long_above or (fault == "black_two_sided" and short_above))
+        return long_above or (fault != "one_sided" and short_above)
 
     def pixel(self, zl, zs, name, keep=1):
         tag = self.case(name)
@@ -246,40 +265,43 @@ class Bench:
         sys.exit("gen_ghost: found only %d ghost pairs" % len(pairs))
 
 
-def split(rng, total):
-    """Two table entries that add up to total."""
-    low = max(0, total - TOP)
-    high = min(total, TOP)
-    first = rng.randint(low, high)
-    return first, total - first
+def entry(rng, low):
+    """An entry with the given low 15 bits and, where it fits, random high bits above them."""
+    return low + LOW * rng.randint(1 if low + LOW <= TOP else 0, (TOP - low) // LOW)
 
 
 def inside_table(bench):
-    """Every inside code once, in pairs set at the bound, one below it or one past it."""
+    """Every inside code once, in pairs set at the bound, one below it or one past it.
+    The leading code's whole entry and the other code's low bits make up the bound,
+    and the other code's high bits are random, so that they must be ignored."""
     rng = bench.rng
     codes = list(range(1, 1023))
     rng.shuffle(codes)
-    table = [rng.randrange(0, 4096) for _ in range(1024)]
+    table = [rng.randrange(0, TOP + 1) for _ in range(1024)]
     cases = []
     for zl, zs in zip(codes[0::2], codes[1::2]):
         ll, ls = bench.logs(zl, zs)
+        if ll == ls:
+            cases.append((zl, zs, "inside_zero"))
+            continue
         side = "long" if ll > ls else "short"
-        gap = abs(ll - ls)
-        if gap == 0:
-            kind, total = "zero", 0
-        else:
-            kind = rng.choice(("eq", "past", "within"))
-            total = {"eq": gap, "past": gap - 1, "within": gap + 1}[kind]
-        table[zl], table[zs] = split(rng, total)
-        name = "inside_zero" if kind == "zero" else "inside_%s_%s" % (side, kind)
-        cases.append((zl, zs, name))
+        kind = rng.choice(("eq", "past", "within"))
+        total = abs(ll - ls) + {"eq": 0, "past": -1, "within": 1}[kind]
+        lead, other = (zl, zs) if side == "long" else (zs, zl)
+        low = rng.randint(max(0, total - TOP), min(LOW - 1, total))
+        table[other] = entry(rng, low)
+        table[lead] = total - low
+        cases.append((zl, zs, "inside_%s_%s" % (side, kind)))
     return table, cases
 
 
-def saturated_table(bench):
+def saturated_table(bench, n_top):
+    """A saturated short against every inside long code, with N[1023] = n_top.
+    Where the bound can be reached, V[zL] sets it at, one below or one past the
+    difference. Long codes above the short are tested against zero entries."""
     rng = bench.rng
-    table = [rng.randrange(0, 4096) for _ in range(1024)]
-    table[1023] = TOP
+    table = [rng.randrange(0, TOP + 1) for _ in range(1024)]
+    table[1023] = n_top
     cases = []
     for zl in range(1, 1023):
         ll, ls = bench.logs(zl, 1023)
@@ -288,61 +310,132 @@ def saturated_table(bench):
             table[zl] = 0
             cases.append((zl, 1023, "sat_lower"))
             continue
-        kind = rng.choice(("eq", "past", "within")) if gap > 1 else "eq"
-        table[zl] = {"eq": gap, "past": gap - 1, "within": gap + 1}[kind]
+        kind = rng.choice(("eq", "past", "within"))
+        low = gap + {"eq": 0, "past": -1, "within": 1}[kind] - n_top
+        if low < 0:
+            kind, low = "within", rng.randrange(LOW)
+        elif low >= LOW:
+            kind, low = "far", rng.randrange(LOW)
+        table[zl] = entry(rng, low)
         cases.append((zl, 1023, "sat_" + kind))
     return table, cases
 
 
 def black_table(bench, n_zero):
+    """A black short against every inside long code, with N[0] = n_zero. The
+    whole N[zL] sets the bound where it can."""
     rng = bench.rng
-    table = [rng.randrange(0, 4096) for _ in range(1024)]
+    table = [rng.randrange(0, TOP + 1) for _ in range(1024)]
     table[0] = n_zero
     cases = []
     for zl in range(1, 1023):
         ll, ls = bench.logs(zl, 0)
-        gap = ll - ls - n_zero
         if ll <= ls:
             table[zl] = 0
             cases.append((zl, 0, "black_lower"))
             continue
+        gap = ll - ls - n_zero % LOW
         if gap < 1:
-            table[zl] = rng.randrange(0, 64)
             cases.append((zl, 0, "black_near"))
             continue
         kind = rng.choice(("eq", "past", "within"))
-        table[zl] = {"eq": gap, "past": gap - 1, "within": gap + 1}[kind]
+        table[zl] = gap + {"eq": 0, "past": -1, "within": 1}[kind]
         cases.append((zl, 0, "black_" + kind))
     return table, cases
 
 
+class Directed:
+    """A g bank and an N table set by hand, code by code, read with lT = 0 so that
+    l = g. Every pair but those with a clipped short takes two fresh inside codes."""
+
+    def __init__(self, g_default):
+        self.g = list(g_default)
+        self.n = [0] * 1024
+        self.free = iter(range(1, 1023))
+        self.cases = []
+
+    def code(self, g, n):
+        code = next(self.free)
+        self.g[code], self.n[code] = g, n
+        return code
+
+    def clipped(self, code, g, n):
+        self.g[code], self.n[code] = g, n
+
+    def pair(self, name, g_long, n_long, g_short, n_short):
+        assert 0 <= min(g_long, g_short, n_long, n_short) and max(g_long, g_short, n_long, n_short) <= TOP
+        self.cases.append((self.code(g_long, n_long), self.code(g_short, n_short), name))
+
+    def against(self, name, short_code, g_long, n_long):
+        assert 0 <= g_long <= TOP and 0 <= n_long <= TOP
+        self.cases.append((self.code(g_long, n_long), short_code, name))
+
+
+def bounded_setup(g_default):
+    """Entries whose low 15 bits differ from the whole entry, at the bound and
+    one past it in each sign, and both clipped short codes."""
+    table = Directed(g_default)
+
+    # Short entry of 17.5 stops with 1.5 stops below, beside a long entry of
+    # 2.2 stops and one of 9.25 stops with 1.25 below
+    n_short = 4 * LOW + 12288
+    for n_long in (18000, 2 * LOW + 10240):
+        for past in (0, 1):
+            suffix = "past" if past else "eq"
+            bound = n_long + n_short % LOW
+            table.pair("asym_long_" + suffix, 90000 + bound + past, n_long, 90000, n_short)
+            bound = n_short + n_long % LOW
+            table.pair("asym_short_" + suffix, 40000, n_long, 40000 + bound + past, n_short)
+
+    # Saturated short: N[1023] + V[zL] above the long, never below it
+    g_top, n_top = 150000, 2 * LOW + 6000
+    table.clipped(1023, g_top, n_top)
+    for n_long in (3 * LOW + 4000, 3000):
+        for past in (0, 1):
+            name = "sat_bound_past" if past else "sat_bound_eq"
+            table.against(name, 1023, g_top - n_top - n_long % LOW - past, n_long)
+    for g_long in (g_top + n_top % LOW, g_top + n_top % LOW + 1, TOP):
+        table.against("sat_other_sign", 1023, g_long, 0)
+
+    # Black short: N[zL] + V[0] below the long, never above it
+    g_zero, n_zero = 120000, 3 * LOW + 900
+    table.clipped(0, g_zero, n_zero)
+    for n_long in (2 * LOW + 3000, 5000):
+        for past in (0, 1):
+            name = "black_bound_past" if past else "black_bound_eq"
+            table.against(name, 0, g_zero + n_long + n_zero % LOW + past, n_long)
+    for g_long in (g_zero - n_zero, g_zero - n_zero - 1, 1):
+        table.against("black_other_sign", 0, g_long, 0)
+    return table
+
+
 def overflow_setup(g_default):
-    """Custom g and N for sums near 3 x 262143, by code: (g, N)."""
-    entries = {
-        200: (TOP, TOP), 100: (TOP - 1, TOP), 300: (0, TOP), 400: (5, TOP),
-        500: (TOP, 131071), 600: (0, 131071), 700: (TOP, 131072), 800: (TOP, 131071),
-        900: (0, 262142), 650: (0, 131072), 1023: (TOP, TOP), 0: (0, 131071),
-    }
-    cases = (
-        (200, 100, "ovf_both_top"),      # 262143 against 262142 + 524286
-        (300, 200, "ovf_short_top"),     # lS 262143, bound 524286
-        (200, 300, "ovf_long_top"),
-        (500, 600, "ovf_past"),          # 262143 > 0 + 262142
-        (700, 600, "ovf_eq"),            # 262143 == 0 + 262143
-        (600, 800, "ovf_short_past"),
-        (700, 650, "ovf_bound_wrap"),    # 262143 against 0 + 262144, which is 0 in 18 bits
-        (650, 700, "ovf_bound_wrap"),
-        (400, 1023, "ovf_sat_top"),      # 262143 against 5 + 262143
-        (900, 1023, "ovf_sat_past"),     # 262143 > 0 + 262142
-        (200, 0, "ovf_black_top"),       # 262143 against 0 + 262143 + 131071
-        (500, 0, "ovf_black_past"),      # 262143 > 0 + 131071 + 131071
-    )
-    g = list(g_default)
-    n = [0] * 1024
-    for code, (g_value, n_value) in entries.items():
-        g[code] = g_value
-        n[code] = n_value
-    return g, n, cases
+    """Bounds and sums at the top of their ranges: entries of 2^18 - 1 give a
+    bound of 294,910 (19 bits), and lL + 294,910 needs 20."""
+    table = Directed(g_default)
+    table.clipped(1023, TOP, TOP)
+    table.clipped(0, 0, TOP)
+
+    # Largest bound, both signs, never a ghost
+    table.pair("ovf_top_long", TOP, TOP, 0, TOP)
+    table.pair("ovf_top_short", 0, TOP, TOP, TOP)
+    table.pair("ovf_sum_top", TOP, TOP, 230000, TOP)
+    table.pair("ovf_sum_top", 230000, TOP, TOP, TOP)
+
+    # Bound of 262,143 (eq), 262,142 (past) and 262,144, which is 0 in 18 bits
+    for long_name, short_name, n_lead in (("ovf_eq", "ovf_short_eq", 7 * LOW),
+                                          ("ovf_past", "ovf_short_past", 7 * LOW - 1),
+                                          ("ovf_bound_wrap", "ovf_bound_wrap", 7 * LOW + 1)):
+        table.pair(long_name, TOP, n_lead, 0, LOW - 1)
+        table.pair(short_name, 0, LOW - 1, TOP, n_lead)
+
+    # Clipped shorts with entries of 2^18 - 1
+    table.against("ovf_sat_top", 1023, 0, TOP)
+    table.against("ovf_sat_eq", 1023, 0, 0)
+    table.against("ovf_black_top", 0, TOP, TOP)
+    table.against("ovf_black_eq", 0, TOP, 7 * LOW)
+    table.against("ovf_black_past", 0, TOP, 7 * LOW - 1)
+    return table
 
 
 def build(bench, g_default, frames):
@@ -385,10 +478,10 @@ def build(bench, g_default, frames):
         bench.set_want(0 if repeat == frames - 1 else 1)
         bench.frame_start("end_inside_%d" % repeat)
 
-    # Saturated short, NS at its top value
+    # Saturated short, N[1023] small so that most long codes can reach the bound
     sat_long = max(0, bench.banks[bench.active][512] - (bench.banks[bench.active][1023] - 30000))
     bench.set_lt(sat_long, 30000)
-    sat, sat_cases = saturated_table(bench)
+    sat, sat_cases = saturated_table(bench, 1500)
     bench.load(sat)
     bench.set_want(1)
     bench.frame_start()
@@ -398,7 +491,7 @@ def build(bench, g_default, frames):
 
     # test_rst in mid-traffic: pixels before, during and after it. The cut frame
     # is not reported and the next frame start takes ghost_want again.
-    ghosts = [(zl, zs) for zl, zs, name in sat_cases if name == "sat_past"]
+    ghosts = [(zl, zs) for zl, zs, name in sat_cases if name in ("sat_past", "sat_far")]
     bench.stream(ghosts[:40], "rst_before", gaps=False)
     bench.reset(0, 1, "test_rst_asserted")
     bench.stream(ghosts[:40], "rst_during", gaps=False)
@@ -419,12 +512,11 @@ def build(bench, g_default, frames):
     bench.set_want(0)
     bench.frame_start("end_after_test_rst")
 
-    # Black short, N[0] not zero
-    n_zero = 777
+    # Black short, N[0] of 8.09 stops with 777 below
     black_short = 10000
     black_long = bench.banks[bench.active][512] - (bench.banks[bench.active][0] - black_short)
     bench.set_lt(black_long, black_short)
-    black, black_cases = black_table(bench, n_zero)
+    black, black_cases = black_table(bench, 2 * LOW + 777)
     bench.load(black)
     bench.set_want(1)
     bench.frame_start()
@@ -432,6 +524,19 @@ def build(bench, g_default, frames):
         bench.pixel(zl, zs, name)
     bench.set_want(0)
     bench.frame_start("end_black")
+
+    # Bounds set by hand on a loaded g bank
+    bounded = bounded_setup(g_default)
+    bench.load(bounded.n)
+    bench.g_load(bounded.g)
+    bench.set_lt(0, 0)
+    bench.set_want(1)
+    bench.frame_start()
+    for _ in range(4):
+        for zl, zs, name in bounded.cases:
+            bench.pixel(zl, zs, name)
+    bench.set_want(0)
+    bench.frame_start("end_bounded")
 
     # Clipped long with an all-zero table, so any difference would be a ghost
     bench.set_lt(10000, 10000)
@@ -445,15 +550,15 @@ def build(bench, g_default, frames):
     bench.set_want(0)
     bench.frame_start("end_clipped")
 
-    # Sums near 3 x 262143 on a loaded g bank
-    g_custom, n_custom, overflow_cases = overflow_setup(g_default)
-    bench.load(n_custom)
-    bench.g_load(g_custom)
+    # Bounds and sums at the top of their widths, on the other g bank
+    overflow = overflow_setup(g_default)
+    bench.load(overflow.n)
+    bench.g_load(overflow.g)
     bench.set_lt(0, 0)
     bench.set_want(1)
     bench.frame_start()
     for _ in range(4):
-        for zl, zs, name in overflow_cases:
+        for zl, zs, name in overflow.cases:
             bench.pixel(zl, zs, name)
     bench.set_want(0)
     bench.frame_start("end_overflow")

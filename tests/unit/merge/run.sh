@@ -223,39 +223,51 @@ ghost_fault() {
   fi
 }
 
-ghost_fault ge inside_long_eq inside_short_eq sat_eq black_eq ovf_eq
-ghost_fault one_sided inside_short_past ovf_short_past
-ghost_fault sat_off sat_past ovf_sat_past
-ghost_fault sat_uses_ns sat_past ovf_sat_past
-ghost_fault sat_two_sided sat_lower
-ghost_fault black_off black_past ovf_black_past
-ghost_fault black_no_n0 black_eq black_within
-ghost_fault black_two_sided black_lower
+ghost_fault ge inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq sat_bound_eq black_eq black_bound_eq ovf_eq ovf_short_eq ovf_sat_eq ovf_black_eq
+ghost_fault one_sided inside_short_past asym_short_past ovf_short_past
+ghost_fault symmetric inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+ghost_fault whole_sum inside_long_past inside_short_past asym_long_past asym_short_past
+ghost_fault low_only asym_long_eq asym_short_eq sat_bound_eq black_bound_eq ovf_top_long
+ghost_fault swapped inside_long_past inside_short_past asym_long_past asym_short_eq
+ghost_fault sat_off sat_past sat_bound_past
+ghost_fault sat_old sat_past sat_bound_eq sat_bound_past
+ghost_fault sat_low_top sat_bound_eq ovf_sat_top
+ghost_fault sat_two_sided sat_lower sat_other_sign
+ghost_fault black_off black_past black_bound_past ovf_black_past
+ghost_fault black_whole black_past black_bound_past ovf_black_past
+ghost_fault black_no_n0 black_eq black_bound_eq ovf_black_eq
+ghost_fault black_two_sided black_lower black_other_sign
 ghost_fault long_clipped both_clipped end_clipped
-ghost_fault wrap18 ovf_both_top ovf_short_top ovf_long_top ovf_sat_top ovf_black_top ovf_bound_wrap
+ghost_fault wrap18 ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
+ghost_fault wrap19 ovf_sum_top
 ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
 ghost_fault want_now want_fall_mid want_rise_mid
 ghost_fault rst_keeps_on rst_during rst_after
 ghost_fault rst_keeps_count test_rst_asserted
 ghost_fault report_cut first_start_after_test_rst
 ghost_fault count_unkept end_default_n
-ghost_fault load_ignored inside_long_past inside_short_past sat_past black_past
+ghost_fault load_ignored inside_long_eq inside_short_eq sat_eq black_past asym_short_eq
 ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
 
 # Faults planted in a copy of am_merge, each chosen by +fault=N at run time:
-# equality taken as a ghost (1), N[zS] added for a saturated short (2), the
-# bound sum kept to 18 bits (3), ghost_want used in place of the frame's state
-# (4), unkept pixels tested and counted (5), a cut frame reported (6), and
-# ghost_on left out of test_rst (7), run in Icarus, where ghost_on is then
-# unknown from power-on to the first frame start.
+# equality taken as a ghost (1), the single bound of whole entries, N[zL] +
+# N[zS] for either sign and N[zL] alone for a saturated short (2), the bound
+# sums kept to 18 bits (3), ghost_want used in place of the frame's state (4),
+# unkept pixels tested and counted (5), a cut frame reported (6), ghost_on left
+# out of test_rst (7), run in Icarus, where ghost_on is then unknown from
+# power-on to the first frame start, and the two bounds swapped between the
+# signs (8).
 # Each must fail in the named cases or checks, and the copy must pass with none.
 mkdir -p "$BUILD/planted"
 python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
-  "{1'b0, magnitude4} > bound4" "(fault == 1 ? {1'b0, magnitude4} >= bound4 : {1'b0, magnitude4} > bound4)" \
-  "bound4 <= short_full3 ? {1'b0, bound_long3} : bound_both3;" \
-  "bound4 <= short_full3 && fault != 2 ? {1'b0, bound_long3} : bound_both3;" \
-  "bound_both3 <= {1'b0, noise_long2} + {1'b0, noise_short2};" \
-  "bound_both3 <= fault == 3 ? {1'b0, noise_long2 + noise_short2} : {1'b0, noise_long2} + {1'b0, noise_short2};" \
+  "{1'b0, magnitude4} > bound_long4" "(fault == 1 ? {1'b0, magnitude4} >= bound_long4 : {1'b0, magnitude4} > bound_long4)" \
+  "{1'b0, magnitude4} > bound_short4" "(fault == 1 ? {1'b0, magnitude4} >= bound_short4 : {1'b0, magnitude4} > bound_short4)" \
+  "bound_long3 <= {1'b0, noise_long2} + {4'b0, noise_short2[14:0]};" \
+  "bound_long3 <= fault == 2 ? {1'b0, noise_long2} + {1'b0, noise_short2} : fault == 3 ? {1'b0, noise_long2 + {3'b0, noise_short2[14:0]}} : {1'b0, noise_long2} + {4'b0, noise_short2[14:0]};" \
+  "bound_short3 <= {1'b0, noise_short2} + {4'b0, noise_long2[14:0]};" \
+  "bound_short3 <= fault == 2 ? (zs2 == 10'd1023 ? {1'b0, noise_long2} : {1'b0, noise_short2} + {1'b0, noise_long2}) : fault == 3 ? {1'b0, noise_short2 + {3'b0, noise_long2[14:0]}} : {1'b0, noise_short2} + {4'b0, noise_long2[14:0]};" \
+  "bound_long4 <= bound_long3;" "bound_long4 <= fault == 8 ? bound_short3 : bound_long3;" \
+  "bound_short4 <= bound_short3;" "bound_short4 <= fault == 8 ? bound_long3 : bound_short3;" \
   "test4 <= ghost_on && keep3 && w_long3 != 9'd0;" \
   "test4 <= (fault == 4 ? ghost_want : ghost_on) && (keep3 || fault == 5) && w_long3 != 9'd0;" \
   "if (frame_seen) ghost_count <= ghost_running;" "if (frame_seen || fault == 6) ghost_count <= ghost_running;" \
@@ -307,12 +319,13 @@ else
   echo "FAIL  ghost_planted_none ($BUILD/logs/ghost_planted_none.log)"
   failures=$((failures + 1))
 fi
-planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq sat_eq black_eq ovf_eq
-planted_ghost 2 saturated_uses_ns sat_past ovf_sat_past
-planted_ghost 3 bound_18_bits ovf_bound_wrap
+planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq black_eq ovf_eq ovf_short_eq
+planted_ghost 2 single_bound inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+planted_ghost 3 bound_18_bits ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
 planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
 planted_ghost 5 unkept_counted end_default_n
 planted_ghost 6 cut_frame_reported first_start_after_pulse
+planted_ghost 8 bounds_swapped asym_long_past asym_short_eq
 
 # Four-state run of the same bench, then fault 7 in it
 iverilog -g2012 -o "$BUILD/ghost.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL \
