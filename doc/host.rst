@@ -299,7 +299,8 @@ cleared by writing 1 to it.
      - ``N_DATA[c]``
      - 18
      -
-     - write only, ``N[N_ADDR]`` in U5.13
+     - write only, ``N[N_ADDR]`` in U5.13, bits 14 to 0 the bound below
+       (specification, Radiance merge, Ghost rejection)
    * - 0x188 + 16c
      - ``N_CTRL[c]``
      - 5
@@ -470,8 +471,9 @@ table swapped in before a sensor loss stays in use after relock.
 Ghost rejection table
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each merge compares its two exposures against a noise threshold ``N[z]`` per
-sensor code (specification, Radiance merge). ``N`` fills one EBR per channel,
+Each merge compares its two exposures against noise bounds from a table
+``N[z]`` per sensor code, an entry holding the bound above and its low 15 bits
+the bound below (specification, Radiance merge, Ghost rejection). ``N`` fills one EBR per channel,
 so unlike ``g`` it has no idle bank, and the host loads it only while the
 channel's test is off. Two bits of ``N_CTRL[c]`` decide when the test runs:
 enable, which ``rst_sys`` sets, and complete, which is 1 at configuration.

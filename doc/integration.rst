@@ -736,12 +736,16 @@ Ghost rejection
 A car or a headlight that moves between the long and the short exposure of a
 pixel leaves the two exposures disagreeing, and the plain weighted merge then
 draws a shifted second copy of every edge. Each merge therefore compares the
-two per-exposure log radiances against a noise threshold ``N[z]`` per sensor
-code, and where they differ by more than the noise allows it takes the short
-exposure alone (specification, Radiance merge, Ghost rejection). ``N`` is a
-1,024-entry table of 18-bit U5.13 values per channel. It depends on the
-sensor's noise and on its response table ``g``, but not on the exposure
-times.
+two per-exposure log radiances against a noise threshold per sensor code, and
+where they differ by more than the noise allows it takes the short exposure
+alone (specification, Radiance merge, Ghost rejection). The thresholds come
+from ``N``, a 1,024-entry table of 18-bit U5.13 values per channel. An entry
+``N[z]`` bounds how far a pixel that reads ``z`` can lie above its true level,
+and its low 15 bits how far it can lie below, so a long exposure above the
+short is tested against ``N[zL]`` plus the low bits of ``N[zS]``, and the other
+way round. The two bounds differ only near black, where a code of 1 can come
+from almost no charge. ``N`` depends on the sensor's noise and on its response
+table ``g``, but not on the exposure times.
 
 Ghost rejection is on from configuration. Every channel starts with the
 default ``N`` of the nominal sensor of our scene renderer (full well 10,000
@@ -769,7 +773,8 @@ nominal sensor.
      - ``N_DATA[c]``
      - 18
      -
-     - write only, entry ``N[N_ADDR]`` in U5.13
+     - write only, entry ``N[N_ADDR]`` in U5.13, bits 14 to 0 the bound
+       below
    * - 0x188 + 16c
      - ``N_CTRL[c]``
      - 5
@@ -868,7 +873,8 @@ Noise table for the fitted sensor
 ``model/noise_table.py`` computes ``N`` by the method of the specification
 (Radiance merge, Noise table), with the fitted sensor's own figures in place
 of the nominal ones. It writes 1,024 lines of five hex digits, entry 0 first,
-which the host writes to ``N_DATA`` in order, and prints ``N`` at a few codes.
+which the host writes to ``N_DATA`` in order, and prints ``N`` and its bound
+below at a few codes.
 The figures come from the sensor's photon-transfer measurement, taken at the
 analogue gain that the camera uses and with the black level removed, so that
 code 0 means no charge:
@@ -921,7 +927,23 @@ sensor. For a sensor whose figures differ widely from the nominal ones, the
 rate at which still pixels are replaced has not been shown to stay at 0.1%,
 so ``GHOST_COUNT`` on a still scene is worth a look at bring-up.
 
-``N`` must be reloaded whenever ``g`` changes. Each threshold is the largest
+An entry is not a plain threshold, so a table must come from the tool of the
+same release. Where a code's bound above reaches 4 stops the tool raises the
+entry by whole multiples of 4 stops to keep the bound below in its low 15 bits
+(code 1 of the nominal sensor reads 17.77 stops, of which 1.77 are the bound
+below). A table written by the tool of release 1.1, which held one symmetric
+threshold per code, is read wrongly by this merge wherever an entry reaches 4
+stops, and for a noisy sensor that replaces a few percent of still pixels.
+Such a table must be computed again.
+
+The tool stops with a message, and writes nothing, if a bound below reaches 4
+stops, because the entry cannot carry it. A sensor with high read noise
+against its conversion gain does that at code 1 (for example 3,000 electrons
+of full well with 12 electrons of read noise). The default table does not fit
+such a sensor either, so the host must then turn the test off by writing 0 to
+``N_CTRL[c]`` after configuration.
+
+``N`` must be reloaded whenever ``g`` changes. Each bound is the largest
 distance between ``g(z)`` and the true log exposure of the still pixels that
 read code ``z``, so it is tied to the ``g`` it was computed with. With a new
 ``g`` and the old ``N`` the thresholds are too tight at some codes, where

@@ -29,8 +29,9 @@ Structure
      - nominal sensor response, noise and Bayer channel gains, and the default
        response table derived from them
    * - ``noise.py``
-     - noise thresholds ``N[z]`` of the ghost test from the nominal sensor, the
-       multiple ``M_DEFAULT`` and the still ramp that fixes it
+     - noise table ``N[z]`` of the ghost test from the nominal sensor, with
+       the bound above in the entry and the bound below in its low 15 bits,
+       the multiple ``M_DEFAULT`` and the still ramp that fixes it
    * - ``scenes.py``
      - scene renderer
    * - ``channel.py``

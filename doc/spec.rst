@@ -211,9 +211,10 @@ the true level of a pixel that reads ``z``, and its low 15 bits
     else:                               ghost = (lL > lS + BL) or (lS > lL + BS)
     x = lS if ghost else x of the weighted merge
 
-Each bound is an exact non-negative integer below 2^19 (at most 262,143 +
-32,767), so 19-bit unsigned arithmetic never overflows, and so is every sum
-with ``lL`` or ``lS``. Equality at the threshold is not a ghost. A clipped short
+Each bound is an exact non-negative integer of at most 294,910 (262,143 +
+32,767), so it fits 19 bits. The sums above can reach 557,053 and are meant
+as exact integers. The RTL compares the 18-bit magnitude of ``lL - lS`` with the
+bound of its sign, so 19-bit unsigned arithmetic never overflows. Equality at the threshold is not a ghost. A clipped short
 code is a one-sided bound rather than a missing value. A still pixel whose
 short exposure saturates has a saturated long one as well, so a saturated short
 beside a long with weight is a headlight or a lamp that crossed the pixel
@@ -285,7 +286,8 @@ plus the smallest multiple of 4 stops that brings it to ``A[z]`` or above::
     N[z] = round(B[z] + 32768 ceil((A[z] - B[z]) / 32768))    otherwise
 
 so ``V[z]`` is ``B[z]`` and ``N[z]`` exceeds ``A[z]`` by less than 4 stops. The
-generator refuses a sensor with ``B[z]`` of 4 stops or more at any code. For the
+generator refuses a sensor with ``B[z]`` of 32,767.5 or more at any code, which
+would not round below 4 stops, and one that needs an entry above 262,143.5. For the
 nominal sensor only code 1 takes the second form (``A[1]`` = 14.64 stops,
 ``B[1]`` = 1.77 stops, ``N[1]`` = 17.77 stops). The largest ``B[z]`` of the
 sensors we tried is 3.55 stops, at code 1 of a sensor with a 4,000-electron full

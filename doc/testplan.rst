@@ -1777,23 +1777,35 @@ table load, so each table entry sets the bound of exactly one case.
      - Stimulus
      - Expected
    * - ``inside_{long,short}_{eq,within,past}``
-     - both codes inside, every code 1 to 1,022 once per load, ``|lL - lS|``
-       equal to ``N[zL] + N[zS]``, one below it or one past it, either sign
+     - both codes inside, every code 1 to 1,022 once per load, the difference
+       equal to the bound of its sign (``N[zL] + V[zS]`` with the long above,
+       ``N[zS] + V[zL]`` with the short above), one below it or one past it,
+       the other code's entry with random bits above its low 15
      - replaced only one past the bound
-   * - ``sat_{eq,within,past}``, ``sat_lower``
-     - ``zS = 1023`` with ``N[1023] = 262143``, ``lS - lL`` against ``N[zL]``,
-       and longs above the short
-     - replaced only one past ``N[zL]``, never below the long
-   * - ``black_{eq,within,past}``, ``black_lower``, ``black_near``
-     - ``zS = 0`` with ``N[0] = 777``
-     - replaced only one past ``N[zL] + N[0]``, never above the long
+   * - ``asym_{long,short}_{eq,past}``
+     - hand-set entries, ``N[zS]`` of 17.5 stops with ``V[zS]`` of 1.5 stops
+       beside long entries of 2.2 and 9.25 stops
+     - the long-above case decided by ``V[zS]``, the short-above case by the
+       whole ``N[zS]``
+   * - ``sat_{eq,within,past}``, ``sat_lower``, ``sat_bound_{eq,past}``,
+       ``sat_other_sign``
+     - ``zS = 1023`` against every long code, ``N[1023]`` of 1,500, and a
+       hand-set case at ``N[1023] + V[zL]``
+     - replaced only one past ``N[1023] + V[zL]``, never below the long
+   * - ``black_{eq,within,past}``, ``black_lower``, ``black_near``,
+       ``black_bound_{eq,past}``, ``black_other_sign``
+     - ``zS = 0`` against every long code, ``N[0]`` of 2 x 32,768 + 777, so
+       that its low bits differ from the whole entry
+     - replaced only one past ``N[zL] + V[0]``, never above the long
    * - ``long_sat``, ``long_black``, ``both_clipped``
      - ``zL`` of 1023 or 0 against every ``zS``, all of N zero
      - never replaced or counted
    * - ``ovf_*``
-     - a loaded ``g`` bank with entries of 262,143, N entries of 262,143,
-       131,072 and 131,071, both exposure times 0
-     - exact sums up to 786,429, and a bound of 262,144 that is 0 in 18 bits
+     - a loaded ``g`` bank with entries of 262,143, N entries of 262,143 on
+       both codes (the largest bound, 294,910) and bounds of 262,143 and
+       262,142 against the largest difference, both exposure times 0
+     - exact bounds up to 294,910, a bound of 262,144 that is 0 in 18 bits,
+       and ``lL`` plus its bound past 19 bits (``ovf_sum_top``)
    * - ``off_before_start``, ``off_want0``
      - random pairs after reset with ``ghost_want`` set but no frame start, and
        in a frame started with ``ghost_want`` clear
@@ -1814,7 +1826,7 @@ table load, so each table entry sets the bound of exactly one case.
        with ``in_keep`` clear
      - unkept pixels give 0 and are not counted
 
-``run.sh`` runs two seeds and then 18 reference faults. Each fault changes the
+``run.sh`` runs two seeds and then 25 reference faults. Each fault changes the
 rule in ``gen_ghost.py`` (``--fault``) and the run must fail in the named
 cases or checks. Because the stimulus does not depend on the fault, this
 shows that the cases tell each faulty rule from the right one.
@@ -1825,23 +1837,27 @@ shows that the cases tell each faulty rule from the right one.
    * - Fault
      - Caught in
    * - ``ge`` (equality is a ghost)
-     - the four ``*_eq`` cases and ``ovf_eq``
+     - every ``*_eq`` case
    * - ``one_sided`` (only ``lL`` above ``lS``)
-     - ``inside_short_past``, ``ovf_short_past``
-   * - ``sat_off``, ``sat_uses_ns``
-     - ``sat_past``, ``ovf_sat_past``
-   * - ``sat_two_sided``
-     - ``sat_lower``
-   * - ``black_off``
-     - ``black_past``, ``ovf_black_past``
-   * - ``black_no_n0``
-     - ``black_eq``, ``black_within``
-   * - ``black_two_sided``
-     - ``black_lower``
+     - ``inside_short_past``, ``asym_short_past``, ``ovf_short_past``
+   * - ``symmetric`` (the single-bound rule of release 1.1: ``N[zL] + N[zS]``,
+       ``N[zL]`` for a saturated short, ``N[zL] + N[0]`` for a black one)
+     - the inside, ``asym``, ``sat`` and ``black`` ``*_past`` cases and
+       ``sat_bound_eq``
+   * - ``whole_sum``, ``low_only``, ``swapped`` (other bounds for both
+       inside)
+     - the inside and ``asym`` cases at or one past the bound
+   * - ``sat_off``, ``sat_old``, ``sat_low_top``, ``sat_two_sided``
+     - ``sat_past``, ``sat_bound_*``, ``ovf_sat_top``, ``sat_lower``,
+       ``sat_other_sign``
+   * - ``black_off``, ``black_whole``, ``black_no_n0``, ``black_two_sided``
+     - ``black_past``, ``black_bound_*``, ``ovf_black_*``, ``black_lower``,
+       ``black_other_sign``
    * - ``long_clipped`` (clipped long tested as inside)
      - ``both_clipped`` and the count at the end of the clipped frame
-   * - ``wrap18`` (sums kept to 18 bits)
-     - the five ``ovf_*_top`` cases and ``ovf_bound_wrap``
+   * - ``wrap18`` (bounds kept to 18 bits), ``wrap19`` (a sum with ``lL`` or
+       ``lS`` kept to 19 bits)
+     - the ``ovf_*_top`` cases, ``ovf_bound_wrap``, ``ovf_sum_top``
    * - ``off_ignored``
      - ``off_before_start``, ``off_want0``, ``want_rise_mid``, ``rst_during``
    * - ``want_now``
@@ -1853,12 +1869,12 @@ shows that the cases tell each faulty rule from the right one.
    * - ``count_unkept``
      - the count at the end of the first frame
    * - ``load_ignored`` (``n_we`` lost)
-     - the ``*_past`` cases
+     - the ``*_eq`` and ``*_past`` cases
    * - ``x_long`` (a ghost takes ``lL``)
      - the ``*_past`` cases
 
 The bench also runs once in Icarus, where an unknown on ``m_x``, ``ghost_on``
-or ``ghost_count`` fails a check. Seven faults are planted in a copy of
+or ``ghost_count`` fails a check. Eight faults are planted in a copy of
 ``am_merge.sv``, each chosen by ``+fault`` in one build, and the copy must
 pass with none chosen.
 
@@ -1869,14 +1885,14 @@ pass with none chosen.
      - Change
      - Caught in
    * - ``equality_is_ghost``
-     - ``>=`` in the decision
-     - the four ``*_eq`` cases and ``ovf_eq``
-   * - ``saturated_uses_ns``
-     - ``N[zL] + N[zS]`` as the bound of a saturated short
-     - ``sat_past``, ``ovf_sat_past``
+     - ``>=`` in both decisions
+     - the ``*_eq`` cases
+   * - ``single_bound``
+     - the single-bound rule of release 1.1 in both bounds
+     - the ``*_past`` and ``sat_bound_eq`` cases
    * - ``bound_18_bits``
-     - the bound sum kept to 18 bits
-     - ``ovf_bound_wrap``
+     - the bound sums kept to 18 bits
+     - the ``ovf_*_top`` cases and ``ovf_bound_wrap``
    * - ``want_not_latched``
      - ``ghost_want`` in place of ``ghost_on`` in the test
      - ``want_fall_mid``, ``want_rise_mid``
@@ -1889,11 +1905,15 @@ pass with none chosen.
    * - ``on_without_reset`` (Icarus)
      - ``ghost_on`` left out of ``test_rst``
      - the check at power-on (``ghost_on`` unknown) and ``off_before_start``
+   * - ``bounds_swapped``
+     - each sign compared with the other sign's bound
+     - ``asym_long_past``, ``asym_short_eq``
 
-Note that ``N[1023]`` is never read by the rule, so no merge case can see it.
-Without the pulse case the last fault would be equivalent, because a held
-``test_rst`` also clears the running count, and the test stays off until the
-next frame start.
+Without the pulse case the ``on_without_reset`` fault would be equivalent,
+because a held ``test_rst`` also clears the running count, and the test stays
+off until the next frame start. The bench built against the single-bound
+``am_merge.sv`` of commit f75620e fails in 993 checks, in the cases of the
+``symmetric`` fault.
 
 Host registers
 ~~~~~~~~~~~~~~
@@ -1931,7 +1951,8 @@ Models
 
 ``tests/model/test_ghost.py`` checks ``fixed.ghost``, ``fixed.merge``,
 ``floatmodel.ghost`` and ``floatmodel.merge`` on the cases of the merge unit
-(both inside, saturated and black shorts, clipped longs), with ``n=None`` and
+(both inside with bounds of each sign, saturated and black shorts, clipped
+longs, entries whose low 15 bits differ from the whole), with ``n=None`` and
 ``on=False`` against the release 1.0 merge, and, in the float model, with
 thresholds of half units that still add up exactly to the gap. The fixed and
 float decisions must agree on every code pair at three exposure ratios
@@ -1947,9 +1968,22 @@ own reference with eight rules changed in each model, a floor instead of the
 rounding, a changed and a missing hex entry, a one-sided float test, and
 channel results with a count off by one, a state one frame late and a table
 swapped one frame late, and must fail on each.
+``tests/model/test_noise_table.py`` checks the packing of ``N`` from the two
+bounds against the formula of the specification (Noise table) on 16 chosen
+and 8,000 random pairs, the edge at 32,767.5, the refusal of a bound below of
+4 stops by the packer and by ``model/noise_table.py`` (exit code 2 and no file
+written), the nominal bounds of codes 0, 1 and 1023, and that only code 1 of
+the nominal sensor takes the raised form.
 
 Results
 ~~~~~~~
+
+On the two-bound rule (RTL and models of commit aedea04, tests of commit
+fc900b3) ``tests/unit/merge/run.sh`` passed from an empty build folder in
+191 s (seeds 21 and 22, 7,552 and 6,741 pixels in 57 cases, latency 23
+clocks, seed 21 again in Icarus), with all 25 reference faults and 8 planted
+faults failing where the tables above say, and the model suite passed, 85
+tests in 69 s. The results below are those of the single-bound rule.
 
 The tests were run on the test commit 0091772 merged with the ghost rejection
 RTL of commit 5eb1194 and the models of commit c5e9d1e, each script with an

@@ -53,8 +53,9 @@ def summary(fitted, table, args):
              "read noise    %.3f electrons rms" % fitted.read_noise,
              "m             %.2f, largest ratio %d" % (args.m, args.ratio),
              "",
-             "    z      N[z]    stops"]
-    lines += ["%5d  %8d  %7.3f" % (z, table[z], table[z] / 8192.0) for z in SUMMARY_CODES]
+             "    z      N[z]    stops   below"]
+    lines += ["%5d  %8d  %7.3f  %6.3f" % (z, table[z], table[z] / 8192.0, noise.low_part(table[z]) / 8192.0)
+              for z in SUMMARY_CODES]
     clipped = int(np.count_nonzero(table == noise.N_MAX))
     if clipped:
         lines.append("%d entries clipped at %d" % (clipped, noise.N_MAX))

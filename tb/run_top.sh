@@ -106,10 +106,19 @@ sources() {
   fi
 }
 
-# Vectors are written again whenever the model changes
+# Digest of a command line and the content of its files
+content_key() {
+  local text=$1
+  shift
+  { echo "$text"; for f in "$@"; do echo "$f"; sha256sum < "$f"; done; } | sha256sum | cut -d' ' -f1
+}
+
+# Vectors are written again whenever the model or the writers change
 make_vectors() {
-  local out=$1 stamp=$1/done
-  if [ -f "$stamp" ] && [ -z "$(find "$repo/model" "$repo/tb/tb_vectors.py" "$repo/tb/host_vectors.py" -name '*.py' -newer "$stamp" | head -1)" ]; then
+  local out=$1 stamp=$1/done key
+  key=$(content_key "$writer $geometry $model_case $frames" \
+    $(find "$repo/model" "$repo/tb/tb_vectors.py" "$repo/tb/host_vectors.py" -name '*.py' | sort))
+  if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
     return 0
   fi
   rm -rf "$out"
@@ -129,14 +138,14 @@ make_vectors() {
       [ -s "$out/ch${c}_$f" ] || return 1
     done
   done
-  touch "$stamp"
+  echo "$key" > "$stamp"
 }
 
-# Rebuild when a source is newer than the simulator. Without exposure
+# Rebuild when the content of a source or of this script changes. Without exposure
 # control in the loop the sensors send the vectors' times and the DUT is built
 # without its sensor control parameters.
 build_sim() {
-  local dir=$build/${simulator}_$geometry$suffix files define binary
+  local dir=$build/${simulator}_$geometry$suffix files define binary key
   files=$(sources)
   define=-DGEOMETRY_SHORT
   [ "$geometry" = wide ] && define=-DGEOMETRY_WIDE
@@ -146,25 +155,29 @@ build_sim() {
     [ -f "$f" ] || { echo "missing source $f" >&2; return 1; }
   done
   mkdir -p "$dir"
+  key=$(content_key "$simulator $define" $files "$0")
 
   if [ "$simulator" = verilator ]; then
     binary=$dir/tb_top
-    if [ -x "$binary" ] && [ -z "$(find $files "$0" -newer "$binary" | head -1)" ]; then
+    if [ -x "$binary" ] && [ "$(cat "$dir/sources.sha" 2>/dev/null)" = "$key" ]; then
       return 0
     fi
+    rm -f "$dir/sources.sha"
     command -v verilator > /dev/null || { echo "verilator not found" >&2; return 1; }
     verilator --binary --timing --assert -j 4 --top-module tb_top --timescale 1ns/1ps $define \
       -Wno-ZERODLY \
       -Mdir "$dir" -o tb_top $files > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log" >&2; return 1; }
   else
     binary=$dir/tb_top.vvp
-    if [ -f "$binary" ] && [ -z "$(find $files "$0" -newer "$binary" | head -1)" ]; then
+    if [ -f "$binary" ] && [ "$(cat "$dir/sources.sha" 2>/dev/null)" = "$key" ]; then
       return 0
     fi
+    rm -f "$dir/sources.sha"
     command -v iverilog > /dev/null || { echo "iverilog not found" >&2; return 1; }
     iverilog -g2012 -s tb_top $define -o "$binary" $files > "$dir/build.log" 2>&1 \
       || { tail -30 "$dir/build.log" >&2; return 1; }
   fi
+  echo "$key" > "$dir/sources.sha"
 }
 
 for name in "${cases[@]}"; do

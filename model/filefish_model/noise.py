@@ -193,7 +193,11 @@ def pack(over, under):
     larger = np.maximum(over, under)
     raised = under + LOW_SPAN * np.ceil((over - under) / LOW_SPAN)
     table = np.where(larger < LOW_SPAN - 0.5, larger, raised)
-    return np.minimum(table, N_MAX)
+    worst = int(np.argmax(table))
+    if table[worst] >= N_MAX + 0.5:
+        raise ValueError("code %d needs an entry of %.2f stops, beyond the %d stops of N"
+                         % (worst, table[worst] / 8192.0, (N_MAX + 1) // 8192))
+    return table
 
 
 def low_part(table):

@@ -160,3 +160,37 @@ scene plate_approach_day (20.6 s)
   overall 99.8359%, worst frame 1 at 99.4361%, max error 232, ghost decisions differ on 0.0001% at most
 PASS
 ```
+
+# Two bounds per code, commit aedea04
+
+Run on 2026-12-22 with `make accuracy` in a worktree of commit aedea04, in
+204 s next to other simulations. The ghost test there takes a bound for each
+sign of the difference from one entry of `N` (specification, Radiance merge,
+Ghost rejection), and the float model does the same with the unrounded
+entries. Scenes, frames and registers are those of the run of 52e4b2c above.
+The target is met in every frame of every scene, and the script printed PASS.
+
+| Scene | Overall within one code | Worst frame | Max error | Ghost pixels per frame | Decisions differ, worst frame |
+|---|---|---|---|---|---|
+| headlight_crossing_night | 99.9782% | 99.9545% (frame 1) | 183 | 117,922 to 1,064,647 | 0.0009% |
+| headlights_night | 99.9999% | 99.9997% (frame 1) | 21 | 240 to 263 | 0.0000% |
+| neutral_highlight | 99.7980% | 99.2837% (frame 0) | 278 | 482 to 534 | 0.0003% |
+| passing_car_fast | 99.9500% | 99.9231% (frame 2) | 477 | 6,087 to 12,829 | 0.0003% |
+| plate_approach_day | 99.8306% | 99.3926% (frame 1) | 232 | 1,592 to 25,835 | 0.0001% |
+| plate_low_sun | 99.9413% | 99.8756% (frame 3) | 403 | 1,638 to 2,560 | 0.0003% |
+
+The test now replaces more pixels where a short near black sits beside a
+brighter long, most of all on `plate_approach_day` (25,835 against 23,910 in
+frame 1) and `passing_car_fast`. The worst frame of `plate_approach_day` drops
+from 99.4361% to 99.3926%; we did not trace which pixels account for the
+difference. The worst frame of all is still frame 0 of `neutral_highlight`, at
+99.2837%.
+
+```
+scene passing_car_fast (22.8 s)
+  overall 99.9500%, worst frame 2 at 99.9231%, max error 477, ghost decisions differ on 0.0003% at most
+scene plate_approach_day (26.0 s)
+      1   99.3926%  19107  232    10544     12    25835   25836  0.0000%  (640, 51) (640, 51)
+  overall 99.8306%, worst frame 1 at 99.3926%, max error 232, ghost decisions differ on 0.0001% at most
+PASS
+```

@@ -1,12 +1,66 @@
 # Ghost rejection on rendered scenes
 
-The ghost test replaces a pixel by its short exposure where the two exposures disagree beyond the noise table `N`. We checked it on two scenes made for the purpose, a car approaching by day (`plate_approach_day`) and a car crossing at night with its headlights over dark asphalt (`headlight_crossing_night`), at the smallest and the largest exposure ratio that the builder settles on. All figures come from `make ghost-figures` at commit `6563152`, with the default `g`, the default noise table (`m = 2.75`) and the default registers, at full size.
+The ghost test replaces a pixel by its short exposure where the two exposures disagree beyond the noise table `N`. We checked it on two scenes made for the purpose, a car approaching by day (`plate_approach_day`) and a car crossing at night with its headlights over dark asphalt (`headlight_crossing_night`), at the smallest and the largest exposure ratio that the builder settles on. Every run below is `make ghost-figures` at full size with the default `g`, the default noise table (`m = 2.75`) and the default registers; each section names its commit. The latest is that of commit `aedea04`, where the test first meets both bars at every settled ratio.
 
 ```sh
 make ghost-figures    # python3 model/ghost_figures.py --geometry full --out build/ghost
 ```
 
 The run takes under ten minutes, about five of them for the ratio survey, and exits non-zero when a bar is missed or cannot be measured.
+
+## Two bounds per code, commit aedea04: every bar met
+
+The miss at ratio 11.00 below came from one threshold per code serving both
+signs of the difference. Commit `aedea04` splits it: an entry of `N` bounds how
+far its code reads above the true level and its low 15 bits how far below, so
+a long above the short is tested against `N[zL] + V[zS]` and a short above the
+long against `N[zS] + V[zL]` (specification, Radiance merge, Ghost rejection).
+The saturated-short test gains `N[1023]` for the short's own noise. Only entry
+1 of the default table changes, from 14.64 stops to 17.77 stops with 1.77
+stops below, and `--fit-m` keeps `m = 2.75`. We ran `make ghost-figures` on
+that commit in 586 s.
+
+| Scene | Ratio | Pair | Detected (at least 95%) | Still replaced (at most 0.1%) | Unmoved parts replaced |
+|---|---|---|---|---|---|
+| plate_approach_day | 1.00 | 610 / 610 | 17,019 of 17,023 (99.977%) | 501 of 8,881,458 (0.0056%) | 501 of 8,767,147 (0.0057%) |
+| plate_approach_day | 11.00 | 2,024 / 184 | 151,866 of 152,078 (99.861%) | 323 of 1,943,261 (0.0166%) | 363 of 2,224,664 (0.0163%) |
+| headlight_crossing_night | 1.00 | 25,600 / 25,600 | 2,887 of 2,887 (100%) | 206 of 8,941,238 (0.0023%) | 256 of 8,890,642 (0.0029%) |
+| headlight_crossing_night | 11.00 | 25,600 / 2,327 | 1,274,398 of 1,275,514 (99.913%) | 732 of 8,879,621 (0.0082%) | 39 of 243,506 (0.0160%) |
+
+```
+  plate_approach_day           11.00 2024/184       151866 / 152078     99.861%      323 / 1943261    0.0166%     363 / 2224664    0.0163%
+      noise-free black        21103 / 21103     100.000%
+      noise-free inside      127791 / 128003     99.834%
+      noise-free saturated     2972 / 2972      100.000%
+  plate_approach_day at ratio 11.00: 212 missed
+    inside / long clipped          211  zL 1..1022 (median 1), zS 6..942 (median 299), difference 2.04..39.58 times the threshold
+    inside / inside                  1  zL 244..244 (median 244), zS 39..39 (median 39), difference 2.17..2.17 times the threshold, observed 0.004..0.004 stop (median 0.004) short of the threshold
+PASS
+```
+
+The black short below the bumper, caught in 68.9% of its pixels before, is now
+caught in all 21,103. Its observed short of 1 takes the 1.77 stops below
+instead of the 14.64 above. The eligible counts change with the thresholds,
+because a pixel counts for detection when its noise-free difference exceeds
+twice the threshold of its own sign; that is why the day scene has 152,078
+eligible pixels at 11.00 where the symmetric table had 137,438. Still pixels
+are replaced a little more often on the night scene at 11.00 (732 against 632
+of 8.9 million), still far under the bar. Almost every remaining miss has a
+long code that noise moved to 0 or 1023, where the test does not apply.
+
+At ratio 448, the largest that the builder set in any frame of the survey, we
+ran `model/ghost_figures.py --geometry full --ratios 448` on the same commit
+(90 s). Both bars are met, with detection up from 98.016% to 99.632% on the
+day scene.
+
+| Scene | Ratio | Pair | Detected | Still replaced |
+|---|---|---|---|---|
+| plate_approach_day | 448 | 2,395 / 5 | 120,477 of 120,922 (99.632%) | 709 of 1,208,728 (0.0587%) |
+| headlight_crossing_night | 448 | 25,600 / 57 | 285,466 of 286,344 (99.693%) | 1,334 of 2,068,505 (0.0645%) |
+
+The closed-loop survey is unchanged (settled range 1.00 to 11.00). The crop
+`plate_crop.png` comes out identical to that of 52e4b2c below, because the
+plate area has no short near black.
 
 ## Release 1.1, commit 52e4b2c: detection missed at ratio 11.00
 
