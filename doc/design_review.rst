@@ -24,7 +24,11 @@ section. Rows G5 to G8 come from a review of the ghost rejection change at commi
 the host registers and the top level. The test arithmetic was also run on a
 small ``am_merge`` testbench against the bit-exact model, and the broken table
 loads of G5 on a testbench of ``host_regs`` alone. The top-level cases basic
-and dropout were run with the test on and the default table.
+and dropout were run with the test on and the default table. Rows G9 to G13
+come from a review of the two-bound table of commit aedea04, worked through
+the specification, ``am_merge.sv`` and the models with scratch scripts, a
+still ramp of 2 million pixels per ratio and the ``tb_am_ghost`` bench driven
+from the specification's rule.
 
 .. list-table::
    :header-rows: 1
@@ -769,3 +773,74 @@ and dropout were run with the test on and the default table.
      - the line timing assertion of ``align_merge`` (``tests/unit/merge``)
      - fixed in the specification (Alignment, scheduling and latency, and
        Ghost rejection); ``tests/unit/merge`` passes with ``MERGE_LAT`` 28
+   * - G9
+     - One threshold per code served both signs of the difference. At ratio
+       11.00 (2,024 / 184) the strip below a moving bumper is black in the
+       noise-free short, read noise makes the short read 1, and ``N[1]`` is
+       14.64 stops because a short of 1 can come from almost no charge at
+       ratio 25,600. A long 2.5 to 7 stops above such a short was kept, and
+       the day scene reached 94.400% detection against 95%.
+     - medium
+     - Two bounds per entry: ``N[z]`` bounds how far ``z`` reads above the
+       true level and its low 15 bits ``V[z]`` how far below. A long above
+       the short is tested against ``N[zL] + V[zS]``, a short above the long
+       against ``N[zS] + V[zL]``, and the saturated short gains ``N[1023]``
+       (specification, Ghost rejection). No EBR is added.
+     - ``runs/ghost`` at ratios 1.00, 11.00 and 448; merge unit cases
+       ``asym_*``, ``sat_bound_*`` and ``black_bound_*`` with the single-bound
+       rule as a reference and a planted fault (``tests/unit/merge``)
+     - run, passes: ``runs/ghost`` (aedea04), the day scene at 11.00 detected
+       99.861% with still pixels replaced 0.0166%; ``tests/unit/merge``
+       (fc900b3 on aedea04)
+   * - G10
+     - A table made for the single-bound rule is read wrongly. For a sensor
+       of 4,000 electrons and 10 electrons read noise, the old entry ``N[3]``
+       of 132,951 gives a bound below of 1,879 (0.23 stop) against the
+       2.21 stops needed, and still pixels are replaced 0.62% to 2.70% of
+       the time at ratios 4 to 256. Nothing in ``N_CTRL`` tells the formats
+       apart. The nominal sensor's old table stays harmless.
+     - medium
+     - The integration guide and the host port page state that an entry
+       carries the bound below in its low 15 bits and that a table from the
+       tool of release 1.1 must be computed again. A format bit in
+       ``N_CTRL`` was not added, because it would change the host registers
+       and their tests for a table that only the tool writes.
+     - none; the documents only
+     - fixed in ``doc/integration.rst`` (Noise table for the fitted sensor)
+       and ``doc/host.rst``, not tested
+   * - G11
+     - A sensor whose bound below reaches 4 stops at some code cannot be
+       given a table (3,000 electrons with 12 electrons read noise reads up
+       to 4.11 stops below at code 1). The tool refuses it, and the default
+       table left running on such a sensor replaces 10.8% of still pixels at
+       ratio 1 and 83.5% at 25,600.
+     - medium
+     - The tool refuses the sensor and writes nothing, and the integration
+       guide tells the host to clear ``N_CTRL`` enable for it. A clamped
+       bound below was rejected, because it still replaced up to 0.47% of
+       still pixels on that sensor.
+     - ``tests/model/test_noise_table.py``: refusal by the packer and by
+       ``model/noise_table.py`` (exit code 2, no file)
+     - run, passes (fc900b3 on aedea04); the limit is a known issue in the
+       README
+   * - G12
+     - The specification said that every sum with ``lL`` or ``lS`` stays
+       below 2^19. With ``lS`` of 262,143 and a bound of 294,910 the sum is
+       557,053, and a 19-bit reading of ``lL > lS + BL`` wraps and marks
+       ``lL`` = 40,000 as a ghost.
+     - low
+     - The specification gives the sums as exact integers up to 557,053 and
+       says that the RTL compares the 18-bit magnitude of ``lL - lS`` with
+       the 19-bit bound.
+     - merge unit case ``ovf_sum_top`` with the reference fault ``wrap19``
+     - run, passes (fc900b3 on aedea04)
+   * - G13
+     - At commit aedea04 the model tests and the merge unit script still held
+       the single-bound rule and failed, the planted faults of ``run.sh`` no
+       longer matched the RTL, and the test plan, the model page and the
+       README still described one threshold per code.
+     - high for landing
+     - The tests were written again from the specification (commit
+       fc900b3), and the documents updated with it.
+     - ``make model-test``, ``tests/unit/merge``
+     - run, passes (fc900b3 on aedea04)
