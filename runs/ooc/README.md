@@ -1,5 +1,37 @@
 # Units out of context
 
+## Run of commit aedea04 (two bounds per code in the ghost test)
+
+Run on 2026-12-22 with `make ooc` in a worktree of commit aedea04, in 672 s
+next to other simulations. Only `am_merge.sv` changed against 52e4b2c: each
+sign of the difference takes its own bound, `N[zL] + V[zS]` or
+`N[zS] + V[zL]`, so the merge forms two 19-bit bounds and makes two compares
+where it made one bound, a select and one compare. Every unit meets every
+clock a third above its target, and every other unit gives the figures of
+52e4b2c below to the last digit.
+
+| Unit | Clock | Fmax aedea04 | Fmax 52e4b2c | Fmax release 1.0 | TRELLIS_COMB aedea04 (52e4b2c, 1.0) | EBR (1.0) | MULT18X18D (1.0) | Bar with ghost rejection |
+|---|---|---|---|---|---|---|---|---|
+| align_merge | clk_pix | 153.37 MHz | 155.62 | 157.11 | 2,840 (2,786, 2,648) | 18 (17) | 1 (1) | 2,912, 18, 1 |
+| align_merge | clk_word | 222.72 MHz | 240.10 | 235.52 | | | | |
+
+The merge stays within the tenth: 2,840 of 2,912 TRELLIS_COMB (7.3% over
+release 1.0), 18 of 18 EBR, 1 of 1 MULT18X18D, with 3,952 flops. Its limiting
+clk_pix path is still the slot directory's stale compare, 1.83 ns into a
+carry chain from `fetch_full`, not the ghost test. The sum of the units, each
+times its copies, is 41,223 TRELLIS_COMB.
+
+```
+align_merge: utilization
+  DP16KD               18 / 208
+  MULT18X18D            1 / 156
+  TRELLIS_COMB       2840 / 83640
+  TRELLIS_FF         3952 / 83640
+clocks
+  clk_pix                                    153.37 MHz  (target 140.02)  met
+  clk_word                                   222.72 MHz  (target 176.03)  met
+```
+
 ## Run of commit 52e4b2c (release 1.1 RTL, that of 66b6108)
 
 Run on 2026-12-22 with `scripts/flow/ooc.sh OUT UNIT` for each unit, five

@@ -1,5 +1,103 @@
 # Full-size place and route
 
+## Commit aedea04, two bounds per code in the ghost test, seeds 1 to 4
+
+Run on 2026-12-22 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
+worktree of commit aedea04. Against 8d551af below only `am_merge.sv` and the
+default N table changed: each sign of the ghost test's difference takes its
+own bound, two 19-bit sums and two compares. The flow, the floorplan and the
+LPF are those of release 1.0; `git diff d6dec6b aedea04 -- constraints/` is
+empty. nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8 --placer
+static`, no allow-fail or allow-unconstrained option. Every clock met on
+every seed, the committed seed 1 included; nextpnr exited 0, the crossing,
+floorplan and I/O register checks passed and ecppack packed the bitstream on
+all four. The machine ran the full-size simulations and a CI run beside the
+four seeds, at a load of up to 42 on 15 cores, so each seed took about an
+hour.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | 8d551af, worst seed |
+|---|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 123.44 | 122.94 | 125.98 | 120.19 | 124.47 |
+| clk_tx | 211.2 MHz | 549.45 | 542.89 | 529.94 | 596.30 | 501.76 |
+| clk_word[0] | 132.0 MHz | 159.82 | 179.21 | 190.73 | 177.40 | 176.21 |
+| clk_word[1] | 132.0 MHz | 184.37 | 198.77 | 202.14 | 207.25 | 187.69 |
+| clk_word[2] | 132.0 MHz | 186.95 | 173.52 | 155.98 | 179.99 | 156.27 |
+| clk_word[3] | 132.0 MHz | 197.82 | 182.92 | 203.09 | 213.54 | 173.58 |
+| clk_sdr | 120.0 MHz | 136.76 | 143.70 | 150.42 | 154.39 | 139.41 |
+| qspi_sck | 48.0 MHz | 161.86 | 154.34 | 160.77 | 159.69 | 151.38 |
+| nextpnr run time | | 3,576 s | 3,533 s | 3,693 s | 3,528 s | |
+
+The clk_pix margin is 13.8% on the worst seed (seed 4, 120.19 MHz), against
+17.9% on 8d551af. The ghost test is on no seed's critical clk_pix path:
+
+| Seed | From | To | Logic, routing |
+|---|---|---|---|
+| 1 | `reg_addr` (host register address) | `port_rdata` (register read data) | 1.65 ns, 6.45 ns |
+| 2 | `reg_addr` | `port_rdata` | 1.65 ns, 6.48 ns |
+| 3 | builder `span` | builder `shift` (reset input) | 2.21 ns, 5.73 ns |
+| 4 | builder `span` | builder `shift` (reset input) | 2.15 ns, 6.17 ns |
+
+These paths are in units whose RTL did not change, so the lower figures come
+from placement, not from the merge; 8d551af had the host register path on
+three seeds. clk_sdr is lowest on seed 1 (136.76 MHz, 14.0%). Hold: nextpnr
+printed no hold violation on any seed; no other tool checked hold.
+
+Crossings, from the routed report of seed 1 (`scripts/flow/check_crossings.py`,
+25 clock pairs, no failure on any seed):
+
+```
+ok   $glbnet$g_chan[0].clk_word -> $glbnet$clk_pix: 4.276 ns (bound 7.5 ns)
+ok   $glbnet$clk_pix -> $glbnet$g_chan[2].clk_word: 3.687 ns (bound 7.5 ns)
+ok   $glbnet$clk_sdr -> $glbnet$clk_pix: 1.793 ns (bound 8.3 ns)
+ok   $glbnet$clk_pix -> $glbnet$clk_tx: 1.496 ns (bound 4.7 ns)
+check_crossings: 25 clock pairs, 0 failures
+```
+
+| Resource | Used | 8d551af | Device |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 41,561 | 41,419 | 83,640 |
+| TRELLIS_FF | 51,144 | 51,064 | 83,640 |
+| DP16KD (EBR) | 172 | 172 | 208 |
+| MULT18X18D | 52 | 52 | 156 |
+| TRELLIS_RAMW (distributed RAM) | 185 | 185 | 10,455 |
+| TRELLIS_IO | 123 | 123 | 365 |
+
+```
+floorplan: right  TRELLIS_COMB 15696/42160, TRELLIS_FF 21838/42160, TRELLIS_RAMW 86/5270, DP16KD 84/100, MULT18X18D 24/75
+floorplan: shared TRELLIS_COMB 7153/10176, TRELLIS_FF 5550/10176, TRELLIS_RAMW 13/1272, DP16KD 4/23, MULT18X18D 4/24
+floorplan: left   TRELLIS_COMB 15676/41480, TRELLIS_FF 21838/41480, TRELLIS_RAMW 86/5185, DP16KD 84/108, MULT18X18D 24/81
+```
+
+EBR per die half after routing (split at column 63): right 87, 87, 87 and 88
+on seeds 1 to 4 against the cap of 90, 172 on the device, each channel's 42
+EBR on its own side. 32 to 57 of the 88,160 constrained cells ended outside
+their region, by at most 7 tiles.
+
+Per unit, from the out-of-context runs of the same commit (`runs/ooc/`,
+TRELLIS_COMB), beside the customer's estimates:
+
+| Unit | Copies | LUTs each (customer) | EBR each (customer) | Multipliers each (customer) | Reason for a large difference |
+|---|---|---|---|---|---|
+| Sensor receiver and demux | 4 | 1,087 (1,400) | 0 (1) | 0 (0) | the line buffers sit in the merge's pool, so the receiver needs no RAM |
+| Alignment and radiance merge | 4 | 2,840 (2,800); 8d551af 2,786, release 1.0 2,648, limit with ghost rejection 2,912 | 18 (11); release 1.0 17, limit 18 | 1 (6); release 1.0 1, limit 1 | the pool holds both exposures of 13 half lines (15 EBR) plus two `g` banks and the N table; the response curve and weights are tables, and the one product is the step (lS - lL) x a of the weighted merge |
+| Tile statistics and histograms | 4 | 1,381 (1,600) | 4 (4) | 0 (2) | sums, extremes and counts only, with a serial divider |
+| Curve and exposure builder | 1 | 2,520 (3,000) | 2 (2) | 4 (6) | the tile shift and one product are serial shift-adds |
+| Tone-map interpolation and gain | 4 | 2,827 (4,200) | 20 (16) | 11 (16) | the curve banks, a line buffer and the quad memory take 20 blocks; the four neighbours of a quad are blended in two lanes, so each product exists twice rather than four times |
+| Output lane transmitter | 4 | 171 (900) | 0 (2) | 0 (0) | the word is serialized by ODDRX1F from registers, no FIFO RAM (review row R10) |
+| Trigger capture and SDRAM controller | 1 | 2,343 (2,600) | 1 (8) | 0 (0) | the write FIFO is one EBR of 512 words; the ring lives in the SDRAM |
+| Host registers, sensor control, clock monitors | 1 | 3,136 (1,800) | 1 (2) | 0 (0) | a miss: four I2C masters, per-channel write selection, the counter read multiplexer and now the N block (README known issues) |
+| Total | | 41,223 (51,000) | 172 (148) | 52 (102) | |
+
+The merge is 2,840 of the 2,912 TRELLIS_COMB that the tenth allows, with 18 of
+18 EBR and 1 of 1 multiplier. The out-of-context sum is 41,223 against 41,561
+placed in the whole design.
+
+![placement of seed 1](placement-seed1.png)
+
+`placement-seed1.png` is the placement of seed 1 of aedea04, made by
+`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
+in the history of this folder).
+
 ## Commit 8d551af, ghost rejection, seeds 1 to 4
 
 Run on 2026-12-22 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
@@ -104,11 +202,9 @@ The merge stays within the tenth: 2,786 of 2,912 LUT4, 18 of 18 EBR, 1 of 1
 multiplier. The out-of-context sum is 41,007 LUTs against 41,419 placed in
 the whole design.
 
-![placement of seed 1](placement-seed1.png)
-
-`placement-seed1.png` is the placement of seed 1 of 8d551af, made by
-`scripts/flow/placement.py` from the routed netlist (the picture of release
-1.0 is in the history of this folder).
+The placement picture of seed 1 of 8d551af, made by
+`scripts/flow/placement.py` from the routed netlist, is in the history of
+this folder.
 
 ## Release 1.0, commit d6dec6b, seeds 1 to 4
 
