@@ -213,9 +213,10 @@ the true level of a pixel that reads ``z``, and its low 15 bits
 
 Each bound is an exact non-negative integer of at most 294,910 (262,143 +
 32,767), so it fits 19 bits. The sums above can reach 557,053 and are meant
-as exact integers. The RTL compares the 18-bit magnitude of ``lL - lS`` with the
-bound of its sign, so 19-bit unsigned arithmetic never overflows. Equality at the threshold is not a ghost. A clipped short
-code is a one-sided bound rather than a missing value. A still pixel whose
+as exact integers. The RTL compares the 18-bit magnitude of ``lL - lS`` with
+the bound of its sign, so 19-bit unsigned arithmetic never overflows.
+Equality at the threshold is not a ghost. A clipped short code is a one-sided
+bound rather than a missing value. A still pixel whose
 short exposure saturates has a saturated long one as well, so a saturated short
 beside a long with weight is a headlight or a lamp that crossed the pixel
 between the exposures. A black short is a ghost only when the long lies above

@@ -75,21 +75,29 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit 0a95892. Its RTL is that of commit 66b6108. The
-release runs ran on commit 52e4b2c, which has the same RTL, constraints and
-flow, and the place and route on 8d551af, which has them too. The commits
-after 52e4b2c change the top-level benches so that the host cases also run
-in Icarus, and let the CI targets share one simulator build; they change no
-RTL, constraints or flow. Later commits add records and documents only.
-Every figure below names the run and the commit it comes from, and every run
-is recorded in `runs/`; a row marked CI passed in the clean clones of both
-52e4b2c and 0a95892. The integration guide for the board and host teams is
-`doc/integration.rst`. Release 1.0 was commit d6dec6b; its figures are kept
-in the records of `runs/` beside those of release 1.1.
+Release 1.2 is commit RELCOMMIT. Its RTL is that of commit aedea04, on which
+the release runs ran, in a worktree of that commit. The commits after aedea04
+bring the merge and model tests of the new ghost rule, the documents and
+records, and a top-level run script that rebuilds on the content of its
+inputs; they change no RTL, constraints or flow. Every figure below names the
+run and the commit it comes from, and every run is recorded in `runs/`. The
+integration guide for the board and host teams is `doc/integration.rst`.
+Release 1.1 was commit 0a95892 and release 1.0 commit d6dec6b; their figures
+are kept in the records of `runs/`.
 
-Release 1.1 has every unit of the plan. Since release 1.0 it adds:
+Release 1.2 has every unit of the plan. Since release 1.1 it changes the ghost
+test: an entry of the noise table `N` bounds how far its code reads above the
+true level and its low 15 bits how far below, so each sign of the difference
+has its own threshold (specification, Radiance merge, Ghost rejection). A
+short that reads 1 beside a much brighter long is now a ghost, which release
+1.1 missed at ratio 11.00 on the day scene, and a saturated short carries its
+own noise. The table keeps its one EBR per merge and its host registers.
+Tables written for release 1.1 must be computed again
+(`doc/integration.rst`, Noise table for the fitted sensor).
+
+Release 1.1 added to release 1.0:
 
 - ghost rejection in every merge: where the two exposures of a pixel
   disagree beyond the noise table `N`, the merge takes the short exposure
@@ -110,18 +118,18 @@ Release 1.1 has every unit of the plan. Since release 1.0 it adds:
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 52e4b2c -- constraints/` is empty | `make pin-check` (CI, 52e4b2c) |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 124.47 to 128.68 MHz (105.6), clk_tx 501.76 to 588.24 MHz (211.2), clk_word 156.27 to 209.38 MHz (132.0), clk_sdr 139.41 to 152.42 MHz (120), qspi_sck 151.38 to 162.44 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (8d551af) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (8d551af) |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 3.97 ns (7.5 ns) and clk_sdr to clk_pix 2.09 ns (8.3 ns) on seed 1 | `runs/pnr/` (8d551af) |
-| Right die half at most 90 EBR | met, 87, 85, 87 and 86 on seeds 1 to 4; 172 EBR and 52 multipliers on the device | `runs/pnr/` (8d551af) |
-| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (8d551af) |
-| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 155.62 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (52e4b2c) |
-| Ghost rejection adds at most a tenth to each merge | met: 2,786 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (52e4b2c) |
-| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,136 against 1,800) | `runs/ooc/` (52e4b2c), `runs/pnr/` |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b aedea04 -- constraints/` is empty | `make pin-check` (CI, RELCOMMIT) |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 120.19 to 125.98 MHz (105.6), clk_tx 529.94 to 596.30 MHz (211.2), clk_word 155.98 to 213.54 MHz (132.0), clk_sdr 136.76 to 154.39 MHz (120), qspi_sck 154.34 to 161.86 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (aedea04) |
+| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (aedea04) |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 4.28 ns (7.5 ns) and clk_sdr to clk_pix 1.79 ns (8.3 ns) on seed 1 | `runs/pnr/` (aedea04) |
+| Right die half at most 90 EBR | met, 87, 87, 87 and 88 on seeds 1 to 4; 172 EBR and 52 multipliers on the device | `runs/pnr/` (aedea04) |
+| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (aedea04) |
+| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 153.37 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (aedea04) |
+| Ghost rejection adds at most a tenth to each merge | met: 2,840 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1; release 1.1: 2,786, 18, 1) | `runs/ooc/` (aedea04) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,136 against 1,800) | `runs/ooc/` (aedea04), `runs/pnr/` |
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
-| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (52e4b2c) |
-| Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | **missed at the largest settled ratio on the day scene**: at ratio 1.00 detection 99.977% and 100%, at 11.00 94.400% on the car by day and 99.901% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0164% in every row; met at 448, the largest ratio of any transient, and at 7.17 on 6563152 (known issue 15) | `runs/ghost/` (52e4b2c, 6563152) |
+| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04) |
+| Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (52e4b2c), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (52e4b2c), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c) |
@@ -146,11 +154,11 @@ Release 1.1 has every unit of the plan. Since release 1.0 it adds:
 ## Known issues
 
 Missed targets, failing tests, weaknesses and parts not run, each with its
-reason. The figures are those of release 1.1 (52e4b2c) unless another commit
+reason. The figures are those of release 1.2 (aedea04) unless another commit
 is named.
 
 1. **Host registers, sensor control and clock monitors use 3,136 LUTs**
-   (TRELLIS_COMB out of context, 52e4b2c) against the customer's 1,800 for
+   (TRELLIS_COMB out of context, aedea04) against the customer's 1,800 for
    that line. Release 1.0 used 2,770 after one reduction from 3,188 (commit
    64d8267); the N block of ghost rejection, with the whole-load rule, adds
    366 to host_regs. The rest is the four I2C masters (about 500), the
@@ -193,9 +201,9 @@ is named.
 6. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is an assumed figure in the output budget.
-7. **Floorplan regions are not held exactly.** 46 to 60 of 87,970
-   constrained cells end outside their region, by at most 9 tiles, on the
-   seeds of 8d551af; a region with the shared box cut out of each half made
+7. **Floorplan regions are not held exactly.** 32 to 57 of 88,160
+   constrained cells end outside their region, by at most 7 tiles, on the
+   seeds of aedea04; a region with the shared box cut out of each half made
    nextpnr's placer stall, so the halves include the box
    (`doc/floorplan.rst`).
 8. **Host cases on the netlist.** Of the host cases only `capture` runs on
@@ -235,43 +243,38 @@ is named.
     word at seven postponed (`doc/sdram.rst`, Refresh). Only a host that
     keeps issuing reads shorter than a refill for about 55 us reaches seven
     postponed.
-15. **Ghost detection misses its bar at ratio 11.00 on the day scene**:
-    94.400% of the ghost pixels of `plate_approach_day` are replaced at the
-    pair 2,024 / 184, against 95% (52e4b2c). Ratio 11.00 is the largest at
-    which the builder settles, on the passing-car scene. The black short
-    below the bumper is caught in only 68.9% of its pixels, because a short
-    that noise reads as 1 is inside the range and `N[1]` is 14.64 stops. `N`
-    serves both signs of the difference, so `N[1]` keeps the downward tail
-    that read noise gives a nearly empty short at ratio 25,600. A table made
-    for ratio 11, in which only `N[1]` changes to 3.46 stops, reaches
-    99.616% with still pixels unchanged, but holds its still-pixel figure
-    only up to that ratio. A table per sign needs a second EBR per merge,
-    which the tenth does not allow. A smaller default `N[1]`, checked
-    against the still-pixel bar over every ratio rather than at each code,
-    is the next change to try; it changes the default table, and with it
-    the bitstream and every vector, so it is not part of this release
-    (`runs/ghost/`).
-16. **Still pixels with a saturated short are replaced 4.4% of the time at
-    ratio 1** (62 of 1,410 in the ramp of the fit), because the
-    saturated-short rule has no allowance for the short's own noise; such a
-    pixel moves by about `N[zL]`. Still pixels over all cases stay far below
-    0.1% (specification, Ghost rejection).
+15. **A sensor whose bound below reaches 4 stops cannot use ghost
+    rejection.** An entry of `N` carries the bound below in its low 15 bits,
+    so `model/noise_table.py` refuses a sensor that can read 4 stops or more
+    below its true level at some code (3,000 electrons of full well with 12
+    electrons of read noise does at code 1), and the host must turn the test
+    off for it (`doc/integration.rst`, review row G11). A bound clamped
+    below 4 stops was computed on a still ramp of that sensor and still
+    replaced up to 0.47% of still pixels.
+16. **Tables of release 1.1 are read wrongly.** The merge of release 1.2
+    reads the low 15 bits of an entry as the bound below, and nothing in the
+    registers tells the two formats apart, so a table made by the tool of
+    release 1.1 for a noisy sensor replaces a few percent of still pixels
+    until it is computed again (review row G10).
 17. **The noise multiple m = 2.75 is fitted for the nominal sensor of the
     scene renderer only.** `model/noise_table.py` computes `N` for a fitted
     sensor from its photon-transfer figures with the same m; the still-pixel
     rate for another sensor is not simulated here (`doc/integration.rst`,
     Ghost rejection).
 18. **The builder settles at small exposure ratios.** On the rendered scenes
-    it settles between 1.00 and 7.17, and reaches 448 only in the first
+    it settles between 1.00 and 11.00, and reaches 448 only in the first
     frames after a scene's own starting pair, so the ghost figures at the
-    "largest ratio the builder chooses" are those at 7.17, with 448 run as
+    "largest ratio the builder chooses" are those at 11.00, with 448 run as
     well (`runs/ghost/`).
 19. **An `N_DATA` write in the first two clk_pix of a channel reset is still
     accepted** and written, because the channel reset reaches `host_regs`
     two clk_pix late (`doc/host.rst`). It clears complete as any write does,
     so the test stays off until a whole load and its commit. A QSPI host
     cannot place a write to the clock, so no case aims at it.
-20. **clk_sdr has less margin than in release 1.0**: 139.41 MHz on seed 4 of
-    8d551af (16.2% over 120 MHz) against 157.73 MHz, after the forced-refresh
-    rule and the written-word count were added; its out-of-context figure is
-    174.46 MHz against 160 (`runs/pnr/`, `runs/ooc/`).
+20. **clk_sdr and clk_pix have less margin than in release 1.0**: clk_sdr
+    136.76 MHz on seed 1 of aedea04 (14.0% over 120 MHz) against 157.73 MHz,
+    after the forced-refresh rule and the written-word count were added (its
+    out-of-context figure is 174.46 MHz against 160), and clk_pix 120.19 MHz
+    on seed 4 (13.8% over 105.6 MHz) against 123.79 MHz, on paths of the host
+    register read and the builder that did not change (`runs/pnr/`,
+    `runs/ooc/`).
