@@ -47,7 +47,9 @@ Other targets, run outside CI:
 | `make model` | the protocol models in `formal/` (needs the Debian package rumur) |
 
 Every stage runs through `scripts/flow/stage.py`, which skips a stage whose
-input content and command are unchanged. `build/` can be a link to a cache
+input content and command are unchanged, and `tb/run_top.sh` writes its
+vectors and builds its simulators again only when the content of their
+inputs changes. `build/` can be a link to a cache
 folder.
 
 ## Model
