@@ -212,9 +212,9 @@ capture-full:
 	BUILD_DIR=$(abspath $(BUILD))/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 
 # Full-size loss cases, outside CI (about 30 minutes each on an idle machine,
-# twice that under load)
+# and up to two and a half hours each when run beside place and route)
 full-dropout full-lock full-kswitch:
-	BUILD_DIR=$(abspath $(BUILD))/full-sim TB_TIMEOUT=7200 tb/run_top.sh $(subst -,_,$@)
+	BUILD_DIR=$(abspath $(BUILD))/full-sim TB_TIMEOUT=14400 tb/run_top.sh $(subst -,_,$@)
 
 # Line coverage of the top-level testbench and the smoke test on the
 # synthesized netlist, outside CI
