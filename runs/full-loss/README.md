@@ -7,6 +7,34 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Release 1.2, commit aedea04
+
+Run on 2026-12-22 in a worktree of commit aedea04 (the two-bound ghost test)
+with `make full-dropout`, `make full-lock` and `make full-kswitch` side by
+side, each in its own build folder, beside four place-and-route seeds, a CI
+run, the capture, coverage and netlist runs, at a load of up to 42 on 15
+cores. The vectors have the ghost test on in every frame with the default
+table. `full_dropout` and `full_kswitch` passed with the figures of release
+1.1 to the tenth of a clk_pix, after 7,097 s and 7,049 s of simulation
+(8,655 s and 8,635 s with the build). `full_lock` was stopped by the
+time-out of 7,200 s before it ended; the time-out is now 14,400 s, and the
+case ran again alone with `TB_TIMEOUT=14400 tb/run_top.sh full_lock`, the
+command of the target:
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | FULLLOCK | | |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
+```
+ch1: sensor stops at 47889.560 us in frame 1 line 625, resumes at 66972.489 us
+ch1: live again 1364.2 us (0.04 frames) after the sensor resumed, at line 0
+ch1: 3692 lines compared, 988 blank, latency 13360.9 / 13362.6 / 13363.9 clk_pix (min / mean / max), 0 errors
+tb_top: latency 13359.7 to 13364.9 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_dropout
+```
+
 ## Release 1.1, commit 52e4b2c
 
 Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108: ghost

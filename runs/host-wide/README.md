@@ -11,6 +11,21 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Release 1.2, commit aedea04
+
+Run on 2026-12-22 with `make host-wide` in a worktree of commit aedea04 (the
+two-bound ghost test), beside the full-size runs at a load of about 12 on 15
+cores, so each case took two to three times as long as on 52e4b2c. All three
+passed, in 70 min 18 s, with the figures of release 1.1:
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 2,659 s | both captures froze 8.0 clk_pix after their frame start; the second capture's trigger frame (98,304 words) read back over QSPI bit-exact in 16.4 ms; 294,997 SDRAM words written, no model error |
+| `gtable_wide` | 787 s | every frame bit-exact, no model error |
+| `resets_wide` | 771 s | channel 1 live again 1,454.2 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+RST10
+
 ## Release 1.1, commit 52e4b2c
 
 Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108, with
