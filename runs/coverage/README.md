@@ -1,5 +1,24 @@
 # Line coverage of the top-level testbench
 
+## Release 1.2, commit aedea04
+
+Run on 2026-12-22 with `make coverage` in a worktree of commit aedea04 (the
+two-bound ghost test), in 9,571 s beside the full-size runs, four
+place-and-route seeds and two CI runs. All 32 top-level cases of the run of
+52e4b2c below passed, and the target of 90% is met with 98.0% (3,505 of 3,578
+lines). The ghost test of am_merge.sv is covered in full (120 of 120 lines,
+one more than before for the second bound), and the missed lines of every
+file are those of 52e4b2c. i2c_master.sv stays the one file below 90%.
+
+```
+rtl/am_merge.sv             120    120  100.0%
+rtl/host_regs.sv            222    202   91.0%
+rtl/i2c_master.sv            84     72   85.7%
+rtl/host_regs.sv: 425-431 437-449
+rtl/i2c_master.sv: 74-75 87 132-134 168-171 175-176
+coverage: total 98.0% of 3578 lines
+```
+
 ## Release 1.1, commit 52e4b2c
 
 Run on 2026-12-22 with `make coverage` (`scripts/verif/coverage.sh OUT

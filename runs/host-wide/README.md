@@ -24,7 +24,10 @@ passed, in 70 min 18 s, with the figures of release 1.1:
 | `gtable_wide` | 787 s | every frame bit-exact, no model error |
 | `resets_wide` | 771 s | channel 1 live again 1,454.2 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
 
-RST10
+`make rst-n-10ms` (the board reset case with `rst_n` held 10 ms, short
+frames) passed on the same commit in 1,208 s: every ID read in the reset
+(19,195) returned 0, the first read to return the ID started 49.3 ns after
+the release, and the SDRAM model flagged nothing.
 
 ## Release 1.1, commit 52e4b2c
 
