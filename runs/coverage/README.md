@@ -7,8 +7,9 @@ two-bound ghost test), in 9,571 s beside the full-size runs, four
 place-and-route seeds and two CI runs. All 32 top-level cases of the run of
 52e4b2c below passed, and the target of 90% is met with 98.0% (3,505 of 3,578
 lines). The ghost test of am_merge.sv is covered in full (120 of 120 lines,
-one more than before for the second bound), and the missed lines of every
-file are those of 52e4b2c. i2c_master.sv stays the one file below 90%.
+one more than before for the second bound). i2c_master.sv stays the one
+file below 90%, with the missed lines of 52e4b2c, and host_regs.sv,
+cap_ring.sv and sdram_ctrl.sv miss the lines listed there too.
 
 ```
 rtl/am_merge.sv             120    120  100.0%
