@@ -1,5 +1,28 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.2, commit aedea04
+
+Run on 2026-12-22 in a worktree of commit aedea04 (the two-bound ghost test)
+with `TB_TIMEOUT=21600 scripts/verif/netlist_smoke.sh OUT --icarus smoke
+capture`, beside the full-size runs, place and route and two CI runs, so each
+step took two to three times as long as on 52e4b2c.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree with Yosys's mapping (149 s), and the planted falling-edge fault is caught |
+| synthesis at the short geometry | 1,324 s; 26,477 LUT4 |
+| smoke and capture on the RTL, with probes and with `HOST_PINS_ONLY` | pass, and the figures of the two builds are equal |
+| smoke on the netlist, Verilator | pass in 2,217 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 1,102 s, with every host line equal to the RTL's; a changed host line is caught |
+| smoke on the netlist, four-state in Icarus | ICARUSNET |
+
+```
+netlist_smoke: smoke on the netlist passed with the RTL's figures in 2217 s
+netlist_smoke: a changed latency is caught, as it must be
+netlist_smoke: smoke capture on the netlist passed with the RTL's figures in 1271 s
+netlist_smoke: a changed host line is caught, as it must be
+```
+
 ## Release 1.1, commit 52e4b2c
 
 Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108, with
