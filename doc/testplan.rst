@@ -461,10 +461,102 @@ for words never written.
        bit-exact, and the SDRAM model reported no error
      - 1,602 s
 
-The unknown on ``qspi_io[0]`` is not explained yet. Its likely source is a
-word that the SDRAM model holds as unknown, shifted toward the pin, since
-only Icarus carries the unknown value through, but this was not traced. The
-other host cases were not run in Icarus.
+The unknown on ``qspi_io[0]`` is the first nibble of the stream word after
+the last one that the host takes. At the rising edge that takes the last
+nibble of a word (``count`` at ``NEXT_LOAD``), the port loads the next
+prefetch FIFO word into ``shift_out``, as a stream that goes on needs. When
+the host stops after that edge, its last falling edge moves bits 31 to 28 of
+the word into ``pin_out`` with the drivers still on, and chip select clears
+them 10.4 ns later. The host never samples this nibble. The refill has
+already read the word from the SDRAM. For a header read of four words it is
+column 4 of the slot's header row, and for a line read of 128 words column
+128 of the line's row. Neither is ever written, so the SDRAM model returned
+unknown for it. A trace of the run (monitors on ``qspi_port`` and
+``stream_fifo`` in a copy of ``tb_top.sv``) shows this window at the end of
+all 115 stream reads, 17 header reads and 98 line reads, in both captures:
+
+.. code-block:: text
+
+   [2189113000] trace: fifo_read of command 41 at count 28 reads unknown entry 737 (start 733, word 4 of the stream from 580000)
+   [2189134000] trace: load 5 of command 41 (cmd 0b, flush 580000, count 29) takes unknown word xxxxxxxx, word_valid 1, fifo read_ptr 738 start 733
+   [2189145000] trace: qspi_io xxxx, pin_out xxxx, tristate 0000, cs_n 0, sck 0, command 41 (cmd 0b, flush 580000), count 22, loads 5, host phase data, shift_out xxxxxxxx
+   [2189146000] tb error: qspi_io[0] is driven unknown
+
+The pin check samples ``qspi_io`` on each rising edge of ``clk_osc``
+(41.7 ns apart) and prints eight reports at most, so it caught only the
+windows that held a sample. The eight reports are that limit.
+
+On the board every SDRAM cell holds some level from power-up, so the pin
+carries a defined nibble that the host ignores. That is the rule of a stream
+read, words out until chip select rises (host port page, QSPI port), and the
+RTL is correct. The fix is in the SDRAM model. A read drives every byte that
+the model holds as unknown from a pattern of its word address, 0x5A followed
+by the 24-bit address (``5a580004`` for the word above), and ``peek`` still
+returns unknown. A design that sent such a word in a sampled nibble would
+still fail the data compare, as it did with the unknown, unless the expected
+word equals the pattern. The pin check of ``sdram_dq`` takes in the bytes that
+the model drives again, since they can no longer be unknown. Verilator is
+two-state and never sees an unknown byte, so nothing changes there.
+
+The Icarus 13.0 installed now meets a fault that the runs above did not show.
+Every register read returns 0, and ``capture`` fails with ``ID reads 00000000,
+never 46460001`` at 307.4 us. ``rst_sys`` is high from time zero, Icarus sees
+no rising edge there, and ``qspi_sck`` stands still until the first command,
+so the ``qspi_sck`` flops that only ``rst_sys`` resets stay unknown. The
+request toggle ``request`` and the underrun toggle ``underrun_toggle`` of
+``qspi_port`` each load their own inverse, so they never become known, and no
+register access reaches clk_pix. This is review row R34 for two more flops.
+The fix belongs in the RTL, with power-up values of 0 on both toggles as the
+flush toggle of ``stream_fifo`` has. The GSR sets them on the device. The runs
+below took that change in a copy of ``qspi_port.sv`` passed in ``DUT_FILES``,
+and the RTL itself is unchanged. Why the runs above did not meet this fault
+was not traced. The machine was loaded (load average 13 to 30 on 15 cores), so
+the wall times are about three times those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Benches
+     - ``qspi_port``
+     - Result
+     - Wall time
+   * - ``capture``, Icarus
+     - f75620e
+     - as committed
+     - fail: every register read returns 0, 25 errors
+     - 3,495 s
+   * - ``capture``, Icarus
+     - f75620e, with the trace
+     - with power-up values
+     - fail: ``qspi_io[0] is driven unknown`` eight times, first at
+       2,189.146 us, every header and the frame bit-exact, no SDRAM model
+       error
+     - 4,671 s
+   * - ``capture``, Icarus
+     - f75620e with the fill
+     - with power-up values
+     - pass, the same SDRAM command counts as the failing run
+     - 4,831 s
+   * - ``capture``, Verilator
+     - f75620e, and with the fill
+     - as committed
+     - pass, logs equal but for the run time
+     - 271 s and 239 s
+
+A first version of the fill tested each byte with ``$isunknown`` of an
+indexed part-select, which Icarus 13 returns as 1 for known bytes as well.
+Every word read as the pattern, ``capture`` failed on the first header, and
+the model's own legal sequence in Icarus failed on 39 checks. The fill now
+uses the reduction XOR, and the SDRAM and capture unit tests pass. Two
+unknowns forced in copies of ``tb_top.sv`` show that the checks still act:
+``qspi_io_out[0]`` of the port forced unknown for 100 ns in a register
+read's data phase (at 506.5 us) gives ``qspi_io[0] is driven unknown`` three
+times, and one byte of the returned read data forced unknown for 100 ns while
+the controller's drivers were off (at 802.5 us) gives ``sdram_dq[0] is driven
+unknown`` three times.
+
+The other host cases were not run in Icarus.
 
 
 Running
@@ -1103,8 +1195,11 @@ a read keeps the words already in the CAS latency pipeline. A WRITE cuts every
 read word after its own edge, so the read word at the WRITE edge must be masked
 by DQM two edges earlier, or the model sees contention. Icarus 13 has no
 associative arrays, so storage is a page table over a pool of ``POOL_PAGES``
-pages that a row takes on its first write. A word never written reads as X in
-Icarus and 0 in Verilator.
+pages that a row takes on its first write. A word never written is X in
+Icarus and 0 in Verilator, and ``peek`` returns it so. On a read in Icarus the
+model drives each such byte from a pattern of the word address (0x5A followed
+by the 24-bit address), because a real SDRAM drives whatever its cells held
+at power-up and never an unknown.
 
 .. list-table::
    :header-rows: 1
@@ -1198,12 +1293,12 @@ address map of the capture specification (column ``W[8:0]``, bank
 ``W[10:9]``, row ``W[23:11]``).
 
 The model finds contention by comparing the pins with its own read word, so it
-misses a controller that drives the same value, and in Icarus a read of a word
-never written. Verilator is two-state, so the checks for unknown values only
-act in Icarus. Power-down, self refresh and tRAS lockout are not modelled.
-The controller takes the 200 us power-up wait once after configuration, and
-through a later ``rst_sdr`` or ``rst_sys`` it closes the rows and goes on
-refreshing (SDRAM controller specification, Reset after start-up).
+misses a controller that drives the same value. Verilator is two-state, so the
+checks for unknown values only act in Icarus. Power-down, self refresh and
+tRAS lockout are not modelled. The controller takes the 200 us power-up wait
+once after configuration, and through a later ``rst_sdr`` or ``rst_sys`` it
+closes the rows and goes on refreshing (SDRAM controller specification, Reset
+after start-up).
 
 ``tb_sdram_model.sv`` drives the model by hand. Its legal sequence covers the
 start-up, full-page writes and reads ended by BURST TERMINATE, the wrap at

@@ -72,6 +72,19 @@ module sdram_model #(
     return pool[slot * FULL_PAGE + int'(column)];
   endfunction
 
+  // A byte never written is unknown in storage, where a real SDRAM holds
+  // whatever level it powered up with. Reads drive such a byte from a pattern
+  // of the word address (5A and the address), so the pins carry a defined
+  // level as on the board. peek still returns the unknown.
+  function automatic logic [31:0] power_up_fill(input logic [31:0] word, input logic [23:0] word_address);
+    logic [31:0] content;
+    content = {8'h5A, word_address};
+    // Icarus 13 returns 1 from $isunknown of an indexed part-select, known or not
+    for (int i = 0; i < 4; i++)
+      if (^word[8*i +: 8] === 1'bx) word[8*i +: 8] = content[8*i +: 8];
+    return word;
+  endfunction
+
   function automatic bit word_lost(input logic [1:0] bank, input logic [12:0] row, input logic [8:0] column);
     int slot, since;
     slot = page_slot[page_of(bank, row)];
@@ -564,7 +577,7 @@ module sdram_model #(
     end else if (burst_kind == READING) begin
       logic [8:0] column;
       column = burst_address(burst_column, burst_index, burst_length);
-      word = read_word(burst_bank, burst_row, column);
+      word = power_up_fill(read_word(burst_bank, burst_row, column), {burst_row, burst_bank, column});
       pipe_lost[latency] = word_lost(burst_bank, burst_row, column);
       pipe_address[latency] = {burst_row, burst_bank, column};
       // Lost data reads back inverted, so a compare downstream fails as well

@@ -303,7 +303,6 @@ module tb_top;
   endtask
 
   task automatic check_pins();
-    logic [31:0] dut_dq;
     check_known("sensor_reset_n", 32'(sensor_reset_n), 4);
     check_known("sensor_fsync", 32'(sensor_fsync), 4);
     check_known("sdram_clk", 32'(sdram_clk), 1);
@@ -319,12 +318,7 @@ module tb_top;
     check_known("status_led", 32'(status_led), 4);
     check_known("tx_clk", 32'(tx_clk), 4);
     check_known("tx_data", 32'(tx_data), 12);
-    // The SDRAM model returns unknown for a word never written, and a stream
-    // prefetch can read such words and drop them, so the bytes that the model
-    // drives are left out. Contention has checks of its own.
-    for (int i = 0; i < 4; i++)
-      dut_dq[8*i +: 8] = host.back_drive[i] ? 8'h00 : sdram_dq[8*i +: 8];
-    check_not_x("sdram_dq", dut_dq, 32);
+    check_not_x("sdram_dq", sdram_dq, 32);
     check_not_x("sensor_scl", 32'(sensor_scl), 4);
     check_not_x("sensor_sda", 32'(sensor_sda), 4);
     check_not_x("qspi_io", 32'(qspi_io), 4);
