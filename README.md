@@ -173,12 +173,15 @@ is named.
    loses lock in every frame (interface specification, Frame-start move).
    The drifting-clock case `fsync` runs in the short geometry, where 100 ppm
    is 2.4 words per frame.
-3. **Tests not run or failing outside CI**: of the host cases only
-   `ghost_motion` and `ntable_rst_n` pass in Icarus; `capture` fails there,
-   with `qspi_io[0]` driven unknown eight times while the host reads the
-   second capture (its data read back bit-exact), a cause not yet traced,
-   and the other host cases were not run in Icarus (`doc/testplan.rst`).
-   Not run: the host cases on the netlist other than those in
+3. **Tests not run or failing outside CI**: of the host cases `ghost_motion`
+   and `ntable_rst_n` passed in Icarus on the release 1.1 RTL, and `capture`
+   passes in Icarus only with power-up values of 0 on two `qspi_port` flops
+   in a copy of the RTL (known issue 21). The unknown `qspi_io[0]` that
+   `capture` showed there was the first nibble of a prefetched stream word
+   read from never-written SDRAM after the host's last nibble, which the
+   host never samples; the SDRAM model now returns an address pattern for
+   never-written bytes (`doc/testplan.rst`). The other host cases were not
+   run in Icarus. FULLCAPTURE Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
@@ -283,3 +286,15 @@ is named.
     on seed 4 (13.8% over 105.6 MHz) against 123.79 MHz, on paths of the host
     register read and the builder that did not change (`runs/pnr/`,
     `runs/ooc/`).
+21. **Two `qspi_port` flops never leave the unknown state in a four-state
+    simulation.** The request toggle `request` and the underrun toggle
+    `underrun_toggle` are reset only by `rst_sys` in the `qspi_sck` domain,
+    and `qspi_sck` does not run during a reset that starts at time zero, so
+    in Icarus each loads its own unknown inverse and every register read
+    returns 0. On the device the configuration sets every flop to 0, so the
+    fault is one of simulation, the one named in review row R34. The fix is
+    a power-up value of 0 on both flops, as the flush toggle of
+    `stream_fifo` has; it is an RTL change, so it is not in release 1.2.
+    The CI's four-state smoke run passes with the flops as they are, and
+    `ghost_motion` and `ntable_rst_n` passed in Icarus on release 1.1; why
+    they do not meet the fault was not traced.
