@@ -136,7 +136,7 @@ Release 1.1 added to release 1.0:
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (aedea04), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (2fad78f), `runs/full-loss/` (aedea04) |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and RELOCKLOCK frames after a loss of lane lock at full size | `runs/full-loss/` (aedea04) |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (aedea04) |
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (2fad78f) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (2fad78f) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (2fad78f), `doc/capture.rst` |

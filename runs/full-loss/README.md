@@ -18,13 +18,14 @@ table. `full_dropout` and `full_kswitch` passed with the figures of release
 1.1 to the tenth of a clk_pix, after 7,097 s and 7,049 s of simulation
 (8,655 s and 8,635 s with the build). `full_lock` was stopped by the
 time-out of 7,200 s before it ended; the time-out is now 14,400 s, and the
-case ran again alone with `TB_TIMEOUT=14400 tb/run_top.sh full_lock`, the
-command of the target:
+case ran again with `TB_TIMEOUT=14400 tb/run_top.sh full_lock`, the
+command of the target, beside the capture and netlist runs and a CI run. It
+passed in 7,450 s:
 
 | Case | Relock | Other channels | Latency, spread |
 |---|---|---|---|
 | `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
-| `full_lock` | FULLLOCK | | |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
 | `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
 
 ```
