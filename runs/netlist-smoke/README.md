@@ -14,7 +14,7 @@ step took two to three times as long as on 52e4b2c.
 | smoke and capture on the RTL, with probes and with `HOST_PINS_ONLY` | pass, and the figures of the two builds are equal |
 | smoke on the netlist, Verilator | pass in 2,217 s with the RTL's figures; a changed latency is caught |
 | capture on the netlist, Verilator | pass in 1,102 s, with every host line equal to the RTL's; a changed host line is caught |
-| smoke on the netlist, four-state in Icarus | ICARUSNET |
+| smoke on the netlist, four-state in Icarus | started at about 18:25 and not ended when this record was made (the run took 7,392 s on 52e4b2c on a quieter machine); not counted as a pass |
 
 ```
 netlist_smoke: smoke on the netlist passed with the RTL's figures in 2217 s
