@@ -79,13 +79,16 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.2
 
-Release 1.2 is commit RELCOMMIT. Its RTL is that of commit aedea04, on which
+Release 1.2 is commit f751e07. Its RTL is that of commit aedea04, on which
 the release runs ran, in a worktree of that commit. The commits after aedea04
 bring the merge and model tests of the new ghost rule, the documents and
-records, and a top-level run script that rebuilds on the content of its
-inputs; they change no RTL, constraints or flow. Every figure below names the
-run and the commit it comes from, and every run is recorded in `runs/`. The
-integration guide for the board and host teams is `doc/integration.rst`.
+records, a top-level run script that rebuilds on the content of its inputs, a
+longer time-out for the full-size loss targets, and an SDRAM model that
+returns an address pattern for never-written words; they change no RTL,
+constraints or synthesis and place-and-route flow. Later commits add records
+and documents only. Every figure below names the run and the commit it comes
+from, and every run is recorded in `runs/`. The integration guide for the
+board and host teams is `doc/integration.rst`.
 Release 1.1 was commit 0a95892 and release 1.0 commit d6dec6b; their figures
 are kept in the records of `runs/`.
 
@@ -120,7 +123,7 @@ Release 1.1 added to release 1.0:
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b aedea04 -- constraints/` is empty | `make pin-check` (CI, 2fad78f) |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b aedea04 -- constraints/` is empty | `make pin-check` (CI, f751e07) |
 | Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 120.19 to 125.98 MHz (105.6), clk_tx 529.94 to 596.30 MHz (211.2), clk_word 155.98 to 213.54 MHz (132.0), clk_sdr 136.76 to 154.39 MHz (120), qspi_sck 154.34 to 161.86 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (aedea04) |
 | Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (aedea04) |
 | Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 4.28 ns (7.5 ns) and clk_sdr to clk_pix 1.79 ns (8.3 ns) on seed 1 | `runs/pnr/` (aedea04) |
@@ -132,26 +135,26 @@ Release 1.1 added to release 1.0:
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (2fad78f), `doc/testplan.rst` |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (f751e07), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (aedea04), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on aedea04) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (2fad78f), `runs/full-loss/` (aedea04) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (f751e07), `runs/full-loss/` (aedea04) |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (aedea04) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (2fad78f) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (2fad78f) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (2fad78f), `doc/capture.rst` |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (f751e07) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (f751e07) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (f751e07), `doc/capture.rst` |
 | Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (aedea04), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on aedea04) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (2fad78f) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (2fad78f) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (2fad78f), `make rst-n-10ms` (aedea04) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (2fad78f) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (2fad78f), `runs/host-wide/` (aedea04) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (2fad78f) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (f751e07) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (f751e07) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (f751e07), `make rst-n-10ms` (aedea04) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (f751e07) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (f751e07), `runs/host-wide/` (aedea04) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (f751e07) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,578 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv 100% | `runs/coverage/` (aedea04) |
 | Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s) and was started on aedea04 but had not ended when this record was made | `runs/netlist-smoke/` (aedea04, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 2fad78f) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 2fad78f) |
-| `make test` in a clean clone | passed in a clean clone of the release commit 2fad78f with an empty HOME in 3,127 s (52.1 min), beside the full-size capture, loss and netlist runs at a load of up to 34 on 15 cores; 3,511 s on 63a4836 beside place and route; release 1.1 (0a95892) took 1,262 s, and the CI of the last landing 1,306 s | `.ci/run` |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, f751e07) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, f751e07) |
+| `make test` in a clean clone | passed in a clean clone of the release commit f751e07 with an empty HOME in 2,960 s (49.3 min), beside the capture and netlist runs; 3,127 s on 2fad78f beside the full-size capture, loss and netlist runs at a load of up to 34 on 15 cores; 3,511 s on 63a4836 beside place and route; release 1.1 (0a95892) took 1,262 s, and the CI of the last landing 1,306 s | `.ci/run` |
 
 ## Known issues
 
@@ -219,8 +222,8 @@ is named.
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
 10. **CI time is above the aim of 20 minutes on a loaded machine.** `make
-    test` took 3,127 s in a clean clone of the release commit 2fad78f and
-    3,511 s on 63a4836, each beside the full-size runs and, for the second,
+    test` took 2,960 s in a clean clone of the release commit f751e07, 3,127 s
+    on 2fad78f and 3,511 s on 63a4836, each beside the full-size runs and, for the last,
     four place-and-route seeds, at a load of up to 42 on 15 cores; under
     that load the shared short simulator alone took 28 to 30 minutes to
     build and run. On release 1.1 (0a95892) it took 1,262 s beside one

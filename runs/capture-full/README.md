@@ -19,6 +19,15 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.2, commit aedea04: not ended
+
+`make capture-full` was started on 2026-12-22 at 15:07 in a worktree of
+commit aedea04 (the two-bound ghost test; the capture RTL is that of
+52e4b2c), beside four place-and-route seeds, three full-size loss cases, the
+coverage and netlist runs and three CI runs, at a load of up to 42 on 15
+cores. At 20:15 its simulator had run 4 h 39 min of wall time (3 h 50 min of CPU) and had not ended, so the record has no result for it; it stops with the other runs of the session and is not a pass. The last whole pass is that of 52e4b2c below, whose
+captured frames carry the single-bound ghost test.
+
 ## Release 1.1, commit 52e4b2c
 
 Run on 2026-12-22 in a worktree of commit 52e4b2c (RTL of 66b6108), with
