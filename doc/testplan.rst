@@ -556,7 +556,49 @@ times, and one byte of the returned read data forced unknown for 100 ns while
 the controller's drivers were off (at 802.5 us) gives ``sdram_dq[0] is driven
 unknown`` three times.
 
-The other host cases were not run in Icarus.
+Eight more host cases ran in Icarus with the model fill and the copy of
+``qspi_port.sv``, one to three at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result in Icarus
+     - Wall time
+   * - ``capture_loss``
+     - pass
+     - 6,049 s
+   * - ``freeze_read``
+     - pass
+     - 1,501 s
+   * - ``stream_refresh``
+     - pass
+     - 1,541 s
+   * - ``stream_refresh_urgent``
+     - pass
+     - 1,827 s
+   * - ``gtable``
+     - pass
+     - 2,160 s
+   * - ``rst_n_restart``
+     - pass
+     - 4,373 s
+   * - ``capture_overflow``
+     - fail as the bench intends: ``the write throttle runs in Verilator
+       only``, because Icarus refuses a force on a port connection, and
+       without the throttle no overflow comes
+     - 6,294 s
+   * - ``capture_reset``
+     - fail: ``vvp`` stops with a segmentation fault between 8 and 9 us, in
+       ``vthread_schedule_list`` after a store to an array word that an
+       event control in an automatic scope waits on. The benches of f75620e
+       crash the same way. The statement was not traced.
+     - 18 s
+
+The other host cases (``gtable_dropout``, ``resets``, ``fsync_host``,
+``count_reset``, ``rst_n_1ms``, ``rst_n_stopped``, ``count_loss``, ``ntable``,
+``ntable_rst_chan`` and ``ghost_dropout``) were not run in Icarus, and
+``ghost_motion`` and ``ntable_rst_n`` were not run again.
 
 
 Running
