@@ -183,8 +183,12 @@ is named.
    `capture` showed there was the first nibble of a prefetched stream word
    read from never-written SDRAM after the host's last nibble, which the
    host never samples; the SDRAM model now returns an address pattern for
-   never-written bytes (`doc/testplan.rst`). The other host cases were not
-   run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started on aedea04 but had not ended when this record was made; their last passes are those of 52e4b2c, with the single-bound ghost test (`runs/capture-full/`, `runs/netlist-smoke/`). Not run: the host cases on the netlist other than those in
+   never-written bytes (`doc/testplan.rst`). With the same copy of the RTL,
+   `capture_loss`, `freeze_read`, `stream_refresh`, `stream_refresh_urgent`,
+   `gtable` and `rst_n_restart` pass in Icarus; `capture_overflow` stops as
+   its bench intends (its write throttle runs in Verilator only), and
+   `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
+   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started on aedea04 but had not ended when this record was made; their last passes are those of 52e4b2c, with the single-bound ghost test (`runs/capture-full/`, `runs/netlist-smoke/`). Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
