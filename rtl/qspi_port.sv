@@ -68,13 +68,19 @@ module qspi_port #(
   logic        word_ready, flush_answered;
   logic [31:0] fifo_data;
 
-  // Held request, reset by rst_sys only
-  logic        request;
+  // Held request, reset by rst_sys only. The two toggles load their own
+  // inverse, so they carry power-up values as the flush toggle of
+  // stream_fifo does: rst_sys is high from time zero and qspi_sck stands still
+  // until the first command, so a four-state simulation sees no reset edge
+  // here. On the device the GSR gives the same value at configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic        request = 1'b0;
+  logic        underrun_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_data;
   logic        ack_seen;
-  logic        underrun_toggle;
 
   // clk_pix side
   logic        ack;
