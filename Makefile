@@ -34,12 +34,14 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
 .PHONY: test tools lint model-test accuracy-short unit top-build top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
         pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
-# CI entry point: the tool check first, then every check, eight at a time
-CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check unit top-sim top-sim-icarus top-sim-sync \
-          host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets pack mutants
+# CI entry point: the tool check first, then every check, the longest first
+CHECKS := mutants unit top-sim-icarus top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
+          host-sim-ghost-resets host-sim-resets lint model-test accuracy-short pin-check pll-check io-timing \
+          flow-check pack
+TEST_JOBS ?= 12
 
 test: tools
-	$(MAKE) --no-print-directory -j8 --output-sync=target $(CHECKS)
+	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(CHECKS)
 	@echo "make test: all stages passed"
 
 tools:
@@ -63,75 +65,113 @@ unit-%:
 # One short-geometry simulator for every Verilator case below, built by the
 # smoke case before they start, so that parallel targets never build into the
 # same folder at once
+TOP_SHORT = BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh
+TOP_LOG = $(BUILD)/top-short
+
 top-build:
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh smoke
+	$(TOP_SHORT) smoke
+
+# Each short-geometry case is a target of its own, so that make spreads them
+# over the cores
+TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_saturate move_relock \
+             capture capture_loss capture_reset gtable gtable_dropout freeze_read \
+             capture_overflow stream_refresh stream_refresh_urgent \
+             resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
+             ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan
+
+$(addprefix case-,$(TOP_CASES)): case-%: top-build
+	$(TOP_SHORT) $*
+
+# Planted faults through the pins. Each run plants one fault, must fail with
+# the expected message, and writes a log of its own after the passing run.
+FAULTS := fault-moves fault-header fault-early fault-no-polls fault-far fault-spaced \
+          fault-fsync-ignore fault-count fault-ghost-count fault-n-table fault-count-kept \
+          fault-reload-rst-n fault-reload-rst-chan
+
+fault-moves: case-fsync
+	! $(TOP_SHORT) fsync --tag fault -- +wrong_move=1 +host_fault=moves
+	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(TOP_LOG)/fsync_verilator_fault.log
+	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(TOP_LOG)/fsync_verilator_fault.log
+
+fault-header: case-capture
+	! $(TOP_SHORT) capture --tag fault -- +host_fault=header
+	grep -q 'tb error host: first capture: slot 0 header' $(TOP_LOG)/capture_verilator_fault.log
+
+fault-early: case-freeze_read
+	! $(TOP_SHORT) freeze_read --tag fault -- +host_fault=early
+	grep -q 'tb error host: freeze read: slot [0-7] header' $(TOP_LOG)/freeze_read_verilator_fault.log
+
+fault-no-polls: case-capture_overflow
+	! $(TOP_SHORT) capture_overflow --tag fault -- +host_fault=no_polls
+	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(TOP_LOG)/capture_overflow_verilator_fault.log
+
+fault-far: case-stream_refresh
+	! $(TOP_SHORT) stream_refresh --tag fault -- +host_fault=far
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(TOP_LOG)/stream_refresh_verilator_fault.log
+
+fault-spaced: case-stream_refresh_urgent
+	! $(TOP_SHORT) stream_refresh_urgent --tag fault -- +host_fault=spaced
+	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(TOP_LOG)/stream_refresh_urgent_verilator_fault.log
+
+fault-fsync-ignore: case-fsync_host
+	! $(TOP_SHORT) fsync_host --tag fault -- +fsync_ignore=2
+	grep -q 'tb error: frame 0 starts spread over' $(TOP_LOG)/fsync_host_verilator_fault.log
+
+fault-count: case-count_reset
+	! $(TOP_SHORT) count_reset --tag fault -- +count_fault +host_fault=count
+	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(TOP_LOG)/count_reset_verilator_fault.log
+	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(TOP_LOG)/count_reset_verilator_fault.log
+
+fault-ghost-count: case-ghost_motion
+	! $(TOP_SHORT) ghost_motion --tag fault -- +host_fault=ghost_count
+	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(TOP_LOG)/ghost_motion_verilator_fault.log
+
+fault-n-table: case-ntable
+	! $(TOP_SHORT) ntable --tag fault -- +host_fault=n_table
+	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(TOP_LOG)/ntable_verilator_fault.log
+
+fault-count-kept: case-ghost_dropout
+	! $(TOP_SHORT) ghost_dropout --tag fault -- +host_fault=count_kept
+	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(TOP_LOG)/ghost_dropout_verilator_fault.log
+
+fault-reload-rst-n: case-ntable_rst_n
+	! $(TOP_SHORT) ntable_rst_n --tag fault -- +host_fault=no_reload
+	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(TOP_LOG)/ntable_rst_n_verilator_fault.log
+
+fault-reload-rst-chan: case-ntable_rst_chan
+	! $(TOP_SHORT) ntable_rst_chan --tag fault -- +host_fault=no_reload
+	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(TOP_LOG)/ntable_rst_chan_verilator_fault.log
 
 # Pixel-path cases with exposure control in the loop, and the four-state
 # smoke run in Icarus
-top-sim: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh basic kswitch dropout dropout4 lock
+top-sim: case-basic case-kswitch case-dropout case-dropout4 case-lock
 
 top-sim-icarus:
 	BUILD_DIR=$(abspath $(BUILD))/top-icarus tb/run_top.sh smoke --icarus
 
-# Frame sync, moves and receiver counts; the last run plants a wrong
-# frame-start move and a wrong RX_MOVES and must fail
-top-sim-sync: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync fsync_jitter count_saturate move_relock
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync -- +wrong_move=1 +host_fault=moves
-	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(BUILD)/top-short/fsync_verilator.log
-	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(BUILD)/top-short/fsync_verilator.log
+# Frame sync, moves and receiver counts, with a wrong frame-start move and a
+# wrong RX_MOVES planted
+top-sim-sync: case-fsync case-fsync_jitter case-count_saturate case-move_relock fault-moves
 
 # Host port, capture, g tables, per-domain resets, receiver counts, write FIFO
-# overflow and a refresh in the dummy clocks through the pins, also one forced
-# at seven postponed; each run marked ! plants a fault (a wrong header, an
-# unsynchronized sensor, a count never held, no starving reads, reads away
-# from the refresh or from the forced one) and must fail
+# overflow, a refresh in the dummy clocks (also one forced at seven postponed)
+# and ghost rejection through the pins, each group with its planted faults
 host-sim: host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets
 
-host-sim-capture: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture capture_loss capture_reset gtable gtable_dropout freeze_read
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture -- +host_fault=header
-	grep -q 'tb error host: first capture: slot 0 header' $(BUILD)/top-short/capture_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh freeze_read -- +host_fault=early
-	grep -q 'tb error host: freeze read: slot [0-7] header' $(BUILD)/top-short/freeze_read_verilator.log
+host-sim-capture: case-capture case-capture_loss case-capture_reset case-gtable case-gtable_dropout \
+                  case-freeze_read fault-header fault-early
 
-host-sim-stream: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture_overflow stream_refresh stream_refresh_urgent
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh capture_overflow -- +host_fault=no_polls
-	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(BUILD)/top-short/capture_overflow_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh stream_refresh -- +host_fault=far
-	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(BUILD)/top-short/stream_refresh_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh stream_refresh_urgent -- +host_fault=spaced
-	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(BUILD)/top-short/stream_refresh_urgent_verilator.log
+host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_urgent \
+                 fault-no-polls fault-far fault-spaced
 
-host-sim-resets: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh resets fsync_host rst_n_restart count_reset rst_n_1ms
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh rst_n_stopped count_loss
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh fsync_host -- +fsync_ignore=2
-	grep -q 'tb error: frame 0 starts spread over' $(BUILD)/top-short/fsync_host_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh count_reset -- +count_fault +host_fault=count
-	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(BUILD)/top-short/count_reset_verilator.log
-	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(BUILD)/top-short/count_reset_verilator.log
+host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
+                 case-rst_n_stopped case-count_loss fault-fsync-ignore fault-count
 
-# Ghost rejection through the pins: motion with GHOST_COUNT, an N table load,
-# a dropout, and rst_n and a channel reset in the middle of a load; each run
-# marked ! plants a fault and must fail
-host-sim-ghost: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_motion ntable ghost_dropout
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_motion -- +host_fault=ghost_count
-	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(BUILD)/top-short/ghost_motion_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable -- +host_fault=n_table
-	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(BUILD)/top-short/ntable_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ghost_dropout -- +host_fault=count_kept
-	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(BUILD)/top-short/ghost_dropout_verilator.log
+host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 
-host-sim-ghost-resets: top-build
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_n ntable_rst_chan
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_n -- +host_fault=no_reload
-	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(BUILD)/top-short/ntable_rst_n_verilator.log
-	! BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh ntable_rst_chan -- +host_fault=no_reload
-	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(BUILD)/top-short/ntable_rst_chan_verilator.log
+host-sim-ghost-resets: case-ntable_rst_n case-ntable_rst_chan fault-reload-rst-n fault-reload-rst-chan
+
+.PHONY: $(addprefix case-,$(TOP_CASES)) $(FAULTS)
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:

@@ -134,6 +134,8 @@ module host_bench #(
 
   int    errors = 0;
   bit    done = 1'b0;
+  bit    scenario_start = 1'b0;
+  bit    scenario_end = 1'b0;
   string case_name;
   string scenario;
   string fault;
@@ -3223,37 +3225,54 @@ module host_bench #(
       wait_for_id();
       if (fault == "") $display("[%0t] host: case %s", $time, case_name);
       else $display("[%0t] host: case %s, fault %s", $time, case_name, fault);
-      // Icarus compares a string with case items as vectors and always takes the
-      // first item, so the scenarios are told apart by string equality.
-      if (scenario == "capture") case_capture();
-      else if (scenario == "capture_loss") case_capture_loss();
-      else if (scenario == "capture_reset") case_capture_reset();
-      else if (scenario == "gtable") case_gtable();
-      else if (scenario == "gtable_dropout") case_gtable_dropout();
-      else if (scenario == "resets") case_resets();
-      else if (scenario == "fsync_host") case_fsync_host();
-      else if (scenario == "rst_n_restart") case_rst_n_restart();
-      else if (scenario == "fsync") case_fsync_moves();
-      else if (scenario == "fsync_jitter") case_fsync_moves();
-      else if (scenario == "count_reset") case_count_reset();
-      else if (scenario == "capture_overflow") case_capture_overflow();
-      else if (scenario == "stream_refresh") case_stream_refresh();
-      else if (scenario == "stream_refresh_urgent") case_stream_refresh_urgent();
-      else if (scenario == "freeze_read") case_freeze_read();
-      else if (scenario == "rst_n_stopped") case_rst_n_stopped();
-      else if (scenario == "count_saturate") case_count_saturate();
-      else if (scenario == "count_loss") case_count_loss();
-      else if (scenario == "move_relock") case_move_relock();
-      else if (scenario == "ghost_motion") case_ghost_motion();
-      else if (scenario == "ntable") case_ntable();
-      else if (scenario == "ntable_rst_n") case_ntable_rst_n();
-      else if (scenario == "ntable_rst_chan") case_ntable_rst_chan();
-      else if (scenario == "ghost_dropout") case_ghost_dropout();
-      else case_capture_full();
+      scenario_start = 1'b1;
+      wait (scenario_end);
       settle_deferred();
       done = 1'b1;
     end
   end
+
+  // Each scenario runs in a process of its own. In one process Verilator
+  // inlines every scenario's tasks into a single function of about 140,000
+  // lines, which takes the compiler most of the build.
+  `define HOST_SCENARIO(name, body) \
+    initial begin \
+      wait (scenario_start); \
+      if (scenario == name) begin \
+        body; \
+        scenario_end = 1'b1; \
+      end \
+    end
+
+  // Icarus compares a string with case items as vectors and always takes the
+  // first item, so the scenarios are told apart by string equality.
+  `HOST_SCENARIO("capture", case_capture())
+  `HOST_SCENARIO("capture_loss", case_capture_loss())
+  `HOST_SCENARIO("capture_reset", case_capture_reset())
+  `HOST_SCENARIO("gtable", case_gtable())
+  `HOST_SCENARIO("gtable_dropout", case_gtable_dropout())
+  `HOST_SCENARIO("resets", case_resets())
+  `HOST_SCENARIO("fsync_host", case_fsync_host())
+  `HOST_SCENARIO("rst_n_restart", case_rst_n_restart())
+  `HOST_SCENARIO("fsync", case_fsync_moves())
+  `HOST_SCENARIO("fsync_jitter", case_fsync_moves())
+  `HOST_SCENARIO("count_reset", case_count_reset())
+  `HOST_SCENARIO("capture_overflow", case_capture_overflow())
+  `HOST_SCENARIO("stream_refresh", case_stream_refresh())
+  `HOST_SCENARIO("stream_refresh_urgent", case_stream_refresh_urgent())
+  `HOST_SCENARIO("freeze_read", case_freeze_read())
+  `HOST_SCENARIO("rst_n_stopped", case_rst_n_stopped())
+  `HOST_SCENARIO("count_saturate", case_count_saturate())
+  `HOST_SCENARIO("count_loss", case_count_loss())
+  `HOST_SCENARIO("move_relock", case_move_relock())
+  `HOST_SCENARIO("ghost_motion", case_ghost_motion())
+  `HOST_SCENARIO("ntable", case_ntable())
+  `HOST_SCENARIO("ntable_rst_n", case_ntable_rst_n())
+  `HOST_SCENARIO("ntable_rst_chan", case_ntable_rst_chan())
+  `HOST_SCENARIO("ghost_dropout", case_ghost_dropout())
+  `HOST_SCENARIO("capture_full", case_capture_full())
+
+  `undef HOST_SCENARIO
 
   // Final checks, called once by the top level
   task automatic report();

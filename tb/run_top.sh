@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Top-level testbench: run_top.sh CASE... [--icarus] [--open-loop] [-- PLUSARG...]
+# Top-level testbench: run_top.sh CASE... [--icarus] [--open-loop] [--tag NAME] [-- PLUSARG...]
 set -u -o pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$repo/build/tb}
 simulator=verilator
 open_loop=0
+tag=""
 cases=()
 plusargs=()
 
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --icarus) simulator=icarus ;;
     --open-loop) open_loop=1 ;;
+    --tag) shift; tag=_${1:?--tag needs a name} ;;
     --) shift; plusargs=("$@"); break ;;
     ci) cases+=(basic kswitch dropout dropout4 lock) ;;
     *) cases+=("$1") ;;
@@ -21,7 +23,7 @@ while [ $# -gt 0 ]; do
 done
 if [ ${#cases[@]} -eq 0 ]; then
   echo "usage: $0 {basic|kswitch|dropout|dropout4|lock|fsync|wide|full|full_dropout|full_lock|full_kswitch|smoke|ci}..." \
-       "[--icarus] [--open-loop] [-- +plusarg...]" >&2
+       "[--icarus] [--open-loop] [--tag NAME] [-- +plusarg...]" >&2
   exit 2
 fi
 
@@ -188,7 +190,7 @@ for name in "${cases[@]}"; do
     continue
   fi
   vectors=$build/vectors/${name}_${geometry}_$frames
-  log=$build/${name}_$simulator$suffix.log
+  log=$build/${name}_$simulator$suffix$tag.log
 
   if ! make_vectors "$vectors"; then
     tail -5 "$vectors/writer.log" 2>/dev/null
