@@ -1,5 +1,86 @@
 # Full-size place and route
 
+## Commit 6e5dbc0, power-up values on two qspi_port toggles, seeds 1 to 4
+
+Run on 2026-12-22 and 23 with `make pnr-seeds` (seeds 1 to 4 side by side)
+in a worktree of commit 6e5dbc0. Against aedea04 below only `qspi_port.sv`
+changed: its request and underrun toggles have a power-up value of 0. The
+flow, the floorplan and the LPF are those of release 1.0;
+`git diff d6dec6b 6e5dbc0 -- constraints/` is empty. nextpnr-ecp5 0.11.1,
+`--85k --package CABGA756 --speed 8 --placer static`, no allow-fail or
+allow-unconstrained option. Every clock met on every seed, the committed seed
+1 included; nextpnr exited 0, the crossing, floorplan and I/O register checks
+passed and ecppack packed the bitstream on all four. Full-size simulations, a
+CI run and the out-of-context runs shared the machine (load 14 to 47 on 15
+cores).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | aedea04, worst seed |
+|---|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 124.94 | 129.13 | 128.75 | 126.18 | 120.19 |
+| clk_tx | 211.2 MHz | 490.44 | 539.37 | 582.41 | 535.05 | 529.94 |
+| clk_word[0] | 132.0 MHz | 188.18 | 188.71 | 175.72 | 158.05 | 159.82 |
+| clk_word[1] | 132.0 MHz | 200.64 | 198.89 | 202.59 | 196.31 | 184.37 |
+| clk_word[2] | 132.0 MHz | 185.25 | 180.57 | 185.77 | 203.25 | 155.98 |
+| clk_word[3] | 132.0 MHz | 188.32 | 191.90 | 197.55 | 143.00 | 182.92 |
+| clk_sdr | 120.0 MHz | 151.68 | 149.77 | 153.00 | 149.59 | 136.76 |
+| qspi_sck | 48.0 MHz | 164.28 | 157.31 | 160.41 | 162.84 | 154.34 |
+| nextpnr run time | | 4,981 s | 4,856 s | 4,664 s | 4,678 s | |
+
+The worst clk_pix margin is 18.3% (seed 1, 124.94 MHz) against 13.8% on
+aedea04, and the worst clk_sdr margin 24.7% (seed 4, 149.59 MHz) against
+14.0%. The two flops cannot account for this. The design is the same but for
+their initial values, so the difference is placement. The worst clk_word is
+143.00 MHz (seed 4, channel 3, 8.3%).
+
+| Seed | clk_pix critical path, from | To | Logic, routing |
+|---|---|---|---|
+| 1 | `reg_addr` (host register address) | `port_rdata` (register read data) | 1.65 ns, 6.35 ns |
+| 2 | `reg_addr` | `port_rdata` | 1.65 ns, 6.09 ns |
+| 3 | merge `read_reset` (channel 0) | slot directory `u_log2.table_word` | 1.65 ns, 6.11 ns |
+| 4 | `reg_addr` | `port_rdata` | 1.65 ns, 6.27 ns |
+
+Hold: nextpnr printed no hold violation on any seed; no other tool checked
+hold. Crossings, from the routed report of seed 1
+(`scripts/flow/check_crossings.py`, 25 clock pairs, no failure on any seed):
+
+```
+ok   $glbnet$g_chan[0].clk_word -> $glbnet$clk_pix: 3.878 ns (bound 7.5 ns)
+ok   $glbnet$clk_pix -> $glbnet$g_chan[2].clk_word: 3.587 ns (bound 7.5 ns)
+ok   $glbnet$clk_sdr -> $glbnet$clk_pix: 1.668 ns (bound 8.3 ns)
+ok   $glbnet$clk_pix -> $glbnet$clk_tx: 1.353 ns (bound 4.7 ns)
+check_crossings: 25 clock pairs, 0 failures
+```
+
+| Resource | Used | aedea04 | Device |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 41,560 | 41,561 | 83,640 |
+| TRELLIS_FF | 51,144 | 51,144 | 83,640 |
+| DP16KD (EBR) | 172 | 172 | 208 |
+| MULT18X18D | 52 | 52 | 156 |
+| TRELLIS_RAMW (distributed RAM) | 185 | 185 | 10,455 |
+| TRELLIS_IO | 123 | 123 | 365 |
+
+```
+floorplan: right  TRELLIS_COMB 15696/42160, TRELLIS_FF 21838/42160, TRELLIS_RAMW 86/5270, DP16KD 84/100, MULT18X18D 24/75
+floorplan: shared TRELLIS_COMB 7152/10176, TRELLIS_FF 5550/10176, TRELLIS_RAMW 13/1272, DP16KD 4/23, MULT18X18D 4/24
+floorplan: left   TRELLIS_COMB 15676/41480, TRELLIS_FF 21838/41480, TRELLIS_RAMW 86/5185, DP16KD 84/108, MULT18X18D 24/81
+```
+
+EBR per die half after routing (split at column 63): right 87 on every seed
+against the cap of 90, 172 on the device, each channel's 42 EBR on its own
+side. 38 to 52 of the 88,159 constrained cells ended outside their region, by
+at most 13 tiles (seed 4).
+
+The per-unit table below (aedea04) holds for 6e5dbc0 but for the host line,
+whose `qspi_port` is 268 TRELLIS_COMB out of context instead of 262, so the
+line is 3,142 against the customer's 1,800 (`runs/ooc/`, 6e5dbc0).
+
+![placement of seed 1](placement-seed1.png)
+
+`placement-seed1.png` is the placement of seed 1 of 6e5dbc0, made by
+`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
+in the history of this folder).
+
 ## Commit aedea04, two bounds per code in the ghost test, seeds 1 to 4
 
 Run on 2026-12-22 with `make pnr-seeds` (seeds 1 to 4 side by side) in a
@@ -92,11 +173,7 @@ The merge is 2,840 of the 2,912 TRELLIS_COMB that the tenth allows, with 18 of
 18 EBR and 1 of 1 multiplier. The out-of-context sum is 41,223 against 41,561
 placed in the whole design.
 
-![placement of seed 1](placement-seed1.png)
-
-`placement-seed1.png` is the placement of seed 1 of aedea04, made by
-`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
-in the history of this folder).
+The placement picture of seed 1 of aedea04 is in the history of this folder.
 
 ## Commit 8d551af, ghost rejection, seeds 1 to 4
 
