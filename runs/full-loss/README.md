@@ -7,6 +7,29 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Commit 6e5dbc0
+
+Run on 2026-12-22 and 23 in a worktree of commit 6e5dbc0 (the RTL of aedea04
+with power-up values on two `qspi_port` toggles) with `make full-dropout`,
+`make full-lock` and `make full-kswitch`, the last two sharing the simulator
+that the first built, beside place and route, the capture, coverage and
+netlist runs (load 7 to 47 on 15 cores). All three passed with the figures of
+aedea04 to the tenth of a clk_pix, after 5,861 s, 5,850 s and 5,727 s of
+simulation (7,112 s, 5,983 s and 5,848 s with the build and vectors).
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
+```
+ch1: live again 20081.0 us (0.60 frames) after the sensor resumed, at line 0
+tb_top: latency 13359.7 to 13364.9 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_lock
+- Verilator: $finish at 100ms; walltime 5849.945 s; speed 17.238 us/s
+```
+
 ## Release 1.2, commit aedea04
 
 Run on 2026-12-22 in a worktree of commit aedea04 (the two-bound ghost test)
