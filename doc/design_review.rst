@@ -14,8 +14,8 @@ SDRAM controller, host port, sensor control and stale-line changes, made from
 the requirements and the specifications only. R32 to R34 were found by unit and top-level tests
 written from the specifications. R35 to R42 come from a review of the
 receiver's frame-start move and the clear handshake of its counts, worked by
-hand through the RTL and run on the receiver unit testbench, and R43 from the
-I/O timing budgets. A test that has no recorded
+hand through the RTL and run on the receiver unit testbench, R43 from the
+I/O timing budgets, and R44 from a four-state run of the host cases. A test that has no recorded
 run is marked not yet run.
 
 Rows G1 to G4 come from the review of the architecture's ghost rejection
@@ -605,6 +605,17 @@ from the specification's rule.
      - ``make io-timing``; ``tests/unit/host`` (sensor control with the I2C
        target)
      - run, passes (commit 372e76d)
+   * - R44
+     - The case of R34 for two ``qspi_port`` flops. The request toggle and
+       the underrun toggle are reset only by ``rst_sys`` on ``qspi_sck``,
+       which stands still until the first command, so in Icarus each loaded
+       its own unknown inverse and every register read returned 0.
+     - low
+     - Both toggles have a power-up value of 0 (commit 6e5dbc0), as the
+       GSR gives them on the device.
+     - host case ``capture`` in Icarus
+     - run, passes on 6e5dbc0 (4,185 s); failed with every register read
+       returning 0 before the change
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives

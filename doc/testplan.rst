@@ -600,6 +600,13 @@ The other host cases (``gtable_dropout``, ``resets``, ``fsync_host``,
 ``ntable_rst_chan`` and ``ghost_dropout``) were not run in Icarus, and
 ``ghost_motion`` and ``ntable_rst_n`` were not run again.
 
+The power-up values are in the RTL since commit 6e5dbc0 (review row R44).
+``tb/run_top.sh capture --icarus`` on that commit, with its own benches,
+passed in 4,185 s beside place and route and the full-size runs. The other
+host cases were not run again in Icarus on 6e5dbc0, and ``capture_reset``
+still stops with a segmentation fault of ``vvp`` at about 8 us, on the
+benches of 89fcd62 as well.
+
 
 Running
 -------
