@@ -35,7 +35,7 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
         pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
 # CI entry point: the tool check first, then every check, eight at a time
-CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check unit top-sim top-sim-icarus top-sim-sync \
+CHECKS := lint model-test accuracy-short pin-check pll-check io-timing flow-check jobs-check unit top-sim top-sim-icarus top-sim-sync \
           host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets pack mutants
 
 test: tools
@@ -59,6 +59,9 @@ unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-captur
 
 unit-%:
 	tests/unit/$*/run.sh
+
+jobs-check:
+	tests/lib/test_jobs.sh
 
 # One short-geometry simulator for every Verilator case below, built by the
 # smoke case before they start, so that parallel targets never build into the
