@@ -41,16 +41,21 @@ job() {
   job_names+=("$*")
 }
 
+# The command can set any global name, and bash scoping lets it overwrite the
+# locals of its caller, so the job number is read from the arguments after it
 job_run() {
-  local options=$1 number=$2 counter status
-  shift 2
-  case $options in *e*) set -e ;; esac
+  local counter
+  case $1 in *e*) set -e ;; esac
   for counter in $job_counters; do printf -v "$counter" 0; done
-  "$@"
-  status=$?
-  [ "$status" -eq 0 ] || exit "$status"
-  for counter in $job_counters; do echo "$counter ${!counter}"; done > "$job_dir/$number.partial"
-  mv "$job_dir/$number.partial" "$job_dir/$number.result"
+  "${@:3}"
+  job_result $? "$2"
+}
+
+job_result() {
+  local counter
+  [ "$1" -eq 0 ] || exit "$1"
+  for counter in $job_counters; do echo "$counter ${!counter}"; done > "$job_dir/$2.partial"
+  mv "$job_dir/$2.partial" "$job_dir/$2.result"
 }
 
 # Wait for any one job of the group

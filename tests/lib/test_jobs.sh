@@ -74,6 +74,20 @@ EOF
 bash "$work/plain.sh" "$LIB" > "$work/plain.log" 2>&1
 check "nonzero return without set -e counted" grep -qx "failures 1" "$work/plain.log"
 
+# A command that sets the names the library uses must still return its count
+cat > "$work/names.sh" <<'EOF'
+set -eu
+. "$1"
+failures=0
+clobber() { number=7 status=1 counter=passed options=x name=y; echo "set names"; }
+job clobber
+job clobber
+job_wait
+echo "failures $failures"
+EOF
+bash "$work/names.sh" "$LIB" > "$work/names.log" 2>&1
+check "a passing job that sets the library's names passes" grep -qx "failures 0" "$work/names.log"
+
 # Job limit of two over six jobs, each marking its start and end
 cat > "$work/limit.sh" <<'EOF'
 set -eu
