@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # Line-pool directed tests, nonzero exit on any failure
 set -eu
 
@@ -6,6 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/pool
 BUILD=${BUILD_DIR:-$ROOT/build/pool}
 cd "$ROOT"
+. tests/lib/jobs.sh
 mkdir -p "$BUILD/logs" "$BUILD/faults"
 
 RTL="rtl/cdc_lib.sv rtl/align_merge.sv rtl/am_directory.sv rtl/am_divider.sv rtl/am_log2.sv rtl/am_merge.sv rtl/am_pool.sv rtl/am_scheduler.sv"
@@ -52,19 +53,16 @@ fault_rtl() {
   for f in $RTL; do echo "$BUILD/faults/$1/$(basename "$f")"; done
 }
 
-pids=""
-build short "$SHORT" "$RTL" & pids="$pids $!"
-build line "$LINE" "$RTL" & pids="$pids $!"
-build clear_on_word_reset "$SHORT" "$(fault_rtl clear_on_word_reset)" & pids="$pids $!"
-build toggle_reset_ungated "$SHORT" "$(fault_rtl toggle_reset_ungated)" & pids="$pids $!"
-build no_reader_reset_at_close "$SHORT" "$(fault_rtl no_reader_reset_at_close)" & pids="$pids $!"
-build eleven_slots "$LINE" "$(fault_rtl eleven_slots)" & pids="$pids $!"
-build early_lookup "$LINE" "$(fault_rtl early_lookup)" & pids="$pids $!"
-built=0
-for pid in $pids; do wait "$pid" || built=1; done
-[ $built -eq 0 ] || exit 1
-
 failures=0
+job build short "$SHORT" "$RTL"
+job build line "$LINE" "$RTL"
+job build clear_on_word_reset "$SHORT" "$(fault_rtl clear_on_word_reset)"
+job build toggle_reset_ungated "$SHORT" "$(fault_rtl toggle_reset_ungated)"
+job build no_reader_reset_at_close "$SHORT" "$(fault_rtl no_reader_reset_at_close)"
+job build eleven_slots "$LINE" "$(fault_rtl eleven_slots)"
+job build early_lookup "$LINE" "$(fault_rtl early_lookup)"
+job_wait
+[ $failures -eq 0 ] || exit 1
 
 # Expected to pass, with the figure that its log line starting with figure gives
 run_case() {
@@ -99,61 +97,62 @@ run_bad() {
 # pool_clear_at_open: lane lock lost 0 to 40 clk_word after the port's first
 # publication, before, during and after the reader's copy
 for offset in 0 1 2 3 4 6 8 12 20 40; do
-  run_case lane_lock_flap_$offset short 'first live' +scenario=lane_lock_flap +offset=$offset
+  job run_case lane_lock_flap_$offset short 'first live' +scenario=lane_lock_flap +offset=$offset
 done
-run_case line_lane_lock_flap line 'first live' +scenario=lane_lock_flap +k=4 +offset=2
+job run_case line_lane_lock_flap line 'first live' +scenario=lane_lock_flap +k=4 +offset=2
 
 # pool_toggle_reset: lock lost 0 to 10 clk_word after the header that sets
 # the event toggle to 1, alone and with rst_word
 for offset in 0 1 2 3 5 10; do
-  run_case lock_loss_toggle_$offset short 'first live' +scenario=lock_loss_toggle +offset=$offset
+  job run_case lock_loss_toggle_$offset short 'first live' +scenario=lock_loss_toggle +offset=$offset
 done
 for offset in 1 2 3 5 10; do
-  run_case lock_loss_toggle_word_$offset short 'first live' +scenario=lock_loss_toggle +offset=$offset +word_reset
+  job run_case lock_loss_toggle_word_$offset short 'first live' +scenario=lock_loss_toggle +offset=$offset +word_reset
 done
 
 # pool_word_reset_clears: rst_word two clk_word ahead of rst_chan, or behind
 # it, 0 to 12 clk_word after a publication, and 20 clk_word ahead
 for offset in 0 1 2 3 4 5 6 8 12; do
-  run_case host_reset_order_$offset short 'first live' +scenario=host_reset_order +offset=$offset
-  run_case host_reset_chan_first_$offset short 'first live' +scenario=host_reset_order +offset=$offset +chan_first
+  job run_case host_reset_order_$offset short 'first live' +scenario=host_reset_order +offset=$offset
+  job run_case host_reset_chan_first_$offset short 'first live' +scenario=host_reset_order +offset=$offset +chan_first
 done
 for offset in 0 2 4; do
-  run_case host_reset_lag20_$offset short 'first live' +scenario=host_reset_order +offset=$offset +chan_lag=20
+  job run_case host_reset_lag20_$offset short 'first live' +scenario=host_reset_order +offset=$offset +chan_lag=20
 done
 
 # The same where the clear takes the count from 15 to 0, which the reader
 # cannot tell from a publication
-run_case host_reset_at_wrap short 'first live' +scenario=host_reset_order +offset=1 +trigger_line=48 +chan_lag=20
+job run_case host_reset_at_wrap short 'first live' +scenario=host_reset_order +offset=1 +trigger_line=48 +chan_lag=20
 
 # pool_four_slots: k = 0 at full line length
-run_case ring_full_k0 line 'slot reopened' +scenario=ring_full_k0 +k=0
-run_case ring_full_k0_drift line 'slot reopened' +scenario=ring_full_k0 +k=0 +ppm_word=100 +ppm_pix=-100
+job run_case ring_full_k0 line 'slot reopened' +scenario=ring_full_k0 +k=0
+job run_case ring_full_k0_drift line 'slot reopened' +scenario=ring_full_k0 +k=0 +ppm_word=100 +ppm_pix=-100
 
 # pool_publish_at_end: k = 4 at full line length
-run_case short_line_at_delay line 'short slot' +scenario=short_line_at_delay +k=4
-run_case short_line_at_delay_drift line 'short slot' +scenario=short_line_at_delay +k=4 +ppm_word=-100 +ppm_pix=100
+job run_case short_line_at_delay line 'short slot' +scenario=short_line_at_delay +k=4
+job run_case short_line_at_delay_drift line 'short slot' +scenario=short_line_at_delay +k=4 +ppm_word=-100 +ppm_pix=100
 
 # pool_one_frame: lock reported 2 to 240 clk_word before a long frame start
 for offset in 2 5 10 20 40 100 240; do
-  run_case relock_at_frame_start_$offset short 'first live' +scenario=relock_at_frame_start +offset=$offset
+  job run_case relock_at_frame_start_$offset short 'first live' +scenario=relock_at_frame_start +offset=$offset
 done
-run_case line_relock_at_frame_start line 'first live' +scenario=relock_at_frame_start +offset=3
+job run_case line_relock_at_frame_start line 'first live' +scenario=relock_at_frame_start +offset=3
 
 # Each model reading planted in the RTL, and the relock limit of one frame,
 # must fail
-run_bad fault_clear_on_word_reset clear_on_word_reset 'which the writer did not publish' \
+job run_bad fault_clear_on_word_reset clear_on_word_reset 'which the writer did not publish' \
   +scenario=lane_lock_flap +offset=2
-run_bad fault_toggle_reset_ungated toggle_reset_ungated 'phantom line event' \
+job run_bad fault_toggle_reset_ungated toggle_reset_ungated 'phantom line event' \
   +scenario=lock_loss_toggle +offset=2
-run_bad fault_toggle_ungated_word toggle_reset_ungated 'phantom line event' \
+job run_bad fault_toggle_ungated_word toggle_reset_ungated 'phantom line event' \
   +scenario=lock_loss_toggle +offset=2 +word_reset
-run_bad fault_no_reader_reset_at_close no_reader_reset_at_close 'reader stayed out of reset' \
+job run_bad fault_no_reader_reset_at_close no_reader_reset_at_close 'reader stayed out of reset' \
   +scenario=host_reset_order +offset=1 +chan_lag=20
-run_bad fault_eleven_slots eleven_slots 'which is being read' +scenario=ring_full_k0 +k=0
-run_bad fault_early_lookup early_lookup 'active line missed' +scenario=short_line_at_delay +k=4
-run_bad fault_relock_one_frame short 'no line read within the relock limit' \
+job run_bad fault_eleven_slots eleven_slots 'which is being read' +scenario=ring_full_k0 +k=0
+job run_bad fault_early_lookup early_lookup 'active line missed' +scenario=short_line_at_delay +k=4
+job run_bad fault_relock_one_frame short 'no line read within the relock limit' \
   +scenario=relock_at_frame_start +offset=2 +relock_limit=1.0
+job_wait
 
 if [ $failures -ne 0 ]; then
   echo "$failures line-pool case(s) failed"
