@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # align_merge unit tests, nonzero exit on any failure
 set -eu
 
@@ -6,6 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/merge
 BUILD=${BUILD_DIR:-$ROOT/build/merge}
 cd "$ROOT"
+. tests/lib/jobs.sh
 mkdir -p "$BUILD/vectors" "$BUILD/logs"
 export PYTHONDONTWRITEBYTECODE=1
 
@@ -13,20 +14,21 @@ RTL="rtl/cdc_lib.sv rtl/align_merge.sv rtl/am_directory.sv rtl/am_divider.sv rtl
 SHORT="-GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120"
 LINE="-GWIDTH=2048 -GHEIGHT=16 -GHTOTAL=2200 -GVTOTAL=24"
 
-# Lint, full and short geometry
-verilator --lint-only -Wall -Wno-DECLFILENAME --top-module align_merge $RTL
-verilator --lint-only -Wall -Wno-DECLFILENAME --top-module align_merge $SHORT $RTL
+# Builds into obj_NAME with their log in build_NAME.log. Several run at once,
+# so each takes two compile jobs.
+verilate() {
+  name=$1 top=$2
+  shift 2
+  verilator --binary --timing --assert -j 2 -Wno-fatal --top-module $top \
+    --Mdir "$BUILD/obj_$name" -o tb "$@" \
+    > "$BUILD/logs/build_$name.log" 2>&1 || { cat "$BUILD/logs/build_$name.log"; exit 1; }
+}
 
-# Testbench builds
-for geometry in short line; do
-  if [ $geometry = short ]; then params=$SHORT; else params=$LINE; fi
-  verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_align_merge \
-    --Mdir "$BUILD/obj_$geometry" -o tb $params "$HERE/tb_align_merge.sv" $RTL \
-    > "$BUILD/logs/build_$geometry.log" 2>&1 || { cat "$BUILD/logs/build_$geometry.log"; exit 1; }
-  verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_relock \
-    --Mdir "$BUILD/obj_relock_$geometry" -o tb $params "$HERE/tb_am_relock.sv" $RTL \
-    > "$BUILD/logs/build_relock_$geometry.log" 2>&1 || { cat "$BUILD/logs/build_relock_$geometry.log"; exit 1; }
-done
+icarus() {
+  log=$1
+  shift
+  iverilog -g2012 "$@" > "$BUILD/logs/$log.log" 2>&1 || { cat "$BUILD/logs/$log.log"; exit 1; }
+}
 
 vectors() {
   name=$1
@@ -34,220 +36,11 @@ vectors() {
   python3 "$HERE/gen_vectors.py" --out "$BUILD/vectors/$name" "$@"
 }
 
-failures=0
-
-# Expected to pass
-run_case() {
-  name=$1 geometry=$2 vector_set=$3
-  shift 3
-  if "$BUILD/obj_$geometry/tb" +vectors="$BUILD/vectors/$vector_set" "$@" > "$BUILD/logs/$name.log" 2>&1 &&
-     grep -q '^PASS' "$BUILD/logs/$name.log"; then
-    echo "pass  $name"
-  else
-    echo "FAIL  $name ($BUILD/logs/$name.log)"
-    tail -n 20 "$BUILD/logs/$name.log"
-    failures=$((failures + 1))
-  fi
-}
-
-# Expected to fail with a given message
-run_bad() {
-  name=$1 geometry=$2 vector_set=$3 pattern=$4
-  shift 4
-  if "$BUILD/obj_$geometry/tb" +vectors="$BUILD/vectors/$vector_set" "$@" > "$BUILD/logs/$name.log" 2>&1; then
-    status=0
-  else
-    status=1
-  fi
-  if [ $status -ne 0 ] && grep -q "$pattern" "$BUILD/logs/$name.log"; then
-    echo "pass  $name (failed as it must)"
-  else
-    echo "FAIL  $name: the check did not catch the bad input ($BUILD/logs/$name.log)"
-    failures=$((failures + 1))
-  fi
-}
-
-SCALE="--t-long 0x0f00,0xffff,0x0001,0x2345,0x0800 --t-short 0x0030,0x0000,0x0001,0x0100,0x0200"
-
-vectors k0 --width 256 --height 96 --frames 4 --k 0 --table 0,1,1,0 $SCALE --seed 11
-vectors k4 --width 256 --height 96 --frames 4 --k 4 --table 0,0,1,1 $SCALE --seed 12
-vectors kswitch --width 256 --height 96 --frames 5 --k 0,4,1,3,2 --table 0,1,0,1,0 $SCALE --seed 13
-vectors reset --width 256 --height 96 --frames 5 --k 2,4,0,3,1 --table 0,0,1,1,0 $SCALE --seed 14
-vectors steady --width 256 --height 96 --frames 4 --k 3,1,4,0 --table 0 $SCALE --seed 15
-vectors line --width 2048 --height 16 --frames 4 --k 4,0,4,2 --table 0,1,0,0 $SCALE --seed 16
-vectors corrupt --width 256 --height 96 --frames 2 --k 2 --table 0 $SCALE --seed 17 --corrupt 30000
-
-run_case k0        short k0      +frames=4 +ppm_word=100 +ppm_pix=-100 +phase_word=1.3 +phase_pix=4.1
-run_case k4        short k4      +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=6.2 +phase_pix=0.4
-run_case kswitch   short kswitch +frames=5 +ppm_word=37 +ppm_pix=-61 +phase_word=2.9 +phase_pix=7.7
-run_case reset     short reset   +frames=5 +scenario=reset +ppm_word=80 +ppm_pix=-20 +phase_word=0.7 +shift=170
-run_case rstword   short steady  +frames=4 +scenario=rstword +ppm_word=-90 +phase_pix=3.3 +shift=333
-run_case rstchan   short steady  +frames=4 +scenario=rstchan +ppm_pix=95 +phase_word=5.5
-run_case rstpix    short steady  +frames=4 +scenario=rstpix +ppm_word=55 +ppm_pix=-45 +phase_pix=1.9
-run_case line_k4   line  line    +frames=4 +ppm_word=100 +ppm_pix=-100 +phase_word=3.7 +phase_pix=2.2
-run_case line_drift line line    +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=0.2 +phase_pix=8.8
-
-# Relock at full line length with the sensor back 1,600 or 600 clk_pix off its old
-# phase, so that its first event is dropped as too close to the last free-running
-# line or stretches that line
-run_case line_relock_drop    line line +frames=4 +scenario=reset +shift=2000 +ppm_word=60 +ppm_pix=-60
-run_case line_relock_stretch line line +frames=4 +scenario=reset +shift=750 +ppm_word=-60 +ppm_pix=60
-
-# The checks must catch a wrong expected pixel, a sensor twice too fast for the
-# pool, a port that opens where the refusal check does not expect it, and an
-# exposure time export that differs from the headers
-run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 48' +frames=2
-run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
-run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
-run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
-
-# Relock cases. Each one brings the sensor back so that its first event lands
-# a given number of clk_pix after the start of a given free-running line. That
-# event asks for line VTOTAL - 4, so the count may be behind it, equal to it or
-# ahead of it. In the short geometry the event cuts or stretches the running
-# line, and in the long one it can also come too early and be dropped.
-run_relock() {
-  name=$1 geometry=$2
-  shift 2
-  if "$BUILD/obj_relock_$geometry/tb" "$@" > "$BUILD/logs/$name.log" 2>&1 &&
-     grep -q '^PASS' "$BUILD/logs/$name.log"; then
-    echo "pass  $name: $(grep -m1 '^rejoin at' "$BUILD/logs/$name.log" | cut -c11-)"
-  else
-    echo "FAIL  $name ($BUILD/logs/$name.log)"
-    tail -n 20 "$BUILD/logs/$name.log"
-    failures=$((failures + 1))
-  fi
-}
-
-run_relock relock_far_behind        short +target=60 +phase=330 +k=2
-run_relock relock_behind_long       short +target=110 +phase=600 +k=2 +ppm_word=80
-run_relock relock_active_end        short +target=95 +phase=450 +k=4
-run_relock relock_two_behind        short +target=114 +phase=650 +k=4
-run_relock relock_in_step           short +target=115 +phase=350 +k=2
-run_relock relock_in_step_long      short +target=115 +phase=690 +k=0
-run_relock relock_repeat            short +target=116 +phase=340 +k=2 +ppm_word=100
-run_relock relock_repeat_late       short +target=116 +phase=392 +k=2
-run_relock relock_repeat_long       short +target=116 +phase=520 +k=0
-run_relock relock_one_ahead         short +target=117 +phase=367 +k=2 +ppm_pix=-100
-run_relock relock_two_ahead         short +target=118 +phase=320 +k=4
-run_relock relock_three_ahead       short +target=119 +phase=320 +k=0
-run_relock relock_from_0            short +target=0 +phase=330 +k=2
-run_relock relock_from_1            short +target=1 +phase=360 +k=2 +ppm_pix=60
-run_relock line_relock_runt         line  +target=18 +phase=1600 +k=2
-run_relock line_relock_runt_repeat  line  +target=20 +phase=1600 +k=4
-run_relock line_relock_repeat       line  +target=20 +phase=2120 +k=0
-run_relock line_relock_runt_ahead   line  +target=21 +phase=1500 +k=2
-run_relock line_relock_late         line  +target=10 +phase=2150 +k=4
-run_relock line_relock_long_ahead   line  +target=22 +phase=3000 +k=2
-
-# The relock checks must catch a live line before line 0, a line count that
-# stands still, a second line of another length and a missed phase
-run_relock_bad() {
-  name=$1 pattern=$2
-  shift 2
-  if "$BUILD/obj_relock_short/tb" "$@" > "$BUILD/logs/$name.log" 2>&1; then
-    status=0
-  else
-    status=1
-  fi
-  if [ $status -ne 0 ] && grep -q "$pattern" "$BUILD/logs/$name.log"; then
-    echo "pass  $name (failed as it must)"
-  else
-    echo "FAIL  $name: the check did not catch the bad input ($BUILD/logs/$name.log)"
-    failures=$((failures + 1))
-  fi
-}
-
-run_relock_bad relock_bad_blank  'line 116 is live before line 0'  +target=60 +phase=330 +inject=blank
-run_relock_bad relock_bad_order  'line 60 follows line 60'         +target=60 +phase=330 +inject=order
-run_relock_bad relock_bad_length 'second line of another length'   +target=60 +phase=330 +inject=length
-run_relock_bad relock_bad_phase  'not at the planned phase'        +target=60 +phase=200
-
-# Four-state run, and the same run with an unknown lock input that it must flag
-iverilog -g2012 -o "$BUILD/xcheck.vvp" -s tb_am_xcheck "$HERE/tb_am_xcheck.sv" $RTL \
-  > "$BUILD/logs/build_xcheck.log" 2>&1 || { cat "$BUILD/logs/build_xcheck.log"; exit 1; }
-if vvp -n "$BUILD/xcheck.vvp" > "$BUILD/logs/xcheck.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/xcheck.log"; then
-  echo "pass  xcheck"
-else
-  echo "FAIL  xcheck ($BUILD/logs/xcheck.log)"
-  failures=$((failures + 1))
-fi
-vvp -n "$BUILD/xcheck.vvp" +unknown_lock > "$BUILD/logs/xcheck_bad.log" 2>&1 || true
-if grep -q 'cycles with unknown outputs' "$BUILD/logs/xcheck_bad.log" && ! grep -q '^PASS' "$BUILD/logs/xcheck_bad.log"; then
-  echo "pass  xcheck_bad (failed as it must)"
-else
-  echo "FAIL  xcheck_bad: an unknown input went unseen ($BUILD/logs/xcheck_bad.log)"
-  failures=$((failures + 1))
-fi
-
-# Ghost rejection in am_merge alone, against the rule computed by gen_ghost.py
-verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_ghost \
-  --Mdir "$BUILD/obj_ghost" -o tb "$HERE/tb_am_ghost.sv" $RTL \
-  > "$BUILD/logs/build_ghost.log" 2>&1 || { cat "$BUILD/logs/build_ghost.log"; exit 1; }
-
-run_ghost() {
+ghost_vectors() {
   name=$1
   shift
   python3 "$HERE/gen_ghost.py" --out "$BUILD/vectors/$name" "$@"
-  if "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 &&
-     grep -q '^PASS' "$BUILD/logs/$name.log"; then
-    echo "pass  $name: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/$name.log" | cut -c16-)"
-  else
-    echo "FAIL  $name ($BUILD/logs/$name.log)"
-    grep -E '^(ERROR|errors in case)' "$BUILD/logs/$name.log" | head -n 20
-    failures=$((failures + 1))
-  fi
 }
-
-run_ghost ghost_seed21 --seed 21
-run_ghost ghost_seed22 --seed 22 --frames 1
-
-# Each reference fault changes the expected result in one way. The bench must
-# fail on it, with errors in every named case or check.
-ghost_fault() {
-  fault=$1
-  shift
-  name=ghost_fault_$fault
-  python3 "$HERE/gen_ghost.py" --out "$BUILD/vectors/$name" --seed 21 --fault "$fault"
-  "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 || true
-  missing=""
-  for where in "$@"; do
-    grep -q -E "^errors in case $where:|^ERROR .*check [0-9]+ at $where:" "$BUILD/logs/$name.log" ||
-      missing="$missing $where"
-  done
-  if grep -q '^PASS' "$BUILD/logs/$name.log" || ! grep -q '^FAIL' "$BUILD/logs/$name.log" || [ -n "$missing" ]; then
-    echo "FAIL  $name: not caught in$missing ($BUILD/logs/$name.log)"
-    failures=$((failures + 1))
-  else
-    echo "pass  $name (failed as it must in $*)"
-  fi
-}
-
-ghost_fault ge inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq sat_bound_eq black_eq black_bound_eq ovf_eq ovf_short_eq ovf_sat_eq ovf_black_eq
-ghost_fault one_sided inside_short_past asym_short_past ovf_short_past
-ghost_fault symmetric inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
-ghost_fault whole_sum inside_long_past inside_short_past asym_long_past asym_short_past
-ghost_fault low_only asym_long_eq asym_short_eq sat_bound_eq black_bound_eq ovf_top_long
-ghost_fault swapped inside_long_past inside_short_past asym_long_past asym_short_eq
-ghost_fault sat_off sat_past sat_bound_past
-ghost_fault sat_old sat_past sat_bound_eq sat_bound_past
-ghost_fault sat_low_top sat_bound_eq ovf_sat_top
-ghost_fault sat_two_sided sat_lower sat_other_sign
-ghost_fault black_off black_past black_bound_past ovf_black_past
-ghost_fault black_whole black_past black_bound_past ovf_black_past
-ghost_fault black_no_n0 black_eq black_bound_eq ovf_black_eq
-ghost_fault black_two_sided black_lower black_other_sign
-ghost_fault long_clipped both_clipped end_clipped
-ghost_fault wrap18 ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
-ghost_fault wrap19 ovf_sum_top
-ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
-ghost_fault want_now want_fall_mid want_rise_mid
-ghost_fault rst_keeps_on rst_during rst_after
-ghost_fault rst_keeps_count test_rst_asserted
-ghost_fault report_cut first_start_after_test_rst
-ghost_fault count_unkept end_default_n
-ghost_fault load_ignored inside_long_eq inside_short_eq sat_eq black_past asym_short_eq
-ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
 
 # Faults planted in a copy of am_merge, each chosen by +fault=N at run time:
 # equality taken as a ghost (1), the single bound of whole entries, N[zL] +
@@ -286,11 +79,245 @@ for old, new in zip(changes[0::2], changes[1::2]):
         sys.exit("merge: cannot plant a fault in %s, %d matches for %r" % (source, count, old))
 open(copy, "w").write(text)
 EOF_PLANT
-verilator --binary --timing --assert -j 0 -Wno-fatal --top-module tb_am_ghost \
-  --Mdir "$BUILD/obj_ghost_planted" -o tb "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
-  $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ') \
-  > "$BUILD/logs/build_ghost_planted.log" 2>&1 || { cat "$BUILD/logs/build_ghost_planted.log"; exit 1; }
 
+failures=0
+
+# Lint, full and short geometry
+job verilator --lint-only -Wall -Wno-DECLFILENAME --top-module align_merge $RTL
+job verilator --lint-only -Wall -Wno-DECLFILENAME --top-module align_merge $SHORT $RTL
+
+# Testbench builds
+job verilate short tb_align_merge $SHORT "$HERE/tb_align_merge.sv" $RTL
+job verilate relock_short tb_am_relock $SHORT "$HERE/tb_am_relock.sv" $RTL
+job verilate line tb_align_merge $LINE "$HERE/tb_align_merge.sv" $RTL
+job verilate relock_line tb_am_relock $LINE "$HERE/tb_am_relock.sv" $RTL
+job verilate ghost tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL
+job verilate ghost_planted tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
+  $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ')
+job icarus build_xcheck -o "$BUILD/xcheck.vvp" -s tb_am_xcheck "$HERE/tb_am_xcheck.sv" $RTL
+job icarus build_ghost_icarus -o "$BUILD/ghost.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL
+job icarus build_ghost_planted_icarus -o "$BUILD/ghost_planted.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" \
+  "$BUILD/planted/am_merge.sv" $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ')
+
+# Vectors
+SCALE="--t-long 0x0f00,0xffff,0x0001,0x2345,0x0800 --t-short 0x0030,0x0000,0x0001,0x0100,0x0200"
+
+job vectors k0 --width 256 --height 96 --frames 4 --k 0 --table 0,1,1,0 $SCALE --seed 11
+job vectors k4 --width 256 --height 96 --frames 4 --k 4 --table 0,0,1,1 $SCALE --seed 12
+job vectors kswitch --width 256 --height 96 --frames 5 --k 0,4,1,3,2 --table 0,1,0,1,0 $SCALE --seed 13
+job vectors reset --width 256 --height 96 --frames 5 --k 2,4,0,3,1 --table 0,0,1,1,0 $SCALE --seed 14
+job vectors steady --width 256 --height 96 --frames 4 --k 3,1,4,0 --table 0 $SCALE --seed 15
+job vectors line --width 2048 --height 16 --frames 4 --k 4,0,4,2 --table 0,1,0,0 $SCALE --seed 16
+job vectors corrupt --width 256 --height 96 --frames 2 --k 2 --table 0 $SCALE --seed 17 --corrupt 30000
+job ghost_vectors ghost_seed21 --seed 21
+job ghost_vectors ghost_seed22 --seed 22 --frames 1
+job_wait
+[ $failures -eq 0 ] || exit 1
+
+# Expected to pass
+run_case() {
+  name=$1 geometry=$2 vector_set=$3
+  shift 3
+  if "$BUILD/obj_$geometry/tb" +vectors="$BUILD/vectors/$vector_set" "$@" > "$BUILD/logs/$name.log" 2>&1 &&
+     grep -q '^PASS' "$BUILD/logs/$name.log"; then
+    echo "pass  $name"
+  else
+    echo "FAIL  $name ($BUILD/logs/$name.log)"
+    tail -n 20 "$BUILD/logs/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Expected to fail with a given message
+run_bad() {
+  name=$1 geometry=$2 vector_set=$3 pattern=$4
+  shift 4
+  if "$BUILD/obj_$geometry/tb" +vectors="$BUILD/vectors/$vector_set" "$@" > "$BUILD/logs/$name.log" 2>&1; then
+    status=0
+  else
+    status=1
+  fi
+  if [ $status -ne 0 ] && grep -q "$pattern" "$BUILD/logs/$name.log"; then
+    echo "pass  $name (failed as it must)"
+  else
+    echo "FAIL  $name: the check did not catch the bad input ($BUILD/logs/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+job run_case k0        short k0      +frames=4 +ppm_word=100 +ppm_pix=-100 +phase_word=1.3 +phase_pix=4.1
+job run_case k4        short k4      +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=6.2 +phase_pix=0.4
+job run_case kswitch   short kswitch +frames=5 +ppm_word=37 +ppm_pix=-61 +phase_word=2.9 +phase_pix=7.7
+job run_case reset     short reset   +frames=5 +scenario=reset +ppm_word=80 +ppm_pix=-20 +phase_word=0.7 +shift=170
+job run_case rstword   short steady  +frames=4 +scenario=rstword +ppm_word=-90 +phase_pix=3.3 +shift=333
+job run_case rstchan   short steady  +frames=4 +scenario=rstchan +ppm_pix=95 +phase_word=5.5
+job run_case rstpix    short steady  +frames=4 +scenario=rstpix +ppm_word=55 +ppm_pix=-45 +phase_pix=1.9
+job run_case line_k4   line  line    +frames=4 +ppm_word=100 +ppm_pix=-100 +phase_word=3.7 +phase_pix=2.2
+job run_case line_drift line line    +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=0.2 +phase_pix=8.8
+
+# Relock at full line length with the sensor back 1,600 or 600 clk_pix off its old
+# phase, so that its first event is dropped as too close to the last free-running
+# line or stretches that line
+job run_case line_relock_drop    line line +frames=4 +scenario=reset +shift=2000 +ppm_word=60 +ppm_pix=-60
+job run_case line_relock_stretch line line +frames=4 +scenario=reset +shift=750 +ppm_word=-60 +ppm_pix=60
+
+# The checks must catch a wrong expected pixel, a sensor twice too fast for the
+# pool, a port that opens where the refusal check does not expect it, and an
+# exposure time export that differs from the headers
+job run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 48' +frames=2
+job run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
+job run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
+job run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
+
+# Relock cases. Each one brings the sensor back so that its first event lands
+# a given number of clk_pix after the start of a given free-running line. That
+# event asks for line VTOTAL - 4, so the count may be behind it, equal to it or
+# ahead of it. In the short geometry the event cuts or stretches the running
+# line, and in the long one it can also come too early and be dropped.
+run_relock() {
+  name=$1 geometry=$2
+  shift 2
+  if "$BUILD/obj_relock_$geometry/tb" "$@" > "$BUILD/logs/$name.log" 2>&1 &&
+     grep -q '^PASS' "$BUILD/logs/$name.log"; then
+    echo "pass  $name: $(grep -m1 '^rejoin at' "$BUILD/logs/$name.log" | cut -c11-)"
+  else
+    echo "FAIL  $name ($BUILD/logs/$name.log)"
+    tail -n 20 "$BUILD/logs/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+job run_relock relock_far_behind        short +target=60 +phase=330 +k=2
+job run_relock relock_behind_long       short +target=110 +phase=600 +k=2 +ppm_word=80
+job run_relock relock_active_end        short +target=95 +phase=450 +k=4
+job run_relock relock_two_behind        short +target=114 +phase=650 +k=4
+job run_relock relock_in_step           short +target=115 +phase=350 +k=2
+job run_relock relock_in_step_long      short +target=115 +phase=690 +k=0
+job run_relock relock_repeat            short +target=116 +phase=340 +k=2 +ppm_word=100
+job run_relock relock_repeat_late       short +target=116 +phase=392 +k=2
+job run_relock relock_repeat_long       short +target=116 +phase=520 +k=0
+job run_relock relock_one_ahead         short +target=117 +phase=367 +k=2 +ppm_pix=-100
+job run_relock relock_two_ahead         short +target=118 +phase=320 +k=4
+job run_relock relock_three_ahead       short +target=119 +phase=320 +k=0
+job run_relock relock_from_0            short +target=0 +phase=330 +k=2
+job run_relock relock_from_1            short +target=1 +phase=360 +k=2 +ppm_pix=60
+job run_relock line_relock_runt         line  +target=18 +phase=1600 +k=2
+job run_relock line_relock_runt_repeat  line  +target=20 +phase=1600 +k=4
+job run_relock line_relock_repeat       line  +target=20 +phase=2120 +k=0
+job run_relock line_relock_runt_ahead   line  +target=21 +phase=1500 +k=2
+job run_relock line_relock_late         line  +target=10 +phase=2150 +k=4
+job run_relock line_relock_long_ahead   line  +target=22 +phase=3000 +k=2
+
+# The relock checks must catch a live line before line 0, a line count that
+# stands still, a second line of another length and a missed phase
+run_relock_bad() {
+  name=$1 pattern=$2
+  shift 2
+  if "$BUILD/obj_relock_short/tb" "$@" > "$BUILD/logs/$name.log" 2>&1; then
+    status=0
+  else
+    status=1
+  fi
+  if [ $status -ne 0 ] && grep -q "$pattern" "$BUILD/logs/$name.log"; then
+    echo "pass  $name (failed as it must)"
+  else
+    echo "FAIL  $name: the check did not catch the bad input ($BUILD/logs/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+job run_relock_bad relock_bad_blank  'line 116 is live before line 0'  +target=60 +phase=330 +inject=blank
+job run_relock_bad relock_bad_order  'line 60 follows line 60'         +target=60 +phase=330 +inject=order
+job run_relock_bad relock_bad_length 'second line of another length'   +target=60 +phase=330 +inject=length
+job run_relock_bad relock_bad_phase  'not at the planned phase'        +target=60 +phase=200
+
+# Four-state run, and the same run with an unknown lock input that it must flag
+xcheck() {
+  if vvp -n "$BUILD/xcheck.vvp" > "$BUILD/logs/xcheck.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/xcheck.log"; then
+    echo "pass  xcheck"
+  else
+    echo "FAIL  xcheck ($BUILD/logs/xcheck.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+xcheck_bad() {
+  vvp -n "$BUILD/xcheck.vvp" +unknown_lock > "$BUILD/logs/xcheck_bad.log" 2>&1 || true
+  if grep -q 'cycles with unknown outputs' "$BUILD/logs/xcheck_bad.log" && ! grep -q '^PASS' "$BUILD/logs/xcheck_bad.log"; then
+    echo "pass  xcheck_bad (failed as it must)"
+  else
+    echo "FAIL  xcheck_bad: an unknown input went unseen ($BUILD/logs/xcheck_bad.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+job xcheck
+job xcheck_bad
+
+# Ghost rejection in am_merge alone, against the rule computed by gen_ghost.py
+run_ghost() {
+  name=$1
+  if "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 &&
+     grep -q '^PASS' "$BUILD/logs/$name.log"; then
+    echo "pass  $name: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/$name.log" | cut -c16-)"
+  else
+    echo "FAIL  $name ($BUILD/logs/$name.log)"
+    grep -E '^(ERROR|errors in case)' "$BUILD/logs/$name.log" | head -n 20
+    failures=$((failures + 1))
+  fi
+}
+
+job run_ghost ghost_seed21
+job run_ghost ghost_seed22
+
+# Each reference fault changes the expected result in one way. The bench must
+# fail on it, with errors in every named case or check.
+ghost_fault() {
+  fault=$1
+  shift
+  name=ghost_fault_$fault
+  python3 "$HERE/gen_ghost.py" --out "$BUILD/vectors/$name" --seed 21 --fault "$fault"
+  "$BUILD/obj_ghost/tb" +vectors="$BUILD/vectors/$name/ghost.txt" > "$BUILD/logs/$name.log" 2>&1 || true
+  missing=""
+  for where in "$@"; do
+    grep -q -E "^errors in case $where:|^ERROR .*check [0-9]+ at $where:" "$BUILD/logs/$name.log" ||
+      missing="$missing $where"
+  done
+  if grep -q '^PASS' "$BUILD/logs/$name.log" || ! grep -q '^FAIL' "$BUILD/logs/$name.log" || [ -n "$missing" ]; then
+    echo "FAIL  $name: not caught in$missing ($BUILD/logs/$name.log)"
+    failures=$((failures + 1))
+  else
+    echo "pass  $name (failed as it must in $*)"
+  fi
+}
+
+job ghost_fault ge inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq sat_bound_eq black_eq black_bound_eq ovf_eq ovf_short_eq ovf_sat_eq ovf_black_eq
+job ghost_fault one_sided inside_short_past asym_short_past ovf_short_past
+job ghost_fault symmetric inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+job ghost_fault whole_sum inside_long_past inside_short_past asym_long_past asym_short_past
+job ghost_fault low_only asym_long_eq asym_short_eq sat_bound_eq black_bound_eq ovf_top_long
+job ghost_fault swapped inside_long_past inside_short_past asym_long_past asym_short_eq
+job ghost_fault sat_off sat_past sat_bound_past
+job ghost_fault sat_old sat_past sat_bound_eq sat_bound_past
+job ghost_fault sat_low_top sat_bound_eq ovf_sat_top
+job ghost_fault sat_two_sided sat_lower sat_other_sign
+job ghost_fault black_off black_past black_bound_past ovf_black_past
+job ghost_fault black_whole black_past black_bound_past ovf_black_past
+job ghost_fault black_no_n0 black_eq black_bound_eq ovf_black_eq
+job ghost_fault black_two_sided black_lower black_other_sign
+job ghost_fault long_clipped both_clipped end_clipped
+job ghost_fault wrap18 ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
+job ghost_fault wrap19 ovf_sum_top
+job ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
+job ghost_fault want_now want_fall_mid want_rise_mid
+job ghost_fault rst_keeps_on rst_during rst_after
+job ghost_fault rst_keeps_count test_rst_asserted
+job ghost_fault report_cut first_start_after_test_rst
+job ghost_fault count_unkept end_default_n
+job ghost_fault load_ignored inside_long_eq inside_short_eq sat_eq black_past asym_short_eq
+job ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
+
+# The planted copy, with no fault and with each one
 planted_ghost() {
   number=$1 name=ghost_planted_$2
   shift 2
@@ -312,35 +339,39 @@ planted_ghost() {
   fi
 }
 
-if "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" \
-     > "$BUILD/logs/ghost_planted_none.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/ghost_planted_none.log"; then
-  echo "pass  ghost_planted_none"
-else
-  echo "FAIL  ghost_planted_none ($BUILD/logs/ghost_planted_none.log)"
-  failures=$((failures + 1))
-fi
-planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq black_eq ovf_eq ovf_short_eq
-planted_ghost 2 single_bound inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
-planted_ghost 3 bound_18_bits ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
-planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
-planted_ghost 5 unkept_counted end_default_n
-planted_ghost 6 cut_frame_reported first_start_after_pulse
-planted_ghost 8 bounds_swapped asym_long_past asym_short_eq
+ghost_planted_none() {
+  if "$BUILD/obj_ghost_planted/tb" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" \
+       > "$BUILD/logs/ghost_planted_none.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/ghost_planted_none.log"; then
+    echo "pass  ghost_planted_none"
+  else
+    echo "FAIL  ghost_planted_none ($BUILD/logs/ghost_planted_none.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+job ghost_planted_none
+job planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq black_eq ovf_eq ovf_short_eq
+job planted_ghost 2 single_bound inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+job planted_ghost 3 bound_18_bits ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
+job planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
+job planted_ghost 5 unkept_counted end_default_n
+job planted_ghost 6 cut_frame_reported first_start_after_pulse
+job planted_ghost 8 bounds_swapped asym_long_past asym_short_eq
 
 # Four-state run of the same bench, then fault 7 in it
-iverilog -g2012 -o "$BUILD/ghost.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL \
-  > "$BUILD/logs/build_ghost_icarus.log" 2>&1 || { cat "$BUILD/logs/build_ghost_icarus.log"; exit 1; }
-iverilog -g2012 -o "$BUILD/ghost_planted.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
-  $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ') \
-  > "$BUILD/logs/build_ghost_planted_icarus.log" 2>&1 || { cat "$BUILD/logs/build_ghost_planted_icarus.log"; exit 1; }
-if vvp -n "$BUILD/ghost.vvp" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" > "$BUILD/logs/ghost_icarus.log" 2>&1 &&
-   grep -q '^PASS' "$BUILD/logs/ghost_icarus.log"; then
-  echo "pass  ghost_icarus: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/ghost_icarus.log" | cut -c16-)"
-else
-  echo "FAIL  ghost_icarus ($BUILD/logs/ghost_icarus.log)"
-  failures=$((failures + 1))
-fi
-planted_ghost 7 on_without_reset power_on off_before_start
+ghost_icarus() {
+  if vvp -n "$BUILD/ghost.vvp" +vectors="$BUILD/vectors/ghost_seed21/ghost.txt" > "$BUILD/logs/ghost_icarus.log" 2>&1 &&
+     grep -q '^PASS' "$BUILD/logs/ghost_icarus.log"; then
+    echo "pass  ghost_icarus: $(grep -m1 '^am_merge ghost:' "$BUILD/logs/ghost_icarus.log" | cut -c16-)"
+  else
+    echo "FAIL  ghost_icarus ($BUILD/logs/ghost_icarus.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+job ghost_icarus
+job planted_ghost 7 on_without_reset power_on off_before_start
+job_wait
 
 if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"
