@@ -5,6 +5,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=tests/unit/capture
 cd "$ROOT"
+. tests/lib/jobs.sh
 BUILD=${BUILD:-build}/capture
 LOGS=$BUILD/logs
 mkdir -p "$LOGS"
@@ -45,17 +46,6 @@ UNITS="rtl/cdc_lib.sv rtl/capture_sdram.sv $(ls rtl/cap_*.sv | tr '\n' ' ') rtl/
 SHORT="-GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120"
 LINE="-GWIDTH=2048 -GHEIGHT=16 -GHTOTAL=2200 -GVTOTAL=24"
 
-# Lint, full and short geometry
-for params in "" "-GWIDTH=256 -GHEIGHT=96 -GINIT_WAIT=2000"; do
-  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_sdram $params $UNITS > "$LOGS/lint.log" 2>&1; then
-    echo "pass  lint capture_sdram $params"
-  else
-    cat "$LOGS/lint.log"
-    echo "FAIL  lint capture_sdram $params"
-    failures=$((failures + 1))
-  fi
-done
-
 # Planted faults, each in a copy of one file: rounding with +1, a countdown one
 # frame long, no loss flag in the header, half the trigger filter, blank lines
 # ignored by the loss flag, a trigger taken before an arm in the same cycle,
@@ -91,106 +81,90 @@ plant fault_valid_wait cap_ring.sv "valid_pending \&\& drained)" "valid_pending)
 plant fault_frozen_wait cap_ring.sv "\&\& !frozen_shown ? COUNTING" "\&\& 1'b0 ? COUNTING" && faults+=(fault_frozen_wait)
 plant fault_stall   cap_writer.sv  "(starved || stall == 10'd1023)" "starved"             && faults+=(fault_stall)
 
-# Builds, four at a time with one job each
-build() {
-  local name=$1 params=$2 units=$3
-  verilator --binary --timing --assert -j 1 -Wno-fatal --top-module tb_capture_sdram $params \
-    --Mdir "$BUILD/obj_$name" -o tb tb/sdram_model.sv $units $HERE/tb_capture_sdram.sv \
-    > "$LOGS/build_$name.log" 2>&1
-}
-
-# Four builds at a time, each started as soon as one ends
-declare -A pids=()
-reap_build() {
-  local done_pid="" name status=0
-  wait -n -p done_pid "${pids[@]}" || status=$?
-  for name in "${!pids[@]}"; do
-    if [ "${pids[$name]}" = "$done_pid" ]; then
-      unset "pids[$name]"
-      if [ $status -ne 0 ]; then
-        tail -n 20 "$LOGS/build_$name.log"
-        echo "FAIL  build $name"
-        exit 1
-      fi
-    fi
-  done
-}
-
-start_build() {
-  while [ ${#pids[@]} -ge 4 ]; do reap_build; done
-  build "$@" &
-  pids[$1]=$!
-}
-
-finish_builds() {
-  while [ ${#pids[@]} -gt 0 ]; do reap_build; done
-}
-
-# Four-state runs in Icarus, alongside the builds, the only place where the
+# Four-state runs in Icarus, beside the builds, the only place where the
 # model's checks for unknown pins and data act on the units
 if ! iverilog -g2012 -o "$BUILD/icarus" tb/sdram_model.sv $UNITS $HERE/tb_capture_sdram.sv > "$LOGS/build_icarus.log" 2>&1; then
   cat "$LOGS/build_icarus.log"
   echo "FAIL  build icarus"
   exit 1
 fi
-vvp -n "$BUILD/icarus" +test=filter > "$LOGS/icarus_filter.log" 2>&1 &
-icarus_filter=$!
-vvp -n "$BUILD/icarus" +test=reset +quick > "$LOGS/icarus_reset.log" 2>&1 &
-icarus_reset=$!
+job run_case icarus_filter vvp -n "$BUILD/icarus" +test=filter
+job run_case icarus_reset vvp -n "$BUILD/icarus" +test=reset +quick
 
-start_build short "$SHORT" "$UNITS"
-start_build line "$LINE" "$UNITS"
+# Builds, one compile job each. A failed build is counted apart from the
+# failed cases and stops the script once the group ends.
+broken=0
+job_counters="failures broken"
+build() {
+  local name=$1 params=$2 units=$3
+  if ! verilator --binary --timing --assert -j 1 -Wno-fatal --top-module tb_capture_sdram $params \
+      --Mdir "$BUILD/obj_$name" -o tb tb/sdram_model.sv $units $HERE/tb_capture_sdram.sv \
+      > "$LOGS/build_$name.log" 2>&1; then
+    tail -n 20 "$LOGS/build_$name.log"
+    echo "FAIL  build $name"
+    broken=$((broken + 1))
+  fi
+}
+
+job build short "$SHORT" "$UNITS"
+job build line "$LINE" "$UNITS"
 for name in "${faults[@]}"; do
   if [ $name = fault_spacing ]; then params=$LINE; else params=$SHORT; fi
-  start_build "$name" "$params" "$(cat "$BUILD/$name/units")"
+  job build "$name" "$params" "$(cat "$BUILD/$name/units")"
 done
-finish_builds
+job_wait
+[ "$broken" -eq 0 ] || exit 1
 
-for name in filter reset; do
-  if [ $name = filter ]; then pid=$icarus_filter; else pid=$icarus_reset; fi
-  if wait $pid && grep -q '^PASS' "$LOGS/icarus_$name.log"; then
-    echo "pass  icarus_$name"
+# Lint, full and short geometry
+lint() {
+  local params=$1 log=$LOGS/lint$2.log
+  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_sdram $params $UNITS > "$log" 2>&1; then
+    echo "pass  lint capture_sdram $params"
   else
-    echo "FAIL  icarus_$name ($LOGS/icarus_$name.log)"
-    grep -m 10 'ERROR\|FAIL' "$LOGS/icarus_$name.log" || tail -n 10 "$LOGS/icarus_$name.log"
+    cat "$log"
+    echo "FAIL  lint capture_sdram $params"
     failures=$((failures + 1))
   fi
-done
+}
+
+job lint "" ""
+job lint "-GWIDTH=256 -GHEIGHT=96 -GINIT_WAIT=2000" _short
+
+# Full line length, FIFO occupancy with host reads
+job run_case line_ring "$BUILD/obj_line/tb" +test=ring
+job run_case line_reset "$BUILD/obj_line/tb" +test=reset
+job run_case line_polls "$BUILD/obj_line/tb" +test=polls
 
 # Short geometry
 TB=$BUILD/obj_short/tb
 for test in ring latched channel loss filter reset blank collide polls overlap overflow tail; do
-  run_case "$test" $TB +test=$test
+  job run_case "$test" $TB +test=$test
 done
-
-grep -h '^overlap:\|^overflow:\|^tail:' "$LOGS/overlap.log" "$LOGS/overflow.log" "$LOGS/tail.log" || true
-
-# Full line length, FIFO occupancy with host reads
-run_case line_ring "$BUILD/obj_line/tb" +test=ring
-run_case line_reset "$BUILD/obj_line/tb" +test=reset
-run_case line_polls "$BUILD/obj_line/tb" +test=polls
-grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_reset.log" \
-  "$LOGS/polls.log" "$LOGS/line_polls.log" || true
 
 # Negative runs
-run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
+job run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
 for name in "${faults[@]}"; do
   case $name in
-    fault_round)  run_bad $name 'slot .* line .* word .* is' "$BUILD/obj_$name/tb" +test=ring ;;
-    fault_freeze) run_bad $name 'CAP_STATUS.state'           "$BUILD/obj_$name/tb" +test=ring ;;
-    fault_loss)   run_bad $name 'frame cut by the loss: slot .* header word 0' "$BUILD/obj_$name/tb" +test=loss ;;
-    fault_filter) run_bad $name 'shorter than TRIG_FILTER'   "$BUILD/obj_$name/tb" +test=filter ;;
-    fault_blank)  run_bad $name 'blank line 0: slot 2 header word 0' "$BUILD/obj_$name/tb" +test=blank ;;
-    fault_order)  run_bad $name 'CAP_STATUS after arm and trigger in one write' "$BUILD/obj_$name/tb" +test=collide ;;
-    fault_readback) run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' "$BUILD/obj_$name/tb" +test=collide ;;
-    fault_spacing) run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
-    fault_start_valid) run_bad $name 'header of the slot being written' "$BUILD/obj_$name/tb" +test=overlap ;;
-    fault_drop)   run_bad $name 'frame with the overflow kept' "$BUILD/obj_$name/tb" +test=overflow ;;
-    fault_valid_wait) run_bad $name 'CAP_VALID bit .* set while the slot' "$BUILD/obj_$name/tb" +test=tail ;;
-    fault_frozen_wait) run_bad $name 'CAP_STATUS shows frozen while slot' "$BUILD/obj_$name/tb" +test=tail ;;
-    fault_stall)  run_bad $name 'within a line of the freeze under flushes' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_round)  job run_bad $name 'slot .* line .* word .* is' "$BUILD/obj_$name/tb" +test=ring ;;
+    fault_freeze) job run_bad $name 'CAP_STATUS.state'           "$BUILD/obj_$name/tb" +test=ring ;;
+    fault_loss)   job run_bad $name 'frame cut by the loss: slot .* header word 0' "$BUILD/obj_$name/tb" +test=loss ;;
+    fault_filter) job run_bad $name 'shorter than TRIG_FILTER'   "$BUILD/obj_$name/tb" +test=filter ;;
+    fault_blank)  job run_bad $name 'blank line 0: slot 2 header word 0' "$BUILD/obj_$name/tb" +test=blank ;;
+    fault_order)  job run_bad $name 'CAP_STATUS after arm and trigger in one write' "$BUILD/obj_$name/tb" +test=collide ;;
+    fault_readback) job run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' "$BUILD/obj_$name/tb" +test=collide ;;
+    fault_spacing) job run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
+    fault_start_valid) job run_bad $name 'header of the slot being written' "$BUILD/obj_$name/tb" +test=overlap ;;
+    fault_drop)   job run_bad $name 'frame with the overflow kept' "$BUILD/obj_$name/tb" +test=overflow ;;
+    fault_valid_wait) job run_bad $name 'CAP_VALID bit .* set while the slot' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_frozen_wait) job run_bad $name 'CAP_STATUS shows frozen while slot' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_stall)  job run_bad $name 'within a line of the freeze under flushes' "$BUILD/obj_$name/tb" +test=tail ;;
   esac
 done
+job_wait
+
+grep -h '^overlap:\|^overflow:\|^tail:' "$LOGS/overlap.log" "$LOGS/overflow.log" "$LOGS/tail.log" || true
+grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_reset.log" \
+  "$LOGS/polls.log" "$LOGS/line_polls.log" || true
 
 if [ $failures -eq 0 ]; then
   echo "PASS capture"
