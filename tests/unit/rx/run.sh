@@ -6,11 +6,13 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/rx
 TESTS=tests/unit/rx
 cd "$ROOT"
+. tests/lib/jobs.sh
 mkdir -p "$BUILD"
 export TMPDIR=/tmp
 
 passed=0
-failed=0
+failures=0
+job_counters="failures passed"
 
 pass() {
   passed=$((passed + 1))
@@ -18,7 +20,7 @@ pass() {
 }
 
 fail() {
-  failed=$((failed + 1))
+  failures=$((failures + 1))
   echo "FAIL $1"
 }
 
@@ -42,34 +44,27 @@ MODEL_WAIVERS="-Wno-PROCASSINIT -Wno-BLKSEQ -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -
 TB_WAIVERS="$MODEL_WAIVERS -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET"
 
 # Lint
+lint() {
+  local top=$1
+  shift
+  if verilator --lint-only -Wall -Wno-DECLFILENAME "$@" > "$BUILD/lint_$top.log" 2>&1; then
+    pass "lint $top"
+  else
+    fail "lint $top (see $BUILD/lint_$top.log)"
+  fi
+}
+
 for top in sensor_rx clk_monitor lvds_tx; do
-  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $top rtl/cdc_lib.sv rtl/$top.sv \
-       > "$BUILD/lint_$top.log" 2>&1; then
-    pass "lint $top"
-  else
-    fail "lint $top (see $BUILD/lint_$top.log)"
-  fi
+  job lint $top --top-module $top rtl/cdc_lib.sv rtl/$top.sv
 done
-
 for top in IDDRX2F ECLKSYNCB CLKDIVF ODDRX1F EHXPLLL; do
-  if verilator --lint-only -Wall -Wno-DECLFILENAME --timing $MODEL_WAIVERS --top-module $top $PRIMS \
-       > "$BUILD/lint_$top.log" 2>&1; then
-    pass "lint $top"
-  else
-    fail "lint $top (see $BUILD/lint_$top.log)"
-  fi
+  job lint $top --timing $MODEL_WAIVERS --top-module $top $PRIMS
 done
-
 for top in tb_ecp5_prims tb_sensor_rx tb_clk_monitor tb_lvds_tx; do
-  if verilator --lint-only -Wall -Wno-DECLFILENAME --timing $TB_WAIVERS --top-module $top $PRIMS $RTL \
-       $TESTS/$top.sv > "$BUILD/lint_$top.log" 2>&1; then
-    pass "lint $top"
-  else
-    fail "lint $top (see $BUILD/lint_$top.log)"
-  fi
+  job lint $top --timing $TB_WAIVERS --top-module $top $PRIMS $RTL $TESTS/$top.sv
 done
 
-# Verilator builds, in parallel
+# Verilator builds
 FULL="-GWIDTH=2048 -GHTOTAL=2200 -GHEIGHT=1536 -GVTOTAL=1600 -GWINDOW_LOG2=12"
 declare -A BUILDS=(
   [prims]="tb_ecp5_prims"
@@ -84,25 +79,50 @@ declare -A BUILDS=(
   [lvds_valid]="tb_lvds_tx -DBREAK_VALID"
   [lvds_lane]="tb_lvds_tx -DBREAK_LANE"
 )
-declare -A JOBS=()
 
-for name in "${!BUILDS[@]}"; do
-  set -- ${BUILDS[$name]}
-  top=$1
-  shift
+build() {
+  local name=$1 top=$2
+  shift 2
   rm -rf "$BUILD/$name"
-  verilator --binary --timing $TB_WAIVERS --top-module $top "$@" -Mdir "$BUILD/$name" -o sim \
-    $PRIMS $RTL $TESTS/$top.sv > "$BUILD/build_$name.log" 2>&1 &
-  JOBS[$name]=$!
-done
-
-for name in "${!JOBS[@]}"; do
-  if wait "${JOBS[$name]}" && [ -x "$BUILD/$name/sim" ]; then
+  if verilator --binary --timing $TB_WAIVERS --top-module $top "$@" -Mdir "$BUILD/$name" -o sim \
+       $PRIMS $RTL $TESTS/$top.sv > "$BUILD/build_$name.log" 2>&1 && [ -x "$BUILD/$name/sim" ]; then
     pass "build $name"
   else
     fail "build $name (see $BUILD/build_$name.log)"
   fi
+}
+
+for name in $(printf '%s\n' "${!BUILDS[@]}" | sort); do
+  job build $name ${BUILDS[$name]}
 done
+
+# Out-of-context synthesis
+synth_sensor_rx() {
+  yosys -q -l "$BUILD/yosys_sensor_rx.log" \
+    -p "read_slang rtl/cdc_lib.sv rtl/sensor_rx.sv; synth_ecp5 -top sensor_rx -json $BUILD/sensor_rx.json" \
+    > /dev/null 2>&1 || fail "yosys sensor_rx"
+}
+
+# The out-of-context recipe of the flow scripts
+synth_sensor_rx_ooc() {
+  yosys -q -l "$BUILD/yosys_sensor_rx_ooc.log" \
+    -p "read_slang -D SYNTHESIS rtl/cdc_lib.sv rtl/sensor_rx.sv --top sensor_rx; \
+        synth_ecp5 -nowidelut -top sensor_rx -json $BUILD/sensor_rx_ooc.json" \
+    > /dev/null 2>&1 || fail "yosys sensor_rx -nowidelut"
+}
+
+synth_lvds_tx() {
+  yosys -q -l "$BUILD/yosys_lvds_tx.log" \
+    -p "read_slang rtl/cdc_lib.sv rtl/lvds_tx.sv; synth_ecp5 -top lvds_tx -json $BUILD/lvds_tx.json" \
+    > /dev/null 2>&1 || fail "yosys lvds_tx"
+}
+
+rm -f "$BUILD/sensor_rx_ooc.json" "$BUILD"/nextpnr_sensor_rx_seed*.log
+echo "ctx.addClock('clk_word', 176)" > "$BUILD/sensor_rx_clocks.py"
+job synth_sensor_rx
+job synth_sensor_rx_ooc
+job synth_lvds_tx
+job_wait
 
 # A run passes on exit status 0 and its PASS line
 expect_pass() {
@@ -128,78 +148,80 @@ expect_fail() {
   fi
 }
 
-# Frame-start move runs go to the background while the rest of the script
-# goes on. The full-size ones take about 35 s each.
-declare -A MOVE_JOBS=()
-declare -A MOVE_FAULTS=()
-move_run() {
-  local label=$1
-  shift
-  timeout 900 "$@" > "$BUILD/run_$label.log" 2>&1 &
-  MOVE_JOBS[$label]=$!
-}
-
 # A planted fault must fail the run with every message listed, split by ';'
-move_fault() {
-  local label=$1
-  MOVE_FAULTS[$label]=$2
+expect_fail_all() {
+  local label=$1 log=$BUILD/run_$1.log missing="" pattern patterns
+  IFS=';' read -r -a patterns <<< "$2"
   shift 2
-  move_run "$label" "$@"
+  if timeout 900 "$@" > "$log" 2>&1; then
+    fail "$label: planted fault not caught (see $log)"
+    return
+  fi
+  for pattern in "${patterns[@]}"; do
+    grep -q -- "$pattern" "$log" || missing="$missing '$pattern'"
+  done
+  if [ -z "$missing" ]; then pass "$label"; else fail "$label: failed without$missing (see $log)"; fi
 }
 
+# Frame-start move runs, first because the full-size ones take about 35 s each
+job expect_pass sensor_full_move_-16 "$BUILD/sensor_full/sim" +test=move +delta=-16
+job expect_pass sensor_full_move_16 "$BUILD/sensor_full/sim" +test=move +delta=16
+job expect_pass sensor_full_overmove_-17 "$BUILD/sensor_full/sim" +test=overmove +delta=-17
+job expect_pass sensor_full_overmove_17 "$BUILD/sensor_full/sim" +test=overmove +delta=17
 for test in move overmove misplaced lineone badframe counts; do
-  move_run "sensor_$test" "$BUILD/sensor/sim" +test=$test
+  job expect_pass "sensor_$test" "$BUILD/sensor/sim" +test=$test
 done
 for k in 0 4; do
-  move_run "sensor_relock_k$k" "$BUILD/sensor/sim" +test=relock +k=$k
-  move_run "sensor_window_k$k" "$BUILD/sensor/sim" +test=window +k=$k
+  job expect_pass "sensor_relock_k$k" "$BUILD/sensor/sim" +test=relock +k=$k
+  job expect_pass "sensor_window_k$k" "$BUILD/sensor/sim" +test=window +k=$k
 done
 faults="before line 0, lock regained on half line [0-9]*, expected [0-9]*"
 faults+=";on the last half line before line 0, frame start moved by 17 words: move_count rose by 0, expected 1"
-move_fault sensor_relock_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=relock +k=0
+job expect_fail_all sensor_relock_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=relock +k=0
 faults="long line 2 started 3 words late: 0 lock drops"
 faults+=";long line 2 with a bad start sync and a look-alike in its pixel words: move_count rose by 1"
 faults+=";: line 0 with a bad start sync and a look-alike in its pixel words: move_count rose by 1"
 faults+=";moved by -17 words with a look-alike in line 0's pixel words: move_count rose by 1"
-move_fault sensor_window_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=window +k=4
-move_run sensor_full_move_-16 "$BUILD/sensor_full/sim" +test=move +delta=-16
-move_run sensor_full_move_16 "$BUILD/sensor_full/sim" +test=move +delta=16
-move_run sensor_full_overmove_-17 "$BUILD/sensor_full/sim" +test=overmove +delta=-17
-move_run sensor_full_overmove_17 "$BUILD/sensor_full/sim" +test=overmove +delta=17
+job expect_fail_all sensor_window_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=window +k=4
 
 # Verilator runs
-expect_pass prims "$BUILD/prims/sim"
+job expect_pass prims "$BUILD/prims/sim"
 for test in basic skew lockloss clockloss overskew reskew; do
-  expect_pass "sensor_$test" "$BUILD/sensor/sim" +test=$test
+  job expect_pass "sensor_$test" "$BUILD/sensor/sim" +test=$test
 done
 for prefix in 0 1 2 3 4 5 6 7 8 9; do
-  expect_pass "sensor_bitskew_$prefix" "$BUILD/sensor/sim" +test=bitskew +prefix=$prefix
+  job expect_pass "sensor_bitskew_$prefix" "$BUILD/sensor/sim" +test=bitskew +prefix=$prefix
 done
 for test in skew clockloss; do
-  expect_pass "sensor_full_$test" "$BUILD/sensor_full/sim" +test=$test
+  job expect_pass "sensor_full_$test" "$BUILD/sensor_full/sim" +test=$test
 done
-expect_pass monitor "$BUILD/monitor/sim"
-expect_pass lvds "$BUILD/lvds/sim"
+job expect_pass monitor "$BUILD/monitor/sim"
+job expect_pass lvds "$BUILD/lvds/sim"
 
-expect_fail prims_bad "PLL: clk_tx period" "$BUILD/prims_bad/sim"
-expect_fail sensor_bad "ERROR .* word 5 of E=" "$BUILD/sensor_bad/sim" +test=basic
-expect_fail sensor_move_bad "moved by -16 words: lock dropped" "$BUILD/sensor_move_bad/sim" +test=move
-expect_fail sensor_overmove_bad "moved by -17 words: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=overmove
-expect_fail sensor_misplaced_bad "one word late: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=misplaced
-expect_fail sensor_badframe_bad "F = 0: no error counted" "$BUILD/sensor_move_bad/sim" +test=badframe
-expect_fail sensor_counts_bad "err_count 0 and move_count 0 in rst_word" "$BUILD/sensor_move_bad/sim" +test=counts
-expect_fail monitor_bad "clk_good dropped at a frequency within 2%" "$BUILD/monitor_bad/sim"
-expect_fail lvds_valid "lvds_tx: o_valid" "$BUILD/lvds_valid/sim"
-expect_fail lvds_lane "received words differ" "$BUILD/lvds_lane/sim"
+job expect_fail prims_bad "PLL: clk_tx period" "$BUILD/prims_bad/sim"
+job expect_fail sensor_bad "ERROR .* word 5 of E=" "$BUILD/sensor_bad/sim" +test=basic
+job expect_fail sensor_move_bad "moved by -16 words: lock dropped" "$BUILD/sensor_move_bad/sim" +test=move
+job expect_fail sensor_overmove_bad "moved by -17 words: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=overmove
+job expect_fail sensor_misplaced_bad "one word late: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=misplaced
+job expect_fail sensor_badframe_bad "F = 0: no error counted" "$BUILD/sensor_move_bad/sim" +test=badframe
+job expect_fail sensor_counts_bad "err_count 0 and move_count 0 in rst_word" "$BUILD/sensor_move_bad/sim" +test=counts
+job expect_fail monitor_bad "clk_good dropped at a frequency within 2%" "$BUILD/monitor_bad/sim"
+job expect_fail lvds_valid "lvds_tx: o_valid" "$BUILD/lvds_valid/sim"
+job expect_fail lvds_lane "received words differ" "$BUILD/lvds_lane/sim"
 
 # Icarus runs, four-state
-mkdir -p "$BUILD/icarus"
-for top in tb_ecp5_prims tb_sensor_rx tb_clk_monitor tb_lvds_tx; do
+icarus_case() {
+  local top=$1
   if iverilog -g2012 -o "$BUILD/icarus/$top.vvp" $PRIMS $RTL $TESTS/$top.sv > "$BUILD/icarus_$top.log" 2>&1; then
     expect_pass "icarus_$top" vvp -n "$BUILD/icarus/$top.vvp" +test=basic
   else
     fail "icarus build $top (see $BUILD/icarus_$top.log)"
   fi
+}
+
+mkdir -p "$BUILD/icarus"
+for top in tb_ecp5_prims tb_sensor_rx tb_clk_monitor tb_lvds_tx; do
+  job icarus_case $top
 done
 
 # Out-of-context synthesis and place and route
@@ -219,65 +241,39 @@ check_fmax() {
   fi
 }
 
-yosys -q -l "$BUILD/yosys_sensor_rx.log" \
-  -p "read_slang rtl/cdc_lib.sv rtl/sensor_rx.sv; synth_ecp5 -top sensor_rx -json $BUILD/sensor_rx.json" \
-  > /dev/null 2>&1 || fail "yosys sensor_rx"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$BUILD/sensor_rx.json" --freq 176 \
-  -l "$BUILD/nextpnr_sensor_rx.log" > /dev/null 2>&1 || fail "nextpnr sensor_rx"
-check_fmax "$BUILD/nextpnr_sensor_rx.log" clk_word 176
+pnr_sensor_rx() {
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$BUILD/sensor_rx.json" --freq 176 \
+    -l "$BUILD/nextpnr_sensor_rx.log" > /dev/null 2>&1 || fail "nextpnr sensor_rx"
+  check_fmax "$BUILD/nextpnr_sensor_rx.log" clk_word 176
+}
 
-# The out-of-context recipe of the flow scripts, on three placer seeds
-rm -f "$BUILD/sensor_rx_ooc.json" "$BUILD"/nextpnr_sensor_rx_seed*.log
-yosys -q -l "$BUILD/yosys_sensor_rx_ooc.log" \
-  -p "read_slang -D SYNTHESIS rtl/cdc_lib.sv rtl/sensor_rx.sv --top sensor_rx; \
-      synth_ecp5 -nowidelut -top sensor_rx -json $BUILD/sensor_rx_ooc.json" \
-  > /dev/null 2>&1 || fail "yosys sensor_rx -nowidelut"
-echo "ctx.addClock('clk_word', 176)" > "$BUILD/sensor_rx_clocks.py"
-declare -A SEED_JOBS=()
-for seed in 1 2 3; do
+# The out-of-context recipe on three placer seeds
+pnr_sensor_rx_seed() {
+  local seed=$1
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$BUILD/sensor_rx_ooc.json" \
     --pre-pack "$BUILD/sensor_rx_clocks.py" --placer static --seed $seed \
-    -l "$BUILD/nextpnr_sensor_rx_seed$seed.log" > /dev/null 2>&1 &
-  SEED_JOBS[$seed]=$!
-done
-for seed in 1 2 3; do
-  wait "${SEED_JOBS[$seed]}" || fail "nextpnr sensor_rx seed $seed"
+    -l "$BUILD/nextpnr_sensor_rx_seed$seed.log" > /dev/null 2>&1 || fail "nextpnr sensor_rx seed $seed"
   check_fmax "$BUILD/nextpnr_sensor_rx_seed$seed.log" clk_word 176 " (static placer, seed $seed)"
-done
+}
 
-yosys -q -l "$BUILD/yosys_lvds_tx.log" \
-  -p "read_slang rtl/cdc_lib.sv rtl/lvds_tx.sv; synth_ecp5 -top lvds_tx -json $BUILD/lvds_tx.json" \
-  > /dev/null 2>&1 || fail "yosys lvds_tx"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$BUILD/lvds_tx.json" \
-  --pre-pack $TESTS/lvds_tx_clocks.py -l "$BUILD/nextpnr_lvds_tx.log" > /dev/null 2>&1 || fail "nextpnr lvds_tx"
-check_fmax "$BUILD/nextpnr_lvds_tx.log" clk_pix 140
-check_fmax "$BUILD/nextpnr_lvds_tx.log" clk_tx 211.2
+pnr_lvds_tx() {
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$BUILD/lvds_tx.json" \
+    --pre-pack $TESTS/lvds_tx_clocks.py -l "$BUILD/nextpnr_lvds_tx.log" > /dev/null 2>&1 || fail "nextpnr lvds_tx"
+  check_fmax "$BUILD/nextpnr_lvds_tx.log" clk_pix 140
+  check_fmax "$BUILD/nextpnr_lvds_tx.log" clk_tx 211.2
+}
 
-# Frame-start move runs
-for label in $(printf '%s\n' "${!MOVE_JOBS[@]}" | sort); do
-  log=$BUILD/run_$label.log
-  if [ -n "${MOVE_FAULTS[$label]:-}" ]; then
-    if wait "${MOVE_JOBS[$label]}"; then
-      fail "$label: planted fault not caught (see $log)"
-      continue
-    fi
-    missing=""
-    IFS=';' read -r -a patterns <<< "${MOVE_FAULTS[$label]}"
-    for pattern in "${patterns[@]}"; do
-      grep -q -- "$pattern" "$log" || missing="$missing '$pattern'"
-    done
-    if [ -z "$missing" ]; then pass "$label"; else fail "$label: failed without$missing (see $log)"; fi
-  elif wait "${MOVE_JOBS[$label]}" && grep -q "^PASS tb_" "$log"; then
-    pass "$label"
-  else
-    fail "$label (see $log)"
-  fi
+job pnr_sensor_rx
+for seed in 1 2 3; do
+  job pnr_sensor_rx_seed $seed
 done
+job pnr_lvds_tx
+job_wait
 
 for unit in sensor_rx lvds_tx; do
   grep -E "TRELLIS_(COMB|FF):" "$BUILD/nextpnr_$unit.log" | tail -2 | sed "s/^Info: */$unit /"
 done
 grep "Max delay posedge clk_pix -> posedge clk_tx" "$BUILD/nextpnr_lvds_tx.log" | tail -1 | sed 's/^Info: */lvds_tx /'
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, $failures failed"
+[ "$failures" -eq 0 ]
