@@ -924,10 +924,11 @@ register file and the sensor control on their own. Each bench checks its unit
 against the host port specification and the interface specification, through
 two models in ``tb/`` that the top-level bench can reuse: ``qspi_host``, the
 host processor's QSPI master, and ``i2c_target``, the sensor's control
-interface. The script lints the three units with ``-Wall``, runs the benches
-and then the planted faults, and prints PASS only if all of them behave. It
-takes about four minutes with an empty build folder, most of it in Verilator
-builds and the sensor bench.
+interface. The script lints the three units with ``-Wall``, builds every
+bench and planted copy, then runs the benches and the planted faults side by
+side, and prints PASS only if all of them behave. It takes about four
+minutes with an empty build folder, most of it in Verilator builds and the
+sensor bench.
 
 QSPI host model
 ~~~~~~~~~~~~~~~
@@ -1213,8 +1214,9 @@ SDRAM model and capture unit tests
 stand-in channel feeds. Both scripts lint the units with ``-Wall``, run every
 case and the planted faults, and print PASS only if all of them behave. With
 an empty build folder the SDRAM script takes about two minutes and the
-capture script about four, most of it in Verilator builds, which the capture
-script runs four at a time. The controller bench uses associative
+capture script about four, most of it in Verilator builds. Like the other
+unit scripts, both run their builds side by side and then their cases
+(``tests/lib/jobs.sh``). The controller bench uses associative
 arrays, so it runs in Verilator only. The model's own test and two capture
 cases also run in Icarus, where the model's checks for unknown values act.
 

@@ -50,7 +50,8 @@ Every stage runs through `scripts/flow/stage.py`, which skips a stage whose
 input content and command are unchanged, and `tb/run_top.sh` writes its
 vectors and builds its simulators again only when the content of their
 inputs changes. `build/` can be a link to a cache
-folder.
+folder. The unit scripts in `tests/unit/` run their builds side by side and
+then their cases, at most `UNIT_JOBS` jobs at once (half the cores by default).
 
 ## Model
 
