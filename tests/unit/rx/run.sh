@@ -6,7 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/rx
 TESTS=tests/unit/rx
 cd "$ROOT"
-. tests/lib/jobs.sh
+. tests/lib/jobs.sh || exit 1
 mkdir -p "$BUILD"
 export TMPDIR=/tmp
 
