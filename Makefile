@@ -32,16 +32,18 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
 .PHONY: test tools lint model-test accuracy-short unit top-build top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
-        pll-check io-timing flow-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
+        pll-check io-timing flow-check jobs-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
-# CI entry point: the tool check first, then every check, the longest first
+# CI entry point: the tool check first, then every check, the longest first.
+# Each unit script runs TEST_UNIT_JOBS cases at once inside its make job.
 CHECKS := mutants unit top-sim-icarus top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
           host-sim-ghost-resets host-sim-resets lint model-test accuracy-short pin-check pll-check io-timing \
-          flow-check pack
+          flow-check jobs-check pack
 TEST_JOBS ?= 12
+TEST_UNIT_JOBS ?= 3
 
 test: tools
-	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(CHECKS)
+	UNIT_JOBS=$(TEST_UNIT_JOBS) $(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(CHECKS)
 	@echo "make test: all stages passed"
 
 tools:
@@ -61,6 +63,9 @@ unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-captur
 
 unit-%:
 	tests/unit/$*/run.sh
+
+jobs-check:
+	tests/lib/test_jobs.sh
 
 # One short-geometry simulator for every Verilator case below, built by the
 # smoke case before they start, so that parallel targets never build into the
