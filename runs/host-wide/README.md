@@ -11,6 +11,23 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Commit 6e5dbc0
+
+Run on 2026-12-23 with `make host-wide` in a worktree of commit 6e5dbc0 (the
+RTL of aedea04 with power-up values on two `qspi_port` toggles), beside the
+capture, coverage and netlist runs and place and route. All three passed, in
+58 min 34 s, with the figures of aedea04:
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 2,159 s | both captures froze 8.0 clk_pix after their frame start; 294,997 SDRAM words written, no model error |
+| `gtable_wide` | 660 s | every frame bit-exact, no model error |
+| `resets_wide` | 695 s | channel 1 live again 1,454.2 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+`make rst-n-10ms` passed on the same commit in 1,149 s: every ID read in the
+reset (19,195) returned 0, the first read to return the ID started 49.3 ns
+after the release, and the SDRAM model flagged nothing.
+
 ## Release 1.2, commit aedea04
 
 Run on 2026-12-22 with `make host-wide` in a worktree of commit aedea04 (the
