@@ -157,6 +157,16 @@ build_sim() {
     [ -f "$f" ] || { echo "missing source $f" >&2; return 1; }
   done
   mkdir -p "$dir"
+
+  # A caller that built its own simulator into the folder, such as the
+  # coverage build, asks for it to be used as it is
+  if [ -n "${TB_PREBUILT:-}" ]; then
+    binary=$dir/tb_top
+    [ "$simulator" = icarus ] && binary=$dir/tb_top.vvp
+    [ -f "$binary" ] || { echo "no prebuilt simulator $binary" >&2; return 1; }
+    return 0
+  fi
+
   key=$(content_key "$simulator $define" $files "$0")
 
   if [ "$simulator" = verilator ]; then

@@ -63,7 +63,7 @@ run_case() {
   local label=$1 name=$2 geometry=$3 seed=$4 binary stamp rc
   binary=$build/verilator_$geometry/tb_top
   stamp=$(stat -c %Y "$binary")
-  BUILD_DIR=$build "$repo/tb/run_top.sh" "$name" -- "+seed=$seed" \
+  TB_PREBUILT=1 BUILD_DIR=$build "$repo/tb/run_top.sh" "$name" -- "+seed=$seed" \
     "+verilator+coverage+file+$data/$label.dat"
   rc=$?
   cp "$build/${name}_verilator.log" "$logs/$label.log" 2> /dev/null
