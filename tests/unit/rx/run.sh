@@ -43,27 +43,6 @@ PRIMS=rtl/sim/ecp5_prims.sv
 MODEL_WAIVERS="-Wno-PROCASSINIT -Wno-BLKSEQ -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-ZERODLY"
 TB_WAIVERS="$MODEL_WAIVERS -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET"
 
-# Lint
-lint() {
-  local top=$1
-  shift
-  if verilator --lint-only -Wall -Wno-DECLFILENAME "$@" > "$BUILD/lint_$top.log" 2>&1; then
-    pass "lint $top"
-  else
-    fail "lint $top (see $BUILD/lint_$top.log)"
-  fi
-}
-
-for top in sensor_rx clk_monitor lvds_tx; do
-  job lint $top --top-module $top rtl/cdc_lib.sv rtl/$top.sv
-done
-for top in IDDRX2F ECLKSYNCB CLKDIVF ODDRX1F EHXPLLL; do
-  job lint $top --timing $MODEL_WAIVERS --top-module $top $PRIMS
-done
-for top in tb_ecp5_prims tb_sensor_rx tb_clk_monitor tb_lvds_tx; do
-  job lint $top --timing $TB_WAIVERS --top-module $top $PRIMS $RTL $TESTS/$top.sv
-done
-
 # Verilator builds
 FULL="-GWIDTH=2048 -GHTOTAL=2200 -GHEIGHT=1536 -GVTOTAL=1600 -GWINDOW_LOG2=12"
 declare -A BUILDS=(
@@ -92,7 +71,8 @@ build() {
   fi
 }
 
-for name in $(printf '%s\n' "${!BUILDS[@]}" | sort); do
+# The full-size build and its move runs are the longest chain, so it starts first
+for name in sensor_full sensor sensor_move_bad sensor_bad prims prims_bad monitor monitor_bad lvds lvds_valid lvds_lane; do
   job build $name ${BUILDS[$name]}
 done
 
@@ -122,6 +102,27 @@ echo "ctx.addClock('clk_word', 176)" > "$BUILD/sensor_rx_clocks.py"
 job synth_sensor_rx
 job synth_sensor_rx_ooc
 job synth_lvds_tx
+
+# Lint
+lint() {
+  local top=$1
+  shift
+  if verilator --lint-only -Wall -Wno-DECLFILENAME "$@" > "$BUILD/lint_$top.log" 2>&1; then
+    pass "lint $top"
+  else
+    fail "lint $top (see $BUILD/lint_$top.log)"
+  fi
+}
+
+for top in sensor_rx clk_monitor lvds_tx; do
+  job lint $top --top-module $top rtl/cdc_lib.sv rtl/$top.sv
+done
+for top in IDDRX2F ECLKSYNCB CLKDIVF ODDRX1F EHXPLLL; do
+  job lint $top --timing $MODEL_WAIVERS --top-module $top $PRIMS
+done
+for top in tb_ecp5_prims tb_sensor_rx tb_clk_monitor tb_lvds_tx; do
+  job lint $top --timing $TB_WAIVERS --top-module $top $PRIMS $RTL $TESTS/$top.sv
+done
 job_wait
 
 # A run passes on exit status 0 and its PASS line
