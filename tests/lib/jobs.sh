@@ -24,12 +24,10 @@ job() {
   fi
   while [ ${#job_running[@]} -ge "$job_limit" ]; do job_reap; done
 
-  # The job counts in its own copies of the counters, from 0, and writes them
-  # only when the command returns 0. A job stopped by set -e, exit, a crash or
-  # a kill leaves no result, and job_wait counts it as failed. The outer
-  # subshell keeps the status, which a killed shell cannot write itself. It
-  # turns errexit off only for itself, because the inner shell would inherit
-  # an ignored errexit from a || list.
+  # A job writes its counts only when its command returns 0, so one stopped by
+  # set -e, exit, a crash or a kill has no result and counts as failed. The
+  # outer subshell records the status with errexit off, because an inner shell
+  # started from a || list would ignore errexit.
   (
     set +e
     ( job_run "$options" "$number" "$@" )
