@@ -51,7 +51,10 @@ ghost_vectors() {
 # power-on to the first frame start, and the two bounds swapped between the
 # signs (8).
 # Each must fail in the named cases or checks, and the copy must pass with none.
+# A copy that cannot be made is one failure, and the other cases still run, so
+# that a changed am_merge.sv is judged by them and not only by the copy
 mkdir -p "$BUILD/planted"
+planted=1
 python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
   "{1'b0, magnitude4} > bound_long4" "(fault == 1 ? {1'b0, magnitude4} >= bound_long4 : {1'b0, magnitude4} > bound_long4)" \
   "{1'b0, magnitude4} > bound_short4" "(fault == 1 ? {1'b0, magnitude4} >= bound_short4 : {1'b0, magnitude4} > bound_short4)" \
@@ -64,7 +67,7 @@ python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
   "test4 <= ghost_on && keep3 && w_long3 != 9'd0;" \
   "test4 <= (fault == 4 ? ghost_want : ghost_on) && (keep3 || fault == 5) && w_long3 != 9'd0;" \
   "if (frame_seen) ghost_count <= ghost_running;" "if (frame_seen || fault == 6) ghost_count <= ghost_running;" \
-  "if (test_rst) begin ghost_on <= 1'b0;" "if (test_rst) begin if (fault != 7) ghost_on <= 1'b0;" <<'EOF_PLANT'
+  "if (test_rst) begin ghost_on <= 1'b0;" "if (test_rst) begin if (fault != 7) ghost_on <= 1'b0;" <<'EOF_PLANT' || planted=0
 import re, sys
 source, copy = sys.argv[1:3]
 text = open(source).read()
@@ -92,11 +95,11 @@ job verilate relock_short tb_am_relock $SHORT "$HERE/tb_am_relock.sv" $RTL
 job verilate line tb_align_merge $LINE "$HERE/tb_align_merge.sv" $RTL
 job verilate relock_line tb_am_relock $LINE "$HERE/tb_am_relock.sv" $RTL
 job verilate ghost tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL
-job verilate ghost_planted tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
+[ $planted -eq 0 ] || job verilate ghost_planted tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
   $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ')
 job icarus build_xcheck -o "$BUILD/xcheck.vvp" -s tb_am_xcheck "$HERE/tb_am_xcheck.sv" $RTL
 job icarus build_ghost_icarus -o "$BUILD/ghost.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL
-job icarus build_ghost_planted_icarus -o "$BUILD/ghost_planted.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" \
+[ $planted -eq 0 ] || job icarus build_ghost_planted_icarus -o "$BUILD/ghost_planted.vvp" -s tb_am_ghost "$HERE/tb_am_ghost.sv" \
   "$BUILD/planted/am_merge.sv" $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ')
 
 # Vectors
@@ -349,14 +352,14 @@ ghost_planted_none() {
   fi
 }
 
-job ghost_planted_none
-job planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq black_eq ovf_eq ovf_short_eq
-job planted_ghost 2 single_bound inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
-job planted_ghost 3 bound_18_bits ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
-job planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
-job planted_ghost 5 unkept_counted end_default_n
-job planted_ghost 6 cut_frame_reported first_start_after_pulse
-job planted_ghost 8 bounds_swapped asym_long_past asym_short_eq
+[ $planted -eq 0 ] || job ghost_planted_none
+[ $planted -eq 0 ] || job planted_ghost 1 equality_is_ghost inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq black_eq ovf_eq ovf_short_eq
+[ $planted -eq 0 ] || job planted_ghost 2 single_bound inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+[ $planted -eq 0 ] || job planted_ghost 3 bound_18_bits ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
+[ $planted -eq 0 ] || job planted_ghost 4 want_not_latched want_fall_mid want_rise_mid
+[ $planted -eq 0 ] || job planted_ghost 5 unkept_counted end_default_n
+[ $planted -eq 0 ] || job planted_ghost 6 cut_frame_reported first_start_after_pulse
+[ $planted -eq 0 ] || job planted_ghost 8 bounds_swapped asym_long_past asym_short_eq
 
 # Four-state run of the same bench, then fault 7 in it
 ghost_icarus() {
@@ -370,8 +373,13 @@ ghost_icarus() {
 }
 
 job ghost_icarus
-job planted_ghost 7 on_without_reset power_on off_before_start
+[ $planted -eq 0 ] || job planted_ghost 7 on_without_reset power_on off_before_start
 job_wait
+
+if [ $planted -eq 0 ]; then
+  echo "FAIL  the planted copy of am_merge.sv was not made, so its faults did not run"
+  failures=$((failures + 1))
+fi
 
 if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"
