@@ -227,8 +227,10 @@ io-timing:
 	$(PYTHON) scripts/budget/io_timing.py
 	! $(PYTHON) scripts/budget/io_timing.py --set sensor_skew=0.5 > /dev/null
 
+# The capture unit script took more than 900 s under the load of a whole
+# make test, so each check has 1,800 s
 mutants:
-	$(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants --timeout 900
+	$(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants --timeout 1800 --jobs 8
 
 # Full-size place and route on one seed, outside CI
 pnr: synth
