@@ -623,7 +623,8 @@ Running
    tb/run_top.sh capture_wide gtable_wide resets_wide   # outside CI
 
 The script writes the vectors into ``build/tb/vectors`` (or ``$BUILD_DIR``),
-builds the simulator when a source is newer than it, runs from the repository
+builds the simulator again when the content of a source or of the script
+changes, runs from the repository
 root (the RTL reads its tables from ``rtl/gen``) and prints one PASS or FAIL line
 per case. A case fails on a nonzero exit, a time-out (``TB_TIMEOUT``, 3,600 s by
 default), a missing file, an error or assertion message in the log, or a missing
@@ -631,6 +632,21 @@ PASS line. ``DUT_FILES`` replaces the RTL list, for example with a netlist, and
 ``+trace_channel=c`` prints the header of every output line of channel ``c``.
 ``+stop_us=t`` ends the run at ``t`` us with the counts so far and a FAIL
 line, which shows that a long case builds and starts.
+
+``--tag NAME`` writes the log as ``CASE_verilator_NAME.log``, so a run with a
+planted fault keeps a log of its own beside the passing run of the same case.
+``TB_PREBUILT=1`` uses the simulator already in the folder as it is, which
+the coverage script needs for its own build with line coverage.
+
+In ``make test`` every short-geometry case and every planted fault through
+the pins is a make target of its own (``case-NAME``, ``fault-NAME``), after
+``top-build`` has built the one short simulator with the smoke case, and each
+fault target runs after the passing run of its case. The host bench starts
+each scenario in an ``initial`` process of its own. With all of them in one
+process, Verilator inlined every scenario's tasks into one function of about
+143,000 lines, whose C++ file took gcc more than 30 minutes at ``-Os`` under
+load; split, the short simulator built and ran the smoke case in 247 s at a
+load of about 22 (commit 89fcd62).
 
 ``--open-loop`` builds the testbench with ``OPEN_LOOP`` defined, into
 simulator folders and logs of its own (suffix ``_open``). The sensors then
