@@ -1,5 +1,29 @@
 # Line coverage of the top-level testbench
 
+## Release 1.3, commit 3f7c2a1
+
+Run on 2026-12-23 with `make coverage` in a worktree of commit 3f7c2a1, whose
+RTL is that of 6e5dbc0, in about 6,300 s beside the full-size capture and
+netlist runs and a CI run. A first start on 6e5dbc0 stopped at its first case
+with `tb/run_top.sh rebuilt the short simulator without coverage`: since
+run_top.sh rebuilds on the content of its sources, it replaced the coverage
+build, which has no content key. The coverage script now passes
+`TB_PREBUILT=1`, which makes run_top.sh use the simulator in the folder as it
+is (commit 3f7c2a1). All 32 top-level cases passed, and the target of 90% is
+met with 98.0% (3,507 of 3,580 lines). `qspi_port.sv` is covered in full (89
+of 89 lines, with the two power-up values). i2c_master.sv stays the one file
+below 90%, with the missed lines of 52e4b2c below, and host_regs.sv and
+sensor_ctrl.sv miss the lines listed there too.
+
+```
+rtl/qspi_port.sv             89     89  100.0%
+rtl/host_regs.sv            222    202   91.0%
+rtl/i2c_master.sv            84     72   85.7%
+rtl/sensor_ctrl.sv          115    105   91.3%
+rtl/i2c_master.sv: 74-75 87 132-134 168-171 175-176
+coverage: total 98.0% of 3580 lines
+```
+
 ## Release 1.2, commit aedea04
 
 Run on 2026-12-22 with `make coverage` in a worktree of commit aedea04 (the
