@@ -26,7 +26,10 @@ QSPI host and an SDRAM model on the pins, and a four-state smoke run in
 Icarus), synthesizes the whole design with `synth_ecp5`, packs it for the
 device with nextpnr, checks the external I/O margins (`make io-timing`) and
 the routed-report checkers on planted inputs, and runs the planted-fault
-checks.
+checks. Make runs twelve checks at once (`TEST_JOBS`), with every top-level
+case and every planted fault through the pins as a target of its own, and each
+unit script runs three of its builds or cases at once (`TEST_UNIT_JOBS`, or
+`UNIT_JOBS` when a script is run by hand).
 
 Other targets, run outside CI:
 
@@ -78,20 +81,28 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit f751e07. Its RTL is that of commit aedea04, on which
-the release runs ran, in a worktree of that commit. The commits after aedea04
-bring the merge and model tests of the new ghost rule, the documents and
-records, a top-level run script that rebuilds on the content of its inputs, a
-longer time-out for the full-size loss targets, and an SDRAM model that
-returns an address pattern for never-written words; they change no RTL,
-constraints or synthesis and place-and-route flow. Later commits add records
-and documents only. Every figure below names the run and the commit it comes
-from, and every run is recorded in `runs/`. The integration guide for the
-board and host teams is `doc/integration.rst`.
-Release 1.1 was commit 0a95892 and release 1.0 commit d6dec6b; their figures
-are kept in the records of `runs/`.
+Release 1.3 is commit RELEASE_COMMIT. Its RTL is that of commit 6e5dbc0, on which the
+release runs ran, in a worktree of that commit, except the coverage run,
+which ran on 3f7c2a1 with the same RTL and a fixed coverage script. The
+commits after 6e5dbc0 change the top-level bench so that each host scenario
+runs in a process of its own, split `make test` into one target per case,
+run the unit scripts' cases side by side, and add records and documents; they
+change no RTL, constraints or synthesis and place-and-route flow. The
+accuracy and ghost figures are those of aedea04, whose merge RTL, default
+`N` table and models give the same pixels. Every figure below names the run
+and the commit it comes from, and every run is recorded in `runs/`. The
+integration guide for the board and host teams is `doc/integration.rst`.
+Release 1.2 was commit f751e07, release 1.1 commit 0a95892 and release 1.0
+commit d6dec6b; their figures are kept in the records of `runs/`.
+
+Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
+value of 0 (review row R44). Without it a four-state simulation answered
+every register read with 0, because `rst_sys` is high from time zero and
+`qspi_sck` stands still until the first command; the device's configuration
+already set both to 0. It also brings the CI run back toward its aim of
+twenty minutes.
 
 Release 1.2 has every unit of the plan. Since release 1.1 it changes the ghost
 test: an entry of the noise table `N` bounds how far its code reads above the
@@ -124,52 +135,53 @@ Release 1.1 added to release 1.0:
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b aedea04 -- constraints/` is empty | `make pin-check` (CI, f751e07) |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 120.19 to 125.98 MHz (105.6), clk_tx 529.94 to 596.30 MHz (211.2), clk_word 155.98 to 213.54 MHz (132.0), clk_sdr 136.76 to 154.39 MHz (120), qspi_sck 154.34 to 161.86 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (aedea04) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (aedea04) |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 4.28 ns (7.5 ns) and clk_sdr to clk_pix 1.79 ns (8.3 ns) on seed 1 | `runs/pnr/` (aedea04) |
-| Right die half at most 90 EBR | met, 87, 87, 87 and 88 on seeds 1 to 4; 172 EBR and 52 multipliers on the device | `runs/pnr/` (aedea04) |
-| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (aedea04) |
-| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 153.37 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (aedea04) |
-| Ghost rejection adds at most a tenth to each merge | met: 2,840 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1; release 1.1: 2,786, 18, 1) | `runs/ooc/` (aedea04) |
-| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,136 against 1,800) | `runs/ooc/` (aedea04), `runs/pnr/` |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 6e5dbc0 -- constraints/` is empty | `make pin-check` (CI, 070775b) |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 124.94 to 129.13 MHz (105.6), clk_tx 490.44 to 582.41 MHz (211.2), clk_word 143.00 to 203.25 MHz (132.0), clk_sdr 149.59 to 153.00 MHz (120), qspi_sck 157.31 to 164.28 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (6e5dbc0) |
+| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (6e5dbc0) |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 3.88 ns (7.5 ns) and clk_sdr to clk_pix 1.67 ns (8.3 ns) on seed 1 | `runs/pnr/` (6e5dbc0) |
+| Right die half at most 90 EBR | met, 87 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (6e5dbc0) |
+| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (6e5dbc0) |
+| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 153.37 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (6e5dbc0) |
+| Ghost rejection adds at most a tenth to each merge | met: 2,840 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1; release 1.1: 2,786, 18, 1) | `runs/ooc/` (6e5dbc0) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,142 against 1,800) | `runs/ooc/` (6e5dbc0), `runs/pnr/` |
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (f751e07), `doc/testplan.rst` |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (aedea04), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on aedea04) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (f751e07), `runs/full-loss/` (aedea04) |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (aedea04) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (f751e07) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (f751e07) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (f751e07), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (aedea04), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on aedea04) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (f751e07) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (f751e07) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (f751e07), `make rst-n-10ms` (aedea04) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (f751e07) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (f751e07), `runs/host-wide/` (aedea04) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (f751e07) |
-| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,578 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv 100% | `runs/coverage/` (aedea04) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s) and was started on aedea04 but had not ended when this record was made | `runs/netlist-smoke/` (aedea04, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, f751e07) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, f751e07) |
-| `make test` in a clean clone | passed in a clean clone of the release commit f751e07 with an empty HOME in 2,960 s (49.3 min), beside the capture and netlist runs; 3,127 s on 2fad78f beside the full-size capture, loss and netlist runs at a load of up to 34 on 15 cores; 3,511 s on 63a4836 beside place and route; release 1.1 (0a95892) took 1,262 s, and the CI of the last landing 1,306 s | `.ci/run` |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (070775b), `doc/testplan.rst` |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (6e5dbc0), `make top-sim` |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (070775b), `runs/full-loss/` (6e5dbc0) |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (6e5dbc0) |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (070775b) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (070775b) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (070775b), `doc/capture.rst` |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (6e5dbc0), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (070775b) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (070775b) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (070775b), `make rst-n-10ms` (6e5dbc0) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (070775b) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (070775b), `runs/host-wide/` (6e5dbc0) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (070775b) |
+| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,580 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv and qspi_port.sv 100% | `runs/coverage/` (3f7c2a1, RTL of 6e5dbc0) |
+| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (6e5dbc0, and aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s), and on 6e5dbc0 and aedea04 it was started and had not ended after 2 h 50 min when this record was made | `runs/netlist-smoke/` (6e5dbc0, aedea04, 52e4b2c) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 070775b) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 070775b) |
+| `make test` in a clean clone | passed in a clean clone of 070775b (the test code of the release) with an empty HOME in 3,534 s (58.9 min), beside two full-size capture runs, two four-state netlist runs and the coverage run at a load of 25 to 62 on 15 cores; no run on an idle machine was made (known issue 10) | `.ci/run` |
 
 ## Known issues
 
 Missed targets, failing tests, weaknesses and parts not run, each with its
-reason. The figures are those of release 1.2 (aedea04) unless another commit
-is named.
+reason. The figures are those of release 1.3 (runs on 6e5dbc0) unless
+another commit is named.
 
-1. **Host registers, sensor control and clock monitors use 3,136 LUTs**
-   (TRELLIS_COMB out of context, aedea04) against the customer's 1,800 for
+1. **Host registers, sensor control and clock monitors use 3,142 LUTs**
+   (TRELLIS_COMB out of context, 6e5dbc0) against the customer's 1,800 for
    that line. Release 1.0 used 2,770 after one reduction from 3,188 (commit
    64d8267); the N block of ghost rejection, with the whole-load rule, adds
    366 to host_regs. The rest is the four I2C masters (about 500), the
    per-channel selection of write register and value (about 366) and the
-   counter read multiplexer (about 306); see `runs/ooc/`.
+   counter read multiplexer (about 306); the power-up values of release 1.3
+   add 6 to `qspi_port`; see `runs/ooc/`.
 2. **Frame sync needs sensors on the board oscillator.** The receiver takes
    a frame start that moves by up to 16 words per lane. A full frame is
    1,760,000 words per lane, so a sensor clock more than about 9 ppm off the
@@ -179,17 +191,18 @@ is named.
    is 2.4 words per frame.
 3. **Tests not run or failing outside CI**: of the host cases `ghost_motion`
    and `ntable_rst_n` passed in Icarus on the release 1.1 RTL, and `capture`
-   passes in Icarus only with power-up values of 0 on two `qspi_port` flops
-   in a copy of the RTL (known issue 21). The unknown `qspi_io[0]` that
+   passes in Icarus on 6e5dbc0 (4,185 s), with the power-up values of
+   release 1.3 in `qspi_port`. The unknown `qspi_io[0]` that
    `capture` showed there was the first nibble of a prefetched stream word
    read from never-written SDRAM after the host's last nibble, which the
    host never samples; the SDRAM model now returns an address pattern for
    never-written bytes (`doc/testplan.rst`). With the same copy of the RTL,
    `capture_loss`, `freeze_read`, `stream_refresh`, `stream_refresh_urgent`,
-   `gtable` and `rst_n_restart` pass in Icarus; `capture_overflow` stops as
+   `gtable` and `rst_n_restart` passed in Icarus with the same power-up values
+   in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started on aedea04 but had not ended when this record was made; their last passes are those of 52e4b2c, with the single-bound ghost test (`runs/capture-full/`, `runs/netlist-smoke/`). Not run: the host cases on the netlist other than those in
+   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started on 6e5dbc0, and again on aedea04, and had not ended after about five and three hours when this record was made, beside the other release runs and CI at a load of up to 62 on 15 cores; their last passes are those of 52e4b2c, with the single-bound ghost test and without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`). Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
@@ -214,9 +227,9 @@ is named.
 6. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is an assumed figure in the output budget.
-7. **Floorplan regions are not held exactly.** 32 to 57 of 88,160
-   constrained cells end outside their region, by at most 7 tiles, on the
-   seeds of aedea04; a region with the shared box cut out of each half made
+7. **Floorplan regions are not held exactly.** 38 to 52 of 88,159
+   constrained cells end outside their region, by at most 13 tiles, on the
+   seeds of 6e5dbc0; a region with the shared box cut out of each half made
    nextpnr's placer stall, so the halves include the box
    (`doc/floorplan.rst`).
 8. **Host cases on the netlist.** Of the host cases only `capture` runs on
@@ -226,15 +239,19 @@ is named.
 9. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
-10. **CI time is above the aim of 20 minutes on a loaded machine.** `make
-    test` took 2,960 s in a clean clone of the release commit f751e07, 3,127 s
-    on 2fad78f and 3,511 s on 63a4836, each beside the full-size runs and, for the last,
-    four place-and-route seeds, at a load of up to 42 on 15 cores; under
-    that load the shared short simulator alone took 28 to 30 minutes to
-    build and run. On release 1.1 (0a95892) it took 1,262 s beside one
-    full-size run, and the CI of the last landing took 1,306 s. The planted
-    faults take 7 to 18 minutes of it. No run on an idle machine was made for
-    this release.
+10. **CI time is above the aim of 20 minutes on a loaded machine, and was
+    not measured on an idle one.** `make test` passed in 3,534 s in a clean
+    clone of 070775b beside the release's full-size capture, netlist and
+    coverage runs at a load of 25 to 62 on 15 cores. Under that load the
+    capture unit script took 1,273 s as a planted-fault baseline, the short
+    simulator's build with the smoke case 1,485 s, and the four-state smoke
+    run in Icarus 2,936 s, which sets the length of the run. Since release
+    1.2 the short simulator builds and runs the smoke case in 247 s at a load
+    of about 22, where its build alone took more than 30 minutes before (the
+    host scenarios now run in processes of their own), every top-level case and
+    planted fault is a make target of its own, and the unit scripts run their
+    builds and cases side by side. The CI of the landing of release 1.2 took
+    2,480 s on the machine without other runs.
 11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that
@@ -287,22 +304,10 @@ is named.
     two clk_pix late (`doc/host.rst`). It clears complete as any write does,
     so the test stays off until a whole load and its commit. A QSPI host
     cannot place a write to the clock, so no case aims at it.
-20. **clk_sdr and clk_pix have less margin than in release 1.0**: clk_sdr
-    136.76 MHz on seed 1 of aedea04 (14.0% over 120 MHz) against 157.73 MHz,
-    after the forced-refresh rule and the written-word count were added (its
-    out-of-context figure is 174.46 MHz against 160), and clk_pix 120.19 MHz
-    on seed 4 (13.8% over 105.6 MHz) against 123.79 MHz, on paths of the host
-    register read and the builder that did not change (`runs/pnr/`,
-    `runs/ooc/`).
-21. **Two `qspi_port` flops never leave the unknown state in a four-state
-    simulation.** The request toggle `request` and the underrun toggle
-    `underrun_toggle` are reset only by `rst_sys` in the `qspi_sck` domain,
-    and `qspi_sck` does not run during a reset that starts at time zero, so
-    in Icarus each loads its own unknown inverse and every register read
-    returns 0. On the device the configuration sets every flop to 0, so the
-    fault is one of simulation, the one named in review row R34. The fix is
-    a power-up value of 0 on both flops, as the flush toggle of
-    `stream_fifo` has; it is an RTL change, so it is not in release 1.2.
-    The CI's four-state smoke run passes with the flops as they are, and
-    `ghost_motion` and `ntable_rst_n` passed in Icarus on release 1.1; why
-    they do not meet the fault was not traced.
+20. **clk_sdr has less margin than in release 1.0**: 149.59 MHz on seed 4
+    of 6e5dbc0 (24.7% over 120 MHz) against 157.73 MHz, after the
+    forced-refresh rule and the written-word count were added (its
+    out-of-context figure is 174.46 MHz against 160). On aedea04 it was
+    136.76 MHz on seed 1 with the same design but for two flops' power-up
+    values, so the margin moves by about 10% with placement alone
+    (`runs/pnr/`, `runs/ooc/`).

@@ -19,6 +19,20 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.3, commit 6e5dbc0
+
+`make capture-full` was started on 2026-12-22 at 23:19 in a worktree of
+commit 6e5dbc0 (the RTL of aedea04 with power-up values on two `qspi_port`
+toggles), beside place and route, the full-size loss cases, the coverage and
+netlist runs and CI runs, at a load of 7 to 62 on 15 cores. At 04:15 its
+simulator had run 4 h 56 min of wall time (4 h 55 min of CPU) and had not
+ended, so the record has no result for it; it stops with the session and is
+not a pass. A second start on aedea04 at 22:52 had run 5 h 23 min (5 h 22
+min of CPU) without ending. The whole pass of 52e4b2c took 15,788 s of wall
+time at a load of up to 42, so under this load the case needs more than the
+six hours that a session leaves for runs. The last whole pass is that of
+52e4b2c below, whose captured frames carry the single-bound ghost test.
+
 ## Release 1.2, commit aedea04: not ended
 
 `make capture-full` was started on 2026-12-22 at 15:07 in a worktree of

@@ -1,5 +1,33 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.3, commit 6e5dbc0
+
+Run on 2026-12-22 and 23 in a worktree of commit 6e5dbc0 (power-up values on
+two `qspi_port` toggles) with `scripts/verif/netlist_smoke.sh OUT --icarus
+smoke capture`, beside place and route, the full-size runs, the coverage run
+and CI runs, at a load of 7 to 62 on 15 cores.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree with Yosys's mapping (120 s), and the planted falling-edge fault is caught |
+| synthesis at the short geometry | 475 s; 26,476 LUT4, 50,464 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 35 cell modes, every one run by the probe |
+| smoke and capture on the RTL, with probes and with `HOST_PINS_ONLY` | pass, and the figures of the two builds are equal |
+| smoke on the netlist, Verilator | pass in 3,204 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 1,187 s, with every host line equal to the RTL's; a changed host line is caught |
+| smoke on the netlist, four-state in Icarus | started at about 01:25 and not ended at 04:15, after 2 h 50 min (7,392 s on 52e4b2c on a quieter machine); not counted as a pass |
+
+The same script was started on aedea04 at 22:52 beside it. Its Verilator
+steps passed (smoke on the netlist in 3,588 s, capture in 1,157 s); its
+Icarus run started at the same time had not ended either.
+
+```
+netlist_smoke: commit 6e5dbc0
+netlist_smoke: smoke on the netlist passed with the RTL's figures in 3204 s
+netlist_smoke: a changed latency is caught, as it must be
+netlist_smoke: smoke capture on the netlist passed with the RTL's figures in 1187 s
+netlist_smoke: a changed host line is caught, as it must be
+```
+
 ## Release 1.2, commit aedea04
 
 Run on 2026-12-22 in a worktree of commit aedea04 (the two-bound ghost test)
