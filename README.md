@@ -83,7 +83,7 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.3
 
-Release 1.3 is commit RELEASE_COMMIT. Its RTL is that of commit 6e5dbc0, on which the
+Release 1.3 is commit 66e19ff. Its RTL is that of commit 6e5dbc0, on which the
 release runs ran, in a worktree of that commit, except the coverage run,
 which ran on 3f7c2a1 with the same RTL and a fixed coverage script. The
 commits after 6e5dbc0 change the top-level bench so that each host scenario
