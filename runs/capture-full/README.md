@@ -26,11 +26,11 @@ commit 6e5dbc0 (the RTL of aedea04 with power-up values on two `qspi_port`
 toggles), beside place and route, the full-size loss cases, the coverage and
 netlist runs and CI runs, at a load of 7 to 62 on 15 cores. At 04:15 its
 simulator had run 4 h 56 min of wall time (4 h 55 min of CPU) and had not
-ended, so the record has no result for it; it stops with the session and is
-not a pass. A second start on aedea04 at 22:52 had run 5 h 23 min (5 h 22
+ended, so the record has no result for it; it was stopped there and is not
+a pass. A second start on aedea04 at 22:52 had run 5 h 23 min (5 h 22
 min of CPU) without ending. The whole pass of 52e4b2c took 15,788 s of wall
 time at a load of up to 42, so under this load the case needs more than the
-six hours that a session leaves for runs. The last whole pass is that of
+five hours it was given. The last whole pass is that of
 52e4b2c below, whose captured frames carry the single-bound ghost test.
 
 ## Release 1.2, commit aedea04: not ended
@@ -39,7 +39,7 @@ six hours that a session leaves for runs. The last whole pass is that of
 commit aedea04 (the two-bound ghost test; the capture RTL is that of
 52e4b2c), beside four place-and-route seeds, three full-size loss cases, the
 coverage and netlist runs and three CI runs, at a load of up to 42 on 15
-cores. At 20:15 its simulator had run 4 h 39 min of wall time (3 h 50 min of CPU) and had not ended, so the record has no result for it; it stops with the other runs of the session and is not a pass. The last whole pass is that of 52e4b2c below, whose
+cores. At 20:15 its simulator had run 4 h 39 min of wall time (3 h 50 min of CPU) and had not ended, so the record has no result for it; it was stopped with the other runs and is not a pass. The last whole pass is that of 52e4b2c below, whose
 captured frames carry the single-bound ghost test.
 
 ## Release 1.1, commit 52e4b2c

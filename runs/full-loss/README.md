@@ -132,9 +132,9 @@ Run on 2026-12-21 on commit 2c69383 with Verilator 5.046, the three cases side
 by side, each in its own build folder:
 
 ```sh
-TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_dropout tb/run_top.sh full_dropout
-TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_lock    tb/run_top.sh full_lock
-TB_TIMEOUT=9000 BUILD_DIR=build/lead/full_kswitch tb/run_top.sh full_kswitch
+TB_TIMEOUT=9000 BUILD_DIR=build/loss/full_dropout tb/run_top.sh full_dropout
+TB_TIMEOUT=9000 BUILD_DIR=build/loss/full_lock    tb/run_top.sh full_lock
+TB_TIMEOUT=9000 BUILD_DIR=build/loss/full_kswitch tb/run_top.sh full_kswitch
 ```
 
 `make full-dropout`, `make full-lock` and `make full-kswitch` run the same
