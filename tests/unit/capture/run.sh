@@ -91,13 +91,13 @@ fi
 job run_case icarus_filter vvp -n "$BUILD/icarus" +test=filter
 job run_case icarus_reset vvp -n "$BUILD/icarus" +test=reset +quick
 
-# Builds, one compile job each. A failed build is counted apart from the
+# Builds, two compile jobs each. A failed build is counted apart from the
 # failed cases and stops the script once the group ends.
 broken=0
 job_counters="failures broken"
 build() {
   local name=$1 params=$2 units=$3
-  if ! verilator --binary --timing --assert -j 1 -Wno-fatal --top-module tb_capture_sdram $params \
+  if ! verilator --binary --timing --assert -j 2 -Wno-fatal --top-module tb_capture_sdram $params \
       --Mdir "$BUILD/obj_$name" -o tb tb/sdram_model.sv $units $HERE/tb_capture_sdram.sv \
       > "$LOGS/build_$name.log" 2>&1; then
     tail -n 20 "$LOGS/build_$name.log"
