@@ -61,8 +61,13 @@ accuracy-short:
 
 unit: unit-rx unit-merge unit-pool unit-tone unit-builder unit-sdram unit-capture unit-host
 
+# The unit scripts and the planted-fault copies run at a lower priority, so
+# that in make test the top-level chain (the short simulator's build, then its
+# cases) and the Icarus smoke run get the cores first
+BACKGROUND := nice -n 10
+
 unit-%:
-	tests/unit/$*/run.sh
+	$(BACKGROUND) tests/unit/$*/run.sh
 
 jobs-check:
 	tests/lib/test_jobs.sh
@@ -230,7 +235,7 @@ io-timing:
 # The capture unit script took more than 900 s under the load of a whole
 # make test, so each check has 1,800 s
 mutants:
-	$(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants --timeout 1800 --jobs 8
+	$(BACKGROUND) $(PYTHON) scripts/mutants/run_mutants.py --build $(BUILD)/mutants --timeout 1800 --jobs 8
 
 # Full-size place and route on one seed, outside CI
 pnr: synth

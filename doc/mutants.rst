@@ -119,7 +119,13 @@ each active row. The copy has no ``build`` link, so every check writes its
 relative ``build/`` inside the copy and never into the real build folder.
 ``BUILD``, ``BUILD_DIR`` and ``MAKEFLAGS`` are cleared from the environment for
 the same reason. The script finds the line, applies the fault and runs the
-check, four rows at a time with a limit of 420 s each.
+check, eight rows at a time with a limit of 1,800 s each.
+
+Each check runs with ``UNIT_PLANTED=0``. The unit scripts then leave out
+their own planted faults and the runs that must fail (``tests/lib/planted.sh``),
+because the fault under test is judged by the cases, and ``make unit`` runs
+the same scripts whole in the same ``make test``. A script given any other
+value than 0 or 1 stops with a failure.
 
 Every check also runs once on an unchanged copy and must pass. Without this a
 check that fails for another reason (a missing file, a broken tool) would be

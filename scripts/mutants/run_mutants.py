@@ -155,6 +155,9 @@ def run_check(directory, command, timeout, log_path):
         environment.pop(name, None)
     environment["BUILD_DIR"] = os.path.join(directory, "build", "tb")
     environment["TMPDIR"] = "/tmp"
+    # The unit scripts leave out their own planted faults: the cases judge this
+    # one, and make unit runs the scripts whole (tests/lib/planted.sh)
+    environment["UNIT_PLANTED"] = "0"
     start = time.monotonic()
     with open(log_path, "w") as log:
         log.write(f"$ {command}\n")

@@ -6,6 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=tests/unit/capture
 cd "$ROOT"
 . tests/lib/jobs.sh
+. tests/lib/planted.sh
 BUILD=${BUILD:-build}/capture
 LOGS=$BUILD/logs
 mkdir -p "$LOGS"
@@ -67,19 +68,21 @@ plant() {
 }
 
 faults=()
-plant fault_round   cap_feed.sv    "19'd2) >> 2"              "19'd1) >> 2"              && faults+=(fault_round)
-plant fault_freeze  cap_ring.sv    "countdown == 3'd0"        "countdown == 3'd7"        && faults+=(fault_freeze)
-plant fault_loss    cap_ring.sv    "frame_loss || loss, 28'd0" "1'b0, 28'd0"             && faults+=(fault_loss)
-plant fault_filter  cap_trigger.sv "1'b1 >= filter"           "1'b1 >= (filter >> 1)"    && faults+=(fault_filter)
-plant fault_blank   cap_feed.sv    "ch_lt_blank\[channel\])"   "1'b0)"                    && faults+=(fault_blank)
-plant fault_order   cap_ring.sv    "\&\& !frame_start \&\& !arm_now;" "\&\& !frame_start;"     && faults+=(fault_order)
-plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'd0, 1'b1, 3'd0, enable" && faults+=(fault_readback)
-plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
-plant fault_start_valid cap_ring.sv "2'd0, 30'd0, start_channel" "2'd0, 1'b1, 29'd0, start_channel" && faults+=(fault_start_valid)
-plant fault_drop    cap_ring.sv    "dropped_n   = 1'b1;"      "dropped_n   = 1'b0;"      && faults+=(fault_drop)
-plant fault_valid_wait cap_ring.sv "valid_pending \&\& drained)" "valid_pending)"        && faults+=(fault_valid_wait)
-plant fault_frozen_wait cap_ring.sv "\&\& !frozen_shown ? COUNTING" "\&\& 1'b0 ? COUNTING" && faults+=(fault_frozen_wait)
-plant fault_stall   cap_writer.sv  "(starved || stall == 10'd1023)" "starved"             && faults+=(fault_stall)
+if with_planted; then
+  plant fault_round   cap_feed.sv    "19'd2) >> 2"              "19'd1) >> 2"              && faults+=(fault_round)
+  plant fault_freeze  cap_ring.sv    "countdown == 3'd0"        "countdown == 3'd7"        && faults+=(fault_freeze)
+  plant fault_loss    cap_ring.sv    "frame_loss || loss, 28'd0" "1'b0, 28'd0"             && faults+=(fault_loss)
+  plant fault_filter  cap_trigger.sv "1'b1 >= filter"           "1'b1 >= (filter >> 1)"    && faults+=(fault_filter)
+  plant fault_blank   cap_feed.sv    "ch_lt_blank\[channel\])"   "1'b0)"                    && faults+=(fault_blank)
+  plant fault_order   cap_ring.sv    "\&\& !frame_start \&\& !arm_now;" "\&\& !frame_start;"     && faults+=(fault_order)
+  plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'd0, 1'b1, 3'd0, enable" && faults+=(fault_readback)
+  plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
+  plant fault_start_valid cap_ring.sv "2'd0, 30'd0, start_channel" "2'd0, 1'b1, 29'd0, start_channel" && faults+=(fault_start_valid)
+  plant fault_drop    cap_ring.sv    "dropped_n   = 1'b1;"      "dropped_n   = 1'b0;"      && faults+=(fault_drop)
+  plant fault_valid_wait cap_ring.sv "valid_pending \&\& drained)" "valid_pending)"        && faults+=(fault_valid_wait)
+  plant fault_frozen_wait cap_ring.sv "\&\& !frozen_shown ? COUNTING" "\&\& 1'b0 ? COUNTING" && faults+=(fault_frozen_wait)
+  plant fault_stall   cap_writer.sv  "(starved || stall == 10'd1023)" "starved"             && faults+=(fault_stall)
+fi
 
 # Four-state runs in Icarus, beside the builds, the only place where the
 # model's checks for unknown pins and data act on the units
@@ -142,7 +145,7 @@ for test in ring latched channel loss filter reset blank collide polls overlap o
 done
 
 # Negative runs
-job run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
+with_planted && job run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
 for name in "${faults[@]}"; do
   case $name in
     fault_round)  job run_bad $name 'slot .* line .* word .* is' "$BUILD/obj_$name/tb" +test=ring ;;
@@ -167,6 +170,7 @@ grep -h 'write FIFO peak' "$LOGS/ring.log" "$LOGS/line_ring.log" "$LOGS/line_res
   "$LOGS/polls.log" "$LOGS/line_polls.log" || true
 
 if [ $failures -eq 0 ]; then
+  planted_note
   echo "PASS capture"
 else
   echo "FAIL capture: $failures failed steps"

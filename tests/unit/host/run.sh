@@ -3,6 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 . tests/lib/jobs.sh
+. tests/lib/planted.sh
 
 out=${BUILD:-build}/host/unit
 mkdir -p "$out"
@@ -87,13 +88,13 @@ qspi_fault() {
   plant rtl/qspi_port.sv "$out/planted/$1.sv" "$2" "$3"
   qspi_faults+=("$1")
 }
-qspi_fault qspi_cs_clears_request \
+with_planted && qspi_fault qspi_cs_clears_request \
   "always_ff @(posedge qspi_sck or posedge rst_sys_async) begin if (rst_sys_async) begin request" \
   "always_ff @(posedge qspi_sck or posedge rst_sys_async or posedge qspi_cs_n) begin if (rst_sys_async || qspi_cs_n) begin request"
-qspi_fault qspi_drives_dummy "else pin_tristate <= ~driving;" "else pin_tristate <= ~(driving || count > 5'd9);"
-qspi_fault qspi_never_drives "else pin_tristate <= ~driving;" "else pin_tristate <= 1'b1;"
-qspi_fault qspi_early_answer "assign jump = is_stream && count > LAST_ADDRESS &&" "assign jump = is_stream &&"
-qspi_fault qspi_no_ones "shift_out <= word_valid ? fifo_data : '1;" "shift_out <= fifo_data;"
+with_planted && qspi_fault qspi_drives_dummy "else pin_tristate <= ~driving;" "else pin_tristate <= ~(driving || count > 5'd9);"
+with_planted && qspi_fault qspi_never_drives "else pin_tristate <= ~driving;" "else pin_tristate <= 1'b1;"
+with_planted && qspi_fault qspi_early_answer "assign jump = is_stream && count > LAST_ADDRESS &&" "assign jump = is_stream &&"
+with_planted && qspi_fault qspi_no_ones "shift_out <= word_valid ? fifo_data : '1;" "shift_out <= fifo_data;"
 
 # Each planted fault must fail its own case. flush_reset_answer holds the clk_sdr
 # side of the FIFO in the controller's reset, so that no flush is answered in
@@ -103,19 +104,19 @@ flush_fault() {
   plant "$2" "$out/planted/$1.sv" "$4" "$5"
   flush_faults+=("$1 $2 $3")
 }
-flush_fault flush_cs_clears_request rtl/qspi_port.sv phantom_write \
+with_planted && flush_fault flush_cs_clears_request rtl/qspi_port.sv phantom_write \
   "always_ff @(posedge qspi_sck or posedge rst_sys_async) begin if (rst_sys_async) begin request" \
   "always_ff @(posedge qspi_sck or posedge rst_sys_async or posedge qspi_cs_n) begin if (rst_sys_async || qspi_cs_n) begin request"
-flush_fault flush_early_answer rtl/qspi_port.sv stale_answer \
+with_planted && flush_fault flush_early_answer rtl/qspi_port.sv stale_answer \
   "assign jump = is_stream && count > LAST_ADDRESS &&" "assign jump = is_stream &&"
-flush_fault flush_reset_answer rtl/stream_fifo.sv flush_in_reset \
+with_planted && flush_fault flush_reset_answer rtl/stream_fifo.sv flush_in_reset \
   "if (rst_sys_sdr) begin flush_last <= 1'b0;" "if (rst_sys_sdr || tb_qspi_flush.sdr_reset) begin flush_last <= 1'b0;"
-flush_fault flush_cut_word rtl/stream_fifo.sv flush_cut_burst \
+with_planted && flush_fault flush_cut_word rtl/stream_fifo.sv flush_cut_burst \
   "assign write = st_we && !st_flush;" "assign write = st_we;"
-flush_fault flush_no_hold rtl/stream_fifo.sv pointer_jump \
+with_planted && flush_fault flush_no_hold rtl/stream_fifo.sv pointer_jump \
   "assign read_view = hold_read ? start : read_seen;" "assign read_view = read_seen;"
 
-plant rtl/host_regs.sv "$out/planted/host_regs.sv" \
+with_planted && plant rtl/host_regs.sv "$out/planted/host_regs.sv" \
   "irq_status <= (irq_status & ~irq_clear) | irq_set;" \
   "irq_status <= fault == 1 ? (irq_status | irq_set) & ~irq_clear : (irq_status & ~irq_clear) | irq_set;" \
   "if (g_busy[g_channel]) begin g_refuse <= 1'b1;" \
@@ -126,7 +127,7 @@ plant rtl/host_regs.sv "$out/planted/host_regs.sv" \
 # or in chan_reset (3), complete kept by a refused write (4), complete cleared
 # by rst (5), no interrupt on an N refusal (6), and a commit taken without a
 # whole load (7)
-plant rtl/host_regs.sv "$out/planted/host_regs_ghost.sv" \
+with_planted && plant rtl/host_regs.sv "$out/planted/host_regs_ghost.sv" \
   "assign n_busy = (n_enable & n_complete) | ghost_on | chan_reset;" \
   "assign n_busy = (n_enable & n_complete & {4{fault != 1}}) | (ghost_on & {4{fault != 2}}) | (chan_reset & {4{fault != 3}});" \
   "if (!rst && write_n && g_channel == 2'(c) && word == N_DATA) n_complete[c] <= 1'b0;" \
@@ -138,7 +139,7 @@ plant rtl/host_regs.sv "$out/planted/host_regs_ghost.sv" \
 # acknowledge (2), frame sync two lines wide (3), pairs up to the last blanking
 # line (4), a pair that wins over a raw write in the same cycle (5, R28), and a
 # device address sent from its input instead of the copy taken at START (6)
-plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
+with_planted && plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
   "in_window    <= ch_lt_line[c] >= 11'(HEIGHT) && ch_lt_line[c] < 11'(LAST_START);" \
   "in_window    <= (fault == 1 || ch_lt_line[c] >= 11'(HEIGHT)) && (fault == 4 || ch_lt_line[c] < 11'(LAST_START));" \
   "if (done && (nack || held)) job <= IDLE;" \
@@ -148,7 +149,7 @@ plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
   "raw_request ? reg_wdata[15:0]" "raw_request && !(fault == 5 && send) ? reg_wdata[15:0]" \
   "if (raw_request) begin job <= RAW;" "if (raw_request && !(fault == 5 && send)) begin job <= RAW;" \
   "(raw_request && job != IDLE)" "(raw_request && (job != IDLE || (fault == 5 && send)))"
-plant rtl/i2c_master.sv "$out/planted/i2c_master.sv" \
+with_planted && plant rtl/i2c_master.sv "$out/planted/i2c_master.sv" \
   "if (phase == 3'd0) sda_oe <= !ack_slot && !shift[39];" \
   "if (phase == 3'd0) sda_oe <= fault == 6 && slot >= 6'd1 && slot <= 6'd7 ? !device[3'(6'd7 - slot)] : !ack_slot && !shift[39];"
 
@@ -164,21 +165,21 @@ job verilator --lint-only -Wall -Wno-DECLFILENAME $short $sensor_rtl --top-modul
 # longest, so they start first.
 job vbuild sensor tb_sensor_ctrl $short $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 job vbuild sensor_full tb_sensor_ctrl $full -GFULL=1 $sensor_rtl tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
-job vbuild planted/sensor tb_sensor_ctrl $short "$out/planted/i2c_master.sv" "$out/planted/sensor_ctrl.sv" \
+with_planted && job vbuild planted/sensor tb_sensor_ctrl $short "$out/planted/i2c_master.sv" "$out/planted/sensor_ctrl.sv" \
   tb/i2c_target.sv $tests/tb_sensor_ctrl.sv
 job vbuild target tb_i2c_target tb/i2c_target.sv $tests/tb_i2c_target.sv
 job vbuild qspi tb_qspi_port -GPULLUPS=1 $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
 job vbuild flush tb_qspi_flush $qspi_rtl $tests/tb_qspi_flush.sv
 job vbuild regs tb_host_registers rtl/host_regs.sv $tests/tb_host_registers.sv
-job vbuild planted/regs tb_host_registers "$out/planted/host_regs.sv" $tests/tb_host_registers.sv
+with_planted && job vbuild planted/regs tb_host_registers "$out/planted/host_regs.sv" $tests/tb_host_registers.sv
 job vbuild ghost tb_host_ghost rtl/host_regs.sv $tests/tb_host_ghost.sv
-job vbuild planted/ghost tb_host_ghost "$out/planted/host_regs_ghost.sv" $tests/tb_host_ghost.sv
+with_planted && job vbuild planted/ghost tb_host_ghost "$out/planted/host_regs_ghost.sv" $tests/tb_host_ghost.sv
 
 job ibuild target tb_i2c_target tb/i2c_target.sv $tests/tb_i2c_target.sv
 job ibuild qspi tb_qspi_port $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
 job ibuild qspi_pullups tb_qspi_port -Ptb_qspi_port.PULLUPS=1 $qspi_rtl tb/qspi_host.sv $tests/tb_qspi_port.sv
 for name in "${qspi_faults[@]}"; do
-  job ibuild "planted/$name" tb_qspi_port $qspi_rest "$out/planted/$name.sv" tb/qspi_host.sv $tests/tb_qspi_port.sv
+  with_planted && job ibuild "planted/$name" tb_qspi_port $qspi_rest "$out/planted/$name.sv" tb/qspi_host.sv $tests/tb_qspi_port.sv
 done
 job ibuild flush tb_qspi_flush $qspi_rtl $tests/tb_qspi_flush.sv
 job ibuild flush_now tb_qspi_flush -Ptb_qspi_flush.READ_LATENCY=0 $qspi_rtl $tests/tb_qspi_flush.sv
@@ -186,10 +187,10 @@ for fault in "${flush_faults[@]}"; do
   read -r name source case <<< "$fault"
   rest=rtl/qspi_port.sv
   [ "$source" = rtl/qspi_port.sv ] && rest=rtl/stream_fifo.sv
-  job ibuild "planted/$name" tb_qspi_flush rtl/cdc_lib.sv rtl/qs_sync.sv $rest "$out/planted/$name.sv" \
+  with_planted && job ibuild "planted/$name" tb_qspi_flush rtl/cdc_lib.sv rtl/qs_sync.sv $rest "$out/planted/$name.sv" \
     $tests/tb_qspi_flush.sv
 done
-job ibuild planted/flush_slow_bus tb_qspi_flush -Ptb_qspi_flush.READ_LATENCY=8 $qspi_rtl $tests/tb_qspi_flush.sv
+with_planted && job ibuild planted/flush_slow_bus tb_qspi_flush -Ptb_qspi_flush.READ_LATENCY=8 $qspi_rtl $tests/tb_qspi_flush.sv
 job ibuild regs tb_host_registers rtl/host_regs.sv $tests/tb_host_registers.sv
 job ibuild ghost tb_host_ghost rtl/host_regs.sv $tests/tb_host_ghost.sv
 job_wait
@@ -199,14 +200,14 @@ job_wait
 # These runs take longest, so they start first.
 job run sensor "$out/sensor/sim"
 job run sensor_full "$out/sensor_full/sim"
-job run planted/sensor_none "$out/planted/sensor/sim"
+with_planted && job run planted/sensor_none "$out/planted/sensor/sim"
 # Each fault run ends at its first error
-job must_fail planted/sensor_any_line "$out/planted/sensor/sim" +fault=1 +first_error
-job must_fail planted/sensor_no_retry "$out/planted/sensor/sim" +fault=2 +first_error
-job must_fail planted/sensor_fsync_wide "$out/planted/sensor/sim" +fault=3 +first_error
-job must_fail planted/sensor_late_start "$out/planted/sensor/sim" +fault=4 +first_error
-job must_fail planted/sensor_pair_wins "$out/planted/sensor/sim" +fault=5 +first_error
-job must_fail planted/sensor_device_live "$out/planted/sensor/sim" +fault=6 +first_error
+with_planted && job must_fail planted/sensor_any_line "$out/planted/sensor/sim" +fault=1 +first_error
+with_planted && job must_fail planted/sensor_no_retry "$out/planted/sensor/sim" +fault=2 +first_error
+with_planted && job must_fail planted/sensor_fsync_wide "$out/planted/sensor/sim" +fault=3 +first_error
+with_planted && job must_fail planted/sensor_late_start "$out/planted/sensor/sim" +fault=4 +first_error
+with_planted && job must_fail planted/sensor_pair_wins "$out/planted/sensor/sim" +fault=5 +first_error
+with_planted && job must_fail planted/sensor_device_live "$out/planted/sensor/sim" +fault=6 +first_error
 
 # I2C target model against a bit-banged master, in both simulators
 job run target.icarus vvp -n "$out/target.vvp"
@@ -219,7 +220,7 @@ done
 job run qspi_pullups vvp -n "$out/qspi_pullups.vvp" +seed=5
 job run qspi.verilator "$out/qspi/sim" +seed=6
 for name in "${qspi_faults[@]}"; do
-  job must_fail "planted/$name" vvp -n "$out/planted/$name.vvp" +seed=1
+  with_planted && job must_fail "planted/$name" vvp -n "$out/planted/$name.vvp" +seed=1
 done
 
 # Directed cases from the counterexamples of the flush model, with the register
@@ -231,17 +232,17 @@ job run flush_now vvp -n "$out/flush_now.vvp" +seed=4
 job run flush.verilator "$out/flush/sim" +seed=5
 for fault in "${flush_faults[@]}"; do
   read -r name source case <<< "$fault"
-  job must_fail "planted/$name" vvp -n "$out/planted/$name.vvp" +seed=1 +case=$case
+  with_planted && job must_fail "planted/$name" vvp -n "$out/planted/$name.vvp" +seed=1 +case=$case
 done
-job must_fail planted/flush_slow_bus vvp -n "$out/planted/flush_slow_bus.vvp" +seed=1 +case=slow_read_answer
+with_planted && job must_fail planted/flush_slow_bus vvp -n "$out/planted/flush_slow_bus.vvp" +seed=1 +case=slow_read_answer
 
 # Register file
 job run regs "$out/regs/sim"
 job run regs.icarus vvp -n "$out/regs.vvp"
-job run planted/regs_none "$out/planted/regs/sim"
-job must_fail planted/regs_clear_wins "$out/planted/regs/sim" +fault=1
-job must_fail planted/regs_g_not_refused "$out/planted/regs/sim" +fault=2
-job must_fail planted/regs_hold_ignored "$out/planted/regs/sim" +fault=3
+with_planted && job run planted/regs_none "$out/planted/regs/sim"
+with_planted && job must_fail planted/regs_clear_wins "$out/planted/regs/sim" +fault=1
+with_planted && job must_fail planted/regs_g_not_refused "$out/planted/regs/sim" +fault=2
+with_planted && job must_fail planted/regs_hold_ignored "$out/planted/regs/sim" +fault=3
 
 # N table ports and the ghost rejection registers, then the same bench with one
 # rule of its own model changed, which must fail
@@ -250,17 +251,17 @@ job run ghost.icarus vvp -n "$out/ghost.vvp"
 for fault in accept_when_pending accept_when_active accept_in_chan_reset keep_complete rst_clears_complete \
              rst_sets_complete enable_reset_0 no_increment no_irq refused_not_w1c want_enable_only \
              count_20_bits active_zero commit_any; do
-  job must_fail "planted/ghost_model_$fault" "$out/ghost/sim" +model_fault=$fault
+  with_planted && job must_fail "planted/ghost_model_$fault" "$out/ghost/sim" +model_fault=$fault
 done
 
-job run planted/ghost_none "$out/planted/ghost/sim"
-job must_fail planted/ghost_pending_taken "$out/planted/ghost/sim" +fault=1
-job must_fail planted/ghost_active_taken "$out/planted/ghost/sim" +fault=2
-job must_fail planted/ghost_reset_taken "$out/planted/ghost/sim" +fault=3
-job must_fail planted/ghost_refusal_keeps_complete "$out/planted/ghost/sim" +fault=4
-job must_fail planted/ghost_rst_clears_complete "$out/planted/ghost/sim" +fault=5
-job must_fail planted/ghost_no_interrupt "$out/planted/ghost/sim" +fault=6
-job must_fail planted/ghost_commit_any "$out/planted/ghost/sim" +fault=7
+with_planted && job run planted/ghost_none "$out/planted/ghost/sim"
+with_planted && job must_fail planted/ghost_pending_taken "$out/planted/ghost/sim" +fault=1
+with_planted && job must_fail planted/ghost_active_taken "$out/planted/ghost/sim" +fault=2
+with_planted && job must_fail planted/ghost_reset_taken "$out/planted/ghost/sim" +fault=3
+with_planted && job must_fail planted/ghost_refusal_keeps_complete "$out/planted/ghost/sim" +fault=4
+with_planted && job must_fail planted/ghost_rst_clears_complete "$out/planted/ghost/sim" +fault=5
+with_planted && job must_fail planted/ghost_no_interrupt "$out/planted/ghost/sim" +fault=6
+with_planted && job must_fail planted/ghost_commit_any "$out/planted/ghost/sim" +fault=7
 job_wait
 [ "$failures" -eq 0 ] || exit 1
 
@@ -271,5 +272,6 @@ echo "host: host_regs checks pass"
 echo "host: ghost rejection register checks pass"
 echo "host: sensor_ctrl checks pass"
 
+planted_note
 trap - EXIT
 echo PASS

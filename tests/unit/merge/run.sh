@@ -7,6 +7,7 @@ HERE=$ROOT/tests/unit/merge
 BUILD=${BUILD_DIR:-$ROOT/build/merge}
 cd "$ROOT"
 . tests/lib/jobs.sh
+. tests/lib/planted.sh
 mkdir -p "$BUILD/vectors" "$BUILD/logs"
 export PYTHONDONTWRITEBYTECODE=1
 
@@ -54,7 +55,9 @@ ghost_vectors() {
 # A copy that cannot be made is one failure, and the other cases still run, so
 # that a changed am_merge.sv is judged by them and not only by the copy
 mkdir -p "$BUILD/planted"
-planted=1
+planted=0
+with_planted && planted=1
+if with_planted; then
 python3 - rtl/am_merge.sv "$BUILD/planted/am_merge.sv" \
   "{1'b0, magnitude4} > bound_long4" "(fault == 1 ? {1'b0, magnitude4} >= bound_long4 : {1'b0, magnitude4} > bound_long4)" \
   "{1'b0, magnitude4} > bound_short4" "(fault == 1 ? {1'b0, magnitude4} >= bound_short4 : {1'b0, magnitude4} > bound_short4)" \
@@ -82,6 +85,7 @@ for old, new in zip(changes[0::2], changes[1::2]):
         sys.exit("merge: cannot plant a fault in %s, %d matches for %r" % (source, count, old))
 open(copy, "w").write(text)
 EOF_PLANT
+fi
 
 failures=0
 
@@ -167,10 +171,10 @@ job run_case line_relock_stretch line line +frames=4 +scenario=reset +shift=750 
 # The checks must catch a wrong expected pixel, a sensor twice too fast for the
 # pool, a port that opens where the refusal check does not expect it, and an
 # exposure time export that differs from the headers
-job run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 48' +frames=2
-job run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
-job run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
-job run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
+with_planted && job run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 48' +frames=2
+with_planted && job run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
+with_planted && job run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
+with_planted && job run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
 
 # Relock cases. Each one brings the sensor back so that its first event lands
 # a given number of clk_pix after the start of a given free-running line. That
@@ -294,31 +298,31 @@ ghost_fault() {
   fi
 }
 
-job ghost_fault ge inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq sat_bound_eq black_eq black_bound_eq ovf_eq ovf_short_eq ovf_sat_eq ovf_black_eq
-job ghost_fault one_sided inside_short_past asym_short_past ovf_short_past
-job ghost_fault symmetric inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
-job ghost_fault whole_sum inside_long_past inside_short_past asym_long_past asym_short_past
-job ghost_fault low_only asym_long_eq asym_short_eq sat_bound_eq black_bound_eq ovf_top_long
-job ghost_fault swapped inside_long_past inside_short_past asym_long_past asym_short_eq
-job ghost_fault sat_off sat_past sat_bound_past
-job ghost_fault sat_old sat_past sat_bound_eq sat_bound_past
-job ghost_fault sat_low_top sat_bound_eq ovf_sat_top
-job ghost_fault sat_two_sided sat_lower sat_other_sign
-job ghost_fault black_off black_past black_bound_past ovf_black_past
-job ghost_fault black_whole black_past black_bound_past ovf_black_past
-job ghost_fault black_no_n0 black_eq black_bound_eq ovf_black_eq
-job ghost_fault black_two_sided black_lower black_other_sign
-job ghost_fault long_clipped both_clipped end_clipped
-job ghost_fault wrap18 ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
-job ghost_fault wrap19 ovf_sum_top
-job ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
-job ghost_fault want_now want_fall_mid want_rise_mid
-job ghost_fault rst_keeps_on rst_during rst_after
-job ghost_fault rst_keeps_count test_rst_asserted
-job ghost_fault report_cut first_start_after_test_rst
-job ghost_fault count_unkept end_default_n
-job ghost_fault load_ignored inside_long_eq inside_short_eq sat_eq black_past asym_short_eq
-job ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
+with_planted && job ghost_fault ge inside_long_eq inside_short_eq asym_long_eq asym_short_eq sat_eq sat_bound_eq black_eq black_bound_eq ovf_eq ovf_short_eq ovf_sat_eq ovf_black_eq
+with_planted && job ghost_fault one_sided inside_short_past asym_short_past ovf_short_past
+with_planted && job ghost_fault symmetric inside_long_past inside_short_past asym_long_past asym_short_past sat_past sat_bound_eq sat_bound_past black_past black_bound_past
+with_planted && job ghost_fault whole_sum inside_long_past inside_short_past asym_long_past asym_short_past
+with_planted && job ghost_fault low_only asym_long_eq asym_short_eq sat_bound_eq black_bound_eq ovf_top_long
+with_planted && job ghost_fault swapped inside_long_past inside_short_past asym_long_past asym_short_eq
+with_planted && job ghost_fault sat_off sat_past sat_bound_past
+with_planted && job ghost_fault sat_old sat_past sat_bound_eq sat_bound_past
+with_planted && job ghost_fault sat_low_top sat_bound_eq ovf_sat_top
+with_planted && job ghost_fault sat_two_sided sat_lower sat_other_sign
+with_planted && job ghost_fault black_off black_past black_bound_past ovf_black_past
+with_planted && job ghost_fault black_whole black_past black_bound_past ovf_black_past
+with_planted && job ghost_fault black_no_n0 black_eq black_bound_eq ovf_black_eq
+with_planted && job ghost_fault black_two_sided black_lower black_other_sign
+with_planted && job ghost_fault long_clipped both_clipped end_clipped
+with_planted && job ghost_fault wrap18 ovf_top_long ovf_top_short ovf_sat_top ovf_black_top ovf_bound_wrap
+with_planted && job ghost_fault wrap19 ovf_sum_top
+with_planted && job ghost_fault off_ignored off_before_start off_want0 want_rise_mid rst_during
+with_planted && job ghost_fault want_now want_fall_mid want_rise_mid
+with_planted && job ghost_fault rst_keeps_on rst_during rst_after
+with_planted && job ghost_fault rst_keeps_count test_rst_asserted
+with_planted && job ghost_fault report_cut first_start_after_test_rst
+with_planted && job ghost_fault count_unkept end_default_n
+with_planted && job ghost_fault load_ignored inside_long_eq inside_short_eq sat_eq black_past asym_short_eq
+with_planted && job ghost_fault x_long inside_long_past inside_short_past sat_past black_past ovf_past
 
 # The planted copy, with no fault and with each one
 planted_ghost() {
@@ -376,7 +380,7 @@ job ghost_icarus
 [ $planted -eq 0 ] || job planted_ghost 7 on_without_reset power_on off_before_start
 job_wait
 
-if [ $planted -eq 0 ]; then
+if with_planted && [ $planted -eq 0 ]; then
   echo "FAIL  the planted copy of am_merge.sv was not made, so its faults did not run"
   failures=$((failures + 1))
 fi
@@ -385,4 +389,5 @@ if [ $failures -ne 0 ]; then
   echo "$failures align_merge case(s) failed"
   exit 1
 fi
+planted_note
 echo "align_merge: all cases passed"

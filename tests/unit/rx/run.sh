@@ -7,6 +7,7 @@ BUILD=$ROOT/build/rx
 TESTS=tests/unit/rx
 cd "$ROOT"
 . tests/lib/jobs.sh || exit 1
+. tests/lib/planted.sh || exit 1
 mkdir -p "$BUILD"
 export TMPDIR=/tmp
 
@@ -73,6 +74,8 @@ build() {
 
 # The full-size build and its move runs are the longest chain, so it starts first
 for name in sensor_full sensor sensor_move_bad sensor_bad prims prims_bad monitor monitor_bad lvds lvds_valid lvds_lane; do
+  # the builds with a planted fault (-DBREAK_*)
+  case ${BUILDS[$name]} in *-DBREAK_*) with_planted || continue ;; esac
   job build $name ${BUILDS[$name]}
 done
 
@@ -178,12 +181,12 @@ for k in 0 4; do
 done
 faults="before line 0, lock regained on half line [0-9]*, expected [0-9]*"
 faults+=";on the last half line before line 0, frame start moved by 17 words: move_count rose by 0, expected 1"
-job expect_fail_all sensor_relock_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=relock +k=0
+with_planted && job expect_fail_all sensor_relock_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=relock +k=0
 faults="long line 2 started 3 words late: 0 lock drops"
 faults+=";long line 2 with a bad start sync and a look-alike in its pixel words: move_count rose by 1"
 faults+=";: line 0 with a bad start sync and a look-alike in its pixel words: move_count rose by 1"
 faults+=";moved by -17 words with a look-alike in line 0's pixel words: move_count rose by 1"
-job expect_fail_all sensor_window_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=window +k=4
+with_planted && job expect_fail_all sensor_window_bad "$faults" "$BUILD/sensor_move_bad/sim" +test=window +k=4
 
 # Verilator runs
 job expect_pass prims "$BUILD/prims/sim"
@@ -199,16 +202,16 @@ done
 job expect_pass monitor "$BUILD/monitor/sim"
 job expect_pass lvds "$BUILD/lvds/sim"
 
-job expect_fail prims_bad "PLL: clk_tx period" "$BUILD/prims_bad/sim"
-job expect_fail sensor_bad "ERROR .* word 5 of E=" "$BUILD/sensor_bad/sim" +test=basic
-job expect_fail sensor_move_bad "moved by -16 words: lock dropped" "$BUILD/sensor_move_bad/sim" +test=move
-job expect_fail sensor_overmove_bad "moved by -17 words: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=overmove
-job expect_fail sensor_misplaced_bad "one word late: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=misplaced
-job expect_fail sensor_badframe_bad "F = 0: no error counted" "$BUILD/sensor_move_bad/sim" +test=badframe
-job expect_fail sensor_counts_bad "err_count 0 and move_count 0 in rst_word" "$BUILD/sensor_move_bad/sim" +test=counts
-job expect_fail monitor_bad "clk_good dropped at a frequency within 2%" "$BUILD/monitor_bad/sim"
-job expect_fail lvds_valid "lvds_tx: o_valid" "$BUILD/lvds_valid/sim"
-job expect_fail lvds_lane "received words differ" "$BUILD/lvds_lane/sim"
+with_planted && job expect_fail prims_bad "PLL: clk_tx period" "$BUILD/prims_bad/sim"
+with_planted && job expect_fail sensor_bad "ERROR .* word 5 of E=" "$BUILD/sensor_bad/sim" +test=basic
+with_planted && job expect_fail sensor_move_bad "moved by -16 words: lock dropped" "$BUILD/sensor_move_bad/sim" +test=move
+with_planted && job expect_fail sensor_overmove_bad "moved by -17 words: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=overmove
+with_planted && job expect_fail sensor_misplaced_bad "one word late: 0 lock drops" "$BUILD/sensor_move_bad/sim" +test=misplaced
+with_planted && job expect_fail sensor_badframe_bad "F = 0: no error counted" "$BUILD/sensor_move_bad/sim" +test=badframe
+with_planted && job expect_fail sensor_counts_bad "err_count 0 and move_count 0 in rst_word" "$BUILD/sensor_move_bad/sim" +test=counts
+with_planted && job expect_fail monitor_bad "clk_good dropped at a frequency within 2%" "$BUILD/monitor_bad/sim"
+with_planted && job expect_fail lvds_valid "lvds_tx: o_valid" "$BUILD/lvds_valid/sim"
+with_planted && job expect_fail lvds_lane "received words differ" "$BUILD/lvds_lane/sim"
 
 # Icarus runs, four-state
 icarus_case() {
@@ -276,5 +279,6 @@ for unit in sensor_rx lvds_tx; do
 done
 grep "Max delay posedge clk_pix -> posedge clk_tx" "$BUILD/nextpnr_lvds_tx.log" | tail -1 | sed 's/^Info: */lvds_tx /'
 
+planted_note
 echo "$passed passed, $failures failed"
 [ "$failures" -eq 0 ]

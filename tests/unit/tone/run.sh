@@ -3,6 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 . tests/lib/jobs.sh
+. tests/lib/planted.sh
 
 out=${BUILD:-build}/tone/unit
 mkdir -p "$out"
@@ -82,11 +83,12 @@ fi
 job run short_lat24 "$out/vec_short"
 job run short_lat110 "$out/vec_short"
 job icarus_run
-job planted_run
+with_planted && job planted_run
 job run full_lat9 "$out/vec_full"
 job_wait
 if [ "$failures" -ne 0 ]; then
   echo "tone_map: $failures run(s) failed"
   exit 1
 fi
+planted_note
 echo "tone_map unit tests passed"
