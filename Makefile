@@ -34,12 +34,22 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
 .PHONY: test tools lint model-test accuracy-short unit top-build top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
         pll-check io-timing flow-check jobs-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
-# CI entry point: the tool check first, then every check, the longest first.
-# Each unit script runs TEST_UNIT_JOBS cases at once inside its make job.
-CHECKS := mutants unit top-sim-icarus top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
-          host-sim-ghost-resets host-sim-resets lint model-test accuracy-short pin-check pll-check io-timing \
-          flow-check jobs-check pack
-TEST_JOBS ?= 12
+# CI entry point: the tool check first, then every check. The short
+# simulator's build heads the longest chain, so it starts first, then the
+# Icarus smoke run and the synthesis, then the top-level cases and planted
+# faults, longest first. The unchanged copies of make mutants run the rx,
+# merge, tone, capture and host unit scripts whole, so make test leaves those
+# out of its unit targets. Each unit script runs TEST_UNIT_JOBS cases at once
+# inside its make job.
+TEST_CASES := capture_loss capture_overflow fsync_jitter rst_n_restart rst_n_1ms ntable ntable_rst_chan \
+              capture_reset capture lock ntable_rst_n kswitch dropout dropout4 rst_n_stopped count_loss \
+              ghost_dropout count_reset resets ghost_motion gtable_dropout gtable basic count_saturate \
+              move_relock stream_refresh_urgent fsync fsync_host freeze_read stream_refresh
+CHECKS = top-build top-sim-icarus pack mutants $(addprefix case-,$(TEST_CASES)) $(FAULTS) \
+          unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
+          flow-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
+          host-sim-ghost-resets host-sim-resets
+TEST_JOBS ?= 16
 TEST_UNIT_JOBS ?= 3
 
 test: tools
@@ -79,7 +89,7 @@ TOP_SHORT = BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh
 TOP_LOG = $(BUILD)/top-short
 
 top-build:
-	$(TOP_SHORT) smoke
+	TB_BUILD_JOBS=12 $(TOP_SHORT) smoke
 
 # Each short-geometry case is a target of its own, so that make spreads them
 # over the cores
@@ -88,6 +98,11 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              capture_overflow stream_refresh stream_refresh_urgent \
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
              ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan
+
+# make test lists the cases in an order of its own
+ifneq ($(sort $(TOP_CASES)),$(sort $(TEST_CASES)))
+$(error TEST_CASES and TOP_CASES differ: $(filter-out $(TEST_CASES),$(TOP_CASES)) $(filter-out $(TOP_CASES),$(TEST_CASES)))
+endif
 
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*

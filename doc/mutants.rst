@@ -121,15 +121,17 @@ relative ``build/`` inside the copy and never into the real build folder.
 the same reason. The script finds the line, applies the fault and runs the
 check, eight rows at a time with a limit of 1,800 s each.
 
-Each check runs with ``UNIT_PLANTED=0``. The unit scripts then leave out
-their own planted faults and the runs that must fail (``tests/lib/planted.sh``),
-because the fault under test is judged by the cases, and ``make unit`` runs
-the same scripts whole in the same ``make test``. A script given any other
-value than 0 or 1 stops with a failure.
+With a row's fault in place the check runs with ``UNIT_PLANTED=0``. The unit
+scripts then leave out their own planted faults and the runs that must fail
+(``tests/lib/planted.sh``), so that the cases alone judge the fault. A script
+given any other value than 0 or 1 stops with a failure.
 
-Every check also runs once on an unchanged copy and must pass. Without this a
-check that fails for another reason (a missing file, a broken tool) would be
-counted as a catch.
+Every check also runs once on an unchanged copy, whole (``UNIT_PLANTED=1``),
+and must pass. Without this a check that fails for another reason (a missing
+file, a broken tool) would be counted as a catch. In ``make test`` these runs
+are the unit tests of the rx, merge, tone, capture and host scripts, which
+``make test`` does not run a second time through ``make unit``. A failing one
+prints the last lines of its log.
 
 ===========  ===================================================================
 Result       Meaning

@@ -641,7 +641,11 @@ the coverage script needs for its own build with line coverage.
 In ``make test`` every short-geometry case and every planted fault through
 the pins is a make target of its own (``case-NAME``, ``fault-NAME``), after
 ``top-build`` has built the one short simulator with the smoke case, and each
-fault target runs after the passing run of its case. The host bench starts
+fault target runs after the passing run of its case. The short simulator's
+build starts first with 12 compile jobs (``TB_BUILD_JOBS``), the cases follow
+longest first (``TEST_CASES``, which make checks against ``TOP_CASES``), and
+the unit scripts and ``make mutants`` run at ``nice 10``, so the top-level
+chain gets the cores first. The host bench starts
 each scenario in an ``initial`` process of its own. With all of them in one
 process, Verilator inlined every scenario's tasks into one function of about
 143,000 lines, whose C++ file took gcc more than 30 minutes at ``-Os`` under

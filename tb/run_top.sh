@@ -176,7 +176,7 @@ build_sim() {
     fi
     rm -f "$dir/sources.sha"
     command -v verilator > /dev/null || { echo "verilator not found" >&2; return 1; }
-    verilator --binary --timing --assert -j 4 --top-module tb_top --timescale 1ns/1ps $define \
+    verilator --binary --timing --assert -j "${TB_BUILD_JOBS:-4}" --top-module tb_top --timescale 1ns/1ps $define \
       -Wno-ZERODLY \
       -Mdir "$dir" -o tb_top $files > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log" >&2; return 1; }
   else

@@ -149,15 +149,15 @@ def plant(root, row):
 
 # Checks
 
-def run_check(directory, command, timeout, log_path):
+def run_check(directory, command, timeout, log_path, planted):
     environment = dict(os.environ)
     for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "BUILD", "BUILD_DIR"):
         environment.pop(name, None)
     environment["BUILD_DIR"] = os.path.join(directory, "build", "tb")
     environment["TMPDIR"] = "/tmp"
-    # The unit scripts leave out their own planted faults: the cases judge this
-    # one, and make unit runs the scripts whole (tests/lib/planted.sh)
-    environment["UNIT_PLANTED"] = "0"
+    # A unit script runs whole on the unchanged copy, and leaves out its own
+    # planted faults with the fault of a row in place (tests/lib/planted.sh)
+    environment["UNIT_PLANTED"] = "1" if planted else "0"
     start = time.monotonic()
     with open(log_path, "w") as log:
         log.write(f"$ {command}\n")
@@ -190,7 +190,7 @@ def first_failure(log_path):
 
 def baseline_job(files, directory, command, timeout, keep):
     make_copy(files, directory)
-    code, seconds = run_check(directory, command, timeout, directory + ".log")
+    code, seconds = run_check(directory, command, timeout, directory + ".log", planted=True)
     if code == 0 and not keep:
         shutil.rmtree(directory)
     return code, seconds
@@ -202,7 +202,7 @@ def mutant_job(files, directory, row, timeout, keep):
         line_number = plant(directory, row)
     except RunError as error:
         return {"result": "not found" if "not found" in str(error) else "error", "detail": str(error)}
-    code, seconds = run_check(directory, row["check"], timeout, directory + ".log")
+    code, seconds = run_check(directory, row["check"], timeout, directory + ".log", planted=False)
     if code is None:
         result = "timeout"
     elif code == 0:
@@ -304,6 +304,12 @@ def main():
             failures += 1
             state = "timeout" if code is None else f"exit {code}"
             print(f"baseline  FAIL      {seconds:5.0f} s  {command} ({state}, {directory}.log)")
+            try:
+                with open(directory + ".log", errors="replace") as handle:
+                    for line in handle.read().splitlines()[-20:]:
+                        print(f"          | {line}")
+            except OSError:
+                print(f"          | no log {directory}.log")
     for row in rows:
         place = f"{row['file']}  {row['operator']}"
         if row["status"] != "active":

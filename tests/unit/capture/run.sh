@@ -47,42 +47,77 @@ UNITS="rtl/cdc_lib.sv rtl/capture_sdram.sv $(ls rtl/cap_*.sv | tr '\n' ' ') rtl/
 SHORT="-GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120"
 LINE="-GWIDTH=2048 -GHEIGHT=16 -GHTOTAL=2200 -GVTOTAL=24"
 
-# Planted faults, each in a copy of one file: rounding with +1, a countdown one
-# frame long, no loss flag in the header, half the trigger filter, blank lines
-# ignored by the loss flag, a trigger taken before an arm in the same cycle,
-# arm reading back as 1, first refills cutting urgent writes at any spacing, a
-# start header that leaves the slot valid, an overflow that drops only the
-# word that found the FIFO full, a valid bit and a frozen state that do not
-# wait for the written words, and writes never made urgent after a stall
+# Planted faults, chosen at run time by +fault=N in copies of the units, so
+# that one build serves them all: rounding with +1 (1), a countdown one frame
+# long (2), no loss flag in the header (3), half the trigger filter (4), blank
+# lines ignored by the loss flag (5), a trigger taken before an arm in the same
+# cycle (6), arm reading back as 1 (7), a start header that leaves the slot
+# valid (9), an overflow that drops only the word that found the FIFO full
+# (10), a valid bit (11) and a frozen state (12) that do not wait for the
+# written words, and writes never made urgent after a stall (13). First
+# refills that cut urgent writes at any spacing (8) change a constant, so that
+# fault has a copy and a build of its own.
+# plant SOURCE COPY [OLD NEW]...: each OLD must match once, with any spacing
 plant() {
-  local name=$1 file=$2 from=$3 to=$4
-  mkdir -p "$BUILD/$name"
-  sed "0,/$from/s//$to/" "rtl/$file" > "$BUILD/$name/$file"
-  if cmp -s "rtl/$file" "$BUILD/$name/$file"; then
-    echo "FAIL  $name: the planted fault does not apply to rtl/$file"
-    failures=$((failures + 1))
-    return 1
-  fi
-  echo "$UNITS" | tr ' ' '\n' | grep -v "^rtl/$file\$" | tr '\n' ' ' > "$BUILD/$name/units"
-  echo "$BUILD/$name/$file" >> "$BUILD/$name/units"
+  python3 - "$@" <<'EOF_PLANT'
+import re, sys
+source, copy = sys.argv[1:3]
+text = open(source).read()
+header = re.search(r"\bmodule\s+\w+.*?\);\n", text, re.S)
+text = (text[:header.end()] + "  int fault = 0;\n  initial void'($value$plusargs(\"fault=%d\", fault));\n"
+        + text[header.end():])
+changes = sys.argv[3:]
+for old, new in zip(changes[0::2], changes[1::2]):
+    pattern = r"\s+".join(re.escape(word) for word in old.split())
+    text, count = re.subn(pattern, lambda match: new, text)
+    if count != 1:
+        sys.exit("capture: cannot plant a fault in %s, %d matches for %r" % (source, count, old))
+open(copy, "w").write(text)
+EOF_PLANT
 }
 
 faults=()
+PLANTED=$BUILD/planted
 if with_planted; then
-  plant fault_round   cap_feed.sv    "19'd2) >> 2"              "19'd1) >> 2"              && faults+=(fault_round)
-  plant fault_freeze  cap_ring.sv    "countdown == 3'd0"        "countdown == 3'd7"        && faults+=(fault_freeze)
-  plant fault_loss    cap_ring.sv    "frame_loss || loss, 28'd0" "1'b0, 28'd0"             && faults+=(fault_loss)
-  plant fault_filter  cap_trigger.sv "1'b1 >= filter"           "1'b1 >= (filter >> 1)"    && faults+=(fault_filter)
-  plant fault_blank   cap_feed.sv    "ch_lt_blank\[channel\])"   "1'b0)"                    && faults+=(fault_blank)
-  plant fault_order   cap_ring.sv    "\&\& !frame_start \&\& !arm_now;" "\&\& !frame_start;"     && faults+=(fault_order)
-  plant fault_readback cap_regs.sv   "post_frames, 11'd0, enable" "post_frames, 7'd0, 1'b1, 3'd0, enable" && faults+=(fault_readback)
-  plant fault_spacing sdram_ctrl.sv  "CUT_SPACING    = 256"     "CUT_SPACING    = 1"       && faults+=(fault_spacing)
-  plant fault_start_valid cap_ring.sv "2'd0, 30'd0, start_channel" "2'd0, 1'b1, 29'd0, start_channel" && faults+=(fault_start_valid)
-  plant fault_drop    cap_ring.sv    "dropped_n   = 1'b1;"      "dropped_n   = 1'b0;"      && faults+=(fault_drop)
-  plant fault_valid_wait cap_ring.sv "valid_pending \&\& drained)" "valid_pending)"        && faults+=(fault_valid_wait)
-  plant fault_frozen_wait cap_ring.sv "\&\& !frozen_shown ? COUNTING" "\&\& 1'b0 ? COUNTING" && faults+=(fault_frozen_wait)
-  plant fault_stall   cap_writer.sv  "(starved || stall == 10'd1023)" "starved"             && faults+=(fault_stall)
+  mkdir -p "$PLANTED"
+  plant rtl/cap_feed.sv "$PLANTED/cap_feed.sv" \
+    "19'd2) >> 2" "(fault == 1 ? 19'd1 : 19'd2)) >> 2" \
+    "ch_lt_blank[channel])" "(ch_lt_blank[channel] && fault != 5))"
+  plant rtl/cap_ring.sv "$PLANTED/cap_ring.sv" \
+    "countdown == 3'd0" "countdown == (fault == 2 ? 3'd7 : 3'd0)" \
+    "frame_loss || loss, 28'd0" "(frame_loss || loss) && fault != 3, 28'd0" \
+    "&& !frame_start && !arm_now;" "&& !frame_start && (!arm_now || fault == 6);" \
+    "2'd0, 30'd0, start_channel" "2'd0, fault == 9, 29'd0, start_channel" \
+    "dropped_n   = 1'b1;" "dropped_n   = fault != 10;" \
+    "valid_pending && drained)" "valid_pending && (drained || fault == 11))" \
+    "&& !frozen_shown ? COUNTING" "&& !frozen_shown && fault != 12 ? COUNTING"
+  plant rtl/cap_trigger.sv "$PLANTED/cap_trigger.sv" \
+    "1'b1 >= filter" "1'b1 >= (fault == 4 ? filter >> 1 : filter)"
+  plant rtl/cap_regs.sv "$PLANTED/cap_regs.sv" \
+    "post_frames, 11'd0, enable" "post_frames, 7'd0, fault == 7, 3'd0, enable"
+  plant rtl/cap_writer.sv "$PLANTED/cap_writer.sv" \
+    "(starved || stall == 10'd1023)" "(starved || (stall == 10'd1023 && fault != 13))"
+  mkdir -p "$PLANTED/spacing"
+  plant rtl/sdram_ctrl.sv "$PLANTED/spacing/sdram_ctrl.sv" "CUT_SPACING = 256" "CUT_SPACING = 1"
+  faults=(fault_round fault_freeze fault_loss fault_filter fault_blank fault_order fault_readback
+          fault_start_valid fault_drop fault_valid_wait fault_frozen_wait fault_stall)
 fi
+
+# The units with the run-time faults, and with the spacing fault
+planted_units() {
+  local file
+  for file in $UNITS; do
+    if [ -f "$PLANTED/$(basename "$file")" ]; then
+      echo "$PLANTED/$(basename "$file")"
+    else
+      echo "$file"
+    fi
+  done | tr '\n' ' '
+}
+spacing_units() {
+  echo "$UNITS" | tr ' ' '\n' | grep -v '^rtl/sdram_ctrl.sv$' | tr '\n' ' '
+  echo "$PLANTED/spacing/sdram_ctrl.sv"
+}
 
 # Four-state runs in Icarus, beside the builds, the only place where the
 # model's checks for unknown pins and data act on the units
@@ -111,10 +146,10 @@ build() {
 
 job build short "$SHORT" "$UNITS"
 job build line "$LINE" "$UNITS"
-for name in "${faults[@]}"; do
-  if [ $name = fault_spacing ]; then params=$LINE; else params=$SHORT; fi
-  job build "$name" "$params" "$(cat "$BUILD/$name/units")"
-done
+if with_planted; then
+  job build planted "$SHORT" "$(planted_units)"
+  job build fault_spacing "$LINE" "$(spacing_units)"
+fi
 job_wait
 [ "$broken" -eq 0 ] || exit 1
 
@@ -144,23 +179,29 @@ for test in ring latched channel loss filter reset blank collide polls overlap o
   job run_case "$test" $TB +test=$test
 done
 
-# Negative runs
-with_planted && job run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
+# Negative runs, and the planted copies with no fault
+if with_planted; then
+  job run_bad plant_pixel 'line 5 word 7' $TB +test=ring +plant
+  for test in ring latched channel loss filter reset blank collide polls overlap overflow tail; do
+    job run_case "planted_none_$test" "$BUILD/obj_planted/tb" +test=$test
+  done
+  job run_bad fault_spacing 'write FIFO peak .* above the bound' "$BUILD/obj_fault_spacing/tb" +test=polls
+fi
 for name in "${faults[@]}"; do
+  planted=$BUILD/obj_planted/tb
   case $name in
-    fault_round)  job run_bad $name 'slot .* line .* word .* is' "$BUILD/obj_$name/tb" +test=ring ;;
-    fault_freeze) job run_bad $name 'CAP_STATUS.state'           "$BUILD/obj_$name/tb" +test=ring ;;
-    fault_loss)   job run_bad $name 'frame cut by the loss: slot .* header word 0' "$BUILD/obj_$name/tb" +test=loss ;;
-    fault_filter) job run_bad $name 'shorter than TRIG_FILTER'   "$BUILD/obj_$name/tb" +test=filter ;;
-    fault_blank)  job run_bad $name 'blank line 0: slot 2 header word 0' "$BUILD/obj_$name/tb" +test=blank ;;
-    fault_order)  job run_bad $name 'CAP_STATUS after arm and trigger in one write' "$BUILD/obj_$name/tb" +test=collide ;;
-    fault_readback) job run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' "$BUILD/obj_$name/tb" +test=collide ;;
-    fault_spacing) job run_bad $name 'write FIFO peak .* above the bound' "$BUILD/obj_$name/tb" +test=polls ;;
-    fault_start_valid) job run_bad $name 'header of the slot being written' "$BUILD/obj_$name/tb" +test=overlap ;;
-    fault_drop)   job run_bad $name 'frame with the overflow kept' "$BUILD/obj_$name/tb" +test=overflow ;;
-    fault_valid_wait) job run_bad $name 'CAP_VALID bit .* set while the slot' "$BUILD/obj_$name/tb" +test=tail ;;
-    fault_frozen_wait) job run_bad $name 'CAP_STATUS shows frozen while slot' "$BUILD/obj_$name/tb" +test=tail ;;
-    fault_stall)  job run_bad $name 'within a line of the freeze under flushes' "$BUILD/obj_$name/tb" +test=tail ;;
+    fault_round)  job run_bad $name 'slot .* line .* word .* is' $planted +fault=1 +test=ring ;;
+    fault_freeze) job run_bad $name 'CAP_STATUS.state'           $planted +fault=2 +test=ring ;;
+    fault_loss)   job run_bad $name 'frame cut by the loss: slot .* header word 0' $planted +fault=3 +test=loss ;;
+    fault_filter) job run_bad $name 'shorter than TRIG_FILTER'   $planted +fault=4 +test=filter ;;
+    fault_blank)  job run_bad $name 'blank line 0: slot 2 header word 0' $planted +fault=5 +test=blank ;;
+    fault_order)  job run_bad $name 'CAP_STATUS after arm and trigger in one write' $planted +fault=6 +test=collide ;;
+    fault_readback) job run_bad $name 'CAP_CTRL reads .* after a write with arm and trigger' $planted +fault=7 +test=collide ;;
+    fault_start_valid) job run_bad $name 'header of the slot being written' $planted +fault=9 +test=overlap ;;
+    fault_drop)   job run_bad $name 'frame with the overflow kept' $planted +fault=10 +test=overflow ;;
+    fault_valid_wait) job run_bad $name 'CAP_VALID bit .* set while the slot' $planted +fault=11 +test=tail ;;
+    fault_frozen_wait) job run_bad $name 'CAP_STATUS shows frozen while slot' $planted +fault=12 +test=tail ;;
+    fault_stall)  job run_bad $name 'within a line of the freeze under flushes' $planted +fault=13 +test=tail ;;
   esac
 done
 job_wait
