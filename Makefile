@@ -37,19 +37,23 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
 # CI entry point: the tool check first, then every check. The short
 # simulator's build heads the longest chain, so it starts first, then the
 # Icarus smoke run and the synthesis, then the top-level cases and planted
-# faults, longest first. The unchanged copies of make mutants run the rx,
-# merge, tone, capture and host unit scripts whole, so make test leaves those
-# out of its unit targets. Each unit script runs TEST_UNIT_JOBS cases at once
-# inside its make job.
-TEST_CASES := capture_loss capture_overflow fsync_jitter rst_n_restart rst_n_1ms ntable ntable_rst_chan \
-              capture_reset capture lock ntable_rst_n kswitch dropout dropout4 rst_n_stopped count_loss \
-              ghost_dropout count_reset resets ghost_motion gtable_dropout gtable basic count_saturate \
-              move_relock stream_refresh_urgent fsync fsync_host freeze_read stream_refresh
-CHECKS = top-build top-sim-icarus pack mutants $(addprefix case-,$(TEST_CASES)) $(FAULTS) \
-          unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
-          flow-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
-          host-sim-ghost-resets host-sim-resets
-TEST_JOBS ?= 16
+# faults, longest first by their CPU time in make test. The unchanged copies
+# of make mutants run the rx, merge, tone, capture and host unit scripts
+# whole, so make test leaves those out of its unit targets. Each unit script
+# runs TEST_UNIT_JOBS cases at once inside its make job.
+TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-capture case-capture_reset \
+              case-dropout4 case-rst_n_1ms case-dropout case-kswitch case-lock case-ntable_rst_chan \
+              case-rst_n_restart case-ntable case-ntable_rst_n case-rst_n_stopped case-ghost_dropout \
+              case-resets fault-reload-rst-chan case-gtable case-count_loss case-count_saturate \
+              case-gtable_dropout case-count_reset case-move_relock case-basic case-ghost_motion \
+              case-stream_refresh_urgent fault-n-table case-fsync fault-reload-rst-n fault-spaced \
+              case-freeze_read case-stream_refresh fault-fsync-ignore case-fsync_host fault-no-polls \
+              fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
+CHECKS = top-build top-sim-icarus pack mutants $(TEST_ORDER) \
+         unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
+         flow-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
+         host-sim-ghost-resets host-sim-resets
+TEST_JOBS ?= 24
 TEST_UNIT_JOBS ?= 3
 
 test: tools
@@ -84,12 +88,14 @@ jobs-check:
 
 # One short-geometry simulator for every Verilator case below, built by the
 # smoke case before they start, so that parallel targets never build into the
-# same folder at once
-TOP_SHORT = BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh
+# same folder at once. The cases run at nice 3, so that beside them the
+# Icarus smoke run keeps a core of its own.
+TOP_DIR = BUILD_DIR=$(abspath $(BUILD))/top-short
+TOP_SHORT = $(TOP_DIR) nice -n 3 tb/run_top.sh
 TOP_LOG = $(BUILD)/top-short
 
 top-build:
-	TB_BUILD_JOBS=12 $(TOP_SHORT) smoke
+	TB_BUILD_JOBS=12 $(TOP_DIR) tb/run_top.sh smoke
 
 # Each short-geometry case is a target of its own, so that make spreads them
 # over the cores
@@ -99,71 +105,67 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
              ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan
 
-# make test lists the cases in an order of its own
-ifneq ($(sort $(TOP_CASES)),$(sort $(TEST_CASES)))
-$(error TEST_CASES and TOP_CASES differ: $(filter-out $(TEST_CASES),$(TOP_CASES)) $(filter-out $(TOP_CASES),$(TEST_CASES)))
-endif
-
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*
 
 # Planted faults through the pins. Each run plants one fault, must fail with
-# the expected message, and writes a log of its own after the passing run.
+# the expected message and writes a log of its own beside the passing run of
+# its case.
 FAULTS := fault-moves fault-header fault-early fault-no-polls fault-far fault-spaced \
           fault-fsync-ignore fault-count fault-ghost-count fault-n-table fault-count-kept \
           fault-reload-rst-n fault-reload-rst-chan
 
-fault-moves: case-fsync
+fault-moves: top-build
 	! $(TOP_SHORT) fsync --tag fault -- +wrong_move=1 +host_fault=moves
 	grep -q 'tb error ch0: .*frame 1 starts 4 words late' $(TOP_LOG)/fsync_verilator_fault.log
 	grep -q 'tb error host: after the last frame start: RX_MOVES\[0\] reads 2, 3 expected' $(TOP_LOG)/fsync_verilator_fault.log
 
-fault-header: case-capture
+fault-header: top-build
 	! $(TOP_SHORT) capture --tag fault -- +host_fault=header
 	grep -q 'tb error host: first capture: slot 0 header' $(TOP_LOG)/capture_verilator_fault.log
 
-fault-early: case-freeze_read
+fault-early: top-build
 	! $(TOP_SHORT) freeze_read --tag fault -- +host_fault=early
 	grep -q 'tb error host: freeze read: slot [0-7] header' $(TOP_LOG)/freeze_read_verilator_fault.log
 
-fault-no-polls: case-capture_overflow
+fault-no-polls: top-build
 	! $(TOP_SHORT) capture_overflow --tag fault -- +host_fault=no_polls
 	grep -q 'tb error host: 0 write FIFO overflows in sensor frame 2' $(TOP_LOG)/capture_overflow_verilator_fault.log
 
-fault-far: case-stream_refresh
+fault-far: top-build
 	! $(TOP_SHORT) stream_refresh --tag fault -- +host_fault=far
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH in their dummy clocks' $(TOP_LOG)/stream_refresh_verilator_fault.log
 
-fault-spaced: case-stream_refresh_urgent
+fault-spaced: top-build
 	! $(TOP_SHORT) stream_refresh_urgent --tag fault -- +host_fault=spaced
 	grep -q 'tb error host: 0 stream reads met an AUTO REFRESH forced at priority 1' $(TOP_LOG)/stream_refresh_urgent_verilator_fault.log
 
-fault-fsync-ignore: case-fsync_host
+fault-fsync-ignore: top-build
 	! $(TOP_SHORT) fsync_host --tag fault -- +fsync_ignore=2
 	grep -q 'tb error: frame 0 starts spread over' $(TOP_LOG)/fsync_host_verilator_fault.log
 
-fault-count: case-count_reset
+fault-count: top-build
 	! $(TOP_SHORT) count_reset --tag fault -- +count_fault +host_fault=count
 	grep -q 'tb error: rx_errors_pix\[1\] is 23130, which err_count has not held' $(TOP_LOG)/count_reset_verilator_fault.log
 	grep -q 'tb error host: frame 0: RX_ERRORS\[2\] reads 6, 7 expected' $(TOP_LOG)/count_reset_verilator_fault.log
 
-fault-ghost-count: case-ghost_motion
+fault-ghost-count: top-build
 	! $(TOP_SHORT) ghost_motion --tag fault -- +host_fault=ghost_count
 	grep -q 'tb error host: sensor frame 1 of channel 0: GHOST_COUNT\[0\] reads [0-9]*, [0-9]* expected' $(TOP_LOG)/ghost_motion_verilator_fault.log
 
-fault-n-table: case-ntable
+fault-n-table: top-build
 	! $(TOP_SHORT) ntable --tag fault -- +host_fault=n_table
 	grep -q 'tb error ch2: frame 3 line [0-9]* is not flagged blank and [0-9]* pixels differ' $(TOP_LOG)/ntable_verilator_fault.log
 
-fault-count-kept: case-ghost_dropout
+fault-count-kept: top-build
 	! $(TOP_SHORT) ghost_dropout --tag fault -- +host_fault=count_kept
 	grep -q 'tb error host: during the outage: GHOST_COUNT\[1\] reads 0, [0-9]* expected' $(TOP_LOG)/ghost_dropout_verilator_fault.log
 
-fault-reload-rst-n: case-ntable_rst_n
+fault-reload-rst-n: top-build
 	! $(TOP_SHORT) ntable_rst_n --tag fault -- +host_fault=no_reload
 	grep -q 'tb error host: after the commit: N_CTRL\[2\]: register 0x1a8 reads 00000001, expected 00000003' $(TOP_LOG)/ntable_rst_n_verilator_fault.log
 
-fault-reload-rst-chan: case-ntable_rst_chan
+fault-reload-rst-chan: top-build
 	! $(TOP_SHORT) ntable_rst_chan --tag fault -- +host_fault=no_reload
 	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(TOP_LOG)/ntable_rst_chan_verilator_fault.log
 
@@ -197,6 +199,11 @@ host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-cou
 host-sim-ghost-resets: case-ntable_rst_n case-ntable_rst_chan fault-reload-rst-n fault-reload-rst-chan
 
 .PHONY: $(addprefix case-,$(TOP_CASES)) $(FAULTS)
+
+# make test lists the cases and faults in an order of its own
+ifneq ($(sort $(addprefix case-,$(TOP_CASES)) $(FAULTS)),$(sort $(TEST_ORDER)))
+$(error TEST_ORDER differs from the cases and faults: $(filter-out $(TEST_ORDER),$(addprefix case-,$(TOP_CASES)) $(FAULTS)) $(filter-out $(addprefix case-,$(TOP_CASES)) $(FAULTS),$(TEST_ORDER)))
+endif
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:

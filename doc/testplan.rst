@@ -633,19 +633,21 @@ PASS line. ``DUT_FILES`` replaces the RTL list, for example with a netlist, and
 ``+stop_us=t`` ends the run at ``t`` us with the counts so far and a FAIL
 line, which shows that a long case builds and starts.
 
-``--tag NAME`` writes the log as ``CASE_verilator_NAME.log``, so a run with a
-planted fault keeps a log of its own beside the passing run of the same case.
+``--tag NAME`` writes the log as ``CASE_verilator_NAME.log`` and the vectors
+into a folder of their own, so a run with a planted fault can run beside the
+passing run of the same case and keeps a log of its own.
 ``TB_PREBUILT=1`` uses the simulator already in the folder as it is, which
 the coverage script needs for its own build with line coverage.
 
 In ``make test`` every short-geometry case and every planted fault through
 the pins is a make target of its own (``case-NAME``, ``fault-NAME``), after
 ``top-build`` has built the one short simulator with the smoke case, and each
-fault target runs after the passing run of its case. The short simulator's
-build starts first with 12 compile jobs (``TB_BUILD_JOBS``), the cases follow
-longest first (``TEST_CASES``, which make checks against ``TOP_CASES``), and
-the unit scripts and ``make mutants`` run at ``nice 10``, so the top-level
-chain gets the cores first. The host bench starts
+fault target runs beside the passing run of its case. The short simulator's
+build starts first with 12 compile jobs (``TB_BUILD_JOBS``), and the cases and
+faults follow longest first (``TEST_ORDER``, which make checks against
+``TOP_CASES`` and ``FAULTS``). The cases run at ``nice 3`` and the unit
+scripts and ``make mutants`` at ``nice 10``, so the top-level chain gets the
+cores first and the Icarus smoke run keeps a core of its own. The host bench starts
 each scenario in an ``initial`` process of its own. With all of them in one
 process, Verilator inlined every scenario's tasks into one function of about
 143,000 lines, whose C++ file took gcc more than 30 minutes at ``-Os`` under

@@ -199,7 +199,9 @@ for name in "${cases[@]}"; do
     status=1
     continue
   fi
-  vectors=$build/vectors/${name}_${geometry}_$frames
+  # A tagged run writes vectors of its own, so that it can run beside the
+  # untagged run of the same case
+  vectors=$build/vectors/${name}_${geometry}_$frames$tag
   log=$build/${name}_$simulator$suffix$tag.log
 
   if ! make_vectors "$vectors"; then
