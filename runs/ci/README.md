@@ -1,0 +1,51 @@
+# make test in a clean clone
+
+CI runs `.ci/run` on a clean clone with an empty HOME, on a machine of 15
+cores. The figures below come from the same command, run by hand in a clean
+clone of each commit, with each recipe line timed by
+`make test SHELL=scripts/flow/recipe_times.sh TIMELOG=FILE` (wall time, and
+the CPU time of every child the line waited for). Each run shared the machine
+with the full-size capture case and the netlist runs of the release (two
+single-threaded simulators at normal priority), and the runs from 6213da5 on
+also with an out-of-context synthesis job of up to three cores at nice 10.
+
+## Cause of the failed run of 1f98c85
+
+The CI run of 1f98c85 failed after 2,089 s. `make mutants` gave M008 and M009
+as void, because the capture unit script's run on the unchanged copy passed
+the 1,800 s limit. The capture script then built 15 Verilator models (one per
+planted fault), each with `-Os`, and `make test` ran that script four times:
+once in `make unit`, once on the unchanged copy and once for each of M008 and
+M009. The load of the whole run stayed between 30 and 60 on 15 cores, so the
+script took 1,267 s even in a passing run.
+
+## Changes and their effect
+
+| Run of | Change | Wall | CPU | `make mutants` | Short simulator build and smoke | Icarus smoke | Capture script |
+|---|---|---|---|---|---|---|---|
+| 1f98c85 | as it failed in CI | 2,677 s, pass | not timed | 22.8 min | 1,485 s | 2,222 s | 1,267 s |
+| 6213da5 | mutant checks run the unit scripts without their own planted faults (`UNIT_PLANTED=0`); unit scripts and mutants at nice 10 | 1,902 s, pass | 20,380 s | 6.7 min | 607 s | 1,002 s | 1,902 s (`make unit`) |
+| 8e0b3bf | capture faults chosen at run time in one build (4 builds instead of 15); the unchanged copies run the rx, merge, tone, capture and host scripts whole and stand for `make unit`; 12 compile jobs for the short simulator; cases longest first | 1,547 s, pass | 15,933 s | 7.7 min | 496 s | 1,429 s | 462 s |
+| 5391b5a | 24 make jobs; planted faults through the pins beside their cases, with vectors of their own; cases at nice 3 | 1,366 s, pass | 15,358 s | 8.4 min | 522 s | 1,312 s | 505 s |
+
+On 8e0b3bf the cores were about a third idle in the second half of the run,
+because only about ten of the sixteen make jobs were left for the cases and
+each planted fault waited for its case. On 5391b5a the load stayed above 22
+from start to end, so the run is bound by its CPU time.
+
+## Where the CPU time goes (5391b5a)
+
+| Part | CPU |
+|---|---|
+| 30 top-level cases and 13 planted faults through the pins | 7,169 s |
+| `make mutants` (six checks whole on the unchanged copy, eight faults) | 5,065 s |
+| SDRAM unit script (nine planted-fault builds) | 859 s |
+| four-state smoke run in Icarus | 738 s |
+| synthesis for `pack` and `pin-check` | 420 s |
+| short simulator build and smoke case | 382 s |
+| builder and line-pool unit scripts | 619 s |
+
+The run is near the aim of twenty minutes but above it. The next savings are
+in the top-level cases, which were not profiled, and in the SDRAM script's
+builds, which could take their faults at run time as the capture script now
+does. Neither was tried.
