@@ -90,7 +90,9 @@ jobs-check:
 # smoke case before they start, so that parallel targets never build into the
 # same folder at once. The cases run at nice 3, so that beside them the
 # Icarus smoke run keeps a core of its own.
-TOP_DIR = BUILD_DIR=$(abspath $(BUILD))/top-short
+# -O2 in place of Verilator's -Os ran capture_loss in 340 s against 389 s,
+# with no longer build
+TOP_DIR = BUILD_DIR=$(abspath $(BUILD))/top-short TB_OPT_FAST=-O2
 TOP_SHORT = $(TOP_DIR) nice -n 3 tb/run_top.sh
 TOP_LOG = $(BUILD)/top-short
 
@@ -207,7 +209,7 @@ endif
 
 # rst_n held for 10 ms in a capture run, outside CI
 rst-n-10ms:
-	BUILD_DIR=$(abspath $(BUILD))/top-short tb/run_top.sh rst_n_10ms
+	$(TOP_DIR) tb/run_top.sh rst_n_10ms
 
 # Host cases at full line length (2048 x 96, line 2200), outside CI (about 21 minutes)
 host-wide:

@@ -661,7 +661,8 @@ sensor control parameters, so the testbench also runs on a top level that
 has no exposure control.
 
 Verilator runs with ``--binary --timing --assert -j 4`` (the assertions of the
-RTL are on), ``--timescale 1ns/1ps`` for the files without a timescale, and
+RTL are on), C++ at ``-Os`` (``TB_OPT_FAST``, which ``top-build`` sets to
+``-O2`` because the cases then run about an eighth faster), ``--timescale 1ns/1ps`` for the files without a timescale, and
 ``-Wno-ZERODLY``, because the delays of the sensor models and the PLL model are
 computed at run time. Icarus runs with ``-g2012``.
 

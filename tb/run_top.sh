@@ -167,7 +167,8 @@ build_sim() {
     return 0
   fi
 
-  key=$(content_key "$simulator $define" $files "$0")
+  opt_fast=${TB_OPT_FAST:--Os}
+  key=$(content_key "$simulator $define $opt_fast" $files "$0")
 
   if [ "$simulator" = verilator ]; then
     binary=$dir/tb_top
@@ -176,7 +177,8 @@ build_sim() {
     fi
     rm -f "$dir/sources.sha"
     command -v verilator > /dev/null || { echo "verilator not found" >&2; return 1; }
-    verilator --binary --timing --assert -j "${TB_BUILD_JOBS:-4}" --top-module tb_top --timescale 1ns/1ps $define \
+    verilator --binary --timing --assert -j "${TB_BUILD_JOBS:-4}" -MAKEFLAGS "OPT_FAST=$opt_fast" \
+      --top-module tb_top --timescale 1ns/1ps $define \
       -Wno-ZERODLY \
       -Mdir "$dir" -o tb_top $files > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log" >&2; return 1; }
   else
