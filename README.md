@@ -26,7 +26,7 @@ QSPI host and an SDRAM model on the pins, and a four-state smoke run in
 Icarus), synthesizes the whole design with `synth_ecp5`, packs it for the
 device with nextpnr, checks the external I/O margins (`make io-timing`) and
 the routed-report checkers on planted inputs, and runs the planted-fault
-checks. Make runs sixteen checks at once (`TEST_JOBS`), with every top-level
+checks. Make runs 24 checks at once (`TEST_JOBS`), with every top-level
 case and every planted fault through the pins as a target of its own, and each
 unit script runs three of its builds or cases at once (`TEST_UNIT_JOBS`, or
 `UNIT_JOBS` when a script is run by hand). The rx, merge, tone, capture and
@@ -84,21 +84,28 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 is commit 66e19ff. Its RTL is that of commit 6e5dbc0, on which the
-release runs ran, in a worktree of that commit, except the coverage run,
-which ran on 3f7c2a1 with the same RTL and a fixed coverage script. The
-commits after 6e5dbc0 change the top-level bench so that each host scenario
-runs in a process of its own, split `make test` into one target per case,
-run the unit scripts' cases side by side, and add records and documents; they
-change no RTL, constraints or synthesis and place-and-route flow. The
-accuracy and ghost figures are those of aedea04, whose merge RTL, default
-`N` table and models give the same pixels. Every figure below names the run
-and the commit it comes from, and every run is recorded in `runs/`. The
-integration guide for the board and host teams is `doc/integration.rst`.
-Release 1.2 was commit f751e07, release 1.1 commit 0a95892 and release 1.0
-commit d6dec6b; their figures are kept in the records of `runs/`.
+Release 1.4 is commit cb14387. Its RTL, constraints and flow are those of
+commit 6e5dbc0 (release 1.3), on which the place-and-route, out-of-context,
+full-size loss, host-wide and netlist runs in Verilator ran, in a worktree of
+that commit; the coverage run ran on 3f7c2a1 with the same RTL. The accuracy
+and ghost figures are those of aedea04, whose merge RTL, default `N` table and
+models give the same pixels. The rows marked CI come from `make test` in a
+clean clone of cb14387. Every figure below names the run and the commit it
+comes from, and every run is recorded in `runs/`. The integration guide for
+the board and host teams is `doc/integration.rst`. Release 1.3 was commit
+66e19ff, release 1.2 commit f751e07, release 1.1 commit 0a95892 and release
+1.0 commit d6dec6b; their figures are kept in the records of `runs/`.
+
+Release 1.4 changes only the tests. The CI run of release 1.3 failed, because
+the capture unit script's run on the unchanged copy of `make mutants` passed
+its limit of 1,800 s under the load of the whole `make test`. The mutant
+checks now run the unit scripts' cases without the scripts' own planted
+faults, the capture script builds its planted faults once and chooses them at
+run time, the unchanged copies stand for the unit runs of the same scripts,
+and the top-level cases run longest first with their faults beside them, so
+`make test` went from 2,677 s to 1,061 s (`runs/ci/`).
 
 Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
 value of 0 (review row R44). Without it a four-state simulation answered
@@ -138,7 +145,7 @@ Release 1.1 added to release 1.0:
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 6e5dbc0 -- constraints/` is empty | `make pin-check` (CI, 070775b) |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 6e5dbc0 -- constraints/` is empty | `make pin-check` (CI, cb14387) |
 | Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 124.94 to 129.13 MHz (105.6), clk_tx 490.44 to 582.41 MHz (211.2), clk_word 143.00 to 203.25 MHz (132.0), clk_sdr 149.59 to 153.00 MHz (120), qspi_sck 157.31 to 164.28 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (6e5dbc0) |
 | Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (6e5dbc0) |
 | Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 3.88 ns (7.5 ns) and clk_sdr to clk_pix 1.67 ns (8.3 ns) on seed 1 | `runs/pnr/` (6e5dbc0) |
@@ -150,26 +157,26 @@ Release 1.1 added to release 1.0:
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (070775b), `doc/testplan.rst` |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (cb14387), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (6e5dbc0), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (070775b), `runs/full-loss/` (6e5dbc0) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (cb14387), `runs/full-loss/` (6e5dbc0) |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (6e5dbc0) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (070775b) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (070775b) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (070775b), `doc/capture.rst` |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (cb14387) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (cb14387) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (cb14387), `doc/capture.rst` |
 | Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (6e5dbc0), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (070775b) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (070775b) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (070775b), `make rst-n-10ms` (6e5dbc0) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (070775b) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (070775b), `runs/host-wide/` (6e5dbc0) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (070775b) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (cb14387) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (cb14387) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (cb14387), `make rst-n-10ms` (6e5dbc0) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (cb14387) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (cb14387), `runs/host-wide/` (6e5dbc0) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (cb14387) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,580 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv and qspi_port.sv 100% | `runs/coverage/` (3f7c2a1, RTL of 6e5dbc0) |
 | Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (6e5dbc0, and aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s), and on 6e5dbc0 and aedea04 it was started and had not ended after 2 h 50 min when this record was made | `runs/netlist-smoke/` (6e5dbc0, aedea04, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 070775b) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 070775b) |
-| `make test` in a clean clone | passed in a clean clone of 070775b (the test code of the release) with an empty HOME in 3,534 s (58.9 min), beside two full-size capture runs, two four-state netlist runs and the coverage run at a load of 25 to 62 on 15 cores; no run on an idle machine was made (known issue 10) | `.ci/run` |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, cb14387) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, cb14387) |
+| `make test` in a clean clone | passed in a clean clone of cb14387 with an empty HOME in 1,061 s (17.7 min), beside the full-size capture, two four-state netlist runs and a place-and-route run at a mean load of 39 on 15 cores | `.ci/run`, `runs/ci/` |
 
 ## Known issues
 
@@ -242,19 +249,14 @@ another commit is named.
 9. **Planted faults M002, M005 and M006 are equivalent** (dead stores) and
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
-10. **CI time is above the aim of 20 minutes on a loaded machine, and was
-    not measured on an idle one.** `make test` passed in 3,534 s in a clean
-    clone of 070775b beside the release's full-size capture, netlist and
-    coverage runs at a load of 25 to 62 on 15 cores. Under that load the
-    capture unit script took 1,273 s as a planted-fault baseline, the short
-    simulator's build with the smoke case 1,485 s, and the four-state smoke
-    run in Icarus 2,936 s, which sets the length of the run. Since release
-    1.2 the short simulator builds and runs the smoke case in 247 s at a load
-    of about 22, where its build alone took more than 30 minutes before (the
-    host scenarios now run in processes of their own), every top-level case and
-    planted fault is a make target of its own, and the unit scripts run their
-    builds and cases side by side. The CI of the landing of release 1.2 took
-    2,480 s on the machine without other runs.
+10. **CI time rests on a loaded machine, and no run was made on an idle
+    one.** `make test` passed in 1,061 s in a clean clone of cb14387, within
+    the aim of twenty minutes, but beside other long runs, and the run of
+    5391b5a took 1,366 s. The run is bound by its CPU time (about 11,000 to
+    15,000 s on 15 cores), and its last part is the four-state smoke run in
+    Icarus, which needs about 540 s of one core (`runs/ci/`). The SDRAM unit
+    script still builds one simulator per planted fault, and the top-level
+    cases were not profiled.
 11. **The register answer can exceed the flush model's allowance.** A
     synchronizer flop that resolves late can bring the clk_pix answer of a
     register read to about 66 ns, past the 62.5 ns (three host clocks) that
