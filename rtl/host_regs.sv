@@ -114,14 +114,12 @@ module host_regs (
 
   // Address fields
   logic       aligned, g_block, n_block;
-  logic [7:0] block;
   logic [1:0] word;
   logic [1:0] g_channel;
 
   assign aligned   = reg_addr[1:0] == 2'b00;
   assign g_block   = reg_addr[11:6] == B_G;
   assign n_block   = reg_addr[11:6] == B_N;
-  assign block     = reg_addr[11:4];
   assign word      = reg_addr[3:2];
   assign g_channel = reg_addr[5:4];
 
@@ -250,14 +248,63 @@ module host_regs (
     end
   end
 
+  // Table pointers
+  //
+  // G_ADDR and N_ADDR of the four channels sit in one 8 x 10 distributed RAM,
+  // addressed by the N block bit and the channel of the access, because every
+  // access touches only its own channel's pointer. The RAM has no reset, so an
+  // entry reads 0 until its first write after rst.
+  logic [9:0] pointer [8];
+  logic [7:0] pointer_written;
+  logic [2:0] pointer_index;
+  logic [9:0] pointer_now;
+  logic       pointer_full, pointer_zero;
+  logic [3:0] g_busy, n_busy;
+
+  assign pointer_index = {reg_addr[7], g_channel};
+  assign pointer_now   = pointer_written[pointer_index] ? pointer[pointer_index] : 10'd0;
+  assign pointer_full  = pointer_now == 10'd1023;
+  assign pointer_zero  = pointer_now == 10'd0;
+
+  // Table writes of the addressed channel
+  logic write_table, write_address, write_entry, table_busy, accept;
+
+  assign write_table   = write_g || write_n;
+  assign write_address = write_table && word == G_ADDR;
+  assign write_entry   = write_table && word == G_DATA;
+  assign table_busy    = n_block ? n_busy[g_channel] : g_busy[g_channel];
+  assign accept        = write_entry && !table_busy;
+
+  always_ff @(posedge clk_pix) begin
+    if (!rst && (write_address || accept))
+      pointer[pointer_index] <= write_address ? reg_wdata[9:0] : pointer_now + 10'd1;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst)                              pointer_written                <= '0;
+    else if (write_address || accept)     pointer_written[pointer_index] <= 1'b1;
+  end
+
+  // One write port serves both tables, because an access goes to one of them
+  logic [9:0]  table_address;
+  logic [17:0] table_data;
+
+  always_ff @(posedge clk_pix) begin
+    table_address <= pointer_now;
+    table_data    <= reg_wdata[17:0];
+  end
+
+  assign g_addr = table_address;
+  assign g_data = table_data;
+  assign n_addr = table_address;
+  assign n_data = table_data;
+
   // g table ports
   //
   // A swap request still travelling to the merge counts as pending, so a
   // G_DATA write in the cycle of g_swap is refused as well.
-  logic [3:0]      g_busy;
-  logic [3:0][9:0] g_next;
-  logic [3:0]      g_refused;
-  logic            g_refuse;
+  logic [3:0] g_refused;
+  logic       g_refuse;
 
   assign g_busy = g_pending | g_swap;
 
@@ -265,25 +312,12 @@ module host_regs (
     if (rst) begin
       g_we      <= '0;
       g_swap    <= '0;
-      g_next    <= '0;
       g_refused <= '0;
       g_refuse  <= 1'b0;
     end else begin
-      g_we     <= '0;
+      g_we     <= (accept && g_block) ? 4'b0001 << g_channel : 4'b0000;
       g_swap   <= '0;
-      g_refuse <= 1'b0;
-
-      if (write_g && word == G_ADDR)
-        g_next[g_channel] <= reg_wdata[9:0];
-
-      if (write_g && word == G_DATA) begin
-        if (g_busy[g_channel]) begin
-          g_refuse <= 1'b1;
-        end else begin
-          g_we[g_channel]   <= 1'b1;
-          g_next[g_channel] <= g_next[g_channel] + 10'd1;
-        end
-      end
+      g_refuse <= write_g && word == G_DATA && g_busy[g_channel];
 
       if (write_g && word == G_CTRL && reg_wdata[0] && !g_busy[g_channel])
         g_swap[g_channel] <= 1'b1;
@@ -297,11 +331,6 @@ module host_regs (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
-    g_addr <= g_next[g_channel];
-    g_data <= reg_wdata[17:0];
-  end
-
   // N table ports
   //
   // The merge takes enable & complete at its frame starts, so N_DATA is refused
@@ -311,49 +340,33 @@ module host_regs (
   // written. A commit counts only after a whole table, 1,024 accepted writes
   // from a write of 0 to N_ADDR with none refused, so that a load cut by a
   // reset or a loss cannot be committed with old or shifted entries.
-  logic [3:0]      n_enable;
-  logic [3:0]      n_loading;
-  logic [3:0]      n_whole;
-  logic [3:0]      n_commit_ok;
-  logic [3:0]      n_complete;
-  logic [3:0]      n_refused;
-  logic [3:0][9:0] n_next;
-  logic            n_refuse;
-  logic [3:0]      n_busy;
+  logic [3:0] n_enable;
+  logic [3:0] n_loading;
+  logic [3:0] n_whole;
+  logic [3:0] n_commit_ok;
+  logic [3:0] n_complete;
+  logic [3:0] n_refused;
+  logic       n_refuse;
 
   initial n_complete = '1;
 
   assign n_busy     = (n_enable & n_complete) | ghost_on | chan_reset;
   assign ghost_want = n_enable & n_complete;
 
-  for (genvar c = 0; c < 4; c++) begin : g_commit_ok
-    assign n_commit_ok[c] = n_whole[c] && n_next[c] == 10'd0;
-  end
+  // Only the addressed channel's commit is ever used
+  assign n_commit_ok = n_whole & {4{pointer_zero}};
 
   always_ff @(posedge clk_pix) begin
     if (rst) begin
       n_we      <= '0;
       n_enable  <= '1;
       n_refused <= '0;
-      n_next    <= '0;
       n_refuse  <= 1'b0;
       n_loading <= '0;
       n_whole   <= '0;
     end else begin
-      n_we     <= '0;
-      n_refuse <= 1'b0;
-
-      if (write_n && word == N_ADDR)
-        n_next[g_channel] <= reg_wdata[9:0];
-
-      if (write_n && word == N_DATA) begin
-        if (n_busy[g_channel]) begin
-          n_refuse <= 1'b1;
-        end else begin
-          n_we[g_channel]   <= 1'b1;
-          n_next[g_channel] <= n_next[g_channel] + 10'd1;
-        end
-      end
+      n_we     <= (accept && n_block) ? 4'b0001 << g_channel : 4'b0000;
+      n_refuse <= write_n && word == N_DATA && n_busy[g_channel];
 
       for (int c = 0; c < 4; c++) begin
         if (write_n && g_channel == 2'(c) && word == N_CTRL) begin
@@ -371,7 +384,7 @@ module host_regs (
           if (n_busy[c]) begin
             n_loading[c] <= 1'b0;
             n_whole[c]   <= 1'b0;
-          end else if (n_loading[c] && n_next[c] == 10'd1023) begin
+          end else if (n_loading[c] && pointer_full) begin
             n_whole[c]   <= 1'b1;
           end
         end
@@ -388,11 +401,6 @@ module host_regs (
       else if (!rst && write_n && g_channel == 2'(c) && word == N_CTRL && reg_wdata[2] && n_commit_ok[c])
         n_complete[c] <= 1'b1;
     end
-  end
-
-  always_ff @(posedge clk_pix) begin
-    n_addr <= n_next[g_channel];
-    n_data <= reg_wdata[17:0];
   end
 
   // Interrupt status, set wins over a clearing write
@@ -494,45 +502,63 @@ module host_regs (
       ch_status[8*c +: 8] = {3'b000, late_seen[c], loss_seen[c], ch_clock_good[c], ch_lock[c], ch_live[c]};
   end
 
+  // Counters and ghost counts
+  //
+  // The channel is chosen before the kind, and the counters are ORed in after
+  // the other registers, which maps to fewer LUTs than one priority chain.
+  logic        count_block;
+  logic [1:0]  count_channel;
+  logic [21:0] count_rdata;
+
+  assign count_block   = (reg_addr[11:7] == 5'b00001 && reg_addr[6:4] <= 3'd5) || (n_block && word == GHOST_COUNT);
+  assign count_channel = n_block ? g_channel : word;
+
   always_comb begin
-    reg_rdata = '0;
+    case ({n_block, reg_addr[6:4]})
+      {1'b0, B_CLK_COUNT[2:0]}:   count_rdata = 22'(clk_count[count_channel]);
+      {1'b0, B_RX_ERRORS[2:0]}:   count_rdata = 22'(rx_errors[count_channel]);
+      {1'b0, B_POOL_MISS[2:0]}:   count_rdata = 22'(pool_miss[count_channel]);
+      {1'b0, B_LATE_SWAPS[2:0]}:  count_rdata = 22'(late_swaps[count_channel]);
+      {1'b0, B_CLAMP_COUNT[2:0]}: count_rdata = clamp_count[count_channel];
+      {1'b0, B_RX_MOVES[2:0]}:    count_rdata = 22'(rx_moves[count_channel]);
+      default:                    count_rdata = ghost_count[count_channel];
+    endcase
+  end
+
+  // Every other register
+  logic [31:0] other_rdata;
+
+  always_comb begin
+    other_rdata = '0;
     case (reg_addr)
-      A_ID:          reg_rdata = ID_VALUE;
-      A_CH_STATUS:   reg_rdata = ch_status;
-      A_REG_HOLD:    reg_rdata = 32'(reg_hold);
-      A_RESET_CTRL:  reg_rdata = 32'({reset_sdr, reset_chan});
-      A_IRQ_STATUS:  reg_rdata = 32'(irq_status);
-      A_IRQ_ENABLE:  reg_rdata = 32'(irq_enable);
+      A_ID:          other_rdata = ID_VALUE;
+      A_CH_STATUS:   other_rdata = ch_status;
+      A_REG_HOLD:    other_rdata = 32'(reg_hold);
+      A_RESET_CTRL:  other_rdata = 32'({reset_sdr, reset_chan});
+      A_IRQ_STATUS:  other_rdata = 32'(irq_status);
+      A_IRQ_ENABLE:  other_rdata = 32'(irq_enable);
       default: ;
     endcase
 
-    if (pixel_block) reg_rdata = pixel_rdata;
-
-    case (block)
-      B_CLK_COUNT:   reg_rdata = 32'(clk_count[word]);
-      B_RX_ERRORS:   reg_rdata = 32'(rx_errors[word]);
-      B_POOL_MISS:   reg_rdata = 32'(pool_miss[word]);
-      B_LATE_SWAPS:  reg_rdata = 32'(late_swaps[word]);
-      B_CLAMP_COUNT: reg_rdata = 32'(clamp_count[word]);
-      B_RX_MOVES:    reg_rdata = 32'(rx_moves[word]);
-      default: ;
-    endcase
+    if (pixel_block) other_rdata = pixel_rdata;
 
     if (g_block && word == G_ADDR)
-      reg_rdata = 32'(g_next[g_channel]);
+      other_rdata = 32'(pointer_now);
     if (g_block && word == G_CTRL)
-      reg_rdata = 32'({g_active[g_channel], g_refused[g_channel], g_busy[g_channel]});
+      other_rdata = 32'({g_active[g_channel], g_refused[g_channel], g_busy[g_channel]});
 
     if (n_block)
       case (word)
-        N_ADDR:      reg_rdata = 32'(n_next[g_channel]);
-        N_CTRL:      reg_rdata = 32'({ghost_on[g_channel], n_refused[g_channel], 1'b0,
-                                      n_complete[g_channel], n_enable[g_channel]});
-        GHOST_COUNT: reg_rdata = 32'(ghost_count[g_channel]);
+        N_ADDR:  other_rdata = 32'(pointer_now);
+        N_CTRL:  other_rdata = 32'({ghost_on[g_channel], n_refused[g_channel], 1'b0,
+                                   n_complete[g_channel], n_enable[g_channel]});
         default: ;
       endcase
+  end
 
-    // Every register reads 0 in reset, ID included.
+  // Every register reads 0 in reset, ID included.
+  always_comb begin
+    reg_rdata = other_rdata | (count_block ? 32'(count_rdata) : 32'd0);
     if (rst || !aligned) reg_rdata = '0;
   end
 

@@ -119,8 +119,10 @@ with_planted && flush_fault flush_no_hold rtl/stream_fifo.sv pointer_jump \
 with_planted && plant rtl/host_regs.sv "$out/planted/host_regs.sv" \
   "irq_status <= (irq_status & ~irq_clear) | irq_set;" \
   "irq_status <= fault == 1 ? (irq_status | irq_set) & ~irq_clear : (irq_status & ~irq_clear) | irq_set;" \
-  "if (g_busy[g_channel]) begin g_refuse <= 1'b1;" \
-  "if (g_busy[g_channel] && fault != 2) begin g_refuse <= 1'b1;" \
+  "assign table_busy = n_block ? n_busy[g_channel] : g_busy[g_channel];" \
+  "assign table_busy = n_block ? n_busy[g_channel] : g_busy[g_channel] && fault != 2;" \
+  "g_refuse <= write_g && word == G_DATA && g_busy[g_channel];" \
+  "g_refuse <= write_g && word == G_DATA && g_busy[g_channel] && fault != 2;" \
   "if (!reg_hold) begin" "if (!reg_hold || fault == 3) begin"
 
 # Faults planted in host_regs: N_DATA taken while pending (1), while active (2)
