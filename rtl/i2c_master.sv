@@ -36,10 +36,6 @@ module i2c_master #(
   localparam int FILTER      = (DIVIDER * 7 + 263) / 264;
   localparam int FILTER_BITS = $clog2(FILTER + 1);
 
-  localparam logic [5:0] SLOT_START = 6'd0;
-  localparam logic [5:0] SLOT_STOP  = 6'd46;
-  localparam logic [5:0] SLOT_FREE  = 6'd47;
-
   if (DIVIDER < 8 || DIVIDER % 8 != 0) begin : g_divider_check
     $error("i2c_master: DIVIDER must be a multiple of 8, not %0d", DIVIDER);
   end
@@ -87,15 +83,70 @@ module i2c_master #(
     else                      step_count <= step_count + 1'b1;
   end
 
-  // Write sequence
-  logic [5:0]  slot;
-  logic [2:0]  phase;
-  logic [39:0] shift;
-  logic        nack_seen, held_seen;
-  logic        ack_slot;
+  // Copy of the write, taken at START
+  logic        load;
+  logic [6:0]  device_copy;
+  logic [15:0] register_copy, value_copy;
 
-  // Slots 1 to 45 carry five bytes, each followed by its acknowledge
-  assign ack_slot = slot == 6'd9 || slot == 6'd18 || slot == 6'd27 || slot == 6'd36 || slot == 6'd45;
+  assign load = start && !busy;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      device_copy   <= device;
+      register_copy <= register_address;
+      value_copy    <= value;
+    end
+  end
+
+  // Write sequence
+  //
+  // The step within the SCL period, the bit within the byte (eight data bits
+  // and the acknowledge) and the byte are one-hot rings, so every decode below
+  // is a single flop and the data bit is an AND-OR of the copy.
+  typedef enum logic [1:0] {SEND_START, SEND_DATA, SEND_STOP, SEND_FREE} part_t;
+
+  part_t      part;
+  logic [7:0] phase;
+  logic [8:0] bit_slot;
+  logic [4:0] byte_slot;
+  logic       nack_seen, held_seen;
+  logic       ack_slot, data_bit, period_end, held_start;
+
+  logic [4:0][7:0] bytes;
+
+  assign bytes[0] = {device_copy, 1'b0};
+  assign bytes[1] = register_copy[15:8];
+  assign bytes[2] = register_copy[7:0];
+  assign bytes[3] = value_copy[15:8];
+  assign bytes[4] = value_copy[7:0];
+
+  always_comb begin
+    data_bit = 1'b0;
+    for (int k = 0; k < 5; k++)
+      for (int j = 0; j < 8; j++)
+        data_bit |= byte_slot[k] && bit_slot[j] && bytes[k][7 - j];
+  end
+
+  assign ack_slot   = bit_slot[8];
+  assign period_end = tick && phase[7];
+  assign held_start = part == SEND_START && phase[1] && (!sda_level || !scl_sync);
+
+  // The rings restart at START, and the step ring also where a held bus
+  // cuts START short.
+  always_ff @(posedge clk) begin
+    if (rst || load || (tick && held_start)) phase <= 8'b0000_0001;
+    else if (tick)                           phase <= {phase[6:0], phase[7]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load) begin
+      bit_slot  <= 9'b0_0000_0001;
+      byte_slot <= 5'b0_0001;
+    end else if (period_end && part == SEND_DATA) begin
+      bit_slot <= {bit_slot[7:0], bit_slot[8]};
+      if (ack_slot) byte_slot <= {byte_slot[3:0], byte_slot[4]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,9 +156,7 @@ module i2c_master #(
       held      <= 1'b0;
       scl_oe    <= 1'b0;
       sda_oe    <= 1'b0;
-      slot      <= '0;
-      phase     <= '0;
-      shift     <= '0;
+      part      <= SEND_START;
       nack_seen <= 1'b0;
       held_seen <= 1'b0;
     end else begin
@@ -116,41 +165,34 @@ module i2c_master #(
       if (!busy) begin
         if (start) begin
           busy      <= 1'b1;
-          slot      <= SLOT_START;
-          phase     <= '0;
+          part      <= SEND_START;
           nack_seen <= 1'b0;
           held_seen <= 1'b0;
-          shift     <= {device, 1'b0, register_address, value};
         end
       end else if (tick) begin
-        phase <= phase + 3'd1;
-
-        case (slot)
-          SLOT_START: begin
-            if (phase == 3'd1) begin
-              if (!sda_level || !scl_sync) begin
-                held_seen <= 1'b1;
-                slot      <= SLOT_FREE;
-                phase     <= '0;
-              end else begin
-                sda_oe <= 1'b1;
-              end
+        case (part)
+          SEND_START: begin
+            if (held_start) begin
+              held_seen <= 1'b1;
+              part      <= SEND_FREE;
+            end else if (phase[1]) begin
+              sda_oe <= 1'b1;
             end
-            if (phase == 3'd4) scl_oe <= 1'b1;
-            if (phase == 3'd7) slot <= slot + 6'd1;
+            if (phase[4]) scl_oe <= 1'b1;
+            if (phase[7]) part <= SEND_DATA;
           end
 
-          SLOT_STOP: begin
-            if (phase == 3'd0) sda_oe <= 1'b1;
-            if (phase == 3'd4) scl_oe <= 1'b0;
-            if (phase == 3'd7) begin
+          SEND_STOP: begin
+            if (phase[0]) sda_oe <= 1'b1;
+            if (phase[4]) scl_oe <= 1'b0;
+            if (phase[7]) begin
               sda_oe <= 1'b0;
-              slot   <= SLOT_FREE;
+              part   <= SEND_FREE;
             end
           end
 
-          SLOT_FREE: begin
-            if (phase == 3'd7) begin
+          SEND_FREE: begin
+            if (phase[7]) begin
               busy <= 1'b0;
               done <= 1'b1;
               nack <= nack_seen;
@@ -159,23 +201,22 @@ module i2c_master #(
           end
 
           default: begin
-            if (phase == 3'd0) sda_oe <= !ack_slot && !shift[39];
-            if (phase == 3'd4) scl_oe <= 1'b0;
-            if (phase == 3'd7) begin
-              if (!ack_slot) shift <= shift << 1;
+            if (phase[0]) sda_oe <= !ack_slot && !data_bit;
+            if (phase[4]) scl_oe <= 1'b0;
+            if (phase[7]) begin
               if (!scl_sync) begin
                 // SCL never rose, so there is no bus to send STOP on
                 held_seen <= 1'b1;
                 scl_oe    <= 1'b0;
                 sda_oe    <= 1'b0;
-                slot      <= SLOT_FREE;
+                part      <= SEND_FREE;
               end else begin
                 scl_oe <= 1'b1;
                 if (ack_slot && sda_level) begin
                   nack_seen <= 1'b1;
-                  slot      <= SLOT_STOP;
-                end else begin
-                  slot <= slot + 6'd1;
+                  part      <= SEND_STOP;
+                end else if (ack_slot && byte_slot[4]) begin
+                  part <= SEND_STOP;
                 end
               end
             end

@@ -5,6 +5,8 @@
 // vertical blanking, then goes out as two register writes, the long time
 // first. A failed pair stays waiting for the next blanking. Raw writes from
 // the host start at once on an idle master and are refused on a busy one.
+// The masters load their writes from one shared start path, one channel per
+// cycle, so a start can wait up to three cycles for the other channels.
 module sensor_ctrl #(
   parameter int HTOTAL       = 2200,
   parameter int VTOTAL       = 1600,
@@ -76,7 +78,6 @@ module sensor_ctrl #(
   logic [6:0]       i2c_dev;
   logic [31:0]      i2c_reg_exp;
   logic [3:0]       exp_ctrl;
-  logic [3:0][31:0] exp_manual;
   logic [17:0]      raw_addr;
   logic             aligned, manual_block, write_manual;
   logic [1:0]       manual_channel;
@@ -92,7 +93,6 @@ module sensor_ctrl #(
       i2c_dev         <= 7'h36;
       i2c_reg_exp     <= 32'h0202_0204;
       exp_ctrl        <= '0;
-      exp_manual      <= '0;
       raw_addr        <= '0;
     end else begin
       if (write_to(reg_we, reg_addr, A_SENSOR_CTRL))  sensor_ctrl_reg <= reg_wdata[7:0];
@@ -100,8 +100,34 @@ module sensor_ctrl #(
       if (write_to(reg_we, reg_addr, A_I2C_REG_EXP))  i2c_reg_exp     <= reg_wdata;
       if (write_to(reg_we, reg_addr, A_EXP_CTRL))     exp_ctrl        <= reg_wdata[3:0];
       if (write_to(reg_we, reg_addr, A_I2C_RAW_ADDR)) raw_addr        <= reg_wdata[17:0];
-      if (write_manual)             exp_manual[manual_channel] <= reg_wdata;
     end
+  end
+
+  // Pair sources
+  //
+  // EXP_MANUAL and the builder's last pair of each channel are kept in
+  // distributed RAM, read at the start of a pair for the granted channel only.
+  // EXP_MANUAL must read 0 after rst_pix, so its entries carry written flags.
+  logic [31:0] manual [4];
+  logic [31:0] builder [4];
+  logic [15:0] short_time [4];
+  logic [3:0]  manual_written;
+  logic [1:0]  builder_channel;
+
+  always_comb begin
+    builder_channel = 2'd0;
+    for (int c = 0; c < 4; c++)
+      if (exp_we[c]) builder_channel = 2'(c);
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (!rst_pix && write_manual) manual[manual_channel] <= reg_wdata;
+    if (exp_we != '0)             builder[builder_channel] <= {exp_long, exp_short};
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix)           manual_written                 <= '0;
+    else if (write_manual) manual_written[manual_channel] <= 1'b1;
   end
 
   // Channel sequencers
@@ -109,19 +135,20 @@ module sensor_ctrl #(
 
   logic [3:0] busy, nack_seen, refused_seen, held_seen;
   logic [3:0] status_clear_nack, status_clear_refused, status_clear_held;
+  logic [3:0] raw_want, pair_want, short_want, grant;
 
   assign status_clear_nack    = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[7:4]   : 4'd0;
   assign status_clear_refused = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[11:8]  : 4'd0;
   assign status_clear_held    = write_to(reg_we, reg_addr, A_I2C_STATUS) ? reg_wdata[15:12] : 4'd0;
 
+  // Shared start path
+  logic [3:0]  load;
+  logic [15:0] start_register, start_value;
+
   for (genvar c = 0; c < 4; c++) begin : g_sensor
     job_t        job;
     logic        raw_request, mode_rise, mode_fall, new_pair, in_window, send;
-    logic        pending, newer, tried;
-    logic [15:0] auto_long, auto_short;
-    logic [15:0] send_short;
-    logic        start;
-    logic [15:0] start_register, start_value;
+    logic        pending, newer, tried, short_due;
     logic        done, nack, held, master_busy;
 
     assign raw_request = write_to(reg_we, reg_addr, A_I2C_RAW_DATA) && raw_addr[17:16] == 2'(c);
@@ -144,21 +171,10 @@ module sensor_ctrl #(
 
     assign send = job == IDLE && pending && !tried && live_now && in_window && i2c_dev != '0;
 
-    // Master start, taken in the same cycle
-    assign start = (job == IDLE && (raw_request || send)) || (job == LONG && done && !nack && !held);
-
-    assign start_register = (job == LONG) ? i2c_reg_exp[15:0] :
-                            raw_request   ? raw_addr[15:0]    : i2c_reg_exp[31:16];
-    assign start_value    = (job == LONG) ? send_short        :
-                            raw_request   ? reg_wdata[15:0]   :
-                            exp_ctrl[c]   ? exp_manual[c][31:16] : auto_long;
-
-    always_ff @(posedge clk_pix) begin
-      if (exp_we[c]) begin
-        auto_long  <= exp_long;
-        auto_short <= exp_short;
-      end
-    end
+    // Start requests, of which a raw write always gets the cycle
+    assign raw_want[c]   = job == IDLE && raw_request;
+    assign pair_want[c]  = send && !raw_request;
+    assign short_want[c] = (job == LONG && done && !nack && !held) || short_due;
 
     always_ff @(posedge clk_pix) begin
       if (rst_pix) begin
@@ -166,7 +182,7 @@ module sensor_ctrl #(
         pending        <= 1'b0;
         newer          <= 1'b0;
         tried          <= 1'b0;
-        send_short     <= '0;
+        short_due      <= 1'b0;
         nack_seen[c]    <= 1'b0;
         refused_seen[c] <= 1'b0;
         held_seen[c]    <= 1'b0;
@@ -176,16 +192,17 @@ module sensor_ctrl #(
 
         if (mode_fall) pending <= 1'b0;
 
+        short_due <= short_want[c] && !grant[c];
+
         // Sequencer
         case (job)
           IDLE: begin
             if (raw_request) begin
               job <= RAW;
-            end else if (send) begin
-              job        <= LONG;
-              tried      <= 1'b1;
-              newer      <= 1'b0;
-              send_short <= exp_ctrl[c] ? exp_manual[c][15:0] : auto_short;
+            end else if (send && grant[c]) begin
+              job   <= LONG;
+              tried <= 1'b1;
+              newer <= 1'b0;
             end
           end
 
@@ -223,11 +240,60 @@ module sensor_ctrl #(
 
     i2c_master #(.DIVIDER(I2C_DIVIDER)) u_master (
       .clk(clk_pix), .rst(rst_pix),
-      .start, .device(i2c_dev), .register_address(start_register), .value(start_value),
+      .start(load[c]), .device(i2c_dev), .register_address(start_register), .value(start_value),
       .busy(master_busy), .done, .nack, .held,
       .scl_oe(scl_oe[c]), .sda_oe(sda_oe[c]), .scl_in(scl_in[c]), .sda_in(sda_in[c])
     );
   end
+
+  // Start grant
+  //
+  // A raw write comes from the register bus and cannot wait, and only one
+  // channel can have one in a cycle. Otherwise the lowest channel that wants
+  // to start gets the cycle. Every write holds its master for 48 SCL periods,
+  // so no start waits more than three cycles.
+  logic [3:0] want;
+
+  assign want = pair_want | short_want;
+
+  always_comb begin
+    grant = raw_want;
+    if (raw_want == '0)
+      for (int c = 3; c >= 0; c--)
+        if (want[c]) grant = 4'b0001 << c;
+  end
+
+  // The granted master loads its write in the next cycle, from registered
+  // selects, because the pair sources are RAM read at the granted channel.
+  logic [1:0]  load_channel;
+  logic        load_raw, load_long;
+  logic [15:0] raw_value;
+  logic [31:0] pair_time;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix) load <= '0;
+    else         load <= grant;
+    load_raw  <= raw_want != '0;
+    load_long <= raw_want == '0 && (pair_want & grant) != '0;
+    for (int c = 0; c < 4; c++)
+      if (grant[c]) load_channel <= 2'(c);
+    if (raw_want != '0) raw_value <= reg_wdata[15:0];
+  end
+
+  // The pair of the loading channel, as its mode selects it at the start
+  assign pair_time = exp_ctrl[load_channel] ? (manual_written[load_channel] ? manual[load_channel] : 32'd0)
+                                            : builder[load_channel];
+
+  // The short time is kept from the start of the pair, so a newer pair can
+  // never pair its short time with the long time already sent.
+  always_ff @(posedge clk_pix) begin
+    if (load_long && load != '0) short_time[load_channel] <= pair_time[15:0];
+  end
+
+  assign start_register = load_raw  ? raw_addr[15:0]     :
+                          load_long ? i2c_reg_exp[31:16] : i2c_reg_exp[15:0];
+  assign start_value    = load_raw  ? raw_value          :
+                          load_long ? pair_time[31:16]   : short_time[load_channel];
 
   // Frame timer
   localparam int COLUMN_BITS = $clog2(HTOTAL);

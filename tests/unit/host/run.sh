@@ -147,13 +147,12 @@ with_planted && plant rtl/sensor_ctrl.sv "$out/planted/sensor_ctrl.sv" \
   "if (done && (nack || held)) job <= IDLE;" \
   "if (done && (nack || held)) begin job <= IDLE; if (fault == 2) pending <= 1'b0; end" \
   "sensor_fsync <= (timer_line == '0)" "sensor_fsync <= (timer_line == '0 || (fault == 3 && timer_line == 1))" \
-  "raw_request ? raw_addr[15:0]" "raw_request && !(fault == 5 && send) ? raw_addr[15:0]" \
-  "raw_request ? reg_wdata[15:0]" "raw_request && !(fault == 5 && send) ? reg_wdata[15:0]" \
+  "assign raw_want[c] = job == IDLE && raw_request;" "assign raw_want[c] = job == IDLE && raw_request && !(fault == 5 && send);" \
+  "assign pair_want[c] = send && !raw_request;" "assign pair_want[c] = send && (!raw_request || fault == 5);" \
   "if (raw_request) begin job <= RAW;" "if (raw_request && !(fault == 5 && send)) begin job <= RAW;" \
   "(raw_request && job != IDLE)" "(raw_request && (job != IDLE || (fault == 5 && send)))"
 with_planted && plant rtl/i2c_master.sv "$out/planted/i2c_master.sv" \
-  "if (phase == 3'd0) sda_oe <= !ack_slot && !shift[39];" \
-  "if (phase == 3'd0) sda_oe <= fault == 6 && slot >= 6'd1 && slot <= 6'd7 ? !device[3'(6'd7 - slot)] : !ack_slot && !shift[39];"
+  "assign bytes[0] = {device_copy, 1'b0};" "assign bytes[0] = fault == 6 ? {device, 1'b0} : {device_copy, 1'b0};"
 
 failures=0
 
