@@ -248,41 +248,72 @@ module host_regs (
     end
   end
 
-  // Table pointers
+  // Table state
   //
-  // G_ADDR and N_ADDR of the four channels sit in one 8 x 10 distributed RAM,
-  // addressed by the N block bit and the channel of the access, because every
-  // access touches only its own channel's pointer. The RAM has no reset, so an
-  // entry reads 0 until its first write after rst.
-  logic [9:0] pointer [8];
-  logic [7:0] pointer_written;
-  logic [2:0] pointer_index;
-  logic [9:0] pointer_now;
-  logic       pointer_full, pointer_zero;
-  logic [3:0] g_busy, n_busy;
+  // G_ADDR and N_ADDR of the four channels sit in one 8-entry distributed
+  // RAM, addressed by the N block bit and the channel of the access, together
+  // with the refused bit and the whole-load flags, because every access
+  // touches only its own channel's entry. The RAM has no reset, so an entry
+  // reads 0 until its first write after rst.
+  typedef struct packed {
+    logic       refused;
+    logic       whole;
+    logic       loading;
+    logic [9:0] pointer;
+  } table_state_t;
 
-  assign pointer_index = {reg_addr[7], g_channel};
-  assign pointer_now   = pointer_written[pointer_index] ? pointer[pointer_index] : 10'd0;
-  assign pointer_full  = pointer_now == 10'd1023;
-  assign pointer_zero  = pointer_now == 10'd0;
+  table_state_t table_state [8];
+  table_state_t state_now, state_next;
+  logic [7:0]   state_written;
+  logic [2:0]   state_index;
+  logic [9:0]   pointer_now;
+  logic         pointer_full, pointer_zero;
+  logic [3:0]   g_busy, n_busy;
+
+  assign state_index  = {reg_addr[7], g_channel};
+  assign state_now    = state_written[state_index] ? table_state[state_index] : '0;
+  assign pointer_now  = state_now.pointer;
+  assign pointer_full = pointer_now == 10'd1023;
+  assign pointer_zero = pointer_now == 10'd0;
 
   // Table writes of the addressed channel
-  logic write_table, write_address, write_entry, table_busy, accept;
+  logic write_table, write_address, write_entry, write_control, table_busy, accept, refuse;
 
   assign write_table   = write_g || write_n;
   assign write_address = write_table && word == G_ADDR;
   assign write_entry   = write_table && word == G_DATA;
+  assign write_control = write_table && word == G_CTRL;
   assign table_busy    = n_block ? n_busy[g_channel] : g_busy[g_channel];
   assign accept        = write_entry && !table_busy;
+  assign refuse        = write_entry && table_busy;
 
-  always_ff @(posedge clk_pix) begin
-    if (!rst && (write_address || accept))
-      pointer[pointer_index] <= write_address ? reg_wdata[9:0] : pointer_now + 10'd1;
+  // Whole-load tracking, used for N only
+  always_comb begin
+    state_next = state_now;
+    if (write_address) begin
+      state_next.pointer = reg_wdata[9:0];
+      state_next.loading = reg_wdata[9:0] == 10'd0;
+      state_next.whole   = 1'b0;
+    end
+    if (accept) begin
+      state_next.pointer = pointer_now + 10'd1;
+      if (state_now.loading && pointer_full) state_next.whole = 1'b1;
+    end
+    if (refuse) begin
+      state_next.refused = 1'b1;
+      state_next.loading = 1'b0;
+      state_next.whole   = 1'b0;
+    end
+    if (write_control && (n_block ? reg_wdata[3] : reg_wdata[1])) state_next.refused = 1'b0;
   end
 
   always_ff @(posedge clk_pix) begin
-    if (rst)                              pointer_written                <= '0;
-    else if (write_address || accept)     pointer_written[pointer_index] <= 1'b1;
+    if (!rst && write_table && word != GHOST_COUNT) table_state[state_index] <= state_next;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst)                                    state_written              <= '0;
+    else if (write_table && word != GHOST_COUNT) state_written[state_index] <= 1'b1;
   end
 
   // One write port serves both tables, because an access goes to one of them
@@ -303,7 +334,6 @@ module host_regs (
   //
   // A swap request still travelling to the merge counts as pending, so a
   // G_DATA write in the cycle of g_swap is refused as well.
-  logic [3:0] g_refused;
   logic       g_refuse;
 
   assign g_busy = g_pending | g_swap;
@@ -312,7 +342,6 @@ module host_regs (
     if (rst) begin
       g_we      <= '0;
       g_swap    <= '0;
-      g_refused <= '0;
       g_refuse  <= 1'b0;
     end else begin
       g_we     <= (accept && g_block) ? 4'b0001 << g_channel : 4'b0000;
@@ -321,13 +350,6 @@ module host_regs (
 
       if (write_g && word == G_CTRL && reg_wdata[0] && !g_busy[g_channel])
         g_swap[g_channel] <= 1'b1;
-
-      for (int c = 0; c < 4; c++) begin
-        if (write_g && g_channel == 2'(c) && word == G_CTRL && reg_wdata[1])
-          g_refused[c] <= 1'b0;
-        if (write_g && g_channel == 2'(c) && word == G_DATA && g_busy[c])
-          g_refused[c] <= 1'b1;
-      end
     end
   end
 
@@ -341,11 +363,8 @@ module host_regs (
   // from a write of 0 to N_ADDR with none refused, so that a load cut by a
   // reset or a loss cannot be committed with old or shifted entries.
   logic [3:0] n_enable;
-  logic [3:0] n_loading;
-  logic [3:0] n_whole;
   logic [3:0] n_commit_ok;
   logic [3:0] n_complete;
-  logic [3:0] n_refused;
   logic       n_refuse;
 
   initial n_complete = '1;
@@ -354,41 +373,19 @@ module host_regs (
   assign ghost_want = n_enable & n_complete;
 
   // Only the addressed channel's commit is ever used
-  assign n_commit_ok = n_whole & {4{pointer_zero}};
+  assign n_commit_ok = {4{state_now.whole && pointer_zero}};
 
   always_ff @(posedge clk_pix) begin
     if (rst) begin
-      n_we      <= '0;
-      n_enable  <= '1;
-      n_refused <= '0;
-      n_refuse  <= 1'b0;
-      n_loading <= '0;
-      n_whole   <= '0;
+      n_we     <= '0;
+      n_enable <= '1;
+      n_refuse <= 1'b0;
     end else begin
       n_we     <= (accept && n_block) ? 4'b0001 << g_channel : 4'b0000;
       n_refuse <= write_n && word == N_DATA && n_busy[g_channel];
 
-      for (int c = 0; c < 4; c++) begin
-        if (write_n && g_channel == 2'(c) && word == N_CTRL) begin
-          n_enable[c] <= reg_wdata[0];
-          if (reg_wdata[3]) n_refused[c] <= 1'b0;
-        end
-        if (write_n && g_channel == 2'(c) && word == N_DATA && n_busy[c])
-          n_refused[c] <= 1'b1;
-
-        // Whole-table tracking
-        if (write_n && g_channel == 2'(c) && word == N_ADDR) begin
-          n_loading[c] <= reg_wdata[9:0] == 10'd0;
-          n_whole[c]   <= 1'b0;
-        end else if (write_n && g_channel == 2'(c) && word == N_DATA) begin
-          if (n_busy[c]) begin
-            n_loading[c] <= 1'b0;
-            n_whole[c]   <= 1'b0;
-          end else if (n_loading[c] && pointer_full) begin
-            n_whole[c]   <= 1'b1;
-          end
-        end
-      end
+      for (int c = 0; c < 4; c++)
+        if (write_n && g_channel == 2'(c) && word == N_CTRL) n_enable[c] <= reg_wdata[0];
     end
   end
 
@@ -545,12 +542,12 @@ module host_regs (
     if (g_block && word == G_ADDR)
       other_rdata = 32'(pointer_now);
     if (g_block && word == G_CTRL)
-      other_rdata = 32'({g_active[g_channel], g_refused[g_channel], g_busy[g_channel]});
+      other_rdata = 32'({g_active[g_channel], state_now.refused, g_busy[g_channel]});
 
     if (n_block)
       case (word)
         N_ADDR:  other_rdata = 32'(pointer_now);
-        N_CTRL:  other_rdata = 32'({ghost_on[g_channel], n_refused[g_channel], 1'b0,
+        N_CTRL:  other_rdata = 32'({ghost_on[g_channel], state_now.refused, 1'b0,
                                    n_complete[g_channel], n_enable[g_channel]});
         default: ;
       endcase
