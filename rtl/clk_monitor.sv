@@ -43,16 +43,21 @@ module clk_monitor #(
 
   // Free-running counter in clk_word
   // No reset reaches it, so it counts whenever the clock runs. The initial
-  // values are the power-up state of the flops.
+  // value is the power-up state of the flops. It counts in Gray code itself,
+  // because each next bit is a function of the four bits and fits one LUT.
   /* verilator lint_off PROCASSINIT */
-  logic [3:0] word_count = '0;
-  logic [3:0] word_gray  = '0;
+  logic [3:0] word_gray = '0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk_word) begin
-    word_count <= word_count + 4'd1;
-    word_gray  <= (word_count + 4'd1) ^ ((word_count + 4'd1) >> 1);
-  end
+  function automatic logic [3:0] gray_next(input logic [3:0] gray);
+    logic [3:0] count;
+    count[3] = gray[3];
+    for (int i = 2; i >= 0; i--) count[i] = count[i+1] ^ gray[i];
+    count = count + 4'd1;
+    return count ^ (count >> 1);
+  endfunction
+
+  always_ff @(posedge clk_word) word_gray <= gray_next(word_gray);
 
   // Increments seen in clk_pix
   logic [3:0] seen;
