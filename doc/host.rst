@@ -603,6 +603,31 @@ raw write has ended, if the window is still open, or in the next blanking.
 The master copies the device address, register and value when it starts a
 write, so registers written during a write change only the next one.
 
+Start path
+~~~~~~~~~~
+
+The four masters take their writes from one shared start path. In each
+clk_pix cycle it grants one channel a start. A raw write comes first, because
+its value is on the register bus only in the cycle of the ``I2C_RAW_DATA``
+write. Otherwise the lowest channel with a pair or a short write to start gets
+the cycle, unless the cycle has a register write or a builder pair. The
+sequencer of the granted channel moves on in that cycle, so ``I2C_STATUS``
+shows it busy from the next one, and the master copies its write in the next
+cycle from registered selects. No register or pair source can change between
+the grant and the copy, so the copy holds the values of the grant cycle. A
+granted master is busy for 48 SCL periods, so grants in a row go to different
+channels, and a start waits at most three cycles for the others and one for
+each register write or builder pair in between. That is far inside the start
+window, and a short write that waits only adds to the bus free time after the
+long one.
+
+``EXP_MANUAL[c]``, the builder's last pair of each channel and the short time
+of the running pair are kept in distributed RAM and read for the granted
+channel only. The short time is written at the start of the pair, so a newer
+pair never mixes its short time with a long time already sent. The master
+selects each bit from its copy with one-hot rings for the step, the bit and
+the byte.
+
 Reset and frame sync
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -681,6 +706,13 @@ Meeting requests
      - the channel stays in reset until the monitor releases it
    * - exposure write and raw I2C write both waiting
      - one runs first, the order is free, and they do not overlap
+   * - starts of two or more channels in the same cycle (pairs, short writes)
+     - the lowest channel starts first and each other one a cycle later
+   * - raw write and a start of another channel in the same cycle
+     - the raw write starts first, the other channel a cycle later
+   * - pair or short write due in the cycle of a register write or a builder
+       pair
+     - it starts in the next cycle, with the values after that write
    * - stream read during ``rst_sdr``
      - all ones from the first missing word, ``CAP_STATUS.underrun`` set
    * - stream read and capture write on the same words

@@ -6,7 +6,7 @@
 // first. A failed pair stays waiting for the next blanking. Raw writes from
 // the host start at once on an idle master and are refused on a busy one.
 // The masters load their writes from one shared start path, one channel per
-// cycle, so a start can wait up to three cycles for the other channels.
+// cycle, so a start can wait a few cycles for the other channels.
 module sensor_ctrl #(
   parameter int HTOTAL       = 2200,
   parameter int VTOTAL       = 1600,
@@ -250,21 +250,25 @@ module sensor_ctrl #(
   //
   // A raw write comes from the register bus and cannot wait, and only one
   // channel can have one in a cycle. Otherwise the lowest channel that wants
-  // to start gets the cycle. Every write holds its master for 48 SCL periods,
-  // so no start waits more than three cycles.
+  // to start gets the cycle, but not in a cycle with a register write or a
+  // builder pair. The granted master loads its write in the next cycle, and
+  // that keeps every register and pair source it copies as it was in the
+  // cycle of the grant.
   logic [3:0] want;
+  logic       quiet;
 
-  assign want = pair_want | short_want;
+  assign want  = pair_want | short_want;
+  assign quiet = !reg_we && exp_we == '0;
 
   always_comb begin
     grant = raw_want;
-    if (raw_want == '0)
+    if (raw_want == '0 && quiet)
       for (int c = 3; c >= 0; c--)
         if (want[c]) grant = 4'b0001 << c;
   end
 
-  // The granted master loads its write in the next cycle, from registered
-  // selects, because the pair sources are RAM read at the granted channel.
+  // The load runs from registered selects, because the pair sources are RAM
+  // read at the granted channel.
   logic [1:0]  load_channel;
   logic        load_raw, load_long;
   logic [15:0] raw_value;
