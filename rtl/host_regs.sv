@@ -287,7 +287,7 @@ module host_regs (
   assign accept        = write_entry && !table_busy;
   assign refuse        = write_entry && table_busy;
 
-  // Whole-load tracking, used for N only
+  // Next state of the addressed entry, whose whole-load flags only N uses
   always_comb begin
     state_next = state_now;
     if (write_address) begin
