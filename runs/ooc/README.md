@@ -1,5 +1,158 @@
 # Units out of context
 
+## Host line, second reduction (commits a0624a1 to e6da124)
+
+Run on 2026-12-23 with `scripts/flow/ooc.sh OUT UNIT` for the four units of
+the host line (the commands of `make ooc`), in a worktree of commit e6da124,
+beside other simulations. The figures of 6e5dbc0 are those of its run below,
+which the same commands gave again to the last digit on 6213da5, whose RTL is
+that of 6e5dbc0.
+
+Before any change we measured where the LUTs of the line went on 6e5dbc0, with
+Yosys `synth_ecp5 -nowidelut` as in `ooc.sh`, in two ways: by removing one part
+from a copy of a unit and synthesizing it again, and by sharing each LUT4 (a
+CCU2C counts two) among the flops and outputs that it feeds. Each
+`i2c_master` was also synthesized with its hierarchy kept.
+
+| Part on 6e5dbc0 | LUTs | How measured |
+|---|---|---|
+| host_regs read select (`reg_rdata`) | 611 | shared by what it feeds |
+| of which the 24 counter words and 4 ghost counts | 428 LUT4 | removed (339 and 89) |
+| host_regs `G_ADDR` and `N_ADDR` counters with load, increment and channel select | 293 | shared by what it feeds |
+| host_regs whole-load flags and complete (`n_whole`, `n_loading`, `n_complete`) | 76 | shared by what it feeds |
+| sensor_ctrl choice of each write's register and value per channel, and `send_short` | 397 LUT4 | removed |
+| four `i2c_master` | 492 | hierarchy kept: 111 LUT4 and 6 CCU2C each |
+| of which each master's 40-bit shift register with its load select | 44 | shared by what it feeds |
+| qspi_port | 268 | TRELLIS_COMB out of context |
+| four clk_monitor | 404 | TRELLIS_COMB out of context, 63 LUT4 and 14 CCU2C each |
+
+The host registers spent most on reading the counters and on eight 10-bit
+table pointers kept in flops, each with its own load, increment and compares.
+Sensor control spent most on choosing, per channel, which register and value
+a write loads, and on the shift register that each master loads from that
+choice.
+
+### Changes
+
+| Commit | Change | Unit | TRELLIS_COMB before | after |
+|---|---|---|---|---|
+| a0624a1 | `G_ADDR` and `N_ADDR` of all channels in one 8 x 10 distributed RAM with one increment and one compare for the addressed channel, and the counters read by channel first and ORed in after the other registers | host_regs | 1,157 (6e5dbc0) | 866 |
+| c679ab2 | one shared start path for the four masters, one channel per cycle, loaded from registered selects, with `EXP_MANUAL`, the builder's pairs and the kept short times in distributed RAM, and in each master a copy of its write whose bits one-hot step, bit and byte rings pick | sensor_ctrl | 1,313 (6e5dbc0) | 1,027 |
+| 554191d | refused bit and whole-load flags of each channel moved into the table-state RAM | host_regs | 866 | 831 |
+| 2a367e0 | the clk_word counter counts in Gray code itself | clk_monitor | 101 (6e5dbc0) | 97 |
+| 82accd0 | no pair or short-write grant in a cycle with a register write or a builder pair | sensor_ctrl | 1,027 | 1,026 |
+
+```
+host_regs: utilization
+  TRELLIS_COMB        831 / 83640
+  TRELLIS_FF          504 / 83640
+  TRELLIS_RAMW          9 / 10455
+clocks
+  clk_pix                                    149.77 MHz  (target 140.02)  met
+sensor_ctrl: utilization
+  TRELLIS_COMB       1026 / 83640
+  TRELLIS_FF          532 / 83640
+  TRELLIS_RAMW         28 / 10455
+clocks
+  clk_pix                                    181.46 MHz  (target 140.02)  met
+clk_monitor: utilization
+  TRELLIS_COMB         97 / 83640
+  TRELLIS_FF           76 / 83640
+clocks
+  clk_pix                                    221.19 MHz  (target 140.02)  met
+  clk_word                                   742.39 MHz  (target 176.03)  met
+```
+
+| Unit | Copies | TRELLIS_COMB 6e5dbc0 | TRELLIS_COMB e6da124 | TRELLIS_FF 6e5dbc0, e6da124 | Clock | Fmax 6e5dbc0 | Fmax e6da124 | Constraint |
+|---|---|---|---|---|---|---|---|---|
+| qspi_port | 1 | 268 | 268 | 390, 390 | qspi_sck | 166.31 MHz | 166.31 MHz | 64 |
+| qspi_port | | | | | clk_pix | 352.11 MHz | 352.11 MHz | 140 |
+| qspi_port | | | | | clk_sdr | 193.84 MHz | 193.84 MHz | 160 |
+| host_regs | 1 | 1,157 | 831 | 602, 504 | clk_pix | 183.65 MHz | 149.77 MHz | 140 |
+| sensor_ctrl | 1 | 1,313 | 1,026 | 756, 532 | clk_pix | 182.78 MHz | 181.46 MHz | 140 |
+| clk_monitor | 4 | 101 | 97 | 79, 76 | clk_pix | 232.67 MHz | 221.19 MHz | 140 |
+| clk_monitor | | | | | clk_word | 693.48 MHz | 742.39 MHz | 176 |
+| Host line | | 3,142 | 2,513 | | | | | 1,800 |
+
+The host line goes from 3,142 to 2,513 TRELLIS_COMB (20% less) and still
+misses the customer's 1,800 by 713. Distributed RAM rises from 13 to 37
+TRELLIS_RAMW. The line uses no more EBR than before, the one DP16KD of
+`qspi_port`. Every clock of every unit stays a third above its target. The
+limiting clk_pix path of host_regs runs from a written flag of the table-state
+RAM through the entry select and the increment into the RAM's write data
+(2.06 ns logic, 4.62 ns routing). That of sensor_ctrl runs from `I2C_DEV`
+through a channel's start request and the grant into the load channel
+register (1.76 ns logic, 3.75 ns routing).
+
+### Behaviour
+
+The registers, their bits, reset values and read timing are unchanged, and so
+is the I2C sequence of every write. Two things seen at the pins change, both
+inside the host page's sensor control. A master now copies its write in the
+cycle after its grant, so its bus acts one clk_pix (9.5 ns) later than on
+6e5dbc0, while `I2C_STATUS` shows it busy from the same cycle as before. A
+pair or short write waits while another channel has the start path, and in a
+cycle with a register write or a builder pair, a few cycles at most, so that
+the copy holds the values of the grant cycle (host page, Start path, and
+Meeting requests). `g_addr` and `n_addr` now come from one register, and so do
+`g_data` and `n_data`. The merge writes its tables with them only under `g_we`
+and `n_we`.
+
+### What did not pay
+
+The first shared start path was combinational from the requests through the
+grant and the pair RAM into the masters' copies, 13 LUT levels, and sensor_ctrl
+reached 111.14 MHz at 1,072 TRELLIS_COMB, so the load now runs from registered
+selects in the next cycle. Three read-path forms gave more LUT4 than those
+committed. A one-hot AND-OR of the counter words with `keep` on the selects
+gave 940 and 1,031 against 791 for host_regs on the working tree of a0624a1,
+the pixel read-back masked and sign-marked on the write side 811 against 802,
+and the I2C read-back masked on the write side 749 against 729 for
+sensor_ctrl.
+
+### Why 1,800 is out of reach
+
+A one-hot select maps a counter word to about 0.69 LUT4 per bit, but it has
+to come from flops, and host_regs answers in the cycle of `reg_re`, which its
+unit bench checks, so the 28 words stay at about 0.86 LUT4 per bit, 430 or so.
+The four masters keep about 85 each, since four buses run at once and each
+needs its own timing, copy and bit choice. With the four clock monitors at 97
+and `qspi_port` at 268 that is about 1,400 before any register file, sequencer
+or pair store. Sharing one copy RAM between the masters, with each master's
+next bit read ahead in turn, would save about 50 more and was not tried.
+
+### Tests
+
+All on the RTL of e6da124, at nice 10 on three cores, beside other runs at a
+load of 10 to 47 on 15 cores. The rx script ran on 2a367e0, whose files under
+test are those of e6da124.
+
+| Check | Result | Wall time |
+|---|---|---|
+| `make lint` | passed | 16 s |
+| `tests/unit/host/run.sh` | passed, all 41 planted faults caught | 390 s |
+| `tests/unit/rx/run.sh` | 85 passed, 0 failed | 353 s |
+| `make top-build` | smoke passed | 381 s |
+| `make host-sim-capture host-sim-resets host-sim-ghost host-sim-ghost-resets host-sim-stream` | 21 cases passed, 12 planted faults failed with their expected messages | 2,079 s |
+| `make top-sim` | 5 cases passed | 475 s |
+| `ooc.sh` for the four units | every clock met | 215 s |
+
+Three planted faults of the host script follow their rewritten lines: the
+refused `G_DATA` write now in the busy select and the refusal flag of
+host_regs, the pair that wins over a raw write in the two start requests of
+sensor_ctrl, and the device byte taken from the input in the byte table of
+`i2c_master`. Each is still caught:
+
+```
+host: planted fault regs_g_not_refused detected: ERROR 120264.3 ns: unexpected g_we 0x8
+host: planted fault sensor_pair_wins detected: ERROR 16166071.3 ns: channel 1 register: 0x00000202, expected 0x00000204
+host: planted fault sensor_device_live detected: ERROR 16784675.4 ns: channel 1 device byte on the bus after I2C_DEV changed at START: 0x00000024, expected 0x0000006c
+```
+
+Not run: `make test` as a whole, `make mutants`, `top-sim-icarus`,
+`top-sim-sync`, the other unit scripts, the whole-design synthesis and place
+and route, coverage, the netlist smoke test and the full-size runs.
+
 ## Run of commit 6e5dbc0 (power-up values on two qspi_port toggles)
 
 Run on 2026-12-22 with `make ooc` in a worktree of commit 6e5dbc0, beside
