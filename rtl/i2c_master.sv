@@ -120,11 +120,17 @@ module i2c_master #(
   assign bytes[3] = value_copy[15:8];
   assign bytes[4] = value_copy[7:0];
 
+  // Icarus takes no variable index into a two-dimensional packed array here,
+  // so the bits are picked from a flat copy
+  logic [39:0] bytes_flat;
+
+  assign bytes_flat = bytes;
+
   always_comb begin
     data_bit = 1'b0;
     for (int k = 0; k < 5; k++)
       for (int j = 0; j < 8; j++)
-        data_bit |= byte_slot[k] && bit_slot[j] && bytes[k][7 - j];
+        data_bit |= byte_slot[k] && bit_slot[j] && bytes_flat[8*k + 7 - j];
   end
 
   assign ack_slot   = bit_slot[8];
