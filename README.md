@@ -107,6 +107,13 @@ run time, the unchanged copies stand for the unit runs of the same scripts,
 and the top-level cases run longest first with their faults beside them, so
 `make test` went from 2,677 s to 1,061 s (`runs/ci/`).
 
+Main after release 1.4 carries the host line's second reduction (merge
+6fa2cc6, known issue 1). It passed `make test` in a clean clone of 7b572bb in
+1,249 s (`runs/ci/`), and full-size place and route on seed 1 of 5f37f8c
+(the same RTL but for how `i2c_master` indexes its bytes) met every clock,
+with clk_pix at 120.37 MHz (`runs/pnr/`). The table below is that of release
+1.4; the other release runs were not made on the new RTL.
+
 Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
 value of 0 (review row R44). Without it a four-state simulation answered
 every register read with 0, because `rst_sys` is high from time zero and
@@ -184,14 +191,21 @@ Missed targets, failing tests, weaknesses and parts not run, each with its
 reason. The figures are those of release 1.3 (runs on 6e5dbc0) unless
 another commit is named.
 
-1. **Host registers, sensor control and clock monitors use 3,142 LUTs**
-   (TRELLIS_COMB out of context, 6e5dbc0) against the customer's 1,800 for
-   that line. Release 1.0 used 2,770 after one reduction from 3,188 (commit
-   64d8267); the N block of ghost rejection, with the whole-load rule, adds
-   366 to host_regs. The rest is the four I2C masters (about 500), the
-   per-channel selection of write register and value (about 366) and the
-   counter read multiplexer (about 306); the power-up values of release 1.3
-   add 6 to `qspi_port`; see `runs/ooc/`.
+1. **Host registers, sensor control and clock monitors use 3,142 LUTs in
+   release 1.4, and 2,513 on main after it,** against the customer's 1,800
+   for that line (TRELLIS_COMB out of context). Release 1.0 used 2,770 after
+   a first reduction from 3,188 (commit 64d8267), and the N block of ghost
+   rejection added 366 to `host_regs`. The second reduction, merged after
+   release 1.4 (6fa2cc6), keeps the table pointers and whole-load flags in
+   distributed RAM, reads the counters by channel first, loads the four I2C
+   masters through one shared start path and counts the clock monitors in
+   Gray code: `host_regs` 831, `sensor_ctrl` 1,026, `clk_monitor` 97 and
+   `qspi_port` 268. What is left is mostly the counter read, which must
+   answer in the cycle of the read (about 430), four masters of about 85
+   each and four clock monitors, about 1,400 before any register or
+   sequencer, so the line stays above 1,800 (`runs/ooc/`). The second
+   reduction met every clock on seed 1 of the full design and passed
+   `make test`; the other release runs were not made on it.
 2. **Frame sync needs sensors on the board oscillator.** The receiver takes
    a frame start that moves by up to 16 words per lane. A full frame is
    1,760,000 words per lane, so a sensor clock more than about 9 ppm off the

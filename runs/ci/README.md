@@ -28,6 +28,8 @@ script took 1,267 s even in a passing run.
 | 8e0b3bf | capture faults chosen at run time in one build (4 builds instead of 15); the unchanged copies run the rx, merge, tone, capture and host scripts whole and stand for `make unit`; 12 compile jobs for the short simulator; cases longest first | 1,547 s, pass | 15,933 s | 7.7 min | 496 s | 1,429 s | 462 s |
 | 5391b5a | 24 make jobs; planted faults through the pins beside their cases, with vectors of their own; cases at nice 3 | 1,366 s, pass | 15,358 s | 8.4 min | 522 s | 1,312 s | 505 s |
 | cb14387 | the short simulator's C++ at `-O2` instead of `-Os` | 1,061 s, pass | 10,884 s | 7.0 min | 464 s | 1,061 s | 417 s |
+| a25cf9b | cb14387 with the host line's second reduction | fail | | 9.8 min | 541 s | did not build | |
+| 7b572bb | `i2c_master` picks its data bit from a flat copy of the bytes | 1,249 s, pass | | 8.7 min | 576 s | | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s
@@ -36,6 +38,14 @@ of 39, but with different runs beside them (on cb14387 the full-size capture
 and the netlist run in Icarus at nice -10), so CPU times of runs on a shared
 machine compare only roughly. The four-state smoke run in Icarus now ends
 last: it took 536 s of CPU in 1,061 s beside the raised full-size runs.
+
+The run of a25cf9b failed because Icarus refused the variable index into
+the two-dimensional packed array of the new `i2c_master` (`Array index
+expressions must be constant here`), which the unit and top-level runs in
+Verilator had not shown. 7b572bb fixed it, and its four-state smoke run
+passed alone in Icarus in 1,291 s before the clean-clone run. That run had a
+mean load of 48, with the release's netlist and capture runs raised to nice
+-10 beside it; its recipe times were not summed.
 
 On 8e0b3bf the cores were about a third idle in the second half of the run,
 because only about ten of the sixteen make jobs were left for the cases and

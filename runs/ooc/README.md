@@ -153,6 +153,11 @@ Not run: `make test` as a whole, `make mutants`, `top-sim-icarus`,
 `top-sim-sync`, the other unit scripts, the whole-design synthesis and place
 and route, coverage, the netlist smoke test and the full-size runs.
 
+
+On 7b572bb, whose `i2c_master` picks the data bit from a flat copy of the
+five bytes so that Icarus builds it, `ooc.sh OUT sensor_ctrl` gives 1,026
+TRELLIS_COMB again, with clk_pix at 174.67 MHz (target 140.02).
+
 ## Run of commit 6e5dbc0 (power-up values on two qspi_port toggles)
 
 Run on 2026-12-22 with `make ooc` in a worktree of commit 6e5dbc0, beside

@@ -1,5 +1,43 @@
 # Full-size place and route
 
+## Commit 5f37f8c, host line's second reduction, seed 1 (after release 1.4)
+
+Run on 2026-12-23 with `make pnr SEED=1` in a worktree of commit 5f37f8c,
+which adds to release 1.4 the smaller `host_regs`, `sensor_ctrl`,
+`i2c_master` and `clk_monitor` (`runs/ooc/`). The merged `i2c_master` of
+7b572bb differs from it only in how the data bit indexes the five bytes.
+Flow, floorplan and LPF as below, no allow-fail or allow-unconstrained
+option; nextpnr exited 0, the crossing, floorplan and I/O register checks
+passed and ecppack packed the bitstream. Only seed 1 was run, beside the
+release's full-size capture and netlist runs and two CI runs (load 5 to 60).
+
+| Clock | Target | 5f37f8c seed 1 | 6e5dbc0 seed 1 | 6e5dbc0 worst of four |
+|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 120.37 | 124.94 | 124.94 |
+| clk_tx | 211.2 MHz | 468.16 | 490.44 | 490.44 |
+| clk_word[0] | 132.0 MHz | 178.95 | 188.18 | 158.05 |
+| clk_word[1] | 132.0 MHz | 195.73 | 200.64 | 196.31 |
+| clk_word[2] | 132.0 MHz | 189.39 | 185.25 | 180.57 |
+| clk_word[3] | 132.0 MHz | 198.29 | 188.32 | 143.00 |
+| clk_sdr | 120.0 MHz | 143.86 | 151.68 | 149.59 |
+| qspi_sck | 48.0 MHz | 154.44 | 164.28 | 157.31 |
+
+The design places 41,101 TRELLIS_COMB and 209 TRELLIS_RAMW against 41,560 and
+185 on 6e5dbc0, and 172 EBR as before (87 on the right half). 47 of 87,410 constrained cells end
+outside their region, by at most 18 tiles (13 on 6e5dbc0). Every one of the
+25 crossings is within its bound. The clk_pix critical path runs from
+`reg_addr` to the `host_regs` read data, 1.84 ns logic and 6.47 ns routing,
+as on three seeds of 6e5dbc0. Seeds 2 to 4 were not run, so this commit does
+not yet meet the release rule of the committed seed and one other.
+
+```
+Info: Max frequency for clock                '$glbnet$clk_sdr': 143.86 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_pix': 120.37 MHz (PASS at 105.61 MHz)
+EBR used: 172 (left half 85, right half 87, split at column 63)
+floorplan: 87 EBR on the right half (cap 90); 47 of 87410 constrained cells outside their region, at most 18 tiles; 0 failures
+check_crossings: 25 clock pairs, 0 failures
+```
+
 ## Commit 6e5dbc0, power-up values on two qspi_port toggles, seeds 1 to 4
 
 Run on 2026-12-22 and 23 with `make pnr-seeds` (seeds 1 to 4 side by side)
