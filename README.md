@@ -118,8 +118,7 @@ Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
 value of 0 (review row R44). Without it a four-state simulation answered
 every register read with 0, because `rst_sys` is high from time zero and
 `qspi_sck` stands still until the first command; the device's configuration
-already set both to 0. It also brings the CI run back toward its aim of
-twenty minutes.
+already set both to 0.
 
 Release 1.2 has every unit of the plan. Since release 1.1 it changes the ghost
 test: an entry of the noise table `N` bounds how far its code reads above the
@@ -188,8 +187,8 @@ Release 1.1 added to release 1.0:
 ## Known issues
 
 Missed targets, failing tests, weaknesses and parts not run, each with its
-reason. The figures are those of release 1.3 (runs on 6e5dbc0) unless
-another commit is named.
+reason. The figures are those of release 1.4 (runs on 6e5dbc0, whose RTL it
+has) unless another commit is named.
 
 1. **Host registers, sensor control and clock monitors use 3,142 LUTs in
    release 1.4, and 2,513 on main after it,** against the customer's 1,800
