@@ -111,7 +111,8 @@ Main after release 1.4 carries the host line's second reduction (merge
 6fa2cc6, known issue 1). It passed `make test` in a clean clone of 7b572bb in
 1,249 s (`runs/ci/`), and full-size place and route on seed 1 of 5f37f8c
 (the same RTL but for how `i2c_master` indexes its bytes) met every clock,
-with clk_pix at 120.37 MHz (`runs/pnr/`). The table below is that of release
+with clk_pix at 120.37 MHz, as did seeds 2 to 4 of 7b572bb (clk_pix 118.41 to
+123.93 MHz, clk_sdr 134.93 to 154.30 MHz, `runs/pnr/`). The table below is that of release
 1.4; the other release runs were not made on the new RTL.
 
 Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
@@ -165,13 +166,13 @@ Release 1.1 added to release 1.0:
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (cb14387), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (6e5dbc0), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (cb14387), `runs/full-loss/` (6e5dbc0) |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (6e5dbc0) |
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (cb14387) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (cb14387) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (cb14387), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (6e5dbc0), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04) |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (6e5dbc0), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85) |
 | Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (cb14387) |
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (cb14387) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (cb14387), `make rst-n-10ms` (6e5dbc0) |
@@ -179,7 +180,7 @@ Release 1.1 added to release 1.0:
 | Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (cb14387), `runs/host-wide/` (6e5dbc0) |
 | Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (cb14387) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,580 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv and qspi_port.sv 100% | `runs/coverage/` (3f7c2a1, RTL of 6e5dbc0) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (6e5dbc0, and aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s), and on 6e5dbc0 and aedea04 it was started and had not ended after 2 h 50 min when this record was made | `runs/netlist-smoke/` (6e5dbc0, aedea04, 52e4b2c) |
+| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (6e5dbc0, and aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s), and on 6e5dbc0, aedea04 and 1f98c85 (RTL of 6e5dbc0) it was started and had not ended after 2 h 50 min to 3 h 53 min of CPU when this record was made | `runs/netlist-smoke/` (6e5dbc0, aedea04, 52e4b2c) |
 | Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, cb14387) |
 | Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, cb14387) |
 | `make test` in a clean clone | passed in a clean clone of cb14387 with an empty HOME in 1,061 s (17.7 min), beside the full-size capture, two four-state netlist runs and a place-and-route run at a mean load of 39 on 15 cores | `.ci/run`, `runs/ci/` |
@@ -225,7 +226,7 @@ has) unless another commit is named.
    in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started on 6e5dbc0, and again on aedea04, and had not ended after about five and three hours when this record was made, beside the other release runs and CI at a load of up to 62 on 15 cores; their last passes are those of 52e4b2c, with the single-bound ghost test and without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`). Not run: the host cases on the netlist other than those in
+   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started again on 1f98c85 (RTL of 6e5dbc0), raised to nice -10 after three hours: the capture reached its 6-hour limit with its buffered log lost, and the Icarus run had not ended after 3 h 53 min of CPU when this record was made, as on 6e5dbc0 and aedea04 before; their last passes are those of 52e4b2c, with the single-bound ghost test and without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`). Both need the machine to themselves. Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which

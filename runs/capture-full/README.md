@@ -19,6 +19,19 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.4, RTL of 6e5dbc0, run on commit 1f98c85: timed out
+
+`make capture-full` was started on 2026-12-23 at 05:33 in a worktree of
+commit 1f98c85 (RTL of 6e5dbc0), first beside CI runs and other simulations
+at loads of 5 to 60 on 15 cores, and from 08:28 at nice -10. It reached the
+6-hour limit (`TB_TIMEOUT=21600`) at about 11:50 after about 4 h of CPU time,
+and `run_top.sh` reported `FAIL capture_full (verilator, timed out after 21600
+s)`. The log is empty, because the simulator's output is buffered and was
+lost when the run was stopped, so the record shows neither how far the
+capture got nor any check. It is not a pass. The last whole pass remains that
+of 52e4b2c below. A run that ends needs the machine to itself for about five
+hours, with the output unbuffered or flushed per frame.
+
 ## Release 1.3, commit 6e5dbc0
 
 `make capture-full` was started on 2026-12-22 at 23:19 in a worktree of

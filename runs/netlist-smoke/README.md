@@ -1,5 +1,25 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.4, RTL of 6e5dbc0, run on commit 1f98c85
+
+Run on 2026-12-23 in a worktree of commit 1f98c85 (RTL of 6e5dbc0) with
+`scripts/verif/netlist_smoke.sh OUT --icarus smoke capture`, beside CI runs
+and place and route at loads of 5 to 60. Because the script runs the
+four-state step last, the same step (`run_top.sh smoke --icarus` with the
+script's `TB_TOP` and `DUT_FILES`) was also started by hand at 07:06 on the
+netlist the script had written, in a folder of its own, at nice -10 from
+08:28.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree (455 s), and the planted falling-edge fault is caught |
+| synthesis at the short geometry | 676 s; 26,476 LUT4, 50,464 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 35 cell modes |
+| smoke and capture on the RTL, with probes and with `HOST_PINS_ONLY` | pass, figures equal |
+| smoke on the netlist, Verilator | pass in 4,074 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 2,225 s, every host line equal to the RTL's; a changed host line is caught |
+| smoke on the netlist, four-state in Icarus, by hand | not ended at 11:55 after 3 h 53 min of CPU (7,392 s on 52e4b2c); not a pass |
+| the same step in the script | started about 08:30 at nice 15, not ended; not a pass |
+
 ## Release 1.3, commit 6e5dbc0
 
 Run on 2026-12-22 and 23 in a worktree of commit 6e5dbc0 (power-up values on

@@ -1,5 +1,34 @@
 # Full-size place and route
 
+## Commit 7b572bb, host line's second reduction, seeds 2 to 4 (after release 1.4)
+
+Run on 2026-12-23 with `make pnr-seeds SEEDS="2 3 4"` at nice 10 in a
+worktree of commit 7b572bb (the RTL of main after release 1.4), beside the
+release's capture and netlist runs. Every clock met on every seed; nextpnr
+exited 0 (1,493 s, 1,594 s and 1,526 s), the crossing (25 pairs), floorplan
+and I/O register checks passed and ecppack packed the bitstream. With seed 1
+of 5f37f8c below, the RTL meets every clock on four seeds, but seed 1 ran on
+a netlist whose `i2c_master` indexes its bytes differently.
+
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 123.93 | 123.49 | 118.41 |
+| clk_tx | 211.2 MHz | 541.42 | 532.77 | 466.42 |
+| clk_word[0] | 132.0 MHz | 177.05 | 175.99 | 184.20 |
+| clk_word[1] | 132.0 MHz | 181.55 | 200.72 | 207.68 |
+| clk_word[2] | 132.0 MHz | 196.93 | 191.64 | 189.57 |
+| clk_word[3] | 132.0 MHz | 205.80 | 181.75 | 212.99 |
+| clk_sdr | 120.0 MHz | 134.93 | 141.02 | 154.30 |
+| qspi_sck | 48.0 MHz | 157.11 | 154.27 | 151.95 |
+| right-half EBR | at most 90 | 87 | 86 | 87 |
+| cells outside their region | | 30, at most 6 tiles | 48, at most 6 tiles | 46, at most 14 tiles |
+
+The design places 41,099 TRELLIS_COMB and 209 TRELLIS_RAMW. On every seed the
+clk_pix critical path runs from `reg_addr` to the `host_regs` read data
+(1.84 ns logic, 6.23 to 6.61 ns routing). clk_sdr falls to 134.93 MHz on seed
+2 (12.4% over 120 MHz) against 149.59 MHz at worst on 6e5dbc0, although no
+clk_sdr logic changed; this was not traced.
+
 ## Commit 5f37f8c, host line's second reduction, seed 1 (after release 1.4)
 
 Run on 2026-12-23 with `make pnr SEED=1` in a worktree of commit 5f37f8c,
