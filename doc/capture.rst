@@ -220,8 +220,10 @@ from the cycle after the write, and ``REG_HOLD`` does not hold them.
 
 Frame numbers advance at every frame start of the channel while the capture
 is enabled, written or not, and ``CAP_FRAME`` shows the number of the frame in
-progress. Only the number 0 of a new run waits for a frame that is written. A frozen ring therefore keeps counting, and the slot of every frame
-is its number mod 8.
+progress. After a channel change or an enable it keeps its last value until
+the new run's frame 0 starts. Only the number 0 of a new run waits for a frame
+that is written. A frozen ring therefore keeps counting, and the slot of every
+frame is its number mod 8.
 
 
 Channel change and enable
@@ -419,7 +421,8 @@ Reset
 refuses every entry. In the ring it stops the frame in progress, drops the
 header jobs, clears ``CAP_VALID`` and returns a counting or frozen ring to
 armed with the latch cleared. A channel change that was waiting then takes
-effect. ``TRIG_COUNT`` and the frame numbering are kept.
+effect, and the new channel's frames are numbered from 0. Otherwise
+``TRIG_COUNT`` and the frame numbering are kept.
 
 ``sdram_ctrl`` holds DQM high in reset, closes every row and keeps the SDRAM
 refreshed, and runs its start-up sequence again after the release

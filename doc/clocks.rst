@@ -109,7 +109,7 @@ attribute. Every instance also has ``PLLRST_ENA``, ``INTFB_WAKE``,
    (* BEL = "X125/Y4/EHXPLL_UR" *)
    .CLKI_DIV(1),
    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
-   .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(4),
+   .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(6), .CLKOS_FPHASE(3),
    .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(5)
 
 What ecppll gives

@@ -283,7 +283,7 @@ cleared by writing 1 to it.
      - ``G_DATA[c]``
      - 18
      -
-     - write only, ``g[G_ADDR]`` of the idle bank in U5.13
+     - write only, reads 0, ``g[G_ADDR]`` of the idle bank in U5.13
    * - 0x108 + 16c
      - ``G_CTRL[c]``
      - 3
@@ -299,7 +299,8 @@ cleared by writing 1 to it.
      - ``N_DATA[c]``
      - 18
      -
-     - write only, ``N[N_ADDR]`` in U5.13, bits 14 to 0 the bound below
+     - write only, reads 0, ``N[N_ADDR]`` in U5.13, bits 14 to 0 the bound
+       below
        (specification, Radiance merge, Ghost rejection)
    * - 0x188 + 16c
      - ``N_CTRL[c]``

@@ -268,8 +268,9 @@ Registers
 ---------
 
 Addresses are byte addresses. Bits not listed read 0. A sticky bit is cleared
-by writing 1 to it. Every register is reset by ``rst_sys`` and reads 0 while it
-is asserted. The registers from 0x010 to 0x04C reach the pixel path through a
+by writing 1 to it. Signed values are two's complement and read back
+sign-extended to 32 bits. Every register is reset by ``rst_sys`` and reads 0
+while it is asserted. The registers from 0x010 to 0x04C reach the pixel path through a
 copy that stands still while ``REG_HOLD`` is 1, so the host can change a group
 of them between two frames (host port specification, Registers used by the
 pixel path).
@@ -314,7 +315,7 @@ pixel path).
      - ``IW_MIN``
      - 9
      - 16
-     - intensity weight floor, U1.8, at least 1
+     - intensity weight floor, U1.8, at least 1, a write of 0 sets 1
    * - 0x020
      - ``TAU_LOG``
      - 19 signed
@@ -437,7 +438,7 @@ pixel path).
      - ``G_DATA[c]``
      - 18
      -
-     - write only, response table entry ``g[G_ADDR]`` in U5.13
+     - write only, reads 0, response table entry ``g[G_ADDR]`` in U5.13
    * - 0x108 + 16c
      - ``G_CTRL[c]``
      - 3
@@ -773,8 +774,8 @@ nominal sensor.
      - ``N_DATA[c]``
      - 18
      -
-     - write only, entry ``N[N_ADDR]`` in U5.13, bits 14 to 0 the bound
-       below
+     - write only, reads 0, entry ``N[N_ADDR]`` in U5.13, bits 14 to 0 the
+       bound below
    * - 0x188 + 16c
      - ``N_CTRL[c]``
      - 5

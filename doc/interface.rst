@@ -177,6 +177,12 @@ consecutive half lines with correct syncs on all lanes at the expected
 spacing, and drops lock after four consecutive bad ones. Lane-to-lane skew of
 up to three words is tolerated.
 
+While locked, every bad start sync, header and end sync counts one error in
+``RX_ERRORS``, those of the fourth bad half line included. A header is
+checked only after a good start sync. A header is bad when a bit shown as 0
+in the table is 1, when its E or V differs from the start sync's, or when the
+four lanes disagree.
+
 
 Sensor control (assumed)
 ------------------------
@@ -321,8 +327,8 @@ Host registers
 --------------
 
 The registers are in clk_pix and the host reaches them over the QSPI port.
-Signed values are two's complement. The registers from 0x050 up are listed
-with the host port.
+Signed values are two's complement and read back sign-extended to 32 bits.
+The registers from 0x050 up are listed with the host port.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +368,7 @@ with the host port.
      - ``IW_MIN``
      - 9
      - 16
-     - intensity weight floor, U1.8, at least 1
+     - intensity weight floor, U1.8, at least 1, a write of 0 sets 1
    * - 0x020
      - ``TAU_LOG``
      - 19 signed

@@ -763,7 +763,9 @@ count, and for each new slot copies the descriptor of the next slot in its own
 ring into a directory in clk_pix. To read line ``m`` it looks up the slots
 holding long line ``m`` and short line ``m``. A missing slot, or one that is
 not complete, makes the line a blank line with the loss flag set and counts a
-pool miss.
+pool miss. A half line with a bad start sync or header stores no words, so its
+line is blank and counts a pool miss, and the tone map blanks the other line
+of its quad row with it. A bad end sync alone loses nothing.
 
 The reader only ever starts on complete slots, so a merged line never contains
 words that did not arrive. If the sensor stops inside a half line, the slot it
