@@ -222,7 +222,8 @@ for name in "${cases[@]}"; do
   cd "$repo" || exit 1
   args=("+vectors=$vectors" "+case=$name" "${case_args[@]}" "${plusargs[@]}")
   if [ "$simulator" = verilator ]; then
-    timeout "${TB_TIMEOUT:-3600}" "$build/verilator_$geometry$suffix/tb_top" "${args[@]}" > "$log" 2>&1
+    # Line-buffered, so that a run stopped by its time limit keeps its log
+    timeout "${TB_TIMEOUT:-3600}" stdbuf -oL "$build/verilator_$geometry$suffix/tb_top" "${args[@]}" > "$log" 2>&1
   else
     timeout "${TB_TIMEOUT:-3600}" vvp -n "$build/icarus_$geometry$suffix/tb_top.vvp" "${args[@]}" > "$log" 2>&1
   fi
