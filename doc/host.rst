@@ -580,10 +580,20 @@ The pair comes from the builder (``exp_we``), or from ``EXP_MANUAL[c]`` when
 ``EXP_CTRL`` bit ``c`` is set. In manual mode each write of ``EXP_MANUAL[c]``
 makes a new pair, and so does setting the bit. Clearing the bit drops a
 waiting manual pair, and the builder's next pair goes out. A waiting pair is
-replaced by a newer one, so only the newest is sent, and each channel starts
-at most one pair per blanking. Whether the sensor applies the pair to the
-next frame does not matter to the merge, which uses the time in the line
+replaced by a newer one, so only the newest is sent. A channel starts one
+pair per blanking and starts again only for a pair that arrives after that
+start, while the window is still open. Whether the sensor applies the pair to
+the next frame does not matter to the merge, which uses the time in the line
 header.
+
+The second start matters when a pair is left from an earlier blanking. That
+pair starts as the window opens, while the builder's pair of the frame just
+ended can still be on its way, because it leaves 203 to 321 clk_pix after its
+build starts (at full size) and the build may wait behind those of other
+channels. The newer pair then goes out as soon as the first has ended, and
+the sensor applies it to the next frame. Without the second start the newer
+pair would wait for the next blanking and meet the same race there, so every
+later blanking would carry the pair of the frame before.
 
 A missing acknowledge ends the write with STOP and sets the channel's
 no-acknowledge bit. The short write is skipped when the long one fails, and

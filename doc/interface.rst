@@ -209,6 +209,17 @@ statistics are incomplete (a loss) gives no new pair, and the sensor keeps
 its times. The reset values of ``I2C_DEV`` and ``I2C_REG_EXP`` are this
 sensor's, so exposure control runs without any set-up by the host.
 
+A pair that misses its blanking waits for the next blanking in which the
+channel is live. That happens when the channel is lost, the sensor does not
+acknowledge, the bus is held, ``I2C_DEV`` is 0, or raw writes keep the master
+busy for the rest of the blanking. The waiting pair is sent first in that
+blanking. If the pair of the frame just ended arrives after that write has
+started, it follows in the same blanking, so the sensor applies the newer
+pair. If that frame gave no pair, the waiting pair goes out alone and the
+sensor applies a pair built from an earlier frame. From the first frame with
+complete statistics after such an event, each blanking again ends with the
+pair of the frame just ended.
+
 With its ``sensor_fsync`` enabled, the sensor starts a frame a fixed time
 after the rising edge of each pulse (20 line slots in the testbench's sensor
 model), at a word boundary of its own clock, by cutting or

@@ -3,7 +3,8 @@
 // Each sensor has an I2C master and a small sequencer. A new exposure pair
 // waits until its channel is live and its merge timing is early enough in the
 // vertical blanking, then goes out as two register writes, the long time
-// first. A failed pair stays waiting for the next blanking. Raw writes from
+// first. A failed pair stays waiting for the next blanking, and a newer pair
+// that arrives after a start still goes out in the same one. Raw writes from
 // the host start at once on an idle master and are refused on a busy one.
 // The masters load their writes from one shared start path, one channel per
 // cycle, so a start can wait a few cycles for the other channels.
@@ -148,7 +149,7 @@ module sensor_ctrl #(
   for (genvar c = 0; c < 4; c++) begin : g_sensor
     job_t        job;
     logic        raw_request, mode_rise, mode_fall, new_pair, in_window, send;
-    logic        pending, newer, tried, short_due;
+    logic        pending, ready, short_due;
     logic        done, nack, held, master_busy;
 
     assign raw_request = write_to(reg_we, reg_addr, A_I2C_RAW_DATA) && raw_addr[17:16] == 2'(c);
@@ -169,7 +170,7 @@ module sensor_ctrl #(
       live_now     <= ch_live[c];
     end
 
-    assign send = job == IDLE && pending && !tried && live_now && in_window && i2c_dev != '0;
+    assign send = job == IDLE && pending && ready && live_now && in_window && i2c_dev != '0;
 
     // Start requests, of which a raw write always gets the cycle
     assign raw_want[c]   = job == IDLE && raw_request;
@@ -180,15 +181,14 @@ module sensor_ctrl #(
       if (rst_pix) begin
         job            <= IDLE;
         pending        <= 1'b0;
-        newer          <= 1'b0;
-        tried          <= 1'b0;
+        ready          <= 1'b0;
         short_due      <= 1'b0;
         nack_seen[c]    <= 1'b0;
         refused_seen[c] <= 1'b0;
         held_seen[c]    <= 1'b0;
       end else begin
         // Pair bookkeeping
-        if (active_start) tried <= 1'b0;
+        if (active_start) ready <= 1'b1;
 
         if (mode_fall) pending <= 1'b0;
 
@@ -201,8 +201,7 @@ module sensor_ctrl #(
               job <= RAW;
             end else if (send && grant[c]) begin
               job   <= LONG;
-              tried <= 1'b1;
-              newer <= 1'b0;
+              ready <= 1'b0;
             end
           end
 
@@ -214,7 +213,7 @@ module sensor_ctrl #(
           SHORT: begin
             if (done) begin
               job <= IDLE;
-              if (!nack && !held && !newer) pending <= 1'b0;
+              if (!nack && !held && !ready) pending <= 1'b0;
             end
           end
 
@@ -223,9 +222,13 @@ module sensor_ctrl #(
           end
         endcase
 
+        // A waiting pair starts once per blanking, and again for a new pair
+        // that arrives after that start. A pair left from an earlier blanking
+        // starts as the window opens, ahead of the pair of the frame just
+        // ended, which must then follow it.
         if (new_pair) begin
           pending <= 1'b1;
-          newer   <= 1'b1;
+          ready   <= 1'b1;
         end
 
         // Sticky status, set wins over a clearing write

@@ -527,6 +527,32 @@ module tb_sensor_ctrl #(
       expect_read("I2C_RAW_ADDR written during the raw write", 12'h160, {14'd0, 2'd1, 16'h0202});
       write(12'h140, 32'h36);
 
+      // A pair left from a blanking without acknowledge starts as the next
+      // window opens, and a builder pair that arrives during that write, or
+      // after it, follows in the same blanking and is the one applied
+      for (int late = 0; late < 2; late++) begin
+        int    sent;
+        string timing;
+        wait_line(3, 10);
+        nack[3] = 1'b1;
+        builder_pair(3, 16'd7400 + 16'(late), 16'd740 + 16'(late));
+        wait_line(3, SENSOR_START);
+        nack[3] = 1'b0;
+        write(12'h14C, 32'h0000_0080);
+        sent = pairs[3];
+        expect_pair(3, 16'd7400 + 16'(late), 16'd740 + 16'(late));
+        wait_line(3, HEIGHT);
+        wait_busy(3, 1'b1, 100);
+        if (late == 1) wait_busy(3, 1'b0, 10 * HTOTAL);
+        builder_pair(3, 16'd7500 + 16'(late), 16'd750 + 16'(late));
+        expect_pair(3, 16'd7500 + 16'(late), 16'd750 + 16'(late));
+        wait_line(3, 10);
+        if (late == 1) timing = "after";
+        else           timing = "during";
+        check($sformatf("channel 3 pairs in the blanking after a refused pair, the new one %s the write", timing),
+              32'(pairs[3]), 32'(sent + 2));
+      end
+
       // Sensor reset from SENSOR_CTRL, then frame sync on channels 0 and 2
       wait (reset_high_at[3] >= 0);
       write(12'h064, 32'h0000_0005);
