@@ -527,30 +527,35 @@ module tb_sensor_ctrl #(
       expect_read("I2C_RAW_ADDR written during the raw write", 12'h160, {14'd0, 2'd1, 16'h0202});
       write(12'h140, 32'h36);
 
-      // A pair left from a blanking without acknowledge starts as the next
-      // window opens, and a builder pair that arrives during that write, or
-      // after it, follows in the same blanking and is the one applied
-      for (int late = 0; late < 2; late++) begin
+      // A pair left from the blanking before, refused or held back because
+      // the channel was not live, starts as the next window opens. A builder
+      // pair that arrives during that write, or after it, follows in the same
+      // blanking and is the one applied.
+      for (int variant = 0; variant < 3; variant++) begin
         int    sent;
-        string timing;
+        string what;
+        case (variant)
+          0:       what = "refused pair, the new one during the write";
+          1:       what = "refused pair, the new one after the write";
+          default: what = "pair held back while not live";
+        endcase
         wait_line(3, 10);
-        nack[3] = 1'b1;
-        builder_pair(3, 16'd7400 + 16'(late), 16'd740 + 16'(late));
+        if (variant < 2) nack[3] = 1'b1;
+        else             ch_live[3] = 1'b0;
+        builder_pair(3, 16'd7400 + 16'(variant), 16'd740 + 16'(variant));
         wait_line(3, SENSOR_START);
         nack[3] = 1'b0;
+        ch_live[3] = 1'b1;
         write(12'h14C, 32'h0000_0080);
         sent = pairs[3];
-        expect_pair(3, 16'd7400 + 16'(late), 16'd740 + 16'(late));
+        expect_pair(3, 16'd7400 + 16'(variant), 16'd740 + 16'(variant));
         wait_line(3, HEIGHT);
         wait_busy(3, 1'b1, 100);
-        if (late == 1) wait_busy(3, 1'b0, 10 * HTOTAL);
-        builder_pair(3, 16'd7500 + 16'(late), 16'd750 + 16'(late));
-        expect_pair(3, 16'd7500 + 16'(late), 16'd750 + 16'(late));
+        if (variant == 1) wait_busy(3, 1'b0, 10 * HTOTAL);
+        builder_pair(3, 16'd7500 + 16'(variant), 16'd750 + 16'(variant));
+        expect_pair(3, 16'd7500 + 16'(variant), 16'd750 + 16'(variant));
         wait_line(3, 10);
-        if (late == 1) timing = "after";
-        else           timing = "during";
-        check($sformatf("channel 3 pairs in the blanking after a refused pair, the new one %s the write", timing),
-              32'(pairs[3]), 32'(sent + 2));
+        check($sformatf("channel 3 pairs in the blanking after a %s", what), 32'(pairs[3]), 32'(sent + 2));
       end
 
       // Sensor reset from SENSOR_CTRL, then frame sync on channels 0 and 2
