@@ -696,7 +696,8 @@ Meeting requests
      - the unit takes the old group, and the new group at its next sampling
        point
    * - new exposure pair while a pair is being sent
-     - the running pair ends, and the new one goes out in the next blanking
+     - the running pair ends, and the new one follows it while the start
+       window is still open, otherwise in the next blanking
    * - ``G_CTRL`` swap written while a swap is pending
      - no effect, one swap happens
    * - ``N_DATA`` write and a frame start in the same cycle
