@@ -46,6 +46,7 @@ module align_merge #(
   output logic        lt_active,
   output logic        lt_frame,
   output logic        lt_blank,
+  output logic        lt_cut,
   output logic        m_valid,
   output logic [17:0] m_x,
   output logic [9:0]  m_zl,
@@ -415,6 +416,27 @@ module align_merge #(
   always_ff @(posedge clk_pix) begin
     if (read_reset)      line_keep <= 1'b0;
     else if (begin_line) line_keep <= read_line;
+  end
+
+  // Cut line. The read side's reset spoils every pixel that enters the merge
+  // from two clocks before it on, because the ghost test turns off in stage 3.
+  // A reset from the start of a read line to two clocks past its last pixel
+  // therefore marks the line as cut until the next line start.
+  logic       line_open;
+  logic [1:0] pixel_trail;
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_sys_pix) begin
+      line_open   <= 1'b0;
+      pixel_trail <= '0;
+      lt_cut      <= 1'b0;
+    end else begin
+      pixel_trail <= {pixel_trail[0], pixel_on};
+      if (begin_line)                line_open <= read_line;
+      else if (pixel_trail == 2'b10) line_open <= 1'b0;
+      if (begin_line)                   lt_cut <= 1'b0;
+      else if (read_reset && line_open) lt_cut <= 1'b1;
+    end
   end
 
   // Merge

@@ -300,7 +300,7 @@ module filefish_top #(
     logic        g_we_near, g_swap_near, n_we_near, ghost_want_near;
     logic [9:0]  g_addr_near, n_addr_near;
     logic [17:0] g_data_near, n_data_near;
-    logic        lt_start, lt_active, lt_frame, lt_blank;
+    logic        lt_start, lt_active, lt_frame, lt_blank, lt_cut;
     logic [10:0] lt_line;
     logic        m_valid;
     logic [17:0] m_x;
@@ -316,7 +316,7 @@ module filefish_top #(
       .clk_pix, .rst_sys_pix(rst_pix_chan), .rst_chan, .lock_pix(live_chan),
       .g_we(g_we_near), .g_addr(g_addr_near), .g_data(g_data_near), .g_swap(g_swap_near),
       .n_we(n_we_near), .n_addr(n_addr_near), .n_data(n_data_near), .ghost_want(ghost_want_near),
-      .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
+      .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank, .lt_cut,
       .m_valid, .m_x, .m_zl, .m_zs,
       .pool_miss(pool_miss[c]), .pool_used,
       .frame_t_long(frame_t_long[c]), .frame_t_short(frame_t_short[c]),
@@ -406,7 +406,7 @@ module filefish_top #(
       .MERGE_LAT(MERGE_LAT)
     ) u_tone (
       .clk_pix, .rst(rst_pix_chan),
-      .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank,
+      .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank, .lt_cut,
       .m_valid, .m_x,
       .cw_we(cw_we[c]), .cw_tile, .cw_index, .cw_data,
       .cw_param_we(cw_param_we[c]), .cw_base, .cw_shift,

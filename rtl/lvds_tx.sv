@@ -16,7 +16,7 @@ module lvds_tx #(
   input  logic [10:0] o_line,
   input  logic        o_active,
   input  logic        o_frame,
-  input  logic        o_blank,
+  input  logic        o_blank,   // may rise within a line, for its end sync
   input  logic        o_valid,
   input  logic [11:0] o_pixel,
   input  logic        clk_tx,
@@ -54,6 +54,7 @@ module lvds_tx #(
   // position and pixel arrive.
   logic        vblank;
   logic        blank;
+  logic        end_blank;
   logic        frame;
   logic [10:0] line;
   logic [11:0] frame_count;
@@ -67,6 +68,7 @@ module lvds_tx #(
       last_pos    <= IDLE_POS;
       vblank      <= 1'b1;
       blank       <= 1'b1;
+      end_blank   <= 1'b1;
       frame       <= 1'b0;
       line        <= '0;
       frame_count <= '0;
@@ -82,6 +84,8 @@ module lvds_tx #(
         line   <= o_line;
         if (o_frame) frame_count <= frame_count + 12'd1;
       end
+      if (o_line_start) end_blank <= o_blank;
+      else if (o_blank) end_blank <= 1'b1;
       for (int k = 0; k < 8; k++) head_slot[k] <= pos == POS_BITS'(k);
       for (int k = 0; k < 4; k++) tail_slot[k] <= pos == EAV_FIRST + POS_BITS'(k);
       pixel_slot <= pos >= PIX_FIRST && pos <= PIX_LAST;
@@ -108,7 +112,7 @@ module lvds_tx #(
     if (head_slot[0] || tail_slot[0])       next_word = 12'hFFF;
     if (|head_slot[2:1] || |tail_slot[2:1]) next_word = 12'h000;
     if (head_slot[3])                       next_word = xy_word(vblank, 1'b0, blank);
-    if (tail_slot[3])                       next_word = xy_word(vblank, 1'b1, blank);
+    if (tail_slot[3])                       next_word = xy_word(vblank, 1'b1, end_blank);
     if (head_slot[4])                       next_word = header0;
     if (head_slot[5])                       next_word = header1;
     if (head_slot[6])                       next_word = header2;

@@ -30,6 +30,7 @@ module tone_map #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        lt_frame,
   input  logic        lt_blank,
+  input  logic        lt_cut,
   input  logic        m_valid,
   input  logic [17:0] m_x,
 
@@ -125,12 +126,14 @@ module tone_map #(
   logic        blank_prev2;
   logic [11:0] phase;
 
+  // The flags start set, so the first output line after a reset is blank
+  // like the ones after it. A cut marks the merged line blank.
   always_ff @(posedge clk_pix) begin
     if (rst) begin
       slot_line   <= '0;
-      slot_blank  <= 1'b0;
-      blank_prev  <= 1'b0;
-      blank_prev2 <= 1'b0;
+      slot_blank  <= 1'b1;
+      blank_prev  <= 1'b1;
+      blank_prev2 <= 1'b1;
       phase       <= '1;
     end else begin
       if (lt_start) begin
@@ -138,6 +141,8 @@ module tone_map #(
         slot_blank  <= lt_blank;
         blank_prev  <= slot_blank;
         blank_prev2 <= blank_prev;
+      end else if (lt_cut) begin
+        slot_blank  <= 1'b1;
       end
       if (lt_start)       phase <= 12'd1;
       else if (~&phase)   phase <= phase + 12'd1;
@@ -701,7 +706,7 @@ module tone_map #(
       o_line       <= '0;
       o_active     <= 1'b0;
       o_frame      <= 1'b0;
-      o_blank      <= 1'b0;
+      o_blank      <= 1'b1;
       clamp_run    <= '0;
       clamp_count  <= '0;
     end else begin
@@ -710,8 +715,13 @@ module tone_map #(
         o_line   <= out_line;
         o_active <= out_active;
         o_frame  <= out_first;
-        o_blank  <= out_blank;
       end
+
+      // An even output line goes out while its odd partner is merged, so a
+      // cut of that line can come after the flag was taken. o_blank then
+      // rises within the line and the link sets B in the end sync.
+      if (line_go)                     o_blank <= late_blank;
+      else if (lt_cut && slot_line[0]) o_blank <= 1'b1;
       if (line_go && out_first) begin
         clamp_count <= clamp_run;
         clamp_run   <= '0;

@@ -159,6 +159,7 @@ job run_case reset     short reset   +frames=5 +scenario=reset +ppm_word=80 +ppm
 job run_case rstword   short steady  +frames=4 +scenario=rstword +ppm_word=-90 +phase_pix=3.3 +shift=333
 job run_case rstchan   short steady  +frames=4 +scenario=rstchan +ppm_pix=95 +phase_word=5.5
 job run_case rstpix    short steady  +frames=4 +scenario=rstpix +ppm_word=55 +ppm_pix=-45 +phase_pix=1.9
+job run_case rstcut    short steady  +frames=4 +scenario=rstcut +ppm_word=-35 +ppm_pix=70 +phase_word=4.4
 job run_case line_k4   line  line    +frames=4 +ppm_word=100 +ppm_pix=-100 +phase_word=3.7 +phase_pix=2.2
 job run_case line_drift line line    +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=0.2 +phase_pix=8.8
 

@@ -64,7 +64,7 @@ module tb_align_merge;
   logic [9:0]  n_addr = '0;
   logic [17:0] n_data = '0;
   logic [21:0] ghost_count;
-  logic        lt_start, lt_active, lt_frame, lt_blank;
+  logic        lt_start, lt_active, lt_frame, lt_blank, lt_cut;
   logic [10:0] lt_line;
   logic        m_valid;
   logic [17:0] m_x;
@@ -143,6 +143,23 @@ module tb_align_merge;
     if (dut.u_pool.line_event) begin
       event_time[dut.u_pool.event_line] = sent_time[dut.u_pool.event_line];
       event_seen[dut.u_pool.event_line] = 1'b1;
+    end
+  end
+
+  // rstcut: a channel reset halfway through merged line HEIGHT / 2 of frame 1
+  int cut_countdown = -1;
+
+  always @(posedge clk_pix) begin
+    if (scenario == "rstcut" && reset_begin < 0.0 && cut_countdown < 0 && lt_start &&
+        int'(lt_line) == HEIGHT / 2 && line_frame[HEIGHT / 2] == 1)
+      cut_countdown = merge_lat + WIDTH / 2;
+    else if (cut_countdown > 0)
+      cut_countdown--;
+    else if (cut_countdown == 0) begin
+      chan_pulses++;
+      reset_begin   = $realtime;
+      reset_end     = $realtime + 4 * pix_period;
+      cut_countdown = -1;
     end
   end
 
@@ -321,6 +338,7 @@ module tb_align_merge;
   longint   previous_cycle = 0;
   longint   longest_line = 0;
   int       used_max = 0;
+  int       cut_lines = 0;
   bit       open_long;
 
   // Lines must follow the sensor once the port has been open for two lines
@@ -435,7 +453,17 @@ module tb_align_merge;
         end
         if (pixel_x == WIDTH - 1 && line_ok) lines_done[f]++;
       end
-      if (pixel_x == WIDTH - 1) void'(windows.pop_front());
+
+      // A line that a reset spoiled must be marked cut by its last pixel,
+      // and only a reset can cut a line that was read
+      if (pixel_x == WIDTH - 1) begin
+        if (!w.blank && !line_ok && !lt_cut)
+          fail($sformatf("line %0d has zero pixels from the reset and lt_cut is low", w.line));
+        if (lt_cut && (w.blank || !exempt))
+          fail($sformatf("lt_cut on line %0d, which %s", w.line, w.blank ? "was not read" : "no reset came near"));
+        if (lt_cut) cut_lines++;
+        void'(windows.pop_front());
+      end
     end else if (m_valid) begin
       fail("m_valid outside a line window");
     end
@@ -533,7 +561,8 @@ module tb_align_merge;
 
     // Summary
     merge_cycles = latency_min / pix_period;
-    $display("pixels checked %0d, zero pixels in reset lines %0d", pixels_checked, zero_pixels);
+    $display("pixels checked %0d, zero pixels in reset lines %0d, lines cut %0d", pixels_checked, zero_pixels,
+             cut_lines);
     $display("line count jumps %0d, free-running lines %0d, longest line %0d clk_pix, pool_used at most %0d",
              jumps, flywheel_pairs, longest_line, used_max);
     $display("lt_start delay from event %.3f .. %.3f clk_pix, spacing error max %.3f clk_pix",
@@ -547,6 +576,7 @@ module tb_align_merge;
     end
 
     if (pixels_checked == 0) fail("no pixel checked");
+    if (scenario == "rstcut" && cut_lines == 0) fail("no line was cut");
     if (!any_following) fail("no line followed a sensor event");
     if (delay_max - delay_min > 1.01 * pix_period) fail("lt_start delay from the event varies");
     if (spacing_error > 1.01 * pix_period) fail("lt_start spacing differs from the event spacing");

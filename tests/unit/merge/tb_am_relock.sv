@@ -61,7 +61,7 @@ module tb_am_relock;
   logic [9:0]  n_addr = '0;
   logic [17:0] n_data = '0;
   logic [21:0] ghost_count;
-  logic        lt_start, lt_active, lt_frame, lt_blank;
+  logic        lt_start, lt_active, lt_frame, lt_blank, lt_cut;
   logic [10:0] lt_line;
   logic        m_valid;
   logic [17:0] m_x;

@@ -22,7 +22,7 @@ module tb_am_xcheck;
   logic [9:0]  n_addr = '0;
   logic [17:0] n_data = '0;
   logic [21:0] ghost_count;
-  logic        lt_start, lt_active, lt_frame, lt_blank, m_valid;
+  logic        lt_start, lt_active, lt_frame, lt_blank, lt_cut, m_valid;
   logic [10:0] lt_line;
   logic [17:0] m_x;
   logic [9:0]  m_zl, m_zs;
@@ -42,7 +42,7 @@ module tb_am_xcheck;
   always @(posedge clk_pix) begin
     if (watching) begin
       // XOR reduction turns any unknown bit into x
-      if ((^{lt_start, lt_line, lt_active, lt_frame, lt_blank, m_valid, pool_miss, pool_used,
+      if ((^{lt_start, lt_line, lt_active, lt_frame, lt_blank, lt_cut, m_valid, pool_miss, pool_used,
              g_pending, g_active}) === 1'bx ||
           (m_valid && (^{m_x, m_zl, m_zs}) === 1'bx)) begin
         unknown++;

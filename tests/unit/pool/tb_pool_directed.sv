@@ -62,7 +62,7 @@ module tb_pool_directed;
   logic        g_we = 1'b0, g_swap = 1'b0;
   logic [9:0]  g_addr = '0;
   logic [17:0] g_data = '0;
-  logic        lt_start, lt_active, lt_frame, lt_blank;
+  logic        lt_start, lt_active, lt_frame, lt_blank, lt_cut;
   logic [10:0] lt_line;
   logic        m_valid;
   logic [17:0] m_x;

@@ -16,6 +16,13 @@ PRE_SLOTS = 8
 POST_SLOTS = 3
 U513_MAX = (1 << 18) - 1
 
+# The tone map takes the flag of an even output line when its odd partner is
+# 42 pixels in, so a later cut of that partner shows only in the end sync.
+FLAG_TAKEN = 42
+
+# Line kinds in blank.hex
+LIVE, BLANK, CUT, CUT_LATE = 0, 1, 2, 3
+
 
 def scene(geom, frame, rng):
     """Merged log radiance (U5.13) with a wide range, Bayer offsets, edges and odd patches."""
@@ -93,6 +100,10 @@ def plan(geom, frames, rng, iw_min_steep):
     wild = synthetic_curves(geom, rng, base=60000, shift=8)
     late = synthetic_curves(geom, rng, base=0, shift=12)
 
+    # cuts: odd lines after and before the flag of their even partner, the gap
+    # between the pixel flag and the header, and an even line
+    cut_lines = [(31, geom.width // 2), (50, geom.width // 3), (67, 0), (81, FLAG_TAKEN + 4)]
+
     frame_plan = []
     script = ["at -1 %d 0" % (geom.vtotal - PRE_SLOTS), "reg 1 %d %d %d" % (
         regs_default["IW_KNEE"], regs_default["IW_SLOPE"], regs_default["IW_MIN"])]
@@ -100,16 +111,18 @@ def plan(geom, frames, rng, iw_min_steep):
 
     for f in range(frames):
         step = f
+        cuts = []
         if step == 0:
             curves, regs, local, blank = local_a, regs_default, True, []
         elif step == 1:
             curves, regs, local, blank = local_b, regs_steep, True, []
+            cuts = cut_lines
         elif step == 2:
             curves, regs, local, blank = local_b, regs_floor, True, [21, 40, geom.height - 1]
         else:
             curves, regs, local, blank = wild, regs_default, False, []
         frame_plan.append({"x": xs[f], "curves": curves, "regs": regs, "local": local,
-                           "blank": blank})
+                           "blank": blank, "cuts": cuts})
 
         # The tone map copies its registers at the frame start, so a frame's registers are
         # written in the blanking before it.
@@ -144,20 +157,34 @@ def plan(geom, frames, rng, iw_min_steep):
     return frame_plan, script
 
 
+def cut_kind(line, start):
+    return CUT_LATE if line % 2 == 1 and start >= FLAG_TAKEN else CUT
+
+
 def expected(geom, frame_plan):
+    """A blank or cut line blanks both lines of its pair, but a late cut of an
+    odd line leaves its even partner as the tone map makes it from the zeros
+    that the merge sends after the cut."""
     outs, quads, clamps = [], [], []
     for fp in frame_plan:
         x = fp["x"].copy()
         for line in fp["blank"]:
             x[line, :] = 0
+        for line, start in fp["cuts"]:
+            x[line, start:] = 0
         luma = fixed.quad_luma(x)
         detail = fixed.tone_map_detail(x, luma, fp["curves"], fp["regs"], geom, fp["local"])
         out = detail["out"].astype(np.int64)
         clamped = detail["o"] > 4095
-        for line in fp["blank"]:
+        blanked = list(fp["blank"])
+        blanked += [line for line, start in fp["cuts"] if cut_kind(line, start) == CUT]
+        for line in blanked:
             rows = slice(line & ~1, (line & ~1) + 2)
             out[rows, :] = 0
             clamped[rows, :] = False
+        for line, start in fp["cuts"]:
+            out[line, :] = 0
+            clamped[line, :] = False
         outs.append(out)
         quads.append(luma)
         clamps.append(int(np.count_nonzero(clamped)))
@@ -197,10 +224,15 @@ def main():
     write_hex(os.path.join(args.out, "out.hex"), outs, 3)
     write_hex(os.path.join(args.out, "quad.hex"), quads, 5)
     write_hex(os.path.join(args.out, "clamp.hex"), clamps, 6)
-    blank = np.zeros((args.frames, geom.vtotal), dtype=np.int64)
+    kind = np.zeros((args.frames, geom.vtotal), dtype=np.int64)
+    cut_at = np.zeros((args.frames, geom.vtotal), dtype=np.int64)
     for f, fp in enumerate(frame_plan):
-        blank[f, fp["blank"]] = 1
-    write_hex(os.path.join(args.out, "blank.hex"), blank, 1)
+        kind[f, fp["blank"]] = BLANK
+        for line, start in fp["cuts"]:
+            kind[f, line] = cut_kind(line, start)
+            cut_at[f, line] = start
+    write_hex(os.path.join(args.out, "blank.hex"), kind, 1)
+    write_hex(os.path.join(args.out, "cut.hex"), cut_at, 3)
     with open(os.path.join(args.out, "script.txt"), "w") as f:
         f.write("\n".join(script) + "\n")
     with open(os.path.join(args.out, "expect.txt"), "w") as f:

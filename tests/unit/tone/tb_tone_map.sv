@@ -27,7 +27,7 @@ module tb_tone_map #(
   logic        rst;
   logic        lt_start;
   logic [10:0] lt_line;
-  logic        lt_active, lt_frame, lt_blank;
+  logic        lt_active, lt_frame, lt_blank, lt_cut;
   logic        m_valid;
   logic [17:0] m_x;
   logic        cw_we;
@@ -68,6 +68,7 @@ module tb_tone_map #(
   logic [17:0] expect_q [FRAMES*FRAME_QUADS];
   logic [23:0] expect_c [FRAMES];
   logic [3:0]  blank    [FRAMES*VTOTAL];
+  logic [11:0] cut_at   [FRAMES*VTOTAL];
   string       dir;
   int          expect_swaps;
   int          expect_pending;
@@ -87,9 +88,11 @@ module tb_tone_map #(
   int slot_lt_cycle;
   bit stim_done = 0;
 
-  function automatic bit is_blank(int frame, int line);
-    if (frame < 0 || frame >= FRAMES || line >= VTOTAL) return 1'b0;
-    return blank[frame*VTOTAL + line][0];
+  // Line kinds: 0 live, 1 blank, 2 cut before the even line's flag is
+  // taken, 3 odd line cut after that
+  function automatic int line_kind(int frame, int line);
+    if (frame < 0 || frame >= FRAMES || line >= VTOTAL) return 0;
+    return int'(blank[frame*VTOTAL + line]);
   endfunction
 
   // With JITTER the slot length wanders by one clock either way, as the
@@ -98,9 +101,13 @@ module tb_tone_map #(
   task automatic run_slot(int frame, int line);
     bit active;
     bit blanked;
+    bit cut;
+    int cut_from;
     int length;
-    active  = line < HEIGHT;
-    blanked = is_blank(frame, line);
+    active   = line < HEIGHT;
+    blanked  = line_kind(frame, line) == 1;
+    cut      = line_kind(frame, line) >= 2;
+    cut_from = cut ? int'(cut_at[frame*VTOTAL + line]) : WIDTH;
     length  = (JITTER && line != VTOTAL - 1) ? HTOTAL + (line * 7 + frame + 9) % 3 - 1 : HTOTAL;
     for (int c = 0; c < length; c++) begin
       lt_start  <= c == 0;
@@ -108,9 +115,10 @@ module tb_tone_map #(
       lt_active <= active;
       lt_frame  <= line == 0;
       lt_blank  <= blanked;
+      lt_cut    <= cut && c >= MERGE_LAT + cut_from;
       if (active && c >= MERGE_LAT && c < MERGE_LAT + WIDTH) begin
         m_valid <= 1'b1;
-        if (frame >= 0 && frame < FRAMES && !blanked)
+        if (frame >= 0 && frame < FRAMES && !blanked && c < MERGE_LAT + cut_from)
           m_x <= pixels[frame*FRAME_PIX + line*WIDTH + (c - MERGE_LAT)];
         else
           m_x <= '0;
@@ -131,6 +139,7 @@ module tb_tone_map #(
     $readmemh({dir, "/quad.hex"},   expect_q);
     $readmemh({dir, "/clamp.hex"},  expect_c);
     $readmemh({dir, "/blank.hex"},  blank);
+    $readmemh({dir, "/cut.hex"},    cut_at);
     expect_fd = $fopen({dir, "/expect.txt"}, "r");
     if (expect_fd == 0 || $fscanf(expect_fd, "%d %d", expect_swaps, expect_pending) != 2)
       $fatal(1, "cannot read expect.txt");
@@ -140,7 +149,7 @@ module tb_tone_map #(
       $fatal(1, "EXP_TBL not loaded from %s", EXP_FILE);
 
     rst = 1'b1;
-    lt_start = 0; lt_line = 0; lt_active = 0; lt_frame = 0; lt_blank = 0;
+    lt_start = 0; lt_line = 0; lt_active = 0; lt_frame = 0; lt_blank = 0; lt_cut = 0;
     m_valid = 0; m_x = 0;
     repeat (20) @(posedge clk);
     rst <= 1'b0;
@@ -222,7 +231,11 @@ module tb_tone_map #(
   int clamps_checked = 0;
   int latency_checked = 0;
   bit line_is_active;
-  bit pair_blank;
+  bit head_blank;
+  bit end_blank;
+  bit end_checked;
+  int kind_even, kind_odd;
+  int ends_checked = 0;
   logic [11:0] want;
 
   always @(posedge clk) begin
@@ -232,18 +245,32 @@ module tb_tone_map #(
           fail($sformatf("line %0d had %0d pixels", o_line, pixel_index));
         if (line_expected >= 0 && o_line != 11'(line_expected))
           fail($sformatf("o_line %0d, expected %0d", o_line, line_expected));
+        if (line_expected < 0 && !o_blank)
+          fail($sformatf("first line %0d after reset is not blank", o_line));
         if (o_line == 11'd0) out_frame++;
         if (o_frame != (o_line == 11'd0) || o_active != (int'(o_line) < HEIGHT))
           fail($sformatf("o_frame %b o_active %b on line %0d", o_frame, o_active, o_line));
-        if (out_frame >= 0 && out_frame < FRAMES && int'(o_line) < HEIGHT) begin
-          pair_blank = is_blank(out_frame, int'(o_line) & ~1) || is_blank(out_frame, int'(o_line) | 1);
-          if (o_blank != pair_blank)
+        // A late cut of the odd partner flags an even line at its end only
+        end_checked = !(out_frame >= 0 && out_frame < FRAMES && int'(o_line) < HEIGHT);
+        if (!end_checked) begin
+          kind_even  = line_kind(out_frame, int'(o_line) & ~1);
+          kind_odd   = line_kind(out_frame, int'(o_line) | 1);
+          head_blank = kind_even != 0 || kind_odd == 1 || kind_odd == 2 || (o_line[0] && kind_odd == 3);
+          end_blank  = kind_even != 0 || kind_odd != 0;
+          if (o_blank != head_blank)
             fail($sformatf("o_blank %b on frame %0d line %0d", o_blank, out_frame, o_line));
         end
         line_expected   = (int'(o_line) + 1) % VTOTAL;
         line_start_cycle = cycle;
         line_is_active  = o_active;
         pixel_index     = 0;
+      end
+
+      if (line_start_cycle >= 0 && cycle == line_start_cycle + 8 + WIDTH && !end_checked) begin
+        if (o_blank != end_blank)
+          fail($sformatf("o_blank %b at the end of frame %0d line %0d", o_blank, out_frame, o_line));
+        end_checked = 1'b1;
+        ends_checked++;
       end
 
       if (o_valid) begin
@@ -322,6 +349,8 @@ module tb_tone_map #(
       fail($sformatf("%0d quads checked, expected %0d", quads_checked, FRAMES * FRAME_QUADS));
     if (clamps_checked != FRAMES)
       fail($sformatf("%0d clamp counts checked, expected %0d", clamps_checked, FRAMES));
+    if (ends_checked != FRAMES * HEIGHT)
+      fail($sformatf("o_blank checked at the end of %0d lines, expected %0d", ends_checked, FRAMES * HEIGHT));
     if (latency_checked < FRAMES * HEIGHT)
       fail($sformatf("latency seen on %0d lines only", latency_checked));
     $display("tone_map %0dx%0d: %0d pixels, %0d quads, %0d clamp counts, %0d late swaps, TM_LAT %0d",
