@@ -565,9 +565,9 @@ specification, Output link.
 The host finds lines and frames as follows:
 
 #. Pixel words can take any value, 0xFFF and 0x000 included, so the host
-   accepts its first start sync only when the protection bits of ``XY``, the
-   XOR in ``H3`` and the end sync 2,056 words later all agree. That sync also
-   gives the word boundary. From then on it looks for each start sync only
+   accepts its first start sync only when the protection bits of ``XY`` and
+   the XOR in ``H3`` check and an end sync follows 2,056 words later. That
+   sync also gives the word boundary. From then on it looks for each start sync only
    after the last end sync, where the link carries nothing but idle words,
    and checks ``XY`` and ``H3`` on every line.
 #. A line with F set is line 0 of a frame. Line indices never repeat or go
@@ -576,6 +576,9 @@ The host finds lines and frames as follows:
 #. A line with B set is blank. Its pixel words are all 0, and the channel had
    no lock or could not merge that line. ``CH_STATUS``, ``IRQ_STATUS`` and
    ``status_led[c]`` show the same loss.
+#. A line with B clear in its start sync and header and B set in its end sync
+   was cut by a loss after its header left. Its pixel words are not valid, and
+   the host drops the line.
 
 The host must not rely on a fixed line length. The idle words after the end
 sync follow the sensor's line period, so a line can be one word longer or

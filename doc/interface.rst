@@ -306,14 +306,18 @@ A line is ``HTOTAL`` words on average. Its layout:
    * - ``H3``
      - ``H0 ^ H1 ^ H2``
 
-B is the blank flag: the channel has no lock or its line could not be
-merged, and every pixel word of the line is 0. F marks output line 0 and V a
-vertical-blanking line. The number of idle words after the end sync follows
-the sensor's line period, so it varies by one word under sensor clock drift,
-and once at a relock, where the output frame is cut short or stretched with
-blank lines until it rejoins the sensor, or, when the sensor restarts behind
-the output's line count, followed by one extra short blank frame (see the
-specification, "Loss, relock and resets"). Line indices never repeat or go
+B is the blank flag. Set in the start sync and header, it means that the
+channel has no lock or the line could not be merged, and every pixel word of
+the line is 0. B = 1 in the end sync of a line whose start sync and header
+have B = 0 means the line was cut by a loss after its header left. Its pixel
+words are not valid and the host drops the line. A board reset stops the link
+at once, so the line then being sent has no end sync. F marks output line 0
+and V a vertical-blanking line. The number of idle words after the end sync
+follows the sensor's line period, so it varies by one word under sensor clock
+drift, and once at a relock, where the output frame is cut short or stretched
+with blank lines until it rejoins the sensor, or, when the sensor restarts
+behind the output's line count, followed by one extra short blank frame (see
+the specification, "Loss, relock and resets"). Line indices never repeat or go
 backwards.
 
 

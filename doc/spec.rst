@@ -684,7 +684,9 @@ The tone map needs line ``2qy+1`` before it can finish quad row ``qy``, so it
 delays the stream by one line. During an odd line it computes the quads,
 outputs the even line above, and keeps, for every pixel of the odd line, its
 ``d`` in place of its log radiance together with the quad's ``Lout``. During
-the next even line it outputs the odd line from those.
+the next even line it outputs the odd line from those. Both output lines of a
+quad row are flagged blank when either of its merged lines is blank or cut
+(Loss, relock and resets, Cut lines).
 
 
 Alignment, scheduling and latency
@@ -827,6 +829,32 @@ at its line 119 gives a scheduler frame (lines 0 to 95) that is blank from
 start to end. The units downstream treat a blank active line like a reset.
 The statistics of its frame are incomplete, and the capture sets loss and
 clears valid in the frame's header.
+
+Cut lines
+~~~~~~~~~
+
+A loss or ``RESET_CTRL.chan`` that comes while a merged line is being read
+cuts that line. The read side's reset stops the reader, the merge sends zeros
+from the cut on, and the ghost test turns off for the pixels still in its
+first three stages. The read side therefore marks the line as cut
+(``lt_cut``) when its reset comes between the line's start and two clk_pix
+after its last pixel enters the merge. A reset that comes later leaves the
+line whole.
+
+The tone map treats a cut line like a blank one, so both output lines of its
+quad row go out blank and flagged unless one has already started. The even
+output line goes out while the odd line is merged, so only a cut of the odd
+line can come after the even line has taken its flag. That line is sent on
+with the pixels made from the cut line, and the link sets B in its end sync
+only (interface specification, Output link). For example, with
+``RESET_CTRL.chan`` acting while the merge reads odd line 77, output line 76
+leaves with B = 0 in its start sync and header and B = 1 in its end sync, line
+77 leaves blank and flagged in the next slot, and so does every line after it
+up to the first live line 0. A cut of even line 76 instead flags lines 76 and
+77 from their start syncs on, and line 75 keeps B = 0.
+
+A board reset restarts the tone map with its flags set, so the first output
+line after ``rst_sys`` is blank and flagged like the lines after it.
 
 Reset table
 ~~~~~~~~~~~
@@ -972,6 +1000,11 @@ from ``sensor_rx`` as above, plus:
      - out
      - 11, 1, 1, 1
      - line index, active line, line 0, channel blanked (lost or pool miss)
+   * - ``lt_cut``
+     - out
+     - 1
+     - the read side's reset cut the line being merged, from the cut to the
+       next ``lt_start`` (Loss, relock and resets, Cut lines)
    * - ``m_valid``, ``m_x``, ``m_zl``, ``m_zs``
      - out
      - 1, 18, 10, 10
@@ -1064,7 +1097,9 @@ Takes the merged stream and line timing, and:
    * - ``o_line``, ``o_active``, ``o_frame``, ``o_blank``
      - out
      - 11, 1, 1, 1
-     - output line timing
+     - output line timing, taken at ``o_line_start``; ``o_blank`` also rises
+       within an even line whose odd partner is cut after the line took its
+       flag, for the end sync
    * - ``o_valid``, ``o_pixel``
      - out
      - 1, 12
