@@ -246,6 +246,7 @@ pin-check: synth
 flow-check:
 	tests/flow/test_check_crossings.sh
 	tests/flow/test_check_io_regs.sh
+	tests/flow/test_check_reset_sync.sh
 
 pll-check:
 	$(PYTHON) scripts/pins/check_pll.py rtl/clock_gen.sv
