@@ -32,7 +32,7 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
                 -GTILES_X=8 -GTILES_Y=6 -GTILE_QX_LOG2=4 -GTILE_QY_LOG2=3
 
 .PHONY: test tools lint model-test accuracy-short unit top-build top-sim top-sim-icarus top-sim-sync host-sim host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets host-wide rst-n-10ms capture-full synth pack pin-check \
-        pll-check io-timing flow-check jobs-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
+        pll-check io-timing flow-check netlist-check jobs-check mutants pnr pnr-seeds ooc full-sim full-dropout full-lock full-kswitch coverage netlist-smoke accuracy ghost-figures model clean
 
 # CI entry point: the tool check first, then every check. The short
 # simulator's build heads the longest chain, so it starts first, then the
@@ -51,7 +51,7 @@ TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-cap
               fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
 CHECKS = top-build top-sim-icarus pack mutants $(TEST_ORDER) \
          unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
-         flow-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
+         flow-check netlist-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
          host-sim-ghost-resets host-sim-resets
 TEST_JOBS ?= 24
 TEST_UNIT_JOBS ?= 3
@@ -247,6 +247,10 @@ flow-check:
 	tests/flow/test_check_crossings.sh
 	tests/flow/test_check_io_regs.sh
 	tests/flow/test_check_reset_sync.sh
+
+# Reset synchronizers reach logic only through a retiming flop
+netlist-check: synth
+	$(PYTHON) scripts/flow/check_reset_sync.py $(BUILD)/synth/$(TOP).json
 
 pll-check:
 	$(PYTHON) scripts/pins/check_pll.py rtl/clock_gen.sv

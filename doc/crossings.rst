@@ -140,7 +140,8 @@ destination period.
    * - clk_pix to clk_sdr and clk_pix, ``rst_sdr``
      - ``RESET_CTRL.sdr`` ORed with ``rst_sys``
      - ``cdc_reset_sync`` in each of the two domains
-     - none, asynchronous assertion and synchronized release
+     - none. The chain is set asynchronously and its output taken by a
+       retiming flop, see the reset tree below.
    * - clk_sdr to clk_qspi, prefetch FIFO
      - write pointer (Gray), flush answer with the held start pointer
      - ``qs_sync`` (two stages for the pointer, three for the answer) clocked
@@ -171,8 +172,10 @@ destination period.
      - none. A pin has no launching clock and nextpnr reports no path.
    * - PLL locks and ``rst_n`` to every domain
      - reset request
-     - ``cdc_reset_sync``, asynchronous assertion, release after three clocks
-     - none. Assertion needs no clock and the release is synchronized.
+     - ``cdc_reset_sync``, asynchronous assertion into the chain, a
+       retiming flop, release after four clocks
+     - none. The chain has no launching clock, and the retiming flop's
+       output is an ordinary path of its domain.
 
 The receiver's error and move counts are cleared by a level handshake, never
 by a reset of clk_word, so every value seen in clk_pix is one the count held.
@@ -200,9 +203,34 @@ Reset tree
 
 Unit resets are synchronous and active high inside its domain, as the
 specification's unit interfaces say. The reset request from the pins and
-PLLs is asynchronous. ``cdc_reset_sync`` asserts it at once in each domain and
-releases it after three clocks of that domain. A domain whose clock is
-stopped stays in reset until the clock runs.
+PLLs is asynchronous. ``cdc_reset_sync`` sets its chain of three flops at once
+and clears it over three clocks of the domain, and one more flop of that
+clock retimes the chain's output. That retiming flop is the only load of the
+chain, so the reset reaches every flop of the domain at the same edge, one
+clock after the request. Releases come four clocks after the request clears.
+
+The retiming flop matters where logic runs on through a reset. The SDRAM
+controller's bank state, timers and command stage keep running in
+``rst_sdr`` while the write and refill permissions are cleared. If the
+chain's output went straight to those flops, it could rise late in a clk_sdr
+cycle and reach some of them one clock after the others, and the command
+stage would then see a write permission without its burst state. A WRITE
+with DQM low to bank 0 could go out in the reset. No zero-delay simulation
+shows that, so ``scripts/flow/check_reset_sync.py`` checks the synthesized
+netlist in ``make test`` (``netlist-check``). It finds every stage of a
+reset synchronizer, a flop set or reset asynchronously, without clock enable,
+whose D is its release value or the output of another stage. The output of
+a stage may drive only asynchronous set or reset pins and the D input of a
+flop on the same clock, never a LUT, a synchronous set or reset or a clock
+enable. On the netlist of 91799e2 it failed on 20 of its 56 stages.
+
+A domain whose clock is stopped takes the reset at the clock's first edge,
+when the retiming flop samples it. The logic therefore runs one edge on its
+old state after a stopped clock returns, and clk_word two, because the
+receiver and the pool write port take their own copies of ``rst_word`` from
+one more flop each. Nothing of those edges reaches clk_pix, because the pool
+reader stays in ``rst_chan`` until the clock monitor has seen two good
+windows of the returned clock. The retiming flops power up in reset.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +244,12 @@ stopped stays in reset until the clock runs.
      - every domain, through ``cdc_reset_sync`` in clk_pix, clk_tx, clk_sdr
        and each clk_word[c]. The clk_qspi side of the host port takes it
        asynchronously, see below.
-     - three clocks after the last of them clears
+     - four clocks after the last of them clears
    * - ``rst_word[c]``
      - ``rst_sys``, loss of the sensor clock or lane lock, or
        ``RESET_CTRL.chan``
-     - clk_word[c], through ``cdc_reset_sync``
+     - clk_word[c], through ``cdc_reset_sync`` and one more flop for each
+       of its two loads
      - by the clock monitor after two good windows and the edge-clock
        restart. The pool write port stays closed until the next long frame
        start seen while the read side is ready.
@@ -232,8 +261,8 @@ stopped stays in reset until the clock runs.
    * - ``rst_sdr``
      - ``rst_sys`` or ``RESET_CTRL.sdr``
      - clk_sdr through ``cdc_reset_sync``, and the clk_pix side of the
-       capture FIFO directly
-     - three clk_sdr after the request clears
+       capture FIFO through a ``cdc_reset_sync`` of its own
+     - four clk_sdr after the request clears
    * - QSPI chip select high
      - ``qspi_cs_n``
      - bit counter and shifter in clk_qspi, cleared asynchronously

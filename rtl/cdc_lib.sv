@@ -20,7 +20,7 @@ module cdc_sync_bit #(
   assign q = chain[STAGES-1];
 endmodule
 
-// Reset synchronizer: asserts at once, releases after STAGES clocks
+// Reset synchronizer: asserts at the next clock, releases after STAGES + 1 clocks
 module cdc_reset_sync #(
   parameter int STAGES = 3
 ) (
@@ -38,7 +38,17 @@ module cdc_reset_sync #(
     else        chain <= {chain[STAGES-2:0], 1'b0};
   end
 
-  assign rst_out = chain[STAGES-1];
+  // Retiming flop
+  // The chain's output rises anywhere in a clock cycle, so its loads could
+  // take the assertion one clock apart. Only this flop samples it, so every
+  // load sees the reset from the same edge. It powers up in reset.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic retimed = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) retimed <= chain[STAGES-1];
+
+  assign rst_out = retimed;
 endmodule
 
 // Event crossing: a toggle in the source domain, a strobe in the destination

@@ -231,7 +231,7 @@ module filefish_top #(
     // Each channel synchronizes the system reset on its own, so the release
     // fans out locally instead of across the die.
     logic rst_pix_chan, rst_tx_chan;
-    logic clk_good, lock_word, lock_pix, rst_word, rst_chan;
+    logic clk_good, lock_word, lock_pix, rst_chan;
 
     cdc_reset_sync u_rst_pix_chan (.clk(clk_pix), .rst_in(rst_sys_async), .rst_out(rst_pix_chan));
     cdc_reset_sync u_rst_tx_chan  (.clk(clk_tx),  .rst_in(rst_sys_async), .rst_out(rst_tx_chan));
@@ -252,21 +252,20 @@ module filefish_top #(
     );
 
     // The receiver and the pool write port take their own copies of the reset
-    // from one more synchronizer stage each, placed by their loads instead of
-    // at the synchronizer. Assertion stays asynchronous, as a stopped clock needs.
-    logic rst_word_sync, rst_word_rx;
+    // from one more flop each, placed by their loads instead of at the
+    // synchronizer. Both power up in reset, as the synchronizer does.
+    logic rst_word_sync;
+    /* verilator lint_off PROCASSINIT */
+    logic rst_word_rx = 1'b1;
+    logic rst_word    = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     cdc_reset_sync u_rst_word (.clk(clk_word), .rst_in(rst_sys_async | ~clk_good), .rst_out(rst_word_sync));
 
     (* keep *)
-    always_ff @(posedge clk_word or posedge rst_word_sync) begin
-      if (rst_word_sync) begin
-        rst_word_rx <= 1'b1;
-        rst_word    <= 1'b1;
-      end else begin
-        rst_word_rx <= 1'b0;
-        rst_word    <= 1'b0;
-      end
+    always_ff @(posedge clk_word) begin
+      rst_word_rx <= rst_word_sync;
+      rst_word    <= rst_word_sync;
     end
 
     // The monitor sits by the sensor pins and the merge and statistics spread
