@@ -248,9 +248,11 @@ flow-check:
 	tests/flow/test_check_io_regs.sh
 	tests/flow/test_check_reset_sync.sh
 
-# Reset synchronizers reach logic only through a retiming flop
+# Rules on the synthesized netlist: reset synchronizers reach logic only
+# through a retiming flop, and the floorplan leaves the crossing pipes free
 netlist-check: synth
 	$(PYTHON) scripts/flow/check_reset_sync.py $(BUILD)/synth/$(TOP).json
+	$(PYTHON) tests/flow/test_floorplan_pipes.py $(BUILD)/synth/$(TOP).json
 
 pll-check:
 	$(PYTHON) scripts/pins/check_pll.py rtl/clock_gen.sv

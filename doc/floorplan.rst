@@ -105,11 +105,25 @@ shared     6,659 of 10,176    5,378 of 10,176    4 of 23    4 of 24
 left       15,297 of 41,480   21,310 of 41,480   82 of 108  24 of 81
 =========  =================  =================  =========  ==========
 
-The crossing pipes of each channel (``u_feed_pipe``, ``u_time_pipe``,
-``u_g_pipe``) and the top level's own cells (the status and counter pipes, the
-register bus stage, a few hundred gates) stay free, 4,666 cells in all. The
-pipes' two stages are there to cover the distance between a channel and the
-shared box, so the placer may spread them along it.
+The crossing pipes of each channel and the top level's own cells (the status
+and counter pipes, the register bus stage, a few hundred gates) stay free.
+The pipes' two stages are there to cover the distance between a channel and
+the shared box, so the placer may spread them along it. A crossing pipe is
+any ``u_*_pipe`` instance directly under ``g_chan[c]``: ``u_feed_pipe`` and
+``u_time_pipe`` toward the builder and capture, ``u_g_pipe`` and ``u_n_pipe``
+from the host registers with the ``g`` and ``N`` table writes and
+``ghost_want``. On commit b793502 the free cells numbered 4,666, with
+``u_n_pipe`` still held in the channel's half. Freeing it adds its 60
+flip-flops per channel.
+
+``tests/flow/test_floorplan_pipes.py`` checks this rule on the synthesized
+netlist in ``make test`` (``netlist-check``). It takes as crossing pipes the
+``pipe_delay`` instances of a channel that share a net with a unit of the
+shared box, requires the same set of ``pipe_delay`` instances as
+``rtl/filefish_top.sv`` writes, and fails when a crossing pipe's cell gets a
+region or another cell of a channel gets none. With the pattern that left
+out ``u_n_pipe`` it failed on all four channels (60 of 60 cells in a
+region).
 
 Every region is a plain rectangle, and the halves include the shared box, so
 channel logic may use what the shared units leave free there. We first cut

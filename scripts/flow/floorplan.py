@@ -29,11 +29,11 @@ regions = {
 placed_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 # Cell owners by name
-# The crossing pipes stay free, because their two stages are there to cover
-# the distance between a channel and the shared box. Top-level glue stays
-# free too.
+# Every pipe instance of a channel is a crossing pipe and stays free, because
+# its two stages are there to cover the distance between the channel and the
+# shared box. Top-level glue stays free too.
 channel_name = re.compile(r"^g_chan\[(\d)\]\.")
-free_name = re.compile(r"^g_chan\[\d\]\.u_(feed|time|g)_pipe\.")
+free_name = re.compile(r"^g_chan\[\d\]\.u_\w+_pipe\.")
 shared_name = re.compile(r"^(u_builder|u_capture|u_qspi|u_host_regs|u_sensor_ctrl|u_clock_gen|"
                          r"u_rst_pix|u_rst_sdr|u_rst_sys_sdr|u_rst_sdr_pix)\.")
 channel_side = {0: "right", 1: "right", 2: "left", 3: "left"}
@@ -166,5 +166,5 @@ if "ctx" in globals():
     constrain()
 elif len(sys.argv) == 3 and sys.argv[1] == "--check":
     sys.exit(check(sys.argv[2]))
-else:
+elif __name__ == "__main__":
     sys.exit("usage: floorplan.py --check ROUTED.json (or run by nextpnr with --pre-place)")
