@@ -114,7 +114,8 @@ any ``u_*_pipe`` instance directly under ``g_chan[c]``: ``u_feed_pipe`` and
 from the host registers with the ``g`` and ``N`` table writes and
 ``ghost_want``. On commit b793502 the free cells numbered 4,666, with
 ``u_n_pipe`` still held in the channel's half. Freeing it adds its 60
-flip-flops per channel.
+flip-flops per channel. On the netlist of commit 558ca8d the floorplan left
+5,194 cells free (seed 1, stopped after the floorplan had run).
 
 ``tests/flow/test_floorplan_pipes.py`` checks this rule on the synthesized
 netlist in ``make test`` (``netlist-check``). It takes as crossing pipes the
