@@ -23,16 +23,18 @@ a reduced accuracy run, the pin and PLL checks, the unit testbenches, the
 top-level testbench on short frames (Verilator: the pixel-path cases with
 exposure control in the loop, the host port, capture and reset cases with a
 QSPI host and an SDRAM model on the pins, and a four-state smoke run in
-Icarus), synthesizes the whole design with `synth_ecp5`, packs it for the
-device with nextpnr, checks the external I/O margins (`make io-timing`) and
-the routed-report checkers on planted inputs, and runs the planted-fault
-checks. Make runs 24 checks at once (`TEST_JOBS`), with every top-level
-case and every planted fault through the pins as a target of its own, and each
-unit script runs three of its builds or cases at once (`TEST_UNIT_JOBS`, or
-`UNIT_JOBS` when a script is run by hand). The rx, merge, tone, capture and
-host unit scripts run whole on the unchanged copies of the planted-fault run,
-which stand for their `make unit` runs, and the unit scripts and planted
-faults run at a lower priority than the top-level chain.
+Icarus), synthesizes the whole design with `synth_ecp5`, checks the reset
+synchronizers and the floorplan's crossing pipes on that netlist
+(`netlist-check`), packs it for the device with nextpnr, checks the external
+I/O margins (`make io-timing`) and the routed-report checkers on planted
+inputs, and runs the planted-fault checks. Make runs 24 checks at once
+(`TEST_JOBS`), with every top-level case and every planted fault through the
+pins as a target of its own, and each unit script runs three of its builds or
+cases at once (`TEST_UNIT_JOBS`, or `UNIT_JOBS` when a script is run by hand).
+The rx, merge, tone, capture and host unit scripts run whole on the unchanged
+copies of the planted-fault run, which stand for their `make unit` runs, and
+the unit scripts and planted faults run at a lower priority than the top-level
+chain.
 
 Other targets, run outside CI:
 
