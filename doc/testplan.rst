@@ -2524,12 +2524,12 @@ reset and checks the restart.
        writes
    * - ``rst_n`` low
      - a stream read of 32 words cut by the fall of ``rst_n``, then ``ID``
-       read 0 during the reset. ``rst_sys``, ``rst_pix`` and ``rst_sdr``
-       high 1 ns after the fall, ``clk_pix`` running and the three PLL
-       locks high throughout, DQM high and from the fourth SDRAM edge only
-       NOP, PRECHARGE ALL and AUTO REFRESH on the SDRAM pins,
-       ``sensor_reset_n`` low within 20 ns of the fall and the output not
-       checked
+       read 0 during the reset. ``rst_sys`` high 1 ns after the fall and
+       ``rst_pix`` and ``rst_sdr`` one clk_pix period later, ``clk_pix``
+       running and the three PLL locks high throughout, DQM high and from
+       the fourth SDRAM edge only NOP, PRECHARGE ALL and AUTO REFRESH on the
+       SDRAM pins, ``sensor_reset_n`` low within 20 ns of the fall and the
+       output not checked
    * - release
      - ``rst_pix`` and ``rst_sdr`` released within five cycles,
        ``sensor_reset_n`` rising ``SENSOR_RESET_CYCLES`` clk_pix later,

@@ -1516,9 +1516,15 @@ module host_bench #(
     restart_pix_edges = 0;
     sdram_data_lost();
     #1;
-    if (probe_rst_sys !== 1'b1 || probe_rst_pix !== 1'b1 || probe_rst_sdr !== 1'b1)
-      fail($sformatf("1 ns after rst_n fell: rst_sys %b rst_pix %b rst_sdr %b", probe_rst_sys,
-                     probe_rst_pix, probe_rst_sdr));
+    if (probe_rst_sys !== 1'b1)
+      fail($sformatf("1 ns after rst_n fell: rst_sys %b", probe_rst_sys));
+
+    // Each domain reset rises at the first edge of its clock, and a clk_pix
+    // period is longer than a clk_sdr period
+    #(PIX_NS);
+    if (probe_rst_pix !== 1'b1 || probe_rst_sdr !== 1'b1)
+      fail($sformatf("one clk_pix period after rst_n fell: rst_pix %b rst_sdr %b", probe_rst_pix,
+                     probe_rst_sdr));
     @(posedge tb_top.rst_n);
     release_ns = $realtime;
     edges = restart_pix_edges;
