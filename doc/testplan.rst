@@ -2571,11 +2571,11 @@ into each channel's ``sensor_rx``), and on every clk_pix cycle it checks
 that ``rx_errors_pix`` and ``rx_moves_pix`` of ``filefish_top`` hold
 recorded values. The host bench checks every ``RX_ERRORS`` and
 ``RX_MOVES`` read against the same record. The record starts again, with
-only 0 in it, two clk_pix edges after ``rst_n`` falls, because the copy
-follows the reset at the first edge, and takes new values only after the
-receiver has seen ``count_clear``. A copy that still shows a count from
-before a board reset therefore fails as well as a value that the count
-never held. ``+count_fault`` forces 0x5A5A onto ``rx_errors_pix[1]`` for
+only 0 in it, three clk_pix edges after ``rst_n`` falls, because the reset
+reaches clk_pix at the first edge and the copy follows it at the second. It
+takes new values only after the receiver has seen ``count_clear``. A copy
+that still shows a count from before a board reset therefore fails as well
+as a value that the count never held. ``+count_fault`` forces 0x5A5A onto ``rx_errors_pix[1]`` for
 one clk_pix cycle in the middle of frame 0, which no count reaches in any
 case. The monitor runs in every case and is left out of a build with
 ``HOST_PINS_ONLY``.

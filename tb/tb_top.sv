@@ -453,7 +453,7 @@ module tb_top;
     initial forget();
 
     always @(negedge rst_n) begin
-      repeat (2) @(posedge dut.clk_pix);
+      repeat (3) @(posedge dut.clk_pix);
       forget();
     end
 
