@@ -2524,12 +2524,12 @@ reset and checks the restart.
        writes
    * - ``rst_n`` low
      - a stream read of 32 words cut by the fall of ``rst_n``, then ``ID``
-       read 0 during the reset. ``rst_sys``, ``rst_pix`` and ``rst_sdr``
-       high 1 ns after the fall, ``clk_pix`` running and the three PLL
-       locks high throughout, DQM high and from the fourth SDRAM edge only
-       NOP, PRECHARGE ALL and AUTO REFRESH on the SDRAM pins,
-       ``sensor_reset_n`` low within 20 ns of the fall and the output not
-       checked
+       read 0 during the reset. ``rst_sys`` high 1 ns after the fall and
+       ``rst_pix`` and ``rst_sdr`` one clk_pix period later, ``clk_pix``
+       running and the three PLL locks high throughout, DQM high and from
+       the fourth SDRAM edge only NOP, PRECHARGE ALL and AUTO REFRESH on the
+       SDRAM pins, ``sensor_reset_n`` low within 20 ns of the fall and the
+       output not checked
    * - release
      - ``rst_pix`` and ``rst_sdr`` released within five cycles,
        ``sensor_reset_n`` rising ``SENSOR_RESET_CYCLES`` clk_pix later,
@@ -2571,11 +2571,11 @@ into each channel's ``sensor_rx``), and on every clk_pix cycle it checks
 that ``rx_errors_pix`` and ``rx_moves_pix`` of ``filefish_top`` hold
 recorded values. The host bench checks every ``RX_ERRORS`` and
 ``RX_MOVES`` read against the same record. The record starts again, with
-only 0 in it, two clk_pix edges after ``rst_n`` falls, because the copy
-follows the reset at the first edge, and takes new values only after the
-receiver has seen ``count_clear``. A copy that still shows a count from
-before a board reset therefore fails as well as a value that the count
-never held. ``+count_fault`` forces 0x5A5A onto ``rx_errors_pix[1]`` for
+only 0 in it, three clk_pix edges after ``rst_n`` falls, because the reset
+reaches clk_pix at the first edge and the copy follows it at the second. It
+takes new values only after the receiver has seen ``count_clear``. A copy
+that still shows a count from before a board reset therefore fails as well
+as a value that the count never held. ``+count_fault`` forces 0x5A5A onto ``rx_errors_pix[1]`` for
 one clk_pix cycle in the middle of frame 0, which no count reaches in any
 case. The monitor runs in every case and is left out of a build with
 ``HOST_PINS_ONLY``.
