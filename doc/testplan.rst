@@ -127,6 +127,18 @@ that the vectors give for the frame, the channel reports an error. The
 target's own errors (framing, bit count, unknown register, SCL faster than
 ``I2C_DIVIDER`` clk_pix, missing STOP) fail the case too.
 
+With ``+held_sensor=c`` sensor ``c`` stops at slot ``HEIGHT + 9`` of its
+frame 0, where the host has set its ``SENSOR_CTRL`` bit, and acknowledges no
+write while its reset is low. It resumes 2,000 clk_pix after the release with
+its registers at their power-up values and starts its frame 2 twenty slots
+later, so frame 1 is lost. With ``+refuse_sensor=c`` the target of sensor
+``c`` acknowledges no write from slot 60 of frame 0 to slot ``VTOTAL - 2``,
+after that blanking's start window has closed. After either event the
+blanking after the next frame may still carry an older pair, so the two frame
+starts after the event may show the pair of an earlier frame. Such a frame
+runs with the model's pair in its headers, which keeps the run on the
+model's path, and every later frame must start with the model's pair.
+
 Faults
 ~~~~~~
 
@@ -2463,6 +2475,22 @@ Cases
        ``RX_MOVES`` 1 in frame 3 and 2 in frame 4 on every channel, with
        ``RX_ERRORS[1]`` unchanged from the sync loss.
      - R37
+   * - ``exposure_lag``
+     - ``tb/tb_vectors.py held``, 7 frames, ``+held_sensor=2
+       +refuse_sensor=1``
+     - The host sets ``SENSOR_CTRL`` bit 2 2.5 lines before slot
+       ``HEIGHT + 9`` of sensor frame 0, while the pair of that frame is
+       being sent, and clears it 0.2 frames later. The pin must fall from
+       slot ``HEIGHT + 6`` to the stop and stay low for 0.2 frames within a
+       line. Sensor 1 refuses every write from the middle of its frame 0 to
+       the end of that blanking, and at least one write must start in that
+       time (Exposure control). From frame 4 of channel 2 and frame 3 of
+       channel 1 on, every frame must start with the pair that the model
+       builds from the frame before (interface specification, Sensor
+       control). The short time of both channels doubles in every frame, so
+       a pair one frame late shows. Channel 2 live again at line 0 of frame
+       2, every live line bit-exact.
+     -
    * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
      - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
        ``tb/tb_vectors.py lock4`` at 2048 x 96, line 2200, 5 frames

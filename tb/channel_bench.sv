@@ -121,6 +121,13 @@ module channel_bench #(
   real    relock_slots;
   int     rejoin_moves;
 
+  // Held sensor and refused writes (see plan_held)
+  bit     held_sensor, refuse_sensor;
+  int     held_channel, refuse_channel;
+  real    held_fall_ns = -1.0, held_rise_ns = -1.0;
+  int     refused_starts = 0;
+  logic   refusing = 1'b0;
+
   task automatic read_case_options();
     if (!$value$plusargs("stopped_channel=%d", stopped_channel)) stopped_channel = -1;
     if (!$value$plusargs("stopped_lines=%f", stopped_lines)) stopped_lines = 30.0;
@@ -130,6 +137,8 @@ module channel_bench #(
     if (!$value$plusargs("bound_move_frame=%d", bound_move_frame)) bound_move_frame = 3;
     if (!$value$plusargs("relock_slots=%f", relock_slots)) relock_slots = 0.0;
     rejoin_moves = 0;
+    held_sensor = $value$plusargs("held_sensor=%d", held_channel) && held_channel == CHANNEL;
+    refuse_sensor = $value$plusargs("refuse_sensor=%d", refuse_channel) && refuse_channel == CHANNEL;
   endtask
 
   // Exposure times the sensor applies to each frame
@@ -363,6 +372,8 @@ module channel_bench #(
       end
       outages++;
     end
+    if (held_sensor)
+      plan_held();
     sensor_outages = keep_sending ? 0 : outages;
     if (fsync_mode && outages > 0 && relock_slots == 0.0)
       fail("frame sync runs without outages");
@@ -632,7 +643,7 @@ module channel_bench #(
 
   always @(sensor_reset_n)
     if (frames > 0 && planned && $realtime >= segment_base[0] && $realtime < end_ns && sensor_reset_n !== 1'b1 &&
-        !(restart_mode && $realtime >= RESTART_NS && $realtime < resume_ns[0]))
+        !(restart_mode && $realtime >= RESTART_NS && $realtime < resume_ns[0]) && !held_in_time())
       fail($sformatf("sensor_reset_n is %b while the sensor sends", sensor_reset_n));
 
   // Exposure control. The target applies its pending pair at each frame
@@ -644,7 +655,7 @@ module channel_bench #(
 `ifndef OPEN_LOOP
   i2c_target #(.MIN_PERIOD_NS(I2C_PERIOD_NS)) target (
     .scl (sensor_scl), .sda (sensor_sda),
-    .frame_start (frame_start), .nack (1'b0), .hold_sda (1'b0),
+    .frame_start (frame_start), .nack (refusing), .hold_sda (1'b0),
     .t_long (target_long), .t_short (target_short),
     .last_register (), .last_value (),
     .writes (target_writes), .errors (target_errors)
@@ -667,7 +678,8 @@ module channel_bench #(
         applied_long[g] = target_long;
         applied_short[g] = target_short;
       end
-      if (target_long !== frame_tlong[f][15:0] || target_short !== frame_tshort[f][15:0]) begin
+      if ((target_long !== frame_tlong[f][15:0] || target_short !== frame_tshort[f][15:0]) &&
+          !older_pair_allowed(f)) begin
         exposure_errors++;
         fail($sformatf("frame %0d starts with T %0d / %0d, the model predicts %0d / %0d", f,
                        target_long, target_short, frame_tlong[f], frame_tshort[f]));
@@ -705,6 +717,115 @@ module channel_bench #(
         fail($sformatf("sensor_reset_n is %b when the sensor starts again", sensor_reset_n));
     end
   end
+
+  // Held sensor and refused writes
+  // With +held_sensor=c the host holds sensor c in reset through SENSOR_CTRL
+  // from slot HEIGHT + HELD_SLOT of frame 0 for 0.2 frames. The sensor stops
+  // there and acknowledges no write while its reset is low. It resumes 2,000
+  // clk_pix after the release, as at power-up, with its registers at their
+  // power-up values, and starts frame 2 HELD_LEAD slots later, so frame 1 is
+  // lost. With +refuse_sensor=c the target acknowledges no write from the
+  // middle of frame 0 to slot VTOTAL - 2, after the start window of that
+  // blanking has closed.
+  //
+  // The blanking after the first frame that follows the event may still
+  // carry an older pair, so the two frame starts after the event may show
+  // the pair of an earlier frame. Such a frame runs with the model's pair in
+  // its headers, so that the run stays on the model's path, and every later
+  // frame must start with the model's pair.
+  localparam int  HELD_SLOT   = 9;
+  localparam real HELD_FRAMES = 0.2;
+  localparam int  HELD_LEAD   = 20;
+
+  task automatic plan_held();
+    if (outages != 1 || outage_frame[0] != 1 || frame_state[1] != LOST || frames < 7)
+      fail("a held sensor needs vectors with frame 1 lost and at least seven frames");
+    outage_frame[0] = 1;
+    outage_slot[0] = 0;
+    outage_stops[0] = 1'b1;
+    outage_no_sync[0] = 1'b0;
+    stop_ns[0] = slot_ns(0, HEIGHT + HELD_SLOT, 0);
+    resume_ns[0] = stop_ns[0] + HELD_FRAMES * VTOTAL * LINE_NS + 2000.0 * PIX_NS;
+    segment_base[1] = resume_ns[0] - real'((2 * VTOTAL + PRE_SLOTS - HELD_LEAD) * SLOT_WORDS) * word_ns;
+  endtask
+
+  // From slot HEIGHT + 6 of frame 0 the pin may be low until the sensor resumes
+  function automatic bit held_in_time();
+    return held_sensor && $realtime >= slot_ns(0, HEIGHT + 6, 0) && $realtime < resume_ns[0];
+  endfunction
+
+  always @(sensor_reset_n)
+    if (held_sensor && planned && $realtime > segment_base[0]) begin
+      if (sensor_reset_n === 1'b0 && held_fall_ns < 0.0)
+        held_fall_ns = $realtime;
+      else if (sensor_reset_n === 1'b1 && held_fall_ns >= 0.0 && held_rise_ns < 0.0) begin
+        held_rise_ns = $realtime;
+`ifndef OPEN_LOOP
+        target.preset(frame_tlong[0][15:0], frame_tshort[0][15:0]);
+`endif
+      end
+    end
+
+  initial begin
+    wait (planned);
+    if (held_sensor) begin
+      delay_until(resume_ns[0]);
+      $display("ch%0d: sensor_reset_n low from slot %0.2f of frame 0 for %0.3f frames, the sensor resumes at %0.3f us",
+               CHANNEL, (held_fall_ns - slot_ns(0, 0, 0)) / LINE_NS, (held_rise_ns - held_fall_ns) / (VTOTAL * LINE_NS),
+               resume_ns[0] / 1000.0);
+      if (held_fall_ns < slot_ns(0, HEIGHT + 6, 0) || held_fall_ns > stop_ns[0])
+        fail($sformatf("sensor_reset_n fell at %0.3f us, not from slot %0d of frame 0 to the stop at %0.3f us",
+                       held_fall_ns / 1000.0, HEIGHT + 6, stop_ns[0] / 1000.0));
+      if (held_rise_ns < 0.0 || held_rise_ns - held_fall_ns < (HELD_FRAMES * VTOTAL - 1.0) * LINE_NS ||
+          held_rise_ns - held_fall_ns > (HELD_FRAMES * VTOTAL + 1.0) * LINE_NS)
+        fail($sformatf("sensor_reset_n held low from %0.3f us to %0.3f us, not for %0.1f frames",
+                       held_fall_ns / 1000.0, held_rise_ns / 1000.0, HELD_FRAMES));
+    end
+  end
+
+  initial begin
+    wait (planned);
+    if (refuse_sensor) begin
+      delay_until(slot_ns(0, VTOTAL / 2, 0));
+      refusing = 1'b1;
+      delay_until(slot_ns(0, VTOTAL - 2, 0));
+      refusing = 1'b0;
+      $display("ch%0d: writes refused from slot %0d to slot %0d of frame 0, %0d of them started", CHANNEL,
+               VTOTAL / 2, VTOTAL - 2, refused_starts);
+      if (refused_starts == 0)
+        fail("no write started while the target refused them");
+    end
+  end
+
+  // START: SDA falls while SCL is high
+  always @(negedge sensor_sda)
+    if (refusing && sensor_scl !== 1'b0)
+      refused_starts++;
+
+  // A sensor in reset acknowledges no write
+  always @(held_fall_ns or held_rise_ns)
+    if (held_sensor)
+      refusing = held_fall_ns >= 0.0 && held_rise_ns < 0.0;
+
+  // The two frame starts after the event, frames 2 and 3 of a held sensor
+  // and 1 and 2 otherwise
+  function automatic bit older_pair_allowed(input int f);
+    int first;
+    first = held_sensor ? 2 : 1;
+    if (!(held_sensor || refuse_sensor) || f < first || f > first + 1)
+      return 1'b0;
+    for (int g = 0; g < f; g++)
+      if (target_long === frame_tlong[g][15:0] && target_short === frame_tshort[g][15:0]) begin
+        $display("ch%0d: frame %0d starts with T %0d / %0d, the pair of frame %0d, and runs with the model's %0d / %0d",
+                 CHANNEL, f, target_long, target_short, g, frame_tlong[f], frame_tshort[f]);
+        for (int h = f; h < frames; h++) begin
+          applied_long[h] = frame_tlong[f][15:0];
+          applied_short[h] = frame_tshort[f][15:0];
+        end
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
 
   // Sensor words
   function automatic logic [9:0] sensor_xy(input bit e, input bit v, input bit h);

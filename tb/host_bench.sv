@@ -3185,6 +3185,33 @@ module host_bench #(
     end
   endtask
 
+  // Exposure pairs around a held sensor
+  // -----------------------------------
+
+  // Sensor c held in reset through SENSOR_CTRL in the blanking of its frame
+  // 0, for 0.2 frames. The write goes out 2.5 lines before the stop that its
+  // bench plans at slot HEIGHT + 9, so that the pin falls after slot
+  // HEIGHT + 6, while the pair of frame 0 is being sent.
+  bit sensor_held = 1'b0;
+
+  task automatic case_exposure_lag();
+    int c;
+    real set_ns;
+    if (!$value$plusargs("held_sensor=%d", c) || c < 0 || c > 3) begin
+      fail("exposure_lag needs +held_sensor=c");
+      return;
+    end
+    set_ns = outage_ns(c, 1'b0) - 2.5 * LINE_NS;
+    if ($realtime > set_ns) fail("the case starts after the sensor is due to be held");
+    delay_until(set_ns);
+    sensor_held = 1'b1;
+    write_reg(SENSOR_CTRL, 32'(1 << c));
+    delay_until(set_ns + 0.2 * FRAME_NS);
+    write_reg(SENSOR_CTRL, 32'h0);
+    expect_reg(SENSOR_CTRL, 32'hff, 32'h0, "SENSOR_CTRL after the held sensor");
+    sensor_held = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "unnamed";
     if (!$value$plusargs("host_fault=%s", fault)) fault = "";
@@ -3209,6 +3236,7 @@ module host_bench #(
              scenario == "move_relock";
     active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
              scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
+    active = active || scenario == "exposure_lag";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -3271,6 +3299,7 @@ module host_bench #(
   `HOST_SCENARIO("ntable_rst_chan", case_ntable_rst_chan())
   `HOST_SCENARIO("ghost_dropout", case_ghost_dropout())
   `HOST_SCENARIO("capture_full", case_capture_full())
+  `HOST_SCENARIO("exposure_lag", case_exposure_lag())
 
   `undef HOST_SCENARIO
 

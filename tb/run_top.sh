@@ -80,6 +80,8 @@ case_setup() {
     ntable_rst_n)     geometry=short; writer=host;  model_case=ntable_rst_n;    frames=4; case_args=(+restart) ;;
     ntable_rst_chan)  geometry=short; writer=host;  model_case=ntable_rst_chan; frames=7; case_args=(+keep_sending) ;;
     ghost_dropout)    geometry=short; writer=host;  model_case=ghost_dropout;   frames=5 ;;
+    exposure_lag)     geometry=short; writer=tb;    model_case=held;     frames=7
+                      case_args=(+held_sensor=2 +refuse_sensor=1) ;;
     *) return 1 ;;
   esac
 }

@@ -256,7 +256,7 @@ module tb_top;
     if (sensor_reset_n === 4'hf && sensor_releases < 2) begin
       sensor_release_ns[sensor_releases] = $realtime;
       sensor_releases++;
-    end else if ($realtime >= RELEASE_NS && sensor_reset_n !== 4'h0 && sensor_reset_n !== 4'hf)
+    end else if ($realtime >= RELEASE_NS && sensor_reset_n !== 4'h0 && sensor_reset_n !== 4'hf && !host.sensor_held)
       fail($sformatf("sensor_reset_n is %b", sensor_reset_n));
 
   task automatic check_sensor_release(input int index, input real release_ns);

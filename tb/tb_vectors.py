@@ -21,11 +21,26 @@ SWITCH_K = (0, 4, 0, 2, 4)
 # half line that the reader is about to merge.
 DROPOUT4_K = (2, 4, 0, 1)
 
+# Sensor 2 is held in reset from the blanking of frame 0 and misses frame 1.
+# Its short time doubles in every frame, so a pair a frame late shows.
+HELD_CHANNEL = 2
+HELD_FRAME = 1
+
+
+def held_plan(plan):
+    """frame_plan of the basic case, with the held sensor's frame lost."""
+    def frame_plan(case, index, frames, geom):
+        frames_plan = plan("basic", index, frames, geom)
+        if index == HELD_CHANNEL and frames > HELD_FRAME:
+            frames_plan[HELD_FRAME] = (frames_plan[HELD_FRAME][0], vectors.LOST)
+        return frames_plan
+    return frame_plan
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
-    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4"), required=True)
+    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "held"), required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -36,6 +51,10 @@ def main():
     if args.case in ("dropout4", "lock4"):
         vectors.BASIC_K = DROPOUT4_K
         model_case = "dropout" if args.case == "dropout4" else "lock"
+    if args.case == "held":
+        vectors.CASES["held"] = {"frames": 7, "about": "sensor %d held in reset over frame %d"
+                                 % (HELD_CHANNEL, HELD_FRAME)}
+        vectors.frame_plan = held_plan(vectors.frame_plan)
 
     summary = vectors.write_case(args.out, model_case, args.frames, geom)
     for index, setup, inputs, results in summary:
