@@ -45,7 +45,7 @@ TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-cap
               case-dropout4 case-rst_n_1ms case-exposure_lag case-dropout case-kswitch case-lock \
               case-ntable_rst_chan case-rst_n_restart case-ntable case-ntable_rst_n case-rst_n_stopped \
               case-ghost_dropout case-resets fault-reload-rst-chan case-gtable case-count_loss case-count_saturate \
-              case-gtable_dropout case-count_reset case-move_relock case-basic case-ghost_motion \
+              case-gtable_dropout case-count_reset case-move_relock case-rst_n_late_swaps case-basic case-ghost_motion \
               case-stream_refresh_urgent fault-n-table case-fsync fault-reload-rst-n fault-spaced \
               case-freeze_read case-stream_refresh fault-fsync-ignore case-fsync_host fault-no-polls \
               fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
@@ -105,7 +105,7 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              capture capture_loss capture_reset gtable gtable_dropout freeze_read \
              capture_overflow stream_refresh stream_refresh_urgent \
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
-             ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan exposure_lag
+             ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan exposure_lag rst_n_late_swaps
 
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*
@@ -194,7 +194,8 @@ host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_u
                  fault-no-polls fault-far fault-spaced
 
 host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
-                 case-rst_n_stopped case-count_loss case-exposure_lag fault-fsync-ignore fault-count
+                 case-rst_n_stopped case-count_loss case-exposure_lag case-rst_n_late_swaps fault-fsync-ignore \
+                 fault-count
 
 host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 

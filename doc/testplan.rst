@@ -2491,6 +2491,15 @@ Cases
        a pair one frame late shows. Channel 2 live again at line 0 of frame
        2, every live line bit-exact.
      -
+   * - ``rst_n_late_swaps``
+     - ``basic``, 2 frames, ``+restart``
+     - ``LATE_SWAPS`` of every channel and the late-swap bits of
+       ``CH_STATUS`` read after power-up and after ``rst_n`` in the middle of
+       frame 1, each time ``TILES_X * TILES_Y * 33`` cycles and a line after
+       the release of ``rst_pix``, when the default fill is done. All must be
+       0, because the first frame start of each channel swaps in the default
+       curves (specification, Curve builder).
+     -
    * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
      - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
        ``tb/tb_vectors.py lock4`` at 2048 x 96, line 2200, 5 frames

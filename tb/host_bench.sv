@@ -3185,8 +3185,8 @@ module host_bench #(
     end
   endtask
 
-  // Exposure pairs around a held sensor
-  // -----------------------------------
+  // Exposure pairs and late swaps around resets
+  // -------------------------------------------
 
   // Sensor c held in reset through SENSOR_CTRL in the blanking of its frame
   // 0, for 0.2 frames. The write goes out 2.5 lines before the stop that its
@@ -3210,6 +3210,38 @@ module host_bench #(
     write_reg(SENSOR_CTRL, 32'h0);
     expect_reg(SENSOR_CTRL, 32'hff, 32'h0, "SENSOR_CTRL after the held sensor");
     sensor_held = 1'b0;
+  endtask
+
+  // The first frame start of each channel swaps in the default curves, so
+  // once the fill is done no channel has counted a late swap. The fill takes
+  // TILES_X * TILES_Y * 33 cycles and a setup below a line from the release
+  // of rst_pix.
+  real pix_release_ns = -1.0;
+
+  always @(negedge probe_rst_pix)
+    pix_release_ns = $realtime;
+
+  task automatic check_fill_swaps(input real after_ns, input string what);
+    logic [31:0] value;
+    wait (pix_release_ns > after_ns);
+    delay_until(pix_release_ns + real'(tb_top.TILES_X * tb_top.TILES_Y * 33 + HTOTAL) * PIX_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_reg(LATE_SWAPS + 24'(4 * c), value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: LATE_SWAPS[%0d] reads %0d, 0 expected once the default fill is done", what, c, value));
+    end
+    read_reg(CH_STATUS, value);
+    if ((value & 32'h1010_1010) !== 32'h0)
+      fail($sformatf("%s: CH_STATUS reads %08x, a late swap seen", what, value));
+    $display("[%0t] host: %s: LATE_SWAPS and CH_STATUS read %0.1f us after the release of rst_pix", $time, what,
+             ($realtime - pix_release_ns) / 1000.0);
+  endtask
+
+  task automatic case_rst_n_late_swaps();
+    check_fill_swaps(0.0, "after power-up");
+    wait (tb_top.rst_n === 1'b0);
+    wait (tb_top.rst_n === 1'b1);
+    check_fill_swaps($realtime, "after rst_n");
   endtask
 
   initial begin
@@ -3236,7 +3268,7 @@ module host_bench #(
              scenario == "move_relock";
     active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
              scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
-    active = active || scenario == "exposure_lag";
+    active = active || scenario == "exposure_lag" || scenario == "rst_n_late_swaps";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -3300,6 +3332,7 @@ module host_bench #(
   `HOST_SCENARIO("ghost_dropout", case_ghost_dropout())
   `HOST_SCENARIO("capture_full", case_capture_full())
   `HOST_SCENARIO("exposure_lag", case_exposure_lag())
+  `HOST_SCENARIO("rst_n_late_swaps", case_rst_n_late_swaps())
 
   `undef HOST_SCENARIO
 

@@ -82,6 +82,7 @@ case_setup() {
     ghost_dropout)    geometry=short; writer=host;  model_case=ghost_dropout;   frames=5 ;;
     exposure_lag)     geometry=short; writer=tb;    model_case=held;     frames=7
                       case_args=(+held_sensor=2 +refuse_sensor=1) ;;
+    rst_n_late_swaps) geometry=short; writer=model; model_case=basic;    frames=2; case_args=(+restart) ;;
     *) return 1 ;;
   esac
 }
