@@ -44,10 +44,11 @@ SHORT_PARAMS := -GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120 \
 TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-capture case-capture_reset \
               case-dropout4 case-rst_n_1ms case-dropout case-kswitch case-lock case-ntable_rst_chan \
               case-rst_n_restart case-ntable case-ntable_rst_n case-rst_n_stopped case-ghost_dropout \
-              case-resets fault-reload-rst-chan case-gtable case-count_loss case-count_saturate \
-              case-gtable_dropout case-count_reset case-move_relock case-basic case-ghost_motion \
-              case-stream_refresh_urgent fault-n-table case-fsync fault-reload-rst-n fault-spaced \
-              case-freeze_read case-stream_refresh fault-fsync-ignore case-fsync_host fault-no-polls \
+              case-resets fault-reload-rst-chan case-reset_blank case-gtable case-count_loss \
+              case-count_saturate case-gtable_dropout case-count_reset case-move_relock case-basic \
+              case-ghost_motion case-stream_refresh_urgent fault-n-table case-fsync case-bad_start \
+              case-chan_cut fault-reload-rst-n fault-spaced case-freeze_read case-stream_refresh \
+              fault-fsync-ignore case-fsync_host fault-no-polls \
               fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
 CHECKS = top-build top-sim-icarus pack mutants $(TEST_ORDER) \
          unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
@@ -105,7 +106,8 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              capture capture_loss capture_reset gtable gtable_dropout freeze_read \
              capture_overflow stream_refresh stream_refresh_urgent \
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
-             ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan
+             ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan \
+             bad_start chan_cut reset_blank
 
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*
@@ -182,7 +184,8 @@ top-sim-icarus:
 # wrong RX_MOVES planted
 top-sim-sync: case-fsync case-fsync_jitter case-count_saturate case-move_relock fault-moves
 
-# Host port, capture, g tables, per-domain resets, receiver counts, write FIFO
+# Host port, capture, g tables, per-domain resets, receiver counts, flags of
+# broken start syncs, cut lines and the lines after a reset, write FIFO
 # overflow, a refresh in the dummy clocks (also one forced at seven postponed)
 # and ghost rejection through the pins, each group with its planted faults
 host-sim: host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets
@@ -194,7 +197,8 @@ host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_u
                  fault-no-polls fault-far fault-spaced
 
 host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
-                 case-rst_n_stopped case-count_loss fault-fsync-ignore fault-count
+                 case-rst_n_stopped case-count_loss case-reset_blank case-bad_start case-chan_cut \
+                 fault-fsync-ignore fault-count
 
 host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 

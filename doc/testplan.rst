@@ -154,6 +154,10 @@ The fourth column of ``chN_frames.txt`` gives each frame a state.
    * - 0
      - lost
      - sends nothing (it follows a cut frame)
+   * - 4
+     - broken
+     - breaks one bit of one lane's start sync in one long half line of an
+       active slot (Broken start syncs) and sends everything else
 
 A restart after a stop moves the sensor's timeline by up to two lines either
 way, so the receiver sees a new word phase and the output must rejoin the
@@ -205,6 +209,34 @@ locked, because the short half line between two of them is good, and the
 video is unchanged. The bench gives the number of broken syncs that reached
 the pins in any time window, so the host bench knows the exact count.
 
+Broken start syncs
+~~~~~~~~~~~~~~~~~~
+
+``+bad_start_slotC=S`` makes sensor ``C`` flip one bit of the start sync
+on its lane ``C`` in the long half line of slot ``S`` of frame
+``+bad_start_frame`` (default 1). Even channels flip protection bit 2 of
+``XY`` and odd ones bit 0 of the ``0x3FF`` word. The receiver rejects that
+half line and keeps its lock, so the long line of an active slot never
+reaches the pool. Its quad row (lines ``S & ~1`` and ``(S & ~1) + 1``) must
+go out flagged blank, and every other line of the frame bit-exact. The
+vectors give such a frame the state 4, which the bench checks against its
+own plan. Its statistics are incomplete (specification, Statistics), so the
+model gives no new curves and no new pair for the next frame. A broken start
+sync in a blanking slot costs no line, and its frame stays live.
+
+Channel cuts
+~~~~~~~~~~~~
+
+With ``+cut_line=N`` every channel in ``+cut_mask`` cuts its first frame
+that is not live, with the sensor sending on. The host bench resets the
+channel with ``RESET_CTRL.chan`` while the merge reads line ``N`` and
+releases it ten lines later. Line ``N - 1`` is being sent at that moment,
+so it must be either bit-exact or cut, with B = 1 in its end sync alone.
+Line ``N`` and every later line must be flagged blank until the first live
+line 0. ``+lock_slot=S +lock_phase=P`` place the lane-sync loss of a lock
+outage ``P`` lines into slot ``S`` instead of at a random point, with
+broken ``XY`` words and a recovery twelve lines later.
+
 
 Output checker
 --------------
@@ -223,7 +255,14 @@ For each line it checks the following.
        lines, end sync at word ``WIDTH + 8``
    * - XY
      - protection bits, H = 0 at the start and 1 at the end, the same V and B
-       at both ends
+       at both ends, except that B = 1 in the end sync of a line that starts
+       with B = 0 marks a line cut after its header left. The host drops
+       such a line, so its pixels are not compared, and it counts as a blank
+       line
+   * - Reset flags
+     - every line from power-up, from a board reset and from a channel cut
+       to the first live line 0 has B = 1 in both syncs and the header, and
+       at least one such line is seen after power-up and after a board reset
    * - Header
      - channel number, reserved bits zero, V and B equal to XY, F on line 0,
        V on lines ``HEIGHT`` and above, H3 equal to ``H0 ^ H1 ^ H2``
@@ -242,7 +281,12 @@ For each line it checks the following.
      - every pixel of every line of a live frame equal to the model's output
    * - Cut frames
      - every line bit-exact or flagged blank, and every line live whose quad
-       row was merged before the slot of the fault
+       row was merged before the slot of the fault. After a channel cut in
+       line ``N``, lines 0 to ``N - 2`` live, line ``N - 1`` bit-exact or cut
+       and line ``N`` onwards flagged blank
+   * - Broken frames
+     - the quad row of the broken slot flagged blank, every other line live
+       and bit-exact
    * - Latency
      - below ``8 HTOTAL`` clk_pix on every compared line, spread over all
        channels and lines within 16 clk_pix
@@ -357,6 +401,13 @@ wide geometry, a k sequence that steps from 4 to 0 and sensor 1 at ``k`` = 4.
      - sensor 1 (``k`` = 0) loses lane sync in frame 2 with its clock
        running and recovers in the same frame
      - R3 (loss of lock alone)
+   * - ``reset_blank``
+     - short
+     - 2 (4 with the restart)
+     - ``basic`` with ``+restart``, so the lines after power-up and after the
+       board reset in frame 1 are checked for B = 1 up to the first live
+       line 0 (Reset flags)
+     -
    * - ``fsync``
      - short
      - 3
@@ -2448,6 +2499,33 @@ Cases
        clock returns and after the relock in frame 3. In the last frame it
        is that value plus the syncs broken since, and the count monitor runs
        throughout.
+     -
+   * - ``bad_start``
+     - ``tb/tb_vectors.py bad_start``, 3 frames, ``+bad_start_frame=1``
+       and ``+bad_start_slotC`` of 44, 44, 96 and 98
+     - In frame 1 sensors 0 and 1 break a start sync in active slot 44
+       (protection bit and ``0x3FF`` word) and sensors 2 and 3 in the
+       blanking slots ``HEIGHT`` and ``HEIGHT + 2`` (Broken start syncs).
+       Lines 44 and 45 of channels 0 and 1 flagged blank, every other line
+       of every channel bit-exact. Frame 2 of channels 0 and 1 keeps the
+       curves and the exposure pair of frame 1, and channels 2 and 3 get new
+       ones.
+       ``RX_ERRORS`` 0 before the broken syncs and at least 1 after them on
+       every channel, ``CH_STATUS`` live with no loss and the ``IRQ_STATUS``
+       loss bits clear at the end. The interface specification does not say
+       how many errors one bad lane counts, so only the rise is checked.
+     -
+   * - ``chan_cut``
+     - ``tb/tb_vectors.py chan_cut``, 3 frames, ``+cut_line=77
+       +cut_mask=7 +lock_slot=93 +lock_phase=0.0``
+     - ``RESET_CTRL.chan`` cuts channels 2, 1 and 0 while the merge reads
+       line 77 of frame 1, at pixels 16, 128 and 240 within 12 pixels
+       (probed at the merge output), and the sensor of channel 3 loses lane
+       sync from slot 93, which must act in an odd merged line of the last
+       quarter of the frame. The checks of Channel cuts on channels 0 to 2,
+       those of a lock outage on channel 3, and every channel live again at
+       line 0 of frame 2 with the curves and exposure pair built from
+       frame 0.
      -
    * - ``move_relock``
      - ``lock``, 5 frames, ``+fsync +fsync_tb +matched_clocks

@@ -39,7 +39,7 @@ module channel_bench #(
   localparam int  PRINT_LIMIT = 8;
 
   // Frame states of the vectors
-  localparam int LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3;
+  localparam int LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3, BROKEN = 4;
 
   // With frame sync, frame f starts this many slots after fsync pulse f
   localparam int FSYNC_SLOTS = 20;
@@ -106,6 +106,32 @@ module channel_bench #(
   int     bad_mask;
   bit     bad_syncs;
 
+  // Broken start sync: with +bad_start_slotC=S sensor C flips one bit of
+  // lane C's start sync in the long half line of slot S of frame
+  // +bad_start_frame, protection bit 2 of XY on even channels and bit 0 of the
+  // 0x3FF word on odd ones. A broken frame must send the quad row of an
+  // active slot S blank and every other line bit-exact.
+  int     bad_start_frame;
+  int     bad_start_slot;
+  int     hole_first;
+  int     hole_blank;
+
+  // Channel cut: with +cut_line=N and channel C in +cut_mask, the host resets
+  // the channel while the merge reads line N of the cut frame, with the
+  // sensor sending on. Line N - 1 may be cut, line N and every later line
+  // must be blank until the first live line 0.
+  localparam int CUT_HOLD_LINES = 10;
+  int     cut_line;
+  int     cut_mask;
+  bit     cut_channel;
+  int     blank_from[MAX_FRAMES];
+  int     cut_lines;
+
+  // +lock_slot=N and +lock_phase=P place a lock outage P lines into slot N
+  // instead of at a random point
+  int     lock_slot;
+  real    lock_phase;
+
   // Receiver cases around losses and resets. stopped_channel stops its
   // clock stopped_lines before a board reset and returns return_frames after
   // the other sensors. loss_syncs breaks the end syncs of the BAD_SYNCS long
@@ -130,6 +156,16 @@ module channel_bench #(
     if (!$value$plusargs("bound_move_frame=%d", bound_move_frame)) bound_move_frame = 3;
     if (!$value$plusargs("relock_slots=%f", relock_slots)) relock_slots = 0.0;
     rejoin_moves = 0;
+    if (!$value$plusargs("bad_start_frame=%d", bad_start_frame)) bad_start_frame = 1;
+    if (!$value$plusargs($sformatf("bad_start_slot%0d=%%d", CHANNEL), bad_start_slot)) bad_start_slot = -1;
+    hole_first = bad_start_slot >= 0 && bad_start_slot < HEIGHT ? bad_start_slot & ~1 : -1;
+    hole_blank = 0;
+    if (!$value$plusargs("cut_line=%d", cut_line)) cut_line = -1;
+    if (!$value$plusargs("cut_mask=%h", cut_mask)) cut_mask = 0;
+    cut_channel = cut_line >= 0 && cut_mask[CHANNEL];
+    cut_lines = 0;
+    if (!$value$plusargs("lock_slot=%d", lock_slot)) lock_slot = -1;
+    if (!$value$plusargs("lock_phase=%f", lock_phase)) lock_phase = 0.0;
   endtask
 
   // Exposure times the sensor applies to each frame
@@ -229,7 +265,7 @@ module channel_bench #(
         end
         if (k < 0 || k > 4)
           fail($sformatf("%s frame %0d has k = %0d", name, frames, k));
-        if (state < LOST || state > UNLOCK)
+        if (state < LOST || state > BROKEN)
           fail($sformatf("%s frame %0d has state %0d", name, frames, state));
         frame_k[frames]      = k;
         frame_tlong[frames]  = tlong;
@@ -332,7 +368,7 @@ module channel_bench #(
     if (restart_mode)
       plan_restart();
     for (int f = 0; f < frames && !restart_mode; f++) begin
-      if (frame_state[f] == LIVE || (f > 0 && frame_state[f-1] != LIVE))
+      if (frame_state[f] == LIVE || frame_state[f] == BROKEN || (f > 0 && frame_state[f-1] != LIVE))
         continue;
       first = f;
       last = f;
@@ -351,6 +387,13 @@ module channel_bench #(
           resume_ns[outages] = slot_ns(last, HEIGHT + 2, outages + 1) + uniform() * 4.0 * LINE_NS;
         else
           resume_ns[outages] = 1.0e30;
+      end else if (cut_channel) begin
+        outage_no_sync[outages] = 1'b0;
+        outage_slot[outages] = cut_line;
+        stop_ns[outages] = slot_ns(first, cut_line, outages) +
+                           real'(4 * HTOTAL + HTOTAL / 2 + WIDTH / 2 + 132) * PIX_NS;
+        segment_base[outages+1] = segment_base[outages];
+        resume_ns[outages] = stop_ns[outages] + real'(CUT_HOLD_LINES) * LINE_NS;
       end else begin
         if (last != first)
           fail($sformatf("frame %0d loses lock and frame %0d is lost as well", first, last));
@@ -360,21 +403,41 @@ module channel_bench #(
         resume_ns[outages] = stop_ns[outages] + (10.0 + 10.0 * uniform()) * LINE_NS;
         if (relock_slots > 0.0)
           resume_ns[outages] = slot_ns(first, VTOTAL, outages) - relock_slots * SLOT_WORDS * word_ns;
+        if (lock_slot >= 0) begin
+          outage_slot[outages] = lock_slot;
+          outage_no_sync[outages] = 1'b0;
+          stop_ns[outages] = slot_ns(first, lock_slot, outages) + lock_phase * LINE_NS;
+          resume_ns[outages] = stop_ns[outages] + 12.0 * LINE_NS;
+        end
       end
       outages++;
     end
-    sensor_outages = keep_sending ? 0 : outages;
+    sensor_outages = keep_sending || cut_channel ? 0 : outages;
     if (fsync_mode && outages > 0 && relock_slots == 0.0)
       fail("frame sync runs without outages");
 
     // A line of a frame cut by a fault must be live when both lines of its
     // quad row were merged before the fault's slot, because the tone map
     // needs the odd line to send the even one
-    for (int f = 0; f < frames; f++)
-      live_before[f] = frame_state[f] == LIVE ? HEIGHT : 0;
+    for (int f = 0; f < frames; f++) begin
+      live_before[f] = frame_state[f] == LIVE || frame_state[f] == BROKEN ? HEIGHT : 0;
+      blank_from[f] = HEIGHT;
+    end
     for (int s = 0; s < outages; s++)
       if (frame_state[outage_frame[s]] != LOST)
         live_before[outage_frame[s]] = (outage_slot[s] - fault_margin) & ~1;
+
+    // A channel cut in line N: line N - 1 left before the cut
+    for (int s = 0; s < outages && cut_channel; s++) begin
+      live_before[outage_frame[s]] = cut_line - 1;
+      blank_from[outage_frame[s]] = cut_line;
+    end
+
+    // Only a frame broken in an active slot loses lines
+    for (int f = 0; f < frames; f++)
+      if ((frame_state[f] == BROKEN) != (f == bad_start_frame && hole_first >= 0))
+        fail($sformatf("frame %0d has state %0d, and the sensor breaks the start sync of slot %0d in frame %0d",
+                       f, frame_state[f], bad_start_slot, bad_start_frame));
 
     // A board reset also loses the lines still in the pipeline, about 6.1
     // lines of latency plus the line being sent
@@ -766,6 +829,13 @@ module channel_bench #(
         slot > outage_slot[0] - BAD_SYNCS && slot <= outage_slot[0])
       return sensor_xy(exposure, blank, 1'b1) ^ 10'h004;
 
+    if (lane == CHANNEL && frame == bad_start_frame && slot == bad_start_slot && !exposure) begin
+      if (offset == 0 && CHANNEL % 2 == 1)
+        return 10'h3fe;
+      if (offset == 3 && CHANNEL % 2 == 0)
+        return sensor_xy(1'b0, blank, 1'b0) ^ 10'h004;
+    end
+
     if (offset == 0 || offset == WIDTH / 4 + 8)
       return 10'h3ff;
     if (offset == 1 || offset == 2 || offset == WIDTH / 4 + 9 || offset == WIDTH / 4 + 10)
@@ -872,7 +942,7 @@ module channel_bench #(
   int          position;
   int          line_words;
   int          lines_parsed;
-  bit          line_v, line_b;
+  bit          line_v, line_b, line_cut;
   logic [11:0] header[4];
   logic [11:0] pixels[WIDTH];
   real         pixel_ns;
@@ -889,6 +959,13 @@ module channel_bench #(
   int          blank_run;
   int          blank_run_line [VTOTAL];
   int          blank_run_words[VTOTAL];
+
+  // From power-up, a board reset or a channel cut to the first live line 0
+  // every line must carry B = 1 in both syncs and the header
+  bit await_live_zero = 1'b1;
+  int reset_lines = 0;
+  int power_up_lines = -1;
+  int restart_reset_lines = -1;
 
   function automatic logic [11:0] output_xy(input bit v, input bit h, input bit b);
     return {1'b1, v, h, b, v ^ h, b ^ h, b ^ v, b ^ v ^ h, 4'b0000};
@@ -922,18 +999,21 @@ module channel_bench #(
       take_sample(tx_data, edge_ns);
   end
 
-  // The output is not checked from the fall of rst_n to 1 us after its
-  // release, and the checker finds the word boundary again afterwards
+  // The output is not checked while rst_n is low. The checker looks for the
+  // word boundary again from the release, before the design can start a
+  // line, so that it sees the first line after the reset.
   initial begin
     wait (planned);
     if (restart_mode) begin
       delay_until(RESTART_NS);
       muted = 1'b1;
+      await_live_zero = 1'b1;
+      restart_reset_lines = reset_lines;
       aligned = 1'b0;
       position = -1;
       steady = 1'b0;
       have_previous = 1'b0;
-      delay_until(tb_top.restart_release_ns + 1000.0);
+      delay_until(tb_top.restart_release_ns);
       muted = 1'b0;
     end
   end
@@ -1020,7 +1100,8 @@ module channel_bench #(
         return;
       end
       WIDTH + 11: begin
-        if (word !== output_xy(line_v, 1'b1, line_b))
+        line_cut = !line_b && word === output_xy(line_v, 1'b1, 1'b1);
+        if (word !== output_xy(line_v, 1'b1, line_b) && !line_cut)
           fail($sformatf("end XY %03x does not match start XY of V %0d B %0d", word, line_v, line_b));
         lines_parsed++;
         finish_line();
@@ -1137,6 +1218,25 @@ module channel_bench #(
     if (flag_f !== (line == 0) || (flag_v !== (line >= HEIGHT) && !(flag_b && flag_v)))
       fail($sformatf("line %0d has F %0d V %0d B %0d", line, flag_f, flag_v, flag_b));
 
+    if (await_live_zero && line == 0 && !flag_b && !line_cut) begin
+      await_live_zero = 1'b0;
+      if (power_up_lines < 0)
+        power_up_lines = reset_lines;
+    end
+    else if (await_live_zero) begin
+      reset_lines++;
+      if (!flag_b)
+        fail($sformatf("line %0d has B = 0 in its start sync and header%s before the first live line 0 after a reset or loss",
+                       line, line_cut ? "" : " and end sync"));
+    end
+
+    // A line cut after its header left has B = 1 in its end sync alone, and
+    // its pixels are not valid
+    if (line_cut) begin
+      cut_lines++;
+      flag_b = 1'b1;
+    end
+
     // Sequence, frame count and line length. While the output rejoins its
     // sensor, the frame that was running may be cut short or stretched with
     // vertical-blanking lines, and the line at the loss and the one at the
@@ -1198,7 +1298,7 @@ module channel_bench #(
       return;
 
     // Blank lines carry zero pixels
-    if (flag_b) begin
+    if (flag_b && !line_cut) begin
       blank_lines++;
       checked_blank = 1'b1;
       for (int p = 0; p < WIDTH; p++)
@@ -1234,6 +1334,24 @@ module channel_bench #(
 
     if (frame_state[frame] == LOST)
       return;
+
+    // The quad row of a broken start sync
+    if (frame_state[frame] == BROKEN && line >> 1 == hole_first >> 1) begin
+      if (flag_b)
+        hole_blank++;
+      else
+        fail($sformatf("frame %0d line %0d is not flagged blank, and the long half line of slot %0d had a broken start sync",
+                       frame, line, bad_start_slot));
+      return;
+    end
+
+    // Every line from the one merged when the channel was cut
+    if (line >= blank_from[frame]) begin
+      if (!flag_b)
+        fail($sformatf("frame %0d line %0d is not flagged blank, and the channel was cut in line %0d",
+                       frame, line, blank_from[frame]));
+      await_live_zero = 1'b1;
+    end
 
     // A frame cut by a fault may blank any line from the fault on, but a
     // line that comes out unflagged must match the model
@@ -1322,11 +1440,11 @@ module channel_bench #(
     frame_ns = VTOTAL * LINE_NS;
     for (int s = 0; s < outages; s++) begin
       real counted_ns;
-      // The output is not sampled from the fall of rst_n to 1 us after its
-      // release, and a line is lost on each side while the checker drops
-      // the line in progress and finds the word boundary again
+      // The output is not sampled while rst_n is low, and a line is lost on
+      // each side while the checker drops the line in progress and finds the
+      // word boundary again
       counted_ns = resume_ns[s] - stop_ns[s];
-      if (restart_mode && s == 0) counted_ns -= tb_top.restart_release_ns + 1000.0 - RESTART_NS + 2.0 * LINE_NS;
+      if (restart_mode && s == 0) counted_ns -= tb_top.restart_release_ns - RESTART_NS + 2.0 * LINE_NS;
       $display("ch%0d: %0d lines sent during the outage, %0d of them active and blank", CHANNEL,
                outage_lines[s], outage_blank[s]);
       if (outage_lines[s] < int'(counted_ns / LINE_NS) - 10 && resume_ns[s] < end_ns)
@@ -1352,6 +1470,19 @@ module channel_bench #(
         $display("ch%0d: frame %0d cut at line %0d, %0d lines bit-exact, %0d blank, %0d must be live",
                  CHANNEL, f, outage_line(f), cut_exact[f], cut_blank[f],
                  live_before[f] > 0 ? live_before[f] : 0);
+
+    if (bad_start_slot >= 0)
+      $display("ch%0d: start sync of slot %0d broken in frame %0d, %0d lines of its quad row blank", CHANNEL,
+               bad_start_slot, bad_start_frame, hole_blank);
+    for (int f = 0; f < frames; f++)
+      if (blank_from[f] < HEIGHT && lines_seen[f*HEIGHT+blank_from[f]] == 0)
+        fail($sformatf("frame %0d line %0d never came out after the channel was cut", f, blank_from[f]));
+    $display("ch%0d: %0d lines before a live line 0 after a reset or loss, %0d lines cut after their header",
+             CHANNEL, reset_lines, cut_lines);
+    if (power_up_lines <= 0)
+      fail("no line checked for B = 1 between power-up and the first live line 0");
+    if (restart_mode && reset_lines == restart_reset_lines)
+      fail("no line checked for B = 1 between the board reset and the first live line 0");
 
     if (!open_loop) begin
       $display("ch%0d: I2C target took %0d writes, %0d errors, %0d frames started with another pair",

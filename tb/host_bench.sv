@@ -2053,6 +2053,124 @@ module host_bench #(
     end
   endtask
 
+  // Broken start syncs
+  // ------------------
+
+  // Each sensor breaks one lane of one long start sync in frame 1. RX_ERRORS
+  // is 0 before it and counts it after it, and no channel loses lock.
+  task automatic case_bad_start();
+    real first, last;
+    int value;
+    for (int c = 0; c < 4; c++) load_frames(c);
+    first = 1.0e30;
+    last = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      if (sensor_frame_ns(c, 1) < first) first = sensor_frame_ns(c, 1);
+      if (sensor_frame_ns(c, 1) > last) last = sensor_frame_ns(c, 1);
+    end
+    delay_until(first + 4.0 * LINE_NS);
+    for (int c = 0; c < 4; c++)
+      read_count(c, 1'b0, 0, "before the broken start syncs", value);
+    delay_until(last + real'(HEIGHT + 8) * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b0, -1, "after the broken start sync", value);
+      if (value < 1)
+        fail($sformatf("RX_ERRORS[%0d] reads %0d after the broken start sync", c, value));
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "after the broken start syncs: CH_STATUS");
+    expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the broken start syncs: IRQ_STATUS loss bits");
+  endtask
+
+  // Channel cuts
+  // ------------
+
+  // The merge position of each channel reset: the line being merged and the
+  // pixels of it merged before ch_reset rose
+  real merge_start_ns [4];
+  int  merge_line [4];
+  int  merge_pixels [4];
+  int  cut_pixel [4] = '{-1, -1, -1, -1};
+  int  cut_merged_line [4];
+
+`ifndef HOST_PINS_ONLY
+  for (genvar c = 0; c < 4; c++) begin : g_merge_watch
+    logic was_reset = 1'b0;
+
+    always @(posedge tb_top.dut.clk_pix) begin
+      if (tb_top.dut.ch_lt_start[c]) begin
+        merge_start_ns[c] = $realtime;
+        merge_line[c] = int'(tb_top.dut.ch_lt_line[c]);
+        merge_pixels[c] = 0;
+      end else if (tb_top.dut.ch_m_valid[c])
+        merge_pixels[c]++;
+      if (tb_top.dut.ch_reset[c] && !was_reset && cut_pixel[c] < 0 && $realtime > tb_top.START_NS) begin
+        cut_pixel[c] = merge_pixels[c];
+        cut_merged_line[c] = merge_line[c];
+      end
+      was_reset = tb_top.dut.ch_reset[c];
+    end
+  end
+`endif
+
+  // RESET_CTRL.chan of channels 2, 1 and 0, in the order in which their
+  // sensors send, acts while the merge reads line cut_line of frame 1, near
+  // its start, in its middle and near its end. Each write is started
+  // CUT_WRITE_CLOCKS clk_pix ahead of the pixel it aims at, and each
+  // reset is released at the end of the bench's planned outage. The sensor
+  // of channel 3 loses lane sync late in the same frame.
+  localparam int CUT_WRITE_CLOCKS = 47;
+  localparam int MERGE_LAT = 28;
+
+  task automatic case_chan_cut();
+    int order [3] = '{2, 1, 0};
+    int aim [3] = '{16, 128, 240};
+    int line, c, previous;
+    logic [31:0] held;
+    real t;
+    for (int channel = 0; channel < 4; channel++) load_frames(channel);
+    line = tb_top.channel0.cut_line;
+    held = 32'h0;
+    for (int i = 0; i < 3; i++) begin
+      c = order[i];
+      delay_until(outage_ns(c, 1'b0) - 2.0 * LINE_NS);
+      wait (merge_line[c] == line - 1);
+      t = merge_start_ns[c] + real'(HTOTAL + MERGE_LAT + aim[i] - CUT_WRITE_CLOCKS) * PIX_NS;
+      if (t < $realtime)
+        fail($sformatf("channel %0d: the write for pixel %0d of line %0d is due before line %0d starts",
+                       c, aim[i], line, line - 1));
+      delay_until(t);
+      held = held | 32'(1 << c);
+      write_reg(RESET_CTRL, held);
+    end
+    #(2.0 * LINE_NS);
+    for (int i = 0; i < 3; i++) begin
+      c = order[i];
+      $display("[%0t] host: RESET_CTRL.chan of channel %0d acted at pixel %0d of merged line %0d, pixel %0d aimed at",
+               $time, c, cut_pixel[c], cut_merged_line[c], aim[i]);
+      if (cut_merged_line[c] != line || cut_pixel[c] < aim[i] - 12 || cut_pixel[c] > aim[i] + 12 ||
+          cut_pixel[c] >= WIDTH)
+        fail($sformatf("RESET_CTRL.chan of channel %0d acted at pixel %0d of merged line %0d, not within 12 pixels of pixel %0d of line %0d",
+                       c, cut_pixel[c], cut_merged_line[c], aim[i], line));
+    end
+    for (int i = 0; i < 3; i++) begin
+      c = order[i];
+      delay_until(outage_ns(c, 1'b1));
+      held = held & ~32'(1 << c);
+      write_reg(RESET_CTRL, held);
+    end
+    expect_reg(RESET_CTRL, 32'h1f, 32'h00, "after the channel cuts");
+
+    // The lane-lock loss of channel 3 must act in an odd merged line of the
+    // last quarter of the frame. Where in the line is the design's choice.
+    delay_until(outage_ns(3, 1'b1));
+    $display("[%0t] host: the lane-lock loss of channel 3 acted at pixel %0d of merged line %0d", $time,
+             cut_pixel[3], cut_merged_line[3]);
+    if (cut_pixel[3] < 0 || cut_merged_line[3] % 2 != 1 || cut_merged_line[3] < HEIGHT * 3 / 4 ||
+        cut_merged_line[3] >= HEIGHT)
+      fail($sformatf("the lane-lock loss of channel 3 acted at pixel %0d of merged line %0d, not in an odd line near the end of the frame",
+                     cut_pixel[3], cut_merged_line[3]));
+  endtask
+
   // Write FIFO overflow and refresh in the dummy clocks
   // ---------------------------------------------------
 
@@ -3205,6 +3323,7 @@ module host_bench #(
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
     active = active || scenario == "stream_refresh_urgent";
     active = active || scenario == "freeze_read";
+    active = active || scenario == "bad_start" || scenario == "chan_cut";
     active = active || scenario == "rst_n_stopped" || scenario == "count_saturate" || scenario == "count_loss" ||
              scenario == "move_relock";
     active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
@@ -3261,6 +3380,8 @@ module host_bench #(
   `HOST_SCENARIO("stream_refresh", case_stream_refresh())
   `HOST_SCENARIO("stream_refresh_urgent", case_stream_refresh_urgent())
   `HOST_SCENARIO("freeze_read", case_freeze_read())
+  `HOST_SCENARIO("bad_start", case_bad_start())
+  `HOST_SCENARIO("chan_cut", case_chan_cut())
   `HOST_SCENARIO("rst_n_stopped", case_rst_n_stopped())
   `HOST_SCENARIO("count_saturate", case_count_saturate())
   `HOST_SCENARIO("count_loss", case_count_loss())

@@ -80,6 +80,12 @@ case_setup() {
     ntable_rst_n)     geometry=short; writer=host;  model_case=ntable_rst_n;    frames=4; case_args=(+restart) ;;
     ntable_rst_chan)  geometry=short; writer=host;  model_case=ntable_rst_chan; frames=7; case_args=(+keep_sending) ;;
     ghost_dropout)    geometry=short; writer=host;  model_case=ghost_dropout;   frames=5 ;;
+    bad_start)      geometry=short; writer=tb;    model_case=bad_start;  frames=3
+                    case_args=(+bad_start_frame=1 +bad_start_slot0=44 +bad_start_slot1=44 +bad_start_slot2=96
+                               +bad_start_slot3=98) ;;
+    chan_cut)       geometry=short; writer=tb;    model_case=chan_cut;   frames=3
+                    case_args=(+cut_line=77 +cut_mask=7 +lock_slot=93 +lock_phase=0.0) ;;
+    reset_blank)    geometry=short; writer=model; model_case=basic;      frames=2; case_args=(+restart) ;;
     *) return 1 ;;
   esac
 }

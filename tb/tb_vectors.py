@@ -21,11 +21,65 @@ SWITCH_K = (0, 4, 0, 2, 4)
 # half line that the reader is about to merge.
 DROPOUT4_K = (2, 4, 0, 1)
 
+# bad_start: in frame 1 each sensor breaks the start sync of one long half
+# line, on channels 0 and 1 in active slot 44 and on channels 2 and 3 in the
+# blanking slots HEIGHT and HEIGHT + 2 (run_top.sh gives the bench the same
+# slots). Only an active slot costs lines, the two of its quad row.
+BAD_START_FRAME = 1
+
+
+def bad_start_slots(geom):
+    return (44, 44, geom.height, geom.height + 2)
+
+
+# chan_cut: in frame 1 RESET_CTRL cuts channels 0 to 2 and the sensor of
+# channel 3 loses lane sync, and each channel is back for frame 2
+CUT_FRAME = 1
+
+
+def plan_channel(case, index, frames, geom):
+    """(k, state) of every frame, and the rows that frame 1 loses."""
+    plan = [(vectors.BASIC_K[index], vectors.LIVE) for _ in range(frames)]
+    rows = ()
+    if case == "bad_start" and frames > BAD_START_FRAME:
+        slot = bad_start_slots(geom)[index]
+        if slot < geom.height:
+            plan[BAD_START_FRAME] = (plan[BAD_START_FRAME][0], vectors.BROKEN)
+            rows = (slot & ~1, (slot & ~1) + 1)
+    if case == "chan_cut" and frames > CUT_FRAME:
+        plan[CUT_FRAME] = (plan[CUT_FRAME][0], vectors.UNLOCK)
+    return plan, rows
+
+
+def write_planned(directory, case, frames, geom):
+    os.makedirs(directory, exist_ok=True)
+    summary = []
+    for index, setup in enumerate(vectors.CHANNELS):
+        plan, rows = plan_channel(case, index, frames, geom)
+        inputs, results = vectors.run_channel("basic", index, frames, geom, plan)
+        for frame, result in enumerate(results):
+            if result["state"] == vectors.BROKEN:
+                for row in rows:
+                    result["out"][row, :] = 0
+                    result["x"][row, :] = 0
+        vectors.write_channel(directory, index, inputs, results, geom)
+        summary.append((index, setup, inputs, results))
+
+    with open(os.path.join(directory, "case.txt"), "w") as handle:
+        handle.write("geometry %s %d x %d\n" % (geom.name, geom.width, geom.height))
+        handle.write("case %s, %d frames\n" % (case, frames))
+        for index, setup, inputs, results in summary:
+            for number, (frame, result) in enumerate(zip(inputs, results)):
+                handle.write("ch%d frame %d k %d t_long %d t_short %d state %d next exposure %d %d\n"
+                             % (index, number, frame.k, frame.t_long, frame.t_short, result["state"],
+                                result["exposure"][0], result["exposure"][1]))
+    return summary
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
-    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4"), required=True)
+    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "bad_start", "chan_cut"), required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -37,7 +91,10 @@ def main():
         vectors.BASIC_K = DROPOUT4_K
         model_case = "dropout" if args.case == "dropout4" else "lock"
 
-    summary = vectors.write_case(args.out, model_case, args.frames, geom)
+    if args.case in ("bad_start", "chan_cut"):
+        summary = write_planned(args.out, args.case, args.frames, geom)
+    else:
+        summary = vectors.write_case(args.out, model_case, args.frames, geom)
     for index, setup, inputs, results in summary:
         k = "".join(str(frame.k) for frame in inputs)
         print("ch%d %-18s k %s state %s" % (index, setup["scene"], k, vectors.state_string(results)))

@@ -20,10 +20,14 @@ EXPOSURE_SCALE = (1.0, 0.5, 1.5, 0.75, 1.25)
 # Frame states in the fourth column of chN_frames.txt. A frame in which the
 # sensor stops or its lanes lose sync is compared up to the fault, but its
 # statistics are incomplete, so it gives no new curves and no exposure pair.
+# A broken frame lost one long half line at the receiver. The two lines of
+# that quad row go out blank, every other line as in a live frame, and its
+# statistics are incomplete as well.
 LOST = 0
 LIVE = 1
 STOP = 2
 UNLOCK = 3
+BROKEN = 4
 
 CASES = {
     "basic": {"frames": 4, "about": "constant k, a different one per channel"},
@@ -85,15 +89,17 @@ def partial_frame(result, frame, geom):
     return dict(result, out=detail["out"], x=x, clamp_count=detail["clamp_count"], ghost_count=ghost_count)
 
 
-def run_channel(case, index, frames, geom):
+def run_channel(case, index, frames, geom, plan=None):
     """Frame inputs and model results of one channel with exposure control in the loop.
 
     Frame f + 1 is rendered with the pair the model builds from frame f when
-    frame f is live, and with frame f's own pair otherwise.
+    frame f is live, and with frame f's own pair otherwise. plan, a (k, state)
+    per frame, replaces the case's own.
     """
     setup = CHANNELS[index]
     scene = scenes.load(setup["scene"])
-    plan = frame_plan(case, index, frames, geom)
+    if plan is None:
+        plan = frame_plan(case, index, frames, geom)
     inputs = []
     results = []
 
@@ -109,7 +115,7 @@ def run_channel(case, index, frames, geom):
 
     for result in channel.run(source(), geom, fixed):
         state = plan[len(results)][1]
-        if state in (STOP, UNLOCK):
+        if state in (STOP, UNLOCK, BROKEN):
             result = partial_frame(result, inputs[-1], geom)
         result["state"] = state
         results.append(result)
