@@ -362,7 +362,8 @@ otherwise. A cut frame is rendered and tone-mapped as a live frame with the
 curves in use, but its statistics count as incomplete, so the next frame keeps
 its curves and its pair. ``write_vectors.py`` writes the basic, dropout, lock,
 exposure and smoke cases. ``tb/tb_vectors.py`` calls the same model for the
-wide geometry, a k sequence that steps from 4 to 0 and sensor 1 at ``k`` = 4.
+wide geometry, a k sequence that steps from 4 to 0, sensor 1 at ``k`` = 4, and
+the frame plans of ``bad_start`` and ``chan_cut``.
 
 .. list-table::
    :header-rows: 1

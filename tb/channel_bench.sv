@@ -1222,8 +1222,7 @@ module channel_bench #(
       await_live_zero = 1'b0;
       if (power_up_lines < 0)
         power_up_lines = reset_lines;
-    end
-    else if (await_live_zero) begin
+    end else if (await_live_zero) begin
       reset_lines++;
       if (!flag_b)
         fail($sformatf("line %0d has B = 0 in its start sync and header%s before the first live line 0 after a reset or loss",

@@ -2124,7 +2124,7 @@ module host_bench #(
   task automatic case_chan_cut();
     int order [3] = '{2, 1, 0};
     int aim [3] = '{16, 128, 240};
-    int line, c, previous;
+    int line, c;
     logic [31:0] held;
     real t;
     for (int channel = 0; channel < 4; channel++) load_frames(channel);

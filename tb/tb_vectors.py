@@ -57,7 +57,7 @@ def write_planned(directory, case, frames, geom):
     for index, setup in enumerate(vectors.CHANNELS):
         plan, rows = plan_channel(case, index, frames, geom)
         inputs, results = vectors.run_channel("basic", index, frames, geom, plan)
-        for frame, result in enumerate(results):
+        for result in results:
             if result["state"] == vectors.BROKEN:
                 for row in rows:
                     result["out"][row, :] = 0
@@ -79,7 +79,8 @@ def write_planned(directory, case, frames, geom):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
-    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "bad_start", "chan_cut"), required=True)
+    parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "bad_start", "chan_cut"),
+                        required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
