@@ -5,10 +5,13 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tb"))
 
 import numpy as np
 
 from filefish_model import channel, check, fixed, scenes, vectors
+
+import tb_vectors
 
 GEOM = fixed.SHORT
 REGS = fixed.REGISTERS
@@ -119,6 +122,23 @@ class VectorTest(unittest.TestCase):
             live = list(channel.run([f._replace(live=True) for f in inputs[:3]], GEOM, fixed))
             check.require_equal("cut frame output", live[2]["out"], cut["out"])
             self.assertFalse(same_curves(live[2]["curves"], fixed.default_curves(REGS, GEOM, True)))
+
+    def test_broken_frame(self):
+        """tb_vectors.py bad_start blanks the quad row of slot 44 and keeps curves and times."""
+        plan, rows = tb_vectors.plan_channel("bad_start", 0, 3, GEOM)
+        self.assertEqual([state for _, state in plan], [vectors.LIVE, vectors.BROKEN, vectors.LIVE])
+        self.assertEqual(rows, (44, 45))
+        self.assertEqual(tb_vectors.plan_channel("bad_start", 2, 3, GEOM)[1], ())
+        with tempfile.TemporaryDirectory() as directory:
+            summary = tb_vectors.write_planned(directory, "bad_start", 3, GEOM)
+            inputs, results = summary[0][2], summary[0][3]
+            out = vectors.read_hex(os.path.join(directory, "ch0_out.hex"), 3).reshape(3, GEOM.height, GEOM.width)
+        self.assertTrue(np.all(out[1, 44:46] == 0))
+        self.assertTrue(np.any(out[1, 43] > 0))
+        self.assertTrue(same_curves(results[1]["curves"], results[2]["curves"]))
+        self.assertEqual((inputs[2].t_long, inputs[2].t_short), (inputs[1].t_long, inputs[1].t_short))
+        live = list(channel.run([f._replace(live=True) for f in inputs[:2]], GEOM, fixed))
+        check.require_equal("rows of the broken frame", live[1]["out"][:44], out[1, :44])
 
     def test_reader_rejects_a_bad_line(self):
         with tempfile.TemporaryDirectory() as directory:
