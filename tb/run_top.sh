@@ -83,6 +83,12 @@ case_setup() {
     exposure_lag)     geometry=short; writer=tb;    model_case=held;     frames=7
                       case_args=(+held_sensor=2 +refuse_sensor=1) ;;
     rst_n_late_swaps) geometry=short; writer=model; model_case=basic;    frames=2; case_args=(+restart) ;;
+    bad_start)      geometry=short; writer=tb;    model_case=bad_start;  frames=3
+                    case_args=(+bad_start_frame=1 +bad_start_slot0=44 +bad_start_slot1=44 +bad_start_slot2=96
+                               +bad_start_slot3=98) ;;
+    chan_cut)       geometry=short; writer=tb;    model_case=chan_cut;   frames=3
+                    case_args=(+cut_line=77 +cut_mask=7 +lock_slot=93 +lock_phase=0.0) ;;
+    reset_blank)    geometry=short; writer=model; model_case=basic;      frames=2; case_args=(+restart) ;;
     *) return 1 ;;
   esac
 }
