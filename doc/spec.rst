@@ -735,9 +735,24 @@ lL`` as the step where the decision is set, so the last stage lands on ``lS``.
 The latency figures above therefore hold with the test on and off, and in
 every channel alike.
 
-When a channel has no lock the scheduler free-runs with a period of
-``HTOTAL`` clk_pix, keeps counting lines, and the output carries blanked,
-flagged lines.
+The receiver raises no event for a half line whose start sync or header is
+bad, and keeps its lock through up to three bad half lines. Without an event
+the scheduler makes its own line start, ``HTOTAL`` after the last one. While
+the channel is live (locked, out of ``rst_chan`` and with its write port open)
+and in step with the sensor, that start stands in for the missing event. It
+reads the line that the event would have asked for, at the same time, so a
+missing event costs only the lines that the bad half lines kept out of the
+pool. For example, a bad start sync in the long half line of slot 44 leaves
+out the event of slot 44 and long line 44. Line 40 is still merged, line 44
+goes out blank with a pool miss, and the tone map blanks its quad partner 45,
+so lines 40 to 43 and 46 to 95 are merged. A bad long half line in a blanking
+slot costs no line at all. One to three missing events in a row are handled
+the same way.
+
+When a channel has no lock, or is in ``rst_chan``, the scheduler free-runs
+with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output
+carries blanked, flagged lines until it rejoins the sensor (Loss, relock and
+resets).
 
 
 Line pool
@@ -789,6 +804,14 @@ from the next line. Loss of the clock also asserts ``rst_word[c]``. Loss of
 lane lock alone leaves the receiver running, because it must keep searching
 for sync codes to relock. The scheduler and the output framing keep
 running.
+
+A stopped sensor raises no more events, and the loss is seen only when the
+clock monitor closes its window or the receiver has counted four bad half
+lines. Until then the scheduler stands in for the missing events
+(Alignment, scheduling and latency), so a line whose two halves were stored
+before the stop is still merged, and the lines after it go out blank with a
+pool miss each. From the loss on every line is blank, and the scheduler drops
+out of step.
 
 Recovery runs in this order:
 

@@ -1,7 +1,9 @@
 // Line scheduler of one channel, slaved to the sensor's line events.
 // Each event for line slot n asks for line n - 4 a fixed START_DELAY later.
-// Without events a flywheel makes them itself, HTOTAL apart, so the line count
-// and timing run on with blank lines. When the events return, the count moves
+// Without events a flywheel makes them itself, HTOTAL apart. While the channel
+// is live and in step, a flywheel start stands for the missing event, so the
+// line it asks for is read from the pool as usual. Otherwise the count and
+// timing run on with blank lines, and when the events return the count moves
 // only forward to the sensor's, and every line up to its next line 0 is blank.
 module am_scheduler #(
   parameter int HEIGHT      = 1536,
@@ -13,6 +15,7 @@ module am_scheduler #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        live,       // locked, out of rst_chan, write port open
   input  logic        event_valid,
   input  logic [10:0] event_line,
   output logic        start,
@@ -39,6 +42,7 @@ module am_scheduler #(
   logic                  sensor_ahead;
   logic                  repeated;
   logic [10:0]           number;
+  logic                  coast;
   logic                  following;
   logic                  step_ok;
   logic [10:0]           plan_line;
@@ -67,10 +71,13 @@ module am_scheduler #(
   // A line follows the sensor when it is the one the sensor asked for. Only
   // such a line is looked up, because a scan for any other line drops the
   // pool entries outside its window. Lines are live from the sensor's line 0
-  // on, as long as each one steps on from the last.
-  assign following = pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1));
-  assign step_ok   = pending_real && (pending_line == 11'd0 ? line != 11'd0
-                                                            : in_step && pending_line == next_line);
+  // on, as long as each one steps on from the last. A flywheel start while
+  // in step and live is the line the missing event would have asked for, so
+  // a bad header costs only the lines that it kept out of the pool.
+  assign coast     = !pending_real && in_step && live;
+  assign following = coast || (pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1)));
+  assign step_ok   = coast || (pending_real && (pending_line == 11'd0 ? line != 11'd0
+                                                                      : in_step && pending_line == next_line));
 
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks

@@ -137,6 +137,7 @@ module tb_align_merge;
   realtime sent_time   [VTOTAL];
   realtime event_time  [VTOTAL];
   bit      event_seen  [VTOTAL];
+  bit      long_dropped [VTOTAL];
   int      line_frame  [VTOTAL];
 
   always @(posedge clk_word) begin
@@ -197,6 +198,14 @@ module tb_align_merge;
     end
   endtask
 
+  // Long half lines whose start sync the receiver rejects in the skip
+  // scenario: no event and no words reach the pool, and the lock holds
+  function automatic bit dropped_slot(input int f, input int slot);
+    if (scenario != "skip" || f != 1) return 1'b0;
+    return slot == 2 || slot == 4 || slot == HEIGHT / 2 - 4 || (slot >= HEIGHT - 8 && slot <= HEIGHT - 6) ||
+           slot == HEIGHT + 1;
+  endfunction
+
   function automatic int word_cycle(input int m);
     return (5 * (9 + m)) / 2 + RX_LATENCY;
   endfunction
@@ -205,13 +214,18 @@ module tb_align_merge;
                            input bit blank, input bit frame_flag, input int time_value,
                            input int data_frame);
     int word;
+    bit dropped;
     word = 0;
+    dropped = !exposure && dropped_slot(f, slot);
+    if (!exposure) long_dropped[line] = dropped;
     for (int cycle = 0; cycle < HALF_CYCLES; cycle++) begin
       @(negedge clk_word);
       ev_valid = 1'b0;
       w_valid  = 1'b0;
       w_last   = 1'b0;
-      if (cycle == HEADER_CYCLE) begin
+      if (dropped) begin
+        if (cycle == HEADER_CYCLE) event_seen[line] = 1'b0;
+      end else if (cycle == HEADER_CYCLE) begin
         ev_valid    = 1'b1;
         ev_exposure = exposure;
         ev_blank    = blank;
@@ -224,7 +238,7 @@ module tb_align_merge;
           line_frame[line] = data_frame;
         end
       end
-      if (!blank && word < WORDS && cycle == word_cycle(word)) begin
+      if (!dropped && !blank && word < WORDS && cycle == word_cycle(word)) begin
         logic [39:0] packed_word;
         for (int i = 0; i < 4; i++)
           packed_word[10*i +: 10] = raw[raw_index(data_frame, int'(exposure), line, 4 * word + i)];
@@ -295,6 +309,7 @@ module tb_align_merge;
     longint  start;
     int      line;
     bit      blank;
+    bit      followed;
     realtime begin_time;
   } window_t;
 
@@ -304,6 +319,7 @@ module tb_align_merge;
   longint   pixels_checked = 0;
   longint   zero_pixels = 0;
   realtime  latency_min = 1.0e12, latency_max = -1.0e12;
+  realtime  stood_min = 1.0e12, stood_max = -1.0e12;
   realtime  delay_min = 1.0e12, delay_max = -1.0e12;
   realtime  spacing_error = 0.0;
   realtime  previous_start = -1.0;
@@ -312,6 +328,7 @@ module tb_align_merge;
   bit       previous_following = 1'b0;
   bit       any_following = 1'b0;
   int       unfollowed = 0;
+  int       blank_active = 0;
   longint   short_gap = 0;
   bit       line_ok;
   int       pixel_x;
@@ -386,7 +403,17 @@ module tb_align_merge;
       previous_line      = int'(lt_line);
       previous_following = following;
 
-      if (lt_active) windows.push_back('{pix_cycle + longint'(merge_lat), int'(lt_line), lt_blank, $realtime});
+      // Once the port has been open for two lines, an active line is blank
+      // exactly when its long half line never reached the pool
+      if (lt_active && open_long && !near_reset($realtime - HTOTAL * pix_period, $realtime)) begin
+        if (lt_blank) blank_active++;
+        if (lt_blank != long_dropped[lt_line])
+          fail($sformatf("line %0d is %s, and its long half line was %s", lt_line,
+                         lt_blank ? "blank" : "merged", long_dropped[lt_line] ? "dropped" : "sent"));
+      end
+
+      if (lt_active)
+        windows.push_back('{pix_cycle + longint'(merge_lat), int'(lt_line), lt_blank, following, $realtime});
     end
 
     // Pixel window and data, nothing to check in the scheduler's own reset
@@ -410,9 +437,14 @@ module tb_align_merge;
         if (pixel_x == 0) begin
           realtime latency;
           latency = $realtime - event_time[w.line];
-          if (!exempt) begin
+          // A line that stands in for a missing event carries the drift of
+          // the lines since the last event
+          if (!exempt && w.followed) begin
             if (latency < latency_min) latency_min = latency;
             if (latency > latency_max) latency_max = latency;
+          end else if (!exempt) begin
+            if (latency < stood_min) stood_min = latency;
+            if (latency > stood_max) stood_max = latency;
           end
           line_ok = 1'b1;
           if (!exempt && (frame_t_long != 16'(frame_words[f][31:16] + time_offset) ||
@@ -460,6 +492,7 @@ module tb_align_merge;
   // Run
   initial begin
     int  complete [MAX_FRAMES];
+    int  skipped, skipped_active;
     real merge_cycles;
 
     errors = 0;
@@ -491,6 +524,7 @@ module tb_align_merge;
 
     for (int n = 0; n < VTOTAL; n++) begin
       event_seen[n] = 1'b0;
+      long_dropped[n] = 1'b0;
       line_frame[n] = 0;
       event_time[n] = 0.0;
       sent_time[n]  = 0.0;
@@ -499,6 +533,13 @@ module tb_align_merge;
       lines_done[f] = 0;
       complete[f]   = 1;
     end
+    skipped = 0;
+    skipped_active = 0;
+    for (int slot = 0; slot < VTOTAL; slot++)
+      if (dropped_slot(1, slot)) begin
+        skipped++;
+        if (slot < HEIGHT) skipped_active++;
+      end
     if (scenario == "reset") begin
       complete[1] = 0;
       complete[2] = 0;
@@ -551,12 +592,22 @@ module tb_align_merge;
     if (delay_max - delay_min > 1.01 * pix_period) fail("lt_start delay from the event varies");
     if (spacing_error > 1.01 * pix_period) fail("lt_start spacing differs from the event spacing");
     if (latency_max - latency_min > 1.01 * pix_period) fail("merge start after the long event varies");
+    if (stood_max >= 0.0) begin
+      $display("merge start after the long event of lines that stood in for an event %.3f .. %.3f clk_pix",
+               stood_min / pix_period, stood_max / pix_period);
+      if (stood_min < latency_min - 3.0 * pix_period || stood_max > latency_max + 3.0 * pix_period)
+        fail("a line that stood in for an event starts more than 3 clk_pix off the others");
+    end
     if (latency_min < (4 * HTOTAL + READ_DELAY + merge_lat) * pix_period ||
         latency_max > (4 * HTOTAL + READ_DELAY + merge_lat + 8) * pix_period)
       fail("merge start after the long event is not D + MERGE_LAT");
-    if (unfollowed != 0) fail($sformatf("%0d lines did not follow an event", unfollowed));
+    if (unfollowed != skipped) fail($sformatf("%0d lines did not follow an event, %0d expected", unfollowed, skipped));
     if (short_gap != 0) fail($sformatf("%0d line starts closer than WIDTH + 16", short_gap));
-    if (pool_miss != 16'd0) fail($sformatf("pool_miss %0d", pool_miss));
+    if (pool_miss != 16'(skipped_active)) fail($sformatf("pool_miss %0d, %0d expected", pool_miss, skipped_active));
+    if (blank_active != skipped_active)
+      fail($sformatf("%0d active lines blank, %0d expected", blank_active, skipped_active));
+    if (scenario == "skip" && lines_done[1] != HEIGHT - skipped_active)
+      fail($sformatf("frame 1 has %0d lines merged, %0d expected", lines_done[1], HEIGHT - skipped_active));
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
