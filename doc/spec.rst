@@ -754,6 +754,15 @@ with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output
 carries blanked, flagged lines until it rejoins the sensor (Loss, relock and
 resets).
 
+After ``rst_sys`` the line count starts at line ``HEIGHT``, the first
+vertical-blanking line, so the first frame start comes about ``VTOTAL -
+HEIGHT`` lines after the reset (64 lines at full size, 25 in the short
+geometry). The
+builder's default fill takes ``TILES_X * TILES_Y * 33`` cycles plus a short
+setup, 2.9 lines at full size and under 4.5 lines in the short geometry
+(Curve builder), so that frame start swaps in the default curves and counts
+no late swap.
+
 
 Line pool
 ---------

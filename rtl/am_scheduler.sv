@@ -89,6 +89,10 @@ module am_scheduler #(
     plan_repeated  <= repeated;
   end
 
+  // The count starts on the first blanking line, so the first frame start
+  // comes VTOTAL - HEIGHT lines after the reset, once the builder has
+  // committed the default curves. A start at line 0 would find no curves and
+  // count a late swap.
   always_ff @(posedge clk) begin
     if (rst) begin
       since_event  <= '0;
@@ -99,7 +103,7 @@ module am_scheduler #(
       pending_line <= '0;
       in_step      <= 1'b0;
       start        <= 1'b0;
-      line         <= 11'(VTOTAL - 1);
+      line         <= 11'(HEIGHT);
       active       <= 1'b0;
       frame        <= 1'b0;
       wanted       <= 1'b0;

@@ -14,6 +14,8 @@ export PYTHONDONTWRITEBYTECODE=1
 RTL="rtl/cdc_lib.sv rtl/align_merge.sv rtl/am_directory.sv rtl/am_divider.sv rtl/am_log2.sv rtl/am_merge.sv rtl/am_pool.sv rtl/am_scheduler.sv"
 SHORT="-GWIDTH=256 -GHEIGHT=96 -GHTOTAL=400 -GVTOTAL=120"
 LINE="-GWIDTH=2048 -GHEIGHT=16 -GHTOTAL=2200 -GVTOTAL=24"
+FULL_TILES="-GWIDTH=2048 -GHEIGHT=1536 -GHTOTAL=2200 -GVTOTAL=1600 -GTILES_X=16 -GTILES_Y=12 -GTILE_QX_LOG2=6 -GTILE_QY_LOG2=6"
+FIRST_RTL="rtl/curve_builder.sv rtl/cb_curve_pipe.sv rtl/cb_divider.sv rtl/cb_exposure.sv rtl/tone_map.sv $(ls rtl/tm_*.sv | tr '\n' ' ')"
 
 # Builds into obj_NAME with their log in build_NAME.log. Several run at once,
 # so each takes two compile jobs.
@@ -99,6 +101,8 @@ job verilate relock_short tb_am_relock $SHORT "$HERE/tb_am_relock.sv" $RTL
 job verilate line tb_align_merge $LINE "$HERE/tb_align_merge.sv" $RTL
 job verilate relock_line tb_am_relock $LINE "$HERE/tb_am_relock.sv" $RTL
 job verilate ghost tb_am_ghost "$HERE/tb_am_ghost.sv" $RTL
+job verilate first_short tb_am_first_frame "$HERE/tb_am_first_frame.sv" $RTL $FIRST_RTL
+job verilate first_full tb_am_first_frame $FULL_TILES "$HERE/tb_am_first_frame.sv" $RTL $FIRST_RTL
 [ $planted -eq 0 ] || job verilate ghost_planted tb_am_ghost "$HERE/tb_am_ghost.sv" "$BUILD/planted/am_merge.sv" \
   $(echo $RTL | tr ' ' '\n' | grep -v '^rtl/am_merge.sv$' | tr '\n' ' ')
 job icarus build_xcheck -o "$BUILD/xcheck.vvp" -s tb_am_xcheck "$HERE/tb_am_xcheck.sv" $RTL
@@ -183,6 +187,22 @@ with_planted && job run_bad corrupt_vector short corrupt 'frame 1 line 21 pixel 
 with_planted && job run_bad frame_time     short k0      'frame 0 line 0: frame_t' +frames=2 +time_offset=1
 with_planted && job run_bad fast_sensor    short k0      'overwritten before it was read' +frames=2 +word_scale=2.0
 with_planted && job run_bad late_open      short steady  'accepted a transfer before the frame start' +frames=4 +scenario=rstword_strict
+
+# First frame start after rst_sys, after the builder's default fill, with no
+# late swap counted, at the short and full geometry
+first_frame() {
+  name=first_$1
+  if "$BUILD/obj_$name/tb" > "$BUILD/logs/$name.log" 2>&1 && grep -q '^PASS' "$BUILD/logs/$name.log"; then
+    echo "pass  $name: $(grep -m1 '^default fill' "$BUILD/logs/$name.log")"
+  else
+    echo "FAIL  $name ($BUILD/logs/$name.log)"
+    tail -n 20 "$BUILD/logs/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+job first_frame short
+job first_frame full
 
 # Relock cases. Each one brings the sensor back so that its first event lands
 # a given number of clk_pix after the start of a given free-running line. That

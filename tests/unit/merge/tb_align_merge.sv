@@ -272,7 +272,9 @@ module tb_align_merge;
               short_frame < 0 ? 0 : short_frame);
   endtask
 
-  // Host writes of the next frame's g table into the idle bank, and the swap
+  // Host writes of the next frame's g table into the idle bank, and the swap,
+  // from each merged line 0 on. A blank line 0 of a rejoin belongs to no
+  // sensor frame.
   int  active_table = 0;
   int  idle_table   = 0;
   int  table_pending = -1;
@@ -281,7 +283,7 @@ module tb_align_merge;
   always @(posedge clk_pix) begin
     g_we   <= 1'b0;
     g_swap <= 1'b0;
-    if (lt_start && lt_frame && event_seen[0] && !rst_sys_pix) begin
+    if (lt_start && lt_frame && !lt_blank && !rst_sys_pix) begin
       int next;
       next = line_frame[0] + 1;
       if (next < frames && frame_table(next) != active_table) begin
@@ -339,8 +341,11 @@ module tb_align_merge;
   longint   longest_line = 0;
   int       used_max = 0;
   bit       open_long;
+  bit       live_seen = 1'b0;
 
-  // Lines must follow the sensor once the port has been open for two lines
+  // Lines must follow the sensor once the port has been open for two lines and
+  // the first live line 0 has gone out. Until then the scheduler may wrap
+  // through lines 0 and 1 to rejoin a sensor behind its count.
   always @(posedge clk_pix) begin
     open_cycles <= dut.open_pix ? open_cycles + 1 : 0;
   end
@@ -366,7 +371,7 @@ module tb_align_merge;
       if (lt_active && int'(lt_line) >= HEIGHT) fail("lt_active on a blanking line");
       if (previous_line >= 0 && int'(lt_line) != (previous_line + 1) % VTOTAL) begin
         jumps++;
-        if (open_long && !near_reset(previous_start, $realtime)) fail("line count jumped");
+        if (open_long && live_seen && !near_reset(previous_start, $realtime)) fail("line count jumped");
       end
       n = (int'(lt_line) + 4) % VTOTAL;
       delay = $realtime - event_time[n];
@@ -387,7 +392,7 @@ module tb_align_merge;
       end else if (any_following && open_long && !near_reset($realtime - HTOTAL * pix_period, $realtime)) begin
         unfollowed++;
       end
-      if (!following && previous_start >= 0.0 && !previous_following &&
+      if (!following && previous_start >= 0.0 && !previous_following && live_seen &&
           !near_reset(previous_start, $realtime)) begin
         flywheel_pairs++;
         if (pix_cycle - previous_cycle != longint'(HTOTAL))
@@ -402,6 +407,7 @@ module tb_align_merge;
       previous_cycle     = pix_cycle;
       previous_line      = int'(lt_line);
       previous_following = following;
+      if (lt_frame && !lt_blank) live_seen = 1'b1;
 
       // Once the port has been open for two lines, an active line is blank
       // exactly when its long half line never reached the pool
