@@ -81,7 +81,8 @@ module am_scheduler #(
 
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks
-  // before a start, and the repeat test is one count early to match.
+  // before a start, and the repeat test is one count early to match. Only
+  // live can change late, and a start takes it as it was a clock before.
   always_ff @(posedge clk) begin
     plan_line      <= number;
     plan_following <= following;
