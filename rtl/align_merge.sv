@@ -210,7 +210,7 @@ module align_merge #(
     .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL),
     .MIN_LINE(MIN_LINE), .START_DELAY(START_DELAY)
   ) u_scheduler (
-    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix),
+    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix), .published(slot_count),
     .event_valid(line_request), .event_line(waiting_line),
     .start(request), .line(request_line), .active(request_active),
     .frame(request_frame), .wanted(request_wanted), .stepped(request_stepped)

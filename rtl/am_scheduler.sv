@@ -1,10 +1,11 @@
 // Line scheduler of one channel, slaved to the sensor's line events.
 // Each event for line slot n asks for line n - 4 a fixed START_DELAY later.
 // Without events a flywheel makes them itself, HTOTAL apart. While the channel
-// is live and in step, a flywheel start stands for the missing event, so the
-// line it asks for is read from the pool as usual. Otherwise the count and
-// timing run on with blank lines, and when the events return the count moves
-// only forward to the sensor's, and every line up to its next line 0 is blank.
+// is live and in step, and the pool has published a slot since the event was
+// due, a flywheel start stands for the missing event, so the line it asks for
+// is read from the pool as usual. Otherwise the count and timing run on with
+// blank lines, and when the events return the count moves only forward to the
+// sensor's, and every line up to its next line 0 is blank.
 module am_scheduler #(
   parameter int HEIGHT      = 1536,
   parameter int HTOTAL      = 2200,
@@ -16,6 +17,7 @@ module am_scheduler #(
   input  logic        clk,
   input  logic        rst,
   input  logic        live,       // locked, out of rst_chan, write port open
+  input  logic [3:0]  published,  // slots published by the pool, modulo 16
   input  logic        event_valid,
   input  logic [10:0] event_line,
   output logic        start,
@@ -42,6 +44,7 @@ module am_scheduler #(
   logic                  sensor_ahead;
   logic                  repeated;
   logic [10:0]           number;
+  logic [3:0]            published_at;
   logic                  coast;
   logic                  following;
   logic                  step_ok;
@@ -74,7 +77,11 @@ module am_scheduler #(
   // on, as long as each one steps on from the last. A flywheel start while
   // in step and live is the line the missing event would have asked for, so
   // a bad header costs only the lines that it kept out of the pool.
-  assign coast     = !pending_real && in_step && live;
+  // We stand in only when a slot was published after the event was due, which
+  // is the trailing half line of the same slot. A sensor that stopped or a
+  // run of bad half lines publishes nothing, and a read started then would be
+  // cut by the loss of lock in its middle and leave with the blank flag clear.
+  assign coast     = !pending_real && in_step && live && published != published_at;
   assign following = coast || (pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1)));
   assign step_ok   = coast || (pending_real && (pending_line == 11'd0 ? line != 11'd0
                                                                       : in_step && pending_line == next_line));
@@ -82,7 +89,8 @@ module am_scheduler #(
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks
   // before a start, and the repeat test is one count early to match. Only
-  // live can change late, and a start takes it as it was a clock before.
+  // live and the published count can change late, and a start takes them as
+  // they were a clock before.
   always_ff @(posedge clk) begin
     plan_line      <= number;
     plan_following <= following;
@@ -102,6 +110,7 @@ module am_scheduler #(
       pending      <= 1'b0;
       pending_real <= 1'b0;
       pending_line <= '0;
+      published_at <= '0;
       in_step      <= 1'b0;
       start        <= 1'b0;
       line         <= 11'(HEIGHT);
@@ -124,6 +133,7 @@ module am_scheduler #(
         // Flywheel event, dated back by GUARD to keep the period at HTOTAL
         pending      <= 1'b1;
         pending_real <= 1'b0;
+        published_at <= published;
         countdown    <= COUNT_BITS'(START_DELAY - GUARD - 1);
         since_event  <= COUNT_BITS'(GUARD);
       end else begin

@@ -167,9 +167,10 @@ job run_case line_k4   line  line    +frames=4 +ppm_word=100 +ppm_pix=-100 +phas
 job run_case line_drift line line    +frames=4 +ppm_word=-100 +ppm_pix=100 +phase_word=0.2 +phase_pix=8.8
 
 # Long half lines that the receiver rejects while it keeps lock: one alone,
-# three in a row, the ones whose events ask for line 0 and for a blanking line,
-# and one in a blanking slot. Only the lines whose long half line never reached
-# the pool may be blank.
+# three in a row, the one whose event asks for line 0, and two in blanking
+# slots. Only the lines whose long half line never reached the pool may be
+# blank, and, where the slot's short half line is blank as well, the rest of
+# the frame (lines HEIGHT - 3 on at k 1 and 0 here).
 job run_case skip      short steady  +frames=4 +scenario=skip +ppm_word=70 +ppm_pix=-30 +phase_word=2.2
 job run_case skip_k4   short k4      +frames=4 +scenario=skip +ppm_word=-100 +ppm_pix=100 +phase_pix=5.1
 job run_case line_skip line  line    +frames=4 +scenario=skip +ppm_word=100 +ppm_pix=-100 +phase_word=1.1

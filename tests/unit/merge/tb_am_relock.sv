@@ -136,12 +136,10 @@ module tb_am_relock;
   int      rejoins = 0;
   realtime delay = -1.0;
   realtime stop_time = -1.0;
-  realtime loss_time = -1.0;
   realtime restart_time = -1.0;
   realtime live_time = -1.0;
   int      live_lines = 0;
   int      window_lines = 0;
-  int      stood_in = 0;
   bit      checking = 1'b1;
   bit      phase_taken = 1'b0;
   int      seen_line = -1;
@@ -238,21 +236,12 @@ module tb_am_relock;
           if (delay >= 0.0 && (from_event < delay - 2.5 * pix_period || from_event > delay + 2.5 * pix_period))
             fail($sformatf("line %0d starts %.1f clk_pix after its event", line, from_event / pix_period));
         end
-        // Lines that no event before the stop can start stand in for the
-        // missing events while the lock holds, and may be merged only when
-        // both halves were stored before the stop. The loss begins with the
-        // first line that starts once the lock is seen low.
+        // The loss begins with the first line that no event before the stop can start
         if (stop_time >= 0.0 && restart_time < 0.0 &&
             $realtime > stop_time + (READ_DELAY + 30) * pix_period) begin
-          if (loss_time >= 0.0 && $realtime > loss_time + 3.0 * pix_period) begin
-            rejoining    = 1'b1;
-            window_lines = 1;
-            if (!blank) fail($sformatf("line %0d after the loss is not blank", line));
-          end else if (!blank && (line >= STOP_SLOT || line + k >= STOP_SLOT)) begin
-            fail($sformatf("line %0d is merged after the stop without both halves", line));
-          end else if (!blank) begin
-            stood_in++;
-          end
+          rejoining    = 1'b1;
+          window_lines = 1;
+          if (!blank) fail($sformatf("line %0d after the loss is not blank", line));
         end
       end
 
@@ -326,7 +315,6 @@ module tb_am_relock;
     @(negedge clk_word) rst_word = 1'b1;
     chan_request = 1'b1;
     lock_request = 1'b0;
-    loss_time    = $realtime;
 
     // Restart, lock three lines later
     plan_restart(first_cycle);
@@ -349,8 +337,8 @@ module tb_am_relock;
 
     // Summary
     $display("rejoin at line %0d + %.1f clk_pix: %s", seen_line, seen_phase, trail);
-    $display("%0d lines merged between the stop and the loss, %0d lines in the loss, %0d line count jumps, live again %.3f frames after the restart",
-             stood_in, window_lines, jumps, (live_time - restart_time) / (VTOTAL * HTOTAL * pix_period));
+    $display("%0d lines in the loss, %0d line count jumps, live again %.3f frames after the restart",
+             window_lines, jumps, (live_time - restart_time) / (VTOTAL * HTOTAL * pix_period));
     if (!phase_taken || seen_line != target_line || seen_phase < phase - 4.0 || seen_phase > phase + 4.0)
       fail($sformatf("the sensor came back at line %0d + %.1f, not at the planned phase", seen_line, seen_phase));
     if (live_time < 0.0) fail("no live line 0 after the restart");
