@@ -409,7 +409,7 @@ module filefish_top #(
       .m_valid, .m_x,
       .cw_we(cw_we[c]), .cw_tile, .cw_index, .cw_data,
       .cw_param_we(cw_param_we[c]), .cw_base, .cw_shift,
-      .cw_commit(cw_commit[c]),
+      .cw_commit(cw_commit[c]), .stats_ready(st_ready[c]),
       .bank_pending(bank_pending[c]),
       .reg_hold, .local_mode(reg_local), .iw_knee(reg_iw_knee), .iw_slope(reg_iw_slope), .iw_min(reg_iw_min),
       .q_valid, .q_luma, .q_x, .q_y,

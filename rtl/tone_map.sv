@@ -43,6 +43,7 @@ module tone_map #(
   input  logic [17:0] cw_base,
   input  logic [3:0]  cw_shift,
   input  logic        cw_commit,
+  input  logic        stats_ready,
   output logic        bank_pending,
 
   // Registers, copied at each frame start unless reg_hold is set
@@ -180,6 +181,7 @@ module tone_map #(
   //--------------------------------------------------------------------------
   logic        front;
   logic        pending;
+  logic        due;
   logic [1:0]  commit_trail;
   logic [17:0] base_reg  [2];
   logic [3:0]  shift_reg [2];
@@ -190,6 +192,7 @@ module tone_map #(
     if (rst) begin
       front        <= 1'b0;
       pending      <= 1'b0;
+      due          <= 1'b0;
       commit_trail <= '0;
       late_swaps   <= '0;
       base_reg[0]  <= '0;
@@ -206,13 +209,20 @@ module tone_map #(
 
       if (cw_commit && !pending) pending <= 1'b1;
 
+      // Curves are owed from the offer of a frame's statistics to their
+      // commit. Only a frame start that finds curves owed and none to swap
+      // counts as late, so the starts before the default fill and after an
+      // incomplete frame count nothing.
+      if (stats_ready)                due <= 1'b1;
+      else if (cw_commit && !pending) due <= 1'b0;
+
       // Writes issued just before the commit still have to pass the bank
       // select, so a commit younger than three cycles waits for the next frame.
       if (lt_start && lt_frame) begin
         if (pending && commit_trail == 2'b00) begin
           front   <= !front;
           pending <= 1'b0;
-        end else if (~&late_swaps) begin
+        end else if ((due || pending) && ~&late_swaps) begin
           late_swaps <= late_swaps + 16'd1;
         end
       end

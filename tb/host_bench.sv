@@ -3361,8 +3361,21 @@ module host_bench #(
              ($realtime - pix_release_ns) / 1000.0);
   endtask
 
+  // The frame starts before the first live frame come after blank frames,
+  // whose statistics are incomplete, so they owe no curves and count nothing
+  task automatic check_live_swaps(input string what);
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      read_reg(LATE_SWAPS + 24'(4 * c), value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: LATE_SWAPS[%0d] reads %0d, 0 expected", what, c, value));
+    end
+  endtask
+
   task automatic case_rst_n_late_swaps();
     check_fill_swaps(0.0, "after power-up");
+    delay_until(tb_top.RESTART_NS - 2.0 * LINE_NS);
+    check_live_swaps("after the first live frames");
     wait (tb_top.rst_n === 1'b0);
     wait (tb_top.rst_n === 1'b1);
     check_fill_swaps($realtime, "after rst_n");

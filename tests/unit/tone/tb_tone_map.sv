@@ -55,6 +55,9 @@ module tb_tone_map #(
   logic [21:0] clamp_count;
   logic [15:0] late_swaps;
 
+  // Curves always owed, so every frame start without a swap counts as late
+  logic        stats_ready = 1'b1;
+
   tone_map #(
     .WIDTH(WIDTH), .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL),
     .TILES_X(TILES_X), .TILES_Y(TILES_Y),
