@@ -97,6 +97,7 @@ module align_merge #(
   // Writer
   logic                   port_open;
   logic                   line_event;
+  logic                   trail_event;
   logic [10:0]            event_line;
   logic [3:0]             count_gray;
   logic [SLOTS-1:0][29:0] descriptors;
@@ -114,7 +115,7 @@ module align_merge #(
     .clk_word, .rst_word, .read_ready,
     .ev_valid, .ev_exposure, .ev_blank, .ev_frame, .ev_line, .ev_time,
     .w_valid, .w_data, .w_last,
-    .port_open, .line_event, .event_line, .count_gray, .descriptors,
+    .port_open, .line_event, .trail_event, .event_line, .count_gray, .descriptors,
     .slot_opened, .open_slot, .word_written, .write_slot, .write_word,
     .clk_pix, .read_enable, .read_slot, .read_word, .read_data
   );
@@ -135,6 +136,13 @@ module align_merge #(
   cdc_toggle_event u_event_sync (
     .src_clk(clk_word), .src_rst(rst_word), .src_event(line_event),
     .dst_clk(clk_pix), .dst_rst(rst_sys_pix), .dst_event(event_pix)
+  );
+
+  logic trail_pix;
+
+  cdc_toggle_event u_trail_sync (
+    .src_clk(clk_word), .src_rst(rst_word), .src_event(trail_event),
+    .dst_clk(clk_pix), .dst_rst(rst_sys_pix), .dst_event(trail_pix)
   );
 
   // Reader reset. The reader stays in reset after rst_chan, or after the write
@@ -211,7 +219,7 @@ module align_merge #(
     .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL),
     .MIN_LINE(MIN_LINE), .START_DELAY(START_DELAY)
   ) u_scheduler (
-    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix), .published(slot_count),
+    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix), .trailing(trail_pix),
     .event_valid(line_request), .event_line(waiting_line),
     .start(request), .line(request_line), .active(request_active),
     .frame(request_frame), .wanted(request_wanted), .stepped(request_stepped)
@@ -418,22 +426,18 @@ module align_merge #(
     else if (begin_line) line_keep <= read_line;
   end
 
-  // Cut line. The read side's reset spoils every pixel that enters the merge
-  // from two clocks before it on, because the ghost test turns off in stage 3.
-  // A reset from the start of a read line to two clocks past its last pixel
-  // therefore marks the line as cut until the next line start.
-  logic       line_open;
-  logic [1:0] pixel_trail;
+  // Cut line. A loss blanks the output from the next line on, and the next
+  // output line is the one being read, so a read side reset anywhere in the
+  // slot of a read line marks it as cut until the next line start. That also
+  // covers the pixels that the reset spoils as they enter the merge.
+  logic line_open;
 
   always_ff @(posedge clk_pix) begin
     if (rst_sys_pix) begin
-      line_open   <= 1'b0;
-      pixel_trail <= '0;
-      lt_cut      <= 1'b0;
+      line_open <= 1'b0;
+      lt_cut    <= 1'b0;
     end else begin
-      pixel_trail <= {pixel_trail[0], pixel_on};
-      if (begin_line)                line_open <= read_line;
-      else if (pixel_trail == 2'b10) line_open <= 1'b0;
+      if (begin_line) line_open <= read_line;
       if (begin_line)                   lt_cut <= 1'b0;
       else if (read_reset && line_open) lt_cut <= 1'b1;
     end
