@@ -447,9 +447,11 @@ Once per channel and frame, the builder turns a complete statistics bank into
 the knot positions, the global curve, and a 32-knot curve for every tile. It
 writes them into the channel's back curve bank and marks the bank complete.
 The tone map swaps banks at the channel's own frame start, and only when the
-back bank is complete; otherwise it keeps the old curves and counts a late
-swap. An incomplete statistics bank leaves the back bank untouched, so the
-channel keeps its previous curves.
+back bank is complete; otherwise it keeps the old curves. It counts a late
+swap only when curves are owed, that is when a statistics bank has been
+offered to the builder and its curves are not yet committed at the frame
+start. An incomplete statistics bank leaves the back bank untouched, so the
+channel keeps its previous curves and counts no late swap.
 
 After ``rst_sys`` the builder writes the default curves, made from the
 default statistics registers (``DEF_LAV``, ``DEF_LMIN``, ``DEF_LMAX``, and every
@@ -882,10 +884,10 @@ Cut lines
 A loss or ``RESET_CTRL.chan`` that comes while a merged line is being read
 cuts that line. The read side's reset stops the reader, the merge sends zeros
 from the cut on, and the ghost test turns off for the pixels still in its
-first three stages. The read side therefore marks the line as cut
-(``lt_cut``) when its reset comes between the line's start and two clk_pix
-after its last pixel enters the merge. A reset that comes later leaves the
-line whole.
+first three stages. A loss blanks the output from the next line, and the
+next output line is the odd line being read, so the read side marks the line
+as cut (``lt_cut``) when its reset comes anywhere between the line's start
+and the next line start, even after its last pixel has entered the merge.
 
 The tone map treats a cut line like a blank one, so both output lines of its
 quad row go out blank and flagged unless one has already started. The even

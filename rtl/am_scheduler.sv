@@ -1,8 +1,9 @@
 // Line scheduler of one channel, slaved to the sensor's line events.
 // Each event for line slot n asks for line n - 4 a fixed START_DELAY later.
 // Without events a flywheel makes them itself, HTOTAL apart. While the channel
-// is live and in step, and the pool has published a slot since the event was
-// due, a flywheel start stands for the missing event, so the line it asks for
+// is live and in step, and the pool has taken the good header of the
+// slot's trailing half line since the event was due, a flywheel start stands
+// for the missing event, so the line it asks for
 // is read from the pool as usual. Otherwise the count and timing run on with
 // blank lines, and when the events return the count moves only forward to the
 // sensor's, and every line up to its next line 0 is blank.
@@ -17,7 +18,7 @@ module am_scheduler #(
   input  logic        clk,
   input  logic        rst,
   input  logic        live,       // locked, out of rst_chan, write port open
-  input  logic [3:0]  published,  // slots published by the pool, modulo 16
+  input  logic        trailing,   // a good short header taken by the pool
   input  logic        event_valid,
   input  logic [10:0] event_line,
   output logic        start,
@@ -44,7 +45,7 @@ module am_scheduler #(
   logic                  sensor_ahead;
   logic                  repeated;
   logic [10:0]           number;
-  logic [3:0]            published_at;
+  logic                  trail_seen;
   logic                  coast;
   logic                  following;
   logic                  step_ok;
@@ -77,11 +78,11 @@ module am_scheduler #(
   // on, as long as each one steps on from the last. A flywheel start while
   // in step and live is the line the missing event would have asked for, so
   // a bad header costs only the lines that it kept out of the pool.
-  // We stand in only when a slot was published after the event was due, which
-  // is the trailing half line of the same slot. A sensor that stopped or a
-  // run of bad half lines publishes nothing, and a read started then would be
-  // cut by the loss of lock in its middle and leave with the blank flag clear.
-  assign coast     = !pending_real && in_step && live && published != published_at;
+  // We stand in only when the pool took a good short header after the event
+  // was due, which is the trailing half line of the same slot, blank or not.
+  // A sensor that stopped or a run of bad half lines gives none, and a read
+  // started then would only be cut by the loss of lock.
+  assign coast     = !pending_real && in_step && live && trail_seen;
   assign following = coast || (pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1)));
   assign step_ok   = coast || (pending_real && (pending_line == 11'd0 ? line != 11'd0
                                                                       : in_step && pending_line == next_line));
@@ -89,7 +90,7 @@ module am_scheduler #(
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks
   // before a start, and the repeat test is one count early to match. Only
-  // live and the published count can change late, and a start takes them as
+  // live and the trailing header can change late, and a start takes them as
   // they were a clock before.
   always_ff @(posedge clk) begin
     plan_line      <= number;
@@ -110,7 +111,7 @@ module am_scheduler #(
       pending      <= 1'b0;
       pending_real <= 1'b0;
       pending_line <= '0;
-      published_at <= '0;
+      trail_seen   <= 1'b0;
       in_step      <= 1'b0;
       start        <= 1'b0;
       line         <= 11'(HEIGHT);
@@ -121,6 +122,8 @@ module am_scheduler #(
     end else begin
       start <= 1'b0;
       if (since_start < COUNT_BITS'(HTOTAL)) since_start <= since_start + 1'b1;
+
+      if (trailing) trail_seen <= 1'b1;
 
       // Real events replace a pending flywheel event
       if (event_valid) begin
@@ -133,7 +136,7 @@ module am_scheduler #(
         // Flywheel event, dated back by GUARD to keep the period at HTOTAL
         pending      <= 1'b1;
         pending_real <= 1'b0;
-        published_at <= published;
+        trail_seen   <= 1'b0;
         countdown    <= COUNT_BITS'(START_DELAY - GUARD - 1);
         since_event  <= COUNT_BITS'(GUARD);
       end else begin

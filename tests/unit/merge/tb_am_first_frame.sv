@@ -42,6 +42,7 @@ module tb_am_first_frame;
   logic [3:0]  pool_used;
   logic [15:0] frame_t_long, frame_t_short;
   logic        g_pending, g_active;
+  logic        lt_cut;
 
   always #3.788 clk_word = ~clk_word;
 
@@ -91,9 +92,9 @@ module tb_am_first_frame;
     .MERGE_LAT(28)
   ) u_tone (
     .clk_pix, .rst(rst_sys_pix),
-    .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank, .m_valid, .m_x,
+    .lt_start, .lt_line, .lt_active, .lt_frame, .lt_blank, .lt_cut, .m_valid, .m_x,
     .cw_we(cw_we[0]), .cw_tile, .cw_index, .cw_data, .cw_param_we(cw_param_we[0]), .cw_base, .cw_shift,
-    .cw_commit(cw_commit[0]), .bank_pending(bank_pending[0]),
+    .cw_commit(cw_commit[0]), .stats_ready(1'b0), .bank_pending(bank_pending[0]),
     .reg_hold(1'b0), .local_mode(1'b1), .iw_knee(18'd0), .iw_slope(16'd0), .iw_min(9'd0),
     .q_valid, .q_luma, .q_x, .q_y,
     .o_line_start, .o_line, .o_active, .o_frame, .o_blank, .o_valid, .o_pixel,
