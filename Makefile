@@ -247,8 +247,14 @@ flow-check:
 	tests/flow/test_check_crossings.sh
 	tests/flow/test_check_io_regs.sh
 
+# Every clock of clock_gen.sv, with its phase against the PLL's feedback output.
+# The test script rejects copies with bad settings, one with the SDRAM pin clock
+# at 0 degrees.
+PLL_EXPECT := clk_ref=105.6@0 clk_pix=105.6@0 clk_tx=211.2@0 clk_sdr=120@0 clk_sdr_shift=120@171
+
 pll-check:
-	$(PYTHON) scripts/pins/check_pll.py rtl/clock_gen.sv
+	$(PYTHON) scripts/pins/check_pll.py rtl/clock_gen.sv $(addprefix --expect ,$(PLL_EXPECT))
+	PINS_BUILD=$(abspath $(BUILD))/pins tests/pins/test_check_pll.sh
 
 # External I/O margins of doc/io_timing.rst; the second run plants a sensor
 # skew that must give a miss
