@@ -30,7 +30,8 @@ Clock              Frequency   Source                                          N
 ``sdram_clk``. The SDRAM interface timing budget (SDRAM controller page) sets
 its phase to 171 degrees (3.96 ns behind ``clk_sdr``, CPHASE 6 and FPHASE 3),
 the middle of the read window of 3.33 to 4.67 ns that the assumed figures
-leave. A change only touches ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of PLL B.
+leave. A change only touches ``CLKOS_CPHASE`` and ``CLKOS_FPHASE`` of PLL B
+and the phase that ``make pll-check`` expects.
 
 PLL settings
 ------------
@@ -241,19 +242,34 @@ PFD, VCO and output frequency of a PLL         not checked, 24 x 22 / 5 and a 52
                                                CLKOS both pass and derive 105.6 MHz
 PLL location in the LPF                        ignored                                      ``BEL`` attribute
 DCCA net that is left unrouted                 not reported                                 ``check_routed.py``
-clock frequency of every register path         checked, also ``clk_pix`` to ``clk_tx``      none needed
+register paths inside one clock                checked against the period, from a falling   none needed
+                                               to a rising edge against half of it
+register paths from one clock to another       maximum delay per pair of edges, no bound,   ``check_crossings.py``
+                                               also ``clk_pix`` to ``clk_tx``
+PLL output frequency and phase                 frequency derived, phase ignored             ``check_pll.py`` with
+                                                                                            ``--expect``
 =============================================  ===========================================  ===========================
 
 nextpnr does not time the IDDRX2F capture against the forwarded sensor clock,
 the output lanes against their forwarded clock, the SDRAM pins or the QSPI
 pins. Those belong to the I/O timing budgets, together with the 422.4 Mb/s
-ODDRX1F rate. It also reports the crossings from ``clk_word``, ``clk_sdr``,
-``clk_qspi`` and ``clk_osc`` into ``clk_pix`` only as maximum delays.
+ODDRX1F rate. Every crossing, ``clk_pix`` to ``clk_tx`` included, is reported
+only as a maximum delay per pair of edges, and ``check_crossings.py`` bounds
+it (clock crossings, Routed-delay check). nextpnr treats ``clk_pix`` and
+``clk_tx`` as unrelated clocks although they share a VCO, so it would never
+see the zero-cycle hold path that a rising-edge sample of ``pix_toggle`` makes.
+``lvds_tx`` therefore samples it on the falling ``clk_tx`` edge. nextpnr times
+the path from that flop to the rising edge against half the ``clk_tx`` period.
+When it is the worst path of the clock, the log calls it ``Critical path
+report for clock 'clk_tx' (negedge -> posedge)`` and the fmax of ``clk_tx`` is
+500 divided by its delay in ns.
 
 ``check_pll.py`` reads a synthesized netlist (or elaborates a SystemVerilog
 file itself) and the LPF, follows each PLL input back to a port or another PLL,
 and checks every limit above. With ``--expect`` it also checks the frequency and
-phase of named clock nets. On the probe it prints
+phase of named clock nets. ``make pll-check`` runs it on ``rtl/clock_gen.sv``
+with every clock of the table above (the ``PLL_EXPECT`` list of the Makefile).
+On the probe it prints
 
 .. code-block:: text
 
@@ -262,12 +278,15 @@ phase of named clock nets. On the probe it prints
    pll_sdr: in 24.000 MHz, CLKI_DIV 1, PFD 24.000 MHz, CLKFB_DIV 5 from CLKOP, VCO 600.000 MHz, CLKOP /5 120.000 MHz 0.0 deg, CLKOS /5 120.000 MHz 171.0 deg
    check_pll: PASS, 3 PLLs
 
-and on the two bad cases in ``tests/cases/pins``
+and on the two bad cases in ``tests/cases/pins`` and a copy of
+``rtl/clock_gen.sv`` with PLL B's CLKOS at CPHASE 4 and FPHASE 0, which
+``tests/pins/test_check_pll.sh`` makes
 
 .. code-block:: text
 
    check_pll: pll: PFD 4.800 MHz outside 10 to 400 MHz
    check_pll: pll: CLKOS output 528.000 MHz outside 10 to 400 MHz
+   check_pll: clk_sdr_shift: phase 0.0 deg, expected 171 deg
 
 Probe build
 -----------

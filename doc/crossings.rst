@@ -14,16 +14,19 @@ Routed-delay check
 
 nextpnr ignores false-path and max-delay constraints. It times a path between
 two clocks as a cross-domain path, prints its delay (``Max delay posedge A ->
-posedge B``) and lists the worst one per pair of clocks under
+posedge B``) and lists the worst one per pair of clock edges under
 ``critical_paths`` in its JSON report, but does not fail on it. The project
 therefore checks each crossing's routed delay from that report after place
-and route. The check fails if a pair of clocks exceeds its bound, if a pair
-that is not listed below appears (an unplanned crossing), or if the report or
-its ``critical_paths`` section is missing. Because nextpnr reports only the
-worst path of a pair, a pair's bound is the tightest bound of the crossings it
-carries. A routed delay here is nextpnr's figure for the whole path, clock to
-output, routing and setup, which also bounds the skew between the bits of a
-bus because no bit can be slower than the worst one.
+and route (``scripts/flow/check_crossings.py``). The check fails if a pair
+exceeds its bound, if a pair that is not listed below appears (an unplanned
+crossing), if the pair into the falling ``clk_tx`` edge is missing, or if the
+report or its ``critical_paths`` section is missing. Because nextpnr reports
+only the worst path of a pair, a pair's bound is the tightest bound of the
+crossings it carries. A routed delay here is nextpnr's figure for the whole
+path, clock to output, routing and setup, which also bounds the skew between
+the bits of a bus because no bit can be slower than the worst one. nextpnr
+does not time the clock networks, so neither the figure nor the bounds below
+allow for the skew between two clocks, which no tool here measures.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +44,13 @@ bus because no bit can be slower than the worst one.
      - 7.5 ns
      - one clk_word period
    * - clk_pix
-     - clk_tx
+     - clk_tx, rising edge
      - 4.7 ns
-     - one clk_tx period
+     - one clk_tx period, the output word
+   * - clk_pix
+     - clk_tx, falling edge
+     - 2.3 ns
+     - half a clk_tx period, the ``lvds_tx`` phase sample
    * - clk_pix
      - clk_sdr
      - 8.3 ns
@@ -121,11 +128,17 @@ destination period.
        inside the stop
    * - clk_pix to clk_tx
      - output word and framing, clk_pix phase toggle
-     - related clocks from one PLL. The word is held for a whole clk_pix
-       period and taken at the clk_tx edge one clk_tx period after it was
-       launched. The phase comes from a clk_pix toggle flop sampled in clk_tx.
-     - 4.7 ns, one clk_tx period. Hold then has a full clk_tx period of
-       margin, because the word changes at the next clk_pix edge.
+     - related clocks from one PLL with rising edges aligned. The word is
+       held for a whole clk_pix period and taken at the rising clk_tx edge one
+       clk_tx period after it was launched. The phase comes from the clk_pix
+       toggle flop ``pix_toggle`` sampled on the falling clk_tx edge, and the
+       rest of the serializer runs on the rising edge from that sample.
+     - 4.7 ns for the word, one clk_tx period. Its hold margin is also a
+       clk_tx period, because the word changes at the next clk_pix edge.
+       2.3 ns for the toggle, half a clk_tx period (2.37 ns). Its hold margin
+       is the other half period, because the falling edge before the clk_pix
+       edge comes 2.37 ns earlier. A sample on the rising edge would race the
+       clk_pix edge that coincides with it.
    * - clk_pix to clk_sdr, capture FIFO
      - write pointer (Gray). Every piece of ring state, headers included,
        travels in the FIFO entries, so nothing else crosses.

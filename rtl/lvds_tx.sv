@@ -132,16 +132,22 @@ module lvds_tx #(
   // Serializer in clk_tx
   // clk_tx runs at twice clk_pix from the same VCO with rising edges aligned.
   // The word is captured on the clk_tx edge in the middle of the clk_pix
-  // period, a full clk_tx period after the clk_pix edge that launched it. The
-  // clk_tx edges that coincide with clk_pix edges never read the word, and on
-  // them pix_toggle still shows its old value, which tells the two edges apart.
+  // period, a full clk_tx period after the clk_pix edge that launched it, and
+  // the clk_tx edges that coincide with clk_pix edges never read it.
+  // pix_toggle is sampled on the falling clk_tx edge, half a clk_tx period
+  // from the clk_pix edges on either side, because a rising-edge sample would
+  // race the clk_pix edge that flips it across two clock networks.
+  logic        toggle_fall;
   logic        toggle_seen;
   logic        second_half;
   logic [11:0] word_tx;
 
+  always_ff @(negedge clk_tx)
+    toggle_fall <= pix_toggle;
+
   always_ff @(posedge clk_tx) begin
-    toggle_seen <= pix_toggle;
-    second_half <= pix_toggle != toggle_seen;
+    toggle_seen <= toggle_fall;
+    second_half <= toggle_fall != toggle_seen;
   end
 
   always_ff @(posedge clk_tx) begin

@@ -2,25 +2,33 @@
 """Bound every clock-domain crossing from nextpnr's routed timing report.
 
 nextpnr ignores false-path constraints and reports only the worst path of each
-pair of clocks, so each pair's bound is the tightest of the crossings it
+pair of clock edges, so each pair's bound is the tightest of the crossings it
 carries (doc/crossings.rst, "Routed-delay check").
 """
 import json
 import re
 import sys
 
-# (source pattern, destination pattern, bound in ns)
+# (source pattern, destination pattern, capture edge or None for either, bound in ns)
 BOUNDS = [
-    (r"clk_word", r"clk_pix", 7.5),
-    (r"clk_pix", r"clk_word", 7.5),
-    (r"clk_pix", r"clk_tx", 4.7),
-    (r"clk_pix", r"clk_sdr", 8.3),
-    (r"clk_sdr", r"clk_pix", 8.3),
-    (r"clk_sdr", r"qspi_sck", 8.3),
-    (r"qspi_sck", r"clk_sdr", 8.3),
-    (r"qspi_sck", r"clk_pix", 9.4),
-    (r"clk_pix", r"qspi_sck", 20.8),
-    (r"clk_sdr$", r"clk_sdr_shift", 4.1),
+    (r"clk_word", r"clk_pix", None, 7.5),
+    (r"clk_pix", r"clk_word", None, 7.5),
+    (r"clk_pix", r"clk_tx", "posedge", 4.7),
+    (r"clk_pix", r"clk_tx", "negedge", 2.3),
+    (r"clk_pix", r"clk_sdr", None, 8.3),
+    (r"clk_sdr", r"clk_pix", None, 8.3),
+    (r"clk_sdr", r"qspi_sck", None, 8.3),
+    (r"qspi_sck", r"clk_sdr", None, 8.3),
+    (r"qspi_sck", r"clk_pix", None, 9.4),
+    (r"clk_pix", r"qspi_sck", None, 20.8),
+    (r"clk_sdr$", r"clk_sdr_shift", None, 4.1),
+]
+
+# Pairs that must be in the report: (source pattern, destination pattern, capture edge, what)
+# Without the falling-edge pair the serializer phase is sampled on a rising clk_tx edge
+# again, where it races the clk_pix edge and its delay hides under the word's bound.
+REQUIRED = [
+    (r"clk_pix", r"clk_tx", "negedge", "lvds_tx phase sample on the falling clk_tx edge"),
 ]
 
 # Static outputs: levels that change at most once per frame or at reset
@@ -40,10 +48,21 @@ def clock_name(edge):
     return re.sub(r"^(posedge|negedge)\s+", "", edge or "")
 
 
-def bound_for(src, dst):
-    for s, d, ns in BOUNDS:
-        if re.search(s, src) and re.search(d, dst) and not re.search(d, src):
-            return ns
+def edge_name(edge):
+    match = re.match(r"^(posedge|negedge)\s", edge or "")
+    return match.group(1) if match else None
+
+
+def matches(entry, src, dst, edge):
+    s, d, capture = entry[:3]
+    return (re.search(s, src) and re.search(d, dst) and not re.search(d, src)
+            and capture in (None, edge))
+
+
+def bound_for(src, dst, edge):
+    for entry in BOUNDS:
+        if matches(entry, src, dst, edge):
+            return entry[3]
     return None
 
 
@@ -60,12 +79,15 @@ def main():
 
     failures = 0
     crossings = 0
+    found = set()
     for path in paths:
         src = clock_name(path.get("from"))
         dst = clock_name(path.get("to"))
+        edge = edge_name(path.get("to"))
         if src == dst:
             continue
         crossings += 1
+        found |= {index for index, entry in enumerate(REQUIRED) if matches(entry, src, dst, edge)}
         steps = path.get("path")
         if not steps:
             print(f"FAIL {src} -> {dst}: no path steps")
@@ -105,15 +127,20 @@ def main():
                       f"has no interface budget")
                 failures += 1
             continue
-        bound = bound_for(src, dst)
+        bound = bound_for(src, dst, edge)
+        pair = f"{src} -> {edge or 'unknown edge'} {dst}"
         if bound is None:
-            print(f"FAIL {src} -> {dst}: {delay:.3f} ns, crossing not in the plan")
+            print(f"FAIL {pair}: {delay:.3f} ns, crossing not in the plan")
             failures += 1
         elif delay > bound:
-            print(f"FAIL {src} -> {dst}: {delay:.3f} ns over the bound of {bound} ns")
+            print(f"FAIL {pair}: {delay:.3f} ns over the bound of {bound} ns")
             failures += 1
         else:
-            print(f"ok   {src} -> {dst}: {delay:.3f} ns (bound {bound} ns)")
+            print(f"ok   {pair}: {delay:.3f} ns (bound {bound} ns)")
+    for index, (s, d, capture, what) in enumerate(REQUIRED):
+        if index not in found:
+            print(f"FAIL no {s} -> {capture} {d} path in the report ({what})")
+            failures += 1
     if crossings == 0:
         print("FAIL no cross-domain path in the report; the design has planned crossings")
         failures += 1
