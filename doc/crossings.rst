@@ -138,7 +138,10 @@ destination period.
        2.3 ns for the toggle, half a clk_tx period (2.37 ns). Its hold margin
        is the other half period, because the falling edge before the clk_pix
        edge comes 2.37 ns earlier. A sample on the rising edge would race the
-       clk_pix edge that coincides with it.
+       clk_pix edge that coincides with it. nextpnr does not pull the
+       falling-edge flop towards ``pix_toggle``, because that side is a
+       cross-domain path, so only the routed check keeps the toggle inside
+       its bound.
    * - clk_pix to clk_sdr, capture FIFO
      - write pointer (Gray). Every piece of ring state, headers included,
        travels in the FIFO entries, so nothing else crosses.

@@ -136,8 +136,13 @@ module lvds_tx #(
   // the clk_tx edges that coincide with clk_pix edges never read it.
   // pix_toggle is sampled on the falling clk_tx edge, half a clk_tx period
   // from the clk_pix edges on either side, because a rising-edge sample would
-  // race the clk_pix edge that flips it across two clock networks.
+  // race the clk_pix edge that flips it across two clock networks. The sample
+  // passes through toggle_rise, a flop with no other load, so the placer can
+  // keep the half-cycle path short wherever the falling-edge flop lands. The
+  // extra stage delays the toggle by a clk_tx period, which the equality
+  // below takes back.
   logic        toggle_fall;
+  logic        toggle_rise;
   logic        toggle_seen;
   logic        second_half;
   logic [11:0] word_tx;
@@ -146,8 +151,9 @@ module lvds_tx #(
     toggle_fall <= pix_toggle;
 
   always_ff @(posedge clk_tx) begin
-    toggle_seen <= toggle_fall;
-    second_half <= toggle_fall != toggle_seen;
+    toggle_rise <= toggle_fall;
+    toggle_seen <= toggle_rise;
+    second_half <= toggle_rise == toggle_seen;
   end
 
   always_ff @(posedge clk_tx) begin
