@@ -744,28 +744,21 @@ bad, and keeps its lock through up to three bad half lines. Without an event
 the scheduler makes its own line start, ``HTOTAL`` after the last one. That
 start stands in for the missing event when the channel is live (locked, out
 of ``rst_chan`` and with its write port open), the scheduler is in step with
-the sensor, and the pool has published a slot since the event was due, which
-is the trailing half line of the same slot. It reads the line that the event
-would have asked for, at the same time, so a missing event costs only the
-lines that the bad half lines kept out of the pool. For example, a bad start
-sync in the long half line of slot 44 leaves out the event of slot 44 and
-long line 44. Line 40 is still merged, line 44 goes out blank with a pool
-miss, and the tone map blanks its quad partner 45, so lines 40 to 43 and 46
-to 95 are merged. One to three missing events in a row are handled the same
-way, and a bad long half line in a blanking slot costs no line.
+the sensor, and the pool has taken a good header of the trailing half line of
+the same slot, blank or not, since the event was due. It reads the line that
+the event would have asked for, at the same time, so a missing event costs
+only the lines that the bad half lines kept out of the pool. For example, a
+bad start sync in the long half line of slot 44 leaves out the event of slot
+44 and long line 44. Line 40 is still merged, line 44 goes out blank with a
+pool miss, and the tone map blanks its quad partner 45, so lines 40 to 43 and
+46 to 95 are merged. One to three missing events in a row are handled the
+same way, and a bad long half line in a blanking slot costs no line.
 
-The published slot is needed because a sensor that stops, or a run of bad
+The trailing header is needed because a sensor that stops, or a run of bad
 half lines that ends in a loss of lock, looks the same as one bad header when
-the start is due. A read started then would be cut by the loss in its middle
-and leave with the blank flag clear. Without it the scheduler drops out of
-step as on a loss, and every line up to the sensor's next line 0 is blank.
-This happens only in slots whose trailing half line is blank as well, that is
-slots ``HEIGHT + k`` to ``VTOTAL - 1`` and 0 to ``k - 1``. Of these, only
-slots ``HEIGHT + k`` to ``HEIGHT + 3`` ask for active lines, so with ``k``
-below 4 a bad long half line in slot ``n`` there blanks lines ``n - 4`` to
-the end of the frame, and the quad partner of line ``n - 4``. For example, at
-``k = 0`` a bad long half line in slot ``HEIGHT + 1`` blanks lines ``HEIGHT -
-3`` to ``HEIGHT - 1`` and, through its quad, line ``HEIGHT - 4``.
+the start is due. Without it the scheduler drops out of step as on a loss,
+and every line up to the sensor's next line 0 is blank. A bad trailing half
+line in the same slot therefore also costs the rest of the frame.
 
 When a channel has no lock, or is in ``rst_chan``, the scheduler free-runs
 with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output
@@ -836,7 +829,7 @@ running.
 
 A stopped sensor raises no more events, and the loss is seen only when the
 clock monitor closes its window or the receiver has counted four bad half
-lines. Nothing is published after the stop, so the scheduler does not
+lines. No header comes after the stop, so the scheduler does not
 stand in for the missing events (Alignment, scheduling and latency) and drops
 out of step at the first of them, and every line from there is blank.
 
