@@ -15,7 +15,10 @@ the requirements and the specifications only. R32 to R34 were found by unit and 
 written from the specifications. R35 to R42 come from a review of the
 receiver's frame-start move and the clear handshake of its counts, worked by
 hand through the RTL and run on the receiver unit testbench, R43 from the
-I/O timing budgets, and R44 from a four-state run of the host cases. A test that has no recorded
+I/O timing budgets, and R44 from a four-state run of the host cases. R45 to
+R53 were found in the placed and routed design of release 1.4 and main after
+it, with directed cases at the pins and by working through the RTL, the
+constraints and the flow. A test that has no recorded
 run is marked not yet run.
 
 Rows G1 to G4 come from the review of the architecture's ghost rejection
@@ -616,6 +619,101 @@ from the specification's rule.
      - host case ``capture`` in Icarus
      - run, passes on 6e5dbc0 (4,185 s); failed with every register read
        returning 0 before the change
+   * - R45
+     - One bad start sync in the long half line of active slot 44, with the
+       lock held, blanked output lines 40 to 95 of the frame: the receiver
+       raises no line event, the scheduler's flywheel start left its step,
+       and every later start needed the step.
+     - high
+     - A flywheel start stands in for the missing event while the channel is
+       live and in step and the pool has taken the good header of the slot's
+       trailing half line. Without that header the start leaves its line
+       blank but holds the step while the channel stays live.
+     - top-level case ``bad_start`` (slot 44 on two channels, blanking slots
+       ``HEIGHT`` and ``HEIGHT + 2``), merge unit cases ``skip``,
+       ``skip_k4`` and ``line_skip``
+     - run, passes on COMMIT; failed on 91799e2 with lines 40 to 95 blank
+   * - R46
+     - A pair left waiting from an earlier blanking (no acknowledge, a loss
+       in the window, a held bus) went out at the window start with the
+       previous frame's values, and the new pair waited a blanking, so every
+       later blanking carried a pair one frame old.
+     - high
+     - The builder's pair that arrives after a started pair follows it in
+       the same blanking while the start window is open.
+     - top-level case ``exposure_lag`` (a held sensor and a refused write),
+       host unit bench waiting-pair cases
+     - run, passes on COMMIT; failed on 91799e2 with the pair a frame late
+   * - R47
+     - A channel reset, clock loss or lane-lock loss while the merge read
+       odd line 77 sent line 76 and line 77 with B = 0 and wrong pixels.
+     - high
+     - The read side marks a line cut by a reset anywhere in its slot. The
+       tone map blanks a cut line with its quad partner, and the even line
+       already going out gets B = 1 in its end sync (interface
+       specification, Output link).
+     - top-level case ``chan_cut`` (cuts near the start, middle and end of
+       line 77, a lane-lock loss), tone unit cut cases, merge unit case
+       ``rstcut``
+     - run, passes on COMMIT; failed on 91799e2 with lines 76 and 77
+       unflagged
+   * - R48
+     - The first output line after a board reset had B = 0, because the
+       tone map's line flags reset to 0.
+     - low
+     - The flags reset to 1.
+     - top-level case ``reset_blank`` and the line monitor of every case
+     - run, passes on COMMIT; failed on 91799e2 on line 119 of every channel
+   * - R49
+     - Every board reset counted a late swap, because the scheduler's first
+       flywheel start was a frame start that came before the default fill,
+       and the first live frame start after a blank frame counted another.
+     - low
+     - The scheduler starts on line ``HEIGHT`` after ``rst_sys``, and the
+       tone map counts a late swap only where curves are owed, from the
+       offer of a frame's statistics to their commit.
+     - top-level case ``rst_n_late_swaps``, merge unit cases
+       ``first_short`` and ``first_full``
+     - run, passes on COMMIT; failed on 91799e2 with ``LATE_SWAPS`` 1
+   * - R50
+     - The asynchronously asserted outputs of the reset synchronizers fed
+       LUTs and synchronous resets of logic that runs on through the reset,
+       so flops that must agree could leave reset one clock apart (for
+       example a WRITE with DQM low from ``sdram_ctrl``).
+     - medium
+     - ``cdc_reset_sync`` retimes its output through a flop of its domain,
+       and the clk_word resets are taken from that output.
+     - ``scripts/flow/check_reset_sync.py`` on the synthesized netlist in
+       ``make test``, with planted designs in ``tests/flow``
+     - run, passes on COMMIT; 20 of 56 stages drove logic on 91799e2
+   * - R51
+     - The floorplan tied both stages of ``u_n_pipe``, a crossing pipe
+       between the shared box and each merge, to the channel's half.
+     - low
+     - ``scripts/flow/floorplan.py`` frees every pipe instance of a channel.
+     - ``tests/flow/test_floorplan_pipes.py`` on the synthesized netlist in
+       ``make test``
+     - run, passes on COMMIT; 4 failures on 91799e2
+   * - R52
+     - The phase of the output serializer came from ``pix_toggle`` sampled
+       on the rising clk_tx edge, a zero-cycle hold path between two clock
+       networks that no tool measured.
+     - medium
+     - The toggle is sampled on the falling clk_tx edge, so the path has
+       half a clk_tx period each side, and ``check_crossings.py`` bounds the
+       clk_pix to falling clk_tx pair by 2.3 ns and fails when it is
+       missing.
+     - ``tests/flow/test_check_crossings.sh`` with planted reports,
+       ``make pnr-seeds``
+     - run, passes on COMMIT
+   * - R53
+     - ``make pll-check`` checked no output frequency or phase of
+       ``rtl/clock_gen.sv``, so PLL B's CLKOS moved to 0 degrees passed.
+     - medium
+     - ``make pll-check`` expects every clock with its phase, and its test
+       rejects a copy with PLL B at CPHASE 4, FPHASE 0.
+     - ``tests/pins/test_check_pll.sh`` in ``make test``
+     - run, passes on COMMIT
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives

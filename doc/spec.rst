@@ -756,9 +756,12 @@ same way, and a bad long half line in a blanking slot costs no line.
 
 The trailing header is needed because a sensor that stops, or a run of bad
 half lines that ends in a loss of lock, looks the same as one bad header when
-the start is due. Without it the scheduler drops out of step as on a loss,
-and every line up to the sensor's next line 0 is blank. A bad trailing half
-line in the same slot therefore also costs the rest of the frame.
+the start is due. Without it the start leaves its line blank, and the
+scheduler holds its step while the channel stays live, so the next event
+that asks for the following line is in step again. A bad trailing half line
+in the same slot therefore costs only that line and its quad partner. A loss
+of lock or ``rst_chan`` clears the hold, and then every line up to the
+sensor's next line 0 is blank.
 
 When a channel has no lock, or is in ``rst_chan``, the scheduler free-runs
 with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output

@@ -46,6 +46,7 @@ module am_scheduler #(
   logic                  repeated;
   logic [10:0]           number;
   logic                  trail_seen;
+  logic                  step_held;
   logic                  coast;
   logic                  following;
   logic                  step_ok;
@@ -53,6 +54,7 @@ module am_scheduler #(
   logic                  plan_following;
   logic                  plan_step_ok;
   logic                  plan_repeated;
+  logic                  plan_real;
 
   assign next_line = (line == 11'(VTOTAL - 1)) ? 11'd0 : line + 11'd1;
 
@@ -81,11 +83,15 @@ module am_scheduler #(
   // We stand in only when the pool took a good short header after the event
   // was due, which is the trailing half line of the same slot, blank or not.
   // A sensor that stopped or a run of bad half lines gives none, and a read
-  // started then would only be cut by the loss of lock.
+  // started then would only be cut by the loss of lock. A flywheel start that
+  // cannot stand in leaves its line blank but holds the step while the
+  // channel stays live, so the next event that asks for the following line is
+  // in step again. A loss clears the hold.
   assign coast     = !pending_real && in_step && live && trail_seen;
   assign following = coast || (pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1)));
   assign step_ok   = coast || (pending_real && (pending_line == 11'd0 ? line != 11'd0
-                                                                      : in_step && pending_line == next_line));
+                                                                      : (in_step || step_held) &&
+                                                                        pending_line == next_line));
 
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks
@@ -97,6 +103,7 @@ module am_scheduler #(
     plan_following <= following;
     plan_step_ok   <= step_ok;
     plan_repeated  <= repeated;
+    plan_real      <= pending_real;
   end
 
   // The count starts on the first blanking line, so the first frame start
@@ -112,6 +119,7 @@ module am_scheduler #(
       pending_real <= 1'b0;
       pending_line <= '0;
       trail_seen   <= 1'b0;
+      step_held    <= 1'b0;
       in_step      <= 1'b0;
       start        <= 1'b0;
       line         <= 11'(HEIGHT);
@@ -124,6 +132,7 @@ module am_scheduler #(
       if (since_start < COUNT_BITS'(HTOTAL)) since_start <= since_start + 1'b1;
 
       if (trailing) trail_seen <= 1'b1;
+      if (!live)    step_held  <= 1'b0;
 
       // Real events replace a pending flywheel event
       if (event_valid) begin
@@ -153,6 +162,7 @@ module am_scheduler #(
               since_start <= '0;
               line        <= plan_line;
               in_step     <= plan_step_ok;
+              step_held   <= !plan_step_ok && !plan_real && live && (in_step || step_held);
               active      <= plan_step_ok && plan_line < 11'(HEIGHT);
               frame       <= plan_line == 11'd0;
               wanted      <= plan_following && plan_line < 11'(HEIGHT);

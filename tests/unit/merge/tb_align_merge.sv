@@ -138,7 +138,6 @@ module tb_align_merge;
   realtime event_time  [VTOTAL];
   bit      event_seen  [VTOTAL];
   bit      long_dropped [VTOTAL];
-  int      cut_from = VTOTAL;
   int      line_frame  [VTOTAL];
 
   always @(posedge clk_word) begin
@@ -285,12 +284,6 @@ module tb_align_merge;
       short_frame -= 1;
     end
 
-    // A dropped long half line whose slot carries a blank short one leaves
-    // the pool nothing new before its line start, so the scheduler drops out
-    // of step and the rest of the frame is blank
-    if (slot == 4) cut_from = VTOTAL;
-    if (dropped_slot(f, slot) && (short_frame < 0 || short_line >= HEIGHT) && slot - 4 < cut_from)
-      cut_from = slot - 4;
     half_line(f, slot, 1'b1, short_line, short_frame < 0 || short_line >= HEIGHT,
               short_frame >= 0 && short_line == 0,
               short_frame < 0 ? 0 : int'(frame_words[short_frame][15:0]),
@@ -438,12 +431,11 @@ module tb_align_merge;
       if (lt_frame && !lt_blank) live_seen = 1'b1;
 
       // Once the port has been open for two lines, a line of the frame is
-      // blank exactly when its long half line never reached the pool or the
-      // scheduler has dropped out of step
+      // blank exactly when its long half line never reached the pool
       if (int'(lt_line) < HEIGHT && open_long && live_seen &&
           !near_reset($realtime - HTOTAL * pix_period, $realtime)) begin
         bit expected;
-        expected = long_dropped[lt_line] || int'(lt_line) >= cut_from;
+        expected = long_dropped[lt_line];
         if (expected) blank_expected++;
         if (expected && lt_active) miss_expected++;
         if (lt_active && lt_blank) blank_active++;
