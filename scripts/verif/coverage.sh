@@ -110,6 +110,11 @@ run_case ntable   ntable   short 1
 run_case ntable_rst_n ntable_rst_n short 1
 run_case ntable_rst_chan ntable_rst_chan short 1
 run_case ghost_dropout ghost_dropout short 1
+run_case exposure_lag exposure_lag short 1
+run_case rst_n_late_swaps rst_n_late_swaps short 1
+run_case reset_blank reset_blank short 1
+run_case bad_start bad_start short 1
+run_case chan_cut chan_cut short 1
 run_case wide     wide     wide  1
 [ $status -eq 0 ] || fail "a run failed"
 
