@@ -456,8 +456,8 @@ channel keeps its previous curves and counts no late swap.
 After ``rst_sys`` the builder writes the default curves, made from the
 default statistics registers (``DEF_LAV``, ``DEF_LMIN``, ``DEF_LMAX``, and every
 tile mean equal to ``DEF_LAV``), into the back bank of all four channels at
-once and commits them. The first frame start of each channel swaps them in,
-so the first frame is tone-mapped with a defined curve. Every channel stays
+once and commits them. The first frame start of each channel after the fill
+swaps them in, so the first frame is tone-mapped with a defined curve. Every channel stays
 in ``rst_chan`` until this fill is done (``init_done``), which takes
 ``TILES_X * TILES_Y * 33`` cycles plus a short setup (6,450 cycles, 2.9 lines,
 at full size).
@@ -768,14 +768,12 @@ with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output
 carries blanked, flagged lines until it rejoins the sensor (Loss, relock and
 resets).
 
-After ``rst_sys`` the line count starts at line ``HEIGHT``, the first
-vertical-blanking line, so the first frame start comes about ``VTOTAL -
-HEIGHT`` lines after the reset (64 lines at full size, 25 in the short
-geometry). The
-builder's default fill takes ``TILES_X * TILES_Y * 33`` cycles plus a short
-setup, 2.9 lines at full size and under 4.5 lines in the short geometry
-(Curve builder), so that frame start swaps in the default curves and counts
-no late swap.
+After ``rst_sys`` the line count starts at line ``VTOTAL - 1``, so the first
+flywheel start is a frame start about one line after the reset, before the
+builder's default fill commits (Curve builder). That frame start owes no
+curves and counts no late swap, and the next one swaps in the default
+curves. Every channel stays in ``rst_chan`` until the fill is done, so its
+first live frame is tone-mapped with the default curves.
 
 
 Line pool

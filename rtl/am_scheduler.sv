@@ -106,10 +106,6 @@ module am_scheduler #(
     plan_real      <= pending_real;
   end
 
-  // The count starts on the first blanking line, so the first frame start
-  // comes VTOTAL - HEIGHT lines after the reset, once the builder has
-  // committed the default curves. A start at line 0 would find no curves and
-  // count a late swap.
   always_ff @(posedge clk) begin
     if (rst) begin
       since_event  <= '0;
@@ -122,7 +118,7 @@ module am_scheduler #(
       step_held    <= 1'b0;
       in_step      <= 1'b0;
       start        <= 1'b0;
-      line         <= 11'(HEIGHT);
+      line         <= 11'(VTOTAL - 1);
       active       <= 1'b0;
       frame        <= 1'b0;
       wanted       <= 1'b0;

@@ -185,8 +185,14 @@ module cell_probe (
     if (rst) fall <= 8'ha5;
     else     fall <= sum[7:0];
 
+  // A falling-edge flop with no reset, as in the serializer's phase sample
+  logic [7:0] fall_plain;
+
+  always_ff @(negedge clk)
+    fall_plain <= sum[15:8];
+
   always_ff @(posedge clk)
-    fall_seen <= fall;
+    fall_seen <= fall ^ fall_plain;
 
   // I/O cell flops and a pad
   OFS1P3IX u_out_clear (.CD(rst), .D(a[0]), .SP(ce), .SCLK(clk), .Q(io_q[0]));

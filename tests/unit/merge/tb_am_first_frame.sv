@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// First frame start after rst_sys against the builder's default fill, with no sensor
+// Frame starts after rst_sys against the builder's default fill, with no sensor
 module tb_am_first_frame;
   parameter int WIDTH        = 256;
   parameter int HEIGHT       = 96;
@@ -107,12 +107,14 @@ module tb_am_first_frame;
   longint cycle = 0;
   longint commit_cycle = -1;
   longint frame_cycle = -1;
+  int     early_starts = 0;
   int     errors = 0;
 
   always @(posedge clk_pix) begin
     cycle <= cycle + 1;
     if (!rst_builder && cw_commit[0] && commit_cycle < 0) commit_cycle = cycle;
-    if (!rst_sys_pix && lt_start && lt_frame && frame_cycle < 0) frame_cycle = cycle;
+    if (!rst_sys_pix && lt_start && lt_frame && commit_cycle < 0) early_starts++;
+    if (!rst_sys_pix && lt_start && lt_frame && commit_cycle >= 0 && frame_cycle < 0) frame_cycle = cycle;
   end
 
   initial begin
@@ -124,18 +126,18 @@ module tb_am_first_frame;
 
     wait (frame_cycle >= 0 && commit_cycle >= 0);
     repeat (HTOTAL) @(posedge clk_pix);
-    $display("default fill committed at clock %0d, first frame start at clock %0d (%.2f lines later)",
-             commit_cycle, frame_cycle, real'(frame_cycle - commit_cycle) / HTOTAL);
+    $display("%0d frame start(s) before the default fill committed at clock %0d, next frame start at clock %0d",
+             early_starts, commit_cycle, frame_cycle);
     if (frame_cycle < commit_cycle + 3) begin
       $display("ERROR: the first frame start comes before the commit has passed the bank select");
       errors++;
     end
     if (late_swaps != 16'd0) begin
-      $display("ERROR: late_swaps reads %0d after the first frame start", late_swaps);
+      $display("ERROR: late_swaps reads %0d after the first frame start that follows the fill", late_swaps);
       errors++;
     end
     if (bank_pending[0]) begin
-      $display("ERROR: the first frame start left the default curves pending");
+      $display("ERROR: the frame start after the fill left the default curves pending");
       errors++;
     end
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
