@@ -669,9 +669,10 @@ from the specification's rule.
        flywheel start was a frame start that came before the default fill,
        and the first live frame start after a blank frame counted another.
      - low
-     - The scheduler starts on line ``HEIGHT`` after ``rst_sys``, and the
-       tone map counts a late swap only where curves are owed, from the
-       offer of a frame's statistics to their commit.
+     - The tone map counts a late swap only where curves are owed, from
+       the offer of a frame's statistics to their commit, so the frame
+       starts before the default fill and after a blank frame count
+       nothing.
      - top-level case ``rst_n_late_swaps``, merge unit cases
        ``first_short`` and ``first_full``
      - run, passes on COMMIT; failed on 91799e2 with ``LATE_SWAPS`` 1
