@@ -57,7 +57,7 @@ data=$out/data
 logs=$out/logs
 rm -rf "$data" "$logs"
 mkdir -p "$data" "$logs"
-status=0
+rm -f "$out/failed"
 
 run_case() {
   local label=$1 name=$2 geometry=$3 seed=$4 binary stamp rc
@@ -69,54 +69,68 @@ run_case() {
   cp "$build/${name}_verilator.log" "$logs/$label.log" 2> /dev/null
   if [ $rc -ne 0 ]; then
     echo "coverage: $label failed" >&2
-    status=1
+    echo "$label" >> "$out/failed"
   elif [ "$(stat -c %Y "$binary")" != "$stamp" ]; then
     echo "coverage: tb/run_top.sh rebuilt the $geometry simulator without coverage" >&2
-    status=1
+    echo "$label" >> "$out/failed"
   elif [ ! -s "$data/$label.dat" ]; then
     echo "coverage: $label wrote no coverage data" >&2
-    status=1
+    echo "$label" >> "$out/failed"
   fi
 }
 
-run_case basic    basic    short 1
-run_case kswitch  kswitch  short 1
-run_case dropout1 dropout  short 1
-run_case dropout2 dropout  short 2
-run_case dropout4 dropout4 short 1
-run_case lock     lock     short 1
-run_case capture  capture  short 1
-run_case capture_loss  capture_loss  short 1
-run_case capture_reset capture_reset short 1
-run_case gtable   gtable   short 1
-run_case gtable_dropout gtable_dropout short 1
-run_case resets   resets   short 1
-run_case fsync_host fsync_host short 1
-run_case rst_n_restart rst_n_restart short 1
-run_case rst_n_1ms rst_n_1ms short 1
-run_case fsync    fsync    short 1
-run_case fsync_jitter fsync_jitter short 1
-run_case count_reset count_reset short 1
-run_case capture_overflow capture_overflow short 1
-run_case stream_refresh stream_refresh short 1
-run_case stream_refresh_urgent stream_refresh_urgent short 1
-run_case freeze_read freeze_read short 1
-run_case rst_n_stopped rst_n_stopped short 1
-run_case count_saturate count_saturate short 1
-run_case count_loss count_loss short 1
-run_case move_relock move_relock short 1
-run_case ghost_motion ghost_motion short 1
-run_case ntable   ntable   short 1
-run_case ntable_rst_n ntable_rst_n short 1
-run_case ntable_rst_chan ntable_rst_chan short 1
-run_case ghost_dropout ghost_dropout short 1
-run_case exposure_lag exposure_lag short 1
-run_case rst_n_late_swaps rst_n_late_swaps short 1
-run_case reset_blank reset_blank short 1
-run_case bad_start bad_start short 1
-run_case chan_cut chan_cut short 1
-run_case wide     wide     wide  1
-[ $status -eq 0 ] || fail "a run failed"
+# Cases run COVERAGE_JOBS at once. The two dropout seeds share the case's
+# vectors and log, so they run one after the other.
+jobs_max=${COVERAGE_JOBS:-4}
+
+launch() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do wait -n; done
+  "$@" &
+}
+
+run_dropouts() {
+  run_case dropout1 dropout short 1
+  run_case dropout2 dropout short 2
+}
+
+launch run_case basic basic short 1
+launch run_case kswitch kswitch short 1
+launch run_dropouts
+launch run_case dropout4 dropout4 short 1
+launch run_case lock lock short 1
+launch run_case capture capture short 1
+launch run_case capture_loss capture_loss short 1
+launch run_case capture_reset capture_reset short 1
+launch run_case gtable gtable short 1
+launch run_case gtable_dropout gtable_dropout short 1
+launch run_case resets resets short 1
+launch run_case fsync_host fsync_host short 1
+launch run_case rst_n_restart rst_n_restart short 1
+launch run_case rst_n_1ms rst_n_1ms short 1
+launch run_case fsync fsync short 1
+launch run_case fsync_jitter fsync_jitter short 1
+launch run_case count_reset count_reset short 1
+launch run_case capture_overflow capture_overflow short 1
+launch run_case stream_refresh stream_refresh short 1
+launch run_case stream_refresh_urgent stream_refresh_urgent short 1
+launch run_case freeze_read freeze_read short 1
+launch run_case rst_n_stopped rst_n_stopped short 1
+launch run_case count_saturate count_saturate short 1
+launch run_case count_loss count_loss short 1
+launch run_case move_relock move_relock short 1
+launch run_case ghost_motion ghost_motion short 1
+launch run_case ntable ntable short 1
+launch run_case ntable_rst_n ntable_rst_n short 1
+launch run_case ntable_rst_chan ntable_rst_chan short 1
+launch run_case ghost_dropout ghost_dropout short 1
+launch run_case exposure_lag exposure_lag short 1
+launch run_case rst_n_late_swaps rst_n_late_swaps short 1
+launch run_case reset_blank reset_blank short 1
+launch run_case bad_start bad_start short 1
+launch run_case chan_cut chan_cut short 1
+launch run_case wide wide wide 1
+wait
+[ -s "$out/failed" ] && fail "a run failed: $(tr '\n' ' ' < "$out/failed")"
 
 # verilator_coverage reads a cut-off data file without complaint
 for file in "$data"/*.dat; do

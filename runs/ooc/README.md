@@ -1,5 +1,33 @@
 # Units out of context
 
+## Release 1.5 (commit abf375c)
+
+Run on 2026-12-24 with `make ooc` at nice 5 in a worktree of commit abf375c,
+beside place and route, the full-size runs and the coverage run. Every unit
+is a third above its clock. `align_merge` has the least margin, 142.84 MHz
+against 140.02 (153.37 on 6e5dbc0), after the cut line and the trailing-header
+event of the scheduler were added. `sensor_ctrl` gained 2 LUTs with the pair
+that follows a started one in the same blanking.
+
+| Unit | TRELLIS_COMB | EBR | Multipliers | Clocks (target) |
+|---|---|---|---|---|
+| tone_map | 2,835 | 20 | 11 | clk_pix 166.42 MHz (140.02) |
+| align_merge | 2,847 | 18 | 1 | clk_pix 142.84 (140.02), clk_word 217.44 (176.03) |
+| sensor_rx | 1,087 | 0 | 0 | clk_word 216.64 (176.03) |
+| tile_stats | 1,381 | 4 | 0 | clk_pix 172.56 (140.02) |
+| curve_builder | 2,520 | 2 | 4 | clk_pix 168.27 (140.02) |
+| lvds_tx | 173 | 0 | 0 | clk_pix 189.36 (140.02), clk_tx 550.66 (282.01) |
+| capture_sdram | 2,343 | 1 | 0 | clk_pix 158.20 (140.02), clk_sdr 174.46 (160.00) |
+| qspi_port | 268 | 1 | 0 | clk_pix 352.11 (140.02), clk_sdr 193.84 (160.00), qspi_sck 166.31 (64.00) |
+| host_regs | 831 | 0 | 0 | clk_pix 149.77 (140.02) |
+| sensor_ctrl | 1,028 | 0 | 0 | clk_pix 188.08 (140.02) |
+| clk_monitor | 97 | 0 | 0 | clk_pix 221.19 (140.02), clk_word 742.39 (176.03) |
+
+The host line (host registers, sensor control, four clock monitors and the
+QSPI port as counted since release 1.0) is 831 + 1,028 + 4 x 97 + 268 = 2,515
+against the customer's 1,800. The merge with ghost rejection is 2,847 against
+the 2,912 that a tenth over release 1.0's 2,648 allows.
+
 ## Host line, second reduction (commits a0624a1 to e6da124)
 
 Run on 2026-12-23 with `scripts/flow/ooc.sh OUT UNIT` for the four units of
