@@ -2602,8 +2602,8 @@ and ``resets``. ``CLK_COUNT`` must be within 2% of 5,120 scaled to the
 monitor window of the geometry (1,280 for the 1,024-cycle window of the short
 one), ``RX_ERRORS`` must be 0, and ``RX_ERRORS``, ``POOL_MISS``,
 ``LATE_SWAPS`` and ``CLAMP_COUNT`` must equal the DUT's own counters when the
-read returns. ``LATE_SWAPS`` is 1 to 4 at that point because the tone map
-counts the frames before the first build. They are also read in
+read returns. ``LATE_SWAPS`` is 0 at that point, or 1 on the channel that
+``resets`` resets while its curves are owed (abf375c). They are also read in
 ``fsync_host`` and ``rst_n_restart``, always while the sensors still send,
 because a sensor model goes quiet four frames after its vectors end and its
 receiver then counts errors. At full line length the read-back of a frame
@@ -3035,7 +3035,8 @@ to the controller, and the figures below come from that copy.
    * - SDRAM model
      - no error, refresh debt 0, margin 8 of 8 in every case
    * - counters
-     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 1 to 4
+     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 0 to 4 (1 to 4
+       before release 1.5)
 
 Frame sync, board reset and full line length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

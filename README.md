@@ -86,128 +86,121 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.4
+## Status: release 1.5
 
-Release 1.4 is commit cb14387. Its RTL, constraints and flow are those of
-commit 6e5dbc0 (release 1.3), on which the place-and-route, out-of-context,
-full-size loss, host-wide and netlist runs in Verilator ran, in a worktree of
-that commit; the coverage run ran on 3f7c2a1 with the same RTL. The accuracy
-and ghost figures are those of aedea04, whose merge RTL, default `N` table and
-models give the same pixels. The rows marked CI come from `make test` in a
-clean clone of cb14387. Every figure below names the run and the commit it
-comes from, and every run is recorded in `runs/`. The integration guide for
-the board and host teams is `doc/integration.rst`. Release 1.3 was commit
-66e19ff, release 1.2 commit f751e07, release 1.1 commit 0a95892 and release
-1.0 commit d6dec6b; their figures are kept in the records of `runs/`.
+Release 1.5 is the commit that carries this section. Its RTL, constraints,
+flow and testbench are those of commit abf375c, on which the place-and-route,
+out-of-context, full-size, host-wide, netlist and accuracy runs were made, in
+worktrees of that commit; the later commits change the coverage script, the
+records and this file, and the coverage run ran on {{COVCOMMIT}} with the same
+RTL and testbench. The rows marked CI come from `make test` in a clean clone
+of {{CICOMMIT}}. Every figure below names the run and the commit it comes
+from, and every run is recorded in `runs/`. The integration guide for the
+board and host teams is `doc/integration.rst`. Release 1.4 was commit
+cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
+commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
+records of `runs/`.
 
-Release 1.4 changes only the tests. The CI run of release 1.3 failed, because
-the capture unit script's run on the unchanged copy of `make mutants` passed
-its limit of 1,800 s under the load of the whole `make test`. The mutant
-checks now run the unit scripts' cases without the scripts' own planted
-faults, the capture script builds its planted faults once and chooses them at
-run time, the unchanged copies stand for the unit runs of the same scripts,
-and the top-level cases run longest first with their faults beside them, so
-`make test` went from 2,677 s to 1,061 s (`runs/ci/`).
+Release 1.5 mends seven faults of the RTL and the flow and two checks that
+were weaker than the requirements (review rows R45 to R53). Each has a
+top-level case or a check of the synthesized or placed design that failed
+before the mend (`runs/mends-1.5/`):
 
-Main after release 1.4 carries the host line's second reduction (merge
-6fa2cc6, known issue 1). It passed `make test` in a clean clone of 7b572bb in
-1,249 s (`runs/ci/`), and full-size place and route on seed 1 of 5f37f8c
-(the same RTL but for how `i2c_master` indexes its bytes) met every clock,
-with clk_pix at 120.37 MHz, as did seeds 2 to 4 of 7b572bb (clk_pix 118.41 to
-123.93 MHz, clk_sdr 134.93 to 154.30 MHz, `runs/pnr/`). The table below is that of release
-1.4; the other release runs were not made on the new RTL.
+- A bad start sync or header in a long half line, with the lock held, cost
+  the rest of the frame. The scheduler's own start now stands in for the
+  missing line event when the channel is live and in step and the pool has
+  taken the good header of the slot's trailing half line, and otherwise
+  leaves its line blank but holds its step while the channel stays live. A
+  bad start sync in slot 44 now blanks only lines 44 and 45 (`bad_start`).
+- A pair left waiting from an earlier blanking went out with the previous
+  frame's values and kept every later pair a frame late. The builder's pair
+  that arrives after a started pair now follows it in the same blanking
+  (`exposure_lag`).
+- A loss or channel reset while the merge read an odd line sent that line
+  and the one before it unflagged with wrong pixels. A read-side reset
+  anywhere in a line's slot now marks the line cut, the tone map blanks it
+  with its quad partner, and the even line already going out gets B = 1 in
+  its end sync (interface specification, Output link; `chan_cut`).
+- The first output line after a board reset is flagged blank
+  (`reset_blank`), and `LATE_SWAPS` counts only frame starts that find
+  curves owed and none to swap, so a board reset counts none
+  (`rst_n_late_swaps`).
+- Every reset synchronizer retimes its output through a flop of its domain,
+  so no asynchronously asserted reset reaches logic that runs on
+  (`check_reset_sync.py` on the netlist in CI).
+- The floorplan frees the N-table pipe like the other crossing pipes
+  (`test_floorplan_pipes.py` in CI).
+- The serializer samples its phase on the falling clk_tx edge, half a clk_tx
+  period from the clk_pix edges on either side, and the crossing check
+  bounds that pair by 2.3 ns.
+- `make pll-check` expects the frequency and phase of every clock of
+  `rtl/clock_gen.sv`, and fails on a copy with PLL B's CLKOS at 0 degrees.
 
-Release 1.3 gives the request and underrun toggles of `qspi_port` a power-up
-value of 0 (review row R44). Without it a four-state simulation answered
-every register read with 0, because `rst_sys` is high from time zero and
-`qspi_sck` stands still until the first command; the device's configuration
-already set both to 0.
-
-Release 1.2 has every unit of the plan. Since release 1.1 it changes the ghost
-test: an entry of the noise table `N` bounds how far its code reads above the
-true level and its low 15 bits how far below, so each sign of the difference
-has its own threshold (specification, Radiance merge, Ghost rejection). A
-short that reads 1 beside a much brighter long is now a ghost, which release
-1.1 missed at ratio 11.00 on the day scene, and a saturated short carries its
-own noise. The table keeps its one EBR per merge and its host registers.
-Tables written for release 1.1 must be computed again
-(`doc/integration.rst`, Noise table for the fitted sensor).
-
-Release 1.1 added to release 1.0:
-
-- ghost rejection in every merge: where the two exposures of a pixel
-  disagree beyond the noise table `N`, the merge takes the short exposure
-  alone (specification, Ghost rejection), with `N` in one more EBR per merge,
-  the N registers, the whole-load rule of the commit and the count of
-  replaced pixels in the host port (`doc/host.rst`), and the merge latency
-  unchanged;
-- capture status after the writes: `CAP_VALID`, the frozen state and the
-  frozen interrupt rise only after every word they cover is written into the
-  SDRAM (`doc/capture.rst`, Status after the writes);
-- a refresh forced at seven postponed lets a four-word first refill go
-  first, so a stream read that meets it still gets its first word in time
-  (`doc/sdram.rst`, Refresh);
-- the cases that release 1.0 listed as not run: a board reset with a sensor
-  clock stopped, receiver counts at saturation, a clock loss while errors
-  are counted, a frame-start move at the bound right after a relock, a
-  stream read at a forced refresh, and the line-pool directed tests.
+It also carries the host line's second reduction, merged after release 1.4
+(known issue 1), and states in the documents how signed registers, `IW_MIN`,
+`RX_ERRORS`, bad headers, `G_DATA` and `N_DATA` reads, and `CAP_FRAME` and
+the frame numbers around a channel change read, as the RTL does. This layout
+drops no script or patch that an earlier layout needed.
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 6e5dbc0 -- constraints/` is empty | `make pin-check` (CI, cb14387) |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 124.94 to 129.13 MHz (105.6), clk_tx 490.44 to 582.41 MHz (211.2), clk_word 143.00 to 203.25 MHz (132.0), clk_sdr 149.59 to 153.00 MHz (120), qspi_sck 157.31 to 164.28 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (6e5dbc0) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (6e5dbc0) |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 25 clock pairs, for example clk_word to clk_pix at most 3.88 ns (7.5 ns) and clk_sdr to clk_pix 1.67 ns (8.3 ns) on seed 1 | `runs/pnr/` (6e5dbc0) |
-| Right die half at most 90 EBR | met, 87 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (6e5dbc0) |
-| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (6e5dbc0) |
-| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 153.37 MHz (140), capture_sdram clk_sdr 174.46 MHz (160), host_regs 183.65 MHz (140) | `runs/ooc/` (6e5dbc0) |
-| Ghost rejection adds at most a tenth to each merge | met: 2,840 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1; release 1.1: 2,786, 18, 1) | `runs/ooc/` (6e5dbc0) |
-| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (3,142 against 1,800) | `runs/ooc/` (6e5dbc0), `runs/pnr/` |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b abf375c -- constraints/` is empty | `make pin-check` (CI, {{CICOMMIT}}) |
+| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 118.08 to 122.71 MHz (105.6), clk_tx 235.29 to 346.98 MHz (211.2), clk_word 160.10 to 207.30 MHz (132.0), clk_sdr 136.02 to 158.15 MHz (120), qspi_sck 156.42 to 162.26 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (abf375c) |
+| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (abf375c) |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 26 clock pairs, for example clk_pix to the falling clk_tx edge 1.41 to 1.71 ns (2.3 ns), clk_word to clk_pix at most 4.60 ns (7.5 ns) and clk_sdr to clk_pix 1.82 ns (8.3 ns) on seed 1 | `runs/pnr/` (abf375c) |
+| Reset synchronizers drive only asynchronous resets and a retiming flop | met, 48 stages, none driving logic | `make netlist-check` (CI, {{CICOMMIT}}) |
+| PLL outputs at their frequencies and phases | met, every clock of `rtl/clock_gen.sv` as expected, clk_sdr_shift 120 MHz at 171 degrees | `make pll-check` (CI, {{CICOMMIT}}) |
+| Right die half at most 90 EBR | met, 86 or 87 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (abf375c) |
+| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (abf375c) |
+| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 142.84 MHz (140.02), capture_sdram clk_sdr 174.46 MHz (160), host_regs 149.77 MHz (140.02) | `runs/ooc/` (abf375c) |
+| Ghost rejection adds at most a tenth to each merge | met: 2,847 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (abf375c) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,515 against 1,800) | `runs/ooc/` (abf375c), `runs/pnr/` |
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
-| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04) |
-| Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (cb14387), `doc/testplan.rst` |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; ghost rejection adds no latency | `runs/full-loss/` (6e5dbc0), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (3e05abb), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (cb14387), `runs/full-loss/` (6e5dbc0) |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (6e5dbc0) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (cb14387) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss) | CI (cb14387) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (cb14387), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length, and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (6e5dbc0), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (cb14387) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (cb14387) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (cb14387), `make rst-n-10ms` (6e5dbc0) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (cb14387) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (cb14387), `runs/host-wide/` (6e5dbc0) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (cb14387) |
-| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,580 lines over 32 top-level cases; i2c_master.sv alone is below 90% (85.7%), host_regs.sv 91.0%, the ghost test of am_merge.sv and qspi_port.sv 100% | `runs/coverage/` (3f7c2a1, RTL of 6e5dbc0) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke and the host case `capture` with trigger and read-back in Verilator with the RTL's figures and every host line equal to the RTL's (6e5dbc0, and aedea04); the four-state run of the netlist in Icarus passed on 52e4b2c (7,392 s), and on 6e5dbc0, aedea04 and 1f98c85 (RTL of 6e5dbc0) it was started and had not ended after 2 h 50 min to 3 h 53 min of CPU when this record was made | `runs/netlist-smoke/` (6e5dbc0, aedea04, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, cb14387) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, cb14387) |
-| `make test` in a clean clone | passed in a clean clone of cb14387 with an empty HOME in 1,061 s (17.7 min), beside the full-size capture, two four-state netlist runs and a place-and-route run at a mean load of 39 on 15 cores | `.ci/run`, `runs/ci/` |
+| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c) |
+| Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI ({{CICOMMIT}}), `doc/testplan.rst` |
+| Latency under eight lines, channels within 16 pixel clocks | {{LATENCY}} | `runs/full-loss/` (abf375c), `make top-sim` |
+| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85, {{CAPFULL}}) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and {{FULLBITEXACT}}, all with the ghost test on | CI ({{CICOMMIT}}), `runs/full-loss/` (abf375c) |
+| A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start) | CI ({{CICOMMIT}}) |
+| Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI ({{CICOMMIT}}) |
+| A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut); every line from a reset or loss to the first live line 0 has B = 1 in every case | CI ({{CICOMMIT}}) |
+| Relock within two frames, other channels unaffected | {{RELOCK}} | `runs/full-loss/` (abf375c) |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI ({{CICOMMIT}}) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps) | CI ({{CICOMMIT}}) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI ({{CICOMMIT}}), `doc/capture.rst` |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size on 52e4b2c only: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (abf375c), `runs/capture-full/` (52e4b2c; {{CAPFULL}}) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI ({{CICOMMIT}}) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI ({{CICOMMIT}}) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI ({{CICOMMIT}}), `make rst-n-10ms` (abf375c) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI ({{CICOMMIT}}) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI ({{CICOMMIT}}), `runs/host-wide/` (abf375c) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI ({{CICOMMIT}}) |
+| Testbench covers 90% of the RTL's lines | {{COVERAGE}} | `runs/coverage/` ({{COVCOMMIT}}, RTL of abf375c) |
+| Smoke test passes on the synthesized netlist | {{NETLIST}} | `runs/netlist-smoke/` (abf375c, 52e4b2c) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, {{CICOMMIT}}) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, {{CICOMMIT}}) |
+| `make test` in a clean clone | {{CIROW}} | `.ci/run`, `runs/ci/` |
 
 ## Known issues
 
 Missed targets, failing tests, weaknesses and parts not run, each with its
-reason. The figures are those of release 1.4 (runs on 6e5dbc0, whose RTL it
+reason. The figures are those of release 1.5 (runs on abf375c, whose RTL it
 has) unless another commit is named.
 
-1. **Host registers, sensor control and clock monitors use 3,142 LUTs in
-   release 1.4, and 2,513 on main after it,** against the customer's 1,800
-   for that line (TRELLIS_COMB out of context). Release 1.0 used 2,770 after
-   a first reduction from 3,188 (commit 64d8267), and the N block of ghost
-   rejection added 366 to `host_regs`. The second reduction, merged after
-   release 1.4 (6fa2cc6), keeps the table pointers and whole-load flags in
-   distributed RAM, reads the counters by channel first, loads the four I2C
-   masters through one shared start path and counts the clock monitors in
-   Gray code: `host_regs` 831, `sensor_ctrl` 1,026, `clk_monitor` 97 and
-   `qspi_port` 268. What is left is mostly the counter read, which must
-   answer in the cycle of the read (about 430), four masters of about 85
-   each and four clock monitors, about 1,400 before any register or
-   sequencer, so the line stays above 1,800 (`runs/ooc/`). The second
-   reduction met every clock on seed 1 of the full design and passed
-   `make test`; the other release runs were not made on it.
+1. **Host registers, sensor control and clock monitors use 2,515 LUTs**
+   against the customer's 1,800 for that line (TRELLIS_COMB out of
+   context: `host_regs` 831, `sensor_ctrl` 1,028, four `clk_monitor` of 97
+   and `qspi_port` 268). Release 1.0 used 2,770 after a first reduction
+   from 3,188 (commit 64d8267), the N block of ghost rejection added 366 to
+   `host_regs`, and release 1.4 used 3,142. The second reduction, merged
+   after release 1.4 (6fa2cc6), keeps the table pointers and whole-load
+   flags in distributed RAM, reads the counters by channel first, loads the
+   four I2C masters through one shared start path and counts the clock
+   monitors in Gray code. What is left is mostly the counter read, which
+   must answer in the cycle of the read (about 430), four masters of about
+   85 each and four clock monitors, about 1,400 before any register or
+   sequencer, so the line stays above 1,800 (`runs/ooc/`).
 2. **Frame sync needs sensors on the board oscillator.** The receiver takes
    a frame start that moves by up to 16 words per lane. A full frame is
    1,760,000 words per lane, so a sensor clock more than about 9 ppm off the
@@ -228,7 +221,15 @@ has) unless another commit is named.
    in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. The other host cases were not run in Icarus. `make capture-full` and the four-state netlist run in Icarus were started again on 1f98c85 (RTL of 6e5dbc0), raised to nice -10 after three hours: the capture reached its 6-hour limit with its buffered log lost, and the Icarus run had not ended after 3 h 53 min of CPU when this record was made, as on 6e5dbc0 and aedea04 before; their last passes are those of 52e4b2c, with the single-bound ghost test and without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`). Both need the machine to themselves. Not run: the host cases on the netlist other than those in
+   traced. The other host cases, and the five cases added in release 1.5,
+   were not run in Icarus. `make capture-full` needs about four and a half
+   hours of one core and the four-state netlist run in Icarus more than four;
+   neither has passed since 52e4b2c, with the single-bound ghost test and
+   without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`).
+   On 1f98c85 (RTL of 6e5dbc0) the capture reached its 6-hour limit with its
+   buffered log lost, which `tb/run_top.sh` now prevents by line-buffering
+   the simulator's output; on abf375c it was started beside the other
+   release runs, {{CAPFULL}}, and the Icarus netlist run was not started. Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
@@ -253,9 +254,9 @@ has) unless another commit is named.
 6. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is an assumed figure in the output budget.
-7. **Floorplan regions are not held exactly.** 38 to 52 of 88,159
-   constrained cells end outside their region, by at most 13 tiles, on the
-   seeds of 6e5dbc0; a region with the shared box cut out of each half made
+7. **Floorplan regions are not held exactly.** 48 to 68 of 87,267
+   constrained cells end outside their region, by at most 8 tiles, on the
+   seeds of abf375c; a region with the shared box cut out of each half made
    nextpnr's placer stall, so the halves include the box
    (`doc/floorplan.rst`).
 8. **Host cases on the netlist.** Of the host cases only `capture` runs on
@@ -266,9 +267,9 @@ has) unless another commit is named.
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
 10. **CI time rests on a loaded machine, and no run was made on an idle
-    one.** `make test` passed in 1,061 s in a clean clone of cb14387, within
-    the aim of twenty minutes, but beside other long runs, and the run of
-    5391b5a took 1,366 s. The run is bound by its CPU time (about 11,000 to
+    one.** `make test` passed in {{CITIME}} in a clean clone of
+    {{CICOMMIT}}, within the aim of twenty minutes, but beside other long
+    runs, and the run of 5391b5a took 1,366 s. The run is bound by its CPU time (about 11,000 to
     15,000 s on 15 cores), and its last part is the four-state smoke run in
     Icarus, which needs about 540 s of one core (`runs/ci/`). The SDRAM unit
     script still builds one simulator per planted fault, and the top-level
@@ -325,10 +326,51 @@ has) unless another commit is named.
     two clk_pix late (`doc/host.rst`). It clears complete as any write does,
     so the test stays off until a whole load and its commit. A QSPI host
     cannot place a write to the clock, so no case aims at it.
-20. **clk_sdr has less margin than in release 1.0**: 149.59 MHz on seed 4
-    of 6e5dbc0 (24.7% over 120 MHz) against 157.73 MHz, after the
+20. **clk_sdr has less margin than in release 1.0**: 136.02 MHz on seed 2
+    of abf375c (13.4% over 120 MHz) against 157.73 MHz, after the
     forced-refresh rule and the written-word count were added (its
-    out-of-context figure is 174.46 MHz against 160). On aedea04 it was
-    136.76 MHz on seed 1 with the same design but for two flops' power-up
-    values, so the margin moves by about 10% with placement alone
-    (`runs/pnr/`, `runs/ooc/`).
+    out-of-context figure is 174.46 MHz against 160). On the four seeds of
+    abf375c it ranges from 136.02 to 158.15 MHz with no clk_sdr logic
+    changed since release 1.4, so the margin moves by about 15% with
+    placement alone (`runs/pnr/`, `runs/ooc/`).
+21. **The serializer's half-cycle path has little margin on some seeds.**
+    The phase sample on the falling clk_tx edge reaches its rising-edge flop
+    in 2.125 ns of the 2.367 ns half period on seed 1 of abf375c (clk_tx
+    235.29 MHz, 11% over 211.2 MHz), and the clk_pix to falling clk_tx
+    crossing takes 1.71 ns of its 2.3 ns bound. Nothing keeps the falling-edge
+    flop close to `pix_toggle`, because the path into it crosses clock
+    domains; nextpnr and `check_crossings.py` catch a seed that fails, and
+    nextpnr does not model the skew between the two clock networks
+    (`doc/crossings.rst`, `runs/pnr/`).
+22. **After an event that held a pair back, a blanking can carry two pairs,
+    or an older pair alone.** The waiting pair goes out first and the pair of
+    the frame just ended follows it in the same blanking. If that frame gave
+    no pair (its statistics were incomplete), the waiting pair goes out alone
+    and the sensor applies a pair built from an earlier frame (interface
+    specification, Sensor control).
+23. **A cut costs whole lines.** A loss anywhere in the slot of an odd
+    line blanks that line, even after all its pixels have entered the
+    merge, and marks the even line already going out with B = 1 in its end
+    sync, so the host drops it although its pixels may be right. Of the cut
+    variants only `RESET_CTRL.chan` is aimed into a line at the top level;
+    the lane-lock loss of `chan_cut` acts at pixel 0 of a line, and a sensor
+    clock stop in the middle of a line is covered only by the merge and tone
+    unit benches.
+24. **Two bad half lines in one slot cost a line that was whole.** When the
+    trailing half line of the slot is bad too, the scheduler's own start
+    cannot tell a bad header from a stopped sensor, so line `n - 4`, whole
+    in the pool, goes out blank with its quad partner; the scheduler holds
+    its step, so the frame goes on. No case at the top level or in the
+    merge unit bench sends two bad half lines in one slot, so the hold has
+    not been run; a sensor stop or a loss of lock, which clear it, are.
+25. **Reset assertion waits for the first clock edge.** Every reset
+    synchronizer now asserts its output at the next edge of its clock, so a
+    domain whose clock has stopped runs one edge (two in clk_word) on its
+    old state when the clock returns (`doc/crossings.rst`).
+26. **A channel reset can count a late swap.** Channel 1 of `resets`,
+    which `RESET_CTRL.chan` resets, reads `LATE_SWAPS` 1 on abf375c (2
+    before release 1.5), while the other channels read 0. This was not
+    traced. A likely cause is that the tone map is reset with its channel
+    while the statistics it has seen offered stay in `tile_stats`, so a
+    commit that falls inside the reset leaves curves owed.
+

@@ -1,5 +1,44 @@
 # Full-size place and route
 
+## Release 1.5 (commit abf375c), seeds 1 to 4
+
+Run on 2026-12-24 with `make pnr-seeds` in a worktree of commit abf375c, at
+the same time as the full-size simulations, the coverage run and `make ooc`.
+No allow-fail or allow-unconstrained option. nextpnr exited 0 on every seed
+(988 s, 937 s, 896 s and 1,033 s), the crossing, floorplan and I/O register
+checks passed and ecppack packed every bitstream. The same commands on
+dadc1c0, whose RTL differs only in the scheduler's reset value of its line
+count, gave the same figures to the last digit, because that value changes
+only LUT contents.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 118.08 | 118.08 | 119.59 | 122.71 |
+| clk_tx | 211.2 MHz | 235.29 | 303.21 | 335.12 | 346.98 |
+| clk_word[0] | 132.0 MHz | 183.49 | 199.12 | 168.35 | 160.10 |
+| clk_word[1] | 132.0 MHz | 186.71 | 190.66 | 195.47 | 185.98 |
+| clk_word[2] | 132.0 MHz | 192.16 | 192.34 | 201.45 | 193.72 |
+| clk_word[3] | 132.0 MHz | 201.65 | 188.36 | 207.08 | 207.30 |
+| clk_sdr | 120.0 MHz | 146.35 | 136.02 | 158.15 | 137.16 |
+| qspi_sck | 48.0 MHz | 162.26 | 156.59 | 161.58 | 156.42 |
+| clk_pix to falling clk_tx (bound 2.3 ns) | | 1.710 ns | 1.413 ns | 1.411 ns | 1.456 ns |
+| falling to rising clk_tx (half period 2.367 ns) | | 2.125 ns | 1.649 ns | 1.492 ns | 1.441 ns |
+| right-half EBR | at most 90 | 87 | 86 | 87 | 87 |
+| cells outside their region | | 48, at most 8 tiles | 68, at most 6 tiles | 54, at most 5 tiles | 50, at most 6 tiles |
+
+The design places 41,150 TRELLIS_COMB, 50,878 TRELLIS_FF, 209 TRELLIS_RAMW,
+172 EBR and 52 multipliers. The crossing check now lists 26 clock pairs: the
+serializer's phase sample on the falling clk_tx edge is a pair of its own,
+bounded by 2.3 ns, and the word on the rising edge keeps its 4.7 ns. clk_tx
+falls from 468 to 582 MHz in release 1.4 to 235 to 347 MHz, because its
+critical path is now the half-cycle path from the falling-edge sample to its
+rising-edge flop; on seed 1 it leaves 0.24 ns of the half period. On seed 1
+the slowest clk_word to clk_pix crossing is 4.60 ns (7.5 ns) and clk_sdr to
+clk_pix 1.82 ns (8.3 ns). The clk_pix critical path runs into `host_regs`
+(its write enable and `g_pending`) on every seed, 6.2 to 6.4 ns.
+
+`placement-seed1.png` is the placement of seed 1 of abf375c.
+
 ## Commit 7b572bb, host line's second reduction, seeds 2 to 4 (after release 1.4)
 
 Run on 2026-12-23 with `make pnr-seeds SEEDS="2 3 4"` at nice 10 in a
