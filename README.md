@@ -92,7 +92,7 @@ Release 1.5 is the commit that carries this section. Its RTL, constraints,
 flow and testbench are those of commit abf375c, on which the place-and-route,
 out-of-context, full-size, host-wide, netlist and accuracy runs were made, in
 worktrees of that commit; the later commits change the coverage script, the
-records and this file, and the coverage run ran on {{COVCOMMIT}} with the same
+records and this file, and the coverage run ran on fb5eec5 with the same
 RTL and testbench. The rows marked CI come from `make test` in a clean clone
 of {{CICOMMIT}}. Every figure below names the run and the commit it comes
 from, and every run is recorded in `runs/`. The integration guide for the
@@ -176,7 +176,7 @@ drops no script or patch that an earlier layout needed.
 | A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI ({{CICOMMIT}}) |
 | Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI ({{CICOMMIT}}), `runs/host-wide/` (abf375c) |
 | Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI ({{CICOMMIT}}) |
-| Testbench covers 90% of the RTL's lines | {{COVERAGE}} | `runs/coverage/` ({{COVCOMMIT}}, RTL of abf375c) |
+| Testbench covers 90% of the RTL's lines | met, 98.1% of 3,624 lines over 37 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (fb5eec5, RTL of abf375c) |
 | Smoke test passes on the synthesized netlist | {{NETLIST}} | `runs/netlist-smoke/` (abf375c, 52e4b2c) |
 | Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, {{CICOMMIT}}) |
 | Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, {{CICOMMIT}}) |

@@ -30,6 +30,7 @@ script took 1,267 s even in a passing run.
 | cb14387 | the short simulator's C++ at `-O2` instead of `-Os` | 1,061 s, pass | 10,884 s | 7.0 min | 464 s | 1,061 s | 417 s |
 | a25cf9b | cb14387 with the host line's second reduction | fail | | 9.8 min | 541 s | did not build | |
 | 7b572bb | `i2c_master` picks its data bit from a flat copy of the bytes | 1,249 s, pass | | 8.7 min | 576 s | | |
+| dadc1c0 | the mends of release 1.5 with five new top-level cases and `netlist-check`; timed with `time .ci/run`, not per recipe | 769 s, pass | | 4.3 min | 260 s | 644 s | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s

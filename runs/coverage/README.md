@@ -1,5 +1,30 @@
 # Line coverage of the top-level testbench
 
+## Release 1.5, commit fb5eec5
+
+Run on 2026-12-24 with `make coverage` in a worktree of commit fb5eec5, whose
+RTL and testbench are those of abf375c, in about 1,440 s beside the
+full-size runs. The script now runs four cases at once (`COVERAGE_JOBS`), and
+its 37 cases are those of release 1.3 and the five cases of the release 1.5
+mends (exposure_lag, rst_n_late_swaps, reset_blank, bad_start, chan_cut).
+Every case passed, and the target of 90% is met with 98.1% (3,554 of 3,624
+lines). `am_scheduler.sv` and `lvds_tx.sv` are covered in full by line,
+which does not show that every condition was taken: no case sends two bad
+half lines in one slot, so the scheduler's held step is never set (README,
+known issues). i2c_master.sv stays the one file below 90%, with the missed
+lines of 52e4b2c below.
+
+```
+rtl/align_merge.sv          166    165   99.4%
+rtl/am_scheduler.sv          62     62  100.0%
+rtl/host_regs.sv            203    183   90.1%
+rtl/i2c_master.sv            96     86   89.6%
+rtl/sensor_ctrl.sv          133    124   93.2%
+rtl/tone_map.sv             266    264   99.2%
+rtl/i2c_master.sv: 70-71 83 181-183 215-218
+coverage: total 98.1% of 3624 lines
+```
+
 ## Release 1.3, commit 3f7c2a1
 
 Run on 2026-12-23 with `make coverage` in a worktree of commit 3f7c2a1, whose

@@ -1,5 +1,22 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.5, commit abf375c
+
+Run on 2026-12-24 in a worktree of commit abf375c with `make netlist-smoke`
+(`scripts/verif/netlist_smoke.sh OUT`, smoke in Verilator), beside place and
+route, the full-size runs and the coverage run. The first start, on dadc1c0,
+stopped at the cell-mode check: the serializer's new falling-edge flop with no
+reset (`TRELLIS_FF CLKMUX="INV"`, no `SRMODE`) was a mode that the cell probe
+had not run, so the probe now has such a flop.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree (56 s), and the planted falling-edge fault is caught |
+| synthesis at the short geometry | 258 s; 25,818 LUT4, 5,017 CCU2C, 50,198 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 36 cell modes; the mode check fails without the falling-edge flops, as it must |
+| smoke on the RTL | pass in 129 s |
+| smoke on the netlist, Verilator | pass in 1,680 s with the RTL's figures; a changed latency is caught |
+{{NETCAP}}| smoke on the netlist, four-state in Icarus | not started; it needs more than four hours of one core |
+
 ## Release 1.4, RTL of 6e5dbc0, run on commit 1f98c85
 
 Run on 2026-12-23 in a worktree of commit 1f98c85 (RTL of 6e5dbc0) with
