@@ -295,9 +295,10 @@ pnr-seed-%: synth
 ooc:
 	scripts/flow/ooc.sh $(BUILD)/ooc
 
-# Full-size top-level run in Verilator, outside CI (about 15 minutes)
+# Full-size top-level run in Verilator, outside CI (about 15 minutes on an
+# idle machine, and more than an hour beside the other release runs)
 full-sim:
-	BUILD_DIR=$(abspath $(BUILD))/full-sim tb/run_top.sh full
+	BUILD_DIR=$(abspath $(BUILD))/full-sim TB_TIMEOUT=14400 tb/run_top.sh full
 
 # Full-size trigger capture with a whole frame read back over QSPI, outside CI
 # (several hours)
