@@ -31,6 +31,7 @@ script took 1,267 s even in a passing run.
 | a25cf9b | cb14387 with the host line's second reduction | fail | | 9.8 min | 541 s | did not build | |
 | 7b572bb | `i2c_master` picks its data bit from a flat copy of the bytes | 1,249 s, pass | | 8.7 min | 576 s | | |
 | dadc1c0 | the mends of release 1.5 with five new top-level cases and `netlist-check`; timed with `time .ci/run`, not per recipe | 769 s, pass | | 4.3 min | 260 s | 644 s | |
+| e25e0a3 | RTL and testbench of release 1.5 (abf375c) | 757 s, pass | | | | 615 s | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s
@@ -39,6 +40,11 @@ of 39, but with different runs beside them (on cb14387 the full-size capture
 and the netlist run in Icarus at nice -10), so CPU times of runs on a shared
 machine compare only roughly. The four-state smoke run in Icarus now ends
 last: it took 536 s of CPU in 1,061 s beside the raised full-size runs.
+
+The runs of dadc1c0 and e25e0a3 were timed as a whole with the wall clock
+around `.ci/run`, beside four place-and-route seeds and the full-size runs
+(dadc1c0, load up to 49) and beside four full-size simulations, the full-size
+capture and a netlist run (e25e0a3, load about 33).
 
 The run of a25cf9b failed because Icarus refused the variable index into
 the two-dimensional packed array of the new `i2c_master` (`Array index

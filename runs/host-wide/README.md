@@ -11,6 +11,25 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Release 1.5, commit abf375c
+
+Run on 2026-12-24 with `make host-wide` and `make rst-n-10ms` in a worktree
+of commit abf375c, beside place and route, the full-size runs and the
+coverage run. All three host cases passed. On dadc1c0, whose scheduler
+started its line count on line `HEIGHT` after `rst_sys`, `capture_wide` and
+`gtable_wide` had failed with `tb error ch2: frame 0 line 0 is blank` and
+`frame 0 line 0 sent twice` (`runs/mends-1.5/`).
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 1,223 s | both captures froze 8.0 clk_pix after their frame start; 294,997 SDRAM words written, no model error; 480 lines compared per channel, latency 13,359.3 to 13,364.5 clk_pix |
+| `gtable_wide` | 495 s | every frame bit-exact, no model error |
+| `resets_wide` | 455 s | channel 1 live again 1,454.1 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+`make rst-n-10ms` passed in 374 s: all 19,195 ID reads in the reset returned
+0, the first read to return the ID started 49.3 ns after the release, and the
+SDRAM model flagged nothing (refresh debt at most 0, margin 8 of 8).
+
 ## Commit 6e5dbc0
 
 Run on 2026-12-23 with `make host-wide` in a worktree of commit 6e5dbc0 (the
