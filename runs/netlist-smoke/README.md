@@ -15,7 +15,8 @@ had not run, so the probe now has such a flop.
 | synthesis at the short geometry | 258 s; 25,818 LUT4, 5,017 CCU2C, 50,198 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 36 cell modes; the mode check fails without the falling-edge flops, as it must |
 | smoke on the RTL | pass in 129 s |
 | smoke on the netlist, Verilator | pass in 1,680 s with the RTL's figures; a changed latency is caught |
-{{NETCAP}}| smoke on the netlist, four-state in Icarus | not started; it needs more than four hours of one core |
+| smoke and capture again with `scripts/verif/netlist_smoke.sh OUT smoke capture` | pass: on the RTL, with probes and with `HOST_PINS_ONLY`, figures equal; smoke on the netlist in 2,267 s with the RTL's figures; capture on the netlist in 651 s, every host line equal to the RTL's; a changed latency and a changed host line are caught |
+| smoke on the netlist, four-state in Icarus | not started; it needs more than four hours of one core |
 
 ## Release 1.4, RTL of 6e5dbc0, run on commit 1f98c85
 
