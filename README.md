@@ -43,7 +43,7 @@ Other targets, run outside CI:
 | `make pnr SEED=n` | full-size synthesis, place and route on one seed, and ecppack; no allow-fail option |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make ooc` | each unit alone, out of context, a third above its clock |
-| `make full-sim` | the top-level testbench at full size, two frames, about 15 minutes |
+| `make full-sim` | the top-level testbench at full size, two frames, about 15 minutes on an idle machine |
 | `make full-dropout`, `make full-lock`, `make full-kswitch` | full-size loss and k-change cases, about 30 to 50 minutes each |
 | `make rst-n-10ms` | the board reset case with `rst_n` held low for 10 ms |
 | `make host-wide` | the host cases capture, gtable and resets at full line length (2048 x 96), about 21 minutes |
@@ -92,7 +92,7 @@ Release 1.5 is the commit that carries this section. Its RTL, constraints,
 flow and testbench are those of commit abf375c, on which the place-and-route,
 out-of-context, full-size, host-wide, netlist and accuracy runs were made, in
 worktrees of that commit; the later commits change the coverage script, the
-records and this file, and the coverage run ran on fb5eec5 with the same
+time limit of `make full-sim`, the records and this file, and the coverage run ran on fb5eec5 with the same
 RTL and testbench. The rows marked CI come from `make test` in a clean clone
 of e25e0a3. Every figure below names the run and the commit it comes
 from, and every run is recorded in `runs/`. The integration guide for the
@@ -159,17 +159,17 @@ drops no script or patch that an earlier layout needed.
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (e25e0a3), `doc/testplan.rst` |
-| Latency under eight lines, channels within 16 pixel clocks | {{LATENCY}} | `runs/full-loss/` (abf375c), `make top-sim` |
-| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0 or aedea04, timed out on 1f98c85, {{CAPFULL}}) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and {{FULLBITEXACT}}, all with the ghost test on | CI (e25e0a3), `runs/full-loss/` (abf375c) |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (abf375c), `make top-sim` |
+| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (e25e0a3), `runs/full-loss/` (abf375c) |
 | A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start) | CI (e25e0a3) |
 | Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (e25e0a3) |
 | A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut); every line from a reset or loss to the first live line 0 has B = 1 in every case | CI (e25e0a3) |
-| Relock within two frames, other channels unaffected | {{RELOCK}} | `runs/full-loss/` (abf375c) |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (abf375c) |
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (e25e0a3) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps) | CI (e25e0a3) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (e25e0a3), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size on 52e4b2c only: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (abf375c), `runs/capture-full/` (52e4b2c; {{CAPFULL}}) |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size on 52e4b2c only: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (abf375c), `runs/capture-full/` (52e4b2c; not ended on abf375c) |
 | Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (e25e0a3) |
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (e25e0a3) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (e25e0a3), `make rst-n-10ms` (abf375c) |
@@ -229,7 +229,9 @@ has) unless another commit is named.
    On 1f98c85 (RTL of 6e5dbc0) the capture reached its 6-hour limit with its
    buffered log lost, which `tb/run_top.sh` now prevents by line-buffering
    the simulator's output; on abf375c it was started beside the other
-   release runs, {{CAPFULL}}, and the Icarus netlist run was not started. Not run: the host cases on the netlist other than those in
+   release runs and had not ended, with no error in its log, after about two
+   hours of CPU when this record was made, which is not a pass; the Icarus
+   netlist run was not started. Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which

@@ -13,11 +13,22 @@ model's refresh figures. The other three sensors run their vectors as in the
 other full-size cases, so the merge, tone map and output checks of all four
 channels run as well.
 
+
 ## Command
 
 ```sh
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
+
+## Release 1.5, commit abf375c
+
+Started on 2026-12-24 at 03:06 with `make capture-full` in a worktree of
+commit abf375c, at nice 5 beside place and route, the full-size loss cases,
+the coverage and netlist runs and a CI run. `tb/run_top.sh` now runs the
+simulator through `stdbuf -oL`, so its log is kept if the time limit stops
+it. The testbench prints nothing between the output word boundaries
+(35.3 us) and the freeze, and at 05:05, after about two hours of CPU, the log
+held no error and the run had not ended. It is not a pass.
 
 ## Release 1.4, RTL of 6e5dbc0, run on commit 1f98c85: timed out
 

@@ -7,6 +7,31 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Release 1.5, commit abf375c
+
+Run on 2026-12-24 with `make full-dropout`, `make full-lock` and
+`make full-kswitch` in a worktree of commit abf375c, the last two and the
+full-sim case sharing the simulator that the first built, beside place and
+route, the coverage, netlist and capture runs and a CI run (load 5 to 49 on
+15 cores). All three passed with the figures of release 1.4 to the tenth of a
+clk_pix, after 6,505 s, 6,736 s and 6,764 s of simulation (6,689 s, 6,831 s
+and 6,860 s with the build and vectors). The channel bench now also requires
+B = 1 on every line from a reset or loss to the first live line 0, and reads
+B from the end sync as well.
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
+```
+ch1: live again 20081.0 us (0.60 frames) after the sensor resumed, at line 0
+tb_top: latency 13359.3 to 13364.5 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_lock
+- Verilator: $finish at 100ms; walltime 6735.801 s; speed 16.434 us/s
+```
+
 ## Commit 6e5dbc0
 
 Run on 2026-12-22 and 23 in a worktree of commit 6e5dbc0 (the RTL of aedea04
