@@ -632,7 +632,7 @@ from the specification's rule.
      - top-level case ``bad_start`` (slot 44 on two channels, blanking slots
        ``HEIGHT`` and ``HEIGHT + 2``), merge unit cases ``skip``,
        ``skip_k4`` and ``line_skip``
-     - run, passes on COMMIT; failed on 91799e2 with lines 40 to 95 blank
+     - run, passes on abf375c; failed on 91799e2 with lines 40 to 95 blank
    * - R46
      - A pair left waiting from an earlier blanking (no acknowledge, a loss
        in the window, a held bus) went out at the window start with the
@@ -643,7 +643,7 @@ from the specification's rule.
        the same blanking while the start window is open.
      - top-level case ``exposure_lag`` (a held sensor and a refused write),
        host unit bench waiting-pair cases
-     - run, passes on COMMIT; failed on 91799e2 with the pair a frame late
+     - run, passes on abf375c; failed on 91799e2 with the pair a frame late
    * - R47
      - A channel reset, clock loss or lane-lock loss while the merge read
        odd line 77 sent line 76 and line 77 with B = 0 and wrong pixels.
@@ -655,7 +655,7 @@ from the specification's rule.
      - top-level case ``chan_cut`` (cuts near the start, middle and end of
        line 77, a lane-lock loss), tone unit cut cases, merge unit case
        ``rstcut``
-     - run, passes on COMMIT; failed on 91799e2 with lines 76 and 77
+     - run, passes on abf375c; failed on 91799e2 with lines 76 and 77
        unflagged
    * - R48
      - The first output line after a board reset had B = 0, because the
@@ -663,7 +663,7 @@ from the specification's rule.
      - low
      - The flags reset to 1.
      - top-level case ``reset_blank`` and the line monitor of every case
-     - run, passes on COMMIT; failed on 91799e2 on line 119 of every channel
+     - run, passes on abf375c; failed on 91799e2 on line 119 of every channel
    * - R49
      - Every board reset counted a late swap, because the scheduler's first
        flywheel start was a frame start that came before the default fill,
@@ -675,7 +675,7 @@ from the specification's rule.
        nothing.
      - top-level case ``rst_n_late_swaps``, merge unit cases
        ``first_short`` and ``first_full``
-     - run, passes on COMMIT; failed on 91799e2 with ``LATE_SWAPS`` 1
+     - run, passes on abf375c; failed on 91799e2 with ``LATE_SWAPS`` 1
    * - R50
      - The asynchronously asserted outputs of the reset synchronizers fed
        LUTs and synchronous resets of logic that runs on through the reset,
@@ -686,7 +686,7 @@ from the specification's rule.
        and the clk_word resets are taken from that output.
      - ``scripts/flow/check_reset_sync.py`` on the synthesized netlist in
        ``make test``, with planted designs in ``tests/flow``
-     - run, passes on COMMIT; 20 of 56 stages drove logic on 91799e2
+     - run, passes on abf375c; 20 of 56 stages drove logic on 91799e2
    * - R51
      - The floorplan tied both stages of ``u_n_pipe``, a crossing pipe
        between the shared box and each merge, to the channel's half.
@@ -694,7 +694,7 @@ from the specification's rule.
      - ``scripts/flow/floorplan.py`` frees every pipe instance of a channel.
      - ``tests/flow/test_floorplan_pipes.py`` on the synthesized netlist in
        ``make test``
-     - run, passes on COMMIT; 4 failures on 91799e2
+     - run, passes on abf375c; 4 failures on 91799e2
    * - R52
      - The phase of the output serializer came from ``pix_toggle`` sampled
        on the rising clk_tx edge, a zero-cycle hold path between two clock
@@ -706,7 +706,7 @@ from the specification's rule.
        missing.
      - ``tests/flow/test_check_crossings.sh`` with planted reports,
        ``make pnr-seeds``
-     - run, passes on COMMIT
+     - run, passes on abf375c
    * - R53
      - ``make pll-check`` checked no output frequency or phase of
        ``rtl/clock_gen.sv``, so PLL B's CLKOS moved to 0 degrees passed.
@@ -714,7 +714,7 @@ from the specification's rule.
      - ``make pll-check`` expects every clock with its phase, and its test
        rejects a copy with PLL B at CPHASE 4, FPHASE 0.
      - ``tests/pins/test_check_pll.sh`` in ``make test``
-     - run, passes on COMMIT
+     - run, passes on abf375c
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives

@@ -88,15 +88,16 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.5
 
-Release 1.5 is the commit that carries this section. Its RTL, constraints,
-flow and testbench are those of commit abf375c, on which the place-and-route,
-out-of-context, full-size, host-wide, netlist and accuracy runs were made, in
-worktrees of that commit; the later commits change the coverage script, the
-time limit of `make full-sim`, the records and this file, and the coverage run ran on fb5eec5 with the same
-RTL and testbench. The rows marked CI come from `make test` in a clean clone
-of e25e0a3. Every figure below names the run and the commit it comes
-from, and every run is recorded in `runs/`. The integration guide for the
-board and host teams is `doc/integration.rst`. Release 1.4 was commit
+Release 1.5 is the commit that completes this section. Its RTL,
+constraints, flow and testbench are those of commit abf375c, on which the
+place-and-route, out-of-context, full-size, host-wide, netlist and accuracy
+runs were made, in worktrees of that commit. The later commits change the
+coverage script, the time limit of `make full-sim`, the records and this
+file, and the coverage run ran on fb5eec5 with the same RTL and testbench.
+The rows marked CI come from `make test` in a clean clone of e25e0a3. Every
+figure below names the run and the commit it comes from, and every run is
+recorded in `runs/`. The integration guide for the board and host teams is
+`doc/integration.rst`. Release 1.4 was commit
 cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
 commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
 records of `runs/`.
