@@ -161,7 +161,7 @@ drops no script or patch that an earlier layout needed.
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (e25e0a3), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (abf375c), `make top-sim` |
-| Stated rates at full size in Verilator | {{RATES}} | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on abf375c), and for the capture with ghost rejection on 52e4b2c: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (e25e0a3), `runs/full-loss/` (abf375c) |
 | A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start) | CI (e25e0a3) |
 | Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (e25e0a3) |

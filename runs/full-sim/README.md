@@ -11,6 +11,18 @@ made from frame 0's statistics.
 Every pixel of both frames on all four channels matched the bit-exact model,
 and every figure below meets its target.
 
+## Release 1.5, commit abf375c
+
+`make full-sim` ran in a worktree of commit abf375c beside the other release
+runs and reached the target's default limit of 3,600 s; the target now has the
+4-hour limit of the other full-size targets. The same command with
+`TB_TIMEOUT=10800` then passed in 4,771 s (4,765 s of simulation at 15.8 us
+of simulated time per second): 3,072 lines compared on every channel, every
+pixel bit-exact, latency 13,359.3 to 13,364.5 clk_pix (6.07 lines), spread
+5.1 clk_pix. The periods and rates below were measured on 3e05abb from a line
+trace and were not measured again; the output framing and line timing have
+not changed since, except for the B flags of blank and cut lines.
+
 ## Run
 
 Run on 2026-12-21 from commit 3e05abb with Verilator 5.046, taking 734 s in
