@@ -88,7 +88,7 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.5
 
-Release 1.5 is the commit that completes this section. Its RTL,
+Release 1.5 is commit 79304d0. Its RTL,
 constraints, flow and testbench are those of commit abf375c, on which the
 place-and-route, out-of-context, full-size, host-wide, netlist and accuracy
 runs were made, in worktrees of that commit. The later commits change the
