@@ -97,7 +97,6 @@ module align_merge #(
   // Writer
   logic                   port_open;
   logic                   line_event;
-  logic                   trail_event;
   logic [10:0]            event_line;
   logic [3:0]             count_gray;
   logic [SLOTS-1:0][29:0] descriptors;
@@ -115,7 +114,7 @@ module align_merge #(
     .clk_word, .rst_word, .read_ready,
     .ev_valid, .ev_exposure, .ev_blank, .ev_frame, .ev_line, .ev_time,
     .w_valid, .w_data, .w_last,
-    .port_open, .line_event, .trail_event, .event_line, .count_gray, .descriptors,
+    .port_open, .line_event, .event_line, .count_gray, .descriptors,
     .slot_opened, .open_slot, .word_written, .write_slot, .write_word,
     .clk_pix, .read_enable, .read_slot, .read_word, .read_data
   );
@@ -136,13 +135,6 @@ module align_merge #(
   cdc_toggle_event u_event_sync (
     .src_clk(clk_word), .src_rst(rst_word), .src_event(line_event),
     .dst_clk(clk_pix), .dst_rst(rst_sys_pix), .dst_event(event_pix)
-  );
-
-  logic trail_pix;
-
-  cdc_toggle_event u_trail_sync (
-    .src_clk(clk_word), .src_rst(rst_word), .src_event(trail_event),
-    .dst_clk(clk_pix), .dst_rst(rst_sys_pix), .dst_event(trail_pix)
   );
 
   // Reader reset. The reader stays in reset after rst_chan, or after the write
@@ -219,7 +211,7 @@ module align_merge #(
     .HEIGHT(HEIGHT), .HTOTAL(HTOTAL), .VTOTAL(VTOTAL),
     .MIN_LINE(MIN_LINE), .START_DELAY(START_DELAY)
   ) u_scheduler (
-    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix), .trailing(trail_pix),
+    .clk(clk_pix), .rst(rst_sys_pix), .live(lock_pix && !rst_chan && open_pix),
     .event_valid(line_request), .event_line(waiting_line),
     .start(request), .line(request_line), .active(request_active),
     .frame(request_frame), .wanted(request_wanted), .stepped(request_stepped)

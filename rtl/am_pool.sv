@@ -27,7 +27,6 @@ module am_pool #(
 
   output logic                   port_open,
   output logic                   line_event,
-  output logic                   trail_event,    // a good header of a short half line
   output logic [10:0]            event_line,
   output logic [3:0]             count_gray,
   output logic [SLOTS-1:0][29:0] descriptors,    // {complete, exposure, frame, line, time}
@@ -121,13 +120,11 @@ module am_pool #(
       count      <= '0;
       count_gray <= '0;
       line_event <= 1'b0;
-      trail_event <= 1'b0;
     end else begin
       opened     <= 1'b0;
       ended      <= 1'b0;
       publish    <= ended;
       line_event <= 1'b0;
-      trail_event <= 1'b0;
 
       if (in_ev_valid) begin
         // A header ends any half line that was cut short
@@ -139,8 +136,7 @@ module am_pool #(
         end
         if (accept) begin
           port_open <= 1'b1;
-          line_event  <= !in_ev_exposure;
-          trail_event <= in_ev_exposure;
+          line_event <= !in_ev_exposure;
           if (!in_ev_blank) begin
             writing   <= 1'b1;
             opened    <= 1'b1;

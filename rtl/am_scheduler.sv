@@ -1,12 +1,10 @@
 // Line scheduler of one channel, slaved to the sensor's line events.
 // Each event for line slot n asks for line n - 4 a fixed START_DELAY later.
 // Without events a flywheel makes them itself, HTOTAL apart. While the channel
-// is live and in step, and the pool has taken the good header of the
-// slot's trailing half line since the event was due, a flywheel start stands
-// for the missing event, so the line it asks for
-// is read from the pool as usual. Otherwise the count and timing run on with
-// blank lines, and when the events return the count moves only forward to the
-// sensor's, and every line up to its next line 0 is blank.
+// is live and in step, a flywheel start stands for the missing event, so the
+// line it asks for is read from the pool as usual. Otherwise the count and
+// timing run on with blank lines, and when the events return the count moves
+// only forward to the sensor's, and every line up to its next line 0 is blank.
 module am_scheduler #(
   parameter int HEIGHT      = 1536,
   parameter int HTOTAL      = 2200,
@@ -18,7 +16,6 @@ module am_scheduler #(
   input  logic        clk,
   input  logic        rst,
   input  logic        live,       // locked, out of rst_chan, write port open
-  input  logic        trailing,   // a good short header taken by the pool
   input  logic        event_valid,
   input  logic [10:0] event_line,
   output logic        start,
@@ -45,8 +42,6 @@ module am_scheduler #(
   logic                  sensor_ahead;
   logic                  repeated;
   logic [10:0]           number;
-  logic                  trail_seen;
-  logic                  step_held;
   logic                  coast;
   logic                  following;
   logic                  step_ok;
@@ -54,7 +49,6 @@ module am_scheduler #(
   logic                  plan_following;
   logic                  plan_step_ok;
   logic                  plan_repeated;
-  logic                  plan_real;
 
   assign next_line = (line == 11'(VTOTAL - 1)) ? 11'd0 : line + 11'd1;
 
@@ -79,31 +73,23 @@ module am_scheduler #(
   // pool entries outside its window. Lines are live from the sensor's line 0
   // on, as long as each one steps on from the last. A flywheel start while
   // in step and live is the line the missing event would have asked for, so
-  // a bad header costs only the lines that it kept out of the pool.
-  // We stand in only when the pool took a good short header after the event
-  // was due, which is the trailing half line of the same slot, blank or not.
-  // A sensor that stopped or a run of bad half lines gives none, and a read
-  // started then would only be cut by the loss of lock. A flywheel start that
-  // cannot stand in leaves its line blank but holds the step while the
-  // channel stays live, so the next event that asks for the following line is
-  // in step again. A loss clears the hold.
-  assign coast     = !pending_real && in_step && live && trail_seen;
+  // a bad header costs only the lines that it kept out of the pool. After a
+  // sensor stops, the line asked for is looked up as usual, and a read that
+  // the loss of lock then interrupts is flagged as cut.
+  assign coast     = !pending_real && in_step && live;
   assign following = coast || (pending_real && (sensor_ahead || (line == 11'd0 && pending_line == 11'd1)));
   assign step_ok   = coast || (pending_real && (pending_line == 11'd0 ? line != 11'd0
-                                                                      : (in_step || step_held) &&
-                                                                        pending_line == next_line));
+                                                                      : in_step && pending_line == next_line));
 
   // Start plan, registered a clock ahead to keep the compares off the start
   // path. Its inputs hold still for at least START_DELAY - GUARD clocks
   // before a start, and the repeat test is one count early to match. Only
-  // live and the trailing header can change late, and a start takes them as
-  // they were a clock before.
+  // live can change late, and a start takes it as it was a clock before.
   always_ff @(posedge clk) begin
     plan_line      <= number;
     plan_following <= following;
     plan_step_ok   <= step_ok;
     plan_repeated  <= repeated;
-    plan_real      <= pending_real;
   end
 
   always_ff @(posedge clk) begin
@@ -114,8 +100,6 @@ module am_scheduler #(
       pending      <= 1'b0;
       pending_real <= 1'b0;
       pending_line <= '0;
-      trail_seen   <= 1'b0;
-      step_held    <= 1'b0;
       in_step      <= 1'b0;
       start        <= 1'b0;
       line         <= 11'(VTOTAL - 1);
@@ -126,9 +110,6 @@ module am_scheduler #(
     end else begin
       start <= 1'b0;
       if (since_start < COUNT_BITS'(HTOTAL)) since_start <= since_start + 1'b1;
-
-      if (trailing) trail_seen <= 1'b1;
-      if (!live)    step_held  <= 1'b0;
 
       // Real events replace a pending flywheel event
       if (event_valid) begin
@@ -141,7 +122,6 @@ module am_scheduler #(
         // Flywheel event, dated back by GUARD to keep the period at HTOTAL
         pending      <= 1'b1;
         pending_real <= 1'b0;
-        trail_seen   <= 1'b0;
         countdown    <= COUNT_BITS'(START_DELAY - GUARD - 1);
         since_event  <= COUNT_BITS'(GUARD);
       end else begin
@@ -158,7 +138,6 @@ module am_scheduler #(
               since_start <= '0;
               line        <= plan_line;
               in_step     <= plan_step_ok;
-              step_held   <= !plan_step_ok && !plan_real && live && (in_step || step_held);
               active      <= plan_step_ok && plan_line < 11'(HEIGHT);
               frame       <= plan_line == 11'd0;
               wanted      <= plan_following && plan_line < 11'(HEIGHT);

@@ -213,8 +213,8 @@ module tone_map #(
       // commit. Only a frame start that finds curves owed and none to swap
       // counts as late, so the starts before the default fill and after an
       // incomplete frame count nothing.
-      if (stats_ready)                due <= 1'b1;
-      else if (cw_commit && !pending) due <= 1'b0;
+      if (cw_commit && !pending) due <= 1'b0;
+      else if (stats_ready)      due <= 1'b1;
 
       // Writes issued just before the commit still have to pass the bank
       // select, so a commit younger than three cycles waits for the next frame.
