@@ -98,8 +98,7 @@ destination period.
      - Bound
    * - clk_word[c] to clk_pix, line pool
      - slot completion count (Gray), slot descriptors held until the slot is
-       rewritten, line-event and trailing-header toggles, lane lock,
-       write-port state
+       rewritten, line-event toggle, lane lock, write-port state
      - ``cdc_gray_sync`` for the count, descriptors copied after the count is
        seen, ``cdc_toggle_event`` for events, ``cdc_sync_bit`` for levels
      - 9.4 ns. The count moves once per half line, so one clk_pix period is

@@ -743,25 +743,23 @@ The receiver raises no event for a half line whose start sync or header is
 bad, and keeps its lock through up to three bad half lines. Without an event
 the scheduler makes its own line start, ``HTOTAL`` after the last one. That
 start stands in for the missing event when the channel is live (locked, out
-of ``rst_chan`` and with its write port open), the scheduler is in step with
-the sensor, and the pool has taken a good header of the trailing half line of
-the same slot, blank or not, since the event was due. It reads the line that
-the event would have asked for, at the same time, so a missing event costs
-only the lines that the bad half lines kept out of the pool. For example, a
-bad start sync in the long half line of slot 44 leaves out the event of slot
-44 and long line 44. Line 40 is still merged, line 44 goes out blank with a
-pool miss, and the tone map blanks its quad partner 45, so lines 40 to 43 and
-46 to 95 are merged. One to three missing events in a row are handled the
-same way, and a bad long half line in a blanking slot costs no line.
+of ``rst_chan`` and with its write port open) and the scheduler is in step
+with the sensor. It reads the line that the event would have asked for, at
+the same time, so a missing event costs only the lines that the bad half
+lines kept out of the pool. For example, a bad start sync in the long half
+line of slot 44 leaves out the event of slot 44 and long line 44. Line 40 is
+still merged, line 44 goes out blank with a pool miss, and the tone map
+blanks its quad partner 45, so lines 40 to 43 and 46 to 95 are merged. One
+to three missing events in a row are handled the same way, and a bad long
+half line in a blanking slot costs no line. When both half lines of slot 63
+are bad at ``k = 3``, long line 63 and short line 60 never reach the pool.
+Lines 60 to 63 go out blank with two pool misses, and line 59, which arrived
+whole in slot 59, is merged with line 58.
 
-The trailing header is needed because a sensor that stops, or a run of bad
-half lines that ends in a loss of lock, looks the same as one bad header when
-the start is due. Without it the start leaves its line blank, and the
-scheduler holds its step while the channel stays live, so the next event
-that asks for the following line is in step again. A bad trailing half line
-in the same slot therefore costs only that line and its quad partner. A loss
-of lock or ``rst_chan`` clears the hold, and then every line up to the
-sensor's next line 0 is blank.
+A sensor that stops looks the same as a bad header when the start is due.
+The start then reads its line as usual. The line is whole in the pool or
+counts a pool miss, and a read that the loss of lock interrupts is flagged as
+cut (Loss, relock and resets, Cut lines).
 
 When a channel has no lock, or is in ``rst_chan``, the scheduler free-runs
 with a period of ``HTOTAL`` clk_pix, keeps counting lines, and the output
