@@ -211,12 +211,17 @@ job first_frame full
 # event asks for line VTOTAL - 4, so the count may be behind it, equal to it or
 # ahead of it. In the short geometry the event cuts or stretches the running
 # line, and in the long one it can also come too early and be dropped.
+# Before that the sensor stops and the lock holds for two lines, or for the
+# given number of lines. The lines started in between are read as usual, so a
+# line is merged when both halves were sent whole before the stop, and the one
+# that the loss interrupts is cut.
 run_relock() {
   name=$1 geometry=$2
   shift 2
   if "$BUILD/obj_relock_$geometry/tb" "$@" > "$BUILD/logs/$name.log" 2>&1 &&
      grep -q '^PASS' "$BUILD/logs/$name.log"; then
     echo "pass  $name: $(grep -m1 '^rejoin at' "$BUILD/logs/$name.log" | cut -c11-)"
+    echo "      $(grep -m1 '^after the stop:' "$BUILD/logs/$name.log")"
   else
     echo "FAIL  $name ($BUILD/logs/$name.log)"
     tail -n 20 "$BUILD/logs/$name.log"
@@ -244,6 +249,8 @@ job run_relock line_relock_repeat       line  +target=20 +phase=2120 +k=0
 job run_relock line_relock_runt_ahead   line  +target=21 +phase=1500 +k=2
 job run_relock line_relock_late         line  +target=10 +phase=2150 +k=4
 job run_relock line_relock_long_ahead   line  +target=22 +phase=3000 +k=2
+job run_relock relock_stand_in_cut      short +target=60 +phase=330 +k=0 +loss_lines=3.3
+job run_relock line_relock_stand_in     line  +target=18 +phase=1600 +k=2 +loss_lines=3
 
 # The relock checks must catch a live line before line 0, a line count that
 # stands still, a second line of another length and a missed phase

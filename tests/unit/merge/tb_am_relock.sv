@@ -20,6 +20,7 @@ module tb_am_relock;
   int    phase;
   int    k;
   string inject;
+  real   loss_lines;
   real   ppm_word, ppm_pix;
   real   word_period, pix_period;
   int    errors;
@@ -86,8 +87,9 @@ module tb_am_relock;
     lock_pix    <= lock_request;
   end
 
-  // Sensor
+  // Sensor, with the half lines of the running frame that went out whole
   realtime header_time [VTOTAL];
+  bit      sent_whole [2][VTOTAL];
   bit      restarted      = 1'b0;
   realtime restart_header = -1.0;
 
@@ -107,11 +109,14 @@ module tb_am_relock;
         ev_line     = 11'(line);
         if (!exposure) header_time[line] = $realtime;
         if (!exposure && line == 0 && restarted && restart_header < 0.0) restart_header = $realtime;
+        if (!exposure && line == 0) foreach (sent_whole[e, n]) sent_whole[e][n] = 1'b0;
+        sent_whole[exposure][line] = 1'b0;
       end
       if (!blank && word < WORDS && cycle == (5 * (9 + word)) / 2 + 3) begin
         w_valid = 1'b1;
         w_data  = {4{10'(word * 7 + line)}};
         w_last  = word == WORDS - 1;
+        if (w_last) sent_whole[exposure][line] = 1'b1;
         word++;
       end
     end
@@ -136,6 +141,7 @@ module tb_am_relock;
   int      rejoins = 0;
   realtime delay = -1.0;
   realtime stop_time = -1.0;
+  longint  stop_cycle = -1;
   realtime restart_time = -1.0;
   realtime live_time = -1.0;
   int      live_lines = 0;
@@ -147,8 +153,41 @@ module tb_am_relock;
   string   trail = "";
   int      trail_count = 0;
 
+  // Lines started between the stop and the restart
+  longint  loss_cycle = -1;
+  bit      open_valid = 1'b0;
+  int      open_line;
+  longint  open_cycle;
+  bit      open_read;
+  bit      open_cut;
+  bit      open_merged;
+  bit      open_stood;
+  int      open_pixels;
+  int      open_right;
+  logic [15:0] miss_last = '0;
+  int      stood_in = 0;
+  string   stop_trail = "";
+
   always @(posedge clk_pix) begin
     cycle++;
+
+    // The loss as the read side sees it
+    if (stop_time >= 0.0 && loss_cycle < 0 && (rst_chan || !lock_pix)) loss_cycle = cycle;
+
+    // Raw words of a line merged after the stop, as the sensor sent them.
+    // Pixels that enter the merge after the cut come out as zeros.
+    if (open_valid && open_merged && m_valid) begin
+      logic [9:0] want;
+      want = 10'((open_pixels / 4) * 7 + open_line);
+      if (m_zl == want && m_zs == want)
+        open_right++;
+      else if (loss_cycle < 0 || m_zl != '0 || m_zs != '0 || m_x != '0)
+        fail($sformatf("line %0d pixel %0d: zl %03x zs %03x, expected %03x", open_line, open_pixels,
+                       m_zl, m_zs, want));
+      open_pixels++;
+    end
+    if (open_valid && lt_cut) open_cut = 1'b1;
+
     if (!rst_sys_pix && lt_start && checking) begin
       int      line;
       bit      blank;
@@ -159,6 +198,43 @@ module tb_am_relock;
       line  = int'(lt_line);
       blank = lt_blank;
       from_event = $realtime - header_time[(line + 4) % VTOTAL];
+
+      // The line before, if it started after the stop. lt_cut must be set
+      // when the loss came while it was read, and only then. A loss in the
+      // last two clocks before this start meets the next line start in the
+      // read side, so either outcome is allowed there.
+      if (open_valid) begin
+        bit during, cut;
+        during = loss_cycle >= open_cycle && loss_cycle < cycle;
+        cut    = open_cut;
+        if (open_read && during && loss_cycle <= cycle - 3 && !cut)
+          fail($sformatf("line %0d was read when the loss came and lt_cut is low", open_line));
+        if (cut && !open_read)
+          fail($sformatf("lt_cut on line %0d, which was not read", open_line));
+        else if (cut && !during)
+          fail($sformatf("lt_cut on line %0d, which the loss did not interrupt", open_line));
+        if (open_merged && !cut && open_right != WIDTH)
+          fail($sformatf("line %0d has %0d of %0d pixels right", open_line, open_right, WIDTH));
+        if (open_cycle <= loss_cycle || loss_cycle < 0) begin
+          string outcome;
+          outcome = open_read ? "merged" : "blank";
+          if (cut) outcome = {outcome, " and cut"};
+          if (stop_trail != "") stop_trail = {stop_trail, ", "};
+          stop_trail = {stop_trail, $sformatf("%0d ", open_line), outcome};
+        end
+        open_valid = 1'b0;
+      end
+      if (stop_time >= 0.0 && restart_time < 0.0) begin
+        open_valid  = 1'b1;
+        open_line   = line;
+        open_cycle  = cycle;
+        open_read   = !lt_blank && lt_active;
+        open_cut    = 1'b0;
+        open_merged = 1'b0;
+        open_stood  = from_event > delay + HTOTAL / 2 * pix_period;
+        open_pixels = 0;
+        open_right  = 0;
+      end
 
       // The free-running line that the sensor's first event after the restart cuts
       if (restart_header >= 0.0 && !phase_taken &&
@@ -236,12 +312,29 @@ module tb_am_relock;
           if (delay >= 0.0 && (from_event < delay - 2.5 * pix_period || from_event > delay + 2.5 * pix_period))
             fail($sformatf("line %0d starts %.1f clk_pix after its event", line, from_event / pix_period));
         end
-        // The loss begins with the first line that no event before the stop can start
-        if (stop_time >= 0.0 && restart_time < 0.0 &&
-            $realtime > stop_time + (READ_DELAY + 30) * pix_period) begin
-          rejoining    = 1'b1;
-          window_lines = 1;
-          if (!blank) fail($sformatf("line %0d after the loss is not blank", line));
+        if (stop_time >= 0.0 && restart_time < 0.0) begin
+          if (loss_cycle >= 0 && loss_cycle < cycle) begin
+            // The loss begins with the first line that starts once the read side has seen it
+            rejoining    = 1'b1;
+            window_lines = 1;
+            if (!blank) fail($sformatf("line %0d after the loss is not blank", line));
+          end else if (line < HEIGHT) begin
+            // Still live after the stop, so the line is read as usual. Events
+            // that the stop took away are stood in for by the flywheel.
+            bit          whole;
+            logic [15:0] missed;
+            whole  = sent_whole[0][line] && sent_whole[1][line];
+            missed = pool_miss - miss_last;
+            if (whole && (blank || !lt_active))
+              fail($sformatf("line %0d was whole in the pool before the stop and is blank", line));
+            if (!whole && !blank)
+              fail($sformatf("line %0d was not whole in the pool before the stop and is merged", line));
+            if (missed != (whole ? 16'd0 : 16'd1))
+              fail($sformatf("line %0d is %s and pool_miss rose by %0d", line, whole ? "whole" : "not whole",
+                             missed));
+            open_merged = whole && !blank;
+            if (open_stood) stood_in++;
+          end
         end
       end
 
@@ -249,6 +342,7 @@ module tb_am_relock;
       previous_line  = line;
       previous_cycle = cycle;
       previous_time  = $realtime;
+      miss_last      = pool_miss;
     end
   end
 
@@ -279,10 +373,12 @@ module tb_am_relock;
     if (!$value$plusargs("phase=%d", phase)) $fatal(1, "missing +phase=CLOCKS");
     if (!$value$plusargs("k=%d", k)) k = 2;
     if (!$value$plusargs("inject=%s", inject)) inject = "none";
+    if (!$value$plusargs("loss_lines=%f", loss_lines)) loss_lines = 2.0;
     if (!$value$plusargs("ppm_word=%f", ppm_word)) ppm_word = 0.0;
     if (!$value$plusargs("ppm_pix=%f", ppm_pix)) ppm_pix = 0.0;
     if (target_line < 0 || target_line >= VTOTAL || phase < 0 || phase > 2 * HTOTAL || k < 0 || k > 4)
       $fatal(1, "target %0d phase %0d k %0d out of range", target_line, phase, k);
+    if (loss_lines <= 0.0 || loss_lines > 4.0) $fatal(1, "loss_lines %.2f out of range", loss_lines);
 
     word_period = 1000.0 / (132.0 * (1.0 + ppm_word * 1.0e-6));
     pix_period  = 1000.0 / (105.6 * (1.0 + ppm_pix * 1.0e-6));
@@ -307,11 +403,12 @@ module tb_am_relock;
     ev_valid  = 1'b0;
     w_valid   = 1'b0;
     w_last    = 1'b0;
-    stop_time = $realtime;
+    stop_time  = $realtime;
+    stop_cycle = cycle;
     if (rejoins != 1 || delay < 0.0) $fatal(1, "FAIL: no live frame before the stop");
 
-    // Loss two lines later
-    #(2 * HTOTAL * pix_period);
+    // Loss two lines later unless set otherwise
+    #(loss_lines * HTOTAL * pix_period);
     @(negedge clk_word) rst_word = 1'b1;
     chan_request = 1'b1;
     lock_request = 1'b0;
@@ -337,6 +434,8 @@ module tb_am_relock;
 
     // Summary
     $display("rejoin at line %0d + %.1f clk_pix: %s", seen_line, seen_phase, trail);
+    $display("after the stop: %s (%0d stand-in starts, loss %0d clk_pix after the stop)",
+             stop_trail, stood_in, loss_cycle - stop_cycle);
     $display("%0d lines in the loss, %0d line count jumps, live again %.3f frames after the restart",
              window_lines, jumps, (live_time - restart_time) / (VTOTAL * HTOTAL * pix_period));
     if (!phase_taken || seen_line != target_line || seen_phase < phase - 4.0 || seen_phase > phase + 4.0)
