@@ -253,11 +253,13 @@ job run_relock relock_stand_in_cut      short +target=60 +phase=330 +k=0 +loss_l
 job run_relock line_relock_stand_in     line  +target=18 +phase=1600 +k=2 +loss_lines=3
 
 # The relock checks must catch a live line before line 0, a line count that
-# stands still, a second line of another length and a missed phase
+# stands still, a second line of another length and a missed phase. After the
+# stop they must catch a whole line that stands in blank, a wrong raw word, a
+# cut line without lt_cut and a blank line that counts no pool miss.
 run_relock_bad() {
-  name=$1 pattern=$2
-  shift 2
-  if "$BUILD/obj_relock_short/tb" "$@" > "$BUILD/logs/$name.log" 2>&1; then
+  name=$1 geometry=$2 pattern=$3
+  shift 3
+  if "$BUILD/obj_relock_$geometry/tb" "$@" > "$BUILD/logs/$name.log" 2>&1; then
     status=0
   else
     status=1
@@ -270,10 +272,18 @@ run_relock_bad() {
   fi
 }
 
-job run_relock_bad relock_bad_blank  'line 116 is live before line 0'  +target=60 +phase=330 +inject=blank
-job run_relock_bad relock_bad_order  'line 60 follows line 60'         +target=60 +phase=330 +inject=order
-job run_relock_bad relock_bad_length 'second line of another length'   +target=60 +phase=330 +inject=length
-job run_relock_bad relock_bad_phase  'not at the planned phase'        +target=60 +phase=200
+job run_relock_bad relock_bad_blank  short 'line 116 is live before line 0' +target=60 +phase=330 +inject=blank
+job run_relock_bad relock_bad_order  short 'line 60 follows line 60'        +target=60 +phase=330 +inject=order
+job run_relock_bad relock_bad_length short 'second line of another length'  +target=60 +phase=330 +inject=length
+job run_relock_bad relock_bad_phase  short 'not at the planned phase'       +target=60 +phase=200
+job run_relock_bad relock_bad_whole  line  'line 10 was whole in the pool before the stop and is blank' \
+  +target=18 +phase=1600 +k=2 +inject=whole
+job run_relock_bad relock_bad_word   line  'line 10 pixel 8: zl 018 zs 018, expected 019' \
+  +target=18 +phase=1600 +k=2 +inject=word
+job run_relock_bad relock_bad_cut    line  'line 10 was read when the loss came and lt_cut is low' \
+  +target=18 +phase=1600 +k=2 +inject=cut
+job run_relock_bad relock_bad_miss   line  'line 10 is not whole and pool_miss rose by 0' \
+  +target=20 +phase=1600 +k=4 +inject=miss
 
 # Four-state run, and the same run with an unknown lock input that it must flag
 xcheck() {

@@ -165,6 +165,7 @@ module tb_am_relock;
   int      open_pixels;
   int      open_right;
   logic [15:0] miss_last = '0;
+  bit      planted = 1'b0;
   int      stood_in = 0;
   string   stop_trail = "";
 
@@ -179,6 +180,10 @@ module tb_am_relock;
     if (open_valid && open_merged && m_valid) begin
       logic [9:0] want;
       want = 10'((open_pixels / 4) * 7 + open_line);
+      if (inject == "word" && open_stood && !planted && open_pixels == 8) begin
+        want    = want + 10'd1;
+        planted = 1'b1;
+      end
       if (m_zl == want && m_zs == want)
         open_right++;
       else if (loss_cycle < 0 || m_zl != '0 || m_zs != '0 || m_x != '0)
@@ -207,6 +212,10 @@ module tb_am_relock;
         bit during, cut;
         during = loss_cycle >= open_cycle && loss_cycle < cycle;
         cut    = open_cut;
+        if (inject == "cut" && open_stood && open_read && during && !planted) begin
+          cut     = 1'b0;
+          planted = 1'b1;
+        end
         if (open_read && during && loss_cycle <= cycle - 3 && !cut)
           fail($sformatf("line %0d was read when the loss came and lt_cut is low", open_line));
         if (cut && !open_read)
@@ -325,6 +334,16 @@ module tb_am_relock;
             logic [15:0] missed;
             whole  = sent_whole[0][line] && sent_whole[1][line];
             missed = pool_miss - miss_last;
+            if (open_stood && !planted) begin
+              if (inject == "whole" && whole) begin
+                blank   = 1'b1;
+                planted = 1'b1;
+              end
+              if (inject == "miss" && !whole) begin
+                missed  = missed - 16'd1;
+                planted = 1'b1;
+              end
+            end
             if (whole && (blank || !lt_active))
               fail($sformatf("line %0d was whole in the pool before the stop and is blank", line));
             if (!whole && !blank)
@@ -438,6 +457,8 @@ module tb_am_relock;
              stop_trail, stood_in, loss_cycle - stop_cycle);
     $display("%0d lines in the loss, %0d line count jumps, live again %.3f frames after the restart",
              window_lines, jumps, (live_time - restart_time) / (VTOTAL * HTOTAL * pix_period));
+    if ((inject == "whole" || inject == "word" || inject == "cut" || inject == "miss") && !planted)
+      fail($sformatf("no line to plant the %s fault on", inject));
     if (!phase_taken || seen_line != target_line || seen_phase < phase - 4.0 || seen_phase > phase + 4.0)
       fail($sformatf("the sensor came back at line %0d + %.1f, not at the planned phase", seen_line, seen_phase));
     if (live_time < 0.0) fail("no live line 0 after the restart");
