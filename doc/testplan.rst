@@ -2148,6 +2148,116 @@ off until the next frame start. The bench built against the single-bound
 ``am_merge.sv`` of commit f75620e fails in 993 checks, in the cases of the
 ``symmetric`` fault.
 
+The same ``run.sh`` also runs ``tb_am_relock.sv``, which takes
+``align_merge`` through a stop of its sensor, the loss of lock and a relock.
+The sensor stops inside the long half line of slot ``HEIGHT / 2 + 5``, after
+its header, and the lock holds for two more lines (``+loss_lines`` sets
+another delay). The sensor then comes back so that its first event lands a
+chosen number of clk_pix after the start of a chosen free-running line. The
+bench records which half lines of the running frame it sent whole, long line
+``n`` in slot ``n`` and short line ``n`` in slot ``n + k``, and takes the loss
+at the first clk_pix edge with ``rst_chan`` high or ``lock_pix`` low. The
+lines around the loss are checked against the specification (Alignment,
+scheduling and latency, and Loss, relock and resets, Cut lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Check
+   * - started after the stop while the channel is still live, both halves
+       sent whole before the stop
+     - merged, ``m_zl`` and ``m_zs`` equal to the words sent (``7 m + n`` for
+       word ``m`` of line ``n``), ``pool_miss`` unchanged
+   * - started after the stop while still live, a half missing or partial
+     - blank, ``pool_miss`` up by one
+   * - being read when the loss comes
+     - ``lt_cut`` set, and pixels that enter the merge after the cut may be
+       zero
+   * - any other line after the stop
+     - ``lt_cut`` clear
+   * - started after the loss
+     - blank, up to the first live line 0
+
+A loss in the last two clocks before a line start reaches the read side
+together with that start, so the line before may then go either way. Its
+pixels must still all be right if it is not cut.
+
+The first line after the stop that no event can start is the flywheel start
+that stands in for the missing event. With the loss two lines after the stop
+it comes within a clock of the loss in the short geometry, so whether it is
+read depends on the clock ratio. Only ``relock_behind_long``, with clk_word
+80 ppm fast, reads line 50 and cuts it. At full line length the stand-in comes
+about 360 clk_pix before the loss, so line 10 is merged and cut at ``k`` of 0
+and 2 and blank with a pool miss at ``k`` of 4. Two cases move the loss to
+cover the rest. ``relock_stand_in_cut`` (short, ``k`` = 0, loss after 3.3
+lines) merges stand-in line 50 whole and cuts line 51, and
+``line_relock_stand_in`` (full line, ``k`` = 2, loss after 3 lines) merges
+line 10 whole and leaves line 11 blank with a pool miss.
+
+The relock checks are seen to fail on faults that ``+inject`` plants in the
+bench, each required to fail with its own message. The older ones are a live
+line before line 0, a repeated line index, a second line of another length
+and, without ``+inject``, a missed phase. Four more act on the first stand-in
+line that fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Relock
+     - Message
+   * - ``whole`` (a whole line taken as blank)
+     - full line, line 18 + 1,600 clk_pix, ``k`` = 2
+     - ``line 10 was whole in the pool before the stop and is blank``
+   * - ``word`` (raw word 8 expected one higher)
+     - the same
+     - ``line 10 pixel 8: zl 018 zs 018, expected 019``
+   * - ``cut`` (``lt_cut`` taken as low)
+     - the same
+     - ``line 10 was read when the loss came and lt_cut is low``
+   * - ``miss`` (the pool miss not counted)
+     - full line, line 20 + 1,600 clk_pix, ``k`` = 4
+     - ``line 10 is not whole and pool_miss rose by 0``
+
+A run in which no line fits the fault fails as well. ``run.sh`` takes its RTL
+from the ``rtl/`` beside its own ``tests/``, so for the RTL of commit 1bd5b32
+it was run from a folder of links to that commit's ``rtl/`` and ``model/`` and
+to the tests of commit 5f354b9, with a build folder of its own. Every run
+below used ``UNIT_JOBS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Tests
+     - Result
+   * - fed4eb8 (scheduler of ada78b8)
+     - fed4eb8
+     - fail, five relock cases with ``line 50 after the loss is not blank``
+       (``relock_behind_long``) or ``line 10`` (``line_relock_runt``,
+       ``line_relock_repeat``, ``line_relock_runt_ahead``,
+       ``line_relock_long_ahead``)
+   * - fed4eb8
+     - 5f354b9
+     - pass, 66 s from an empty build folder, 22 relock cases, eight relock
+       faults caught
+   * - 1bd5b32
+     - 5f354b9
+     - fail, nine relock cases. Whole stand-in lines are blank in
+       ``relock_behind_long``, ``line_relock_runt``, ``line_relock_repeat``,
+       ``line_relock_runt_ahead``, ``line_relock_long_ahead``,
+       ``relock_stand_in_cut`` and ``line_relock_stand_in``, and stand-ins
+       that were not whole count no pool miss in ``line_relock_runt_repeat``,
+       ``line_relock_late`` and ``line_relock_stand_in``. The ``word`` and
+       ``cut`` faults find no line to act on, because line 10 is never read
+       there, and ``miss`` fails with ``pool_miss rose by 65535``, because
+       that RTL counts no miss to take away
+
+The RTL of 1bd5b32 behaves as the specification of its time required, where a
+stand-in needed the good header of the slot's trailing half line, so a
+stopped sensor left the line blank without a lookup.
+
 Host registers
 ~~~~~~~~~~~~~~
 
