@@ -828,9 +828,12 @@ running.
 
 A stopped sensor raises no more events, and the loss is seen only when the
 clock monitor closes its window or the receiver has counted four bad half
-lines. No header comes after the stop, so the scheduler does not
-stand in for the missing events (Alignment, scheduling and latency) and drops
-out of step at the first of them, and every line from there is blank.
+lines. Until then the scheduler's own starts stand in for the missing
+events (Alignment, scheduling and latency). Each reads its line if it reached
+the pool whole before the stop and is blank with a pool miss otherwise, and a
+read that the loss interrupts is flagged as cut (Cut lines). From the loss on
+the scheduler is out of step, and every line up to the first live line 0 is
+blank.
 
 Recovery runs in this order:
 
