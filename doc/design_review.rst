@@ -18,7 +18,8 @@ hand through the RTL and run on the receiver unit testbench, R43 from the
 I/O timing budgets, and R44 from a four-state run of the host cases. R45 to
 R53 were found in the placed and routed design of release 1.4 and main after
 it, with directed cases at the pins and by working through the RTL, the
-constraints and the flow. A test that has no recorded
+constraints and the flow, and R54 and R55 in that of release 1.5 in the same
+way. A test that has no recorded
 run is marked not yet run.
 
 Rows G1 to G4 come from the review of the architecture's ghost rejection
@@ -626,9 +627,7 @@ from the specification's rule.
        and every later start needed the step.
      - high
      - A flywheel start stands in for the missing event while the channel is
-       live and in step and the pool has taken the good header of the slot's
-       trailing half line. Without that header the start leaves its line
-       blank but holds the step while the channel stays live.
+       live and in step (R54).
      - top-level case ``bad_start`` (slot 44 on two channels, blanking slots
        ``HEIGHT`` and ``HEIGHT + 2``), merge unit cases ``skip``,
        ``skip_k4`` and ``line_skip``
@@ -715,6 +714,32 @@ from the specification's rule.
        rejects a copy with PLL B at CPHASE 4, FPHASE 0.
      - ``tests/pins/test_check_pll.sh`` in ``make test``
      - run, passes on abf375c
+   * - R54
+     - With both half lines of one active slot bad and the lock held, the
+       flywheel start of that slot left line ``n - 4`` blank without a pool
+       lookup, although it was whole in the pool, because it stood in only
+       after a good header of the slot's trailing half line. At ``k = 3``
+       and slot 63 lines 58 to 63 went out blank, and at ``k = 4`` the
+       missing short half line counted no pool miss.
+     - high
+     - The flywheel start stands in whenever the channel is live and in
+       step. After a sensor stop its line is whole in the pool or counts a
+       miss, and a read that the loss interrupts is flagged as cut.
+     - top-level case ``both_bad``, merge unit relock cases with a sensor
+       stop (``relock_stand_in_cut``, ``line_relock_stand_in`` and five
+       others)
+     - RESULT_R54
+   * - R55
+     - ``LATE_SWAPS`` counted a late swap at the frame start after every
+       incomplete frame, and at the flywheel frame starts of a loss or
+       ``RESET_CTRL.chan``. The builder raises ``cw_commit`` in the cycle in
+       which ``tile_stats`` still offers the bank, and the offer won, so
+       curves stayed owed after every build.
+     - medium
+     - The commit clears the owed curves ahead of a new offer.
+     - top-level case ``stats_incomplete``, and the counter checks of the
+       reset cases
+     - RESULT_R55
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives
