@@ -116,6 +116,14 @@ module channel_bench #(
   int     hole_first;
   int     hole_blank;
 
+  // Bad half line pair: with +bad_pair_slotC=S sensor C spoils both half
+  // lines of slot S of frame +bad_start_frame, each in the way that
+  // pair_flip gives for the channel, so long line S and short line S - k
+  // never reach the pool. Both quad rows must go out blank and every other
+  // line bit-exact.
+  int     bad_pair_slot;
+  int     hole_second;
+
   // Channel cut: with +cut_line=N and channel C in +cut_mask, the host resets
   // the channel while the merge reads line N of the cut frame, with the
   // sensor sending on. Line N - 1 may be cut, line N and every later line
@@ -168,7 +176,14 @@ module channel_bench #(
     if (!$value$plusargs("bad_start_frame=%d", bad_start_frame)) bad_start_frame = 1;
     if (!$value$plusargs($sformatf("bad_start_slot%0d=%%d", CHANNEL), bad_start_slot)) bad_start_slot = -1;
     hole_first = bad_start_slot >= 0 && bad_start_slot < HEIGHT ? bad_start_slot & ~1 : -1;
+    hole_second = -1;
     hole_blank = 0;
+    if (!$value$plusargs($sformatf("bad_pair_slot%0d=%%d", CHANNEL), bad_pair_slot)) bad_pair_slot = -1;
+    if (bad_pair_slot >= 0 && bad_pair_slot < HEIGHT) begin
+      hole_first = bad_pair_slot & ~1;
+      if (bad_pair_slot >= frame_k[clamp_frame(bad_start_frame)])
+        hole_second = (bad_pair_slot - frame_k[clamp_frame(bad_start_frame)]) & ~1;
+    end
     if (!$value$plusargs("cut_line=%d", cut_line)) cut_line = -1;
     if (!$value$plusargs("cut_mask=%h", cut_mask)) cut_mask = 0;
     cut_channel = cut_line >= 0 && cut_mask[CHANNEL];
@@ -447,8 +462,9 @@ module channel_bench #(
     // Only a frame broken in an active slot loses lines
     for (int f = 0; f < frames; f++)
       if ((frame_state[f] == BROKEN) != (f == bad_start_frame && hole_first >= 0))
-        fail($sformatf("frame %0d has state %0d, and the sensor breaks the start sync of slot %0d in frame %0d",
-                       f, frame_state[f], bad_start_slot, bad_start_frame));
+        fail($sformatf("frame %0d has state %0d, and the sensor spoils slot %0d in frame %0d",
+                       f, frame_state[f], bad_pair_slot >= 0 ? bad_pair_slot : bad_start_slot,
+                       bad_start_frame));
 
     // A board reset also loses the lines still in the pipeline, about 6.1
     // lines of latency plus the line being sent
@@ -899,6 +915,26 @@ module channel_bench #(
     return f < 0 ? 0 : (f >= frames ? frames - 1 : f);
   endfunction
 
+  // Bits that a bad half line pair flips in word 3 (XY) to 7 (H3) of a lane.
+  // Each channel spoils its two half lines in two of these ways:
+  //   XY protection bit on one lane   long of channel 0, short of channel 2
+  //   H1 or H3 bit shown as 0 set     short of channel 0, short of channel 3
+  //   H0 E against the start sync     long of channel 1
+  //   H0 V against the start sync     long of channel 2
+  //   one lane's H1 or H2 differs     short of channel 1, long of channel 3
+  function automatic logic [9:0] pair_flip(input int lane, input bit exposure, input int offset);
+    case ({2'(CHANNEL), exposure})
+      3'b000:  return offset == 3 && lane == 0 ? 10'h004 : 10'h000;
+      3'b001:  return offset == 5 ? 10'h200 : 10'h000;
+      3'b010:  return offset == 4 ? 10'h080 : 10'h000;
+      3'b011:  return offset == 6 && lane == 1 ? 10'h001 : 10'h000;
+      3'b100:  return offset == 4 ? 10'h040 : 10'h000;
+      3'b101:  return offset == 3 && lane == 2 ? 10'h010 : 10'h000;
+      3'b110:  return offset == 5 && lane == 3 ? 10'h001 : 10'h000;
+      default: return offset == 7 ? 10'h100 : 10'h000;
+    endcase
+  endfunction
+
   // Frame of a word: the last one that starts at or before it
   function automatic int word_frame(input longint word_index);
     int frame;
@@ -913,6 +949,7 @@ module channel_bench #(
     int position, slot, frame, owner, line, offset, pixel;
     bit exposure, blank, first;
     logic [15:0] time_value;
+    logic [9:0] flip;
 
     frame = word_frame(word_index);
     from_start = word_index - frame_word(frame);
@@ -957,22 +994,26 @@ module channel_bench #(
         return sensor_xy(1'b0, blank, 1'b0) ^ 10'h004;
     end
 
+    flip = 10'h000;
+    if (frame == bad_start_frame && slot == bad_pair_slot)
+      flip = pair_flip(lane, exposure, offset);
+
     if (offset == 0 || offset == WIDTH / 4 + 8)
       return 10'h3ff;
     if (offset == 1 || offset == 2 || offset == WIDTH / 4 + 9 || offset == WIDTH / 4 + 10)
       return 10'h000;
     if (offset == 3)
-      return sensor_xy(exposure, blank, 1'b0);
+      return sensor_xy(exposure, blank, 1'b0) ^ flip;
     if (offset == WIDTH / 4 + 11)
       return sensor_xy(exposure, blank, 1'b1);
     if (offset == 4)
-      return {1'b0, first, exposure, blank, 6'(line >> 5)};
+      return {1'b0, first, exposure, blank, 6'(line >> 5)} ^ flip;
     if (offset == 5)
-      return {5'b00000, 5'(line)};
+      return {5'b00000, 5'(line)} ^ flip;
     if (offset == 6)
-      return {2'b00, time_value[15:8]};
+      return {2'b00, time_value[15:8]} ^ flip;
     if (offset == 7)
-      return {2'b00, time_value[7:0]};
+      return {2'b00, time_value[7:0]} ^ flip;
     if (offset < WIDTH / 4 + 8 && !blank) begin
       pixel = 4 * (offset - 8) + lane;
       return raw[((owner * 2 + int'(exposure)) * HEIGHT + line) * WIDTH + pixel][9:0];
@@ -1455,10 +1496,13 @@ module channel_bench #(
     if (frame_state[frame] == LOST)
       return;
 
-    // The quad row of a broken start sync
-    if (frame_state[frame] == BROKEN && line >> 1 == hole_first >> 1) begin
+    // The quad rows of a broken start sync or a bad pair
+    if (frame_state[frame] == BROKEN && (line >> 1 == hole_first >> 1 || line >> 1 == hole_second >> 1)) begin
       if (flag_b)
         hole_blank++;
+      else if (bad_pair_slot >= 0)
+        fail($sformatf("frame %0d line %0d is not flagged blank, and both half lines of slot %0d were bad",
+                       frame, line, bad_pair_slot));
       else
         fail($sformatf("frame %0d line %0d is not flagged blank, and the long half line of slot %0d had a broken start sync",
                        frame, line, bad_start_slot));
@@ -1594,6 +1638,10 @@ module channel_bench #(
     if (bad_start_slot >= 0)
       $display("ch%0d: start sync of slot %0d broken in frame %0d, %0d lines of its quad row blank", CHANNEL,
                bad_start_slot, bad_start_frame, hole_blank);
+    if (bad_pair_slot >= 0)
+      $display("ch%0d: both half lines of slot %0d bad in frame %0d, %0d of lines %0d, %0d, %0d and %0d blank",
+               CHANNEL, bad_pair_slot, bad_start_frame, hole_blank, hole_first, hole_first + 1, hole_second,
+               hole_second + 1);
     for (int f = 0; f < frames; f++)
       if (blank_from[f] < HEIGHT && lines_seen[f*HEIGHT+blank_from[f]] == 0)
         fail($sformatf("frame %0d line %0d never came out after the channel was cut", f, blank_from[f]));

@@ -86,6 +86,9 @@ case_setup() {
     bad_start)      geometry=short; writer=tb;    model_case=bad_start;  frames=3
                     case_args=(+bad_start_frame=1 +bad_start_slot0=44 +bad_start_slot1=44 +bad_start_slot2=96
                                +bad_start_slot3=98) ;;
+    both_bad)       geometry=short; writer=tb;    model_case=both_bad;   frames=3
+                    case_args=(+bad_start_frame=1 +bad_pair_slot0=63 +bad_pair_slot1=13 +bad_pair_slot2=83
+                               +bad_pair_slot3=57) ;;
     chan_cut)       geometry=short; writer=tb;    model_case=chan_cut;   frames=3
                     case_args=(+cut_line=77 +cut_mask=7 +lock_slot=93 +lock_phase=0.0) ;;
     reset_blank)    geometry=short; writer=model; model_case=basic;      frames=2; case_args=(+restart) ;;

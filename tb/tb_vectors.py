@@ -48,6 +48,18 @@ def bad_start_slots(geom):
     return (44, 44, geom.height, geom.height + 2)
 
 
+# both_bad: in frame 1 each sensor spoils the long and the short half line of
+# one active slot, so long line S and short line S - k never reach the pool
+# and both quad rows go out blank. Channel 2 keeps its k of 4, the others run
+# at k = 3 (run_top.sh gives the bench the same slots).
+BOTH_BAD_K = (3, 3, 4, 3)
+BOTH_BAD_SLOTS = (63, 13, 83, 57)
+
+
+def quad_row(line):
+    return (line & ~1, (line & ~1) + 1)
+
+
 # chan_cut: in frame 1 RESET_CTRL cuts channels 0 to 2 and the sensor of
 # channel 3 loses lane sync, and each channel is back for frame 2
 CUT_FRAME = 1
@@ -61,7 +73,13 @@ def plan_channel(case, index, frames, geom):
         slot = bad_start_slots(geom)[index]
         if slot < geom.height:
             plan[BAD_START_FRAME] = (plan[BAD_START_FRAME][0], vectors.BROKEN)
-            rows = (slot & ~1, (slot & ~1) + 1)
+            rows = quad_row(slot)
+    if case == "both_bad" and frames > BAD_START_FRAME:
+        k = BOTH_BAD_K[index]
+        plan = [(k, vectors.LIVE) for _ in range(frames)]
+        plan[BAD_START_FRAME] = (k, vectors.BROKEN)
+        slot = BOTH_BAD_SLOTS[index]
+        rows = quad_row(slot) + quad_row(slot - k)
     if case == "chan_cut" and frames > CUT_FRAME:
         plan[CUT_FRAME] = (plan[CUT_FRAME][0], vectors.UNLOCK)
     return plan, rows
@@ -96,7 +114,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
     parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "held", "bad_start",
-                                          "chan_cut"), required=True)
+                                          "both_bad", "chan_cut"), required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -112,7 +130,7 @@ def main():
                                  % (HELD_CHANNEL, HELD_FRAME)}
         vectors.frame_plan = held_plan(vectors.frame_plan)
 
-    if args.case in ("bad_start", "chan_cut"):
+    if args.case in ("bad_start", "both_bad", "chan_cut"):
         summary = write_planned(args.out, args.case, args.frames, geom)
     else:
         summary = vectors.write_case(args.out, model_case, args.frames, geom)

@@ -140,6 +140,15 @@ class VectorTest(unittest.TestCase):
         live = list(channel.run([f._replace(live=True) for f in inputs[:2]], GEOM, fixed))
         check.require_equal("rows of the broken frame", live[1]["out"][:44], out[1, :44])
 
+    def test_bad_pair_plan(self):
+        """tb_vectors.py both_bad blanks the quad rows of long line S and short line S - k."""
+        expected = {0: (3, (62, 63, 60, 61)), 1: (3, (12, 13, 10, 11)), 2: (4, (82, 83, 78, 79)),
+                    3: (3, (56, 57, 54, 55))}
+        for index, (k, rows) in expected.items():
+            plan, planned_rows = tb_vectors.plan_channel("both_bad", index, 3, GEOM)
+            self.assertEqual(plan, [(k, vectors.LIVE), (k, vectors.BROKEN), (k, vectors.LIVE)])
+            self.assertEqual(planned_rows, rows)
+
     def test_reader_rejects_a_bad_line(self):
         with tempfile.TemporaryDirectory() as directory:
             path = os.path.join(directory, "bad.hex")
