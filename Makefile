@@ -48,8 +48,9 @@ TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-cap
               case-count_loss case-count_saturate case-gtable_dropout case-count_reset case-move_relock \
               case-rst_n_late_swaps case-basic case-ghost_motion case-stream_refresh_urgent fault-n-table \
               case-fsync case-bad_start case-both_bad case-chan_cut fault-reload-rst-n fault-spaced \
-              case-freeze_read case-stream_refresh fault-fsync-ignore case-fsync_host fault-no-polls \
-              fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
+              case-freeze_read case-stream_refresh fault-pair-miss fault-fsync-ignore case-fsync_host \
+              fault-no-polls fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count \
+              fault-count
 CHECKS = top-build top-sim-icarus pack mutants $(TEST_ORDER) \
          unit-pool unit-builder unit-sdram lint model-test accuracy-short pin-check pll-check io-timing \
          flow-check netlist-check jobs-check top-sim top-sim-sync host-sim-capture host-sim-stream host-sim-ghost \
@@ -117,7 +118,7 @@ $(addprefix case-,$(TOP_CASES)): case-%: top-build
 # its case.
 FAULTS := fault-moves fault-header fault-early fault-no-polls fault-far fault-spaced \
           fault-fsync-ignore fault-count fault-ghost-count fault-n-table fault-count-kept \
-          fault-reload-rst-n fault-reload-rst-chan
+          fault-reload-rst-n fault-reload-rst-chan fault-pair-miss
 
 fault-moves: top-build
 	! $(TOP_SHORT) fsync --tag fault -- +wrong_move=1 +host_fault=moves
@@ -173,6 +174,10 @@ fault-reload-rst-chan: top-build
 	! $(TOP_SHORT) ntable_rst_chan --tag fault -- +host_fault=no_reload
 	grep -q 'tb error host: after the commit: N_CTRL\[1\]: register 0x198 reads 00000001, expected 00000003' $(TOP_LOG)/ntable_rst_chan_verilator_fault.log
 
+fault-pair-miss: top-build
+	! $(TOP_SHORT) both_bad --tag fault -- +host_fault=pair_misses
+	grep -q 'tb error host: after the bad half lines: POOL_MISS\[2\] reads 2, 1 expected' $(TOP_LOG)/both_bad_verilator_fault.log
+
 # Pixel-path cases with exposure control in the loop, and the four-state
 # smoke run in Icarus
 top-sim: case-basic case-kswitch case-dropout case-dropout4 case-lock
@@ -199,7 +204,7 @@ host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_u
 
 host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
                  case-rst_n_stopped case-count_loss case-exposure_lag case-rst_n_late_swaps case-reset_blank \
-                 case-bad_start case-both_bad case-chan_cut fault-fsync-ignore fault-count
+                 case-bad_start case-both_bad case-chan_cut fault-fsync-ignore fault-count fault-pair-miss
 
 host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 

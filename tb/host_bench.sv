@@ -2087,6 +2087,65 @@ module host_bench #(
     expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the broken start syncs: IRQ_STATUS loss bits");
   endtask
 
+  // Bad half line pairs
+  // -------------------
+
+  task automatic read_pool_miss(input int c, input int expected, input string what, output int value);
+    logic [31:0] data;
+    read_reg(POOL_MISS + 24'(4 * c), data);
+    value = int'(data);
+    if (expected >= 0 && value != expected)
+      fail($sformatf("%s: POOL_MISS[%0d] reads %0d, %0d expected", what, c, value, expected));
+    $display("[%0t] host: %s: POOL_MISS[%0d] %0d", $time, what, c, value);
+  endtask
+
+  function automatic int pair_slot(input int c);
+    case (c)
+      0: return tb_top.channel0.bad_pair_slot;
+      1: return tb_top.channel1.bad_pair_slot;
+      2: return tb_top.channel2.bad_pair_slot;
+      default: return tb_top.channel3.bad_pair_slot;
+    endcase
+  endfunction
+
+  // Each sensor spoils the long and the short half line of one active slot
+  // in frame 1. Each of the two is one error and keeps its line out of the
+  // pool, so RX_ERRORS and POOL_MISS must both rise by exactly 2, and no
+  // channel may lose lock. The counts before are read ahead of the first bad
+  // half line of every sensor.
+  task automatic case_both_bad();
+    real first, last, earliest, t;
+    int errors_before [4], misses_before [4], value, errors_added, misses_added;
+    for (int c = 0; c < 4; c++) load_frames(c);
+    first = 1.0e30;
+    last = 0.0;
+    earliest = 1.0e30;
+    for (int c = 0; c < 4; c++) begin
+      t = sensor_frame_ns(c, 1) + real'(pair_slot(c)) * LINE_NS;
+      if (t < earliest) earliest = t;
+      if (sensor_frame_ns(c, 1) < first) first = sensor_frame_ns(c, 1);
+      if (sensor_frame_ns(c, 1) > last) last = sensor_frame_ns(c, 1);
+    end
+    delay_until(first + 4.0 * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b0, 0, "before the bad half lines", errors_before[c]);
+      read_pool_miss(c, 0, "before the bad half lines", misses_before[c]);
+    end
+    if ($realtime > earliest)
+      fail($sformatf("the counts before the bad half lines were read by %0.3f us, after the first of them at %0.3f us",
+                     $realtime / 1000.0, earliest / 1000.0));
+
+    delay_until(last + real'(HEIGHT + 8) * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      errors_added = 2 + int'(fault == "pair_errors" && c == 0);
+      misses_added = 2 - int'(fault == "pair_misses" && c == 2);
+      read_count(c, 1'b0, errors_before[c] + errors_added, "after the bad half lines", value);
+      read_pool_miss(c, misses_before[c] + misses_added, "after the bad half lines", value);
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "after the bad half lines: CH_STATUS");
+    expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the bad half lines: IRQ_STATUS loss bits");
+  endtask
+
   // Channel cuts
   // ------------
 
@@ -3401,7 +3460,7 @@ module host_bench #(
     active = active || scenario == "capture_overflow" || scenario == "stream_refresh";
     active = active || scenario == "stream_refresh_urgent";
     active = active || scenario == "freeze_read";
-    active = active || scenario == "bad_start" || scenario == "chan_cut";
+    active = active || scenario == "bad_start" || scenario == "both_bad" || scenario == "chan_cut";
     active = active || scenario == "rst_n_stopped" || scenario == "count_saturate" || scenario == "count_loss" ||
              scenario == "move_relock";
     active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
@@ -3460,6 +3519,7 @@ module host_bench #(
   `HOST_SCENARIO("stream_refresh_urgent", case_stream_refresh_urgent())
   `HOST_SCENARIO("freeze_read", case_freeze_read())
   `HOST_SCENARIO("bad_start", case_bad_start())
+  `HOST_SCENARIO("both_bad", case_both_bad())
   `HOST_SCENARIO("chan_cut", case_chan_cut())
   `HOST_SCENARIO("rst_n_stopped", case_rst_n_stopped())
   `HOST_SCENARIO("count_saturate", case_count_saturate())
