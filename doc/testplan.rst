@@ -169,7 +169,8 @@ The fourth column of ``chN_frames.txt`` gives each frame a state.
    * - 4
      - broken
      - breaks one bit of one lane's start sync in one long half line of an
-       active slot (Broken start syncs) and sends everything else
+       active slot (Broken start syncs), or spoils both half lines of one
+       active slot (Bad half line pairs), and sends everything else
 
 A restart after a stop moves the sensor's timeline by up to two lines either
 way, so the receiver sees a new word phase and the output must rejoin the
@@ -236,6 +237,39 @@ own plan. Its statistics are incomplete (specification, Statistics), so the
 model gives no new curves and no new pair for the next frame. A broken start
 sync in a blanking slot costs no line, and its frame stays live.
 
+Bad half line pairs
+~~~~~~~~~~~~~~~~~~~
+
+``+bad_pair_slotC=S`` makes sensor ``C`` spoil both half lines of slot ``S``
+of frame ``+bad_start_frame``, so that long line ``S`` and short line
+``S - k`` never reach the pool while the receiver keeps its lock. The quad
+rows of both lines must go out flagged blank and every other line of the
+frame bit-exact. Each half line breaks one rule of the interface
+specification (Sensor link), and every other word of the link is right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Long half line
+     - Short half line
+   * - 0
+     - protection bit 2 of the start ``XY`` flipped on lane 0
+     - bit 9 of ``H1`` set on every lane
+   * - 1
+     - E of ``H0`` set on every lane
+     - bit 0 of ``H2`` flipped on lane 1 only
+   * - 2
+     - V of ``H0`` set on every lane
+     - protection bit 4 of the start ``XY`` flipped on lane 2
+   * - 3
+     - bit 0 of ``H1`` flipped on lane 3 only
+     - bit 8 of ``H3`` set on every lane
+
+A bad start sync stops the header check, and every end sync is right, so
+each half line counts exactly one error in ``RX_ERRORS``. The frame has the
+state 4 as for a broken start sync.
+
 Channel cuts
 ~~~~~~~~~~~~
 
@@ -297,8 +331,8 @@ For each line it checks the following.
        line ``N``, lines 0 to ``N - 2`` live, line ``N - 1`` bit-exact or cut
        and line ``N`` onwards flagged blank
    * - Broken frames
-     - the quad row of the broken slot flagged blank, every other line live
-       and bit-exact
+     - the quad row of every line kept out of the pool flagged blank, every
+       other line live and bit-exact
    * - Latency
      - below ``8 HTOTAL`` clk_pix on every compared line, spread over all
        channels and lines within 16 clk_pix
@@ -375,7 +409,7 @@ curves in use, but its statistics count as incomplete, so the next frame keeps
 its curves and its pair. ``write_vectors.py`` writes the basic, dropout, lock,
 exposure and smoke cases. ``tb/tb_vectors.py`` calls the same model for the
 wide geometry, a k sequence that steps from 4 to 0, sensor 1 at ``k`` = 4, and
-the frame plans of ``bad_start`` and ``chan_cut``.
+the frame plans of ``bad_start``, ``both_bad`` and ``chan_cut``.
 
 .. list-table::
    :header-rows: 1
@@ -2528,6 +2562,26 @@ Cases
        loss bits clear at the end. The interface specification does not say
        how many errors one bad lane counts, so only the rise is checked.
      -
+   * - ``both_bad``
+     - ``tb/tb_vectors.py both_bad``, 3 frames, ``k`` of 3, 3, 4 and 3,
+       ``+bad_start_frame=1`` and ``+bad_pair_slotC`` of 63, 13, 83 and 57
+     - In frame 1 every sensor spoils the long and the short half line of
+       one active slot (Bad half line pairs). Lines 62, 63, 60 and 61 of
+       channel 0, 12, 13, 10 and 11 of channel 1, 82, 83, 78 and 79 of
+       channel 2 and 56, 57, 54 and 55 of channel 3 flagged blank, and every
+       other line of every channel bit-exact, lines 58 and 59 of channel 0
+       included, because a missing line event costs only the lines that the
+       bad half lines kept out of the pool (specification, Alignment,
+       scheduling and latency, and Line pool). ``RX_ERRORS`` and
+       ``POOL_MISS`` 0 before the first bad half line and exactly 2 after the
+       frame on every channel, ``CH_STATUS`` live with no loss and the
+       ``IRQ_STATUS`` loss bits clear. With the RTL of commit 1bd5b32 the
+       case fails with 7 errors, ``ch1: frame 1 line 8 is blank`` and line 9,
+       lines 52 and 53 of channel 3 and 58 and 59 of channel 0, and
+       ``after the bad half lines: POOL_MISS[2] reads 1, 2 expected``. There
+       a flywheel start without a good trailing header left line ``S - 4``
+       blank and skipped its lookup. It passes with the RTL of ada78b8.
+     -
    * - ``chan_cut``
      - ``tb/tb_vectors.py chan_cut``, 3 frames, ``+cut_line=77
        +cut_mask=7 +lock_slot=93 +lock_phase=0.0``
@@ -2933,6 +2987,22 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
      - one word beyond the bound
      - ``frame 3: register 0x004 reads 1c1c1c1c``, ``RX_MOVES[0] reads 0, 1
        expected`` and ``frame 3 line 0 is blank`` on every channel
+   * - ``both_bad``, ``pair_misses``
+     - ``POOL_MISS[2]`` expected to rise by 1 (``make fault-pair-miss``)
+     - ``after the bad half lines: POOL_MISS[2] reads 2, 1 expected``
+   * - ``both_bad``, ``pair_errors`` (run by hand)
+     - ``RX_ERRORS[0]`` expected to rise by 3
+     - ``after the bad half lines: RX_ERRORS[0] reads 2, 3 expected``
+   * - ``both_bad``, the RTL of commit 1bd5b32
+     - a flywheel start without a good trailing header leaves its line
+       blank and counts no pool miss
+     - ``ch1: frame 1 line 8 is blank``, then ``after the bad half lines:
+       POOL_MISS[2] reads 1, 2 expected``
+   * - ``both_bad``, planted in ``align_merge.sv`` of ada78b8
+     - a line is found by its long half alone
+     - ``ch1: frame 1 line 10 is not flagged blank, and both half lines of
+       slot 13 were bad``, the short line's quad row of every channel, and
+       ``POOL_MISS[0] reads 1, 2 expected``
    * - ``capture_overflow``, ``no_polls``
      - no host reads in sensor frame 2, so the slower SDRAM is alone
      - ``0 write FIFO overflows in sensor frame 2, one expected``
