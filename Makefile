@@ -46,7 +46,7 @@ TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-cap
               case-ntable_rst_chan case-rst_n_restart case-ntable case-ntable_rst_n case-rst_n_stopped \
               case-ghost_dropout case-resets fault-reload-rst-chan case-reset_blank case-gtable \
               case-count_loss case-count_saturate case-gtable_dropout case-count_reset case-move_relock \
-              case-rst_n_late_swaps case-basic case-ghost_motion case-stream_refresh_urgent fault-n-table \
+              case-stats_incomplete case-rst_n_late_swaps case-basic case-ghost_motion case-stream_refresh_urgent fault-n-table \
               case-fsync case-bad_start case-chan_cut fault-reload-rst-n fault-spaced \
               case-freeze_read case-stream_refresh fault-fsync-ignore case-fsync_host fault-no-polls \
               fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count fault-count
@@ -107,7 +107,7 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              capture_overflow stream_refresh stream_refresh_urgent \
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
              ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan exposure_lag rst_n_late_swaps \
-             bad_start chan_cut reset_blank
+             bad_start chan_cut reset_blank stats_incomplete
 
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*
@@ -185,9 +185,10 @@ top-sim-icarus:
 top-sim-sync: case-fsync case-fsync_jitter case-count_saturate case-move_relock fault-moves
 
 # Host port, capture, g tables, per-domain resets, receiver counts, flags of
-# broken start syncs, cut lines and the lines after a reset, write FIFO
-# overflow, a refresh in the dummy clocks (also one forced at seven postponed)
-# and ghost rejection through the pins, each group with its planted faults
+# broken start syncs and the late swaps after them, cut lines and the lines
+# after a reset, write FIFO overflow, a refresh in the dummy clocks (also one
+# forced at seven postponed) and ghost rejection through the pins, each group
+# with its planted faults
 host-sim: host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets
 
 host-sim-capture: case-capture case-capture_loss case-capture_reset case-gtable case-gtable_dropout \
@@ -198,7 +199,7 @@ host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_u
 
 host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
                  case-rst_n_stopped case-count_loss case-exposure_lag case-rst_n_late_swaps case-reset_blank \
-                 case-bad_start case-chan_cut fault-fsync-ignore fault-count
+                 case-bad_start case-chan_cut case-stats_incomplete fault-fsync-ignore fault-count
 
 host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 

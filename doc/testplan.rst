@@ -375,7 +375,7 @@ curves in use, but its statistics count as incomplete, so the next frame keeps
 its curves and its pair. ``write_vectors.py`` writes the basic, dropout, lock,
 exposure and smoke cases. ``tb/tb_vectors.py`` calls the same model for the
 wide geometry, a k sequence that steps from 4 to 0, sensor 1 at ``k`` = 4, and
-the frame plans of ``bad_start`` and ``chan_cut``.
+the frame plans of ``bad_start``, ``stats_incomplete`` and ``chan_cut``.
 
 .. list-table::
    :header-rows: 1
@@ -2579,6 +2579,23 @@ Cases
        0, because the first frame start of each channel swaps in the default
        curves (specification, Curve builder).
      -
+   * - ``stats_incomplete``
+     - ``tb/tb_vectors.py stats_incomplete``, 4 frames,
+       ``+bad_start_frame=1`` and ``+bad_start_slotC`` of 9, 50 and 95 on
+       channels 0 to 2
+     - In frame 1 sensors 0 to 2 break a start sync in an active slot
+       (Broken start syncs), so lines 8 and 9, 50 and 51, and 94 and 95 go
+       out blank and that frame's statistics are incomplete. Sensor 3 sends
+       frame 1 whole. The model keeps the curves and the exposure pair of
+       frame 1 for frame 2 of channels 0 to 2 and builds new ones for
+       channel 3, and the channel benches match every line of frames 2 and
+       3 bit-exact. ``LATE_SWAPS`` of every channel and the late-swap bits
+       of ``CH_STATUS`` are read four lines after the frame start of sensor
+       frames 1, 2 and 3 on every channel, and all must be 0. An incomplete
+       bank owes no curves and every build is on time, so no frame start
+       counts a late swap (specification, Curve builder). The case fails on
+       the RTL of 1bd5b32 (Checks seen to fail).
+     -
    * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
      - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
        ``tb/tb_vectors.py lock4`` at 2048 x 96, line 2200, 5 frames
@@ -2879,6 +2896,11 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
    * - ``capture_reset``, planted in ``sdram_ctrl.sv``
      - the restart skips PRECHARGE ALL (R4)
      - ``sdram_model: ERROR ... AUTO REFRESH with bank 0 never precharged``
+   * - ``stats_incomplete``, RTL of 1bd5b32 in ``DUT_FILES``
+     - the tone map keeps curves owed after every build
+     - ``after the incomplete frame: LATE_SWAPS[0] reads 1, 0 expected``,
+       the same for channels 1 and 2, and ``CH_STATUS reads 07171717, a
+       late swap seen``. Channel 3, whose frame 1 was whole, reads 0
    * - ``capture``, ``sdram_ctrl.sv`` of the working tree
      - see Results
      - ``first capture: slot 0 header 00000000 04000010 00000060 00000000``

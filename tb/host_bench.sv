@@ -32,7 +32,7 @@ module host_bench #(
   localparam int  FRAME_PIXELS = WIDTH * HEIGHT;
   localparam int  LINE_WORDS  = WIDTH / 2;
   localparam int  PRINT_LIMIT = 8;
-  localparam int  LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3;
+  localparam int  LOST = 0, LIVE = 1, STOP = 2, UNLOCK = 3, BROKEN = 4;
 
   // The merge starts line 0 of a sensor frame about four lines plus
   // READ_DELAY after the frame's first slot reaches the pins. A frame start is
@@ -3365,11 +3365,18 @@ module host_bench #(
   // whose statistics are incomplete, so they owe no curves and count nothing
   task automatic check_live_swaps(input string what);
     logic [31:0] value;
+    int counts [4];
     for (int c = 0; c < 4; c++) begin
       read_reg(LATE_SWAPS + 24'(4 * c), value);
+      counts[c] = int'(value);
       if (value !== 32'h0)
         fail($sformatf("%s: LATE_SWAPS[%0d] reads %0d, 0 expected", what, c, value));
     end
+    read_reg(CH_STATUS, value);
+    if ((value & 32'h1010_1010) !== 32'h0)
+      fail($sformatf("%s: CH_STATUS reads %08x, a late swap seen", what, value));
+    $display("[%0t] host: %s: LATE_SWAPS %0d %0d %0d %0d, CH_STATUS %08x", $time, what,
+             counts[0], counts[1], counts[2], counts[3], value);
   endtask
 
   task automatic case_rst_n_late_swaps();
@@ -3379,6 +3386,48 @@ module host_bench #(
     wait (tb_top.rst_n === 1'b0);
     wait (tb_top.rst_n === 1'b1);
     check_fill_swaps($realtime, "after rst_n");
+  endtask
+
+  // Statistics left incomplete
+  // --------------------------
+
+  // Reads a few lines after the scheduler frame start of sensor frame f on
+  // every channel
+  task automatic wait_frame_starts(input int f);
+    real t;
+    t = 0.0;
+    for (int c = 0; c < 4; c++)
+      if (sensor_frame_ns(c, f) > t) t = sensor_frame_ns(c, f);
+    delay_until(t + LEAD_NS + 4.0 * LINE_NS);
+    for (int c = 0; c < 4; c++)
+      if (vector_frame(c, sched_index(c, $realtime)) != f)
+        fail($sformatf("channel %0d is not merging sensor frame %0d four lines after its start", c, f));
+  endtask
+
+  // A broken start sync in an active slot of frame 1 leaves that frame's
+  // statistics incomplete, so the next frame start owes no curves and keeps
+  // the old ones without a late swap. Every build is on time, so the count
+  // stays 0 on every channel, broken or whole, up to the start after that.
+  task automatic case_stats_incomplete();
+    int broken, whole;
+    broken = 0;
+    whole = 0;
+    for (int c = 0; c < 4; c++) begin
+      load_frames(c);
+      if (frames[c] < 4) fail($sformatf("channel %0d has %0d frames, 4 needed", c, frames[c]));
+      else if (frame_state[c][1] == BROKEN) broken++;
+      else if (frame_state[c][1] == LIVE) whole++;
+    end
+    if (broken == 0 || whole == 0)
+      fail($sformatf("frame 1 is broken on %0d channels and whole on %0d, at least one of each needed",
+                     broken, whole));
+
+    wait_frame_starts(1);
+    check_live_swaps("before the incomplete frame");
+    wait_frame_starts(2);
+    check_live_swaps("after the incomplete frame");
+    wait_frame_starts(3);
+    check_live_swaps("a frame after the incomplete frame");
   endtask
 
   initial begin
@@ -3406,7 +3455,8 @@ module host_bench #(
              scenario == "move_relock";
     active = active || scenario == "ghost_motion" || scenario == "ntable" || scenario == "ntable_rst_n" ||
              scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
-    active = active || scenario == "exposure_lag" || scenario == "rst_n_late_swaps";
+    active = active || scenario == "exposure_lag" || scenario == "rst_n_late_swaps" ||
+             scenario == "stats_incomplete";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -3473,6 +3523,7 @@ module host_bench #(
   `HOST_SCENARIO("capture_full", case_capture_full())
   `HOST_SCENARIO("exposure_lag", case_exposure_lag())
   `HOST_SCENARIO("rst_n_late_swaps", case_rst_n_late_swaps())
+  `HOST_SCENARIO("stats_incomplete", case_stats_incomplete())
 
   `undef HOST_SCENARIO
 

@@ -86,6 +86,8 @@ case_setup() {
     bad_start)      geometry=short; writer=tb;    model_case=bad_start;  frames=3
                     case_args=(+bad_start_frame=1 +bad_start_slot0=44 +bad_start_slot1=44 +bad_start_slot2=96
                                +bad_start_slot3=98) ;;
+    stats_incomplete) geometry=short; writer=tb;  model_case=stats_incomplete; frames=4
+                    case_args=(+bad_start_frame=1 +bad_start_slot0=9 +bad_start_slot1=50 +bad_start_slot2=95) ;;
     chan_cut)       geometry=short; writer=tb;    model_case=chan_cut;   frames=3
                     case_args=(+cut_line=77 +cut_mask=7 +lock_slot=93 +lock_phase=0.0) ;;
     reset_blank)    geometry=short; writer=model; model_case=basic;      frames=2; case_args=(+restart) ;;

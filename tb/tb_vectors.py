@@ -41,10 +41,14 @@ def held_plan(plan):
 # line, on channels 0 and 1 in active slot 44 and on channels 2 and 3 in the
 # blanking slots HEIGHT and HEIGHT + 2 (run_top.sh gives the bench the same
 # slots). Only an active slot costs lines, the two of its quad row.
+# stats_incomplete breaks active slots 9, 50 and HEIGHT - 1 on channels 0 to
+# 2, and channel 3 sends every start sync whole.
 BAD_START_FRAME = 1
 
 
-def bad_start_slots(geom):
+def bad_start_slots(case, geom):
+    if case == "stats_incomplete":
+        return (9, 50, geom.height - 1, None)
     return (44, 44, geom.height, geom.height + 2)
 
 
@@ -57,9 +61,9 @@ def plan_channel(case, index, frames, geom):
     """(k, state) of every frame, and the rows that frame 1 loses."""
     plan = [(vectors.BASIC_K[index], vectors.LIVE) for _ in range(frames)]
     rows = ()
-    if case == "bad_start" and frames > BAD_START_FRAME:
-        slot = bad_start_slots(geom)[index]
-        if slot < geom.height:
+    if case in ("bad_start", "stats_incomplete") and frames > BAD_START_FRAME:
+        slot = bad_start_slots(case, geom)[index]
+        if slot is not None and slot < geom.height:
             plan[BAD_START_FRAME] = (plan[BAD_START_FRAME][0], vectors.BROKEN)
             rows = (slot & ~1, (slot & ~1) + 1)
     if case == "chan_cut" and frames > CUT_FRAME:
@@ -96,7 +100,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
     parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "held", "bad_start",
-                                          "chan_cut"), required=True)
+                                          "stats_incomplete", "chan_cut"), required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -112,7 +116,7 @@ def main():
                                  % (HELD_CHANNEL, HELD_FRAME)}
         vectors.frame_plan = held_plan(vectors.frame_plan)
 
-    if args.case in ("bad_start", "chan_cut"):
+    if args.case in ("bad_start", "stats_incomplete", "chan_cut"):
         summary = write_planned(args.out, args.case, args.frames, geom)
     else:
         summary = vectors.write_case(args.out, model_case, args.frames, geom)
