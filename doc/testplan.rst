@@ -2619,12 +2619,12 @@ and ``resets``. ``CLK_COUNT`` must be within 2% of 5,120 scaled to the
 monitor window of the geometry (1,280 for the 1,024-cycle window of the short
 one), ``RX_ERRORS`` must be 0, and ``RX_ERRORS``, ``POOL_MISS``,
 ``LATE_SWAPS`` and ``CLAMP_COUNT`` must equal the DUT's own counters when the
-read returns. ``LATE_SWAPS`` is 0 at that point, or 1 on the channel that
-``resets`` resets while its curves are owed (abf375c). They are also read in
-``fsync_host`` and ``rst_n_restart``, always while the sensors still send,
-because a sensor model goes quiet four frames after its vectors end and its
-receiver then counts errors. At full line length the read-back of a frame
-takes 16 ms, longer than those four frames.
+read returns. ``LATE_SWAPS`` must be 0, because every build of these cases
+is on time, and on ada78b8 it is 0 on every channel (Late swaps). They are
+also read in ``fsync_host`` and ``rst_n_restart``, always while the sensors
+still send, because a sensor model goes quiet four frames after its vectors
+end and its receiver then counts errors. At full line length the read-back
+of a frame takes 16 ms, longer than those four frames.
 
 Board reset after start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2901,6 +2901,9 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
      - ``after the incomplete frame: LATE_SWAPS[0] reads 1, 0 expected``,
        the same for channels 1 and 2, and ``CH_STATUS reads 07171717, a
        late swap seen``. Channel 3, whose frame 1 was whole, reads 0
+   * - ``resets``, RTL of 1bd5b32 in ``DUT_FILES``
+     - as above
+     - ``LATE_SWAPS[1] reads 1, 0 expected with every build on time``
    * - ``capture``, ``sdram_ctrl.sv`` of the working tree
      - see Results
      - ``first capture: slot 0 header 00000000 04000010 00000060 00000000``
@@ -3057,8 +3060,8 @@ to the controller, and the figures below come from that copy.
    * - SDRAM model
      - no error, refresh debt 0, margin 8 of 8 in every case
    * - counters
-     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 0 to 4 (1 to 4
-       before release 1.5)
+     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 1 to 4
+       on that tree, and 0 on ada78b8 (Late swaps)
 
 Frame sync, board reset and full line length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3497,6 +3500,88 @@ Not covered here: a move right after a relock from a clock loss
 (``move_relock`` relocks after a loss of lane sync with the clock running),
 the counts at saturation reached by real errors alone, a runt clk_word edge,
 and any of the four cases at full size or in Icarus.
+
+Late swaps
+~~~~~~~~~~
+
+A frame start swaps in the back curve bank only when the builder has
+committed it, and otherwise keeps the old curves. It counts a late swap only
+when curves are owed, from the offer of a complete statistics bank to the
+commit of its curves (specification, Curve builder). In the short geometry
+every build ends long before the next frame start, so no case may count one.
+
+On 1bd5b32 the builder raised its commit in the cycle in which
+``tile_stats`` still offered the bank, and the offer won, so curves stayed
+owed after every build. Every later frame start without a commit then
+counted a late swap. That is the start after an incomplete frame, and every
+flywheel start during a loss, a ``RESET_CTRL.chan`` or the silence of the
+sensor models after their last frame. On ada78b8 the commit wins.
+
+We ran the cases below on 2026-12-24 in Verilator with the testbench of
+this commit, on the RTL of ada78b8 and on that of 1bd5b32 passed in
+``DUT_FILES``. The reads are the host bench's register reads of channels 0
+to 3 (the counter registers, or the late-swap reads of ``rst_n_late_swaps``
+and ``stats_incomplete``). The end count is the tone map's own, which every
+host case prints at the end of the run (``host: LATE_SWAPS at the end``) and
+none checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reads on 1bd5b32
+     - Reads on ada78b8
+     - End count on 1bd5b32
+     - End count on ada78b8
+   * - ``stats_incomplete``
+     - 0 0 0 0 after frame start 1, then 1 1 1 0 after frame starts 2
+       and 3 (fails)
+     - 0 0 0 0 at each
+     - 1 1 1 0
+     - 0 0 0 0
+   * - ``resets``
+     - 0 1 0 0 (fails)
+     - 0 0 0 0
+     - 0 1 0 0
+     - 0 0 0 0
+   * - ``rst_n_late_swaps``
+     - 0 at each of its three reads
+     - 0 at each
+     - 0 0 0 0
+     - 0 0 0 0
+   * - ``rst_n_restart``
+     - 0 0 0 0
+     - 0 0 0 0
+     - 2 2 2 2
+     - 0 0 0 0
+   * - ``ntable_rst_chan``
+     - not read
+     - not read
+     - 0 1 0 0
+     - 0 0 0 0
+   * - ``ghost_dropout``
+     - not read
+     - not read
+     - 0 2 0 0
+     - 0 0 0 0
+   * - ``capture_loss``
+     - not read
+     - not read
+     - 7 9 7 7
+     - 0 0 0 0
+   * - ``capture``, ``gtable``, ``fsync_host``
+     - not run
+     - 0 0 0 0
+     - not run
+     - 0 0 0 0
+
+``capture_loss`` and ``rst_n_restart`` read captured frames back over QSPI
+long after their vectors end (until 6 ms and 4 ms of simulated time), while
+the sensor models are silent and every channel free-runs. On 1bd5b32 those
+frame starts counted on every channel. On ada78b8 ``stats_incomplete``
+passed in 64 s and ``bad_start`` passed as well. Not run: ``capture_full``
+and ``make host-wide``, whose counter registers must now read 0 as well,
+and ``stats_incomplete`` in Icarus or under ``make coverage``.
 
 
 Ghost rejection cases

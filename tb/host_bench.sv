@@ -775,6 +775,8 @@ module host_bench #(
       read_reg(LATE_SWAPS + 24'(4 * c), value);
       if (PROBES && value !== 32'(probe_late_swaps[c]))
         fail($sformatf("LATE_SWAPS[%0d] reads %0d, the tone map has %0d", c, value, probe_late_swaps[c]));
+      else if (value != 0)
+        fail($sformatf("LATE_SWAPS[%0d] reads %0d, 0 expected with every build on time", c, value));
       counts[3] = value;
       read_reg(CLAMP_COUNT + 24'(4 * c), value);
       if (PROBES && value !== 32'(probe_clamp_count[c]))
@@ -3534,6 +3536,9 @@ module host_bench #(
       fail($sformatf("SDRAM model flagged %0d errors, the last: %s", sdram.errors, sdram.last_error));
     if (host.errors > 0)
       fail($sformatf("QSPI host model flagged %0d errors", host.errors));
+    if (active && PROBES)
+      $display("host: LATE_SWAPS at the end %0d %0d %0d %0d", probe_late_swaps[0], probe_late_swaps[1],
+               probe_late_swaps[2], probe_late_swaps[3]);
     if (active)
       $display("host: %0d QSPI commands, %0d SDRAM words written, %0d errors", host.commands,
                written_words, errors);
