@@ -102,46 +102,27 @@ cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
 commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
 records of `runs/`.
 
-Release 1.5 mends seven faults of the RTL and the flow and two checks that
-were weaker than the requirements (review rows R45 to R53). Each has a
-top-level case or a check of the synthesized or placed design that failed
-before the mend (`runs/mends-1.5/`):
+Release 1.6 mends two faults of the RTL of release 1.5 (review rows R54 and
+R55). Each has a top-level case that fails on the RTL of release 1.5 and
+passes on that of release 1.6 (`runs/mends-1.6/`):
 
-- A bad start sync or header in a long half line, with the lock held, cost
-  the rest of the frame. The scheduler's own start now stands in for the
-  missing line event when the channel is live and in step and the pool has
-  taken the good header of the slot's trailing half line, and otherwise
-  leaves its line blank but holds its step while the channel stays live. A
-  bad start sync in slot 44 now blanks only lines 44 and 45 (`bad_start`).
-- A pair left waiting from an earlier blanking went out with the previous
-  frame's values and kept every later pair a frame late. The builder's pair
-  that arrives after a started pair now follows it in the same blanking
-  (`exposure_lag`).
-- A loss or channel reset while the merge read an odd line sent that line
-  and the one before it unflagged with wrong pixels. A read-side reset
-  anywhere in a line's slot now marks the line cut, the tone map blanks it
-  with its quad partner, and the even line already going out gets B = 1 in
-  its end sync (interface specification, Output link; `chan_cut`).
-- The first output line after a board reset is flagged blank
-  (`reset_blank`), and `LATE_SWAPS` counts only frame starts that find
-  curves owed and none to swap, so a board reset counts none
-  (`rst_n_late_swaps`).
-- Every reset synchronizer retimes its output through a flop of its domain,
-  so no asynchronously asserted reset reaches logic that runs on
-  (`check_reset_sync.py` on the netlist in CI).
-- The floorplan frees the N-table pipe like the other crossing pipes
-  (`test_floorplan_pipes.py` in CI).
-- The serializer samples its phase on the falling clk_tx edge, half a clk_tx
-  period from the clk_pix edges on either side, and the crossing check
-  bounds that pair by 2.3 ns.
-- `make pll-check` expects the frequency and phase of every clock of
-  `rtl/clock_gen.sv`, and fails on a copy with PLL B's CLKOS at 0 degrees.
+- With both half lines of one slot bad and the lock held, the scheduler's
+  own start did not stand in for the missing line event, so line `n - 4`
+  went out blank although it was whole in the pool, and a short half line
+  that never arrived counted no pool miss. The start now stands in whenever
+  the channel is live and in step. Both half lines of slot 63 bad at
+  `k = 3` blank lines 60 to 63 and count two pool misses (`both_bad`).
+  After a sensor stop the lines asked for before the loss are read as
+  usual, and a read that the loss interrupts is flagged as cut.
+- `LATE_SWAPS` counted a late swap at every frame start without a commit
+  after the first build: after an incomplete frame, and at the frame starts
+  of a loss or a channel reset. The builder's commit now clears the owed
+  curves ahead of the statistics offer of the same cycle, so an incomplete
+  frame counts none (`stats_incomplete`), and every reset case reads 0.
 
-It also carries the host line's second reduction, merged after release 1.4
-(known issue 1), and states in the documents how signed registers, `IW_MIN`,
-`RX_ERRORS`, bad headers, `G_DATA` and `N_DATA` reads, and `CAP_FRAME` and
-the frame numbers around a channel change read, as the RTL does. This layout
-drops no script or patch that an earlier layout needed.
+The trailing-header event of the line pool, its crossing into clk_pix and
+the scheduler's held step served only the old stand-in rule and are removed.
+This layout drops no script or patch that an earlier layout needed.
 
 | Target | Result | Run |
 |---|---|---|

@@ -1,5 +1,56 @@
 # Full-size place and route
 
+## Release 1.6 (commit fed4eb8, RTL of ada78b8), seeds 1 to 4
+
+Run on 2026-12-24 with `make pnr-seeds` in a worktree of commit fed4eb8, at
+nice 2 beside the top-level cases of `make test`, the full-size capture and
+the netlist runs. No allow-fail or allow-unconstrained option. nextpnr met
+every clock on seeds 1 and 3 (exit 0 after 1,344 s and 1,212 s) and ecppack
+packed both bitstreams. On seeds 2 and 4 it missed clk_tx and exited 1 after
+1,308 s and 1,484 s, so no bitstream was packed for them. The crossing,
+floorplan and I/O register checks passed on all four.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 120.74 | 122.32 | 122.79 | 116.09 |
+| clk_tx | 211.2 MHz | 235.63 | 152.49 (missed) | 245.70 | 183.15 (missed) |
+| clk_word[0] | 132.0 MHz | 168.66 | 181.65 | 190.40 | 170.33 |
+| clk_word[1] | 132.0 MHz | 198.93 | 169.15 | 169.06 | 192.38 |
+| clk_word[2] | 132.0 MHz | 182.75 | 171.59 | 188.50 | 185.94 |
+| clk_word[3] | 132.0 MHz | 204.33 | 184.74 | 192.53 | 198.29 |
+| clk_sdr | 120.0 MHz | 148.59 | 155.06 | 152.63 | 151.01 |
+| qspi_sck | 48.0 MHz | 162.65 | 156.23 | 163.67 | 140.49 |
+| clk_pix to falling clk_tx (bound 2.3 ns) | | 2.004 ns | 1.905 ns | 1.878 ns | 1.925 ns |
+| falling to rising clk_tx (half period 2.367 ns) | | 2.122 ns | 3.279 ns | 2.035 ns | 2.730 ns |
+| right-half EBR | at most 90 | 87 | 87 | 87 | 88 |
+| cells outside their region | | 62, at most 4 tiles | 39, at most 11 tiles | 64, at most 9 tiles | 40, at most 11 tiles |
+
+The design places 41,109 TRELLIS_COMB, 50,846 TRELLIS_FF, 209 TRELLIS_RAMW,
+172 EBR and 52 multipliers, 41 LUTs fewer than abf375c after the
+trailing-header crossing left the merge. The seeds that miss fail on the
+serializer's half-cycle path from the falling-edge sample `toggle_fall` to
+`toggle_rise`. On seed 2 of channel 0 they are placed at (88,53) and
+(124,27), and the net takes 2.88 ns:
+
+```
+Info: Critical path report for clock '$glbnet$clk_tx' (negedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_chan[0].u_tx.toggle_fall_TRELLIS_FF_Q.Q
+Info:    routing  2.88  3.28 Net g_chan[0].u_tx.toggle_fall (88,53) -> (124,27)
+ERROR: Max frequency for clock                 '$glbnet$clk_tx': 152.49 MHz (FAIL at 211.24 MHz)
+```
+
+Nothing holds `toggle_fall` near the serializer, because its input comes
+from clk_pix and the placer pulls it toward the tone map. On abf375c the same
+path took 1.44 to 2.13 ns on seeds 1 to 4. The committed seed 1 meets it with
+0.245 ns of the half period left, and seed 3 with 0.332 ns (README known
+issue 21).
+
+![placement of seed 1](placement-seed1.png)
+
+`placement-seed1.png` is the placement of seed 1 of fed4eb8, made by
+`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
+in the history of this folder).
+
 ## Release 1.5 (commit abf375c), seeds 1 to 4
 
 Run on 2026-12-24 with `make pnr-seeds` in a worktree of commit abf375c, at
@@ -37,7 +88,6 @@ the slowest clk_word to clk_pix crossing is 4.60 ns (7.5 ns) and clk_sdr to
 clk_pix 1.82 ns (8.3 ns). The clk_pix critical path runs into `host_regs`
 (its write enable and `g_pending`) on every seed, 6.2 to 6.4 ns.
 
-`placement-seed1.png` is the placement of seed 1 of abf375c.
 
 ## Commit 7b572bb, host line's second reduction, seeds 2 to 4 (after release 1.4)
 
@@ -181,11 +231,7 @@ The per-unit table below (aedea04) holds for 6e5dbc0 but for the host line,
 whose `qspi_port` is 268 TRELLIS_COMB out of context instead of 262, so the
 line is 3,142 against the customer's 1,800 (`runs/ooc/`, 6e5dbc0).
 
-![placement of seed 1](placement-seed1.png)
-
-`placement-seed1.png` is the placement of seed 1 of 6e5dbc0, made by
-`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
-in the history of this folder).
+The picture of this layout is in the history of this folder.
 
 ## Commit aedea04, two bounds per code in the ghost test, seeds 1 to 4
 
