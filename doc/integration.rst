@@ -1035,7 +1035,7 @@ must be recomputed where a figure differs.
    * - sensor link
      - sensor output skew 0.15 ns, duty-cycle error 0.05 ns, board 0.03 ns,
        cable 0.05 ns and crosstalk 0.05 ns in the 528 Mb/s capture window
-     - I/O timing budgets, Sensor capture, and README, known issue 6
+     - I/O timing budgets, Sensor capture, and README, known issue 5
    * - SDRAM
      - 64 MB, 32 bits wide, four banks of 8,192 rows of 512 words
      - budgets page, SDRAM bandwidth
@@ -1059,7 +1059,7 @@ must be recomputed where a figure differs.
      - 200 us power-up wait once after configuration, and a restart of 8
        clk_sdr without it after a later reset, which no data sheet was
        checked for
-     - SDRAM controller, Initialization and reset, and README, known issue 6
+     - SDRAM controller, Initialization and reset, and README, known issue 5
    * - SDRAM
      - ``tIS`` 1.5 ns, ``tIH`` 0.8 ns, ``tAC`` 5.4 ns, ``tOH`` 2.7 ns,
        ``tHZ`` 5.4 ns, ``tLZ`` 1.0 ns

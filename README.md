@@ -238,9 +238,9 @@ has) unless another commit is named.
 6. **PLL inputs on general routing.** nextpnr leaves a PLL input unrouted when
    a DCCA feeds it, so PLL A's input (from PLL C) and PLL B's input use general
    routing; the added jitter is an assumed figure in the output budget.
-7. **Floorplan regions are not held exactly.** 48 to 68 of 87,267
-   constrained cells end outside their region, by at most 8 tiles, on the
-   seeds of abf375c; a region with the shared box cut out of each half made
+7. **Floorplan regions are not held exactly.** 39 to 64 of 87,194
+   constrained cells end outside their region, by at most 11 tiles, on the
+   seeds of fed4eb8; a region with the shared box cut out of each half made
    nextpnr's placer stall, so the halves include the box
    (`doc/floorplan.rst`).
 8. **Host cases on the netlist.** Of the host cases only `capture` runs on
@@ -310,22 +310,25 @@ has) unless another commit is named.
     two clk_pix late (`doc/host.rst`). It clears complete as any write does,
     so the test stays off until a whole load and its commit. A QSPI host
     cannot place a write to the clock, so no case aims at it.
-20. **clk_sdr has less margin than in release 1.0**: 136.02 MHz on seed 2
-    of abf375c (13.4% over 120 MHz) against 157.73 MHz, after the
+20. **clk_sdr has less margin than in release 1.0**: 148.59 to 155.06 MHz
+    on the seeds of fed4eb8 and 136.02 MHz at worst on those of abf375c
+    (13.4% over 120 MHz), against 157.73 MHz in release 1.0, after the
     forced-refresh rule and the written-word count were added (its
-    out-of-context figure is 174.46 MHz against 160). On the four seeds of
-    abf375c it ranges from 136.02 to 158.15 MHz with no clk_sdr logic
+    out-of-context figure is OOC_SDR MHz against 160). No clk_sdr logic
     changed since release 1.4, so the margin moves by about 15% with
     placement alone (`runs/pnr/`, `runs/ooc/`).
-21. **The serializer's half-cycle path has little margin on some seeds.**
-    The phase sample on the falling clk_tx edge reaches its rising-edge flop
-    in 2.125 ns of the 2.367 ns half period on seed 1 of abf375c (clk_tx
-    235.29 MHz, 11% over 211.2 MHz), and the clk_pix to falling clk_tx
-    crossing takes 1.71 ns of its 2.3 ns bound. Nothing keeps the falling-edge
-    flop close to `pix_toggle`, because the path into it crosses clock
-    domains; nextpnr and `check_crossings.py` catch a seed that fails, and
-    nextpnr does not model the skew between the two clock networks
-    (`doc/crossings.rst`, `runs/pnr/`).
+21. **The serializer's half-cycle path misses clk_tx on two of four
+    seeds.** The phase sample on the falling clk_tx edge (`toggle_fall`)
+    must reach its rising-edge flop (`toggle_rise`) within the 2.367 ns half
+    period. On fed4eb8 it takes 2.122 ns on the committed seed 1 and 2.035 ns
+    on seed 3, which meet every clock, but 3.279 ns on seed 2 and 2.730 ns on
+    seed 4, whose clk_tx reaches only 152.49 and 183.15 MHz (211.2). Nothing
+    keeps `toggle_fall` near the serializer, because its input comes from
+    clk_pix and the placer pulls it toward the tone map (on seed 2 it sits
+    36 columns away). A floorplan constraint that keeps the pair together
+    would be the mend and needs a layout of its own; the requirement of the
+    committed seed and one other is met. nextpnr does not model the skew
+    between the two clock networks (`doc/crossings.rst`, `runs/pnr/`).
 22. **After an event that held a pair back, a blanking can carry two pairs,
     or an older pair alone.** The waiting pair goes out first and the pair of
     the frame just ended follows it in the same blanking. If that frame gave
@@ -340,21 +343,29 @@ has) unless another commit is named.
     the lane-lock loss of `chan_cut` acts at pixel 0 of a line, and a sensor
     clock stop in the middle of a line is covered only by the merge and tone
     unit benches.
-24. **Two bad half lines in one slot cost a line that was whole.** When the
-    trailing half line of the slot is bad too, the scheduler's own start
-    cannot tell a bad header from a stopped sensor, so line `n - 4`, whole
-    in the pool, goes out blank with its quad partner; the scheduler holds
-    its step, so the frame goes on. No case at the top level or in the
-    merge unit bench sends two bad half lines in one slot, so the hold has
-    not been run; a sensor stop or a loss of lock, which clear it, are.
+24. **A loss in the last two clocks of a line's slot does not cut it.**
+    The cut flag of a read line is cleared when the next line begins, and a
+    loss that reaches the read side in the last two clk_pix before that
+    leaves the line unflagged, although the specification says anywhere in
+    the slot (Cut lines). Every pixel of the line has been merged by then,
+    so its pixels are right. The merge unit's relock bench meets this on
+    most of its short-geometry cases and accepts either outcome there.
 25. **Reset assertion waits for the first clock edge.** Every reset
     synchronizer now asserts its output at the next edge of its clock, so a
     domain whose clock has stopped runs one edge (two in clk_word) on its
     old state when the clock returns (`doc/crossings.rst`).
-26. **A channel reset can count a late swap.** Channel 1 of `resets`,
-    which `RESET_CTRL.chan` resets, reads `LATE_SWAPS` 1 on abf375c (2
-    before release 1.5), while the other channels read 0. This was not
-    traced. A likely cause is that the tone map is reset with its channel
-    while the statistics it has seen offered stay in `tile_stats`, so a
-    commit that falls inside the reset leaves curves owed.
-
+26. **One bad E or V bit in lane 0's start sync may count two errors.**
+    `sensor_rx` takes E and V from lane 0's start sync even when it
+    rejects that sync, and checks the end sync against them, so the right
+    end sync of that half line would count a second error. The interface
+    specification counts one per bad sync. This was found by reading the
+    RTL and was not run; the cases spoil protection bits, header bits and
+    single lanes, but not lane 0's E or V.
+27. **Checks that no run has seen fail, and counts that no case checks.**
+    The channel bench's checks that the line of a cut frame comes out
+    (`never came out after the channel was cut`) and that some line was
+    checked for B = 1 after power-up and after a board reset have not been
+    run on an input that makes them fail. `bad_start` requires `RX_ERRORS`
+    to rise by at least 1, not exactly 1. No top-level case checks
+    `POOL_MISS` around a sensor stop, where the lines asked for before the
+    loss now count their misses.
