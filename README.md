@@ -126,43 +126,43 @@ This layout drops no script or patch that an earlier layout needed.
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b abf375c -- constraints/` is empty | `make pin-check` (CI, e25e0a3) |
-| Every clock met on the committed seed and on at least one of three others | met on seeds 1 to 4: clk_pix 118.08 to 122.71 MHz (105.6), clk_tx 235.29 to 346.98 MHz (211.2), clk_word 160.10 to 207.30 MHz (132.0), clk_sdr 136.02 to 158.15 MHz (120), qspi_sck 156.42 to 162.26 MHz (48); no hold violation reported by nextpnr | `runs/pnr/` (abf375c) |
-| Bitstream packs | met on seeds 1 to 4 | `runs/pnr/` (abf375c) |
-| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 26 clock pairs, for example clk_pix to the falling clk_tx edge 1.41 to 1.71 ns (2.3 ns), clk_word to clk_pix at most 4.60 ns (7.5 ns) and clk_sdr to clk_pix 1.82 ns (8.3 ns) on seed 1 | `runs/pnr/` (abf375c) |
-| Reset synchronizers drive only asynchronous resets and a retiming flop | met, 48 stages, none driving logic | `make netlist-check` (CI, e25e0a3) |
-| PLL outputs at their frequencies and phases | met, every clock of `rtl/clock_gen.sv` as expected, clk_sdr_shift 120 MHz at 171 degrees | `make pll-check` (CI, e25e0a3) |
-| Right die half at most 90 EBR | met, 86 or 87 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (abf375c) |
-| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (abf375c) |
-| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 142.84 MHz (140.02), capture_sdram clk_sdr 174.46 MHz (160), host_regs 149.77 MHz (140.02) | `runs/ooc/` (abf375c) |
-| Ghost rejection adds at most a tenth to each merge | met: 2,847 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (abf375c) |
-| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,515 against 1,800) | `runs/ooc/` (abf375c), `runs/pnr/` |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 8b76ed8 -- constraints/` is empty | `make pin-check` (CI, 9c75ac4) |
+| Every clock met on the committed seed and on at least one of three others | met on the committed seed 1 and on seed 3: clk_pix 120.74 and 122.79 MHz (105.6), clk_tx 235.63 and 245.70 MHz (211.2), clk_word 168.66 to 204.33 MHz (132.0), clk_sdr 148.59 and 152.63 MHz (120), qspi_sck 162.65 and 163.67 MHz (48); no hold violation reported by nextpnr. Seeds 2 and 4 miss clk_tx (152.49 and 183.15 MHz) on the serializer's half-cycle path (known issue 21) | `runs/pnr/` (fed4eb8) |
+| Bitstream packs | met on seeds 1 and 3; seeds 2 and 4 stop at the missed clock | `runs/pnr/` (fed4eb8) |
+| Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 26 clock pairs, for example clk_pix to the falling clk_tx edge 1.878 to 2.004 ns (2.3 ns), clk_word to clk_pix at most 5.10 ns (7.5 ns) and clk_sdr to clk_pix 1.67 ns (8.3 ns) on seed 1 | `runs/pnr/` (fed4eb8) |
+| Reset synchronizers drive only asynchronous resets and a retiming flop | met, 48 stages, none driving logic | `make netlist-check` (CI, 9c75ac4) |
+| PLL outputs at their frequencies and phases | met, every clock of `rtl/clock_gen.sv` as expected, clk_sdr_shift 120 MHz at 171 degrees | `make pll-check` (CI, 9c75ac4) |
+| Right die half at most 90 EBR | met, 87 or 88 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (fed4eb8) |
+| Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (fed4eb8) |
+| Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 155.98 MHz (140.02), capture_sdram clk_sdr 174.46 MHz (160), host_regs 149.77 MHz (140.02) | `runs/ooc/` (8b76ed8) |
+| Ghost rejection adds at most a tenth to each merge | met: 2,820 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (8b76ed8) |
+| LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,515 against 1,800) | `runs/ooc/` (8b76ed8), `runs/pnr/` |
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (e25e0a3), `doc/testplan.rst` |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (9c75ac4), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (abf375c), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on abf375c), and for the capture with ghost rejection on 52e4b2c: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (e25e0a3), `runs/full-loss/` (abf375c) |
-| A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start) | CI (e25e0a3) |
-| Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (e25e0a3) |
-| A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut); every line from a reset or loss to the first live line 0 has B = 1 in every case | CI (e25e0a3) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (9c75ac4), `runs/full-loss/` (abf375c) |
+| A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (9c75ac4) |
+| Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (9c75ac4) |
+| A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut), and for the lines read between a sensor stop and the loss in the merge unit bench; every line from a reset or loss to the first live line 0 has B = 1 in every case. Not met for a loss in the last two clk_pix of a line's slot, which leaves that line unflagged with its pixels right (known issue 24) | CI (9c75ac4), `tests/unit/merge` |
 | Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (abf375c) |
-| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (e25e0a3) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps) | CI (e25e0a3) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (e25e0a3), `doc/capture.rst` |
+| A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (9c75ac4) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (9c75ac4) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (9c75ac4), `doc/capture.rst` |
 | Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size on 52e4b2c only: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (abf375c), `runs/capture-full/` (52e4b2c; not ended on abf375c) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (e25e0a3) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (e25e0a3) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (e25e0a3), `make rst-n-10ms` (abf375c) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (e25e0a3) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (e25e0a3), `runs/host-wide/` (abf375c) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (e25e0a3) |
-| Testbench covers 90% of the RTL's lines | met, 98.1% of 3,624 lines over 37 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (fb5eec5, RTL of abf375c) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (9c75ac4) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (9c75ac4) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (9c75ac4), `make rst-n-10ms` (8b76ed8) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (9c75ac4) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (9c75ac4), `runs/host-wide/` (abf375c) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (9c75ac4) |
+| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,614 lines over 39 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (8b76ed8) |
 | Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,680 s and 2,267 s) and the host case `capture` with trigger and read-back (651 s) in Verilator with the RTL's figures and every host line equal to the RTL's; the four-state run of the netlist in Icarus last passed on 52e4b2c (7,392 s) and was not started on abf375c | `runs/netlist-smoke/` (abf375c, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, e25e0a3) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, e25e0a3) |
-| `make test` in a clean clone | passed in a clean clone of e25e0a3 with an empty HOME in 757 s (12.6 min), beside four full-size simulations, the full-size capture and a netlist run at a load of about 33 on 15 cores | `.ci/run`, `runs/ci/` |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 9c75ac4) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 9c75ac4) |
+| `make test` in a clean clone | passed in a clean clone of 9c75ac4 with an empty HOME in 777 s (13.0 min), beside four full-size simulations, the full-size capture, the netlist, coverage and host-wide runs at a load of up to 41 on 15 cores | `.ci/run`, `runs/ci/` |
 
 ## Known issues
 
@@ -251,9 +251,9 @@ has) unless another commit is named.
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
 10. **CI time rests on a loaded machine, and no run was made on an idle
-    one.** `make test` passed in 757 s in a clean clone of
-    e25e0a3, within the aim of twenty minutes, but beside other long
-    runs, and the run of 5391b5a took 1,366 s. The run is bound by its CPU time (about 11,000 to
+    one.** `make test` passed in 777 s in a clean clone of 9c75ac4, within
+    the aim of twenty minutes, but beside other long runs, and the run of
+    5391b5a took 1,366 s. The run is bound by its CPU time (about 7,500 to
     15,000 s on 15 cores), and its last part is the four-state smoke run in
     Icarus, which needs about 540 s of one core (`runs/ci/`). The SDRAM unit
     script still builds one simulator per planted fault, and the top-level
@@ -368,4 +368,5 @@ has) unless another commit is named.
     run on an input that makes them fail. `bad_start` requires `RX_ERRORS`
     to rise by at least 1, not exactly 1. No top-level case checks
     `POOL_MISS` around a sensor stop, where the lines asked for before the
-    loss now count their misses.
+    loss now count their misses. No top-level case makes a build late, so a
+    late swap is counted only in the tone unit bench (`runs/coverage/`).

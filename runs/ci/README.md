@@ -32,6 +32,7 @@ script took 1,267 s even in a passing run.
 | 7b572bb | `i2c_master` picks its data bit from a flat copy of the bytes | 1,249 s, pass | | 8.7 min | 576 s | | |
 | dadc1c0 | the mends of release 1.5 with five new top-level cases and `netlist-check`; timed with `time .ci/run`, not per recipe | 769 s, pass | | 4.3 min | 260 s | 644 s | |
 | e25e0a3 | RTL and testbench of release 1.5 (abf375c) | 757 s, pass | | | | 615 s | |
+| 9c75ac4 | the mends of release 1.6 with two new top-level cases, a planted fault through the pins and the rewritten relock bench; timed with `time .ci/run` | 777 s, pass | 7,456 s user | | | | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s
@@ -45,6 +46,10 @@ The runs of dadc1c0 and e25e0a3 were timed as a whole with the wall clock
 around `.ci/run`, beside four place-and-route seeds and the full-size runs
 (dadc1c0, load up to 49) and beside four full-size simulations, the full-size
 capture and a netlist run (e25e0a3, load about 33).
+The run of 9c75ac4 on 2026-12-24 had four full-size simulations, the
+full-size capture, the netlist runs, the coverage run and the host-wide
+cases beside it (load up to 41); its 42 top-level runs and planted faults
+passed.
 
 The run of a25cf9b failed because Icarus refused the variable index into
 the two-dimensional packed array of the new `i2c_master` (`Array index

@@ -1,5 +1,34 @@
 # Line coverage of the top-level testbench
 
+## Release 1.6, commit 8b76ed8
+
+Run on 2026-12-24 with `make coverage` in a worktree of commit 8b76ed8, in
+about 1,900 s beside the full-size runs, place and route and a CI run. Its
+39 cases are those of release 1.5 and the two of the release 1.6 mends
+(both_bad, stats_incomplete). Every case passed, and the target of 90% is
+met with 98.0% (3,543 of 3,614 lines). The scheduler lost its held step and
+the pool its trailing-header event, so both have fewer lines.
+
+One line that the cases of fb5eec5 reached is now missed. `tone_map.sv`
+line 226 counts a late swap, and since the mend of R55 no top-level case
+makes a build late, so no case counts one. The tone unit bench counts them
+against its expected figures. `am_pool.sv` lines 133 to 135 (136 to 138 on
+fb5eec5) end a half line that a header cut short, which no top-level case
+sends. i2c_master.sv stays the
+one file below 90%, with the missed lines of 52e4b2c below.
+
+```
+rtl/align_merge.sv          166    165   99.4%
+rtl/am_pool.sv               85     82   96.5%
+rtl/am_scheduler.sv          55     55  100.0%
+rtl/host_regs.sv            203    183   90.1%
+rtl/i2c_master.sv            96     86   89.6%
+rtl/tone_map.sv             266    263   98.9%
+rtl/am_pool.sv: 133-135
+rtl/tone_map.sv: 226 356-357
+coverage: total 98.0% of 3614 lines
+```
+
 ## Release 1.5, commit fb5eec5
 
 Run on 2026-12-24 with `make coverage` in a worktree of commit fb5eec5, whose
