@@ -728,7 +728,8 @@ from the specification's rule.
      - top-level case ``both_bad``, merge unit relock cases with a sensor
        stop (``relock_stand_in_cut``, ``line_relock_stand_in`` and five
        others)
-     - RESULT_R54
+     - run, passes on ada78b8; failed on 1bd5b32 with lines 58 and 59 of
+       channel 0 blank and ``POOL_MISS[2]`` 1
    * - R55
      - ``LATE_SWAPS`` counted a late swap at the frame start after every
        incomplete frame, and at the flywheel frame starts of a loss or
@@ -739,7 +740,8 @@ from the specification's rule.
      - The commit clears the owed curves ahead of a new offer.
      - top-level case ``stats_incomplete``, and the counter checks of the
        reset cases
-     - RESULT_R55
+     - run, passes on ada78b8; failed on 1bd5b32 with ``LATE_SWAPS`` 1 on
+       channels 0 to 2 after the incomplete frame
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives

@@ -86,21 +86,23 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 | `scripts/` | flow, pin, budget and mutant scripts |
 | `runs/` | records of the runs that decided something |
 
-## Status: release 1.5
+## Status: release 1.6
 
-Release 1.5 is commit 79304d0. Its RTL,
-constraints, flow and testbench are those of commit abf375c, on which the
-place-and-route, out-of-context, full-size, host-wide, netlist and accuracy
-runs were made, in worktrees of that commit. The later commits change the
-coverage script, the time limit of `make full-sim`, the records and this
-file, and the coverage run ran on fb5eec5 with the same RTL and testbench.
-The rows marked CI come from `make test` in a clean clone of e25e0a3. Every
-figure below names the run and the commit it comes from, and every run is
-recorded in `runs/`. The integration guide for the board and host teams is
-`doc/integration.rst`. Release 1.4 was commit
-cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
-commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
-records of `runs/`.
+Release 1.6 is commit RELEASE_COMMIT. Its RTL is that of commit ada78b8, and its
+constraints, flow and testbench are those of commit 8b76ed8. Place and route,
+the full-size capture and the netlist runs were made in a worktree of
+fed4eb8 and the full-size pixel-path cases in one of 2b030a0. Both have the
+same RTL, flow and constraints, and their testbench lacks one or both of the
+new cases and the late-swap check that now requires 0, which the full-size
+cases do not run. The out-of-context, coverage, host-wide
+and 10 ms reset runs were made in a worktree of 8b76ed8. The rows marked CI
+come from `make test` in a clean clone of 9c75ac4. Every figure below names
+the run and the commit it comes from, and every run is recorded in `runs/`.
+The integration guide for the board and host teams is `doc/integration.rst`.
+Release 1.5 was commit 79304d0, release 1.4 commit cb14387, release 1.3
+commit 66e19ff, release 1.2 commit f751e07, release 1.1 commit 0a95892 and
+release 1.0 commit d6dec6b; their figures are kept in the records of
+`runs/`.
 
 Release 1.6 mends two faults of the RTL of release 1.5 (review rows R54 and
 R55). Each has a top-level case that fails on the RTL of release 1.5 and
@@ -156,7 +158,7 @@ This layout drops no script or patch that an earlier layout needed.
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (9c75ac4) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (9c75ac4), `make rst-n-10ms` (8b76ed8) |
 | A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (9c75ac4) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (9c75ac4), `runs/host-wide/` (abf375c) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (9c75ac4), `runs/host-wide/` (8b76ed8) |
 | Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (9c75ac4) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,614 lines over 39 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (8b76ed8) |
 | Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,680 s and 2,267 s) and the host case `capture` with trigger and read-back (651 s) in Verilator with the RTL's figures and every host line equal to the RTL's; the four-state run of the netlist in Icarus last passed on 52e4b2c (7,392 s) and was not started on abf375c | `runs/netlist-smoke/` (abf375c, 52e4b2c) |

@@ -11,6 +11,24 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Release 1.6, commit 8b76ed8
+
+Run on 2026-12-24 with `make host-wide` and `make rst-n-10ms` in a worktree
+of commit 8b76ed8, beside the full-size runs, the coverage run and a CI run.
+All three host cases passed with the figures of abf375c, and the host bench
+now requires `LATE_SWAPS` 0 on every channel, which each case read at the
+end of its run.
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 1,339 s | both captures froze 8.0 clk_pix after their frame start; 294,997 SDRAM words written, no model error; 480 lines compared per channel, latency 13,359.3 to 13,364.5 clk_pix |
+| `gtable_wide` | 593 s | every frame bit-exact, no model error |
+| `resets_wide` | 414 s | channel 1 live again 1,454.1 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+`make rst-n-10ms` passed in 334 s: all 19,195 ID reads in the reset returned
+0, the first read to return the ID started 49.3 ns after the release, and the
+SDRAM model flagged nothing (refresh debt at most 0, margin 8 of 8).
+
 ## Release 1.5, commit abf375c
 
 Run on 2026-12-24 with `make host-wide` and `make rst-n-10ms` in a worktree
