@@ -140,16 +140,16 @@ This layout drops no script or patch that an earlier layout needed.
 | Ghost rejection adds at most a tenth to each merge | met: 2,820 of 2,912 LUT4, 18 of 18 EBR, 1 of 1 multiplier (release 1.0: 2,648, 17, 1) | `runs/ooc/` (8b76ed8) |
 | LUTs per unit within the customer's table | met by every line except host registers, sensor control and clock monitors (2,515 against 1,800) | `runs/ooc/` (8b76ed8), `runs/pnr/` |
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
-| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c) |
+| 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c, and the model has not changed since) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (9c75ac4), `doc/testplan.rst` |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (abf375c), `make top-sim` |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (2b030a0), `make top-sim` |
 | Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on abf375c), and for the capture with ghost rejection on 52e4b2c: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (9c75ac4), `runs/full-loss/` (abf375c) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full, full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (9c75ac4), `runs/full-sim/` and `runs/full-loss/` (2b030a0) |
 | A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (9c75ac4) |
 | Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (9c75ac4) |
 | A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut), and for the lines read between a sensor stop and the loss in the merge unit bench; every line from a reset or loss to the first live line 0 has B = 1 in every case. Not met for a loss in the last two clk_pix of a line's slot, which leaves that line unflagged with its pixels right (known issue 24) | CI (9c75ac4), `tests/unit/merge` |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (abf375c) |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (2b030a0) |
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (9c75ac4) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (9c75ac4) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (9c75ac4), `doc/capture.rst` |

@@ -7,6 +7,33 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Release 1.6, commit 2b030a0 (RTL of ada78b8)
+
+Run on 2026-12-24 with `make full-dropout`, `make full-lock` and
+`make full-kswitch` in a worktree of commit 2b030a0, all three and the
+full-sim case sharing one simulator built before them, beside place and
+route, the full-size capture and the netlist, coverage and CI runs (load up
+to 41 on 15 cores). All three passed with the relock, latency and spread of
+release 1.5, after 6,025 s, 6,213 s and 6,313 s of simulation (6,104 s,
+6,290 s and 6,391 s with the vectors). In `full_dropout` the scheduler now
+stands in for the events that the stopped sensor no longer sends until the
+loss, and the channel bench found every line of channel 1 that came out
+merged bit-exact (3,692 lines compared, 988 blank).
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0 | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
+```
+ch1: live again 1364.2 us (0.04 frames) after the sensor resumed, at line 0
+ch1: 3692 lines compared, 988 blank, latency 13362.5 / 13363.0 / 13363.5 clk_pix (min / mean / max), 0 errors
+tb_top: latency 13359.3 to 13364.5 clk_pix (6.07 lines), spread 5.1 clk_pix
+tb_top: PASS full_dropout
+- Verilator: $finish at 100ms; walltime 6025.329 s; speed 19.232 us/s
+```
+
 ## Release 1.5, commit abf375c
 
 Run on 2026-12-24 with `make full-dropout`, `make full-lock` and

@@ -11,6 +11,15 @@ made from frame 0's statistics.
 Every pixel of both frames on all four channels matched the bit-exact model,
 and every figure below meets its target.
 
+## Release 1.6, commit 2b030a0 (RTL of ada78b8)
+
+`make full-sim` passed on 2026-12-24 in a worktree of commit 2b030a0, beside
+the full-size loss cases, place and route, the full-size capture and the
+netlist, coverage and CI runs, in 4,530 s (4,526 s of simulation at 18.0 us
+of simulated time per second): 3,072 lines compared on every channel, every
+pixel bit-exact, latency 13,359.3 to 13,364.5 clk_pix (6.07 lines), spread
+5.1 clk_pix, the figures of abf375c.
+
 ## Release 1.5, commit abf375c
 
 `make full-sim` ran in a worktree of commit abf375c beside the other release
