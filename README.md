@@ -161,8 +161,8 @@ This layout drops no script or patch that an earlier layout needed.
 | Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (9c75ac4), `runs/host-wide/` (8b76ed8) |
 | Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (9c75ac4) |
 | Testbench covers 90% of the RTL's lines | met, 98.0% of 3,614 lines over 39 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (8b76ed8) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,680 s and 2,267 s) and the host case `capture` with trigger and read-back (651 s) in Verilator with the RTL's figures and every host line equal to the RTL's; the four-state run of the netlist in Icarus last passed on 52e4b2c (7,392 s) and was not started on abf375c | `runs/netlist-smoke/` (abf375c, 52e4b2c) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL | `make top-sim-icarus` (CI, 9c75ac4) |
+| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,875 s) and the host case `capture` with trigger and read-back (841 s) in Verilator with the RTL's figures and every host line equal to the RTL's, and smoke four-state in Icarus (5,277 s) with the RTL's figures | `runs/netlist-smoke/` (fed4eb8) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL (CI) and on the synthesized netlist | `make top-sim-icarus` (CI, 9c75ac4), `runs/netlist-smoke/` (fed4eb8) |
 | Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 9c75ac4) |
 | `make test` in a clean clone | passed in a clean clone of 9c75ac4 with an empty HOME in 777 s (13.0 min), beside four full-size simulations, the full-size capture, the netlist, coverage and host-wide runs at a load of up to 41 on 15 cores | `.ci/run`, `runs/ci/` |
 

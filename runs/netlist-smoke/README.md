@@ -1,5 +1,28 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.6, commit fed4eb8 (RTL of ada78b8)
+
+Run on 2026-12-24 in a worktree of commit fed4eb8 with
+`TB_TIMEOUT=21600 scripts/verif/netlist_smoke.sh OUT --icarus smoke capture`
+at nice -3, beside place and route, the full-size runs and the coverage and
+CI runs. Every step passed, the four-state run in Icarus included, for the
+first time since 52e4b2c.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree (57 s), and the planted falling-edge fault is caught (9 s) |
+| synthesis at the short geometry | 189 s; 25,778 LUT4, 5,017 CCU2C, 50,166 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 36 cell modes; the mode check fails without the falling-edge flops, as it must |
+| smoke and capture on the RTL | pass in 302 s, and with probes and with `HOST_PINS_ONLY` in 211 s, figures equal |
+| smoke on the netlist, Verilator | pass in 1,875 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 841 s, every host line equal to the RTL's; a changed host line is caught |
+| smoke on the netlist, four-state in Icarus | pass in 5,277 s with the RTL's figures (`smoke_figures.diff` empty): latency 6.42 lines, spread 5.2 clk_pix, 96 lines compared per channel |
+
+```
+PASS smoke (icarus, 1 frames, 5277 s)
+netlist_smoke: smoke --icarus on the netlist passed with the RTL's figures in 5277 s
+netlist_smoke: PASS
+```
+
 ## Release 1.5, commit abf375c
 
 Run on 2026-12-24 in a worktree of commit abf375c with `make netlist-smoke`
