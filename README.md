@@ -205,17 +205,9 @@ has) unless another commit is named.
    in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. The other host cases, and the five cases added in release 1.5,
-   were not run in Icarus. `make capture-full` needs about four and a half
-   hours of one core and the four-state netlist run in Icarus more than four;
-   neither has passed since 52e4b2c, with the single-bound ghost test and
-   without the power-up values (`runs/capture-full/`, `runs/netlist-smoke/`).
-   On 1f98c85 (RTL of 6e5dbc0) the capture reached its 6-hour limit with its
-   buffered log lost, which `tb/run_top.sh` now prevents by line-buffering
-   the simulator's output; on abf375c it was started beside the other
-   release runs and had not ended, with no error in its log, after about two
-   hours of CPU when this record was made, which is not a pass; the Icarus
-   netlist run was not started. Not run: the host cases on the netlist other than those in
+   traced. The other host cases, and the seven cases added in releases 1.5
+   and 1.6, were not run in Icarus. CAPTURE_FULL_STATUS
+   Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
    than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
@@ -316,7 +308,7 @@ has) unless another commit is named.
     on the seeds of fed4eb8 and 136.02 MHz at worst on those of abf375c
     (13.4% over 120 MHz), against 157.73 MHz in release 1.0, after the
     forced-refresh rule and the written-word count were added (its
-    out-of-context figure is OOC_SDR MHz against 160). No clk_sdr logic
+    out-of-context figure is 174.46 MHz against 160 on 8b76ed8). No clk_sdr logic
     changed since release 1.4, so the margin moves by about 15% with
     placement alone (`runs/pnr/`, `runs/ooc/`).
 21. **The serializer's half-cycle path misses clk_tx on two of four
