@@ -169,8 +169,8 @@ This layout drops no script or patch that an earlier layout needed.
 ## Known issues
 
 Missed targets, failing tests, weaknesses and parts not run, each with its
-reason. The figures are those of release 1.5 (runs on abf375c, whose RTL it
-has) unless another commit is named.
+reason. The figures are those of release 1.6, with the commit of each run
+named.
 
 1. **Host registers, sensor control and clock monitors use 2,515 LUTs**
    against the customer's 1,800 for that line (TRELLIS_COMB out of
