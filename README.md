@@ -144,7 +144,7 @@ This layout drops no script or patch that an earlier layout needed.
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (9c75ac4), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (2b030a0), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on abf375c), and for the capture with ghost rejection on 52e4b2c: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (abf375c), `runs/capture-full/` (52e4b2c, single-bound ghost test; not ended on 6e5dbc0, aedea04 or abf375c, timed out on 1f98c85) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on 2b030a0), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (2b030a0), `runs/capture-full/` (fed4eb8) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full, full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (9c75ac4), `runs/full-sim/` and `runs/full-loss/` (2b030a0) |
 | A bad start sync or header with the lock held costs only the lines it kept out of the pool | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line (bad_start); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (9c75ac4) |
 | Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (9c75ac4) |
@@ -153,7 +153,7 @@ This layout drops no script or patch that an earlier layout needed.
 | A frame start moved by a few words is not a loss | met up to 16 words per lane (fsync, fsync_jitter), and at the bound right after a relock (move_relock) | CI (9c75ac4) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (9c75ac4) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (9c75ac4), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size on 52e4b2c only: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (abf375c), `runs/capture-full/` (52e4b2c; not ended on abf375c) |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (8b76ed8), `runs/capture-full/` (fed4eb8) |
 | Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (9c75ac4) |
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (9c75ac4) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (9c75ac4), `make rst-n-10ms` (8b76ed8) |
@@ -206,7 +206,8 @@ named.
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
    traced. The other host cases, and the seven cases added in releases 1.5
-   and 1.6, were not run in Icarus. CAPTURE_FULL_STATUS
+   and 1.6, were not run in Icarus. `make capture-full` passed on fed4eb8 in
+   18,916 s, mostly alone on the machine (`runs/capture-full/`).
    Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather

@@ -20,6 +20,32 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.6, commit fed4eb8 (RTL of ada78b8): pass
+
+Started on 2026-12-24 at 06:41 with `make capture-full` in a worktree of
+commit fed4eb8 at nice -5, beside the other release runs until about 09:10
+and alone after that. It passed whole in 18,916 s (18,614 s of simulation,
+18,347 s of CPU, 28.96 us/s), the first pass since 52e4b2c and the first
+with the two-bound ghost test.
+
+| Check | Result |
+|---|---|
+| freeze | 8.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames) |
+| counters at the freeze | `RX_ERRORS` 0, `POOL_MISS` 0, `LATE_SWAPS` 0 on every channel, `CLK_COUNT` 5,119 to 5,120 |
+| write rate over the capture | 47.06 M words/s, 188.3 MB/s, over 250.6 ms |
+| write FIFO peak | 24 entries of 512 |
+| eight slots through the backdoor, headers over QSPI | sensor frames 0 to 7, bit-exact, valid |
+| trigger frame over QSPI | 1,573 QSPI commands, 0 errors |
+| output of the four channels | 13,824 lines compared on each, 0 errors, latency 6.07 lines, spread 5.1 clk_pix |
+| SDRAM model | no error, refresh debt 0, margin 8 of 8, 12,583,000 words written |
+
+```
+host: write rate 47.06 M words/s (188.3 MB/s) over 250.6 ms of capture
+host: 1573 QSPI commands, 12583000 SDRAM words written, 0 errors
+tb_top: PASS capture_full
+- Verilator: $finish at 531ms; walltime 18614.078 s; speed 28.959 us/s
+```
+
 ## Release 1.5, commit abf375c
 
 Started on 2026-12-24 at 03:06 with `make capture-full` in a worktree of
