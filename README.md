@@ -88,7 +88,7 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.6
 
-Release 1.6 is commit RELEASE_COMMIT. Its RTL is that of commit ada78b8, and its
+Release 1.6 is commit 556df69. Its RTL is that of commit ada78b8, and its
 constraints, flow and testbench are those of commit 8b76ed8. Place and route,
 the full-size capture and the netlist runs were made in a worktree of
 fed4eb8 and the full-size pixel-path cases in one of 2b030a0. Both have the
