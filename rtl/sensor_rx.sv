@@ -442,12 +442,17 @@ module sensor_rx #(
   end
 
   wire xy_sav_ok = all_same && xy_ok && !word0[6];
-  wire xy_eav_ok = all_same && xy_ok && word0[6] && word0[8] == exposure && word0[7] == blank;
+  // E and V are taken from a good start sync only, and the end sync is held
+  // against them only after one; a bad start sync counts its one error alone.
+  wire xy_eav_ok = all_same && xy_ok && word0[6] &&
+                   (!sav_ok || (word0[8] == exposure && word0[7] == blank));
   wire half_good = sav_ok && header_ok && eav_run && xy_eav_ok;
 
   // Frame-start move. movable is set by a good short blanking half line whose
   // long half was a good blanking one as well, so the long lines 1 to k that
-  // follow short blanking halves never open it. It opens the search window up
+  // follow short blanking halves never open it. long_blank holds whether the
+  // last long half line was a good blanking one; any bad half line clears it,
+  // as a bad start sync leaves E unknown. It opens the search window up
   // to LATE_XY; a start sync of line 0 (E = 0, V = 0) found in the window
   // after idle words only re-anchors the flywheel. A failed check at
   // position 3 inside the window counts its error only when the window closes
@@ -506,11 +511,11 @@ module sensor_rx #(
         if (at_sav_zero)  sync_run <= sync_run && all_zero;
         if (at_sav_xy) begin
           sav_ok   <= sync_run && xy_sav_ok;
-          exposure <= word0[8];
-          blank    <= word0[7];
           moved    <= 1'b0;
           if (sync_run && xy_sav_ok) begin
-            movable <= 1'b0;
+            exposure <= word0[8];
+            blank    <= word0[7];
+            movable  <= 1'b0;
           end else if (state == LOCKED) begin
             if (movable) sav_missed <= 1'b1;
             else         count_error <= 1'b1;
@@ -551,7 +556,8 @@ module sensor_rx #(
           sav_ok  <= 1'b0;
           // A half line that completes the lock counts as locked here
           movable <= state != SEARCH && half_good && exposure && blank && long_blank;
-          if (!exposure) long_blank <= half_good && blank;
+          if (!half_good)     long_blank <= 1'b0;
+          else if (!exposure) long_blank <= blank;
           if (state == LOCKED && !(eav_run && xy_eav_ok)) count_error <= 1'b1;
           if (skip_half) begin
             skip_half <= 1'b0;
