@@ -881,8 +881,10 @@ cuts that line. The read side's reset stops the reader, the merge sends zeros
 from the cut on, and the ghost test turns off for the pixels still in its
 first three stages. A loss blanks the output from the next line, and the
 next output line is the odd line being read, so the read side marks the line
-as cut (``lt_cut``) when its reset comes anywhere between the line's start
-and the next line start, even after its last pixel has entered the merge.
+as cut (``lt_cut``) when its reset comes between the line's start and two
+clk_pix before the next line start, even after its last pixel has entered the
+merge. A reset in those last two clk_pix can leave the line whole and uncut.
+Every pixel of the line has been merged by then, so it goes out right.
 
 The tone map treats a cut line like a blank one, so both output lines of its
 quad row go out blank and flagged unless one has already started. The even

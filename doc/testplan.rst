@@ -771,6 +771,9 @@ Checks seen to fail
 
 Every check was run once on a broken input, and each run failed with the
 message shown. The plusargs break one thing each and are off by default.
+A case added with a mend of the RTL also fails on the RTL before the mend,
+and those runs are recorded with their messages in ``runs/`` (the records
+of the mends of each release).
 
 .. list-table::
    :header-rows: 1
@@ -2255,43 +2258,7 @@ line that fits.
      - full line, line 20 + 1,600 clk_pix, ``k`` = 4
      - ``line 10 is not whole and pool_miss rose by 0``
 
-A run in which no line fits the fault fails as well. ``run.sh`` takes its RTL
-from the ``rtl/`` beside its own ``tests/``, so for the RTL of commit 1bd5b32
-it was run from a folder of links to that commit's ``rtl/`` and ``model/`` and
-to the tests of commit 5f354b9, with a build folder of its own. Every run
-below used ``UNIT_JOBS=4``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - Tests
-     - Result
-   * - fed4eb8 (scheduler of ada78b8)
-     - fed4eb8
-     - fail, five relock cases with ``line 50 after the loss is not blank``
-       (``relock_behind_long``) or ``line 10`` (``line_relock_runt``,
-       ``line_relock_repeat``, ``line_relock_runt_ahead``,
-       ``line_relock_long_ahead``)
-   * - fed4eb8
-     - 5f354b9
-     - pass, 66 s from an empty build folder, 22 relock cases, eight relock
-       faults caught
-   * - 1bd5b32
-     - 5f354b9
-     - fail, nine relock cases. Whole stand-in lines are blank in
-       ``relock_behind_long``, ``line_relock_runt``, ``line_relock_repeat``,
-       ``line_relock_runt_ahead``, ``line_relock_long_ahead``,
-       ``relock_stand_in_cut`` and ``line_relock_stand_in``, and stand-ins
-       that were not whole count no pool miss in ``line_relock_runt_repeat``,
-       ``line_relock_late`` and ``line_relock_stand_in``. The ``word`` and
-       ``cut`` faults find no line to act on, because line 10 is never read
-       there, and ``miss`` fails with ``pool_miss rose by 65535``, because
-       that RTL counts no miss to take away
-
-The RTL of 1bd5b32 behaves as the specification of its time required, where a
-stand-in needed the good header of the slot's trailing half line, so a
-stopped sensor left the line blank without a lookup.
+A run in which no line fits the fault fails as well.
 
 Host registers
 ~~~~~~~~~~~~~~
@@ -2686,12 +2653,7 @@ Cases
        scheduling and latency, and Line pool). ``RX_ERRORS`` and
        ``POOL_MISS`` 0 before the first bad half line and exactly 2 after the
        frame on every channel, ``CH_STATUS`` live with no loss and the
-       ``IRQ_STATUS`` loss bits clear. With the RTL of commit 1bd5b32 the
-       case fails with 7 errors, ``ch1: frame 1 line 8 is blank`` and line 9,
-       lines 52 and 53 of channel 3 and 58 and 59 of channel 0, and
-       ``after the bad half lines: POOL_MISS[2] reads 1, 2 expected``. There
-       a flywheel start without a good trailing header left line ``S - 4``
-       blank and skipped its lookup. It passes with the RTL of ada78b8.
+       ``IRQ_STATUS`` loss bits clear.
      -
    * - ``chan_cut``
      - ``tb/tb_vectors.py chan_cut``, 3 frames, ``+cut_line=77
@@ -2758,8 +2720,7 @@ Cases
        of ``CH_STATUS`` are read four lines after the frame start of sensor
        frames 1, 2 and 3 on every channel, and all must be 0. An incomplete
        bank owes no curves and every build is on time, so no frame start
-       counts a late swap (specification, Curve builder). The case fails on
-       the RTL of 1bd5b32 (Checks seen to fail).
+       counts a late swap (specification, Curve builder).
      -
    * - ``capture_wide``, ``gtable_wide``, ``resets_wide``
      - ``tb/tb_vectors.py basic``, ``tb/host_vectors.py gtable`` and
@@ -2785,7 +2746,7 @@ monitor window of the geometry (1,280 for the 1,024-cycle window of the short
 one), ``RX_ERRORS`` must be 0, and ``RX_ERRORS``, ``POOL_MISS``,
 ``LATE_SWAPS`` and ``CLAMP_COUNT`` must equal the DUT's own counters when the
 read returns. ``LATE_SWAPS`` must be 0, because every build of these cases
-is on time, and on ada78b8 it is 0 on every channel (Late swaps). They are
+is on time (Late swaps). They are
 also read in ``fsync_host`` and ``rst_n_restart``, always while the sensors
 still send, because a sensor model goes quiet four frames after its vectors
 end and its receiver then counts errors. At full line length the read-back
@@ -3061,14 +3022,6 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
    * - ``capture_reset``, planted in ``sdram_ctrl.sv``
      - the restart skips PRECHARGE ALL (R4)
      - ``sdram_model: ERROR ... AUTO REFRESH with bank 0 never precharged``
-   * - ``stats_incomplete``, RTL of 1bd5b32 in ``DUT_FILES``
-     - the tone map keeps curves owed after every build
-     - ``after the incomplete frame: LATE_SWAPS[0] reads 1, 0 expected``,
-       the same for channels 1 and 2, and ``CH_STATUS reads 07171717, a
-       late swap seen``. Channel 3, whose frame 1 was whole, reads 0
-   * - ``resets``, RTL of 1bd5b32 in ``DUT_FILES``
-     - as above
-     - ``LATE_SWAPS[1] reads 1, 0 expected with every build on time``
    * - ``capture``, ``sdram_ctrl.sv`` of the working tree
      - see Results
      - ``first capture: slot 0 header 00000000 04000010 00000060 00000000``
@@ -3129,12 +3082,7 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
    * - ``both_bad``, ``pair_errors`` (run by hand)
      - ``RX_ERRORS[0]`` expected to rise by 3
      - ``after the bad half lines: RX_ERRORS[0] reads 2, 3 expected``
-   * - ``both_bad``, the RTL of commit 1bd5b32
-     - a flywheel start without a good trailing header leaves its line
-       blank and counts no pool miss
-     - ``ch1: frame 1 line 8 is blank``, then ``after the bad half lines:
-       POOL_MISS[2] reads 1, 2 expected``
-   * - ``both_bad``, planted in ``align_merge.sv`` of ada78b8
+   * - ``both_bad``, planted in ``align_merge.sv``
      - a line is found by its long half alone
      - ``ch1: frame 1 line 10 is not flagged blank, and both half lines of
        slot 13 were bad``, the short line's quad row of every channel, and
@@ -3241,8 +3189,7 @@ to the controller, and the figures below come from that copy.
    * - SDRAM model
      - no error, refresh debt 0, margin 8 of 8 in every case
    * - counters
-     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0, ``LATE_SWAPS`` 1 to 4
-       on that tree, and 0 on ada78b8 (Late swaps)
+     - ``CLK_COUNT`` 1,279 to 1,281, ``RX_ERRORS`` 0
 
 Frame sync, board reset and full line length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3691,78 +3638,11 @@ when curves are owed, from the offer of a complete statistics bank to the
 commit of its curves (specification, Curve builder). In the short geometry
 every build ends long before the next frame start, so no case may count one.
 
-On 1bd5b32 the builder raised its commit in the cycle in which
-``tile_stats`` still offered the bank, and the offer won, so curves stayed
-owed after every build. Every later frame start without a commit then
-counted a late swap. That is the start after an incomplete frame, and every
-flywheel start during a loss, a ``RESET_CTRL.chan`` or the silence of the
-sensor models after their last frame. On ada78b8 the commit wins.
-
-We ran the cases below on 2026-12-24 in Verilator with the testbench of
-this commit, on the RTL of ada78b8 and on that of 1bd5b32 passed in
-``DUT_FILES``. The reads are the host bench's register reads of channels 0
-to 3 (the counter registers, or the late-swap reads of ``rst_n_late_swaps``
-and ``stats_incomplete``). The end count is the tone map's own, which every
-host case prints at the end of the run (``host: LATE_SWAPS at the end``) and
-none checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Reads on 1bd5b32
-     - Reads on ada78b8
-     - End count on 1bd5b32
-     - End count on ada78b8
-   * - ``stats_incomplete``
-     - 0 0 0 0 after frame start 1, then 1 1 1 0 after frame starts 2
-       and 3 (fails)
-     - 0 0 0 0 at each
-     - 1 1 1 0
-     - 0 0 0 0
-   * - ``resets``
-     - 0 1 0 0 (fails)
-     - 0 0 0 0
-     - 0 1 0 0
-     - 0 0 0 0
-   * - ``rst_n_late_swaps``
-     - 0 at each of its three reads
-     - 0 at each
-     - 0 0 0 0
-     - 0 0 0 0
-   * - ``rst_n_restart``
-     - 0 0 0 0
-     - 0 0 0 0
-     - 2 2 2 2
-     - 0 0 0 0
-   * - ``ntable_rst_chan``
-     - not read
-     - not read
-     - 0 1 0 0
-     - 0 0 0 0
-   * - ``ghost_dropout``
-     - not read
-     - not read
-     - 0 2 0 0
-     - 0 0 0 0
-   * - ``capture_loss``
-     - not read
-     - not read
-     - 7 9 7 7
-     - 0 0 0 0
-   * - ``capture``, ``gtable``, ``fsync_host``
-     - not run
-     - 0 0 0 0
-     - not run
-     - 0 0 0 0
-
-``capture_loss`` and ``rst_n_restart`` read captured frames back over QSPI
-long after their vectors end (until 6 ms and 4 ms of simulated time), while
-the sensor models are silent and every channel free-runs. On 1bd5b32 those
-frame starts counted on every channel. On ada78b8 ``stats_incomplete``
-passed in 64 s and ``bad_start`` passed as well. Not run: ``capture_full``
-and ``make host-wide``, whose counter registers must now read 0 as well,
-and ``stats_incomplete`` in Icarus or under ``make coverage``.
+``stats_incomplete`` and ``rst_n_late_swaps`` read ``LATE_SWAPS`` and the
+late-swap bits of ``CH_STATUS``, and the counter reads of the host cases
+require ``LATE_SWAPS`` 0. Every host case also prints the tone map's own
+count at the end of the run (``host: LATE_SWAPS at the end``), which none
+checks.
 
 
 Ghost rejection cases

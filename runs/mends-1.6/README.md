@@ -57,3 +57,35 @@ An earlier stand-in without the trailing-header condition (4888fba) failed
 partner unflagged. Since release 1.5 the cut rule sets B in that line's end
 sync, and `lock` with `+seed=2` to `+seed=9` passes on the RTL of ada78b8
 (366 to 398 s each, testbench of 1bd5b32).
+
+### Relock bench runs on older RTL
+
+`tests/unit/merge/run.sh` takes its RTL from the `rtl/` beside its own
+`tests/`, so for the RTL of 1bd5b32 it was run from a folder of links to that
+commit's `rtl/` and `model/` and to the tests of 5f354b9, with a build folder
+of its own, all with `UNIT_JOBS=4`.
+
+| RTL | Tests | Result |
+|---|---|---|
+| fed4eb8 (scheduler of ada78b8) | fed4eb8 | fail, five relock cases with `line 50 after the loss is not blank` (`relock_behind_long`) or `line 10` (`line_relock_runt`, `line_relock_repeat`, `line_relock_runt_ahead`, `line_relock_long_ahead`) |
+| fed4eb8 | 5f354b9 | pass, 66 s from an empty build folder, 22 relock cases, eight relock faults caught |
+| 1bd5b32 | 5f354b9 | fail, nine relock cases: whole stand-in lines blank in `relock_behind_long`, `line_relock_runt`, `line_relock_repeat`, `line_relock_runt_ahead`, `line_relock_long_ahead`, `relock_stand_in_cut` and `line_relock_stand_in`, and no pool miss for stand-ins that were not whole in `line_relock_runt_repeat`, `line_relock_late` and `line_relock_stand_in`. The `word` and `cut` faults find no line to act on, because line 10 is never read there, and `miss` fails with `pool_miss rose by 65535`, because that RTL counts no miss to take away |
+
+The RTL of 1bd5b32 behaves as the specification of its time required, where a
+stand-in needed the good header of the slot's trailing half line.
+
+## Late-swap reads on both RTLs
+
+The cases below ran in Verilator with the testbench of release 1.6, on the
+RTL of ada78b8 and on that of 1bd5b32 in `DUT_FILES`. The reads are the host
+bench's register reads of channels 0 to 3. On 1bd5b32 the builder raised its
+commit in the cycle in which `tile_stats` still offered the bank, and the
+offer won, so curves stayed owed after every build.
+
+| Case | Reads on 1bd5b32 | Reads on ada78b8 |
+|---|---|---|
+| `stats_incomplete` | 0 0 0 0 after frame start 1, then 1 1 1 0 after frame starts 2 and 3 (fails) | 0 0 0 0 at each |
+| `resets` | 0 1 0 0 (fails) | 0 0 0 0 |
+| `rst_n_late_swaps` | 0 at each of its three reads | 0 at each |
+| `rst_n_restart` | 0 0 0 0 | 0 0 0 0 |
+| `capture`, `gtable`, `fsync_host` | not run | 0 0 0 0 |
