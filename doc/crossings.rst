@@ -20,7 +20,10 @@ therefore checks each crossing's routed delay from that report after place
 and route (``scripts/flow/check_crossings.py``). The check fails if a pair
 exceeds its bound, if a pair that is not listed below appears (an unplanned
 crossing), if the pair into the falling ``clk_tx`` edge is missing, or if the
-report or its ``critical_paths`` section is missing. Because nextpnr reports
+report or its ``critical_paths`` section is missing. An unclocked path may
+start only at ``rst_n``, into the reset of a synchronizer stage, or at
+``rst_n`` or ``qspi_cs_n``, into the reset of a clk_qspi flop within 11.9 ns
+(QSPI pin timing, Chip select). Because nextpnr reports
 only the worst path of a pair, a pair's bound is the tightest bound of the
 crossings it carries. A routed delay here is nextpnr's figure for the whole
 path, clock to output, routing and setup, which also bounds the skew between

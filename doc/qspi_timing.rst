@@ -136,7 +136,12 @@ to the furthest fabric reset pin and 0.29 ns of recovery. With the input buffer
 chip select falls at the host. The host must leave at least half a period
 between chip select falling and the first rising edge, which then leaves about
 8.6 ns of margin. The I/O registers see the release after 0.63 ns of routing
-and are first clocked on a falling edge, half a period later still.
+and are first clocked on a falling edge, half a period later still. In the
+full image nextpnr may report this path, or the ``rst_n`` release into the same
+flops, as the worst unclocked path into ``qspi_sck``. The crossing check
+bounds its routed delay with the recovery time at 11.9 ns, the half period
+plus the assumed ``qspi_sck`` trace and clock tree less the chip-select trace
+and input buffer.
 
 When chip select rises, the lines are released after the trace (0.3 ns), the
 input buffer (1.0 ns), the route to the I/O cell reset (0.63 ns, nextpnr), the

@@ -31,6 +31,11 @@ REQUIRED = [
     (r"clk_pix", r"clk_tx", "negedge", "lvds_tx phase sample on the falling clk_tx edge"),
 ]
 
+# Unclocked paths into the resets of the clk_qspi flops, from rst_n or chip
+# select. The release must reach them before the first qspi_sck edge, half a
+# period after chip select falls (doc/qspi_timing.rst, Chip select).
+QSPI_RELEASE = 11.9
+
 # Static outputs: levels that change at most once per frame or at reset
 STATIC_OUTPUTS = r"^(status_led|host_irq_n|sensor_reset_n|sensor_fsync)"
 
@@ -99,9 +104,15 @@ def main():
         if src == "<async>":
             # Only the reset pin may start an unclocked path, and only into the
             # asynchronous set of a reset synchronizer, whose release is synchronized.
-            if start.get("cell", "").startswith("rst_n$") and end.get("port") == "LSR" and "qspi_sck" in dst:
-                print(f"ok   {src} -> {dst}: {delay:.3f} ns, reset from rst_n, released while "
-                      f"qspi_sck is idle (doc/host.rst) ({end.get('cell')})")
+            pin = start.get("cell", "").split("$")[0]
+            if pin in ("rst_n", "qspi_cs_n") and end.get("port") == "LSR" and "qspi_sck" in dst:
+                if delay <= QSPI_RELEASE:
+                    print(f"ok   {src} -> {dst}: {delay:.3f} ns, reset from {pin}, released before "
+                          f"the first qspi_sck edge (bound {QSPI_RELEASE} ns) ({end.get('cell')})")
+                else:
+                    print(f"FAIL {src} -> {dst}: {delay:.3f} ns from {pin} to {end.get('cell')}.LSR "
+                          f"over the bound of {QSPI_RELEASE} ns")
+                    failures += 1
             elif start.get("cell", "").startswith("rst_n$") and end.get("port") == "LSR":
                 print(f"ok   {src} -> {dst}: {delay:.3f} ns, reset assertion from rst_n, "
                       f"release synchronized ({end.get('cell')})")

@@ -22,8 +22,10 @@ declare -A faults=(
   [no_section]="no critical_paths section"
   [interface_over]="9.100 ns to g_dq_pins\[3\].u_dq.T over the bound"
   [no_budget]="has no interface budget"
+  [cs_release]="12.300 ns from qspi_cs_n to u_qspi.shift_out_TRELLIS_FF_Q_1.LSR over the bound of 11.9 ns"
 )
-for bad in over_bound half_cycle rising_phase unplanned unclocked no_section interface_over no_budget; do
+for bad in over_bound half_cycle rising_phase unplanned unclocked no_section interface_over no_budget \
+           cs_release; do
   if output=$($check "$cases/crossings_$bad.json" 2>&1); then
     echo "FAIL crossings_$bad.json accepted"
     status=1
