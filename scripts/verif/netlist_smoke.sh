@@ -16,9 +16,10 @@ elapsed() {
   echo $(( $(date +%s) - $1 ))
 }
 
-# Result lines of a log without times, which must be equal on RTL and netlist
+# Result lines of a log without times, which must be equal on RTL and netlist.
+# The tone map's own late-swap count is printed only where probes reach it.
 figures() {
-  grep -E '^(ch[0-3]|tb_top|sdram_model|host): ' "$1"
+  grep -E '^(ch[0-3]|tb_top|sdram_model|host): ' "$1" | grep -v '^host: LATE_SWAPS at the end'
 }
 
 # Host bench lines with their times, which must be equal between two runs of
