@@ -124,6 +124,21 @@ module channel_bench #(
   int     bad_pair_slot;
   int     hole_second;
 
+  // Bad XY bits: with +bad_xyC=LIST sensor C flips bits of start sync XY
+  // words in frame +bad_start_frame. Each item of the comma-separated list
+  // gives the slot, L or S for the long or short half line, the lane and the
+  // bit, E (bit 8), V (bit 7) or Pn (protection bit n), as in 20L0E. A bad
+  // active half line keeps its line out of the pool, so its quad row must go
+  // out blank and every other line bit-exact.
+  localparam int BAD_XY_MAX = 8;
+  int         bad_xy_count;
+  int         bad_xy_slot [BAD_XY_MAX];
+  bit         bad_xy_short[BAD_XY_MAX];
+  int         bad_xy_lane [BAD_XY_MAX];
+  logic [9:0] bad_xy_mask [BAD_XY_MAX];
+  int         xy_active;
+  int         xy_row [BAD_XY_MAX];
+
   // Channel cut: with +cut_line=N and channel C in +cut_mask, the host resets
   // the channel while the merge reads line N of the cut frame, with the
   // sensor sending on. Line N - 1 may be cut, line N and every later line
@@ -184,6 +199,7 @@ module channel_bench #(
       if (bad_pair_slot >= frame_k[clamp_frame(bad_start_frame)])
         hole_second = (bad_pair_slot - frame_k[clamp_frame(bad_start_frame)]) & ~1;
     end
+    read_bad_xy();
     if (!$value$plusargs("cut_line=%d", cut_line)) cut_line = -1;
     if (!$value$plusargs("cut_mask=%h", cut_mask)) cut_mask = 0;
     cut_channel = cut_line >= 0 && cut_mask[CHANNEL];
@@ -191,6 +207,87 @@ module channel_bench #(
     if (!$value$plusargs("lock_slot=%d", lock_slot)) lock_slot = -1;
     if (!$value$plusargs("lock_phase=%f", lock_phase)) lock_phase = 0.0;
   endtask
+
+  task automatic take_number(input string text, inout int at, output int value);
+    value = -1;
+    while (at < text.len() && text.getc(at) >= "0" && text.getc(at) <= "9") begin
+      value = (value < 0 ? 0 : 10 * value) + int'(text.getc(at)) - int'("0");
+      at++;
+    end
+  endtask
+
+  task automatic read_bad_xy();
+    string text;
+    int at, slot, lane, number, line;
+    byte half, kind;
+    logic [9:0] mask;
+
+    bad_xy_count = 0;
+    xy_active = 0;
+    if (!$value$plusargs($sformatf("bad_xy%0d=%%s", CHANNEL), text))
+      return;
+    at = 0;
+    forever begin
+      take_number(text, at, slot);
+      half = text.getc(at);
+      at++;
+      take_number(text, at, lane);
+      kind = text.getc(at);
+      at++;
+      number = -1;
+      if (kind == "P")
+        take_number(text, at, number);
+      mask = 10'h000;
+      if (kind == "E") mask = 10'h100;
+      if (kind == "V") mask = 10'h080;
+      if (kind == "P" && number >= 2 && number <= 5) mask = 10'(1 << number);
+      if (slot < 0 || slot >= VTOTAL || (half != "L" && half != "S") || lane < 0 || lane > 3 || mask == '0 ||
+          bad_xy_count == BAD_XY_MAX || (at < text.len() && text.getc(at) != ",")) begin
+        fail($sformatf("+bad_xy%0d=%s does not parse at character %0d", CHANNEL, text, at));
+        bad_xy_count = 0;
+        return;
+      end
+      bad_xy_slot[bad_xy_count]  = slot;
+      bad_xy_short[bad_xy_count] = half == "S";
+      bad_xy_lane[bad_xy_count]  = lane;
+      bad_xy_mask[bad_xy_count]  = mask;
+      bad_xy_count++;
+      if (at >= text.len())
+        break;
+      at++;
+    end
+
+    // Quad rows of the bad active half lines
+    for (int i = 0; i < bad_xy_count; i++) begin
+      line = bad_xy_slot[i] - (bad_xy_short[i] ? frame_k[clamp_frame(bad_start_frame)] : 0);
+      if (line >= 0 && line < HEIGHT) begin
+        xy_row[xy_active] = line & ~1;
+        xy_active++;
+      end
+    end
+  endtask
+
+  function automatic bit in_hole(input int line);
+    if (line >> 1 == hole_first >> 1 || line >> 1 == hole_second >> 1)
+      return 1'b1;
+    for (int i = 0; i < xy_active; i++)
+      if (line >> 1 == xy_row[i] >> 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Bad XY bits for the host bench: items, active half lines and the first slot
+  function automatic int bad_xy_info(input int field);
+    int first;
+    first = VTOTAL;
+    for (int i = 0; i < bad_xy_count; i++)
+      if (bad_xy_slot[i] < first) first = bad_xy_slot[i];
+    case (field)
+      0:       return bad_xy_count;
+      1:       return xy_active;
+      default: return first;
+    endcase
+  endfunction
 
   // Exposure times the sensor applies to each frame
   logic [15:0] applied_long [MAX_FRAMES];
@@ -461,7 +558,7 @@ module channel_bench #(
 
     // Only a frame broken in an active slot loses lines
     for (int f = 0; f < frames; f++)
-      if ((frame_state[f] == BROKEN) != (f == bad_start_frame && hole_first >= 0))
+      if ((frame_state[f] == BROKEN) != (f == bad_start_frame && (hole_first >= 0 || xy_active > 0)))
         fail($sformatf("frame %0d has state %0d, and the sensor spoils slot %0d in frame %0d",
                        f, frame_state[f], bad_pair_slot >= 0 ? bad_pair_slot : bad_start_slot,
                        bad_start_frame));
@@ -997,6 +1094,10 @@ module channel_bench #(
     flip = 10'h000;
     if (frame == bad_start_frame && slot == bad_pair_slot)
       flip = pair_flip(lane, exposure, offset);
+    if (frame == bad_start_frame && offset == 3)
+      for (int i = 0; i < bad_xy_count; i++)
+        if (bad_xy_slot[i] == slot && bad_xy_short[i] == exposure && bad_xy_lane[i] == lane)
+          flip ^= bad_xy_mask[i];
 
     if (offset == 0 || offset == WIDTH / 4 + 8)
       return 10'h3ff;
@@ -1497,9 +1598,12 @@ module channel_bench #(
       return;
 
     // The quad rows of a broken start sync or a bad pair
-    if (frame_state[frame] == BROKEN && (line >> 1 == hole_first >> 1 || line >> 1 == hole_second >> 1)) begin
+    if (frame_state[frame] == BROKEN && in_hole(line)) begin
       if (flag_b)
         hole_blank++;
+      else if (xy_active > 0)
+        fail($sformatf("frame %0d line %0d is not flagged blank, and a half line of its quad row had a bad XY",
+                       frame, line));
       else if (bad_pair_slot >= 0)
         fail($sformatf("frame %0d line %0d is not flagged blank, and both half lines of slot %0d were bad",
                        frame, line, bad_pair_slot));
@@ -1642,6 +1746,9 @@ module channel_bench #(
       $display("ch%0d: both half lines of slot %0d bad in frame %0d, %0d of lines %0d, %0d, %0d and %0d blank",
                CHANNEL, bad_pair_slot, bad_start_frame, hole_blank, hole_first, hole_first + 1, hole_second,
                hole_second + 1);
+    if (bad_xy_count > 0)
+      $display("ch%0d: %0d bad XY words in frame %0d, %0d of them in active half lines, %0d lines of their quad rows blank",
+               CHANNEL, bad_xy_count, bad_start_frame, xy_active, hole_blank);
     for (int f = 0; f < frames; f++)
       if (blank_from[f] < HEIGHT && lines_seen[f*HEIGHT+blank_from[f]] == 0)
         fail($sformatf("frame %0d line %0d never came out after the channel was cut", f, blank_from[f]));

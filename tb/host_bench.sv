@@ -2148,6 +2148,59 @@ module host_bench #(
     expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the bad half lines: IRQ_STATUS loss bits");
   endtask
 
+  // Bad E and V bits
+  // ----------------
+
+  // Bad XY words of a channel bench: items, those in active half lines and
+  // the first slot
+  function automatic int bad_xy(input int c, input int field);
+    case (c)
+      0: return tb_top.channel0.bad_xy_info(field);
+      1: return tb_top.channel1.bad_xy_info(field);
+      2: return tb_top.channel2.bad_xy_info(field);
+      default: return tb_top.channel3.bad_xy_info(field);
+    endcase
+  endfunction
+
+  // Each sensor flips one bit of the start sync XY of five half lines of
+  // frame 1, E or V on lane 0, E or V on another lane, or a protection bit.
+  // Each bad start sync is one error and the end sync after it is right, so
+  // RX_ERRORS must rise by exactly the number of bad half lines and
+  // POOL_MISS by the number of them in active half lines, and no channel
+  // may lose lock.
+  task automatic case_bad_ev();
+    real first, last, earliest, t;
+    int errors_before [4], misses_before [4], value;
+    for (int c = 0; c < 4; c++) load_frames(c);
+    first = 1.0e30;
+    last = 0.0;
+    earliest = 1.0e30;
+    for (int c = 0; c < 4; c++) begin
+      t = sensor_frame_ns(c, 1) + real'(bad_xy(c, 2)) * LINE_NS;
+      if (t < earliest) earliest = t;
+      if (sensor_frame_ns(c, 1) < first) first = sensor_frame_ns(c, 1);
+      if (sensor_frame_ns(c, 1) > last) last = sensor_frame_ns(c, 1);
+      if (bad_xy(c, 0) == 0)
+        fail($sformatf("sensor %0d sends no bad XY word", c));
+    end
+    delay_until(first + 4.0 * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b0, 0, "before the bad XY words", errors_before[c]);
+      read_pool_miss(c, 0, "before the bad XY words", misses_before[c]);
+    end
+    if ($realtime > earliest)
+      fail($sformatf("the counts before the bad XY words were read by %0.3f us, after the first of them at %0.3f us",
+                     $realtime / 1000.0, earliest / 1000.0));
+
+    delay_until(last + real'(VTOTAL - 2) * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b0, errors_before[c] + bad_xy(c, 0), "after the bad XY words", value);
+      read_pool_miss(c, misses_before[c] + bad_xy(c, 1), "after the bad XY words", value);
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "after the bad XY words: CH_STATUS");
+    expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the bad XY words: IRQ_STATUS loss bits");
+  endtask
+
   // Channel cuts
   // ------------
 
@@ -3518,6 +3571,7 @@ module host_bench #(
              scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
     active = active || scenario == "exposure_lag" || scenario == "rst_n_late_swaps" ||
              scenario == "stats_incomplete";
+    active = active || scenario == "bad_ev";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -3586,6 +3640,7 @@ module host_bench #(
   `HOST_SCENARIO("exposure_lag", case_exposure_lag())
   `HOST_SCENARIO("rst_n_late_swaps", case_rst_n_late_swaps())
   `HOST_SCENARIO("stats_incomplete", case_stats_incomplete())
+  `HOST_SCENARIO("bad_ev", case_bad_ev())
 
   `undef HOST_SCENARIO
 

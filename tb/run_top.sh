@@ -94,6 +94,10 @@ case_setup() {
     chan_cut)       geometry=short; writer=tb;    model_case=chan_cut;   frames=3
                     case_args=(+cut_line=77 +cut_mask=7 +lock_slot=93 +lock_phase=0.0) ;;
     reset_blank)    geometry=short; writer=model; model_case=basic;      frames=2; case_args=(+restart) ;;
+    bad_ev)         geometry=short; writer=tb;    model_case=bad_ev;     frames=3
+                    case_args=(+bad_start_frame=1 +bad_xy0=20L0E,102L0V,47S0E,70L1E,106L0P5
+                               +bad_xy1=33L0V,104L0E,110S0V,108L2V,58L0P3 +bad_xy2=77L0E,98L0V,30S0V,50L3E,112S0P2
+                               +bad_xy3=12L0V,100L0E,114S0E,88S1V,40L0P4) ;;
     *) return 1 ;;
   esac
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -64,6 +65,27 @@ def quad_row(line):
     return (line & ~1, (line & ~1) + 1)
 
 
+# bad_ev: in frame 1 each sensor flips one bit of the start sync XY in five
+# half lines (run_top.sh gives the bench the same +bad_xyC lists). A bad
+# active half line costs the lines of its quad row.
+BAD_EV = ("20L0E,102L0V,47S0E,70L1E,106L0P5",
+          "33L0V,104L0E,110S0V,108L2V,58L0P3",
+          "77L0E,98L0V,30S0V,50L3E,112S0P2",
+          "12L0V,100L0E,114S0E,88S1V,40L0P4")
+
+
+def bad_xy_items(items, k):
+    """(slot, line) of each item of a +bad_xyC list."""
+    spoiled = []
+    for item in filter(None, items.split(",")):
+        match = re.fullmatch(r"(\d+)([LS])([0-3])(E|V|P[2-5])", item)
+        if not match:
+            raise ValueError("bad XY item %r" % item)
+        slot = int(match.group(1))
+        spoiled.append((slot, slot - k if match.group(2) == "S" else slot))
+    return spoiled
+
+
 # chan_cut: in frame 1 RESET_CTRL cuts channels 0 to 2 and the sensor of
 # channel 3 loses lane sync, and each channel is back for frame 2
 CUT_FRAME = 1
@@ -84,6 +106,12 @@ def plan_channel(case, index, frames, geom):
         plan[BAD_START_FRAME] = (k, vectors.BROKEN)
         slot = BOTH_BAD_SLOTS[index]
         rows = quad_row(slot) + quad_row(slot - k)
+    if case == "bad_ev" and frames > BAD_START_FRAME:
+        k = plan[BAD_START_FRAME][0]
+        lines = [line for _, line in bad_xy_items(BAD_EV[index], k) if 0 <= line < geom.height]
+        if lines:
+            plan[BAD_START_FRAME] = (k, vectors.BROKEN)
+            rows = tuple(row for line in lines for row in quad_row(line))
     if case == "chan_cut" and frames > CUT_FRAME:
         plan[CUT_FRAME] = (plan[CUT_FRAME][0], vectors.UNLOCK)
     return plan, rows
@@ -118,7 +146,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
     parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "held", "bad_start",
-                                          "both_bad", "stats_incomplete", "chan_cut"), required=True)
+                                          "both_bad", "stats_incomplete", "chan_cut", "bad_ev"),
+                        required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -134,7 +163,7 @@ def main():
                                  % (HELD_CHANNEL, HELD_FRAME)}
         vectors.frame_plan = held_plan(vectors.frame_plan)
 
-    if args.case in ("bad_start", "both_bad", "stats_incomplete", "chan_cut"):
+    if args.case in ("bad_start", "both_bad", "stats_incomplete", "chan_cut", "bad_ev"):
         summary = write_planned(args.out, args.case, args.frames, geom)
     else:
         summary = vectors.write_case(args.out, model_case, args.frames, geom)
