@@ -129,7 +129,10 @@ module channel_bench #(
   // gives the slot, L or S for the long or short half line, the lane and the
   // bit, E (bit 8), V (bit 7) or Pn (protection bit n), as in 20L0E. A bad
   // active half line keeps its line out of the pool, so its quad row must go
-  // out blank and every other line bit-exact.
+  // out blank and every other line bit-exact. A bad half line in slot
+  // VTOTAL - 1 followed by the moved frame start of +bound_move makes the
+  // receiver drop lock at the start of that frame (dropped_frame), whose
+  // lines must all go out blank.
   localparam int BAD_XY_MAX = 8;
   int         bad_xy_count;
   int         bad_xy_slot [BAD_XY_MAX];
@@ -138,6 +141,7 @@ module channel_bench #(
   logic [9:0] bad_xy_mask [BAD_XY_MAX];
   int         xy_active;
   int         xy_row [BAD_XY_MAX];
+  int         dropped_frame;
 
   // Channel cut: with +cut_line=N and channel C in +cut_mask, the host resets
   // the channel while the merge reads line N of the cut frame, with the
@@ -224,6 +228,7 @@ module channel_bench #(
 
     bad_xy_count = 0;
     xy_active = 0;
+    dropped_frame = -1;
     if (!$value$plusargs($sformatf("bad_xy%0d=%%s", CHANNEL), text))
       return;
     at = 0;
@@ -257,13 +262,15 @@ module channel_bench #(
       at++;
     end
 
-    // Quad rows of the bad active half lines
+    // Quad rows of the bad active half lines, and a dropped frame
     for (int i = 0; i < bad_xy_count; i++) begin
       line = bad_xy_slot[i] - (bad_xy_short[i] ? frame_k[clamp_frame(bad_start_frame)] : 0);
       if (line >= 0 && line < HEIGHT) begin
         xy_row[xy_active] = line & ~1;
         xy_active++;
       end
+      if (bad_xy_slot[i] == VTOTAL - 1 && fsync_mode && bound_move != 0 && bound_move_frame == bad_start_frame + 1)
+        dropped_frame = bound_move_frame;
     end
   endtask
 
@@ -285,7 +292,8 @@ module channel_bench #(
     case (field)
       0:       return bad_xy_count;
       1:       return xy_active;
-      default: return first;
+      2:       return first;
+      default: return dropped_frame;
     endcase
   endfunction
 
@@ -489,7 +497,8 @@ module channel_bench #(
     if (restart_mode)
       plan_restart();
     for (int f = 0; f < frames && !restart_mode; f++) begin
-      if (frame_state[f] == LIVE || frame_state[f] == BROKEN || (f > 0 && frame_state[f-1] != LIVE))
+      if (frame_state[f] == LIVE || frame_state[f] == BROKEN || (f > 0 && frame_state[f-1] != LIVE) ||
+          f == dropped_frame)
         continue;
       first = f;
       last = f;
@@ -554,6 +563,16 @@ module channel_bench #(
     for (int s = 0; s < outages && cut_channel; s++) begin
       live_before[outage_frame[s]] = cut_line - 1;
       blank_from[outage_frame[s]] = cut_line;
+    end
+
+    // The sensor sends on through a dropped frame, and the output must be
+    // blank from its line 0 to the next live line 0
+    if (dropped_frame >= 0) begin
+      if (dropped_frame >= frames || frame_state[dropped_frame] != UNLOCK)
+        fail($sformatf("frame %0d has state %0d, and the receiver must drop lock at its start",
+                       dropped_frame, dropped_frame < frames ? frame_state[dropped_frame] : -1));
+      else
+        blank_from[dropped_frame] = 0;
     end
 
     // Only a frame broken in an active slot loses lines
@@ -1615,7 +1634,10 @@ module channel_bench #(
 
     // Every line from the one merged when the channel was cut
     if (line >= blank_from[frame]) begin
-      if (!flag_b)
+      if (!flag_b && frame == dropped_frame)
+        fail($sformatf("frame %0d line %0d is not flagged blank, and the receiver had to drop lock at its start",
+                       frame, line));
+      else if (!flag_b)
         fail($sformatf("frame %0d line %0d is not flagged blank, and the channel was cut in line %0d",
                        frame, line, blank_from[frame]));
       await_live_zero = 1'b1;
@@ -1639,6 +1661,13 @@ module channel_bench #(
 
     if (line == 0)
       output_start_ns[frame] = pixel_ns;
+
+    // The rejoin after a dropped frame absorbs the move of the next one
+    if (line == 0 && dropped_frame >= 0 && frame == dropped_frame + 1 && fsync_mode && move_words[frame] != 0) begin
+      rejoin_moves++;
+      $display("ch%0d: frame %0d starts %s, and its line 0 is the first live line after the dropped frame",
+               CHANNEL, frame, move_text(move_words[frame]));
+    end
 
     // Pixels
     lines_compared++;
@@ -1690,7 +1719,7 @@ module channel_bench #(
 
   // Final checks, called once by the top level
   task automatic report();
-    int missing;
+    int missing, lost_moves;
     real frame_ns;
 
     reporting = 1'b1;
@@ -1734,7 +1763,7 @@ module channel_bench #(
     end
 
     for (int f = 0; f < frames; f++)
-      if (frame_state[f] == STOP || frame_state[f] == UNLOCK)
+      if ((frame_state[f] == STOP || frame_state[f] == UNLOCK) && f != dropped_frame)
         $display("ch%0d: frame %0d cut at line %0d, %0d lines bit-exact, %0d blank, %0d must be live",
                  CHANNEL, f, outage_line(f), cut_exact[f], cut_blank[f],
                  live_before[f] > 0 ? live_before[f] : 0);
@@ -1749,9 +1778,14 @@ module channel_bench #(
     if (bad_xy_count > 0)
       $display("ch%0d: %0d bad XY words in frame %0d, %0d of them in active half lines, %0d lines of their quad rows blank",
                CHANNEL, bad_xy_count, bad_start_frame, xy_active, hole_blank);
+    if (dropped_frame >= 0)
+      $display("ch%0d: frame %0d dropped, %0d lines blank", CHANNEL, dropped_frame, cut_blank[dropped_frame]);
+    if (dropped_frame >= 0 && move_words[dropped_frame] == 0)
+      fail($sformatf("frame %0d did not move, and the receiver was to drop lock at its start", dropped_frame));
     for (int f = 0; f < frames; f++)
       if (blank_from[f] < HEIGHT && lines_seen[f*HEIGHT+blank_from[f]] == 0)
-        fail($sformatf("frame %0d line %0d never came out after the channel was cut", f, blank_from[f]));
+        fail($sformatf("frame %0d line %0d never came out after the %s", f, blank_from[f],
+                       f == dropped_frame ? "receiver dropped lock" : "channel was cut"));
     $display("ch%0d: %0d lines before a live line 0 after a reset or loss, %0d lines cut after their header",
              CHANNEL, reset_lines, cut_lines);
     if (power_up_lines <= 0)
@@ -1777,8 +1811,9 @@ module channel_bench #(
     if (fsync_mode) begin
       $display("ch%0d: %0d frame starts moved, %0d early and %0d late, the largest by %s", CHANNEL,
                moves_early + moves_late, moves_early, moves_late, word_count(move_largest));
-      if (moved_lines + rejoin_moves != moves_early + moves_late)
-        fail($sformatf("%0d of %0d moved frame starts checked at the output", moved_lines + rejoin_moves,
+      lost_moves = dropped_frame >= 0 && move_words[dropped_frame] != 0 ? 1 : 0;
+      if (moved_lines + rejoin_moves + lost_moves != moves_early + moves_late)
+        fail($sformatf("%0d of %0d moved frame starts checked at the output", moved_lines + rejoin_moves + lost_moves,
                        moves_early + moves_late));
       if (fsync_jitter && (moves_early < 2 || moves_late < 2))
         fail($sformatf("the sampling jitter moved %0d frame starts early and %0d late, fewer than two each way",

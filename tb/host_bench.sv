@@ -2151,8 +2151,8 @@ module host_bench #(
   // Bad E and V bits
   // ----------------
 
-  // Bad XY words of a channel bench: items, those in active half lines and
-  // the first slot
+  // Bad XY words of a channel bench: items, those in active half lines, the
+  // first slot and the dropped frame
   function automatic int bad_xy(input int c, input int field);
     case (c)
       0: return tb_top.channel0.bad_xy_info(field);
@@ -2199,6 +2199,105 @@ module host_bench #(
     end
     expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "after the bad XY words: CH_STATUS");
     expect_reg(IRQ_STATUS, 32'h1e, 32'h00, "after the bad XY words: IRQ_STATUS loss bits");
+  endtask
+
+  // Lock of every receiver while watch_locks is set
+  bit  watch_locks = 1'b0;
+  int  lock_drops [4] = '{0, 0, 0, 0};
+  real lock_drop_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+  real lock_back_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+
+`ifndef HOST_PINS_ONLY
+  for (genvar c = 0; c < 4; c++) begin : g_lock_watch
+    always @(tb_top.dut.g_chan[c].lock_word)
+      if (watch_locks && tb_top.dut.g_chan[c].lock_word === 1'b0) begin
+        lock_drops[c]++;
+        lock_drop_ns[c] = $realtime;
+      end else if (watch_locks && tb_top.dut.g_chan[c].lock_word === 1'b1)
+        lock_back_ns[c] = $realtime;
+  end
+`endif
+
+  // A bad XY bit in the long half line of the last blanking slot of frame 0
+  // on sensors 0 to 2, and frame 1 of every sensor moved within the bound.
+  // The last slot is not two good blanking half lines, so no receiver may
+  // take the move. Those three count the bad half line, then a bad start
+  // sync and a bad end sync in each of the next four half lines (no header
+  // is checked after a bad start sync), drop lock at the fourth and relock.
+  // Frame 2 moves back, which every receiver takes. Channel 3 takes both
+  // moves and counts no error.
+  localparam int DROP_ERRORS = 1 + 4 * 2;
+
+  task automatic case_bad_ev_move();
+    int value;
+    bit dropped [4];
+    real t, start_ns;
+    for (int c = 0; c < 4; c++) begin
+      load_frames(c);
+      dropped[c] = bad_xy(c, 3) == 1;
+    end
+    if (!(dropped[0] && dropped[1] && dropped[2] && !dropped[3]))
+      fail($sformatf("frame 1 dropped on channels %b, 0111 expected", {dropped[3], dropped[2], dropped[1], dropped[0]}));
+
+    // Frame 0, before its last blanking slot
+    t = 0.0;
+    for (int c = 0; c < 4; c++)
+      if (sensor_frame_ns(c, 0) > t) t = sensor_frame_ns(c, 0);
+    delay_until(t + real'(HEIGHT + 8) * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b0, 0, "before the last blanking slot", value);
+      read_count(c, 1'b1, 0, "before the last blanking slot", value);
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h0707_0707, "before the last blanking slot: CH_STATUS");
+    watch_locks = 1'b1;
+
+    // The fourth bad half line is the short one of line 1, and four good
+    // half lines must follow before the receiver locks again
+    wait (tb_top.channel0.fsync_frames > 1 && tb_top.channel1.fsync_frames > 1 &&
+          tb_top.channel2.fsync_frames > 1 && tb_top.channel3.fsync_frames > 1);
+    start_ns = 0.0;
+    for (int c = 0; c < 4; c++)
+      if (sensor_frame_ns(c, 1) > start_ns) start_ns = sensor_frame_ns(c, 1);
+    delay_until(start_ns + 2.25 * LINE_NS);
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h070c_0c0c, "at the start of frame 1: CH_STATUS");
+    expect_reg(IRQ_STATUS, 32'h1e, 32'h0e, "at the start of frame 1: IRQ_STATUS loss bits");
+
+    delay_until(start_ns + 0.5 * HEIGHT * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      t = sensor_frame_ns(c, 1);
+      if (lock_drops[c] > 0)
+        $display("[%0t] host: receiver %0d dropped lock %0.2f slots after frame 1 started and locked again %0.2f slots after it",
+                 $time, c, (lock_drop_ns[c] - t) / LINE_NS, (lock_back_ns[c] - t) / LINE_NS);
+      if (dropped[c] && lock_drops[c] == 0)
+        fail($sformatf("receiver %0d kept its lock, a drop in the short half line of line 1 of frame 1 expected", c));
+      else if (dropped[c] && (lock_drops[c] != 1 || lock_drop_ns[c] < t + 1.5 * LINE_NS || lock_drop_ns[c] > t + 2.25 * LINE_NS))
+        fail($sformatf("receiver %0d dropped lock %0d times, the last %0.2f slots after frame 1 started, once in the short half line of line 1 expected",
+                       c, lock_drops[c], (lock_drop_ns[c] - t) / LINE_NS));
+      else if (dropped[c] && (lock_back_ns[c] < lock_drop_ns[c] || lock_back_ns[c] > t + 8.0 * LINE_NS))
+        fail($sformatf("receiver %0d locked again %0.2f slots after frame 1 started, within 8 expected", c,
+                       (lock_back_ns[c] - t) / LINE_NS));
+      else if (!dropped[c] && lock_drops[c] != 0)
+        fail($sformatf("receiver %0d dropped lock %0d times", c, lock_drops[c]));
+      read_count(c, 1'b0, dropped[c] ? DROP_ERRORS : 0, "after the relock", value);
+      read_count(c, 1'b1, dropped[c] ? 0 : moves_before(c, $realtime), "after the relock", value);
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h070f_0f0f, "after the relock: CH_STATUS");
+
+    // Frame 2 starts moved back on every sensor
+    wait (tb_top.channel0.fsync_frames > 2 && tb_top.channel1.fsync_frames > 2 &&
+          tb_top.channel2.fsync_frames > 2 && tb_top.channel3.fsync_frames > 2);
+    t = 0.0;
+    for (int c = 0; c < 4; c++)
+      if (sensor_frame_ns(c, 2) > t) t = sensor_frame_ns(c, 2);
+    delay_until(t + 4.0 * LINE_NS);
+    for (int c = 0; c < 4; c++) begin
+      read_count(c, 1'b1, moves_before(c, $realtime) - int'(dropped[c]), "frame 2", value);
+      read_count(c, 1'b0, dropped[c] ? DROP_ERRORS : 0, "frame 2", value);
+      if (lock_drops[c] != int'(dropped[c]))
+        fail($sformatf("frame 2: receiver %0d dropped lock %0d times", c, lock_drops[c]));
+    end
+    expect_reg(CH_STATUS, 32'h0f0f_0f0f, 32'h070f_0f0f, "frame 2: CH_STATUS");
+    watch_locks = 1'b0;
   endtask
 
   // Channel cuts
@@ -3571,7 +3670,7 @@ module host_bench #(
              scenario == "ntable_rst_chan" || scenario == "ghost_dropout";
     active = active || scenario == "exposure_lag" || scenario == "rst_n_late_swaps" ||
              scenario == "stats_incomplete";
-    active = active || scenario == "bad_ev";
+    active = active || scenario == "bad_ev" || scenario == "bad_ev_move";
     fsync_by_host = scenario == "fsync_host";
     if (!active)
       done = 1'b1;
@@ -3641,6 +3740,7 @@ module host_bench #(
   `HOST_SCENARIO("rst_n_late_swaps", case_rst_n_late_swaps())
   `HOST_SCENARIO("stats_incomplete", case_stats_incomplete())
   `HOST_SCENARIO("bad_ev", case_bad_ev())
+  `HOST_SCENARIO("bad_ev_move", case_bad_ev_move())
 
   `undef HOST_SCENARIO
 

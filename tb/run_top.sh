@@ -98,6 +98,9 @@ case_setup() {
                     case_args=(+bad_start_frame=1 +bad_xy0=20L0E,102L0V,47S0E,70L1E,106L0P5
                                +bad_xy1=33L0V,104L0E,110S0V,108L2V,58L0P3 +bad_xy2=77L0E,98L0V,30S0V,50L3E,112S0P2
                                +bad_xy3=12L0V,100L0E,114S0E,88S1V,40L0P4) ;;
+    bad_ev_move)    geometry=short; writer=tb;    model_case=bad_ev_move; frames=3
+                    case_args=(+fsync +fsync_tb +matched_clocks +bound_move=-11 +bound_move_frame=1
+                               +bad_start_frame=0 +bad_xy0=119L0E +bad_xy1=119L1E +bad_xy2=119L0V) ;;
     *) return 1 ;;
   esac
 }

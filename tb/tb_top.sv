@@ -585,21 +585,31 @@ module tb_top;
       if (fsync_pulses[0] < channel0.frames)
         fail($sformatf("%0d fsync pulses for %0d frames", fsync_pulses[0], channel0.frames));
 
-      // and line 0 of every frame leaves the four outputs together
+      // and line 0 of every frame leaves the four outputs together, except
+      // on a channel whose receiver dropped the frame
       for (int f = 0; f < channel0.frames; f++) begin
-        first = channel0.output_start_ns[f];
-        last = first;
-        if (channel1.output_start_ns[f] < first) first = channel1.output_start_ns[f];
-        if (channel2.output_start_ns[f] < first) first = channel2.output_start_ns[f];
-        if (channel3.output_start_ns[f] < first) first = channel3.output_start_ns[f];
-        if (channel1.output_start_ns[f] > last) last = channel1.output_start_ns[f];
-        if (channel2.output_start_ns[f] > last) last = channel2.output_start_ns[f];
-        if (channel3.output_start_ns[f] > last) last = channel3.output_start_ns[f];
+        real starts[4];
+        bit  dropped[4], missing;
+        starts = '{channel0.output_start_ns[f], channel1.output_start_ns[f], channel2.output_start_ns[f],
+                   channel3.output_start_ns[f]};
+        dropped = '{channel0.dropped_frame == f, channel1.dropped_frame == f, channel2.dropped_frame == f,
+                    channel3.dropped_frame == f};
+        first = 1.0e30;
+        last = -1.0e30;
+        missing = 1'b0;
+        for (int c = 0; c < 4; c++)
+          if (!dropped[c]) begin
+            if (starts[c] < 0.0) missing = 1'b1;
+            if (starts[c] < first) first = starts[c];
+            if (starts[c] > last) last = starts[c];
+          end
+        if (missing) begin
+          fail($sformatf("line 0 of frame %0d did not come out on every channel", f));
+          continue;
+        end
         $display("tb_top: frame %0d leaves the outputs at %0.3f us, spread %0.1f clk_pix", f,
                  first / 1000.0, (last - first) / PIX_NS);
-        if (first < 0.0)
-          fail($sformatf("line 0 of frame %0d did not come out on every channel", f));
-        else if ((last - first) / PIX_NS > max_spread)
+        if ((last - first) / PIX_NS > max_spread)
           fail($sformatf("frame %0d leaves the outputs spread over %0.1f clk_pix, above %0.1f", f,
                          (last - first) / PIX_NS, max_spread));
       end

@@ -73,6 +73,12 @@ BAD_EV = ("20L0E,102L0V,47S0E,70L1E,106L0P5",
           "77L0E,98L0V,30S0V,50L3E,112S0P2",
           "12L0V,100L0E,114S0E,88S1V,40L0P4")
 
+# bad_ev_move: sensors 0 to 2 flip one XY bit in the long half line of the
+# last blanking slot of frame 0, and frame 1 of every sensor starts moved,
+# so their receivers drop lock at its start and lose the whole frame.
+BAD_EV_MOVE = ("119L0E", "119L1E", "119L0V", "")
+DROPPED_FRAME = 1
+
 
 def bad_xy_items(items, k):
     """(slot, line) of each item of a +bad_xyC list."""
@@ -112,6 +118,9 @@ def plan_channel(case, index, frames, geom):
         if lines:
             plan[BAD_START_FRAME] = (k, vectors.BROKEN)
             rows = tuple(row for line in lines for row in quad_row(line))
+    if case == "bad_ev_move" and frames > DROPPED_FRAME:
+        if any(slot == geom.vtotal - 1 for slot, _ in bad_xy_items(BAD_EV_MOVE[index], 0)):
+            plan[DROPPED_FRAME] = (plan[DROPPED_FRAME][0], vectors.UNLOCK)
     if case == "chan_cut" and frames > CUT_FRAME:
         plan[CUT_FRAME] = (plan[CUT_FRAME][0], vectors.UNLOCK)
     return plan, rows
@@ -146,7 +155,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="short")
     parser.add_argument("--case", choices=("basic", "kswitch", "dropout4", "lock4", "held", "bad_start",
-                                          "both_bad", "stats_incomplete", "chan_cut", "bad_ev"),
+                                          "both_bad", "stats_incomplete", "chan_cut", "bad_ev", "bad_ev_move"),
                         required=True)
     parser.add_argument("--frames", type=int, required=True)
     parser.add_argument("--out", required=True)
@@ -163,7 +172,7 @@ def main():
                                  % (HELD_CHANNEL, HELD_FRAME)}
         vectors.frame_plan = held_plan(vectors.frame_plan)
 
-    if args.case in ("bad_start", "both_bad", "stats_incomplete", "chan_cut", "bad_ev"):
+    if args.case in ("bad_start", "both_bad", "stats_incomplete", "chan_cut", "bad_ev", "bad_ev_move"):
         summary = write_planned(args.out, args.case, args.frames, geom)
     else:
         summary = vectors.write_case(args.out, model_case, args.frames, geom)
