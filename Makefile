@@ -47,7 +47,8 @@ TEST_ORDER := case-capture_loss case-capture_overflow case-fsync_jitter case-cap
               case-ghost_dropout case-resets fault-reload-rst-chan case-reset_blank case-gtable \
               case-count_loss case-count_saturate case-gtable_dropout case-count_reset case-move_relock \
               case-stats_incomplete case-rst_n_late_swaps case-basic case-ghost_motion case-stream_refresh_urgent \
-              fault-n-table case-fsync case-bad_start case-both_bad case-chan_cut fault-reload-rst-n fault-spaced \
+              fault-n-table case-fsync case-bad_start case-both_bad case-bad_ev case-bad_ev_move case-chan_cut \
+              fault-reload-rst-n fault-spaced \
               case-freeze_read case-stream_refresh fault-pair-miss fault-fsync-ignore case-fsync_host \
               fault-no-polls fault-moves fault-count-kept fault-far fault-early fault-header fault-ghost-count \
               fault-count
@@ -108,7 +109,7 @@ TOP_CASES := basic kswitch dropout dropout4 lock fsync fsync_jitter count_satura
              capture_overflow stream_refresh stream_refresh_urgent \
              resets fsync_host rst_n_restart count_reset rst_n_1ms rst_n_stopped count_loss \
              ghost_motion ntable ghost_dropout ntable_rst_n ntable_rst_chan exposure_lag rst_n_late_swaps \
-             bad_start both_bad chan_cut reset_blank stats_incomplete
+             bad_start both_bad bad_ev bad_ev_move chan_cut reset_blank stats_incomplete
 
 $(addprefix case-,$(TOP_CASES)): case-%: top-build
 	$(TOP_SHORT) $*
@@ -185,15 +186,15 @@ top-sim: case-basic case-kswitch case-dropout case-dropout4 case-lock
 top-sim-icarus:
 	BUILD_DIR=$(abspath $(BUILD))/top-icarus tb/run_top.sh smoke --icarus
 
-# Frame sync, moves and receiver counts, with a wrong frame-start move and a
-# wrong RX_MOVES planted
-top-sim-sync: case-fsync case-fsync_jitter case-count_saturate case-move_relock fault-moves
+# Frame sync, moves and receiver counts, a move after a bad last blanking
+# slot, with a wrong frame-start move and a wrong RX_MOVES planted
+top-sim-sync: case-fsync case-fsync_jitter case-count_saturate case-move_relock case-bad_ev_move fault-moves
 
 # Host port, capture, g tables, per-domain resets, receiver counts, flags of
-# broken start syncs and the late swaps after them, bad half line pairs, cut
-# lines and the lines after a reset, write FIFO overflow, a refresh in the
-# dummy clocks (also one forced at seven postponed) and ghost rejection
-# through the pins, each group with its planted faults
+# broken start syncs and the late swaps after them, bad half line pairs, bad
+# E and V bits, cut lines and the lines after a reset, write FIFO overflow, a
+# refresh in the dummy clocks (also one forced at seven postponed) and ghost
+# rejection through the pins, each group with its planted faults
 host-sim: host-sim-capture host-sim-stream host-sim-ghost host-sim-ghost-resets host-sim-resets
 
 host-sim-capture: case-capture case-capture_loss case-capture_reset case-gtable case-gtable_dropout \
@@ -204,8 +205,8 @@ host-sim-stream: case-capture_overflow case-stream_refresh case-stream_refresh_u
 
 host-sim-resets: case-resets case-fsync_host case-rst_n_restart case-count_reset case-rst_n_1ms \
                  case-rst_n_stopped case-count_loss case-exposure_lag case-rst_n_late_swaps case-reset_blank \
-                 case-bad_start case-both_bad case-chan_cut case-stats_incomplete fault-fsync-ignore fault-count \
-                 fault-pair-miss
+                 case-bad_start case-both_bad case-bad_ev case-chan_cut case-stats_incomplete fault-fsync-ignore \
+                 fault-count fault-pair-miss
 
 host-sim-ghost: case-ghost_motion case-ntable case-ghost_dropout fault-ghost-count fault-n-table fault-count-kept
 

@@ -128,6 +128,8 @@ launch run_case rst_n_late_swaps rst_n_late_swaps short 1
 launch run_case reset_blank reset_blank short 1
 launch run_case bad_start bad_start short 1
 launch run_case both_bad both_bad short 1
+launch run_case bad_ev bad_ev short 1
+launch run_case bad_ev_move bad_ev_move short 1
 launch run_case chan_cut chan_cut short 1
 launch run_case stats_incomplete stats_incomplete short 1
 launch run_case wide wide wide 1
