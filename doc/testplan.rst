@@ -162,7 +162,8 @@ The fourth column of ``chN_frames.txt`` gives each frame a state.
      - cut by a loss of lane sync
      - from a point on such a line, for 10 to 20 lines, breaks the syncs of
        every lane with the clock running, either with an XY whose protection
-       bit 2 is flipped or with no ``0x3FF`` sync word at all
+       bit 2 is flipped or with no ``0x3FF`` sync word at all. A frame that
+       the receiver drops at its start is sent whole (Bad E and V bits)
    * - 0
      - lost
      - sends nothing (it follows a cut frame)
@@ -270,6 +271,68 @@ A bad start sync stops the header check, and every end sync is right, so
 each half line counts exactly one error in ``RX_ERRORS``. The frame has the
 state 4 as for a broken start sync.
 
+Bad E and V bits
+~~~~~~~~~~~~~~~~
+
+``+bad_xyC=LIST`` makes sensor ``C`` flip bits of start sync ``XY`` words in
+frame ``+bad_start_frame``. Each item of the comma-separated list gives the
+slot, ``L`` or ``S`` for the long or short half line, the lane and the bit:
+``E`` (bit 8), ``V`` (bit 7) or ``Pn`` (protection bit ``n``, 2 to 5). For
+example, ``20L0E`` sends ``0x300`` instead of ``0x200`` on lane 0 in the long
+half line of active slot 20, and ``102L0V`` sends ``0x22C`` instead of
+``0x2AC`` in a blanking one. The other lanes and every other word of the
+link are right, the end sync included. A list that does not parse fails the
+run.
+
+Each such start sync fails its protection, so the receiver rejects the half
+line, keeps its lock and counts exactly one error (interface specification,
+Sensor link). A bad active half line keeps its line out of the pool with one
+pool miss, and its quad row must go out flagged blank with every other line
+of the frame bit-exact. As for a broken start sync, a frame with a bad active
+half line has the state 4. ``bad_ev`` uses these lists in frame 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``k``
+     - Active half lines
+     - Blanking half lines
+   * - 0
+     - 2
+     - ``20L0E``, ``47S0E`` (short line 45), ``70L1E``
+     - ``102L0V``, ``106L0P5``
+   * - 1
+     - 0
+     - ``33L0V``, ``58L0P3``
+     - ``104L0E``, ``108L2V``, ``110S0V``
+   * - 2
+     - 4
+     - ``77L0E``, ``30S0V`` (short line 26), ``50L3E``
+     - ``98L0V``, ``112S0P2``
+   * - 3
+     - 1
+     - ``12L0V``, ``88S1V`` (short line 87), ``40L0P4``
+     - ``100L0E``, ``114S0E``
+
+So every channel has E or V flipped on lane 0 in an active and a blanking
+long half line and in a short one, E or V flipped on one other lane, and one
+protection bit flipped on lane 0.
+
+A bad half line in the last slot (``VTOTAL - 1``) of frame ``F`` leaves that
+slot without two good blanking half lines, so with ``+fsync`` and a
+``+bound_move`` of frame ``F + 1`` the receiver must not take the move
+(interface specification, Frame-start move). Line 0 and line 1 of frame
+``F + 1`` then arrive where the receiver does not expect them. Each of their
+four half lines has a bad start sync and a bad end sync, and no header is
+checked after a bad start sync, so the receiver counts nine errors in all
+and drops lock at the fourth of them. The bench calls frame ``F + 1``
+dropped. The vectors give it the state 3, the sensor sends it whole, and
+every line of it must go out flagged blank, as must every line up to the
+first live line 0, which must be line 0 of frame ``F + 2``. The move of the
+dropped frame never shows at the output, and the move back at frame
+``F + 2`` is absorbed by the rejoin, so the checker counts both as checked.
+
 Channel cuts
 ~~~~~~~~~~~~
 
@@ -351,7 +414,8 @@ For each line it checks the following.
      - pulse period ``HTOTAL * VTOTAL`` and width ``HTOTAL`` clk_pix, within
        half a clk_pix, the four pins together, every frame started on the
        four sensors within 16 clk_pix, and line 0 of every frame sent on the
-       four outputs within 16 clk_pix
+       four outputs within 16 clk_pix, leaving out a channel that dropped
+       the frame (Bad E and V bits)
    * - Sensor reset
      - ``sensor_reset_n`` on all four pins together, rising
        ``SENSOR_RESET_CYCLES`` to ``SENSOR_RESET_CYCLES + 64`` clk_pix after
@@ -409,8 +473,8 @@ curves in use, but its statistics count as incomplete, so the next frame keeps
 its curves and its pair. ``write_vectors.py`` writes the basic, dropout, lock,
 exposure and smoke cases. ``tb/tb_vectors.py`` calls the same model for the
 wide geometry, a k sequence that steps from 4 to 0, sensor 1 at ``k`` = 4, and
-the frame plans of ``bad_start``, ``both_bad``, ``stats_incomplete`` and
-``chan_cut``.
+the frame plans of ``bad_start``, ``both_bad``, ``stats_incomplete``,
+``chan_cut``, ``bad_ev`` and ``bad_ev_move``.
 
 .. list-table::
    :header-rows: 1
@@ -2668,10 +2732,12 @@ Cases
        of every channel bit-exact. Frame 2 of channels 0 and 1 keeps the
        curves and the exposure pair of frame 1, and channels 2 and 3 get new
        ones.
-       ``RX_ERRORS`` 0 before the broken syncs and at least 1 after them on
-       every channel, ``CH_STATUS`` live with no loss and the ``IRQ_STATUS``
-       loss bits clear at the end. The interface specification does not say
-       how many errors one bad lane counts, so only the rise is checked.
+       ``RX_ERRORS`` 0 before the broken syncs and exactly 1 after them on
+       every channel, because every bad start sync counts one error
+       (interface specification, Sensor link), ``CH_STATUS`` live with no
+       loss and the ``IRQ_STATUS`` loss bits clear at the end. Any other
+       count fails as ``after the broken start sync: RX_ERRORS[c] reads n, 1
+       expected`` (Checks seen to fail).
      -
    * - ``both_bad``
      - ``tb/tb_vectors.py both_bad``, 3 frames, ``k`` of 3, 3, 4 and 3,
@@ -2692,6 +2758,55 @@ Cases
        ``after the bad half lines: POOL_MISS[2] reads 1, 2 expected``. There
        a flywheel start without a good trailing header left line ``S - 4``
        blank and skipped its lookup. It passes with the RTL of ada78b8.
+     -
+   * - ``bad_ev``
+     - ``tb/tb_vectors.py bad_ev``, 3 frames, ``+bad_start_frame=1`` and
+       the ``+bad_xyC`` lists of Bad E and V bits
+     - In frame 1 every sensor sends five bad start syncs, E or V flipped
+       on lane 0 in an active and a blanking long half line and in a short
+       half line, E or V flipped on another lane, and a protection bit
+       flipped on lane 0. Lines 20, 21, 44, 45, 70 and 71 of channel 0, 32,
+       33, 58 and 59 of channel 1, 26, 27, 50, 51, 76 and 77 of channel 2 and
+       12, 13, 40, 41, 86 and 87 of channel 3 flagged blank, and every other
+       line of every channel bit-exact. ``RX_ERRORS`` and ``POOL_MISS`` 0
+       before the first bad half line, and after the frame ``RX_ERRORS``
+       exactly 5 on every channel (one per bad half line) and ``POOL_MISS``
+       exactly 3, 2, 3 and 3 (one per bad active half line). ``CH_STATUS``
+       live with no loss and the ``IRQ_STATUS`` loss bits clear. A receiver
+       that holds a right end sync against the E and V of a rejected start
+       sync counts a second error for each of the three lane-0 E or V flips
+       and fails with ``after the bad XY words: RX_ERRORS[0] reads 8, 5
+       expected`` on every channel.
+     -
+   * - ``bad_ev_move``
+     - ``tb/tb_vectors.py bad_ev_move``, 3 frames, ``+fsync +fsync_tb
+       +matched_clocks +bound_move=-11 +bound_move_frame=1
+       +bad_start_frame=0``, and ``+bad_xyC`` of ``119L0E``, ``119L1E`` and
+       ``119L0V`` on channels 0 to 2
+     - Every sensor runs on the testbench's frame sync at 0 ppm. Frame 1
+       starts 11 words early and frame 2 on time again. Sensors 0 to 2 spoil
+       the start sync of the long half line of slot 119 of frame 0 (E on
+       lane 0, E on lane 1, V on lane 0), so their receivers must drop frame
+       1 (Bad E and V bits), and channel 3 takes both moves. ``RX_ERRORS`` and
+       ``RX_MOVES`` 0 on every channel in slot 104 of frame 0. Two and a
+       quarter slots into frame 1, ``CH_STATUS`` 0x0C (clock good and loss
+       seen) on channels 0 to 2 and 0x07 on channel 3, and the ``IRQ_STATUS``
+       loss bits 0x0E. The probed lock of channels 0 to 2 drops exactly once,
+       1.5 to 2.25 slots after their frame 1 started (in the short half line
+       of line 1), and is back within 8 slots of that start, and that of
+       channel 3 never drops. In the middle of frame 1 ``RX_ERRORS`` exactly 9, 9, 9 and 0,
+       ``RX_MOVES`` 0, 0, 0 and 1 and ``CH_STATUS`` 0x0F on channels 0 to 2.
+       Four lines into frame 2 ``RX_MOVES`` 1, 1, 1 and 2 with the errors
+       unchanged and no further drop. Every line of frame 1 of channels 0 to
+       2 flagged blank up to the live line 0 of frame 2, every other line of
+       every channel bit-exact, and channel 3's moves absorbed by one output
+       line each. A receiver that takes the move fails with ``at the start
+       of frame 1: CH_STATUS: register 0x004 reads 070c0c07``, ``frame 1
+       line 0 is not flagged blank, and the receiver had to drop lock at its
+       start``, ``receiver 0 kept its lock`` and ``after the relock:
+       RX_ERRORS[0] reads 2, 9 expected``, and one that also holds the end
+       sync against a rejected V fails with ``RX_ERRORS[2] reads 10, 9
+       expected``.
      -
    * - ``chan_cut``
      - ``tb/tb_vectors.py chan_cut``, 3 frames, ``+cut_line=77
@@ -3129,6 +3244,9 @@ one-line changes in a copy of the RTL, passed in ``DUT_FILES``.
    * - ``both_bad``, ``pair_errors`` (run by hand)
      - ``RX_ERRORS[0]`` expected to rise by 3
      - ``after the bad half lines: RX_ERRORS[0] reads 2, 3 expected``
+   * - ``bad_start``, ``start_errors`` (run by hand)
+     - ``RX_ERRORS[0]`` expected to rise by 2
+     - ``after the broken start sync: RX_ERRORS[0] reads 1, 2 expected``
    * - ``both_bad``, the RTL of commit 1bd5b32
      - a flywheel start without a good trailing header leaves its line
        blank and counts no pool miss
