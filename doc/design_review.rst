@@ -18,8 +18,8 @@ hand through the RTL and run on the receiver unit testbench, R43 from the
 I/O timing budgets, and R44 from a four-state run of the host cases. R45 to
 R53 were found in the placed and routed design of release 1.4 and main after
 it, with directed cases at the pins and by working through the RTL, the
-constraints and the flow, and R54 and R55 in that of release 1.5 in the same
-way. A test that has no recorded
+constraints and the flow, R54 and R55 in that of release 1.5 in the same
+way, and R56 in that of release 1.6. A test that has no recorded
 run is marked not yet run.
 
 Rows G1 to G4 come from the review of the architecture's ghost rejection
@@ -742,6 +742,22 @@ from the specification's rule.
        reset cases
      - run, passes on ada78b8; failed on 1bd5b32 with ``LATE_SWAPS`` 1 on
        channels 0 to 2 after the incomplete frame
+   * - R56
+     - The receiver took E and V from lane 0 of a start sync that it
+       rejected. The right end sync of that half line was then held against
+       the wrong values and counted a second error, and a long half line
+       whose lane 0 E read 1 left the previous long half line's blanking
+       state in place, so a bad long half line in the last slot let a
+       frame-start move through.
+     - medium
+     - E and V load only from a good start sync, the end sync is held
+       against them only after one, and every bad half line clears the
+       long-blanking state that opens the move window.
+     - top-level cases ``bad_ev`` and ``bad_ev_move``, and the exact count
+       of ``bad_start``
+     - run, passes on 1e2b652; failed on 0da315d with ``RX_ERRORS`` 8
+       against 5 (``bad_ev``) and a move taken with the lock held on
+       channel 0 (``bad_ev_move``)
    * - G1
      - The test asked for weight in both exposures. At night with a ratio of
        16, a headlight that crosses a pixel between the exposures gives

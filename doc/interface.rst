@@ -181,7 +181,9 @@ While locked, every bad start sync, header and end sync counts one error in
 ``RX_ERRORS``, those of the fourth bad half line included. A header is
 checked only after a good start sync. A header is bad when a bit shown as 0
 in the table is 1, when its E or V differs from the start sync's, or when the
-four lanes disagree.
+four lanes disagree. The end sync's E and V are held against the start
+sync's only after a good start sync, so a bad start sync counts one error
+whatever lane 0 carries.
 
 
 Sensor control (assumed)
