@@ -1,5 +1,67 @@
 # Full-size place and route
 
+## Release 1.7 (RTL of 1e2b652), seeds 1 to 4
+
+Run on 2026-12-24 with `make pnr-seeds` in a worktree of commit 1e2b652, at
+nice 5 beside the full-size capture, the full-size simulations and the
+netlist run. No allow-fail or allow-unconstrained option. nextpnr met every
+clock on seeds 1, 3 and 4 (exit 0 after 989 s, 949 s and 1,010 s) and
+missed clk_tx on seed 2 (exit 1 after 941 s). ecppack packed seeds 1 and 3.
+The floorplan and I/O register checks passed on all four.
+
+On seed 4 the crossing check failed. nextpnr reported the chip select's
+release into a QSPI shifter as the worst unclocked path into `qspi_sck`,
+where the other seeds show the `rst_n` release into the same flops, and the
+check had no rule for it:
+
+```
+FAIL <async> -> $glbnet$qspi_sck$TRELLIS_IO_IN: unclocked path from qspi_cs_n$tr_io to u_qspi.shift_out_TRELLIS_FF_Q_1.LSR
+check_crossings: 26 clock pairs, 1 failures
+```
+
+The path is budgeted in `doc/qspi_timing.rst` (Chip select), so commit
+b844ed3 bounds both starts into the clk_qspi resets at 11.9 ns, with a
+planted report at 12.3 ns that fails. The check of b844ed3 passes the
+reports of seeds 1 to 3 as before, and `make pnr SEED=4` on b844ed3 (same
+synthesis, placement and figures, 910 s) passed it with 4.923 ns and packed
+the bitstream.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_pix | 105.6 MHz | 115.87 | 120.12 | 120.24 | 113.57 |
+| clk_tx | 211.2 MHz | 421.23 | 199.76 (missed) | 426.99 | 332.01 |
+| clk_word[0] | 132.0 MHz | 192.01 | 157.98 | 184.71 | 190.95 |
+| clk_word[1] | 132.0 MHz | 199.92 | 200.36 | 199.68 | 194.97 |
+| clk_word[2] | 132.0 MHz | 177.05 | 208.64 | 146.89 | 176.15 |
+| clk_word[3] | 132.0 MHz | 195.20 | 209.51 | 178.38 | 216.22 |
+| clk_sdr | 120.0 MHz | 150.99 | 147.47 | 143.51 | 143.66 |
+| qspi_sck | 48.0 MHz | 160.54 | 158.65 | 161.94 | 158.96 |
+| clk_pix to falling clk_tx (bound 2.3 ns) | | 0.970 ns | 2.136 ns | 1.111 ns | 1.306 ns |
+| falling to rising clk_tx (half period 2.367 ns) | | 1.187 ns | 2.503 ns | 1.171 ns | 1.506 ns |
+| right-half EBR | at most 90 | 87 | 87 | 87 | 86 |
+| cells outside their region | | 89, at most 6 tiles | 61, at most 9 tiles | 19, at most 8 tiles | 58, at most 8 tiles |
+
+The design places 41,001 TRELLIS_COMB, 50,846 TRELLIS_FF, 209 TRELLIS_RAMW,
+172 EBR and 52 multipliers. Seed 2 misses on the serializer's half-cycle
+path, as seeds 2 and 4 of fed4eb8 did, with `toggle_fall` of channel 0 placed
+22 columns from `toggle_rise`:
+
+```
+Info: Critical path report for clock '$glbnet$clk_tx' (negedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_chan[0].u_tx.toggle_fall_TRELLIS_FF_Q.Q
+Info:    routing  2.11  2.50 Net g_chan[0].u_tx.toggle_fall (100,16) -> (122,26)
+ERROR: Max frequency for clock                 '$glbnet$clk_tx': 199.76 MHz (FAIL at 211.24 MHz)
+```
+
+nextpnr printed no hold violation on any seed; no other tool checked hold.
+clk_pix on the committed seed has 9.7% in hand (14.1% on fed4eb8).
+
+![placement of seed 1](placement-seed1.png)
+
+`placement-seed1.png` is the placement of seed 1 of 1e2b652, made by
+`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
+in the history of this folder).
+
 ## Release 1.6 (commit fed4eb8, RTL of ada78b8), seeds 1 to 4
 
 Run on 2026-12-24 with `make pnr-seeds` in a worktree of commit fed4eb8, at
@@ -45,11 +107,6 @@ path took 1.44 to 2.13 ns on seeds 1 to 4. The committed seed 1 meets it with
 0.245 ns of the half period left, and seed 3 with 0.332 ns (README known
 issue 21).
 
-![placement of seed 1](placement-seed1.png)
-
-`placement-seed1.png` is the placement of seed 1 of fed4eb8, made by
-`scripts/flow/placement.py` from the routed netlist (the earlier pictures are
-in the history of this folder).
 
 ## Release 1.5 (commit abf375c), seeds 1 to 4
 
