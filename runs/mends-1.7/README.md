@@ -19,7 +19,7 @@ folder of its own.
 |---|---|---|
 | `bad_ev` | fails, 4 errors: `after the bad XY words: RX_ERRORS[c] reads 8, 5 expected` on every channel; lines and pool misses right | passes (69 s) |
 | `bad_ev_move` | fails, 325 errors: `at the start of frame 1: CH_STATUS: register 0x004 reads 070c0c07`, `frame 1 line 0 is not flagged blank, and the receiver had to drop lock at its start` and the rest of frame 1 on channel 0, `receiver 0 kept its lock`, `after the relock: RX_ERRORS[0] reads 2, 9 expected`, `RX_MOVES[0] reads 1, 0 expected` and `RX_ERRORS[2] reads 10, 9 expected` | passes (43 s) |
-| `bad_start` with the exact count | passes, because its broken syncs never touch lane 0's E or V | passes (61 s) |
+| `bad_start` with the exact count | passes, because its broken syncs never touch lane 0's E or V | passes (43 s) |
 
 In `bad_ev` each channel has three lane 0 E or V flips (active long, blanking
 long and short half lines), one on another lane and one protection-bit flip,
