@@ -214,8 +214,8 @@ module channel_bench #(
 
   task automatic take_number(input string text, inout int at, output int value);
     value = -1;
-    while (at < text.len() && text.getc(at) >= "0" && text.getc(at) <= "9") begin
-      value = (value < 0 ? 0 : 10 * value) + int'(text.getc(at)) - int'("0");
+    while (at < text.len() && text[at] >= "0" && text[at] <= "9") begin
+      value = (value < 0 ? 0 : 10 * value) + int'(text[at]) - int'("0");
       at++;
     end
   endtask
@@ -234,10 +234,10 @@ module channel_bench #(
     at = 0;
     forever begin
       take_number(text, at, slot);
-      half = text.getc(at);
+      half = text[at];
       at++;
       take_number(text, at, lane);
-      kind = text.getc(at);
+      kind = text[at];
       at++;
       number = -1;
       if (kind == "P")
@@ -247,7 +247,7 @@ module channel_bench #(
       if (kind == "V") mask = 10'h080;
       if (kind == "P" && number >= 2 && number <= 5) mask = 10'(1 << number);
       if (slot < 0 || slot >= VTOTAL || (half != "L" && half != "S") || lane < 0 || lane > 3 || mask == '0 ||
-          bad_xy_count == BAD_XY_MAX || (at < text.len() && text.getc(at) != ",")) begin
+          bad_xy_count == BAD_XY_MAX || (at < text.len() && text[at] != ",")) begin
         fail($sformatf("+bad_xy%0d=%s does not parse at character %0d", CHANNEL, text, at));
         bad_xy_count = 0;
         return;
