@@ -33,6 +33,8 @@ script took 1,267 s even in a passing run.
 | dadc1c0 | the mends of release 1.5 with five new top-level cases and `netlist-check`; timed with `time .ci/run`, not per recipe | 769 s, pass | | 4.3 min | 260 s | 644 s | |
 | e25e0a3 | RTL and testbench of release 1.5 (abf375c) | 757 s, pass | | | | 615 s | |
 | 9c75ac4 | the mends of release 1.6 with two new top-level cases, a planted fault through the pins and the rewritten relock bench; timed with `time .ci/run` | 777 s, pass | 7,456 s user | | | | |
+| 433729f | the mend of release 1.7 with two new top-level cases; its four-state smoke run did not build | 445 s, fail | | | | did not build | |
+| 92a98ee | the `+bad_xyC` parser indexes its string instead of calling `getc`; timed with the wall clock around `.ci/run` | 775 s, pass | | | | 578 s | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s
@@ -50,6 +52,14 @@ The run of 9c75ac4 on 2026-12-24 had four full-size simulations, the
 full-size capture, the netlist runs, the coverage run and the host-wide
 cases beside it (load up to 41); its 42 top-level runs and planted faults
 passed.
+
+The run of 433729f (the merge of the new cases, with the review row and
+the check_crossings and netlist_smoke changes) failed after 445 s because
+Icarus has no `getc` method on strings (`Method getc is not a string
+method`), which the new `+bad_xyC` parser of the channel bench used and
+Verilator accepts. 92a98ee indexes the string, and its clean-clone run on
+2026-12-24 passed beside four full-size simulations, the full-size capture,
+the netlist run and the host-wide cases.
 
 The run of a25cf9b failed because Icarus refused the variable index into
 the two-dimensional packed array of the new `i2c_master` (`Array index

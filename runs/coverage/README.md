@@ -1,5 +1,27 @@
 # Line coverage of the top-level testbench
 
+## Release 1.7, commit 5752270
+
+Run on 2026-12-24 with `make coverage` in a worktree of commit 5752270, whose
+RTL and testbench are those of the release, in about 2,100 s beside the
+full-size runs, the netlist run and a CI run. Its 41 cases are those of
+release 1.6 and the two of the release 1.7 mend (bad_ev, bad_ev_move).
+Every case passed, and the target of 90% is met with 98.0% (3,544 of 3,615
+lines). `sensor_rx.sv` gained one line and misses the same three as on
+8b76ed8, a gather time-out in the sync search and a half line that fails
+while the receiver verifies its lock. `tone_map.sv` line 226, the late-swap
+increment, is still reached only in the tone unit bench.
+
+```
+rtl/sensor_rx.sv            306    303   99.0%
+rtl/host_regs.sv            203    183   90.1%
+rtl/i2c_master.sv            96     86   89.6%
+rtl/tone_map.sv             266    263   98.9%
+rtl/sensor_rx.sv: 249 565-566
+rtl/tone_map.sv: 226 356-357
+coverage: total 98.0% of 3615 lines
+```
+
 ## Release 1.6, commit 8b76ed8
 
 Run on 2026-12-24 with `make coverage` in a worktree of commit 8b76ed8, in
