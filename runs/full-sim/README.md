@@ -11,6 +11,15 @@ made from frame 0's statistics.
 Every pixel of both frames on all four channels matched the bit-exact model,
 and every figure below meets its target.
 
+## Release 1.7, RTL of 1e2b652
+
+`make full-sim` passed on 2026-12-24 in a worktree of commit 1e2b652, beside
+the full-size loss cases, place and route, the full-size capture and the
+netlist, coverage and CI runs, in 4,750 s (4,744 s of simulation at 16.7 us
+of simulated time per second): 3,072 lines compared on every channel, every
+pixel bit-exact, latency 13,359.3 to 13,364.5 clk_pix (6.07 lines), spread
+5.1 clk_pix, the figures of 2b030a0.
+
 ## Release 1.6, commit 2b030a0 (RTL of ada78b8)
 
 `make full-sim` passed on 2026-12-24 in a worktree of commit 2b030a0, beside

@@ -11,6 +11,23 @@ geometry.
 make host-wide      # tb/run_top.sh capture_wide gtable_wide resets_wide
 ```
 
+## Release 1.7, commit 5752270
+
+Run on 2026-12-24 with `make host-wide` and `make rst-n-10ms` in a worktree
+of commit 5752270 (RTL of 1e2b652), beside the full-size runs, the coverage
+run and a CI run. All three host cases passed with the figures of 8b76ed8,
+and `LATE_SWAPS` was 0 on every channel at the end of each.
+
+| Case | Time | Result |
+|---|---|---|
+| `capture_wide` | 1,327 s | both captures froze 8.0 clk_pix after their frame start; 294,997 SDRAM words written, no model error; 480 lines compared per channel, latency 13,359.3 to 13,364.5 clk_pix |
+| `gtable_wide` | 765 s | every frame bit-exact, no model error |
+| `resets_wide` | 598 s | channel 1 live again 1,454.1 us (0.58 frames) after its channel reset, at line 0; 422,909 SDRAM words written, no model error |
+
+`make rst-n-10ms` passed in 264 s: all 19,195 ID reads in the reset returned
+0, the first read to return the ID started 49.3 ns after the release, and the
+SDRAM model flagged nothing (refresh debt at most 0, margin 8 of 8).
+
 ## Release 1.6, commit 8b76ed8
 
 Run on 2026-12-24 with `make host-wide` and `make rst-n-10ms` in a worktree
