@@ -2127,8 +2127,10 @@ module host_bench #(
     end
     delay_until(first + 4.0 * LINE_NS);
     for (int c = 0; c < 4; c++) begin
-      read_count(c, 1'b0, 0, "before the bad half lines", errors_before[c]);
-      read_pool_miss(c, 0, "before the bad half lines", misses_before[c]);
+      read_count(c, 1'b0, 0, "before the bad half lines", value);
+      errors_before[c] = value;
+      read_pool_miss(c, 0, "before the bad half lines", value);
+      misses_before[c] = value;
     end
     if ($realtime > earliest)
       fail($sformatf("the counts before the bad half lines were read by %0.3f us, after the first of them at %0.3f us",
@@ -2182,8 +2184,10 @@ module host_bench #(
     end
     delay_until(first + 4.0 * LINE_NS);
     for (int c = 0; c < 4; c++) begin
-      read_count(c, 1'b0, 0, "before the bad XY words", errors_before[c]);
-      read_pool_miss(c, 0, "before the bad XY words", misses_before[c]);
+      read_count(c, 1'b0, 0, "before the bad XY words", value);
+      errors_before[c] = value;
+      read_pool_miss(c, 0, "before the bad XY words", value);
+      misses_before[c] = value;
     end
     if ($realtime > earliest)
       fail($sformatf("the counts before the bad XY words were read by %0.3f us, after the first of them at %0.3f us",
