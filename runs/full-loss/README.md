@@ -7,6 +7,21 @@ offsets, start slots and lane skews of the other top-level cases and exposure
 control in the loop: each sensor applies the pairs that the design sends over
 I2C, and the testbench fails on a pair other than the model's.
 
+## Release 1.7, RTL of 1e2b652
+
+Run on 2026-12-24 with `make full-dropout`, `make full-lock` and
+`make full-kswitch` in a worktree of commit 1e2b652, all three and the
+full-sim case sharing one simulator built before them, beside place and
+route, the full-size capture and the netlist, coverage and CI runs. All
+three passed with the relock, latency and spread of release 1.6, after
+6,531 s, 6,874 s and 6,783 s of simulation.
+
+| Case | Relock | Other channels | Latency, spread |
+|---|---|---|---|
+| `full_dropout` | 1,364.2 us (0.04 frames) after the sensor resumed, at line 0; 3,692 lines of channel 1 compared, 988 blank | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_lock` | 20,081.0 us (0.60 frames) after the lanes recovered, at line 0; 3,694 lines of channel 1 compared, 985 blank | 4,608 lines each, bit-exact | 6.07 lines, 5.1 clk_pix |
+| `full_kswitch` | no loss | 4,608 lines on every channel, bit-exact | 6.07 lines, 5.1 clk_pix |
+
 ## Release 1.6, commit 2b030a0 (RTL of ada78b8)
 
 Run on 2026-12-24 with `make full-dropout`, `make full-lock` and
