@@ -34,5 +34,16 @@ fail only with the planted expectation `+host_fault=start_errors`
 
 On the case branch (a93ecee, RTL of 1e2b652) `make lint`, `make unit-rx`
 (85 passed), `bad_start`, `both_bad`, `fsync`, `fsync_jitter`,
-`move_relock` and `count_saturate` passed as well. Not run: the two new cases in Icarus, and a late move after
-the bad slot (`bad_ev_move` moves frame 1 early only).
+`move_relock` and `count_saturate` passed as well.
+
+## Icarus
+
+In Icarus the `+bad_xyC` parser first did not elaborate (`Method getc is not
+a string method`), which failed the clean-clone run of 433729f in the
+four-state smoke run; 92a98ee indexes the string instead. `bad_ev_move` then
+passed in Icarus on 92a98ee. `bad_ev` ended in a `vvp` segmentation fault
+right after its first counter read, at the output of `read_pool_miss` into
+an element of the task's automatic array; with the counts read through a
+scalar (c60595a) it passed in 828 s, and `both_bad`, which has the same
+reads, passed in 778 s. Not run: a late move after the bad slot
+(`bad_ev_move` moves frame 1 early only).
