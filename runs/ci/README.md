@@ -35,6 +35,7 @@ script took 1,267 s even in a passing run.
 | 9c75ac4 | the mends of release 1.6 with two new top-level cases, a planted fault through the pins and the rewritten relock bench; timed with `time .ci/run` | 777 s, pass | 7,456 s user | | | | |
 | 433729f | the mend of release 1.7 with two new top-level cases; its four-state smoke run did not build | 445 s, fail | | | | did not build | |
 | 92a98ee | the `+bad_xyC` parser indexes its string instead of calling `getc`; timed with the wall clock around `.ci/run` | 775 s, pass | | | | 578 s | |
+| 8d3623c | the counts of `bad_ev` and `both_bad` read through a scalar; timed with the wall clock around `.ci/run` | 778 s, pass | | | | | |
 
 On cb14387 the 43 top-level runs took 4,464 s of CPU against 7,169 s on
 5391b5a. Part of that is `-O2`, which ran `capture_loss` alone in 340 s
@@ -59,7 +60,10 @@ Icarus has no `getc` method on strings (`Method getc is not a string
 method`), which the new `+bad_xyC` parser of the channel bench used and
 Verilator accepts. 92a98ee indexes the string, and its clean-clone run on
 2026-12-24 passed beside four full-size simulations, the full-size capture,
-the netlist run and the host-wide cases.
+the netlist run and the host-wide cases. The run of 8d3623c, whose RTL,
+testbench, scripts and Makefile are those of release 1.7, passed in 778 s
+beside the full-size capture, the netlist run in Icarus and two top-level
+cases in Icarus.
 
 The run of a25cf9b failed because Icarus refused the variable index into
 the two-dimensional packed array of the new `i2c_master` (`Array index
