@@ -44,6 +44,6 @@ four-state smoke run; 92a98ee indexes the string instead. `bad_ev_move` then
 passed in Icarus on 92a98ee. `bad_ev` ended in a `vvp` segmentation fault
 right after its first counter read, at the output of `read_pool_miss` into
 an element of the task's automatic array; with the counts read through a
-scalar (c60595a) it passed in 828 s, and `both_bad`, which has the same
+scalar (c60595a) it passed in 1,280 s, and `both_bad`, which has the same
 reads, passed in 778 s. Not run: a late move after the bad slot
 (`bad_ev_move` moves frame 1 early only).
