@@ -1,5 +1,32 @@
 # Smoke test on the synthesized netlist
 
+## Release 1.7, commit 72790c5 (RTL of 1e2b652)
+
+Run on 2026-12-24 in a worktree of commit 72790c5 with
+`TB_TIMEOUT=21600 scripts/verif/netlist_smoke.sh OUT --icarus smoke capture`
+at nice -3, beside place and route, the full-size runs, the full-size
+capture, the coverage run and CI runs. The first start, on 1e2b652, stopped
+at the comparison of the `capture` figures with and without probes
+(`capture figures with HOST_PINS_ONLY differ from those with probes`),
+because the host bench of release 1.6 prints the tone map's own late-swap
+count only where probes reach it. The figures that the script compares now
+leave that line out (72790c5). Every step then passed.
+
+| Step | Result |
+|---|---|
+| cell probe, Verilator and Icarus | the models agree (46 s), and the planted falling-edge fault is caught (5 s) |
+| synthesis at the short geometry | 168 s; 25,730 LUT4, 5,011 CCU2C, 50,166 TRELLIS_FF, 164 DP16KD, 52 MULT18X18D, 36 cell modes; the mode check fails without the falling-edge flops, as it must |
+| smoke and capture on the RTL | pass in 292 s, and with `HOST_PINS_ONLY` in 211 s, figures equal |
+| smoke on the netlist, Verilator | pass in 1,705 s with the RTL's figures; a changed latency is caught |
+| capture on the netlist, Verilator | pass in 845 s, every host line equal to the RTL's; a changed host line is caught |
+| smoke on the netlist, four-state in Icarus | pass in 6,528 s with the RTL's figures (`smoke_figures.diff` empty): latency 6.42 lines, spread 5.2 clk_pix, 96 lines compared per channel |
+
+```
+PASS smoke (icarus, 1 frames, 6528 s)
+netlist_smoke: smoke --icarus on the netlist passed with the RTL's figures in 6528 s
+netlist_smoke: PASS
+```
+
 ## Release 1.6, commit fed4eb8 (RTL of ada78b8)
 
 Run on 2026-12-24 in a worktree of commit fed4eb8 with
