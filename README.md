@@ -88,16 +88,17 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.7
 
-Release 1.7 is commit @@REL@@. Its RTL is that of commit 1e2b652. Place and
-route, the out-of-context runs, the full-size cases and the full-size capture
+The RTL of release 1.7 is that of commit 1e2b652. Place and
+route, the out-of-context runs and the full-size cases
 were made in a worktree of 1e2b652, seed 4 of place and route again on
 b844ed3 (its crossing check bounds the chip-select release), and the netlist
 runs on 72790c5. These commits have the testbench of release 1.6, which
 lacks the two new cases and the exact count of `bad_start`, none of which a
 full-size or netlist run uses. The coverage, host-wide and 10 ms reset runs
-were made in a worktree of 5752270, whose RTL and testbench are those of the
-release. The rows marked CI come from `make test` in a clean clone of
-@@CI@@. Every figure below names the run and the commit it comes from, and
+were made in a worktree of 5752270, whose testbench lacks only the two
+Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text indexed as a
+string, and counts read through a scalar). The rows marked CI come from `make test` in a clean clone of
+8d3623c. Every figure below names the run and the commit it comes from, and
 every run is recorded in `runs/`. The integration guide for the board and
 host teams is `doc/integration.rst`. Release 1.6 was commit 556df69, release
 1.5 commit 79304d0, release 1.4 commit cb14387, release 1.3 commit 66e19ff,
@@ -121,12 +122,12 @@ drops no script or patch that an earlier layout needed.
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b @@REL@@ -- constraints/` is empty | `make pin-check` (CI, @@CI@@) |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 8d3623c -- constraints/` is empty | `make pin-check` (CI, 8d3623c) |
 | Every clock met on the committed seed and on at least one of three others | met on the committed seed 1 and on seeds 3 and 4: clk_pix 115.87, 120.24 and 113.57 MHz (105.6), clk_tx 421.23, 426.99 and 332.01 MHz (211.2), clk_word 146.89 to 216.22 MHz (132.0), clk_sdr 150.99, 143.51 and 143.66 MHz (120), qspi_sck 158.96 to 161.94 MHz (48); no hold violation reported by nextpnr. Seed 2 misses clk_tx (199.76 MHz) on the serializer's half-cycle path (known issue 21) | `runs/pnr/` (1e2b652, seed 4 on b844ed3) |
 | Bitstream packs | met on seeds 1, 3 and 4; seed 2 stops at the missed clock | `runs/pnr/` (1e2b652, b844ed3) |
 | Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 26 clock pairs, for example clk_pix to the falling clk_tx edge 0.970 to 2.136 ns (2.3 ns), clk_word to clk_pix at most 3.96 ns (7.5 ns) and clk_sdr to clk_pix 1.66 ns (8.3 ns) on seed 1 | `runs/pnr/` (1e2b652, b844ed3) |
-| Reset synchronizers drive only asynchronous resets and a retiming flop | met, 48 stages, none driving logic | `make netlist-check` (CI, @@CI@@) |
-| PLL outputs at their frequencies and phases | met, every clock of `rtl/clock_gen.sv` as expected, clk_sdr_shift 120 MHz at 171 degrees | `make pll-check` (CI, @@CI@@) |
+| Reset synchronizers drive only asynchronous resets and a retiming flop | met, 48 stages, none driving logic | `make netlist-check` (CI, 8d3623c) |
+| PLL outputs at their frequencies and phases | met, every clock of `rtl/clock_gen.sv` as expected, clk_sdr_shift 120 MHz at 171 degrees | `make pll-check` (CI, 8d3623c) |
 | Right die half at most 90 EBR | met, 86 or 87 on every seed; 172 EBR and 52 multipliers on the device | `runs/pnr/` (1e2b652) |
 | Every budgeted SDRAM and QSPI pin has its I/O register | met on seeds 1 to 4 | `runs/pnr/` (1e2b652) |
 | Units a third faster than their clock out of context | met by every unit, for example align_merge clk_pix 155.98 MHz (140.02), sensor_rx clk_word 210.97 MHz (176.03), capture_sdram clk_sdr 174.46 MHz (160), host_regs 149.77 MHz (140.02) | `runs/ooc/` (1e2b652) |
@@ -135,29 +136,29 @@ drops no script or patch that an earlier layout needed.
 | External I/O margins | sensor capture 0.297 ns, output lanes 0.284 ns, I2C, trigger, frame sync and reset positive, all on assumed part figures; SDRAM read window 1.33 ns and QSPI 1.82 ns | `doc/io_timing.rst`, `make io-timing` (CI) |
 | 99% of output pixels within one 12-bit code of the floating-point model | met with ghost rejection on: at least 99.28% in every frame of six scenes at full size (worst 99.2837%, frame 0 of neutral_highlight); the two models decide differently on at most 0.0009% of a frame | `runs/accuracy/` (aedea04; `make accuracy` passed again on abf375c, and the model has not changed since) |
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
-| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (@@CI@@), `doc/testplan.rst` |
-| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mends add no latency | `runs/full-loss/` (2b030a0), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on 2b030a0), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 | `runs/full-sim/` (2b030a0), `runs/capture-full/` (fed4eb8) |
-| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full, full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (@@CI@@), `runs/full-sim/` and `runs/full-loss/` (2b030a0) |
-| A bad start sync or header with the lock held costs only the lines it kept out of the pool, and counts one error | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line, one error each (bad_start); E, V or a protection bit of a start sync's `XY` flipped on any lane, in active, blanking and short half lines, counts exactly one error and blanks only the quad rows of the bad active half lines (bad_ev); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (@@CI@@) |
-| Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (@@CI@@) |
-| A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut), and for the lines read between a sensor stop and the loss in the merge unit bench; every line from a reset or loss to the first live line 0 has B = 1 in every case. A loss in the last two clk_pix before the next line start can leave the line uncut, with every pixel merged and right (specification, Cut lines) | CI (@@CI@@), `tests/unit/merge` |
-| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (2b030a0) |
-| A frame start moved by a few words is not a loss, and no move follows a bad last blanking slot | met up to 16 words per lane (fsync, fsync_jitter), at the bound right after a relock (move_relock), and an 11-word move after a bad start sync in the last slot (lane 0 E, lane 1 E or lane 0 V) is refused, drops the lock and relocks at the next frame with 9 errors (bad_ev_move) | CI (@@CI@@) |
-| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (@@CI@@) |
-| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (@@CI@@), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames, at full line length and at full size: capture_full passed whole, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start | `make host-sim-capture` (CI), `runs/host-wide/` (8b76ed8), `runs/capture-full/` (fed4eb8) |
-| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (@@CI@@) |
-| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (@@CI@@) |
-| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (@@CI@@), `make rst-n-10ms` (8b76ed8) |
-| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (@@CI@@) |
-| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (@@CI@@), `runs/host-wide/` (8b76ed8) |
-| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (@@CI@@) |
-| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,614 lines over 39 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (8b76ed8) |
-| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,875 s) and the host case `capture` with trigger and read-back (841 s) in Verilator with the RTL's figures and every host line equal to the RTL's, and smoke four-state in Icarus (5,277 s) with the RTL's figures | `runs/netlist-smoke/` (fed4eb8) |
-| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL (CI) and on the synthesized netlist | `make top-sim-icarus` (CI, 9c75ac4), `runs/netlist-smoke/` (fed4eb8) |
-| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 9c75ac4) |
-| `make test` in a clean clone | passed in a clean clone of 9c75ac4 with an empty HOME in 777 s (13.0 min), beside four full-size simulations, the full-size capture, the netlist, coverage and host-wide runs at a load of up to 41 on 15 cores | `.ci/run`, `runs/ci/` |
+| Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (8d3623c), `doc/testplan.rst` |
+| Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mend adds no latency | `runs/full-loss/` (1e2b652), `make top-sim` |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on 1e2b652), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 on fed4eb8 (RTL of release 1.6); the same run on 1e2b652 had not ended when this status was written | `runs/full-sim/` (1e2b652), `runs/capture-full/` (fed4eb8) |
+| Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full, full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (8d3623c), `runs/full-sim/` and `runs/full-loss/` (1e2b652) |
+| A bad start sync or header with the lock held costs only the lines it kept out of the pool, and counts one error | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line, one error each (bad_start); E, V or a protection bit of a start sync's `XY` flipped on any lane, in active, blanking and short half lines, counts exactly one error and blanks only the quad rows of the bad active half lines (bad_ev); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (8d3623c) |
+| Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (8d3623c) |
+| A loss flags and blanks the channel from the next line, and no cut line leaves unflagged | met for `RESET_CTRL.chan` near the start, middle and end of odd line 77 (chan_cut), and for the lines read between a sensor stop and the loss in the merge unit bench; every line from a reset or loss to the first live line 0 has B = 1 in every case. A loss in the last two clk_pix before the next line start can leave the line uncut, with every pixel merged and right (specification, Cut lines) | CI (8d3623c), `tests/unit/merge` |
+| Relock within two frames, other channels unaffected | met: 0.04 frames after a sensor restart and 0.60 frames after a loss of lane lock at full size | `runs/full-loss/` (1e2b652) |
+| A frame start moved by a few words is not a loss, and no move follows a bad last blanking slot | met up to 16 words per lane (fsync, fsync_jitter), at the bound right after a relock (move_relock), and an 11-word move after a bad start sync in the last slot (lane 0 E, lane 1 E or lane 0 V) is refused, drops the lock and relocks at the next frame with 9 errors (bad_ev_move) | CI (8d3623c) |
+| Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (8d3623c) |
+| A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (8d3623c), `doc/capture.rst` |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size capture_full passed whole on the RTL of release 1.6, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start; the run on 1e2b652 had not ended when this status was written | `make host-sim-capture` (CI), `runs/host-wide/` (5752270), `runs/capture-full/` (fed4eb8) |
+| Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (8d3623c) |
+| A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (8d3623c) |
+| A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (8d3623c), `make rst-n-10ms` (5752270) |
+| A board reset with a sensor clock stopped, and that channel's relock | met (rst_n_stopped) | CI (8d3623c) |
+| Host table load, per-domain resets and a board reset through the pins | met on short frames and at full line length | CI (8d3623c), `runs/host-wide/` (5752270) |
+| Frame sync through the host port | met with sensors on the board oscillator (fsync_host) and with drifting sensor clocks up to the 16-word bound (fsync) | CI (8d3623c) |
+| Testbench covers 90% of the RTL's lines | met, 98.0% of 3,615 lines over 41 top-level cases; i2c_master.sv alone is below 90% (89.6%), host_regs.sv 90.1%, am_scheduler.sv, lvds_tx.sv and qspi_port.sv 100% | `runs/coverage/` (5752270) |
+| Smoke test passes on the synthesized netlist | met on the complete design at the short geometry, synthesized as `make synth` does, with the ghost test on: smoke (1,705 s) and the host case `capture` with trigger and read-back (845 s) in Verilator with the RTL's figures and every host line equal to the RTL's, and smoke four-state in Icarus (6,528 s) with the RTL's figures | `runs/netlist-smoke/` (72790c5) |
+| Short four-state run shows no unknown control output after reset | met, smoke case in Icarus on the RTL (CI) and on the synthesized netlist | `make top-sim-icarus` (CI, 8d3623c), `runs/netlist-smoke/` (72790c5) |
+| Protocol models and planted faults | the line-pool and flush models pass (9,513,504 states for the flush model) and every fault run fails as it must; planted RTL faults M001, M003, M004 and M007 to M011 are caught, M011 in the ghost test | `make model` (ec723fb), `make mutants` (CI, 8d3623c) |
+| `make test` in a clean clone | passed in a clean clone of 8d3623c with an empty HOME in 778 s (13.0 min), beside the full-size capture and the netlist run in Icarus | `.ci/run`, `runs/ci/` |
 
 ## Known issues
 
@@ -198,8 +199,9 @@ named.
    in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
    its bench intends (its write throttle runs in Verilator only), and
    `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. The other host cases, and the nine cases added in releases 1.5
-   to 1.7, were not run in Icarus. @@CAPKI@@
+   traced. Of the nine cases added in releases 1.5 to 1.7, `both_bad`,
+   `bad_ev` and `bad_ev_move` pass in Icarus (`runs/mends-1.7/`); the other
+   six and the other host cases were not run in Icarus. `make capture-full` passed on fed4eb8 (RTL of release 1.6) in 18,916 s; its run on 1e2b652 needs about five hours of one core and had not ended when this status was written (`runs/capture-full/`).
    Not run: the host cases on the netlist other than those in
    `runs/netlist-smoke/`; the ghost rejection cases at full line
    length and on the netlist; a loss of the sensor link (rather
@@ -238,7 +240,7 @@ named.
     stay listed. M010, in the receiver's frame-start window, was placed by
     hand rather than drawn by `scripts/mutants/draw.py` (`doc/mutants.rst`).
 10. **CI time rests on a loaded machine, and no run was made on an idle
-    one.** `make test` passed in 777 s in a clean clone of 9c75ac4, within
+    one.** `make test` passed in 778 s in a clean clone of 8d3623c, within
     the aim of twenty minutes, but beside other long runs, and the run of
     5391b5a took 1,366 s. The run is bound by its CPU time (about 7,500 to
     15,000 s on 15 cores), and its last part is the four-state smoke run in
