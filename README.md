@@ -325,13 +325,13 @@ named.
     and the sensor applies a pair built from an earlier frame (interface
     specification, Sensor control).
 23. **A cut costs whole lines.** A loss in the slot of an odd line, up to
-    two clk_pix before the next line start, blanks that line, even after all its pixels have entered the
-    merge, and marks the even line already going out with B = 1 in its end
-    sync, so the host drops it although its pixels may be right. Of the cut
-    variants only `RESET_CTRL.chan` is aimed into a line at the top level;
-    the lane-lock loss of `chan_cut` acts at pixel 0 of a line, and a sensor
-    clock stop in the middle of a line is covered only by the merge and tone
-    unit benches.
+    two clk_pix before the next line start, blanks that line, even after all
+    its pixels have entered the merge, and marks the even line already going
+    out with B = 1 in its end sync, so the host drops it although its pixels
+    may be right. Of the cut variants only `RESET_CTRL.chan` is aimed into a
+    line at the top level; the lane-lock loss of `chan_cut` acts at pixel 0
+    of a line, and a sensor clock stop in the middle of a line is covered
+    only by the merge and tone unit benches.
 24. **Reset assertion waits for the first clock edge.** Every reset
     synchronizer now asserts its output at the next edge of its clock, so a
     domain whose clock has stopped runs one edge (two in clk_word) on its
@@ -344,8 +344,9 @@ named.
     one error per broken sync, but its syncs pass on the RTL of release 1.6
     as well, so its count check was seen to fail only with a planted
     expectation (`runs/mends-1.7/`). `bad_ev_move` moves the frame start
-    early only, and its relock bound of eight line slots is the bench's
-    own, tighter than the two frames of the requirements. No top-level case checks
-    `POOL_MISS` around a sensor stop, where the lines asked for before the
-    loss now count their misses. No top-level case makes a build late, so a
-    late swap is counted only in the tone unit bench (`runs/coverage/`).
+    early only, and its relock bound of eight line slots is the bench's own,
+    tighter than the two frames of the requirements. No top-level case
+    checks `POOL_MISS` around a sensor stop, where the lines asked for
+    before the loss now count their misses. No top-level case makes a build
+    late, so a late swap is counted only in the tone unit bench
+    (`runs/coverage/`).
