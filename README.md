@@ -88,22 +88,23 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.7
 
-The RTL of release 1.7 is that of commit 1e2b652. Place and
-route, the out-of-context runs and the full-size cases
-were made in a worktree of 1e2b652, seed 4 of place and route again on
-b844ed3 (its crossing check bounds the chip-select release), and the netlist
-runs on 72790c5. These commits have the testbench of release 1.6, which
-lacks the two new cases and the exact count of `bad_start`, none of which a
-full-size or netlist run uses. The coverage, host-wide and 10 ms reset runs
-were made in a worktree of 5752270, whose testbench lacks only the two
-Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text indexed as a
-string, and counts read through a scalar). The rows marked CI come from `make test` in a clean clone of
-8d3623c. Every figure below names the run and the commit it comes from, and
-every run is recorded in `runs/`. The integration guide for the board and
-host teams is `doc/integration.rst`. Release 1.6 was commit 556df69, release
-1.5 commit 79304d0, release 1.4 commit cb14387, release 1.3 commit 66e19ff,
-release 1.2 commit f751e07, release 1.1 commit 0a95892 and release 1.0
-commit d6dec6b; their figures are kept in the records of `runs/`.
+The RTL of release 1.7 is that of commit 1e2b652. Place and route, the out-of-
+context runs, the full-size cases and the full-size capture (ended by the
+landing before its read-back) were made in a worktree of 1e2b652, seed 4 of
+place and route again on b844ed3 (its crossing check bounds the chip-select
+release), and the netlist runs on 72790c5. These commits have the testbench of
+release 1.6, which lacks the two new cases and the exact count of `bad_start`,
+none of which a full-size or netlist run uses. The coverage, host-wide and 10
+ms reset runs were made in a worktree of 5752270, whose testbench lacks only
+the two Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text indexed as
+a string, and counts read through a scalar). The rows marked CI come from
+`make test` in a clean clone of 8d3623c. Every figure below names the run and
+the commit it comes from, and every run is recorded in `runs/`. The
+integration guide for the board and host teams is `doc/integration.rst`.
+Release 1.6 was commit 556df69, release 1.5 commit 79304d0, release 1.4 commit
+cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
+commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
+records of `runs/`.
 
 Release 1.7 mends one fault of the receiver of release 1.6 (review row R56).
 `sensor_rx` took E and V from lane 0 of a start sync that it rejected. A
@@ -138,7 +139,7 @@ drops no script or patch that an earlier layout needed.
 | Ghost pixels replaced in at least 95% of cases, still pixels at most 0.1% of the time | met at the smallest and largest settled ratios, 1.00 and 11.00: detection 99.977% and 99.861% on the car by day, 100% and 99.913% on the headlight crossing at night; still pixels replaced 0.0023% to 0.0166%; also met at 448, the largest ratio of any transient (99.632% and 99.693%, still 0.0587% and 0.0645%) | `runs/ghost/` (aedea04; the same figures again on dadc1c0, whose model is that of abf375c) |
 | Ghost rejection at the pins, bit-exact with the model | met on short frames: every existing case with the test on, the moving-car case with `GHOST_COUNT` equal to the model's in every frame, a table load with its commit and enable changes at frame starts, `rst_n` and `RESET_CTRL.chan` in the middle of a load, and a dropout with the test on | CI (8d3623c), `doc/testplan.rst` |
 | Latency under eight lines, channels within 16 pixel clocks | met: 6.07 lines at full size (spread 5.1 clk_pix), 6.42 lines on short frames; the mend adds no latency | `runs/full-loss/` (1e2b652), `make top-sim` |
-| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on 1e2b652), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512 on fed4eb8 (RTL of release 1.6); the same run on 1e2b652 had not ended when this status was written | `runs/full-sim/` (1e2b652), `runs/capture-full/` (fed4eb8) |
+| Stated rates at full size in Verilator | met for the pixel path (30 frames/s, 2,200-word lines, 105.6 MHz words, measured on 3e05abb; `full` passed bit-exact again on 1e2b652), and for the capture with ghost rejection: 188.3 MB/s into the SDRAM model against the 188.7 MB/s of the frame rate, write FIFO peak 24 of 512, on 1e2b652 and on fed4eb8 (RTL of release 1.6) | `runs/full-sim/` (1e2b652), `runs/capture-full/` (1e2b652, fed4eb8) |
 | Output bit-exact with the model at the pins, exposure pairs from the design | met on short frames (basic, kswitch, dropout, dropout4, lock, fsync, fsync_jitter, the ghost cases and the host cases) and at full size (full, full_dropout, full_lock, full_kswitch), all with the ghost test on | CI (8d3623c), `runs/full-sim/` and `runs/full-loss/` (1e2b652) |
 | A bad start sync or header with the lock held costs only the lines it kept out of the pool, and counts one error | met: a bad start sync in active slot 44 blanks lines 44 and 45 only, in blanking slots `HEIGHT` and `HEIGHT + 2` no line, one error each (bad_start); E, V or a protection bit of a start sync's `XY` flipped on any lane, in active, blanking and short half lines, counts exactly one error and blanks only the quad rows of the bad active half lines (bad_ev); both half lines of slot 63 bad at `k = 3` blank lines 60 to 63 and count two pool misses, and the same at slots 13 and 57 and at slot 83 with `k = 4` (both_bad) | CI (8d3623c) |
 | Each blanking carries the pair of the frame just ended, at most one older pair after an event | met after a held sensor and after a refused write (exposure_lag) | CI (8d3623c) |
@@ -147,7 +148,7 @@ drops no script or patch that an earlier layout needed.
 | A frame start moved by a few words is not a loss, and no move follows a bad last blanking slot | met up to 16 words per lane (fsync, fsync_jitter), at the bound right after a relock (move_relock), and an 11-word move after a bad start sync in the last slot (lane 0 E, lane 1 E or lane 0 V) is refused, drops the lock and relocks at the next frame with 9 errors (bad_ev_move) | CI (8d3623c) |
 | Receiver counts | every value of a count seen in clk_pix is one the count held, through a board and a channel reset (count_reset); the counts saturate at 65,535 and never wrap (count_saturate); a clock loss while errors count (count_loss); `LATE_SWAPS` 0 after power-up, a board reset and the first live frames (rst_n_late_swaps), after incomplete frames (stats_incomplete) and in every case that reads it with every build on time | CI (8d3623c) |
 | A slot's status and the frozen state tell the host its words are written | met: a host that polls the status and reads the trigger slot's header and last line in its first commands after the freeze shows, while a stream read runs, reads them bit-exact (freeze_read); the same case fails on the capture RTL of release 1.0 | CI (8d3623c), `doc/capture.rst` |
-| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size capture_full passed whole on the RTL of release 1.6, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start; the run on 1e2b652 had not ended when this status was written | `make host-sim-capture` (CI), `runs/host-wide/` (5752270), `runs/capture-full/` (fed4eb8) |
+| Trigger capture and read-back over QSPI bit-exact | met on short frames and at full line length; at full size capture_full passed whole on the RTL of release 1.6, all eight slots and one whole frame over QSPI bit-exact, the freeze shown 8.0 clk_pix after its frame start. On 1e2b652 the freeze, the counters and all eight slots passed, and the run was ended by the landing during the read-back of the trigger frame (not a pass) | `make host-sim-capture` (CI), `runs/host-wide/` (5752270), `runs/capture-full/` (fed4eb8, 1e2b652) |
 | Write FIFO overflow flagged, next frame captured | met with a testbench throttle standing for a slower SDRAM (capture_overflow); legal host reads peak the FIFO at 295 of 512 | CI (8d3623c) |
 | A stream read whose dummy clocks meet an AUTO REFRESH | met, also at seven postponed refreshes: first word within 14 clk_sdr (stream_refresh, stream_refresh_urgent) | CI (8d3623c) |
 | A board reset of any length keeps every SDRAM rule | met: rows closed and refresh kept through rst_n held 1 ms (CI) and 10 ms, SDRAM model flagging nothing | CI (8d3623c), `make rst-n-10ms` (5752270) |
@@ -189,29 +190,34 @@ named.
 3. **Tests not run or failing outside CI**: of the host cases `ghost_motion`
    and `ntable_rst_n` passed in Icarus on the release 1.1 RTL, and `capture`
    passes in Icarus on 6e5dbc0 (4,185 s), with the power-up values of
-   release 1.3 in `qspi_port`. The unknown `qspi_io[0]` that
-   `capture` showed there was the first nibble of a prefetched stream word
-   read from never-written SDRAM after the host's last nibble, which the
-   host never samples; the SDRAM model now returns an address pattern for
-   never-written bytes (`doc/testplan.rst`). With the same copy of the RTL,
+   release 1.3 in `qspi_port`. The unknown `qspi_io[0]` that `capture`
+   showed there was the first nibble of a prefetched stream word read from
+   never-written SDRAM after the host's last nibble, which the host never
+   samples; the SDRAM model now returns an address pattern for never-written
+   bytes (`doc/testplan.rst`). With the same copy of the RTL,
    `capture_loss`, `freeze_read`, `stream_refresh`, `stream_refresh_urgent`,
-   `gtable` and `rst_n_restart` passed in Icarus with the same power-up values
-   in a copy of `qspi_port.sv` and were not run again on 6e5dbc0; `capture_overflow` stops as
-   its bench intends (its write throttle runs in Verilator only), and
-   `capture_reset` ends in a `vvp` segmentation fault at about 8 us, not
-   traced. Of the nine cases added in releases 1.5 to 1.7, `both_bad`,
-   `bad_ev` and `bad_ev_move` pass in Icarus (`runs/mends-1.7/`); the other
-   six and the other host cases were not run in Icarus. `make capture-full` passed on fed4eb8 (RTL of release 1.6) in 18,916 s; its run on 1e2b652 needs about five hours of one core and had not ended when this status was written (`runs/capture-full/`).
-   Not run: the host cases on the netlist other than those in
-   `runs/netlist-smoke/`; the ghost rejection cases at full line
-   length and on the netlist; a loss of the sensor link (rather
-   than `RESET_CTRL.chan`) in the middle of an N load at the top level, which
-   asserts the same channel reset; a commit or enable change within a few
-   clk_pix of a frame start, which a QSPI host cannot place. The receiver
-   counts reach saturation in `count_saturate` only because the testbench
-   forces them near 65,535 through probes; the RTL has no test input for
-   them. `capture_overflow` needs a testbench throttle of the write
-   handshake, because legal host reads cannot overflow the FIFO.
+   `gtable` and `rst_n_restart` passed in Icarus with the same power-up
+   values in a copy of `qspi_port.sv` and were not run again on 6e5dbc0;
+   `capture_overflow` stops as its bench intends (its write throttle runs in
+   Verilator only), and `capture_reset` ends in a `vvp` segmentation fault
+   at about 8 us, not traced. Of the nine cases added in releases 1.5 to
+   1.7, `both_bad`, `bad_ev` and `bad_ev_move` pass in Icarus
+   (`runs/mends-1.7/`); the other six and the other host cases were not run
+   in Icarus. `make capture-full` passed on fed4eb8 (RTL of release 1.6) in
+   18,916 s. On 1e2b652 it ran at about 17 us/s beside the other release
+   runs and had reached 268 ms of its 531 ms, with the freeze, counters,
+   write rate and eight slots checked, when the landing ended it during the
+   read-back of the trigger frame, so it is not a pass on the RTL of this
+   release (`runs/capture-full/`). Not run: the host cases on the netlist
+   other than those in `runs/netlist-smoke/`; the ghost rejection cases at
+   full line length and on the netlist; a loss of the sensor link (rather
+   than `RESET_CTRL.chan`) in the middle of an N load at the top level,
+   which asserts the same channel reset; a commit or enable change within a
+   few clk_pix of a frame start, which a QSPI host cannot place. The
+   receiver counts reach saturation in `count_saturate` only because the
+   testbench forces them near 65,535 through probes; the RTL has no test
+   input for them. `capture_overflow` needs a testbench throttle of the
+   write handshake, because legal host reads cannot overflow the FIFO.
 4. **"First cycle after a reset" at the QSPI port** means the first command
    at the minimum chip-select high time after the reset ends (about 20 ns),
    not the first clk_pix cycle, because every access arrives over QSPI.

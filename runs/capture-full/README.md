@@ -20,6 +20,38 @@ channels run as well.
 make capture-full     # BUILD_DIR=build/capture-full TB_TIMEOUT=21600 tb/run_top.sh capture_full
 ```
 
+## Release 1.7, RTL of 1e2b652: capture checked, read-back not finished
+
+Started on 2026-12-24 at 15:25 with `make capture-full` in a worktree of
+commit 1e2b652 at nice -5, beside place and route, the full-size loss
+cases, the netlist, coverage and CI runs until about 18:35 and alone after
+that. The simulator ran at about 17 us of simulated time per second beside
+the other runs (28.96 on fed4eb8, mostly alone). By 20:00 it had reached
+268.4 ms of the 531 ms that the case simulates, and every check up to there
+passed with the figures of fed4eb8:
+
+| Check | Result |
+|---|---|
+| freeze | 8.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames) |
+| counters at the freeze | `RX_ERRORS` 0, `POOL_MISS` 0, `LATE_SWAPS` 0 on every channel, `CLK_COUNT` 5,119 to 5,120 |
+| write rate over the capture | 47.06 M words/s, 188.3 MB/s, over 250.6 ms |
+| write FIFO peak | 24 entries of 512 |
+| eight slots through the backdoor, headers over QSPI | sensor frames 0 to 7, bit-exact, valid |
+
+```
+[268341148000] host: full capture froze 8.0 clk_pix after scheduler frame start 9 (trigger in 1, 7 post frames)
+host: write rate 47.06 M words/s (188.3 MB/s) over 250.6 ms of capture
+host: write FIFO peak 24 entries of 512
+[268365233000] host: slot 7 holds sensor frame 7 bit-exact (backdoor)
+```
+
+The read-back of the whole trigger frame over QSPI (1,536 stream reads),
+the output checks of the four channels at the end of the run and the SDRAM
+model's final report had not been reached when the release was landed,
+which ended the run. It is not a pass. The last whole pass is that of
+fed4eb8 below, with the testbench of 1e2b652; between the RTL of the two
+only `sensor_rx` differs.
+
 ## Release 1.6, commit fed4eb8 (RTL of ada78b8): pass
 
 Started on 2026-12-24 at 06:41 with `make capture-full` in a worktree of
