@@ -88,19 +88,19 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.7
 
-The RTL of release 1.7 is that of commit 1e2b652. Place and route, the out-of-
-context runs, the full-size cases and the full-size capture (ended by the
-landing before its read-back) were made in a worktree of 1e2b652, seed 4 of
-place and route again on b844ed3 (its crossing check bounds the chip-select
+The RTL of release 1.7 is that of commit 1e2b652. Place and route, the
+out-of-context runs, the full-size cases and the full-size capture (ended by
+the landing before its read-back) were made in a worktree of 1e2b652, seed 4
+of place and route again on b844ed3 (its crossing check bounds the chip-select
 release), and the netlist runs on 72790c5. These commits have the testbench of
 release 1.6, which lacks the two new cases and the exact count of `bad_start`,
-none of which a full-size or netlist run uses. The coverage, host-wide and 10
-ms reset runs were made in a worktree of 5752270, whose testbench lacks only
-the two Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text indexed as
-a string, and counts read through a scalar). The rows marked CI come from
-`make test` in a clean clone of 8d3623c. Every figure below names the run and
-the commit it comes from, and every run is recorded in `runs/`. The
-integration guide for the board and host teams is `doc/integration.rst`.
+none of which a full-size or netlist run uses. The coverage, host-wide and
+10 ms reset runs were made in a worktree of 5752270, whose testbench lacks
+only the two Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text
+indexed as a string, and counts read through a scalar). The rows marked CI
+come from `make test` in a clean clone of 8d3623c. Every figure below names
+the run and the commit it comes from, and every run is recorded in `runs/`.
+The integration guide for the board and host teams is `doc/integration.rst`.
 Release 1.6 was commit 556df69, release 1.5 commit 79304d0, release 1.4 commit
 cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
 commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
