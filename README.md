@@ -88,23 +88,23 @@ python3 model/gen_tables.py                              # regenerates rtl/gen/*
 
 ## Status: release 1.7
 
-The RTL of release 1.7 is that of commit 1e2b652. Place and route, the
-out-of-context runs, the full-size cases and the full-size capture (ended by
-the landing before its read-back) were made in a worktree of 1e2b652, seed 4
-of place and route again on b844ed3 (its crossing check bounds the chip-select
-release), and the netlist runs on 72790c5. These commits have the testbench of
-release 1.6, which lacks the two new cases and the exact count of `bad_start`,
-none of which a full-size or netlist run uses. The coverage, host-wide and
-10 ms reset runs were made in a worktree of 5752270, whose testbench lacks
-only the two Icarus changes of 92a98ee and c60595a (the `+bad_xyC` text
-indexed as a string, and counts read through a scalar). The rows marked CI
-come from `make test` in a clean clone of 8d3623c. Every figure below names
-the run and the commit it comes from, and every run is recorded in `runs/`.
-The integration guide for the board and host teams is `doc/integration.rst`.
-Release 1.6 was commit 556df69, release 1.5 commit 79304d0, release 1.4 commit
-cb14387, release 1.3 commit 66e19ff, release 1.2 commit f751e07, release 1.1
-commit 0a95892 and release 1.0 commit d6dec6b; their figures are kept in the
-records of `runs/`.
+Release 1.7 is commit 4358ac0. The RTL of release 1.7 is that of commit
+1e2b652. Place and route, the out-of-context runs, the full-size cases and the
+full-size capture (ended by the landing before its read-back) were made in a
+worktree of 1e2b652, seed 4 of place and route again on b844ed3 (its crossing
+check bounds the chip-select release), and the netlist runs on 72790c5. These
+commits have the testbench of release 1.6, which lacks the two new cases and
+the exact count of `bad_start`, none of which a full-size or netlist run uses.
+The coverage, host-wide and 10 ms reset runs were made in a worktree of
+5752270, whose testbench lacks only the two Icarus changes of 92a98ee and
+c60595a (the `+bad_xyC` text indexed as a string, and counts read through a
+scalar). The rows marked CI come from `make test` in a clean clone of 8d3623c.
+Every figure below names the run and the commit it comes from, and every run
+is recorded in `runs/`. The integration guide for the board and host teams is
+`doc/integration.rst`. Release 1.6 was commit 556df69, release 1.5 commit
+79304d0, release 1.4 commit cb14387, release 1.3 commit 66e19ff, release 1.2
+commit f751e07, release 1.1 commit 0a95892 and release 1.0 commit d6dec6b;
+their figures are kept in the records of `runs/`.
 
 Release 1.7 mends one fault of the receiver of release 1.6 (review row R56).
 `sensor_rx` took E and V from lane 0 of a start sync that it rejected. A
@@ -123,7 +123,7 @@ drops no script or patch that an earlier layout needed.
 
 | Target | Result | Run |
 |---|---|---|
-| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 8d3623c -- constraints/` is empty | `make pin-check` (CI, 8d3623c) |
+| Every port has a pin and an I/O standard, on the pins and clocks of release 1.0 | met, 123 port bits; `git diff d6dec6b 4358ac0 -- constraints/` is empty | `make pin-check` (CI, 8d3623c) |
 | Every clock met on the committed seed and on at least one of three others | met on the committed seed 1 and on seeds 3 and 4: clk_pix 115.87, 120.24 and 113.57 MHz (105.6), clk_tx 421.23, 426.99 and 332.01 MHz (211.2), clk_word 146.89 to 216.22 MHz (132.0), clk_sdr 150.99, 143.51 and 143.66 MHz (120), qspi_sck 158.96 to 161.94 MHz (48); no hold violation reported by nextpnr. Seed 2 misses clk_tx (199.76 MHz) on the serializer's half-cycle path (known issue 21) | `runs/pnr/` (1e2b652, seed 4 on b844ed3) |
 | Bitstream packs | met on seeds 1, 3 and 4; seed 2 stops at the missed clock | `runs/pnr/` (1e2b652, b844ed3) |
 | Every clock crossing bounded in the routed delays | met on seeds 1 to 4, 26 clock pairs, for example clk_pix to the falling clk_tx edge 0.970 to 2.136 ns (2.3 ns), clk_word to clk_pix at most 3.96 ns (7.5 ns) and clk_sdr to clk_pix 1.66 ns (8.3 ns) on seed 1 | `runs/pnr/` (1e2b652, b844ed3) |
